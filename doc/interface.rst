@@ -1,0 +1,532 @@
+.. ============================================================================
+.. interface.rst : ports, registers and behaviour seen at them
+.. ============================================================================
+
+=======================
+Thebe-FBC Interface
+=======================
+
+1. Design
+=========
+
+``thebe_fbc`` is the frame-buffer compression encoder of the display driver.
+It takes RGB888 pixels two per core clock cycle on a valid/ready stream, codes
+every 8x2 block of a frame into one 128-bit word and writes the words to frame
+memory, so that block (row pair r, column c) always lands at the same address.
+A 32-bit AHB-Lite slave on a separate fabric clock holds the enable, the frame
+size and the status. The coding itself (colour transform, lifting, rounding,
+level table and word layout) is fixed bit-exactly by the Thebe-FBC
+specification and is not repeated here.
+
+The parameter ``NUM_EVALUATORS`` (default 8, legal 4 to 16) sets the size of the
+level search. It changes nothing that can be seen at the ports: the words and
+the throughput are the same for every legal value.
+
+2. Ports
+========
+
+The block has the ports below. Every output is driven straight from a
+register. The clock column names the clock on which a port is sampled or
+driven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``clk``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low, asserted asynchronously, released on an
+       ``hclk`` edge as on an AHB bus
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``clk``
+     - A pixel pair is offered
+   * - ``pix_sof``
+     - in
+     - 1
+     - ``clk``
+     - The offered pair is the first pair of a frame
+   * - ``pix_data``
+     - in
+     - 48
+     - ``clk``
+     - Pixel pair, earlier pixel in bits 23:0
+   * - ``pix_ready``
+     - out
+     - 1
+     - ``clk``
+     - The core accepts a pair in this cycle
+   * - ``fm_valid``
+     - out
+     - 1
+     - ``clk``
+     - A frame-memory beat is offered
+   * - ``fm_last``
+     - out
+     - 1
+     - ``clk``
+     - The beat is the last one of its row pair
+   * - ``fm_addr``
+     - out
+     - 18
+     - ``clk``
+     - Frame-memory word address of the beat
+   * - ``fm_data``
+     - out
+     - 128
+     - ``clk``
+     - Coded block
+   * - ``fm_ready``
+     - in
+     - 1
+     - ``clk``
+     - Frame memory accepts the beat in this cycle
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - Byte offset within the slave
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - Write transfer
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - Transfer size, only 3'b010 (word) is legal
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - The previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - The slave completes its transfer in this cycle
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - ERROR response
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - Read data
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Test mode, bypasses the core reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - Scan chain inputs, chains 0 to 7 on ``clk`` and chain 8 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - Scan chain outputs
+
+In function mode ``scan_mode`` and ``scan_en`` must be held at 0.
+
+3. Pixel Input
+==============
+
+3.1 Transfers
+-------------
+
+A pixel pair is accepted on a rising edge of ``clk`` at which ``pix_valid`` and
+``pix_ready`` are both 1. ``pix_data`` and ``pix_sof`` are sampled only in
+that cycle. Pixels of a row are sent from left to right and rows from top to
+bottom, so a row of W pixels takes W/2 pairs.
+
+The pair is packed into ``pix_data`` as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 47:40
+     - Later pixel, R
+   * - 39:32
+     - Later pixel, G
+   * - 31:24
+     - Later pixel, B
+   * - 23:16
+     - Earlier pixel, R
+   * - 15:8
+     - Earlier pixel, G
+   * - 7:0
+     - Earlier pixel, B
+
+``pix_ready`` comes from a register and is backed by a two-entry skid buffer,
+so the source needs no look-ahead. With ``fm_ready`` held at 1, ``pix_ready``
+stays at 1 at the full rate of one pair per cycle, and one block leaves every
+8 ``clk`` cycles on average. ``pix_ready`` is 0 in two cases:
+
+* while the core reset is asserted, and for at least the two cycles of its
+  synchronizer after ``rst_n`` rises (a testbench waits for ``pix_ready``
+  rather than counting cycles)
+* while the row SRAM pair that the next pair must be written into is still
+  being read for an earlier row pair, which happens only when back-pressure
+  from frame memory has filled both row SRAM pairs
+
+3.2 Frames
+----------
+
+A frame starts at an accepted pair with ``pix_sof`` = 1. At that pair the core
+latches the enable, the row width W and the frame height H together from its
+copy of CTRL, ROW_WIDTH and FRAME_HEIGHT. Every row boundary, row pair and the
+end of the frame follow only from these latched values. Row pair r consists of
+rows 2r (top) and 2r+1 (bottom), a frame has H/2 row pairs, and the frame ends
+with the last pixel of row H-1.
+
+W is legal when it is a multiple of 8 from 8 to 1080. H is legal when it is
+even and from 2 to 2400. The table below gives what the core does with a frame,
+depending on the values latched at its first pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Condition at the first pair
+     - Frame
+     - STATUS
+   * - Copy valid, enable = 1, W and H legal
+     - Encoded and written
+     - none
+   * - Copy invalid (core reset since the last configuration transfer)
+     - Discarded
+     - none
+   * - Enable = 0
+     - Discarded
+     - none
+   * - Enable = 1, W or H illegal
+     - Discarded
+     - size error
+
+The pixels of a discarded frame are accepted at the full rate and dropped,
+and nothing is written to frame memory for it. FRAME_COUNT counts only encoded
+frames.
+
+3.3 Stream Errors
+-----------------
+
+Each case below sets the frame error (STATUS bit 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Pairs accepted after the end of a frame and before the next
+       ``pix_sof``
+     - Dropped
+   * - Pairs accepted after a core reset and before the first ``pix_sof``
+     - Dropped
+   * - ``pix_sof`` on a pair that is not the first of a row pair (a row pair
+       is partly received)
+     - The incomplete row pair is dropped and never encoded. Row pairs already
+       complete are encoded and written. The old frame is not counted in
+       FRAME_COUNT. The new frame starts with this pair.
+   * - ``pix_sof`` at a row-pair boundary before row H-1 was received
+       (frame too short)
+     - Nothing is dropped. The old frame is not counted. The new frame starts
+       with this pair.
+
+Note that after a frame that ends early, frame memory holds the new rows of
+that frame and the rows of an earlier frame below them.
+
+4. Frame-Memory Write Port
+==========================
+
+4.1 Beats
+---------
+
+A beat is transferred on a rising edge of ``clk`` at which ``fm_valid`` and
+``fm_ready`` are both 1. Each beat carries the 128-bit word of one block on
+``fm_data``, in the layout given by the specification. Once ``fm_valid`` is
+1, it stays 1 and ``fm_data``, ``fm_addr`` and ``fm_last`` stay unchanged
+until the beat is accepted. A core reset is the only exception, and it drops
+the beat. The sink may hold ``fm_ready`` at 0 for any number of cycles and can
+see beats in consecutive cycles.
+
+4.2 Address and Order
+---------------------
+
+The address of block (row pair r, column c) is
+
+   ``fm_addr`` = r x 135 + c
+
+in every frame and for every row width. Frame memory therefore needs 162,000
+words for a frame of 2,400 rows, and no address above 161,999 is written.
+Beats of a row pair leave in column order, and row pairs leave in order.
+``fm_last`` is 1 on the beat of column W/8-1 and 0 on every other beat.
+
+4.3 Read Window
+---------------
+
+Every beat of row pair r is offered at least W ``clk`` cycles after the last
+pair of row pair r was accepted at the pixel input, where W is the frame's
+latched row width. The window holds at every input rate and under any
+back-pressure. The overdrive stage relies on it to read block (r, c) of the
+previous frame before it is overwritten (see the integration notes).
+
+4.4 Back-Pressure
+-----------------
+
+While ``fm_ready`` is 0 the packed words collect in the packed-line SRAMs. When
+the SRAM that the next row pair needs still holds words not yet sent, the
+encoder pipeline stops, the row SRAMs fill and ``pix_ready`` falls. No beat is
+lost or reordered, and every beat still keeps the read window of section 4.3.
+
+5. Register Slave
+=================
+
+5.1 Transfers
+-------------
+
+A transfer is taken in an address phase with ``ahb_hsel`` = 1, ``ahb_hready``
+= 1 and ``ahb_htrans`` NONSEQ or SEQ. A word transfer (``ahb_hsize`` = 3'b010)
+completes with OKAY and no wait state. A transfer of any other size gets the
+two-cycle ERROR response below and changes no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Data-phase cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+   * - First
+     - 0
+     - 1
+   * - Second
+     - 1
+     - 1
+
+``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come from registers.
+Offsets 0x014 to 0xFFC are unmapped. They read as zero, and writes to them
+complete with OKAY and are ignored. A read that directly follows a write to
+the same register returns the written value.
+
+5.2 Register Map
+----------------
+
+The slave holds the registers below. Bits that are not listed read as 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 14 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x00000000
+     - bit 0 enable
+   * - 0x004
+     - ROW_WIDTH
+     - RW
+     - 0x00000438
+     - bits 10:0 pixels per row (1080)
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - bit 0 busy (RO), bit 8 size error (W1C), bit 9 frame error (W1C)
+   * - 0x00C
+     - FRAME_COUNT
+     - RO
+     - 0x00000000
+     - bits 15:0 frames completed
+   * - 0x010
+     - FRAME_HEIGHT
+     - RW
+     - 0x00000960
+     - bits 11:0 rows per frame (2400)
+
+5.3 Configuration
+-----------------
+
+CTRL, ROW_WIDTH and FRAME_HEIGHT hold the value written, legal or not, and
+read it back at once. Their values are sent to the core together in one
+transfer between the clocks after every write, and the core uses them from
+the next accepted ``pix_sof`` on (section 3.2). A write whose data phase
+ends at least 16 ``hclk`` cycles (320 ns) before that pair is accepted is
+always in effect for the frame. A write closer to it takes effect at that
+frame or at the next one.
+
+5.4 Status and Frame Count
+--------------------------
+
+Busy is 1 while the core holds an encoded frame that has started and not
+completed, or any block or beat is in flight. It reaches STATUS through a
+two-stage synchronizer.
+
+The size error and the frame error are sticky. Writing 1 to bit 8 or bit 9 of
+STATUS clears that bit, and writing 0 leaves it unchanged. FRAME_COUNT
+increments when the last beat of the final row pair of an encoded frame is
+accepted, and wraps from 0xFFFF to 0.
+
+Each error and each frame completion crosses from ``clk`` to ``hclk`` as one
+four-phase request and acknowledge. The three kinds cross independently. The
+core keeps pending errors as flags and counts pending completions up to 255,
+so completions are lost only after a long run of frames that are each shorter
+than one crossing (about 9 ``hclk`` cycles). Once events stop, a testbench
+must allow 16 ``hclk`` cycles for each event still pending of one kind before
+it compares STATUS or FRAME_COUNT.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and must stay low for at least 4
+``hclk`` periods (80 ns). They can be asserted and released in any order. The
+table below gives what each reset does at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - ``pix_ready`` = 0 and ``fm_valid`` = 0 while the core is in reset. The
+       frame in progress, every block in flight and every beat not yet
+       accepted are dropped. The core's copy of the configuration is cleared
+       and marked invalid, and frames that start before the fabric has sent it
+       again are discarded without error. The fabric resends it once the core
+       has left reset. The registers keep their values and the AHB slave keeps
+       working.
+   * - ``hresetn`` alone
+     - ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 while the slave is in
+       reset, and every register returns to its reset value. A transfer in the
+       first ``hclk`` cycle after ``hresetn`` rises is accepted. The fabric then
+       sends the reset values to the core once. The frame in progress keeps its
+       latched values and completes. Because CTRL.enable resets to 0, the
+       frames that start after the transfer are discarded until software
+       enables the core again.
+   * - Both
+     - Both rows above apply. After release the configuration is sent once,
+       and the first frame after an enable is encoded.
+
+An event that is crossing when either side is reset can be lost. A reset never
+creates an event: while the fabric reset is asserted, as seen in the ``clk``
+domain, the core clears its event requests and pending events and raises no
+new one.
+
+Every control output (``pix_ready``, ``fm_valid``, ``fm_last``,
+``ahb_hreadyout``, ``ahb_hresp``) is known while its reset is asserted,
+without a clock edge.
+
+7. Scan
+=======
+
+The netlist contains nine scan chains. Chains 0 to 7 are clocked by ``clk``
+and chain 8 by ``hclk``, and both clocks shift at 25 MHz. ``scan_mode`` = 1
+bypasses the core reset synchronizers, so the tester drives the core reset
+from ``rst_n``. ``scan_en`` = 1 selects shift and enables every clock gate.
+The chains are stitched after placement, so in the RTL ``scan_in`` is unread
+and ``scan_out`` is tied to 0.
+
+8. Requests That Meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as the table below states, or the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A row SRAM would be written by the pixel input while the block reads
+       still use it
+     - Never in one cycle. The pixel input waits with ``pix_ready`` = 0 until
+       the last block of the older row pair has done its reads.
+   * - A packed word would be written into a packed-line SRAM while it
+       drains
+     - Never in one cycle. The encoder pipeline holds until that SRAM has
+       drained its whole previous row pair, not only the addresses to be
+       written.
+   * - AHB write to CTRL, ROW_WIDTH or FRAME_HEIGHT while a configuration
+       transfer is pending
+     - The register takes the value at once. The latest values of all three
+       are sent when the pending transfer completes, and intermediate values
+       may never reach the core.
+   * - W1C write to STATUS in the same ``hclk`` cycle as a new event of the
+       same bit
+     - The event wins and the bit stays 1.
+   * - Read of FRAME_COUNT or STATUS in the cycle in which an event arrives
+     - The read returns the old or the new value. The order is free.
+   * - Change of enable, width or height during a frame
+     - The frame in progress keeps its latched values. The change takes
+       effect at the next accepted ``pix_sof`` (section 5.3).
+   * - ``pix_sof`` inside a row pair
+     - Frame error. The incomplete row pair is dropped (section 3.3).
+   * - Reset of one side while an event crosses
+     - The event may be lost, and none is invented.
+   * - Core reset while a configuration transfer is pending
+     - The core copy stays invalid until the fabric sends the configuration
+       again, and frames starting before that are discarded without error.
+   * - Fabric reset while a frame is encoded
+     - The frame completes with its latched values. Its completion and any
+       error that crosses during the reset can be lost.
