@@ -1,0 +1,219 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Thebe-FBC Design Review
+=========================
+
+1. Method
+=========
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and who received only the requirements and the plan. They worked
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the hazards of the design itself. They recomputed its budgets and
+reported only faults that they could show with a failing case. The plan was
+then corrected. The corrected plan was reviewed again in the same way, and the
+findings of that second pass are listed as SR-1 to SR-5.
+
+A finding stays open until the test or run named for it exists in the project
+and passes. Bench runs are named as in the testbench, and RTL assertions by
+what they check.
+
+2. Findings
+===========
+
+The table below lists every finding with its failing case, its severity, the
+fix now in the design and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-pressure had no stall point. At a width of 1,080 with ``fm_ready``
+       low for 1,200 cycles (48 cycles at a width of 8), blocks of row pair
+       r+1 were read before the swap found the packed-line SRAM undrained, and
+       their words overwrote beats of row pair r-1 not yet sent. Stalling only
+       at the first read of a row pair would cut 8-pixel rows to one block per
+       17 cycles.
+     - High
+     - The whole slot pipeline holds for whole slots, decided one slot ahead.
+       The 24-cycle and 40-cycle bounds count only cycles without a hold. The
+       hold condition was widened by SR-1.
+     - backpressure, widths, workload, and the RTL assertions that no packed
+       word lands in an SRAM holding an undrained row pair, that entries are
+       last read within 24 cycles and that a word is written within 40 cycles
+   * - DR-2
+     - A frame parity bit in ``fm_addr`` broke the fixed address. Block (0,0)
+       landed at 0x00000 and 0x40000 in alternate frames, no port said which,
+       a core reset changed the sequence, and frame memory doubled to
+       41.5 Mbit.
+     - High
+     - ``fm_addr`` is row pair x 135 + column in every frame, with one frame
+       buffer of 162,000 words and a read window stated at the port.
+     - frames (with a frame-memory model of 162,000 words that fails on any
+       address beyond it), core_reset, rate166
+   * - DR-3
+     - Width and enable were read from the registers while the previous
+       frame was still in flight. With ROW_WIDTH changed from 1,080 to 720 and
+       the next ``pix_sof`` right after the last pixel, the last row pair of
+       the old frame was read as 90 blocks and ``fm_last`` fell on beat 90.
+     - High
+     - Each row pair carries a tag (row-pair index, blocks per row, encode or
+       discard) and later stages use only the tag. SR-3 moved the point where
+       the values are taken to the frame start.
+     - frames, widths (back-to-back frames at widths 1,080, 720, 8 and 1,080
+       with the enable changed between them and ``fm_ready`` low for 3,000
+       cycles across each boundary)
+   * - DR-4
+     - A reset of one side alone lost or corrupted the core's configuration.
+       After ``rst_n`` alone the core copy fell back to defaults while CTRL
+       still read 1, or was unknown after power-up. ``hresetn`` asserted just
+       before the core's capture edge let the core take a mixture of old and
+       reset values (728 for 720).
+     - High
+     - ``rst_n`` clears the core copy and marks it invalid, and frames that
+       start while it is invalid are discarded. A synchronized "core running"
+       level makes the fabric resend on its rise and after ``hresetn``. The
+       held data is never cleared asynchronously.
+     - core_reset, resets, and the four-state simulation after reset (no X on
+       ``pix_ready``, ``fm_valid`` or ``fm_addr``)
+   * - DR-5
+     - A synchronizer on ``hresetn`` lost the first AHB transfers. The master
+       may start in the first cycle after release, but the slave stayed in
+       reset for two more cycles, so a write to CTRL completed with OKAY and
+       was dropped.
+     - High
+     - ``hresetn`` drives the fabric flops directly, and its release is timed
+       by recovery and removal checks.
+     - ahb (write to CTRL in the first ``hclk`` cycle after release, read of
+       ROW_WIDTH in the second), resets
+   * - DR-6
+     - Status crossings invented events under a reset of one side. After an
+       error was raised and cleared, ``hresetn`` alone reset the
+       synchronizer's reference while the core's toggle stayed 1, and STATUS
+       bit 8 set itself three cycles later. ``rst_n`` alone flipped the toggle
+       back. A Gray-coded FRAME_COUNT cleared by ``rst_n`` changed three bits
+       at once.
+     - Medium
+     - STATUS and FRAME_COUNT live in the ``hclk`` domain, and events cross
+       as four-phase request and acknowledge, so a reset can drop an event but
+       never create one.
+     - events (each reset alone at minimum length in every cycle of an event
+       crossing, STATUS and FRAME_COUNT read in every ``hclk`` cycle)
+   * - DR-7
+     - The outline goal was written on the L, which the sign-off command does
+       not measure. It reads the die and core as rectangles, so a 1,995 um box
+       reports 3.98 mm2 and 39% utilization, and a goal of 2.98 mm2 could
+       never pass.
+     - High
+     - The locked goal is the die area of the bounding box. The project's
+       floorplan check measures the 52% over the L and fails on any cell,
+       wire, pin or fill in the north-east quarter.
+     - placement run, floorplan check (on every placed and final DEF, and
+       seen to fail once on a layout with a cell in the quarter)
+   * - DR-8
+     - The outline formula counted one SRAM instead of six.
+       (650,000 + 150,102) / 0.52 um2 gives a 1,432 um box whose 716 um
+       quarters cannot hold a 784.48 um SRAM.
+     - Medium
+     - The L's area is (cell area + 6 x 150,102.4 um2) / 0.52, and each
+       quarter is at least 1,000 um wide.
+     - floorplan check (macro area 900,614 um2, every SRAM in its region)
+   * - DR-9
+     - The west leg could not hold four SRAM strips, two routable channels
+       and the transform. With the SRAMs against its east side, the 212 wires
+       of each channel leave by its west end and need about 70 um, which left
+       72 um for a transform that needs about 81 um.
+     - Medium
+     - The transform moves to the north edge of the west half of the south
+       leg, each channel is at least 80 um wide, and the box may be taller
+       than wide.
+     - placement run (through global route, overflow in the west-leg
+       channels), floorplan check (channel widths)
+   * - DR-10
+     - A free-running slot counter let a row SRAM read meet a write. At full
+       rate, with the slot grid seven cycles behind the completion of a row
+       pair, the read of block 134 of row pair r fell in the same cycle as the
+       first write of row pair r+2 into the same single-port SRAM, in every
+       row pair.
+     - Medium
+     - The slots of each row pair are timed from its own completion.
+     - phases (full-rate frames started at each of the eight slot phases),
+       RTL assertion that no row SRAM is read and written in one cycle
+   * - SR-1
+     - The hold protected only the undrained half of a packed-line SRAM. With
+       ``fm_ready`` low after 20 beats, word 0 of the next row pair lands on
+       addresses already drained while the drain still reads the rest of the
+       same single-port SRAM, so the SRAM is read and written in one cycle.
+     - High
+     - The pipeline holds until the drain has read the whole previous row
+       pair from the target SRAM.
+     - backpressure, RTL assertion that no packed-line SRAM is read and
+       written in one cycle
+   * - SR-2
+     - The promised read window of one row-pair time is too long. At
+       166 Mpixel/s and a width of 1,080 a row pair takes 1,561 core cycles,
+       but the first beat of a row pair can leave about 1,390 cycles after its
+       last pixel.
+     - High
+     - The window is W core cycles after the last accepted pixel pair of the
+       row pair, which holds at every input rate.
+     - rate166
+   * - SR-3
+     - The row-pair tag was still taken from the live registers. A ROW_WIDTH
+       write in mid frame, or ``hresetn`` alone returning it to 1,080, changed
+       the rows of the frame in progress.
+     - High
+     - Width and height are latched together with the enable at the accepted
+       ``pix_sof``, and every row pair of the frame uses them.
+     - fabric_reset, ahb
+   * - SR-4
+     - The encoder could not tell when a frame was complete, so FRAME_COUNT
+       and the error for a long frame had no defined trigger.
+     - Medium
+     - FRAME_HEIGHT (0x010) is latched at ``pix_sof``, and a frame completes
+       when the last beat of its final row pair is accepted.
+     - height
+   * - SR-5
+     - A fabric reset could make an old event appear again. The core's
+       request was still high after the fabric had acknowledged it and was
+       then reset, so the fabric took the same request as a new event.
+     - Medium
+     - While the synchronized ``hresetn`` is low in the ``clk`` domain, the
+       core clears its event requests and pending events and raises none. The
+       minimum reset length lets the core see the reset.
+     - events
+
+3. Recomputed Budgets
+=====================
+
+The review recomputed the figures below, which the design now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - SRAM clock to DOUT, slow corner
+     - 6.42 to 6.73 ns
+   * - Left for the wire to the capture register after derate, uncertainty
+       and scan-flop setup
+     - about 0.85 ns
+   * - SRAM input hold requirement, slow and fast corner
+     - 1.06 ns and 0.41 ns
+   * - Early tap of the SRAM clock pins
+     - about 0.8 ns
+   * - Register-file read, entry flop to evaluator input register
+     - 3.3 to 3.5 ns (estimate)
+   * - Core scan chains
+     - 8 chains of about 750 flops
