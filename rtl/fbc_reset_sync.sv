@@ -1,0 +1,29 @@
+// ============================================================================
+// fbc_reset_sync.sv : asynchronous assert, synchronous release reset
+// ============================================================================
+
+module fbc_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // In scan shift the tester drives the reset pin directly, so the
+  // synchronizer is bypassed and its flops can sit in a chain.
+  assign rst_n = scan_mode ? arst_n : stage2_q;
+
+endmodule
