@@ -1,0 +1,76 @@
+# ============================================================================
+# synth.tcl : flat synthesis of thebe_fbc at the slow corner
+# ============================================================================
+
+lassign $argv out_dir threads sdc_file
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Scan flops are swapped in after the floorplan and lgcp has no test enable.
+# Tri-state, delay, fill, decap, antenna and keeper cells are for layout only.
+set dont_use {
+    sg13g2_sdf*
+    sg13g2_lgcp_1
+    sg13g2_dl*
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+    sg13g2_sighold
+    sg13g2_antennanp
+    sg13g2_decap_*
+    sg13g2_fill_*
+    sg13g2_IOPad*
+}
+
+read_liberty -dont_use $dont_use $cell_lib
+read_liberty $sram_lib
+
+read_lef -tech    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Design rules and register policy
+# ----------------------------------------------------------------------------
+
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_flatten_separator .
+set_reset_inputs {rst_n hresetn}
+
+read_rtl -top thebe_fbc {*}$rtl_files
+link_design thebe_fbc
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ----------------------------------------------------------------------------
+# Clock gating and synthesis
+# ----------------------------------------------------------------------------
+
+set_clock_gating -cells sg13g2_slgcp_1
+set_tie_cells -per_port
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/thebe_fbc.v
+write_register_record -flat $out_dir/registers.tsv
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_results                          > $out_dir/results.rpt
+report_cell_usage -flat                 > $out_dir/cells.rpt
+report_design_area                      > $out_dir/area.rpt
+report_checks -path_count 20 -digits 3  > $out_dir/paths.rpt
+report_worst_slack -max -digits 3       > $out_dir/slack.rpt
