@@ -57,7 +57,7 @@ fix now in the design and the test or run that covers it.
        a core reset changed the sequence, and frame memory doubled to
        41.5 Mbit.
      - High
-     - ``fm_addr`` is row pair x 135 + column in every frame, with one frame
+     - ``fm_addr`` is row pair x 135 + column in all frames, with one frame
        buffer of 162,000 words and a read window stated at the port.
      - frames (with a frame-memory model of 162,000 words that fails on any
        address beyond it), core_reset, rate166
@@ -108,7 +108,7 @@ fix now in the design and the test or run that covers it.
        as four-phase request and acknowledge, so a reset can drop an event but
        never create one.
      - events (each reset alone at minimum length in every cycle of an event
-       crossing, STATUS and FRAME_COUNT read in every ``hclk`` cycle)
+       crossing, STATUS and FRAME_COUNT read in each ``hclk`` cycle)
    * - DR-7
      - The outline goal was written on the L, which the sign-off command does
        not measure. It reads the die and core as rectangles, so a 1,995 um box
@@ -118,7 +118,7 @@ fix now in the design and the test or run that covers it.
      - The locked goal is the die area of the bounding box. The project's
        floorplan check measures the 52% over the L and fails on any cell,
        wire, pin or fill in the north-east quarter.
-     - placement run, floorplan check (on every placed and final DEF, and
+     - placement run, floorplan check (on each placed and final DEF, and
        seen to fail once on a layout with a cell in the quarter)
    * - DR-8
      - The outline formula counted one SRAM instead of six.
@@ -143,10 +143,11 @@ fix now in the design and the test or run that covers it.
      - A free-running slot counter let a row SRAM read meet a write. At full
        rate, with the slot grid seven cycles behind the completion of a row
        pair, the read of block 134 of row pair r fell in the same cycle as the
-       first write of row pair r+2 into the same single-port SRAM, in every
+       first write of row pair r+2 into the same single-port SRAM, in each
        row pair.
      - Medium
-     - The slots of each row pair are timed from its own completion.
+     - The slots of each row pair are timed from the completion of that row
+       pair.
      - phases (full-rate frames started at each of the eight slot phases),
        RTL assertion that no row SRAM is read and written in one cycle
    * - SR-1
@@ -166,7 +167,7 @@ fix now in the design and the test or run that covers it.
        last pixel.
      - High
      - The window is W core cycles after the last accepted pixel pair of the
-       row pair, which holds at every input rate.
+       row pair, which holds at any input rate.
      - rate166
    * - SR-3
      - The row-pair tag was still taken from the live registers. A ROW_WIDTH

@@ -158,7 +158,7 @@ reset, leaves the rows of an older frame below the last row pair written.
 ========
 
 The block has the supply pins ``VDD`` and ``VSS`` as vertical straps on
-TopMetal1. The chip feeds them from its own TopMetal2 straps, which cross the
+TopMetal1. The chip feeds them from its TopMetal2 straps, which cross the
 block from west to east, and places the TopMetal2 to TopMetal1 vias at every
 crossing of a strap with a pin of the same net. The block assumes one
 TopMetal2 strap of each net every 100 um over the whole L. The chip's

@@ -11,7 +11,7 @@ Thebe-FBC Interface
 
 ``thebe_fbc`` is the frame-buffer compression encoder of the display driver.
 It takes RGB888 pixels two per core clock cycle on a valid/ready stream, codes
-every 8x2 block of a frame into one 128-bit word and writes the words to frame
+each 8x2 block of a frame into one 128-bit word and writes the words to frame
 memory, so that block (row pair r, column c) always lands at the same address.
 A 32-bit AHB-Lite slave on a separate fabric clock holds the enable, the frame
 size and the status. The coding itself (colour transform, lifting, rounding,
@@ -19,14 +19,14 @@ level table and word layout) is fixed bit-exactly by the Thebe-FBC
 specification and is not repeated here.
 
 The parameter ``NUM_EVALUATORS`` (default 8, legal 4 to 16) sets the size of the
-level search. It changes nothing that can be seen at the ports: the words and
-the throughput are the same for every legal value.
+level search. It changes nothing that can be seen at the ports, because the
+words and the throughput are the same for all legal values.
 
 2. Ports
 ========
 
-The block has the ports below. Every output is driven straight from a
-register. The clock column names the clock on which a port is sampled or
+The block has the ports below. All outputs are driven straight from
+registers. The clock column names the clock on which a port is sampled or
 driven.
 
 .. list-table::
@@ -164,7 +164,7 @@ driven.
      - in
      - 1
      - both
-     - Scan shift enable, also the test enable of every clock gate
+     - Scan shift enable, also the test enable of the clock gates
    * - ``scan_in``
      - in
      - 9
@@ -212,7 +212,7 @@ The pair is packed into ``pix_data`` as follows.
 
 ``pix_ready`` comes from a register and is backed by a two-entry skid buffer,
 so the source needs no look-ahead. With ``fm_ready`` held at 1, ``pix_ready``
-stays at 1 at the full rate of one pair per cycle, and one block leaves every
+stays at 1 at the full rate of one pair per cycle, and one block leaves per
 8 ``clk`` cycles on average. ``pix_ready`` is 0 in two cases:
 
 * while the core reset is asserted, and for at least the two cycles of its
@@ -227,7 +227,7 @@ stays at 1 at the full rate of one pair per cycle, and one block leaves every
 
 A frame starts at an accepted pair with ``pix_sof`` = 1. At that pair the core
 latches the enable, the row width W and the frame height H together from its
-copy of CTRL, ROW_WIDTH and FRAME_HEIGHT. Every row boundary, row pair and the
+copy of CTRL, ROW_WIDTH and FRAME_HEIGHT. The row boundaries, the row pairs and the
 end of the frame follow only from these latched values. Row pair r consists of
 rows 2r (top) and 2r+1 (bottom), a frame has H/2 row pairs, and the frame ends
 with the last pixel of row H-1.
@@ -278,7 +278,7 @@ Each case below sets the frame error (STATUS bit 9).
      - Dropped
    * - ``pix_sof`` on a pair that is not the first of a row pair (a row pair
        is partly received)
-     - The incomplete row pair is dropped and never encoded. Row pairs already
+     - The incomplete row pair is dropped without being encoded. Row pairs already
        complete are encoded and written. The old frame is not counted in
        FRAME_COUNT. The new frame starts with this pair.
    * - ``pix_sof`` at a row-pair boundary before row H-1 was received
@@ -310,17 +310,17 @@ The address of block (row pair r, column c) is
 
    ``fm_addr`` = r x 135 + c
 
-in every frame and for every row width. Frame memory therefore needs 162,000
+in all frames and for all row widths. Frame memory therefore needs 162,000
 words for a frame of 2,400 rows, and no address above 161,999 is written.
 Beats of a row pair leave in column order, and row pairs leave in order.
-``fm_last`` is 1 on the beat of column W/8-1 and 0 on every other beat.
+``fm_last`` is 1 on the beat of column W/8-1 and 0 on the other beats.
 
 4.3 Read Window
 ---------------
 
-Every beat of row pair r is offered at least W ``clk`` cycles after the last
+A beat of row pair r is offered at least W ``clk`` cycles after the last
 pair of row pair r was accepted at the pixel input, where W is the frame's
-latched row width. The window holds at every input rate and under any
+latched row width. The window holds at any input rate and under any
 back-pressure. The overdrive stage relies on it to read block (r, c) of the
 previous frame before it is overwritten (see the integration notes).
 
@@ -330,7 +330,7 @@ previous frame before it is overwritten (see the integration notes).
 While ``fm_ready`` is 0 the packed words collect in the packed-line SRAMs. When
 the SRAM that the next row pair needs still holds words not yet sent, the
 encoder pipeline stops, the row SRAMs fill and ``pix_ready`` falls. No beat is
-lost or reordered, and every beat still keeps the read window of section 4.3.
+lost or reordered, and the read window of section 4.3 still holds.
 
 5. Register Slave
 =================
@@ -408,7 +408,7 @@ ignore writes.
 
 CTRL, ROW_WIDTH and FRAME_HEIGHT hold the value written, legal or not, and
 read it back at once. Their values are sent to the core together in one
-transfer between the clocks after every write, and the core uses them from
+transfer between the clocks after each write, and the core uses them from
 the next accepted ``pix_sof`` on (section 3.2). A write whose data phase
 ends at least 16 ``hclk`` cycles (320 ns) before that pair is accepted is
 always in effect for the frame. A write closer to it takes effect at that
@@ -449,7 +449,7 @@ table below gives what each reset does at the ports.
      - Effect
    * - ``rst_n`` alone
      - ``pix_ready`` = 0 and ``fm_valid`` = 0 while the core is in reset. The
-       frame in progress, every block in flight and every beat not yet
+       frame in progress, the blocks in flight and the beats not yet
        accepted are dropped. The core's copy of the configuration is cleared
        and marked invalid, and frames that start before the fabric has sent it
        again are discarded without error. The fabric resends it once the core
@@ -457,23 +457,23 @@ table below gives what each reset does at the ports.
        working.
    * - ``hresetn`` alone
      - ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 while the slave is in
-       reset, and every register returns to its reset value. A transfer in the
+       reset, and the registers return to their reset values. A transfer in the
        first ``hclk`` cycle after ``hresetn`` rises is accepted. The fabric then
        sends the reset values to the core once. The frame in progress keeps its
        latched values and completes. Because CTRL.enable resets to 0, the
        frames that start after the transfer are discarded until software
        enables the core again.
    * - Both
-     - Both rows above apply. After release the configuration is sent once,
-       and the first frame after an enable is encoded.
+     - Both rows above apply. After release the fabric sends the reset
+       values once, and frames are encoded after software sets the enable.
 
-An event that is crossing when either side is reset can be lost. A reset never
-creates an event: while the fabric reset is asserted, as seen in the ``clk``
-domain, the core clears its event requests and pending events and raises no
-new one.
+An event that is crossing when either side is reset can be lost. A reset does
+not create an event, because the core clears its event requests and pending
+events and raises no new one while the fabric reset, as seen in the ``clk``
+domain, is asserted.
 
-Every control output (``pix_ready``, ``fm_valid``, ``fm_last``,
-``ahb_hreadyout``, ``ahb_hresp``) is known while its reset is asserted,
+The control outputs (``pix_ready``, ``fm_valid``, ``fm_last``,
+``ahb_hreadyout``, ``ahb_hresp``) are known while their reset is asserted,
 without a clock edge.
 
 7. Scan
@@ -482,7 +482,7 @@ without a clock edge.
 The netlist contains nine scan chains. Chains 0 to 7 are clocked by ``clk``
 and chain 8 by ``hclk``, and both clocks shift at 25 MHz. ``scan_mode`` = 1
 bypasses the core reset synchronizers, so the tester drives the core reset
-from ``rst_n``. ``scan_en`` = 1 selects shift and enables every clock gate.
+from ``rst_n``. ``scan_en`` = 1 selects shift and enables all clock gates.
 The chains are stitched after placement, so in the RTL ``scan_in`` is unread
 and ``scan_out`` is tied to 0.
 
