@@ -1,0 +1,152 @@
+# ============================================================================
+# floorplan.tcl : L outline, SRAM strips, blockages and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] stage.tcl]
+file mkdir $BUILD_DIR
+set_thread_count $NUM_THREADS
+
+read_kit_views
+read_verilog $NETLIST
+link_design $DESIGN
+read_sdc $SDC_FUNC
+source $RC_FILE
+
+# ----------------------------------------------------------------------------
+# Outline and rows
+# ----------------------------------------------------------------------------
+set center_x [expr {$DIE_WIDTH / 2.0}]
+set center_y [expr {$DIE_HEIGHT / 2.0}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $DIE_WIDTH $DIE_HEIGHT] \
+  -core_area [list $CORE_MARGIN $CORE_MARGIN \
+                   [expr {$DIE_WIDTH - $CORE_MARGIN}] [expr {$DIE_HEIGHT - $CORE_MARGIN}]] \
+  -site $SITE
+
+foreach layer $TRACK_LAYERS {
+  make_tracks $layer -x_offset 0 -x_pitch $TRACK_PITCH_X -y_offset 0 -y_pitch $TRACK_PITCH_Y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# North-east quarter keep-out
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set ne_x  [expr {round($center_x * $dbu)}]
+set ne_y  [expr {round($center_y * $dbu)}]
+set top_x [expr {round($DIE_WIDTH * $dbu)}]
+set top_y [expr {round($DIE_HEIGHT * $dbu)}]
+
+odb::dbBlockage_create $block $ne_x $ne_y $top_x $top_y
+foreach layer_name $BLOCKED_LAYERS {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $ne_x $ne_y $top_x $top_y
+}
+
+# Rows reaching into the quarter are shortened to end at x = W/2, so that no
+# follow-pin rail or filler can land there.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $ne_y || [$box xMax] <= $ne_x} {
+    continue
+  }
+  set site        [$row getSite]
+  set site_width  [$site getWidth]
+  set origin      [$row getOrigin]
+  set row_x       [lindex $origin 0]
+  set row_y       [lindex $origin 1]
+  set orient      [$row getOrient]
+  set name        [$row getName]
+  set sites       [expr {($ne_x - $row_x) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $site_width
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Row SRAMs (west leg)
+# ----------------------------------------------------------------------------
+set core      [$block getCoreArea]
+set row_x     [expr {$center_x - $ROW_SRAM_EAST_GAP - $SRAM_WIDTH}]
+set leg_top   [expr {double([$core yMax]) / $dbu}]
+set channel   [expr {($leg_top - $center_y - 4 * $SRAM_HEIGHT - $ROW_PAIR_GAP) / 2.0}]
+if {$channel < $MIN_CHANNEL} {
+  error "row SRAM channel of $channel um is below $MIN_CHANNEL um; the west leg is too short"
+}
+set pixel_column [expr {$row_x - double([$core xMin]) / $dbu}]
+if {$pixel_column < $MIN_PIXEL_COLUMN} {
+  error "pixel column of $pixel_column um is below $MIN_PIXEL_COLUMN um"
+}
+
+set pair_0_top [expr {$leg_top - $SRAM_HEIGHT}]
+set pair_0_bot [expr {$pair_0_top - $channel - $SRAM_HEIGHT}]
+set pair_1_top [expr {$pair_0_bot - $ROW_PAIR_GAP - $SRAM_HEIGHT}]
+set pair_1_bot [expr {$pair_1_top - $channel - $SRAM_HEIGHT}]
+
+set placements [list \
+  u_row_sram_0  $row_x $pair_0_top R0 \
+  u_row_sram_1  $row_x $pair_0_bot MX \
+  u_row_sram_2  $row_x $pair_1_top R0 \
+  u_row_sram_3  $row_x $pair_1_bot MX]
+
+# ----------------------------------------------------------------------------
+# Packed-line SRAMs (south leg, east half)
+# ----------------------------------------------------------------------------
+set line_x   [expr {$center_x + $LINE_SRAM_WEST_SPACE}]
+set line_top [expr {$center_y - $SRAM_HEIGHT}]
+set line_bot [expr {$line_top - $LINE_CHANNEL - $SRAM_HEIGHT}]
+
+lappend placements \
+  u_line_sram_0 $line_x $line_top R0 \
+  u_line_sram_1 $line_x $line_bot MX
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+foreach {wrapper x y orient} $placements {
+  set matches [find_instances "*${wrapper}?u_macro"]
+  if {[llength $matches] != 1} {
+    error "expected one SRAM for $wrapper, found [llength $matches]"
+  }
+  set inst [lindex $matches 0]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts [format "%-40s %9.2f %9.2f %s" [$inst getName] $x $y $orient]
+}
+
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set margin $PIN_EDGE_MARGIN
+set_io_pin_constraint -pin_names [port_names $PINS_WEST] \
+  -region "left:[expr {$center_y + $margin}]-[expr {$DIE_HEIGHT - $margin}]"
+set_io_pin_constraint -pin_names [port_names $PINS_EAST_SOUTH] \
+  -region "right:$margin-[expr {$center_y - $margin}]"
+set_io_pin_constraint -pin_names [port_names $PINS_SOUTH_WEST] \
+  -region "bottom:$margin-[expr {$center_x - $margin}]"
+set_io_pin_constraint -pin_names [port_names $PINS_SOUTH_EAST] \
+  -region "bottom:[expr {$center_x + $margin}]-[expr {$DIE_WIDTH - $margin}]"
+
+place_pins \
+  -hor_layers $PIN_LAYER_HOR \
+  -ver_layers $PIN_LAYER_VER \
+  -exclude "top:0-$DIE_WIDTH" \
+  -exclude "right:$center_y-$DIE_HEIGHT"
+
+save_stage 1_floorplan

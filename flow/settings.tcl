@@ -1,0 +1,154 @@
+# ============================================================================
+# settings.tcl : layout settings and environment interface
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Environment
+# ----------------------------------------------------------------------------
+# The make include runs every stage script with these environment variables.
+# Each has a default, so a stage can also be run by hand from the repository
+# root.
+#
+#   Variable      Default                          Meaning
+#   BUILD_DIR     build/layout                     stage databases, DEFs, reports
+#   NETLIST       build/synth/thebe_fbc.v          synthesized netlist
+#   SDC_FUNC      constraints/thebe_fbc_func.sdc   functional-mode constraints
+#   NUM_THREADS   4                                threads for every stage
+#   DIE_WIDTH     2000                             bounding box width (um)
+#   DIE_HEIGHT    2000                             bounding box height (um)
+#   PDK_ROOT      /opt/pdk                         kit installation
+#   FLOW_HOME     /opt/orfs/flow                   only for the platform RC file
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set FLOW_DIR    [file dirname [file normalize [info script]]]
+set REPO_DIR    [file dirname $FLOW_DIR]
+set BUILD_DIR   [setting_from_env BUILD_DIR   $REPO_DIR/build/layout]
+set NETLIST     [setting_from_env NETLIST     $REPO_DIR/build/synth/thebe_fbc.v]
+set SDC_FUNC    [setting_from_env SDC_FUNC    $REPO_DIR/constraints/thebe_fbc_func.sdc]
+set NUM_THREADS [setting_from_env NUM_THREADS 4]
+set PDK_ROOT    [setting_from_env PDK_ROOT    /opt/pdk]
+set FLOW_HOME   [setting_from_env FLOW_HOME   /opt/orfs/flow]
+set DESIGN      thebe_fbc
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set KIT_REF     $PDK_ROOT/ihp-sg13g2/libs.ref
+set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set TECH_LEF    $KIT_REF/sg13g2_stdcell/lef/sg13g2_tech.lef
+set CELL_LEF    $KIT_REF/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set SRAM_LEF    $KIT_REF/sg13g2_sram/lef/$SRAM_MASTER.lef
+set LEF_FILES   [list $TECH_LEF $CELL_LEF $SRAM_LEF]
+
+set LIB_SLOW    [list \
+  $KIT_REF/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $KIT_REF/sg13g2_sram/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
+set RC_FILE     $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
+
+set SITE        CoreSite
+set DONT_USE    {sg13g2_lgcp_1 sg13g2_sighold}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The box is W x H and the north-east quarter (x > W/2, y > H/2) belongs to
+# the neighbouring block, so the block itself is the L around it.
+set DIE_WIDTH   [setting_from_env DIE_WIDTH  2000]
+set DIE_HEIGHT  [setting_from_env DIE_HEIGHT 2000]
+set CORE_MARGIN 10.0
+
+set SRAM_WIDTH    784.48
+set SRAM_HEIGHT   191.34
+set MACRO_AREA    900614.4
+set MIN_CHANNEL   80.0
+set MACRO_HALO    2.0
+
+# Row SRAMs stand against the east side of the west leg, which leaves a
+# pixel input column of W/2 - 784.48 - 5 um (210.5 um at W = 2000) along the
+# west edge. Both pairs share the leg's height, so each channel is
+# (H/2 - 10 - 4 x 191.34 - 4) / 2 (110.3 um at H = 2000).
+set ROW_SRAM_EAST_GAP 5.0
+set ROW_PAIR_GAP      4.0
+set LINE_CHANNEL      90.72
+
+# Utilization of cells and SRAMs over the L. Synthesis area sets 52% at RTL
+# freeze, and scan flops and repair buffers add up to eight points later.
+set UTIL_TARGET   0.52
+set UTIL_MIN      0.48
+set UTIL_MAX      0.60
+
+# Row SRAMs: two facing pairs against the east side of the west leg.
+# Packed-line SRAMs: one facing pair in the north part of the south leg's
+# east half. The upper macro of a pair is R0 (pins down), the lower MX.
+set ROW_SRAMS  {u_row_sram_0 u_row_sram_1 u_row_sram_2 u_row_sram_3}
+set LINE_SRAMS {u_line_sram_0 u_line_sram_1}
+set LINE_SRAM_WEST_SPACE 110.0
+set MIN_PIXEL_COLUMN     200.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set PIN_LAYER_HOR Metal3
+set PIN_LAYER_VER Metal2
+set PIN_EDGE_MARGIN 60.0
+
+set PINS_WEST        {pix_*}
+set PINS_EAST_SOUTH  {fm_*}
+set PINS_SOUTH_WEST  {clk rst_n scan_*}
+set PINS_SOUTH_EAST  {hclk hresetn ahb_*}
+
+# ----------------------------------------------------------------------------
+# Routing layers and tracks
+# ----------------------------------------------------------------------------
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set TRACK_LAYERS      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set TRACK_PITCH_X     0.48
+set TRACK_PITCH_Y     0.42
+set BLOCKED_LAYERS    {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set RAIL_WIDTH        0.44
+set M5_STRAP_WIDTH    1.8
+set M5_STRAP_PITCH    75.6
+set M5_STRAP_OFFSET   9.45
+set TM1_STRAP_WIDTH   4.0
+set TM1_STRAP_SPACING 4.0
+set TM1_STRAP_PITCH   100.0
+set TM1_STRAP_OFFSET  20.0
+set SRAM_M5_WIDTH     2.4
+set SRAM_M5_PITCH     38.0
+set SRAM_M5_OFFSET    12.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Plain flop to scan twin. Pin names match apart from SCD and SCE.
+set SCAN_CELL_MAP {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set CLOCK_GATE_MASTER sg13g2_slgcp_1
+set SCAN_ENABLE_PORT  scan_en
+set CORE_CHAINS       8
+set CORE_CLOCK        clk
+set FABRIC_CLOCK      hclk
+set SYNC_FIRST_STAGE  stage1_q
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set PLACE_DENSITY     0.62
+set MAX_FANOUT        8
+set PLACE_SEED        1
