@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and sign-off of thebe_fbc
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS ?= 4
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD     := build
+STAMPS    := $(BUILD)/stamps
+SYNTH     := $(BUILD)/synth
+LAYOUT    := $(BUILD)/layout
+CONFIG    := signoff/thebe_fbc.toml
+RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func.sdc
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: all synth floorplan place check equiv early ci ci-front signoff clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so stages rerun on new content and never on a new date alone.
+# $(1) stamp name, $(2) input files
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE $(2)
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH)/thebe_fbc.v
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk))
+
+$(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	$(call run_synthesis,$(SYNTH),$(SDC_FUNC),$(RTL_FILES))
+	@cat $(SYNTH)/results.rpt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+export BUILD_DIR   := $(CURDIR)/$(LAYOUT)
+export NETLIST     := $(CURDIR)/$(SYNTH)/thebe_fbc.v
+export NUM_THREADS := $(THREADS)
+
+LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl
+
+# $(1) stage, $(2) script, $(3) input file
+define layout_stage
+$(call content_stamp,$(1),$(3) $(LAYOUT_COMMON) flow/$(2).tcl)
+
+$(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
+	mkdir -p $(LAYOUT)
+	$$(call run_layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC)))
+$(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
+$(eval $(call layout_stage,3_grid,grid,$(LAYOUT)/2_scan.odb))
+$(eval $(call layout_stage,4_global,global_place,$(LAYOUT)/3_grid.odb))
+$(eval $(call layout_stage,5_stitch,stitch,$(LAYOUT)/4_global.odb))
+$(eval $(call layout_stage,6_place,detail_place,$(LAYOUT)/5_stitch.odb))
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+
+place: $(LAYOUT)/6_place.odb $(LAYOUT)/6_place.png
+
+# The picture is drawn by the open tool, which reads the stage's DEF.
+$(LAYOUT)/6_place.png: $(LAYOUT)/6_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_place \
+	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check: $(LAYOUT)/6_place.odb
+	tclsh scripts/check_floorplan.tcl $(LAYOUT)/6_place.def
+
+$(LAYOUT)/6_place.v: $(LAYOUT)/6_place.odb
+	$(call write_layout_netlist,$<,$@)
+
+$(eval $(call content_stamp,equiv,$(RTL_FILES) $(LAYOUT)/6_place.v tools/equiv.yaml tools/flow.mk))
+
+equiv: $(BUILD)/equiv/verdict.txt
+
+$(BUILD)/equiv/verdict.txt: $(STAMPS)/equiv.sha256
+	$(call run_equivalence,$(BUILD)/equiv,$(RTL_FILES),$(LAYOUT)/6_place.v,$(SYNTH)/stages)
+
+early: $(LAYOUT)/6_place.odb
+	signoff run $(CONFIG) --early $(LAYOUT)/6_place.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-front:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+CI_STEPS := ci-front synth place check equiv early
+
+# Every step runs even after a failure, so one run reports all of them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: place
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff
