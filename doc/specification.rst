@@ -1,0 +1,862 @@
+.. ============================================================================
+.. specification.rst : design, coding, schedule, floorplan and clocking
+.. ============================================================================
+
+===========================
+Thebe-FBC Specification
+===========================
+
+1. Design
+=========
+
+``thebe_fbc`` is the frame-buffer compression encoder of the display driver.
+It takes RGB888 pixels two per ``clk`` cycle, collects a row pair in SRAM and
+cuts it into blocks of 8 x 2 pixels. Each block is converted to YCoCg-R, lifted
+by an integer Haar transform into 48 coefficients and coded into one 128-bit
+word at the finest of 16 precision levels that fits. A 384-bit block therefore
+becomes a 128-bit word (3:1). The words of a row pair are collected in a
+packed-line SRAM and written to frame memory, where block (row pair r, column
+c) lands at address r x 135 + c in every frame. A 32-bit AHB-Lite slave on its
+own clock holds the enable, the frame size and the status.
+
+The block is one flat macro on IHP SG13G2 with six 512 x 64 single-port SRAMs.
+``NUM_EVALUATORS`` (E, default 8, legal 4 to 16) is its only sizing parameter.
+It changes the area and nothing that is seen at the ports.
+
+The top level contains the units below, in the order of the data flow. One module is
+kept per file, and every kit cell is reached through a wrapper
+(``fbc_sram_512x64``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``).
+
+=============  ====================  ==================================================
+Instance       Module                Function
+=============  ====================  ==================================================
+u_pixel_in     fbc_pixel_in          Skid buffer, frame and row counters, row-pair tag
+u_row_buffer   fbc_row_buffer        Four row SRAMs in two pairs, block sequencer
+u_code_core    fbc_code_core         Transform, register file, evaluators, search, packer
+u_line_store   fbc_line_store        Two packed-line SRAMs, hold, drain FIFO
+u_ahb_regs     fbc_ahb_regs          AHB-Lite registers in the ``hclk`` domain
+u_cdc          fbc_cdc               Configuration handshake, status crossings
+=============  ====================  ==================================================
+
+Inside ``u_code_core`` the transform (``u_transform``) writes each block as six
+entries of the register file (``u_regfile``, 18 entries of 88 bits, two write
+and four read ports). Read ports 0 and 1 feed the E level evaluators
+(``gen_eval[k].u_eval``), which the level search (``u_search``) runs in two
+rounds. Read ports 2 and 3 feed the packer (``u_packer``), which rounds the
+block at the chosen level and packs the word.
+
+2. Clocks, Modes and Resets
+===========================
+
+2.1 Clocks and Modes
+--------------------
+
+The design has two asynchronous clocks and two modes, as the table below
+gives. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` and ``scan_en``
+are 1, and every chain shifts on its own domain's clock.
+
+=====  ===========================  ==========  ==========  ===========  ==========
+Clock  Use                          func        shift       Setup unc.   Hold unc.
+=====  ===========================  ==========  ==========  ===========  ==========
+clk    Pixels, coding, frame port   120 MHz     25 MHz      250 ps       50 ps
+hclk   AHB-Lite slave               50 MHz      25 MHz      600 ps       600 ps
+=====  ===========================  ==========  ==========  ===========  ==========
+
+Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% on-chip variation.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously.
+``rst_n`` is released through ``u_core_reset_sync`` (two stages on ``clk``)
+and becomes the core reset of every ``clk`` flop. ``hresetn`` drives every
+``hclk`` flop directly, because the AHB bus already releases it on an ``hclk``
+edge, and a transfer in the first ``hclk`` cycle after release is accepted.
+Its release is timed by recovery and removal checks. In the ``clk`` domain,
+``hresetn`` passes through ``u_fabric_reset_sync`` and becomes
+``fabric_rst_n_core``. With ``scan_mode`` = 1 both synchronizers are bypassed,
+so the tester owns the resets.
+
+The effect of each reset is given in the table below.
+
+==============  =====================================================================
+Reset           Effect
+==============  =====================================================================
+rst_n alone     Clears the slot pipeline, the row pairs and the frame in progress,
+                the drain and its FIFO (beats not yet accepted are lost). Clears the
+                core's configuration copy and marks it invalid. ``pix_ready`` and
+                ``fm_valid`` are 0 during reset. The registers are untouched.
+hresetn alone   Returns the registers to their reset values. The fabric then sends
+                its configuration once. The core keeps its valid copy until the new
+                one arrives, and the frame in progress keeps its latched values.
+Both            Both rows apply. The copy becomes valid when the fabric's first
+                transfer after release arrives.
+==============  =====================================================================
+
+Each reset must stay low for at least 4 ``hclk`` periods (80 ns). The bound
+comes from the slowest handshake that a reset must clear. A reset on one side
+clears that side's request, acknowledge and event flops at once, because it
+is asserted asynchronously in every domain that uses it. The other side sees
+the new level after at most three edges of its own clock (one to align, two
+synchronizer stages), and its acknowledge flop follows at the next edge. With
+``hclk`` as the slower clock this takes 4 x 20 ns = 80 ns. After that time no
+handshake holds a level that the reset has removed, and the fabric has
+certainly sampled the "core running" level low (section 8.3).
+
+3. Ports and Registers
+======================
+
+The ports are grouped by interface, and the prefix names the interface. Each
+group is placed on one edge of the L-shaped outline, as the table below gives.
+The full port list and the transfer rules are given in the Thebe-FBC
+Interface, sections 2 to 5. In ``shift`` every port has 10 ns at 25 MHz.
+
+==============  ========================================  ===================  ==========
+Interface       Ports                                     Edge                 I/O delay
+==============  ========================================  ===================  ==========
+Pixel input     pix_valid, pix_ready, pix_sof, pix_data   West                 3.3 ns
+Frame memory    fm_valid, fm_ready, fm_last, fm_addr,     East, south leg      4.2 ns
+                fm_data
+AHB-Lite        ahb_*                                     South                9.0 ns
+Clock, reset    clk, rst_n, hclk, hresetn                 South                2.0 ns
+Test            scan_mode, scan_en, scan_in, scan_out     South                2.0 ns
+==============  ========================================  ===================  ==========
+
+Every output is driven straight from a register. ``pix_data[23:0]`` holds the
+earlier pixel of a pair and ``pix_data[47:24]`` the later one, with R in bits
+23:16, G in 15:8 and B in 7:0 of each.
+
+The registers are given in the table below. Only word accesses are
+accepted. Any other ``hsize`` gets the two-cycle ERROR response (AMBA 3
+AHB-Lite Protocol Specification, section 5) and changes nothing. Unmapped offsets read as zero and ignore writes, and unused bits read
+as zero.
+
+======  ============  =======  =====================================================
+Offset  Name          Access   Fields
+======  ============  =======  =====================================================
+0x000   CTRL          RW       0 enable (reset 0)
+0x004   ROW_WIDTH     RW       10:0 pixels per row (reset 1080)
+0x008   STATUS        RO/W1C   0 busy (RO), 8 size error, 9 frame error (W1C, sticky)
+0x00C   FRAME_COUNT   RO       15:0 frames completed, wraps
+0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400)
+======  ============  =======  =====================================================
+
+A W1C write that meets a new event of the same bit in one ``hclk`` cycle
+leaves the bit set. FRAME_COUNT increments when the last beat of a frame's
+final row pair is accepted (``fm_valid``, ``fm_ready`` and ``fm_last`` at the
+frame's last row pair). Busy is 1 while the core holds a frame that has
+started and not completed, or any block or beat in flight.
+
+4. Frames and Row Pairs
+=======================
+
+4.1 Frame Start
+---------------
+
+A frame starts at an accepted pair with ``pix_sof`` = 1. At that pair the core
+latches CTRL.enable, the row width W and the frame height H together from its
+configuration copy. Register writes therefore take effect at the next frame
+start. W is legal when it is a multiple of 8 from 8 to 1080, and H when it is
+even and from 2 to 2400. The latched values decide the frame as follows, in
+the order of the table.
+
+=============================  ===========  ===========
+Condition at the first pair    Frame        STATUS
+=============================  ===========  ===========
+Configuration copy invalid     Discarded    none
+enable = 0                     Discarded    none
+W or H illegal                 Discarded    size error
+Otherwise                      Encoded      none
+=============================  ===========  ===========
+
+A discarded frame lasts until the next ``pix_sof``. Its pairs are accepted at
+the full rate and dropped, they are never written to a row SRAM, and they
+raise no frame error.
+
+4.2 Row-Pair Tag
+----------------
+
+Row pair r of a frame consists of rows 2r (top) and 2r+1 (bottom), and a frame
+has H/2 row pairs. Each row pair gets a tag at its first pixel: the row-pair
+index, the blocks per row (W/8) and whether it is the last row pair of the
+frame. Every later stage works from the tag and never from the registers, so
+a configuration change during a frame cannot reach a row pair in flight. Each
+block carries ``fbc_pkg::tag_t`` (row pair, column, last in row pair, last in
+frame) from its first row read to its packed-line write.
+
+4.3 Frame End and Errors
+------------------------
+
+A frame ends after the last pixel of row H-1. The cases below set the frame
+error (STATUS bit 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Pairs after a frame's end, before the next ``pix_sof``
+     - Dropped
+   * - Pairs after a core reset, before the first ``pix_sof``
+     - Dropped
+   * - ``pix_sof`` inside a row pair
+     - The incomplete row pair is dropped. Complete row pairs of the old frame
+       are still written. The old frame is not counted. The new frame starts
+       here.
+   * - ``pix_sof`` at a row-pair boundary before row H-1 (frame too short)
+     - Nothing is dropped. The old frame is not counted. The new frame starts
+       here.
+
+5. Coding
+=========
+
+The coding is bit-exact. ``model/thebe_fbc_model.py`` implements this section
+and section 6, and ``>>>`` below is an arithmetic shift right (floor).
+
+5.1 Block Geometry
+------------------
+
+Block (r, c) holds pixels 8c to 8c+7 of rows 2r and 2r+1. Row 2r is stored in
+row SRAM 2p and row 2r+1 in row SRAM 2p+1 of pair p = r mod 2. Pixel i of a
+row lies at bits [24(i mod 8)+23 : 24(i mod 8)] of the 192-bit group of block
+column c = i div 8, and the group is stored as three 64-bit words at addresses
+3c, 3c+1 and 3c+2 (word k holds group bits [64k+63 : 64k]).
+
+5.2 Colour Transform
+--------------------
+
+Each pixel is converted to reversible YCoCg-R (Malvar and Sullivan, see
+section 14):
+
+.. code-block:: text
+
+   Co = R - B
+   t  = B + (Co >>> 1)
+   Cg = G - t
+   Y  = t + (Cg >>> 1)
+
+Y and t lie in [0, 255], and Co and Cg in [-255, 255].
+
+5.3 Lifting
+-----------
+
+Each channel is lifted once vertically and three times horizontally with the
+integer S-transform (Calderbank and others, see section 14). For a
+column with top sample a and bottom sample b:
+
+.. code-block:: text
+
+   VH = a - b
+   VL = b + (VH >>> 1)
+
+Each vertical band (VL and VH) of each channel is then lifted on its eight
+samples x0 to x7:
+
+.. code-block:: text
+
+   level 1, i = 0..3:  H1[i] = x[2i] - x[2i+1]     L1[i] = x[2i+1] + (H1[i] >>> 1)
+   level 2, i = 0..1:  H2[i] = L1[2i] - L1[2i+1]   L2[i] = L1[2i+1] + (H2[i] >>> 1)
+   level 3:            H3    = L2[0] - L2[1]       DC    = L2[1] + (H3 >>> 1)
+
+Every low-pass step is a floor average, so L samples keep the range of their
+input. A difference at most doubles it. The largest range is therefore that
+of H1 on the chroma VH band, [-1020, 1020], and every coefficient fits 11-bit
+two's complement.
+
+5.4 Entries and Groups
+----------------------
+
+A block is held as six entries of eight coefficients. Entry e holds channel
+e div 2 (Y, Co, Cg) and band e mod 2 (0 for VL, 1 for VH), so the entries are
+Y-L, Y-H, Co-L, Co-H, Cg-L and Cg-H. Coefficient j of an entry is, in order,
+DC, H3, H2[0], H2[1], H1[0], H1[1], H1[2] and H1[3], and it is stored at bits
+[11j+10 : 11j] of the 88-bit entry. A block in register-file slot k (the
+block count since core reset, mod 3) uses entries 6k+e.
+
+The 48 coefficients form 12 groups of four. Group g holds coefficients
+4(g mod 2) to 4(g mod 2)+3 of entry g div 2.
+
+5.5 Level Table
+---------------
+
+Each coefficient belongs to one class. DC is coefficient 0 of an L entry, LH
+is coefficients 1 to 3 of an L entry, L1 is coefficients 4 to 7 of an L entry,
+and V is every coefficient of an H entry. The luma shift s of each class at
+each level is given in the table below, with level 15 the finest.
+
+=====  ===  ===  ===  ===
+Level  DC   LH   L1   V
+=====  ===  ===  ===  ===
+0      5    11   11   11
+1      4    11   11   11
+2      4    6    11   11
+3      3    6    11   11
+4      3    5    7    11
+5      3    5    6    8
+6      2    4    6    7
+7      2    4    5    6
+8      2    3    5    6
+9      1    3    4    5
+10     1    2    4    5
+11     1    2    3    4
+12     0    1    3    4
+13     0    1    2    3
+14     0    0    1    2
+15     0    0    0    0
+=====  ===  ===  ===  ===
+
+Chroma entries (2 to 5) use the luma shift for DC. Every other chroma class
+uses s' = 0 when s = 0 and s' = min(s+1, 11) otherwise.
+
+The table is monotone in every band. Each luma column falls or stays equal
+from level 0 to level 15, and the chroma rule is a non-decreasing function of
+s, so the chroma columns fall or stay equal too. Shift 11 drops a coefficient,
+because a coefficient of at most 1020 in magnitude gives 0 <= c + 1024 <
+2048.
+
+5.6 Rounding
+------------
+
+A coefficient c is rounded with shift s as
+
+.. code-block:: text
+
+   q = (c + (s > 0 ? 2^(s-1) : 0)) >>> s
+
+computed in at least 12 bits. q is c/2^s rounded half up, so q keeps the sign
+of c or becomes 0, and ``|q|`` never grows as s grows.
+
+5.7 Group Width and Fit
+-----------------------
+
+The width of a value v is 0 for v = 0, and otherwise the smallest n >= 1 with
+-2^(n-1) <= v <= 2^(n-1)-1. The shared exponent n_g of group g is the largest
+width of its four rounded coefficients. A level fits when every n_g <= 7 and
+the payload 4 x (n_0 + ... + n_11) <= 88 bits, that is, when the widths sum
+to at most 22. The chosen level is the finest level that fits.
+
+Fit is monotone in level. A coarser level has an equal or larger shift for
+every coefficient (section 5.5), hence an equal or smaller ``|q|`` of the same
+sign, hence an equal or smaller width in every group. A level that fails
+therefore never fits at any finer level.
+
+5.8 Worst Case of Level 0
+-------------------------
+
+Level 0 fits every block. Every LH, L1 and V coefficient has shift 11 at
+level 0, in luma and chroma, and rounds to 0. Only the DCs of the three L
+entries remain, with shift 5. The Y DC lies in [0, 255] and the Co and Cg DCs
+in [-255, 255], so q = (DC + 16) >>> 5 lies in [-8, 8] and its width is at
+most 5. Groups 0, 4 and 8 then have n_g <= 5 and all other groups 0, which
+gives a payload of at most 60 of 88 bits.
+
+The same argument holds up to level 3. There the DCs round to [-32, 32]
+(width <= 7), and H3 and H2 of the L entries round to [-4, 4] (width <= 4,
+shift 6 on a range of 255 in luma and shift 7 on 510 in chroma). The widths sum
+to at most 21, so level 3 fits every block and levels 0 to 2 are never chosen.
+The saturated block kept in the reference model (``LEVEL3_TOP``,
+``LEVEL3_BOTTOM``) needs 100 payload bits at level 4 and is coded at level 3.
+
+5.9 Word Layout
+---------------
+
+The 128-bit word is laid out as the table below gives.
+
+============  ==================================================================
+Bits          Content
+============  ==================================================================
+3:0           Chosen level
+4+3g+2:4+3g   n_g for g = 0 to 11 (bits 4 to 39)
+40 upward     Payload. For g = 0 to 11 and i = 0 to 3, q of coefficient
+              4(g mod 2)+i of entry g div 2, n_g bits two's complement, LSB
+              first at a running offset that grows by n_g
+above         0
+============  ==================================================================
+
+A group with n_g = 0 takes no payload bits.
+
+5.10 Frame-Memory Beat
+----------------------
+
+Each block leaves as one beat. ``fm_data`` is the word, ``fm_addr`` is
+r x 135 + c in every frame, and ``fm_last`` is 1 on the beat of column W/8-1.
+Beats of a row pair leave in column order and row pairs in order. A frame of
+2400 rows needs 1200 x 135 = 162,000 words, and the highest address is
+161,999 (18 bits).
+
+6. Level Search
+===============
+
+6.1 Two Rounds
+--------------
+
+The search tests levels in two rounds of E evaluators each. Each evaluator
+rounds the block at one level and reports whether it fits.
+
+* Round 1. For E >= 15, evaluator k (k < 15) tests level k+1 and the others
+  are idle. For E < 15, evaluator k tests level floor(16(k+1)/(E+1)), for k = 0
+  to E-1.
+* lo is the highest round-1 level that fits, or 0. hi is the lowest round-1
+  level above lo that fails, or 16.
+* Round 2. Evaluator k tests level lo+1+k if that is below hi, and is idle
+  otherwise.
+* The result is the highest round-2 level that fits, or lo.
+
+6.2 Round-1 Levels
+------------------
+
+The round-1 levels for every legal E are given in the table below. The last
+column is the largest number of consecutive levels between 0 and 16 that
+round 1 leaves untested.
+
+===  ==============================================  =======
+E    Round-1 levels                                  Largest
+===  ==============================================  =======
+4    3 6 9 12                                        3
+5    2 5 8 10 13                                     2
+6    2 4 6 9 11 13                                   2
+7    2 4 6 8 10 12 14                                1
+8    1 3 5 7 8 10 12 14                              1
+9    1 3 4 6 8 9 11 12 14                            1
+10   1 2 4 5 7 8 10 11 13 14                         1
+11   1 2 4 5 6 8 9 10 12 13 14                       1
+12   1 2 3 4 6 7 8 9 11 12 13 14                     1
+13   1 2 3 4 5 6 8 9 10 11 12 13 14                  1
+14   1 2 3 4 5 6 7 8 9 10 11 12 13 14                1
+15   1 to 15                                         0
+16   1 to 15 (evaluator 15 idle)                     0
+===  ==============================================  =======
+
+6.3 Equivalence with an Exhaustive Search
+-----------------------------------------
+
+Because fit is monotone (section 5.7), the levels that fit are exactly 0 to
+L*, where L* is the exhaustive result. Every round-1 level at or below L*
+fits and every one above fails, so lo <= L* < hi and hi is the next tested
+level above lo. Round 2 tests lo+1 to min(hi-1, lo+E). The untested interval
+hi-lo-1 is at most 3, which is below every legal E, so round 2 covers it and
+returns L*. The search therefore equals an exhaustive search for every E from
+4 to 16. The reference model checks this on every monotone fit pattern
+(16 patterns for each of the 13 values of E) and on sampled blocks.
+
+7. Slot Pipeline
+================
+
+7.1 Block Issue
+---------------
+
+A block advances through a slot of 8 ``clk`` cycles. The row reads, the
+transform, the register-file writes, the evaluators, the search and the
+packer form the slot pipeline. The pixel input and the drain are outside it.
+
+The blocks of a row pair are issued in column order once the row pair is
+complete in its SRAM pair. A block starts (first row read) exactly 8 cycles
+after the previous block's start, or at least 14 cycles after it, and never 9
+to 13. The first block of a row pair starts in the first allowed cycle after
+the row pair completes and after all blocks of the previous row pair have
+started. There is no free-running slot grid, so a row read never meets the
+first write of a later row pair. The row SRAM pair is released to the pixel
+input when the last block of the row pair has done its three reads.
+
+The spacing rule follows from read ports 0 and 1, which carry round 1 at
+s+1 to s+3 and round 2 at s+12 to s+14 (section 7.2). A following block
+started d cycles later reads round 1 at s+d+1 to s+d+3. This meets the
+earlier block's round 2 exactly when d is 9 to 13.
+
+7.2 Schedule
+------------
+
+The schedule of one block is given in the table below. Cycles count from the
+block's first row read r0, and held cycles are not counted. s is the cycle of
+the first register-file write. Rows marked as a bound are rules that the RTL
+must keep, and the others are the reference timing of the slot pipeline.
+
+===================  ================================================================  =========
+Cycle                Step                                                              Kind
+===================  ================================================================  =========
+r0 to r0+2           Both SRAMs of the pair read words 3c, 3c+1, 3c+2                  bound
+r0+1 to r0+3         DOUT taken by the capture registers beside each macro             bound
+<= r0+4              ``rows_valid`` with ``rows_top``, ``rows_bot`` and ``rows_tag``    bound
+s, s+1, s+2          Entries (0,1), (2,3), (4,5) written on write ports 0 and 1        reference
+s+1 to s+3           Round-1 reads on ports 0 and 1                                    reference
+s+12 to s+14         Round-2 reads on ports 0 and 1                                    reference
+s+20 to s+22         Packer reads on ports 2 and 3                                     reference
+<= s+23              Last read of the block's entries                                  bound
+<= rows_valid + 33   ``word_valid`` with ``word_data`` and ``word_tag``                bound
+word_valid + 1, + 2  Word bits 63:0 at address 2c, bits 127:64 at 2c+1                 bound
+<= r0+40             Second half written                                               bound
+===================  ================================================================  =========
+
+The register-file window follows from the three slots of six entries. Block
+n+3 writes the slot of block n at least 3 x 8 = 24 cycles after block n, so
+block n must leave the register file within 24 cycles of its first write.
+
+The 40-cycle bound holds the packed-line write close to the row read. With
+``rows_valid`` at r0+4 and ``word_valid`` 33 cycles later, the second half is
+written at r0+39. The packed-line SRAMs swap to the drain this soon after a
+row pair ends, so the bound must hold without back-pressure.
+
+7.3 Back-Pressure Hold
+----------------------
+
+``hold`` comes from a register in ``fbc_line_store`` and freezes the slot
+pipeline. Every slot-pipeline flop has the enable ``!hold``. A valid pulse
+that a frozen stage has produced stays high and is consumed in the first cycle
+with ``hold`` = 0, because consumers sample only then.
+
+``hold`` is decided one slot (8 unheld cycles) ahead and applied for whole
+slots. A slot is held when a packed-line write due in it would go to a
+packed-line SRAM that still holds a row pair not completely drained. The test
+is on the whole previous row pair, not on the addresses to be written. While
+the pipeline is held the row SRAM pair is not released, so the row SRAMs fill
+and ``pix_ready`` falls. The bounds of section 7.2 count unheld cycles only.
+
+7.4 Drain
+---------
+
+When the last word of a row pair is written, that packed-line SRAM is full
+and drains in column order as W/8 beats through a short FIFO. A beat takes two
+64-bit reads, so at most one beat leaves every two cycles. The SRAM is free
+again when its last beat has been read out of it. No packed-line SRAM is read
+and written in one cycle, and no row SRAM either.
+
+7.5 Read Window
+---------------
+
+Every beat of row pair r leaves at least W ``clk`` cycles after the last
+accepted pair of row pair r, at any input rate. The first block of the row
+pair starts after that pair. The last block starts at least 8(W/8 - 1) = W - 8
+cycles later. Its word must reach the packed-line SRAM no earlier than 8
+cycles after its first row read, which the two search rounds exceed (round 2
+reads at s+12). The drain starts only after that write, so the first beat
+leaves more than W cycles after the last pair. A hold or a slow sink only
+delays the beats.
+
+7.6 Throughput
+--------------
+
+One block of 16 pixels every 8 cycles at 120 MHz gives 240 Mpixel/s, against
+the 166 Mpixel/s that the DSI receiver delivers. At the full input rate of one
+pair per cycle a row pair arrives in W cycles, and its W/8 blocks issue in W
+cycles. The next row pair fills the other SRAM pair meanwhile, so
+``pix_ready`` stays 1 while ``fm_ready`` is 1. The drain needs W/4 cycles per
+row pair, half of the frame-memory port.
+
+7.7 Assertions
+--------------
+
+The bounds above are asserted in the RTL of the unit that owns the signals,
+because the testbench does not reach inside the block. The assertions are:
+
+* no row SRAM is read and written in one cycle
+* no packed-line SRAM is read and written in one cycle
+* no packed-line write lands in an SRAM that holds an undrained row pair
+* a block's entries are last read within 24 unheld cycles of its first write
+* the second half of a block's word is written within 40 unheld cycles of its
+  first row read
+
+8. Clock-Domain Crossings
+=========================
+
+8.1 Configuration
+-----------------
+
+CTRL.enable, ROW_WIDTH and FRAME_HEIGHT cross to ``clk`` as held data under a
+four-phase request and acknowledge handshake (scheme ``qualified``). The
+request and the acknowledge each pass a two-stage ``fbc_sync``. A register
+write during a pending handshake is held and sent when the handshake
+completes, with the latest values. The held data is never cleared
+asynchronously, and only the request flop is reset. After release the reset
+values are loaded into the held data while request and acknowledge are both
+low. The fabric sends after ``hresetn`` is released and on each rise of "core
+running".
+
+8.2 Status
+----------
+
+Busy crosses as a level through a two-stage ``fbc_sync``. The size error,
+the frame error and frame completion cross as four-phase request and
+acknowledge events, one event per handshake. The core counts pending
+completions (saturating at 255) and keeps pending errors as sticky flags.
+STATUS and FRAME_COUNT live in the ``hclk`` domain.
+
+8.3 Core Running
+----------------
+
+"Core running" is a ``clk`` level that is 1 while the core is out of reset. It
+reaches the fabric through a two-stage ``fbc_sync``, and its rise makes the
+fabric send the configuration. A core reset of the minimum length keeps it
+low for at least 4 ``hclk`` periods, so the fabric always sees it fall.
+
+8.4 Resets during a Crossing
+----------------------------
+
+What a reset on either side does to each crossing is given in the table
+below. A reset can drop an event in flight but never create one, because
+while ``fabric_rst_n_core`` is low the core clears its event requests and
+pending events and raises none.
+
+=============  ===============================================  ===============================================
+Crossing       rst_n alone                                      hresetn alone
+=============  ===============================================  ===============================================
+Configuration  Core copy cleared and invalid. The fabric        Held data reloaded with reset values after
+               resends on the rise of "core running".           release and sent once. The core keeps its old
+                                                                copy until then.
+Events         Requests and pending events cleared. An event    Requests, pending events and STATUS cleared.
+               in flight can be lost.                           An event in flight can be lost.
+Busy           Reads 0 within 3 ``hclk`` cycles.                Synchronizer cleared, valid after 2 cycles.
+Core running   Falls, then rises after release.                 Synchronizer cleared. The fabric sends after
+                                                                release anyway.
+=============  ===============================================  ===============================================
+
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of
+at most 8.0 ns with ``set_false_path -hold``. 8.0 ns is below one ``clk``
+period, so held data settles before the synchronized request that qualifies
+it can be seen.
+
+9. Sizes and Margins
+====================
+
+9.1 Memories
+------------
+
+The memory sizes are derived in the table below. Every SRAM is a 512 x 64
+single-port macro of 784.48 x 191.34 um (150,102 um2).
+
+===================  ============================================  ==================
+Memory               Need                                          Use of 512 words
+===================  ============================================  ==================
+Row SRAM (x4)        1080 pixels x 24 bits / 64 = 405 words        79%
+Packed-line (x2)     135 words x 128 bits / 64 = 270 words         53%
+Frame memory         1200 row pairs x 135 = 162,000 words          outside the block
+===================  ============================================  ==================
+
+The register file holds 18 x 88 = 1,584 flops, three blocks in flight.
+
+9.2 Outline
+-----------
+
+The outline is an L around the overdrive block, which holds the north-east
+quarter of the bounding box. The L is sized for 52% utilization:
+
+.. code-block:: text
+
+   A_L   = (A_cells + 6 x 150,102 um2) / 0.52
+   A_box = 4/3 x A_L
+
+Each quarter must be at least 1,000 um wide, for an SRAM strip of 784.48 um
+and the pixel column of about 210 um. The west leg must be tall enough for
+four strips and two channels of at least 80 um, that is 4 x 191.34 + 2 x 80 =
+925.36 um plus halos. The box may be taller than wide if that serves the west
+leg. The sign-off limit is the bounding box's ``die_area_um2``, and the
+project's floorplan check measures the 52% over the L.
+
+The outline figures are given in the table below. The estimate uses 650,000
+um2 of cells. A square box of 3.98 mm2 would have 997 um quarters, so the box
+is made 2,000 um wide.
+
+==================  ==============  ==============  =====================  =====================
+Basis               A_cells (um2)   A_L (mm2)       A_box (mm2)            Box (um)
+==================  ==============  ==============  =====================  =====================
+Estimate            650,000         2.98            3.98                   2,000 x 1,988
+Measured            fixed at RTL    fixed at RTL    fixed at RTL freeze    fixed at RTL freeze
+                    freeze          freeze
+==================  ==============  ==============  =====================  =====================
+
+9.3 Regions
+-----------
+
+The regions are laid out from the data flow, as the table below gives. The
+SRAMs are horizontal strips (R0 or MX), because their power pins run
+vertically on Metal4 and are crossed by Metal5 straps.
+
+==========================  ======================================================================
+Region                      Contents
+==========================  ======================================================================
+West leg                    Four row SRAMs as two facing pairs against its east side, pixel pins
+                            and input logic in a column of about 210 um along the west edge
+South leg, west half        Transform along its north edge, register file at the centre,
+                            evaluators around it, level search beside it
+South leg, east half        Packer on its west side, the two packed-line SRAMs as a facing pair
+                            in its north part, drain and frame-memory pins along the east edge,
+                            AHB slave near the south edge
+North-east quarter          Placement and routing blockage on every layer, left free in the LEF
+==========================  ======================================================================
+
+No SRAM stands over the register file and its evaluators, so their read buses
+route on Metal2 to Metal5 instead of sharing Metal5 with the SRAM read paths.
+
+9.4 Channels
+------------
+
+Each SRAM pair faces its pin edges across a channel that holds the capture and
+write registers. A row-SRAM channel carries about 212 signals out of its west
+end (two 64-bit read buses, the 64-bit write bus, address and controls). On
+the two horizontal signal layers that cross it (Metal3 and Metal5, pitch 0.42
+um) this is 106 tracks each, or 44.5 um at full use. At about 65% track use,
+with Metal5 shared by the power straps, it becomes about 70 um. Each channel
+is therefore at least 80 um wide.
+
+9.5 Timing Budget
+-----------------
+
+The SRAM read sets the structure of the row buffer. The budget at the slow
+corner is given in the table below, from the SRAM's clock-to-DOUT of 6.42 to
+6.73 ns (5% derate applied).
+
+=======================================  =========  =========
+Item                                     Best pin   Worst pin
+=======================================  =========  =========
+Period                                   8.333      8.333
+Setup uncertainty                        -0.250     -0.250
+Scan-flop setup                          -0.330     -0.330
+Clock-to-DOUT x 1.05                     -6.741     -7.067
+Left for the wire to the capture flop    1.012      0.686
+=======================================  =========  =========
+
+About 0.85 ns is left in the middle of the range. Each DOUT bit is therefore captured by
+a register placed within about 100 um of its pin, with no logic before it.
+
+The SRAM inputs need 1.06 ns of hold at the slow corner and 0.41 ns at the fast
+one. The SRAM clock pins are tapped about 0.8 ns ahead of the registers around
+them. This adds 0.8 ns to every DOUT path above and covers most of the input
+hold, which saves hold buffers on most of the 456 SRAM signal inputs (76 on
+each macro). The input
+setup paths lose the same 0.8 ns, which they can afford because they start at
+registers beside the macro.
+
+The register-file read (entry flop, 18-to-1 select, bus, evaluator input
+register) must complete in one cycle and is estimated at 3.3 to 3.5 ns with
+the register file amid its evaluators. The evaluators and the packer register
+their inputs before any logic (``in_*``). Placed timing at the slow corner,
+with scan flops, clock gates, variation and uncertainty, must be within 5% of
+the period (worst slack no worse than -0.42 ns) before routing begins.
+
+10. Power Grid and Pins
+=======================
+
+Signals use Metal1 to Metal5. The grid uses Metal5 (horizontal) and TopMetal1
+(vertical), with macro grids over the SRAMs and the block's supply pins on
+TopMetal1. No shape is drawn on TopMetal2, which belongs to the chip. Static
+IR drop is at most 3% per rail (36 mV at 1.2 V), fed where the chip's
+TopMetal2 straps cross the block's TopMetal1 straps at the pitch given in the
+Thebe-FBC Integration Notes. The pins are placed on the edges given in
+section 3.
+
+11. Clock Tree
+==============
+
+Each clock tree starts at its pin on the south edge. Every register-file entry
+has its own ``fbc_clock_gate`` (``u_regfile.gen_entry[i].u_clock_gate``),
+enabled when either write port targets the entry and ``hold`` is 0.
+Pipeline registers with a plain enable are gated by synthesis. Every gate is
+``sg13g2_slgcp_1`` with its test enable driven by ``scan_en``. The SRAM clock
+pins are tapped early (section 9.5).
+
+12. Test
+========
+
+The design is fully scanned, and every flop is a scan flop. Nine chains are
+stitched by location after global placement: chains 0 to 7 on ``clk`` with
+about 750 flops each, and chain 8 on ``hclk``. In the RTL ``scan_in`` is
+unread and ``scan_out`` is tied to 0. ``scan_mode`` bypasses the reset
+synchronizers and ``scan_en`` enables every clock gate.
+
+13. Verification
+================
+
+13.1 Reference Model
+--------------------
+
+``model/thebe_fbc_model.py`` is the bit-exact model of sections 5 and 6. It
+needs only the Python 3.11 standard library, and its functions are given in
+the table below.
+
+===================================================  ===============================================
+Function                                             Result
+===================================================  ===============================================
+``ycocg(r, g, b)``                                   (Y, Co, Cg)
+``transform_block(top, bottom)``                     Six entries of eight coefficients
+``entry_bits(entry)``                                88-bit register-file image of an entry
+``encode_block(top, bottom)``                        (level, 128-bit word)
+``unpack_word(word)``                                (level, widths, rounded coefficients)
+``two_round_level(fits, E)``                         Level found by the two-round search
+``encode_frame(rows, W, H)``                         Beats as (``fm_addr``, ``fm_last``, word)
+===================================================  ===============================================
+
+A block is given as two lists of eight (R, G, B) tuples. ``check`` runs the
+self-checks and exits with 1 on any failure. ``check --corrupt-table`` swaps
+levels 7 and 8 of the table so that the table and fit checks fail, which
+shows that the checks can fail. ``encode PIXELS W H BEATS`` codes a pixel file
+into a beat file, and ``cases`` writes the test cases.
+
+The self-checks are given in the table below, with the result of
+``check`` (4,000 sampled blocks and 137 extreme ones, seed 1).
+
+==============================  ==========================================  ======
+Check                           Scope                                       Result
+==============================  ==========================================  ======
+Reference block                 Hand-derived coefficients of one block      pass
+Table monotone                  48 coefficient columns over 16 levels       pass
+Search on monotone patterns     16 patterns x 13 values of E                pass
+Coefficient range               Every coefficient within +-1020             pass
+Level 0 fits                    Largest payload seen 52 bits (bound 60)     pass
+Fit monotone in level           Every block                                 pass
+Two-round search                Equal to exhaustive for E = 4 to 16         pass
+Pack and unpack                 Word decodes to its own coefficients        pass
+==============================  ==========================================  ======
+
+13.2 Test Cases
+---------------
+
+``model/make_cases.py`` writes the test cases into ``tests/cases/``. The
+workload image is 1080 x 16 pixels, a mix of flat areas, gradients, colour
+bars, noise of graded amplitude, text-like strokes and smooth shapes, with
+three row pairs darkened so that the fine levels occur. Its files are given
+in the table below.
+
+=======================  ====================================================================
+File                     Content
+=======================  ====================================================================
+workload_pixels.hex      One ``pix_data`` value per line (12 hex digits) in input order,
+                         ``pix_sof`` on the first line
+workload_beats.hex       One beat per line (40 hex digits): bit 146 ``fm_last``, bits
+                         145:128 ``fm_addr``, bits 127:0 ``fm_data``
+workload_levels.txt      Chosen level of each of the 1080 blocks, as a histogram
+=======================  ====================================================================
+
+The level histogram of the workload image is given in the table below.
+Levels 0 to 2 cannot occur (section 5.8).
+
+=====  ======
+Level  Blocks
+=====  ======
+3      2
+4      7
+5      84
+6      47
+7      3
+8      241
+9      11
+10     101
+11     188
+12     32
+13     105
+14     176
+15     83
+=====  ======
+
+Note that white and other bright flat areas are coded at level 5. A Y DC of
+254 or 255 rounds to 64 at shift 2, which needs 8 bits, so such a block fits
+no level with a DC shift below 3.
+
+14. References
+==============
+
+* H. Malvar and G. Sullivan, YCoCg-R: A Color Space with RGB Reversibility and
+  Low Dynamic Range, Joint Video Team document JVT-I014.
+* A. R. Calderbank, I. Daubechies, W. Sweldens and B.-L. Yeo, Wavelet
+  Transforms That Map Integers to Integers.
+* AMBA 3 AHB-Lite Protocol Specification, section 5 (slave responses).
