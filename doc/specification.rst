@@ -23,8 +23,8 @@ The block is one flat macro on IHP SG13G2 with six 512 x 64 single-port SRAMs.
 ``NUM_EVALUATORS`` (E, default 8, legal 4 to 16) is its only sizing parameter.
 It changes the area and nothing that is seen at the ports.
 
-The top level contains the units below, in the order of the data flow. One module is
-kept per file, and every kit cell is reached through a wrapper
+The top level contains the units below, in the order of the data flow. One
+module is kept per file, and every kit cell is reached through a wrapper
 (``fbc_sram_512x64``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``).
 
 =============  ====================  ==================================================
@@ -129,8 +129,8 @@ earlier pixel of a pair and ``pix_data[47:24]`` the later one, with R in bits
 
 The registers are given in the table below. Only word accesses are
 accepted. Any other ``hsize`` gets the two-cycle ERROR response (AMBA 3
-AHB-Lite Protocol Specification, section 5) and changes nothing. Unmapped offsets read as zero and ignore writes, and unused bits read
-as zero.
+AHB-Lite Protocol Specification, section 5) and changes nothing. Unmapped
+offsets read as zero and ignore writes, and unused bits read as zero.
 
 ======  ============  =======  =====================================================
 Offset  Name          Access   Fields
@@ -456,9 +456,14 @@ complete in its SRAM pair. A block starts (first row read) exactly 8 cycles
 after the previous block's start, or at least 14 cycles after it, and never 9
 to 13. The first block of a row pair starts in the first allowed cycle after
 the row pair completes and after all blocks of the previous row pair have
-started. There is no free-running slot grid, so a row read never meets the
-first write of a later row pair. The row SRAM pair is released to the pixel
-input when the last block of the row pair has done its three reads.
+started. The slots are timed from each row pair's own completion and not
+from a free-running grid. The row SRAM pair is released to the pixel input
+when the last block of the row pair has done its three reads.
+
+At the full input rate row pair r completes at cycle T, its blocks start at
+T+1 to T+W-7 and its last row read is at T+W-5. The first pair of row pair
+r+2, which goes to the same macros, is accepted at T+W+1, so the last read
+leads the first write by at least six cycles.
 
 The spacing rule follows from read ports 0 and 1, which carry round 1 at
 s+1 to s+3 and round 2 at s+12 to s+14 (section 7.2). A following block
