@@ -1,0 +1,349 @@
+// ============================================================================
+// fbc_packer.sv : rounding at the chosen level and word packing
+// ============================================================================
+
+module fbc_packer
+  import fbc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    hold,
+
+  // Chosen level from the search
+  input  logic                    pack_valid,
+  input  logic [3:0]              pack_level,
+  input  logic [1:0]              pack_slot,
+  input  tag_t                    pack_tag,
+
+  // Read ports 2 and 3
+  output logic                    rd2_valid,
+  output logic [RF_ADDR_BITS-1:0] rd2_addr,
+  input  logic [ENTRY_BITS-1:0]   rd2_data,
+  output logic                    rd3_valid,
+  output logic [RF_ADDR_BITS-1:0] rd3_addr,
+  input  logic [ENTRY_BITS-1:0]   rd3_data,
+
+  // Packed word to the line store
+  output logic                    word_valid,
+  output logic [WORD_BITS-1:0]    word_data,
+  output tag_t                    word_tag
+);
+
+  localparam int GROUP_FIELD_BITS = 4 * MAX_GROUP_W;
+  localparam int OFFSET_BITS      = 7;
+
+  function automatic logic signed [11:0] quantize(input logic [COEF_BITS-1:0] coef, input logic [3:0] shift);
+    logic signed [11:0] rounded;
+    logic        [11:0] half;
+    half     = (shift == 4'd0) ? 12'd0 : (12'd1 << (shift - 4'd1));
+    rounded  = $signed({coef[COEF_BITS-1], coef}) + $signed(half);
+    quantize = rounded >>> shift;
+  endfunction
+
+  // Shared width of four quantized values, and a flag for widths above 7
+  function automatic logic [3:0] group_width(input logic signed [11:0] q0, input logic signed [11:0] q1,
+                                             input logic signed [11:0] q2, input logic signed [11:0] q3);
+    logic [11:0] magnitude;
+    logic        nonzero;
+    magnitude = (q0 ^ {12{q0[11]}}) | (q1 ^ {12{q1[11]}}) | (q2 ^ {12{q2[11]}}) | (q3 ^ {12{q3[11]}});
+    nonzero   = (q0 != '0) || (q1 != '0) || (q2 != '0) || (q3 != '0);
+    if (magnitude[11:6] != '0) begin
+      group_width = 4'd8;
+    end else if (magnitude[5]) begin
+      group_width = 4'd7;
+    end else if (magnitude[4]) begin
+      group_width = 4'd6;
+    end else if (magnitude[3]) begin
+      group_width = 4'd5;
+    end else if (magnitude[2]) begin
+      group_width = 4'd4;
+    end else if (magnitude[1]) begin
+      group_width = 4'd3;
+    end else if (magnitude[0]) begin
+      group_width = 4'd2;
+    end else begin
+      group_width = {3'd0, nonzero};
+    end
+  endfunction
+
+  // ==========================================================================
+  // Read issue
+  // ==========================================================================
+
+  logic [1:0] issue_q;
+  logic [1:0] read_pair;
+  logic [1:0] block_slot;
+  logic [3:0] block_level;
+  tag_t       block_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_q   <= '0;
+      rd2_valid <= 1'b0;
+      rd3_valid <= 1'b0;
+    end else if (!hold) begin
+      issue_q   <= {issue_q[0], pack_valid};
+      rd2_valid <= pack_valid || issue_q[0] || issue_q[1];
+      rd3_valid <= pack_valid || issue_q[0] || issue_q[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_slot  <= '0;
+      block_level <= '0;
+      block_tag   <= '0;
+    end else if (!hold && pack_valid) begin
+      block_slot  <= pack_slot;
+      block_level <= pack_level;
+      block_tag   <= pack_tag;
+    end
+  end
+
+  logic [1:0]              issue_slot;
+  logic [1:0]              issue_pair;
+  logic [RF_ADDR_BITS-1:0] issue_addr;
+
+  assign issue_slot = pack_valid ? pack_slot : block_slot;
+  assign issue_pair = issue_q[1] ? 2'd2 : (issue_q[0] ? 2'd1 : 2'd0);
+  assign issue_addr = RF_ADDR_BITS'(BLOCK_ENTRIES) * RF_ADDR_BITS'(issue_slot) + RF_ADDR_BITS'({issue_pair, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd2_addr  <= '0;
+      rd3_addr  <= '0;
+      read_pair <= '0;
+    end else if (!hold && (pack_valid || issue_q[0] || issue_q[1])) begin
+      rd2_addr  <= issue_addr;
+      rd3_addr  <= issue_addr + RF_ADDR_BITS'(1);
+      read_pair <= issue_pair;
+    end
+  end
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  logic                  in_valid;
+  logic [1:0]            in_pair;
+  logic [3:0]            in_level;
+  logic [ENTRY_BITS-1:0] in_low;
+  logic [ENTRY_BITS-1:0] in_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (!hold) begin
+      in_valid <= rd2_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_pair  <= '0;
+      in_level <= '0;
+      in_low   <= '0;
+      in_high  <= '0;
+    end else if (!hold && rd2_valid) begin
+      in_pair  <= read_pair;
+      in_level <= block_level;
+      in_low   <= rd2_data;
+      in_high  <= rd3_data;
+    end
+  end
+
+  // ==========================================================================
+  // Rounding
+  // ==========================================================================
+
+  logic [3:0]           shift_dc;
+  logic [3:0]           shift_lh;
+  logic [3:0]           shift_l1;
+  logic [3:0]           shift_v;
+  logic signed [11:0]   coef_q [2*ENTRY_COEFS];
+  logic [3:0]           width  [4];
+  logic                 round_over;
+
+  assign shift_dc = coef_shift(in_level, {in_pair, 1'b0}, 3'd0);
+  assign shift_lh = coef_shift(in_level, {in_pair, 1'b0}, 3'd1);
+  assign shift_l1 = coef_shift(in_level, {in_pair, 1'b0}, 3'd4);
+  assign shift_v  = coef_shift(in_level, {in_pair, 1'b1}, 3'd0);
+
+  always_comb begin
+    for (int j = 0; j < ENTRY_COEFS; j++) begin
+      if (j == 0) begin
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_dc);
+      end else if (j < 4) begin
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_lh);
+      end else begin
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_l1);
+      end
+      coef_q[ENTRY_COEFS+j] = quantize(in_high[COEF_BITS*j +: COEF_BITS], shift_v);
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      width[g] = group_width(coef_q[4*g], coef_q[4*g+1], coef_q[4*g+2], coef_q[4*g+3]);
+    end
+
+    round_over = width[0][3] || width[1][3] || width[2][3] || width[3][3];
+  end
+
+  // Values are cut to seven bits here. The chosen level fits, so no group
+  // is wider than that.
+  logic                         value_valid;
+  logic [1:0]                   value_pair;
+  logic                         value_over;
+  logic [MAX_GROUP_W-1:0]       value_q     [2*ENTRY_COEFS];
+  logic [EXP_BITS-1:0]          value_width [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_valid <= 1'b0;
+    end else if (!hold) begin
+      value_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_pair <= '0;
+      value_over <= 1'b0;
+      for (int i = 0; i < 2 * ENTRY_COEFS; i++) begin
+        value_q[i] <= '0;
+      end
+      for (int g = 0; g < 4; g++) begin
+        value_width[g] <= '0;
+      end
+    end else if (!hold && in_valid) begin
+      value_pair <= in_pair;
+      value_over <= round_over;
+      for (int i = 0; i < 2 * ENTRY_COEFS; i++) begin
+        value_q[i] <= coef_q[i][MAX_GROUP_W-1:0];
+      end
+      for (int g = 0; g < 4; g++) begin
+        value_width[g] <= width[g][EXP_BITS-1:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Field of four groups
+  // ==========================================================================
+
+  logic [GROUP_FIELD_BITS-1:0] group_field  [4];
+  logic [OFFSET_BITS-1:0]      group_offset [4];
+  logic [PAYLOAD_BITS-1:0]     cycle_field;
+  logic [OFFSET_BITS-1:0]      cycle_bits;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_field[g] = '0;
+      for (int w = 1; w <= MAX_GROUP_W; w++) begin
+        if (value_width[g] == EXP_BITS'(w)) begin
+          for (int i = 0; i < 4; i++) begin
+            for (int b = 0; b < w; b++) begin
+              group_field[g][i*w+b] = value_q[4*g+i][b];
+            end
+          end
+        end
+      end
+    end
+
+    group_offset[0] = '0;
+    for (int g = 1; g < 4; g++) begin
+      group_offset[g] = group_offset[g-1] + {2'd0, value_width[g-1], 2'd0};
+    end
+    cycle_bits = group_offset[3] + {2'd0, value_width[3], 2'd0};
+
+    cycle_field = '0;
+    for (int g = 0; g < 4; g++) begin
+      cycle_field = cycle_field | (PAYLOAD_BITS'(group_field[g]) << group_offset[g]);
+    end
+  end
+
+  logic                         field_valid;
+  logic [1:0]                   field_pair;
+  logic [PAYLOAD_BITS-1:0]      field_bits;
+  logic [OFFSET_BITS-1:0]       field_length;
+  logic [4*EXP_BITS-1:0]        field_widths;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_valid <= 1'b0;
+    end else if (!hold) begin
+      field_valid <= value_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_pair   <= '0;
+      field_bits   <= '0;
+      field_length <= '0;
+      field_widths <= '0;
+    end else if (!hold && value_valid) begin
+      field_pair   <= value_pair;
+      field_bits   <= cycle_field;
+      field_length <= cycle_bits;
+      field_widths <= {value_width[3], value_width[2], value_width[1], value_width[0]};
+    end
+  end
+
+  // ==========================================================================
+  // Word assembly
+  // ==========================================================================
+
+  logic                    first_field;
+  logic [OFFSET_BITS-1:0]  payload_offset;
+  logic [OFFSET_BITS-1:0]  next_offset;
+  logic [PAYLOAD_BITS-1:0] placed_field;
+
+  assign first_field  = (field_pair == 2'd0);
+  assign placed_field = first_field ? field_bits : (field_bits << payload_offset);
+  assign next_offset  = (first_field ? OFFSET_BITS'(0) : payload_offset) + field_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_offset <= '0;
+      word_data      <= '0;
+    end else if (!hold && field_valid) begin
+      payload_offset <= next_offset;
+      if (first_field) begin
+        word_data <= {placed_field, 24'd0, field_widths, block_level};
+      end else begin
+        word_data[WORD_BITS-1:PAYLOAD_LSB] <= word_data[WORD_BITS-1:PAYLOAD_LSB] | placed_field;
+        word_data[4+EXP_BITS*4*field_pair +: 4*EXP_BITS] <= field_widths;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (!hold) begin
+      word_valid <= field_valid && (field_pair == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_tag <= '0;
+    end else if (!hold && field_valid && field_pair == 2'd2) begin
+      word_tag <= block_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  a_read_ports_single : assert property (@(posedge clk) disable iff (!rst_n)
+    pack_valid |-> issue_q == 2'b00);
+
+  a_level_fits : assert property (@(posedge clk) disable iff (!rst_n)
+    value_valid |-> !value_over);
+
+  a_payload_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+    field_valid |-> next_offset <= OFFSET_BITS'(PAYLOAD_BITS));
+
+endmodule
