@@ -111,6 +111,8 @@ module fbc_cdc (
   end
 
   // Request, the only reset flop of the transfer
+  // It rises in the same edge as the load. The core samples the data two clk
+  // edges after the request, well past the 8.0 ns bound on the data path.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       cfg_req_q <= 1'b0;
