@@ -40,7 +40,9 @@ module thebe_fbc
   output logic [8:0]   scan_out
 );
 
-  // Unheld cycles from rows_valid to word_valid in the coding datapath
+  // Unheld cycles from rows_valid to word_valid in the coding datapath. The
+  // line store plans its hold from this figure and asserts it at every word,
+  // so it must follow any change of the datapath pipeline.
   localparam int WORD_LATENCY = 27;
 
   // ==========================================================================
