@@ -41,18 +41,25 @@ module fbc_coef_regfile
   // Entries
   // ==========================================================================
 
+  // Port 0 writes the low-band (even) entries and port 1 the high-band (odd)
+  // ones, so no entry needs a data select between the ports.
   for (genvar i = 0; i < RF_ENTRIES; i++) begin : gen_entry
-    logic                  port0_hit;
-    logic                  port1_hit;
+    logic                  write_hit;
+    logic [ENTRY_BITS-1:0] write_data;
     logic                  gated_clk;
     logic [ENTRY_BITS-1:0] entry_q;
 
-    assign port0_hit = wr0_enable && (wr0_addr == RF_ADDR_BITS'(i));
-    assign port1_hit = wr1_enable && (wr1_addr == RF_ADDR_BITS'(i));
+    if (i % 2 == 0) begin : gen_port0
+      assign write_hit  = wr0_enable && (wr0_addr == RF_ADDR_BITS'(i));
+      assign write_data = wr0_data;
+    end else begin : gen_port1
+      assign write_hit  = wr1_enable && (wr1_addr == RF_ADDR_BITS'(i));
+      assign write_data = wr1_data;
+    end
 
     fbc_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     ((port0_hit || port1_hit) && !hold),
+      .enable     (write_hit && !hold),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -60,10 +67,8 @@ module fbc_coef_regfile
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_q <= '0;
-      end else if (port1_hit) begin
-        entry_q <= wr1_data;
       end else begin
-        entry_q <= wr0_data;
+        entry_q <= write_data;
       end
     end
 
@@ -143,8 +148,11 @@ module fbc_coef_regfile
     end
   end
 
-  a_write_ports_distinct : assert property (@(posedge clk) disable iff (!rst_n)
-    wr0_enable && wr1_enable |-> wr0_addr != wr1_addr);
+  a_write0_low_band : assert property (@(posedge clk) disable iff (!rst_n)
+    wr0_enable |-> !wr0_addr[0]);
+
+  a_write1_high_band : assert property (@(posedge clk) disable iff (!rst_n)
+    wr1_enable |-> wr1_addr[0]);
 
   a_write0_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     wr0_enable |-> wr0_addr < RF_ADDR_BITS'(RF_ENTRIES));

@@ -22,21 +22,27 @@ module fbc_level_eval
 
   localparam int MAX_PAYLOAD_WIDTHS = PAYLOAD_BITS / 4;
 
-  function automatic logic signed [11:0] quantize(input logic [COEF_BITS-1:0] coef, input logic [3:0] shift);
+  // Rounded value in sign-magnitude form before the final shift. For
+  // q = (c + 2^(s-1)) >>> s, (q ^ sign) equals this value shifted right by s,
+  // so a group with one shift can OR its members first and shift once.
+  function automatic logic [11:0] rounded_magnitude(input logic [COEF_BITS-1:0] coef, input logic [3:0] shift);
     logic signed [11:0] rounded;
     logic        [11:0] half;
-    half     = (shift == 4'd0) ? 12'd0 : (12'd1 << (shift - 4'd1));
-    rounded  = $signed({coef[COEF_BITS-1], coef}) + $signed(half);
-    quantize = rounded >>> shift;
+    half              = (shift == 4'd0) ? 12'd0 : (12'd1 << (shift - 4'd1));
+    rounded           = $signed({coef[COEF_BITS-1], coef}) + $signed(half);
+    rounded_magnitude = rounded ^ {12{rounded[11]}};
   endfunction
 
-  // Shared width of four quantized values, and a flag for widths above 7
-  function automatic logic [3:0] group_width(input logic signed [11:0] q0, input logic signed [11:0] q1,
-                                             input logic signed [11:0] q2, input logic signed [11:0] q3);
-    logic [11:0] magnitude;
-    logic        nonzero;
-    magnitude = (q0 ^ {12{q0[11]}}) | (q1 ^ {12{q1[11]}}) | (q2 ^ {12{q2[11]}}) | (q3 ^ {12{q3[11]}});
-    nonzero   = (q0 != '0) || (q1 != '0) || (q2 != '0) || (q3 != '0);
+  function automatic logic rounded_negative(input logic [COEF_BITS-1:0] coef, input logic [3:0] shift);
+    logic signed [11:0] rounded;
+    logic        [11:0] half;
+    half             = (shift == 4'd0) ? 12'd0 : (12'd1 << (shift - 4'd1));
+    rounded          = $signed({coef[COEF_BITS-1], coef}) + $signed(half);
+    rounded_negative = rounded[11];
+  endfunction
+
+  // Shared width from the OR of the magnitudes, 8 standing for any width above 7
+  function automatic logic [3:0] group_width(input logic [11:0] magnitude, input logic negative);
     if (magnitude[11:6] != '0) begin
       group_width = 4'd8;
     end else if (magnitude[5]) begin
@@ -52,7 +58,7 @@ module fbc_level_eval
     end else if (magnitude[0]) begin
       group_width = 4'd2;
     end else begin
-      group_width = {3'd0, nonzero};
+      group_width = {3'd0, negative};
     end
   endfunction
 
@@ -61,8 +67,12 @@ module fbc_level_eval
   // ==========================================================================
 
   logic                  in_valid;
-  logic [1:0]            in_pair;
-  logic [3:0]            in_level;
+  logic                  in_first;
+  logic                  in_last;
+  logic [3:0]            in_shift_dc;
+  logic [3:0]            in_shift_lh;
+  logic [3:0]            in_shift_l1;
+  logic [3:0]            in_shift_v;
   logic [ENTRY_BITS-1:0] in_low;
   logic [ENTRY_BITS-1:0] in_high;
 
@@ -76,15 +86,23 @@ module fbc_level_eval
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_pair  <= '0;
-      in_level <= '0;
-      in_low   <= '0;
-      in_high  <= '0;
+      in_first    <= 1'b0;
+      in_last     <= 1'b0;
+      in_shift_dc <= '0;
+      in_shift_lh <= '0;
+      in_shift_l1 <= '0;
+      in_shift_v  <= '0;
+      in_low      <= '0;
+      in_high     <= '0;
     end else if (!hold && valid && active) begin
-      in_pair  <= pair;
-      in_level <= level;
-      in_low   <= low_entry;
-      in_high  <= high_entry;
+      in_first    <= (pair == 2'd0);
+      in_last     <= (pair == 2'd2);
+      in_shift_dc <= coef_shift(level, {pair, 1'b0}, 3'd0);
+      in_shift_lh <= coef_shift(level, {pair, 1'b0}, 3'd1);
+      in_shift_l1 <= coef_shift(level, {pair, 1'b0}, 3'd4);
+      in_shift_v  <= coef_shift(level, {pair, 1'b1}, 3'd0);
+      in_low      <= low_entry;
+      in_high     <= high_entry;
     end
   end
 
@@ -92,37 +110,49 @@ module fbc_level_eval
   // Rounding and group widths
   // ==========================================================================
 
-  logic [3:0]         shift_dc;
-  logic [3:0]         shift_lh;
-  logic [3:0]         shift_l1;
-  logic [3:0]         shift_v;
-  logic signed [11:0] low_q  [ENTRY_COEFS];
-  logic signed [11:0] high_q [ENTRY_COEFS];
-  logic [3:0]         width  [4];
-  logic               cycle_over;
-  logic [4:0]         cycle_sum;
-
-  assign shift_dc = coef_shift(in_level, {in_pair, 1'b0}, 3'd0);
-  assign shift_lh = coef_shift(in_level, {in_pair, 1'b0}, 3'd1);
-  assign shift_l1 = coef_shift(in_level, {in_pair, 1'b0}, 3'd4);
-  assign shift_v  = coef_shift(in_level, {in_pair, 1'b1}, 3'd0);
+  logic [11:0] low_magnitude   [ENTRY_COEFS];
+  logic [11:0] high_magnitude  [ENTRY_COEFS];
+  logic [11:0] group_magnitude [4];
+  logic [3:0]  group_negative;
+  logic [3:0]  width           [4];
+  logic        cycle_over;
+  logic [4:0]  cycle_sum;
 
   always_comb begin
     for (int j = 0; j < ENTRY_COEFS; j++) begin
       if (j == 0) begin
-        low_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_dc);
+        low_magnitude[j] = rounded_magnitude(in_low[COEF_BITS*j +: COEF_BITS], in_shift_dc);
       end else if (j < 4) begin
-        low_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_lh);
+        low_magnitude[j] = rounded_magnitude(in_low[COEF_BITS*j +: COEF_BITS], in_shift_lh);
       end else begin
-        low_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_l1);
+        low_magnitude[j] = rounded_magnitude(in_low[COEF_BITS*j +: COEF_BITS], in_shift_l1);
       end
-      high_q[j] = quantize(in_high[COEF_BITS*j +: COEF_BITS], shift_v);
+      high_magnitude[j] = rounded_magnitude(in_high[COEF_BITS*j +: COEF_BITS], in_shift_v);
     end
 
-    width[0] = group_width(low_q[0], low_q[1], low_q[2], low_q[3]);
-    width[1] = group_width(low_q[4], low_q[5], low_q[6], low_q[7]);
-    width[2] = group_width(high_q[0], high_q[1], high_q[2], high_q[3]);
-    width[3] = group_width(high_q[4], high_q[5], high_q[6], high_q[7]);
+    group_negative[0] = rounded_negative(in_low[0 +: COEF_BITS], in_shift_dc);
+    for (int j = 1; j < 4; j++) begin
+      group_negative[0] = group_negative[0] | rounded_negative(in_low[COEF_BITS*j +: COEF_BITS], in_shift_lh);
+    end
+    group_negative[1] = 1'b0;
+    group_negative[2] = 1'b0;
+    group_negative[3] = 1'b0;
+    for (int j = 4; j < 8; j++) begin
+      group_negative[1] = group_negative[1] | rounded_negative(in_low[COEF_BITS*j +: COEF_BITS], in_shift_l1);
+    end
+    for (int j = 0; j < 4; j++) begin
+      group_negative[2] = group_negative[2] | rounded_negative(in_high[COEF_BITS*j +: COEF_BITS], in_shift_v);
+      group_negative[3] = group_negative[3] | rounded_negative(in_high[COEF_BITS*(j+4) +: COEF_BITS], in_shift_v);
+    end
+
+    group_magnitude[0] = (low_magnitude[0] >> in_shift_dc) | ((low_magnitude[1] | low_magnitude[2] | low_magnitude[3]) >> in_shift_lh);
+    group_magnitude[1] = (low_magnitude[4] | low_magnitude[5] | low_magnitude[6] | low_magnitude[7]) >> in_shift_l1;
+    group_magnitude[2] = (high_magnitude[0] | high_magnitude[1] | high_magnitude[2] | high_magnitude[3]) >> in_shift_v;
+    group_magnitude[3] = (high_magnitude[4] | high_magnitude[5] | high_magnitude[6] | high_magnitude[7]) >> in_shift_v;
+
+    for (int g = 0; g < 4; g++) begin
+      width[g] = group_width(group_magnitude[g], group_negative[g]);
+    end
 
     cycle_over = width[0][3] || width[1][3] || width[2][3] || width[3][3];
     cycle_sum  = 5'(width[0][2:0]) + 5'(width[1][2:0]) + 5'(width[2][2:0]) + 5'(width[3][2:0]);
@@ -149,8 +179,8 @@ module fbc_level_eval
       width_over  <= 1'b0;
       width_sum   <= '0;
     end else if (!hold && in_valid) begin
-      width_first <= (in_pair == 2'd0);
-      width_last  <= (in_pair == 2'd2);
+      width_first <= in_first;
+      width_last  <= in_last;
       width_over  <= cycle_over;
       width_sum   <= cycle_sum;
     end

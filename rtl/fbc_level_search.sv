@@ -86,6 +86,7 @@ module fbc_level_search
   end
 
   tag_t tag_q [RF_SLOTS];
+  tag_t finished_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,6 +234,14 @@ module fbc_level_search
   logic [3:0] chosen_level;
 
   always_comb begin
+    case (line_slot[ROUND2_FIT-1])
+      2'd0:    finished_tag = tag_q[0];
+      2'd1:    finished_tag = tag_q[1];
+      default: finished_tag = tag_q[2];
+    endcase
+  end
+
+  always_comb begin
     chosen_level = round2_low;
     for (int k = 0; k < NUM_EVALUATORS; k++) begin
       if (5'(round2_low) + 5'(k + 1) < round2_high && fit[k]) begin
@@ -257,7 +266,7 @@ module fbc_level_search
     end else if (!hold && line_valid[ROUND2_FIT-1]) begin
       pack_level <= chosen_level;
       pack_slot  <= line_slot[ROUND2_FIT-1];
-      pack_tag   <= tag_q[line_slot[ROUND2_FIT-1]];
+      pack_tag   <= finished_tag;
     end
   end
 

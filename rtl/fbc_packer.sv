@@ -126,7 +126,10 @@ module fbc_packer
 
   logic                  in_valid;
   logic [1:0]            in_pair;
-  logic [3:0]            in_level;
+  logic [3:0]            in_shift_dc;
+  logic [3:0]            in_shift_lh;
+  logic [3:0]            in_shift_l1;
+  logic [3:0]            in_shift_v;
   logic [ENTRY_BITS-1:0] in_low;
   logic [ENTRY_BITS-1:0] in_high;
 
@@ -140,15 +143,21 @@ module fbc_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_pair  <= '0;
-      in_level <= '0;
-      in_low   <= '0;
-      in_high  <= '0;
+      in_pair     <= '0;
+      in_shift_dc <= '0;
+      in_shift_lh <= '0;
+      in_shift_l1 <= '0;
+      in_shift_v  <= '0;
+      in_low      <= '0;
+      in_high     <= '0;
     end else if (!hold && rd2_valid) begin
-      in_pair  <= read_pair;
-      in_level <= block_level;
-      in_low   <= rd2_data;
-      in_high  <= rd3_data;
+      in_pair     <= read_pair;
+      in_shift_dc <= coef_shift(block_level, {read_pair, 1'b0}, 3'd0);
+      in_shift_lh <= coef_shift(block_level, {read_pair, 1'b0}, 3'd1);
+      in_shift_l1 <= coef_shift(block_level, {read_pair, 1'b0}, 3'd4);
+      in_shift_v  <= coef_shift(block_level, {read_pair, 1'b1}, 3'd0);
+      in_low      <= rd2_data;
+      in_high     <= rd3_data;
     end
   end
 
@@ -156,29 +165,20 @@ module fbc_packer
   // Rounding
   // ==========================================================================
 
-  logic [3:0]           shift_dc;
-  logic [3:0]           shift_lh;
-  logic [3:0]           shift_l1;
-  logic [3:0]           shift_v;
-  logic signed [11:0]   coef_q [2*ENTRY_COEFS];
-  logic [3:0]           width  [4];
-  logic                 round_over;
-
-  assign shift_dc = coef_shift(in_level, {in_pair, 1'b0}, 3'd0);
-  assign shift_lh = coef_shift(in_level, {in_pair, 1'b0}, 3'd1);
-  assign shift_l1 = coef_shift(in_level, {in_pair, 1'b0}, 3'd4);
-  assign shift_v  = coef_shift(in_level, {in_pair, 1'b1}, 3'd0);
+  logic signed [11:0] coef_q [2*ENTRY_COEFS];
+  logic [3:0]         width  [4];
+  logic               round_over;
 
   always_comb begin
     for (int j = 0; j < ENTRY_COEFS; j++) begin
       if (j == 0) begin
-        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_dc);
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_shift_dc);
       end else if (j < 4) begin
-        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_lh);
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_shift_lh);
       end else begin
-        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], shift_l1);
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_shift_l1);
       end
-      coef_q[ENTRY_COEFS+j] = quantize(in_high[COEF_BITS*j +: COEF_BITS], shift_v);
+      coef_q[ENTRY_COEFS+j] = quantize(in_high[COEF_BITS*j +: COEF_BITS], in_shift_v);
     end
 
     for (int g = 0; g < 4; g++) begin
