@@ -14,8 +14,8 @@ Its outline is an L around the overdrive lookup block, which takes the
 north-east quarter of the bounding box. The block runs on a 120 MHz core
 clock and a 50 MHz AHB clock, takes pixels from the timing controller on its
 west edge and writes coded blocks to frame memory from the east edge of its
-south leg. Ports, registers and their behaviour are given in the interface
-document.
+south leg. Ports, registers and their behaviour are given in the Thebe-FBC
+Interface.
 
 2. Hand-off Views
 =================
@@ -54,10 +54,10 @@ fast model at -55 C).
 3. Outline, Layers and Pins
 ===========================
 
-The outline is fixed at RTL freeze from the synthesized cell area. The L's
-area is (cell area + 6 x 150,102.4 um2) / 0.52. At the estimate of 650,000 um2
-of cells this is 2.98 mm2, three quarters of a 1,995 um square, and each
-quarter is at least 1,000 um wide. The LEF gives the final size.
+The outline is fixed at RTL freeze from the synthesized cell area, as the
+Thebe-FBC Specification, section 9.2 (Outline), derives. At the cell estimate
+the bounding box is 2,000 x 1,988 um, and each quarter is at least 1,000 um
+wide. The LEF gives the final size.
 
 The block draws nothing in the north-east quarter on any layer (no cell,
 wire, pin or fill). The chip places the overdrive lookup block there. Over the
@@ -87,29 +87,11 @@ The pins are placed on the edges below.
 4. Clocks
 =========
 
-Both clock trees start at their pins on the south edge. The clocks are
-asynchronous to each other, and the block bounds its own crossings, so the
-top must not time paths between ``clk`` and ``hclk`` through the block.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 20 23 23
-
-   * - Clock
-     - Function mode
-     - Shift mode
-     - Setup uncertainty
-     - Hold uncertainty
-   * - ``clk``
-     - 120 MHz
-     - 25 MHz
-     - 250 ps
-     - 50 ps
-   * - ``hclk``
-     - 50 MHz
-     - 25 MHz
-     - 600 ps
-     - 600 ps
+Both clock trees start at their pins on the south edge. The frequencies and
+uncertainties of ``clk`` and ``hclk`` in each mode are given in the Thebe-FBC
+Specification, section 2.1 (Clocks and Modes). The clocks are asynchronous to
+each other, and the block bounds its own crossings, so the top must not time
+paths between ``clk`` and ``hclk`` through the block.
 
 The Liberty arcs include the block's own clock insertion delay. The top
 balances the block's ``clk`` pin against the clocks of the timing controller

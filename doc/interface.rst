@@ -16,7 +16,7 @@ memory, so that block (row pair r, column c) always lands at the same address.
 A 32-bit AHB-Lite slave on a separate fabric clock holds the enable, the frame
 size and the status. The coding itself (colour transform, lifting, rounding,
 level table and word layout) is fixed bit-exactly by the Thebe-FBC
-specification and is not repeated here.
+Specification, section 5 (Coding), and is not repeated here.
 
 The parameter ``NUM_EVALUATORS`` (default 8, legal 4 to 16) sets the size of the
 level search. It changes nothing that can be seen at the ports, because the
@@ -227,67 +227,23 @@ stays at 1 at the full rate of one pair per cycle, and one block leaves per
 
 A frame starts at an accepted pair with ``pix_sof`` = 1. At that pair the core
 latches the enable, the row width W and the frame height H together from its
-copy of CTRL, ROW_WIDTH and FRAME_HEIGHT. The row boundaries, the row pairs and the
-end of the frame follow only from these latched values. Row pair r consists of
-rows 2r (top) and 2r+1 (bottom), a frame has H/2 row pairs, and the frame ends
-with the last pixel of row H-1.
+copy of CTRL, ROW_WIDTH and FRAME_HEIGHT. The row boundaries, the row pairs and
+the end of the frame follow only from these latched values. Whether the frame
+is encoded or discarded, and whether it sets the size error, is given by the
+Thebe-FBC Specification, section 4.1 (Frame Start).
 
-W is legal when it is a multiple of 8 from 8 to 1080. H is legal when it is
-even and from 2 to 2400. The table below gives what the core does with a frame,
-depending on the values latched at its first pair.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 30 25
-
-   * - Condition at the first pair
-     - Frame
-     - STATUS
-   * - Copy valid, enable = 1, W and H legal
-     - Encoded and written
-     - none
-   * - Copy invalid (core reset since the last configuration transfer)
-     - Discarded
-     - none
-   * - Enable = 0
-     - Discarded
-     - none
-   * - Enable = 1, W or H illegal
-     - Discarded
-     - size error
-
-The pixels of a discarded frame are accepted at the full rate and dropped,
-and nothing is written to frame memory for it. FRAME_COUNT counts only encoded
-frames.
+The pairs of a discarded frame are accepted with ``pix_ready`` held at 1 and
+dropped, and nothing is written to frame memory for the frame. FRAME_COUNT
+counts only encoded frames.
 
 3.3 Stream Errors
 -----------------
 
-Each case below sets the frame error (STATUS bit 9).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Case
-     - Outcome
-   * - Pairs accepted after the end of a frame and before the next
-       ``pix_sof``
-     - Dropped
-   * - Pairs accepted after a core reset and before the first ``pix_sof``
-     - Dropped
-   * - ``pix_sof`` on a pair that is not the first of a row pair (a row pair
-       is partly received)
-     - The incomplete row pair is dropped without being encoded. Row pairs already
-       complete are encoded and written. The old frame is not counted in
-       FRAME_COUNT. The new frame starts with this pair.
-   * - ``pix_sof`` at a row-pair boundary before row H-1 was received
-       (frame too short)
-     - Nothing is dropped. The old frame is not counted. The new frame starts
-       with this pair.
-
-Note that after a frame that ends early, frame memory holds the new rows of
-that frame and the rows of an earlier frame below them.
+The cases that set the frame error (STATUS bit 9), and what becomes of the
+pairs and row pairs involved, are given by the Thebe-FBC Specification,
+section 4.3 (Frame End and Errors). The row pairs of a frame that ends early
+are written as far as they are complete, so frame memory then holds the new
+rows of that frame and the rows of an earlier frame below them.
 
 4. Frame-Memory Write Port
 ==========================
@@ -297,23 +253,19 @@ that frame and the rows of an earlier frame below them.
 
 A beat is transferred on a rising edge of ``clk`` at which ``fm_valid`` and
 ``fm_ready`` are both 1. Each beat carries the 128-bit word of one block on
-``fm_data``, in the layout given by the specification. Once ``fm_valid`` is
-1, it stays 1 and ``fm_data``, ``fm_addr`` and ``fm_last`` stay unchanged
-until the beat is accepted. A core reset is the only exception, and it drops
+``fm_data``, in the layout of the Thebe-FBC Specification, section 5.9
+(Word Layout). Once ``fm_valid`` is 1, it stays 1 and ``fm_data``,
+``fm_addr`` and ``fm_last`` stay unchanged until the beat is accepted. A core reset is the only exception, and it drops
 the beat. The sink may hold ``fm_ready`` at 0 for any number of cycles and can
 see beats in consecutive cycles.
 
 4.2 Address and Order
 ---------------------
 
-The address of block (row pair r, column c) is
-
-   ``fm_addr`` = r x 135 + c
-
-in all frames and for all row widths. Frame memory therefore needs 162,000
-words for a frame of 2,400 rows, and no address above 161,999 is written.
-Beats of a row pair leave in column order, and row pairs leave in order.
-``fm_last`` is 1 on the beat of column W/8-1 and 0 on the other beats.
+The address, the order of the beats and ``fm_last`` are given by the
+Thebe-FBC Specification, section 5.10 (Frame-Memory Beat). Block (row pair r,
+column c) is written to ``fm_addr`` = r x 135 + c, which depends on neither
+the frame nor the row width.
 
 4.3 Read Window
 ---------------
@@ -321,8 +273,10 @@ Beats of a row pair leave in column order, and row pairs leave in order.
 A beat of row pair r is offered at least W ``clk`` cycles after the last
 pair of row pair r was accepted at the pixel input, where W is the frame's
 latched row width. The window holds at any input rate and under any
-back-pressure. The overdrive stage relies on it to read block (r, c) of the
-previous frame before it is overwritten (see the integration notes).
+back-pressure, as the Thebe-FBC Specification, section 7.5 (Read Window),
+derives. The overdrive stage relies on it to read block (r, c) of the
+previous frame before it is overwritten (Thebe-FBC Integration Notes, section
+6).
 
 4.4 Back-Pressure
 -----------------
@@ -438,8 +392,10 @@ it compares STATUS or FRAME_COUNT.
 =========
 
 Each reset is asserted asynchronously and must stay low for at least 4
-``hclk`` periods (80 ns). They can be asserted and released in any order. The
-table below gives what each reset does at the ports.
+``hclk`` periods (80 ns), as derived in the Thebe-FBC Specification, section
+2.2 (Resets). The resets can be asserted and released in any order. The table
+below gives what each reset does at the ports, and section 8.4 (Resets during
+a Crossing) of the specification gives what it does to each crossing.
 
 .. list-table::
    :header-rows: 1
