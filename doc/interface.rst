@@ -255,9 +255,10 @@ A beat is transferred on a rising edge of ``clk`` at which ``fm_valid`` and
 ``fm_ready`` are both 1. Each beat carries the 128-bit word of one block on
 ``fm_data``, in the layout of the Thebe-FBC Specification, section 5.9
 (Word Layout). Once ``fm_valid`` is 1, it stays 1 and ``fm_data``,
-``fm_addr`` and ``fm_last`` stay unchanged until the beat is accepted. A core reset is the only exception, and it drops
-the beat. The sink may hold ``fm_ready`` at 0 for any number of cycles and can
-see beats in consecutive cycles.
+``fm_addr`` and ``fm_last`` stay unchanged until the beat is accepted. A core
+reset is the only exception, and it drops the beat. The sink may hold
+``fm_ready`` at 0 for any number of cycles and can see beats in consecutive
+cycles.
 
 4.2 Address and Order
 ---------------------
@@ -484,5 +485,5 @@ as the table below states, or the order is free.
      - The core copy stays invalid until the fabric sends the configuration
        again, and frames starting before that are discarded without error.
    * - Fabric reset while a frame is encoded
-     - The frame completes with its latched values. Its completion and any
-       error that crosses during the reset can be lost.
+     - The frame completes with its latched values. A completion or an error
+       that crosses during the reset can be lost.
