@@ -20,9 +20,9 @@ Interface.
 2. Hand-off Views
 =================
 
-The block is handed over as the views below. Timing views exist for the slow
-corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the SRAM's
-fast model at -55 C).
+The block is handed over as the views below. Timing views are written for the
+slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the
+SRAM's fast model at -55 C).
 
 .. list-table::
    :header-rows: 1
