@@ -33,20 +33,32 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # ----------------------------------------------------------------------------
 # North-east quarter keep-out
 # ----------------------------------------------------------------------------
+# Routing blockages start at the box centre. The placement blockage and the
+# row cut start on the row and site grid below it, so that no row straddles
+# the edge, the last rail keeps room for its via below the blockage, and no
+# sliver of rows is left between the keep-out and the packed-line SRAMs.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
-set ne_x  [expr {round($center_x * $dbu)}]
-set ne_y  [expr {round($center_y * $dbu)}]
+set core  [$block getCoreArea]
+set first_row  [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+
+set keep_x [expr {round($center_x * $dbu)}]
+set keep_y [expr {round($center_y * $dbu)}]
+set rail_clearance [expr {round(2.0 * $dbu)}]
+set ne_x  [expr {[$core xMin] + ($keep_x - [$core xMin]) / $site_width * $site_width}]
+set ne_y  [expr {[$core yMin] + ($keep_y - $rail_clearance - [$core yMin]) / $row_height * $row_height}]
 set top_x [expr {round($DIE_WIDTH * $dbu)}]
 set top_y [expr {round($DIE_HEIGHT * $dbu)}]
 
 odb::dbBlockage_create $block $ne_x $ne_y $top_x $top_y
 foreach layer_name $BLOCKED_LAYERS {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] $ne_x $ne_y $top_x $top_y
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $keep_x $keep_y $top_x $top_y
 }
 
-# Rows reaching into the quarter are shortened to end at x = W/2, so that no
+# Rows reaching into the quarter are shortened to end at the blockage, so that no
 # follow-pin rail or filler can land there.
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -54,7 +66,6 @@ foreach row [$block getRows] {
     continue
   }
   set site        [$row getSite]
-  set site_width  [$site getWidth]
   set origin      [$row getOrigin]
   set row_x       [lindex $origin 0]
   set row_y       [lindex $origin 1]
@@ -70,7 +81,6 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Row SRAMs (west leg)
 # ----------------------------------------------------------------------------
-set core      [$block getCoreArea]
 set row_x     [expr {$center_x - $ROW_SRAM_EAST_GAP - $SRAM_WIDTH}]
 set leg_top   [expr {double([$core yMax]) / $dbu}]
 set channel   [expr {($leg_top - $center_y - 4 * $SRAM_HEIGHT - $ROW_PAIR_GAP) / 2.0}]
@@ -97,7 +107,7 @@ set placements [list \
 # Packed-line SRAMs (south leg, east half)
 # ----------------------------------------------------------------------------
 set line_x   [expr {$center_x + $LINE_SRAM_WEST_SPACE}]
-set line_top [expr {$center_y - $SRAM_HEIGHT}]
+set line_top [expr {double($ne_y) / $dbu - $SRAM_HEIGHT}]
 set line_bot [expr {$line_top - $LINE_CHANNEL - $SRAM_HEIGHT}]
 
 lappend placements \
@@ -107,7 +117,47 @@ lappend placements \
 # ----------------------------------------------------------------------------
 # Macro placement
 # ----------------------------------------------------------------------------
+# A TopMetal1 strap pair that straddles an SRAM edge gets no vias there, so
+# each strip is shifted by whole sites, westward first, until both of its
+# edges clear the pairs by 1 um.
+proc clear_of_straps {x} {
+  global TM1_STRAP_OFFSET TM1_STRAP_WIDTH TM1_STRAP_SPACING TM1_STRAP_PITCH SRAM_WIDTH core dbu
+  set origin [expr {double([$core xMin]) / $dbu + $TM1_STRAP_OFFSET - $TM1_STRAP_WIDTH / 2.0 - 1.0}]
+  set band   [expr {2 * $TM1_STRAP_WIDTH + $TM1_STRAP_SPACING + 2.0}]
+  foreach edge [list $x [expr {$x + $SRAM_WIDTH}]] {
+    set phase [expr {fmod($edge - $origin, $TM1_STRAP_PITCH)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $TM1_STRAP_PITCH}]
+    }
+    if {$phase < $band} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set site_um [expr {double($site_width) / $dbu}]
+set shifted_placements {}
 foreach {wrapper x y orient} $placements {
+  set steps {}
+  for {set k 0} {$k <= 40} {incr k} {
+    lappend steps [expr {-$k}] $k
+  }
+  foreach step $steps {
+    set trial [expr {$x + $step * $site_um}]
+    set column [expr {$trial - double([$core xMin]) / $dbu}]
+    if {$wrapper in $ROW_SRAMS && ($step > 0 || $column < $MIN_PIXEL_COLUMN)} {
+      continue
+    }
+    if {[clear_of_straps $trial]} {
+      set x $trial
+      break
+    }
+  }
+  lappend shifted_placements $wrapper $x $y $orient
+}
+
+foreach {wrapper x y orient} $shifted_placements {
   set matches [find_instances "*${wrapper}?u_macro"]
   if {[llength $matches] != 1} {
     error "expected one SRAM for $wrapper, found [llength $matches]"
@@ -118,7 +168,7 @@ foreach {wrapper x y orient} $placements {
   puts [format "%-40s %9.2f %9.2f %s" [$inst getName] $x $y $orient]
 }
 
-cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width $MIN_ROW_WIDTH
 
 # ----------------------------------------------------------------------------
 # Pins

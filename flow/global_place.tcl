@@ -7,10 +7,156 @@ load_stage 3_grid
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# ----------------------------------------------------------------------------
+# Capture registers in the SRAM channels
+# ----------------------------------------------------------------------------
+# The read path leaves about 0.85 ns of wire after the SRAM's clock to DOUT,
+# but the capture registers are pulled toward their loads far away. Each
+# register behind a DOUT pin, with the enable gates in front of it, is held
+# in the channel of its SRAM pair.
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
+}
+
+proc capture_cells {macro} {
+  set cells [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+      set next_nets {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal] || ![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          dict set cells [$inst getName] $inst
+          if {[is_register $inst]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            set out_net [$output getNet]
+            if {[$output isOutputSignal] && $out_net ne "NULL" && [$out_net getITermCount] <= 3} {
+              lappend next_nets $out_net
+            }
+          }
+        }
+      }
+      set nets $next_nets
+    }
+  }
+  return [dict values $cells]
+}
+
+foreach {upper lower} [concat $ROW_SRAMS $LINE_SRAMS] {
+  set upper_macro [lindex [find_instances "*${upper}?u_macro"] 0]
+  set lower_macro [lindex [find_instances "*${lower}?u_macro"] 0]
+  set upper_box [$upper_macro getBBox]
+  set lower_box [$lower_macro getBBox]
+
+  set region [odb::dbRegion_create $block "channel_$upper"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]
+  set group [odb::dbGroup_create $region "capture_$upper"]
+
+  set count 0
+  foreach macro [list $upper_macro $lower_macro] {
+    foreach inst [capture_cells $macro] {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "channel of $upper and $lower holds $count capture cells"
+}
+
 global_placement \
   -density $PLACE_DENSITY \
   -random_seed $PLACE_SEED \
   -routability_driven \
   -timing_driven
+
+# ----------------------------------------------------------------------------
+# Repeaters on the read paths
+# ----------------------------------------------------------------------------
+# Buffers that placement adds between a DOUT pin and its capture register
+# belong to no group and can be left far outside the channel. They are put
+# back on the straight line from the pin to the register before
+# legalization.
+proc single_stage {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+    if {[$iterm isOutputSignal]} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [$inst getGroup] eq "NULL"}]
+}
+
+set moved 0
+foreach macro [find_instances "*u_macro"] {
+  foreach iterm [$macro getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    set target NULL
+    while {[llength $chain] < 4} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [lindex $loads 0]
+      if {![single_stage $inst]} {
+        set target $inst
+        break
+      }
+      lappend chain $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          set net [$output getNet]
+        }
+      }
+    }
+    if {[llength $chain] == 0 || $target eq "NULL" || [$target getGroup] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x0 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y0 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$target getLocation] x1 y1
+    set steps [expr {[llength $chain] + 1}]
+    set index 1
+    foreach inst $chain {
+      $inst setLocation [expr {$x0 + ($x1 - $x0) * $index / $steps}] \
+                        [expr {$y0 + ($y1 - $y0) * $index / $steps}]
+      incr index
+      incr moved
+    }
+  }
+}
+puts "read path repeaters moved: $moved"
+
+# The channel regions only steer global placement. The legalizer would treat
+# them as fences and push every later buffer out of the channels.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 save_stage 4_global

@@ -70,6 +70,10 @@ set MACRO_AREA    900614.4
 set MIN_CHANNEL   80.0
 set MACRO_HALO    2.0
 
+# Row pieces narrower than this, such as the strip east of the row SRAMs,
+# are dropped because no TopMetal1 strap can reach their rails.
+set MIN_ROW_WIDTH 20.0
+
 # Row SRAMs stand against the east side of the west leg, which leaves a
 # pixel input column of W/2 - 784.48 - 5 um (210.5 um at W = 2000) along the
 # west edge. Both pairs share the leg's height, so each channel is
