@@ -74,6 +74,9 @@ set MACRO_HALO    2.0
 # are dropped because no TopMetal1 strap can reach their rails.
 set MIN_ROW_WIDTH 20.0
 
+# Half-width of the soft blockage at the west mouth of each row channel.
+set CHANNEL_MOUTH 30.0
+
 # Row SRAMs stand against the east side of the west leg, which leaves a
 # pixel input column of W/2 - 784.48 - 5 um (210.5 um at W = 2000) along the
 # west edge. Both pairs share the leg's height, so each channel is
