@@ -437,7 +437,10 @@ foreach layer $BLOCKED_LAYERS {
   }
 }
 result keep-out-blockages [expr {$placement_blocked && [llength $missing_layers] == 0}] \
-  "placement blockage [expr {$placement_blocked ? "present" : "missing"}], routing blockage missing on {$missing_layers}"
+  [format "placement blockage %s, routing blockages on %d of %d layers %s" \
+     [expr {$placement_blocked ? "present" : "missing"}] \
+     [expr {[llength $BLOCKED_LAYERS] - [llength $missing_layers]}] [llength $BLOCKED_LAYERS] \
+     [expr {[llength $missing_layers] ? "(missing $missing_layers)" : ""}]]
 
 set row_intruders 0
 foreach row $rows {
