@@ -1,0 +1,60 @@
+# ============================================================================
+# backend.mk : clock tree, routing, GDS, views and backend checks
+# ============================================================================
+
+PYTHON_EXE ?= python3
+
+BACKEND_COMMON := flow/corners.tcl
+VIEWS          := $(LAYOUT)/views
+GDS            := $(LAYOUT)/thebe_fbc.gds
+
+.PHONY: cts route final gds views backend regfile-report scan-shift xprop
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_route.odb $(BACKEND_COMMON)))
+
+cts:   $(LAYOUT)/7_cts.odb
+route: $(LAYOUT)/8_route.odb
+final: $(LAYOUT)/9_final.odb $(LAYOUT)/9_final.png
+
+$(LAYOUT)/9_final.png: $(LAYOUT)/9_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=9_final \
+	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture_final.log 2>&1
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+gds: $(GDS)
+
+$(GDS): $(LAYOUT)/9_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(LAYOUT)/9_final.def $@ | tee $(LAYOUT)/stream_gds.log
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own. The slow session also
+# writes the abstract.
+views: $(VIEWS)/thebe_fbc_slow.lib $(VIEWS)/thebe_fbc_fast.lib
+
+$(VIEWS)/thebe_fbc_%.lib: $(LAYOUT)/9_final.odb flow/views.tcl $(BACKEND_COMMON)
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
+
+$(VIEWS)/thebe_fbc.lef: $(VIEWS)/thebe_fbc_slow.lib
+
+backend: gds views $(VIEWS)/thebe_fbc.lef
+
+# ----------------------------------------------------------------------------
+# Checks on the routed design
+# ----------------------------------------------------------------------------
+
+regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
+	$(call run_layout,scripts/regfile_report.tcl,$(LAYOUT)/regfile_report.log)
+	cat $(LAYOUT)/reports/regfile.rpt

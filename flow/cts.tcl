@@ -1,0 +1,327 @@
+# ============================================================================
+# cts.tcl : clock trees, early SRAM clocks and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+load_stage_corners 6_place
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set CLUSTER_SIZE        8
+set CLUSTER_DIAMETER    60
+set SRAM_CLOCK_ADVANCE  0.8
+set SRAM_MIN_ADVANCE    0.4
+set SRAM_TAP_TOLERANCE  0.15
+set SRAM_TAP_MASTER     sg13g2_buf_8
+set TAP_SPACING         600
+set TAP_STAGE_DELAY     0.14
+set SRAM_CLOCK_PIN      A_CLK
+set HOLD_MARGIN         0.05
+set SRAM_HOLD_MARGIN    0.10
+set CTS_OPTIONS         [setting_from_env CTS_OPTIONS ""]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The SRAM clock pins are left out of the tree and tapped from an earlier
+# point of it afterwards, so that the macros see the clock ahead of the
+# registers around them.
+set srams [find_instances "*u_macro"]
+if {[llength $srams] != 6} {
+  error "expected 6 SRAMs, found [llength $srams]"
+}
+foreach sram $srams {
+  [$sram findITerm $SRAM_CLOCK_PIN] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The builder picks its own buffer spacing. A fixed spacing of 160 um strung
+# the trunk from the south-west pin into more than 30 levels.
+clock_tree_synthesis \
+  -sink_clustering_size $CLUSTER_SIZE \
+  -sink_clustering_max_diameter $CLUSTER_DIAMETER \
+  {*}$CTS_OPTIONS
+
+# A clock with only a few registers can be left without a buffer, which
+# leaves its port driving the sinks directly.
+foreach clock_port [list $CORE_CLOCK $FABRIC_CLOCK] {
+  set net [[$block findBTerm $clock_port] getNet]
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
+      incr unbuffered
+    }
+  }
+  if {$unbuffered > 0} {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+    puts "clock $clock_port: root buffer added for $unbuffered direct loads"
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $SDC_FUNC
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early SRAM clock taps
+# ----------------------------------------------------------------------------
+# Every net of the core clock tree that is reached from the port through
+# buffers and inverters alone, with its inversion count. Nets behind a clock gate are
+# never candidates, because the SRAMs take the free-running clock.
+proc ungated_tree_nets {port_name} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port_name] getNet]
+  set found [dict create $start 0]
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_buf_*" $master]} {
+        set flip 0
+      } elseif {[string match "sg13g2_inv_*" $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        set next [$out getNet]
+        if {[$out isOutputSignal] && $next ne "NULL" && ![dict exists $found $next]} {
+          dict set found $next [expr {([dict get $found $net] + $flip) % 2}]
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      return [get_property [get_pins $name] arrival_max_rise]
+    }
+  }
+  return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_max_rise]
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest pin of the net to the point, as {distance x y} in database units.
+proc nearest_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_center $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return $best
+}
+
+# Repeaters from the source net to the tap input, evenly spaced on the line
+# between them. Returns the instances and nets made, for removal.
+proc build_tap_chain {source tap count name from_x from_y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::SRAM_TAP_MASTER]
+  set location [$tap getLocation]
+  set made {}
+  set previous $source
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$from_x + ([lindex $location 0] - $from_x) * $i / ($count + 1)}]
+    set y [expr {$from_y + ([lindex $location 1] - $from_y) * $i / ($count + 1)}]
+    set repeater [odb::dbInst_create $block $master "${name}_$i"]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_${i}_net"]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm X] connect $net
+    lappend made $repeater $net
+    set previous $net
+  }
+  [$tap findITerm A] connect $previous
+  return $made
+}
+
+proc remove_tap_chain {tap made} {
+  [$tap findITerm A] disconnect
+  foreach {repeater net} $made {
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+}
+
+set register_arrival [mean_clock_arrival $CORE_CLOCK slow]
+set target [expr {$register_arrival - $SRAM_CLOCK_ADVANCE}]
+puts [format "core clock: mean register arrival %.3f ns, SRAM target %.3f ns" \
+  $register_arrival $target]
+
+set tree_nets  [ungated_tree_nets $CORE_CLOCK]
+set tap_master [[ord::get_db] findMaster $SRAM_TAP_MASTER]
+set tap_report {}
+
+# One tap buffer serves each facing pair, placed in the channel midway
+# between the two clock pins.
+set pairs [list \
+  [lrange $ROW_SRAMS 0 1] [lrange $ROW_SRAMS 2 3] [lrange $LINE_SRAMS 0 1]]
+
+foreach pair $pairs {
+  set clock_pins {}
+  foreach wrapper $pair {
+    set sram [lindex [find_instances "*${wrapper}?u_macro"] 0]
+    lappend clock_pins [$sram findITerm $SRAM_CLOCK_PIN]
+  }
+  lassign [pin_center [lindex $clock_pins 0]] x0 y0
+  lassign [pin_center [lindex $clock_pins 1]] x1 y1
+  set tap_x [expr {($x0 + $x1) / 2}]
+  set tap_y [expr {($y0 + $y1) / 2}]
+
+  set tap_name "[lindex $pair 0]_clock_tap"
+  set tap [odb::dbInst_create $block $tap_master $tap_name]
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${tap_name}_net"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  foreach pin $clock_pins {
+    $pin connect $tap_net
+  }
+  set probe "[[[lindex $clock_pins 0] getInst] getName]/$SRAM_CLOCK_PIN"
+
+  # The port net is left alone, because its outside driver sets the whole
+  # tree's latency. A far tree net is reached through repeaters, one for each stretch of
+  # TAP_SPACING. Candidates are ranked by the arrival foreseen from the
+  # stage count and tried until one lands near the target.
+  set candidates {}
+  dict for {net inversions} $tree_nets {
+    if {$inversions != 0 || [net_loads $net] >= $MAX_FANOUT || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [nearest_pin $net $tap_x $tap_y] distance from_x from_y
+    set repeaters [expr {int($distance / double($dbu) / $TAP_SPACING)}]
+    set foreseen [expr {[net_arrival $net] + ($repeaters + 1) * $TAP_STAGE_DELAY}]
+    lappend candidates [list [expr {abs($foreseen - $target)}] $net $repeaters $from_x $from_y]
+  }
+
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
+    lassign $candidate foreseen net repeaters from_x from_y
+    set made [build_tap_chain $net $tap $repeaters $tap_name $from_x $from_y]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $probe] arrival_max_rise]
+    remove_tap_chain $tap $made
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $arrival {*}[lrange $candidate 1 end]]
+    }
+    if {$miss <= $SRAM_TAP_TOLERANCE} {
+      break
+    }
+  }
+  lassign $best miss arrival net repeaters from_x from_y
+  if {$best eq "" || $arrival > $register_arrival - $SRAM_MIN_ADVANCE} {
+    error "no tree net gives the SRAMs of $pair a clock $SRAM_MIN_ADVANCE ns ahead of the registers"
+  }
+  build_tap_chain $net $tap $repeaters $tap_name $from_x $from_y
+  set tree_nets [dict remove $tree_nets $net]
+  lappend tap_report [list [join $pair " "] [$net getName] $repeaters]
+}
+set_dont_touch [get_cells *_clock_tap*]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+report_stage_slack 7_cts_tree
+
+# SRAM inputs need more hold margin than the registers, so their clock pins
+# carry extra hold uncertainty during the repair only.
+set sram_clock_pins [get_pins "*u_macro/$SRAM_CLOCK_PIN"]
+set_clock_uncertainty -hold [expr {0.05 + $SRAM_HOLD_MARGIN}] $sram_clock_pins
+
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN
+
+unset_clock_uncertainty -hold $sram_clock_pins
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 7_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_stage_slack 7_cts
+
+set register_arrival [mean_clock_arrival $CORE_CLOCK slow]
+set report [open $BUILD_DIR/reports/7_cts_clock.rpt w]
+puts $report "Clock tree of $DESIGN, written by flow/cts.tcl"
+puts $report ""
+puts $report [format "Mean register clock arrival (slow)  %.3f ns" $register_arrival]
+puts $report ""
+puts $report [format "%-28s %-24s %9s" "SRAM pair" "tree net" repeaters]
+foreach line $tap_report {
+  puts $report [format "%-28s %-24s %9d" {*}$line]
+}
+puts $report ""
+puts $report [format "%-40s %9s %9s" SRAM arrival advance]
+foreach pin [get_pins "*u_macro/$SRAM_CLOCK_PIN"] {
+  set arrival [get_property $pin arrival_max_rise]
+  puts $report [format "%-40s %9.3f %9.3f" [get_full_name [get_property $pin instance]] \
+    $arrival [expr {$register_arrival - $arrival}]]
+}
+puts $report ""
+close $report
+
+report_clock_skew -setup -digits 3 >> $BUILD_DIR/reports/7_cts_clock.rpt
+report_clock_skew -hold -digits 3 >> $BUILD_DIR/reports/7_cts_clock.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $BUILD_DIR/reports/7_cts_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -digits 3 >> $BUILD_DIR/reports/7_cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  >> $BUILD_DIR/reports/7_cts_timing.rpt
+report_design_area
+

@@ -1,0 +1,123 @@
+# ============================================================================
+# route.tcl : global route, repair and detailed route
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+load_stage_corners 7_cts
+set ::clock_tree_built 1
+read_sdc $SDC_FUNC
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set ADJUSTMENTS     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set HOLD_MARGIN     0.05
+set ANTENNA_DIODE   sg13g2_antennanp
+set ANTENNA_MARGIN  10
+set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
+set STOP_AFTER_GLOBAL [setting_from_env STOP_AFTER_GLOBAL 0]
+set OVERFLOW_LIMIT    [setting_from_env OVERFLOW_LIMIT 0]
+
+set report_dir $BUILD_DIR/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Only Metal2 to Metal5 carry signals. The upper layers stay free for the
+# grid, and TopMetal2 belongs to the chip. Without -allow_congestion the
+# router stops here on any overflow.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+  -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $report_dir/8_congestion.rpt -verbose
+
+# The router fails outright only when tracks run out. Edges over the
+# adjusted capacity slow detailed routing, so they stop the stage as well.
+proc congested_edges {file} {
+  set count 0
+  if {[file exists $file]} {
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*congestion*" $line]} {
+        incr count
+      }
+    }
+    close $report
+  }
+  return $count
+}
+
+set overflow [congested_edges $report_dir/8_congestion.rpt]
+puts "global route: $overflow gcell edges over the adjusted capacity"
+if {$overflow > $OVERFLOW_LIMIT} {
+  error "global route overflows on $overflow gcell edges"
+}
+
+estimate_parasitics -global_routing
+report_stage_slack 8_global
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage_slack 8_repair
+
+# ----------------------------------------------------------------------------
+# Antennas on global routes
+# ----------------------------------------------------------------------------
+repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+check_placement -verbose
+
+if {$STOP_AFTER_GLOBAL} {
+  save_stage 8_global
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $report_dir/8_route_drc.rpt \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer $MAX_ROUTING_LAYER \
+  -verbose 1
+
+save_stage 8_route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The router's report holds one entry for each remaining violation.
+set violations 0
+if {[file exists $report_dir/8_route_drc.rpt]} {
+  set drc [open $report_dir/8_route_drc.rpt]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+}
+puts "router violations: $violations"
+
+extract_parasitics -ext_model_file $EXTRACTION_RULES
+write_spef $BUILD_DIR/8_route.spef
+read_spef $BUILD_DIR/8_route.spef
+report_stage_slack 8_route
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/8_route_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 \
+  >> $report_dir/8_route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  >> $report_dir/8_route_timing.rpt
