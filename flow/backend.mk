@@ -2,6 +2,8 @@
 # backend.mk : clock tree, routing, GDS, views and backend checks
 # ============================================================================
 
+include tools/backend.mk
+
 PYTHON_EXE ?= python3
 
 BACKEND_COMMON := flow/corners.tcl
@@ -58,3 +60,15 @@ backend: gds views $(VIEWS)/thebe_fbc.lef
 regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
 	$(call run_layout,scripts/regfile_report.tcl,$(LAYOUT)/regfile_report.log)
 	cat $(LAYOUT)/reports/regfile.rpt
+
+# Shift through every chain with scan_en held, and no unknown control
+# output after reset, both on the final netlist.
+scan-shift: $(LAYOUT)/9_final.odb scripts/scan_shift_sim
+	scripts/scan_shift_sim prepare $(LAYOUT)/9_final.v $(LAYOUT)/scan_chains.txt $(BUILD)/scan_shift
+	$(call run_gate_sim,$(BUILD)/scan_shift,tb_scan_shift)
+	scripts/scan_shift_sim check $(BUILD)/scan_shift/sim.log
+
+xprop: $(LAYOUT)/9_final.odb scripts/xprop_sim
+	scripts/xprop_sim prepare $(LAYOUT)/9_final.v $(BUILD)/xprop
+	$(call run_gate_sim,$(BUILD)/xprop,tb_xprop)
+	scripts/xprop_sim check $(BUILD)/xprop/sim.log
