@@ -180,7 +180,21 @@ module fbc_code_core
   // Checks
   // ==========================================================================
 
+  // Blocks in flight, one bit per unheld cycle since rows_valid
+  logic [CODE_LATENCY-1:0] rows_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_age <= '0;
+    end else if (!hold) begin
+      rows_age <= {rows_age[CODE_LATENCY-2:0], rows_valid};
+    end
+  end
+
   a_evaluator_count : assert property (@(posedge clk) disable iff (!rst_n)
     NUM_EVALUATORS >= 4 && NUM_EVALUATORS <= 16);
+
+  a_word_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    !hold |-> word_valid == rows_age[CODE_LATENCY-1]);
 
 endmodule

@@ -19,6 +19,9 @@ package fbc_pkg;
   localparam int PAYLOAD_LSB   = 40;
   localparam int PAYLOAD_BITS  = WORD_BITS - PAYLOAD_LSB;
 
+  // Unheld cycles from rows_valid to word_valid in the coding datapath
+  localparam int CODE_LATENCY  = 27;
+
   // Frame geometry
   localparam int MAX_WIDTH       = 1080;
   localparam int MAX_HEIGHT      = 2400;

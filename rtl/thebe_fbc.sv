@@ -43,7 +43,7 @@ module thebe_fbc
   // Unheld cycles from rows_valid to word_valid in the coding datapath. The
   // line store plans its hold from this figure and asserts it at every word,
   // so it must follow any change of the datapath pipeline.
-  localparam int WORD_LATENCY = 27;
+  localparam int WORD_LATENCY = fbc_pkg::CODE_LATENCY;
 
   // ==========================================================================
   // Resets
