@@ -37,11 +37,11 @@ module fbc_level_search
   output tag_t                                 pack_tag
 );
 
-  // Ages in unheld cycles after block_start. The evaluators answer five
+  // Ages in unheld cycles after block_start. The evaluators answer six
   // cycles after their first read.
-  localparam int ROUND1_FIT   = 6;
+  localparam int ROUND1_FIT   = 7;
   localparam int ROUND2_ISSUE = 11;
-  localparam int ROUND2_FIT   = ROUND2_ISSUE + 6;
+  localparam int ROUND2_FIT   = ROUND2_ISSUE + 7;
   localparam int LINE_LENGTH  = ROUND2_FIT;
 
   function automatic logic [4:0] round1_level(input int k);

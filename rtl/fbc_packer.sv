@@ -32,37 +32,50 @@ module fbc_packer
   localparam int GROUP_FIELD_BITS = 4 * MAX_GROUP_W;
   localparam int OFFSET_BITS      = 7;
 
-  function automatic logic signed [11:0] quantize(input logic [COEF_BITS-1:0] coef, input logic [3:0] shift);
-    logic signed [11:0] rounded;
-    logic        [11:0] half;
-    half     = (shift == 4'd0) ? 12'd0 : (12'd1 << (shift - 4'd1));
-    rounded  = $signed({coef[COEF_BITS-1], coef}) + $signed(half);
-    quantize = rounded >>> shift;
+  // Bits at and above the rounding bit s-1, none for s = 0
+  function automatic logic [11:0] round_mask(input logic [3:0] shift);
+    for (int k = 0; k < 12; k++) begin
+      round_mask[k] = (shift != 4'd0) && (k + 1 >= int'(shift));
+    end
   endfunction
 
-  // Shared width of four quantized values, and a flag for widths above 7
-  function automatic logic [3:0] group_width(input logic signed [11:0] q0, input logic signed [11:0] q1,
-                                             input logic signed [11:0] q2, input logic signed [11:0] q3);
-    logic [11:0] magnitude;
-    logic        nonzero;
-    magnitude = (q0 ^ {12{q0[11]}}) | (q1 ^ {12{q1[11]}}) | (q2 ^ {12{q2[11]}}) | (q3 ^ {12{q3[11]}});
+  // (c + 2^(s-1)) >>> s. The addition is built as an increment from the
+  // rounding bit up: bit k takes a carry when every masked bit below it is set.
+  function automatic logic signed [11:0] quantize(input logic [COEF_BITS-1:0] coef, input logic [11:0] mask,
+                                                  input logic [3:0] shift);
+    logic [11:0] value;
+    logic [11:0] propagate;
+    logic [11:0] rounded;
+    value     = {coef[COEF_BITS-1], coef};
+    propagate = value | ~mask;
+    for (int k = 0; k < 12; k++) begin
+      rounded[k] = value[k] ^ (mask[k] && &(propagate | ~((12'd1 << k) - 12'd1)));
+    end
+    quantize = $signed(rounded) >>> shift;
+  endfunction
+
+  // Shared width of four seven-bit values
+  function automatic logic [EXP_BITS-1:0] group_width(input logic [MAX_GROUP_W-1:0] q0, input logic [MAX_GROUP_W-1:0] q1,
+                                                     input logic [MAX_GROUP_W-1:0] q2, input logic [MAX_GROUP_W-1:0] q3);
+    logic [MAX_GROUP_W-1:0] magnitude;
+    logic                   nonzero;
+    magnitude = (q0 ^ {MAX_GROUP_W{q0[MAX_GROUP_W-1]}}) | (q1 ^ {MAX_GROUP_W{q1[MAX_GROUP_W-1]}})
+              | (q2 ^ {MAX_GROUP_W{q2[MAX_GROUP_W-1]}}) | (q3 ^ {MAX_GROUP_W{q3[MAX_GROUP_W-1]}});
     nonzero   = (q0 != '0) || (q1 != '0) || (q2 != '0) || (q3 != '0);
-    if (magnitude[11:6] != '0) begin
-      group_width = 4'd8;
-    end else if (magnitude[5]) begin
-      group_width = 4'd7;
+    if (magnitude[5]) begin
+      group_width = 3'd7;
     end else if (magnitude[4]) begin
-      group_width = 4'd6;
+      group_width = 3'd6;
     end else if (magnitude[3]) begin
-      group_width = 4'd5;
+      group_width = 3'd5;
     end else if (magnitude[2]) begin
-      group_width = 4'd4;
+      group_width = 3'd4;
     end else if (magnitude[1]) begin
-      group_width = 4'd3;
+      group_width = 3'd3;
     end else if (magnitude[0]) begin
-      group_width = 4'd2;
+      group_width = 3'd2;
     end else begin
-      group_width = {3'd0, nonzero};
+      group_width = {2'd0, nonzero};
     end
   endfunction
 
@@ -130,6 +143,10 @@ module fbc_packer
   logic [3:0]            in_shift_lh;
   logic [3:0]            in_shift_l1;
   logic [3:0]            in_shift_v;
+  logic [11:0]           in_mask_dc;
+  logic [11:0]           in_mask_lh;
+  logic [11:0]           in_mask_l1;
+  logic [11:0]           in_mask_v;
   logic [ENTRY_BITS-1:0] in_low;
   logic [ENTRY_BITS-1:0] in_high;
 
@@ -148,6 +165,10 @@ module fbc_packer
       in_shift_lh <= '0;
       in_shift_l1 <= '0;
       in_shift_v  <= '0;
+      in_mask_dc  <= '0;
+      in_mask_lh  <= '0;
+      in_mask_l1  <= '0;
+      in_mask_v   <= '0;
       in_low      <= '0;
       in_high     <= '0;
     end else if (!hold && rd2_valid) begin
@@ -156,6 +177,10 @@ module fbc_packer
       in_shift_lh <= coef_shift(block_level, {read_pair, 1'b0}, 3'd1);
       in_shift_l1 <= coef_shift(block_level, {read_pair, 1'b0}, 3'd4);
       in_shift_v  <= coef_shift(block_level, {read_pair, 1'b1}, 3'd0);
+      in_mask_dc  <= round_mask(coef_shift(block_level, {read_pair, 1'b0}, 3'd0));
+      in_mask_lh  <= round_mask(coef_shift(block_level, {read_pair, 1'b0}, 3'd1));
+      in_mask_l1  <= round_mask(coef_shift(block_level, {read_pair, 1'b0}, 3'd4));
+      in_mask_v   <= round_mask(coef_shift(block_level, {read_pair, 1'b1}, 3'd0));
       in_low      <= rd2_data;
       in_high     <= rd3_data;
     end
@@ -166,83 +191,78 @@ module fbc_packer
   // ==========================================================================
 
   logic signed [11:0] coef_q [2*ENTRY_COEFS];
-  logic [3:0]         width  [4];
   logic               round_over;
 
   always_comb begin
     for (int j = 0; j < ENTRY_COEFS; j++) begin
       if (j == 0) begin
-        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_shift_dc);
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_mask_dc, in_shift_dc);
       end else if (j < 4) begin
-        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_shift_lh);
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_mask_lh, in_shift_lh);
       end else begin
-        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_shift_l1);
+        coef_q[j] = quantize(in_low[COEF_BITS*j +: COEF_BITS], in_mask_l1, in_shift_l1);
       end
-      coef_q[ENTRY_COEFS+j] = quantize(in_high[COEF_BITS*j +: COEF_BITS], in_shift_v);
+      coef_q[ENTRY_COEFS+j] = quantize(in_high[COEF_BITS*j +: COEF_BITS], in_mask_v, in_shift_v);
     end
 
-    for (int g = 0; g < 4; g++) begin
-      width[g] = group_width(coef_q[4*g], coef_q[4*g+1], coef_q[4*g+2], coef_q[4*g+3]);
+    round_over = 1'b0;
+    for (int i = 0; i < 2 * ENTRY_COEFS; i++) begin
+      round_over = round_over || (coef_q[i][11:MAX_GROUP_W-1] != '0 && coef_q[i][11:MAX_GROUP_W-1] != '1);
     end
-
-    round_over = width[0][3] || width[1][3] || width[2][3] || width[3][3];
   end
 
   // Values are cut to seven bits here. The chosen level fits, so no group
   // is wider than that.
-  logic                         value_valid;
-  logic [1:0]                   value_pair;
-  logic                         value_over;
-  logic [MAX_GROUP_W-1:0]       value_q     [2*ENTRY_COEFS];
-  logic [EXP_BITS-1:0]          value_width [4];
+  logic                   round_valid;
+  logic [1:0]             round_pair;
+  logic                   round_wide;
+  logic [MAX_GROUP_W-1:0] round_q [2*ENTRY_COEFS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      value_valid <= 1'b0;
+      round_valid <= 1'b0;
     end else if (!hold) begin
-      value_valid <= in_valid;
+      round_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      value_pair <= '0;
-      value_over <= 1'b0;
+      round_pair <= '0;
+      round_wide <= 1'b0;
       for (int i = 0; i < 2 * ENTRY_COEFS; i++) begin
-        value_q[i] <= '0;
-      end
-      for (int g = 0; g < 4; g++) begin
-        value_width[g] <= '0;
+        round_q[i] <= '0;
       end
     end else if (!hold && in_valid) begin
-      value_pair <= in_pair;
-      value_over <= round_over;
+      round_pair <= in_pair;
+      round_wide <= round_over;
       for (int i = 0; i < 2 * ENTRY_COEFS; i++) begin
-        value_q[i] <= coef_q[i][MAX_GROUP_W-1:0];
-      end
-      for (int g = 0; g < 4; g++) begin
-        value_width[g] <= width[g][EXP_BITS-1:0];
+        round_q[i] <= coef_q[i][MAX_GROUP_W-1:0];
       end
     end
   end
 
   // ==========================================================================
-  // Field of four groups
+  // Group widths and fields
   // ==========================================================================
 
+  logic [EXP_BITS-1:0]         width        [4];
   logic [GROUP_FIELD_BITS-1:0] group_field  [4];
   logic [OFFSET_BITS-1:0]      group_offset [4];
-  logic [PAYLOAD_BITS-1:0]     cycle_field;
   logic [OFFSET_BITS-1:0]      cycle_bits;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
+      width[g] = group_width(round_q[4*g], round_q[4*g+1], round_q[4*g+2], round_q[4*g+3]);
+    end
+
+    for (int g = 0; g < 4; g++) begin
       group_field[g] = '0;
       for (int w = 1; w <= MAX_GROUP_W; w++) begin
-        if (value_width[g] == EXP_BITS'(w)) begin
+        if (width[g] == EXP_BITS'(w)) begin
           for (int i = 0; i < 4; i++) begin
             for (int b = 0; b < w; b++) begin
-              group_field[g][i*w+b] = value_q[4*g+i][b];
+              group_field[g][i*w+b] = round_q[4*g+i][b];
             end
           end
         end
@@ -251,21 +271,67 @@ module fbc_packer
 
     group_offset[0] = '0;
     for (int g = 1; g < 4; g++) begin
-      group_offset[g] = group_offset[g-1] + {2'd0, value_width[g-1], 2'd0};
+      group_offset[g] = group_offset[g-1] + {2'd0, width[g-1], 2'd0};
     end
-    cycle_bits = group_offset[3] + {2'd0, value_width[3], 2'd0};
+    cycle_bits = group_offset[3] + {2'd0, width[3], 2'd0};
+  end
 
-    cycle_field = '0;
-    for (int g = 0; g < 4; g++) begin
-      cycle_field = cycle_field | (PAYLOAD_BITS'(group_field[g]) << group_offset[g]);
+  logic                        value_valid;
+  logic [1:0]                  value_pair;
+  logic                        value_over;
+  logic [EXP_BITS-1:0]         value_width  [4];
+  logic [GROUP_FIELD_BITS-1:0] value_field  [4];
+  logic [OFFSET_BITS-1:0]      value_offset [4];
+  logic [OFFSET_BITS-1:0]      value_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_valid <= 1'b0;
+    end else if (!hold) begin
+      value_valid <= round_valid;
     end
   end
 
-  logic                         field_valid;
-  logic [1:0]                   field_pair;
-  logic [PAYLOAD_BITS-1:0]      field_bits;
-  logic [OFFSET_BITS-1:0]       field_length;
-  logic [4*EXP_BITS-1:0]        field_widths;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_pair   <= '0;
+      value_over   <= 1'b0;
+      value_length <= '0;
+      for (int g = 0; g < 4; g++) begin
+        value_width[g]  <= '0;
+        value_field[g]  <= '0;
+        value_offset[g] <= '0;
+      end
+    end else if (!hold && round_valid) begin
+      value_pair   <= round_pair;
+      value_over   <= round_wide;
+      value_length <= cycle_bits;
+      for (int g = 0; g < 4; g++) begin
+        value_width[g]  <= width[g];
+        value_field[g]  <= group_field[g];
+        value_offset[g] <= group_offset[g];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Field of four groups
+  // ==========================================================================
+
+  logic [PAYLOAD_BITS-1:0] cycle_field;
+
+  always_comb begin
+    cycle_field = '0;
+    for (int g = 0; g < 4; g++) begin
+      cycle_field = cycle_field | (PAYLOAD_BITS'(value_field[g]) << value_offset[g]);
+    end
+  end
+
+  logic                    field_valid;
+  logic [1:0]              field_pair;
+  logic [PAYLOAD_BITS-1:0] field_bits;
+  logic [OFFSET_BITS-1:0]  field_length;
+  logic [4*EXP_BITS-1:0]   field_widths;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +350,7 @@ module fbc_packer
     end else if (!hold && value_valid) begin
       field_pair   <= value_pair;
       field_bits   <= cycle_field;
-      field_length <= cycle_bits;
+      field_length <= value_length;
       field_widths <= {value_width[3], value_width[2], value_width[1], value_width[0]};
     end
   end
@@ -293,21 +359,26 @@ module fbc_packer
   // Word assembly
   // ==========================================================================
 
+  // The offset is held twice. The copy that steers the wide shifter has a
+  // large load, which would otherwise slow the offset adder.
   logic                    first_field;
   logic [OFFSET_BITS-1:0]  payload_offset;
+  logic [OFFSET_BITS-1:0]  shift_offset;
   logic [OFFSET_BITS-1:0]  next_offset;
   logic [PAYLOAD_BITS-1:0] placed_field;
 
   assign first_field  = (field_pair == 2'd0);
-  assign placed_field = first_field ? field_bits : (field_bits << payload_offset);
+  assign placed_field = first_field ? field_bits : (field_bits << shift_offset);
   assign next_offset  = (first_field ? OFFSET_BITS'(0) : payload_offset) + field_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_offset <= '0;
+      shift_offset   <= '0;
       word_data      <= '0;
     end else if (!hold && field_valid) begin
       payload_offset <= next_offset;
+      shift_offset   <= next_offset;
       if (first_field) begin
         word_data <= {placed_field, 24'd0, field_widths, block_level};
       end else begin

@@ -20,7 +20,7 @@ package fbc_pkg;
   localparam int PAYLOAD_BITS  = WORD_BITS - PAYLOAD_LSB;
 
   // Unheld cycles from rows_valid to word_valid in the coding datapath
-  localparam int CODE_LATENCY  = 29;
+  localparam int CODE_LATENCY  = 31;
 
   // Frame geometry
   localparam int MAX_WIDTH       = 1080;
