@@ -91,12 +91,17 @@ $(LAYOUT)/6_place.png: $(LAYOUT)/6_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_place \
 	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 
+include flow/backend.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
+# The fault test plants errors in copies of the placed DEF and passes only if
+# the floorplan check fails on each of them.
 check: $(LAYOUT)/6_place.odb
 	tclsh scripts/check_floorplan.tcl $(LAYOUT)/6_place.def
+	tclsh scripts/check_floorplan_faults.tcl $(LAYOUT)/6_place.def $(BUILD)/check_faults
 
 $(LAYOUT)/6_place.v: $(LAYOUT)/6_place.odb
 	$(call write_layout_netlist,$<,$@)
@@ -138,8 +143,8 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: place
+signoff: final gds
 	signoff run $(CONFIG)
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff
+	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults

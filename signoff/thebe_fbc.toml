@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/thebe_fbc.v"
-def   = "build/route/thebe_fbc.def"
-gds   = "build/gds/thebe_fbc.gds"
+def   = "build/layout/9_final.def"
+gds   = "build/layout/thebe_fbc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
