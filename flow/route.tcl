@@ -11,7 +11,7 @@ read_sdc $SDC_FUNC
 # Settings
 # ----------------------------------------------------------------------------
 set ADJUSTMENTS     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set HOLD_MARGIN     0.05
+set HOLD_MARGIN     0.10
 set ANTENNA_DIODE   sg13g2_antennanp
 set ANTENNA_MARGIN  10
 set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
