@@ -28,14 +28,27 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "thebe_fbc_tb",
-    "files": ["tb/thebe_fbc_tb.sv"],
+    "files": ["tb/fbc_reference_model.sv", "tb/thebe_fbc_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases/workload_pixels.hex", "tests/cases/workload_beats.hex"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=widths",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=events",
+      "+test=resets",
+      "+test=ahb",
+      "+test=phases",
+      "+test=rate166",
+      "+test=height"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/",
+  "model": "model/thebe_fbc_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "Makefile", "sdc": ["constraints/thebe_fbc_func.sdc"]},

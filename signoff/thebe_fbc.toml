@@ -5,9 +5,13 @@
 include = "signoff/thebe_fbc.limits.toml"
 design  = "design.json"
 
+# The final layout by default, or an earlier stage with -D stage=6_place.
+[vars]
+stage = "9_final"
+
 [files]
 synth = "build/synth/thebe_fbc.v"
-def   = "build/layout/9_final.def"
+def   = "build/layout/$stage.def"
 gds   = "build/layout/thebe_fbc.gds"
 
 # ----------------------------------------------------------------------------
@@ -48,9 +52,30 @@ modes  = ["func"]
 reason = "each reset is released through its own two-stage synchronizer on clk"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "static"
 from   = ["scan_mode"]
-reason = "static test-mode input, held at 0 in functional operation"
+reason = "test-mode input, held at 0 in functional operation and set only while the clocks stand"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_cdc.cfg_req_q*",
+    "u_cdc.cfg_ack_q*",
+    "u_cdc.core_running_q*",
+    "u_cdc.busy_q*",
+    "u_cdc.size_err_req_q*",
+    "u_cdc.frame_err_req_q*",
+    "u_cdc.frame_done_req_q*",
+    "u_cdc.size_err_ack_q*",
+    "u_cdc.frame_err_ack_q*",
+    "u_cdc.frame_done_ack_q*",
+]
+reason = "four-phase request and acknowledge levels and the busy and core-running levels, each into a two-stage fbc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_enable_q*", "u_cdc.held_width_q*", "u_cdc.held_height_q*"]
+reason = "configuration held stable in hclk while the request is up and loaded in clk only on the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Scan
