@@ -47,9 +47,18 @@ reason = "reset synchronizers are bypassed in scan shift and the tester holds bo
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "hresetn"]
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "each reset is released through its own two-stage synchronizer on clk"
+reason = "the core reset is released through a two-stage synchronizer on clk"
+
+# hresetn is timed to hclk at the fabric flops, so only its path into the
+# clk domain is a crossing.
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_fabric_reset_sync.*"]
+modes  = ["func"]
+reason = "the fabric reset enters the clk domain through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -76,6 +85,22 @@ reason = "four-phase request and acknowledge levels and the busy and core-runnin
 scheme = "qualified"
 from   = ["u_cdc.held_enable_q*", "u_cdc.held_width_q*", "u_cdc.held_height_q*"]
 reason = "configuration held stable in hclk while the request is up and loaded in clk only on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+    "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+    "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+    "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+    "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+    "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "word accesses only, NONSEQ and SEQ differ in htrans[1] alone, and no register field lies above bit 11"
 
 # ----------------------------------------------------------------------------
 # Scan
