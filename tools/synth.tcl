@@ -70,7 +70,41 @@ write_register_record -flat $out_dir/registers.tsv
 # ----------------------------------------------------------------------------
 
 report_results                          > $out_dir/results.rpt
+report_estimate                         > $out_dir/estimate.rpt
 report_cell_usage -flat                 > $out_dir/cells.rpt
 report_design_area                      > $out_dir/area.rpt
 report_checks -path_count 20 -digits 3  > $out_dir/paths.rpt
+report_checks -path_count 20 -format end -digits 3 > $out_dir/endpoints.rpt
+
+foreach clock {clk hclk} {
+    report_checks -to [all_registers -clock $clock -data_pins] -format end -digits 3 >> $out_dir/clock_slack.rpt
+}
 report_worst_slack -max -digits 3       > $out_dir/slack.rpt
+
+# ----------------------------------------------------------------------------
+# Cell count
+# ----------------------------------------------------------------------------
+
+# Buffers and tie cells are left out of the logic count, as sign-off counts.
+set counts {logic 0 buffers 0 ties 0 macros 0}
+set logic_area 0.0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro]} {
+        dict incr counts macros
+    } elseif {[get_property $cell is_buffer]} {
+        dict incr counts buffers
+    } elseif {[string match sg13g2_tie* $master]} {
+        dict incr counts ties
+    } else {
+        dict incr counts logic
+        set logic_area [expr {$logic_area + [get_property $cell area]}]
+    }
+}
+
+set summary [open $out_dir/summary.rpt w]
+dict for {kind count} $counts {
+    puts $summary [format "%-20s %10d" "$kind cells" $count]
+}
+puts $summary [format "%-20s %10.1f" "logic area (um2)" $logic_area]
+close $summary
