@@ -8,18 +8,21 @@ load_stage_corners 6_place
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set CLUSTER_SIZE        8
-set CLUSTER_DIAMETER    60
-set SRAM_CLOCK_ADVANCE  0.8
-set SRAM_MIN_ADVANCE    0.4
-set SRAM_TAP_TOLERANCE  0.15
-set SRAM_TAP_MASTER     sg13g2_buf_8
-set TAP_SPACING         600
-set TAP_STAGE_DELAY     0.14
-set SRAM_CLOCK_PIN      A_CLK
-set HOLD_MARGIN         0.05
-set SRAM_HOLD_MARGIN    0.10
-set CTS_OPTIONS         [setting_from_env CTS_OPTIONS ""]
+set CLUSTER_SIZE           8
+set CLUSTER_DIAMETER       60
+set SRAM_CLOCK_ADVANCE     0.8
+set SRAM_MIN_ADVANCE       0.4
+set SRAM_TAP_TOLERANCE     0.15
+set SRAM_TAP_MASTER        sg13g2_buf_8
+set TAP_SPACING            600
+set TAP_STAGE_DELAY        0.14
+set SRAM_CLOCK_PIN         A_CLK
+set HOLD_MARGIN            0.05
+set SRAM_HOLD_UNCERTAINTY  0.15
+
+# Options that only the installed tree builder takes come from the make
+# include of the tools.
+set CTS_OPTIONS [setting_from_env CTS_OPTIONS ""]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -228,9 +231,9 @@ foreach pair $pairs {
   set probe "[[[lindex $clock_pins 0] getInst] getName]/$SRAM_CLOCK_PIN"
 
   # The port net is left alone, because its outside driver sets the whole
-  # tree's latency. A far tree net is reached through repeaters, one for each stretch of
-  # TAP_SPACING. Candidates are ranked by the arrival foreseen from the
-  # stage count and tried until one lands near the target.
+  # tree's latency. A far tree net is reached through repeaters, one for
+  # each stretch of TAP_SPACING. Candidates are ranked by the arrival
+  # foreseen from the stage count and tried until one lands near the target.
   set candidates {}
   dict for {net inversions} $tree_nets {
     if {$inversions != 0 || [net_loads $net] >= $MAX_FANOUT || [llength [$net getBTerms]] > 0} {
@@ -244,7 +247,7 @@ foreach pair $pairs {
 
   set best {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
-    lassign $candidate foreseen net repeaters from_x from_y
+    lassign $candidate gap net repeaters from_x from_y
     set made [build_tap_chain $net $tap $repeaters $tap_name $from_x $from_y]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $probe] arrival_max_rise]
@@ -275,9 +278,9 @@ estimate_parasitics -placement
 report_stage_slack 7_cts_tree
 
 # SRAM inputs need more hold margin than the registers, so their clock pins
-# carry extra hold uncertainty during the repair only.
+# carry 0.1 ns of hold uncertainty above the clock's own during the repair.
 set sram_clock_pins [get_pins "*u_macro/$SRAM_CLOCK_PIN"]
-set_clock_uncertainty -hold [expr {0.05 + $SRAM_HOLD_MARGIN}] $sram_clock_pins
+set_clock_uncertainty -hold $SRAM_HOLD_UNCERTAINTY $sram_clock_pins
 
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN
