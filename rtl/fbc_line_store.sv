@@ -315,35 +315,39 @@ module fbc_line_store
 
   logic [1:0][BEAT_BITS-1:0] fifo_q;
   logic [1:0]                fifo_count_q;
+  logic                      fifo_write_q;
+  logic                      fifo_read_q;
   logic [BEAT_BITS-1:0]      fifo_in;
   logic                      fifo_push;
-  logic [1:0]                fifo_kept;
   logic                      fm_valid_q;
   logic                      fm_last_q;
   logic                      fm_frame_last_q;
   logic [FM_ADDR_BITS-1:0]   fm_addr_q;
   logic [WORD_BITS-1:0]      fm_data_q;
 
+  // The output register loads only while it is empty, so fm_ready (late in
+  // the cycle after its 4.2 ns input budget) reaches fm_valid_q alone and
+  // never the 148 data enables. A beat leaves at most every second cycle,
+  // which is the drain's own rate.
   assign fifo_in   = {stage2_frame_last_q, stage2_last_q, stage2_addr_q,
                       line_capture_q[stage2_sram_q], low_half_q};
   assign fifo_push = stage2_valid_q;
-  assign fifo_pop  = (fifo_count_q != 2'd0) && (!fm_valid_q || fm_ready);
-  assign fifo_kept = fifo_count_q - {1'b0, fifo_pop};
+  assign fifo_pop  = (fifo_count_q != 2'd0) && !fm_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_q       <= '0;
       fifo_count_q <= '0;
+      fifo_write_q <= 1'b0;
+      fifo_read_q  <= 1'b0;
     end else begin
-      fifo_count_q <= fifo_kept + {1'b0, fifo_push};
+      fifo_count_q <= fifo_count_q + {1'b0, fifo_push} - {1'b0, fifo_pop};
+      if (fifo_push) begin
+        fifo_q[fifo_write_q] <= fifo_in;
+        fifo_write_q         <= !fifo_write_q;
+      end
       if (fifo_pop) begin
-        fifo_q[0] <= fifo_q[1];
-      end
-      if (fifo_push && fifo_kept == 2'd0) begin
-        fifo_q[0] <= fifo_in;
-      end
-      if (fifo_push && fifo_kept == 2'd1) begin
-        fifo_q[1] <= fifo_in;
+        fifo_read_q <= !fifo_read_q;
       end
     end
   end
@@ -359,7 +363,7 @@ module fbc_line_store
     end else begin
       if (fifo_pop) begin
         fm_valid_q <= 1'b1;
-        {fm_frame_last_q, fm_last_q, fm_addr_q, fm_data_q} <= fifo_q[0];
+        {fm_frame_last_q, fm_last_q, fm_addr_q, fm_data_q} <= fifo_q[fifo_read_q];
       end else if (fm_ready) begin
         fm_valid_q <= 1'b0;
       end
