@@ -1,0 +1,69 @@
+# ============================================================================
+# sim.mk : Verilator and Poppy commands for the testbench runs
+# ============================================================================
+
+BENCH_DIR   := build/bench
+BENCH_RUNS  := workload backpressure frames widths core_reset fabric_reset \
+               events resets ahb phases rate166 height
+BENCH_SEED  ?= 1
+BENCH_CLOCK ?= 8.333
+
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS    := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+BENCH_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v $(BENCH_RTL) \
+               tb/fbc_reference_model.sv tb/thebe_fbc_tb.sv
+
+# A run passes when its last line, Verilator's own lines aside, is BENCH PASS.
+bench_verdict = grep -v -e '^- ' -e '^%' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+
+.PHONY: bench bench-build bench-4state
+
+# ----------------------------------------------------------------------------
+# Verilator, two states from a random start
+# ----------------------------------------------------------------------------
+
+BENCH_BINARY := $(BENCH_DIR)/obj/thebe_fbc_tb
+
+$(BENCH_BINARY): $(BENCH_FILES) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --x-assign unique --x-initial unique +define+FUNCTIONAL \
+	    --top-module thebe_fbc_tb -Mdir $(BENCH_DIR)/obj -o thebe_fbc_tb \
+	    $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+
+bench-build: $(BENCH_BINARY)
+
+bench-%: $(BENCH_BINARY)
+	@start=$$(date +%s.%N); \
+	$(BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	    +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_CLOCK) > $(BENCH_DIR)/$*.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if $(call bench_verdict,$(BENCH_DIR)/$*.log); then \
+	    printf '%-14s PASS %6.2f s\n' $* $$seconds; \
+	else \
+	    printf '%-14s FAIL %6.2f s  see %s\n' $* $$seconds $(BENCH_DIR)/$*.log; exit 1; \
+	fi
+
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do $(MAKE) -s bench-$$run || failed=1; done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Poppy, four states
+# ----------------------------------------------------------------------------
+
+bench-4state:
+	@mkdir -p $(BENCH_DIR); failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    poppy sim +define+FUNCTIONAL --top thebe_fbc_tb --threads 2 --seed $(BENCH_SEED) \
+	        $(BENCH_FILES) +test=$$run +period_ns=$(BENCH_CLOCK) > $(BENCH_DIR)/4state_$$run.log 2>&1; \
+	    if [ $$? -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/4state_$$run.log); then \
+	        printf '%-14s PASS\n' $$run; \
+	    else \
+	        printf '%-14s FAIL  see %s\n' $$run $(BENCH_DIR)/4state_$$run.log; failed=1; \
+	    fi; \
+	done; exit $$failed
