@@ -150,7 +150,7 @@ module fbc_line_store
   logic                         read_half_q;
   logic                         read_sram_q;
   logic [COLUMN_BITS-1:0]       read_column_q;
-  logic [FM_ADDR_BITS-1:0]      beat_addr_q;
+  logic [FM_ADDR_BITS-1:0]      beat_base_q;
   logic                         beat_last_q;
   logic                         beat_frame_last_q;
   logic [1:0]                   credits_q;
@@ -195,7 +195,7 @@ module fbc_line_store
       read_half_q       <= 1'b0;
       read_sram_q       <= 1'b0;
       read_column_q     <= '0;
-      beat_addr_q       <= '0;
+      beat_base_q       <= '0;
       beat_last_q       <= 1'b0;
       beat_frame_last_q <= 1'b0;
       credits_q         <= '0;
@@ -208,7 +208,7 @@ module fbc_line_store
         read_half_q       <= 1'b0;
         read_sram_q       <= drain_pair_q;
         read_column_q     <= drain_column_q;
-        beat_addr_q       <= line_base_q[drain_pair_q] + FM_ADDR_BITS'(drain_column_q);
+        beat_base_q       <= line_base_q[drain_pair_q];
         beat_last_q       <= beat_issue_last;
         beat_frame_last_q <= line_frame_last_q[drain_pair_q];
         if (beat_issue_last) begin
@@ -295,7 +295,7 @@ module fbc_line_store
       line_capture_q      <= line_rdata;
       stage1_valid_q      <= read_q && read_half_q;
       stage1_sram_q       <= read_sram_q;
-      stage1_addr_q       <= beat_addr_q;
+      stage1_addr_q       <= beat_base_q + FM_ADDR_BITS'(read_column_q);
       stage1_last_q       <= beat_last_q;
       stage1_frame_last_q <= beat_frame_last_q;
       stage2_valid_q      <= stage1_valid_q;

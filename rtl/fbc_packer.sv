@@ -359,17 +359,28 @@ module fbc_packer
   // Word assembly
   // ==========================================================================
 
-  // The offset is held twice. The copy that steers the wide shifter has a
-  // large load, which would otherwise slow the offset adder.
-  logic                    first_field;
-  logic [OFFSET_BITS-1:0]  payload_offset;
-  logic [OFFSET_BITS-1:0]  shift_offset;
-  logic [OFFSET_BITS-1:0]  next_offset;
-  logic [PAYLOAD_BITS-1:0] placed_field;
+  // The offset is held once for the adder and once for each quarter of the
+  // wide shifter. A single copy would steer all 88 bits of every shift
+  // stage, and synthesis buffers such a load as a long inverter chain.
+  localparam int SHIFT_COPIES = 4;
+  localparam int SLICE_BITS   = PAYLOAD_BITS / SHIFT_COPIES;
 
-  assign first_field  = (field_pair == 2'd0);
-  assign placed_field = first_field ? field_bits : (field_bits << shift_offset);
-  assign next_offset  = (first_field ? OFFSET_BITS'(0) : payload_offset) + field_length;
+  logic                                       first_field;
+  logic [OFFSET_BITS-1:0]                     payload_offset;
+  logic [SHIFT_COPIES-1:0][OFFSET_BITS-1:0]   shift_offset;
+  logic [OFFSET_BITS-1:0]                     next_offset;
+  logic [PAYLOAD_BITS-1:0]                    placed_field;
+  logic [SHIFT_COPIES-1:0][PAYLOAD_BITS-1:0]  shifted_field;
+
+  assign first_field = (field_pair == 2'd0);
+  assign next_offset = (first_field ? OFFSET_BITS'(0) : payload_offset) + field_length;
+
+  for (genvar slice = 0; slice < SHIFT_COPIES; slice++) begin : gen_shift_slice
+    assign shifted_field[slice] = field_bits << shift_offset[slice];
+    assign placed_field[slice*SLICE_BITS +: SLICE_BITS] = first_field
+                                                        ? field_bits[slice*SLICE_BITS +: SLICE_BITS]
+                                                        : shifted_field[slice][slice*SLICE_BITS +: SLICE_BITS];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,7 +389,7 @@ module fbc_packer
       word_data      <= '0;
     end else if (!hold && field_valid) begin
       payload_offset <= next_offset;
-      shift_offset   <= next_offset;
+      shift_offset   <= {SHIFT_COPIES{next_offset}};
       if (first_field) begin
         word_data <= {placed_field, 24'd0, field_widths, block_level};
       end else begin
