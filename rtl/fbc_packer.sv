@@ -329,6 +329,7 @@ module fbc_packer
 
   logic                    field_valid;
   logic [1:0]              field_pair;
+  logic                    field_first;
   logic [PAYLOAD_BITS-1:0] field_bits;
   logic [OFFSET_BITS-1:0]  field_length;
   logic [4*EXP_BITS-1:0]   field_widths;
@@ -344,11 +345,13 @@ module fbc_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_pair   <= '0;
+      field_first  <= 1'b0;
       field_bits   <= '0;
       field_length <= '0;
       field_widths <= '0;
     end else if (!hold && value_valid) begin
       field_pair   <= value_pair;
+      field_first  <= (value_pair == 2'd0);
       field_bits   <= cycle_field;
       field_length <= value_length;
       field_widths <= {value_width[3], value_width[2], value_width[1], value_width[0]};
@@ -372,7 +375,7 @@ module fbc_packer
   logic [PAYLOAD_BITS-1:0]                    placed_field;
   logic [SHIFT_COPIES-1:0][PAYLOAD_BITS-1:0]  shifted_field;
 
-  assign first_field = (field_pair == 2'd0);
+  assign first_field = field_first;
   assign next_offset = (first_field ? OFFSET_BITS'(0) : payload_offset) + field_length;
 
   for (genvar slice = 0; slice < SHIFT_COPIES; slice++) begin : gen_shift_slice
