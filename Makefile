@@ -19,12 +19,18 @@ RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.
 
 export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func.sdc
 
-include tools/flow.mk
--include tools/sim.mk
-
-.PHONY: all synth floorplan place check equiv early ci ci-front signoff clean FORCE
-
 all: place
+
+include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: all test synth floorplan place check equiv early ci ci-front signoff clean FORCE
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL
+# ----------------------------------------------------------------------------
+
+test: bench bench-4state
 
 # ----------------------------------------------------------------------------
 # Content stamps
