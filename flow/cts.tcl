@@ -29,6 +29,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets its own buffer, so that the outside load and
+# driver meet one known cell. Clock inputs are left to the tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The SRAM clock pins are left out of the tree and tapped from an earlier
