@@ -149,8 +149,15 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The sign-off command and the project's own scripts on the final layout all
+# run, and any failure fails the target.
 signoff: final gds
-	signoff run $(CONFIG)
+	@failed=0; \
+	signoff run $(CONFIG) || failed=1; \
+	for step in scan-shift xprop regfile-report; do \
+	    $(MAKE) --no-print-directory $$step || failed=1; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults
