@@ -10,13 +10,13 @@ read_sdc $SDC_FUNC
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set ADJUSTMENTS     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set HOLD_MARGIN     0.10
-set ANTENNA_DIODE   sg13g2_antennanp
-set ANTENNA_MARGIN  10
-set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
-set STOP_AFTER_GLOBAL [setting_from_env STOP_AFTER_GLOBAL 0]
-set OVERFLOW_LIMIT    [setting_from_env OVERFLOW_LIMIT 0]
+set ADJUSTMENTS        {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set HOLD_MARGIN        0.10
+set ANTENNA_DIODE      sg13g2_antennanp
+set ANTENNA_MARGIN     10
+set EXTRACTION_RULES   $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
+set STOP_AFTER_GLOBAL  [setting_from_env STOP_AFTER_GLOBAL 0]
+set OVERFLOW_LIMIT     [setting_from_env OVERFLOW_LIMIT 0]
 
 set report_dir $BUILD_DIR/reports
 file mkdir $report_dir
@@ -33,6 +33,9 @@ foreach {layer adjustment} $ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router writes the congestion report only when some edge is over its
+# capacity, so an old report is removed first.
+file delete -force $report_dir/8_congestion.rpt
 global_route -congestion_report_file $report_dir/8_congestion.rpt -verbose
 
 # The router fails outright only when tracks run out. Edges over the
