@@ -17,7 +17,7 @@
 #   DIE_WIDTH     2000                             bounding box width (um)
 #   DIE_HEIGHT    2000                             bounding box height (um)
 #   PDK_ROOT      /opt/pdk                         kit installation
-#   FLOW_HOME     /opt/orfs/flow                   only for the platform RC file
+#   FLOW_HOME     /opt/orfs/flow                   platform abstracts and RC file
 
 proc setting_from_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -42,9 +42,14 @@ set DESIGN      thebe_fbc
 set KIT_REF     $PDK_ROOT/ihp-sg13g2/libs.ref
 set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
 
-set TECH_LEF    $KIT_REF/sg13g2_stdcell/lef/sg13g2_tech.lef
-set CELL_LEF    $KIT_REF/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set SRAM_LEF    $KIT_REF/sg13g2_sram/lef/$SRAM_MASTER.lef
+# The abstracts come from the open flow's copy of the platform, which the
+# sign-off command also reads. Its technology LEF names the TopVia1 rule
+# viagen56 where the kit's names it viaTop1Array, and a DEF written with the
+# kit's name cannot be read there.
+set PLATFORM_LEF $FLOW_HOME/platforms/ihp-sg13g2/lef
+set TECH_LEF     $PLATFORM_LEF/sg13g2_tech.lef
+set CELL_LEF     $PLATFORM_LEF/sg13g2_stdcell.lef
+set SRAM_LEF     $PLATFORM_LEF/$SRAM_MASTER.lef
 set LEF_FILES   [list $TECH_LEF $CELL_LEF $SRAM_LEF]
 
 set LIB_SLOW    [list \
