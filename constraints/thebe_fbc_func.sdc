@@ -104,15 +104,25 @@ set_input_delay  {*}$hclk_reference -min 0.0 -add_delay [get_ports scan_en]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only the core reset synchronizer and its
-# scan bypass, so its delay is bounded instead of timed to a clock.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# Synthesis sets timed_reset_inputs and times rst_n and scan_mode to clk,
+# because it gates no enable of a register whose clear an exception reaches,
+# and every clk clear comes through the scan bypass. The 2.0 ns budget is
+# tighter than the bound, which layout and sign-off keep.
+if {[info exists ::timed_reset_inputs] && $::timed_reset_inputs} {
+    set_input_delay {*}$clk_reference -max 2.0 [get_ports {rst_n scan_mode}]
+    set_input_delay {*}$clk_reference -min 0.0 [get_ports {rst_n scan_mode}]
+} else {
+    # rst_n is asynchronous and reaches only the core reset synchronizer and
+    # its scan bypass, so its delay is bounded instead of timed to a clock.
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+
+    # scan_mode is static in functional operation and only selects the reset
+    # bypass, so its delay is bounded instead of timed to a clock.
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_mode]
+}
+
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
-
-# scan_mode is static in functional operation and only selects the reset
-# bypass, so its delay is bounded instead of timed to a clock.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_mode]
 # A static select has no hold requirement.
 set_false_path -hold -from [get_ports scan_mode]
 

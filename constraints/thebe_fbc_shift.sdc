@@ -69,17 +69,33 @@ set_output_delay {*}$hclk_reference -max 10.0 $hclk_outputs
 set_output_delay {*}$hclk_reference -min 0.0  $hclk_outputs
 
 # ----------------------------------------------------------------------------
+# Bypassed resets
+# ----------------------------------------------------------------------------
+
+# With both synchronizers bypassed, hresetn also clears and feeds clk flops
+# (fabric_rst_n_core). The tester runs both clocks on one 40 ns cycle and moves
+# the resets within 10 ns of its edge, so hresetn has the same budget against
+# clk. rst_n reaches clk flops alone and is timed with the other clk inputs.
+set_input_delay  {*}$clk_reference -max 10.0 -add_delay [get_ports hresetn]
+set_input_delay  {*}$clk_reference -min 0.0  -add_delay [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# Each chain stays in its own domain, so only functional crossings remain
-# between the clocks, and their delay is bounded as in functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The tester steps the two clocks apart, so no hold check applies.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Only paths that start at registers are crossings here. The ports keep the
+# budgets of their clocks.
+set clk_registers  [all_registers -clock clk]
+set hclk_registers [all_registers -clock hclk]
 
-# hresetn reaches the clk-domain reset pins through the bypass, and the
-# functional crossings remain, so the delay is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# The tester steps the two clocks apart, so no hold check applies.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Every flop loads its scan input in shift, so the functional crossings carry
+# no test data. Their delay is bounded as in functional mode.
+set_max_delay 8.0 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
+# No crossing is sampled in shift, so no hold check applies.
+set_false_path -hold -from $clk_registers -to [get_clocks hclk]
+
+# Configuration requests and the held configuration, bounded as in functional
+# mode for the same reason.
+set_max_delay 8.0 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
+# No crossing is sampled in shift, so no hold check applies.
+set_false_path -hold -from $hclk_registers -to [get_clocks clk]
