@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check equiv early ci ci-front signoff clean FORCE
+.PHONY: all test synth floorplan place check equiv early sources ci ci-front signoff clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -120,7 +120,17 @@ $(BUILD)/equiv/verdict.txt: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(BUILD)/equiv,$(RTL_FILES),$(LAYOUT)/6_place.v,$(SYNTH)/stages)
 
 early: $(LAYOUT)/6_place.odb
-	signoff run $(CONFIG) --early $(LAYOUT)/6_place.def
+	signoff run $(CONFIG) --early $(LAYOUT)/6_place.def --out $(BUILD)/signoff/early
+
+# The IR-drop feed points follow the strap settings and the die size. The list
+# is rebuilt and compared with the committed one.
+SOURCES := signoff/thebe_fbc.sources.toml
+
+sources:
+	mkdir -p $(BUILD)/sources
+	tclsh scripts/power_sources.tcl $(BUILD)/sources/thebe_fbc.sources.toml
+	diff -u $(SOURCES) $(BUILD)/sources/thebe_fbc.sources.toml \
+	    || { echo "$(SOURCES) is stale: copy $(BUILD)/sources/thebe_fbc.sources.toml over it"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -129,7 +139,7 @@ early: $(LAYOUT)/6_place.odb
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
 
-CI_STEPS := ci-front synth place check equiv early
+CI_STEPS := ci-front sources synth place check equiv early
 
 # Every step runs even after a failure, so one run reports all of them.
 ci:
@@ -160,4 +170,4 @@ signoff: final gds
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults
+	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources

@@ -2,7 +2,7 @@
 # thebe_fbc.toml : sign-off configuration of the encoder macro
 # ============================================================================
 
-include = "signoff/thebe_fbc.limits.toml"
+include = ["signoff/thebe_fbc.limits.toml", "signoff/thebe_fbc.sources.toml"]
 design  = "design.json"
 
 # The final layout by default, or an earlier stage with -D stage=6_place.
@@ -43,7 +43,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 scheme = "other"
 from   = ["rst_n", "hresetn"]
 modes  = ["shift"]
-reason = "reset synchronizers are bypassed in scan shift and the tester holds both resets steady"
+reason = "reset synchronizers are bypassed in scan shift, and the tester moves both resets within the 10 ns input budget of each clock that they reach"
 
 [[crossing]]
 scheme = "reset"
@@ -111,3 +111,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The block takes 1.5% of the 3% static drop per rail, from the TopMetal1
+# crossings to the cell pins, and leaves the rest to the chip. The locked
+# limit stays at 3%, because an included limit cannot be tightened here.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
