@@ -51,6 +51,10 @@ set_reset_inputs {rst_n hresetn}
 read_rtl -top thebe_fbc {*}$rtl_files
 link_design thebe_fbc
 
+# gatesyn gates no enable behind a clear that an SDC exception reaches, and
+# the core reset comes through the scan bypass from rst_n and scan_mode. The
+# functional SDC times both to clk when this is set.
+set timed_reset_inputs 1
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------------
