@@ -5,14 +5,16 @@
 include = ["signoff/thebe_fbc.limits.toml", "signoff/thebe_fbc.sources.toml"]
 design  = "design.json"
 
-# The final layout by default, or an earlier stage with -D stage=6_place.
+# The final layout by default, or an earlier stage with -D stage=6_place, and
+# another build folder with -D build=build/NAME.
 [vars]
 stage = "9_final"
+build = "build"
 
 [files]
-synth = "build/synth/thebe_fbc.v"
-def   = "build/layout/$stage.def"
-gds   = "build/layout/thebe_fbc.gds"
+synth = "$build/synth/thebe_fbc.v"
+def   = "$build/layout/$stage.def"
+gds   = "$build/layout/thebe_fbc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
