@@ -269,15 +269,14 @@ module fbc_cdc (
   end
 
   // Busy level
-  // Busy stays high until every event has been acknowledged, so STATUS
-  // never shows idle ahead of the last FRAME_COUNT step.
+  // Busy stays high until every frame completion has been acknowledged, so
+  // STATUS never shows idle ahead of the last FRAME_COUNT step. Error
+  // events are left out, because they also arrive while no frame is coded.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= core_busy
-              | size_err_pending_q | frame_err_pending_q | frame_done_waiting
-              | size_err_req_q | frame_err_req_q | frame_done_req_q;
+      busy_q <= core_busy | frame_done_waiting | frame_done_req_q;
     end
   end
 
