@@ -136,8 +136,9 @@ sources:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# About a minute: the checks run side by side inside the sign-off command.
 ci-front:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 CI_STEPS := ci-front sources synth place check equiv early
 
