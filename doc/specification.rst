@@ -20,8 +20,10 @@ c) lands at address r x 135 + c in every frame. A 32-bit AHB-Lite slave on its
 own clock holds the enable, the frame size and the status.
 
 The block is one flat macro on IHP SG13G2 with six 512 x 64 single-port SRAMs.
-``NUM_EVALUATORS`` (E, default 8, legal 4 to 16) is its only sizing parameter.
-It changes the area and nothing that is seen at the ports.
+``NUM_EVALUATORS`` (E, default 4, legal 4 to 16) is its only sizing parameter.
+It changes the area and nothing that is seen at the ports. The default is the
+legal count with the smallest netlist, as trial synthesis over the count
+showed (``runs/01_evaluator_count.rst``).
 
 The top level contains the units below, in the order of the data flow. One
 module is kept per file, and every kit cell is reached through a wrapper
@@ -40,7 +42,9 @@ u_cdc          fbc_cdc               Configuration handshake, status crossings
 
 Inside ``u_code_core`` the transform (``u_transform``) writes each block as six
 entries of the register file (``u_regfile``, 18 entries of 88 bits, two write
-and four read ports). Read ports 0 and 1 feed the E level evaluators
+and four read ports). Write port 0 writes only the even entries (VL band) and
+write port 1 only the odd entries (VH band), so no entry needs a select
+between the ports. Read ports 0 and 1 feed the E level evaluators
 (``gen_eval[k].u_eval``), which the level search (``u_search``) runs in two
 rounds. Read ports 2 and 3 feed the packer (``u_packer``), which rounds the
 block at the chosen level and packs the word.
@@ -102,7 +106,7 @@ the new level after at most three edges of its own clock (one to align, two
 synchronizer stages), and its acknowledge flop follows at the next edge. With
 ``hclk`` as the slower clock this takes 4 x 20 ns = 80 ns. After that time no
 handshake holds a level that the reset has removed, and the fabric has
-certainly sampled the "core running" level low (section 8.3).
+certainly sampled the "core running" level low (section 8.4).
 
 3. Ports and Registers
 ======================
@@ -128,9 +132,8 @@ earlier pixel of a pair and ``pix_data[47:24]`` the later one, with R in bits
 23:16, G in 15:8 and B in 7:0 of each.
 
 The registers are given in the table below. Only word accesses are
-accepted. Any other ``hsize`` gets the two-cycle ERROR response (AMBA 3
-AHB-Lite Protocol Specification, section 5) and changes nothing. Unmapped
-offsets read as zero and ignore writes, and unused bits read as zero.
+accepted, and any other ``hsize`` gets the two-cycle ERROR response (AMBA 3
+AHB-Lite Protocol Specification, section 5).
 
 ======  ============  =======  =====================================================
 Offset  Name          Access   Fields
@@ -142,11 +145,8 @@ Offset  Name          Access   Fields
 0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400)
 ======  ============  =======  =====================================================
 
-A W1C write that meets a new event of the same bit in one ``hclk`` cycle
-leaves the bit set. FRAME_COUNT increments when the last beat of a frame's
-final row pair is accepted (``fm_valid``, ``fm_ready`` and ``fm_last`` at the
-frame's last row pair). Busy is 1 while the core holds a frame that has
-started and not completed, or any block or beat in flight.
+The transfer rules, the W1C rule, the meaning of busy and the step of
+FRAME_COUNT are given once, in the Thebe-FBC Interface, section 5.
 
 4. Frames and Row Pairs
 =======================
@@ -219,8 +219,8 @@ and section 6, and ``>>>`` below is an arithmetic shift right (floor).
 ------------------
 
 Block (r, c) holds pixels 8c to 8c+7 of rows 2r and 2r+1. Row 2r is stored in
-row SRAM 2p and row 2r+1 in row SRAM 2p+1 of pair p = r mod 2. Pixel i of a
-row lies at bits [24(i mod 8)+23 : 24(i mod 8)] of the 192-bit group of block
+row SRAM 2p and row 2r+1 in row SRAM 2p+1 of the pair p that the row pair is
+given (section 7.1). Pixel i of a row lies at bits [24(i mod 8)+23 : 24(i mod 8)] of the 192-bit group of block
 column c = i div 8, and the group is stored as three 64-bit words at addresses
 3c, 3c+1 and 3c+2 (word k holds group bits [64k+63 : 64k]).
 
@@ -460,10 +460,18 @@ started. The slots are timed from each row pair's own completion and not
 from a free-running grid. The row SRAM pair is released to the pixel input
 when the last block of the row pair has done its three reads.
 
+The row SRAM pairs alternate on every completed row pair, counted from core
+reset and across frame boundaries, and the packed-line SRAMs alternate in the
+same way. Within a frame of an even number of row pairs this is the same as
+pair r mod 2. Counting by row pair index instead would send the first row
+pair of a frame after an odd H/2 to the pair still holding the last row pair,
+which stalls the input for about W cycles. A row pair cut short by
+``pix_sof`` does not count, and the new frame overwrites it.
+
 At the full input rate row pair r completes at cycle T, its blocks start at
-T+1 to T+W-7 and its last row read is at T+W-5. The first pair of row pair
-r+2, which goes to the same macros, is accepted at T+W+1, so the last read
-leads the first write by at least six cycles.
+T+1 to T+W-7 and its last row read is at T+W-5. The second row pair after
+it, which goes to the same macros, has its first pair accepted at T+W+1, so
+the last read leads the first write by at least six cycles.
 
 The spacing rule follows from read ports 0 and 1, which carry round 1 at
 s+1 to s+3 and round 2 at s+12 to s+14 (section 7.2). A following block
@@ -475,33 +483,40 @@ earlier block's round 2 exactly when d is 9 to 13.
 
 The schedule of one block is given in the table below. Cycles count from the
 block's first row read r0, and held cycles are not counted. s is the cycle of
-the first register-file write. Rows marked as a bound are rules that the RTL
-must keep, and the others are the reference timing of the slot pipeline.
+the first register-file write, which is r0+8. The Cycle column is the timing
+as built, and the Bound column is the rule that the RTL asserts or that the
+other units rely on.
 
-===================  ================================================================  =========
-Cycle                Step                                                              Kind
-===================  ================================================================  =========
-r0 to r0+2           Both SRAMs of the pair read words 3c, 3c+1, 3c+2                  bound
-r0+1 to r0+3         DOUT taken by the capture registers beside each macro             bound
-<= r0+4              ``rows_valid`` with ``rows_top``, ``rows_bot`` and ``rows_tag``    bound
-s, s+1, s+2          Entries (0,1), (2,3), (4,5) written on write ports 0 and 1        reference
-s+1 to s+3           Round-1 reads on ports 0 and 1                                    reference
-s+12 to s+14         Round-2 reads on ports 0 and 1                                    reference
-s+20 to s+22         Packer reads on ports 2 and 3                                     reference
-<= s+23              Last read of the block's entries                                  bound
-<= rows_valid + 33   ``word_valid`` with ``word_data`` and ``word_tag``                bound
-word_valid + 1, + 2  Word bits 63:0 at address 2c, bits 127:64 at 2c+1                 bound
-<= r0+40             Second half written                                               bound
-===================  ================================================================  =========
+=====================================================  ===============  ==================
+Step                                                   Cycle            Bound
+=====================================================  ===============  ==================
+Both SRAMs of the pair read words 3c, 3c+1, 3c+2       r0 to r0+2
+DOUT taken by the capture registers beside each macro  r0+1 to r0+3     no logic before
+``rows_valid`` with ``rows_top``, ``rows_bot``,        r0+4             r0+4
+``rows_tag``
+Entries (0,1), (2,3), (4,5) written on ports 0 and 1   s to s+2
+Round-1 reads on read ports 0 and 1                    s+1 to s+3
+Round-1 result (lo and hi)                             s+7
+Round-2 reads on read ports 0 and 1                    s+12 to s+14
+Chosen level to the packer                             s+19
+Packer reads on read ports 2 and 3                     s+20 to s+22     s+24
+``word_valid`` with ``word_data`` and ``word_tag``     r0+35            rows_valid + 33
+Word bits 63:0 at address 2c, bits 127:64 at 2c+1      r0+36, r0+37     r0+40
+=====================================================  ===============  ==================
 
-The register-file window follows from the three slots of six entries. Block
-n+3 writes the slot of block n at least 3 x 8 = 24 cycles after block n, so
-block n must leave the register file within 24 cycles of its first write.
+The latency from ``rows_valid`` to ``word_valid`` is 31 cycles
+(``fbc_pkg::CODE_LATENCY``), and ``fbc_line_store`` tracks each block by that
+constant. The evaluators give their answer six cycles after their first read.
 
-The 40-cycle bound holds the packed-line write close to the row read. With
-``rows_valid`` at r0+4 and ``word_valid`` 33 cycles later, the second half is
-written at r0+39. The packed-line SRAMs swap to the drain this soon after a
-row pair ends, so the bound must hold without back-pressure.
+The register-file bound follows from the three slots of six entries. Block
+n+3 writes entries 0 and 1 of the slot of block n no earlier than s+24, and
+the write takes effect at the end of that cycle, so block n must be read for
+the last time by s+24. The packer's last read at s+22 leaves two cycles.
+
+The 40-cycle bound holds the packed-line write close to the row read, because
+the packed-line SRAMs swap to the drain this soon after a row pair ends. It
+must hold without back-pressure, and the schedule meets it with three cycles
+to spare.
 
 7.3 Back-Pressure Hold
 ----------------------
@@ -522,9 +537,16 @@ and ``pix_ready`` falls. The bounds of section 7.2 count unheld cycles only.
 ---------
 
 When the last word of a row pair is written, that packed-line SRAM is full
-and drains in column order as W/8 beats through a short FIFO. A beat takes two
-64-bit reads, so at most one beat leaves every two cycles. The SRAM is free
-again when its last beat has been read out of it. No packed-line SRAM is read
+and drains in column order as W/8 beats through a two-beat FIFO. A beat takes
+two 64-bit reads, so at most one beat leaves every two cycles. The SRAM is free
+again when its last beat has been read out of it.
+
+The output register (``fm_valid``, ``fm_last``, ``fm_addr``, ``fm_data``)
+loads from the FIFO only while it is empty. ``fm_ready`` arrives late in the
+cycle (section 3), so it drives the ``fm_valid`` flop alone and none of the
+148 data enables. The output register is empty for one cycle after each
+accepted beat, which costs nothing because the drain delivers a beat only
+every second cycle. No packed-line SRAM is read
 and written in one cycle, and no row SRAM either.
 
 7.5 Read Window
@@ -533,10 +555,10 @@ and written in one cycle, and no row SRAM either.
 Every beat of row pair r leaves at least W ``clk`` cycles after the last
 accepted pair of row pair r, at any input rate. The first block of the row
 pair starts after that pair. The last block starts at least 8(W/8 - 1) = W - 8
-cycles later. Its word must reach the packed-line SRAM no earlier than 8
-cycles after its first row read, which the two search rounds exceed (round 2
-reads at s+12). The drain starts only after that write, so the first beat
-leaves more than W cycles after the last pair. A hold or a slow sink only
+cycles later, and its word reaches the packed-line SRAM 37 cycles after its
+first row read (section 7.2). The drain starts only after that write, so the
+first beat leaves at least W - 8 + 37 cycles after the last pair, which
+exceeds W. A hold or a slow sink only
 delays the beats.
 
 7.6 Throughput
@@ -553,14 +575,38 @@ row pair, half of the frame-memory port.
 --------------
 
 The bounds above are asserted in the RTL of the unit that owns the signals,
-because the testbench does not reach inside the block. The assertions are:
+because the testbench does not reach inside the block. Every assertion is
+disabled while the unit's reset is asserted. The assertions are given in the
+table below.
 
-* no row SRAM is read and written in one cycle
-* no packed-line SRAM is read and written in one cycle
-* no packed-line write lands in an SRAM that holds an undrained row pair
-* a block's entries are last read within 24 unheld cycles of its first write
-* the second half of a block's word is written within 40 unheld cycles of its
-  first row read
+=======================  ================  ==============================================================
+Assertion                Unit              Check
+=======================  ================  ==============================================================
+a_row_sram_port          fbc_row_buffer    No row SRAM is read and written in one cycle
+a_line_sram_port         fbc_line_store    No packed-line SRAM is read and written in one cycle
+a_undrained_write        fbc_line_store    No packed-line write lands in an SRAM holding an undrained
+                                           row pair
+a_word_timing            fbc_line_store    ``word_valid`` arrives at the age that the hold decision
+                                           assumes
+a_word_deadline          fbc_line_store    The second half is written within 40 unheld cycles of r0
+a_residence_port0 to 3   fbc_coef_regfile  Every read falls within 24 unheld cycles of the first write
+                                           of its slot
+a_write0_low_band,       fbc_coef_regfile  Port 0 writes only even entries and port 1 only odd ones
+a_write1_high_band
+a_write0_in_range,       fbc_coef_regfile  Write addresses stay below 18
+a_write1_in_range
+a_block_spacing          fbc_transform     ``rows_valid`` pulses are 8 or at least 14 unheld cycles
+                                           apart
+a_word_latency           fbc_code_core     ``word_valid`` follows ``rows_valid`` after exactly 31 unheld
+                                           cycles
+a_evaluator_count        fbc_code_core     E lies in 4 to 16
+a_read_ports_single      fbc_level_search  Rounds 1 and 2 never issue in one cycle
+a_fit_timing,            fbc_level_search  Evaluator answers arrive only in the result cycles of
+a_round1_answered                          section 7.2
+a_read_ports_single      fbc_packer        A block's reads never overlap the previous block's
+a_level_fits             fbc_packer        No rounded value at the chosen level exceeds seven bits
+a_payload_bounded        fbc_packer        The payload stays within 88 bits
+=======================  ================  ==============================================================
 
 8. Clock-Domain Crossings
 =========================
@@ -575,19 +621,51 @@ write during a pending handshake is held and sent when the handshake
 completes, with the latest values. The held data is never cleared
 asynchronously, and only the request flop is reset. After release the reset
 values are loaded into the held data while request and acknowledge are both
-low. The fabric sends after ``hresetn`` is released and on each rise of "core
-running".
+low. The fabric sends after ``hresetn`` is released, on each rise of "core
+running" and after every write to CTRL, ROW_WIDTH or FRAME_HEIGHT, even a
+write of the value already held.
 
 8.2 Status
 ----------
 
-Busy crosses as a level through a two-stage ``fbc_sync``. The size error,
-the frame error and frame completion cross as four-phase request and
-acknowledge events, one event per handshake. The core counts pending
-completions (saturating at 255) and keeps pending errors as sticky flags.
-STATUS and FRAME_COUNT live in the ``hclk`` domain.
+Busy crosses as a level through a two-stage ``fbc_sync``. The core drives it
+from a register that is 1 while an encoded frame is in progress, while any
+block or beat is in flight, and while a frame completion has not yet been
+acknowledged by the fabric. The last term keeps busy from falling before
+FRAME_COUNT has taken the completion. Error events do not hold busy, because
+they also occur while no frame is coded.
 
-8.3 Core Running
+The size error, the frame error and frame completion cross as four-phase
+request and acknowledge events, one event per handshake, and the three kinds
+cross independently. The core keeps a pending error as a flag, so errors of
+one kind that arrive while one is crossing merge into one event. It counts
+pending completions up to 255 and drops further ones. STATUS and
+FRAME_COUNT live in the ``hclk`` domain.
+
+8.3 Latency
+-----------
+
+The latencies of the crossings are given in the table below. They count
+clock edges at 8.333 ns (``clk``) and 20 ns (``hclk``) and leave out the wire
+delay of the crossing, which is at most 8.0 ns.
+
+=============================================  ========  ==================================================
+Path                                           At most   Steps
+=============================================  ========  ==================================================
+End of a write's data phase to the core copy   45 ns     1 ``hclk`` to load the request, 2 ``clk`` stages
+(no transfer pending)                                    and 1 ``clk`` capture
+Core request to STATUS or FRAME_COUNT          60 ns     2 ``hclk`` stages and 1 ``hclk`` register
+Event handshake, request to next request       170 ns    Request and acknowledge, each rising and falling
+of the same kind                                         through two stages
+Configuration handshake, load to next load     170 ns    As for an event
+=============================================  ========  ==================================================
+
+A write that meets a pending configuration transfer waits for it, so it can
+take up to about 215 ns to reach the core copy. The Thebe-FBC Interface,
+section 5, rounds these figures up to the settling times that a testbench
+uses.
+
+8.4 Core Running
 ----------------
 
 "Core running" is a ``clk`` level that is 1 while the core is out of reset. It
@@ -595,7 +673,7 @@ reaches the fabric through a two-stage ``fbc_sync``, and its rise makes the
 fabric send the configuration. A core reset of the minimum length keeps it
 low for at least 4 ``hclk`` periods, so the fabric always sees it fall.
 
-8.4 Resets during a Crossing
+8.5 Resets during a Crossing
 ----------------------------
 
 What a reset on either side does to each crossing is given in the table
@@ -660,7 +738,8 @@ project's floorplan check measures the 52% over the L.
 
 The outline figures are given in the table below. The estimate uses 650,000
 um2 of cells. A square box of 3.98 mm2 would have 997 um quarters, so the box
-is made 2,000 um wide.
+is made 2,000 um wide. Until the outline is fixed, the layout uses a trial box
+of 2,000 x 2,000 um.
 
 ==================  ==============  ==============  =====================  =====================
 Basis               A_cells (um2)   A_L (mm2)       A_box (mm2)            Box (um)
@@ -744,28 +823,37 @@ the period (worst slack no worse than -0.42 ns) before routing begins.
 
 Signals use Metal1 to Metal5. The grid uses Metal5 (horizontal) and TopMetal1
 (vertical), with macro grids over the SRAMs and the block's supply pins on
-TopMetal1. No shape is drawn on TopMetal2, which belongs to the chip. Static
-IR drop is at most 3% per rail (36 mV at 1.2 V), fed where the chip's
-TopMetal2 straps cross the block's TopMetal1 straps at the pitch given in the
-Thebe-FBC Integration Notes. The pins are placed on the edges given in
-section 3.
+TopMetal1. No shape is drawn on TopMetal2, which belongs to the chip. The pins
+are placed on the edges given in section 3.
+
+The static IR drop of 3% per rail is shared with the chip, because the two
+drops add. The block takes 1.5% (18 mV at 1.20 V), measured from the
+crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps to
+the cell pins. The figure assumes a TopMetal2 strap of each net every 100 um
+across the block, as the Thebe-FBC Integration Notes, section 7, state, and
+the IR-drop check feeds the grid at exactly those crossings.
 
 11. Clock Tree
 ==============
 
-Each clock tree starts at its pin on the south edge. Every register-file entry
-has its own ``fbc_clock_gate`` (``u_regfile.gen_entry[i].u_clock_gate``),
-enabled when either write port targets the entry and ``hold`` is 0.
-Pipeline registers with a plain enable are gated by synthesis. Every gate is
-``sg13g2_slgcp_1`` with its test enable driven by ``scan_en``. The SRAM clock
-pins are tapped early (section 9.5).
+Each clock tree starts at its pin on the south edge. Each of the 18
+register-file entries has its own ``fbc_clock_gate``
+(``u_regfile.gen_entry[i].u_clock_gate``). Its enable is the write hit of the
+one port that writes the entry (section 1) while ``hold`` is 0.
+
+Pipeline registers with a plain enable are left to synthesis to gate. The
+latest netlist has 893 such gates for 5,179 register bits, so it holds 911
+gates in all. This needs a synthesis setting for the reset inputs, which
+``tools/README.rst`` describes, and without it almost no pipeline register is
+gated. Every gate is ``sg13g2_slgcp_1`` with its test enable driven by
+``scan_en``. The SRAM clock pins are tapped early (section 9.5).
 
 12. Test
 ========
 
 The design is fully scanned, and every flop is a scan flop. Nine chains are
 stitched by location after global placement: chains 0 to 7 on ``clk`` with
-about 750 flops each, and chain 8 on ``hclk``. In the RTL ``scan_in`` is
+about 900 flops each, and chain 8 on ``hclk`` with about 130. In the RTL ``scan_in`` is
 unread and ``scan_out`` is tied to 0. ``scan_mode`` bypasses the reset
 synchronizers and ``scan_en`` enables every clock gate.
 
