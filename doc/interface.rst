@@ -18,7 +18,7 @@ size and the status. The coding itself (colour transform, lifting, rounding,
 level table and word layout) is fixed bit-exactly by the Thebe-FBC
 Specification, section 5 (Coding), and is not repeated here.
 
-The parameter ``NUM_EVALUATORS`` (default 8, legal 4 to 16) sets the size of the
+The parameter ``NUM_EVALUATORS`` (default 4, legal 4 to 16) sets the size of the
 level search. It changes nothing that can be seen at the ports, because the
 words and the throughput are the same for all legal values.
 
@@ -257,7 +257,8 @@ A beat is transferred on a rising edge of ``clk`` at which ``fm_valid`` and
 (Word Layout). Once ``fm_valid`` is 1, it stays 1 and ``fm_data``,
 ``fm_addr`` and ``fm_last`` stay unchanged until the beat is accepted. A core
 reset is the only exception, and it drops the beat. The sink may hold
-``fm_ready`` at 0 for any number of cycles and can see beats in consecutive
+``fm_ready`` at 0 for any number of cycles. ``fm_valid`` is 0 for at least one
+cycle after each accepted beat, so at most one beat is transferred every two
 cycles.
 
 4.2 Address and Order
@@ -313,9 +314,13 @@ two-cycle ERROR response below and changes no register.
      - 1
 
 ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come from registers.
-Offsets 0x014 to 0xFFC are unmapped. They read as zero, and writes to them
-complete with OKAY and are ignored. A read that directly follows a write to
-the same register returns the written value.
+``ahb_haddr[1:0]`` is ignored. Offsets 0x014 to 0xFFC are unmapped. They
+read as zero, and writes to them complete with OKAY and are ignored.
+
+A read returns the value that the register takes at the end of its address
+phase. A read that directly follows a write to the same register therefore
+returns the written value, and a read of STATUS or FRAME_COUNT includes an
+event that arrives in that cycle.
 
 5.2 Register Map
 ----------------
@@ -363,18 +368,23 @@ ignore writes.
 
 CTRL, ROW_WIDTH and FRAME_HEIGHT hold the value written, legal or not, and
 read it back at once. Their values are sent to the core together in one
-transfer between the clocks after each write, and the core uses them from
-the next accepted ``pix_sof`` on (section 3.2). A write whose data phase
-ends at least 16 ``hclk`` cycles (320 ns) before that pair is accepted is
-always in effect for the frame. A write closer to it takes effect at that
-frame or at the next one.
+transfer between the clocks after each write, even a write of the value
+already held, and the core uses them from the next accepted ``pix_sof`` on
+(section 3.2). With no transfer pending, the core holds the new values at
+most 45 ns after the write's data phase ends. A write whose data phase ends
+at least 16 ``hclk`` cycles (320 ns) before that pair is accepted is always
+in effect for the frame, also when it waits for a pending transfer. A write
+closer to it takes effect at that frame or at the next one. The Thebe-FBC
+Specification, section 8.3, derives these times.
 
 5.4 Status and Frame Count
 --------------------------
 
 Busy is 1 while the core holds an encoded frame that has started and not
-completed, or any block or beat is in flight. It reaches STATUS through a
-two-stage synchronizer.
+completed, while any block or beat is in flight, and while a frame completion
+has not yet reached FRAME_COUNT. Busy therefore never falls before
+FRAME_COUNT has counted the frame. Errors do not hold busy. Busy reaches
+STATUS through a two-stage synchronizer.
 
 The size error and the frame error are sticky. Writing 1 to bit 8 or bit 9 of
 STATUS clears that bit, and writing 0 leaves it unchanged. FRAME_COUNT
@@ -382,20 +392,26 @@ increments when the last beat of the final row pair of an encoded frame is
 accepted, and wraps from 0xFFFF to 0.
 
 Each error and each frame completion crosses from ``clk`` to ``hclk`` as one
-four-phase request and acknowledge. The three kinds cross independently. The
-core keeps pending errors as flags and counts pending completions up to 255,
-so completions are lost only after a long run of frames that are each shorter
-than one crossing (about 9 ``hclk`` cycles). Once events stop, a testbench
-must allow 16 ``hclk`` cycles for each event still pending of one kind before
-it compares STATUS or FRAME_COUNT.
+four-phase request and acknowledge. The three kinds cross independently. An
+event reaches STATUS or FRAME_COUNT at most 60 ns after the core raises it
+when no event of its kind is crossing, and one handshake takes at most
+170 ns. Errors of one kind that arrive while one is already waiting to cross
+merge into one event, which sets the sticky bit just the same. The core counts pending completions up
+to 255 and drops further ones, which can happen only after a long run of
+frames that are each shorter than one handshake. A reset of either side
+drops every pending event. Once events stop, a testbench must allow 16
+``hclk`` cycles (320 ns) for each event still pending of one kind before it
+compares STATUS or FRAME_COUNT.
 
 6. Resets
 =========
 
 Each reset is asserted asynchronously and must stay low for at least 4
 ``hclk`` periods (80 ns), as derived in the Thebe-FBC Specification, section
-2.2 (Resets). The resets can be asserted and released in any order. The table
-below gives what each reset does at the ports, and section 8.4 (Resets during
+2.2 (Resets). Both clocks must run while either reset is low, because each
+side sees the other's reset through a synchronizer. The resets can be
+asserted and released in any order. The table
+below gives what each reset does at the ports, and section 8.5 (Resets during
 a Crossing) of the specification gives what it does to each crossing.
 
 .. list-table::
