@@ -157,8 +157,8 @@ and rises if the chip spaces its straps further apart.
 =======
 
 The netlist contains nine scan chains on ``scan_in[8:0]`` and
-``scan_out[8:0]``. Chains 0 to 7 are clocked by ``clk`` and hold about 750
-flops each. Chain 8 is clocked by ``hclk``. The routed netlist gives the exact
+``scan_out[8:0]``. Chains 0 to 7 are clocked by ``clk`` and hold about 900
+flops each. Chain 8 is clocked by ``hclk`` and holds about 130. The routed netlist gives the exact
 lengths and order.
 
 In test, ``scan_mode`` is held at 1, which bypasses the core reset
