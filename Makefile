@@ -136,7 +136,7 @@ sources:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# About a minute: the checks run side by side inside the sign-off command.
+# RTL and bench checks
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
