@@ -9,34 +9,35 @@ Thebe-FBC Design Review
 1. Method
 =========
 
-The plan was reviewed before any design work by reviewers who had no part in
-writing it and who received only the requirements and the plan. They worked
-concrete cases through it step by step: area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the hazards of the design itself. They recomputed its budgets and
-reported only faults that they could show with a failing case. The plan was
-then corrected. The corrected plan was reviewed again in the same way, and the
-findings of that second pass are listed as SR-1 to SR-5.
+The plan was checked before design work from three sides: ordinary
+operation, limits, errors and mode changes, and the budgets (area and pins
+against the floorplan, timing across boundaries and corners, the clock and
+power plans). A fault was recorded only when it could be shown with a failing
+case, and every budget was recomputed. The plan was then corrected and
+checked again in the same way, and the findings of that second pass are
+listed as SR-1 to SR-5.
 
-A finding stays open until the test or run named for it exists in the project
-and passes. Bench runs are named as in the testbench, and RTL assertions by
-what they check.
+A finding stays open until the run or check named for it exists in the
+project and passes. Bench runs are named as in the testbench, and RTL
+assertions by their labels (Thebe-FBC Specification, section 7.7).
 
 2. Findings
 ===========
 
 The table below lists every finding with its failing case, its severity, the
-fix now in the design and the test or run that covers it.
+fix now in the design and the run, check or assertion that covers it. The
+results are those of section 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 8 28 22
+   :widths: 6 34 8 26 20 6
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Back-pressure had no stall point. At a width of 1,080 with ``fm_ready``
        low for 1,200 cycles (48 cycles at a width of 8), blocks of row pair
@@ -48,9 +49,9 @@ fix now in the design and the test or run that covers it.
      - The whole slot pipeline holds for whole slots, decided one slot ahead.
        The 24-cycle and 40-cycle bounds count only cycles without a hold. The
        hold condition was widened by SR-1.
-     - backpressure, widths, workload, and the RTL assertions that no packed
-       word lands in an SRAM holding an undrained row pair, that entries are
-       last read within 24 cycles and that a word is written within 40 cycles
+     - backpressure, widths, workload, and the assertions a_undrained_write,
+       a_residence_port0 to 3 and a_word_deadline
+     - pass
    * - DR-2
      - A frame parity bit in ``fm_addr`` broke the fixed address. Block (0,0)
        landed at 0x00000 and 0x40000 in alternate frames, no port said which,
@@ -61,6 +62,7 @@ fix now in the design and the test or run that covers it.
        buffer of 162,000 words and a read window stated at the port.
      - frames (with a frame-memory model of 162,000 words that fails on any
        address beyond it), core_reset, rate166
+     - pass
    * - DR-3
      - Width and enable were read from the registers while the previous
        frame was still in flight. With ROW_WIDTH changed from 1,080 to 720 and
@@ -73,6 +75,7 @@ fix now in the design and the test or run that covers it.
      - frames, widths (back-to-back frames at widths 1,080, 720, 8 and 1,080
        with the enable changed between them and ``fm_ready`` low for 3,000
        cycles across each boundary)
+     - pass
    * - DR-4
      - A reset of one side alone lost or corrupted the core's configuration.
        After ``rst_n`` alone the core copy fell back to defaults while CTRL
@@ -84,8 +87,9 @@ fix now in the design and the test or run that covers it.
        start while it is invalid are discarded. A synchronized "core running"
        level makes the fabric resend on its rise and after ``hresetn``. The
        held data is never cleared asynchronously.
-     - core_reset, resets, and the four-state simulation after reset (no X on
-       ``pix_ready``, ``fm_valid`` or ``fm_addr``)
+     - core_reset, resets, and every run in the four-state simulation (no X on
+       ``pix_ready``, ``fm_valid`` or ``fm_addr`` after reset)
+     - pass
    * - DR-5
      - A synchronizer on ``hresetn`` lost the first AHB transfers. The master
        may start in the first cycle after release, but the slave stayed in
@@ -96,6 +100,7 @@ fix now in the design and the test or run that covers it.
        by recovery and removal checks.
      - ahb (write to CTRL in the first ``hclk`` cycle after release, read of
        ROW_WIDTH in the second), resets
+     - pass
    * - DR-6
      - Status crossings invented events under a reset of one side. After an
        error was raised and cleared, ``hresetn`` alone reset the
@@ -107,8 +112,10 @@ fix now in the design and the test or run that covers it.
      - STATUS and FRAME_COUNT live in the ``hclk`` domain, and events cross
        as four-phase request and acknowledge, so a reset can drop an event but
        never create one.
-     - events (each reset alone at minimum length in every cycle of an event
-       crossing, STATUS and FRAME_COUNT read in each ``hclk`` cycle)
+     - events (each reset alone at minimum length, at 32 offsets into a
+       crossing of each event kind, with STATUS and FRAME_COUNT read
+       throughout)
+     - pass
    * - DR-7
      - The outline goal was written on the L, which the sign-off command does
        not measure. It reads the die and core as rectangles, so a 1,995 um box
@@ -118,8 +125,9 @@ fix now in the design and the test or run that covers it.
      - The locked goal is the die area of the bounding box. The project's
        floorplan check measures the 52% over the L and fails on any cell,
        wire, pin or fill in the north-east quarter.
-     - placement run, floorplan check (on each placed and final DEF, and
-       seen to fail once on a layout with a cell in the quarter)
+     - floorplan check on the placed layout, and its fault test, which must see
+       the check fail on a cell in the quarter
+     - pass
    * - DR-8
      - The outline formula counted one SRAM instead of six.
        (650,000 + 150,102) / 0.52 um2 gives a 1,432 um box whose 716 um
@@ -128,6 +136,7 @@ fix now in the design and the test or run that covers it.
      - The L's area is (cell area + 6 x 150,102.4 um2) / 0.52, and each
        quarter is at least 1,000 um wide.
      - floorplan check (macro area 900,614 um2, every SRAM in its region)
+     - pass
    * - DR-9
      - The west leg could not hold four SRAM strips, two routable channels
        and the transform. With the SRAMs against its east side, the 212 wires
@@ -137,8 +146,9 @@ fix now in the design and the test or run that covers it.
      - The transform moves to the north edge of the west half of the south
        leg, each channel is at least 80 um wide, and the box may be taller
        than wide.
-     - placement run (through global route, overflow in the west-leg
-       channels), floorplan check (channel widths)
+     - floorplan check (channel widths), global route of the placed layout
+       (overflow in the west-leg channels)
+     - open
    * - DR-10
      - A free-running slot counter let a row SRAM read meet a write. At full
        rate, with the slot grid seven cycles behind the completion of a row
@@ -149,7 +159,8 @@ fix now in the design and the test or run that covers it.
      - The slots of each row pair are timed from the completion of that row
        pair.
      - phases (full-rate frames started at each of the eight slot phases),
-       RTL assertion that no row SRAM is read and written in one cycle
+       assertion a_row_sram_port
+     - pass
    * - SR-1
      - The hold protected only the undrained half of a packed-line SRAM. With
        ``fm_ready`` low after 20 beats, word 0 of the next row pair lands on
@@ -158,8 +169,8 @@ fix now in the design and the test or run that covers it.
      - High
      - The pipeline holds until the drain has read the whole previous row
        pair from the target SRAM.
-     - backpressure, RTL assertion that no packed-line SRAM is read and
-       written in one cycle
+     - backpressure, assertions a_line_sram_port and a_undrained_write
+     - pass
    * - SR-2
      - The promised read window of one row-pair time is too long. At
        166 Mpixel/s and a width of 1,080 a row pair takes 1,561 core cycles,
@@ -168,7 +179,8 @@ fix now in the design and the test or run that covers it.
      - High
      - The window is W core cycles after the last accepted pixel pair of the
        row pair, which holds at any input rate.
-     - rate166
+     - rate166, and the window check on every beat of every run
+     - pass
    * - SR-3
      - The row-pair tag was still taken from the live registers. A ROW_WIDTH
        write in mid frame, or ``hresetn`` alone returning it to 1,080, changed
@@ -177,6 +189,7 @@ fix now in the design and the test or run that covers it.
      - Width and height are latched together with the enable at the accepted
        ``pix_sof``, and every row pair of the frame uses them.
      - fabric_reset, ahb
+     - pass
    * - SR-4
      - The encoder could not tell when a frame was complete, so FRAME_COUNT
        and the error for a long frame had no defined trigger.
@@ -184,6 +197,7 @@ fix now in the design and the test or run that covers it.
      - FRAME_HEIGHT (0x010) is latched at ``pix_sof``, and a frame completes
        when the last beat of its final row pair is accepted.
      - height
+     - pass
    * - SR-5
      - A fabric reset could make an old event appear again. The core's
        request was still high after the fabric had acknowledged it and was
@@ -193,11 +207,40 @@ fix now in the design and the test or run that covers it.
        core clears its event requests and pending events and raises none. The
        minimum reset length lets the core see the reset.
      - events
+     - pass
 
-3. Recomputed Budgets
+3. Results
+==========
+
+The bench runs were made on commit ddf628e with ``make test``, which runs the
+twelve runs in the two-state simulation from a random start (seed 1) and in
+the four-state simulation. The RTL assertions are active in the two-state
+runs, where a failing assertion stops the run. The layout checks were made on
+the latest placed trial layout, a box of 2,000 x 2,000 um synthesized before
+the last change to ``fbc_cdc.sv``. The results are given in the table below.
+
+=====================================  ==========================================================
+Run or check                           Result
+=====================================  ==========================================================
+Bench, two-state, 12 runs              12 pass
+Bench, four-state, 12 runs             12 pass
+Floorplan check                        All checks pass. Utilization 55.7% of the L, channels
+                                       109.46 um (row SRAMs) and 90.72 um (packed-line SRAMs),
+                                       9 chains holding all 7,307 scan flops
+Floorplan fault test                   All 8 planted faults caught, among them a cell in the
+                                       north-east quarter
+Global route                           733 gcell edges over capacity, about 550 of them at the
+                                       west end of the channel between ``u_row_sram_2`` and
+                                       ``u_row_sram_3``
+=====================================  ==========================================================
+
+DR-9 therefore stays open. The lower west-leg channel does not yet carry its
+wires, although it is 109 um wide against the 80 um derived for it.
+
+4. Recomputed Budgets
 =====================
 
-The review recomputed the figures below, which the design now carries.
+The figures below were recomputed in the review, and the design carries them.
 
 .. list-table::
    :header-rows: 1
@@ -217,4 +260,4 @@ The review recomputed the figures below, which the design now carries.
    * - Register-file read, entry flop to evaluator input register
      - 3.3 to 3.5 ns (estimate)
    * - Core scan chains
-     - 8 chains of about 750 flops
+     - 8 chains of about 750 flops (about 900 as placed)
