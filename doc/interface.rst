@@ -489,7 +489,8 @@ as the table below states, or the order is free.
        same bit
      - The event wins and the bit stays 1.
    * - Read of FRAME_COUNT or STATUS in the cycle in which an event arrives
-     - The read returns the old or the new value. The order is free.
+     - The read returns the new value (section 5.1). The ``hclk`` cycle in
+       which an event arrives is not fixed, because it crosses from ``clk``.
    * - Change of enable, width or height during a frame
      - The frame in progress keeps its latched values. The change takes
        effect at the next accepted ``pix_sof`` (section 5.3).
