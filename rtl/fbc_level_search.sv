@@ -5,7 +5,7 @@
 module fbc_level_search
   import fbc_pkg::*;
 #(
-  parameter int NUM_EVALUATORS = 8
+  parameter int NUM_EVALUATORS = 4
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,

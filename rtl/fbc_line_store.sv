@@ -5,7 +5,7 @@
 module fbc_line_store
   import fbc_pkg::*;
 #(
-  parameter int WORD_LATENCY = 27
+  parameter int WORD_LATENCY = fbc_pkg::CODE_LATENCY
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

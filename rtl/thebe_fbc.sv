@@ -41,8 +41,7 @@ module thebe_fbc
 );
 
   // Unheld cycles from rows_valid to word_valid in the coding datapath. The
-  // line store plans its hold from this figure and asserts it at every word,
-  // so it must follow any change of the datapath pipeline.
+  // line store plans its hold from this figure and asserts it at every word.
   localparam int WORD_LATENCY = fbc_pkg::CODE_LATENCY;
 
   // ==========================================================================
