@@ -397,7 +397,11 @@ module fbc_packer
         word_data <= {placed_field, 24'd0, field_widths, block_level};
       end else begin
         word_data[WORD_BITS-1:PAYLOAD_LSB] <= word_data[WORD_BITS-1:PAYLOAD_LSB] | placed_field;
-        word_data[4+EXP_BITS*4*field_pair +: 4*EXP_BITS] <= field_widths;
+        if (field_pair == 2'd1) begin
+          word_data[4+4*EXP_BITS +: 4*EXP_BITS] <= field_widths;
+        end else begin
+          word_data[4+8*EXP_BITS +: 4*EXP_BITS] <= field_widths;
+        end
       end
     end
   end
