@@ -10,7 +10,10 @@ read_sdc $SDC_FUNC
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set ADJUSTMENTS        {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Derating of each layer's tracks for global routing. At 0.65 and 0.50 on
+# Metal2 and Metal3 the channel mouths overflowed while the detailed router
+# still found free tracks there.
+set ADJUSTMENTS        {Metal2 0.50 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 set HOLD_MARGIN        0.10
 set ANTENNA_DIODE      sg13g2_antennanp
 set ANTENNA_MARGIN     10
