@@ -120,6 +120,11 @@ module thebe_fbc_tb;
   longint      cycle       = 0;
   bit          checks_armed = 1'b0;
 
+  // Both clocks stop low while clocks_stopped is set
+  bit          clocks_stopped = 1'b0;
+  bit          clk_parked     = 1'b0;
+  bit          hclk_parked    = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.333;
@@ -130,19 +135,33 @@ module thebe_fbc_tb;
       forever begin
         #(clk_period / 2.0);
         clk = ~clk;
+        if (!clk && clocks_stopped) begin
+          clk_parked = 1'b1;
+          wait (!clocks_stopped);
+          clk_parked = 1'b0;
+        end
       end
       begin
         #(hclk_offset);
         forever begin
           #(HCLK_PERIOD / 2.0);
           hclk = ~hclk;
+          if (!hclk && clocks_stopped) begin
+            hclk_parked = 1'b1;
+            wait (!clocks_stopped);
+            hclk_parked = 1'b0;
+          end
         end
       end
     join_none
   end
 
-  always @(posedge clk)
+  real clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
     cycle++;
+    clk_rise_time = $realtime;
+  end
 
   // ==========================================================================
   // Failures and random numbers
@@ -287,8 +306,13 @@ module thebe_fbc_tb;
     bit certain;
     int last;
 
+    // In test mode hresetn reaches the core without its synchronizer, so an
+    // event after the release is never dropped.
     now = $realtime + clk_period / 2.0;
-    certain = hresetn && now > fabric_release_time + 6 * clk_period;
+    if (scan_mode)
+      certain = hresetn && now > fabric_release_time;
+    else
+      certain = hresetn && now > fabric_release_time + 6 * clk_period;
     last = last_event_index[kind];
     event_total[kind]++;
 
@@ -589,6 +613,58 @@ module thebe_fbc_tb;
   function automatic void queue_pairs(input int count, input bit sof, input int unsigned image);
     for (int i = 0; i < count; i++)
       queue_pair(sof && i == 0, image, 2 * (i % 32), i / 32);
+  endfunction
+
+  // Blocks whose top row sits a fixed step above the bottom row in every
+  // channel, so that the step reaches Y-H alone. Textures are tried until the
+  // group widths at level 12 add up to the given total.
+  function automatic bit step_block(input int step, input int total,
+                                    output logic [191:0] top, output logic [191:0] bottom);
+    coef_block_t coef;
+    int group_width [12];
+    int base [3];
+    int low;
+    int high;
+    int amplitude;
+    int value;
+    int sum;
+    int widest;
+    int unsigned h;
+
+    low  = step < 0 ? -step : 0;
+    high = step > 0 ? 255 - step : 255;
+    for (int attempt = 0; attempt < 16384; attempt++) begin
+      h = mix(32'(step + 1000), 32'(total), 32'(attempt));
+      case (h % 4)
+        0:       amplitude = 0;
+        1:       amplitude = 2;
+        2:       amplitude = 8;
+        default: amplitude = 32;
+      endcase
+      for (int k = 0; k < 3; k++)
+        base[k] = low + int'(mix(h, k, 7) % (high - low + 1));
+
+      for (int x = 0; x < 8; x++)
+        for (int k = 0; k < 3; k++) begin
+          value = base[k] + int'(mix(h, x, k + 8) % (2 * amplitude + 1)) - amplitude;
+          value = value < low ? low : value > high ? high : value;
+          bottom[24 * x + 8 * k +: 8] = 8'(value);
+          top[24 * x + 8 * k +: 8]    = 8'(value + step);
+        end
+
+      coef = transform_block(top, bottom);
+      void'(level_fits(coef, 12, group_width));
+      sum    = 0;
+      widest = 0;
+      foreach (group_width[g]) begin
+        sum += group_width[g];
+        if (group_width[g] > widest)
+          widest = group_width[g];
+      end
+      if (sum == total && widest <= 7)
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // ==========================================================================
@@ -1062,6 +1138,75 @@ module thebe_fbc_tb;
     on_release();
   endtask
 
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // scan_mode is changed only while both clocks stand.
+  task automatic set_scan_mode(input bit value);
+    clocks_stopped = 1'b1;
+    wait (clk_parked && hclk_parked);
+    #(HCLK_PERIOD);
+    scan_mode = value;
+    #(HCLK_PERIOD);
+    clocks_stopped = 1'b0;
+    wait (!clk_parked && !hclk_parked);
+  endtask
+
+  // Rising clk edges from the release of rst_n until pix_ready reads 1
+  task automatic core_release_cycles(output int cycles);
+    align_core();
+    assert_core_reset();
+    #(RESET_NS);
+    align_core();
+    release_core_reset();
+    cycles = 0;
+    while (pix_ready !== 1'b1 && cycles < 64) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      cycles++;
+    end
+  endtask
+
+  task automatic check_test_mode_resets();
+    int function_cycles;
+    int test_cycles;
+
+    // Core reset without its synchronizer
+    wait_drained();
+    core_release_cycles(function_cycles);
+    set_scan_mode(1'b1);
+    core_release_cycles(test_cycles);
+    if (test_cycles != function_cycles - 2)
+      fail($sformatf("pix_ready rose %0d clk edges after rst_n in test mode and %0d in function mode, expected two fewer",
+                     test_cycles, function_cycles));
+
+    // Fabric reset without its synchronizer. The only beat of a frame waits
+    // through an hresetn pulse and is accepted at the first clk edge after
+    // the release, which must still count the frame.
+    configure(1'b1, 8, 2);
+    wait_config();
+    sink_stop_cycles = 1000000;
+    queue_frame(8, 2, 135);
+    wait (beat_waiting);
+    assert_fabric_reset();
+    #(RESET_NS - 1.0);
+    do begin
+      @(posedge hclk);
+      #1;
+    end while (clk !== 1'b1 || $realtime - clk_rise_time > clk_period / 2.0 - 1.0);
+    hresetn = 1'b1;
+    fabric_release_time = $realtime;
+    on_release();
+    sink_stop_cycles = 0;
+    wait_drained();
+    check_settled_status();
+
+    set_scan_mode(1'b0);
+    frame_and_check(64, 2, 136);
+    check_settled_status();
+  endtask
+
   always @(negedge hclk)
     if (checks_armed && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail("ahb_hreadyout is not 1 or ahb_hresp is not 0 while hresetn is low");
@@ -1327,6 +1472,40 @@ module thebe_fbc_tb;
     join
     wait_drained();
     check_settled_status();
+
+    step_frame();
+    check_settled_status();
+  endtask
+
+  // Vertical steps from -96 to 95, each in a block that fits level 12 with
+  // exactly 88 payload bits and in one that misses it by one group bit
+  task automatic step_frame();
+    logic [191:0] top [384];
+    logic [191:0] bottom [384];
+    logic [191:0] row;
+    pixel_item_t item;
+    int b;
+
+    for (b = 0; b < 384; b++)
+      if (!step_block(b / 2 - 96, 22 + b % 2, top[b], bottom[b]))
+        fail($sformatf("no block found for step %0d and total %0d", b / 2 - 96, 22 + b % 2));
+
+    configure(1'b1, 1024, 6);
+    wait_config();
+    item.no_gate    = 1'b0;
+    item.from_image = 1'b0;
+    item.image      = 0;
+    item.x          = 0;
+    item.y          = 0;
+    for (int y = 0; y < 6; y++)
+      for (int x = 0; x < 1024; x += 2) begin
+        b = 128 * (y / 2) + x / 8;
+        row = (y % 2 == 0) ? top[b] : bottom[b];
+        item.sof  = y == 0 && x == 0;
+        item.data = row[24 * (x % 8) +: 48];
+        pixel_queue.push_back(item);
+      end
+    wait_drained();
   endtask
 
   task automatic wait_for_sof(input int count);
@@ -1503,6 +1682,8 @@ module thebe_fbc_tb;
     queue_frame(720, 2, 134);
     wait_drained();
     check_settled_status();
+
+    check_test_mode_resets();
   endtask
 
   // Causes one event of the given kind and waits until it is seen at a port.
