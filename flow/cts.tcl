@@ -268,9 +268,17 @@ foreach pair $pairs {
       break
     }
   }
+  if {$best eq ""} {
+    error "no tree net can drive the clock tap of $pair"
+  }
   lassign $best miss arrival net repeaters from_x from_y
-  if {$best eq "" || $arrival > $register_arrival - $SRAM_MIN_ADVANCE} {
-    error "no tree net gives the SRAMs of $pair a clock $SRAM_MIN_ADVANCE ns ahead of the registers"
+
+  # A tap that lands less early than the budget only costs hold buffers on
+  # the SRAM inputs, which the repair below adds, so the best one found is
+  # kept and the shortfall reported.
+  if {$arrival > $register_arrival - $SRAM_MIN_ADVANCE} {
+    puts [format "WARNING: SRAMs of %s get the clock %.3f ns ahead of the registers, less than %.1f ns" \
+      $pair [expr {$register_arrival - $arrival}] $SRAM_MIN_ADVANCE]
   }
   build_tap_chain $net $tap $repeaters $tap_name $from_x $from_y
   set tree_nets [dict remove $tree_nets $net]

@@ -14,8 +14,8 @@
 #   NETLIST       build/synth/thebe_fbc.v          synthesized netlist
 #   SDC_FUNC      constraints/thebe_fbc_func.sdc   functional-mode constraints
 #   NUM_THREADS   4                                threads for every stage
-#   DIE_WIDTH     2080                             bounding box width (um)
-#   DIE_HEIGHT    1945                             bounding box height (um)
+#   DIE_WIDTH     2000                             bounding box width (um)
+#   DIE_HEIGHT    1953                             bounding box height (um)
 #   PDK_ROOT      /opt/pdk                         kit installation
 #   FLOW_HOME     /opt/orfs/flow                   platform abstracts and RC file
 
@@ -65,8 +65,8 @@ set DONT_USE    {sg13g2_lgcp_1 sg13g2_sighold}
 # ----------------------------------------------------------------------------
 # The box is W x H and the north-east quarter (x > W/2, y > H/2) belongs to
 # the neighbouring block, so the block itself is the L around it.
-set DIE_WIDTH   [setting_from_env DIE_WIDTH  2080]
-set DIE_HEIGHT  [setting_from_env DIE_HEIGHT 1945]
+set DIE_WIDTH   [setting_from_env DIE_WIDTH  2000]
+set DIE_HEIGHT  [setting_from_env DIE_HEIGHT 1953]
 set CORE_MARGIN 10.0
 
 set SRAM_WIDTH    784.48
@@ -83,9 +83,9 @@ set MIN_ROW_WIDTH 20.0
 set CHANNEL_MOUTH 30.0
 
 # Row SRAMs stand against the east side of the west leg, which leaves a
-# pixel input column of about W/2 - 784.48 um (255 um at W = 2080, less the
+# pixel input column of about W/2 - 784.48 um (215 um at W = 2000, less the
 # strap clearance) along the west edge. Both pairs share the leg's height, so
-# each channel is (H/2 - 10 - 4 x 191.34 - 4) / 2 (96.6 um at H = 1945).
+# each channel is (H/2 - 10 - 4 x 191.34 - 4) / 2 (98.5 um at H = 1953).
 set ROW_SRAM_EAST_GAP 0.0
 set ROW_PAIR_GAP      4.0
 set LINE_CHANNEL      90.72
