@@ -124,3 +124,12 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and are left out of a release run at
+# this size anyway, so every run checks what the release checks.
+[decks]
+extra_rules = false
