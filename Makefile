@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check equiv early sources ci ci-front signoff clean FORCE
+.PHONY: all test synth floorplan place check check-final picture equiv early sources ci ci-front signoff clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -160,12 +160,28 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
+# The floorplan and scan targets, held again on the routed layout.
+check-final: $(LAYOUT)/9_final.odb
+	tclsh scripts/check_floorplan.tcl $(LAYOUT)/9_final.def
+
+# The README's picture is drawn from the final DEF at a small width.
+README_PICTURE := doc/images/thebe_fbc_layout.png
+
+picture: $(LAYOUT)/9_final.odb flow/picture.tcl
+	mkdir -p $(dir $(README_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=9_final PICTURE_FILE=$(CURDIR)/$(README_PICTURE) PICTURE_WIDTH=480 \
+	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture_readme.log 2>&1
+
+
 # The sign-off command and the project's own scripts on the final layout all
 # run, and any failure fails the target.
 signoff: final gds
 	@failed=0; \
-	signoff run $(CONFIG) || failed=1; \
-	for step in scan-shift xprop regfile-report; do \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	for step in check-final scan-shift xprop regfile-report; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed

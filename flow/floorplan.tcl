@@ -81,7 +81,11 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Row SRAMs (west leg)
 # ----------------------------------------------------------------------------
-set row_x     [expr {$center_x - $ROW_SRAM_EAST_GAP - $SRAM_WIDTH}]
+# The macro is placed on the site grid, so its origin is rounded down to a
+# site, which keeps its east edge west of the keep-out.
+set core_x_min [expr {double([$core xMin]) / $dbu}]
+set site_step  [expr {double($site_width) / $dbu}]
+set row_x      [expr {$core_x_min + floor(($center_x - $ROW_SRAM_EAST_GAP - $SRAM_WIDTH - $core_x_min) / $site_step) * $site_step}]
 set leg_top   [expr {double([$core yMax]) / $dbu}]
 set channel   [expr {($leg_top - $center_y - 4 * $SRAM_HEIGHT - $ROW_PAIR_GAP) / 2.0}]
 if {$channel < $MIN_CHANNEL} {
