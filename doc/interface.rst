@@ -314,6 +314,8 @@ two-cycle ERROR response below and changes no register.
      - 1
 
 ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come from registers.
+``ahb_hrdata`` is 0 in every cycle except the data phase of an accepted word
+read, so it reads 0 in both cycles of an ERROR response.
 ``ahb_haddr[1:0]`` is ignored. Offsets 0x014 to 0xFFC are unmapped. They
 read as zero, and writes to them complete with OKAY and are ignored.
 

@@ -988,6 +988,9 @@ module thebe_fbc_tb;
             fail($sformatf("size %0d transfer: first data cycle is not ERROR with hreadyout 0", bus_list[data_index].size));
           if (data_cycles == 2 && !(ready_now == 1'b1 && resp_now == 1'b1))
             fail($sformatf("size %0d transfer: second data cycle is not ERROR with hreadyout 1", bus_list[data_index].size));
+          if (data_cycles <= 2 && ahb_hrdata !== 32'd0)
+            fail($sformatf("size %0d transfer: hrdata reads %h in ERROR cycle %0d, expected 0",
+                           bus_list[data_index].size, ahb_hrdata, data_cycles));
           if (data_cycles > 2)
             ready_now = 1'b1;
         end else if (ready_now !== 1'b1 || resp_now !== 1'b0) begin
