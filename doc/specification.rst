@@ -737,17 +737,23 @@ leg. The sign-off limit is the bounding box's ``die_area_um2``, and the
 project's floorplan check measures the 52% over the L.
 
 The outline figures are given in the table below. The estimate uses 650,000
-um2 of cells. A square box of 3.98 mm2 would have 997 um quarters, so the box
-is made 2,000 um wide. Until the outline is fixed, the layout uses a trial box
-of 2,000 x 2,000 um.
+um2 of cells. The measured row is the flat synthesis of the frozen RTL (commit
+f7f5b46, four evaluators, slow corner), whose cell area is 1,522,738 um2 with
+the six SRAMs. A square box of 3.90 mm2 would have 988 um quarters, so the box
+is made 2,000 um wide, which also gives the row channels the most height the
+area allows. The height is rounded up to a whole micron.
 
 ==================  ==============  ==============  =====================  =====================
 Basis               A_cells (um2)   A_L (mm2)       A_box (mm2)            Box (um)
 ==================  ==============  ==============  =====================  =====================
 Estimate            650,000         2.98            3.98                   2,000 x 1,988
-Measured            fixed at RTL    fixed at RTL    fixed at RTL freeze    fixed at RTL freeze
-                    freeze          freeze
+Measured, frozen    622,124         2.928           3.904                  2,000 x 1,953
 ==================  ==============  ==============  =====================  =====================
+
+The box is therefore 2,000 x 1,953 um, a ``die_area_um2`` of 3,906,000, and
+the L is 2,929,500 um2. The RTL is frozen at commit f7f5b46, and the outline
+stays fixed from then on. A later change of the RTL needs a reason from a
+report, a review or a failing test.
 
 9.3 Regions
 -----------
@@ -781,7 +787,8 @@ end (two 64-bit read buses, the 64-bit write bus, address and controls). On
 the two horizontal signal layers that cross it (Metal3 and Metal5, pitch 0.42
 um) this is 106 tracks each, or 44.5 um at full use. At about 65% track use,
 with Metal5 shared by the power straps, it becomes about 70 um. Each channel
-is therefore at least 80 um wide.
+is therefore at least 80 um wide. In the fixed outline each row channel is
+98.5 um, the packed-line channel 90.72 um and the pixel column about 215 um.
 
 9.5 Timing Budget
 -----------------
