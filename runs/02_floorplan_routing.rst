@@ -2,9 +2,9 @@
 .. 02_floorplan_routing.rst : outline and channel study at global route
 .. ============================================================================
 
-=========================================
+============================================
 Run 02: Outline and Channels at Global Route
-=========================================
+============================================
 
 1. Cause
 ========
@@ -58,9 +58,37 @@ east of the row SRAMs and at the strips' west edge.
 4. Fix
 ======
 
-The floorplan now uses 2080 x 1945 um, places the row SRAMs against the
-keep-out as closely as the TopMetal1 strap clearance allows, and blocks
-Metal1 to Metal4 in the strip that remains, so that global routing no
-longer sends wires down it. Global routing derates Metal2 by 0.50 and
-Metal3 by 0.40. The box stays a trial size until the outline is fixed from
-the measured synthesis area at RTL freeze.
+The first fix blocked Metal1 to Metal4 in the strip east of the row SRAMs
+(run G, 2080 x 1945 um, with the clock-gated netlist of commit ad371a1). It
+moved the overflow to the west mouths (233 edges), and detailed routing left
+311 violations, all at the SRAMs' east pin corners next to the blockage. It
+was taken out again. Without it (H1) global routing left 11 edges and the
+detailed router finished with no marker.
+
+The RTL was then frozen and the outline fixed from its synthesis area
+(specification, section 9.2). The formula allows about 3.90 mm2 for the box,
+so three shapes of that area were routed with the clock-gated netlist.
+
+==============  ==============  ================  ==========================  =====================
+Variant         Box (um)        Row channel (um)  Edges over derated capacity  Detailed-route markers
+==============  ==============  ================  ==========================  =====================
+J1              2040 x 1914     88.8              396                          0
+J3              2000 x 1953     98.5              108                          0
+J4              2060 x 1896     84.2              996                          0
+==============  ==============  ================  ==========================  =====================
+
+The channel height decides the count, so the box is 2,000 um wide, the
+narrowest the quarters allow. With Metal2 and Metal3 derated by 0.40 and 0.30
+J3 left 31 edges. Rounding the row SRAMs' origin down to the site grid, so
+that they no longer reach 0.42 um into the north-east quarter, raised the
+count to 430 edges, 68 of them short of real tracks, all at the west mouth of
+the lower row channel. The detailed router closed that run too with no
+marker in three passes. The derated count therefore overstates the mouth, and
+the route stage now stops only above 600 such edges.
+
+5. Unchecked
+============
+
+The study counted edges and markers only. Each variant ran once, with no
+second placement seed, and the slack after the tree is from placement
+parasitics.
