@@ -69,13 +69,13 @@ The RTL was then frozen and the outline fixed from its synthesis area
 (specification, section 9.2). The formula allows about 3.90 mm2 for the box,
 so three shapes of that area were routed with the clock-gated netlist.
 
-==============  ==============  ================  ==========================  =====================
-Variant         Box (um)        Row channel (um)  Edges over derated capacity  Detailed-route markers
-==============  ==============  ================  ==========================  =====================
-J1              2040 x 1914     88.8              396                          0
-J3              2000 x 1953     98.5              108                          0
-J4              2060 x 1896     84.2              996                          0
-==============  ==============  ================  ==========================  =====================
+==========  =============  =================  ===================  =====================
+Variant     Box (um)       Row channel (um)   Edges over derated   Detailed-route marks
+==========  =============  =================  ===================  =====================
+J1          2040 x 1914    88.8               396                  0
+J3          2000 x 1953    98.5               108                  0
+J4          2060 x 1896    84.2               996                  0
+==========  =============  =================  ===================  =====================
 
 The channel height decides the count, so the box is 2,000 um wide, the
 narrowest the quarters allow. With Metal2 and Metal3 derated by 0.40 and 0.30
