@@ -5,7 +5,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS ?= 4
+THREADS ?= 8
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check check-final picture equiv early sources ci ci-front signoff clean FORCE
+.PHONY: all test synth floorplan place check check-final picture handoff equiv early sources ci ci-front signoff clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -155,6 +155,24 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF abstract, Liberty at the slow and fast corners, the final netlist,
+# its parasitics and the constraints of both modes, in one folder.
+HANDOFF := $(BUILD)/handoff
+
+handoff: backend
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(LAYOUT)/thebe_fbc.gds $(LAYOUT)/views/thebe_fbc.lef \
+	    $(LAYOUT)/views/thebe_fbc_slow.lib $(LAYOUT)/views/thebe_fbc_fast.lib $(HANDOFF)/
+	cp $(LAYOUT)/9_final.v $(HANDOFF)/thebe_fbc.v
+	cp $(LAYOUT)/9_final.spef $(HANDOFF)/thebe_fbc.spef
+	cp constraints/thebe_fbc_func.sdc constraints/thebe_fbc_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,48 @@
+.. ============================================================================
+.. README.rst : table of the runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed below, with its commit, the stage
+it reached and its figures. Slack is the functional mode at the slow corner
+for setup and the worst of both corners for hold, in ns; synthesis slack is
+the synthesis estimate. Overflow is the count of gcell edges over the derated
+capacity at global routing. Area is the synthesized cell area with the six
+SRAMs, or the placed cell area without them where marked. A dash marks a
+figure that the run did not produce. The study runs of record 02 ran from a
+copy of the named commit with the outline and settings that the record gives
+for each variant. The records hold the reports and the reasoning.
+
+=====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
+Run    Commit       Stage reached        WNS        TNS        Hold       Overflow    DRC    Area (um2)
+=====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
+01     3db42a3      synthesis, E = 4     -1.184     -104.5     --         --          --     1,530,212
+01     3db42a3      synthesis, E = 8     -1.059     -61.2      --         --          --     1,655,858
+01     913a131      synthesis, E = 4     -1.038     --         --         --          --     1,575,777
+01     f7f5b46      synthesis, E = 4     +0.020     0          --         --          --     1,522,738
+02     b17907d      placement, trial     +0.689     0          -0.468     --          --     --
+02 A   29e6d54      global route         +0.446     0          +0.060     76          --     --
+02 C   29e6d54      global route         +0.366     0          +0.052     385         --     --
+02 F   5a2cff2      global route         +0.465     0          +0.050     11          --     --
+02 G   5a2cff2      detailed route       +0.092     0          +0.050     233         311    --
+02 H1  5a2cff2      detailed route       --         --         --         11          0      --
+02 J1  27bebc2      detailed route       +0.032     0          +0.051     396         0      --
+02 J3  27bebc2      detailed route       +0.351     0          +0.051     108         0      --
+02 J4  27bebc2      detailed route       +0.901     0          +0.050     996         0      --
+04     41984fd      sign-off, GDS        +0.745     0          +0.045     430         0      827,796 placed
+=====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
+
+The records:
+
+- ``01_evaluator_count.rst``: trial synthesis over the evaluator count, and
+  the RTL pipelining that followed.
+- ``02_floorplan_routing.rst``: outline, channel and routing study.
+- ``03_mutants.rst``: surviving mutants and the tests added for them.
+- ``04_first_signoff.rst``: the first whole sign-off run on the frozen
+  outline.
+
+``signoff.csv`` holds the figures that the sign-off command's record check
+compares, written by run 04.
