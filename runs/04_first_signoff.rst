@@ -106,7 +106,18 @@ read 3     +2.072          +5.621          +0.441          +0.142
 The read ports carry the entry-to-evaluator and entry-to-packer paths through
 the 18-to-1 select, and keep at least 1.57 ns at the slow corner.
 
-5. Unchecked
+5. Own Scripts on Bad Input
+===========================
+
+Each of the project's own scripts was run once on a bad input while the flow
+was written, and each failed: the scan shift simulation on a netlist with a
+shortened chain, the four-state simulation with an input left unknown, the
+register-file report with a flop moved off its entry's clock gate, and the
+route stage on a forced overflow. Each also fails when its input file or its
+verdict line is missing. The floorplan check catches all eight faults that
+``scripts/check_floorplan_faults.tcl`` plants, and CI runs that test.
+
+6. Unchecked
 ============
 
 The clone had no locked limits beside it, so the lock check was not
