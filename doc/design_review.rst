@@ -146,9 +146,8 @@ results are those of section 3.
      - The transform moves to the north edge of the west half of the south
        leg, each channel is at least 80 um wide, and the box may be taller
        than wide.
-     - floorplan check (channel widths), global route of the placed layout
-       (overflow in the west-leg channels)
-     - open
+     - floorplan check (channel widths), routing of the final layout
+     - pass, with the global-route count noted in section 3
    * - DR-10
      - A free-running slot counter let a row SRAM read meet a write. At full
        rate, with the slot grid seven cycles behind the completion of a row
@@ -212,30 +211,30 @@ results are those of section 3.
 3. Results
 ==========
 
-The bench runs were made on commit ddf628e with ``make test``, which runs the
-twelve runs in the two-state simulation from a random start (seed 1) and in
-the four-state simulation. The RTL assertions are active in the two-state
-runs, where a failing assertion stops the run. The layout checks were made on
-the latest placed trial layout, a box of 2,000 x 2,000 um synthesized before
-the last change to ``fbc_cdc.sv``. The results are given in the table below.
+The results below come from the sign-off run of commit 41984fd, which rebuilt
+every stage from a clean checkout on the fixed outline of 2,000 x 1,953 um
+(runs, record 04). The bench ran inside that sign-off run on the RTL and on
+both netlists; the RTL assertions were active in the RTL runs.
 
 =====================================  ==========================================================
 Run or check                           Result
 =====================================  ==========================================================
-Bench, two-state, 12 runs              12 pass
-Bench, four-state, 12 runs             12 pass
-Floorplan check                        All checks pass. Utilization 55.7% of the L, channels
-                                       109.46 um (row SRAMs) and 90.72 um (packed-line SRAMs),
-                                       9 chains holding all 7,307 scan flops
+Bench, 12 runs on the RTL              12 pass
+Bench on the synthesized and final     24 of 24 items pass (each run on both netlists,
+netlists                               from three random starts and from all ones)
+Floorplan check, final layout          All checks pass. 59.0% of the L used, row channels
+                                       98.53 um, packed-line channel 90.72 um, 9 chains
+                                       holding all 7,307 scan flops
 Floorplan fault test                   All 8 planted faults caught, among them a cell in the
                                        north-east quarter
-Global route                           733 gcell edges over capacity, about 550 of them at the
-                                       west end of the channel between ``u_row_sram_2`` and
-                                       ``u_row_sram_3``
+Detailed routing                       No marker
+Global route                           430 gcell edges over the derated capacity, all at the
+                                       west mouth of the lower row channel
 =====================================  ==========================================================
 
-DR-9 therefore stays open. The lower west-leg channel does not yet carry its
-wires, although it is 109 um wide against the 80 um derived for it.
+DR-9 passes on the final layout. The global router's derated count still
+overstates the lower channel's west mouth, where the detailed router finds
+the tracks (runs, record 02).
 
 4. Recomputed Budgets
 =====================
