@@ -117,12 +117,21 @@ route stage on a forced overflow. Each also fails when its input file or its
 verdict line is missing. The floorplan check catches all eight faults that
 ``scripts/check_floorplan_faults.tcl`` plants, and CI runs that test.
 
-6. Unchecked
+6. Repeat
+=========
+
+``make signoff`` ran again on a clean checkout of commit dcf67f0, this time
+with the locked limits beside it and the default of eight threads. It ended
+``SIGNOFF PASS thebe_fbc: 30 passed``, with the lock check passing and the
+record check comparing all 18 figures with ``runs/signoff.csv``. Every
+figure, slack and power included, came out equal to the first run, and the
+project's own scripts passed again.
+
+7. Unchecked
 ============
 
-The clone had no locked limits beside it, so the lock check was not
-applicable in this run; the working checkout compares them. The record check
-wrote the figure file and compared nothing. The SRAM clock taps reached
+The first clone had no locked limits beside it, so the lock check was not
+applicable there; the repeat compared them. The SRAM clock taps reached
 0.22 to 0.7 ns ahead of the registers rather than the 0.8 ns of the budget,
 and hold repair covered the rest. The hold slack of the shift mode (+0.045 ns)
 is the smallest margin of the run.

@@ -18,16 +18,17 @@ north-east quarter.
 
 ## Status
 
-The design is signed off at commit 41984fd: `make THREADS=8 signoff` on a
-clean checkout rebuilt every stage to GDS and the sign-off command ended with
-`SIGNOFF PASS` in both modes (functional and scan shift) at the slow, typical
+The design is signed off. `make signoff` on a clean checkout of commit
+dcf67f0, with the locked limits beside it, rebuilt every stage to GDS and the
+sign-off command ended with `SIGNOFF PASS` (30 checks passed, among them lock
+and record) in both modes (functional and scan shift) at the slow, typical
 and fast corners, with DRC and LVS clean; the project's own scripts passed
-after it. That clone had no locked limits beside it, so its lock check was not
-applicable; CI compares them at every landing. The run and its reports are in
-`runs/04_first_signoff.rst`, and `runs/README.rst` holds the table of runs.
-The RTL is frozen at commit f7f5b46, and the outline is fixed from its
-synthesis area at 2000 x 1953 um (`die_area_um2` 3,906,000), an L of
-2,929,500 um2.
+after it. Its figures equal those of the first run on this outline (commit
+41984fd), which wrote `runs/signoff.csv`, so the run repeats exactly. The
+run and its reports are in `runs/04_first_signoff.rst`, and
+`runs/README.rst` holds the table of runs. The RTL is frozen at commit
+f7f5b46, and the outline is fixed from its synthesis area at 2000 x 1953 um
+(`die_area_um2` 3,906,000), an L of 2,929,500 um2.
 
 Open items, none of which is a sign-off miss:
 
