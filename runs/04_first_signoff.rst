@@ -132,6 +132,7 @@ project's own scripts passed again.
 
 The first clone had no locked limits beside it, so the lock check was not
 applicable there; the repeat compared them. The SRAM clock taps reached
-0.22 to 0.7 ns ahead of the registers rather than the 0.8 ns of the budget,
+0.41 ns (lower row pair), 0.62 ns (upper row pair) and 1.05 ns (packed-line
+pair) ahead of the mean register arrival, against the 0.8 ns of the budget,
 and hold repair covered the rest. The hold slack of the shift mode (+0.045 ns)
 is the smallest margin of the run.

@@ -33,6 +33,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 02 J3  27bebc2      detailed route       +0.351     0          +0.051     108         0      --
 02 J4  27bebc2      detailed route       +0.901     0          +0.050     996         0      --
 04     41984fd      sign-off, GDS        +0.745     0          +0.045     430         0      827,796 placed
+04     dcf67f0      sign-off, repeat     +0.745     0          +0.045     430         0      827,796 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:

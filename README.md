@@ -35,8 +35,9 @@ Open items, none of which is a sign-off miss:
 - Global routing counts 430 gcell edges over the derated capacity at the west
   mouth of the lower row channel; the detailed router closes it with no
   marker (`runs/02_floorplan_routing.rst`).
-- The SRAM clock taps land 0.22 to 0.7 ns ahead of the registers rather than
-  the 0.8 ns of the timing budget; hold repair covers the difference.
+- The row SRAMs' clock taps land 0.41 and 0.62 ns ahead of the registers
+  rather than the 0.8 ns of the timing budget (the packed-line pair 1.05 ns);
+  hold repair covers the difference.
 - Mutant draws with seeds 2 and 3 caught 25 and 24 of 30 before the hrdata
   check was added, under the bar of the
   default draw, which catches 29 of 30 (`runs/03_mutants.rst`).
