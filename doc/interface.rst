@@ -373,7 +373,7 @@ read it back at once. Their values are sent to the core together in one
 transfer between the clocks after each write, even a write of the value
 already held, and the core uses them from the next accepted ``pix_sof`` on
 (section 3.2). With no transfer pending, the core holds the new values at
-most 45 ns after the write's data phase ends. A write whose data phase ends
+most 53 ns after the write's data phase ends. A write whose data phase ends
 at least 16 ``hclk`` cycles (320 ns) before that pair is accepted is always
 in effect for the frame, also when it waits for a pending transfer. A write
 closer to it takes effect at that frame or at the next one. The Thebe-FBC
@@ -395,9 +395,9 @@ accepted, and wraps from 0xFFFF to 0.
 
 Each error and each frame completion crosses from ``clk`` to ``hclk`` as one
 four-phase request and acknowledge. The three kinds cross independently. An
-event reaches STATUS or FRAME_COUNT at most 60 ns after the core raises it
+event reaches STATUS or FRAME_COUNT at most 68 ns after the core raises it
 when no event of its kind is crossing, and one handshake takes at most
-170 ns. Errors of one kind that arrive while one is already waiting to cross
+202 ns. Errors of one kind that arrive while one is already waiting to cross
 merge into one event, which sets the sticky bit just the same. The core counts pending completions up
 to 255 and drops further ones, which can happen only after a long run of
 frames that are each shorter than one handshake. A reset of either side

@@ -188,8 +188,10 @@ frame) from its first row read to its packed-line write.
 4.3 Frame End and Errors
 ------------------------
 
-A frame ends after the last pixel of row H-1. The cases below set the frame
-error (STATUS bit 9).
+A frame ends after the last pixel of row H-1. After a core reset, and at
+power-up, pairs are dropped without an error until the first accepted
+``pix_sof``, because the core cannot tell where the source is in its frame.
+The cases below set the frame error (STATUS bit 9).
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +200,6 @@ error (STATUS bit 9).
    * - Case
      - Outcome
    * - Pairs after a frame's end, before the next ``pix_sof``
-     - Dropped
-   * - Pairs after a core reset, before the first ``pix_sof``
      - Dropped
    * - ``pix_sof`` inside a row pair
      - The incomplete row pair is dropped. Complete row pairs of the old frame
@@ -462,8 +462,9 @@ when the last block of the row pair has done its three reads.
 
 The row SRAM pairs alternate on every completed row pair, counted from core
 reset and across frame boundaries, and the packed-line SRAMs alternate in the
-same way. Within a frame of an even number of row pairs this is the same as
-pair r mod 2. Counting by row pair index instead would send the first row
+same way, so the pair is the count of completed row pairs since the core
+reset, modulo 2, and not the row pair's index in its frame. Counting by row
+pair index instead would send the first row
 pair of a frame after an odd H/2 to the pair still holding the last row pair,
 which stalls the input for about W cycles. A row pair cut short by
 ``pix_sof`` does not count, and the new frame overwrites it.
@@ -646,22 +647,23 @@ FRAME_COUNT live in the ``hclk`` domain.
 -----------
 
 The latencies of the crossings are given in the table below. They count
-clock edges at 8.333 ns (``clk``) and 20 ns (``hclk``) and leave out the wire
-delay of the crossing, which is at most 8.0 ns.
+clock edges at 8.333 ns (``clk``) and 20 ns (``hclk``) and include the delay
+of each crossing, which the constraints bound at 8.0 ns.
 
 =============================================  ========  ==================================================
 Path                                           At most   Steps
 =============================================  ========  ==================================================
-End of a write's data phase to the core copy   45 ns     1 ``hclk`` to load the request, 2 ``clk`` stages
-(no transfer pending)                                    and 1 ``clk`` capture
-Core request to STATUS or FRAME_COUNT          60 ns     2 ``hclk`` stages and 1 ``hclk`` register
-Event handshake, request to next request       170 ns    Request and acknowledge, each rising and falling
-of the same kind                                         through two stages
-Configuration handshake, load to next load     170 ns    As for an event
+End of a write's data phase to the core copy   53 ns     1 ``hclk`` to load the request, the crossing, 2
+(no transfer pending)                                    ``clk`` stages and 1 ``clk`` capture
+Core request to STATUS or FRAME_COUNT          68 ns     The crossing, 2 ``hclk`` stages and 1 ``hclk``
+                                                         register
+Event handshake, request to next request       202 ns    Request and acknowledge, each rising and falling
+of the same kind                                         through a crossing and two stages
+Configuration handshake, load to next load     202 ns    As for an event
 =============================================  ========  ==================================================
 
 A write that meets a pending configuration transfer waits for it, so it can
-take up to about 215 ns to reach the core copy. The Thebe-FBC Interface,
+take up to about 255 ns to reach the core copy. The Thebe-FBC Interface,
 section 5, rounds these figures up to the settling times that a testbench
 uses.
 
@@ -849,11 +851,13 @@ register-file entries has its own ``fbc_clock_gate``
 one port that writes the entry (section 1) while ``hold`` is 0.
 
 Pipeline registers with a plain enable are left to synthesis to gate. The
-latest netlist has 893 such gates for 5,179 register bits, so it holds 911
-gates in all. This needs a synthesis setting for the reset inputs, which
+netlist of the sign-off run (runs, record 04) has 890 such gates for 5,163
+register bits, 882 on ``clk`` and 8 on ``hclk``, so it holds 908 gates in
+all. Synthesis ties their test enable low, and the scan stage of the layout
+connects it to ``scan_en``. This needs a synthesis setting for the reset inputs, which
 ``tools/README.rst`` describes, and without it almost no pipeline register is
 gated. Every gate is ``sg13g2_slgcp_1`` with its test enable driven by
-``scan_en``. The SRAM clock pins are tapped early (section 9.5).
+``scan_en`` in the final layout. The SRAM clock pins are tapped early (section 9.5).
 
 12. Test
 ========
