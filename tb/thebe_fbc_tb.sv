@@ -489,11 +489,13 @@ module thebe_fbc_tb;
   function automatic void track_pair(input bit sof, input logic [47:0] data, input longint accept_cycle);
     accepted_pairs++;
 
+    // Pairs ahead of the first pix_sof after a reset or at power-up are
+    // dropped without an error, since the source may be anywhere in a frame.
     if (sof) begin
       if (frame_state == FRAME_ENCODE)
         add_event(EVENT_FRAME);
       start_frame();
-    end else if (frame_state == FRAME_IDLE || frame_state == FRAME_ENDED) begin
+    end else if (frame_state == FRAME_ENDED) begin
       add_event(EVENT_FRAME);
     end
 
@@ -1567,6 +1569,7 @@ module thebe_fbc_tb;
 
   task automatic run_core_reset();
     longint start_pairs;
+    logic [31:0] data;
 
     // Core reset in each cycle of a configuration transfer
     for (int k = 0; k < 32; k++) begin
@@ -1581,6 +1584,24 @@ module thebe_fbc_tb;
       queue_frame(720, 2, 100 + k);
       wait_drained();
     end
+    check_settled_status();
+
+    // Core reset in mid frame while the source sends the rest of the frame
+    clear_errors();
+    configure(1'b1, 720, 8);
+    wait_config();
+    start_pairs = accepted_pairs;
+    queue_frame(720, 8, 124);
+    wait_for_pairs(start_pairs + 1000);
+    pulse_core_reset();
+    wait_pixels_sent();
+    wait_config();
+    queue_frame(720, 8, 125);
+    wait_drained();
+    #(2 * EVENT_NS + 200.0);
+    read_register(ADDR_STATUS, data);
+    if (data[9])
+      fail("STATUS.frame_error set by the pairs sent after a core reset");
     check_settled_status();
 
     // Core reset in the middle of a frame: input, coding and drain
@@ -1707,7 +1728,7 @@ module thebe_fbc_tb;
     else
       configure(1'b1, 8, 2);
     wait_config();
-    if (kind == EVENT_FRAME && frame_state != FRAME_ENDED && frame_state != FRAME_IDLE) begin
+    if (kind == EVENT_FRAME && frame_state != FRAME_ENDED) begin
       queue_frame(8, 2, 143);
       wait_drained();
     end
@@ -1715,8 +1736,7 @@ module thebe_fbc_tb;
 
   task automatic run_events();
     // Raise both errors and clear them
-    configure(1'b1, 8, 2);
-    wait_config();
+    configure_for_event(EVENT_FRAME);
     cause_event(EVENT_FRAME);
     configure(1'b1, 12, 2);
     wait_config();
@@ -1729,7 +1749,7 @@ module thebe_fbc_tb;
       for (int side = 0; side < 2; side++) begin
         configure_for_event(kind);
         for (int k = 0; k < 32; k++) begin
-          if (side == 1)
+          if (side == 1 || kind == EVENT_FRAME)
             configure_for_event(kind);
           cause_event(kind);
           repeat (k) @(posedge clk);
@@ -1819,8 +1839,7 @@ module thebe_fbc_tb;
     bit seen;
 
     // Both errors set, then transfers of other sizes must change nothing
-    configure(1'b1, 8, 2);
-    wait_config();
+    configure_for_event(EVENT_FRAME);
     cause_event(EVENT_FRAME);
     configure(1'b1, 12, 2);
     wait_config();
@@ -1976,6 +1995,11 @@ module thebe_fbc_tb;
 
   task automatic run_height();
     logic [31:0] count;
+
+    // Pairs before the first pix_sof after power-up
+    queue_pairs(6, 1'b0, 209);
+    wait_pixels_sent();
+    check_settled_status();
 
     // FRAME_COUNT rises with the last beat, not with the next pix_sof
     configure(1'b1, 64, 4);
