@@ -529,6 +529,7 @@ module thebe_fbc_tb;
     bit          sof;
     bit          no_gate;
     bit          from_image;
+    int          gap;
     int unsigned image;
     int          x;
     int          y;
@@ -541,6 +542,8 @@ module thebe_fbc_tb;
   bit          sof_pending   = 1'b0;
   int          pixel_rate    = 100;
   bit          expect_full_rate = 1'b0;
+  bit          expect_ready_high = 1'b0;
+  bit          ready_fall_reported = 1'b0;
 
   function automatic bit may_offer(input pixel_item_t item);
     return !item.sof || item.no_gate || config_settled();
@@ -557,13 +560,17 @@ module thebe_fbc_tb;
       pixel_offer = 1'b0;
     end
     if (!pixel_offer && pixel_queue.size() != 0 && draw < pixel_rate && may_offer(pixel_queue[0])) begin
-      pixel_current = pixel_queue.pop_front();
-      if (pixel_current.from_image) begin
-        pixel_current.data = {image_pixel(pixel_current.image, pixel_current.x + 1, pixel_current.y),
-                              image_pixel(pixel_current.image, pixel_current.x, pixel_current.y)};
-        pixel_current.from_image = 1'b0;
+      if (pixel_queue[0].gap > 0) begin
+        pixel_queue[0].gap--;
+      end else begin
+        pixel_current = pixel_queue.pop_front();
+        if (pixel_current.from_image) begin
+          pixel_current.data = {image_pixel(pixel_current.image, pixel_current.x + 1, pixel_current.y),
+                                image_pixel(pixel_current.image, pixel_current.x, pixel_current.y)};
+          pixel_current.from_image = 1'b0;
+        end
+        pixel_offer = 1'b1;
       end
-      pixel_offer = 1'b1;
     end
 
     // Junk on idle cycles, so an ignored pix_sof or pix_data shows up.
@@ -584,6 +591,14 @@ module thebe_fbc_tb;
       if (expect_full_rate && rst_n && pixel_offer && pix_ready !== 1'b1
           && cycle > core_release_cycle + 8)
         fail("pix_ready fell at full input rate with fm_ready high");
+      if (expect_ready_high && rst_n && pix_ready !== 1'b1 && cycle > core_release_cycle + 8) begin
+        if (!ready_fall_reported)
+          fail($sformatf("pix_ready fell while fm_ready has been held high (row %0d, pixel %0d)",
+                         frame_row, frame_column));
+        ready_fall_reported = 1'b1;
+      end else begin
+        ready_fall_reported = 1'b0;
+      end
     end
 
     if (pixel_offer && pix_ready === 1'b1) begin
@@ -598,6 +613,7 @@ module thebe_fbc_tb;
     item.sof        = sof;
     item.no_gate    = 1'b0;
     item.from_image = 1'b1;
+    item.gap        = 0;
     item.image      = image;
     item.x          = x;
     item.y          = y;
@@ -615,6 +631,30 @@ module thebe_fbc_tb;
   function automatic void queue_pairs(input int count, input bit sof, input int unsigned image);
     for (int i = 0; i < count; i++)
       queue_pair(sof && i == 0, image, 2 * (i % 32), i / 32);
+  endfunction
+
+  // Row pairs with one input gap each, of every length from 1 to 8 cycles at
+  // each position, and each followed by a row pair without a gap. A gap in the
+  // next row pair would hide a late release of the row SRAM pair.
+  function automatic int gapped_height(input int positions []);
+    return 4 * 8 * positions.size();
+  endfunction
+
+  function automatic void queue_gapped_frame(input int width, input int positions [], input int unsigned image);
+    int row_pair;
+    int half;
+
+    half = width / 2;
+    row_pair = 0;
+    foreach (positions[p])
+      for (int length = 1; length <= 8; length++) begin
+        for (int i = 0; i < 2 * width; i++) begin
+          queue_pair(row_pair == 0 && i == 0, image, 2 * (i % half), 2 * row_pair + i / half);
+          if (i == positions[p])
+            pixel_queue[pixel_queue.size() - 1].gap = length;
+        end
+        row_pair += 2;
+      end
   endfunction
 
   // Blocks whose top row sits a fixed step above the bottom row in every
@@ -741,6 +781,8 @@ module thebe_fbc_tb;
       ready = random_range(STREAM_SINK, 0, 99) < sink_percent;
     end
     fm_ready = ready;
+    if (expect_ready_high && !ready)
+      fail("stimulus: fm_ready fell during a pix_ready check");
 
     if (checks_armed) begin
       if (!rst_n) begin
@@ -1331,6 +1373,7 @@ module thebe_fbc_tb;
       item.sof        = i == 0;
       item.no_gate    = 1'b0;
       item.from_image = 1'b0;
+      item.gap        = 0;
       item.image      = 0;
       item.x          = 0;
       item.y          = 0;
@@ -1499,6 +1542,7 @@ module thebe_fbc_tb;
     wait_config();
     item.no_gate    = 1'b0;
     item.from_image = 1'b0;
+    item.gap        = 0;
     item.image      = 0;
     item.x          = 0;
     item.y          = 0;
@@ -1983,13 +2027,35 @@ module thebe_fbc_tb;
     check_settled_status();
   endtask
 
+  task automatic gapped_frame(input int width, input int positions [], input int unsigned image);
+    configure(1'b1, width, gapped_height(positions));
+    wait_config();
+    expect_ready_high = 1'b1;
+    queue_gapped_frame(width, positions, image);
+    wait_drained();
+    expect_ready_high = 1'b0;
+  endtask
+
   task automatic run_rate166();
+    int positions_8 [] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int positions_16 [] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+    int positions_64 [] = '{0, 1, 2, 3, 4, 7, 8, 15, 16, 31, 32, 33, 48, 61, 62, 63};
+    int positions_1080 [] = '{2, 540, 1079};
+
     pixel_rate = 69;
     frame_and_check(1080, 8, 190);
     sink_percent = 85;
     frame_and_check(720, 4, 191);
     pixel_rate = 100;
     sink_percent = 100;
+    check_settled_status();
+
+    // Single input gaps with the sink always ready
+    wait_drained();
+    gapped_frame(8, positions_8, 192);
+    gapped_frame(16, positions_16, 193);
+    gapped_frame(64, positions_64, 194);
+    gapped_frame(1080, positions_1080, 195);
     check_settled_status();
   endtask
 
