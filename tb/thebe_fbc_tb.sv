@@ -424,6 +424,7 @@ module thebe_fbc_tb;
   beat_t  expected [$];
   longint accepted_pairs  = 0;
   int     sof_accepted    = 0;
+  real    sof_accept_time = 0.0;
   int     frames_encoded  = 0;
   int     frames_discarded = 0;
 
@@ -463,6 +464,7 @@ module thebe_fbc_tb;
 
   function automatic void start_frame();
     sof_accepted++;
+    sof_accept_time = $realtime + clk_period / 2.0;
     frame_row    = 0;
     frame_column = 0;
     if (copy_invalid) begin
@@ -1436,6 +1438,39 @@ module thebe_fbc_tb;
     sink_stops.push_back(stop);
   endfunction
 
+  // A pix_sof pair accepted while the input is backed up waits in the core,
+  // and a register write reaches the core copy before the pair is taken. The
+  // frame must keep the values of the cycle in which the pair was accepted.
+  task automatic latched_at_accept(input bit new_size);
+    int start_sof;
+
+    configure(1'b1, 64, 8);
+    wait_config();
+    wait_drained();
+    start_sof = sof_accepted;
+    sink_stop_cycles = 1000000;
+    queue_frame(64, 8, 230 + new_size);
+    queue_frame(64, 8, 232 + new_size);
+    wait_for_sof(start_sof + 2);
+
+    // The write starts 100 ns after the accept, so the order is certain.
+    #(sof_accept_time + 100.0 - $realtime);
+    if (pix_ready !== 1'b0)
+      fail("stimulus: the input did not back up behind the pix_sof pair");
+    if (new_size) begin
+      bus_add(1'b1, ADDR_ROW_WIDTH, 32'd32);
+      bus_add(1'b1, ADDR_FRAME_HEIGHT, 32'd4);
+      bus_run();
+    end else begin
+      write_register(ADDR_CTRL, 32'd0);
+    end
+    #(CONFIG_NS);
+
+    sink_stop_cycles = 0;
+    wait_drained(40000);
+    check_settled_status();
+  endtask
+
   task automatic run_backpressure();
     // Width 1080, stops in the middle of bursts
     configure(1'b1, 1080, 8);
@@ -1465,6 +1500,10 @@ module thebe_fbc_tb;
     measure_full_rate(8, 64, "block_cycles_w8");
     measure_full_rate(16, 64, "block_cycles_w16");
     check_settled_status();
+
+    // Configuration taken at the accept of pix_sof, not when the pair is used
+    latched_at_accept(1'b0);
+    latched_at_accept(1'b1);
   endtask
 
   task automatic run_frames();
