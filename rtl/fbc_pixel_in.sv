@@ -42,30 +42,51 @@ module fbc_pixel_in
     MODE_DISCARD = 2'd2
   } mode_t;
 
+  // A pair travels with the frame settings of its accept cycle
+  typedef struct packed {
+    logic                     sof;
+    logic                     encode;
+    logic                     size_err;
+    logic [COLUMN_BITS-1:0]   last_column;
+    logic [ROW_PAIR_BITS-1:0] last_row_pair;
+    logic [47:0]              data;
+  } entry_t;
+
+  localparam int SKID_DEPTH = 5;
+
   // ==========================================================================
   // Input registers
   // ==========================================================================
 
   // The timing controller leaves little of the cycle, so the pair goes
   // straight into registers and the ready output is a flop.
-  logic        ready_q;
-  logic        in_valid_q;
-  logic        in_sof_q;
-  logic [47:0] in_data_q;
-  logic        accept;
+  logic   ready_q;
+  logic   in_valid_q;
+  entry_t in_entry_q;
+  logic   accept;
+  logic   width_legal;
+  logic   height_legal;
 
   assign accept    = pix_valid && ready_q;
   assign pix_ready = ready_q;
 
+  assign width_legal  = (cfg_width[2:0] == 3'd0) && (cfg_width != '0) && (cfg_width <= WIDTH_BITS'(MAX_WIDTH));
+  assign height_legal = !cfg_height[0] && (cfg_height != '0) && (cfg_height <= HEIGHT_BITS'(MAX_HEIGHT));
+
+  // The settings are sampled in every cycle but only an accepted pix_sof
+  // pair uses them, so a frame sees the copy of its own accept cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      in_sof_q   <= 1'b0;
-      in_data_q  <= '0;
+      in_entry_q <= '0;
     end else begin
-      in_valid_q <= accept;
-      in_sof_q   <= pix_sof;
-      in_data_q  <= pix_data;
+      in_valid_q               <= accept;
+      in_entry_q.sof           <= pix_sof;
+      in_entry_q.encode        <= cfg_valid && cfg_enable && width_legal && height_legal;
+      in_entry_q.size_err      <= cfg_valid && cfg_enable && !(width_legal && height_legal);
+      in_entry_q.last_column   <= cfg_width[10:3] - 8'd1;
+      in_entry_q.last_row_pair <= cfg_height[11:1] - 11'd1;
+      in_entry_q.data          <= pix_data;
     end
   end
 
@@ -73,82 +94,72 @@ module fbc_pixel_in
   // Skid buffer
   // ==========================================================================
 
-  logic [1:0]       skid_count_q;
-  logic [1:0][47:0] skid_data_q;
-  logic [1:0]       skid_sof_q;
-  logic             head_valid;
-  logic             head_sof;
-  logic [47:0]      head_data;
-  logic             take;
-  logic             stall;
-  logic             skid_pop;
-  logic             skid_push;
-  logic [1:0]       skid_kept;
-  logic [1:0]       skid_count_next;
+  // A row pair's first block can wait up to 5 cycles for the block spacing
+  // rule, which leaves the next-but-one row pair up to 3 stalled cycles.
+  // Each stalled cycle parks one pair, and the registered ready needs room
+  // for one more, so 5 entries keep pix_ready high at the full rate.
+  logic [2:0]                    skid_count_q;
+  entry_t [SKID_DEPTH-1:0]       skid_entry_q;
+  logic [SKID_DEPTH-1:0]         read_slot_q;
+  logic [SKID_DEPTH-1:0]         write_slot_q;
+  logic                          skid_empty;
+  logic                          head_valid;
+  entry_t                        skid_head;
+  entry_t                        head;
+  logic                          take;
+  logic                          stall;
+  logic                          skid_pop;
+  logic                          skid_push;
+  logic [2:0]                    skid_count_next;
 
-  assign head_valid = (skid_count_q != 2'd0) || in_valid_q;
-  assign head_sof   = (skid_count_q != 2'd0) ? skid_sof_q[0]  : in_sof_q;
-  assign head_data  = (skid_count_q != 2'd0) ? skid_data_q[0] : in_data_q;
+  always_comb begin
+    skid_head = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (read_slot_q[i]) begin
+        skid_head = skid_head | skid_entry_q[i];
+      end
+    end
+  end
+
+  assign skid_empty = skid_count_q == 3'd0;
+  assign head_valid = !skid_empty || in_valid_q;
+  assign head       = skid_empty ? in_entry_q : skid_head;
   assign take       = head_valid && !stall;
 
-  assign skid_pop        = take && (skid_count_q != 2'd0);
-  assign skid_push       = in_valid_q && ((skid_count_q != 2'd0) || !take);
-  assign skid_kept       = skid_count_q - {1'b0, skid_pop};
-  assign skid_count_next = skid_kept + {1'b0, skid_push};
+  assign skid_pop        = take && !skid_empty;
+  assign skid_push       = in_valid_q && (!skid_empty || !take);
+  assign skid_count_next = skid_count_q - {2'd0, skid_pop} + {2'd0, skid_push};
+
+  // The slot at write_slot_q is free whenever in_valid_q is set, so it is
+  // loaded without waiting for take and only the pointers follow take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_entry_q <= '0;
+    end else begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (in_valid_q && write_slot_q[i]) begin
+          skid_entry_q[i] <= in_entry_q;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_count_q <= 2'd0;
-      skid_data_q  <= '0;
-      skid_sof_q   <= '0;
+      skid_count_q <= 3'd0;
+      read_slot_q  <= SKID_DEPTH'(1);
+      write_slot_q <= SKID_DEPTH'(1);
       ready_q      <= 1'b0;
     end else begin
       skid_count_q <= skid_count_next;
       if (skid_pop) begin
-        skid_data_q[0] <= skid_data_q[1];
-        skid_sof_q[0]  <= skid_sof_q[1];
+        read_slot_q <= {read_slot_q[SKID_DEPTH-2:0], read_slot_q[SKID_DEPTH-1]};
       end
-      if (skid_push && skid_kept == 2'd0) begin
-        skid_data_q[0] <= in_data_q;
-        skid_sof_q[0]  <= in_sof_q;
-      end
-      if (skid_push && skid_kept == 2'd1) begin
-        skid_data_q[1] <= in_data_q;
-        skid_sof_q[1]  <= in_sof_q;
+      if (skid_push) begin
+        write_slot_q <= {write_slot_q[SKID_DEPTH-2:0], write_slot_q[SKID_DEPTH-1]};
       end
       // Room for the pair accepted now and one more while ready settles
-      ready_q <= ({1'b0, skid_count_next} + {2'd0, accept}) <= 3'd1;
-    end
-  end
-
-  // ==========================================================================
-  // Configuration snapshot
-  // ==========================================================================
-
-  logic                     width_legal;
-  logic                     height_legal;
-  logic                     snap_encode_q;
-  logic                     snap_size_err_q;
-  logic [9:0]               snap_last_x_q;
-  logic [ROW_PAIR_BITS-1:0] snap_last_row_pair_q;
-  logic [COLUMN_BITS-1:0]   snap_last_column_q;
-
-  assign width_legal  = (cfg_width[2:0] == 3'd0) && (cfg_width != '0) && (cfg_width <= WIDTH_BITS'(MAX_WIDTH));
-  assign height_legal = !cfg_height[0] && (cfg_height != '0) && (cfg_height <= HEIGHT_BITS'(MAX_HEIGHT));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_encode_q        <= 1'b0;
-      snap_size_err_q      <= 1'b0;
-      snap_last_x_q        <= '0;
-      snap_last_row_pair_q <= '0;
-      snap_last_column_q   <= '0;
-    end else begin
-      snap_encode_q        <= cfg_valid && cfg_enable && width_legal && height_legal;
-      snap_size_err_q      <= cfg_valid && cfg_enable && !(width_legal && height_legal);
-      snap_last_x_q        <= cfg_width[10:1] - 10'd1;
-      snap_last_row_pair_q <= cfg_height[11:1] - 11'd1;
-      snap_last_column_q   <= cfg_width[10:3] - 8'd1;
+      ready_q <= ({1'b0, skid_count_next} + {3'd0, accept}) <= 4'(SKID_DEPTH - 1);
     end
   end
 
@@ -162,7 +173,6 @@ module fbc_pixel_in
   logic                     bottom_q;
   logic [ROW_PAIR_BITS-1:0] row_pair_q;
   logic [8:0]               word_addr_q;
-  logic [9:0]               last_x_q;
   logic [ROW_PAIR_BITS-1:0] last_row_pair_q;
   logic [COLUMN_BITS-1:0]   last_column_q;
   logic [47:0]              prev_data_q;
@@ -176,38 +186,38 @@ module fbc_pixel_in
   logic                     frame_end;
 
   // A pair needs the fill pair free only when it opens a row pair
-  assign starts_row_pair = head_sof ? snap_encode_q
+  assign starts_row_pair = head.sof ? head.encode
                                     : (mode_q == MODE_ENCODE) && (x_q == '0) && !bottom_q;
   assign stall           = starts_row_pair && pair_busy[fill_pair_q];
 
-  assign encode_pair   = head_sof ? snap_encode_q : (mode_q == MODE_ENCODE);
-  assign pos_x         = head_sof ? '0 : x_q;
-  assign pos_bottom    = head_sof ? 1'b0 : bottom_q;
-  assign pos_row_pair  = head_sof ? '0 : row_pair_q;
-  assign pos_word_addr = head_sof ? '0 : word_addr_q;
-  assign row_end       = !head_sof && (x_q == last_x_q);
-  assign frame_end     = row_end && bottom_q && (row_pair_q == last_row_pair_q);
+  assign encode_pair   = head.sof ? head.encode : (mode_q == MODE_ENCODE);
+  assign pos_x         = head.sof ? '0 : x_q;
+  assign pos_bottom    = head.sof ? 1'b0 : bottom_q;
+  assign pos_row_pair  = head.sof ? '0 : row_pair_q;
+  assign pos_word_addr = head.sof ? '0 : word_addr_q;
 
+  // A legal row of 8k pixels ends at pair 4k-1, which is the last column
+  // followed by 2'b11, so no last pair index is kept.
+  assign row_end   = !head.sof && (x_q == {last_column_q, 2'b11});
+  assign frame_end = row_end && bottom_q && (row_pair_q == last_row_pair_q);
+
+  // Pairs after a core reset are dropped silently until the first pix_sof,
+  // because a reset must not create a frame error.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode_q          <= MODE_IDLE;
+      mode_q          <= MODE_DISCARD;
       fill_pair_q     <= 1'b0;
       x_q             <= '0;
       bottom_q        <= 1'b0;
       row_pair_q      <= '0;
       word_addr_q     <= '0;
-      last_x_q        <= '0;
       last_row_pair_q <= '0;
       last_column_q   <= '0;
-      prev_data_q     <= '0;
     end else if (take) begin
-      prev_data_q <= head_data;
-
-      if (head_sof) begin
-        mode_q          <= snap_encode_q ? MODE_ENCODE : MODE_DISCARD;
-        last_x_q        <= snap_last_x_q;
-        last_row_pair_q <= snap_last_row_pair_q;
-        last_column_q   <= snap_last_column_q;
+      if (head.sof) begin
+        mode_q          <= head.encode ? MODE_ENCODE : MODE_DISCARD;
+        last_row_pair_q <= head.last_row_pair;
+        last_column_q   <= head.last_column;
       end
 
       if (encode_pair) begin
@@ -237,6 +247,16 @@ module fbc_pixel_in
     end
   end
 
+  // A stalled head opens a row pair and writes nothing, so the previous
+  // pair can follow head_valid and keep its enable off the take path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_data_q <= '0;
+    end else if (head_valid) begin
+      prev_data_q <= head.data;
+    end
+  end
+
   assign frame_active = (mode_q == MODE_ENCODE);
 
   // ==========================================================================
@@ -249,9 +269,9 @@ module fbc_pixel_in
 
   always_comb begin
     case (pos_x[1:0])
-      2'd1:    packed_word = {head_data[15:0], prev_data_q[47:0]};
-      2'd2:    packed_word = {head_data[31:0], prev_data_q[47:16]};
-      default: packed_word = {head_data[47:0], prev_data_q[47:32]};
+      2'd1:    packed_word = {head.data[15:0], prev_data_q[47:0]};
+      2'd2:    packed_word = {head.data[31:0], prev_data_q[47:16]};
+      default: packed_word = {head.data[47:0], prev_data_q[47:32]};
     endcase
   end
 
@@ -300,9 +320,16 @@ module fbc_pixel_in
       evt_size_err  <= 1'b0;
       evt_frame_err <= 1'b0;
     end else begin
-      evt_size_err  <= take && head_sof && snap_size_err_q;
-      evt_frame_err <= take && ((head_sof && mode_q == MODE_ENCODE) || (!head_sof && mode_q == MODE_IDLE));
+      evt_size_err  <= take && head.sof && head.size_err;
+      evt_frame_err <= take && ((head.sof && mode_q == MODE_ENCODE) || (!head.sof && mode_q == MODE_IDLE));
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  a_skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(skid_push && !skid_pop && skid_count_q == 3'(SKID_DEPTH)));
 
 endmodule
