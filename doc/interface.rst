@@ -210,10 +210,11 @@ The pair is packed into ``pix_data`` as follows.
    * - 7:0
      - Earlier pixel, B
 
-``pix_ready`` comes from a register and is backed by a two-entry skid buffer,
-so the source needs no look-ahead. With ``fm_ready`` held at 1, ``pix_ready``
-stays at 1 at the full rate of one pair per cycle, and one block leaves per
-8 ``clk`` cycles on average. ``pix_ready`` is 0 in two cases:
+``pix_ready`` comes from a register and is backed by a five-entry skid
+buffer, so the source needs no look-ahead. With ``fm_ready`` held at 1,
+``pix_ready`` stays at 1 for any input pattern, at the full rate of one pair
+per cycle and after gaps of any length, and one block leaves per 8 ``clk``
+cycles on average at full rate. ``pix_ready`` is 0 in two cases:
 
 * while the core reset is asserted, and for at least the two cycles of its
   synchronizer after ``rst_n`` rises (a testbench waits for ``pix_ready``

@@ -569,7 +569,12 @@ One block of 16 pixels every 8 cycles at 120 MHz gives 240 Mpixel/s, against
 the 166 Mpixel/s that the DSI receiver delivers. At the full input rate of one
 pair per cycle a row pair arrives in W cycles, and its W/8 blocks issue in W
 cycles. The next row pair fills the other SRAM pair meanwhile, so
-``pix_ready`` stays 1 while ``fm_ready`` is 1. The drain needs W/4 cycles per
+``pix_ready`` stays 1 while ``fm_ready`` is 1. After an input gap the next
+row pair's first block can wait up to 5 cycles for the block spacing rule,
+while the margin between the release of a row SRAM pair and the first write
+of the row pair after next is 2 cycles at full rate. The stall of up to
+3 cycles, the pair in the input register and the pair accepted while
+``pix_ready`` is still 1 need five skid entries, so the pixel input has five. The drain needs W/4 cycles per
 row pair, half of the frame-memory port.
 
 7.7 Assertions
@@ -583,6 +588,7 @@ table below.
 =======================  ================  ==============================================================
 Assertion                Unit              Check
 =======================  ================  ==============================================================
+a_skid_room              fbc_pixel_in      No pair is accepted while the skid buffer is full
 a_row_sram_port          fbc_row_buffer    No row SRAM is read and written in one cycle
 a_line_sram_port         fbc_line_store    No packed-line SRAM is read and written in one cycle
 a_undrained_write        fbc_line_store    No packed-line write lands in an SRAM holding an undrained
@@ -755,7 +761,10 @@ Measured, frozen    622,124         2.928           3.904                  2,000
 The box is therefore 2,000 x 1,953 um, a ``die_area_um2`` of 3,906,000, and
 the L is 2,929,500 um2. The RTL is frozen at commit f7f5b46, and the outline
 stays fixed from then on. A later change of the RTL needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One such change, the five-entry skid
+buffer and the settings latched at the accepted ``pix_sof`` (commit b980f3e,
+from a review), raised the synthesis area to 1,538,816 um2, which is 52.5% of
+the fixed L.
 
 9.3 Regions
 -----------
