@@ -15,7 +15,11 @@ against the floorplan, timing across boundaries and corners, the clock and
 power plans). A fault was recorded only when it could be shown with a failing
 case, and every budget was recomputed. The plan was then corrected and
 checked again in the same way, and the findings of that second pass are
-listed as SR-1 to SR-5.
+listed as SR-1 to SR-5. The changes made to the plan during the design (the
+alternation of the SRAM pairs, the definition of busy, FRAME_HEIGHT, the read
+data during ERROR, the crossing latencies, the read window and the clock
+gating of the pipeline) were then checked in the same way against the RTL as
+built, and those findings are listed as LR-1 to LR-5.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -206,6 +210,52 @@ results are those of section 3.
        core clears its event requests and pending events and raises none. The
        minimum reset length lets the core see the reset.
      - events
+     - pass
+
+   * - LR-1
+     - The frame settings were taken when the ``pix_sof`` pair left the skid
+       buffer, not when it was accepted. With W = 64, H = 40 and ``fm_ready``
+       low from cycle 1,390, a CTRL = 0 write that reached the core 477 ns
+       after the accept discarded the frame.
+     - Medium
+     - Every buffered pair carries the settings of the cycle it was accepted
+       in, and the frame start uses them.
+     - backpressure (settings written 100 ns after the accept)
+     - pass
+   * - LR-2
+     - ``pix_ready`` fell while ``fm_ready`` was 1 after a short input gap.
+       At W = 1,080 a gap of 1, 2 or 3 cycles at pair 1,180 held it low for 3,
+       2 or 1 cycles, because the spacing rule delays a row pair's first
+       block by up to 5 cycles against a release margin of 2 cycles.
+     - Medium
+     - The skid buffer has five entries (Specification, section 7.6), and an
+       assertion checks that it never overflows.
+     - rate166 (single gaps of 1 to 8 cycles at widths 8 to 1,080),
+       a_skid_room
+     - pass
+   * - LR-3
+     - A core reset alone created frame errors: every pair of the interrupted
+       frame that the source kept sending raised one.
+     - Low
+     - After a core reset, and at power-up, pairs are dropped without an
+       error until the first accepted ``pix_sof``.
+     - core_reset (reset in mid frame with the source still sending), height
+     - pass
+   * - LR-4
+     - The crossing latencies at the ports left out the crossing delay of up
+       to 8.0 ns, so 45, 60 and 170 ns were too short (53, 68 and 202 ns).
+     - Low
+     - The latencies include the crossing delay (Specification, section 8.3).
+     - documents only, the 320 ns settling of the testbench still holds
+     - pass
+   * - LR-5
+     - The alternation of the SRAM pairs was said to equal row_pair mod 2 for
+       frames of an even number of row pairs. After a frame with H = 6, the
+       next frame's row pair 0 goes to pair 1.
+     - Low
+     - The pair is the count of completed row pairs since the core reset,
+       modulo 2 (Specification, section 7.1).
+     - documents only, frames run (widths and heights in sequence)
      - pass
 
 3. Results
