@@ -49,8 +49,8 @@ module thebe_fbc_tb;
 
   logic         clk           = 1'b0;
   logic         hclk          = 1'b0;
-  logic         rst_n         = 1'b0;
-  logic         hresetn       = 1'b0;
+  logic         rst_n         = 1'b1;
+  logic         hresetn       = 1'b1;
 
   logic         pix_valid     = 1'b0;
   logic         pix_sof       = 1'b0;
