@@ -261,9 +261,9 @@ results are those of section 3.
 3. Results
 ==========
 
-The results below come from the sign-off run of commit 41984fd, which rebuilt
+The results below come from the sign-off run of commit 98d96fa, which rebuilt
 every stage from a clean checkout on the fixed outline of 2,000 x 1,953 um
-(runs, record 04). The bench ran inside that sign-off run on the RTL and on
+(runs, record 05). The bench ran inside that sign-off run on the RTL and on
 both netlists; the RTL assertions were active in the RTL runs.
 
 =====================================  ==========================================================
@@ -272,14 +272,14 @@ Run or check                           Result
 Bench, 12 runs on the RTL              12 pass
 Bench on the synthesized and final     24 of 24 items pass (each run on both netlists,
 netlists                               from three random starts and from all ones)
-Floorplan check, final layout          All checks pass. 59.0% of the L used, row channels
+Floorplan check, final layout          All checks pass. 59.7% of the L used, row channels
                                        98.53 um, packed-line channel 90.72 um, 9 chains
-                                       holding all 7,307 scan flops
+                                       holding all 7,550 scan flops
 Floorplan fault test                   All 8 planted faults caught, among them a cell in the
                                        north-east quarter
 Detailed routing                       No marker
-Global route                           430 gcell edges over the derated capacity, all at the
-                                       west mouth of the lower row channel
+Global route                           79 gcell edges over the derated capacity, at the west
+                                       mouth of the lower row channel
 =====================================  ==========================================================
 
 DR-9 passes on the final layout. The global router's derated count still

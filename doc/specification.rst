@@ -860,9 +860,8 @@ register-file entries has its own ``fbc_clock_gate``
 one port that writes the entry (section 1) while ``hold`` is 0.
 
 Pipeline registers with a plain enable are left to synthesis to gate. The
-netlist of the sign-off run (runs, record 04) has 890 such gates for 5,163
-register bits, 882 on ``clk`` and 8 on ``hclk``, so it holds 908 gates in
-all. Synthesis ties their test enable low, and the scan stage of the layout
+netlist of the sign-off run (runs, record 05) has 933 such gates for 5,415
+register bits, so it holds 951 gates in all. Synthesis ties their test enable low, and the scan stage of the layout
 connects it to ``scan_en``. This needs a synthesis setting for the reset inputs, which
 ``tools/README.rst`` describes, and without it almost no pipeline register is
 gated. Every gate is ``sg13g2_slgcp_1`` with its test enable driven by

@@ -34,6 +34,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 02 J4  27bebc2      detailed route       +0.901     0          +0.050     996         0      --
 04     41984fd      sign-off, GDS        +0.745     0          +0.045     430         0      827,796 placed
 04     dcf67f0      sign-off, repeat     +0.745     0          +0.045     430         0      827,796 placed
+05     98d96fa      sign-off, GDS        +0.081     0          +0.002     79          0      847,054 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -44,6 +45,8 @@ The records:
 - ``03_mutants.rst``: surviving mutants and the tests added for them.
 - ``04_first_signoff.rst``: the first whole sign-off run on the frozen
   outline.
+- ``05_review_fix.rst``: the pixel-input fix after the second review, and its
+  sign-off run.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, written by run 04.
+compares, written by run 05.

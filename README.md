@@ -18,52 +18,55 @@ north-east quarter.
 
 ## Status
 
-The design is signed off. `make signoff` on a clean checkout of commit
-dcf67f0, with the locked limits beside it, rebuilt every stage to GDS and the
-sign-off command ended with `SIGNOFF PASS` (30 checks passed, among them lock
-and record) in both modes (functional and scan shift) at the slow, typical
-and fast corners, with DRC and LVS clean; the project's own scripts passed
-after it. Its figures equal those of the first run on this outline (commit
-41984fd), which wrote `runs/signoff.csv`, so the run repeats exactly. The
-run and its reports are in `runs/04_first_signoff.rst`, and
-`runs/README.rst` holds the table of runs. The RTL is frozen at commit
-f7f5b46, and the outline is fixed from its synthesis area at 2000 x 1953 um
-(`die_area_um2` 3,906,000), an L of 2,929,500 um2.
+The design is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 98d96fa, with the locked limits beside it, rebuilt every
+stage to GDS and the sign-off command ended with `SIGNOFF PASS` in both modes
+(functional and scan shift) at the slow, typical and fast corners, with DRC
+and LVS clean; the project's own scripts passed after it. That run wrote
+`runs/signoff.csv`. Its reports are in `runs/05_review_fix.rst`, the first
+sign-off run on this outline and its exact repeat in
+`runs/04_first_signoff.rst`, and `runs/README.rst` holds the table of runs.
+
+The RTL was frozen at commit f7f5b46, and the outline is fixed from its
+synthesis area at 2000 x 1953 um (`die_area_um2` 3,906,000), an L of
+2,929,500 um2. One RTL change followed, from a review of the as-built design
+(commit b980f3e, pixel input), and the outline stayed as fixed.
 
 Open items, none of which is a sign-off miss:
 
-- Global routing counts 430 gcell edges over the derated capacity at the west
+- The margins are small: setup +0.081 ns at the slow corner, and hold
+  +0.002 ns in scan shift at the fast corner, where the layout repairs hold
+  for the functional mode only.
+- The final layout uses 59.7% of the L, close to the top of the floorplan
+  check's window (60%).
+- Global routing counts 79 gcell edges over the derated capacity at the west
   mouth of the lower row channel; the detailed router closes it with no
   marker (`runs/02_floorplan_routing.rst`).
-- The row SRAMs' clock taps land 0.41 and 0.62 ns ahead of the registers
-  rather than the 0.8 ns of the timing budget (the packed-line pair 1.05 ns);
-  hold repair covers the difference.
-- Mutant draws with seeds 2 and 3 caught 25 and 24 of 30 before the hrdata
-  check was added, under the bar of the
-  default draw, which catches 29 of 30 (`runs/03_mutants.rst`).
-- The smallest margin is hold in scan shift at the fast corner (+0.045 ns).
+- Mutant draws with seeds 2 and 3 caught 25 and 24 of 30 before later tests
+  were added, under the bar; the default draw catches 29 of 30
+  (`runs/03_mutants.rst`).
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in the sign-off run of commit 41984fd (run 04), unless another source
+measured in the sign-off run of commit 98d96fa (run 05), unless another source
 is named.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | setup slack +0.745 ns | met |
-| Hold | 50 ps uncertainty, met at fast | +0.090 ns (func), +0.045 ns (shift) | met |
+| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | setup slack +0.081 ns | met |
+| Hold | 50 ps uncertainty, met at fast | +0.093 ns (func), +0.002 ns (shift) | met |
 | Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | in the slack check, crossings bounded at 8.0 ns | met |
 | Modes | functional, scan shift at 25 MHz | both timed at three corners, 42 of 42 slack items | met |
-| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns | SDC check 23 of 23, port skew 0.317 ns | met |
-| Outline | L, north-east quarter free, 52% at freeze | 2000 x 1953 um, 51.98% at freeze, 59.0% final | met |
+| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns | SDC check 23 of 23, port skew 0.262 ns | met |
+| Outline | L, north-east quarter free, 52% at freeze | 2000 x 1953 um, 51.98% at freeze, 52.5% after the review fix, 59.7% final | met |
 | Pins | pixels west, frame memory east of south leg, AHB south | floorplan check on the final DEF | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no signal wire above Metal5, no TopMetal2 shape | met |
-| Static IR drop | 3% per rail, 1.5% for the block | 0.106% (1.27 mV) at 48.6 mW | met |
-| Size | about 31,000 cells, ceiling 62,000 | 32,681 synthesized, four evaluators | met |
+| Static IR drop | 3% per rail, 1.5% for the block | 0.092% (1.11 mV) at 48.7 mW | met |
+| Size | about 31,000 cells, ceiling 62,000 | 33,250 synthesized, four evaluators | met |
 | Throughput | one block per 8 cycles | `block_cycles` 8.000 | met |
-| Scan and gating | full scan, clock gating | 9 chains (7,307 flops) shift; 908 gates: 18 register-file entry gates and 890 synthesized for 5,163 bits | met |
-| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst read port +1.566 ns slow setup | reported |
+| Scan and gating | full scan, clock gating | 9 chains (7,550 flops) shift; 951 gates: 18 register-file entry gates and 933 synthesized for 5,415 bits | met |
+| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst read port +2.027 ns slow setup | reported |
 | DRC, LVS | no violation, no waiver | 0 markers, LVS 10 of 10 | met |
 | Verification | bench, coverage, mutants, gate simulation | 12 runs pass, 100% lines, 99.8% branches, 29 of 30 mutants | met |
 
