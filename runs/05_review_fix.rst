@@ -57,9 +57,21 @@ SRAM clock advance (ns)         0.41 to 1.05      0.70 to 0.83
 Mutants, all / control          96.7% / 90%       96.7% / 85%
 ==============================  ================  ================
 
-The setup path at the slow corner and the hold path of the shift mode at the
-fast corner carry the smallest margins. Layout repairs hold in the functional
-mode only, so the shift mode's hold is whatever the functional repair leaves.
+The two smallest margins are on inputs. The worst setup path of the
+functional mode runs from ``scan_en``, timed with its 2.0 ns input budget
+against ``clk``, to the AHB read-data registers on ``hclk``, where the 8.0 ns
+bound of the crossings applies (+0.081 ns). The worst hold path is the
+removal check of ``rst_n`` at the first stage of the core reset synchronizer
+in scan shift at the fast corner (+0.002 ns). Layout repairs hold in the
+functional mode only, so the shift mode's hold is whatever the functional
+repair leaves.
+
+.. code-block:: text
+
+   0.0811 Startpoint: scan_en (input port clocked by clk)
+          Endpoint:   u_ahb_regs.hrdata_q[4]$_DFF_PN0_            func, slow, setup
+   0.0020 Startpoint: rst_n (input port clocked by clk)
+          Endpoint:   u_core_reset_sync.stage1_q$_DFF_PN0_        shift, fast, removal
 
 The register-file ports of this run are given in the table below (worst
 slack in ns, routed database).

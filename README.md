@@ -34,9 +34,11 @@ synthesis area at 2000 x 1953 um (`die_area_um2` 3,906,000), an L of
 
 Open items, none of which is a sign-off miss:
 
-- The margins are small: setup +0.081 ns at the slow corner, and hold
-  +0.002 ns in scan shift at the fast corner, where the layout repairs hold
-  for the functional mode only.
+- The smallest margins are on inputs: setup +0.081 ns from `scan_en` to
+  the AHB read-data registers under the 8.0 ns crossing bound, and hold
+  (removal) +0.002 ns from `rst_n` at the core reset synchronizer in scan
+  shift at the fast corner, where the layout repairs hold for the functional
+  mode only. Register-to-register paths keep at least +0.64 ns.
 - The final layout uses 59.7% of the L, close to the top of the floorplan
   check's window (60%).
 - Global routing counts 79 gcell edges over the derated capacity at the west
