@@ -38,7 +38,7 @@ Open items, none of which is a sign-off miss:
   the AHB read-data registers under the 8.0 ns crossing bound, and hold
   (removal) +0.002 ns from `rst_n` at the core reset synchronizer in scan
   shift at the fast corner, where the layout repairs hold for the functional
-  mode only. Register-to-register paths keep at least +0.64 ns.
+  mode only.
 - The final layout uses 59.7% of the L, close to the top of the floorplan
   check's window (60%).
 - Global routing counts 79 gcell edges over the derated capacity at the west
