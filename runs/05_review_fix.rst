@@ -87,7 +87,15 @@ read 2     +2.094          +5.633          +0.439          +0.133
 read 3     +2.027          +5.607          +0.367          +0.110
 =========  ==============  ==============  ==============  ==============
 
-4. Unchecked
+4. Repeat
+=========
+
+``make signoff`` ran again on a clean checkout of commit d3e52e1, which adds
+the renewed figure file and a testbench change (both resets now fall at time
+0). It ended ``SIGNOFF PASS thebe_fbc: 30 passed``, with the lock check and
+the record check passing, and the project's own scripts passed after it.
+
+5. Unchecked
 ============
 
 The outline stayed at the size fixed at freeze, so the synthesized area is

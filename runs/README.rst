@@ -35,6 +35,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 04     41984fd      sign-off, GDS        +0.745     0          +0.045     430         0      827,796 placed
 04     dcf67f0      sign-off, repeat     +0.745     0          +0.045     430         0      827,796 placed
 05     98d96fa      sign-off, GDS        +0.081     0          +0.002     79          0      847,054 placed
+05     d3e52e1      sign-off, repeat     +0.081     0          +0.002     79          0      847,054 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:

@@ -23,7 +23,9 @@ checkout of commit 98d96fa, with the locked limits beside it, rebuilt every
 stage to GDS and the sign-off command ended with `SIGNOFF PASS` in both modes
 (functional and scan shift) at the slow, typical and fast corners, with DRC
 and LVS clean; the project's own scripts passed after it. That run wrote
-`runs/signoff.csv`. Its reports are in `runs/05_review_fix.rst`, the first
+`runs/signoff.csv`, and `make signoff` on a clean checkout of commit d3e52e1
+repeated it with all 30 checks passing, the record check among them, so every
+recorded figure came out the same. Its reports are in `runs/05_review_fix.rst`, the first
 sign-off run on this outline and its exact repeat in
 `runs/04_first_signoff.rst`, and `runs/README.rst` holds the table of runs.
 
