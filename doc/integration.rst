@@ -20,9 +20,10 @@ Interface.
 2. Hand-off Views
 =================
 
-The block is handed over as the views below. Timing views are written for the
-slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the
-SRAM's fast model at -55 C).
+The block is handed over as the views below, which ``make handoff`` collects
+from the final layout. Timing views are written for the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -40 C, with the SRAM's fast model at
+-55 C), each in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +46,9 @@ SRAM's fast model at -55 C).
      - Verilog
      - Routed netlist with scan chains, clock gates and SRAMs
    * - Parasitics
-     - SPEF, slow and fast
-     - Extracted from the final layout
+     - SPEF, nominal
+     - Extracted from the final layout with the platform's nominal rules. The
+       sign-off run extracts its own at maximum and minimum RC.
    * - Constraints
      - SDC, ``func`` and ``shift``
      - The block's own constraints, one file for each mode
@@ -54,10 +56,10 @@ SRAM's fast model at -55 C).
 3. Outline, Layers and Pins
 ===========================
 
-The outline is fixed at RTL freeze from the synthesized cell area, as the
-Thebe-FBC Specification, section 9.2 (Outline), derives. At the cell estimate
-the bounding box is 2,000 x 1,988 um, and each quarter is at least 1,000 um
-wide. The LEF gives the final size.
+The outline was fixed at RTL freeze from the synthesized cell area, as the
+Thebe-FBC Specification, section 9.2 (Outline), derives. The bounding box is
+2,000 um wide and 1,953 um high, so each quarter is 1,000 um wide and
+976.5 um high, and the L covers 2,929,500 um2.
 
 The block draws nothing in the north-east quarter on any layer (no cell,
 wire, pin or fill). The chip places the overdrive lookup block there. Over the
@@ -157,9 +159,9 @@ and rises if the chip spaces its straps further apart.
 =======
 
 The netlist contains nine scan chains on ``scan_in[8:0]`` and
-``scan_out[8:0]``. Chains 0 to 7 are clocked by ``clk`` and hold about 900
-flops each. Chain 8 is clocked by ``hclk`` and holds about 130. The routed netlist gives the exact
-lengths and order.
+``scan_out[8:0]``. Chains 0 to 7 are clocked by ``clk`` and hold 926 to 932
+flops each. Chain 8 is clocked by ``hclk`` and holds 131. The routed netlist
+gives the exact order.
 
 In test, ``scan_mode`` is held at 1, which bypasses the core reset
 synchronizers so that the tester drives the core reset from ``rst_n``
