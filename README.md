@@ -16,6 +16,8 @@ north-east quarter.
 
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
+The picture is the final layout of commit d3e52e1, drawn by `make picture`.
+
 ## Status
 
 The design is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
