@@ -73,6 +73,21 @@ repair leaves.
    0.0020 Startpoint: rst_n (input port clocked by clk)
           Endpoint:   u_core_reset_sync.stage1_q$_DFF_PN0_        shift, fast, removal
 
+The placement stage's own report, before the clock tree and with ideal
+clocks, opened as below; placed setup slack was well inside the 5% of the
+period (-0.42 ns) that routing may start from.
+
+.. code-block:: text
+
+   Placement timing of thebe_fbc at the slow corner, written by flow/detail_place.tcl
+
+   worst setup slack  0.305 ns
+   worst hold slack   -0.429 ns
+   total neg. slack   0.000 ns
+   Startpoint: u_core_reset_sync.stage2_q$_DFF_PN0_
+   Endpoint: u_line_store.line_capture_q[108]$_DFF_PP0_
+             (recovery check against rising-edge clock clk)
+
 The register-file ports of this run are given in the table below (worst
 slack in ns, routed database).
 
