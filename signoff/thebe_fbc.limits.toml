@@ -90,3 +90,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_block_cycles"
 max = 8.0
+
+# Outline fixed at RTL freeze: 2000 x 1953 um bounding box around the L, from
+# the frozen synthesis area at 52% utilization of the L.
+[[goal]]
+figure = "die_area_um2"
+max = 3906000
