@@ -5,12 +5,17 @@
 source [file join [file dirname [info script]] stage.tcl]
 
 set LIB_FAST [list \
-  $KIT_REF/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $KIT_REF/sg13g2_sram/lib/${SRAM_MASTER}_fast_1p32V_m55C.lib]
+  $PLATFORM_LIB/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $PLATFORM_LIB/${SRAM_MASTER}_fast_1p32V_m55C.lib]
+
+set SDC_SHIFT [setting_from_env SDC_SHIFT $REPO_DIR/constraints/thebe_fbc_shift.sdc]
 
 # Setup is repaired at the slow corner and hold at both, so every stage from
-# the clock tree on times the two corners in one session.
-proc load_stage_corners {name} {
+# the clock tree on times the two corners in one session. The shift mode is
+# loaded beside the functional one, so that hold repair also sees the scan
+# paths and the resets, which shift takes straight from their ports.
+# Commands that name no scene take the first, the functional slow corner.
+proc load_stage_corners {name {modes {func shift}}} {
   foreach lef $::LEF_FILES {
     read_lef $lef
   }
@@ -22,10 +27,25 @@ proc load_stage_corners {name} {
     read_liberty -corner fast $lib
   }
   read_db $::BUILD_DIR/$name.odb
-  read_sdc $::SDC_FUNC
+  set ::STAGE_MODES $modes
+  read_stage_modes
   source $::RC_FILE
   set_dont_use $::DONT_USE
   set_thread_count $::NUM_THREADS
+}
+
+# Reads the constraints of every loaded mode again, as after the clock tree.
+proc read_stage_modes {} {
+  read_sdc -mode func $::SDC_FUNC
+  if {[lsearch -exact $::STAGE_MODES shift] < 0} {
+    return
+  }
+  read_sdc -mode shift $::SDC_SHIFT
+  if {[llength [get_scenes shift_slow]] == 0} {
+    define_scene shift_slow -mode shift -liberty $::LIB_SLOW
+    define_scene shift_fast -mode shift -liberty $::LIB_FAST
+  }
+  set_mode func
 }
 
 # ----------------------------------------------------------------------------
@@ -38,17 +58,25 @@ proc corner_slack {corner path_delay} {
   return [list $worst $total]
 }
 
-# Worst and total negative slack in ns, written to reports/STAGE_slack.txt.
+# Worst and total negative slack in ns, written to reports/STAGE_slack.txt,
+# with the worst hold of the shift mode where it is loaded.
 proc report_stage_slack {stage} {
   lassign [corner_slack slow max] slow_wns slow_tns
   lassign [corner_slack slow min] slow_whs slow_ths
   lassign [corner_slack fast min] fast_whs fast_ths
+  set header [format "%-10s %9s %10s %9s %10s %9s %10s" stage \
+    slow_wns slow_tns slow_whs slow_ths fast_whs fast_ths]
   set line [format "%-10s %9.3f %10.3f %9.3f %10.3f %9.3f %10.3f" $stage \
     $slow_wns $slow_tns $slow_whs $slow_ths $fast_whs $fast_ths]
+  if {[llength [get_scenes shift_fast]] > 0} {
+    lassign [corner_slack shift_slow min] shift_slow_whs shift_slow_ths
+    lassign [corner_slack shift_fast min] shift_fast_whs shift_fast_ths
+    append header [format " %9s %9s" shift_slow_whs shift_fast_whs]
+    append line [format " %9.3f %9.3f" $shift_slow_whs $shift_fast_whs]
+  }
   file mkdir $::BUILD_DIR/reports
   set out [open $::BUILD_DIR/reports/${stage}_slack.txt w]
-  puts $out [format "%-10s %9s %10s %9s %10s %9s %10s" stage \
-    slow_wns slow_tns slow_whs slow_ths fast_whs fast_ths]
+  puts $out $header
   puts $out $line
   close $out
   puts "slack (ns): $line"

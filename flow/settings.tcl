@@ -52,9 +52,13 @@ set CELL_LEF     $PLATFORM_LEF/sg13g2_stdcell.lef
 set SRAM_LEF     $PLATFORM_LEF/$SRAM_MASTER.lef
 set LEF_FILES   [list $TECH_LEF $CELL_LEF $SRAM_LEF]
 
+# Liberty comes from the same copy of the platform as the abstracts, which
+# the sign-off command times with. The kit's own views are a later revision
+# (0.1.4 against 0.1.3) and read up to 0.12 ns apart from it on this design.
+set PLATFORM_LIB $FLOW_HOME/platforms/ihp-sg13g2/lib
 set LIB_SLOW    [list \
-  $KIT_REF/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $KIT_REF/sg13g2_sram/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
+  $PLATFORM_LIB/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $PLATFORM_LIB/${SRAM_MASTER}_slow_1p08V_125C.lib]
 set RC_FILE     $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
 
 set SITE        CoreSite
@@ -90,17 +94,24 @@ set ROW_SRAM_EAST_GAP 0.0
 set ROW_PAIR_GAP      4.0
 set LINE_CHANNEL      90.72
 
+# Depth of the region that holds an SRAM's capture registers at its pin edge
+set CAPTURE_DEPTH     90.0
+
 # Utilization of cells and SRAMs over the L. Synthesis area sets 52% at RTL
 # freeze, and scan flops and repair buffers add up to eight points later.
 set UTIL_TARGET   0.52
 set UTIL_MIN      0.48
 set UTIL_MAX      0.60
 
-# Row SRAMs: two facing pairs against the east side of the west leg.
-# Packed-line SRAMs: one facing pair in the north part of the south leg's
-# east half. The upper macro of a pair is R0 (pins down), the lower MX.
-set ROW_SRAMS  {u_row_sram_0 u_row_sram_1 u_row_sram_2 u_row_sram_3}
-set LINE_SRAMS {u_line_sram_0 u_line_sram_1}
+# Row SRAMs: two pairs against the east side of the west leg. The upper pair
+# faces across its channel. In the lower pair only the upper macro faces the
+# channel, and the lowest macro turns its pins south, to the transform at the
+# south leg's north edge, so that half of the lower channel's wires no longer
+# leave through its west mouth. Packed-line SRAMs: one facing pair in the
+# north part of the south leg's east half. R0 has its pins down, MX up.
+set ROW_SRAMS        {u_row_sram_0 u_row_sram_1 u_row_sram_2 u_row_sram_3}
+set ROW_SRAM_ORIENTS {R0 MX R0 R0}
+set LINE_SRAMS       {u_line_sram_0 u_line_sram_1}
 set LINE_SRAM_WEST_SPACE 110.0
 set MIN_PIXEL_COLUMN     200.0
 
@@ -136,7 +147,14 @@ set M5_STRAP_OFFSET   9.45
 set TM1_STRAP_WIDTH   4.0
 set TM1_STRAP_SPACING 4.0
 set TM1_STRAP_PITCH   100.0
-set TM1_STRAP_OFFSET  20.0
+
+# Each TopMetal1 pair drops a via stack to every Metal1 rail below it, which
+# takes about a fifth of the horizontal tracks on Metal2 to Metal5 along the
+# pair. At an offset of 20 um a pair stood in the west mouths of the row
+# channels, where every wire of the channel turns, and global routing
+# overflowed there. At 60 um the pairs stand at 70 um past each hundred and
+# clear every channel mouth by CHANNEL_MOUTH.
+set TM1_STRAP_OFFSET  60.0
 set SRAM_M5_WIDTH     2.4
 set SRAM_M5_PITCH     38.0
 set SRAM_M5_OFFSET    12.0
