@@ -83,19 +83,36 @@ set_input_delay  {*}$clk_reference -min 0.0  -add_delay [get_ports hresetn]
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# Only paths that start at registers are crossings here. The ports keep the
-# budgets of their clocks.
-set clk_registers  [all_registers -clock clk]
-set hclk_registers [all_registers -clock hclk]
+# First stages of the synchronizers on each side, and the clk copy of the
+# held configuration. Every flop loads its scan input in shift, so these
+# functional crossings carry no test data. Their delay is bounded as in
+# functional mode.
+set hclk_sync_inputs [get_pins {
+    u_cdc.u_sync_busy.stage1_q*/D
+    u_cdc.u_sync_running.stage1_q*/D
+    u_cdc.u_sync_cfg_ack.stage1_q*/D
+    u_cdc.u_sync_size_err_req.stage1_q*/D
+    u_cdc.u_sync_frame_err_req.stage1_q*/D
+    u_cdc.u_sync_frame_done_req.stage1_q*/D
+}]
+set clk_sync_inputs [get_pins {
+    u_cdc.u_sync_cfg_req.stage1_q*/D
+    u_cdc.u_sync_size_err_ack.stage1_q*/D
+    u_cdc.u_sync_frame_err_ack.stage1_q*/D
+    u_cdc.u_sync_frame_done_ack.stage1_q*/D
+    u_cdc.copy_enable_q*/D
+    u_cdc.copy_width_q*/D
+    u_cdc.copy_height_q*/D
+}]
 
-# Every flop loads its scan input in shift, so the functional crossings carry
-# no test data. Their delay is bounded as in functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
+# Status requests, acknowledges and the busy and running levels, bounded as
+# in functional mode.
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock clk] -to $hclk_sync_inputs
 # No crossing is sampled in shift, so no hold check applies.
-set_false_path -hold -from $clk_registers -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock clk] -to $hclk_sync_inputs
 
-# Configuration requests and the held configuration, bounded as in functional
-# mode for the same reason.
-set_max_delay 8.0 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
+# Configuration requests, acknowledges and the held configuration, bounded
+# as in functional mode.
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock hclk] -to $clk_sync_inputs
 # No crossing is sampled in shift, so no hold check applies.
-set_false_path -hold -from $hclk_registers -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock hclk] -to $clk_sync_inputs
