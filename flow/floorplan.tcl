@@ -101,11 +101,10 @@ set pair_0_bot [expr {$pair_0_top - $channel - $SRAM_HEIGHT}]
 set pair_1_top [expr {$pair_0_bot - $ROW_PAIR_GAP - $SRAM_HEIGHT}]
 set pair_1_bot [expr {$pair_1_top - $channel - $SRAM_HEIGHT}]
 
-set placements [list \
-  u_row_sram_0  $row_x $pair_0_top R0 \
-  u_row_sram_1  $row_x $pair_0_bot MX \
-  u_row_sram_2  $row_x $pair_1_top R0 \
-  u_row_sram_3  $row_x $pair_1_bot MX]
+set placements {}
+foreach wrapper $ROW_SRAMS orient $ROW_SRAM_ORIENTS y [list $pair_0_top $pair_0_bot $pair_1_top $pair_1_bot] {
+  lappend placements $wrapper $row_x $y $orient
+}
 
 # ----------------------------------------------------------------------------
 # Packed-line SRAMs (south leg, east half)
@@ -184,6 +183,16 @@ foreach {upper lower} $ROW_SRAMS {
     [expr {[$upper_box xMin] - round($CHANNEL_MOUTH * $dbu)}] [$lower_box yMax] \
     [expr {[$upper_box xMin] + round($CHANNEL_MOUTH * $dbu)}] [$upper_box yMin]]
   $mouth setSoft
+
+  # Strap pairs in the mouth
+  set west [expr {double([$upper_box xMin]) / $dbu}]
+  set origin [expr {double([$core xMin]) / $dbu + $TM1_STRAP_OFFSET - $TM1_STRAP_WIDTH / 2.0}]
+  set band [expr {2 * $TM1_STRAP_WIDTH + $TM1_STRAP_SPACING}]
+  for {set left $origin} {$left < $west + $CHANNEL_MOUTH} {set left [expr {$left + $TM1_STRAP_PITCH}]} {
+    if {$left + $band > $west - $CHANNEL_MOUTH} {
+      error [format "TopMetal1 pair at %.2f um stands in the mouth of %s and %s" $left $upper $lower]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

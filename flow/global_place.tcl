@@ -8,13 +8,14 @@ load_stage 3_grid
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------------
-# Capture registers in the SRAM channels
+# Capture registers at the SRAM pin edges
 # ----------------------------------------------------------------------------
 # The read path leaves about 0.85 ns of wire after the SRAM's clock to DOUT,
 # but the capture registers are pulled toward their loads far away. Each
 # register behind a DOUT pin, with the enable gates in front of it, is held
-# in the channel of its SRAM pair.
+# beside the pin edge of its SRAM.
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
@@ -56,25 +57,32 @@ proc capture_cells {macro} {
   return [dict values $cells]
 }
 
-foreach {upper lower} [concat $ROW_SRAMS $LINE_SRAMS] {
-  set upper_macro [lindex [find_instances "*${upper}?u_macro"] 0]
-  set lower_macro [lindex [find_instances "*${lower}?u_macro"] 0]
-  set upper_box [$upper_macro getBBox]
-  set lower_box [$lower_macro getBBox]
-
-  set region [odb::dbRegion_create $block "channel_$upper"]
+# The region of each SRAM lies on its pin edge, as deep as a row channel,
+# which for a facing pair is the whole channel between the two.
+set capture_depth [expr {round($CAPTURE_DEPTH * $dbu)}]
+foreach macro [find_instances "*u_macro"] {
+  set box [$macro getBBox]
+  set wrapper [lindex [split [$macro getName] .] end-1]
+  if {[$macro getOrient] eq "MX"} {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + $capture_depth}]
+  } else {
+    set y0 [expr {[$box yMin] - $capture_depth}]
+    set y1 [$box yMin]
+  }
+  set region [odb::dbRegion_create $block "capture_region_$wrapper"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]
-  set group [odb::dbGroup_create $region "capture_$upper"]
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region "capture_$wrapper"]
 
   set count 0
-  foreach macro [list $upper_macro $lower_macro] {
-    foreach inst [capture_cells $macro] {
+  foreach inst [capture_cells $macro] {
+    if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
       incr count
     }
   }
-  puts "channel of $upper and $lower holds $count capture cells"
+  puts "pin edge of $wrapper holds $count capture cells"
 }
 
 global_placement \

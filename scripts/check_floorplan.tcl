@@ -391,20 +391,33 @@ foreach group [list $ROW_SRAMS $LINE_SRAMS] quarter [list $quarter_nw $quarter_s
   }
 }
 
-# A pair faces its pin edges: the upper SRAM is R0 (pins down) and the lower
-# MX (pins up), and the channel between them is at least MIN_CHANNEL.
-foreach {upper lower} [concat $ROW_SRAMS $LINE_SRAMS] {
-  if {![info exists sram_box($upper)] || ![info exists sram_box($lower)]} {
-    result channel-$upper 0 "pair $upper and $lower not both placed"
+# Each SRAM's pin edge faces open rows at least MIN_CHANNEL deep: the channel
+# to the next macro, or the rest of the core. R0 has its pins down, MX up.
+foreach wrapper [concat $ROW_SRAMS $LINE_SRAMS] {
+  if {![info exists sram_box($wrapper)]} {
     continue
   }
-  lassign $sram_box($upper) ux0 uy0 ux1 uy1 uorient
-  lassign $sram_box($lower) lx0 ly0 lx1 ly1 lorient
-  set channel [um [expr {$uy0 - $ly1}]]
-  set facing [expr {$uorient eq "N" && $lorient eq "FS" && $ux0 < $lx1 && $lx0 < $ux1}]
-  result channel-$upper [expr {$facing && $channel >= $MIN_CHANNEL}] \
-    [format "%s over %s, channel %.2f um (at least %.1f), pins %s" $upper $lower $channel \
-       $MIN_CHANNEL [expr {$facing ? "facing" : "not facing"}]]
+  lassign $sram_box($wrapper) x0 y0 x1 y1 orient
+  set down [expr {$orient eq "N"}]
+  set limit [expr {$down ? $die_y0 : ($x1 > $ne_x ? $ne_y : $die_y1)}]
+  foreach other [concat $ROW_SRAMS $LINE_SRAMS] {
+    if {$other eq $wrapper || ![info exists sram_box($other)]} {
+      continue
+    }
+    lassign $sram_box($other) ox0 oy0 ox1 oy1
+    if {$ox0 >= $x1 || $x0 >= $ox1} {
+      continue
+    }
+    if {$down && $oy1 <= $y0} {
+      set limit [expr {max($limit, $oy1)}]
+    } elseif {!$down && $oy0 >= $y1} {
+      set limit [expr {min($limit, $oy0)}]
+    }
+  }
+  set space [um [expr {$down ? $y0 - $limit : $limit - $y1}]]
+  result pins-$wrapper [expr {$space >= $MIN_CHANNEL}] \
+    [format "%s pins %s, %.2f um of rows before them (at least %.1f)" $wrapper \
+       [expr {$down ? "down" : "up"}] $space $MIN_CHANNEL]
 }
 
 # ----------------------------------------------------------------------------
