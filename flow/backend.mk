@@ -6,11 +6,11 @@ include tools/backend.mk
 
 PYTHON_EXE ?= python3
 
-BACKEND_COMMON := flow/corners.tcl
+BACKEND_COMMON := flow/corners.tcl constraints/thebe_fbc_shift.sdc
 VIEWS          := $(LAYOUT)/views
 GDS            := $(LAYOUT)/thebe_fbc.gds
 
-.PHONY: cts route final gds views backend regfile-report scan-shift xprop
+.PHONY: cts route eco final gds backend area-by-stage regfile-report scan-shift xprop
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -18,10 +18,12 @@ GDS            := $(LAYOUT)/thebe_fbc.gds
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb $(BACKEND_COMMON)))
-$(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_route.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,8_eco,eco,$(LAYOUT)/8_route.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_eco.odb $(BACKEND_COMMON)))
 
 cts:   $(LAYOUT)/7_cts.odb
 route: $(LAYOUT)/8_route.odb
+eco:   $(LAYOUT)/8_eco.odb
 final: $(LAYOUT)/9_final.odb $(LAYOUT)/9_final.png
 
 $(LAYOUT)/9_final.png: $(LAYOUT)/9_final.odb flow/picture.tcl
@@ -37,25 +39,16 @@ gds: $(GDS)
 $(GDS): $(LAYOUT)/9_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(LAYOUT)/9_final.def $@ | tee $(LAYOUT)/stream_gds.log
 
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-# Each corner is written in a session of its own. The slow session also
-# writes the abstract.
-views: $(VIEWS)/thebe_fbc_slow.lib $(VIEWS)/thebe_fbc_fast.lib
-
-$(VIEWS)/thebe_fbc_%.lib: $(LAYOUT)/9_final.odb flow/views.tcl $(BACKEND_COMMON)
-	mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
-
-$(VIEWS)/thebe_fbc.lef: $(VIEWS)/thebe_fbc_slow.lib
-
 backend: gds views $(VIEWS)/thebe_fbc.lef
 
 # ----------------------------------------------------------------------------
 # Checks on the routed design
 # ----------------------------------------------------------------------------
+
+# Cell count and area after each stage
+area-by-stage: $(LAYOUT)/9_final.odb scripts/area_by_stage.tcl
+	$(call run_layout,scripts/area_by_stage.tcl,$(LAYOUT)/area_by_stage.log)
+	cat $(LAYOUT)/reports/area_by_stage.rpt
 
 regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
 	$(call run_layout,scripts/regfile_report.tcl,$(LAYOUT)/regfile_report.log)

@@ -8,14 +8,19 @@ load_stage_corners 6_place
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
+# The SRAM clock taps aim 1.0 ns ahead of the mean register arrival. Tree
+# nets come in coarse steps, so a tap can land 0.4 ns off its aim. At an aim
+# of 0.8 ns the two lower row SRAMs landed 0.75 and 0.58 ns ahead and took 83
+# hold buffers on 49 of their inputs, and at 1.0 ns none took any.
 set CLUSTER_SIZE           8
 set CLUSTER_DIAMETER       60
-set SRAM_CLOCK_ADVANCE     0.8
+set SRAM_CLOCK_ADVANCE     1.0
 set SRAM_MIN_ADVANCE       0.4
 set SRAM_TAP_TOLERANCE     0.15
 set SRAM_TAP_MASTER        sg13g2_buf_8
 set TAP_SPACING            600
 set TAP_STAGE_DELAY        0.14
+set TAP_OFFSET             10.0
 set SRAM_CLOCK_PIN         A_CLK
 set HOLD_MARGIN            0.05
 set SRAM_HOLD_UNCERTAINTY  0.15
@@ -79,8 +84,11 @@ foreach clock_port [list $CORE_CLOCK $FABRIC_CLOCK] {
 }
 
 set ::clock_tree_built 1
-read_sdc $SDC_FUNC
 estimate_parasitics -placement
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so they are read again
+# whenever the parasitics change.
+read_stage_modes
 
 # ----------------------------------------------------------------------------
 # Early SRAM clock taps
@@ -211,9 +219,18 @@ set tap_master [[ord::get_db] findMaster $SRAM_TAP_MASTER]
 set tap_report {}
 
 # One tap buffer serves each facing pair, placed in the channel midway
-# between the two clock pins.
-set pairs [list \
-  [lrange $ROW_SRAMS 0 1] [lrange $ROW_SRAMS 2 3] [lrange $LINE_SRAMS 0 1]]
+# between the two clock pins. An SRAM that faces no other gets a tap of its
+# own, TAP_OFFSET beyond its pin edge.
+set pairs {}
+foreach {upper lower} [concat $ROW_SRAMS $LINE_SRAMS] {
+  set upper_inst [lindex [find_instances "*${upper}?u_macro"] 0]
+  set lower_inst [lindex [find_instances "*${lower}?u_macro"] 0]
+  if {[$upper_inst getOrient] eq "R0" && [$lower_inst getOrient] eq "MX"} {
+    lappend pairs [list $upper $lower]
+  } else {
+    lappend pairs [list $upper] [list $lower]
+  }
+}
 
 foreach pair $pairs {
   set clock_pins {}
@@ -221,10 +238,16 @@ foreach pair $pairs {
     set sram [lindex [find_instances "*${wrapper}?u_macro"] 0]
     lappend clock_pins [$sram findITerm $SRAM_CLOCK_PIN]
   }
-  lassign [pin_center [lindex $clock_pins 0]] x0 y0
-  lassign [pin_center [lindex $clock_pins 1]] x1 y1
-  set tap_x [expr {($x0 + $x1) / 2}]
-  set tap_y [expr {($y0 + $y1) / 2}]
+  lassign [pin_center [lindex $clock_pins end]] x1 y1
+  if {[llength $clock_pins] == 2} {
+    lassign [pin_center [lindex $clock_pins 0]] x0 y0
+    set tap_x [expr {($x0 + $x1) / 2}]
+    set tap_y [expr {($y0 + $y1) / 2}]
+  } else {
+    set offset [expr {round($TAP_OFFSET * $dbu)}]
+    set tap_x $x1
+    set tap_y [expr {[$sram getOrient] eq "MX" ? $y1 + $offset : $y1 - $offset}]
+  }
 
   set tap_name "[lindex $pair 0]_clock_tap"
   set tap [odb::dbInst_create $block $tap_master $tap_name]
@@ -287,6 +310,7 @@ foreach pair $pairs {
 set_dont_touch [get_cells *_clock_tap*]
 detailed_placement
 estimate_parasitics -placement
+read_stage_modes
 
 # ----------------------------------------------------------------------------
 # Timing repair

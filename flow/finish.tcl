@@ -3,9 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners 8_route
+load_stage_corners 8_eco
 set ::clock_tree_built 1
-read_sdc $SDC_FUNC
+read_stage_modes
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -79,6 +79,10 @@ write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/9_final.spef
 read_spef $BUILD_DIR/9_final.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so they are read again
+# whenever the parasitics change.
+read_stage_modes
 
 report_stage_slack 9_final
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \

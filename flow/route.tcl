@@ -5,24 +5,23 @@
 source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners 7_cts
 set ::clock_tree_built 1
-read_sdc $SDC_FUNC
+estimate_parasitics -placement
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so they are read again
+# whenever the parasitics change.
+read_stage_modes
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# Derating of each layer's tracks for global routing. The west mouth of the
-# lower row channel, where 200 or more wires leave the channel, stays over the
-# derated capacity: 31 to 430 gcell edges in runs that differ only by a site
-# of SRAM position, with up to 68 edges short of real tracks. The detailed
-# router closed every one of those runs with no marker, so the stage stops
-# only above OVERFLOW_LIMIT such edges.
+# Derating of each layer's tracks for global routing, which leaves room for
+# pin access and the detailed router's detours.
 set ADJUSTMENTS        {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set HOLD_MARGIN        0.10
 set ANTENNA_DIODE      sg13g2_antennanp
 set ANTENNA_MARGIN     10
 set EXTRACTION_RULES   $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 set STOP_AFTER_GLOBAL  [setting_from_env STOP_AFTER_GLOBAL 0]
-set OVERFLOW_LIMIT     [setting_from_env OVERFLOW_LIMIT 600]
 
 set report_dir $BUILD_DIR/reports
 file mkdir $report_dir
@@ -31,21 +30,12 @@ file mkdir $report_dir
 # Global route
 # ----------------------------------------------------------------------------
 # Only Metal2 to Metal5 carry signals. The upper layers stay free for the
-# grid, and TopMetal2 belongs to the chip. Without -allow_congestion the
-# router stops here on any overflow.
+# grid, and TopMetal2 belongs to the chip.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $ADJUSTMENTS {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
-# The router writes the congestion report only when some edge is over its
-# capacity, so an old report is removed first.
-file delete -force $report_dir/8_congestion.rpt
-global_route -congestion_report_file $report_dir/8_congestion.rpt -verbose
-
-# The router fails outright only when tracks run out. Edges over the
-# adjusted capacity slow detailed routing, so they stop the stage as well.
+# The router writes a congestion report only when some edge is over its
+# capacity, so old reports are removed first.
 proc congested_edges {file} {
   set count 0
   if {[file exists $file]} {
@@ -60,13 +50,33 @@ proc congested_edges {file} {
   return $count
 }
 
-set overflow [congested_edges $report_dir/8_congestion.rpt]
-puts "global route: $overflow gcell edges over the adjusted capacity"
-if {$overflow > $OVERFLOW_LIMIT} {
-  error "global route overflows on $overflow gcell edges"
+# The gate is a route on the full track capacity, which must have no edge
+# over it. A few edges stay over the derated capacity where the pixel column
+# meets the south leg under a TopMetal1 pair, whose via stacks take most of
+# the vertical tracks there (3 to 7 edges, each with free tracks). The
+# derated count is reported and does not stop the stage.
+foreach {layer adjustment} $ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+file delete -force $report_dir/8_congestion_full.rpt
+global_route -congestion_report_file $report_dir/8_congestion_full.rpt
+set short [congested_edges $report_dir/8_congestion_full.rpt]
+puts "global route: $short gcell edges over the full capacity"
+if {$short > 0} {
+  error "global route overflows the full track capacity on $short gcell edges"
 }
 
+# Derated route, whose guides the detailed router follows
+foreach {layer adjustment} $ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete -force $report_dir/8_congestion.rpt
+global_route -congestion_report_file $report_dir/8_congestion.rpt -verbose
+set overflow [congested_edges $report_dir/8_congestion.rpt]
+puts "global route: $overflow gcell edges over the derated capacity"
+
 estimate_parasitics -global_routing
+read_stage_modes
 report_stage_slack 8_global
 
 # ----------------------------------------------------------------------------
@@ -123,6 +133,7 @@ puts "router violations: $violations"
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/8_route.spef
 read_spef $BUILD_DIR/8_route.spef
+read_stage_modes
 report_stage_slack 8_route
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/8_route_timing.rpt

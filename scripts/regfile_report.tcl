@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 set STAGE  [setting_from_env REGFILE_STAGE 9_final]
 set REPORT [setting_from_env REGFILE_REPORT $BUILD_DIR/reports/regfile.rpt]
 
-load_stage_corners $STAGE
+load_stage_corners $STAGE func
 set ::clock_tree_built 1
 read_sdc $SDC_FUNC
 if {![file exists $BUILD_DIR/$STAGE.spef]} {
