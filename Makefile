@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check check-final picture handoff equiv early sources ci ci-front signoff clean FORCE
+.PHONY: all test synth floorplan place check check-final picture equiv early sources ci ci-front signoff clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -157,22 +157,11 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Hand-off views and timing reports
 # ----------------------------------------------------------------------------
 
-# GDS, LEF abstract, Liberty at the slow and fast corners, the final netlist,
-# its parasitics and the constraints of both modes, in one folder.
-HANDOFF := $(BUILD)/handoff
-
-handoff: backend
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(LAYOUT)/thebe_fbc.gds $(LAYOUT)/views/thebe_fbc.lef \
-	    $(LAYOUT)/views/thebe_fbc_slow.lib $(LAYOUT)/views/thebe_fbc_fast.lib $(HANDOFF)/
-	cp $(LAYOUT)/9_final.v $(HANDOFF)/thebe_fbc.v
-	cp $(LAYOUT)/9_final.spef $(HANDOFF)/thebe_fbc.spef
-	cp constraints/thebe_fbc_func.sdc constraints/thebe_fbc_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+include flow/handoff.mk
+include flow/reports.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -199,7 +188,7 @@ picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 signoff: final gds
 	@failed=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	for step in check-final scan-shift xprop regfile-report; do \
+	for step in check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed

@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] corners.tcl]
 # ----------------------------------------------------------------------------
 set CORNER           [setting_from_env VIEW_CORNER slow]
 set VIEW_DIR         $BUILD_DIR/views
+set VIEW_SPEF        $VIEW_DIR/thebe_fbc_$CORNER.spef
+set ABSTRACT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 switch $CORNER {
   slow    { set libraries $LIB_SLOW }
@@ -16,6 +18,9 @@ switch $CORNER {
   default { error "unknown corner $CORNER" }
 }
 file mkdir $VIEW_DIR
+if {![file readable $VIEW_SPEF]} {
+  error "no parasitics for the $CORNER corner: $VIEW_SPEF"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints without driving cells
@@ -57,7 +62,8 @@ read_sdc $view_sdc
 source $RC_FILE
 set_thread_count $NUM_THREADS
 
-read_spef $BUILD_DIR/9_final.spef
+# The corner's own parasitics, maximum RC at slow and minimum RC at fast.
+read_spef $VIEW_SPEF
 
 write_timing_model -library_name thebe_fbc_$CORNER -cell_name $DESIGN \
   $VIEW_DIR/thebe_fbc_$CORNER.lib
@@ -72,10 +78,12 @@ if {$CORNER ne "slow"} {
 # The north-east quarter belongs to the neighbouring block. Its blockages
 # only kept this block out, so they are dropped before the abstract is
 # written and the quarter stays free for the neighbour.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set ne_x  [expr {round($DIE_WIDTH / 2.0 * $dbu)}]
-set ne_y  [expr {round($DIE_HEIGHT / 2.0 * $dbu)}]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set width  [expr {round($DIE_WIDTH * $dbu)}]
+set height [expr {round($DIE_HEIGHT * $dbu)}]
+set ne_x   [expr {round($DIE_WIDTH / 2.0 * $dbu)}]
+set ne_y   [expr {round($DIE_HEIGHT / 2.0 * $dbu)}]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box xMin] >= $ne_x && [$box yMin] >= $ne_y} {
@@ -86,11 +94,147 @@ foreach obstruction [$block getObstructions] {
 set lef_file $VIEW_DIR/thebe_fbc.lef
 write_abstract_lef $lef_file
 
+# ----------------------------------------------------------------------------
+# Obstructions over the L
+# ----------------------------------------------------------------------------
+# The abstract writer obstructs only the drawn shapes, which leaves gaps on
+# every layer that the chip's router could use, and it obstructs the supply
+# straps on TopMetal1 together with the pins on them. Its obstructions are
+# replaced by the whole L on Metal1 to TopMetal1, cut back by one pitch
+# around each signal pin and by the spacing around each supply pin. An
+# OVERLAP shape gives the placer the L itself.
+set region [list [list 0 0 $width $ne_y] [list 0 $ne_y $ne_x $height]]
+
+proc spans_of {region holes xa xb} {
+  set spans {}
+  foreach box $region {
+    lassign $box x1 y1 x2 y2
+    if {$x1 <= $xa && $x2 >= $xb} {
+      lappend spans [list $y1 $y2]
+    }
+  }
+  set joined {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $joined] > 0 && [lindex $span 0] <= [lindex $joined end 1]} {
+      lset joined end 1 [expr {max([lindex $joined end 1], [lindex $span 1])}]
+    } else {
+      lappend joined $span
+    }
+  }
+  set spans $joined
+  foreach hole $holes {
+    lassign $hole x1 y1 x2 y2
+    if {$x1 > $xa || $x2 < $xb} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span lower upper
+      if {$y2 <= $lower || $y1 >= $upper} {
+        lappend cut $span
+        continue
+      }
+      if {$y1 > $lower} {
+        lappend cut [list $lower $y1]
+      }
+      if {$y2 < $upper} {
+        lappend cut [list $y2 $upper]
+      }
+    }
+    set spans $cut
+  }
+  return [lsort -integer -index 0 $spans]
+}
+
+# Region less holes, as rectangles from vertical slabs that are merged
+# where neighbouring slabs have the same spans.
+proc cover_rectangles {region holes} {
+  set edges {}
+  foreach box [concat $region $holes] {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rectangles {}
+  set open_from ""
+  set open_spans {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set xa [lindex $edges $i]
+    set xb [lindex $edges [expr {$i + 1}]]
+    set spans [spans_of $region $holes $xa $xb]
+    if {$open_from ne "" && $spans eq $open_spans} {
+      continue
+    }
+    foreach span $open_spans {
+      lappend rectangles [list $open_from [lindex $span 0] $xa [lindex $span 1]]
+    }
+    set open_from $xa
+    set open_spans $spans
+  }
+  foreach span $open_spans {
+    lappend rectangles [list $open_from [lindex $span 0] [lindex $edges end] [lindex $span 1]]
+  }
+  return $rectangles
+}
+
+proc microns {value} {
+  set text [format %.3f [expr {$value / double($::dbu)}]]
+  return [string trimright [string trimright $text 0] .]
+}
+
+proc lef_rect {box} {
+  return "     RECT  [join [lmap value $box {microns $value}] { }] ;"
+}
+
+foreach layer_name $ABSTRACT_LAYERS {
+  set holes($layer_name) {}
+}
+foreach port [$block getBTerms] {
+  set supply [expr {[$port getSigType] in {POWER GROUND}}]
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set layer_name [$layer getName]
+      if {$layer_name ni $ABSTRACT_LAYERS} {
+        error "pin [$port getName] lies on $layer_name"
+      }
+      set margin [expr {$supply ? [$layer getSpacing] : [$layer getPitch]}]
+      lappend holes($layer_name) [list \
+        [expr {max(0, [$box xMin] - $margin)}] [expr {max(0, [$box yMin] - $margin)}] \
+        [expr {min($width, [$box xMax] + $margin)}] [expr {min($height, [$box yMax] + $margin)}]]
+    }
+  }
+}
+
+set obstructions [list "  OBS"]
+foreach layer_name $ABSTRACT_LAYERS {
+  lappend obstructions "    LAYER $layer_name ;"
+  foreach box [cover_rectangles $region $holes($layer_name)] {
+    lappend obstructions [lef_rect $box]
+  }
+}
+lappend obstructions "    LAYER OVERLAP ;"
+foreach box $region {
+  lappend obstructions [lef_rect $box]
+}
+lappend obstructions "  END"
+
+set lef [open $lef_file]
+set text [read $lef]
+close $lef
+if {[regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $obstructions \n]\n" text] != 1} {
+  error "no obstruction section found in $lef_file"
+}
+set lef [open $lef_file w]
+puts -nonewline $lef $text
+close $lef
+
+# ----------------------------------------------------------------------------
+# Abstract checks
+# ----------------------------------------------------------------------------
 # Every rectangle of the abstract must stay out of the quarter.
 set in_quarter 0
 set rectangles 0
-set lef [open $lef_file]
-foreach line [split [read $lef] "\n"] {
+foreach line [split $text "\n"] {
   if {[regexp {^\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} \
         $line -> x1 y1 x2 y2]} {
     incr rectangles
@@ -99,7 +243,6 @@ foreach line [split [read $lef] "\n"] {
     }
   }
 }
-close $lef
 if {$rectangles == 0} {
   error "no rectangle read from $lef_file"
 }

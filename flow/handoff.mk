@@ -1,0 +1,131 @@
+# ============================================================================
+# handoff.mk : hand-off views for the chip and their read-back
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CHECK   := $(BUILD)/handoff_check
+HANDOFF_FAULTS  := $(HANDOFF_CHECK)/faults
+HANDOFF_DOC     := $(BUILD)/handoff_doc
+HANDOFF_TIMEOUT := 900
+
+CORNERS := slow fast
+MODES   := func shift
+
+HANDOFF_VIEWS := thebe_fbc.lef \
+	$(foreach corner,$(CORNERS),thebe_fbc_$(corner).lib thebe_fbc_$(corner).spef) \
+	$(foreach mode,$(MODES),thebe_fbc_$(mode).sdc)
+HANDOFF_TABLES := pins supply srams chains
+
+.PHONY: handoff handoff-check handoff-faults handoff-doc views
+
+# ----------------------------------------------------------------------------
+# Parasitics of the sign-off corners
+# ----------------------------------------------------------------------------
+
+# The final stage writes the nominal extraction beside its database.
+$(VIEWS)/thebe_fbc_%.spef: $(LAYOUT)/9_final.odb scripts/corner_spef.py
+	mkdir -p $(VIEWS)
+	$(PYTHON_EXE) scripts/corner_spef.py $* $(LAYOUT)/9_final.spef $@ | tee $(LAYOUT)/spef_$*.log
+
+# ----------------------------------------------------------------------------
+# Timing models and abstract
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, from its own parasitics.
+# The slow session also writes the abstract. These rules take the place of
+# the views rule in backend.mk.
+views: $(VIEWS)/thebe_fbc_slow.lib $(VIEWS)/thebe_fbc_fast.lib
+
+$(VIEWS)/thebe_fbc_slow.lib $(VIEWS)/thebe_fbc_fast.lib: $(VIEWS)/thebe_fbc_%.lib: \
+		$(LAYOUT)/9_final.odb $(VIEWS)/thebe_fbc_%.spef flow/views.tcl $(BACKEND_COMMON)
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
+
+$(VIEWS)/thebe_fbc.lef: $(VIEWS)/thebe_fbc_slow.lib
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/thebe_fbc_func.sdc $(VIEWS)/thebe_fbc_shift.sdc: $(VIEWS)/thebe_fbc_%.sdc: \
+		constraints/thebe_fbc_%.sdc $(LAYOUT)/9_final.odb scripts/write_handoff_sdc.tcl \
+		$(foreach corner,$(CORNERS),$(VIEWS)/thebe_fbc_$(corner).spef) $(BACKEND_COMMON)
+	HANDOFF_MODE=$* $(call run_layout,scripts/write_handoff_sdc.tcl,$(LAYOUT)/handoff_sdc_$*.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, netlist, and the models, parasitics and constraints of
+# every corner and mode, in one folder.
+handoff: $(GDS) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS))
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(GDS) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF)/
+	cp $(LAYOUT)/9_final.v $(HANDOFF)/thebe_fbc.v
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+# $(1) corner, $(2) step (shift, flat or model), $(3) hand-off folder and
+# $(4) work folder, both absolute
+handoff_session = HANDOFF_DIR=$(3) CHECK_DIR=$(4) \
+	FLAT_RESULTS=$(CURDIR)/$(HANDOFF_CHECK)/flat_$(1).tsv CHECK_CORNER=$(1) CHECK_STEP=$(2) \
+	timeout $(HANDOFF_TIMEOUT) $(call run_layout,scripts/check_handoff.tcl,$(4)/$(2)_$(1).log) < /dev/null
+
+# Flat timing of the netlist in both modes comes first at each corner, and
+# the model is then read back against the functional one. The fault test
+# and the generated tables of the integration notes follow.
+handoff-check: handoff
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	for corner in $(CORNERS); do \
+	    for step in shift flat; do \
+	        if ! $(call handoff_session,$$corner,$${step},$(CURDIR)/$(HANDOFF),$(CURDIR)/$(HANDOFF_CHECK)); then \
+	            echo "FAIL $$step timing at $$corner:"; tail -5 $(HANDOFF_CHECK)/$${step}_$$corner.log || true; \
+	            failed=1; continue 2; \
+	        fi; \
+	        tail -1 $(HANDOFF_CHECK)/$${step}_$$corner.log; \
+	    done; \
+	    $(call handoff_session,$$corner,model,$(CURDIR)/$(HANDOFF),$(CURDIR)/$(HANDOFF_CHECK)) || failed=1; \
+	    grep -E '^(PASS|FAIL|check_handoff)' $(HANDOFF_CHECK)/model_$$corner.log \
+	        || tail -5 $(HANDOFF_CHECK)/model_$$corner.log || true; \
+	done; \
+	test $$failed -eq 0
+	$(MAKE) --no-print-directory handoff-faults
+	$(MAKE) --no-print-directory handoff-doc
+
+# Each planted fault is read back in a folder of its own, and every run
+# must fail with the expected check.
+handoff-faults:
+	rm -rf $(HANDOFF_FAULTS)
+	tclsh scripts/check_handoff_faults.tcl plant $(HANDOFF) $(HANDOFF_FAULTS)
+	@while read fault corner expected; do \
+	    folder=$(CURDIR)/$(HANDOFF_FAULTS)/$$fault; \
+	    if $(call handoff_session,$$corner,model,$$folder,$$folder); then status=0; else status=$$?; fi; \
+	    if [ -f $$folder/model_$$corner.log ]; then mv $$folder/model_$$corner.log $$folder/check.log; fi; \
+	    echo $$status > $$folder/status; \
+	done < $(HANDOFF_FAULTS)/faults.txt
+	tclsh scripts/check_handoff_faults.tcl judge $(HANDOFF_FAULTS)
+
+# ----------------------------------------------------------------------------
+# Tables of the integration notes
+# ----------------------------------------------------------------------------
+
+# The tables are rebuilt from the hand-off abstract, the final DEF and the
+# scan chains, and compared with the committed ones.
+handoff-doc: $(VIEWS)/thebe_fbc.lef $(LAYOUT)/9_final.odb scripts/integration_tables.tcl
+	rm -rf $(HANDOFF_DOC)
+	mkdir -p $(HANDOFF_DOC)
+	tclsh scripts/integration_tables.tcl $(VIEWS)/thebe_fbc.lef $(LAYOUT)/9_final.def \
+	    $(LAYOUT)/scan_chains.txt $(HANDOFF_DOC)
+	@stale=0; \
+	for table in $(HANDOFF_TABLES); do \
+	    diff -u doc/integration_$$table.rst $(HANDOFF_DOC)/integration_$$table.rst || { \
+	        echo "doc/integration_$$table.rst is stale: copy $(HANDOFF_DOC)/integration_$$table.rst over it"; \
+	        stale=1; }; \
+	done; \
+	test $$stale -eq 0
