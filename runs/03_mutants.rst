@@ -82,8 +82,12 @@ signoff/thebe_fbc.toml --only lock,design,bench,coverage,mutants`` passes.
 4. Remaining Survivors
 ======================
 
-The four survivors of the default draw below have no test, because none
-changes a port within the specification.
+The default draw was run again on the present design and testbench (section
+5.4). Its four survivors below have no test, because none changes a port
+within the specification. Its numbering differs from the first draw of
+section 1: the first draw's survivor 2 (``size_ok`` stuck at 1) is now caught
+by the ``hrdata`` check of ``ahb`` (``ahb_hrdata`` reads 0 in both cycles of
+an ERROR response, Thebe-FBC Interface, section 5.1), and its 97 is now 96.
 
 .. list-table::
    :header-rows: 1
@@ -92,15 +96,6 @@ changes a port within the specification.
    * - Number
      - Mutant
      - Reason
-   * - 2
-     - ``size_ok`` stuck at 1 in ``read_accept``
-     - A read of another size loads ``ahb_hrdata`` with the register value
-       in the first ERROR cycle, and the second cycle reads 0 as before. The
-       Thebe-FBC Interface, section 5.1, does not define ``ahb_hrdata``
-       during an ERROR response, so the testbench does not check it. If the
-       rule "``ahb_hrdata`` reads 0 in both cycles of an ERROR response" is
-       added to that section, a check of the first cycle will catch this
-       mutant.
    * - 12
      - ``stage2_q`` of ``u_cdc.u_sync_frame_err_req`` never reset
      - The flop lies in the ``hclk`` domain and keeps clocking during reset,
@@ -109,6 +104,13 @@ changes a port within the specification.
        running, and every flop that reads it is held in reset meanwhile. A
        difference needs an ``hresetn`` pulse shorter than one ``hclk``
        period or a stopped ``hclk``, which the specification excludes.
+   * - 92
+     - ``x_q == '0`` stuck at 1 in ``starts_row_pair`` of ``u_pixel_in``
+     - The term only lets ``pair_busy[fill_pair_q]`` stall the other pairs
+       of a top row too. A row pair opens only when its pair is free, and
+       the coder claims a pair only once it holds both rows, so
+       ``pair_busy[fill_pair_q]`` is 0 at every later pair of the top row
+       and the stall never rises. This comes from reading the RTL.
    * - 95
      - ``!hold`` stuck at 1 in a register-file clock-gate enable
      - During hold the entry is written early with the frozen write data,
@@ -116,7 +118,7 @@ changes a port within the specification.
        entry before has finished its reads, because a slot returns only
        three blocks (24 unheld cycles) later. Only the extra clock pulses
        remain, which cost power.
-   * - 97
+   * - 96
      - ``!fit[k]`` inverted in ``fit_high``
      - The fit is monotone in level, so no round-1 level above ``lo`` fits
        and ``fit_high`` stays 16. Round 2 then also enables evaluators at
@@ -126,52 +128,254 @@ changes a port within the specification.
 5. Other Draws
 ==============
 
-The check was also run with ``--seed 2`` and ``--seed 3`` on the testbench
-before these tests. Both failed the bar over all modules and passed the
-control bar, as the table below shows.
+5.1 Draws on the Present Design
+-------------------------------
 
-=========  ======================  ======================
-Draw       All modules, caught     Control logic, caught
-=========  ======================  ======================
-seed 2     25 of 30                16 of 20
-seed 3     24 of 30                14 of 20
-=========  ======================  ======================
+The check was repeated with ``--seed 2`` and ``--seed 3`` on the present RTL
+and testbench, which include the pixel-input change of commit b980f3e and the
+tests of section 2. The seed 2 draw caught 25 of 30 over all modules and 17
+of 20 in control logic, and the seed 3 draw caught 24 of 30 and 15 of 20.
+Both failed the bar over all modules. The survivors of these draws, listed in
+section 5.3, differ from those that were recorded for the earlier testbench.
 
-The survivors of the draws over all modules, and those of the seed 2
-control draw, were read in the RTL. None was found to change a port within
-the specification, so no test was added for them. They fall into four
-groups:
+5.2 New Tests
+-------------
 
-* Registers whose only change is the reset value and that are loaded before
-  every use: ``u_transform.tag_q[1]`` and ``u_eval.acc_over`` (seed 2),
-  ``u_line_store.word_q[70]`` and ``u_row_buffer.rows_valid_q`` (seed 3).
-  The spurious ``rows_valid`` pulse after reset carries a zero tag that is
-  never marked last, so its word is overwritten before any drain.
-* Valid flags and enables that only repeat a load of unchanged data:
-  ``lift_first`` stuck at 1 (seed 2), ``in_valid`` of evaluator 2 stuck at 1
-  (seed 2) or never reset (seed 3), and the ``width_sum`` and
-  ``round_magnitude`` enables of evaluator 3.
-* Extra reads that no output uses: the row-buffer read window and the
-  line-store read enable (seed 2), and ``read_half_q`` never reset, which
-  each beat sets before its first read.
-* Effects that the specification leaves open: ``stage1_q`` of
-  ``u_fabric_reset_sync`` stuck at 1 keeps events that arrive one ``clk``
-  cycle after the ``hresetn`` release, which may be either dropped or kept.
-  ``cfg_req_q`` reset to 1 sends the held configuration at release, which
-  only shows if a frame starts while the configuration crosses, and the
-  testbench never starts one then. ``!fit[k]`` stuck at 0 in ``fit_high``
-  acts like survivor 97.
+Four tests were added to existing runs, so the list of runs is unchanged.
 
-With the new tests, seed 2 still catches 25 of 30 over all modules and
-fails that bar.
+Frames that start while the first configuration after a reset crosses. After
+a core reset the copy is invalid until the first transfer after release
+arrives, and after a fabric reset that transfer carries the reset values with
+the enable at 0. A frame that starts meanwhile is therefore discarded without
+error whichever values it finds. The testbench's configuration model now
+accepts a ``pix_sof`` during a transfer in exactly this case, and fails the
+stimulus in every other. In ``core_reset``, where ``rst_n`` is released 1 us
+before ``hresetn``, every one of 200 pairs now carries ``pix_sof``, from the
+first cycle after the ``rst_n`` release until the reset values have crossed.
+``fabric_reset`` does the same with 64 pairs through a release of both resets
+after a configuration of 8 x 2 with the enable set. A frame that took the
+configuration held from before the reset would be cut by the next
+``pix_sof`` and raise a frame error, which the STATUS read after the pairs
+reports. The ``cfg_req_q`` reset value of 1, which an earlier draw left as a
+survivor, fails both checks on a copy of the RTL with that change and passes
+them with the testbench before this change.
+
+``pix_sof`` on the last pair of a row. ``height`` now also cuts a frame of 64
+pixels per row with ``pix_sof`` in place of the last pair of the top row and
+in place of the last pair of the row pair. By the Thebe-FBC Specification,
+section 4.3, the incomplete row pair is dropped, the frame error is set and
+the new frame starts at that pair.
+
+Holds at every phase of the slot. ``phases`` now ends with 48 frames of
+32 x 6 pixels. The sink stops for 300 cycles at the start of each frame, so
+the third row pair finds its packed-line SRAM still draining the first and
+the slot pipeline holds while that row pair's blocks are in the evaluators.
+Hold is decided for whole slots of 8 cycles, so the phase of the frame start
+sets the stage of the search that each block is in when the hold begins, and
+the frames start at each of the 8 phases. Each frame repeats one block whose
+detail lies in one channel alone (grey, R against B for Co, or G against R
+and B for Cg), with group widths at level 12 that add up to 22 (fits) or 23
+(misses by one group bit). A stage that moved during a hold would mix two
+entries of such a block and move its chosen level.
+
+5.3 Survivors
+-------------
+
+Each survivor of the two draws before the new tests is given in the table
+below with its answer. A test names the run that now fails. An argument names
+the register and states why no port within the specification sees the
+change. Four of the arguments concern an inverted flop output that feeds the
+flop's own hold path, which makes the bit flip in every cycle in which it is
+not loaded. Every hold lasts whole slots of 8 cycles, because ``hold_q``
+changes only at slot 7, so a hold adds an even number of flips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 26 58
+
+   * - Draw
+     - Number
+     - Mutant
+     - Answer
+   * - seed 2
+     - 3
+     - ``u_transform.lift_first`` stuck at 1 as the enable of
+       ``block_slot`` and ``block_tag``
+     - Argument. Both registers load in every unheld cycle. The search reads
+       them only with ``block_start``, which is ``lift_first`` one edge later,
+       and at that edge both forms load the same ``slot_q`` and ``tag_q``. The
+       search's age line copies ``block_slot`` in every cycle, but reads an
+       entry only where ``line_valid`` marks a block.
+   * - seed 2
+     - 20
+     - ``gen_eval[3].u_eval.width_over`` never reset
+     - Argument. ``width_over`` loads with every ``round_valid`` and is read
+       only under ``width_valid``, which the same load sets. The reset value
+       is never read.
+   * - seed 2
+     - 25, 90
+     - ``u_line_store.read_q`` stuck at 1 in ``line_read``
+     - Argument. The packed-line SRAM named by ``read_sram_q`` is also read
+       in idle cycles, and a write keeps its priority. A beat takes
+       ``line_capture_q`` two and three cycles after its two reads, and in
+       those cycles it still holds the data of those reads. The extra reads
+       change the read data only in cycles that no beat uses.
+   * - seed 2
+     - 28
+     - ``gen_eval[2].u_eval.in_valid`` stuck at 1
+     - Argument. The later stages of evaluator 2 repeat their last input in
+       every cycle. The search samples ``fit`` only in the answer cycle of a
+       test, when the three pairs of that test have just passed in order and
+       ``in_first`` has restarted the sum, so the sampled value is unchanged.
+       In round 2 the result takes ``fit[2]`` only when evaluator 2 is
+       active. The extra ``fit_valid`` pulses reach only assertions.
+   * - seed 2
+     - 34
+     - ``u_transform.tag_q[1]`` (``last_in_row_pair``) inverted
+     - Argument. The bit flips in every cycle without a load and is read
+       inverted by ``block_tag``. That read takes place at the second unheld
+       edge after the load, when the bit has flipped once plus an even number
+       of times for any hold, so the inverted read returns the loaded value.
+   * - seed 2
+     - 91
+     - ``u_line_store.read_half_q`` never reset
+     - Argument. Every use of ``read_half_q`` is gated by ``read_q``, which
+       resets to 0 and is set only by ``beat_issue``, and that edge also
+       clears ``read_half_q``.
+   * - seed 2
+     - 104
+     - ``!hold && round_valid`` stuck at 1 as the enable of
+       ``gen_eval[3].u_eval.width_sum``
+     - Test. ``phases`` fails in the held frames.
+   * - seed 3
+     - 8
+     - ``!head.sof`` stuck at 1 in ``row_end`` of ``u_pixel_in``
+     - Test. ``height`` fails at ``pix_sof`` on the last pair of a row.
+   * - seed 3
+     - 9
+     - ``u_cdc.cfg_req_q`` inverted in its acknowledge branch
+     - Test. The request flips on every ``hclk`` edge without a load or an
+       acknowledge, so after the ``hresetn`` release the core takes the held
+       data from before the reset. ``core_reset`` and ``fabric_reset`` fail
+       with a frame error.
+   * - seed 3
+     - 14
+     - ``u_fabric_reset_sync.stage1_q`` stuck at 1
+     - Argument. ``fabric_rst_n_core`` rises one ``clk`` edge after the
+       ``hresetn`` release instead of two, and it gates only the event flops
+       of ``u_cdc``. An event raised in that cycle is kept instead of dropped.
+       The Thebe-FBC Interface, section 6, lets an event near a reset be lost
+       and fixes no cycle from which events count again, so both results meet
+       it.
+   * - seed 3
+     - 17
+     - ``!fit[k]`` stuck at 0 in ``fit_high``
+     - Argument. ``fit_high`` stays 16, so round 2 also tests the levels from
+       hi up to lo + 4. Fit is monotone (Thebe-FBC Specification, section
+       5.7), so these fail and the chosen level is unchanged, as for survivor
+       97 of the default draw.
+   * - seed 3
+     - 19
+     - ``u_line_store.word_q[70]`` inverted
+     - Argument. The bit flips in every cycle without a load and is read
+       inverted. The upper half of the word is written in the second unheld
+       cycle after the load, when the bit has flipped once plus an even number
+       of times for any hold, so the inverted read returns the loaded value.
+   * - seed 3
+     - 23
+     - ``u_row_buffer.rows_valid_q`` inverted in its hold path
+     - Argument. The flop flips in every held cycle, so it is back at its old
+       value when the hold ends. Its only reader, the transform input, samples
+       it in unheld cycles only.
+   * - seed 3
+     - 93
+     - Round-2 bound of ``u_search.eval_active[3]`` inverted
+     - Argument. With four evaluators round 1 tests levels 3, 6, 9 and 12,
+       and level 3 fits every block (Thebe-FBC Specification, section 5.8).
+       So hi - lo is at most 4 and lo + 4 < hi never holds, and evaluator 3
+       is idle in every round 2. The mutant makes it test level lo + 4 (mod
+       16) in every round 2. The result takes ``fit[3]`` only under the same
+       bound, and the next round-1 answer of evaluator 3 replaces it before
+       the search samples it. Evaluators neither stall the pipeline nor feed
+       busy, so the words and their timing are unchanged. No block can make
+       this bound matter with four evaluators.
+   * - seed 3
+     - 94
+     - ``!hold && in_valid`` stuck at 1 as the enable of
+       ``gen_eval[3].u_eval.round_magnitude``
+     - Test. ``phases`` fails in the held frames.
+   * - seed 3
+     - 102
+     - ``u_line_store.read_sram_q`` stuck at 0 where no branch loads it
+     - Argument. ``read_sram_q`` falls to 0 only after the second read of a
+       beat that no beat follows. In that cycle ``read_q`` is 0, so
+       ``line_read`` ignores it, and the ``stage1_sram_q`` that it gives is
+       used by a beat only in the cycle after a second read. ``draining_q``
+       is cleared during the second read, before the change.
+   * - seed 3
+     - 108
+     - ``gen_eval[1].u_eval.width_first`` inverted in its hold path
+     - Argument. The flop flips in held cycles and in unheld cycles without
+       ``round_valid``. It is read only under ``width_valid``, which an
+       unheld cycle without ``round_valid`` clears, so the value read is
+       always the one loaded.
+   * - seed 3
+     - 110
+     - ``!hold && valid && active`` stuck at 1 as the enable of
+       ``gen_eval[3].u_eval.in_mask_v``
+     - Test. ``phases`` fails in the held frames.
+
+5.4 Results
+-----------
+
+The three draws were run again with the new tests, and the table below
+compares them with the runs before. The default draw before the new tests was
+run on a copy of the project with the earlier testbench. The bars are 26 of
+30 over all modules and 14 of 20 in control logic.
+
+=========  ===============  ===============  ===============  ===============
+Draw       All, before      All, after       Control, before  Control, after
+=========  ===============  ===============  ===============  ===============
+default    29 of 30         29 of 30         17 of 20         17 of 20
+seed 2     25 of 30         25 of 30         17 of 20         18 of 20
+seed 3     24 of 30         26 of 30         15 of 20         17 of 20
+=========  ===============  ===============  ===============  ===============
+
+The default and seed 3 draws now pass both bars. Seed 2 still fails the bar
+over all modules, because all five of its survivors there have arguments and
+no test. The new tests fail on their mutants as below (instrumented build of
+each draw, with the new testbench)::
+
+  seed 3, 9, core_reset:   STATUS.frame_error reads 1 with no event that could set it
+  seed 3, 8, height:       beat 128: addr 270 last 0 data 000401073f7bed04...,
+                           expected addr 0 last 0 data 000000000376c61c...
+  seed 3, 94, phases:      beat 3503: addr 273 last 1 data ...0008a6007c,
+                           expected addr 273 last 1 data ...0008a5006b
+
+In the last line the block is coded at level 12 (low nibble c) instead of
+level 11. Survivors 104 and 110 fail ``phases`` in the same way.
+
+All twelve runs pass in Verilator and in the four-state simulator. Line
+coverage stays at 1186 of 1186 and branch coverage at 420 of 421, as before
+the new tests (``--only bench,coverage``). ``phases`` grew from 0.74 s to
+1.05 s and ``core_reset`` from 1.42 s to 1.77 s, and the twelve runs take
+9.1 s together (one measurement on a shared machine).
 
 6. Unchecked
 ============
 
-The seed 3 draw was not repeated with the new tests. The new tests were
-run against the instrumented build of the default draw only, and the reasons for the remaining survivors come from reading the RTL
-and were not proved by a formal tool. The control survivors of seed 3 (92,
-93, 94, 102, 108 and 110) were not examined, because that bar passes. Of
-these, 93 (the round-2 bound of ``eval_active`` inverted) is the most likely
-to be visible and should be looked at first. The ``hrdata`` rule of section 4 is a
-proposal and is not in the interface document.
+The arguments of section 5.3 come from reading the RTL and the mutated
+netlist, and no formal tool has confirmed them. The held frames of
+``phases`` rely on the hold slot and the packed-line drain as built. No port
+shows that a hold began in every frame, so a change of the hold decision
+could leave some stages untested without any run failing.
+
+The default draw on the present RTL leaves survivors 12, 92, 95 and 96,
+before and after the new tests, which differs from section 4. Survivors 12
+and 95 are those of section 4, and 96 is the mutant that section 4 gives as
+97. Survivor 2 of section 4 is now caught by the
+``hrdata`` check of ``ahb``, since the rule it needed is part of the
+Thebe-FBC Interface, section 5.1. Survivor 92 (``x_q == '0`` stuck at 1 in
+``starts_row_pair``) was only read briefly. It widens the stall to every pair
+of a top row, but the fill pair is never full while its own row pair is
+written, so no port was found to see it, and no test was added.

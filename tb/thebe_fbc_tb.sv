@@ -261,6 +261,9 @@ module thebe_fbc_tb;
   bit  copy_invalid = 1'b1;
   real settle_time  = NEVER;
 
+  // Set while the transfer in flight replaces an invalid copy with enable 0
+  bit  resend_disabled = 1'b0;
+
   real fabric_assert_time  = 0.0;
   real fabric_release_time = NEVER;
   real core_assert_time    = 0.0;
@@ -470,7 +473,7 @@ module thebe_fbc_tb;
     if (copy_invalid) begin
       frame_state = FRAME_DISCARD;
       frames_discarded++;
-    end else if ($realtime < settle_time) begin
+    end else if ($realtime < settle_time && !resend_disabled) begin
       fail("stimulus: pix_sof accepted while the configuration is still crossing");
       frame_state = FRAME_DISCARD;
     end else if (!reg_enable) begin
@@ -635,6 +638,15 @@ module thebe_fbc_tb;
       queue_pair(sof && i == 0, image, 2 * (i % 32), i / 32);
   endfunction
 
+  // Pairs that each carry pix_sof, offered whether or not the configuration
+  // has settled
+  function automatic void queue_sof_pairs(input int count, input int unsigned image);
+    for (int i = 0; i < count; i++) begin
+      queue_pair(1'b1, image, 2 * (i % 32), i / 32);
+      pixel_queue[pixel_queue.size() - 1].no_gate = 1'b1;
+    end
+  endfunction
+
   // Row pairs with one input gap each, of every length from 1 to 8 cycles at
   // each position, and each followed by a row pair without a gap. A gap in the
   // next row pair would hide a late release of the row SRAM pair.
@@ -694,6 +706,58 @@ module thebe_fbc_tb;
           value = value < low ? low : value > high ? high : value;
           bottom[24 * x + 8 * k +: 8] = 8'(value);
           top[24 * x + 8 * k +: 8]    = 8'(value + step);
+        end
+
+      coef = transform_block(top, bottom);
+      void'(level_fits(coef, 12, group_width));
+      sum    = 0;
+      widest = 0;
+      foreach (group_width[g]) begin
+        sum += group_width[g];
+        if (group_width[g] > widest)
+          widest = group_width[g];
+      end
+      if (sum == total && widest <= 7)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Detail in one channel alone: grey for Y, R against B for Co, G against R
+  // and B for Cg. A colour swing stays within the mean, so nothing clips and
+  // the other two channels stay flat.
+  function automatic bit channel_block(input int channel, input int total,
+                                       output logic [191:0] top, output logic [191:0] bottom);
+    coef_block_t coef;
+    int group_width [12];
+    int amplitudes [4] = '{6, 16, 48, 128};
+    int mean;
+    int amplitude;
+    int swing;
+    int sum;
+    int widest;
+    int unsigned h;
+    logic [23:0] pixel;
+
+    for (int attempt = 0; attempt < 65536; attempt++) begin
+      h         = mix(32'(channel + 3000), 32'(total), 32'(attempt));
+      mean      = 8 + int'(h % 56);
+      amplitude = amplitudes[(h >> 8) % 4];
+      if (channel != 0 && amplitude > mean)
+        amplitude = mean;
+
+      for (int row = 0; row < 2; row++)
+        for (int x = 0; x < 8; x++) begin
+          swing = int'(mix(h, x, row + 20) % (2 * amplitude + 1)) - amplitude;
+          case (channel)
+            0:       pixel = {3{clamp(mean + swing)}};
+            1:       pixel = {8'(mean + swing), 8'(mean), 8'(mean - swing)};
+            default: pixel = {8'(mean - swing), 8'(mean + swing), 8'(mean - swing)};
+          endcase
+          if (row == 0)
+            top[24 * x +: 24] = pixel;
+          else
+            bottom[24 * x +: 24] = pixel;
         end
 
       coef = transform_block(top, bottom);
@@ -896,6 +960,8 @@ module thebe_fbc_tb;
       end
       default: ;
     endcase
+    if (addr == ADDR_CTRL || addr == ADDR_ROW_WIDTH || addr == ADDR_FRAME_HEIGHT)
+      resend_disabled = 1'b0;
     if ((addr == ADDR_CTRL || addr == ADDR_ROW_WIDTH || addr == ADDR_FRAME_HEIGHT) && settle_time < NEVER)
       if (settle_time < done_time + CONFIG_NS)
         settle_time = done_time + CONFIG_NS;
@@ -1120,8 +1186,12 @@ module thebe_fbc_tb;
     drop_events_in_flight();
   endfunction
 
+  // A frame that starts while the first transfer after a core reset crosses
+  // finds the copy invalid or takes the values sent. With enable 0 in them
+  // it is discarded either way.
   function automatic void on_release();
     if (rst_n && hresetn && settle_time >= NEVER) begin
+      resend_disabled = copy_invalid && !reg_enable;
       copy_invalid = 1'b0;
       settle_time  = $realtime + RESEND_NS;
     end
@@ -1707,19 +1777,20 @@ module thebe_fbc_tb;
     wait_drained();
     check_settled_status();
 
-    // pix_sof in the first cycle after rst_n, with hresetn held 1 us longer.
-    // The copy is invalid, so that frame is dropped without error.
+    // pix_sof on every pair from the first cycle after rst_n until the reset
+    // values have crossed, with hresetn held 1 us longer. Every frame is
+    // dropped without error.
     align_core();
     assert_core_reset();
     assert_fabric_reset();
     #(RESET_NS);
     release_core_reset();
-    queue_frame(720, 2, 122);
-    pixel_queue[0].no_gate = 1'b1;
+    queue_sof_pairs(200, 122);
     #(1000.0);
     release_fabric_reset();
     read_all_registers();
     wait_drained();
+    check_settled_status();
     configure(1'b1, 720, 2);
     queue_frame(720, 2, 123);
     wait_drained();
@@ -1766,6 +1837,20 @@ module thebe_fbc_tb;
     bus_add(1'b1, ADDR_FRAME_HEIGHT, 32'd2);
     bus_run();
     queue_frame(1080, 2, 131);
+    wait_drained();
+    check_settled_status();
+
+    // Both resets again, with pix_sof on every pair from the release until
+    // the reset values have crossed
+    configure(1'b1, 8, 2);
+    wait_config();
+    fork
+      pulse_both_resets();
+      begin
+        wait (rst_n == 1'b0);
+        queue_sof_pairs(64, 137);
+      end
+    join
     wait_drained();
     check_settled_status();
 
@@ -2064,6 +2149,48 @@ module thebe_fbc_tb;
     wait_drained();
     expect_full_rate = 1'b0;
     check_settled_status();
+
+    held_phases();
+    check_settled_status();
+  endtask
+
+  // The stopped sink holds the slot pipeline while the third row pair is in
+  // the evaluators, and the frame starts at each phase of the 8-cycle hold
+  // slot. Each frame repeats one level-12 boundary block with its detail in
+  // one channel, so a stage that moves during the hold changes the level.
+  task automatic held_phases();
+    logic [191:0] top [6];
+    logic [191:0] bottom [6];
+    logic [191:0] row;
+    pixel_item_t item;
+
+    for (int k = 0; k < 6; k++)
+      if (!channel_block(k / 2, 22 + k % 2, top[k], bottom[k]))
+        fail($sformatf("no block found for channel %0d and total %0d", k / 2, 22 + k % 2));
+
+    configure(1'b1, 32, 6);
+    wait_config();
+    item.no_gate    = 1'b0;
+    item.from_image = 1'b0;
+    item.gap        = 0;
+    item.image      = 0;
+    item.x          = 0;
+    item.y          = 0;
+    for (int phase = 0; phase < 8; phase++)
+      for (int k = 0; k < 6; k++) begin
+        wait_drained();
+        while ((cycle - core_release_cycle) % 8 != phase)
+          @(negedge clk);
+        sink_stop_cycles = 300;
+        for (int y = 0; y < 6; y++)
+          for (int x = 0; x < 32; x += 2) begin
+            row = (y % 2 == 0) ? top[k] : bottom[k];
+            item.sof  = y == 0 && x == 0;
+            item.data = row[24 * (x % 8) +: 48];
+            pixel_queue.push_back(item);
+          end
+      end
+    wait_drained();
   endtask
 
   task automatic gapped_frame(input int width, input int positions [], input int unsigned image);
@@ -2127,6 +2254,18 @@ module thebe_fbc_tb;
     clear_errors();
     queue_pairs(128 + 32, 1'b1, 213);
     queue_frame(64, 8, 214);
+    wait_drained();
+    check_settled_status();
+    clear_errors();
+
+    // pix_sof in place of the last pair of the top row and of the row pair
+    queue_pairs(128 + 31, 1'b1, 223);
+    queue_frame(64, 8, 224);
+    wait_drained();
+    check_settled_status();
+    clear_errors();
+    queue_pairs(128 + 63, 1'b1, 225);
+    queue_frame(64, 8, 226);
     wait_drained();
     check_settled_status();
     clear_errors();
