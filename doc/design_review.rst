@@ -19,7 +19,9 @@ listed as SR-1 to SR-5. The changes made to the plan during the design (the
 alternation of the SRAM pairs, the definition of busy, FRAME_HEIGHT, the read
 data during ERROR, the crossing latencies, the read window and the clock
 gating of the pipeline) were then checked in the same way against the RTL as
-built, and those findings are listed as LR-1 to LR-5.
+built, and those findings are listed as LR-1 to LR-5. A reading of the
+signed-off layout as it would be read for hand-off then gave PD-1 to PD-8,
+each covered by a run record.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -257,13 +259,86 @@ results are those of section 3.
        modulo 2 (Specification, section 7.1).
      - documents only, frames run (widths and heights in sequence)
      - pass
+   * - PD-1
+     - The outline fixed at RTL freeze was not among the locked limits, so a
+       larger box would still have passed sign-off.
+     - Medium
+     - The locked limits carry ``die_area_um2`` at most 3,906,000, and the
+       layout keeps the 2,000 x 1,953 um box.
+     - Sign-off goal ``die_area_um2`` (runs, record 06, section 1)
+     - pass
+   * - PD-2
+     - Layout repaired hold with the functional constraints only. In scan
+       shift the removal of ``rst_n`` at the first core synchronizer stage
+       had +0.002 ns at the fast corner.
+     - High
+     - Both modes are loaded as timing scenes from the clock tree on, the
+       constraints are read again after each change of parasitics, the hold
+       margin of 20 ps is derived (Specification, section 9.6), and a hold
+       ECO stage repairs the routed layout.
+     - Sign-off slack items of both modes, ``make path-groups`` (record 06,
+       section 3)
+     - pass
+   * - PD-3
+     - The sign-off setup figure was a crossing bound on ``scan_en``, so the
+       core clock's own margin was visible nowhere.
+     - Medium
+     - A report of worst setup and hold by path group in each mode and
+       corner, and ``scan_en`` kept at its 2.0 ns functional budget against
+       ``clk`` with the reason in the SDC.
+     - ``make path-groups`` (record 06, sections 4 and 5)
+     - pass
+   * - PD-4
+     - 14 exceptions covered 46,858 of 56,843 timed endpoints, because
+       ``scan_mode`` was not held in the functional mode and ``scan_en`` had
+       a second budget against ``hclk``.
+     - Medium
+     - ``scan_mode`` held at 0 by case analysis in the functional mode, and
+       every bound narrowed to the synchronizers, reset clears and
+       configuration copy that its reason names.
+     - Sign-off check ``exceptions``, ``make exception-cover`` (record 06,
+       section 6)
+     - pass
+   * - PD-5
+     - Global routing ran 79 gcell edges over the derated capacity at the
+       lower row channel's west mouth, 54 short of real tracks, while the
+       stage stopped only above 600.
+     - Medium
+     - TopMetal1 pairs moved out of the channel mouths, ``u_row_sram_3``
+       turned to face south, and the stage gated on a route on the full
+       track capacity with the derated count reported.
+     - Route stage gate, floorplan check ``pins-*`` (record 06, section 7)
+     - pass, 7 edges left over the derated capacity
+   * - PD-6
+     - The seed 2 and seed 3 mutant draws missed the bar over all modules,
+       and none of their survivors had a test.
+     - Medium
+     - Four new tests in the ``core_reset``, ``fabric_reset``, ``height`` and
+       ``phases`` runs, and a written argument for every other survivor.
+     - Sign-off check ``mutants`` (runs, record 03, section 5)
+     - seed 3 passes, seed 2 misses (25 of 30)
+   * - PD-7
+     - Standard-cell area grew 36% from synthesis to the final layout, and
+       the layout used 59.7% of the L against a 60% ceiling.
+     - Low
+     - Area counted after each stage, hold cells on SRAM inputs apart. The
+       flow now times with sign-off's views and the SRAM taps aim 1.0 ns
+       ahead, which took hold cells from 957 to 666 and none on SRAM inputs.
+     - ``make area-by-stage`` (record 06, section 8)
+     - pass, 59.4% of the L
+   * - PD-8
+     - The items above needed a sign-off run of the layout they produce.
+     - High
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout.
+     - Sign-off run of commit 9700806 (record 06, section 9)
+     - pass
 
 3. Results
 ==========
 
-The results below come from the sign-off run of commit 98d96fa, which rebuilt
+The results below come from the sign-off run of commit 9700806, which rebuilt
 every stage from a clean checkout on the fixed outline of 2,000 x 1,953 um
-(runs, record 05). The bench ran inside that sign-off run on the RTL and on
+(runs, record 06). The bench ran inside that sign-off run on the RTL and on
 both netlists; the RTL assertions were active in the RTL runs.
 
 =====================================  ==========================================================
@@ -272,19 +347,19 @@ Run or check                           Result
 Bench, 12 runs on the RTL              12 pass
 Bench on the synthesized and final     24 of 24 items pass (each run on both netlists,
 netlists                               from three random starts and from all ones)
-Floorplan check, final layout          All checks pass. 59.7% of the L used, row channels
-                                       98.53 um, packed-line channel 90.72 um, 9 chains
+Floorplan check, final layout          All checks pass. 59.4% of the L used, every SRAM pin
+                                       edge facing at least 90.72 um of rows, 9 chains
                                        holding all 7,550 scan flops
-Floorplan fault test                   All 8 planted faults caught, among them a cell in the
-                                       north-east quarter
+Floorplan fault test                   All 9 planted faults caught, among them a cell in the
+                                       north-east quarter and an SRAM facing another's back
 Detailed routing                       No marker
-Global route                           79 gcell edges over the derated capacity, at the west
-                                       mouth of the lower row channel
+Global route                           No edge over the full track capacity, 7 gcell edges
+                                       over the derated capacity where the pixel column
+                                       meets the south leg
+Slack, both modes, three corners       42 of 42 items pass, setup +1.304 ns, hold +0.069 ns
 =====================================  ==========================================================
 
-DR-9 passes on the final layout. The global router's derated count still
-overstates the lower channel's west mouth, where the detailed router finds
-the tracks (runs, record 02).
+DR-9 passes on the final layout (runs, records 02 and 06).
 
 4. Recomputed Budgets
 =====================

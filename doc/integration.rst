@@ -17,44 +17,166 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
+Measured figures in these notes are from the sign-off run of commit 9700806
+unless a section names another source. Tables marked as generated are
+written from the final layout and are checked against it by
+``make handoff-check``.
+
 2. Hand-off Views
 =================
 
-The block is handed over as the views below, which ``make handoff`` collects
-from the final layout. Timing views are written for the slow corner (1.08 V,
-125 C) and the fast corner (1.32 V, -40 C, with the SRAM's fast model at
--55 C), each in a session of its own.
+2.1 Files
+---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
+``make handoff`` collects the views below from the final layout into one
+folder. Timing views and parasitics are given for the slow corner (1.08 V,
+125 C, maximum RC) and the fast corner (1.32 V, -40 C with the SRAM's fast
+model at -55 C, minimum RC).
 
-   * - View
-     - Format
-     - Content
-   * - Layout
-     - GDS
-     - Final layout with the standard cells and SRAMs merged in
-   * - Abstract
-     - LEF
-     - Bounding box, pins, and obstructions over the L on Metal1 to
-       TopMetal1. The north-east quarter is left free.
-   * - Timing models
-     - Liberty, slow and fast
-     - Function mode arcs, referred to the ``clk`` and ``hclk`` pins
-   * - Netlist
-     - Verilog
-     - Routed netlist with scan chains, clock gates and SRAMs
-   * - Parasitics
-     - SPEF, nominal
-     - Extracted from the final layout with the platform's nominal rules. The
-       sign-off run extracts its own at maximum and minimum RC.
-   * - Constraints
-     - SDC, ``func`` and ``shift``
-     - The block's own constraints, one file for each mode
+==============================  ==========================================================
+File                            Content
+==============================  ==========================================================
+``thebe_fbc.gds``               Final layout with the standard cells and SRAMs merged in
+``thebe_fbc.lef``               Abstract of the L with pins, supply straps and obstructions
+``thebe_fbc.v``                 Routed netlist with scan chains, clock gates and SRAMs
+``thebe_fbc_slow.lib``          Timing model of the functional mode at the slow corner
+``thebe_fbc_fast.lib``          Timing model of the functional mode at the fast corner
+``thebe_fbc_slow.spef``         Parasitics of the routed layout at maximum RC
+``thebe_fbc_fast.spef``         Parasitics of the routed layout at minimum RC
+``thebe_fbc_func.sdc``          Resolved constraints of the functional mode
+``thebe_fbc_shift.sdc``         Resolved constraints of the scan shift mode
+==============================  ==========================================================
+
+2.2 Constraints
+---------------
+
+The block's constraints exist in two forms, and each timing task takes the
+one given in the table below.
+
+=================================  ======================================  ==========================================
+Task                               Files                                   Notes
+=================================  ======================================  ==========================================
+Block timing and sign-off          The committed SDC of each mode          Port budgets are set against the clock
+                                                                           tree by the sign-off helper at run time
+Top-level timing with the model    ``thebe_fbc_slow.lib``,                 The chip's own SDC, with the port budgets
+                                   ``thebe_fbc_fast.lib``                  of section 10 met at the block's pins
+Flat timing with the netlist       ``thebe_fbc.v``, the SPEF of the        Numbers and object names only
+                                   corner, ``thebe_fbc_func.sdc`` or
+                                   ``thebe_fbc_shift.sdc``
+=================================  ======================================  ==========================================
+
+The hand-off SDC of each mode is written from the final timing session, with
+both corners and their parasitics loaded and the clock tree built, and states
+at its top that it is generated. Every port delay in it counts from the clock
+arrival at one named register clock pin inside the block, the register nearest
+the mean clock arrival at both corners, so the budgets follow the block's own
+insertion delay. Where the chip times the block flat inside the chip, the
+exceptions of the hand-off SDC that name pins or cells of the block are taken
+into the chip's SDC with the instance path in front.
+
+2.3 Timing Models
+-----------------
+
+Each model is written in a session of its own with one corner loaded, from
+that corner's parasitics and the functional constraints without driving
+cells. Setup and hold arcs refer to the ``clk`` and ``hclk`` pins and include
+the block's clock insertion delay. The clock-to-output arcs carry no on-chip
+variation, so the chip's 5% derate applies to them as it does inside the
+block. The setup and hold values already include the block's variation and
+are taken as written. The models cover the functional mode, so scan shift is
+timed at the top with the netlist and ``thebe_fbc_shift.sdc``.
+
+The model leaves out the block's exceptions that name inner pins. Its arcs
+between a port timed on one clock and registers on the other are therefore
+crossings, and the top must not time paths between ``clk`` and ``hclk`` through
+the block. ``rst_n`` has setup and hold arcs against ``clk`` at the clears of
+the core reset synchronizer. The setup arc stands for the block's 8.0 ns
+bound on the release. The block itself cuts the hold check of this
+asynchronous input, so the chip need not meet the hold arc. ``scan_mode`` has
+no arc, because the functional mode holds it at 0.
+
+2.4 Read-back Check
+-------------------
+
+``make handoff-check`` reads the hand-off folder back in a fresh session at
+each corner, with nothing but the technology and cell LEF and Liberty of the
+platform beside it. It builds a top of one instance from the netlist's ports, the
+abstract and the model, and checks that every pin of the abstract is in the
+model with the same direction and bus width, that the netlist has the same
+ports, that every input with a budget has setup and hold arcs and every
+output a clock-to-output arc, and that the pins, obstructions and supply
+straps of section 3 are in place. It then compares the slack at every port
+of the model with the slack of the same port in flat timing of the netlist,
+its SPEF and the hand-off SDC. The block is laid out and signed off with the
+platform's copy of the kit's views (revision 0.1.3 of the cell Liberty),
+and the check times the flat netlist with the same views. The kit's own
+revision 0.1.4 reads up to 0.16 ns apart on this design, so the chip must
+time the block with revision 0.1.3. The flat slack of an output is taken without the clock reconvergence
+credit that its reference pin shares with the launching register, since the
+chip's capture has no such credit. The model must be within 0.01 ns of flat
+timing at every port, for setup and for hold. This 10 ps is part of the
+block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
+without a warning, and every net of the netlist must have parasitics.
+
+The results on the final layout of commit 9700806 are given in the table
+below. The 23 AHB inputs that the block does not read have a budget and no
+arc.
+
+=====================================  ==================  ==================
+Item                                   Slow                Fast
+=====================================  ==================  ==================
+Signal pins, abstract and model        310 in 27 groups    310 in 27 groups
+Supply pins                            VDD, VSS            VDD, VSS
+Setup / hold arcs                      94 / 94             94 / 94
+Clock-to-output arcs, early and late   384                 384
+Inputs with setup and hold arcs        91                  91
+Outputs with clock-to-output arcs      192                 192
+Port slacks compared                   566                 566
+Largest model-to-flat difference       -0.005 ns           -0.003 ns
+=====================================  ==================  ==================
+
+A fault test plants one fault at a time into a copy of the hand-off folder,
+and the check must fail on each with the check given in the table below.
+
+=============================================  ============
+Fault                                          Failed check
+=============================================  ============
+Pin ``fm_ready`` left out of the abstract      pins
+Pin ``pix_valid`` moved to the south edge      sides
+TopMetal1 obstruction removed                  obstructions
+Pin ``pix_sof`` left out of the slow model     pins
+``pix_ready`` an input in the slow model       pins
+Setup arc of ``pix_valid`` deleted             arcs
+Clock-to-output arcs of ``fm_valid`` deleted   arcs
+Slow model given as the fast one               timing
+Garbled line in the slow model                 input
+Slow model missing                             input
+Unknown port in the functional SDC             input
+=============================================  ============
+
+2.5 Parasitics
+--------------
+
+The layout's extraction with the platform's rules is nominal only. The SPEF of
+each corner is that extraction with every capacitance scaled by 1.12 for
+maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
+how the sign-off run forms its corners. The total wire capacitance is compared
+with the sign-off run's own extraction of commit 9700806 in the table below.
+The flow's extraction reads 2.0% higher at every corner.
+
+=========================  =============  ===================  ==========
+Corner                     Hand-off SPEF  Sign-off extraction  Difference
+=========================  =============  ===================  ==========
+Slow, maximum RC (x 1.12)  521.0 pF       510.5 pF             +2.1%
+Nominal                    465.1 pF       455.8 pF             +2.0%
+Fast, minimum RC (x 0.88)  409.3 pF       401.1 pF             +2.0%
+=========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
 ===========================
+
+3.1 Outline and Layers
+----------------------
 
 The outline was fixed at RTL freeze from the synthesized cell area, as the
 Thebe-FBC Specification, section 9.2 (Outline), derives. The bounding box is
@@ -67,37 +189,62 @@ L the block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 power grid. TopMetal2 belongs to the chip, which may route over the whole
 block on it.
 
-The pins are placed on the edges below.
+The abstract obstructs the whole L on Metal1 to TopMetal1. It leaves one
+routing pitch free around each signal pin on the pin's layer and one spacing
+around each supply strap on TopMetal1, so that the chip can reach them. An
+OVERLAP shape gives the placer the L itself, so the neighbouring block can
+abut in the north-east quarter.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+3.2 Signal Pins
+---------------
 
-   * - Interface
-     - Edge
-   * - Pixel input (``pix_*``)
-     - West edge of the west leg
-   * - Frame-memory write (``fm_*``)
-     - East edge of the south leg
-   * - AHB-Lite slave (``ahb_*``)
-     - South edge
-   * - Clocks and resets (``clk``, ``hclk``, ``rst_n``, ``hresetn``)
-     - South edge
-   * - Test (``scan_*``)
-     - South edge
+The pins are placed on the edges below. Pins on the west and east edges are
+on Metal3 and pins on the south edge on Metal2.
+
+=========================================================  ==========================
+Interface                                                  Edge
+=========================================================  ==========================
+Pixel input (``pix_*``)                                    West edge of the west leg
+Frame-memory write (``fm_*``)                              East edge of the south leg
+AHB-Lite slave (``ahb_*``), ``hclk``, ``hresetn``          South edge, east half
+``clk``, ``rst_n`` and test (``scan_*``)                   South edge, west half
+=========================================================  ==========================
+
+The position of each pin is given in the generated table below, at the centre
+of its shape, from the hand-off abstract.
+
+.. include:: integration_pins.rst
 
 4. Clocks
 =========
 
 Both clock trees start at their pins on the south edge. The frequencies and
-uncertainties of ``clk`` and ``hclk`` in each mode are given in the Thebe-FBC
-Specification, section 2.1 (Clocks and Modes). The clocks are asynchronous to
-each other, and the block bounds its own crossings, so the top must not time
-paths between ``clk`` and ``hclk`` through the block.
+uncertainties of each mode are given in the table below, from the Thebe-FBC
+Specification, section 2.1 (Clocks and Modes). Setup is met at the slow corner
+and hold at the slow and fast corners, with 5% on-chip variation.
 
-The Liberty arcs include the block's own clock insertion delay. The top
-balances the block's ``clk`` pin against the clocks of the timing controller
-and the frame-memory controller by those arcs.
+=====  ========  =========  ================  ===============
+Clock  func      shift      Setup unc.        Hold unc.
+=====  ========  =========  ================  ===============
+clk    120 MHz   25 MHz     250 ps            50 ps
+hclk   50 MHz    25 MHz     600 ps            600 ps
+=====  ========  =========  ================  ===============
+
+The clocks are asynchronous to each other, and the block bounds its own
+crossings. The top balances the block's ``clk`` pin against the clocks of the
+timing controller and the frame-memory controller by the clock insertion
+delay in the model. The mean insertion delay from each pin to the registers is
+given in the table below.
+
+=====  ===========  ============  ===========
+Clock  Slow         Typical       Fast
+=====  ===========  ============  ===========
+clk    1.84 ns      1.19 ns       0.82 ns
+hclk   0.50 ns      0.32 ns       0.21 ns
+=====  ===========  ============  ===========
+
+The registers on port paths lie within 0.16 ns of the mean at every corner,
+and the skew over all registers is 0.30 ns (sign-off run of commit 9700806).
 
 5. Resets
 =========
@@ -141,27 +288,84 @@ reset, leaves the rows of an older frame below the last row pair written.
 7. Power
 ========
 
+7.1 Supply Pins and Feed Points
+-------------------------------
+
 The block has the supply pins ``VDD`` and ``VSS`` as vertical straps on
-TopMetal1. The chip feeds them from its TopMetal2 straps, which cross the
-block from west to east, and places the TopMetal2 to TopMetal1 vias at every
+TopMetal1, in pairs 100 um apart. Straps in the west leg run the full height
+of the box, and straps in the east half of the south leg end below the
+north-east quarter. The straps of the abstract are given in the generated
+table below.
+
+.. include:: integration_supply.rst
+
+The chip feeds the straps from its TopMetal2 straps, which cross the block
+from west to east, and places the TopMetal2 to TopMetal1 vias at every
 crossing of a strap with a pin of the same net. The block assumes one
-TopMetal2 strap of each net every 100 um over the whole L. The chip's
-TopMetal2 straps must keep the kit's spacing rule TM2.bR (5 um between lines
-wider than 5 um that run side by side for over 50 um).
+TopMetal2 strap of each net every 100 um over the whole L, which gave 280
+feed points on each net in the sign-off run. The chip's TopMetal2 straps must keep the kit's
+spacing rule TM2.bR (5 um between lines wider than 5 um that run side by side
+for over 50 um).
+
+7.2 Static IR Drop
+------------------
 
 The static IR-drop limit of 3% per rail covers the chip's drop and the
 block's together, since they add. The block takes 1.5% (18 mV at 1.20 V),
 measured from the TopMetal1 crossings to the cell pins, and leaves 1.5% to the
 chip up to the crossings. The block's figure rests on the 100 um strap pitch
-and rises if the chip spaces its straps further apart.
+and rises if the chip spaces its straps further apart. The drop measured with
+ideal supplies at the 280 feed points of each net is given in the table below.
 
-8. Scan
+=====  ===========  ========  =================================
+Net    Drop         Share     Worst cell
+=====  ===========  ========  =================================
+VDD    0.76 mV      0.063%    Clock buffer in the pixel column
+VSS    1.79 mV      0.149%    Packed-line capture registers
+=====  ===========  ========  =================================
+
+7.3 Power at the Workload
+-------------------------
+
+The power on the workload test (a 1080 x 16 frame, 88.3 us) in the functional
+mode at the typical corner (1.20 V, 25 C) is given in the table below. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+====================  ==========
+Part                  Power
+====================  ==========
+Clock network         12.73 mW
+Sequential cells      16.23 mW
+Combinational cells   5.46 mW
+SRAMs                 14.85 mW
+Total                 49.27 mW
+====================  ==========
+
+Of the total, 38.00 mW is internal, 11.25 mW switching and 0.013 mW leakage.
+The workload takes 4.35 uJ.
+
+8. Memories
+===========
+
+The block contains six 512 x 64 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist,
+784.48 x 191.34 um). The four row SRAMs stand as two pairs against the east
+side of the west leg. The upper pair faces across its channel, and of the
+lower pair only the upper SRAM faces the channel while the lowest one turns
+its pins south. The two packed-line SRAMs stand as one facing pair in the
+north part of the south leg's east half. Their placement is given in the
+generated table below, with the lower-left and upper-right corners of each.
+
+.. include:: integration_srams.rst
+
+9. Scan
 =======
 
 The netlist contains nine scan chains on ``scan_in[8:0]`` and
-``scan_out[8:0]``. Chains 0 to 7 are clocked by ``clk`` and hold 926 to 932
-flops each. Chain 8 is clocked by ``hclk`` and holds 131. The routed netlist
-gives the exact order.
+``scan_out[8:0]``. The routed netlist gives the exact order, and the chains
+are given in the generated table below.
+
+.. include:: integration_chains.rst
 
 In test, ``scan_mode`` is held at 1, which bypasses the core reset
 synchronizers so that the tester drives the core reset from ``rst_n``
@@ -169,8 +373,8 @@ directly. ``scan_en`` = 1 selects shift and also enables every clock gate,
 and both clocks shift at 25 MHz. In function mode the chip must hold
 ``scan_mode`` and ``scan_en`` at 0.
 
-9. Boundary Constraints
-=======================
+10. Boundary Constraints
+========================
 
 The block is constrained with the port budgets below, and the top must meet
 them at the block's pins. The external delay is the share of the clock period
@@ -178,47 +382,42 @@ taken outside the block, on the input side from the clock edge to arrival at
 the pin and on the output side from the pin to the capturing register. The
 driver and load are those the block assumed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 10 16 22 14 14
-
-   * - Ports
-     - Clock
-     - Mode
-     - External delay in and out
-     - Driver
-     - Load
-   * - ``pix_*``
-     - ``clk``
-     - ``func``
-     - 3.3 ns
-     - sg13g2_buf_4
-     - 10 fF
-   * - ``fm_*``
-     - ``clk``
-     - ``func``
-     - 4.2 ns
-     - sg13g2_buf_4
-     - 40 fF
-   * - ``ahb_*``
-     - ``hclk``
-     - ``func``
-     - 9.0 ns
-     - sg13g2_buf_2
-     - 20 fF
-   * - ``hresetn``, ``scan_*``
-     - ``hclk``, ``clk``
-     - ``func``
-     - 2.0 ns
-     - sg13g2_buf_2
-     - 20 fF
-   * - every port
-     - both
-     - ``shift``
-     - 10.0 ns
-     - sg13g2_buf_2
-     - 20 fF
+=================================================  =====  =====  ==============  ============  =====
+Ports                                              Clock  Mode   External delay  Driver        Load
+=================================================  =====  =====  ==============  ============  =====
+``pix_*``                                          clk    func   3.3 ns          sg13g2_buf_4  10 fF
+``fm_*``                                           clk    func   4.2 ns          sg13g2_buf_4  40 fF
+``ahb_*``                                          hclk   func   9.0 ns          sg13g2_buf_2  20 fF
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``   clk    func   2.0 ns          sg13g2_buf_2  20 fF
+``hresetn``, ``scan_in[8]``, ``scan_out[8]``       hclk   func   2.0 ns          sg13g2_buf_2  20 fF
+every port                                         both   shift  10.0 ns         sg13g2_buf_2  20 fF
+=================================================  =====  =====  ==============  ============  =====
 
 ``rst_n`` is asynchronous and ``scan_mode`` is static in function mode, so
 neither has a budget at the boundary. The top sets ``scan_mode`` and
 ``scan_en`` by case analysis in the shift mode.
+
+11. Register File
+=================
+
+The register file holds 18 entries of 88 flops, each entry behind its own
+clock gate (``u_regfile.gen_entry[i].u_clock_gate``). The routed design of
+commit 9700806 has 1,584 of 1,584 register-file flops clocked from their
+entry's gate, traced through the clock tree by ``make regfile-report``.
+
+The worst slack of each port is given in the table below, in ns, from the
+same report. It times the routed netlist in the functional mode with the
+flow's extraction at both corners. A write port is timed from the
+transform's write registers, and a read port from its address register and
+from every entry to the registers that its address reaches.
+
+=======  ==========  ==========  =========  =========
+Port     Setup slow  Setup fast  Hold slow  Hold fast
+=======  ==========  ==========  =========  =========
+Write 0  5.309       6.951       0.401      0.140
+Write 1  5.350       6.990       0.345      0.112
+Read 0   2.000       5.617       0.459      0.160
+Read 1   2.101       5.654       0.564      0.202
+Read 2   1.567       5.443       0.566      0.200
+Read 3   2.118       5.677       0.553      0.192
+=======  ==========  ==========  =========  =========

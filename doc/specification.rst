@@ -776,8 +776,8 @@ vertically on Metal4 and are crossed by Metal5 straps.
 ==========================  ======================================================================
 Region                      Contents
 ==========================  ======================================================================
-West leg                    Four row SRAMs as two facing pairs against its east side, pixel pins
-                            and input logic in a column of about 210 um along the west edge
+West leg                    Four row SRAMs as two pairs against its east side, pixel pins and
+                            input logic in a column of about 210 um along the west edge
 South leg, west half        Transform along its north edge, register file at the centre,
                             evaluators around it, level search beside it
 South leg, east half        Packer on its west side, the two packed-line SRAMs as a facing pair
@@ -792,14 +792,26 @@ route on Metal2 to Metal5 instead of sharing Metal5 with the SRAM read paths.
 9.4 Channels
 ------------
 
-Each SRAM pair faces its pin edges across a channel that holds the capture and
-write registers. A row-SRAM channel carries about 212 signals out of its west
-end (two 64-bit read buses, the 64-bit write bus, address and controls). On
-the two horizontal signal layers that cross it (Metal3 and Metal5, pitch 0.42
-um) this is 106 tracks each, or 44.5 um at full use. At about 65% track use,
-with Metal5 shared by the power straps, it becomes about 70 um. Each channel
-is therefore at least 80 um wide. In the fixed outline each row channel is
-98.5 um, the packed-line channel 90.72 um and the pixel column about 215 um.
+Each SRAM's pin edge faces a channel that holds its capture and write
+registers. The upper row pair and the packed-line pair face each other across
+their channel. In the lower row pair only the upper SRAM (``u_row_sram_2``)
+faces the channel, and the lowest SRAM (``u_row_sram_3``, R0) turns its pins
+south to the north edge of the south leg, where the transform that reads it
+stands. A row-SRAM channel with both SRAMs facing it carries about 212 signals
+out of its west end (two 64-bit read buses, the 64-bit write bus, address and
+controls). On the two horizontal signal layers that cross it (Metal3 and
+Metal5, pitch 0.42 um) this is 106 tracks each, or 44.5 um at full use. At
+about 65% track use, with Metal5 shared by the power straps, it becomes about
+70 um. Each channel is therefore at least 80 um wide. In the fixed outline
+each row channel is 98.5 um, the packed-line channel 90.72 um and the pixel
+column about 215 um.
+
+With both lower SRAMs facing their channel, global routing found 23 to 79
+gcell edges over the derated track capacity at the channel's west mouth,
+where its wires turn south through the pixel column, against about 26 wires
+on each 7.2 um edge for 21 to 23 derated tracks. With ``u_row_sram_3`` facing
+south, half of those wires leave the channel downward instead (runs, record
+06).
 
 9.5 Timing Budget
 -----------------
@@ -822,12 +834,13 @@ About 0.85 ns is left in the middle of the range. Each DOUT bit is therefore cap
 a register placed within about 100 um of its pin, with no logic before it.
 
 The SRAM inputs need 1.06 ns of hold at the slow corner and 0.41 ns at the fast
-one. The SRAM clock pins are tapped about 0.8 ns ahead of the registers around
-them. This adds 0.8 ns to every DOUT path above and covers most of the input
-hold, which saves hold buffers on most of the 456 SRAM signal inputs (76 on
-each macro). The input
-setup paths lose the same 0.8 ns, which they can afford because they start at
-registers beside the macro.
+one. The SRAM clock pins are tapped about 1.0 ns ahead of the mean register
+clock arrival. This adds up to 1.0 ns to every DOUT path above and covers the
+input hold, which saves hold buffers on the 456 SRAM signal inputs (76 on
+each macro). The input setup paths lose the same time, which they can afford
+because they start at registers beside the macro. A tap can land 0.4 ns off its aim. At an aim of
+0.8 ns the two lower row SRAMs landed 0.75 and 0.58 ns ahead at the slow
+corner and took 83 hold buffers on 49 of their inputs (runs, record 06).
 
 The register-file read (entry flop, 18-to-1 select, bus, evaluator input
 register) must complete in one cycle and is estimated at 3.3 to 3.5 ns with
@@ -836,6 +849,31 @@ their inputs before any logic (``in_*``). Placed timing at the slow corner,
 with scan flops, clock gates, variation and uncertainty, must be within 5% of
 the period (worst slack no worse than -0.42 ns) before routing begins.
 
+9.6 Hold Margin
+---------------
+
+Every hold and removal check must have at least 20 ps of slack at sign-off,
+at the slow and the fast corner and in both modes, on top of the clocks' hold
+uncertainty. The margin is made of two parts, as the table below gives.
+
+====================================================  ========
+Part                                                  Margin
+====================================================  ========
+Tolerance of the timing model against the block's     10 ps
+own timing at its ports (Thebe-FBC Integration
+Notes, section 2.4)
+Clock driver and slew at the ``clk`` and ``hclk``     10 ps
+pins in the chip, for which the block's
+``set_driving_cell`` stands in
+Hold margin at sign-off                               20 ps
+====================================================  ========
+
+The layout repairs hold in both modes at both corners in one session. It
+aims at 50 ps after the clock tree and at 100 ps on the global routes,
+because detailed routing and the sign-off extraction (minimum RC at the fast
+corner) take up to about 30 ps from the worst hold endpoints (runs, records
+05 and 06).
+
 10. Power Grid and Pins
 =======================
 
@@ -843,6 +881,13 @@ Signals use Metal1 to Metal5. The grid uses Metal5 (horizontal) and TopMetal1
 (vertical), with macro grids over the SRAMs and the block's supply pins on
 TopMetal1. No shape is drawn on TopMetal2, which belongs to the chip. The pins
 are placed on the edges given in section 3.
+
+The TopMetal1 straps stand in pairs every 100 um, VSS first and VDD 8 um
+east of it, each 4 um wide, the first VSS strap 70 um from the block's west
+edge. A pair drops a via stack to every Metal1 rail beneath it, which takes
+about a fifth of the horizontal tracks from Metal2 to Metal5 along the pair.
+The offset keeps every pair at least 30 um away from the west mouths of the
+row channels, through which every wire of a channel turns.
 
 The static IR drop of 3% per rail is shared with the chip, because the two
 drops add. The block takes 1.5% (18 mV at 1.20 V), measured from the

@@ -36,6 +36,11 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 04     dcf67f0      sign-off, repeat     +0.745     0          +0.045     430         0      827,796 placed
 05     98d96fa      sign-off, GDS        +0.081     0          +0.002     79          0      847,054 placed
 05     d3e52e1      sign-off, repeat     +0.081     0          +0.002     79          0      847,054 placed
+06 B   be819d6 +    global route         +0.663     0          +0.100     77          --     --
+06 D   be819d6 +    sign-off timing      +1.260     0          +0.081     23          0      --
+06 E   be819d6 +    sign-off timing      +1.261     0          +0.025     3           0      839,419 placed
+06 E   be819d6 +    hold ECO, sign-off   +1.261     0          +0.084     3           0      840,922 placed
+06     9700806      sign-off, GDS        +1.304     0          +0.069     7           0      840,791 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -48,6 +53,11 @@ The records:
   outline.
 - ``05_review_fix.rst``: the pixel-input fix after the second review, and its
   sign-off run.
+- ``06_closure.rst``: closure with the outline locked (hold in both modes,
+  margins by path group, exceptions, the routing gate, the area by stage)
+  and its sign-off run. Its variants B to E ran from working copies of
+  commit be819d6 with the changes that the record names (marked +), and the
+  global-route figures of B are the flow's own.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, written by run 05.
+compares, written by run 06.

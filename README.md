@@ -16,63 +16,65 @@ north-east quarter.
 
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
-The picture is the final layout of commit d3e52e1, drawn by `make picture`.
+The picture is the final layout of commit 9700806, drawn by `make picture`.
 
 ## Status
 
 The design is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 98d96fa, with the locked limits beside it, rebuilt every
-stage to GDS and the sign-off command ended with `SIGNOFF PASS` in both modes
-(functional and scan shift) at the slow, typical and fast corners, with DRC
-and LVS clean; the project's own scripts passed after it. That run wrote
-`runs/signoff.csv`, and `make signoff` on a clean checkout of commit d3e52e1
-repeated it with all 30 checks passing, the record check among them, so every
-recorded figure came out the same. Its reports are in `runs/05_review_fix.rst`, the first
-sign-off run on this outline and its exact repeat in
-`runs/04_first_signoff.rst`, and `runs/README.rst` holds the table of runs.
+checkout of commit 9700806, with the locked limits beside it, rebuilt every
+stage to GDS and the sign-off command ended with `SIGNOFF PASS` (29 checks)
+in both modes (functional and scan shift) at the slow, typical and fast
+corners, with DRC and LVS clean and the outline held to the locked
+`die_area_um2` of 3,906,000. The project's own scripts passed after it, and
+`make handoff-check` read the hand-off views back at both corners. That run
+wrote `runs/signoff.csv`. Its reports are in `runs/06_closure.rst`, and
+`runs/README.rst` holds the table of runs.
 
 The RTL was frozen at commit f7f5b46, and the outline is fixed from its
-synthesis area at 2000 x 1953 um (`die_area_um2` 3,906,000), an L of
-2,929,500 um2. One RTL change followed, from a review of the as-built design
-(commit b980f3e, pixel input), and the outline stayed as fixed.
+synthesis area at 2000 x 1953 um, an L of 2,929,500 um2. One RTL change
+followed, from a review of the as-built design (commit b980f3e, pixel input),
+and the outline stayed as fixed.
 
 Open items, none of which is a sign-off miss:
 
-- The smallest margins are on inputs: setup +0.081 ns from `scan_en` to
-  the AHB read-data registers under the 8.0 ns crossing bound, and hold
-  (removal) +0.002 ns from `rst_n` at the core reset synchronizer in scan
-  shift at the fast corner, where the layout repairs hold for the functional
-  mode only.
-- The final layout uses 59.7% of the L, close to the top of the floorplan
+- Functional hold at the fast corner is +0.069 ns, 24 ps below the previous
+  sign-off run's, on a scan input port. It is above the 20 ps hold margin of
+  the specification (section 9.6).
+- The derated global route still has 7 gcell edges over, where the pixel
+  column meets the south leg under a TopMetal1 strap pair. The stage's gate,
+  a route on the full track capacity, has none (`runs/06_closure.rst`,
+  section 7).
+- The mutant draw with seed 2 catches 25 of 30 over all modules, under the
+  bar of 26; each of its five survivors has a written argument and no port
+  within the specification shows it (`runs/03_mutants.rst`). The default
+  draw catches 29 of 30 and seed 3 26 of 30.
+- The final layout uses 59.4% of the L, close to the top of the floorplan
   check's window (60%).
-- Global routing counts 79 gcell edges over the derated capacity at the west
-  mouth of the lower row channel; the detailed router closes it with no
-  marker (`runs/02_floorplan_routing.rst`).
-- Mutant draws with seeds 2 and 3 caught 25 and 24 of 30 before later tests
-  were added, under the bar; the default draw catches 29 of 30
-  (`runs/03_mutants.rst`).
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in the sign-off run of commit 98d96fa (run 05), unless another source
-is named.
+measured in the sign-off run of commit 9700806 (run 06), unless another
+source is named. The core clock's row is the worst register-to-register
+setup slack of `clk` from `make path-groups`, with the sign-off command's
+own figure beside it.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | setup slack +0.081 ns | met |
-| Hold | 50 ps uncertainty, met at fast | +0.093 ns (func), +0.002 ns (shift) | met |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | in the slack check, crossings bounded at 8.0 ns | met |
+| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | +1.382 ns between `clk` registers, +1.295 ns from SRAM outputs; sign-off setup slack +1.304 ns | met |
+| Hold | 50 ps uncertainty plus a 20 ps margin, both modes, slow and fast | +0.069 ns (func and shift, fast), removal +0.111 ns | met |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +13.07 ns between `hclk` registers; crossings bounded at 8.0 ns, worst +1.466 ns | met |
 | Modes | functional, scan shift at 25 MHz | both timed at three corners, 42 of 42 slack items | met |
-| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns | SDC check 23 of 23, port skew 0.262 ns | met |
-| Outline | L, north-east quarter free, 52% at freeze | 2000 x 1953 um, 51.98% at freeze, 52.5% after the review fix, 59.7% final | met |
+| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23, port skew 0.158 ns, worst port setup +2.469 ns (frame memory out) | met |
+| Exceptions | each narrowed to the paths its reason names | 17 exceptions over 422 endpoints (46,858 before) | met |
+| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 | 2000 x 1953 um, 59.4% of the L final | met |
 | Pins | pixels west, frame memory east of south leg, AHB south | floorplan check on the final DEF | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no signal wire above Metal5, no TopMetal2 shape | met |
-| Static IR drop | 3% per rail, 1.5% for the block | 0.092% (1.11 mV) at 48.7 mW | met |
+| Static IR drop | 3% per rail, 1.5% for the block | 0.149% (1.79 mV) at 49.3 mW | met |
 | Size | about 31,000 cells, ceiling 62,000 | 33,250 synthesized, four evaluators | met |
 | Throughput | one block per 8 cycles | `block_cycles` 8.000 | met |
-| Scan and gating | full scan, clock gating | 9 chains (7,550 flops) shift; 951 gates: 18 register-file entry gates and 933 synthesized for 5,415 bits | met |
-| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst read port +2.027 ns slow setup | reported |
+| Scan and gating | full scan, clock gating | 9 chains (7,550 flops) shift; 951 gates: 18 register-file entry gates and 933 synthesized | met |
+| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst port +1.567 ns setup (read 2, slow), +0.112 ns hold (write 1, fast) | reported |
 | DRC, LVS | no violation, no waiver | 0 markers, LVS 10 of 10 | met |
 | Verification | bench, coverage, mutants, gate simulation | 12 runs pass, 100% lines, 99.8% branches, 29 of 30 mutants | met |
 
@@ -100,11 +102,14 @@ and the check of the IR-drop feed list.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 sign-off command and the project's own scripts (floorplan check on the final
-layout, scan shift through every chain, four-state reset simulation and the
-register-file report). `make handoff` collects the hand-off views in
-`build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners, the
-final netlist, its SPEF and the SDC of both modes. `make picture` redraws the
-layout picture above from the final DEF.
+layout, scan shift through every chain, four-state reset simulation, the
+register-file report, the area after each stage, the worst slack by path
+group and the endpoints of each exception). `make handoff` collects the
+hand-off views in `build/handoff`: GDS, LEF abstract, Liberty and SPEF at the
+slow and fast corners, the final netlist and a resolved SDC of each mode.
+`make handoff-check` reads them back as the chip would and plants faults that
+the read-back must catch. `make picture` redraws the layout picture above
+from the final DEF.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, OpenROAD,
