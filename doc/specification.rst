@@ -869,10 +869,11 @@ Hold margin at sign-off                               20 ps
 ====================================================  ========
 
 The layout repairs hold in both modes at both corners in one session. It
-aims at 50 ps after the clock tree and at 100 ps on the global routes,
-because detailed routing and the sign-off extraction (minimum RC at the fast
-corner) take up to about 30 ps from the worst hold endpoints (runs, records
-05 and 06).
+aims at 50 ps after the clock tree and at 100 ps on the global routes.
+Detailed routing takes part of that back, so a hold ECO on the routed layout
+repairs every endpoint under 120 ps on the layout's own extraction: the 100
+ps aim and 20 ps for the sign-off extraction at minimum RC, which read up to
+31 ps less than the layout's on one variant (runs, record 06).
 
 10. Power Grid and Pins
 =======================

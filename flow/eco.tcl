@@ -11,10 +11,11 @@ read_stage_modes
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# Sign-off needs 20 ps of hold (Specification, section 9.6). It reads the
-# fast corner at minimum RC, which took up to 31 ps from a hold endpoint of
-# this stage's nominal extraction.
-set HOLD_TARGET      0.06
+# The repair on global routes aims at 100 ps of hold, and detailed routing
+# takes part of it back. This stage restores the aim on the extraction, with
+# 20 ps more, because sign-off reads the fast corner at minimum RC, which
+# took up to 31 ps from a hold endpoint of this extraction.
+set HOLD_TARGET      0.12
 set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 
