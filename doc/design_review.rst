@@ -323,20 +323,21 @@ results are those of section 3.
      - Low
      - Area counted after each stage, hold cells on SRAM inputs apart. The
        flow now times with sign-off's views and the SRAM taps aim 1.0 ns
-       ahead, which took hold cells from 957 to 666 and none on SRAM inputs.
+       ahead, which took the hold cells after routing from 957 to 666 and
+       none on SRAM inputs. The hold ECO of PD-2 then adds 1,551.
      - ``make area-by-stage`` (record 06, section 8)
-     - pass, 59.4% of the L
+     - pass, 59.8% of the L
    * - PD-8
      - The items above needed a sign-off run of the layout they produce.
      - High
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout.
-     - Sign-off run of commit 9700806 (record 06, section 9)
+     - Sign-off run of commit 5799e0d (record 06, section 9)
      - pass
 
 3. Results
 ==========
 
-The results below come from the sign-off run of commit 9700806, which rebuilt
+The results below come from the sign-off run of commit 5799e0d, which rebuilt
 every stage from a clean checkout on the fixed outline of 2,000 x 1,953 um
 (runs, record 06). The bench ran inside that sign-off run on the RTL and on
 both netlists; the RTL assertions were active in the RTL runs.
@@ -347,7 +348,7 @@ Run or check                           Result
 Bench, 12 runs on the RTL              12 pass
 Bench on the synthesized and final     24 of 24 items pass (each run on both netlists,
 netlists                               from three random starts and from all ones)
-Floorplan check, final layout          All checks pass. 59.4% of the L used, every SRAM pin
+Floorplan check, final layout          All checks pass. 59.8% of the L used, every SRAM pin
                                        edge facing at least 90.72 um of rows, 9 chains
                                        holding all 7,550 scan flops
 Floorplan fault test                   All 9 planted faults caught, among them a cell in the
@@ -356,7 +357,7 @@ Detailed routing                       No marker
 Global route                           No edge over the full track capacity, 7 gcell edges
                                        over the derated capacity where the pixel column
                                        meets the south leg
-Slack, both modes, three corners       42 of 42 items pass, setup +1.304 ns, hold +0.069 ns
+Slack, both modes, three corners       42 of 42 items pass, setup +1.304 ns, hold +0.113 ns
 =====================================  ==========================================================
 
 DR-9 passes on the final layout (runs, records 02 and 06).

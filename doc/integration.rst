@@ -17,7 +17,7 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-Measured figures in these notes are from the sign-off run of commit 9700806
+Measured figures in these notes are from the sign-off run of commit 5799e0d
 unless a section names another source. Tables marked as generated are
 written from the final layout and are checked against it by
 ``make handoff-check``.
@@ -118,7 +118,7 @@ timing at every port, for setup and for hold. This 10 ps is part of the
 block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results on the final layout of commit 9700806 are given in the table
+The results on the final layout of commit 5799e0d are given in the table
 below. The 23 AHB inputs that the block does not read have a budget and no
 arc.
 
@@ -161,15 +161,15 @@ The layout's extraction with the platform's rules is nominal only. The SPEF of
 each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
-with the sign-off run's own extraction of commit 9700806 in the table below.
-The flow's extraction reads 2.0% higher at every corner.
+with the sign-off run's own extraction of commit 5799e0d in the table below.
+The flow's extraction reads 2.1% higher at every corner.
 
 =========================  =============  ===================  ==========
 Corner                     Hand-off SPEF  Sign-off extraction  Difference
 =========================  =============  ===================  ==========
-Slow, maximum RC (x 1.12)  521.0 pF       510.5 pF             +2.1%
-Nominal                    465.1 pF       455.8 pF             +2.0%
-Fast, minimum RC (x 0.88)  409.3 pF       401.1 pF             +2.0%
+Slow, maximum RC (x 1.12)  524.8 pF       514.0 pF             +2.1%
+Nominal                    468.6 pF       459.0 pF             +2.1%
+Fast, minimum RC (x 0.88)  412.3 pF       403.9 pF             +2.1%
 =========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
@@ -244,7 +244,7 @@ hclk   0.50 ns      0.32 ns       0.21 ns
 =====  ===========  ============  ===========
 
 The registers on port paths lie within 0.16 ns of the mean at every corner,
-and the skew over all registers is 0.30 ns (sign-off run of commit 9700806).
+and the skew over all registers is 0.31 ns (sign-off run of commit 5799e0d).
 
 5. Resets
 =========
@@ -335,15 +335,15 @@ left out.
 ====================  ==========
 Part                  Power
 ====================  ==========
-Clock network         12.73 mW
+Clock network         12.74 mW
 Sequential cells      16.23 mW
-Combinational cells   5.46 mW
+Combinational cells   5.54 mW
 SRAMs                 14.85 mW
-Total                 49.27 mW
+Total                 49.35 mW
 ====================  ==========
 
-Of the total, 38.00 mW is internal, 11.25 mW switching and 0.013 mW leakage.
-The workload takes 4.35 uJ.
+Of the total, 38.06 mW is internal, 11.28 mW switching and 0.013 mW leakage.
+The workload takes 4.36 uJ.
 
 8. Memories
 ===========
@@ -402,7 +402,7 @@ neither has a budget at the boundary. The top sets ``scan_mode`` and
 
 The register file holds 18 entries of 88 flops, each entry behind its own
 clock gate (``u_regfile.gen_entry[i].u_clock_gate``). The routed design of
-commit 9700806 has 1,584 of 1,584 register-file flops clocked from their
+commit 5799e0d has 1,584 of 1,584 register-file flops clocked from their
 entry's gate, traced through the clock tree by ``make regfile-report``.
 
 The worst slack of each port is given in the table below, in ns, from the
@@ -414,10 +414,10 @@ from every entry to the registers that its address reaches.
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  5.309       6.951       0.401      0.140
-Write 1  5.350       6.990       0.345      0.112
-Read 0   2.000       5.617       0.459      0.160
-Read 1   2.101       5.654       0.564      0.202
-Read 2   1.567       5.443       0.566      0.200
-Read 3   2.118       5.677       0.553      0.192
+Write 0  5.307       6.951       0.442      0.152
+Write 1  5.349       6.989       0.438      0.148
+Read 0   1.995       5.615       0.522      0.185
+Read 1   2.096       5.653       0.564      0.202
+Read 2   1.547       5.435       0.566      0.200
+Read 3   2.112       5.674       0.552      0.191
 =======  ==========  ==========  =========  =========

@@ -63,46 +63,56 @@ at the block's ports (10 ps) and an allowance for the chip's clock drivers
 extraction of sign-off take time from the worst endpoints: 50 ps after the
 tree and 100 ps on the global routes. A new stage, ``8_eco``, times the
 routed layout on its extraction in all four scenes and, if any hold is under
-60 ps, repairs it there and routes the touched nets again. The 60 ps follow
-from the largest loss seen between that extraction and sign-off, 31 ps
-(variant E below).
+120 ps, repairs it there and routes the touched nets again. The 120 ps are
+the global-route aim and 20 ps for the sign-off extraction at minimum RC,
+which read up to 31 ps less than the layout's own on variant E below.
 
 3.3 Results
 -----------
 
 The table below compares the sign-off slack of run 05 (commit d3e52e1) with
-run 06 (commit 9700806), in ns.
+the first sign-off of this work (commit 9700806, ECO aim 60 ps) and the final
+one (commit 5799e0d, ECO aim 120 ps), in ns.
 
-==============================  ==================  ==================
-Check                           Run 05              Run 06
-==============================  ==================  ==================
-Setup, func, slow               +0.081              +1.304
-Hold, func, slow                +0.349              +0.259
-Hold, func, fast                +0.093              +0.069
-Removal, func, fast             +0.117              +0.111
-Hold, shift, slow               +0.349              +0.259
-Removal, shift, slow            +0.084              +0.534
-Hold, shift, fast               +0.093              +0.069
-Removal, shift, fast            +0.002              +0.111
-==============================  ==================  ==================
+==============================  ==========  ==========  ==========
+Check                           d3e52e1     9700806     5799e0d
+==============================  ==========  ==========  ==========
+Setup, func, slow               +0.081      +1.304      +1.304
+Recovery, func, slow            +0.642      +1.467      +1.268
+Hold, func, slow                +0.349      +0.259      +0.402
+Hold, func, fast                +0.093      +0.069      +0.113
+Removal, func, fast             +0.117      +0.111      +0.165
+Hold, shift, slow               +0.349      +0.259      +0.402
+Removal, shift, slow            +0.084      +0.534      +0.535
+Hold, shift, fast               +0.093      +0.069      +0.113
+Removal, shift, fast            +0.002      +0.111      +0.165
+==============================  ==========  ==========  ==========
 
-Hold in both modes at both corners is now at least 69 ps, above the 20 ps
-margin. Functional setup gained 1.22 ns. Functional hold at the fast corner
-lost 24 ps against run 05, on another endpoint: the worst path now runs from
-the port ``scan_in[1]`` to a scan input (``SCD``) of evaluator 0, with the
-budget's 0.0 ns minimum input delay. Hold repair only adds delay to short
-paths, so repairing the shift mode beside the functional one cannot take
-hold slack from the functional mode. The loss comes with the new layout.
+At an ECO aim of 60 ps the stage found +0.086 ns on the routed layout of
+9700806 and left it, and sign-off read +0.069 ns of functional hold at the
+fast corner, 24 ps below run 05, on the port path from ``scan_in[1]`` to a
+scan input of evaluator 0. Hold repair only adds delay to short paths, so
+repairing the shift mode beside the functional one cannot take hold slack
+from the functional mode; the loss came with the new layout and the routes
+that detailed routing gave it. At 120 ps the stage added or resized 1,565
+cells and routed 2,938 nets again with no router violation, and hold in both
+modes at both corners became at least +0.113 ns, above run 05's +0.093 ns.
+Functional setup stayed at +1.304 ns (1.22 ns more than run 05). The
+sign-off command's setup figure is now +1.268 ns, the recovery of the fabric
+reset synchronizer from ``hresetn`` under its 8.0 ns bound. It lost 0.2 ns
+to the hold cells that the ECO put on ``hresetn``, whose removal rose from
++0.111 to +0.165 ns.
 
-In run 06 the ECO stage found +0.086 ns on its extraction and left the layout
-unchanged. It was exercised on variant E, whose routed layout read +0.056 ns:
-it added or resized 207 cells, routed 379 nets again with no router
-violation, and raised sign-off hold from +0.025 to +0.084 ns, with setup
+.. code-block:: text
+
+   hold ECO: worst hold 0.086 ns on the routed layout, target 0.120 ns
+   hold ECO: 1565 cells added or resized, 2938 nets routed again
+   hold ECO: worst hold 0.086 ns before, 0.118 ns after
+
+The stage was first exercised on variant E, whose routed layout read
++0.056 ns at an aim of 60 ps: it added or resized 207 cells, routed 379 nets
+again, and raised sign-off hold from +0.025 to +0.084 ns, with setup
 unchanged at +1.261 ns and the routing check clean.
-
-An ECO aim of 120 ps was tried on the run 06 layout (variant G) to win back
-the 24 ps of functional hold. It added or resized 1,565 cells (+11,360 um2, 59.8% of the L
-against the floorplan check's 60%), and was not kept.
 
 4. Scan Enable at 120 MHz
 =========================
@@ -128,43 +138,43 @@ row, and paths under a ``set_max_delay`` count in the bound groups only.
 ===========================  =====  =========  =========  ==========  ==========
 Group                        Check  func slow  func fast  shift slow  shift fast
 ===========================  =====  =========  =========  ==========  ==========
-clk register to register     setup  1.382      5.536      33.049      37.203
-\                            hold   0.258      0.073      0.258       0.073
-hclk register to register    setup  13.073     16.824     33.073      36.824
-\                            hold   1.044      0.093      1.044       0.093
-Pixel in                     setup  3.190      4.115      28.151      29.080
-\                            hold   0.519      0.138      0.523       0.140
-Pixel out                    setup  3.930      4.467      28.848      29.413
-\                            hold   0.455      0.118      0.494       0.134
-Frame memory in              setup  2.556      3.390      28.417      29.255
-\                            hold   0.500      0.123      0.505       0.125
-Frame memory out             setup  2.469      3.332      28.429      29.237
-\                            hold   0.404      0.154      0.332       0.125
-AHB in                       setup  5.386      8.445      24.386      27.445
-\                            hold   1.087      0.102      1.087       0.102
-AHB out                      setup  8.274      9.536      27.274      28.536
-\                            hold   1.061      0.090      1.061       0.090
-Test in                      setup  2.470      4.617      27.383      28.575
-\                            hold   0.348      0.069      0.348       0.069
-Test out                     setup  4.251      5.405      27.308      28.566
-\                            hold   0.532      0.118      0.532       0.118
-Clock and reset in           setup  13.334     15.747     23.228      27.105
-\                            hold   1.160      0.111      0.534       0.111
-clk to hclk bound            setup  2.869      4.633      6.903       7.598
-hclk to clk bound            setup  1.466      4.146      7.172       7.681
-rst_n bound                  setup  7.044      7.632      no path     no path
-hresetn bound                setup  1.466      4.146      no path     no path
-clk recovery, removal        setup  2.052      5.715      23.228      27.184
-\                            hold   0.946      0.362      0.534       0.175
-hclk recovery, removal       setup  13.334     15.747     23.928      27.105
-\                            hold   1.160      0.111      1.160       0.111
-clk clock gating             setup  2.294      4.617      33.961      37.620
-\                            hold   0.690      0.261      0.765       0.275
-hclk clock gating            setup  15.473     17.856     35.473      37.856
-\                            hold   1.499      0.263      1.499       0.263
-SRAM inputs                  setup  2.411      5.953      34.078      37.620
-\                            hold   0.593      0.200      0.593       0.200
-SRAM outputs                 setup  1.295      5.586      32.962      37.253
+clk register to register     setup  1.357      5.528      33.024      37.195
+\                            hold   0.402      0.125      0.402       0.125
+hclk register to register    setup  12.977     16.783     32.977      36.783
+\                            hold   1.102      0.113      1.102       0.113
+Pixel in                     setup  3.189      4.115      28.150      29.080
+\                            hold   0.590      0.182      0.594       0.184
+Pixel out                    setup  3.819      4.422      28.738      29.369
+\                            hold   0.552      0.158      0.590       0.174
+Frame memory in              setup  2.439      3.343      28.301      29.208
+\                            hold   0.616      0.168      0.621       0.170
+Frame memory out             setup  2.468      3.332      28.428      29.237
+\                            hold   0.558      0.199      0.486       0.170
+AHB in                       setup  5.318      8.423      24.318      27.423
+\                            hold   1.125      0.125      1.125       0.125
+AHB out                      setup  8.091      9.476      27.091      28.476
+\                            hold   1.107      0.102      1.107       0.102
+Test in                      setup  2.470      4.616      27.126      28.469
+\                            hold   0.487      0.143      0.546       0.143
+Test out                     setup  4.245      5.404      27.120      28.485
+\                            hold   0.533      0.149      0.533       0.149
+Clock and reset in           setup  13.135     15.677     23.225      27.035
+\                            hold   1.304      0.165      0.535       0.165
+clk to hclk bound            setup  2.870      4.633      6.902       7.597
+hclk to clk bound            setup  1.268      4.076      7.162       7.677
+rst_n bound                  setup  7.043      7.632      no path     no path
+hresetn bound                setup  1.268      4.076      no path     no path
+clk recovery, removal        setup  2.050      5.714      23.225      27.183
+\                            hold   0.946      0.362      0.535       0.175
+hclk recovery, removal       setup  13.135     15.677     23.731      27.035
+\                            hold   1.304      0.165      1.304       0.165
+clk clock gating             setup  2.291      4.616      33.958      37.619
+\                            hold   0.689      0.261      0.764       0.274
+hclk clock gating            setup  15.494     17.863     35.494      37.863
+\                            hold   1.483      0.258      1.483       0.258
+SRAM inputs                  setup  2.415      5.951      34.082      37.618
+\                            hold   0.592      0.200      0.592       0.200
+SRAM outputs                 setup  1.295      5.585      32.962      37.252
 \                            hold   4.917      1.673      4.917       1.673
 ===========================  =====  =========  =========  ==========  ==========
 
@@ -174,26 +184,28 @@ functional mode at the slow corner, where setup binds, are the following.
 
 .. code-block:: text
 
-   clk register to register   setup  1.382  u_code_core.u_packer.rd2_addr[1]/Q     u_code_core.u_packer.in_low[27]/D
-   SRAM outputs               setup  1.295  u_line_store.u_line_sram_0.u_macro/A_DOUT[48]  u_line_store.line_capture_q[48]/D
-   hclk to clk bound          setup  1.466  hresetn                                 u_fabric_reset_sync.stage2_q/RESET_B
+   clk register to register   setup  1.357  u_code_core.u_packer.rd2_addr[1]/Q     u_code_core.u_packer.in_low[27]/D
+   SRAM outputs               setup  1.295  u_line_store.u_line_sram_0.u_macro/A_DOUT[6]  u_line_store.line_capture_q[6]/D
+   hclk to clk bound          setup  1.268  hresetn                                 u_fabric_reset_sync.stage2_q/RESET_B
    test in                    setup  2.470  scan_en                                 clockgate$_160/SCE
-   clk to hclk bound          setup  2.869  scan_en                                 u_cdc.held_height_q[11]/SCE
+   clk to hclk bound          setup  2.870  scan_en                                 u_cdc.held_height_q[11]/SCE
 
 and at the fast corner, where hold binds:
 
 .. code-block:: text
 
-   test in                    hold   0.069  scan_in[1]                              u_code_core.gen_eval[0].u_eval.in_mask_lh[4]/SCD
-   clk register to register   hold   0.073  u_row_buffer.top_word0_q[0]/Q           u_code_core.u_transform.in_top[0]/D
-   AHB out                    hold   0.090  u_ahb_regs.hrdata_q[30]/Q               ahb_hrdata[30]
-   hclk register to register  hold   0.093  u_cdc.held_height_q[6]/Q                u_cdc.held_width_q[8]/SCD
-   hclk recovery, removal     hold   0.111  hresetn                                 u_cdc.frame_err_ack_q/RESET_B
+   AHB out                    hold   0.102  u_ahb_regs.hrdata_q[11]/Q               ahb_hrdata[11]
+   hclk register to register  hold   0.113  u_ahb_regs.hrdata_q[30]/Q               u_ahb_regs.hrdata_q[31]/SCD
+   clk register to register   hold   0.125  u_code_core.u_regfile.gen_entry[1].entry_q[14]/Q  u_code_core.u_regfile.gen_entry[5].entry_q[14]/SCD
+   test in                    hold   0.143  scan_in[1]                              u_code_core.gen_eval[0].u_eval.in_mask_lh[4]/SCD
+   hclk recovery, removal     hold   0.165  hresetn                                 u_cdc.frame_err_ack_q/RESET_B
 
-The core clock's own margin is +1.382 ns of setup between ``clk`` registers
+The core clock's own margin is +1.357 ns of setup between ``clk`` registers
 and +1.295 ns from the SRAM outputs, against the sign-off command's single
-figure of +1.304 ns (its SRAM-output path at the slow corner, timed without
-the reports' grouping). The README's target table takes the group figure and
+figure of +1.268 ns (the recovery of the fabric reset synchronizer under its
+8.0 ns bound; its setup item is +1.304 ns on an SRAM output path). The
+reports time the groups with the sign-off command's parasitics, in sessions
+of their own, and read up to 9 ps apart from its items. The README's target table takes the group figure and
 gives the command's beside it.
 
 6. Exceptions
@@ -239,7 +251,8 @@ shift: case analysis of ``scan_mode`` and ``scan_en``               not summed
 ==================================================================  =========
 
 The count of exceptions rose from 14 to 17 and the excepted endpoints fell
-from 46,858 to 422 (sign-off's own figures). Synthesis still bounds the
+from 46,858 to 422 (sign-off's own figures, the same in runs 9700806 and
+5799e0d). Synthesis still bounds the
 crossings by clock pairs, because its register names differ from the mapped
 flops', and its netlist is the same as before.
 
@@ -281,8 +294,8 @@ stacks take most of the vertical tracks there, and every one has free tracks.
 -----------
 
 The variants below were run from the same netlist, with the stage's report
-lines; variants A to F ran from working copies and run 06 from commit
-9700806.
+lines. Variants A to E ran from working copies, and the last two rows from
+commits.
 
 =====================================  ===========  ============  ============
 Variant                                Edges over   Short of      Detailed
@@ -292,7 +305,8 @@ Run 05 (strap pair in the mouth)       79           54            0 markers
 B: straps at 60 um                     77           0             not run
 D: B, narrower exceptions              23           0             0 markers
 E: D, ``u_row_sram_3`` facing south    3            0             0 markers
-Run 06 (E, SRAM taps aim 1.0 ns)       7            0             0 markers
+9700806 (E, SRAM taps aim 1.0 ns)      7            0             0 markers
+5799e0d (the same, ECO aim 120 ps)     7            0             0 markers
 =====================================  ===========  ============  ============
 
 .. code-block:: text
@@ -311,8 +325,9 @@ real tracks.
 ================
 
 ``make area-by-stage`` counts the cells of each stage database by the prefix
-that each repair gives its cells. The table below gives run 06's figures,
-with the standard-cell area in um2 and the SRAMs, fillers and taps aside.
+that each repair gives its cells. The table below gives the figures of
+commit 5799e0d, with the standard-cell area in um2 and the SRAMs, fillers and
+taps aside.
 
 ============  ======  =======  ========  ========  =======  ========  ======  =====
 Stage         Cells   Area     Logic     Setup     Design   Clock     Hold    Port
@@ -322,7 +337,7 @@ Scan swap     33,250  748,003  748,003   --        --       --        --      --
 Placement     40,196  796,271  735,719   49,324    11,228   --        --      --
 Clock tree    44,268  835,183  735,668   45,962    8,254    37,366    5,877   2,056
 Routing       44,830  840,791  735,670   45,841    10,663   37,366    8,965   2,264
-Hold ECO      44,830  840,791  735,670   45,841    10,663   37,366    8,965   2,264
+Hold ECO      46,381  852,151  735,670   45,841    10,663   37,366    20,310  2,279
 ============  ======  =======  ========  ========  =======  ========  ======  =====
 
 Each step, with its cause:
@@ -337,40 +352,43 @@ Each step, with its cause:
   driver behind each of the 951 clock gates, since ``sg13g2_slgcp_1`` drives
   weakly, and about 1,000 leaf buffers for 7,550 sinks at a fanout of 8.
   Port buffers take 2,056 um2.
-* Hold: 666 cells (8,965 um2) in the final layout, against 957 (11,895 um2)
-  in run 05. None drives an SRAM input. With the SRAM taps aimed 0.8 ns ahead
-  (variant E) the two lower row SRAMs landed 0.75 and 0.58 ns ahead at the
-  slow corner and took 83 hold cells on 49 inputs; at 1.0 ns none.
+* Hold: 666 cells (8,965 um2) after routing, against 957 (11,895 um2) in run
+  05, and 2,217 cells (20,310 um2) after the ECO, which buys the 44 ps of
+  functional hold of section 3.3. None drives an SRAM input. With the SRAM
+  taps aimed 0.8 ns ahead (variant E) the two lower row SRAMs landed 0.75 and
+  0.58 ns ahead at the slow corner and took 83 hold cells on 49 inputs; at
+  1.0 ns none.
 
-The final layout uses 840,791 um2 of cells, 59.4% of the L with the SRAMs,
-against 847,054 um2 and 59.7% in run 05.
+The final layout uses 852,151 um2 of cells, 59.8% of the L with the SRAMs,
+against 847,054 um2 and 59.7% in run 05. The floorplan check's window ends
+at 60%, so the ECO's aim leaves little room for more.
 
 9. Sign-off
 ===========
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
-9700806 with the locked limits beside it. It ended ``SIGNOFF PASS thebe_fbc:
-29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and
-the project's scripts passed after it (floorplan check on the final layout,
-scan shift through all 9 chains, four-state reset simulation, register-file
-report, area by stage, path groups and exception coverage).
+9700806 and again on one of commit 5799e0d, each with the locked limits
+beside it. The second ended as below, and the project's scripts passed after
+it (floorplan check on the final layout, scan shift through all 9 chains,
+four-state reset simulation, register-file report, area by stage, path
+groups and exception coverage). Its record is ``runs/signoff.csv``.
 
 .. code-block:: text
 
    figures: bench_block_cycles=8 ... synth_cells=33250 die_area_um2=3.906e+06
-            cell_area_um2=8.4079e+05 wire_length_um=3.0085e+06 power_mw=49.272
-            period_ns=8.333 setup_slack_ns=1.3039 hold_slack_ns=0.068885
+            cell_area_um2=8.5215e+05 wire_length_um=3.0253e+06 power_mw=49.354
+            period_ns=8.333 setup_slack_ns=1.2685 hold_slack_ns=0.11297
             timed_endpoints=56843 exceptions=17 excepted_endpoints=422 max_delays_ns=8
    SIGNOFF PASS thebe_fbc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Static IR drop is 0.149% (VSS) and 0.063% (VDD), power 49.27 mW on the
+Static IR drop is 0.149% (VSS) and 0.063% (VDD), power 49.35 mW on the
 workload, and the router, DRC and LVS report no violation.
 
 10. Unchecked
 =============
 
-The variants A to G ran from working copies, not commits, and only the
+The variants A to E ran from working copies, not commits, and only the
 sign-off checks named for each were run on them. The 31 ps loss that sets
-the ECO aim was seen on one layout. The functional hold at the fast corner
-is 24 ps below run 05's. The derated global route still has a few edges over
-at the legs' junction.
+the ECO aim was seen on one layout. The derated global route still has 7
+edges over at the legs' junction. The layout uses 59.8% of the L, close to
+the 60% end of the floorplan check's window.

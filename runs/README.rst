@@ -41,6 +41,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 06 E   be819d6 +    sign-off timing      +1.261     0          +0.025     3           0      839,419 placed
 06 E   be819d6 +    hold ECO, sign-off   +1.261     0          +0.084     3           0      840,922 placed
 06     9700806      sign-off, GDS        +1.304     0          +0.069     7           0      840,791 placed
+06     5799e0d      sign-off, GDS        +1.304     0          +0.113     7           0      852,151 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:

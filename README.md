@@ -16,12 +16,12 @@ north-east quarter.
 
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
-The picture is the final layout of commit 9700806, drawn by `make picture`.
+The picture is the final layout of commit 5799e0d, drawn by `make picture`.
 
 ## Status
 
 The design is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 9700806, with the locked limits beside it, rebuilt every
+checkout of commit 5799e0d, with the locked limits beside it, rebuilt every
 stage to GDS and the sign-off command ended with `SIGNOFF PASS` (29 checks)
 in both modes (functional and scan shift) at the slow, typical and fast
 corners, with DRC and LVS clean and the outline held to the locked
@@ -37,9 +37,9 @@ and the outline stayed as fixed.
 
 Open items, none of which is a sign-off miss:
 
-- Functional hold at the fast corner is +0.069 ns, 24 ps below the previous
-  sign-off run's, on a scan input port. It is above the 20 ps hold margin of
-  the specification (section 9.6).
+- The final layout uses 59.8% of the L, close to the top of the floorplan
+  check's window (60%). The hold ECO that lifts functional hold above the
+  earlier layout's takes 1.3 points of it.
 - The derated global route still has 7 gcell edges over, where the pixel
   column meets the south leg under a TopMetal1 strap pair. The stage's gate,
   a route on the full track capacity, has none (`runs/06_closure.rst`,
@@ -48,33 +48,31 @@ Open items, none of which is a sign-off miss:
   bar of 26; each of its five survivors has a written argument and no port
   within the specification shows it (`runs/03_mutants.rst`). The default
   draw catches 29 of 30 and seed 3 26 of 30.
-- The final layout uses 59.4% of the L, close to the top of the floorplan
-  check's window (60%).
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in the sign-off run of commit 9700806 (run 06), unless another
+measured in the sign-off run of commit 5799e0d (run 06), unless another
 source is named. The core clock's row is the worst register-to-register
 setup slack of `clk` from `make path-groups`, with the sign-off command's
 own figure beside it.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | +1.382 ns between `clk` registers, +1.295 ns from SRAM outputs; sign-off setup slack +1.304 ns | met |
-| Hold | 50 ps uncertainty plus a 20 ps margin, both modes, slow and fast | +0.069 ns (func and shift, fast), removal +0.111 ns | met |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +13.07 ns between `hclk` registers; crossings bounded at 8.0 ns, worst +1.466 ns | met |
+| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | +1.357 ns between `clk` registers, +1.295 ns from SRAM outputs; sign-off setup figure +1.268 ns (a reset recovery under its bound) | met |
+| Hold | 50 ps uncertainty plus a 20 ps margin, both modes, slow and fast | +0.113 ns (func and shift, fast), removal +0.165 ns | met |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +12.98 ns between `hclk` registers; crossings bounded at 8.0 ns, worst +1.268 ns | met |
 | Modes | functional, scan shift at 25 MHz | both timed at three corners, 42 of 42 slack items | met |
-| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23, port skew 0.158 ns, worst port setup +2.469 ns (frame memory out) | met |
+| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23, port skew 0.159 ns, worst port setup +2.439 ns (frame memory in) | met |
 | Exceptions | each narrowed to the paths its reason names | 17 exceptions over 422 endpoints (46,858 before) | met |
-| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 | 2000 x 1953 um, 59.4% of the L final | met |
+| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 | 2000 x 1953 um, 59.8% of the L final | met |
 | Pins | pixels west, frame memory east of south leg, AHB south | floorplan check on the final DEF | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no signal wire above Metal5, no TopMetal2 shape | met |
-| Static IR drop | 3% per rail, 1.5% for the block | 0.149% (1.79 mV) at 49.3 mW | met |
+| Static IR drop | 3% per rail, 1.5% for the block | 0.149% (1.79 mV) at 49.4 mW | met |
 | Size | about 31,000 cells, ceiling 62,000 | 33,250 synthesized, four evaluators | met |
 | Throughput | one block per 8 cycles | `block_cycles` 8.000 | met |
 | Scan and gating | full scan, clock gating | 9 chains (7,550 flops) shift; 951 gates: 18 register-file entry gates and 933 synthesized | met |
-| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst port +1.567 ns setup (read 2, slow), +0.112 ns hold (write 1, fast) | reported |
+| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst port +1.547 ns setup (read 2, slow), +0.148 ns hold (write 1, fast) | reported |
 | DRC, LVS | no violation, no waiver | 0 markers, LVS 10 of 10 | met |
 | Verification | bench, coverage, mutants, gate simulation | 12 runs pass, 100% lines, 99.8% branches, 29 of 30 mutants | met |
 
