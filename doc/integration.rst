@@ -17,9 +17,10 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-Measured figures in these notes are from the sign-off run of commit 5799e0d
-unless a section names another source. Tables marked as generated are
-written from the final layout and are checked against it by
+Measured figures in these notes are from the release run of commit 46bfb86
+(release 1.0), which gave the same figures as the sign-off run of commit
+5799e0d, unless a section names another source. Tables marked as generated
+are written from the final layout and are checked against it by
 ``make handoff-check``.
 
 2. Hand-off Views
@@ -118,7 +119,7 @@ timing at every port, for setup and for hold. This 10 ps is part of the
 block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results on the final layout of commit 5799e0d are given in the table
+The results on the final layout of commit 46bfb86 are given in the table
 below. The 23 AHB inputs that the block does not read have a budget and no
 arc.
 
@@ -161,7 +162,7 @@ The layout's extraction with the platform's rules is nominal only. The SPEF of
 each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
-with the sign-off run's own extraction of commit 5799e0d in the table below.
+with the sign-off run's own extraction of commit 46bfb86 in the table below.
 The flow's extraction reads 2.1% higher at every corner.
 
 =========================  =============  ===================  ==========
@@ -244,7 +245,7 @@ hclk   0.50 ns      0.32 ns       0.21 ns
 =====  ===========  ============  ===========
 
 The registers on port paths lie within 0.16 ns of the mean at every corner,
-and the skew over all registers is 0.31 ns (sign-off run of commit 5799e0d).
+and the skew over all registers is 0.31 ns (release run of commit 46bfb86).
 
 5. Resets
 =========
@@ -401,9 +402,10 @@ neither has a budget at the boundary. The top sets ``scan_mode`` and
 =================
 
 The register file holds 18 entries of 88 flops, each entry behind its own
-clock gate (``u_regfile.gen_entry[i].u_clock_gate``). The routed design of
-commit 5799e0d has 1,584 of 1,584 register-file flops clocked from their
-entry's gate, traced through the clock tree by ``make regfile-report``.
+clock gate (``u_regfile.gen_entry[i].u_clock_gate``). In the routed design
+of the release run of commit 46bfb86, 1,584 of 1,584 register-file flops are
+clocked from their entry's gate, traced through the clock tree by ``make
+regfile-report``.
 
 The worst slack of each port is given in the table below, in ns, from the
 same report. It times the routed netlist in the functional mode with the

@@ -42,6 +42,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 06 E   be819d6 +    hold ECO, sign-off   +1.261     0          +0.084     3           0      840,922 placed
 06     9700806      sign-off, GDS        +1.304     0          +0.069     7           0      840,791 placed
 06     5799e0d      sign-off, GDS        +1.304     0          +0.113     7           0      852,151 placed
+07     46bfb86      release 1.0          +1.304     0          +0.113     7           0      852,151 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -59,6 +60,8 @@ The records:
   and its sign-off run. Its variants B to E ran from working copies of
   commit be819d6 with the changes that the record names (marked +), and the
   global-route figures of B are the flow's own.
+- ``07_release.rst``: the release 1.0 run, with its verdict, figures and
+  hand-off views.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, written by run 06.

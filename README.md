@@ -20,15 +20,18 @@ The picture is the final layout of commit 5799e0d, drawn by `make picture`.
 
 ## Status
 
-The design is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 5799e0d, with the locked limits beside it, rebuilt every
-stage to GDS and the sign-off command ended with `SIGNOFF PASS` (29 checks)
-in both modes (functional and scan shift) at the slow, typical and fast
-corners, with DRC and LVS clean and the outline held to the locked
-`die_area_um2` of 3,906,000. The project's own scripts passed after it, and
-`make handoff-check` read the hand-off views back at both corners. That run
-wrote `runs/signoff.csv`. Its reports are in `runs/06_closure.rst`, and
-`runs/README.rst` holds the table of runs.
+This is release 1.0, commit 46bfb86. On a clean checkout of it, with the
+locked limits beside it, `make signoff SIGNOFF_FLAGS=--release` rebuilt every
+stage to GDS and the sign-off command ended with `SIGNOFF PASS` (30 checks,
+the record among them) in both modes (functional and scan shift) at the
+slow, typical and fast corners, with DRC and LVS clean and the outline held
+to the locked `die_area_um2` of 3,906,000. The project's own scripts passed
+after it, and `make handoff-check` built the hand-off views and read them
+back at both corners (`runs/07_release.rst`). The figures below come from
+the sign-off run of commit 5799e0d, which wrote `runs/signoff.csv` and whose
+layout the release run rebuilt with the same figures. The closure work
+behind them is in `runs/06_closure.rst`, and `runs/README.rst` holds the
+table of runs. The tool versions are in `tools/README.rst`.
 
 The RTL was frozen at commit f7f5b46, and the outline is fixed from its
 synthesis area at 2000 x 1953 um, an L of 2,929,500 um2. One RTL change
@@ -39,7 +42,7 @@ Open items, none of which is a sign-off miss:
 
 - The final layout uses 59.8% of the L, close to the top of the floorplan
   check's window (60%). The hold ECO that lifts functional hold above the
-  earlier layout's takes 1.3 points of it.
+  earlier layout's takes 0.4 points of it.
 - The derated global route still has 7 gcell edges over, where the pixel
   column meets the south leg under a TopMetal1 strap pair. The stage's gate,
   a route on the full track capacity, has none (`runs/06_closure.rst`,
@@ -52,10 +55,10 @@ Open items, none of which is a sign-off miss:
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in the sign-off run of commit 5799e0d (run 06), unless another
-source is named. The core clock's row is the worst register-to-register
-setup slack of `clk` from `make path-groups`, with the sign-off command's
-own figure beside it.
+measured in the release run of commit 46bfb86 (run 07), which equals the
+sign-off run of commit 5799e0d (run 06), unless another source is named.
+The core clock's row is the worst register-to-register setup slack of `clk`
+from `make path-groups`, with the sign-off command's own figure beside it.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
