@@ -2,9 +2,9 @@
 .. 06_closure.rst : closure with the outline locked
 .. ============================================================================
 
-=====================================
+=======================================
 Run 06: Closure with the Outline Locked
-=====================================
+=======================================
 
 1. Outline
 ==========

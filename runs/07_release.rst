@@ -2,9 +2,9 @@
 .. 07_release.rst : release 1.0 run
 .. ============================================================================
 
-==================
+===================
 Run 07: Release 1.0
-==================
+===================
 
 1. Run
 ======
