@@ -194,4 +194,5 @@ signoff: final gds
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources
+	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources \
+	    $(BUILD)/reports $(BUILD)/scan_shift $(BUILD)/xprop $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_DOC)
