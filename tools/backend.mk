@@ -7,7 +7,23 @@
 # ----------------------------------------------------------------------------
 
 # laypnr's tree builder spends skew on data paths unless a limit is given.
-export CTS_OPTIONS := -max_skew 0.15
+# Unless -buf_list names them, it builds the tree of buffers alone once the
+# clock gates are merged (CTS-0934, "these families add 17 % to the latency
+# of the tree", CTS-0946); with inverters in the list the latency of clk
+# fell from 2.26 to 1.80 ns, the clock cells from 28,891 to 25,207 um2 and
+# the clock power from 8.29 to 7.21 mW.
+CTS_CELLS := sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
+             sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_OPTIONS := -max_skew 0.15 -buf_list {$(CTS_CELLS)}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# laypnr's hold repair also pads endpoints that already meet the margin: in
+# the hold ECO, 22 endpoints under the margin took 1,151 cells. With
+# -hold_missed_only it mends only the endpoints under the margin.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # ----------------------------------------------------------------------------
 # Gate-level simulation
