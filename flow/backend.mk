@@ -6,7 +6,9 @@ include tools/backend.mk
 
 PYTHON_EXE ?= python3
 
-BACKEND_COMMON := flow/corners.tcl constraints/thebe_fbc_shift.sdc
+# The make include of the tools holds the tree builder's and hold repair's
+# options, so a change there redoes the stages that use them.
+BACKEND_COMMON := flow/corners.tcl constraints/thebe_fbc_shift.sdc tools/backend.mk
 VIEWS          := $(LAYOUT)/views
 GDS            := $(LAYOUT)/thebe_fbc.gds
 
@@ -16,7 +18,7 @@ GDS            := $(LAYOUT)/thebe_fbc.gds
 # Stages
 # ----------------------------------------------------------------------------
 
-$(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb flow/scan_reorder.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_eco,eco,$(LAYOUT)/8_route.odb $(BACKEND_COMMON)))
 $(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_eco.odb $(BACKEND_COMMON)))

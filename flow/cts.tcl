@@ -12,8 +12,13 @@ load_stage_corners 6_place
 # nets come in coarse steps, so a tap can land 0.4 ns off its aim. At an aim
 # of 0.8 ns the two lower row SRAMs landed 0.75 and 0.58 ns ahead and took 83
 # hold buffers on 49 of their inputs, and at 1.0 ns none took any.
+#
+# A leaf cluster spans up to 120 um. At 60 um the 5,415 gated register bits
+# hung on 2,147 leaf buffers, 3.3 bits each, since the bits of one gate lie
+# further apart than that; at 120 um the leaves take close to the eight pins
+# that the fanout limit allows (run record 08).
 set CLUSTER_SIZE           8
-set CLUSTER_DIAMETER       60
+set CLUSTER_DIAMETER       [setting_from_env CTS_CLUSTER_DIAMETER 120]
 set SRAM_CLOCK_ADVANCE     1.0
 set SRAM_MIN_ADVANCE       0.4
 set SRAM_TAP_TOLERANCE     0.15
@@ -309,6 +314,25 @@ foreach pair $pairs {
 }
 set_dont_touch [get_cells *_clock_tap*]
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Three of the five worst hold paths of release 1.0 ended at scan inputs,
+# between neighbours of a chain on different leaves of the tree. The chains
+# are ordered again leaf by leaf before any hold repair.
+source [file join $FLOW_DIR scan_reorder.tcl]
+set scan_registers 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact [dict values $SCAN_CELL_MAP] [[$inst getMaster] getName]] >= 0} {
+    incr scan_registers
+  }
+}
+set chained [reorder_scan_chains $BUILD_DIR/scan_chains.txt]
+if {$chained != $scan_registers} {
+  error "scan chains hold $chained of $scan_registers scan registers"
+}
+
 estimate_parasitics -placement
 read_stage_modes
 
@@ -323,7 +347,7 @@ set sram_clock_pins [get_pins "*u_macro/$SRAM_CLOCK_PIN"]
 set_clock_uncertainty -hold $SRAM_HOLD_UNCERTAINTY $sram_clock_pins
 
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
 unset_clock_uncertainty -hold $sram_clock_pins
 

@@ -12,7 +12,10 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 # The kit's Liberty limits fanout to 8, which also builds the scan_en tree.
-repair_design -max_wire_length 800
+# No length limit is set: slew and capacitance limits already buffer long
+# wires, and the repair reports 1,472 um as the length below which a limit
+# only adds delay, where 800 um added buffers on 425 nets.
+repair_design
 
 # ----------------------------------------------------------------------------
 # Legalization

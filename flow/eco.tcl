@@ -12,10 +12,13 @@ read_stage_modes
 # Settings
 # ----------------------------------------------------------------------------
 # The repair on global routes aims at 100 ps of hold, and detailed routing
-# takes part of it back. This stage restores the aim on the extraction, with
-# 20 ps more, because sign-off reads the fast corner at minimum RC, which
-# took up to 31 ps from a hold endpoint of this extraction.
-set HOLD_TARGET      0.12
+# takes part of it back. This stage restores the aim on the layout's own
+# extraction. The aim is the specification's hold margin of 20 ps plus the
+# largest difference between this extraction and sign-off's at an endpoint
+# under 0.2 ns, which make hold-correlation measures on each final layout.
+# Over the layouts of release 1.1's closure it ranged from 37 to 74 ps (64
+# ps on release 1.0's), so the aim is 95 ps (Specification, section 9.6).
+set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.095]
 set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -57,7 +60,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $HOLD_TARGET
+repair_timing -hold -hold_margin $HOLD_TARGET {*}$HOLD_REPAIR_OPTIONS
 
 # Only the new and resized cells may move, so that every other routed wire
 # still meets its pins.

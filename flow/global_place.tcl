@@ -85,11 +85,18 @@ foreach macro [find_instances "*u_macro"] {
   puts "pin edge of $wrapper holds $count capture cells"
 }
 
+# Timing weights the nets, but the netlist is left alone: the repair passes
+# that timing-driven placement runs on a placement that is still rough
+# (overflow 0.3 and 0.18) kept 6,511 buffers (45,841 um2) on wires that the
+# spread placement no longer has, and the design still had 1.3 ns of setup
+# slack at sign-off. Electrical repair after legalization and timing repair
+# after the clock tree add what the final placement needs.
 global_placement \
   -density $PLACE_DENSITY \
   -random_seed $PLACE_SEED \
   -routability_driven \
-  -timing_driven
+  -timing_driven \
+  -keep_resize_below_overflow $PLACE_KEEP_RESIZE
 
 # ----------------------------------------------------------------------------
 # Repeaters on the read paths

@@ -85,7 +85,7 @@ report_stage_slack 8_global
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 detailed_placement
 global_route -end_incremental
 

@@ -108,4 +108,66 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates moved to $SCAN_ENABLE_PORT: $regated"
 
+# ----------------------------------------------------------------------------
+# One clock gate for each enable
+# ----------------------------------------------------------------------------
+# Synthesis gives each register set at most the Liberty fanout of 8 behind
+# one gate, so an enable of 418 bits came as 70 gates, and 933 gates served
+# 90 enables. Every gate clocks on each edge whatever its enable, and the
+# tree builder put a root and a leaf buffer behind each. Gates with the same
+# clock, enable and test enable are merged here, GATE_MERGE_COUNT of them in
+# the order of their names (which follows the register bits) into one, so
+# that one gate drives up to 64 bits through one level of leaf buffers. A
+# whole enable behind one gate took trees of four levels and the clock
+# latency from 1.84 to 2.47 ns, which the reset inputs then paid for in hold
+# delay. The register-file entry gates are cells of the RTL, each with an
+# enable of its own, and stay as they are.
+set gate_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER
+      || ![string match $SYNTH_GATE_PATTERN [$inst getName]]} {
+    continue
+  }
+  set key {}
+  foreach pin {CLK GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "clock gate [$inst getName] has no net on $pin"
+    }
+    lappend key [$net getName]
+  }
+  dict lappend gate_groups $key $inst
+}
+proc merge_gates {insts} {
+  set kept_net [[[lindex $insts 0] findITerm GCLK] getNet]
+  foreach inst [lrange $insts 1 end] {
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $kept_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::merged
+  }
+}
+
+set gates_before 0
+set merged 0
+set gates_after 0
+dict for {key insts} $gate_groups {
+  incr gates_before [llength $insts]
+  set insts [lmap pair [lsort -dictionary -index 0 [lmap inst $insts {list [$inst getName] $inst}]] {
+    lindex $pair 1
+  }]
+  for {set first 0} {$first < [llength $insts]} {incr first $GATE_MERGE_COUNT} {
+    merge_gates [lrange $insts $first [expr {$first + $GATE_MERGE_COUNT - 1}]]
+    incr gates_after
+  }
+}
+
+puts "clock gates merged: $gates_before synthesized gates on [dict size $gate_groups] enables, $merged removed, $gates_after left"
+
 save_stage 2_scan

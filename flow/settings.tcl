@@ -170,6 +170,11 @@ set SCAN_CELL_MAP {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set CLOCK_GATE_MASTER sg13g2_slgcp_1
+# Gates that synthesis infers, which the scan stage merges by enable
+set SYNTH_GATE_PATTERN "clockgate*"
+# Synthesized gates of one enable (each with up to 8 bits) merged this many
+# at a time into one
+set GATE_MERGE_COUNT  [setting_from_env GATE_MERGE_COUNT 8]
 set SCAN_ENABLE_PORT  scan_en
 set CORE_CHAINS       8
 set CORE_CLOCK        clk
@@ -182,3 +187,11 @@ set SYNC_FIRST_STAGE  stage1_q
 set PLACE_DENSITY     0.62
 set MAX_FANOUT        8
 set PLACE_SEED        1
+# Timing-driven placement keeps its repair passes below this overflow; 0
+# leaves the netlist to the repairs after legalization (global_place.tcl).
+set PLACE_KEEP_RESIZE [setting_from_env PLACE_KEEP_RESIZE 0]
+
+# Options of hold repair that only the installed layout tool takes come from
+# the make include of the tools: without them the repair also pads endpoints
+# that already meet the margin (22 endpoints under it took 1,151 cells).
+set HOLD_REPAIR_OPTIONS [setting_from_env HOLD_REPAIR_OPTIONS ""]
