@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check check-final picture equiv early sources ci ci-front signoff clean FORCE
+.PHONY: all test synth floorplan place check check-final picture equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -188,10 +188,16 @@ picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 signoff: final gds
 	@failed=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	for step in check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover; do \
+	for step in check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
+	            power-breakdown sram-duty hold-correlation; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed
+
+# The kit's extra DRC rules, which every run of the main configuration leaves
+# out, on the final GDS in a run of its own.
+drc-extra: gds
+	signoff run signoff/thebe_fbc_extra_drc.toml --only drc --out $(BUILD)/signoff/drc_extra
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources \

@@ -1,10 +1,11 @@
 # ============================================================================
-# reports.mk : path-group margins and exception coverage of the final layout
+# reports.mk : path-group margins, exception coverage, power by part, SRAM
+#              duty and hold correlation of the final layout
 # ============================================================================
 
 PYTHON_EXE ?= python3
 
-.PHONY: path-groups exception-cover
+.PHONY: path-groups exception-cover power-breakdown sram-duty hold-correlation
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -13,7 +14,8 @@ PYTHON_EXE ?= python3
 # Any of these can point at another run. CORNER in the parasitics path
 # stands for the corner's full name.
 REPORT_LAYOUT  ?= $(LAYOUT)
-REPORT_SPEF    ?= $(BUILD)/signoff/thebe_fbc/parasitics/CORNER.spef
+REPORT_SIGNOFF ?= $(BUILD)/signoff/thebe_fbc
+REPORT_SPEF    ?= $(REPORT_SIGNOFF)/parasitics/CORNER.spef
 REPORT_SDC_DIR ?= constraints
 REPORTS        ?= $(BUILD)/reports
 REPORT_TIMEOUT ?= 900
@@ -52,9 +54,15 @@ $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
 PATH_GROUP_TABLES := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
   $(REPORTS)/path_groups_$(mode)_$(corner).tsv))
 
+# Every group of the functional mode at the slow corner keeps 5% of the
+# period (Specification, section 9.7); the table's script fails below it.
+PATH_GROUP_SETUP_MIN ?= 0.42
+
 path-groups: $(PATH_GROUP_TABLES) scripts/report_tables.py
 	$(PYTHON_EXE) scripts/report_tables.py path-groups $(PATH_GROUP_TABLES) > $(REPORTS)/path_groups.rst
 	cat $(REPORTS)/path_groups.rst
+	$(PYTHON_EXE) scripts/report_tables.py setup-bar $(PATH_GROUP_SETUP_MIN) \
+	    $(REPORTS)/path_groups_func_slow.tsv | tee $(REPORTS)/path_groups_bar.txt
 
 # ----------------------------------------------------------------------------
 # Exception coverage
@@ -75,3 +83,58 @@ EXCEPTION_TABLES := $(foreach mode,$(REPORT_MODES),$(REPORTS)/exceptions_$(mode)
 exception-cover: $(EXCEPTION_TABLES) scripts/report_tables.py
 	$(PYTHON_EXE) scripts/report_tables.py exceptions $(EXCEPTION_TABLES) > $(REPORTS)/exceptions.rst
 	cat $(REPORTS)/exceptions.rst
+
+# ----------------------------------------------------------------------------
+# Power by part
+# ----------------------------------------------------------------------------
+
+# The sign-off command's power of each instance, sorted by part on the final
+# database.
+power-breakdown: $(REPORT_LAYOUT)/9_final.odb $(REPORT_SIGNOFF)/power/instances.tsv \
+                 scripts/power_breakdown.tcl
+	mkdir -p $(REPORTS)
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) POWER_TSV=$(abspath $(REPORT_SIGNOFF))/power/instances.tsv \
+	POWER_REPORT=$(abspath $(REPORTS))/power_breakdown.txt \
+	    $(call run_layout,scripts/power_breakdown.tcl,$(REPORTS)/power_breakdown.log)
+	cat $(REPORTS)/power_breakdown.txt
+
+# ----------------------------------------------------------------------------
+# SRAM duty
+# ----------------------------------------------------------------------------
+
+WORKLOAD_INPUTS := tests/cases/workload_pixels.hex tests/cases/workload_beats.hex
+
+sram-duty: $(REPORT_SIGNOFF)/activity/activity.tcl $(REPORT_SIGNOFF)/report.json \
+           $(WORKLOAD_INPUTS) scripts/sram_duty.py
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/sram_duty.py $(REPORT_SIGNOFF)/activity/activity.tcl \
+	    $(REPORT_SIGNOFF)/report.json $(WORKLOAD_INPUTS) > $(REPORTS)/sram_duty.txt \
+	    || { cat $(REPORTS)/sram_duty.txt; exit 1; }
+	cat $(REPORTS)/sram_duty.txt
+
+# ----------------------------------------------------------------------------
+# Hold: the layout's extraction against sign-off's
+# ----------------------------------------------------------------------------
+
+# Each mode at the fast corner, once with the flow's final SPEF (a window of
+# 0.5 ns) and once with sign-off's (0.3 ns). The comparison gives the hold
+# ECO's aim for the next layout.
+# $(1) mode, $(2) source (flow or signoff), $(3) SPEF, $(4) window
+define hold_endpoint_rule
+$(REPORTS)/hold_$(1)_$(2).tsv: $(REPORT_LAYOUT)/9_final.odb $(3) $(call report_sdc,$(1)) \
+                                scripts/hold_endpoints.tcl
+	mkdir -p $(REPORTS)
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) HOLD_MODE=$(1) HOLD_SPEF=$(abspath $(3)) \
+	HOLD_WINDOW=$(4) HOLD_OUT=$(abspath $(REPORTS))/hold_$(1)_$(2).tsv \
+	    timeout $(REPORT_TIMEOUT) $(call run_layout,scripts/hold_endpoints.tcl,$(REPORTS)/hold_$(1)_$(2).log) \
+	    || { tail -20 $(REPORTS)/hold_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(REPORT_MODES),\
+  $(eval $(call hold_endpoint_rule,$(mode),flow,$(REPORT_LAYOUT)/9_final.spef,0.5)) \
+  $(eval $(call hold_endpoint_rule,$(mode),signoff,$(call report_spef,fast),0.3)))
+
+hold-correlation: $(foreach mode,$(REPORT_MODES),$(REPORTS)/hold_$(mode)_flow.tsv \
+                  $(REPORTS)/hold_$(mode)_signoff.tsv) scripts/hold_correlation.py
+	$(PYTHON_EXE) scripts/hold_correlation.py $(REPORTS)/hold_correlation.txt \
+	    $(foreach mode,$(REPORT_MODES),$(mode):$(REPORTS)/hold_$(mode)_flow.tsv:$(REPORTS)/hold_$(mode)_signoff.tsv)

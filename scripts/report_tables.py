@@ -146,10 +146,41 @@ def exceptions(paths):
     print(grid_table(["Figure"] + modes + ["Sum"], rows))
 
 
+# ----------------------------------------------------------------------------
+# Setup bar of every path group
+# ----------------------------------------------------------------------------
+def setup_bar(bar, paths):
+    try:
+        bar = float(bar)
+    except ValueError:
+        sys.exit(f"report_tables: setup bar '{bar}' is no number")
+    below = []
+    checked = 0
+    for path in paths:
+        for mode, corner, group, check, slack, startpoint, endpoint in read_rows(path, PATH_GROUP_HEADER):
+            if check != "setup" or slack == "no path":
+                continue
+            checked += 1
+            if float(slack) < bar:
+                below.append(f"{mode} {corner} {group}: {slack} ns ({startpoint} -> {endpoint})")
+    if checked == 0:
+        sys.exit("report_tables: no setup row to hold to the bar")
+    for line in below:
+        print(f"BELOW {line}")
+    print(f"setup of {checked} path groups against the bar of {bar:.3f} ns: "
+          f"{'all met' if not below else f'{len(below)} below'}")
+    if below:
+        sys.exit(1)
+
+
 if __name__ == "__main__":
-    if len(sys.argv) < 3 or sys.argv[1] not in ("path-groups", "exceptions"):
-        sys.exit("usage: report_tables.py path-groups|exceptions FILE.tsv ...")
+    if len(sys.argv) < 3 or sys.argv[1] not in ("path-groups", "exceptions", "setup-bar"):
+        sys.exit("usage: report_tables.py path-groups|exceptions FILE.tsv ... | setup-bar BAR FILE.tsv ...")
     if sys.argv[1] == "path-groups":
         path_groups(sys.argv[2:])
+    elif sys.argv[1] == "setup-bar":
+        if len(sys.argv) < 4:
+            sys.exit("usage: report_tables.py setup-bar BAR FILE.tsv ...")
+        setup_bar(sys.argv[2], sys.argv[3:])
     else:
         exceptions(sys.argv[2:])

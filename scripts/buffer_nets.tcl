@@ -1,0 +1,183 @@
+# ============================================================================
+# buffer_nets.tcl : which nets take the placement and repair buffers
+# ============================================================================
+# For every buffer that placement or repair put in (by the name prefix that
+# the layout tool gives), the original net is found by walking up through
+# buffers to the first driver that is no buffer. Each original net is then
+# sorted by its driver (SRAM output, register, port, other logic), its
+# fanout through the buffers, and the span of its pins: whether it joins the
+# west leg's upper half to the south leg's east half (a net between the legs
+# of the L) and its half-perimeter.
+#
+# Environment: BUFFER_STAGE (9_final), BUFFER_REPORT (report file).
+
+source [file join [file dirname [info script]] .. flow stage.tcl]
+
+set STAGE  [setting_from_env BUFFER_STAGE 9_final]
+set REPORT [setting_from_env BUFFER_REPORT $BUILD_DIR/reports/buffer_nets.rpt]
+load_stage $STAGE
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set KINDS {
+  placement {rebuffer* split* gate_clone* sizeup* place* wire*}
+  repair    {fanout* load_slew* max_length* max_cap*}
+}
+
+proc kind_of {name} {
+  foreach {kind patterns} $::KINDS {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $kind }
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Sinks of a net through buffers: {count xmin ymin xmax ymax}
+proc sinks_through {net} {
+  set count 0
+  set points {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [kind_of [$inst getName]] ne ""} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} { lappend queue $next }
+        continue
+      }
+      incr count
+      set b [$iterm getBBox]
+      lappend points [list [$b xMin] [$b yMin]]
+    }
+    foreach bterm [$net getBTerms] {
+      incr count
+      set b [$bterm getBBox]
+      lappend points [list [$b xMin] [$b yMin]]
+    }
+  }
+  return [list $count $points]
+}
+
+set die [$block getDieArea]
+set mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# Original nets and the buffers on each
+set roots [dict create]
+foreach inst [$block getInsts] {
+  set kind [kind_of [$inst getName]]
+  if {$kind eq "" || ![is_buffer $inst]} { continue }
+  set net [input_net $inst]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]] || [kind_of [[$driver getInst] getName]] eq ""} {
+      break
+    }
+    set net [input_net [$driver getInst]]
+  }
+  if {$net eq "NULL"} { continue }
+  dict lappend roots [$net getName] $kind
+}
+
+set table [dict create]
+dict for {name kinds} $roots {
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    set source port
+  } elseif {[[[$driver getInst] getMaster] isBlock]} {
+    set source "SRAM output"
+  } elseif {[[$driver getInst] findITerm CLK] ne "NULL"} {
+    set source register
+  } elseif {[string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+    set source "tie cell"
+  } else {
+    set source logic
+  }
+  lassign [sinks_through $net] count points
+  if {$driver ne ""} {
+    set b [$driver getBBox]
+    lappend points [list [$b xMin] [$b yMin]]
+  }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set hpwl [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  set west_upper 0
+  set south_east 0
+  foreach p $points {
+    lassign $p x y
+    if {$x < $mid_x && $y > $mid_y} { set west_upper 1 }
+    if {$x > $mid_x && $y < $mid_y} { set south_east 1 }
+  }
+  if {$west_upper && $south_east} {
+    set span "between the legs"
+  } elseif {$hpwl > 800} {
+    set span "over 800 um"
+  } else {
+    set span "within 800 um"
+  }
+  set fanout [expr {$count > 8 ? "fanout over 8" : "fanout up to 8"}]
+  foreach kind [lsort -unique $kinds] {
+    set key [list $kind $source $span $fanout]
+    if {![dict exists $table $key]} { dict set table $key {0 0} }
+    lassign [dict get $table $key] nets buffers
+    set buffers_here [llength [lsearch -all -exact $kinds $kind]]
+    dict set table $key [list [incr nets] [expr {$buffers + $buffers_here}]]
+  }
+}
+
+file mkdir [file dirname $REPORT]
+set out [open $REPORT w]
+puts $out "Placement and repair buffers of $STAGE by the net they serve, written by scripts/buffer_nets.tcl"
+puts $out ""
+puts $out [format "%-10s %-12s %-17s %-15s %6s %8s" kind driver span fanout nets buffers]
+foreach key [lsort [dict keys $table]] {
+  lassign $key kind source span fanout
+  lassign [dict get $table $key] nets buffers
+  puts $out [format "%-10s %-12s %-17s %-15s %6d %8d" $kind $source $span $fanout $nets $buffers]
+}
+
+# The nets with the most buffers
+puts $out ""
+puts $out "Nets with the most buffers"
+set ranked [lsort -integer -decreasing -index 1 [lmap name [dict keys $roots] {
+  list $name [llength [dict get $roots $name]]
+}]]
+foreach entry [lrange $ranked 0 9] {
+  lassign $entry name buffers
+  lassign [sinks_through [$block findNet $name]] count points
+  puts $out [format "%8d buffers %6d sinks  %s" $buffers $count $name]
+}
+close $out
+puts [read [open $REPORT]]

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Hold slack of the layout's own extraction against the sign-off command's.
+
+Usage: hold_correlation.py REPORT MODE:FLOW.tsv:SIGNOFF.tsv [...]
+
+Each TSV comes from scripts/hold_endpoints.tcl on the same final layout at
+the fast corner: FLOW with the flow's extraction (a window of 0.5 ns),
+SIGNOFF with the sign-off command's fast-corner SPEF (a window of 0.3 ns).
+For every endpoint in the sign-off list the difference flow - sign-off is
+taken; an endpoint that the flow list lacks differs by more than the gap
+between the windows, and stops the script.
+
+The hold ECO aims at the specification's hold margin (20 ps, Specification,
+section 9.6) plus the largest difference seen on endpoints that sign-off
+reads under 0.2 ns, rounded up to 5 ps. The report gives that aim.
+"""
+import math
+import statistics
+import sys
+
+SPEC_MARGIN_NS = 0.020
+NEAR_NS = 0.2
+
+
+def read(path):
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n")
+        if header != "endpoint\tslack_ns":
+            sys.exit(f"{path}: unexpected header '{header}'")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+            rows[fields[0]] = float(fields[1])
+    if not rows:
+        sys.exit(f"{path}: no endpoints")
+    return rows
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    report = sys.argv[1]
+    lines = [
+        "Hold slack at the fast corner: the layout's extraction against sign-off's,",
+        "written by scripts/hold_correlation.py from scripts/hold_endpoints.tcl",
+        "",
+        f"{'mode':6} {'endpoints':>9} {'near':>6} {'worst so':>9} {'mean diff':>9} "
+        f"{'p99 diff':>9} {'max diff':>9}  endpoint of the largest difference",
+    ]
+    largest = -math.inf
+    for spec in sys.argv[2:]:
+        mode, flow_path, signoff_path = spec.split(":")
+        flow = read(flow_path)
+        signoff = read(signoff_path)
+        missing = [name for name in signoff if name not in flow]
+        if missing:
+            sys.exit(f"{mode}: {len(missing)} endpoints of the sign-off list are not in the "
+                     f"flow's, first {missing[0]}: they differ by more than the windows allow")
+        diffs = sorted(flow[name] - signoff[name] for name in signoff)
+        near = {name: flow[name] - signoff[name] for name in signoff if signoff[name] < NEAR_NS}
+        if not near:
+            sys.exit(f"{mode}: no endpoint under {NEAR_NS} ns at sign-off")
+        worst_name = max(near, key=near.get)
+        p99 = diffs[min(len(diffs) - 1, int(0.99 * len(diffs)))]
+        lines.append(
+            f"{mode:6} {len(signoff):9d} {len(near):6d} {min(signoff.values()):9.4f} "
+            f"{statistics.mean(diffs):9.4f} {p99:9.4f} {near[worst_name]:9.4f}  {worst_name}")
+        largest = max(largest, near[worst_name])
+    aim = SPEC_MARGIN_NS + max(largest, 0.0)
+    aim = math.ceil(aim * 200 - 1e-9) / 200
+    lines += [
+        "",
+        "diff = flow slack - sign-off slack (ns); 'near': endpoints under "
+        f"{NEAR_NS} ns at sign-off, over which 'max diff' is taken",
+        f"specification hold margin {SPEC_MARGIN_NS:.3f} ns + largest difference "
+        f"{largest:.4f} ns -> ECO aim {aim:.3f} ns (rounded up to 5 ps)",
+    ]
+    text = "\n".join(lines) + "\n"
+    with open(report, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+
+
+if __name__ == "__main__":
+    main()

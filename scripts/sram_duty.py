@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Enable and write duty of each SRAM on the workload, against the data flow.
+
+Usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX > TABLE
+
+ACTIVITY is the sign-off command's activity of the workload run
+(activity/activity.tcl: for each pin its toggle rate and the share of time
+at 1), REPORT_JSON its report with the figure workload_ns. The accesses that
+the data flow needs come from the workload's test inputs: each accepted
+pixel pair (48 bits) is written once into the row SRAMs, packed three words
+to four pairs and spread over four macros, and read once; each 128-bit
+frame-memory beat is written once into the two packed-line SRAMs, 64 bits
+in each, and read once (Specification, sections 4 and 9.1).
+
+A_MEN is the OR of the write and the read of a macro, and A_WEN is the
+write, so the read duty is the enable duty less the write duty. An enable
+without an access shows as enabled cycles above the accesses needed.
+"""
+import json
+import re
+import sys
+
+PERIOD_NS = 8.333
+MACROS = {
+    "u_row_buffer.u_row_sram_0": "row",
+    "u_row_buffer.u_row_sram_1": "row",
+    "u_row_buffer.u_row_sram_2": "row",
+    "u_row_buffer.u_row_sram_3": "row",
+    "u_line_store.u_line_sram_0": "line",
+    "u_line_store.u_line_sram_1": "line",
+}
+PIN = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+
+
+def data_lines(path):
+    with open(path) as handle:
+        return sum(1 for line in handle if line.strip() and not line.startswith("//"))
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    activity_path, report_path, pixels_path, beats_path = sys.argv[1:]
+    wanted = {f"{macro}.u_macro.{pin}": (macro, pin)
+              for macro in MACROS for pin in ("A_MEN", "A_WEN", "A_CLK")}
+    duty = {}
+    ended = False
+    with open(activity_path) as handle:
+        for number, line in enumerate(handle, 1):
+            # The pin settings end where the file's loop that applies them
+            # begins; any other line is an error.
+            if line.startswith("foreach "):
+                ended = True
+                break
+            match = PIN.match(line.strip())
+            if not match:
+                sys.exit(f"{activity_path}:{number}: unparsed line")
+            name = match.group(1).replace("\\", "")
+            if name in wanted:
+                duty[wanted[name]] = (float(match.group(2)), float(match.group(3)))
+    if not ended:
+        sys.exit(f"{activity_path}: the file ends before its closing loop")
+    missing = [key for key in wanted.values() if key not in duty]
+    if missing:
+        sys.exit(f"{activity_path}: no activity for {missing[0][0]}/{missing[0][1]}")
+    with open(report_path) as handle:
+        workload_ns = json.load(handle)["figures"]["workload_ns"]
+    cycles = workload_ns / PERIOD_NS
+    pairs = data_lines(pixels_path)
+    beats = data_lines(beats_path)
+    needed = {"row": pairs * 48 / 64 / 4, "line": beats}
+
+    print(f"SRAM duty on the workload ({cycles:.0f} cycles of {PERIOD_NS} ns, {pairs} pixel pairs, "
+          f"{beats} beats), written by scripts/sram_duty.py")
+    print()
+    header = (f"{'macro':28} {'enable':>7} {'write':>7} {'read':>7} {'enabled':>8} "
+              f"{'writes':>7} {'reads':>7} {'needed':>7} {'idle enables':>12}")
+    print(header)
+    worst = 0.0
+    for macro, kind in MACROS.items():
+        clock_rate = duty[(macro, "A_CLK")][0]
+        if clock_rate <= 0:
+            sys.exit(f"{macro}: no clock on the workload")
+        enable = duty[(macro, "A_MEN")][1]
+        write = duty[(macro, "A_WEN")][1]
+        read = enable - write
+        enabled = enable * cycles
+        writes = write * cycles
+        reads = read * cycles
+        idle = enabled - 2 * needed[kind]
+        worst = max(worst, idle)
+        print(f"{macro.split('.')[-1]:28} {enable:7.4f} {write:7.4f} {read:7.4f} {enabled:8.0f} "
+              f"{writes:7.0f} {reads:7.0f} {needed[kind]:7.0f} {idle:12.0f}")
+    print()
+    print("enable, write, read: share of cycles; enabled, writes, reads: cycles on the workload;")
+    print("needed: writes (and as many reads) that the data flow needs per macro;")
+    print("idle enables: enabled cycles less the needed writes and reads")
+    if worst > 0.005 * cycles:
+        print(f"RESULT: a macro is enabled on {worst:.0f} cycles without a needed access")
+        sys.exit(1)
+    print("RESULT: every enable of every macro is a needed access")
+
+
+if __name__ == "__main__":
+    main()
