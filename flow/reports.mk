@@ -5,7 +5,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: path-groups exception-cover power-breakdown sram-duty hold-correlation
+.PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -97,6 +97,19 @@ power-breakdown: $(REPORT_LAYOUT)/9_final.odb $(REPORT_SIGNOFF)/power/instances.
 	POWER_REPORT=$(abspath $(REPORTS))/power_breakdown.txt \
 	    $(call run_layout,scripts/power_breakdown.tcl,$(REPORTS)/power_breakdown.log)
 	cat $(REPORTS)/power_breakdown.txt
+
+# ----------------------------------------------------------------------------
+# Placement and repair buffers by net
+# ----------------------------------------------------------------------------
+
+buffer-nets: $(REPORT_LAYOUT)/6_place.odb $(REPORT_LAYOUT)/9_final.odb scripts/buffer_nets.tcl
+	mkdir -p $(REPORTS)
+	for stage in 6_place 9_final; do \
+	    BUILD_DIR=$(abspath $(REPORT_LAYOUT)) BUFFER_STAGE=$$stage \
+	    BUFFER_REPORT=$(abspath $(REPORTS))/buffer_nets_$$stage.txt \
+	        $(call run_layout,scripts/buffer_nets.tcl,$(REPORTS)/buffer_nets_$$stage.log) || exit 1; \
+	    cat $(REPORTS)/buffer_nets_$$stage.txt; \
+	done
 
 # ----------------------------------------------------------------------------
 # SRAM duty

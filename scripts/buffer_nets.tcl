@@ -1,15 +1,8 @@
 # ============================================================================
 # buffer_nets.tcl : which nets take the placement and repair buffers
 # ============================================================================
-# For every buffer that placement or repair put in (by the name prefix that
-# the layout tool gives), the original net is found by walking up through
-# buffers to the first driver that is no buffer. Each original net is then
-# sorted by its driver (SRAM output, register, port, other logic), its
-# fanout through the buffers, and the span of its pins: whether it joins the
-# west leg's upper half to the south leg's east half (a net between the legs
-# of the L) and its half-perimeter.
-#
-# Environment: BUFFER_STAGE (9_final), BUFFER_REPORT (report file).
+# A net is between the legs when its pins reach both the west leg's upper
+# half and the south leg's east half.
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
@@ -33,9 +26,11 @@ proc kind_of {name} {
   return ""
 }
 
+# Buffers and inverters, which the repairs also put in as pairs
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]
+                || [string match "sg13g2_dlygate*" $master]}]
 }
 
 proc output_net {inst} {

@@ -1,19 +1,14 @@
 #!/usr/bin/env python3
-"""Hold slack of the layout's own extraction against the sign-off command's.
-
-Usage: hold_correlation.py REPORT MODE:FLOW.tsv:SIGNOFF.tsv [...]
-
-Each TSV comes from scripts/hold_endpoints.tcl on the same final layout at
-the fast corner: FLOW with the flow's extraction (a window of 0.5 ns),
-SIGNOFF with the sign-off command's fast-corner SPEF (a window of 0.3 ns).
-For every endpoint in the sign-off list the difference flow - sign-off is
-taken; an endpoint that the flow list lacks differs by more than the gap
-between the windows, and stops the script.
-
-The hold ECO aims at the specification's hold margin (20 ps, Specification,
-section 9.6) plus the largest difference seen on endpoints that sign-off
-reads under 0.2 ns, rounded up to 5 ps. The report gives that aim.
-"""
+# ============================================================================
+# hold_correlation.py : hold of the layout's extraction against sign-off's
+# ============================================================================
+# Usage: hold_correlation.py REPORT MODE:FLOW.tsv:SIGNOFF.tsv ...
+#
+# Both lists come from scripts/hold_endpoints.tcl on one layout at the fast
+# corner, the flow's with a wider window than sign-off's. An endpoint that
+# the flow's list lacks differs by more than the windows allow, which stops
+# the script. The ECO's aim is the hold margin of the specification plus
+# the largest difference under 0.2 ns, rounded up to 5 ps.
 import math
 import statistics
 import sys
@@ -40,7 +35,7 @@ def read(path):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit(__doc__)
+        sys.exit("usage: hold_correlation.py REPORT MODE:FLOW.tsv:SIGNOFF.tsv ...")
     report = sys.argv[1]
     lines = [
         "Hold slack at the fast corner: the layout's extraction against sign-off's,",

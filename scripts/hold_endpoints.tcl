@@ -1,13 +1,6 @@
 # ============================================================================
 # hold_endpoints.tcl : hold slack of every near endpoint, one mode and SPEF
 # ============================================================================
-# Times the final layout at the fast corner in one mode with one set of
-# parasitics and writes each endpoint whose hold slack is under HOLD_WINDOW
-# with its slack. scripts/hold_correlation.py compares two such lists, one
-# from the layout's own extraction and one from the sign-off command's.
-#
-# Environment: HOLD_MODE (func or shift), HOLD_SPEF, HOLD_OUT (TSV),
-# HOLD_WINDOW (ns, default 0.3), HOLD_STAGE (9_final).
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 

@@ -1,19 +1,8 @@
 # ============================================================================
 # power_breakdown.tcl : workload power of the final layout by part
 # ============================================================================
-# Reads the final database and the sign-off command's power report of each
-# instance (power/instances.tsv, the workload activity at the typical
-# corner), sorts every instance into a part by tracing the clock network
-# from the clock ports, and writes the power and area of each part.
-#
-# Parts: clock-tree buffers (the core and fabric trees, the SRAM clock taps),
-# clock gates (synthesized, register-file entry gates), registers behind a
-# gate and free-running registers, each SRAM, and the other cells by kind
-# (port, placement, repair, hold, antenna) or, for synthesized logic, by the
-# unit named in the first part of the instance name.
-#
-# Environment: POWER_STAGE (9_final), POWER_TSV (the sign-off report),
-# POWER_REPORT (reports/power_breakdown.rpt in the build folder).
+# The power of each instance comes from the sign-off command's power check
+# (power/instances.tsv), and the parts from the final database.
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 

@@ -1,21 +1,14 @@
 #!/usr/bin/env python3
-"""Enable and write duty of each SRAM on the workload, against the data flow.
-
-Usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX > TABLE
-
-ACTIVITY is the sign-off command's activity of the workload run
-(activity/activity.tcl: for each pin its toggle rate and the share of time
-at 1), REPORT_JSON its report with the figure workload_ns. The accesses that
-the data flow needs come from the workload's test inputs: each accepted
-pixel pair (48 bits) is written once into the row SRAMs, packed three words
-to four pairs and spread over four macros, and read once; each 128-bit
-frame-memory beat is written once into the two packed-line SRAMs, 64 bits
-in each, and read once (Specification, sections 4 and 9.1).
-
-A_MEN is the OR of the write and the read of a macro, and A_WEN is the
-write, so the read duty is the enable duty less the write duty. An enable
-without an access shows as enabled cycles above the accesses needed.
-"""
+# ============================================================================
+# sram_duty.py : SRAM enable and write duty against the data flow
+# ============================================================================
+# Usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX > TABLE
+#
+# A pixel pair (48 bits) is written once into the row SRAMs, three words to
+# four pairs over four macros, and read once. A 128-bit beat is written once
+# into the two packed-line SRAMs, 64 bits each, and read once. A_MEN is the
+# OR of write and read and A_WEN the write, so the read duty is the enable
+# duty less the write duty.
 import json
 import re
 import sys
@@ -39,7 +32,7 @@ def data_lines(path):
 
 def main():
     if len(sys.argv) != 5:
-        sys.exit(__doc__)
+        sys.exit("usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX")
     activity_path, report_path, pixels_path, beats_path = sys.argv[1:]
     wanted = {f"{macro}.u_macro.{pin}": (macro, pin)
               for macro in MACROS for pin in ("A_MEN", "A_WEN", "A_CLK")}
