@@ -5,20 +5,36 @@
 source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners 8_route
 set ::clock_tree_built 1
-read_spef $BUILD_DIR/8_route.spef
-read_stage_modes
+
+# Sign-off forms its corners from one nominal extraction, with every
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one. Each
+# scene here reads the layout's extraction scaled the same way.
+proc read_corner_parasitics {nominal} {
+  set python [setting_from_env PYTHON_EXE python3]
+  foreach {corner scenes} {slow {slow shift_slow} fast {fast shift_fast}} {
+    set scaled [file rootname $nominal]_$corner.spef
+    exec $python $::REPO_DIR/scripts/corner_spef.py $corner $nominal $scaled
+    foreach scene $scenes {
+      read_spef -corner $scene $scaled
+    }
+  }
+  read_stage_modes
+}
+
+read_corner_parasitics $BUILD_DIR/8_route.spef
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 # The repair on global routes aims at 100 ps of hold, and detailed routing
 # takes part of it back. This stage restores the aim on the layout's own
-# extraction. The aim is the specification's hold margin of 20 ps plus the
-# largest difference between this extraction and sign-off's at an endpoint
-# under 0.2 ns, which make hold-correlation measures on each final layout.
-# Over the layouts of release 1.1's closure it ranged from 37 to 74 ps (64
-# ps on release 1.0's), so the aim is 95 ps (Specification, section 9.6).
-set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.095]
+# extraction at sign-off's corners. The aim is the specification's hold
+# margin of 20 ps, plus the largest difference between this view and
+# sign-off's at an endpoint under 0.2 ns, which make hold-correlation
+# measures on each final layout (35 to 82 ps over release 1.1's closure
+# layouts, 53 ps on release 1.0's), plus 10 ps for layouts not measured:
+# 115 ps (Specification, section 9.6).
+set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.115]
 set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -112,7 +128,6 @@ save_stage 8_eco
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/8_eco.spef
-read_spef $BUILD_DIR/8_eco.spef
-read_stage_modes
+read_corner_parasitics $BUILD_DIR/8_eco.spef
 report_stage_slack 8_eco
 puts [format "hold ECO: worst hold %.3f ns before, %.3f ns after" $before [worst_hold]]

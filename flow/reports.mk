@@ -129,9 +129,9 @@ sram-duty: $(REPORT_SIGNOFF)/activity/activity.tcl $(REPORT_SIGNOFF)/report.json
 # Hold: the layout's extraction against sign-off's
 # ----------------------------------------------------------------------------
 
-# Each mode at the fast corner, once with the flow's final SPEF (a window of
-# 0.5 ns) and once with sign-off's (0.3 ns). The comparison gives the hold
-# ECO's aim for the next layout.
+# Each mode at the fast corner, once with the flow's final SPEF scaled to
+# the fast corner as the hold ECO reads it (a window of 0.5 ns) and once with
+# sign-off's (0.3 ns). The comparison gives the hold ECO's aim.
 # $(1) mode, $(2) source (flow or signoff), $(3) SPEF, $(4) window
 define hold_endpoint_rule
 $(REPORTS)/hold_$(1)_$(2).tsv: $(REPORT_LAYOUT)/9_final.odb $(3) $(call report_sdc,$(1)) \
@@ -143,8 +143,12 @@ $(REPORTS)/hold_$(1)_$(2).tsv: $(REPORT_LAYOUT)/9_final.odb $(3) $(call report_s
 	    || { tail -20 $(REPORTS)/hold_$(1)_$(2).log; exit 1; }
 endef
 
+$(REPORTS)/9_final_fast.spef: $(REPORT_LAYOUT)/9_final.spef scripts/corner_spef.py
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/corner_spef.py fast $< $@
+
 $(foreach mode,$(REPORT_MODES),\
-  $(eval $(call hold_endpoint_rule,$(mode),flow,$(REPORT_LAYOUT)/9_final.spef,0.5)) \
+  $(eval $(call hold_endpoint_rule,$(mode),flow,$(REPORTS)/9_final_fast.spef,0.5)) \
   $(eval $(call hold_endpoint_rule,$(mode),signoff,$(call report_spef,fast),0.3)))
 
 hold-correlation: $(foreach mode,$(REPORT_MODES),$(REPORTS)/hold_$(mode)_flow.tsv \
