@@ -151,7 +151,10 @@ $(foreach mode,$(REPORT_MODES),\
   $(eval $(call hold_endpoint_rule,$(mode),flow,$(REPORTS)/9_final_fast.spef,0.5)) \
   $(eval $(call hold_endpoint_rule,$(mode),signoff,$(call report_spef,fast),0.3)))
 
+# The ECO's aim, as flow/eco.tcl sets it
+HOLD_AIM := $(shell sed -n 's/.*setting_from_env HOLD_TARGET \([0-9.]*\).*/\1/p' flow/eco.tcl)
+
 hold-correlation: $(foreach mode,$(REPORT_MODES),$(REPORTS)/hold_$(mode)_flow.tsv \
-                  $(REPORTS)/hold_$(mode)_signoff.tsv) scripts/hold_correlation.py
-	$(PYTHON_EXE) scripts/hold_correlation.py $(REPORTS)/hold_correlation.txt \
+                  $(REPORTS)/hold_$(mode)_signoff.tsv) scripts/hold_correlation.py flow/eco.tcl
+	$(PYTHON_EXE) scripts/hold_correlation.py "$(HOLD_AIM)" $(REPORTS)/hold_correlation.txt \
 	    $(foreach mode,$(REPORT_MODES),$(mode):$(REPORTS)/hold_$(mode)_flow.tsv:$(REPORTS)/hold_$(mode)_signoff.tsv)

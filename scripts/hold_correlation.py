@@ -2,13 +2,13 @@
 # ============================================================================
 # hold_correlation.py : hold of the layout's extraction against sign-off's
 # ============================================================================
-# Usage: hold_correlation.py REPORT MODE:FLOW.tsv:SIGNOFF.tsv ...
+# Usage: hold_correlation.py AIM REPORT MODE:FLOW.tsv:SIGNOFF.tsv ...
 #
 # Both lists come from scripts/hold_endpoints.tcl on one layout at the fast
 # corner, the flow's with a wider window than sign-off's. An endpoint that
 # the flow's list lacks differs by more than the windows allow, which stops
-# the script. The ECO's aim is the hold margin of the specification plus
-# the largest difference under 0.2 ns, rounded up to 5 ps.
+# the script. It fails when the hold ECO's AIM (ns) is less than the hold
+# margin of the specification plus the largest difference under 0.2 ns.
 import math
 import statistics
 import sys
@@ -34,9 +34,13 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: hold_correlation.py REPORT MODE:FLOW.tsv:SIGNOFF.tsv ...")
-    report = sys.argv[1]
+    if len(sys.argv) < 4:
+        sys.exit("usage: hold_correlation.py AIM REPORT MODE:FLOW.tsv:SIGNOFF.tsv ...")
+    try:
+        aim = float(sys.argv[1])
+    except ValueError:
+        sys.exit(f"hold_correlation: aim '{sys.argv[1]}' is no number")
+    report = sys.argv[2]
     lines = [
         "Hold slack at the fast corner: the layout's extraction against sign-off's,",
         "written by scripts/hold_correlation.py from scripts/hold_endpoints.tcl",
@@ -45,7 +49,7 @@ def main():
         f"{'p99 diff':>9} {'max diff':>9}  endpoint of the largest difference",
     ]
     largest = -math.inf
-    for spec in sys.argv[2:]:
+    for spec in sys.argv[3:]:
         mode, flow_path, signoff_path = spec.split(":")
         flow = read(flow_path)
         signoff = read(signoff_path)
@@ -63,19 +67,22 @@ def main():
             f"{mode:6} {len(signoff):9d} {len(near):6d} {min(signoff.values()):9.4f} "
             f"{statistics.mean(diffs):9.4f} {p99:9.4f} {near[worst_name]:9.4f}  {worst_name}")
         largest = max(largest, near[worst_name])
-    aim = SPEC_MARGIN_NS + max(largest, 0.0)
-    aim = math.ceil(aim * 200 - 1e-9) / 200
+    needed = SPEC_MARGIN_NS + max(largest, 0.0)
+    headroom = aim - needed
     lines += [
         "",
         "diff = flow slack - sign-off slack (ns); 'near': endpoints under "
         f"{NEAR_NS} ns at sign-off, over which 'max diff' is taken",
         f"specification hold margin {SPEC_MARGIN_NS:.3f} ns + largest difference "
-        f"{largest:.4f} ns -> ECO aim {aim:.3f} ns (rounded up to 5 ps)",
+        f"{largest:.4f} ns = {needed:.4f} ns; the ECO's aim {aim:.3f} ns leaves "
+        f"{headroom * 1000:.1f} ps",
     ]
     text = "\n".join(lines) + "\n"
     with open(report, "w") as handle:
         handle.write(text)
     print(text, end="")
+    if headroom < 0:
+        sys.exit("hold_correlation: the ECO's aim is under the margin plus the largest difference")
 
 
 if __name__ == "__main__":
