@@ -116,14 +116,13 @@ puts "clock gates moved to $SCAN_ENABLE_PORT: $regated"
 # 72 enables. Every gate clocks on each edge whatever its enable, and the
 # tree builder put a root and a leaf buffer behind each. Gates with the same
 # clock, enable and test enable are merged here, GATE_MERGE_COUNT of them in
-# the order of their names (which mostly follows the register bits) into one, so
-# that one gate drives up to 64 bits through one level of leaf buffers. A
-# whole enable behind one gate took trees of four levels and the clock
-# latency from 1.84 to 2.47 ns, which the reset inputs then paid for in hold
-# delay. Merged before placement, a gate's registers share one net, which
-# pulls them together; merged after global placement by place, 218 gates
-# took 1.0 mW and 5,300 um2 more (run record 08). The register-file entry
-# gates are cells of the RTL, each with an enable of its own, and stay.
+# the order of their names, which mostly follows the register bits, so that
+# one gate drives up to 64 bits. A whole enable behind one gate took the
+# clock latency from 1.84 to 2.47 ns, which the reset inputs then paid for
+# in hold delay. Merged before placement, a gate's registers share one net,
+# which pulls them together; merged by place after global placement, 218
+# gates took 1.0 mW and 5,300 um2 more (run record 08). The register-file
+# entry gates are cells of the RTL, each with an enable of its own.
 set gate_groups [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $CLOCK_GATE_MASTER
