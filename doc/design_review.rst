@@ -21,7 +21,10 @@ data during ERROR, the crossing latencies, the read window and the clock
 gating of the pipeline) were then checked in the same way against the RTL as
 built, and those findings are listed as LR-1 to LR-5. A reading of the
 signed-off layout as it would be read for hand-off then gave PD-1 to PD-8,
-each covered by a run record.
+each covered by a run record. The changes of release 1.1 (merged clock
+gates, chains ordered by clock leaf, the hold ECO's aim, the power and area
+targets) were checked in the same way against the requirements and the
+specification, and gave RR-1 to RR-4.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -333,13 +336,54 @@ results are those of section 3.
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout.
      - Sign-off run of commit 5799e0d (record 06, section 9)
      - pass
+   * - RR-1
+     - Gates are merged eight at a time in the order of their names, which
+       can join registers of different units: on one placement a merged
+       gate of the ``!hold`` enable stood 1,221 um from the nearest of its
+       48 registers, and 116 of 158 merged gates had registers spread over
+       more than 240 um. The tree then needs more levels behind the gate.
+     - Medium
+     - A merge by place after global placement (halves across the longer
+       side until eight gates within 240 um) was built and run. It gave 218
+       gates, 1.0 mW and 5,300 um2 more and 0.23 ns less setup slack, so the
+       merge before placement stays, whose net pulls the registers of a gate
+       together. Specification, section 11, states the distances.
+     - Run record 08 (variant K); sign-off checks ``clocks`` and ``slack``
+     - pass, 9 of 158 gates with a register over 600 um away
+   * - RR-2
+     - The hold ECO's aim of 95 ps left under 1 ps above the largest
+       difference measured between the layout's extraction and sign-off's,
+       which varied from 37 to 74 ps between layouts, and not every closure
+       layout was measured.
+     - Low
+     - The ECO reads the layout's extraction scaled to each corner as
+       sign-off does, every closure layout is measured, and the aim is 20
+       ps plus the largest difference (82 ps) plus 10 ps: 115 ps.
+     - ``make hold-correlation``; sign-off goal on ``hold_slack_ns``
+     - pass
+   * - RR-3
+     - The power and area bounds (46.9 mW, 810,000 um2) were rounded up, so
+       a result 4.96% below release 1.0 would pass.
+     - Low
+     - Bounds rounded down: 46.8 mW and 809,500 um2.
+     - Sign-off goals
+     - pass
+   * - RR-4
+     - Stale figures: 893 inferred gates in the tools notes, 90 enables in
+       the scan stage (72 with gates of synthesis), seven merged gates for
+       the largest enable (nine), and section references in the
+       specification's section 9.7.
+     - Low
+     - Corrected.
+     - None needed
+     - corrected
 
 3. Results
 ==========
 
-The results below come from the sign-off run of commit 5799e0d, which rebuilt
-every stage from a clean checkout on the fixed outline of 2,000 x 1,953 um
-(runs, record 06). The bench ran inside that sign-off run on the RTL and on
+The results below come from the sign-off run of commit 0ae3967 (release
+1.1), which rebuilt every stage from a clean checkout on the fixed outline of
+2,000 x 1,953 um (runs, record 08). The bench ran inside that sign-off run on the RTL and on
 both netlists; the RTL assertions were active in the RTL runs.
 
 =====================================  ==========================================================
@@ -348,19 +392,18 @@ Run or check                           Result
 Bench, 12 runs on the RTL              12 pass
 Bench on the synthesized and final     24 of 24 items pass (each run on both netlists,
 netlists                               from three random starts and from all ones)
-Floorplan check, final layout          All checks pass. 59.8% of the L used, every SRAM pin
+Floorplan check, final layout          All checks pass. 58.1% of the L used, every SRAM pin
                                        edge facing at least 90.72 um of rows, 9 chains
                                        holding all 7,550 scan flops
 Floorplan fault test                   All 9 planted faults caught, among them a cell in the
                                        north-east quarter and an SRAM facing another's back
 Detailed routing                       No marker
-Global route                           No edge over the full track capacity, 7 gcell edges
-                                       over the derated capacity where the pixel column
-                                       meets the south leg
-Slack, both modes, three corners       42 of 42 items pass, setup +1.304 ns, hold +0.113 ns
+Global route                           No edge over the full track capacity, none over the
+                                       derated capacity
+Slack, both modes, three corners       42 of 42 items pass, setup +1.424 ns, hold +0.102 ns
 =====================================  ==========================================================
 
-DR-9 passes on the final layout (runs, records 02 and 06).
+DR-9 passes on the final layout (runs, records 02, 06 and 08).
 
 4. Recomputed Budgets
 =====================

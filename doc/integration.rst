@@ -17,11 +17,11 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-Measured figures in these notes are from the release run of commit 46bfb86
-(release 1.0), which gave the same figures as the sign-off run of commit
-5799e0d, unless a section names another source. Tables marked as generated
-are written from the final layout and are checked against it by
-``make handoff-check``.
+Measured figures in these notes are from the sign-off run of commit 0ae3967,
+whose layout is that of release 1.1, unless a section names another source.
+Release 1.0 (commit 46bfb86) is described by the same notes at that commit.
+Tables marked as generated are written from the final layout and are checked
+against it by ``make handoff-check``.
 
 2. Hand-off Views
 =================
@@ -119,7 +119,7 @@ timing at every port, for setup and for hold. This 10 ps is part of the
 block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results on the final layout of commit 46bfb86 are given in the table
+The results on the final layout of commit 0ae3967 are given in the table
 below. The 23 AHB inputs that the block does not read have a budget and no
 arc.
 
@@ -133,7 +133,7 @@ Clock-to-output arcs, early and late   384                 384
 Inputs with setup and hold arcs        91                  91
 Outputs with clock-to-output arcs      192                 192
 Port slacks compared                   566                 566
-Largest model-to-flat difference       -0.005 ns           -0.003 ns
+Largest model-to-flat difference       -0.006 ns           -0.003 ns
 =====================================  ==================  ==================
 
 A fault test plants one fault at a time into a copy of the hand-off folder,
@@ -162,15 +162,15 @@ The layout's extraction with the platform's rules is nominal only. The SPEF of
 each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
-with the sign-off run's own extraction of commit 46bfb86 in the table below.
+with the sign-off run's own extraction of commit 0ae3967 in the table below.
 The flow's extraction reads 2.1% higher at every corner.
 
 =========================  =============  ===================  ==========
 Corner                     Hand-off SPEF  Sign-off extraction  Difference
 =========================  =============  ===================  ==========
-Slow, maximum RC (x 1.12)  524.8 pF       514.0 pF             +2.1%
-Nominal                    468.6 pF       459.0 pF             +2.1%
-Fast, minimum RC (x 0.88)  412.3 pF       403.9 pF             +2.1%
+Slow, maximum RC (x 1.12)  503.3 pF       492.8 pF             +2.1%
+Nominal                    449.4 pF       440.0 pF             +2.1%
+Fast, minimum RC (x 0.88)  395.5 pF       387.2 pF             +2.1%
 =========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
@@ -240,12 +240,12 @@ given in the table below.
 =====  ===========  ============  ===========
 Clock  Slow         Typical       Fast
 =====  ===========  ============  ===========
-clk    1.84 ns      1.19 ns       0.82 ns
-hclk   0.50 ns      0.32 ns       0.21 ns
+clk    1.80 ns      1.14 ns       0.77 ns
+hclk   0.65 ns      0.41 ns       0.27 ns
 =====  ===========  ============  ===========
 
-The registers on port paths lie within 0.16 ns of the mean at every corner,
-and the skew over all registers is 0.31 ns (release run of commit 46bfb86).
+The registers on port paths lie within 0.14 ns of the mean at every corner,
+and the skew over all registers is 0.24 ns (sign-off run of commit 0ae3967).
 
 5. Resets
 =========
@@ -321,8 +321,8 @@ ideal supplies at the 280 feed points of each net is given in the table below.
 =====  ===========  ========  =================================
 Net    Drop         Share     Worst cell
 =====  ===========  ========  =================================
-VDD    0.76 mV      0.063%    Clock buffer in the pixel column
-VSS    1.79 mV      0.149%    Packed-line capture registers
+VDD    0.60 mV      0.050%    Clock buffer at (362, 945) um
+VSS    1.79 mV      0.149%    Repair buffer at (1563, 692) um
 =====  ===========  ========  =================================
 
 7.3 Power at the Workload
@@ -336,15 +336,16 @@ left out.
 ====================  ==========
 Part                  Power
 ====================  ==========
-Clock network         12.74 mW
-Sequential cells      16.23 mW
-Combinational cells   5.54 mW
+Clock network         7.21 mW
+Sequential cells      16.20 mW
+Combinational cells   5.32 mW
 SRAMs                 14.85 mW
-Total                 49.35 mW
+Total                 43.58 mW
 ====================  ==========
 
-Of the total, 38.06 mW is internal, 11.28 mW switching and 0.013 mW leakage.
-The workload takes 4.36 uJ.
+Of the total, 33.94 mW is internal, 9.63 mW switching and 0.012 mW leakage.
+The workload takes 3.85 uJ. Release 1.0 took 49.35 mW; the parts of both
+releases are compared in the runs, record 08.
 
 8. Memories
 ===========
@@ -403,7 +404,7 @@ neither has a budget at the boundary. The top sets ``scan_mode`` and
 
 The register file holds 18 entries of 88 flops, each entry behind its own
 clock gate (``u_regfile.gen_entry[i].u_clock_gate``). In the routed design
-of the release run of commit 46bfb86, 1,584 of 1,584 register-file flops are
+of the sign-off run of commit 0ae3967, 1,584 of 1,584 register-file flops are
 clocked from their entry's gate, traced through the clock tree by ``make
 regfile-report``.
 
@@ -416,10 +417,10 @@ from every entry to the registers that its address reaches.
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  5.307       6.951       0.442      0.152
-Write 1  5.349       6.989       0.438      0.148
-Read 0   1.995       5.615       0.522      0.185
-Read 1   2.096       5.653       0.564      0.202
-Read 2   1.547       5.435       0.566      0.200
-Read 3   2.112       5.674       0.552      0.191
+Write 0  5.348       6.977       0.438      0.150
+Write 1  5.539       7.055       0.383      0.131
+Read 0   2.228       5.717       0.471      0.165
+Read 1   1.960       5.607       0.404      0.142
+Read 2   2.551       5.860       0.597      0.213
+Read 3   1.872       5.560       0.480      0.162
 =======  ==========  ==========  =========  =========

@@ -856,24 +856,73 @@ Every hold and removal check must have at least 20 ps of slack at sign-off,
 at the slow and the fast corner and in both modes, on top of the clocks' hold
 uncertainty. The margin is made of two parts, as the table below gives.
 
-====================================================  ========
-Part                                                  Margin
-====================================================  ========
-Tolerance of the timing model against the block's     10 ps
-own timing at its ports (Thebe-FBC Integration
-Notes, section 2.4)
-Clock driver and slew at the ``clk`` and ``hclk``     10 ps
-pins in the chip, for which the block's
-``set_driving_cell`` stands in
-Hold margin at sign-off                               20 ps
-====================================================  ========
+==================================================================  ========
+Part                                                                Margin
+==================================================================  ========
+Timing model against flat timing at the ports                       10 ps
+Clock driver and slew at ``clk`` and ``hclk`` in the chip           10 ps
+Hold margin at sign-off                                             20 ps
+==================================================================  ========
+
+The block's ``set_driving_cell`` stands in for the chip's clock drivers,
+and the model's tolerance is that of the Thebe-FBC Integration Notes,
+section 2.4.
 
 The layout repairs hold in both modes at both corners in one session. It
-aims at 50 ps after the clock tree and at 100 ps on the global routes.
-Detailed routing takes part of that back, so a hold ECO on the routed layout
-repairs every endpoint under 120 ps on the layout's own extraction: the 100
-ps aim and 20 ps for the sign-off extraction at minimum RC, which read up to
-31 ps less than the layout's on one variant (runs, record 06).
+aims at 50 ps after the clock tree and at 100 ps on the global routes, and
+mends only the endpoints under the aim. Detailed routing takes part of that
+back, so a hold ECO on the routed layout repairs every endpoint under 115 ps
+on the layout's own extraction, scaled to each corner as sign-off scales its
+extraction (capacitance times 1.12 at the slow corner and 0.88 at the fast
+one). The aim is made of the parts in the table below. The difference is
+measured at the fast corner, where hold binds, on each closure layout by
+``make hold-correlation`` (runs, record 08). At the slow corner the worst
+hold is above 0.3 ns.
+
+======================================================  ========
+Part                                                    Aim
+======================================================  ========
+Hold margin at sign-off (above)                         20 ps
+Largest difference to sign-off, closure layouts         82 ps
+Allowance for layouts not measured                      10 ps
+ECO aim, rounded up to 5 ps                             115 ps
+======================================================  ========
+
+The difference is taken at each endpoint under 0.2 ns at sign-off, and over
+the closure layouts of release 1.1 it ranged from 35 to 82 ps. The largest
+differences come from input ports, whose budgets count from the
+register nearest the mean clock arrival, which each extraction picks for
+itself. A layout that reads under the margin at sign-off fails the sign-off
+goal on hold. Scan chains are ordered by clock leaf once the tree is built,
+so that a shift between neighbours seldom crosses leaves (section 12).
+
+9.7 Power and Area
+------------------
+
+Release 1.1 recovers power and area on the design of release 1.0 with the
+same function, outline, clocks, modes and port budgets. Its targets are
+goals of the sign-off configuration:
+
+======================  ================  ==============================================
+Figure                  Bound             Derivation
+======================  ================  ==============================================
+``power_mw``            at most 46.8 mW   5% below release 1.0 (49.354 mW, so 46.886),
+                                          rounded down, on the bench's workload run
+                                          at the typical corner
+``cell_area_um2``       at most 809,500   5% below release 1.0 (852,151 um2, so
+                        um2               809,543), rounded down, which leaves room in
+                                          the L for a later ECO
+Setup (func, slow)      at least          5% of the 8.333 ns period, in every path
+                        +0.42 ns          group of ``make path-groups``
+Hold and removal        at least          the hold margin of section 9.6, in both modes
+                        +0.020 ns         at the slow and the fast corner
+======================  ================  ==============================================
+
+Every target of release 1.0 stays: both modes at the slow, typical and fast
+corners, the port budgets of section 3 and the outline of section 9.2. The workload is the
+bench's ``workload`` run, with the test inputs and the testbench of release
+1.0 unchanged. The SRAMs are enabled only on an access that the data flow
+needs (``make sram-duty``), so the RTL is unchanged.
 
 10. Power Grid and Pins
 =======================
@@ -905,20 +954,36 @@ register-file entries has its own ``fbc_clock_gate``
 (``u_regfile.gen_entry[i].u_clock_gate``). Its enable is the write hit of the
 one port that writes the entry (section 1) while ``hold`` is 0.
 
-Pipeline registers with a plain enable are left to synthesis to gate. The
-netlist of the sign-off run (runs, record 05) has 933 such gates for 5,415
-register bits, so it holds 951 gates in all. Synthesis ties their test enable low, and the scan stage of the layout
-connects it to ``scan_en``. This needs a synthesis setting for the reset inputs, which
-``tools/README.rst`` describes, and without it almost no pipeline register is
-gated. Every gate is ``sg13g2_slgcp_1`` with its test enable driven by
-``scan_en`` in the final layout. The SRAM clock pins are tapped early (section 9.5).
+Pipeline registers with a plain enable are left to synthesis to gate.
+Synthesis puts at most eight register bits behind one gate, the Liberty
+fanout limit, so the netlist has 933 gates for 5,415 register bits on 72
+enables. A gate clocks on every edge whatever its enable, and in release 1.0
+each had a root and a leaf buffer behind it. The scan stage of the layout
+merges the gates of one enable, eight at a time in the order of their names,
+so that one gate drives up to 64 bits: 158 gates, 176 in all with the
+register-file entries. The merge comes before placement, so that the net of
+each merged gate pulls its registers together. The names mostly follow the
+register bits, but a merged gate of an enable that several units share can
+serve registers far apart: 9 of the 158 have a register over 600 um away in
+release 1.1, where the tree builds the levels that the distance needs.
+Merging by place after global placement gave 218 gates and took more power
+and area (runs, record 08). Synthesis ties the test enable of its gates low,
+and the scan stage connects it to ``scan_en``. This needs a synthesis setting
+for the reset inputs, which ``tools/README.rst`` describes, and without it
+almost no pipeline register is gated. Every gate is ``sg13g2_slgcp_1`` with
+its test enable driven by ``scan_en`` in the final layout. The SRAM clock
+pins are tapped early (section 9.5). Leaf clusters of the tree span up to
+120 um, with eight pins at most.
 
 12. Test
 ========
 
 The design is fully scanned, and every flop is a scan flop. Nine chains are
 stitched by location after global placement: chains 0 to 7 on ``clk`` with
-about 900 flops each, and chain 8 on ``hclk`` with about 130. In the RTL ``scan_in`` is
+about 900 flops each, and chain 8 on ``hclk`` with about 130. Once the clock
+tree is built, each chain keeps its flops and ports and is ordered again leaf
+by leaf of the tree, nearest first, with each synchronizer pair kept
+together and no chain ending on a synchronizer's first stage. In the RTL ``scan_in`` is
 unread and ``scan_out`` is tied to 0. ``scan_mode`` bypasses the reset
 synchronizers and ``scan_en`` enables every clock gate.
 

@@ -43,6 +43,19 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 06     9700806      sign-off, GDS        +1.304     0          +0.069     7           0      840,791 placed
 06     5799e0d      sign-off, GDS        +1.304     0          +0.113     7           0      852,151 placed
 07     46bfb86      release 1.0          +1.304     0          +0.113     7           0      852,151 placed
+08 A   0173acb +    sign-off timing      +0.597     0          +0.099     4           0      823,765 placed
+08 B   0173acb +    sign-off timing      +0.133     0          +0.097     1           0      821,542 placed
+08 C   0173acb +    sign-off timing      +1.054     0          +0.081     0           0      821,929 placed
+08 D   0173acb +    sign-off timing      +1.072     0          +0.074     1           0      817,420 placed
+08 E   0173acb +    sign-off timing      +0.929     0          +0.083     0           0      806,201 placed
+08 F   0173acb +    sign-off timing      +0.749     0          +0.096     2           0      809,551 placed
+08 G   0173acb +    sign-off timing      +0.939     0          +0.073     0           0      802,874 placed
+08 H   0173acb +    sign-off timing      +1.424     0          +0.068     0           0      799,523 placed
+08 I   0173acb +    sign-off timing      +1.424     0          +0.075     0           0      799,530 placed
+08     1a37c36      sign-off, GDS        +1.424     0          +0.075     0           0      799,530 placed
+08 K   82bd927 +    sign-off timing      +1.197     0          +0.101     1           0      804,866 placed
+08 L   82bd927 +    sign-off timing      +1.424     0          +0.102     0           0      799,962 placed
+08     0ae3967      sign-off, GDS        +1.424     0          +0.102     0           0      799,962 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -62,6 +75,12 @@ The records:
   global-route figures of B are the flow's own.
 - ``07_release.rst``: the release 1.0 run, with its verdict, figures and
   hand-off views.
+- ``08_recovery.rst``: power and area recovery for release 1.1 (power by
+  part, clock gates and tree, placement buffers, hold cells, SRAM duty, the
+  extra DRC rules) and its sign-off and release runs. Its variants A to I
+  ran from working copies of commit 0173acb, and K and L from working copies
+  of commit 82bd927, with the changes that the record names (marked +); their setup and hold are the sign-off command's
+  figures from runs of the timing, power and clock checks alone.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, written by run 06.
+compares, written by the sign-off run of commit 0ae3967 (run 08).

@@ -2,16 +2,16 @@ name,figure,value
 thebe_fbc,bench_block_cycles,8
 thebe_fbc,bench_block_cycles_w16,8
 thebe_fbc,bench_block_cycles_w8,8
-thebe_fbc,cell_area_um2,852151
+thebe_fbc,cell_area_um2,799962
 thebe_fbc,core_area_um2,3.8236e+06
 thebe_fbc,die_area_um2,3.906e+06
-thebe_fbc,excepted_endpoints,422
+thebe_fbc,excepted_endpoints,412
 thebe_fbc,exceptions,17
-thebe_fbc,hold_slack_ns,0.112974
+thebe_fbc,hold_slack_ns,0.101972
 thebe_fbc,max_delays_ns,8
 thebe_fbc,period_ns,8.333
-thebe_fbc,power_mw,49.3542
-thebe_fbc,setup_slack_ns,1.26846
+thebe_fbc,power_mw,43.5818
+thebe_fbc,setup_slack_ns,1.42422
 thebe_fbc,synth_cells,33250
-thebe_fbc,timed_endpoints,56843
-thebe_fbc,wire_length_um,3.02532e+06
+thebe_fbc,timed_endpoints,54518
+thebe_fbc,wire_length_um,2.93122e+06
