@@ -503,6 +503,28 @@ Global routing: no gcell edge over the full capacity in either release;
 over the derated capacity, 7 edges in 1.0 and none in 1.1. Detailed
 routing left no marker in either.
 
+8.3 Release Run
+---------------
+
+Release 1.1 is commit 9f9d161, which records the sign-off run of 8.1. On a
+clean checkout of it, with the locked limits beside it, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt every stage and gave the same figures,
+and the own scripts passed after it. The release leaves out the kit's extra
+DRC rules, as the command does at this size; section 6 ran them on the same
+layout. ``make handoff-check`` then read the views back at both corners
+(566 port slacks within 10 ps of flat timing) and caught all 11 planted
+faults.
+
+::
+
+    PASS  drc          3 of 3 items passed, 587 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=7.9996e+05 wire_length_um=2.9312e+06
+    power_mw=43.582 period_ns=8.333 setup_slack_ns=1.4242 hold_slack_ns=0.10197
+    SIGNOFF PASS thebe_fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 9. Checks Seen to Fail
 ======================
 

@@ -56,6 +56,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 08 K   82bd927 +    sign-off timing      +1.197     0          +0.101     1           0      804,866 placed
 08 L   82bd927 +    sign-off timing      +1.424     0          +0.102     0           0      799,962 placed
 08     0ae3967      sign-off, GDS        +1.424     0          +0.102     0           0      799,962 placed
+08     9f9d161      release 1.1          +1.424     0          +0.102     0           0      799,962 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -77,10 +78,11 @@ The records:
   hand-off views.
 - ``08_recovery.rst``: power and area recovery for release 1.1 (power by
   part, clock gates and tree, placement buffers, hold cells, SRAM duty, the
-  extra DRC rules) and its sign-off and release runs. Its variants A to I
-  ran from working copies of commit 0173acb, and K and L from working copies
-  of commit 82bd927, with the changes that the record names (marked +); their setup and hold are the sign-off command's
-  figures from runs of the timing, power and clock checks alone.
+  extra DRC rules) and its sign-off and release runs. Release 1.1 is commit
+  9f9d161. Its variants A to I ran from working copies of commit 0173acb,
+  and K and L from working copies of commit 82bd927, with the changes that
+  the record names (marked +); their setup and hold are the sign-off
+  command's figures from runs of the timing, power and clock checks alone.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, written by the sign-off run of commit 0ae3967 (run 08).

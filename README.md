@@ -21,7 +21,7 @@ The picture is the final layout of release 1.1 (commit 0ae3967), drawn by
 
 ## Status
 
-This is release 1.1. Release 1.0 is commit 46bfb86,
+This is release 1.1, commit 9f9d161. Release 1.0 is commit 46bfb86,
 which stays buildable as released. Release 1.1 recovers power and area on
 the design of release 1.0 with the same RTL, testbench, test inputs,
 function, outline, clocks, modes and port budgets: clock gates of one enable
@@ -35,7 +35,12 @@ sign-off command ended with `SIGNOFF PASS` (29 checks, with the goals of
 release 1.1) in both modes at the slow, typical and fast corners, with DRC
 and LVS clean and the outline held to the locked `die_area_um2` of
 3,906,000. The project's own scripts passed after it, and `make
-handoff-check` read the hand-off views back at both corners. The figures below come from that sign-off run, which wrote `runs/signoff.csv`.
+handoff-check` read the hand-off views back at both corners. On a clean
+checkout of commit 9f9d161, which records that run, `make signoff
+SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS` (30 checks, the record
+18 of 18 and the goals among them) with the same figures, the own scripts
+passed, and `make handoff-check` passed at both corners with every planted
+fault caught (`runs/08_recovery.rst`, section 8.3). The figures below come from that sign-off run, which wrote `runs/signoff.csv`.
 `runs/README.rst` holds the table of runs, and the tool versions are in
 `tools/README.rst`.
 
