@@ -142,6 +142,16 @@ the registers, from the libraries), since the clock slew at the registers
 stays well inside the clocks check's 150 ps at the typical corner: 65 ps in
 E, 66 ps in release 1.1 (57 ps in 1.0).
 
+A gate that drives its registers with no buffer between was weighed from
+the Liberty. ``sg13g2_slgcp_1`` gives its GCLK a transition of 105 ps at
+the typical corner and 163 ps at the slow one into 23.4 fF, which eight
+register clock pins (2.9 fF each) load before any wire. Eight registers and
+the wire of one cluster would take the edge to about 145 ps at the typical
+corner, against the tree's aim of 84 ps and the clocks check's 150 ps; the
+aim holds up to two or three registers close by. After the merge only two
+gates serve four bits or fewer, so every gate keeps the tree builder's leaf
+buffers.
+
 With the gates merged, the tree builder kept to buffers alone (it reports
 that these add 17% to the latency). Naming inverters and buffers as its
 cells (variant H) took the ``clk`` latency from 2.26 to 1.80 ns, the clock
