@@ -2,9 +2,13 @@
 # sim.mk : Verilator and Poppy commands for the testbench runs
 # ============================================================================
 
-BENCH_DIR   := build/bench
-BENCH_RUNS  := workload backpressure frames widths core_reset fabric_reset \
-               events resets ahb phases rate166 height
+# The bench of another copy of the design (the ECO's patched copy) runs with
+# BENCH_DESIGN, BENCH_TB, BENCH_DIR and BENCH_RUNS given on make's command line.
+BENCH_DIR    ?= build/bench
+BENCH_DESIGN ?= design.json
+BENCH_TB     ?= tb
+BENCH_RUNS   ?= workload backpressure frames widths core_reset fabric_reset \
+                events resets ahb phases rate166 height
 BENCH_SEED  ?= 1
 BENCH_CLOCK ?= 8.333
 
@@ -12,9 +16,9 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS    := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                   $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-BENCH_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_FILES := $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v $(BENCH_RTL) \
-               tb/fbc_reference_model.sv tb/thebe_fbc_tb.sv
+BENCH_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+BENCH_FILES := $(SRAM_MODELS) $(BENCH_TB)/cells/sg13g2_slgcp_1.v $(BENCH_RTL) \
+               $(BENCH_TB)/fbc_reference_model.sv $(BENCH_TB)/thebe_fbc_tb.sv
 
 # A run passes when its last line, Verilator's own lines aside, is BENCH PASS.
 bench_verdict = grep -v -e '^- ' -e '^%' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
@@ -27,7 +31,7 @@ bench_verdict = grep -v -e '^- ' -e '^%' $(1) | tail -n 1 | grep -qx 'BENCH PASS
 
 BENCH_BINARY := $(BENCH_DIR)/obj/thebe_fbc_tb
 
-$(BENCH_BINARY): $(BENCH_FILES) design.json
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_DESIGN)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique +define+FUNCTIONAL \
