@@ -354,7 +354,9 @@ ignore writes.
      - STATUS
      - RO, W1C
      - 0x00000000
-     - bit 0 busy (RO), bit 8 size error (W1C), bit 9 frame error (W1C)
+     - bit 0 busy (RO), bit 8 size error (W1C), bit 9 frame error (W1C),
+       bit 10 input stall (W1C, from release 1.2; releases 1.0 and 1.1 read
+       it as 0)
    * - 0x00C
      - FRAME_COUNT
      - RO
@@ -389,17 +391,24 @@ has not yet reached FRAME_COUNT. Busy therefore never falls before
 FRAME_COUNT has counted the frame. Errors do not hold busy. Busy reaches
 STATUS through a two-stage synchronizer.
 
-The size error and the frame error are sticky. Writing 1 to bit 8 or bit 9 of
-STATUS clears that bit, and writing 0 leaves it unchanged. FRAME_COUNT
+The size error, the frame error and the input stall are sticky. Writing 1 to
+bit 8, 9 or 10 of STATUS clears that bit, and writing 0 leaves it unchanged.
+The input stall (bit 10) is set when the source offers a pair
+(``pix_valid`` = 1) in a cycle in which back-pressure from frame memory holds
+``pix_ready`` at 0 (section 3.1), and never by the reset case; the
+Thebe-FBC Specification, section 4.4, gives exactly which cycles set it. FRAME_COUNT
 increments when the last beat of the final row pair of an encoded frame is
 accepted, and wraps from 0xFFFF to 0.
 
-Each error and each frame completion crosses from ``clk`` to ``hclk`` as one
-four-phase request and acknowledge. The three kinds cross independently. An
-event reaches STATUS or FRAME_COUNT at most 68 ns after the core raises it
-when no event of its kind is crossing, and one handshake takes at most
-202 ns. Errors of one kind that arrive while one is already waiting to cross
-merge into one event, which sets the sticky bit just the same. The core counts pending completions up
+Each error, each input stall and each frame completion crosses from ``clk``
+to ``hclk`` as one four-phase request and acknowledge. The four kinds cross
+independently. An event reaches STATUS or FRAME_COUNT at most 68 ns after the
+core raises it when no event of its kind is crossing. An input stall
+reaches bit 10 at most 77 ns after the end of its stall cycle when no input
+stall is crossing, and at most 280 ns when one is. One handshake takes at
+most 202 ns. Errors or input stalls of one kind that arrive while one is
+already crossing merge into one event, which is sent when that handshake
+completes and sets the sticky bit again. The core counts pending completions up
 to 255 and drops further ones, which can happen only after a long run of
 frames that are each shorter than one handshake. A reset of either side
 drops every pending event. Once events stop, a testbench must allow 16
@@ -489,8 +498,10 @@ as the table below states, or the order is free.
        are sent when the pending transfer completes, and intermediate values
        may never reach the core.
    * - W1C write to STATUS in the same ``hclk`` cycle as a new event of the
-       same bit
-     - The event wins and the bit stays 1.
+       same bit (size error, frame error or input stall)
+     - The write takes effect at the end of its data phase. An event that
+       arrives in that cycle wins and the bit stays 1. An event that arrives
+       in the address phase is cleared by the write.
    * - Read of FRAME_COUNT or STATUS in the cycle in which an event arrives
      - The read returns the new value (section 5.1). The ``hclk`` cycle in
        which an event arrives is not fixed, because it crosses from ``clk``.

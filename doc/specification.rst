@@ -140,13 +140,16 @@ Offset  Name          Access   Fields
 ======  ============  =======  =====================================================
 0x000   CTRL          RW       0 enable (reset 0)
 0x004   ROW_WIDTH     RW       10:0 pixels per row (reset 1080)
-0x008   STATUS        RO/W1C   0 busy (RO), 8 size error, 9 frame error (W1C, sticky)
+0x008   STATUS        RO/W1C   0 busy (RO), 8 size error (W1C), 9 frame error (W1C),
+                                 10 input stall (W1C)
 0x00C   FRAME_COUNT   RO       15:0 frames completed, wraps
 0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400)
 ======  ============  =======  =====================================================
 
 The transfer rules, the W1C rule, the meaning of busy and the step of
-FRAME_COUNT are given once, in the Thebe-FBC Interface, section 5.
+FRAME_COUNT are given once, in the Thebe-FBC Interface, section 5. The cycles
+that set the input stall (bit 10) are given in section 4.4. Bit 10 came with
+release 1.2; releases 1.0 and 1.1 read it as 0.
 
 4. Frames and Row Pairs
 =======================
@@ -209,6 +212,54 @@ The cases below set the frame error (STATUS bit 9).
      - Nothing is dropped. The old frame is not counted. The new frame starts
        here.
 
+4.4 Input Stall
+---------------
+
+Outside the core reset, ``pix_ready`` falls only when back-pressure from
+frame memory has filled both row SRAM pairs (Thebe-FBC Interface, section
+3.1). STATUS bit 10 tells the display driver's firmware that the pixel input
+was held for that reason. A ``clk`` cycle is a *stall cycle* when the
+following hold at the rising edge of ``clk`` that ends it, where a transfer
+would be accepted:
+
+* the core reset is released (``rst_n`` has risen and passed
+  ``u_core_reset_sync``), and ``pix_ready`` has been 1 at an earlier edge
+  since that release;
+* ``pix_valid`` is 1;
+* ``pix_ready`` is 0.
+
+The first condition leaves out the reset case. ``pix_ready`` is 0 while the
+core reset is asserted and until its first rise after the release, and no
+such cycle is a stall cycle, whatever ``pix_valid`` does. Outside that case
+``pix_ready`` is 0 only for back-pressure, so a cycle in which the source
+offers a pair that back-pressure refuses is a stall cycle, and no other
+cycle is. Back-pressure while the source offers nothing sets no bit. The
+frame mode does not matter.
+
+At the edge that ends a stall cycle the core raises one input-stall event.
+The event is dropped if the core reset is asserted, or ``fabric_rst_n_core``
+(the fabric reset as seen in the ``clk`` domain) is low, before the next
+``clk`` edge, at which it would enter the crossing (section 8.5). Otherwise
+it crosses to ``hclk`` as the other events do (section 8.2) and sets STATUS
+bit 10, at most 77 ns after the end of the stall cycle when no input stall
+is crossing and at most 280 ns when one is (section 8.3).
+
+An event that meets a crossing input stall sets the pending flag, which is
+sent as one more event once that handshake completes. A run of consecutive
+stall cycles therefore sets the bit with its first event, and again with
+each event that the pending flag sends while the run lasts and once after
+it. Firmware that clears the bit during a run, or up to 280 ns after its
+last stall cycle, can see it set again by the same run.
+
+The bit is sticky and cleared by writing 1 to it, as bits 8 and 9 are. The
+write takes effect at the end of its data phase. An event that reaches
+STATUS in the ``hclk`` cycle of that data phase leaves the bit at 1, since
+the event wins (Thebe-FBC Interface, section 8). An event that reaches it
+in an earlier cycle, the address phase included, is cleared by the write.
+
+With ``fm_ready`` held at 1 the bit is never set, since ``pix_ready`` then
+stays at 1 outside the reset case (Thebe-FBC Interface, section 3.1).
+
 5. Coding
 =========
 
@@ -228,7 +279,7 @@ column c = i div 8, and the group is stored as three 64-bit words at addresses
 --------------------
 
 Each pixel is converted to reversible YCoCg-R (Malvar and Sullivan, see
-section 14):
+section 15):
 
 .. code-block:: text
 
@@ -243,7 +294,7 @@ Y and t lie in [0, 255], and Co and Cg in [-255, 255].
 -----------
 
 Each channel is lifted once vertically and three times horizontally with the
-integer S-transform (Calderbank and others, see section 14). For a
+integer S-transform (Calderbank and others, see section 15). For a
 column with top sample a and bottom sample b:
 
 .. code-block:: text
@@ -642,19 +693,24 @@ acknowledged by the fabric. The last term keeps busy from falling before
 FRAME_COUNT has taken the completion. Error events do not hold busy, because
 they also occur while no frame is coded.
 
-The size error, the frame error and frame completion cross as four-phase
-request and acknowledge events, one event per handshake, and the three kinds
-cross independently. The core keeps a pending error as a flag, so errors of
-one kind that arrive while one is crossing merge into one event. It counts
-pending completions up to 255 and drops further ones. STATUS and
-FRAME_COUNT live in the ``hclk`` domain.
+The size error, the frame error, the input stall (section 4.4) and frame
+completion cross as four-phase request and acknowledge events, one event per
+handshake, and the four kinds cross independently. The core keeps one
+pending flag for each error kind and one for the input stall, so events of
+one kind that arrive while one of that kind is crossing merge into one
+event, which is sent once the handshake has completed. It counts pending
+completions up to 255 and drops further ones. STATUS and FRAME_COUNT live in
+the ``hclk`` domain.
 
 8.3 Latency
 -----------
 
 The latencies of the crossings are given in the table below. They count
-clock edges at 8.333 ns (``clk``) and 20 ns (``hclk``) and include the delay
-of each crossing, which the constraints bound at 8.0 ns.
+clock edges at the registers, at 8.333 ns (``clk``) and 20 ns (``hclk``), and
+include the delay of each crossing, which the constraints bound at 8.0 ns.
+The difference between the two trees' insertion delays adds to them at the
+ports, and the settling times of the Thebe-FBC Interface, section 5.4, cover
+it.
 
 =============================================  ========  ==================================================
 Path                                           At most   Steps
@@ -663,6 +719,11 @@ End of a write's data phase to the core copy   53 ns     1 ``hclk`` to load the 
 (no transfer pending)                                    ``clk`` stages and 1 ``clk`` capture
 Core request to STATUS or FRAME_COUNT          68 ns     The crossing, 2 ``hclk`` stages and 1 ``hclk``
                                                          register
+End of a stall cycle to STATUS bit 10          77 ns     The event register loads at the edge that
+(no input stall crossing)                                ends the stall cycle and the request 1 ``clk``
+                                                         later, then as above (8.333 + 68 = 76.3)
+End of a stall cycle to STATUS bit 10          280 ns    The handshake in flight ends (202 ns), then as
+(an input stall crossing)                                above (202 + 76.3 = 278.3)
 Event handshake, request to next request       202 ns    Request and acknowledge, each rising and falling
 of the same kind                                         through a crossing and two stages
 Configuration handshake, load to next load     202 ns    As for an event
@@ -701,6 +762,35 @@ Busy           Reads 0 within 3 ``hclk`` cycles.                Synchronizer cle
 Core running   Falls, then rises after release.                 Synchronizer cleared. The fabric sends after
                                                                 release anyway.
 =============  ===============================================  ===============================================
+
+The input stall is an event like the errors, and each reset does the
+following to it.
+
+=============  ==================================================================
+Reset          Input stall
+=============  ==================================================================
+rst_n alone    ``rst_n`` does not change STATUS bit 10. The core's event,
+               pending flag and request are cleared, so a stall that has not
+               yet crossed can be lost. A request that was up when ``rst_n``
+               fell can still complete and set the bit, at most 68 ns after
+               the fall. No event is raised while the core reset is asserted
+               or before ``pix_ready`` has risen after its release (section
+               4.4).
+hresetn alone  STATUS bit 10 reads 0 from the assertion on, and a stall that
+               has not reached STATUS is lost. An event whose next ``clk``
+               edge finds ``fabric_rst_n_core`` low is dropped (section 4.4).
+               ``fabric_rst_n_core`` falls with ``hresetn`` and rises two or
+               three ``clk`` edges after it, and stall events from then on set
+               the bit again.
+Both           Both rows apply. The bit reads 0, and it can be set again only
+               by a stall cycle after ``pix_ready`` has risen and whose event
+               finds ``fabric_rst_n_core`` high.
+=============  ==================================================================
+
+A STATUS read in the first ``hclk`` cycle after ``hresetn`` rises returns 0
+in bit 10. A read in the first ``hclk`` cycle after ``rst_n`` rises alone
+returns the bit as it stood when ``rst_n`` fell, or 1 if a request that was
+up then has completed.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of
 at most 8.0 ns with ``set_false_path -hold``. 8.0 ns is below one ``clk``
@@ -1075,7 +1165,125 @@ Note that white and other bright flat areas are coded at level 5. A Y DC of
 254 or 255 rounds to 64 at shift 2, which needs 8 bits, so such a block fits
 no level with a DC shift below 3.
 
-14. References
+14. Release 1.2 ECO
+===================
+
+14.1 Change
+-----------
+
+Release 1.2 adds STATUS bit 10 (section 4.4) to the routed layout of release
+1.1 (commit 9f9d161) as a functional ECO. The RTL, constraints, testbench and
+layout scripts of release 1.1 stay as they are, so ``make`` still rebuilds
+its final database. The change is a set of patches that ``make`` applies to
+a copy of the sources under ``build/eco/src``: the RTL patch, a constraints
+patch that adds the new synchronizers' first stages to the crossing bounds
+of both modes, and a testbench patch with the tests of the new bit. The RTL
+patch adds the registers in the table below.
+
+==============================================  =====  ==========================  =========================================
+Register                                        Clock  Reset                       Function
+==============================================  =====  ==========================  =========================================
+``u_pixel_in.ready_seen_q``                     clk    Core                        ``pix_ready`` risen since the core reset
+``u_pixel_in.evt_input_stall``                  clk    Core                        Input-stall event, one per stall cycle
+``u_cdc.input_stall_pending_q``                 clk    Core, and cleared at an     Pending stall while one crosses
+                                                       edge while the fabric
+                                                       reset is seen in ``clk``
+``u_cdc.input_stall_req_q``                     clk    As above                    Request of the four-phase handshake
+``u_cdc.u_sync_input_stall_ack`` (two stages)   clk    Core                        Acknowledge synchronizer
+``u_cdc.u_sync_input_stall_req`` (two stages)   hclk   ``hresetn``                 Request synchronizer
+``u_cdc.input_stall_ack_q``                     hclk   ``hresetn``                 Acknowledge
+``u_ahb_regs.input_stall_q``                    hclk   ``hresetn``                 STATUS bit 10, sticky, W1C
+==============================================  =====  ==========================  =========================================
+
+In functional mode the read data of STATUS bit 10
+(``u_ahb_regs.hrdata_q[10]``) is the one released register whose next state
+changes. In shift mode the register that follows each new one in its scan
+chain takes its scan input from it.
+
+14.2 Method
+-----------
+
+The patched RTL is synthesized with the synthesis script of release 1.1,
+and its netlist is the ECO's synthesized netlist. A register is changed
+when it is new or when its fan-in cone reaches a new register. Each changed
+register's cone is copied into the final database of release 1.1 down to
+nets that the released netlist already has, matched by structure through
+buffers, and the released gates that then drive nothing are removed. Cells
+and registers keep the synthesized names, so the constraints patch and the
+sign-off configuration find them. The layout stage then works as follows:
+
+* The filler cells are removed, every released cell is locked, and the new
+  cells are placed in free sites near the logic that they connect. The
+  stage stops if a released cell moves. The rows are filled again at the
+  end, with filler cells only, as in the flow.
+* A new register joins a leaf of its clock's tree that no clock gate
+  drives and that has room under the fanout limit of 8, the one nearest to
+  its logic, and it is placed within 30 um of that leaf's sinks, which takes
+  precedence over nearness to its logic. Synthesis gates none of the new
+  registers, and the stage stops if one is clocked through a gate. No cell
+  is added to the tree.
+* Each new register is a scan register. It is stitched into a chain of its
+  own clock after the nearest register that may be followed, which is never
+  a chain's last register nor a synchronizer's first stage, and a register
+  on its own leaf first. A new synchronizer pair goes in as first stage,
+  then second stage. Its test enable takes the nearest copy of ``scan_en``
+  with room for the load.
+* Every released net that a new cell reads is taken from its nearest
+  buffered copy with room for the load, and never from a port's own net
+  where a buffer stands behind the port.
+* Hold is repaired to the ECO aim of section 9.6 (115 ps), in both modes
+  at both corners, first on the release's extraction scaled to the corners
+  with the new nets estimated, and again on the ECO's own extraction once
+  they are routed. Only the nets of new, removed and repaired cells are
+  routed again, globally and in detail. The finishing stage of the flow
+  then checks antennas, fills the rows and writes the final views.
+
+The sign-off configuration of the ECO holds the outline, the ports and pins
+with their order, the placement of every released cell and the clock tree.
+Its exceptions name, one by one, the ten new registers (new sinks of the
+tree) and the three released gates of bit 10's old read data that the
+patch removes. It keeps the goals of section 9.7.
+
+14.3 Bounds
+-----------
+
+The ECO's own goals bound what it adds and routes. The bounds come from the
+cells of the patch's synthesized cones, which ``build/eco/layout/cones.rpt``
+lists, and from release 1.1's own repairs around the registers that the new
+ones copy (the size-error crossing and STATUS bit 8). Filler cells are not
+counted. No cell may move.
+
+============================================  =====  ==================================================
+Cells added                                   Bound  Derivation
+============================================  =====  ==================================================
+New registers                                 10     Section 14.1
+Cone cells                                    42     Synthesized cones of the changed registers, down
+                                                     to 26 released nets
+Hold cells on the new endpoints               17     Release 1.1 has 17 on its size-error crossing
+                                                     and STATUS bit 8, which the new ones copy
+Hold cells on the shift links                 24     8 chain insertions, at the 3 cells of the worst
+                                                     such link in release 1.1
+Buffers where no copy has room                36     At most one for each of the 26 released nets read
+                                                     and for each of the 10 new ``scan_en`` loads
+Total, rounded up                             130
+============================================  =====  ==================================================
+
+=============================================  =====  ==================================================
+Nets routed again                              Bound  Derivation
+=============================================  =====  ==================================================
+New nets of the cones and registers            53     Section 14.1
+Released nets read by the cones                26     Boundary of the cones
+Leaves, ``scan_en`` and reset copies           30     One of each for each new register
+Inputs of removed gates and changed pins       13     3 removed gates of up to 4 inputs, and the old
+                                                      data net of ``hrdata_q[10]``
+Chain links                                    8      One released link for each insertion
+Hold cells and buffers                         77     One new net for each cell of the table above
+Neighbours of the new wires                    103    Half of the 207 above, an allowance for the
+                                                      router's repair of nearby wires, not measured
+Total, rounded up                              320
+=============================================  =====  ==================================================
+
+15. References
 ==============
 
 * H. Malvar and G. Sullivan, YCoCg-R: A Color Space with RGB Reversibility and
