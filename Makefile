@@ -164,6 +164,12 @@ include flow/handoff.mk
 include flow/reports.mk
 
 # ----------------------------------------------------------------------------
+# Release 1.2: the ECO on the final layout
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -184,7 +190,8 @@ picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 
 
 # The sign-off command and the project's own scripts on the final layout all
-# run, and any failure fails the target.
+# run, for release 1.1 and then for the ECO of release 1.2, and any failure
+# fails the target.
 signoff: final gds
 	@failed=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
@@ -192,6 +199,7 @@ signoff: final gds
 	            power-breakdown sram-duty hold-correlation; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	exit $$failed
 
 # The kit's extra DRC rules, which every run of the main configuration leaves
