@@ -16,6 +16,11 @@ HANDOFF_VIEWS := thebe_fbc.lef \
 	$(foreach mode,$(MODES),thebe_fbc_$(mode).sdc)
 HANDOFF_TABLES := pins supply srams chains
 
+# The ECO's views come from its patched constraints, and its tables are
+# compared with the committed ones of its release.
+HANDOFF_SDC_DIR    ?= constraints
+HANDOFF_DOC_PREFIX ?= doc/integration_
+
 .PHONY: handoff handoff-check handoff-faults handoff-doc views
 
 # ----------------------------------------------------------------------------
@@ -48,9 +53,10 @@ $(VIEWS)/thebe_fbc.lef: $(VIEWS)/thebe_fbc_slow.lib
 # ----------------------------------------------------------------------------
 
 $(VIEWS)/thebe_fbc_func.sdc $(VIEWS)/thebe_fbc_shift.sdc: $(VIEWS)/thebe_fbc_%.sdc: \
-		constraints/thebe_fbc_%.sdc $(LAYOUT)/9_final.odb scripts/write_handoff_sdc.tcl \
+		$(HANDOFF_SDC_DIR)/thebe_fbc_%.sdc $(LAYOUT)/9_final.odb scripts/write_handoff_sdc.tcl \
 		$(foreach corner,$(CORNERS),$(VIEWS)/thebe_fbc_$(corner).spef) $(BACKEND_COMMON)
-	HANDOFF_MODE=$* $(call run_layout,scripts/write_handoff_sdc.tcl,$(LAYOUT)/handoff_sdc_$*.log)
+	HANDOFF_MODE=$* HANDOFF_SDC_DIR=$(abspath $(HANDOFF_SDC_DIR)) \
+	    $(call run_layout,scripts/write_handoff_sdc.tcl,$(LAYOUT)/handoff_sdc_$*.log)
 
 # ----------------------------------------------------------------------------
 # Hand-off folder
@@ -124,8 +130,8 @@ handoff-doc: $(VIEWS)/thebe_fbc.lef $(LAYOUT)/9_final.odb scripts/integration_ta
 	    $(LAYOUT)/scan_chains.txt $(HANDOFF_DOC)
 	@stale=0; \
 	for table in $(HANDOFF_TABLES); do \
-	    diff -u doc/integration_$$table.rst $(HANDOFF_DOC)/integration_$$table.rst || { \
-	        echo "doc/integration_$$table.rst is stale: copy $(HANDOFF_DOC)/integration_$$table.rst over it"; \
+	    diff -u $(HANDOFF_DOC_PREFIX)$$table.rst $(HANDOFF_DOC)/integration_$$table.rst || { \
+	        echo "$(HANDOFF_DOC_PREFIX)$$table.rst is stale: copy $(HANDOFF_DOC)/integration_$$table.rst over it"; \
 	        stale=1; }; \
 	done; \
 	test $$stale -eq 0
