@@ -140,7 +140,7 @@ sources:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-CI_STEPS := ci-front sources synth place check equiv early
+CI_STEPS := ci-front sources synth place check equiv early ci-eco
 
 # Every step runs even after a failure, so one run reports all of them.
 ci:

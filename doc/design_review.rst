@@ -24,7 +24,10 @@ signed-off layout as it would be read for hand-off then gave PD-1 to PD-8,
 each covered by a run record. The changes of release 1.1 (merged clock
 gates, chains ordered by clock leaf, the hold ECO's aim, the power and area
 targets) were checked in the same way against the requirements and the
-specification, and gave RR-1 to RR-4.
+specification, and gave RR-1 to RR-4. The change of release 1.2 (STATUS
+bit 10 and the ECO that adds it to the routed layout of release 1.1) was
+checked from the requirements and the changed sections with the ECO plan
+alone, before the ECO was signed off, and gave ER-1 to ER-19.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -377,6 +380,183 @@ results are those of section 3.
      - Corrected.
      - None needed
      - corrected
+   * - ER-1
+     - A new register placed on the nearest clock leaf with room could land on
+       a gated leaf (most ``clk`` leaves are behind gates), which gets no edge
+       while a stall holds its enable low, so bit 10 would never be set.
+       Synthesis could also gate a new register with an enable, whose copy on a
+       free leaf would load on every edge.
+     - High
+     - The stage traces each clock from its port through buffers and inverter
+       pairs, stops at every clock gate, and takes only the leaves found so.
+       The cone script stops if a new register is clocked through anything but
+       a clock port, and no cell joins the tree. Specification, section 14.2.
+     - Stage report ``eco_changes.txt`` (leaf of each register); sign-off
+       ``gatesim`` (the bench's stall tests on the final netlist); ``frozen``
+       clock tree
+     - RESULT_ER-1
+   * - ER-2
+     - "One run sets the bit once" was wrong: the pending flag sends a second
+       event after the handshake, so a W1C during or just after a run of stall
+       cycles can see the bit return with no new stall.
+     - High
+     - Section 4.4 states that a run sets the bit with its first event and
+       again with each event that the pending flag sends, up to 280 ns after
+       its last stall cycle.
+     - Bench run ``stall_merge``
+     - RESULT_ER-2
+   * - ER-3
+     - The interface gave 77 ns for a stall to reach bit 10 without the
+       condition that no input stall is crossing. Behind a crossing stall it
+       takes up to 280 ns.
+     - Medium
+     - Both documents give 77 ns with no input stall crossing and 280 ns with
+       one (Specification, section 8.3; Interface, section 5.4).
+     - Bench scoreboard of bit 10 in every run
+     - RESULT_ER-3
+   * - ER-4
+     - The latency row counted two ``clk`` periods in its steps and one in its
+       sum.
+     - Medium
+     - The event register loads at the edge that ends the stall cycle and the
+       request one ``clk`` later, so 8.333 + 68 = 76.3 ns. The figures count
+       edges at the registers, and the interface's settling times cover the
+       trees' insertion difference.
+     - Bench scoreboard; sign-off ``gatesim``
+     - RESULT_ER-4
+   * - ER-5
+     - After ``rst_n`` alone a request already crossing can still set bit 10,
+       so "keeps its value" and "as it stood" were not exact.
+     - Medium
+     - Section 8.5 states that such a request can set the bit up to 68 ns after
+       ``rst_n`` falls, and what the first read after release returns.
+     - Bench runs ``stall_resets`` (core reset swept over a handshake) and
+       ``stall_status_read``
+     - RESULT_ER-5
+   * - ER-6
+     - Sections 4.4 and 8.5 gave different rules for a stall cycle next to the
+       rise of ``fabric_rst_n_core``, and no new register's reset was given.
+     - Medium
+     - One rule in both: an event is dropped when the next ``clk`` edge finds
+       ``fabric_rst_n_core`` low. Section 14.1 gives each new register's reset.
+     - Bench run ``stall_resets``
+     - RESULT_ER-6
+   * - ER-7
+     - The final database is filled, so no site is free until the filler cells
+       go, and removing them could count as removing released cells.
+     - Medium
+     - The stage removes the filler cells, places the new cells with every
+       released cell locked, stops if any released cell moves, and fills again
+       with filler cells only. The flow places no decap cells.
+     - Sign-off ``frozen`` (placement, no cell moved or removed but the three
+       listed gates), goal ``cells_moved`` = 0
+     - RESULT_ER-7
+   * - ER-8
+     - Hold repaired before routing times the new nets on estimates, and a leaf
+       that gains a sink delays its released sinks, which the release's
+       extraction does not show.
+     - Medium
+     - A second hold round runs on the ECO's own extraction after routing, in
+       both modes at both corners, and routes its cells.
+     - Stage slack reports ``8_eco_routed`` and ``8_eco``; sign-off ``slack``
+       and goal ``hold_slack_ns``
+     - RESULT_ER-8
+   * - ER-9
+     - Inserting a new register into a chain changes the scan input of the
+       released register that follows it; the insertion point, the order of a
+       new synchronizer pair and the room on ``scan_en`` were not defined.
+     - Medium
+     - Section 14.1 names the followers (shift mode only). Insertion is never
+       after a chain's last register or a first stage, a register on the same
+       leaf comes first, a pair goes in first stage then second, and
+       ``scan_en`` loads take a copy with room.
+     - ``make eco-checks``: scan shift through all 9 chains, floorplan and
+       chain check; sign-off ``equiv`` with ``scan_en`` at 0; ``electrical``
+       fanout
+     - RESULT_ER-9
+   * - ER-10
+     - A new load on a net that drives an output port, on an input port's own
+       net, or on a far copy of a released net could break the port budgets,
+       the port buffer rule or released setup.
+     - Medium
+     - New loads never sit on a port's own net where a buffer stands behind the
+       port, take the nearest copy with room, and where none has room a buffer
+       beside them takes over one released leaf load. The hand-off views are
+       rebuilt from the ECO.
+     - Sign-off ``electrical`` (port buffers, fanout), ``clocks`` (port skew),
+       ``slack``; ``make eco-handoff-check``
+     - RESULT_ER-10
+   * - ER-11
+     - The bound on added cells left out the hold cells that the new ``hclk``
+       endpoints need under 600 ps of hold uncertainty, and removal was not
+       named.
+     - Medium
+     - Section 14.3 counts hold cells from release 1.1's own repairs on the
+       registers that the new ones copy, and the chain links. Sign-off times
+       removal with hold.
+     - Sign-off goals ``cells_added``, ``hold_slack_ns``; ``slack`` (removal)
+     - RESULT_ER-11
+   * - ER-12
+     - A constraints patch that names cells the copy renames would match
+       nothing and leave the crossing untimed.
+     - Medium
+     - The copy keeps the synthesized register names, and the patch names
+       exactly the two new first stages' D pins in both modes.
+     - Sign-off ``constrained``, ``exceptions``, ``crossings``; ``make eco-
+       checks`` (exception cover)
+     - RESULT_ER-12
+   * - ER-13
+     - "Replaced gates" in the frozen exceptions was undefined, and a pattern
+       could hide a moved released cell.
+     - Low
+     - The exceptions name the ten new registers and the three removed gates
+       one by one.
+     - Sign-off ``frozen``
+     - RESULT_ER-13
+   * - ER-14
+     - The bounds on added cells and rerouted nets were not derived.
+     - Medium
+     - Section 14.3 derives both from the patch's cones and release 1.1's
+       repairs, and the configuration took them before the final run.
+     - Sign-off goals ``cells_added``, ``nets_rerouted``
+     - RESULT_ER-14
+   * - ER-15
+     - The cycles that set the bit were not exact at the ports near the rise of
+       ``fabric_rst_n_core``, the fall of ``rst_n`` and a W1C.
+     - Low
+     - Section 4.4 samples each condition at the edge that ends the cycle, and
+       sections 4.4 and 8.5 give the windows (two or three ``clk`` edges, 68
+       ns, 280 ns).
+     - Bench scoreboard, which treats only these windows as either outcome
+     - RESULT_ER-15
+   * - ER-16
+     - Which cycle of a W1C write meets the event was not said.
+     - Low
+     - The write takes effect at the end of its data phase. An event in that
+       cycle wins, and one in the address phase is cleared.
+     - Bench run ``stall_w1c_race``
+     - RESULT_ER-16
+   * - ER-17
+     - "A discarded frame never sees pix_ready fall" is false when a discarded
+       frame follows an encoded one still held by back-pressure.
+     - Low
+     - The sentence is gone. The frame mode does not matter to a stall cycle.
+     - Bench scoreboard in every run
+     - RESULT_ER-17
+   * - ER-18
+     - "A pending error and a pending input stall as a flag each" read as one
+       flag shared by both errors.
+     - Low
+     - One pending flag for each error kind and one for the input stall.
+     - None needed
+     - RESULT_ER-18
+   * - ER-19
+     - New sentences strung facts with colons and semicolons, and the register
+       table's access column read as bit 10's alone.
+     - Low
+     - Rewritten, with each bit's access given.
+     - None needed
+     - RESULT_ER-19
 
 3. Results
 ==========

@@ -136,7 +136,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) \
 	SDC_FUNC=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc \
 	SDC_SHIFT=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_shift.sdc \
 	REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) REPORT_SDC_DIR=$(ECO_SRC)/constraints \
-	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints \
+	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_DOC_PREFIX=doc/integration_ \
 	-o $(CURDIR)/$(ECO_LAYOUT)/9_final.odb -o $(ECO_LAYOUT)/9_final.odb -o $(ECO_LAYOUT)/thebe_fbc.gds
 
 ECO_OWN_CHECKS := check-final scan-shift xprop regfile-report path-groups exception-cover \

@@ -133,7 +133,13 @@ proc nearest_copy {net point} {
     if {$here eq ""} {
       continue
     }
+    # A delay cell drives a released path that hold repair tuned, and it is
+    # weak, so its output takes new loads only where no other copy can.
     set cost [distance $here $point]
+    set driver [net_driver $copy]
+    if {$driver ne "" && [string match "sg13g2_dlygate*" [[[$driver getInst] getMaster] getName]]} {
+      incr cost 100000000
+    }
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $copy]
     }
