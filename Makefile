@@ -54,6 +54,11 @@ FORCE:
 
 synth: $(SYNTH)/thebe_fbc.v
 
+# LAYOUT_GIVEN takes a netlist and layout made elsewhere (the ECO's) as they
+# stand, for the checks and hand-off targets: no stage is defined then, and
+# a missing stage output is an error.
+ifeq ($(LAYOUT_GIVEN),)
+
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk))
 
 $(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
@@ -61,6 +66,13 @@ $(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH)
 	$(call run_synthesis,$(SYNTH),$(SDC_FUNC),$(RTL_FILES))
 	@cat $(SYNTH)/results.rpt
+
+else
+
+$(SYNTH)/thebe_fbc.v:
+	@test -f $@ || { echo "$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
+
+endif
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -73,6 +85,7 @@ export NUM_THREADS := $(THREADS)
 LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl
 
 # $(1) stage, $(2) script, $(3) input file
+ifeq ($(LAYOUT_GIVEN),)
 define layout_stage
 $(call content_stamp,$(1),$(3) $(LAYOUT_COMMON) flow/$(2).tcl)
 
@@ -80,6 +93,12 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	mkdir -p $(LAYOUT)
 	$$(call run_layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
 endef
+else
+define layout_stage
+$(LAYOUT)/$(1).odb:
+	@test -f $$@ || { echo "$$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
+endef
+endif
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC)))
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))

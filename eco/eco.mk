@@ -130,14 +130,13 @@ eco-gds: $(ECO_LAYOUT)/thebe_fbc.gds
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/thebe_fbc_eco
 
 # The release's own checks and hand-off targets, pointed at the ECO's
-# folders. The ECO's final database and GDS are taken as they stand (-o),
-# so these targets never rebuild a layout.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) \
+# folders. LAYOUT_GIVEN takes the ECO's netlist and layout as they stand, in
+# nested makes too, so these targets never rebuild a stage.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) LAYOUT_GIVEN=1 \
 	SDC_FUNC=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc \
 	SDC_SHIFT=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_shift.sdc \
 	REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) REPORT_SDC_DIR=$(ECO_SRC)/constraints \
-	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_DOC_PREFIX=doc/integration_ \
-	-o $(CURDIR)/$(ECO_LAYOUT)/9_final.odb -o $(ECO_LAYOUT)/9_final.odb -o $(ECO_LAYOUT)/thebe_fbc.gds
+	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_DOC_PREFIX=doc/integration_
 
 ECO_OWN_CHECKS := check-final scan-shift xprop regfile-report path-groups exception-cover \
                   power-breakdown sram-duty hold-correlation
