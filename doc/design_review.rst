@@ -534,7 +534,7 @@ results are those of section 3.
      - Low
      - The write takes effect at the end of its data phase. An event in that
        cycle wins, and one in the address phase is cleared.
-     - Bench run ``stall_w1c_race``
+     - Bench run ``stall_race``
      - RESULT_ER-16
    * - ER-17
      - "A discarded frame never sees pix_ready fall" is false when a discarded

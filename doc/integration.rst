@@ -17,11 +17,15 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-Measured figures in these notes are from the sign-off run of commit 0ae3967,
-whose layout is that of release 1.1, unless a section names another source.
-Release 1.0 (commit 46bfb86) is described by the same notes at that commit.
-Tables marked as generated are written from the final layout and are checked
-against it by ``make handoff-check``.
+These notes describe release 1.2, whose layout is release 1.1's with one
+functional ECO (STATUS bit 10), and section 12 gives what changed for the
+chip. Measured figures are from the sign-off run of commit 0ae3967, whose
+layout is that of release 1.1, unless a section names another source, and
+section 12 gives release 1.2's figures where they differ. Releases 1.0
+(commit 46bfb86) and 1.1 (commit 9f9d161) are described by the same notes at
+their commits. Tables marked as generated are written from the final layout
+of release 1.2 and are checked against it by ``make eco-handoff-check``.
+Release 1.1's generated tables stand in ``doc/release_1_1``.
 
 2. Hand-off Views
 =================
@@ -424,3 +428,35 @@ Read 1   1.960       5.607       0.404      0.142
 Read 2   2.551       5.860       0.597      0.213
 Read 3   1.872       5.560       0.480      0.162
 =======  ==========  ==========  =========  =========
+
+12. Release 1.2
+===============
+
+Release 1.2 adds STATUS bit 10, the input stall, to the routed layout of
+release 1.1 by a functional ECO (Thebe-FBC Specification, section 14). The
+bit is sticky and cleared by writing 1, and it tells the display driver's
+firmware that back-pressure from frame memory held the pixel input
+(Thebe-FBC Interface, section 5.4). Releases 1.0 and 1.1 read it as 0, so
+firmware that must run on all three can treat 0 as "no stall seen or not
+supported".
+
+For the chip, the changes are those in the table below.
+
+=============================  ==========================================================
+Item                           Release 1.2 against release 1.1
+=============================  ==========================================================
+Ports, pins, outline, layers   Unchanged. The LEF pins are those of release 1.1, and the
+                               pin, supply and SRAM tables generated from both abstracts
+                               are equal. The ECO's sign-off holds ports, pins, pin order
+                               and outline.
+Register map                   STATUS bit 10 (W1C). No other register changes.
+Scan chains                    Ten registers more: chains 1, 5, 6 and 8 are 1, 2, 3 and 4
+                               flops longer (section 9)
+Timing views                   Rebuilt from the ECO's layout. Port budgets are unchanged.
+Clock tree                     Unchanged cells and places. The ten registers hang on
+                               existing leaves.
+=============================  ==========================================================
+
+The generated tables of sections 3, 7, 8 and 9 are those of release 1.2.
+The figures of release 1.2's sign-off run are given in the runs, record 09.
+

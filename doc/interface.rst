@@ -403,7 +403,7 @@ accepted, and wraps from 0xFFFF to 0.
 Each error, each input stall and each frame completion crosses from ``clk``
 to ``hclk`` as one four-phase request and acknowledge. The four kinds cross
 independently. An event reaches STATUS or FRAME_COUNT at most 68 ns after the
-core raises it when no event of its kind is crossing. An input stall
+core raises its request when no event of its kind is crossing. An input stall
 reaches bit 10 at most 77 ns after the end of its stall cycle when no input
 stall is crossing, and at most 280 ns when one is. One handshake takes at
 most 202 ns. Errors or input stalls of one kind that arrive while one is

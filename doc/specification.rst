@@ -78,8 +78,8 @@ and becomes the core reset of every ``clk`` flop. ``hresetn`` drives every
 ``hclk`` flop directly, because the AHB bus already releases it on an ``hclk``
 edge, and a transfer in the first ``hclk`` cycle after release is accepted.
 Its release is timed by recovery and removal checks. In the ``clk`` domain,
-``hresetn`` passes through ``u_fabric_reset_sync`` and becomes
-``fabric_rst_n_core``. With ``scan_mode`` = 1 both synchronizers are bypassed,
+``hresetn`` passes through ``u_fabric_reset_sync`` (two stages on ``clk``)
+and becomes ``fabric_rst_n_core``. With ``scan_mode`` = 1 both synchronizers are bypassed,
 so the tester owns the resets.
 
 The effect of each reset is given in the table below.

@@ -68,7 +68,13 @@
       "+test=ahb",
       "+test=phases",
       "+test=rate166",
-      "+test=height"
+      "+test=height",
+      "+test=stall",
+      "+test=stall_quiet",
+      "+test=stall_clear",
+      "+test=stall_race",
+      "+test=stall_merge",
+      "+test=stall_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,6 +43,10 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_src.sha256
 
 eco-sources: $(ECO_SRC)/applied
 
+ECO_SDC_FILES := $(ECO_SRC)/constraints/thebe_fbc_func.sdc $(ECO_SRC)/constraints/thebe_fbc_shift.sdc
+
+$(ECO_RTL) $(ECO_SDC_FILES): $(ECO_SRC)/applied ;
+
 # The released runs and the new ones, on the patched copy
 eco-bench: eco-sources
 	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO_DESIGN) BENCH_TB=$(ECO_SRC)/tb \
@@ -56,9 +60,11 @@ eco-bench-4state: eco-sources
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,eco_synth,$(ECO_SRC)/applied tools/synth.tcl tools/flow.mk))
+# Only the patched RTL and constraints decide the netlist, so a testbench
+# patch leaves it as it is.
+$(eval $(call content_stamp,eco_synth,$(ECO_RTL) $(ECO_SDC_FUNC) tools/synth.tcl tools/flow.mk))
 
-$(ECO_SYNTH)/thebe_fbc.v: $(STAMPS)/eco_synth.sha256 $(ECO_SRC)/applied
+$(ECO_SYNTH)/thebe_fbc.v: $(STAMPS)/eco_synth.sha256
 	rm -rf $(ECO_SYNTH)
 	mkdir -p $(ECO_SYNTH)
 	$(call run_synthesis,$(ECO_SYNTH),$(ECO_SDC_FUNC),$(ECO_RTL))
@@ -92,7 +98,7 @@ ECO_ENV := BUILD_DIR=$(CURDIR)/$(ECO_LAYOUT) \
 $(LAYOUT)/9_final.def $(LAYOUT)/9_final.spef: $(LAYOUT)/9_final.odb ;
 
 ECO_STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/scan_reorder.tcl tools/backend.mk \
-                    scripts/corner_spef.py $(ECO_SRC)/applied
+                    scripts/corner_spef.py $(ECO_SDC_FILES)
 
 $(eval $(call content_stamp,eco_layout,$(LAYOUT)/9_final.def $(ECO_LAYOUT)/cones.tcl \
     flow/functional_eco.tcl $(ECO_STAGE_COMMON)))
