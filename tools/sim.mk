@@ -20,6 +20,9 @@ BENCH_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('$
 BENCH_FILES := $(SRAM_MODELS) $(BENCH_TB)/cells/sg13g2_slgcp_1.v $(BENCH_RTL) \
                $(BENCH_TB)/fbc_reference_model.sv $(BENCH_TB)/thebe_fbc_tb.sv
 
+# Plusargs of a run beyond +test, from its entry in the design file
+bench_extra = $(shell python3 -c "import json; [print(' '.join(a.split()[1:])) for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs'] if a.split()[0] == '+test=$(1)']")
+
 # A run passes when its last line, Verilator's own lines aside, is BENCH PASS.
 bench_verdict = grep -v -e '^- ' -e '^%' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
@@ -43,7 +46,7 @@ bench-build: $(BENCH_BINARY)
 bench-%: $(BENCH_BINARY)
 	@start=$$(date +%s.%N); \
 	$(BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
-	    +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_CLOCK) > $(BENCH_DIR)/$*.log 2>&1; \
+	    +test=$* $(call bench_extra,$*) +seed=$(BENCH_SEED) +period_ns=$(BENCH_CLOCK) > $(BENCH_DIR)/$*.log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	if $(call bench_verdict,$(BENCH_DIR)/$*.log); then \
 	    printf '%-14s PASS %6.2f s\n' $* $$seconds; \
@@ -64,7 +67,8 @@ bench-4state:
 	@mkdir -p $(BENCH_DIR); failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    poppy sim +define+FUNCTIONAL --top thebe_fbc_tb --threads 2 --seed $(BENCH_SEED) \
-	        $(BENCH_FILES) +test=$$run +period_ns=$(BENCH_CLOCK) > $(BENCH_DIR)/4state_$$run.log 2>&1; \
+	        $(BENCH_FILES) +test=$$run $$(python3 -c "import json; [print(' '.join(a.split()[1:])) for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs'] if a.split()[0] == '+test=$$run']") \
+	        +period_ns=$(BENCH_CLOCK) > $(BENCH_DIR)/4state_$$run.log 2>&1; \
 	    if [ $$? -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/4state_$$run.log); then \
 	        printf '%-14s PASS\n' $$run; \
 	    else \
