@@ -430,8 +430,8 @@ results are those of section 3.
      - Medium
      - Section 8.5 states that such a request can set the bit up to 68 ns after
        ``rst_n`` falls, and what the first read after release returns.
-     - Bench runs ``stall_resets`` (core reset swept over a handshake) and
-       ``stall_status_read``
+     - Bench run ``stall_resets`` (each reset swept over a handshake, with
+       a STATUS read in the first ``hclk`` cycle after it)
      - RESULT_ER-5
    * - ER-6
      - Sections 4.4 and 8.5 gave different rules for a stall cycle next to the

@@ -16,7 +16,7 @@ ECO_DESIGN   := eco/design.json
 ECO_PATCHES  := eco/rtl.patch eco/constraints.patch $(wildcard eco/tb.patch)
 ECO_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 ECO_SDC_FUNC := $(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc
-ECO_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
+ECO_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 
 .PHONY: eco-sources eco-bench eco-bench-4state eco-synth
 

@@ -16,7 +16,15 @@
  
    localparam int STREAM_MAIN  = 0;
    localparam int STREAM_PIXEL = 1;
-@@ -298,10 +306,10 @@
+@@ -114,6 +122,7 @@
+   );
+ 
+   string       test_name   = "workload";
++  string       then_names  = "";
+   int unsigned seed        = 1;
+   real         clk_period  = 8.333;
+   real         hclk_offset = 3.1;
+@@ -298,10 +307,10 @@
    } event_record_t;
  
    event_record_t events [$];
@@ -31,7 +39,7 @@
  
    function automatic void add_event(input int kind);
      event_record_t record;
-@@ -343,10 +351,11 @@
+@@ -343,10 +352,11 @@
      foreach (events[i])
        if (events[i].arrival + (events[i].last_time - events[i].first_time) > now)
          events[i].certain = 1'b0;
@@ -44,7 +52,7 @@
    endfunction
  
    function automatic void check_status_bit(input int kind, input bit value, input real sample_time, input string name);
-@@ -372,6 +381,158 @@
+@@ -372,6 +382,158 @@
        fail($sformatf("STATUS.%s reads 0 although its event has had time to arrive", name));
    endfunction
  
@@ -203,7 +211,7 @@
    bit     count_seen = 1'b0;
    real    count_seen_time = 0.0;
    int     count_seen_value = 0;
-@@ -544,6 +705,9 @@
+@@ -544,6 +706,9 @@
    pixel_item_t pixel_queue [$];
    pixel_item_t pixel_current;
    bit          pixel_offer   = 1'b0;
@@ -213,7 +221,7 @@
    bit          sof_pending   = 1'b0;
    int          pixel_rate    = 100;
    bit          expect_full_rate = 1'b0;
-@@ -556,6 +720,8 @@
+@@ -556,6 +721,8 @@
  
    always @(negedge clk) begin
      int draw;
@@ -222,7 +230,7 @@
  
      draw = random_range(STREAM_PIXEL, 0, 99);
  
-@@ -578,9 +744,19 @@
+@@ -578,9 +745,19 @@
        end
      end
  
@@ -244,7 +252,7 @@
        pix_sof  = pixel_current.sof;
        pix_data = pixel_current.data;
      end else begin
-@@ -588,6 +764,14 @@
+@@ -588,6 +765,14 @@
        pix_data = {random_next(STREAM_PIXEL), random_next(STREAM_PIXEL)};
      end
  
@@ -259,7 +267,7 @@
      if (checks_armed) begin
        if (!rst_n && pix_ready !== 1'b0)
          fail("pix_ready is not 0 while rst_n is low");
-@@ -606,7 +790,7 @@
+@@ -606,7 +791,7 @@
        end
      end
  
@@ -268,7 +276,7 @@
        track_pair(pixel_current.sof, pixel_current.data, cycle + 1);
        pixel_offer = 1'b0;
      end
-@@ -899,6 +1083,7 @@
+@@ -899,6 +1084,7 @@
      logic [31:0] rdata;
      bit          error;
      bit          taken;
@@ -276,7 +284,7 @@
      real         sample_time;
    } bus_result_t;
  
-@@ -906,6 +1091,10 @@
+@@ -906,6 +1092,10 @@
    bus_result_t   bus_results [$];
    bit            bus_aborted = 1'b0;
  
@@ -287,7 +295,7 @@
    function automatic bit bus_is_transfer(input bus_transfer_t item);
      return item.select && item.trans[1] && !item.blocked;
    endfunction
-@@ -957,6 +1146,8 @@
+@@ -957,6 +1147,8 @@
            clear_time[EVENT_SIZE] = done_time;
          if (data[9])
            clear_time[EVENT_FRAME] = done_time;
@@ -296,7 +304,7 @@
        end
        default: ;
      endcase
-@@ -984,10 +1175,11 @@
+@@ -984,10 +1176,11 @@
      if ($isunknown(data)) begin
        fail($sformatf("read of offset %h returns unknown bits %h", addr, data));
      end else if (addr == ADDR_STATUS) begin
@@ -309,7 +317,7 @@
        if (now - busy_change_time >= BUSY_NS && now - fabric_release_time >= BUSY_NS
            && now - core_assert_time >= BUSY_NS && data[0] != busy_state)
          fail($sformatf("STATUS.busy reads %b, expected %b (frame %s, %0d beats due, core reset at %0.1f ns)",
-@@ -1025,6 +1217,7 @@
+@@ -1025,6 +1218,7 @@
      logic ready_now;
      logic resp_now;
      bus_result_t result;
@@ -317,7 +325,7 @@
  
      next_index    = 0;
      address_index = -1;
-@@ -1039,6 +1232,7 @@
+@@ -1039,6 +1233,7 @@
        result.rdata       = 32'h0;
        result.error       = 1'b0;
        result.taken       = 1'b0;
@@ -325,7 +333,7 @@
        result.sample_time = 0.0;
        bus_results.push_back(result);
        if (bus_is_transfer(bus_list[i]))
-@@ -1068,6 +1262,26 @@
+@@ -1068,6 +1263,26 @@
        else
          ahb_hwdata = random_next(STREAM_BUS);
  
@@ -352,7 +360,7 @@
        if (address_index < 0) begin
          if (next_index < bus_list.size()) begin
            address_index = next_index;
-@@ -1183,6 +1397,8 @@
+@@ -1183,6 +1398,8 @@
      settle_time = NEVER;
      clear_time[EVENT_SIZE]  = -1.0e9;
      clear_time[EVENT_FRAME] = -1.0e9;
@@ -361,7 +369,7 @@
      drop_events_in_flight();
    endfunction
  
-@@ -1416,6 +1632,7 @@
+@@ -1416,6 +1633,7 @@
      bit loaded;
      real block_cycles;
      pixel_item_t item;
@@ -369,7 +377,7 @@
  
      for (int i = 0; i < 8640; i++)
        pixels[i] = {1'b1, 48'h0};
-@@ -1477,6 +1694,12 @@
+@@ -1477,6 +1695,12 @@
      if (file_beats.size() != 0)
        fail($sformatf("%0d beats of tests/cases/workload_beats.hex never arrived", file_beats.size()));
      check_settled_status();
@@ -382,7 +390,7 @@
    endtask
  
    task automatic measure_full_rate(input int width, input int height, input string name);
-@@ -2300,6 +2523,602 @@
+@@ -2300,11 +2524,610 @@
    endtask
  
    // ==========================================================================
@@ -985,32 +993,101 @@
    // Main
    // ==========================================================================
  
-@@ -2335,6 +3154,7 @@
++  typedef string string_list_t[$];
++
+   initial begin : main
+     real watchdog_ns;
++    string_list_t then_list;
+ 
+     void'($value$plusargs("test=%s", test_name));
+     if (!$value$plusargs("seed=%d", seed))
+@@ -2335,9 +3158,36 @@
      core_release_time  = $realtime;
      core_release_cycle = cycle;
      on_release();
 +    bus_add(1'b0, ADDR_STATUS, 32'h0);
      read_all_registers();
  
-     case (test_name)
-@@ -2350,6 +3170,12 @@
+-    case (test_name)
++    run_named(test_name);
++
++    // Runs named by +then follow in the same simulation, each after both
++    // resets, since the bench may have twelve runs at most.
++    if ($value$plusargs("then=%s", then_names)) begin
++      then_list = split_names(then_names);
++      foreach (then_list[i]) begin
++        restart_both();
++        run_named(then_list[i]);
++      end
++    end
++
++    wait_drained();
++    if (expected.size() != 0)
++      fail($sformatf("%0d expected beats left at the end", expected.size()));
++    $display("run %s: %0d frames coded, %0d discarded, %0d beats, %0d cycles",
++             test_name, frames_encoded, frames_discarded, beats_accepted, cycle);
++    $display("run %s: %0d stall cycles", test_name, stall_total);
++    if (error_count == 0)
++      $display("BENCH PASS");
++    else
++      $display("BENCH FAIL (%0d errors)", error_count);
++    $finish;
++  end
++
++  task automatic run_named(input string name);
++    case (name)
+       "workload":     run_workload();
+       "backpressure": run_backpressure();
+       "frames":       run_frames();
+@@ -2350,19 +3200,41 @@
        "phases":       run_phases();
        "rate166":      run_rate166();
        "height":       run_height();
+-      default:        fail($sformatf("unknown run %s", test_name));
 +      "stall":        run_stall();
 +      "stall_quiet":  run_stall_quiet();
 +      "stall_clear":  run_stall_clear();
 +      "stall_race":   run_stall_race();
 +      "stall_merge":  run_stall_merge();
 +      "stall_resets": run_stall_resets();
-       default:        fail($sformatf("unknown run %s", test_name));
++      default:        fail($sformatf("unknown run %s", name));
      endcase
++  endtask
  
-@@ -2358,6 +3184,7 @@
-       fail($sformatf("%0d expected beats left at the end", expected.size()));
-     $display("run %s: %0d frames coded, %0d discarded, %0d beats, %0d cycles",
-              test_name, frames_encoded, frames_discarded, beats_accepted, cycle);
-+    $display("run %s: %0d stall cycles", test_name, stall_total);
-     if (error_count == 0)
-       $display("BENCH PASS");
-     else
++  function automatic string_list_t split_names(input string names);
++    string_list_t list;
++    int start;
++    start = 0;
++    for (int i = 0; i <= names.len(); i++) begin
++      if (i == names.len() || names[i] == ",") begin
++        if (i > start)
++          list.push_back(names.substr(start, i - 1));
++        start = i + 1;
++      end
++    end
++    return list;
++  endfunction
++
++  // Both resets at their minimum length once the previous run has drained,
++  // and the stall count starts again.
++  task automatic restart_both();
+     wait_drained();
+     if (expected.size() != 0)
+-      fail($sformatf("%0d expected beats left at the end", expected.size()));
+-    $display("run %s: %0d frames coded, %0d discarded, %0d beats, %0d cycles",
+-             test_name, frames_encoded, frames_discarded, beats_accepted, cycle);
+-    if (error_count == 0)
+-      $display("BENCH PASS");
+-    else
+-      $display("BENCH FAIL (%0d errors)", error_count);
+-    $finish;
+-  end
++      fail($sformatf("%0d expected beats left before the next run", expected.size()));
++    pulse_both_resets();
++    repeat (8) @(posedge hclk);
++    stall_total = 0;
++    bus_add(1'b0, ADDR_STATUS, 32'h0);
++    read_all_registers();
++  endtask
+ 
+ endmodule
