@@ -394,7 +394,7 @@ results are those of section 3.
      - Stage report ``eco_changes.txt`` (leaf of each register); sign-off
        ``gatesim`` (the bench's stall tests on the final netlist); ``frozen``
        clock tree
-     - RESULT_ER-1
+     - pass
    * - ER-2
      - "One run sets the bit once" was wrong: the pending flag sends a second
        event after the handshake, so a W1C during or just after a run of stall
@@ -404,7 +404,7 @@ results are those of section 3.
        again with each event that the pending flag sends, up to 280 ns after
        its last stall cycle.
      - Bench run ``stall_merge``
-     - RESULT_ER-2
+     - pass
    * - ER-3
      - The interface gave 77 ns for a stall to reach bit 10 without the
        condition that no input stall is crossing. Behind a crossing stall it
@@ -413,7 +413,7 @@ results are those of section 3.
      - Both documents give 77 ns with no input stall crossing and 280 ns with
        one (Specification, section 8.3; Interface, section 5.4).
      - Bench scoreboard of bit 10 in every run
-     - RESULT_ER-3
+     - pass
    * - ER-4
      - The latency row counted two ``clk`` periods in its steps and one in its
        sum.
@@ -423,7 +423,7 @@ results are those of section 3.
        edges at the registers, and the interface's settling times cover the
        trees' insertion difference.
      - Bench scoreboard; sign-off ``gatesim``
-     - RESULT_ER-4
+     - pass
    * - ER-5
      - After ``rst_n`` alone a request already crossing can still set bit 10,
        so "keeps its value" and "as it stood" were not exact.
@@ -432,7 +432,7 @@ results are those of section 3.
        ``rst_n`` falls, and what the first read after release returns.
      - Bench run ``stall_resets`` (each reset swept over a handshake, with
        a STATUS read in the first ``hclk`` cycle after it)
-     - RESULT_ER-5
+     - pass
    * - ER-6
      - Sections 4.4 and 8.5 gave different rules for a stall cycle next to the
        rise of ``fabric_rst_n_core``, and no new register's reset was given.
@@ -440,7 +440,7 @@ results are those of section 3.
      - One rule in both: an event is dropped when the next ``clk`` edge finds
        ``fabric_rst_n_core`` low. Section 14.1 gives each new register's reset.
      - Bench run ``stall_resets``
-     - RESULT_ER-6
+     - pass
    * - ER-7
      - The final database is filled, so no site is free until the filler cells
        go, and removing them could count as removing released cells.
@@ -450,7 +450,7 @@ results are those of section 3.
        with filler cells only. The flow places no decap cells.
      - Sign-off ``frozen`` (placement, no cell moved or removed but the three
        listed gates), goal ``cells_moved`` = 0
-     - RESULT_ER-7
+     - pass
    * - ER-8
      - Hold repaired before routing times the new nets on estimates, and a leaf
        that gains a sink delays its released sinks, which the release's
@@ -460,7 +460,7 @@ results are those of section 3.
        both modes at both corners, and routes its cells.
      - Stage slack reports ``8_eco_routed`` and ``8_eco``; sign-off ``slack``
        and goal ``hold_slack_ns``
-     - RESULT_ER-8
+     - pass
    * - ER-9
      - Inserting a new register into a chain changes the scan input of the
        released register that follows it; the insertion point, the order of a
@@ -473,7 +473,7 @@ results are those of section 3.
      - ``make eco-checks``: scan shift through all 9 chains, floorplan and
        chain check; sign-off ``equiv`` with ``scan_en`` at 0; ``electrical``
        fanout
-     - RESULT_ER-9
+     - pass
    * - ER-10
      - A new load on a net that drives an output port, on an input port's own
        net, or on a far copy of a released net could break the port budgets,
@@ -485,7 +485,7 @@ results are those of section 3.
        rebuilt from the ECO.
      - Sign-off ``electrical`` (port buffers, fanout), ``clocks`` (port skew),
        ``slack``; ``make eco-handoff-check``
-     - RESULT_ER-10
+     - pass
    * - ER-11
      - The bound on added cells left out the hold cells that the new ``hclk``
        endpoints need under 600 ps of hold uncertainty, and removal was not
@@ -495,7 +495,7 @@ results are those of section 3.
        registers that the new ones copy, and the chain links. Sign-off times
        removal with hold.
      - Sign-off goals ``cells_added``, ``hold_slack_ns``; ``slack`` (removal)
-     - RESULT_ER-11
+     - pass
    * - ER-12
      - A constraints patch that names cells the copy renames would match
        nothing and leave the crossing untimed.
@@ -504,7 +504,7 @@ results are those of section 3.
        exactly the two new first stages' D pins in both modes.
      - Sign-off ``constrained``, ``exceptions``, ``crossings``; ``make eco-
        checks`` (exception cover)
-     - RESULT_ER-12
+     - pass
    * - ER-13
      - "Replaced gates" in the frozen exceptions was undefined, and a pattern
        could hide a moved released cell.
@@ -512,14 +512,14 @@ results are those of section 3.
      - The exceptions name the ten new registers and the three removed gates
        one by one.
      - Sign-off ``frozen``
-     - RESULT_ER-13
+     - pass
    * - ER-14
      - The bounds on added cells and rerouted nets were not derived.
      - Medium
      - Section 14.3 derives both from the patch's cones and release 1.1's
        repairs, and the configuration took them before the final run.
      - Sign-off goals ``cells_added``, ``nets_rerouted``
-     - RESULT_ER-14
+     - pass
    * - ER-15
      - The cycles that set the bit were not exact at the ports near the rise of
        ``fabric_rst_n_core``, the fall of ``rst_n`` and a W1C.
@@ -528,35 +528,35 @@ results are those of section 3.
        sections 4.4 and 8.5 give the windows (two or three ``clk`` edges, 68
        ns, 280 ns).
      - Bench scoreboard, which treats only these windows as either outcome
-     - RESULT_ER-15
+     - pass
    * - ER-16
      - Which cycle of a W1C write meets the event was not said.
      - Low
      - The write takes effect at the end of its data phase. An event in that
        cycle wins, and one in the address phase is cleared.
      - Bench run ``stall_race``
-     - RESULT_ER-16
+     - pass
    * - ER-17
      - "A discarded frame never sees pix_ready fall" is false when a discarded
        frame follows an encoded one still held by back-pressure.
      - Low
      - The sentence is gone. The frame mode does not matter to a stall cycle.
      - Bench scoreboard in every run
-     - RESULT_ER-17
+     - pass
    * - ER-18
      - "A pending error and a pending input stall as a flag each" read as one
        flag shared by both errors.
      - Low
      - One pending flag for each error kind and one for the input stall.
      - None needed
-     - RESULT_ER-18
+     - corrected
    * - ER-19
      - New sentences strung facts with colons and semicolons, and the register
        table's access column read as bit 10's alone.
      - Low
      - Rewritten, with each bit's access given.
      - None needed
-     - RESULT_ER-19
+     - corrected
 
 3. Results
 ==========
@@ -584,6 +584,23 @@ Slack, both modes, three corners       42 of 42 items pass, setup +1.424 ns, hol
 =====================================  ==========================================================
 
 DR-9 passes on the final layout (runs, records 02, 06 and 08).
+
+The results of ER-1 to ER-19 come from the sign-off run of commit 18b93c5
+(release 1.2, runs, record 09), which rebuilt release 1.1 and the ECO from a
+clean checkout and signed off both.
+
+=====================================  ==========================================================
+Run or check                           Result
+=====================================  ==========================================================
+Bench, 12 runs on the patched copy     16 of 16 items pass, the six stall tests among them
+Bench on the synthesized and final     24 of 24 items pass
+netlists of the ECO
+Frozen layout                          7 of 7 items pass, ``cells_moved`` 0, 75 cells added
+                                       (bound 130), 184 nets rerouted (bound 320)
+Equivalence, RTL comparison            6 of 6 each
+Slack, both modes, three corners       42 of 42 items pass, setup +1.379 ns, hold +0.108 ns
+Planted faults in the new logic        9 of 9 caught by the twelve runs
+=====================================  ==========================================================
 
 4. Recomputed Budgets
 =====================

@@ -174,3 +174,10 @@ eco-drc-extra: eco-gds
 # The ECO configuration's lock, design and bench checks on the patched copy
 ci-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+
+# The README's picture of release 1.2, from the ECO's final DEF
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/9_final.odb flow/picture.tcl
+	mkdir -p $(dir $(README_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=9_final PICTURE_FILE=$(CURDIR)/$(README_PICTURE) PICTURE_WIDTH=480 \
+	    BUILD_DIR=$(CURDIR)/$(ECO_LAYOUT) openroad -exit -no_init flow/picture.tcl > $(ECO_LAYOUT)/picture_readme.log 2>&1

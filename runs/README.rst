@@ -57,6 +57,9 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 08 L   82bd927 +    sign-off timing      +1.424     0          +0.102     0           0      799,962 placed
 08     0ae3967      sign-off, GDS        +1.424     0          +0.102     0           0      799,962 placed
 08     9f9d161      release 1.1          +1.424     0          +0.102     0           0      799,962 placed
+09     06091e8 +    ECO, sign-off part   +0.890     0          +0.108     --          0      801,350 placed
+09     2ec9fc6      ECO, sign-off part   +1.379     0          +0.108     --          0      801,223 placed
+09     18b93c5      ECO, sign-off, GDS   +1.379     0          +0.108     --          0      801,223 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -83,6 +86,16 @@ The records:
   and K and L from working copies of commit 82bd927, with the changes that
   the record names (marked +); their setup and hold are the sign-off
   command's figures from runs of the timing, power and clock checks alone.
+- ``09_eco.rst``: STATUS bit 10 as a functional ECO on release 1.1's routed
+  layout for release 1.2 (the patch's cells, the ECO stage, frozen figures,
+  slack by path group, power, area, DRC and LVS before and after, tests,
+  what failed on the way). Its first partial run ran from a working copy of
+  commit 06091e8 with the buffer of the record's section 7 on the root of
+  the ``scan_en`` tree (marked +); overflow is not measured in an
+  incremental route.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, written by the sign-off run of commit 0ae3967 (run 08).
+compares, one set of rows for each configuration: those of ``thebe_fbc``
+written by the sign-off run of commit 0ae3967 (run 08) and left unchanged
+by that of commit 18b93c5 (run 09), which added those of
+``thebe_fbc_eco``.

@@ -16,83 +16,94 @@ north-east quarter.
 
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
-The picture is the final layout of release 1.1 (commit 0ae3967), drawn by
-`make picture`.
+The picture is the final layout of release 1.2 (the ECO's, from the sign-off
+run of commit 18b93c5), drawn by `make eco-picture`.
 
 ## Status
 
-This is release 1.1, commit 9f9d161. Release 1.0 is commit 46bfb86,
-which stays buildable as released. Release 1.1 recovers power and area on
-the design of release 1.0 with the same RTL, testbench, test inputs,
-function, outline, clocks, modes and port budgets: clock gates of one enable
-are merged, placement keeps no early repairs, the clock tree has wider
-leaves and inverters, the scan chains are ordered by clock leaf, and hold
-repair mends only the endpoints under its aim (`runs/08_recovery.rst`).
+This is release 1.2, commit RELEASE_COMMIT. Release 1.1 is commit 9f9d161 and
+release 1.0 commit 46bfb86, and both stay buildable as released. Release 1.2
+adds STATUS bit 10, the input stall, which tells the display driver's
+firmware that back-pressure from frame memory held the pixel input
+(specification, section 4.4; interface, section 5.4). It is made as a late
+functional change is made on a routed block: a functional ECO on the final
+database of release 1.1, whose RTL, constraints, testbench, test inputs and
+layout scripts are unchanged, so `make` still rebuilds that database and
+signs it off against its own record. The RTL, constraints and testbench
+changes are patches in `eco/` that `make` applies to a copy under
+`build/eco/src`. The ECO copies the changed registers' cones into the
+routed layout, with no released cell moved, and is signed off by
+`signoff/thebe_fbc_eco.toml` with a frozen table, the goals of release 1.1
+and its own bounds (specification, section 14; `runs/09_eco.rst`).
 
-On a clean checkout of commit 0ae3967, with the locked limits beside it,
-`make signoff SIGNOFF_FLAGS=--record` rebuilt every stage to GDS and the
-sign-off command ended with `SIGNOFF PASS` (29 checks, with the goals of
-release 1.1) in both modes at the slow, typical and fast corners, with DRC
-and LVS clean and the outline held to the locked `die_area_um2` of
-3,906,000. The project's own scripts passed after it, and `make
-handoff-check` read the hand-off views back at both corners. On a clean
-checkout of commit 9f9d161, which records that run, `make signoff
-SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS` (30 checks, the record
-18 of 18 and the goals among them) with the same figures, the own scripts
-passed, and `make handoff-check` passed at both corners with every planted
-fault caught (`runs/08_recovery.rst`, section 8.3). The figures below come from that sign-off run, which wrote `runs/signoff.csv`.
-`runs/README.rst` holds the table of runs, and the tool versions are in
-`tools/README.rst`.
+On a clean checkout of commit 18b93c5, with the locked limits beside it,
+`make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1 to GDS and the ECO
+on it. The sign-off command ended with `SIGNOFF PASS` for release 1.1
+(`signoff/thebe_fbc.toml`, 29 checks, its figures equal to its
+record) and for the ECO (`signoff/thebe_fbc_eco.toml`, 30 checks), in
+both modes at the slow, typical and fast corners, with DRC and LVS clean,
+and the project's own scripts passed on both. RELEASE_TEXT The figures
+below come from that sign-off run, which wrote `runs/signoff.csv` (each
+configuration has its own rows). `runs/README.rst` holds the table of runs,
+and the tool versions are in `tools/README.rst`.
 
 The RTL was frozen at commit f7f5b46, and the outline is fixed from its
 synthesis area at 2000 x 1953 um, an L of 2,929,500 um2. One RTL change
-followed, from a review of the as-built design (commit b980f3e, pixel input),
-and the outline stayed as fixed. Release 1.1 changes no RTL: every SRAM
-enable is an access that the data flow needs (`make sram-duty`).
+followed in release 1.0, from a review of the as-built design (commit
+b980f3e, pixel input). Release 1.1 changed no RTL, and release 1.2's RTL
+change is the patch `eco/rtl.patch`.
 
 Open items, none of which is a sign-off miss:
 
-- The mutant draw with seed 2 catches 25 of 30 over all modules, under the
-  bar of 26; each of its five survivors has a written argument and no port
-  within the specification shows it (`runs/03_mutants.rst`). The default
-  draw catches 29 of 30 and seed 3 26 of 30. The testbench is locked as
-  released, so this stays as it was in release 1.0.
+- The mutant draw with seed 2 catches 25 of 30 over all modules on release
+  1.1, under the bar of 26; each of its five survivors has a written
+  argument and no port within the specification shows it
+  (`runs/03_mutants.rst`). The default draw catches 29 of 30. The
+  sign-off command draws its mutants itself, and on the ECO's copy its draw
+  put one mutant in the new logic, which a new test caught; the nine faults
+  planted by hand in the new logic are each caught (`runs/09_eco.rst`,
+  section 6).
 - No DRC run checks the kit's density rules, since the block carries no
   metal fill; fill is left to the chip.
-
-Closed in release 1.1: the layout now uses 58.1% of the L (59.8% in 1.0,
-against the floorplan check's 60% ceiling), and no gcell edge is over the
-derated capacity at global routing (7 in 1.0).
+- New cells of the ECO stand up to 146 um from the logic that they join,
+  since the AHB corner of the south edge has no free site nearer. The
+  paths are in `hclk` with over 12 ns to spare.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in the sign-off run of commit 0ae3967 (run 08), unless another
+measured in the sign-off run of commit 18b93c5 for release 1.2 (the
+ECO) and release 1.1 (its start, rebuilt in the same run), unless another
 source is named. The core clock's row is the worst register-to-register
 setup slack of `clk` from `make path-groups`, with the sign-off command's
-own figure beside it. Release 1.0's figure is given where 1.1 changed it.
+own figure beside it.
 
-| Target | Specification | Measured (1.1) | Release 1.0 | Status |
+| Target | Specification | Release 1.2 (ECO) | Release 1.1 | Status |
 |---|---|---|---|---|
-| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | +1.550 ns between `clk` registers, +1.424 ns from SRAM outputs; sign-off setup figure +1.424 ns | +1.357 ns; sign-off +1.268 ns | met |
-| Setup margin by path group | every group at least +0.42 ns, functional mode, slow corner (goal) | 21 groups, worst +1.424 ns (SRAM outputs) | +1.268 ns | met |
-| Hold | 50 ps uncertainty plus a 20 ps margin (goal), both modes, slow and fast | +0.102 ns (func, fast; shift +0.104 ns), removal +0.127 ns | +0.113 ns, removal +0.165 ns | met |
-| Power on the workload | at most 46.8 mW (goal), typical corner | 43.58 mW: clock network 7.21, sequential 16.20, combinational 5.32, SRAMs 14.85 | 49.35 mW | met |
-| Cell area | at most 809,500 um2 (goal) | 799,962 um2, 41,345 cells | 852,151 um2, 46,381 cells | met |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +12.64 ns between `hclk` registers; crossings bounded at 8.0 ns, worst +1.454 ns | +12.98 ns | met |
+| Core clock `clk` | 120 MHz at slow 1.08 V 125 C, 250 ps setup uncertainty | +1.550 ns between `clk` registers, +1.424 ns from SRAM outputs; sign-off setup figure +1.379 ns (`hresetn` bound) | +1.550 ns; +1.424 ns | met |
+| Setup margin by path group | every group at least +0.42 ns, functional mode, slow corner (goal) | 21 groups, worst +1.379 ns | +1.424 ns | met |
+| Hold | 50 ps uncertainty plus a 20 ps margin (goal), both modes, slow and fast | +0.108 ns (func and shift, fast), removal +0.159 ns (func, fast) | +0.102 ns, removal +0.167 ns | met |
+| Power on the workload | at most 46.8 mW (goal), typical corner | 43.61 mW: clock network 7.22, sequential 16.23, combinational 5.32, SRAMs 14.84 | 43.58 mW | met |
+| Cell area | at most 809,500 um2 (goal) | 801,223 um2, 41,417 cells | 799,962 um2, 41,345 cells | met |
+| STATUS bit 10 | cycles, latency (77 ns, 280 ns behind a crossing stall), W1C and resets of specification sections 4.4, 8.3 and 8.5 | 6 new tests in the 12 bench runs, checked on every STATUS read, pass on RTL and both netlists; 9 of 9 planted faults caught | reads 0 | met |
+| ECO: frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.1, new registers and 3 replaced gates excepted | `frozen` 7 of 7; `cells_moved` 0 (goal 0) | | met |
+| ECO: cells added | at most 130, from the patch's 52 cells (specification, section 14.3) | 75 (52 of the patch, 1 buffer, 22 hold) | | met |
+| ECO: nets rerouted | at most 320 (specification, section 14.3) | 184 | | met |
+| ECO: equivalence | final netlist against the resynthesized patched RTL, and against the patched RTL | `equiv` 6 of 6, `rtl` 6 of 6 | | met |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +12.44 ns between `hclk` registers; crossings bounded at 8.0 ns, worst +1.379 ns | +12.64 ns, +1.454 ns | met |
 | Modes | functional, scan shift at 25 MHz | both timed at three corners, 42 of 42 slack items | | met |
-| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23, port skew 0.139 ns, worst port setup +1.965 ns (test in) | +2.439 ns | met |
-| Exceptions | each narrowed to the paths its reason names | 17 exceptions over 412 endpoints | 422 | met |
-| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 | 2000 x 1953 um, 58.1% of the L final | 59.8% | met |
-| Pins | pixels west, frame memory east of south leg, AHB south | floorplan check on the final DEF | | met |
+| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23, port skew 0.139 ns, worst port setup +1.964 ns (test in) | +1.965 ns | met |
+| Exceptions | each narrowed to the paths its reason names | 17 exceptions over 428 endpoints (the crossing bounds gain the two new first stages) | 412 | met |
+| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 | 2000 x 1953 um, unchanged | 58.1% of the L | met |
+| Pins | pixels west, frame memory east of south leg, AHB south | those of release 1.1 (`frozen` pins and pin order, pin table of the abstract equal) | floorplan check | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no signal wire above Metal5, no TopMetal2 shape | | met |
-| Static IR drop | 3% per rail, 1.5% for the block | 0.149% (1.79 mV) at 43.6 mW | 0.149% | met |
-| Size | about 31,000 cells, ceiling 62,000 | 33,250 synthesized, four evaluators | | met |
-| Throughput | one block per 8 cycles | `block_cycles` 8.000 | | met |
-| Scan and gating | full scan, clock gating | 9 chains (7,550 flops) shift, ordered by clock leaf; 176 gates: 18 register-file entry gates and 158 merged from 933 synthesized | 951 gates | met |
-| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; worst port +1.872 ns setup (read 3, slow), +0.131 ns hold (write 1, fast) | | reported |
-| DRC, LVS | no violation, no waiver | main deck (590 rules): 0 markers; extra rules (862 rules, `make drc-extra`, run 08): 0 markers; LVS 10 of 10; density not checked | 0 markers (main deck); extra rules 0 markers (run 08) | met |
-| Verification | bench, coverage, mutants, gate simulation | 12 runs pass, 100% lines, 99.8% branches, 29 of 30 mutants, gate simulation 24 of 24 | | met |
+| Static IR drop | 3% per rail, 1.5% for the block | 0.149% | 0.149% | met |
+| Size | about 31,000 cells, ceiling 62,000 | 33,257 synthesized | 33,250 | met |
+| Throughput | one block per 8 cycles | `block_cycles` 8.000 | 8.000 | met |
+| Scan and gating | full scan, clock gating | 9 chains (7,560 flops) shift; the 10 new registers on ungated leaves; 176 gates | 7,550 flops | met |
+| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584 | 1,584 of 1,584 | reported |
+| DRC, LVS | no violation, no waiver | main deck (590 rules): 0 markers; extra rules (862): EXTRA_DRC_README; LVS 10 of 10; density not checked | 0 markers; extra rules 0 markers (run 08) | met |
+| Verification | bench, coverage, mutants, gate simulation | 12 runs pass, coverage 3 of 3, 29 of 30 and 17 of 20 mutants, gate simulation 24 of 24 | same | met |
 
 ## Repository
 
@@ -114,10 +125,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, synthesis, the flow
 through detailed placement with the floorplan and scan check, equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed layout,
-and the check of the IR-drop feed list.
+the check of the IR-drop feed list, and the ECO configuration's lock, design
+and bench checks on the patched copy (`make ci-eco`).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs the
-sign-off command and the project's own scripts (floorplan check on the final
+`make signoff` rebuilds every stage of release 1.1 and then the ECO of
+release 1.2 from a clean checkout to GDS, and runs the sign-off command and
+the project's own scripts on each (floorplan check on the final
 layout, scan shift through every chain, four-state reset simulation, the
 register-file report, the area after each stage, the worst slack by path
 group and the endpoints of each exception, the power by part, the SRAM
@@ -128,7 +141,17 @@ slow and fast corners, the final netlist and a resolved SDC of each mode.
 `make handoff-check` reads them back as the chip would and plants faults that
 the read-back must catch. `make drc-extra` runs the kit's extra DRC rules
 on the final GDS, which every run of the main sign-off configuration leaves
-out. `make picture` redraws the layout picture above from the final DEF.
+out. `make picture` draws release 1.1's final layout.
+
+The ECO has targets of its own: `make eco-sources` applies the patches,
+`make eco-bench` runs the bench on the patched copy, `make eco-layout` and
+`make eco-gds` build the ECO on release 1.1's final database, `make
+eco-signoff` signs it off and runs the own scripts on it, `make eco-release`
+runs the release bars, `make eco-handoff-check` builds and reads back its
+hand-off views in `build/eco/handoff`, `make eco-drc-extra` runs the extra
+DRC rules on its GDS, and `make eco-picture` redraws the picture above.
+Release 1.1's hand-off check compares its tables with those in
+`doc/release_1_1`.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, OpenROAD,
