@@ -185,7 +185,7 @@ Setup, func slow (ns)          +1.424       +1.379       at least +0.42
 Hold (ns)                      +0.102       +0.108       at least +0.020
 Static IR drop                 0.149%       0.149%       at most 1.5%
 DRC, main deck (590 rules)     0 markers    0 markers
-DRC, extra rules (862 rules)   0 markers    EXTRA_DRC
+DRC, extra rules (862 rules)   0 markers    0 markers
 LVS                            10 of 10     10 of 10
 Router violations              0            0
 Exceptions, endpoints          17, 412      17, 428
@@ -335,5 +335,22 @@ The own scripts passed on both. The run wrote ``runs/signoff.csv``, whose
 rows of ``thebe_fbc`` came out unchanged and which gained the rows of
 ``thebe_fbc_eco``.
 
-RELEASE_RUN
+On a clean checkout of commit 5ea5dfa, which records that run, ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilt both and ended with the same
+figures:
+
+::
+
+    SIGNOFF PASS thebe_fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS thebe_fbc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       18 of 18 items passed        (each configuration)
+
+The own scripts passed on both. In the same checkout ``make
+eco-handoff-check`` built the ECO's hand-off views (GDS, LEF, Liberty and
+SPEF at the slow and fast corners, netlist, SDC of each mode) and read them
+back: 306 port budgets at each corner, the model within 0.01 ns of flat
+timing at 566 port slacks, 11 of 11 planted faults caught, and the pin,
+supply and SRAM tables of its abstract equal to release 1.1's, so the LEF
+pins are those of release 1.1. ``make eco-drc-extra`` ran the kit's extra
+rules on the ECO's GDS: 862 rules, 0 markers, in 1,350 s.
 

@@ -60,6 +60,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 09     06091e8 +    ECO, sign-off part   +0.890     0          +0.108     --          0      801,350 placed
 09     2ec9fc6      ECO, sign-off part   +1.379     0          +0.108     --          0      801,223 placed
 09     18b93c5      ECO, sign-off, GDS   +1.379     0          +0.108     --          0      801,223 placed
+09     5ea5dfa      release 1.2          +1.379     0          +0.108     --          0      801,223 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:

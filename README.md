@@ -21,7 +21,7 @@ run of commit 18b93c5), drawn by `make eco-picture`.
 
 ## Status
 
-This is release 1.2, commit RELEASE_COMMIT. Release 1.1 is commit 9f9d161 and
+This is release 1.2, commit 5ea5dfa. Release 1.1 is commit 9f9d161 and
 release 1.0 commit 46bfb86, and both stay buildable as released. Release 1.2
 adds STATUS bit 10, the input stall, which tells the display driver's
 firmware that back-pressure from frame memory held the pixel input
@@ -42,7 +42,14 @@ on it. The sign-off command ended with `SIGNOFF PASS` for release 1.1
 (`signoff/thebe_fbc.toml`, 29 checks, its figures equal to its
 record) and for the ECO (`signoff/thebe_fbc_eco.toml`, 30 checks), in
 both modes at the slow, typical and fast corners, with DRC and LVS clean,
-and the project's own scripts passed on both. RELEASE_TEXT The figures
+and the project's own scripts passed on both. On a clean checkout of commit 5ea5dfa, which records that run, `make
+signoff SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS` for release 1.1
+(30 checks, its record 18 of 18) and for the ECO (31 checks, its record 18
+of 18 and its frozen table and goals among them), the own scripts passed on
+both, `make eco-handoff-check` read the ECO's hand-off views back at both
+corners with 11 of 11 planted faults caught and the generated tables equal
+to the committed ones, and `make eco-drc-extra` ran the kit's extra rules on
+the ECO's GDS (862 rules, 0 markers, 1,350 s) (`runs/09_eco.rst`, section 8). The figures
 below come from that sign-off run, which wrote `runs/signoff.csv` (each
 configuration has its own rows). `runs/README.rst` holds the table of runs,
 and the tool versions are in `tools/README.rst`.
@@ -65,6 +72,11 @@ Open items, none of which is a sign-off miss:
   section 6).
 - No DRC run checks the kit's density rules, since the block carries no
   metal fill; fill is left to the chip.
+- Known weaknesses of the stall tests: two of the planted faults (clear
+  wins over an arriving event, no pending merge) are each caught by one run
+  only, the W1C race test relies on an exact replay of the arrival cycle,
+  and the scoreboard gives no lower bound on the latency, so an event that
+  arrives too early is not detected (`runs/09_eco.rst`, section 6).
 - New cells of the ECO stand up to 146 um from the logic that they join,
   since the AHB corner of the south edge has no free site nearer. The
   paths are in `hclk` with over 12 ns to spare.
@@ -102,7 +114,7 @@ own figure beside it.
 | Throughput | one block per 8 cycles | `block_cycles` 8.000 | 8.000 | met |
 | Scan and gating | full scan, clock gating | 9 chains (7,560 flops) shift; the 10 new registers on ungated leaves; 176 gates | 7,550 flops | met |
 | Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584 | 1,584 of 1,584 | reported |
-| DRC, LVS | no violation, no waiver | main deck (590 rules): 0 markers; extra rules (862): EXTRA_DRC_README; LVS 10 of 10; density not checked | 0 markers; extra rules 0 markers (run 08) | met |
+| DRC, LVS | no violation, no waiver | main deck (590 rules): 0 markers; extra rules (862): 0 markers (`make eco-drc-extra`, run 09); LVS 10 of 10; density not checked | 0 markers; extra rules 0 markers (run 08) | met |
 | Verification | bench, coverage, mutants, gate simulation | 12 runs pass, coverage 3 of 3, 29 of 30 and 17 of 20 mutants, gate simulation 24 of 24 | same | met |
 
 ## Repository
