@@ -54,11 +54,6 @@ FORCE:
 
 synth: $(SYNTH)/thebe_fbc.v
 
-# LAYOUT_GIVEN takes a netlist and layout made elsewhere (the ECO's) as they
-# stand, for the checks and hand-off targets: no stage is defined then, and
-# a missing stage output is an error.
-ifeq ($(LAYOUT_GIVEN),)
-
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk))
 
 $(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
@@ -66,13 +61,6 @@ $(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH)
 	$(call run_synthesis,$(SYNTH),$(SDC_FUNC),$(RTL_FILES))
 	@cat $(SYNTH)/results.rpt
-
-else
-
-$(SYNTH)/thebe_fbc.v:
-	@test -f $@ || { echo "$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
-
-endif
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -85,7 +73,6 @@ export NUM_THREADS := $(THREADS)
 LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl
 
 # $(1) stage, $(2) script, $(3) input file
-ifeq ($(LAYOUT_GIVEN),)
 define layout_stage
 $(call content_stamp,$(1),$(3) $(LAYOUT_COMMON) flow/$(2).tcl)
 
@@ -93,19 +80,15 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	mkdir -p $(LAYOUT)
 	$$(call run_layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
 endef
-else
-define layout_stage
-$(LAYOUT)/$(1).odb:
-	@test -f $$@ || { echo "$$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
-endef
-endif
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC)))
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_grid,grid,$(LAYOUT)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(LAYOUT)/3_grid.odb))
 $(eval $(call layout_stage,5_stitch,stitch,$(LAYOUT)/4_global.odb))
-$(eval $(call layout_stage,6_place,detail_place,$(LAYOUT)/5_stitch.odb))
+$(eval $(call layout_stage,5_trees,trees,$(LAYOUT)/5_stitch.odb flow/tree_build.tcl flow/corners.tcl constraints/thebe_fbc_shift.sdc))
+$(eval $(call layout_stage,5_spares,spares,$(LAYOUT)/5_trees.odb flow/spare_plan.tcl))
+$(eval $(call layout_stage,6_place,detail_place,$(LAYOUT)/5_spares.odb))
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 
@@ -159,7 +142,7 @@ sources:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-CI_STEPS := ci-front sources synth place check equiv early ci-eco
+CI_STEPS := ci-front sources synth place check equiv early
 
 # Every step runs even after a failure, so one run reports all of them.
 ci:
@@ -183,12 +166,6 @@ include flow/handoff.mk
 include flow/reports.mk
 
 # ----------------------------------------------------------------------------
-# Release 1.2: the ECO on the final layout
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -209,8 +186,7 @@ picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 
 
 # The sign-off command and the project's own scripts on the final layout all
-# run, for release 1.1 and then for the ECO of release 1.2, and any failure
-# fails the target.
+# run, and any failure fails the target.
 signoff: final gds
 	@failed=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
@@ -218,7 +194,6 @@ signoff: final gds
 	            power-breakdown sram-duty hold-correlation; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	exit $$failed
 
 # The kit's extra DRC rules, which every run of the main configuration leaves

@@ -34,14 +34,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +then=stall",
       "+test=frames",
       "+test=widths",
-      "+test=core_reset",
+      "+test=core_reset +then=stall_quiet",
       "+test=fabric_reset",
-      "+test=events",
-      "+test=resets",
-      "+test=ahb",
+      "+test=events +then=stall_merge",
+      "+test=resets +then=stall_resets",
+      "+test=ahb +then=stall_clear,stall_race",
       "+test=phases",
       "+test=rate166",
       "+test=height"

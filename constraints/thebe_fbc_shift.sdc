@@ -94,12 +94,14 @@ set hclk_sync_inputs [get_pins {
     u_cdc.u_sync_size_err_req.stage1_q*/D
     u_cdc.u_sync_frame_err_req.stage1_q*/D
     u_cdc.u_sync_frame_done_req.stage1_q*/D
+    u_cdc.u_sync_input_stall_req.stage1_q*/D
 }]
 set clk_sync_inputs [get_pins {
     u_cdc.u_sync_cfg_req.stage1_q*/D
     u_cdc.u_sync_size_err_ack.stage1_q*/D
     u_cdc.u_sync_frame_err_ack.stage1_q*/D
     u_cdc.u_sync_frame_done_ack.stage1_q*/D
+    u_cdc.u_sync_input_stall_ack.stage1_q*/D
     u_cdc.copy_enable_q*/D
     u_cdc.copy_width_q*/D
     u_cdc.copy_height_q*/D

@@ -18,7 +18,7 @@ GDS            := $(LAYOUT)/thebe_fbc.gds
 # Stages
 # ----------------------------------------------------------------------------
 
-$(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb flow/scan_reorder.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb flow/scan_reorder.tcl flow/tree_build.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_eco,eco,$(LAYOUT)/8_route.odb scripts/corner_spef.py $(BACKEND_COMMON)))
 $(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_eco.odb $(BACKEND_COMMON)))

@@ -16,11 +16,8 @@ HANDOFF_VIEWS := thebe_fbc.lef \
 	$(foreach mode,$(MODES),thebe_fbc_$(mode).sdc)
 HANDOFF_TABLES := pins supply srams chains
 
-# Release 1.1's tables stand in doc/release_1_1, since the integration notes
-# describe release 1.2. The ECO's make passes its own constraints and
-# tables.
 HANDOFF_SDC_DIR    ?= constraints
-HANDOFF_DOC_PREFIX ?= doc/release_1_1/integration_
+HANDOFF_DOC_PREFIX ?= doc/integration_
 
 .PHONY: handoff handoff-check handoff-faults handoff-doc views
 

@@ -22,6 +22,7 @@ module fbc_ahb_regs (
   input  logic        evt_size_err,
   input  logic        evt_frame_err,
   input  logic        evt_frame_done,
+  input  logic        evt_input_stall,
   input  logic        busy
 );
 
@@ -87,6 +88,7 @@ module fbc_ahb_regs (
   logic [11:0] frame_height_q;
   logic        size_err_q;
   logic        frame_err_q;
+  logic        input_stall_q;
   logic [15:0] frame_count_q;
 
   logic        ctrl_enable_d;
@@ -94,6 +96,7 @@ module fbc_ahb_regs (
   logic [11:0] frame_height_d;
   logic        size_err_d;
   logic        frame_err_d;
+  logic        input_stall_d;
   logic [15:0] frame_count_d;
 
   assign ctrl_enable_d  = write_ctrl ? ahb_hwdata[0] : ctrl_enable_q;
@@ -103,6 +106,7 @@ module fbc_ahb_regs (
   // A new error event in the same cycle as its W1C write keeps the bit set.
   assign size_err_d  = evt_size_err | (size_err_q & ~(write_status & ahb_hwdata[8]));
   assign frame_err_d = evt_frame_err | (frame_err_q & ~(write_status & ahb_hwdata[9]));
+  assign input_stall_d = evt_input_stall | (input_stall_q & ~(write_status & ahb_hwdata[10]));
 
   assign frame_count_d = frame_count_q + {15'd0, evt_frame_done};
 
@@ -116,6 +120,7 @@ module fbc_ahb_regs (
       frame_height_q <= RESET_HEIGHT;
       size_err_q     <= 1'b0;
       frame_err_q    <= 1'b0;
+      input_stall_q  <= 1'b0;
       frame_count_q  <= '0;
       cfg_write      <= 1'b0;
     end else begin
@@ -124,6 +129,7 @@ module fbc_ahb_regs (
       frame_height_q <= frame_height_d;
       size_err_q     <= size_err_d;
       frame_err_q    <= frame_err_d;
+      input_stall_q  <= input_stall_d;
       frame_count_q  <= frame_count_d;
       cfg_write      <= write_ctrl | write_width | write_height;
     end
@@ -153,6 +159,7 @@ module fbc_ahb_regs (
         read_value[0] = busy;
         read_value[8] = size_err_d;
         read_value[9] = frame_err_d;
+        read_value[10] = input_stall_d;
       end
       WORD_FRAME_COUNT: begin
         read_value[15:0] = frame_count_d;

@@ -15,6 +15,7 @@ module fbc_cdc (
   output logic        fab_evt_size_err,
   output logic        fab_evt_frame_err,
   output logic        fab_evt_frame_done,
+  output logic        fab_evt_input_stall,
   output logic        fab_busy,
   output logic        core_cfg_valid,
   output logic        core_cfg_enable,
@@ -23,6 +24,7 @@ module fbc_cdc (
   input  logic        core_evt_size_err,
   input  logic        core_evt_frame_err,
   input  logic        core_evt_frame_done,
+  input  logic        core_evt_input_stall,
   input  logic        core_busy
 );
 
@@ -72,6 +74,14 @@ module fbc_cdc (
   logic         size_err_ack_q;
   logic         frame_err_ack_q;
   logic         frame_done_ack_q;
+
+  // Input stall, core side (clk) and fabric side (hclk)
+  logic         input_stall_pending_q;
+  logic         input_stall_launch;
+  logic         input_stall_req_q;
+  logic         input_stall_ack_sync;
+  logic         input_stall_req_sync;
+  logic         input_stall_ack_q;
 
   // ==========================================================================
   // Configuration, fabric side (hclk)
@@ -199,6 +209,31 @@ module fbc_cdc (
 
   assign frame_done_waiting = (frame_done_pending_q != 8'd0) | core_evt_frame_done;
 
+  // The input stall crosses as the errors do: a fourth event with a pending
+  // flag that merges stalls while one crosses.
+  assign input_stall_launch = fabric_rst_n_core & (input_stall_pending_q | core_evt_input_stall)
+                            & ~input_stall_req_q & ~input_stall_ack_sync;
+
+  fbc_sync u_sync_input_stall_ack (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (input_stall_ack_q),
+    .q     (input_stall_ack_sync)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      input_stall_req_q     <= 1'b0;
+      input_stall_pending_q <= 1'b0;
+    end else if (!fabric_rst_n_core) begin
+      input_stall_req_q     <= 1'b0;
+      input_stall_pending_q <= 1'b0;
+    end else begin
+      input_stall_req_q     <= input_stall_launch | (input_stall_req_q & ~input_stall_ack_sync);
+      input_stall_pending_q <= (input_stall_pending_q | core_evt_input_stall) & ~input_stall_launch;
+    end
+  end
+
   // Acknowledge synchronizers
   fbc_sync u_sync_size_err_ack (
     .clk   (clk),
@@ -325,9 +360,25 @@ module fbc_cdc (
     end
   end
 
+  fbc_sync u_sync_input_stall_req (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (input_stall_req_q),
+    .q     (input_stall_req_sync)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      input_stall_ack_q <= 1'b0;
+    end else begin
+      input_stall_ack_q <= input_stall_req_sync;
+    end
+  end
+
   // One event per request edge
   assign fab_evt_size_err   = size_err_req_sync & ~size_err_ack_q;
   assign fab_evt_frame_err  = frame_err_req_sync & ~frame_err_ack_q;
   assign fab_evt_frame_done = frame_done_req_sync & ~frame_done_ack_q;
+  assign fab_evt_input_stall = input_stall_req_sync & ~input_stall_ack_q;
 
 endmodule

@@ -33,6 +33,7 @@ module fbc_pixel_in
 
   output logic                     evt_size_err,
   output logic                     evt_frame_err,
+  output logic                     evt_input_stall,
   output logic                     frame_active
 );
 
@@ -322,6 +323,25 @@ module fbc_pixel_in
     end else begin
       evt_size_err  <= take && head.sof && head.size_err;
       evt_frame_err <= take && ((head.sof && mode_q == MODE_ENCODE) || (!head.sof && mode_q == MODE_IDLE));
+    end
+  end
+
+  // ==========================================================================
+  // Input stall
+  // ==========================================================================
+
+  // After the core reset, ready_q is 0 until its first rise, and only then
+  // can it fall for back-pressure. A pair offered while back-pressure holds
+  // ready low raises one event in the next cycle (Specification, 4.4).
+  logic ready_seen_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen_q    <= 1'b0;
+      evt_input_stall <= 1'b0;
+    end else begin
+      ready_seen_q    <= ready_seen_q | ready_q;
+      evt_input_stall <= pix_valid && !ready_q && ready_seen_q;
     end
   end
 

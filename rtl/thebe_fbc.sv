@@ -76,6 +76,7 @@ module thebe_fbc
   logic                   fab_evt_size_err;
   logic                   fab_evt_frame_err;
   logic                   fab_evt_frame_done;
+  logic                   fab_evt_input_stall;
   logic                   fab_busy;
   logic                   core_cfg_valid;
   logic                   core_cfg_enable;
@@ -84,6 +85,7 @@ module thebe_fbc
   logic                   core_evt_size_err;
   logic                   core_evt_frame_err;
   logic                   core_evt_frame_done;
+  logic                   core_evt_input_stall;
   logic                   core_busy;
 
   fbc_ahb_regs u_ahb_regs (
@@ -106,6 +108,7 @@ module thebe_fbc
     .evt_size_err  (fab_evt_size_err),
     .evt_frame_err (fab_evt_frame_err),
     .evt_frame_done(fab_evt_frame_done),
+    .evt_input_stall(fab_evt_input_stall),
     .busy          (fab_busy)
   );
 
@@ -122,6 +125,7 @@ module thebe_fbc
     .fab_evt_size_err   (fab_evt_size_err),
     .fab_evt_frame_err  (fab_evt_frame_err),
     .fab_evt_frame_done (fab_evt_frame_done),
+    .fab_evt_input_stall(fab_evt_input_stall),
     .fab_busy           (fab_busy),
     .core_cfg_valid     (core_cfg_valid),
     .core_cfg_enable    (core_cfg_enable),
@@ -130,6 +134,7 @@ module thebe_fbc
     .core_evt_size_err  (core_evt_size_err),
     .core_evt_frame_err (core_evt_frame_err),
     .core_evt_frame_done(core_evt_frame_done),
+    .core_evt_input_stall(core_evt_input_stall),
     .core_busy          (core_busy)
   );
 
@@ -172,6 +177,7 @@ module thebe_fbc
     .pair_done_last_in_frame(pair_done_last_in_frame),
     .evt_size_err           (core_evt_size_err),
     .evt_frame_err          (core_evt_frame_err),
+    .evt_input_stall        (core_evt_input_stall),
     .frame_active           (frame_active)
   );
 

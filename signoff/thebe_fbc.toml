@@ -80,8 +80,10 @@ from   = [
     "u_cdc.size_err_ack_q*",
     "u_cdc.frame_err_ack_q*",
     "u_cdc.frame_done_ack_q*",
+    "u_cdc.input_stall_req_q*",
+    "u_cdc.input_stall_ack_q*",
 ]
-reason = "four-phase request and acknowledge levels and the busy and core-running levels, each into a two-stage fbc_sync"
+reason = "four-phase request and acknowledge levels, the input stall's among them, and the busy and core-running levels, each into a two-stage fbc_sync"
 
 [[crossing]]
 scheme = "qualified"
