@@ -88,6 +88,24 @@ foreach clock_port [list $CORE_CLOCK $FABRIC_CLOCK] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# scan_en branch of the clock gates
+# ----------------------------------------------------------------------------
+# The tree builder moves each clock gate toward the registers behind it, up
+# to 2 mm from where the trees stage found it, and the gate's test enable
+# then hung on a leaf far away. The branch is built again where the gates
+# stand now (Specification, section 16).
+source [file join $FLOW_DIR tree_build.tcl]
+set scan_root [$block findNet tree_scan_en_root_net]
+if {$scan_root eq "NULL"} {
+  error "the scan_en tree has no root"
+}
+tree_mark tree_scan_en* 0
+set gate_pins [tree_remove scan_en_gates $scan_root]
+set levels [tree_build scan_en_gates $gate_pins $scan_root 0.15]
+tree_mark tree_scan_en* 1
+puts "scan_en branch of the clock gates: [llength $gate_pins] gates, buffers by level $levels"
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 # The port budgets count from the register nearest the mean clock arrival,
@@ -322,9 +340,11 @@ detailed_placement
 # between neighbours of a chain on different leaves of the tree. The chains
 # are ordered again leaf by leaf before any hold repair.
 source [file join $FLOW_DIR scan_reorder.tcl]
+# Spare registers stay out of the chains (Specification, section 15).
 set scan_registers 0
 foreach inst [$block getInsts] {
-  if {[lsearch -exact [dict values $SCAN_CELL_MAP] [[$inst getMaster] getName]] >= 0} {
+  if {[lsearch -exact [dict values $SCAN_CELL_MAP] [[$inst getMaster] getName]] >= 0
+      && ![string match "${SPARE_PREFIX}*" [$inst getName]]} {
     incr scan_registers
   }
 }

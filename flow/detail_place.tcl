@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
-load_stage 5_stitch
+load_stage 5_spares
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement

@@ -86,6 +86,84 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+
+# ----------------------------------------------------------------------------
+# Shared tie cells at the SRAM pins
+# ----------------------------------------------------------------------------
+# Synthesis ties each constant SRAM pin (BIST, bit mask, delay) on its own,
+# and the repairs give each its own tie cell: 1,242 pins took 1,264 cells
+# and 9,166 um2 (run record 08), and a merge before the clock-tree stage was
+# split again by its repairs. After the last repair, the tied pins of each
+# macro share tie cells: pins of one value, in their order along the pin
+# edge, in runs of at most MAX_FANOUT, on the tie cell of the run's middle
+# pin. The kept tie cells and their nets are dont_touch, so that the hold
+# repair of the routed layout leaves them (Specification, section 16.4).
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc share_sram_ties {} {
+  set block [ord::get_db_block]
+  set kept 0
+  set removed 0
+  set pins 0
+  foreach macro [find_instances "*u_macro"] {
+    set tied [dict create]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set tie [tie_driver $net]
+      if {$tie ne "NULL"} {
+        set box [$iterm getBBox]
+        dict lappend tied [[$tie getMaster] getName] \
+          [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    dict for {master entries} $tied {
+      set along [lsort -integer -index 2 [lsort -integer -index 1 $entries]]
+      for {set first 0} {$first < [llength $along]} {incr first $::MAX_FANOUT} {
+        set run [lrange $along $first [expr {$first + $::MAX_FANOUT - 1}]]
+        set middle [lindex $run [expr {[llength $run] / 2}] 0]
+        set shared [$middle getNet]
+        foreach entry $run {
+          set iterm [lindex $entry 0]
+          set net [$iterm getNet]
+          incr pins
+          if {$net eq $shared} {
+            continue
+          }
+          $iterm disconnect
+          $iterm connect $shared
+          set loads 0
+          foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+              incr loads
+            }
+          }
+          if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy [tie_driver $net]
+            odb::dbNet_destroy $net
+            incr removed
+          }
+        }
+        set tie [tie_driver $shared]
+        $tie setDoNotTouch 1
+        $shared setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "SRAM ties: $pins tied pins on $kept tie cells, $removed tie cells removed"
+}
+share_sram_ties
+
 detailed_placement
 global_route -end_incremental
 

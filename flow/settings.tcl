@@ -180,6 +180,9 @@ set CORE_CHAINS       8
 set CORE_CLOCK        clk
 set FABRIC_CLOCK      hclk
 set SYNC_FIRST_STAGE  stage1_q
+# Spare cells (Specification, section 15) carry this prefix and stay out of
+# the chains.
+set SPARE_PREFIX      spare_
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -1,0 +1,183 @@
+# ============================================================================
+# trees.tcl : planned buffer trees of scan_en and the resets
+# ============================================================================
+# scan_en, the synchronized core reset and the fabric reset each reach
+# thousands or about a hundred pins, and the Liberty allows a fanout of 8.
+# Left to the repairs after legalization, these nets took 3,173 cells and,
+# at the clock-tree stage, 500 more for the scan_en budget (run record 08).
+# This stage builds each of them as a tree of the fanout-8 minimum from the
+# global placement: the pins are split into clusters of at most eight by
+# recursive bisection along the longer side of their spread, each cluster
+# gets one buffer at its centre, and the buffers are clustered the same way
+# until at most eight remain on the driver. Each buffer is sized for the
+# load that its cluster's wire and pins give, so that the later repairs
+# find no slew, capacitance or fanout to mend on these nets. The inputs
+# whose removal check counts from a port (hresetn, and rst_n in the shift
+# mode) get their hold delay here, at the root, as delay cells
+# (Specification, section 16).
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] tree_build.tcl]
+load_stage_corners 5_stitch
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# Share of a buffer's capacitance limit that a cluster may load it with:
+# 0.15 gives edges of about 0.4 ns at the slow corner. The resets keep to
+# the same share, since their loads are not timed tighter than scan_en's.
+set SHARE_SCAN   0.15
+set SHARE_RESET  0.15
+# Delay cells at the root of a reset from a port, and the hold slack at the
+# fast corner, with ideal clocks, that each such root must reach. The tree
+# later adds about 0.2 ns of clock spread at the registers, and the repairs
+# aim at up to 0.115 ns (Specification, section 16.3).
+set DELAY_CELL        sg13g2_dlygate4sd3_1
+set ROOT_HOLD_TARGET  0.35
+set ROOT_DELAY_LIMIT  6
+
+# ----------------------------------------------------------------------------
+# The planned nets
+# ----------------------------------------------------------------------------
+# The synchronized reset: the bypass multiplexer behind the second stage
+proc sync_reset_net {sync} {
+  set stage2 [lindex [find_instances "${sync}.stage2_q*"] 0]
+  if {$stage2 eq ""} {
+    error "no second stage in $sync"
+  }
+  foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]]} {
+      return [tree_output_of $inst]
+    }
+  }
+  error "no bypass multiplexer behind [$stage2 getName]"
+}
+
+proc port_net {name} {
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_clock_gate {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq $::CLOCK_GATE_MASTER}]
+}
+
+set report_dir $BUILD_DIR/reports
+file mkdir $report_dir
+set report [open $report_dir/5_trees.rpt w]
+puts $report "Planned trees of $DESIGN, written by flow/trees.tcl"
+puts $report ""
+puts $report [format "%-16s %-10s %6s %8s %8s  %s" tree root loads buffers minimum "buffers by level"]
+
+proc report_tree {name root loads levels} {
+  set buffers [tcl::mathop::+ 0 {*}$levels]
+  puts $::report [format "%-16s %-10s %6d %8d %8d  %s" $name $root [llength $loads] $buffers \
+    [tree_minimum [llength $loads]] $levels]
+  puts "tree $name: [llength $loads] loads, $buffers buffers, levels $levels"
+}
+
+# scan_en: the clock gates' test enables form a branch of their own, since
+# the tree builder moves the gates and the clock-tree stage builds that
+# branch again where they stand then.
+set net  [port_net $SCAN_ENABLE_PORT]
+set root [tree_root_buffer scan_en $net]
+set gate_pins {}
+set register_pins {}
+foreach iterm [net_loads $root] {
+  if {[is_clock_gate $iterm]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+report_tree scan_en scan_en $register_pins [tree_build scan_en $register_pins $root $SHARE_SCAN]
+report_tree scan_en_gates scan_en $gate_pins [tree_build scan_en_gates $gate_pins $root $SHARE_SCAN]
+
+# The resets
+foreach {name net} [list \
+    core_reset   [sync_reset_net u_core_reset_sync] \
+    fabric_reset [port_net hresetn] \
+    fabric_core  [sync_reset_net u_fabric_reset_sync]] {
+  set loads [net_loads $net]
+  if {[llength $loads] <= $MAX_FANOUT} {
+    report_tree $name [$net getName] $loads {}
+    continue
+  }
+  set root [tree_root_buffer $name $net]
+  report_tree $name [$net getName] $loads [tree_build $name $loads $root $SHARE_RESET]
+}
+
+# ----------------------------------------------------------------------------
+# Hold delay at the port roots
+# ----------------------------------------------------------------------------
+# A delay cell between a port's net and everything it drove
+proc insert_root_delay {cell_name net} {
+  set block [ord::get_db_block]
+  lassign [tree_root_point $net] x y
+  set y [expr {max($y, [[$block getCoreArea] yMin] + 20 * [$block getDbUnitsPerMicron])}]
+  set loads [net_loads $net]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::DELAY_CELL] $cell_name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block "${cell_name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out_net
+}
+
+proc root_hold_slack {port} {
+  set worst 1e9
+  foreach scene {fast shift_fast} {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+puts $report ""
+puts $report [format "%-10s %8s %8s %12s" port before cells after]
+foreach port {hresetn rst_n} {
+  set net [port_net $port]
+  set before [root_hold_slack $port]
+  set cells 0
+  set slack $before
+  while {$slack < $ROOT_HOLD_TARGET && $cells < $ROOT_DELAY_LIMIT} {
+    insert_root_delay "tree_${port}_delay_$cells" $net
+    incr cells
+    estimate_parasitics -placement
+    set slack [root_hold_slack $port]
+  }
+  puts $report [format "%-10s %8.3f %8d %12.3f" $port $before $cells $slack]
+  puts [format "root delay %s: hold %.3f ns -> %.3f ns with %d cells" $port $before $slack $cells]
+}
+close $report
+
+# Every buffer and delay cell of the trees and the nets they drive are
+# marked dont_touch, so that the repairs neither rebuild nor split them.
+puts "dont_touch: [tree_mark tree_* 1] tree cells and their nets"
+
+# ----------------------------------------------------------------------------
+# Electrical state of the trees
+# ----------------------------------------------------------------------------
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 5_trees
