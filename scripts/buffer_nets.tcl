@@ -174,5 +174,124 @@ foreach entry [lrange $ranked 0 9] {
   lassign [sinks_through [$block findNet $name]] count points
   puts $out [format "%8d buffers %6d sinks  %s" $buffers $count $name]
 }
+# ----------------------------------------------------------------------------
+# Planned nets and tie cells
+# ----------------------------------------------------------------------------
+# Every cell between a planned net's driver and its sinks counts, whoever
+# put it there. The targets are the specification's: at most a quarter
+# above the fanout-8 minimum on scan_en and the core reset, and at most
+# 250 tie cells on the SRAMs once the ties are shared at routing.
+set PLANNED_SHARE   1.25
+set SRAM_TIE_LIMIT  250
+set failures {}
+
+proc tree_cells {net} {
+  set cells 0
+  set sinks 0
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        incr cells
+        set next [output_net $inst]
+        if {$next ne "NULL"} { lappend queue $next }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  return [list $sinks $cells]
+}
+
+proc synchronized_reset {sync} {
+  set stage2 [lindex [find_instances "${sync}.stage2_q*"] 0]
+  if {$stage2 eq ""} { error "no second stage in $sync" }
+  foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]]} {
+      return [output_net $inst]
+    }
+  }
+  error "no bypass multiplexer behind [$stage2 getName]"
+}
+
+puts $out ""
+puts $out "Planned nets, from the driver to the sinks"
+puts $out [format "%-14s %7s %7s %8s %7s  %s" net sinks cells minimum limit verdict]
+foreach {name net judged} [list \
+    scan_en      [[$block findBTerm scan_en] getNet]       1 \
+    core_reset   [synchronized_reset u_core_reset_sync]   1 \
+    fabric_reset [[$block findBTerm hresetn] getNet]       0 \
+    fabric_core  [synchronized_reset u_fabric_reset_sync] 0] {
+  lassign [tree_cells $net] sinks cells
+  set minimum [expr {$sinks <= 8 ? 0 : ($sinks - 2) / 7}]
+  set limit [expr {int(floor($PLANNED_SHARE * $minimum))}]
+  if {!$judged} {
+    set verdict "reported"
+  } elseif {$sinks == 0} {
+    set verdict "FAIL: no sinks"
+    lappend failures "$name has no sinks"
+  } elseif {$cells > $limit} {
+    set verdict "FAIL"
+    lappend failures "$name has $cells cells, over $limit"
+  } else {
+    set verdict "pass"
+  }
+  puts $out [format "%-14s %7d %7d %8d %7s  %s" $name $sinks $cells $minimum \
+    [expr {$judged ? $limit : "-"}] $verdict]
+}
+
+set sram_ties 0
+set sram_pins 0
+set other_ties 0
+set largest 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} { continue }
+  set net [output_net $inst]
+  set on_sram 0
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      incr loads
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set on_sram 1
+        incr sram_pins
+      }
+    }
+  }
+  if {$on_sram} {
+    incr sram_ties
+    set largest [expr {max($largest, $loads)}]
+  } else {
+    incr other_ties
+  }
+}
+set tie_judged [expr {$STAGE eq "9_final"}]
+puts $out ""
+puts $out "Tie cells"
+puts $out [format "%-22s %6d  (%d tied pins, at most %d on one cell)" "on the SRAMs" $sram_ties $sram_pins $largest]
+puts $out [format "%-22s %6d" "elsewhere" $other_ties]
+if {$tie_judged} {
+  if {$sram_ties == 0 || $sram_ties > $SRAM_TIE_LIMIT || $largest > 8} {
+    lappend failures "$sram_ties tie cells on the SRAMs (limit $SRAM_TIE_LIMIT), up to $largest pins on one"
+  }
+} else {
+  puts $out "The SRAM ties are shared at routing, so the limit of $SRAM_TIE_LIMIT is judged on 9_final only."
+}
+
+puts $out ""
+if {[llength $failures] > 0} {
+  puts $out "buffer nets: FAIL ([join $failures {; }])"
+} else {
+  puts $out "buffer nets: PASS"
+}
 close $out
 puts [read [open $REPORT]]
+if {[llength $failures] > 0} {
+  error "planned nets miss their targets: [join $failures {; }]"
+}

@@ -673,19 +673,23 @@ result layers [expr {[llength $wrong_layers] == 0}] \
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# Spare registers are counted apart and must stay off the chains.
 set plain_flops 0
 set scan_flops {}
+set spare_flops {}
 set scan_masters [dict values $SCAN_CELL_MAP]
 foreach name [array names component_master] {
   set master $component_master($name)
   if {[dict exists $SCAN_CELL_MAP $master]} {
     incr plain_flops
+  } elseif {$master in $scan_masters && [string match "${SPARE_PREFIX}*" $name]} {
+    lappend spare_flops $name
   } elseif {$master in $scan_masters} {
     lappend scan_flops $name
   }
 }
 result scan-cells [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, $plain_flops plain flops"
+  "[llength $scan_flops] functional scan flops, [llength $spare_flops] spare scan flops, $plain_flops plain flops"
 
 if {$stitched} {
   # Connectivity: every pin of a net, components as "component pin" and ports
@@ -806,6 +810,24 @@ if {$stitched} {
   }
   result scan-chains [expr {[llength $chain_faults] == 0 && $on_chains == [llength $scan_flops]}] \
     "$chain_count chains of {$chain_lengths} flops, $on_chains of [llength $scan_flops] scan flops; [lrange $chain_faults 0 2]"
+
+  # No spare register on a chain: its SCD and Q reach no chain element
+  set spare_faults {}
+  foreach name $spare_flops {
+    if {[info exists term_net($name,Q)] && [llength $net_terms($term_net($name,Q))] > 1} {
+      lappend spare_faults "$name drives [lindex $net_terms($term_net($name,Q)) 0]"
+    }
+    if {[info exists term_net($name,SCD)]} {
+      foreach term $net_terms($term_net($name,SCD)) {
+        lassign $term component pin
+        if {$pin eq "Q" && [info exists component_master($component)] && $component_master($component) in $scan_masters} {
+          lappend spare_faults "$name shifts from $component"
+        }
+      }
+    }
+  }
+  result spare-flops [expr {[llength $spare_faults] == 0}] \
+    "[llength $spare_flops] spare scan flops off the chains; [lrange $spare_faults 0 2]"
 }
 
 # ----------------------------------------------------------------------------

@@ -45,6 +45,8 @@ set faults [list \
     [list {(\n\s*)(NEW Metal5 )} "\\1NEW Metal5 2000 + SHAPE STRIPE ( $inside_x $inside_y ) ( $x1 $inside_y )\\1\\2"] \
   chain-broken       scan-chains \
     [list {\( (\S+) SCD \) } {}] \
+  spare-on-chain     spare-flops \
+    [list {(\( PIN scan_in\[0\] \))} {\1 ( spare_g000_sdfrbpq_1_0 Q )}] \
   garbled-line       input \
     [list {\nCOMPONENTS} "\nCOMPONENT_LIST 1 ;\nCOMPONENTS"] \
 ]
