@@ -191,7 +191,7 @@ signoff: final gds
 	@failed=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	for step in check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
-	            power-breakdown sram-duty hold-correlation; do \
+	            power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed

@@ -165,6 +165,37 @@ foreach macro [find_instances "*u_macro"] {
 }
 puts "read path repeaters moved: $moved"
 
+# A capture register can still land at the far end of its channel: one of
+# line SRAM 1 stood 706 um from its DOUT pin, whose wire then took 111 fF
+# against the pin's limit of 64. A capture register fed straight from a
+# DOUT pin and further than CAPTURE_REACH from it is put beside the pin.
+set CAPTURE_REACH 100.0
+set reach [expr {round($CAPTURE_REACH * $dbu)}]
+set pulled 0
+foreach macro [find_instances "*u_macro"] {
+  set outward [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$macro getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x0 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y0 [expr {$outward > 0 ? [$pin_box yMax] : [$pin_box yMin]}]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || ![is_register $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} {
+        $inst setLocation $x0 [expr {$y0 + $outward * round(10 * $dbu)}]
+        incr pulled
+      }
+    }
+  }
+}
+puts "capture registers put beside their pins: $pulled"
+
 # The channel regions only steer global placement. The legalizer would treat
 # them as fences and push every later buffer out of the channels.
 foreach group [$block getGroups] {

@@ -1,11 +1,12 @@
 # ============================================================================
 # reports.mk : path-group margins, exception coverage, power by part, SRAM
-#              duty and hold correlation of the final layout
+#              duty, hold correlation and spare cells of the final layout
 # ============================================================================
 
 PYTHON_EXE ?= python3
 
-.PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation
+.PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
+        spare-report spare-report-faults
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -158,3 +159,43 @@ hold-correlation: $(foreach mode,$(REPORT_MODES),$(REPORTS)/hold_$(mode)_flow.ts
                   $(REPORTS)/hold_$(mode)_signoff.tsv) scripts/hold_correlation.py flow/eco.tcl
 	$(PYTHON_EXE) scripts/hold_correlation.py "$(HOLD_AIM)" $(REPORTS)/hold_correlation.txt \
 	    $(foreach mode,$(REPORT_MODES),$(mode):$(REPORTS)/hold_$(mode)_flow.tsv:$(REPORTS)/hold_$(mode)_signoff.tsv)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_INPUTS    := $(REPORT_LAYOUT)/9_final.odb scripts/spare_report.tcl flow/spare_plan.tcl
+SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
+
+spare-report: $(SPARE_INPUTS)
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/spare_report.txt
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_REPORT=$(abspath $(REPORTS))/spare_report.txt \
+	    $(call run_layout,scripts/spare_report.tcl,$(REPORTS)/spare_report.log) \
+	    || { cat $(REPORTS)/spare_report.txt 2>/dev/null || tail -20 $(REPORTS)/spare_report.log; exit 1; }
+	cat $(REPORTS)/spare_report.txt
+
+# Each fault is planted in a copy of the final database in a folder of its
+# own, and the report runs there. The fault none is the unmodified layout.
+# The copies are deleted after the run, since each takes about 90 MB.
+spare-report-faults: $(SPARE_INPUTS) scripts/spare_report_faults.tcl
+	rm -rf $(SPARE_FAULT_DIR)
+	for fault in $$(tclsh scripts/spare_report_faults.tcl list); do \
+	    folder=$(abspath $(SPARE_FAULT_DIR))/$$fault; \
+	    layout=$$folder; \
+	    mkdir -p $$folder; \
+	    if [ $$fault = none ]; then \
+	        layout=$(abspath $(REPORT_LAYOUT)); \
+	    elif ! BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_FAULT=$$fault SPARE_FAULT_DB=$$folder/9_final.odb \
+	            $(call run_layout,scripts/spare_report_faults.tcl,$$folder/plant.log); then \
+	        continue; \
+	    fi; \
+	    if BUILD_DIR=$$layout SPARE_REPORT=$$folder/spare_report.txt \
+	            $(call run_layout,scripts/spare_report.tcl,$$folder/spare_report.log); then \
+	        echo 0 > $$folder/status; \
+	    else \
+	        echo $$? > $$folder/status; \
+	    fi; \
+	    rm -f $$folder/9_final.odb; \
+	done
+	tclsh scripts/spare_report_faults.tcl judge $(SPARE_FAULT_DIR)
