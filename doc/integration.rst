@@ -17,15 +17,17 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-These notes describe release 1.2, whose layout is release 1.1's with one
-functional ECO (STATUS bit 10), and section 12 gives what changed for the
-chip. Measured figures are from the sign-off run of commit 0ae3967, whose
-layout is that of release 1.1, unless a section names another source, and
-section 12 gives release 1.2's figures where they differ. Releases 1.0
-(commit 46bfb86) and 1.1 (commit 9f9d161) are described by the same notes at
-their commits. Tables marked as generated are written from the final layout
-of release 1.2 and are checked against it by ``make eco-handoff-check``.
-Release 1.1's generated tables stand in ``doc/release_1_1``.
+These notes describe release 2.0. It has the function of release 1.2
+(STATUS bit 10), laid out afresh in the outline and with the pins of
+release 1.1, and its base layers hold spare cells for a later change in
+metal only. Section 12 gives what changed for the chip. Measured figures
+are those of the sign-off run of release 2.0, which the sign-off table
+``runs/signoff.csv`` records, unless a section names another source.
+Figures still to be entered from that run are marked FIGURE. Releases 1.0
+(commit 46bfb86), 1.1 (commit 9f9d161) and 1.2 (commit 5ea5dfa) are
+described by the same notes at their commits. Tables marked as generated
+are written from the final layout of release 2.0 and are checked against
+it by ``make handoff-check``.
 
 2. Hand-off Views
 =================
@@ -62,7 +64,7 @@ one given in the table below.
 Task                               Files                                   Notes
 =================================  ======================================  ==========================================
 Block timing and sign-off          The committed SDC of each mode          Port budgets are set against the clock
-                                                                           tree by the sign-off helper at run time
+                                                                           tree when sign-off runs
 Top-level timing with the model    ``thebe_fbc_slow.lib``,                 The chip's own SDC, with the port budgets
                                    ``thebe_fbc_fast.lib``                  of section 10 met at the block's pins
 Flat timing with the netlist       ``thebe_fbc.v``, the SPEF of the        Numbers and object names only
@@ -123,9 +125,10 @@ timing at every port, for setup and for hold. This 10 ps is part of the
 block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results on the final layout of commit 0ae3967 are given in the table
-below. The 23 AHB inputs that the block does not read have a budget and no
-arc.
+The results of the sign-off run of release 2.0 are given in the table
+below. The counts follow from the ports and their budgets, which are those
+of release 1.1. The 23 AHB inputs that the block does not read have a
+budget and no arc.
 
 =====================================  ==================  ==================
 Item                                   Slow                Fast
@@ -137,7 +140,7 @@ Clock-to-output arcs, early and late   384                 384
 Inputs with setup and hold arcs        91                  91
 Outputs with clock-to-output arcs      192                 192
 Port slacks compared                   566                 566
-Largest model-to-flat difference       -0.006 ns           -0.003 ns
+Largest model-to-flat difference       FIGURE              FIGURE
 =====================================  ==================  ==================
 
 A fault test plants one fault at a time into a copy of the hand-off folder,
@@ -166,15 +169,16 @@ The layout's extraction with the platform's rules is nominal only. The SPEF of
 each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
-with the sign-off run's own extraction of commit 0ae3967 in the table below.
-The flow's extraction reads 2.1% higher at every corner.
+with the sign-off run's own extraction in the table below, for the sign-off
+run of release 2.0. In release 1.1 the flow's extraction read 2.1% higher
+at every corner (FIGURE: difference in release 2.0).
 
 =========================  =============  ===================  ==========
 Corner                     Hand-off SPEF  Sign-off extraction  Difference
 =========================  =============  ===================  ==========
-Slow, maximum RC (x 1.12)  503.3 pF       492.8 pF             +2.1%
-Nominal                    449.4 pF       440.0 pF             +2.1%
-Fast, minimum RC (x 0.88)  395.5 pF       387.2 pF             +2.1%
+Slow, maximum RC (x 1.12)  FIGURE         FIGURE               FIGURE
+Nominal                    FIGURE         FIGURE               FIGURE
+Fast, minimum RC (x 0.88)  FIGURE         FIGURE               FIGURE
 =========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
@@ -238,18 +242,19 @@ hclk   50 MHz    25 MHz     600 ps            600 ps
 The clocks are asynchronous to each other, and the block bounds its own
 crossings. The top balances the block's ``clk`` pin against the clocks of the
 timing controller and the frame-memory controller by the clock insertion
-delay in the model. The mean insertion delay from each pin to the registers is
-given in the table below.
+delay in the model. The mean insertion delay from each pin to the registers in
+the sign-off run of release 2.0 is given in the table below.
 
 =====  ===========  ============  ===========
 Clock  Slow         Typical       Fast
 =====  ===========  ============  ===========
-clk    1.80 ns      1.14 ns       0.77 ns
-hclk   0.65 ns      0.41 ns       0.27 ns
+clk    FIGURE       FIGURE        FIGURE
+hclk   FIGURE       FIGURE        FIGURE
 =====  ===========  ============  ===========
 
-The registers on port paths lie within 0.14 ns of the mean at every corner,
-and the skew over all registers is 0.24 ns (sign-off run of commit 0ae3967).
+In the sign-off run of release 2.0 the registers on port paths lie within
+FIGURE: port spread of the mean at every corner, and the skew over all
+registers is FIGURE: skew.
 
 5. Resets
 =========
@@ -263,6 +268,10 @@ Each reset must stay low for at least 4 ``hclk`` periods (80 ns), and both
 clocks must run while it is low, because the other clock domain sees each
 reset through a two-stage synchronizer. The resets can be asserted and
 released in any order, alone or together.
+
+Inside the block each reset pin drives delay cells placed near the pin,
+which give its removal check the hold that it needs, and then a buffer tree
+(Thebe-FBC Specification, section 16).
 
 After ``rst_n`` alone the block needs no software action, since the AHB slave
 sends its configuration to the core again. After ``hresetn`` the registers hold
@@ -307,8 +316,9 @@ table below.
 The chip feeds the straps from its TopMetal2 straps, which cross the block
 from west to east, and places the TopMetal2 to TopMetal1 vias at every
 crossing of a strap with a pin of the same net. The block assumes one
-TopMetal2 strap of each net every 100 um over the whole L, which gave 280
-feed points on each net in the sign-off run. The chip's TopMetal2 straps must keep the kit's
+TopMetal2 strap of each net every 100 um over the whole L. In the sign-off
+run of release 2.0 this gave FIGURE: feed points on each net (280 in
+release 1.1). The chip's TopMetal2 straps must keep the kit's
 spacing rule TM2.bR (5 um between lines wider than 5 um that run side by side
 for over 50 um).
 
@@ -320,36 +330,39 @@ block's together, since they add. The block takes 1.5% (18 mV at 1.20 V),
 measured from the TopMetal1 crossings to the cell pins, and leaves 1.5% to the
 chip up to the crossings. The block's figure rests on the 100 um strap pitch
 and rises if the chip spaces its straps further apart. The drop measured with
-ideal supplies at the 280 feed points of each net is given in the table below.
+ideal supplies at the feed points of each net in the sign-off run of
+release 2.0 is given in the table below.
 
 =====  ===========  ========  =================================
 Net    Drop         Share     Worst cell
 =====  ===========  ========  =================================
-VDD    0.60 mV      0.050%    Clock buffer at (362, 945) um
-VSS    1.79 mV      0.149%    Repair buffer at (1563, 692) um
+VDD    FIGURE       FIGURE    FIGURE
+VSS    FIGURE       FIGURE    FIGURE
 =====  ===========  ========  =================================
 
 7.3 Power at the Workload
 -------------------------
 
 The power on the workload test (a 1080 x 16 frame, 88.3 us) in the functional
-mode at the typical corner (1.20 V, 25 C) is given in the table below. The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+mode at the typical corner (1.20 V, 25 C), in the sign-off run of release
+2.0, is given in the table below. The activity comes from a simulation
+without cell delays, so glitch power is left out. The spare cells are
+counted.
 
 ====================  ==========
 Part                  Power
 ====================  ==========
-Clock network         7.21 mW
-Sequential cells      16.20 mW
-Combinational cells   5.32 mW
-SRAMs                 14.85 mW
-Total                 43.58 mW
+Clock network         FIGURE
+Sequential cells      FIGURE
+Combinational cells   FIGURE
+SRAMs                 FIGURE
+Total                 FIGURE
 ====================  ==========
 
-Of the total, 33.94 mW is internal, 9.63 mW switching and 0.012 mW leakage.
-The workload takes 3.85 uJ. Release 1.0 took 49.35 mW; the parts of both
-releases are compared in the runs, record 08.
+The total splits into FIGURE: internal power, FIGURE: switching power and
+FIGURE: leakage power, and the workload takes FIGURE: workload energy.
+Release 1.0 took 49.35 mW and release 1.1 43.58 mW, and the parts of both
+are compared in run record 08.
 
 8. Memories
 ===========
@@ -372,6 +385,10 @@ The netlist contains nine scan chains on ``scan_in[8:0]`` and
 are given in the generated table below.
 
 .. include:: integration_chains.rst
+
+The spare registers (Thebe-FBC Specification, section 15) are in no chain.
+A later change that uses one links it into a chain of its clock, which
+makes that chain one register longer.
 
 In test, ``scan_mode`` is held at 1, which bypasses the core reset
 synchronizers so that the tester drives the core reset from ``rst_n``
@@ -408,9 +425,9 @@ neither has a budget at the boundary. The top sets ``scan_mode`` and
 
 The register file holds 18 entries of 88 flops, each entry behind its own
 clock gate (``u_regfile.gen_entry[i].u_clock_gate``). In the routed design
-of the sign-off run of commit 0ae3967, 1,584 of 1,584 register-file flops are
-clocked from their entry's gate, traced through the clock tree by ``make
-regfile-report``.
+of the sign-off run of release 2.0, FIGURE: gated flops of the 1,584
+register-file flops are clocked from their entry's gate, traced through the
+clock tree by ``make regfile-report``.
 
 The worst slack of each port is given in the table below, in ns, from the
 same report. It times the routed netlist in the functional mode with the
@@ -421,42 +438,59 @@ from every entry to the registers that its address reaches.
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  5.348       6.977       0.438      0.150
-Write 1  5.539       7.055       0.383      0.131
-Read 0   2.228       5.717       0.471      0.165
-Read 1   1.960       5.607       0.404      0.142
-Read 2   2.551       5.860       0.597      0.213
-Read 3   1.872       5.560       0.480      0.162
+Write 0  FIGURE      FIGURE      FIGURE     FIGURE
+Write 1  FIGURE      FIGURE      FIGURE     FIGURE
+Read 0   FIGURE      FIGURE      FIGURE     FIGURE
+Read 1   FIGURE      FIGURE      FIGURE     FIGURE
+Read 2   FIGURE      FIGURE      FIGURE     FIGURE
+Read 3   FIGURE      FIGURE      FIGURE     FIGURE
 =======  ==========  ==========  =========  =========
 
-12. Release 1.2
+12. Release 2.0
 ===============
 
-Release 1.2 adds STATUS bit 10, the input stall, to the routed layout of
-release 1.1 by a functional ECO (Thebe-FBC Specification, section 14). The
-bit is sticky and cleared by writing 1, and it tells the display driver's
-firmware that back-pressure from frame memory held the pixel input
+Release 2.0 has the function of release 1.2, with the change of release
+1.2 taken into the RTL, and is laid out afresh in the outline and with the
+pins of release 1.1. Its base layers hold spare cells, so that the next
+change can be made in metal only. For the chip, the changes against release
+1.1 are given in the table below.
+
+=============================  ==========================================================
+Item                           Release 2.0 against release 1.1
+=============================  ==========================================================
+Ports, pins, outline, supply   Unchanged. The pins, the outline and the supply straps
+                               are those of release 1.1 (sections 3 and 7).
+Register map                   STATUS bit 10, input stall (W1C). No other register
+                               changes.
+Scan chains                    New lengths, in the generated table of section 9. The
+                               registers of bit 10 are in the chains, and the spare
+                               registers are in none.
+Spare cells                    Groups of spare cells over the whole L, as described
+                               below.
+Timing views                   Rebuilt from the new layout. Port budgets are unchanged.
+Clock tree                     Built afresh, with the spare registers on its leaves.
+=============================  ==========================================================
+
+STATUS bit 10 is sticky and cleared by writing 1. It tells the display
+driver's firmware that back-pressure from frame memory held the pixel input
 (Thebe-FBC Interface, section 5.4). Releases 1.0 and 1.1 read it as 0, so
-firmware that must run on all three can treat 0 as "no stall seen or not
-supported".
+firmware that must run on every release can treat 0 as "no stall seen or
+not supported".
 
-For the chip, the changes are those in the table below.
+The spare cells stand in groups over the whole block (Thebe-FBC
+Specification, section 15). Full groups stand every 200 um among the
+control logic, which takes in the register slave, the crossings, the reset
+synchronizers, the pixel input and the control of the row buffer and the
+line store. Light groups stand every 400 um among the data path. The plan
+puts every functional register within 250 um of a group in the control
+logic and within 500 um in the data path, and the groups near the register
+slave and the crossings hold a change of the size of release 1.2's. ``make
+spare-report`` checks both on the final layout. The sign-off run of release
+2.0 has FIGURE: spare groups (full and light), with FIGURE: spare cell area.
+Spare cells are named ``spare_gNNN_<master>_<i>`` in the netlist.
 
-=============================  ==========================================================
-Item                           Release 1.2 against release 1.1
-=============================  ==========================================================
-Ports, pins, outline, layers   Unchanged. The LEF pins are those of release 1.1, and the
-                               pin, supply and SRAM tables generated from both abstracts
-                               are equal. The ECO's sign-off holds ports, pins, pin order
-                               and outline.
-Register map                   STATUS bit 10 (W1C). No other register changes.
-Scan chains                    Ten registers more: chains 1, 5, 6 and 8 are 1, 2, 3 and 4
-                               flops longer (section 9)
-Timing views                   Rebuilt from the ECO's layout. Port budgets are unchanged.
-Clock tree                     Unchanged cells and places. The ten registers hang on
-                               existing leaves.
-=============================  ==========================================================
-
-The generated tables of sections 3, 7, 8 and 9 are those of release 1.2.
-The figures of release 1.2's sign-off run are given in the runs, record 09.
-
+A metal-only change alters Metal1 to Metal5 and Via1 to Via4 only. The
+base layers, the block's TopMetal1 grid and the chip's TopMetal2 stay as
+they are, so the abstract's pins, obstructions and supply straps do not
+change with it. Such a change rebuilds the timing views and may lengthen a
+scan chain by the spare registers that it links in.

@@ -355,8 +355,7 @@ ignore writes.
      - RO, W1C
      - 0x00000000
      - bit 0 busy (RO), bit 8 size error (W1C), bit 9 frame error (W1C),
-       bit 10 input stall (W1C, from release 1.2; releases 1.0 and 1.1 read
-       it as 0)
+       bit 10 input stall (W1C)
    * - 0x00C
      - FRAME_COUNT
      - RO
@@ -367,6 +366,8 @@ ignore writes.
      - RW
      - 0x00000960
      - bits 11:0 rows per frame (2400)
+
+Releases 1.0 and 1.1 read STATUS bit 10 as 0.
 
 5.3 Configuration
 -----------------
@@ -395,10 +396,10 @@ The size error, the frame error and the input stall are sticky. Writing 1 to
 bit 8, 9 or 10 of STATUS clears that bit, and writing 0 leaves it unchanged.
 The input stall (bit 10) is set when the source offers a pair
 (``pix_valid`` = 1) in a cycle in which back-pressure from frame memory holds
-``pix_ready`` at 0 (section 3.1), and never by the reset case; the
-Thebe-FBC Specification, section 4.4, gives exactly which cycles set it. FRAME_COUNT
-increments when the last beat of the final row pair of an encoded frame is
-accepted, and wraps from 0xFFFF to 0.
+``pix_ready`` at 0 (section 3.1), and never by the reset case. The cycles
+that set it are defined in the Thebe-FBC Specification, section 4.4.
+FRAME_COUNT increments when the last beat of the final row pair of an
+encoded frame is accepted, and wraps from 0xFFFF to 0.
 
 Each error, each input stall and each frame completion crosses from ``clk``
 to ``hclk`` as one four-phase request and acknowledge. The four kinds cross

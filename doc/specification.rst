@@ -23,7 +23,7 @@ The block is one flat macro on IHP SG13G2 with six 512 x 64 single-port SRAMs.
 ``NUM_EVALUATORS`` (E, default 4, legal 4 to 16) is its only sizing parameter.
 It changes the area and nothing that is seen at the ports. The default is the
 legal count with the smallest netlist, as trial synthesis over the count
-showed (``runs/01_evaluator_count.rst``).
+showed (run record 01).
 
 The top level contains the units below, in the order of the data flow. One
 module is kept per file, and every kit cell is reached through a wrapper
@@ -80,7 +80,8 @@ edge, and a transfer in the first ``hclk`` cycle after release is accepted.
 Its release is timed by recovery and removal checks. In the ``clk`` domain,
 ``hresetn`` passes through ``u_fabric_reset_sync`` (two stages on ``clk``)
 and becomes ``fabric_rst_n_core``. With ``scan_mode`` = 1 both synchronizers are bypassed,
-so the tester owns the resets.
+so the tester owns the resets. The core reset and ``hresetn`` reach their
+flops through planned buffer trees (section 16).
 
 The effect of each reset is given in the table below.
 
@@ -148,8 +149,7 @@ Offset  Name          Access   Fields
 
 The transfer rules, the W1C rule, the meaning of busy and the step of
 FRAME_COUNT are given once, in the Thebe-FBC Interface, section 5. The cycles
-that set the input stall (bit 10) are given in section 4.4. Bit 10 came with
-release 1.2; releases 1.0 and 1.1 read it as 0.
+that set the input stall (bit 10) are given in section 4.4.
 
 4. Frames and Row Pairs
 =======================
@@ -215,17 +215,17 @@ The cases below set the frame error (STATUS bit 9).
 4.4 Input Stall
 ---------------
 
-Outside the core reset, ``pix_ready`` falls only when back-pressure from
-frame memory has filled both row SRAM pairs (Thebe-FBC Interface, section
-3.1). STATUS bit 10 tells the display driver's firmware that the pixel input
-was held for that reason. A ``clk`` cycle is a *stall cycle* when the
-following hold at the rising edge of ``clk`` that ends it, where a transfer
-would be accepted:
+STATUS bit 10 (input stall) tells the display driver's firmware that
+back-pressure held the pixel input. Outside the core reset, ``pix_ready``
+falls only when back-pressure from frame memory has filled both row SRAM
+pairs (Thebe-FBC Interface, section 3.1). A ``clk`` cycle is a *stall cycle*
+when all of the following hold at the rising edge of ``clk`` that ends it,
+where a transfer would be accepted:
 
-* the core reset is released (``rst_n`` has risen and passed
+* The core reset is released (``rst_n`` has risen and passed
   ``u_core_reset_sync``), and ``pix_ready`` has been 1 at an earlier edge
-  since that release;
-* ``pix_valid`` is 1;
+  since that release.
+* ``pix_valid`` is 1.
 * ``pix_ready`` is 0.
 
 The first condition leaves out the reset case. ``pix_ready`` is 0 while the
@@ -279,7 +279,7 @@ column c = i div 8, and the group is stored as three 64-bit words at addresses
 --------------------
 
 Each pixel is converted to reversible YCoCg-R (Malvar and Sullivan, see
-section 15):
+section 17):
 
 .. code-block:: text
 
@@ -294,7 +294,7 @@ Y and t lie in [0, 255], and Co and Cg in [-255, 255].
 -----------
 
 Each channel is lifted once vertically and three times horizontally with the
-integer S-transform (Calderbank and others, see section 15). For a
+integer S-transform (Calderbank and others, see section 17). For a
 column with top sample a and bottom sample b:
 
 .. code-block:: text
@@ -763,8 +763,8 @@ Core running   Falls, then rises after release.                 Synchronizer cle
                                                                 release anyway.
 =============  ===============================================  ===============================================
 
-The input stall is an event like the errors, and each reset does the
-following to it.
+The input stall crosses as the error events do. What each reset does to it
+is given in the table below.
 
 =============  ==================================================================
 Reset          Input stall
@@ -900,7 +900,7 @@ With both lower SRAMs facing their channel, global routing found 23 to 79
 gcell edges over the derated track capacity at the channel's west mouth,
 where its wires turn south through the pixel column, against about 26 wires
 on each 7.2 um edge for 21 to 23 derated tracks. With ``u_row_sram_3`` facing
-south, half of those wires leave the channel downward instead (runs, record
+south, half of those wires leave the channel downward instead (run record
 06).
 
 9.5 Timing Budget
@@ -930,7 +930,7 @@ input hold, which saves hold buffers on the 456 SRAM signal inputs (76 on
 each macro). The input setup paths lose the same time, which they can afford
 because they start at registers beside the macro. A tap can land 0.4 ns off its aim. At an aim of
 0.8 ns the two lower row SRAMs landed 0.75 and 0.58 ns ahead at the slow
-corner and took 83 hold buffers on 49 of their inputs (runs, record 06).
+corner and took 83 hold buffers on 49 of their inputs (run record 06).
 
 The register-file read (entry flop, 18-to-1 select, bus, evaluator input
 register) must complete in one cycle and is estimated at 3.3 to 3.5 ns with
@@ -966,7 +966,7 @@ on the layout's own extraction, scaled to each corner as sign-off scales its
 extraction (capacitance times 1.12 at the slow corner and 0.88 at the fast
 one). The aim is made of the parts in the table below. The difference is
 measured at the fast corner, where hold binds, on each closure layout by
-``make hold-correlation`` (runs, record 08). At the slow corner the worst
+``make hold-correlation`` (run record 08). At the slow corner the worst
 hold is above 0.3 ns.
 
 ======================================================  ========
@@ -986,12 +986,19 @@ itself. A layout that reads under the margin at sign-off fails the sign-off
 goal on hold. Scan chains are ordered by clock leaf once the tree is built,
 so that a shift between neighbours seldom crosses leaves (section 12).
 
+The planned trees of ``scan_en`` and the resets are dont_touch, so the
+repairs cannot add hold delay on them. The trees stage therefore gives the
+reset inputs their hold delay at the root, with room for this aim (section
+16.3).
+
 9.7 Power and Area
 ------------------
 
-Release 1.1 recovers power and area on the design of release 1.0 with the
-same function, outline, clocks, modes and port budgets. Its targets are
-goals of the sign-off configuration:
+The power and area goals were set by release 1.1, which recovered power and
+area on the design of release 1.0 with the same function, outline, clocks,
+modes and port budgets. They remain the goals of the sign-off configuration,
+and both figures count the spare cells of section 15 and the planned trees
+of section 16. The goals are given in the table below.
 
 ======================  ================  ==============================================
 Figure                  Bound             Derivation
@@ -1000,8 +1007,8 @@ Figure                  Bound             Derivation
                                           rounded down, on the bench's workload run
                                           at the typical corner
 ``cell_area_um2``       at most 809,500   5% below release 1.0 (852,151 um2, so
-                        um2               809,543), rounded down, which leaves room in
-                                          the L for a later ECO
+                        um2               809,543), rounded down, which leaves room
+                                          for the spare cells (section 15.3)
 Setup (func, slow)      at least          5% of the 8.333 ns period, in every path
                         +0.42 ns          group of ``make path-groups``
 Hold and removal        at least          the hold margin of section 9.6, in both modes
@@ -1009,10 +1016,12 @@ Hold and removal        at least          the hold margin of section 9.6, in bot
 ======================  ================  ==============================================
 
 Every target of release 1.0 stays: both modes at the slow, typical and fast
-corners, the port budgets of section 3 and the outline of section 9.2. The workload is the
-bench's ``workload`` run, with the test inputs and the testbench of release
-1.0 unchanged. The SRAMs are enabled only on an access that the data flow
-needs (``make sram-duty``), so the RTL is unchanged.
+corners, the port budgets of section 3 and the outline of section 9.2. The
+workload is the bench's ``workload`` run on the test inputs of release 1.0.
+The SRAMs are enabled only on an access that the data flow needs, which
+``make sram-duty`` checks. The spare gates have constant inputs and take
+leakage only, while the spare registers are clocked and add to the clock
+network's power.
 
 10. Power Grid and Pins
 =======================
@@ -1020,7 +1029,8 @@ needs (``make sram-duty``), so the RTL is unchanged.
 Signals use Metal1 to Metal5. The grid uses Metal5 (horizontal) and TopMetal1
 (vertical), with macro grids over the SRAMs and the block's supply pins on
 TopMetal1. No shape is drawn on TopMetal2, which belongs to the chip. The pins
-are placed on the edges given in section 3.
+are placed on the edges given in section 3. A metal-only change keeps to the
+signal layers and leaves the grid as it is (section 15.5).
 
 The TopMetal1 straps stand in pairs every 100 um, VSS first and VDD 8 um
 east of it, each 4 um wide, the first VSS strap 70 um from the block's west
@@ -1046,36 +1056,42 @@ one port that writes the entry (section 1) while ``hold`` is 0.
 
 Pipeline registers with a plain enable are left to synthesis to gate.
 Synthesis puts at most eight register bits behind one gate, the Liberty
-fanout limit, so the netlist has 933 gates for 5,415 register bits on 72
-enables. A gate clocks on every edge whatever its enable, and in release 1.0
-each had a root and a leaf buffer behind it. The scan stage of the layout
-merges the gates of one enable, eight at a time in the order of their names,
-so that one gate drives up to 64 bits: 158 gates, 176 in all with the
-register-file entries. The merge comes before placement, so that the net of
-each merged gate pulls its registers together. The names mostly follow the
-register bits, but a merged gate of an enable that several units share can
-serve registers far apart: 9 of the 158 have a register over 600 um away in
-release 1.1, where the tree builds the levels that the distance needs.
-Merging by place after global placement gave 218 gates and took more power
-and area (runs, record 08). Synthesis ties the test enable of its gates low,
-and the scan stage connects it to ``scan_en``. This needs a synthesis setting
-for the reset inputs, which ``tools/README.rst`` describes, and without it
+fanout limit. The netlist has 936 gates on 73 enables (933 gates for 5,415
+register bits on 72 enables in release 1.1). A gate clocks on every edge
+whatever its enable, and in release 1.0 each had a root and a leaf buffer
+behind it. The scan stage of the layout merges the gates of one enable,
+eight at a time in the order of their names, so that one gate drives up to
+64 bits: 159 gates, 177 in all with the register-file entries (scan stage of
+the layout run of commit fad2143). The merge comes before placement, so that
+the net of each merged gate pulls its registers together. The names mostly
+follow the register bits, but a merged gate of an enable that several units
+share can serve registers far apart: 9 of the 158 merged gates of release
+1.1 have a register over 600 um away, where the tree builds the levels that
+the distance needs. Merging by place after global placement gave 218 gates
+and took more power and area (run record 08). Synthesis ties the test enable
+of its gates low, and the scan stage connects it to ``scan_en``. This needs
+a synthesis setting for the reset inputs (Tools, section 3), and without it
 almost no pipeline register is gated. Every gate is ``sg13g2_slgcp_1`` with
-its test enable driven by ``scan_en`` in the final layout. The SRAM clock
-pins are tapped early (section 9.5). Leaf clusters of the tree span up to
-120 um, with eight pins at most.
+its test enable driven by ``scan_en`` in the final layout, through a branch
+of the ``scan_en`` tree that is built again once the clock tree stands
+(section 16.2). The SRAM clock pins are tapped early (section 9.5). Leaf
+clusters of the tree span up to 120 um, with eight pins at most. The spare
+registers hang on ungated leaves (section 15.5).
 
 12. Test
 ========
 
 The design is fully scanned, and every flop is a scan flop. Nine chains are
 stitched by location after global placement: chains 0 to 7 on ``clk`` with
-about 900 flops each, and chain 8 on ``hclk`` with about 130. Once the clock
-tree is built, each chain keeps its flops and ports and is ordered again leaf
-by leaf of the tree, nearest first, with each synchronizer pair kept
-together and no chain ending on a synchronizer's first stage. In the RTL ``scan_in`` is
-unread and ``scan_out`` is tied to 0. ``scan_mode`` bypasses the reset
-synchronizers and ``scan_en`` enables every clock gate.
+about 930 flops each, and chain 8 on ``hclk`` with about 135. Once the clock
+tree is built, each chain keeps its flops and ports and is ordered again
+leaf by leaf of the tree, nearest first, with each synchronizer pair kept
+together and no chain ending on a synchronizer's first stage. In the RTL
+``scan_in`` is unread and ``scan_out`` is tied to 0. ``scan_mode`` bypasses
+the reset synchronizers and ``scan_en`` enables every clock gate. The spare
+registers are in no chain until a change links one in (section 15.5). The
+chain lengths of the final layout are given in the Thebe-FBC Integration
+Notes, section 9.
 
 13. Verification
 ================
@@ -1165,20 +1181,26 @@ Note that white and other bright flat areas are coded at level 5. A Y DC of
 254 or 255 rounds to 64 at shift 2, which needs 8 bits, so such a block fits
 no level with a DC shift below 3.
 
-14. Release 1.2 ECO
-===================
+14. Release 1.2 as a Functional ECO
+===================================
+
+Release 1.2 (commit 5ea5dfa) was made by the method of this section, a
+functional ECO on the routed layout of release 1.1 (commit 9f9d161).
+Release 2.0 takes the change into the RTL, the constraints and the
+testbench, and lays the block out afresh. The ECO's patches, layout stage
+and sign-off configuration therefore stand at commit 5ea5dfa only. The
+figures of this section are those of release 1.2.
 
 14.1 Change
 -----------
 
-Release 1.2 adds STATUS bit 10 (section 4.4) to the routed layout of release
-1.1 (commit 9f9d161) as a functional ECO. The RTL, constraints, testbench and
-layout scripts of release 1.1 stay as they are, so ``make`` still rebuilds
-its final database. The change is a set of patches that ``make`` applies to
-a copy of the sources under ``build/eco/src``: the RTL patch, a constraints
-patch that adds the new synchronizers' first stages to the crossing bounds
-of both modes, and a testbench patch with the tests of the new bit. The RTL
-patch adds the registers in the table below.
+Release 1.2 added STATUS bit 10 (section 4.4) to the routed layout of
+release 1.1. The RTL, constraints, testbench and layout scripts of release
+1.1 stayed as they were, so ``make`` still rebuilt its final database. The
+change was a set of patches that ``make`` applied to a copy of the sources:
+the RTL patch, a constraints patch that added the new synchronizers' first
+stages to the crossing bounds of both modes, and a testbench patch with the
+tests of the new bit. The RTL patch added the registers in the table below.
 
 ==============================================  =====  ==========================  =========================================
 Register                                        Clock  Reset                       Function
@@ -1196,62 +1218,65 @@ Register                                        Clock  Reset                    
 ==============================================  =====  ==========================  =========================================
 
 In functional mode the read data of STATUS bit 10
-(``u_ahb_regs.hrdata_q[10]``) is the one released register whose next state
-changes. In shift mode the register that follows each new one in its scan
-chain takes its scan input from it.
+(``u_ahb_regs.hrdata_q[10]``) was the one released register whose next
+state changed. In shift mode the register that followed each new one in its
+scan chain took its scan input from it.
 
 14.2 Method
 -----------
 
-The patched RTL is synthesized with the synthesis script of release 1.1,
-and its netlist is the ECO's synthesized netlist. A register is changed
-when it is new or when its fan-in cone reaches a new register. Each changed
-register's cone is copied into the final database of release 1.1 down to
-nets that the released netlist already has, matched by structure through
-buffers, and the released gates that then drive nothing are removed. Cells
-and registers keep the synthesized names, so the constraints patch and the
-sign-off configuration find them. The layout stage then works as follows:
+The patched RTL was synthesized with the synthesis script of release 1.1,
+and its netlist was the ECO's synthesized netlist. A register counted as
+changed when it was new or when its fan-in cone reached a new register.
+Each changed register's cone was copied into the final database of release
+1.1 down to nets that the released netlist already had, matched by
+structure through buffers, and the released gates that then drove nothing
+were removed. Cells and registers kept the synthesized names, so the
+constraints patch and the sign-off configuration found them. The layout
+stage then worked as follows:
 
-* The filler cells are removed, every released cell is locked, and the new
-  cells are placed in free sites near the logic that they connect. The
-  stage stops if a released cell moves. The rows are filled again at the
+* The filler cells were removed, every released cell was locked, and the
+  new cells were placed in free sites near the logic that they connect. The
+  stage stopped if a released cell moved. The rows were filled again at the
   end, with filler cells only, as in the flow.
-* A new register joins a leaf of its clock's tree that no clock gate
-  drives and that has room under the fanout limit of 8, the one nearest to
-  its logic, and it is placed within 30 um of that leaf's sinks, which takes
-  precedence over nearness to its logic. Synthesis gates none of the new
-  registers, and the stage stops if one is clocked through a gate. No cell
-  is added to the tree.
-* Each new register is a scan register. It is stitched into a chain of its
-  own clock after the nearest register that may be followed, which is never
-  a chain's last register nor a synchronizer's first stage, and a register
-  on its own leaf first. A new synchronizer pair goes in as first stage,
-  then second stage. Its test enable takes the nearest copy of ``scan_en``
-  with room for the load.
-* Every released net that a new cell reads is taken from its nearest
+* A new register joined a leaf of its clock's tree that no clock gate
+  drives and that had room under the fanout limit of 8, the one nearest to
+  its logic, and it was placed within 30 um of that leaf's sinks, which took
+  precedence over nearness to its logic. Synthesis gated none of the new
+  registers, and the stage stopped if one was clocked through a gate. No
+  cell was added to the tree.
+* Each new register was a scan register. It was stitched into a chain of
+  its own clock after the nearest register that may be followed, which is
+  never a chain's last register nor a synchronizer's first stage, and a
+  register on its own leaf first. A new synchronizer pair went in as first
+  stage, then second stage. Its test enable took the nearest copy of
+  ``scan_en`` with room for the load.
+* Every released net that a new cell read was taken from its nearest
   buffered copy with room for the load, and never from a port's own net
   where a buffer stands behind the port.
-* Hold is repaired to the ECO aim of section 9.6 (115 ps), in both modes
+* Hold was repaired to the ECO aim of section 9.6 (115 ps), in both modes
   at both corners, first on the release's extraction scaled to the corners
   with the new nets estimated, and again on the ECO's own extraction once
-  they are routed. Only the nets of new, removed and repaired cells are
+  they were routed. Only the nets of new, removed and repaired cells were
   routed again, globally and in detail. The finishing stage of the flow
-  then checks antennas, fills the rows and writes the final views.
+  then checked antennas, filled the rows and wrote the final views.
 
-The sign-off configuration of the ECO holds the outline, the ports and pins
+The sign-off configuration of the ECO held the outline, the ports and pins
 with their order, the placement of every released cell and the clock tree.
-Its exceptions name, one by one, the ten new registers (new sinks of the
+Its exceptions named, one by one, the ten new registers (new sinks of the
 tree) and the three released gates of bit 10's old read data that the
-patch removes. It keeps the goals of section 9.7.
+patch removed. It kept the goals of section 9.7.
 
 14.3 Bounds
 -----------
 
-The ECO's own goals bound what it adds and routes. The bounds come from the
-cells of the patch's synthesized cones, which ``build/eco/layout/cones.rpt``
-lists, and from release 1.1's own repairs around the registers that the new
-ones copy (the size-error crossing and STATUS bit 8). Filler cells are not
-counted. No cell may move.
+The ECO's own goals bounded what it added and routed. The bounds came from
+the cells of the patch's synthesized cones, which the ECO stage's cone
+report listed, and from release 1.1's own repairs around the registers that
+the new ones copy (the size-error crossing and STATUS bit 8). Filler cells
+were not counted, and no cell was allowed to move. The bounds on the cells
+added are given in the first table below, and those on the nets routed
+again in the second.
 
 ============================================  =====  ==================================================
 Cells added                                   Bound  Derivation
@@ -1283,7 +1308,389 @@ Neighbours of the new wires                    103    Half of the 207 above, an 
 Total, rounded up                              320
 =============================================  =====  ==================================================
 
-15. References
+15. Spare Cells
+===============
+
+The base layers of the block hold groups of unused cells, so that a later
+change of function can be made in metal only (section 15.5). The groups are
+placed after global placement by the plan of this section.
+
+15.1 Mix
+--------
+
+There are two kinds of group. A full group stands among the control logic
+and a light group among the data path (section 15.2). The cells of each kind
+are given in the table below by function class, with the area of each
+master from the cell LEF.
+
+================================  ================  ==========  ======  ======
+Class                             Master            Area (um2)  Full    Light
+================================  ================  ==========  ======  ======
+Scan register with reset          sg13g2_sdfrbpq_1  63.504      2       1
+Inverters and buffers             sg13g2_inv_1      5.4432      4       2
+Inverters and buffers             sg13g2_buf_2      9.072       1       1
+Two-input NAND and NOR            sg13g2_nand2_1    7.2576      2       1
+Two-input NAND and NOR            sg13g2_nor2_1     7.2576      2       1
+Three- and four-input NAND, NOR   sg13g2_nand3_1    9.072       1       1
+Three- and four-input NAND, NOR   sg13g2_nor3_1     9.072       1       0
+Three- and four-input NAND, NOR   sg13g2_nand4_1    10.8864     1       0
+Three- and four-input NAND, NOR   sg13g2_nor4_1     10.8864     1       0
+AND-OR-invert, OR-AND-invert      sg13g2_a21oi_1    9.072       1       1
+AND-OR-invert, OR-AND-invert      sg13g2_o21ai_1    9.072       1       1
+AND-OR-invert, OR-AND-invert      sg13g2_a22oi_1    10.8864     1       0
+XNOR                              sg13g2_xnor2_1    14.5152     1       0
+Tie low, common to the group      sg13g2_tielo      7.2576      6       3
+Cells                                                           25      12
+Area (um2)                                                      313.89  146.97
+================================  ================  ==========  ======  ======
+
+The inputs of a spare cell are tied low and its outputs are left open. The
+inputs of a group share its tie cells, at most eight on each, which is the
+Liberty fanout limit. A full group has 47 inputs to tie (four on each
+register, whose clock is connected) and takes six tie cells. A light group
+has 20 and takes three.
+
+The mix follows the one functional change so far, that of release 1.2
+(section 14). It took 10 scan registers and 42 gates, nearly all in the
+register slave and the crossings. Of the gates, 32 were of masters that the
+mix holds, and 10 were gates that it builds from two or three of its cells
+(section 15.4). Built that way, the change needs 17 inverters, so a full
+group holds four inverters against two of each two-input gate. The buffer of
+each group is kept for splitting a full leaf of a reset or ``scan_en`` tree
+(section 15.5).
+
+15.2 Regions and Pitch
+----------------------
+
+Each functional register belongs to one of two regions. Each region has
+its own grid pitch, bound and group kind, as the table below gives.
+
+=======  ================================================  ==========  ==========  =====
+Region   Registers                                         Pitch (um)  Bound (um)  Group
+=======  ================================================  ==========  ==========  =====
+Control  Register slave (``u_ahb_regs``), crossings        200         250         Full
+         (``u_cdc``), reset synchronizers, pixel input
+         (``u_pixel_in``), slot control of the row
+         buffer (``u_row_buffer``), drain of the line
+         store (``u_line_store``)
+Data     Transform, register file, evaluators, level       400         500         Light
+         search and packer (``u_code_core``), and the
+         wide data registers of the control units
+=======  ================================================  ==========  ==========  =====
+
+The wide data registers of the control units are those that the plan lists
+in ``SPARE_CONTROL_DATA``: the skid and input entries, the row write data
+and the previous pair of the pixel input, the SRAM captures and the top and
+bottom words of the row buffer, and the drain FIFO, the word, the line
+capture, the beat data and the low half of the line store. They lie with
+the data path and take its pitch.
+
+Distances are Manhattan, from a register's origin to the centre of a group,
+which is the mean of its cells' origins. Each register must lie within the
+bound of its region from a group. The spares stage divides the block into
+squares of each region's pitch and puts a group on each square that holds
+registers of the region, at the median of their x and the median of their
+y. It then adds a group at each register that is still further from all
+groups than the bound less 40 um, which leaves room for legalization. In
+the layout run of commit fad2143 the grids took 43 groups, and none had to
+be added.
+
+15.3 Count and Area
+-------------------
+
+The groups of the layout run of commit fad2143 are given in the table
+below, from the report of its spares stage.
+
+=======  =====  ======  ===========  =========  ==========
+Region   Kind   Groups  Spare cells  Tie cells  Area (um2)
+=======  =====  ======  ===========  =========  ==========
+Control  Full   23      437          138        7,219.5
+Data     Light  20      180          60         2,939.3
+Total           43      617          198        10,158.8
+=======  =====  ======  ===========  =========  ==========
+
+Of the spare cells, 66 are registers (4,191.3 um2). The cell-area goal of
+section 9.7, at most 809,500 um2, counts the spare cells. Without them the
+layout of release 2.0 has about 795,000 um2 of cells, so the spares bring it
+to about 805,000 um2, about 4,000 um2 below the goal. The exact cell area of
+release 2.0, with and without the spares, is given in the run record of its
+sign-off run.
+
+15.4 Capacity
+-------------
+
+A change like that of release 1.2 must fit in the spares near the register
+slave and the crossings. The gates of its patch map onto the mix as the
+table below gives. A gate that the mix lacks is built from an inverting
+gate and an inverter, and ``sg13g2_a221oi_1`` from three cells, as
+a221oi(A1, A2, B1, B2, C1) = nor2(inv(a22oi(A1, A2, B1, B2)), C1).
+
+================  =====  ===============================
+Patch master      Count  Spare cells used
+================  =====  ===============================
+sg13g2_inv_1      7      7 inv
+sg13g2_nand2_1    5      5 nand2
+sg13g2_nor2_1     5      5 nor2
+sg13g2_nor2b_1    2      nor2 and inv, each
+sg13g2_and2_1     2      nand2 and inv, each
+sg13g2_or2_1      1      nor2 and inv
+sg13g2_nand3_1    5      5 nand3
+sg13g2_nor3_1     4      4 nor3
+sg13g2_nor4_1     3      3 nor4
+sg13g2_and3_2     1      nand3 and inv
+sg13g2_and4_1     1      nand4 and inv
+sg13g2_a21o_1     2      a21oi and inv, each
+sg13g2_a221oi_1   1      a22oi, inv and nor2
+sg13g2_a22oi_1    1      a22oi
+sg13g2_o21ai_1    1      o21ai
+sg13g2_xnor2_1    1      xnor2
+Total             42     53 spare gates
+================  =====  ===============================
+
+With its ten registers, the patch needs the spare cells in the table below.
+
+================  =====
+Master            Cells
+================  =====
+sg13g2_sdfrbpq_1  10
+sg13g2_inv_1      17
+sg13g2_nand2_1    7
+sg13g2_nor2_1     9
+sg13g2_nand3_1    6
+sg13g2_nor3_1     4
+sg13g2_nand4_1    1
+sg13g2_nor4_1     3
+sg13g2_a21oi_1    2
+sg13g2_o21ai_1    1
+sg13g2_a22oi_1    2
+sg13g2_xnor2_1    1
+================  =====
+
+The spares whose group centre lies within 150 um of a register of the
+register slave or the crossings must together hold at least these counts.
+This takes at least six groups, at least four of them full, because only a
+full group holds a ``sg13g2_nor3_1`` and every group holds one
+``sg13g2_nand3_1``.
+
+``make spare-report``, which ``make signoff`` runs, checks on the final
+layout that each functional register lies within the bound of its region
+from a group (section 15.2) and that the spares near the register slave and
+the crossings hold the counts above. It also checks the mix of each group,
+the ties, the dont_touch marks, the clock of each spare register and that
+no spare output drives a load or joins a chain (section 15.5). It fails
+where the plan is not met. Its results are given in the run record of
+release 2.0's sign-off run.
+
+15.5 Metal-Only Method
+----------------------
+
+A change made with the spares keeps the base layers and alters signal
+wiring only, as the table below gives.
+
+============================================  ===================================
+Layers                                        In a metal-only change
+============================================  ===================================
+Active, poly, implants, contacts              Unchanged
+Metal1 to Metal5, Via1 to Via4                Signal wiring may change
+TopMetal1 (block grid), TopMetal2 (chip)      Unchanged
+============================================  ===================================
+
+The Metal5 straps of the grid (section 10) stay as they are. A change cuts
+each spare input that it uses from its tie net and wires it to the new
+logic, and wires the spare's output to its loads.
+
+A spare register is already clocked. It hangs on an ungated leaf of the
+clock of its nearest functional register's domain (``clk`` or ``hclk``),
+and its tied ``RESET_B`` holds it in reset. A change in that domain keeps
+the clock. A change in the other domain moves ``CLK`` to an ungated leaf of
+the other clock with fewer than eight loads. ``RESET_B`` is moved to a leaf
+of the core or fabric reset tree with room, and ``SCE`` to a leaf of the
+``scan_en`` tree with room. The register goes into a chain of its clock
+between two neighbouring chain registers (``SCD`` from the previous ``Q``,
+its ``Q`` to the next ``SCD``), which makes that chain one register longer.
+
+The planned trees are built at the fanout-8 minimum (section 16.1), so
+nearly every leaf of the reset and ``scan_en`` trees is full. A change then
+splits a full leaf with the group's spare buffer. Half of the leaf's loads
+move behind the spare buffer, which the leaf drives.
+
+Gates, buffers and tie cells of the spares are marked dont_touch, so that
+no repair removes or resizes them. The spare registers are not, because
+the clock-tree builder stops on a dont_touch sink. The spare registers stay
+out of the scan chains.
+
+Spare cells are named ``spare_gNNN_<master>_<i>``, with NNN the group and
+the master without its ``sg13g2_`` prefix (``spare_g007_nand2_1_0``, for
+example). The tie cells are named ``spare_gNNN_tie_<i>``. Spare cells are
+counted in the cell area and the power.
+
+16. Scan-Enable and Reset Trees, Ties
+=====================================
+
+``scan_en`` and the resets reach thousands of pins, and the Liberty fanout
+limit is 8. The trees stage builds each of these nets as a buffer tree from
+the global placement, before legalization and the repairs. The routing
+stage makes the tied SRAM pins share their tie cells.
+
+16.1 Loads and Minimum
+----------------------
+
+The planned nets are given in the table below, with the least count of
+buffers that the fanout limit allows and the target for each tree.
+
+=======================  ============================================  ======  =======  ======
+Net                      Driver                                        Loads   Minimum  Target
+=======================  ============================================  ======  =======  ======
+``scan_en``              Port ``scan_en``                              7,737   1,105    1,381
+Core reset               Bypass multiplexer of ``u_core_reset_sync``   7,421   1,059    1,323
+Fabric reset             Port ``hresetn``                              114     16
+Fabric reset in ``clk``  Bypass multiplexer of                         5       0
+                         ``u_fabric_reset_sync``
+=======================  ============================================  ======  =======  ======
+
+The loads of ``scan_en`` are the ``SCE`` pins of 7,560 scan registers and
+the test enables of 177 clock gates. Those of the core reset are 7,421
+``RESET_B`` pins. The fabric reset in ``clk`` has five loads and gets no
+tree.
+
+A driver takes at most eight loads. Each buffer takes one place on its
+driver and offers eight, so it adds seven places, and N loads need at
+least ceil((N - 8) / 7) buffers. The target for ``scan_en`` and the core
+reset is at most a quarter above that minimum, floor(1.25 x minimum) cells
+on the net, which ``make buffer-nets`` checks. In release 1.1 the repairs
+after legalization put 1,631 cells on ``scan_en`` and 1,542 on the core
+reset, and the clock-tree stage added 500 more on ``scan_en`` (run record
+08).
+
+The trees of the layout run of commit fad2143 are given in the table below,
+from the report of its trees stage. Level 1 drives the loads. Each tree
+with more than eight loads has a root buffer as well (section 16.2), so
+``scan_en`` has 1,108 cells and the core reset 1,062.
+
+=========================  ======  =======  =======  ================
+Tree                       Loads   Buffers  Minimum  Buffers by level
+=========================  ======  =======  =======  ================
+``scan_en``, registers     7,560   1,081    1,079    945, 119, 15, 2
+``scan_en``, clock gates   177     26       25       23, 3
+Core reset                 7,421   1,061    1,059    928, 116, 15, 2
+Fabric reset               114     17       16       15, 2
+Fabric reset in ``clk``    5       0        0
+=========================  ======  =======  =======  ================
+
+16.2 Structure
+--------------
+
+The loads of a tree are split into clusters of at most eight by recursive
+bisection of the global placement along the longer side of their spread.
+Each cluster gets one buffer at its centre. The buffers are clustered in
+the same way, level by level, until at most eight remain on the root.
+
+Each buffer is sized for the load of its cluster, that is, the wire at 1.7
+times the cluster's half-perimeter and 0.173 fF/um, and 3.5 fF for each
+pin. The cluster takes the smallest buffer whose Liberty capacitance limit,
+times 0.15, covers that load. This gives edges of about 0.4 ns at the slow
+corner. The limits and the loads that they allow are given in the table
+below.
+
+==============  =================  ============
+Buffer          Capacitance limit  Cluster load
+==============  =================  ============
+sg13g2_buf_1    300 fF             45 fF
+sg13g2_buf_2    600 fF             90 fF
+sg13g2_buf_4    1,200 fF           180 fF
+sg13g2_buf_8    2,400 fF           360 fF
+sg13g2_buf_16   4,800 fF           720 fF
+==============  =================  ============
+
+A leaf of eight pins (28 fF) therefore takes a ``sg13g2_buf_1`` up to a
+half-perimeter of about 58 um.
+
+A ``sg13g2_buf_16`` root buffer is placed beside the net's driver and takes
+all its loads, so that the long wires to the top levels hang on a strong
+cell. On ``scan_en`` and ``hresetn`` it also serves as the port's buffer.
+The tree buffers and delay cells, and the nets that they drive, are marked
+dont_touch, so that the repairs neither rebuild nor split a tree. In trial
+layouts without the mark, the repairs after legalization and at the
+clock-tree stage rebuilt the trees and added about 900 cells.
+
+The test enables of the clock gates form a branch of their own under the
+``scan_en`` root. The clock-tree builder moves each gate toward its
+registers, by up to 2 mm, so the clock-tree stage removes that branch and
+builds it again where the gates then stand.
+
+16.3 Timing Budget
+------------------
+
+In the func mode ``scan_en`` has an external delay of 2.0 ns against
+``clk``. The tree must therefore deliver within the period less that delay,
+the setup of the ``SCE`` pin and the setup uncertainty. The clock of a
+clock gate arrives up to 0.83 ns before the registers' mean, from which the
+port delay counts. The budget is derived in the table below, in ns and before
+on-chip variation.
+
+============================  =============  ==========
+Item                          Scan register  Clock gate
+============================  =============  ==========
+Period of ``clk``             8.333          8.333
+External delay                -2.000         -2.000
+Setup uncertainty             -0.250         -0.250
+Setup of ``SCE``              -0.370         -0.680
+Early clock at the gate                      -0.830
+Left for the tree             5.713          4.573
+============================  =============  ==========
+
+To the ``hclk`` registers ``scan_en`` is bounded by the 8.0 ns crossing
+bound. In the shift mode ``scan_en`` is held by case analysis, and the
+chains shift at 25 MHz (40 ns).
+
+The core reset is launched by the second stage of ``u_core_reset_sync``.
+Its recovery check at 120 MHz takes the bypass multiplexer and the tree
+within one ``clk`` period, and its removal check needs only the delay of
+the tree at the fast corner. The recovery and removal of ``hresetn`` are timed
+at 50 MHz against ``hclk``, with 0.6 ns of hold uncertainty, so its removal
+needs about 0.8 ns of delay at the fast corner. In the shift mode ``rst_n``
+drives the synchronizer's flops and, through the bypass, the core tree.
+
+The trees stage therefore puts delay cells (``sg13g2_dlygate4sd3_1``) at
+the roots of ``hresetn`` and ``rst_n``, until the hold slack at the fast
+corner with ideal clocks reaches 0.35 ns in both modes. The margin leaves
+room for the spread of the clock tree (about 0.2 ns) and for the aim of the
+repairs (up to 0.115 ns, section 9.6). The slacks of the layout run of
+commit fad2143 are given in the table below, from the report of its trees
+stage. The slacks with the clock tree built are given in the run record of
+release 2.0's sign-off run.
+
+===========  ============  ===========  ===========
+Port         Slack before  Delay cells  Slack after
+===========  ============  ===========  ===========
+``hresetn``  -0.239 ns     3            +0.483 ns
+``rst_n``    +0.062 ns     2            +0.562 ns
+===========  ============  ===========  ===========
+
+16.4 Ties
+---------
+
+Synthesis ties the constant inputs of the SRAMs (BIST, bit mask and delay
+pins). The repairs gave each tied pin its own tie cell, and in release 1.1
+1,242 pins took 1,264 tie cells and 9,166 um2. A merge of the ties before
+the clock-tree stage was split again by the repairs of that stage (run
+record 08).
+
+The tied pins of each macro therefore share tie cells after the last repair
+of the routing stage. Pins of one value are taken in their order along the
+pin edge, in runs of at most eight, and each run hangs on the tie cell of
+its middle pin. The other tie cells of the run are removed. The kept tie
+cells and their nets are marked dont_touch, so that the hold repair of the
+routed layout leaves them.
+
+The target is at most 250 tie cells on the SRAMs, with at most eight pins
+on one, which ``make buffer-nets`` checks on the final layout. The routing
+stage of the layout run of commit fad2143 kept 162 tie cells for the 1,242
+tied pins.
+The spare cells have tie cells of their own, common to each group (section
+15.1), 198 in all.
+
+17. References
 ==============
 
 * H. Malvar and G. Sullivan, YCoCg-R: A Color Space with RGB Reversibility and
