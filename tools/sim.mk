@@ -2,8 +2,8 @@
 # sim.mk : Verilator and Poppy commands for the testbench runs
 # ============================================================================
 
-# The bench of another copy of the design (the ECO's patched copy) runs with
-# BENCH_DESIGN, BENCH_TB, BENCH_DIR and BENCH_RUNS given on make's command line.
+# The bench of another copy of the design runs with BENCH_DESIGN, BENCH_TB,
+# BENCH_DIR and BENCH_RUNS given on make's command line.
 BENCH_DIR    ?= build/bench
 BENCH_DESIGN ?= design.json
 BENCH_TB     ?= tb
