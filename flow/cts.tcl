@@ -102,7 +102,7 @@ if {$scan_root eq "NULL"} {
 }
 tree_mark tree_scan_en* 0
 set gate_pins [tree_remove scan_en_gates $scan_root]
-set levels [tree_build scan_en_gates $gate_pins $scan_root 0.15]
+set levels [tree_build scan_en_gates $gate_pins $scan_root 0.20]
 tree_mark tree_scan_en* 1
 puts "scan_en branch of the clock gates: [llength $gate_pins] gates, buffers by level $levels"
 

@@ -34,8 +34,8 @@ set SPARE_CONTROL_DATA {
 # until every register is within the bound less SPARE_PLACE_MARGIN, which
 # leaves room for legalization.
 set SPARE_REGIONS {
-  control {pitch 200 bound 250 mix full}
-  data    {pitch 400 bound 500 mix light}
+  control {pitch 250 bound 300 mix full}
+  data    {pitch 500 bound 600 mix light}
 }
 set SPARE_PLACE_MARGIN 40
 
@@ -59,7 +59,8 @@ set SPARE_MIXES {
     sg13g2_o21ai_1   1
     sg13g2_a22oi_1   1
     sg13g2_xnor2_1   1
-    sg13g2_buf_2     1
+    sg13g2_buf_2     2
+    sg13g2_dlygate4sd3_1 3
   }
   light {
     sg13g2_sdfrbpq_1 1
@@ -70,6 +71,7 @@ set SPARE_MIXES {
     sg13g2_a21oi_1   1
     sg13g2_o21ai_1   1
     sg13g2_buf_2     1
+    sg13g2_dlygate4sd3_1 1
   }
 }
 set SPARE_REGISTER sg13g2_sdfrbpq_1
@@ -80,8 +82,9 @@ set SPARE_TIE      sg13g2_tielo
 # ----------------------------------------------------------------------------
 # The spares within SPARE_ECO_RADIUS of the register slave's registers and
 # the crossings' logic must hold the release 1.2 patch mapped onto the mix
-# (Specification, section 15.4): ten scan registers and its 42 gates, which
-# take the counts below.
+# (Specification, section 15.4): ten scan registers, its 42 gates, which
+# take the counts below, and the 13 delay cells and 10 buffers of its hold
+# repair and its splits of released nets.
 set SPARE_ECO_RADIUS  150
 set SPARE_ECO_ANCHORS {u_ahb_regs.* u_cdc.*}
 set SPARE_ECO_PATCH {
@@ -97,6 +100,20 @@ set SPARE_ECO_PATCH {
   sg13g2_o21ai_1   1
   sg13g2_a22oi_1   2
   sg13g2_xnor2_1   1
+  sg13g2_dlygate4sd3_1 13
+  sg13g2_buf_2     10
+}
+
+# Free places that the patch takes on leaves within the same radius: a
+# clock leaf of each domain (all four hclk registers may need to move off a
+# clk leaf), a leaf of each reset tree and of scan_en. A place is one load
+# under the fanout limit of 8 on an ungated clock leaf or a tree's leaf.
+set SPARE_ECO_PLACES {
+  clk          6
+  hclk         4
+  core_reset   6
+  fabric_reset 4
+  scan_en      10
 }
 
 # ----------------------------------------------------------------------------

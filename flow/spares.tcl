@@ -102,7 +102,64 @@ foreach register [lsort -integer -index 3 [lsort -integer -index 2 $registers]] 
     lappend sites [list $region $x $y]
   }
 }
-puts "spare groups: $grid_sites on the grids, [expr {[llength $sites] - $grid_sites}] added for the bounds"
+set bound_sites [expr {[llength $sites] - $grid_sites}]
+
+# Capacity near the register slave and the crossings: while the groups
+# within the radius, less the margin, hold fewer cells of some master than
+# the patch of section 15.4 takes, a full group goes to the anchor register
+# furthest from every group.
+set anchors {}
+foreach register $registers {
+  foreach pattern $SPARE_ECO_ANCHORS {
+    if {[string match $pattern [lindex $register 0]]} {
+      lappend anchors $register
+      break
+    }
+  }
+}
+if {[llength $anchors] == 0} {
+  error "no register matches $SPARE_ECO_ANCHORS"
+}
+
+proc capacity_short {} {
+  set radius [expr {($::SPARE_ECO_RADIUS - $::SPARE_PLACE_MARGIN) * $::dbu}]
+  set held [dict create]
+  foreach site $::sites {
+    lassign $site region x y
+    foreach anchor $::anchors {
+      if {abs([lindex $anchor 2] - $x) + abs([lindex $anchor 3] - $y) <= $radius} {
+        foreach {master count} [dict get $::SPARE_MIXES [spare_region_value $region mix]] {
+          dict incr held $master $count
+        }
+        break
+      }
+    }
+  }
+  set short {}
+  foreach {master needed} $::SPARE_ECO_PATCH {
+    if {![dict exists $held $master] || [dict get $held $master] < $needed} {
+      lappend short $master
+    }
+  }
+  return $short
+}
+
+set capacity_sites 0
+while {[llength [capacity_short]] > 0} {
+  set furthest {}
+  foreach anchor $anchors {
+    set distance [nearest_site [lindex $anchor 2] [lindex $anchor 3]]
+    if {$furthest eq "" || $distance > [lindex $furthest 0]} {
+      set furthest [list $distance {*}[lrange $anchor 2 3]]
+    }
+  }
+  if {[lindex $furthest 0] == 0 || $capacity_sites >= 20} {
+    error "the spares near $SPARE_ECO_ANCHORS cannot hold the patch: short of [capacity_short]"
+  }
+  lappend sites [list control {*}[lrange $furthest 1 2]]
+  incr capacity_sites
+}
+puts "spare groups: $grid_sites on the grids, $bound_sites added for the bounds, $capacity_sites for the capacity"
 
 # ----------------------------------------------------------------------------
 # Groups

@@ -60,7 +60,10 @@ proc tree_root_point {net} {
 # their spread, in proportion to the clusters that each half takes, until
 # each part holds at most MAX_FANOUT items. The count of clusters is the
 # least that the fanout allows.
-proc tree_bisect {items clusters} {
+proc tree_bisect {items clusters {size 0}} {
+  if {$size == 0} {
+    set size $::MAX_FANOUT
+  }
   if {$clusters <= 1} {
     return [list $items]
   }
@@ -74,11 +77,11 @@ proc tree_bisect {items clusters} {
   set first_clusters [expr {$clusters / 2}]
   set second_clusters [expr {$clusters - $first_clusters}]
   set first [expr {round(double($count) * $first_clusters / $clusters)}]
-  set first [expr {min($first, $::MAX_FANOUT * $first_clusters)}]
-  set first [expr {max($first, $count - $::MAX_FANOUT * $second_clusters)}]
+  set first [expr {min($first, $size * $first_clusters)}]
+  set first [expr {max($first, $count - $size * $second_clusters)}]
   return [concat \
-    [tree_bisect [lrange $sorted 0 [expr {$first - 1}]] $first_clusters] \
-    [tree_bisect [lrange $sorted $first end] $second_clusters]]
+    [tree_bisect [lrange $sorted 0 [expr {$first - 1}]] $first_clusters $size] \
+    [tree_bisect [lrange $sorted $first end] $second_clusters $size]]
 }
 
 # Load of a cluster driven from its centre, in fF
@@ -135,9 +138,13 @@ proc tree_mark {pattern flag} {
 # Tree building
 # ----------------------------------------------------------------------------
 # Builds a tree named NAME over the input pins PINS and hangs its top on the
-# net ROOT, with at most MAX_FANOUT loads each. Returns the count of buffers
-# on each level.
-proc tree_build {name pins root share} {
+# net ROOT, with at most MAX_FANOUT loads each. The leaves take at most
+# LEAF loads, so that a metal-only change finds a free place on the leaf
+# beside it. Returns the count of buffers on each level.
+proc tree_build {name pins root share {leaf 0}} {
+  if {$leaf == 0} {
+    set leaf $::MAX_FANOUT
+  }
   set items {}
   foreach iterm $pins {
     lappend items [list $iterm {*}[tree_point $iterm]]
@@ -145,10 +152,11 @@ proc tree_build {name pins root share} {
   set levels {}
   set level 1
   while {[llength $items] > $::MAX_FANOUT} {
-    set clusters [expr {([llength $items] + $::MAX_FANOUT - 1) / $::MAX_FANOUT}]
+    set size [expr {$level == 1 ? $leaf : $::MAX_FANOUT}]
+    set clusters [expr {([llength $items] + $size - 1) / $size}]
     set next {}
     set index 0
-    foreach cluster [tree_bisect $items $clusters] {
+    foreach cluster [tree_bisect $items $clusters $size] {
       set x 0
       set y 0
       foreach item $cluster {

@@ -28,10 +28,13 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # Settings
 # ----------------------------------------------------------------------------
 # Share of a buffer's capacitance limit that a cluster may load it with:
-# 0.15 gives edges of about 0.4 ns at the slow corner. The resets keep to
+# 0.2 gives edges of about 0.5 ns at the slow corner. The resets keep to
 # the same share, since their loads are not timed tighter than scan_en's.
-set SHARE_SCAN   0.15
-set SHARE_RESET  0.15
+set SHARE_SCAN   0.20
+set SHARE_RESET  0.20
+# Loads on a leaf: one place is left free on every leaf of the register
+# branches, where a spare register takes its reset and test enable.
+set LEAF_LOADS   7
 # Delay cells at the root of a reset from a port, and the hold slack at the
 # fast corner, with ideal clocks, that each such root must reach. The tree
 # later adds about 0.2 ns of clock spread at the registers, and the repairs
@@ -104,7 +107,7 @@ foreach iterm [net_loads $root] {
     lappend register_pins $iterm
   }
 }
-report_tree scan_en scan_en $register_pins [tree_build scan_en $register_pins $root $SHARE_SCAN]
+report_tree scan_en scan_en $register_pins [tree_build scan_en $register_pins $root $SHARE_SCAN $LEAF_LOADS]
 report_tree scan_en_gates scan_en $gate_pins [tree_build scan_en_gates $gate_pins $root $SHARE_SCAN]
 
 # The resets
@@ -118,7 +121,7 @@ foreach {name net} [list \
     continue
   }
   set root [tree_root_buffer $name $net]
-  report_tree $name [$net getName] $loads [tree_build $name $loads $root $SHARE_RESET]
+  report_tree $name [$net getName] $loads [tree_build $name $loads $root $SHARE_RESET $LEAF_LOADS]
 }
 
 # ----------------------------------------------------------------------------
