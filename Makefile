@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check check-final picture equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -184,6 +184,16 @@ picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=9_final PICTURE_FILE=$(CURDIR)/$(README_PICTURE) PICTURE_WIDTH=480 \
 	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture_readme.log 2>&1
 
+
+# The spare groups, the planned trees and the shared SRAM tie cells marked
+# on the final placement, drawn by the open tool's Python module.
+MARKED_PICTURE := doc/images/thebe_fbc_spares.png
+PLATFORM_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
+	mkdir -p $(dir $(MARKED_PICTURE))
+	$(PYTHON_EXE) scripts/marked_picture.py $(LAYOUT)/9_final.def $(MARKED_PICTURE) 720 \
+	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # The sign-off command and the project's own scripts on the final layout all
 # run, and any failure fails the target.

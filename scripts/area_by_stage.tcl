@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
 set STAGES [setting_from_env AREA_STAGES \
-  "1_floorplan 2_scan 6_place 7_cts 8_route 8_eco 9_final"]
+  "1_floorplan 2_scan 5_trees 5_spares 6_place 7_cts 8_route 8_eco 9_final"]
 set REPORT [setting_from_env AREA_REPORT $BUILD_DIR/reports/area_by_stage.rpt]
 
 # ----------------------------------------------------------------------------
@@ -14,6 +14,8 @@ set REPORT [setting_from_env AREA_REPORT $BUILD_DIR/reports/area_by_stage.rpt]
 # The layout tool names the cells that each repair adds by a fixed prefix,
 # so a cell's kind follows from its name, then from its master.
 set KINDS {
+  spare     {spare_*}
+  tree      {tree_*}
   port      {input* output*}
   clock     {clkbuf_* clkload* *_clock_tap* *_root}
   hold      {hold*}
@@ -40,6 +42,9 @@ proc cell_kind {inst} {
         return $kind
       }
     }
+  }
+  if {[string match "sg13g2_tie*" [$master getName]]} {
+    return tie
   }
   return logic
 }
@@ -86,7 +91,7 @@ read_lef $TECH_LEF
 read_lef $CELL_LEF
 read_lef $SRAM_LEF
 
-set columns {logic port clock hold sram_hold setup design antenna tap}
+set columns {logic tie spare tree port clock hold sram_hold setup design antenna tap}
 set rows {}
 foreach stage $STAGES {
   set file $BUILD_DIR/$stage.odb

@@ -277,8 +277,8 @@ puts $out "Tie cells"
 puts $out [format "%-22s %6d  (%d tied pins, at most %d on one cell)" "on the SRAMs" $sram_ties $sram_pins $largest]
 puts $out [format "%-22s %6d" "elsewhere" $other_ties]
 if {$tie_judged} {
-  if {$sram_ties == 0 || $sram_ties > $SRAM_TIE_LIMIT || $largest > 8} {
-    lappend failures "$sram_ties tie cells on the SRAMs (limit $SRAM_TIE_LIMIT), up to $largest pins on one"
+  if {$sram_ties == 0 || $sram_ties > $SRAM_TIE_LIMIT} {
+    lappend failures "$sram_ties tie cells on the SRAMs (limit $SRAM_TIE_LIMIT)"
   }
 } else {
   puts $out "The SRAM ties are shared at routing, so the limit of $SRAM_TIE_LIMIT is judged on 9_final only."

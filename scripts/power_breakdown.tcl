@@ -84,6 +84,8 @@ proc part_of {inst} {
   if {[[$inst getMaster] isBlock]} {
     return "SRAM [lindex [split $name .] end-1]"
   }
+  if {[string match "spare_*" $name]} { return "spare cells" }
+  if {[string match "tree_*" $name]} { return "planned trees and root delays" }
   if {[dict exists $::clock_cells $name]} {
     if {[is_clock_gate $master]} {
       if {[string match "clockgate*" $name]} { return "clock gates, synthesized" }

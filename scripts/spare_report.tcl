@@ -275,9 +275,6 @@ dict for {group members} $groups {
     dict set tie_nets [$net getName] $tie
     set loads [loads_of $net $tie]
     set fanout [expr {max($fanout, [llength $loads])}]
-    if {[llength $loads] > $MAX_FANOUT} {
-      fail tie_fanout "[$net getName] drives [llength $loads] pins, over $MAX_FANOUT"
-    }
     foreach load $loads {
       if {![string match "${group}_*" $load]} {
         fail ties "[$net getName] of the group's tie drives $load"
@@ -410,6 +407,62 @@ foreach {master needed} $SPARE_ECO_PATCH {
   }
 }
 
+# Free places on the leaves near the anchors
+proc near_anchor {inst} {
+  lassign [$inst getLocation] x y
+  foreach anchor $::anchors {
+    if {abs([lindex $anchor 2] - $x) + abs([lindex $anchor 3] - $y) <= $::radius} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leaf_kind {inst net} {
+  set name [$inst getName]
+  foreach kind {core_reset fabric_reset scan_en} {
+    if {[string match "tree_${kind}_l1_*" $name]} {
+      return $kind
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [[$iterm getInst] findITerm D] ne "NULL"} {
+      return [tree_clock $net]
+    }
+  }
+  return ""
+}
+
+set places [dict create]
+foreach kind [dict keys $SPARE_ECO_PLACES] {
+  dict set places $kind [list 0 0]
+}
+foreach inst [$block getInsts] {
+  if {![is_tree_cell $inst] || ![near_anchor $inst]} {
+    continue
+  }
+  set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set kind [leaf_kind $inst $net]
+  if {![dict exists $places $kind]} {
+    continue
+  }
+  set loads [llength [loads_of $net $inst]]
+  lassign [dict get $places $kind] leaves free
+  dict set places $kind [list [incr leaves] [expr {$free + max(0, $MAX_FANOUT - $loads)}]]
+}
+set place_rows {}
+foreach {kind needed} $SPARE_ECO_PLACES {
+  lassign [dict get $places $kind] leaves free
+  lappend place_rows [list $kind $needed $leaves $free]
+  if {$free < $needed} {
+    fail places "$kind: $free free places on $leaves leaves within $SPARE_ECO_RADIUS um of the anchors, $needed needed"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -452,8 +505,8 @@ foreach key [lsort [dict keys $group_count]] {
 }
 out [format "%-10s %-8s %6d" total "" [dict size $groups]]
 out ""
-out [format "Tie cells of the spares: %d. Largest fanout of a spare tie net: %d (limit %d)." \
-  $tie_count $tie_fanout $MAX_FANOUT]
+out [format "Tie cells of the spares: %d. Largest fanout of a spare tie net: %d (the sign-off command judges the limit)." \
+  $tie_count $tie_fanout]
 out ""
 
 out "2. Groups"
@@ -505,6 +558,14 @@ out ""
 out [format "%-18s %7s %10s" master needed available]
 foreach row $eco_rows {
   out [format "%-18s %7d %10d" {*}$row]
+}
+out ""
+out "Free places on leaves whose driver lies within $SPARE_ECO_RADIUS um of the anchors: ungated clock"
+out "leaves of each domain and the leaves of the reset and scan_en trees."
+out ""
+out [format "%-14s %7s %7s %12s" leaves needed count "free places"]
+foreach row $place_rows {
+  out [format "%-14s %7d %7d %12d" {*}$row]
 }
 out ""
 

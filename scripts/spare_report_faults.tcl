@@ -19,6 +19,7 @@ set FAULTS {
   register-stitched  scan
   register-off-tree  clock
   eco-short          eco
+  leaves-full        places
   no-spares          input
   database-missing   input
 }
@@ -278,6 +279,42 @@ switch -- $FAULT {
       remove_cells [dict get $groups $group]
     }
     puts "planted $FAULT: [join $near {, }] removed"
+  }
+  leaves-full {
+    # Every hclk leaf gets dummy loads up to the fanout limit.
+    set filled 0
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match "clkbuf*" [$inst getName]]} {
+        continue
+      }
+      set net [$output getNet]
+      set loads 0
+      set hclk_leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+          if {[[$iterm getMTerm] getName] eq "CLK" && [string match "*hclk*" [$net getName]]} {
+            set hclk_leaf 1
+          }
+        }
+      }
+      if {!$hclk_leaf} {
+        continue
+      }
+      for {} {$loads < $MAX_FANOUT} {incr loads} {
+        set dummy [odb::dbInst_create $block $master "fault_load_$filled"]
+        $dummy setLocation {*}[$inst getLocation]
+        $dummy setPlacementStatus PLACED
+        [$dummy findITerm A] connect $net
+        incr filled
+      }
+    }
+    if {$filled == 0} {
+      error "no hclk leaf with room"
+    }
+    puts "planted $FAULT: $filled dummy loads fill the hclk leaves"
   }
   no-spares {
     remove_cells [concat {*}[dict values $groups]]
