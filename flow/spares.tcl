@@ -83,10 +83,14 @@ foreach region [dict keys $SPARE_REGIONS] {
 }
 set grid_sites [llength $sites]
 
-# Every register within its region's bound, less the margin, of a site
-proc nearest_site {x y} {
+# Every register within its region's bound, less the margin, of a site of
+# its own region, whose mix it needs
+proc nearest_site {x y {region ""}} {
   set best 1e12
   foreach site $::sites {
+    if {$region ne "" && [lindex $site 0] ne $region} {
+      continue
+    }
     set distance [expr {abs([lindex $site 1] - $x) + abs([lindex $site 2] - $y)}]
     if {$distance < $best} {
       set best $distance
@@ -98,7 +102,7 @@ proc nearest_site {x y} {
 foreach register [lsort -integer -index 3 [lsort -integer -index 2 $registers]] {
   lassign $register name region x y
   set reach [expr {([spare_region_value $region bound] - $SPARE_PLACE_MARGIN) * $dbu}]
-  if {[nearest_site $x $y] > $reach} {
+  if {[nearest_site $x $y $region] > $reach} {
     lappend sites [list $region $x $y]
   }
 }

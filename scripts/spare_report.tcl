@@ -197,6 +197,7 @@ proc same_counts {first second} {
 set by_master   [dict create]
 set group_rows  {}
 set centres     {}
+set group_region [dict create]
 set tie_count   0
 set tie_fanout  0
 set group_count [dict create]
@@ -248,6 +249,7 @@ dict for {group members} $groups {
     }
     fail mix "$group matches no mix, against the $region mix it holds [join $differences {, }]"
   }
+  dict set group_region $group $region
   dict incr group_count [list $region $mix]
   foreach cell [concat $cells $ties] {
     set master [[$cell getMaster] getName]
@@ -339,6 +341,7 @@ dict for {group members} $groups {
 # ----------------------------------------------------------------------------
 # Distances
 # ----------------------------------------------------------------------------
+# A register counts only groups of its own region, whose mix it needs.
 set reach [dict create]
 foreach region [dict keys $SPARE_REGIONS] {
   dict set reach $region [list 0 0.0 {}]
@@ -349,6 +352,9 @@ foreach register $registers {
   set nearest ""
   foreach centre $centres {
     lassign $centre group centre_x centre_y
+    if {[dict get $group_region $group] ne $region} {
+      continue
+    }
     set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
     if {$distance < $best} {
       set best $distance
@@ -525,7 +531,7 @@ foreach row $group_rows {
 }
 out ""
 
-out "3. Distance from each functional register to the nearest group centre"
+out "3. Distance from each functional register to the nearest group centre of its region"
 out ""
 out "Distances are Manhattan, from the register's origin, in um."
 out ""
