@@ -185,8 +185,15 @@ set PLANNED_SHARE   1.25
 set SRAM_TIE_LIMIT  250
 set failures {}
 
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
 proc tree_cells {net} {
   set cells 0
+  set area 0.0
   set sinks 0
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -197,6 +204,7 @@ proc tree_cells {net} {
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
         incr cells
+        set area [expr {$area + [cell_area $inst]}]
         set next [output_net $inst]
         if {$next ne "NULL"} { lappend queue $next }
       } else {
@@ -204,7 +212,7 @@ proc tree_cells {net} {
       }
     }
   }
-  return [list $sinks $cells]
+  return [list $sinks $cells $area]
 }
 
 proc synchronized_reset {sync} {
@@ -221,13 +229,13 @@ proc synchronized_reset {sync} {
 
 puts $out ""
 puts $out "Planned nets, from the driver to the sinks"
-puts $out [format "%-14s %7s %7s %8s %7s  %s" net sinks cells minimum limit verdict]
+puts $out [format "%-14s %7s %7s %10s %8s %7s  %s" net sinks cells "area (um2)" minimum limit verdict]
 foreach {name net judged} [list \
     scan_en      [[$block findBTerm scan_en] getNet]       1 \
     core_reset   [synchronized_reset u_core_reset_sync]   1 \
     fabric_reset [[$block findBTerm hresetn] getNet]       0 \
     fabric_core  [synchronized_reset u_fabric_reset_sync] 0] {
-  lassign [tree_cells $net] sinks cells
+  lassign [tree_cells $net] sinks cells area
   set minimum [expr {$sinks <= 8 ? 0 : ($sinks - 2) / 7}]
   set limit [expr {int(floor($PLANNED_SHARE * $minimum))}]
   if {!$judged} {
@@ -241,11 +249,12 @@ foreach {name net judged} [list \
   } else {
     set verdict "pass"
   }
-  puts $out [format "%-14s %7d %7d %8d %7s  %s" $name $sinks $cells $minimum \
+  puts $out [format "%-14s %7d %7d %10.0f %8d %7s  %s" $name $sinks $cells $area $minimum \
     [expr {$judged ? $limit : "-"}] $verdict]
 }
 
 set sram_ties 0
+set sram_area 0.0
 set sram_pins 0
 set other_ties 0
 set largest 0
@@ -266,6 +275,7 @@ foreach inst [$block getInsts] {
   }
   if {$on_sram} {
     incr sram_ties
+    set sram_area [expr {$sram_area + [cell_area $inst]}]
     set largest [expr {max($largest, $loads)}]
   } else {
     incr other_ties
@@ -274,7 +284,7 @@ foreach inst [$block getInsts] {
 set tie_judged [expr {$STAGE eq "9_final"}]
 puts $out ""
 puts $out "Tie cells"
-puts $out [format "%-22s %6d  (%d tied pins, at most %d on one cell)" "on the SRAMs" $sram_ties $sram_pins $largest]
+puts $out [format "%-22s %6d  (%.0f um2, %d tied pins, at most %d on one cell)" "on the SRAMs" $sram_ties $sram_area $sram_pins $largest]
 puts $out [format "%-22s %6d" "elsewhere" $other_ties]
 if {$tie_judged} {
   if {$sram_ties == 0 || $sram_ties > $SRAM_TIE_LIMIT} {
