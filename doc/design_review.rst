@@ -27,7 +27,11 @@ targets) were checked in the same way against the requirements and the
 specification, and gave RR-1 to RR-4. The change of release 1.2 (STATUS
 bit 10 and the ECO that adds it to the routed layout of release 1.1) was
 checked from the requirements and the changed sections with the ECO plan
-alone, before the ECO was signed off, and gave ER-1 to ER-19.
+alone, before the ECO was signed off, and gave ER-1 to ER-19. The plan of
+release 2.0 (spare cells, planned trees and ties, Thebe-FBC Specification,
+sections 15 and 16) was checked from the requirements and those sections
+alone, with the change of release 1.2 worked through it as a
+metal-only change, and gave SP-1 to SP-16.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -557,6 +561,187 @@ results are those of section 3.
      - Rewritten, with each bit's access given.
      - None needed
      - corrected
+   * - SP-1
+     - A metal-only change had no cell to add hold delay. The groups held no
+       delay cell and their one buffer was kept for leaf splits, while the
+       release 1.2 change needs hold cells on its new ``hclk`` endpoints,
+       under 0.6 ns of hold uncertainty, and on its shift links.
+     - High
+     - Three ``sg13g2_dlygate4sd3_1`` in each full group and one in each
+       light group. The capacity near the register slave and the crossings
+       counts the 13 delay cells of release 1.2's hold repair
+       (Specification, sections 15.1 and 15.4).
+     - ``make spare-report`` (capacity)
+     - pass for the capacity, open for hold in a metal-only trial, which
+       has not been run
+   * - SP-2
+     - Every leaf of the ``scan_en`` register branch held eight loads and
+       the core reset had 3 free places in 928 leaves, so the ten new
+       registers needed several leaf splits. A group held one buffer,
+       nothing counted buffers near the register slave, and nothing said
+       which loads move in a split or that the split net is timed again.
+     - High
+     - Leaves of the register branches take at most seven loads, so every
+       leaf has a free place, and the trees stay within their targets
+       (1,262 and 1,215 cells against 1,381 and 1,323).
+       Full groups hold two ``sg13g2_buf_2``, the capacity counts 10
+       buffers, and the report counts free places on the leaves near the
+       register slave and the crossings. Section 15.5 says which loads move
+       in a split and that split nets are timed again.
+     - ``make buffer-nets``, ``make spare-report`` (capacity, places)
+     - pass, with the metal-only trial open as for SP-1
+   * - SP-3
+     - The change needs four registers on ``hclk`` and six on ``clk``, but
+       a spare register takes the clock of its nearest register and nothing
+       counted room on ungated ``hclk`` leaves near the register slave. A
+       moved ``CLK`` was not timed, and ``RESET_B`` could go to either
+       reset tree.
+     - Medium
+     - The report counts free places on ungated ``clk`` and ``hclk`` leaves
+       near the register slave and the crossings (6 and 4). Section 15.5
+       gives a register the reset of its own clock's domain (``hresetn``
+       tree on ``hclk``, core reset on ``clk``) and times a moved ``CLK``
+       again for clock slew and removal.
+     - ``make spare-report`` (places)
+     - pass for the places, open for the slew at a moved ``CLK``, left to
+       the metal-only trial
+   * - SP-4
+     - The plan did not say which neighbours a spare register goes between,
+       and it dropped the chain rules of release 1.2, so a spare could
+       follow a synchronizer's first stage and the two stages of a new pair
+       could come from groups a pitch apart.
+     - Medium
+     - Section 15.5 carries over the rules of section 14.2 (never after a
+       synchronizer's first stage, a new pair first stage then second). The
+       neighbours are the nearest consecutive pair of the same clock that
+       the rules allow, and both stages of a synchronizer come from one
+       full group.
+     - None needed
+     - corrected
+   * - SP-5
+     - A cell counted within 150 um could stand further away after
+       legalization, the zone left out the pixel input, which holds two of
+       the ten release 1.2 registers, and the 150 um had no derivation.
+     - Medium
+     - The report measures from each group's centre on the final layout,
+       and the stage counts groups within 150 less 40 um, which leaves room
+       for legalization. The zone is that of the requirements (register
+       slave and crossings), and the pixel input's registers are served by
+       the control region's full groups within 300 um.
+     - ``make spare-report`` (distance, capacity)
+     - corrected in wording, open for a zone derived from a wire budget
+       (SP-6)
+   * - SP-6
+     - No timing aim was stated for a metal-only change, though 150 um of
+       wire is about 44 fF and ten built gates gain a stage.
+     - Medium
+     - Section 15.5 states the aim: the sign-off targets of release 2.0 in
+       both modes, with hold repaired to the 115 ps aim of section 9.6.
+     - None needed
+     - corrected, open for a wire budget, which is not derived
+   * - SP-7
+     - The list of unchanged layers left out the grid's vias and TopVia1,
+       diode insertion by the antenna repair was not ruled out, and no
+       frozen set was defined for a metal-only change.
+     - Medium
+     - Section 15.5 lists the unchanged layers in full, forbids new diode
+       cells (antennas are mended by layer jumps) and defines the frozen
+       set: every cell's placement, the spares included, and the clock tree
+       except the moved sinks.
+     - The layer comparison of the change itself
+     - corrected
+   * - SP-8
+     - A used spare keeps its name, so constraints and a sign-off
+       configuration written with the RTL's names, as in release 1.2, would
+       match nothing.
+     - Medium
+     - A change writes a name map from the patched RTL's new registers and
+       gates to the spares that it uses, and its constraints and sign-off
+       configuration name the spares (Specification, section 15.5).
+     - None needed
+     - corrected
+   * - SP-9
+     - The plan did not say how the scan check and equivalence treat the
+       spare registers, which are outside every chain and absent from the
+       RTL.
+     - Medium
+     - Section 15.5 states that the spare registers stay out of the chains,
+       held in reset, and how the floorplan and scan check and the
+       equivalence and structure checks of sign-off treat them.
+     - Floorplan and scan check (spare registers counted apart, fails on one
+       in a chain), and the sign-off equivalence and structure checks,
+       passed with the spares present (run record 10)
+     - pass
+   * - SP-10
+     - The groups hold only tie-low cells, so a gate used with fewer inputs
+       had no stated way to get a high level, and the inputs of a released
+       gate that a change leaves unused had no rule.
+     - Low
+     - An unused input of a spare gate is joined to one of its used inputs
+       (a nand3 with two inputs joined is a nand2), so no tie-high cell is
+       needed. A released gate that a change abandons keeps its inputs on
+       their nets.
+     - None needed
+     - corrected
+   * - SP-11
+     - The spare registers are not dont_touch, so a repair could remove or
+       resize one, and two reasons rested on runs that no record held.
+     - Low
+     - Run record 10 gives both runs. Without the marks the repairs left
+       1,471 cells on ``scan_en`` and 1,490 on the core reset, against
+       1,108 and 1,062 as built, and a trial clock-tree build gave a marked
+       spare register a leaf. The registers stay unmarked as the plan
+       requires, and the report checks the master and count of every spare
+       register.
+     - ``make spare-report`` (mix), run record 10
+     - pass
+   * - SP-12
+     - Plain bisection to at most eight gives 1,024 leaves for 7,560 loads,
+       not the 945 reported, and the cut rule was not stated.
+     - Low
+     - Section 16.2 states the cut rule and that leaves take seven loads.
+     - None needed
+     - corrected
+   * - SP-13
+     - The spares were said to leave about 4,000 um2 below the area goal,
+       where the figures gave 4,341, and "spare cells" counted the ties in
+       one table and not in another.
+     - Low
+     - Section 15.3 gives the cell area of the sign-off run of commit 0063a9c,
+       and "spare cells" means every cell of the groups, ties included,
+       stated once in section 15.
+     - None needed
+     - corrected
+   * - SP-14
+     - "Each tied pin its own tie cell" disagreed with 1,242 pins and 1,264
+       tie cells, the middle pin of an even run was not defined, and the
+       gaps left by removed tie cells were not filled.
+     - Low
+     - Section 16.4 gives release 1.1's figures as run record 08 gives them.
+       The kept pin is the one at index floor(n/2) of a run in edge order,
+       and the finishing stage fills the gaps with filler cells.
+     - None needed
+     - corrected
+   * - SP-15
+     - A control register 250 um from a light group met the bound without
+       the control mix near it, the check after an added group was not
+       stated, and the data registers were named only by a script variable.
+     - Low
+     - The bound counts only groups of the register's own region, in the
+       stage and the report. Groups are added one at a time with the
+       distances checked again, and section 15.2 lists the data registers
+       of the control units by name pattern.
+     - ``make spare-report`` (distance)
+     - pass
+   * - SP-16
+     - ``make buffer-nets`` checked at most eight pins on a tie cell, a copy
+       of the sign-off command's fanout check.
+     - Low
+     - Fanout is left to the sign-off command. ``make buffer-nets`` and
+       ``make spare-report`` keep only counts that the command does not
+       measure, and report tie fanout without judging it.
+     - Sign-off check ``electrical`` (fanout)
+     - pass
 
 3. Results
 ==========
@@ -600,6 +785,30 @@ Frozen layout                          7 of 7 items pass, ``cells_moved`` 0, 75 
 Equivalence, RTL comparison            6 of 6 each
 Slack, both modes, three corners       42 of 42 items pass, setup +1.379 ns, hold +0.108 ns
 Planted faults in the new logic        9 of 9 caught by the twelve runs
+=====================================  ==========================================================
+
+The results of SP-1 to SP-16 come from the sign-off run of release 2.0 and
+are given in the table below.
+
+=====================================  ==========================================================
+Run or check                           Result
+=====================================  ==========================================================
+Spare report, final layout             FIGURE: spare report (verdict, groups by kind, mix, ties,
+                                       marks, clocks)
+Spare distances                        FIGURE: largest distance in each region against 300 and
+                                       600 um
+Spare capacity in the 150 um zone      FIGURE: spare cells by master near the register slave
+                                       and the crossings against the patch of release 1.2
+Free leaf places in the 150 um zone    FIGURE: places on ``clk``, ``hclk``, core reset, fabric
+                                       reset and ``scan_en`` leaves against 6, 4, 6, 4 and 10
+Planned nets and SRAM ties             FIGURE: buffer nets (cells on ``scan_en`` and the core
+                                       reset against 1,381 and 1,323, SRAM tie cells against 250)
+Floorplan and scan check               FIGURE: spare registers counted apart and off the chains
+Equivalence and structure checks       FIGURE: verdicts with the spares present
+Fanout, sign-off ``electrical``        FIGURE: fanout items
+Cell area                              FIGURE: cell area with and without the spare cells,
+                                       against 809,500 um2
+Slack, both modes, three corners       FIGURE: items passed, worst setup and hold
 =====================================  ==========================================================
 
 4. Recomputed Budgets

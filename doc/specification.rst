@@ -1062,7 +1062,7 @@ whatever its enable, and in release 1.0 each had a root and a leaf buffer
 behind it. The scan stage of the layout merges the gates of one enable,
 eight at a time in the order of their names, so that one gate drives up to
 64 bits: 159 gates, 177 in all with the register-file entries (scan stage of
-the layout run of commit fad2143). The merge comes before placement, so that
+the sign-off run of commit 0063a9c). The merge comes before placement, so that
 the net of each merged gate pulls its registers together. The names mostly
 follow the register bits, but a merged gate of an enable that several units
 share can serve registers far apart: 9 of the 158 merged gates of release
@@ -1313,51 +1313,61 @@ Total, rounded up                              320
 
 The base layers of the block hold groups of unused cells, so that a later
 change of function can be made in metal only (section 15.5). The groups are
-placed after global placement by the plan of this section.
+placed after global placement by the plan of this section. In this
+specification every cell of a group, its tie cells included, is a spare
+cell.
 
 15.1 Mix
 --------
 
 There are two kinds of group. A full group stands among the control logic
 and a light group among the data path (section 15.2). The cells of each kind
-are given in the table below by function class, with the area of each
-master from the cell LEF.
+are given in the table below, with the area of each master from the cell
+LEF and the inputs of each cell that are tied.
 
-================================  ================  ==========  ======  ======
-Class                             Master            Area (um2)  Full    Light
-================================  ================  ==========  ======  ======
-Scan register with reset          sg13g2_sdfrbpq_1  63.504      2       1
-Inverters and buffers             sg13g2_inv_1      5.4432      4       2
-Inverters and buffers             sg13g2_buf_2      9.072       1       1
-Two-input NAND and NOR            sg13g2_nand2_1    7.2576      2       1
-Two-input NAND and NOR            sg13g2_nor2_1     7.2576      2       1
-Three- and four-input NAND, NOR   sg13g2_nand3_1    9.072       1       1
-Three- and four-input NAND, NOR   sg13g2_nor3_1     9.072       1       0
-Three- and four-input NAND, NOR   sg13g2_nand4_1    10.8864     1       0
-Three- and four-input NAND, NOR   sg13g2_nor4_1     10.8864     1       0
-AND-OR-invert, OR-AND-invert      sg13g2_a21oi_1    9.072       1       1
-AND-OR-invert, OR-AND-invert      sg13g2_o21ai_1    9.072       1       1
-AND-OR-invert, OR-AND-invert      sg13g2_a22oi_1    10.8864     1       0
-XNOR                              sg13g2_xnor2_1    14.5152     1       0
-Tie low, common to the group      sg13g2_tielo      7.2576      6       3
-Cells                                                           25      12
-Area (um2)                                                      313.89  146.97
-================================  ================  ==========  ======  ======
+================================  ======================  ==========  ======  ======  ======
+Class                             Master                  Area (um2)  Tied    Full    Light
+================================  ======================  ==========  ======  ======  ======
+Scan register with reset          sg13g2_sdfrbpq_1        63.504      4       2       1
+Inverter                          sg13g2_inv_1            5.4432      1       4       2
+Two-input NAND and NOR            sg13g2_nand2_1          7.2576      2       2       1
+Two-input NAND and NOR            sg13g2_nor2_1           7.2576      2       2       1
+Three- and four-input NAND, NOR   sg13g2_nand3_1          9.072       3       1       1
+Three- and four-input NAND, NOR   sg13g2_nor3_1           9.072       3       1       0
+Three- and four-input NAND, NOR   sg13g2_nand4_1          10.8864     4       1       0
+Three- and four-input NAND, NOR   sg13g2_nor4_1           10.8864     4       1       0
+AND-OR-invert, OR-AND-invert      sg13g2_a21oi_1          9.072       3       1       1
+AND-OR-invert, OR-AND-invert      sg13g2_o21ai_1          9.072       3       1       1
+AND-OR-invert, OR-AND-invert      sg13g2_a22oi_1          10.8864     4       1       0
+XNOR                              sg13g2_xnor2_1          14.5152     2       1       0
+Buffer                            sg13g2_buf_2            9.072       1       2       1
+Delay cell                        sg13g2_dlygate4sd3_1    16.3296     1       3       1
+Tie low, common to the group      sg13g2_tielo            7.2576              7       3
+Spare cells                                                                   30      13
+Tied inputs                                                                   51      21
+Area (um2)                                                                    379.21  163.30
+================================  ======================  ==========  ======  ======  ======
 
-The inputs of a spare cell are tied low and its outputs are left open. The
-inputs of a group share its tie cells, at most eight on each, which is the
-Liberty fanout limit. A full group has 47 inputs to tie (four on each
-register, whose clock is connected) and takes six tie cells. A light group
-has 20 and takes three.
+The inputs of a spare cell are tied low and its outputs are left open. Of
+the register's pins, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied and
+``CLK`` is connected to a clock leaf (section 15.5). The inputs of a group
+share its tie cells, at most eight on each, which is the Liberty fanout
+limit. A full group therefore takes ceil(51/8) = 7 tie cells and a light
+group ceil(21/8) = 3. In a full group the 23 cells other than ties take
+328.41 um2 and the tie cells 50.80 um2. In a light group the 10 cells other
+than ties take 141.52 um2 and the tie cells 21.77 um2.
 
 The mix follows the one functional change so far, that of release 1.2
 (section 14). It took 10 scan registers and 42 gates, nearly all in the
 register slave and the crossings. Of the gates, 32 were of masters that the
 mix holds, and 10 were gates that it builds from two or three of its cells
 (section 15.4). Built that way, the change needs 17 inverters, so a full
-group holds four inverters against two of each two-input gate. The buffer of
-each group is kept for splitting a full leaf of a reset or ``scan_en`` tree
-(section 15.5).
+group holds four inverters against two of each two-input gate. The ECO of
+release 1.2 also added 13 delay cells (``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1``) and 10 buffers (``sg13g2_buf_1`` to
+``sg13g2_buf_4``) for hold and for a released net without room (run record
+09). The groups hold one master of each, ``sg13g2_dlygate4sd3_1`` and
+``sg13g2_buf_2``, which stand in for all of them.
 
 15.2 Regions and Pitch
 ----------------------
@@ -1368,53 +1378,71 @@ its own grid pitch, bound and group kind, as the table below gives.
 =======  ================================================  ==========  ==========  =====
 Region   Registers                                         Pitch (um)  Bound (um)  Group
 =======  ================================================  ==========  ==========  =====
-Control  Register slave (``u_ahb_regs``), crossings        200         250         Full
+Control  Register slave (``u_ahb_regs``), crossings        250         300         Full
          (``u_cdc``), reset synchronizers, pixel input
          (``u_pixel_in``), slot control of the row
          buffer (``u_row_buffer``), drain of the line
          store (``u_line_store``)
-Data     Transform, register file, evaluators, level       400         500         Light
+Data     Transform, register file, evaluators, level       500         600         Light
          search and packer (``u_code_core``), and the
          wide data registers of the control units
 =======  ================================================  ==========  ==========  =====
 
-The wide data registers of the control units are those that the plan lists
-in ``SPARE_CONTROL_DATA``: the skid and input entries, the row write data
-and the previous pair of the pixel input, the SRAM captures and the top and
-bottom words of the row buffer, and the drain FIFO, the word, the line
-capture, the beat data and the low half of the line store. They lie with
-the data path and take its pitch.
+The wide data registers of the control units lie with the data path and
+take its pitch. They are the registers whose names match the patterns in
+the table below.
+
+================  ===========================================================
+Unit              Data registers
+================  ===========================================================
+``u_pixel_in``    ``skid_entry_q*``, ``in_entry_q*``, ``row_write_data*``,
+                  ``prev_data_q*``
+``u_row_buffer``  ``capture_*``, ``top_word*``, ``bot_word*``
+``u_line_store``  ``fifo_q*``, ``word_q*``, ``line_capture_q*``,
+                  ``fm_data_q*``, ``low_half_q*``
+================  ===========================================================
 
 Distances are Manhattan, from a register's origin to the centre of a group,
 which is the mean of its cells' origins. Each register must lie within the
-bound of its region from a group. The spares stage divides the block into
-squares of each region's pitch and puts a group on each square that holds
-registers of the region, at the median of their x and the median of their
-y. It then adds a group at each register that is still further from all
-groups than the bound less 40 um, which leaves room for legalization. In
-the layout run of commit fad2143 the grids took 43 groups, and none had to
-be added.
+bound of its region from a group of its own region, whose mix it needs. The
+spares stage places the groups in three steps:
+
+1. It divides the block into squares of each region's pitch and puts a
+   group on each square that holds registers of the region, at the median
+   of their x and the median of their y.
+2. It takes the registers one at a time and adds a group of the register's
+   region wherever the register is still further than the bound less 40 um
+   from every group of that region. Each added group counts for the
+   registers checked after it. The 40 um leave room for legalization.
+3. While the groups within 110 um (150 um less the same 40 um) of a
+   register of the register slave or the crossings hold fewer cells of
+   some master than section 15.4 requires, it adds a full group at the
+   register of those two units that lies furthest from every group. The
+   stage stops with an error if 20 added groups are not enough.
+
+In the sign-off run of commit 0063a9c the grids took 29 groups, none was
+added for the bounds, and 2 full groups were added for the capacity.
 
 15.3 Count and Area
 -------------------
 
-The groups of the layout run of commit fad2143 are given in the table
+The groups of the sign-off run of commit 0063a9c are given in the table
 below, from the report of its spares stage.
 
-=======  =====  ======  ===========  =========  ==========
-Region   Kind   Groups  Spare cells  Tie cells  Area (um2)
-=======  =====  ======  ===========  =========  ==========
-Control  Full   23      437          138        7,219.5
-Data     Light  20      180          60         2,939.3
-Total           43      617          198        10,158.8
-=======  =====  ======  ===========  =========  ==========
+=======  =====  ======  ===========  ==============  ==========
+Region   Kind   Groups  Spare cells  Of them, ties   Area (um2)
+=======  =====  ======  ===========  ==============  ==========
+Control  Full   19      570          133             7,205.0
+Data     Light  12      156          36              1,959.6
+Total           31      726          169             9,164.5
+=======  =====  ======  ===========  ==============  ==========
 
-Of the spare cells, 66 are registers (4,191.3 um2). The cell-area goal of
-section 9.7, at most 809,500 um2, counts the spare cells. Without them the
-layout of release 2.0 has about 795,000 um2 of cells, so the spares bring it
-to about 805,000 um2, about 4,000 um2 below the goal. The exact cell area of
-release 2.0, with and without the spares, is given in the run record of its
-sign-off run.
+Of the spare cells, 50 are registers (3,175.2 um2) and 69 are delay cells
+(1,126.7 um2). The cell-area goal of section 9.7, at most 809,500 um2,
+counts the spare cells. In the sign-off run of commit 0063a9c the final
+layout has 802,253 um2 of cells, 9,165 um2 of them spare cells, which is
+7,247 um2 below the goal. The cell area of release 2.0, with and without
+the spare cells, is given in the run record of its sign-off run.
 
 15.4 Capacity
 -------------
@@ -1447,82 +1475,160 @@ sg13g2_xnor2_1    1      xnor2
 Total             42     53 spare gates
 ================  =====  ===============================
 
-With its ten registers, the patch needs the spare cells in the table below.
+With its ten registers and the delay cells and buffers of its hold repair
+and its split (section 15.1), the change needs the spare cells in the table
+below.
 
-================  =====
-Master            Cells
-================  =====
-sg13g2_sdfrbpq_1  10
-sg13g2_inv_1      17
-sg13g2_nand2_1    7
-sg13g2_nor2_1     9
-sg13g2_nand3_1    6
-sg13g2_nor3_1     4
-sg13g2_nand4_1    1
-sg13g2_nor4_1     3
-sg13g2_a21oi_1    2
-sg13g2_o21ai_1    1
-sg13g2_a22oi_1    2
-sg13g2_xnor2_1    1
-================  =====
+====================  =====
+Master                Cells
+====================  =====
+sg13g2_sdfrbpq_1      10
+sg13g2_inv_1          17
+sg13g2_nand2_1        7
+sg13g2_nor2_1         9
+sg13g2_nand3_1        6
+sg13g2_nor3_1         4
+sg13g2_nand4_1        1
+sg13g2_nor4_1         3
+sg13g2_a21oi_1        2
+sg13g2_o21ai_1        1
+sg13g2_a22oi_1        2
+sg13g2_xnor2_1        1
+sg13g2_dlygate4sd3_1  13
+sg13g2_buf_2          10
+====================  =====
 
 The spares whose group centre lies within 150 um of a register of the
-register slave or the crossings must together hold at least these counts.
-This takes at least six groups, at least four of them full, because only a
-full group holds a ``sg13g2_nor3_1`` and every group holds one
-``sg13g2_nand3_1``.
+register slave (``u_ahb_regs``) or the crossings (``u_cdc``) must together
+hold at least these counts. The zone is the one that the requirements set,
+and no wire budget has been derived for it. This takes at least six groups,
+at least four of them full, because only a full group holds a
+``sg13g2_nor3_1`` and every group holds one ``sg13g2_nand3_1``. Four full
+and two light groups hold exactly the registers, buffers and
+``sg13g2_nand3_1`` that the change needs, and 14 delay cells. The pixel
+input holds two of the ten registers of release 1.2
+(``u_pixel_in.ready_seen_q`` and ``u_pixel_in.evt_input_stall``). It is in
+the control region, so a full group stands within 300 um of each of its
+registers.
 
-``make spare-report``, which ``make signoff`` runs, checks on the final
-layout that each functional register lies within the bound of its region
-from a group (section 15.2) and that the spares near the register slave and
-the crossings hold the counts above. It also checks the mix of each group,
-the ties, the dont_touch marks, the clock of each spare register and that
-no spare output drives a load or joins a chain (section 15.5). It fails
-where the plan is not met. Its results are given in the run record of
-release 2.0's sign-off run.
+A used spare register also takes free places on the leaves of a clock
+tree, a reset tree and the ``scan_en`` tree (section 15.5). A place is one
+load under the fanout limit of 8. The leaves whose driver lies within
+150 um of a register of the register slave or the crossings must together
+have at least the free places in the table below.
+
+=============================  ======  ===============================================
+Leaves                         Places  Taken by
+=============================  ======  ===============================================
+Ungated ``clk`` leaves         6       ``CLK`` of the six ``clk`` registers
+Ungated ``hclk`` leaves        4       ``CLK`` of the four ``hclk`` registers, which
+                                       may all come from groups on ``clk`` leaves
+Core reset tree                6       ``RESET_B`` of the ``clk`` registers
+Fabric reset tree              4       ``RESET_B`` of the ``hclk`` registers
+``scan_en`` tree               10      ``SCE`` of all ten registers
+=============================  ======  ===============================================
+
+``make spare-report``, which ``make signoff`` runs, holds the final layout
+to this plan. It checks the mix and the ties of every group, that the
+gates, buffers, delay cells and tie cells are dont_touch and the spare
+registers are not, that no spare output drives a load, that no spare
+register is in a chain and that each is clocked from a leaf of a clock
+tree. It measures the distance from every functional register to the
+nearest group of its own region against the bound (section 15.2). It
+counts the spares by master within 150 um of the registers of the
+register slave and the crossings against the counts above, and the free
+places of the table above. It fails where the plan is not met. Fanout is
+left to the sign-off command. The results of the report are given in the
+run record of release 2.0's sign-off run.
 
 15.5 Metal-Only Method
 ----------------------
 
 A change made with the spares keeps the base layers and alters signal
-wiring only, as the table below gives.
+wiring only, as the table below gives. The grid vias are those from the
+Metal1 rails to the Metal5 straps (section 10).
 
-============================================  ===================================
-Layers                                        In a metal-only change
-============================================  ===================================
-Active, poly, implants, contacts              Unchanged
-Metal1 to Metal5, Via1 to Via4                Signal wiring may change
-TopMetal1 (block grid), TopMetal2 (chip)      Unchanged
-============================================  ===================================
+=============================================  ================================
+Layers                                         In a metal-only change
+=============================================  ================================
+Activ, GatPoly, implants, Cont                 Unchanged
+Metal1 to Metal5, Via1 to Via4, signal wiring  May change
+Metal1 rails, grid vias, Metal5 straps         Unchanged
+TopVia1, TopMetal1 (block grid)                Unchanged
+TopVia2, TopMetal2 (chip)                      Unchanged, no shape in the block
+=============================================  ================================
 
-The Metal5 straps of the grid (section 10) stay as they are. A change cuts
-each spare input that it uses from its tie net and wires it to the new
-logic, and wires the spare's output to its loads.
+The change must meet the sign-off targets of release 2.0 (section 9.7) in
+both modes, and its hold repair aims at 115 ps, as the hold ECO does
+(section 9.6). No cell can be added. Hold is repaired with the spare delay
+cells and buffers, and antennas are mended by layer jumps alone, since no
+diode cell can be placed. The frozen set of its sign-off configuration
+holds the outline, the ports and pins, the placement of every cell, the
+spare cells included, and the clock tree except the sinks that the change
+moves.
+
+A change cuts each spare input that it uses from its tie net and wires it
+to the new logic, and wires the spare's output to its loads. An unused
+input of a used gate is joined to one of its used inputs (a
+``sg13g2_nand3_1`` with two inputs joined is a two-input NAND), so no
+tie-high cell is needed. A released gate that the change leaves without a
+load stays in place with its inputs on their nets. A released net that the
+new logic reads is taken from its nearest buffered copy with room, as in
+section 14.2.
 
 A spare register is already clocked. It hangs on an ungated leaf of the
 clock of its nearest functional register's domain (``clk`` or ``hclk``),
 and its tied ``RESET_B`` holds it in reset. A change in that domain keeps
 the clock. A change in the other domain moves ``CLK`` to an ungated leaf of
-the other clock with fewer than eight loads. ``RESET_B`` is moved to a leaf
-of the core or fabric reset tree with room, and ``SCE`` to a leaf of the
-``scan_en`` tree with room. The register goes into a chain of its clock
-between two neighbouring chain registers (``SCD`` from the previous ``Q``,
-its ``Q`` to the next ``SCD``), which makes that chain one register longer.
+the other clock with a free place, and the moved ``CLK`` is timed again for
+clock slew and for removal. ``RESET_B`` goes to a leaf of the reset tree of
+the register's own domain, the ``hresetn`` tree on ``hclk`` and the core
+reset tree on ``clk``, and ``SCE`` to a leaf of the ``scan_en`` tree. Every
+leaf of the register branches of these trees has a free place (section
+16.1).
 
-The planned trees are built at the fanout-8 minimum (section 16.1), so
-nearly every leaf of the reset and ``scan_en`` trees is full. A change then
-splits a full leaf with the group's spare buffer. Half of the leaf's loads
-move behind the spare buffer, which the leaf drives.
+The register goes into a chain of its clock between the nearest pair of
+consecutive registers of that clock that the rules of section 14.2 allow,
+with ``SCD`` from the first register's ``Q`` and its ``Q`` to the second
+register's ``SCD``. That chain becomes one register longer. A spare
+register is never inserted after a chain's last register nor after a
+synchronizer's first stage. A new synchronizer pair goes in as first stage,
+then second stage, and both of its stages are the two registers of one full
+group.
 
-Gates, buffers and tie cells of the spares are marked dont_touch, so that
-no repair removes or resizes them. The spare registers are not, because
-the clock-tree builder stops on a dont_touch sink. The spare registers stay
-out of the scan chains.
+Where a leaf or a released net has too few free places near the new logic,
+a spare ``sg13g2_buf_2`` splits it. The buffer takes one place on the net,
+and the loads nearest the buffer move behind it, as many as give both nets
+room for the new loads. Every split net is timed again, for recovery and
+removal on a reset tree and against the budget of section 16.3 on
+``scan_en``.
+
+Gates, buffers, delay cells and tie cells of the spares, and the tie nets,
+are marked dont_touch, so that no repair removes or resizes them. The spare
+registers are left unmarked and are sinks of the clock tree like any other
+register. A trial clock-tree build with one spare register marked gave it a
+leaf as well (run record 10). The registers nevertheless stay unmarked, and
+``make spare-report`` checks the master and count of the spare registers of
+every group, so that it fails if a repair removes or resizes one.
+
+The spare registers stay out of the scan chains, held in reset. The
+floorplan and scan check counts them apart from the functional scan
+registers and fails if one is in a chain. The equivalence check of sign-off
+compares the final netlist with the synthesized one register by register,
+and the spare registers, which match none and drive nothing, are left out of
+it. The equivalence and structure checks of sign-off passed with the spares
+present (run record 10).
 
 Spare cells are named ``spare_gNNN_<master>_<i>``, with NNN the group and
 the master without its ``sg13g2_`` prefix (``spare_g007_nand2_1_0``, for
-example). The tie cells are named ``spare_gNNN_tie_<i>``. Spare cells are
+example). The tie cells are named ``spare_gNNN_tie_<i>``. A used spare keeps
+its name, so a change writes a name map from the patched RTL's new
+registers and gates to the spares that it uses, and its constraints and
+sign-off configuration name the spares from that map. Spare cells are
 counted in the cell area and the power.
+
+No metal-only trial of the release 1.2 change has been run on the database
+of release 2.0 (run record 10).
 
 16. Scan-Enable and Reset Trees, Ties
 =====================================
@@ -1555,63 +1661,79 @@ tree.
 
 A driver takes at most eight loads. Each buffer takes one place on its
 driver and offers eight, so it adds seven places, and N loads need at
-least ceil((N - 8) / 7) buffers. The target for ``scan_en`` and the core
-reset is at most a quarter above that minimum, floor(1.25 x minimum) cells
-on the net, which ``make buffer-nets`` checks. In release 1.1 the repairs
-after legalization put 1,631 cells on ``scan_en`` and 1,542 on the core
-reset, and the clock-tree stage added 500 more on ``scan_en`` (run record
-08).
+least ceil((N - 8) / 7) buffers. The plan's target for ``scan_en`` and the
+core reset is at most a quarter above that minimum, floor(1.25 x minimum)
+cells on the net, which ``make buffer-nets`` checks. In release 1.1 the
+repairs after legalization put 1,631 cells on ``scan_en`` and 1,542 on the
+core reset, and the clock-tree stage added 500 more on ``scan_en`` (run
+record 08).
 
-The trees of the layout run of commit fad2143 are given in the table below,
-from the report of its trees stage. Level 1 drives the loads. Each tree
-with more than eight loads has a root buffer as well (section 16.2), so
-``scan_en`` has 1,108 cells and the core reset 1,062.
+The leaves of the register branches (the registers of ``scan_en``, the core
+reset and the fabric reset) take at most seven loads, so that every leaf
+keeps a free place for a metal-only change (section 15.5). The upper
+levels and the clock gates' branch take eight. The trees of the sign-off run of commit 0063a9c are given in the table below, from the report of its
+trees stage. Level 1 drives the loads.
 
-=========================  ======  =======  =======  ================
+=========================  ======  =======  =======  =====================
 Tree                       Loads   Buffers  Minimum  Buffers by level
-=========================  ======  =======  =======  ================
-``scan_en``, registers     7,560   1,081    1,079    945, 119, 15, 2
+=========================  ======  =======  =======  =====================
+``scan_en``, registers     7,560   1,235    1,079    1,080, 135, 17, 3
 ``scan_en``, clock gates   177     26       25       23, 3
-Core reset                 7,421   1,061    1,059    928, 116, 15, 2
-Fabric reset               114     17       16       15, 2
+Core reset                 7,421   1,214    1,059    1,061, 133, 17, 3
+Fabric reset               114     20       16       17, 3
 Fabric reset in ``clk``    5       0        0
-=========================  ======  =======  =======  ================
+=========================  ======  =======  =======  =====================
+
+Each tree with more than eight loads has a root buffer as well (section
+16.2), so ``scan_en`` has 1,235 + 26 + 1 = 1,262 cells and the core reset
+1,214 + 1 = 1,215, within the targets of 1,381 and 1,323. The leaves have
+1,080 free places on the register branch of ``scan_en``, 1,067 on the core
+reset and 22 on the fabric reset.
 
 16.2 Structure
 --------------
 
-The loads of a tree are split into clusters of at most eight by recursive
-bisection of the global placement along the longer side of their spread.
-Each cluster gets one buffer at its centre. The buffers are clustered in
-the same way, level by level, until at most eight remain on the root.
+The loads of a tree are split into clusters by recursive bisection of the
+global placement along the longer side of their spread. A cluster holds at
+most seven loads at a leaf of a register branch and eight elsewhere, and a
+level of N items with clusters of at most s takes ceil(N/s) clusters. Each
+cut gives half of the clusters to one side, rounded down, and the rest to
+the other, and splits the items in proportion to those counts. The split is
+moved only as far as needed for neither side to hold more than s times its
+clusters. Each cluster gets one buffer at its centre. The buffers are
+clustered in the same way, level by level, until at most eight remain on
+the root. The 7,560 loads of the register branch of ``scan_en`` thus take
+ceil(7,560/7) = 1,080 leaves and ceil(1,080/8) = 135 buffers above them.
 
 Each buffer is sized for the load of its cluster, that is, the wire at 1.7
 times the cluster's half-perimeter and 0.173 fF/um, and 3.5 fF for each
 pin. The cluster takes the smallest buffer whose Liberty capacitance limit,
-times 0.15, covers that load. This gives edges of about 0.4 ns at the slow
+times 0.20, covers that load. This gives edges of about 0.5 ns at the slow
 corner. The limits and the loads that they allow are given in the table
 below.
 
 ==============  =================  ============
 Buffer          Capacitance limit  Cluster load
 ==============  =================  ============
-sg13g2_buf_1    300 fF             45 fF
-sg13g2_buf_2    600 fF             90 fF
-sg13g2_buf_4    1,200 fF           180 fF
-sg13g2_buf_8    2,400 fF           360 fF
-sg13g2_buf_16   4,800 fF           720 fF
+sg13g2_buf_1    300 fF             60 fF
+sg13g2_buf_2    600 fF             120 fF
+sg13g2_buf_4    1,200 fF           240 fF
+sg13g2_buf_8    2,400 fF           480 fF
+sg13g2_buf_16   4,800 fF           960 fF
 ==============  =================  ============
 
-A leaf of eight pins (28 fF) therefore takes a ``sg13g2_buf_1`` up to a
-half-perimeter of about 58 um.
+A leaf of seven pins (24.5 fF) therefore takes a ``sg13g2_buf_1`` up to a
+half-perimeter of (60 - 24.5) / (1.7 x 0.173) = 121 um.
 
 A ``sg13g2_buf_16`` root buffer is placed beside the net's driver and takes
 all its loads, so that the long wires to the top levels hang on a strong
 cell. On ``scan_en`` and ``hresetn`` it also serves as the port's buffer.
 The tree buffers and delay cells, and the nets that they drive, are marked
-dont_touch, so that the repairs neither rebuild nor split a tree. In trial
-layouts without the mark, the repairs after legalization and at the
-clock-tree stage rebuilt the trees and added about 900 cells.
+dont_touch, so that the repairs neither rebuild nor split a tree. In a
+trial without the marks, the repairs after legalization and at the
+clock-tree stage left 1,471 cells on ``scan_en`` and 1,490 on the core
+reset, against the 1,108 and 1,062 that the trees stage had built in that
+trial, 791 cells more (run record 10).
 
 The test enables of the clock gates form a branch of their own under the
 ``scan_en`` root. The clock-tree builder moves each gate toward its
@@ -1655,15 +1777,15 @@ The trees stage therefore puts delay cells (``sg13g2_dlygate4sd3_1``) at
 the roots of ``hresetn`` and ``rst_n``, until the hold slack at the fast
 corner with ideal clocks reaches 0.35 ns in both modes. The margin leaves
 room for the spread of the clock tree (about 0.2 ns) and for the aim of the
-repairs (up to 0.115 ns, section 9.6). The slacks of the layout run of
-commit fad2143 are given in the table below, from the report of its trees
+repairs (up to 0.115 ns, section 9.6). The slacks of the sign-off run of
+commit 0063a9c are given in the table below, from the report of its trees
 stage. The slacks with the clock tree built are given in the run record of
 release 2.0's sign-off run.
 
 ===========  ============  ===========  ===========
 Port         Slack before  Delay cells  Slack after
 ===========  ============  ===========  ===========
-``hresetn``  -0.239 ns     3            +0.483 ns
+``hresetn``  -0.232 ns     3            +0.490 ns
 ``rst_n``    +0.062 ns     2            +0.562 ns
 ===========  ============  ===========  ===========
 
@@ -1671,24 +1793,23 @@ Port         Slack before  Delay cells  Slack after
 ---------
 
 Synthesis ties the constant inputs of the SRAMs (BIST, bit mask and delay
-pins). The repairs gave each tied pin its own tie cell, and in release 1.1
-1,242 pins took 1,264 tie cells and 9,166 um2. A merge of the ties before
-the clock-tree stage was split again by the repairs of that stage (run
-record 08).
+pins), and the repairs give the tied pins tie cells of their own. In
+release 1.1 the tied pins of the SRAMs took 1,264 tie cells and 9,166 um2,
+and a merge of the ties before the clock-tree stage was split again by the
+repairs of that stage (run record 08, section 7).
 
 The tied pins of each macro therefore share tie cells after the last repair
 of the routing stage. Pins of one value are taken in their order along the
-pin edge, in runs of at most eight, and each run hangs on the tie cell of
-its middle pin. The other tie cells of the run are removed. The kept tie
-cells and their nets are marked dont_touch, so that the hold repair of the
-routed layout leaves them.
+pin edge, in runs of at most eight. A run of n pins hangs on the tie cell of
+the pin at index floor(n/2), counted from 0, and the other tie cells of the
+run are removed. The finishing stage fills their sites with filler cells
+along with the rest of the rows. The kept tie cells and their nets are
+marked dont_touch, so that the hold repair of the routed layout leaves them.
 
-The target is at most 250 tie cells on the SRAMs, with at most eight pins
-on one, which ``make buffer-nets`` checks on the final layout. The routing
-stage of the layout run of commit fad2143 kept 162 tie cells for the 1,242
-tied pins.
-The spare cells have tie cells of their own, common to each group (section
-15.1), 198 in all.
+The plan's target is at most 250 tie cells on the SRAMs, which
+``make buffer-nets`` checks on the final layout. The fanout of each tie cell is
+left to the sign-off command. The routing stage of the sign-off run of commit 0063a9c kept 162 tie cells for the 1,242 tied pins. The spare cells have
+tie cells of their own, common to each group (section 15.1), 169 in all.
 
 17. References
 ==============

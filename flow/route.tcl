@@ -90,14 +90,14 @@ repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 # ----------------------------------------------------------------------------
 # Shared tie cells at the SRAM pins
 # ----------------------------------------------------------------------------
-# Synthesis ties each constant SRAM pin (BIST, bit mask, delay) on its own,
-# and the repairs give each its own tie cell: 1,242 pins took 1,264 cells
-# and 9,166 um2 (run record 08), and a merge before the clock-tree stage was
-# split again by its repairs. After the last repair, the tied pins of each
-# macro share tie cells: pins of one value, in their order along the pin
-# edge, in runs of at most MAX_FANOUT, on the tie cell of the run's middle
-# pin. The kept tie cells and their nets are dont_touch, so that the hold
-# repair of the routed layout leaves them (Specification, section 16.4).
+# The repairs give each tied SRAM pin (BIST, bit mask, delay) its own tie
+# cell, and a merge before the clock-tree stage was split again by that
+# stage's repairs (run record 08). After the last repair, the tied pins of
+# each macro share tie cells: pins of one value, in their order along the
+# pin edge, in runs of at most MAX_FANOUT, on the tie cell of the pin at
+# index floor(n/2) of the run. The kept tie cells and their nets are
+# dont_touch, so that the hold repair of the routed layout leaves them
+# (Specification, section 16.4).
 proc tie_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {

@@ -1,16 +1,12 @@
 # ============================================================================
 # spares.tcl : spare cells for metal-only changes
 # ============================================================================
-# Places the spare groups of the plan (flow/spare_plan.tcl, Specification,
-# section 15) after global placement, by query of the functional registers
-# of each region: a group on every square of the region's grid that holds
-# its registers, at their median, and more groups where a register is still
-# further than its bound. Every input of a spare cell is tied low through
-# tie cells shared within the group, at most eight pins each; outputs stay
-# open. Gates, buffers and ties are dont_touch. The spare registers are not,
-# since the tree builder stops on a dont_touch sink: each takes the clock of
-# the nearest functional register's domain, ungated, so that the tree gives
-# it a leaf, and stays out of the scan chains.
+# Spare inputs are tied low through tie cells shared within the group, at
+# most eight pins each, and outputs stay open. Gates, buffers, delay cells
+# and ties are dont_touch and the spare registers are not, as the plan sets
+# (Specification, section 15.5). Each spare register takes the ungated clock
+# of the nearest functional register's domain, so that the tree gives it a
+# leaf, and stays out of the scan chains.
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] spare_plan.tcl]

@@ -2,32 +2,16 @@ name,figure,value
 thebe_fbc,bench_block_cycles,8
 thebe_fbc,bench_block_cycles_w16,8
 thebe_fbc,bench_block_cycles_w8,8
-thebe_fbc,cell_area_um2,799962
+thebe_fbc,cell_area_um2,802253
 thebe_fbc,core_area_um2,3.8236e+06
 thebe_fbc,die_area_um2,3.906e+06
-thebe_fbc,excepted_endpoints,412
+thebe_fbc,excepted_endpoints,430
 thebe_fbc,exceptions,17
-thebe_fbc,hold_slack_ns,0.101972
+thebe_fbc,hold_slack_ns,0.086821
 thebe_fbc,max_delays_ns,8
 thebe_fbc,period_ns,8.333
-thebe_fbc,power_mw,43.5818
-thebe_fbc,setup_slack_ns,1.42422
-thebe_fbc,synth_cells,33250
-thebe_fbc,timed_endpoints,54518
-thebe_fbc,wire_length_um,2.93122e+06
-thebe_fbc_eco,bench_block_cycles,8
-thebe_fbc_eco,bench_block_cycles_w16,8
-thebe_fbc_eco,bench_block_cycles_w8,8
-thebe_fbc_eco,cell_area_um2,801223
-thebe_fbc_eco,core_area_um2,3.8236e+06
-thebe_fbc_eco,die_area_um2,3.906e+06
-thebe_fbc_eco,excepted_endpoints,428
-thebe_fbc_eco,exceptions,17
-thebe_fbc_eco,hold_slack_ns,0.107718
-thebe_fbc_eco,max_delays_ns,8
-thebe_fbc_eco,period_ns,8.333
-thebe_fbc_eco,power_mw,43.6133
-thebe_fbc_eco,setup_slack_ns,1.37909
-thebe_fbc_eco,synth_cells,33257
-thebe_fbc_eco,timed_endpoints,54588
-thebe_fbc_eco,wire_length_um,2.94075e+06
+thebe_fbc,power_mw,44.5178
+thebe_fbc,setup_slack_ns,1.29741
+thebe_fbc,synth_cells,33257
+thebe_fbc,timed_endpoints,54591
+thebe_fbc,wire_length_um,3.11106e+06
