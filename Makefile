@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan pin-table place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -81,7 +81,7 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	$$(call run_layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC) flow/pins.tcl))
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_grid,grid,$(LAYOUT)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(LAYOUT)/3_grid.odb))
@@ -91,6 +91,14 @@ $(eval $(call layout_stage,5_spares,spares,$(LAYOUT)/5_trees.odb flow/spare_plan
 $(eval $(call layout_stage,6_place,detail_place,$(LAYOUT)/5_spares.odb))
 
 floorplan: $(LAYOUT)/1_floorplan.odb
+
+# The signal pins keep release 1.1's places. The table is made from a final
+# DEF with those pins, release 1.2's by default, and committed.
+PIN_SOURCE ?= $(BUILD)/release_1_2/9_final.def
+
+pin-table: scripts/pin_table.py
+	$(PYTHON_EXE) scripts/pin_table.py $(PIN_SOURCE) flow/pins.tcl \
+	    "the final DEF of release 1.2 (commit 5ea5dfa), whose signal pins are those of release 1.1"
 
 place: $(LAYOUT)/6_place.odb $(LAYOUT)/6_place.png
 

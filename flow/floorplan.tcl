@@ -198,30 +198,11 @@ foreach {upper lower} $ROW_SRAMS {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
-set margin $PIN_EDGE_MARGIN
-set_io_pin_constraint -pin_names [port_names $PINS_WEST] \
-  -region "left:[expr {$center_y + $margin}]-[expr {$DIE_HEIGHT - $margin}]"
-set_io_pin_constraint -pin_names [port_names $PINS_EAST_SOUTH] \
-  -region "right:$margin-[expr {$center_y - $margin}]"
-set_io_pin_constraint -pin_names [port_names $PINS_SOUTH_WEST] \
-  -region "bottom:$margin-[expr {$center_x - $margin}]"
-set_io_pin_constraint -pin_names [port_names $PINS_SOUTH_EAST] \
-  -region "bottom:[expr {$center_x + $margin}]-[expr {$DIE_WIDTH - $margin}]"
-
-place_pins \
-  -hor_layers $PIN_LAYER_HOR \
-  -ver_layers $PIN_LAYER_VER \
-  -exclude "top:0-$DIE_WIDTH" \
-  -exclude "right:$center_y-$DIE_HEIGHT"
+# Every signal pin stands where release 1.1 placed it, so that the chip
+# keeps its pin table (Thebe-FBC Integration Notes, section 3.2). The pin
+# placer ordered them by the netlist of its day, and the netlist of the
+# STATUS change moved 273 of 310, so the places are read from a table made
+# from release 1.2's final DEF (make pin-table).
+source [file join $FLOW_DIR pins.tcl]
 
 save_stage 1_floorplan
