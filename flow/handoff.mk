@@ -107,10 +107,10 @@ handoff-check: handoff
 handoff-faults:
 	rm -rf $(HANDOFF_FAULTS)
 	tclsh scripts/check_handoff_faults.tcl plant $(HANDOFF) $(HANDOFF_FAULTS)
-	@while read fault corner expected; do \
+	@while read fault corner expected step; do \
 	    folder=$(CURDIR)/$(HANDOFF_FAULTS)/$$fault; \
-	    if $(call handoff_session,$$corner,model,$$folder,$$folder); then status=0; else status=$$?; fi; \
-	    if [ -f $$folder/model_$$corner.log ]; then mv $$folder/model_$$corner.log $$folder/check.log; fi; \
+	    if $(call handoff_session,$$corner,$${step},$$folder,$$folder); then status=0; else status=$$?; fi; \
+	    if [ -f $$folder/$${step}_$$corner.log ]; then mv $$folder/$${step}_$$corner.log $$folder/check.log; fi; \
 	    echo $$status > $$folder/status; \
 	done < $(HANDOFF_FAULTS)/faults.txt
 	tclsh scripts/check_handoff_faults.tcl judge $(HANDOFF_FAULTS)

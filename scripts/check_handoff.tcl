@@ -92,10 +92,27 @@ proc read_text {path} {
 # any net without parasitics and any warning of the constraints.
 proc read_flat_timing {spef sdc} {
   read_spef $spef
-  with_output_to_variable annotation report_parasitic_annotation
-  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> none partial]
-      || $none + $partial > 0} {
-    fatal "parasitics of $spef incomplete: $annotation"
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> none listed partial]} {
+    fatal "parasitics of $spef not reported: $annotation"
+  }
+  # The outputs of spare cells drive no net, so they carry no parasitics.
+  set missing {}
+  foreach pin_name [split [string trim $listed] \n] {
+    set pin_name [string trim $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      lappend missing $pin_name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      lappend missing $pin_name
+    }
+  }
+  if {[llength $missing] + $partial > 0} {
+    fatal "parasitics of $spef incomplete: [llength $missing] drivers of nets unannotated\
+      ([join [lrange $missing 0 2] {, }]), $partial partially"
   }
   with_output_to_variable messages [list read_sdc $sdc]
   if {[regexp {\[(?:WARNING|ERROR)[^\n]*} $messages message]} {

@@ -105,6 +105,16 @@ proc move_lef_pin {text pin rectangle} {
   return [string replace $text $start $end $section]
 }
 
+# The parasitics of the first net of a SPEF file
+proc drop_spef_net {text} {
+  set start [string first "\n*D_NET " $text]
+  set end [string first "\n*END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no net in the parasitics"
+  }
+  return [string replace $text $start [expr {$end + 5}]]
+}
+
 proc substitute {text pattern replacement} {
   if {[regsub $pattern $text $replacement text] != 1} {
     error "pattern '$pattern' not found"
@@ -138,6 +148,8 @@ set faults {
     {break}
   sdc-unknown-port      slow input         thebe_fbc_func.sdc
     {string cat $text "set_false_path -to \[get_ports {pix_spare}\]\n"}
+  spef-net-dropped      slow input         thebe_fbc_slow.spef
+    {drop_spef_net $text}
 }
 
 set usage "usage: check_handoff_faults.tcl plant HANDOFF_DIR WORK_DIR | judge WORK_DIR"
@@ -171,7 +183,9 @@ if {$command eq "plant" && [llength $argv] == 3} {
       write_file [file join $dir $target] $text
       puts "planted $name: $target changed"
     }
-    puts $list "$name $corner $expected"
+    # Parasitics are read by the flat timing of the shift mode, the models
+    # by the read-back of the model.
+    puts $list "$name $corner $expected [expr {[string match *.spef $target] ? "shift" : "model"}]"
   }
   close $list
   exit 0
@@ -191,7 +205,7 @@ if {![file readable $list_file]} {
 set missed 0
 set judged 0
 foreach line [split [string trim [read_file $list_file]] "\n"] {
-  lassign $line name corner expected
+  lassign $line name corner expected step
   set dir [file join $work_dir $name]
   incr judged
   if {![file readable $dir/status] || ![file readable $dir/check.log]} {
