@@ -38,7 +38,7 @@ set faults [list \
   sram-pins-to-back  pins-u_row_sram_1 \
     [list {(u_row_sram_1\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )FS} {\1N}] \
   pin-wrong-side     pins \
-    [list {(- pix_data\[0\] \+ NET [^;]*\+ PLACED \( )\d+ \d+} "\\1[expr {($x0 + $x1) / 4}] $y0"] \
+    [list {(- pix_data\[0\] \+ NET [^;]*\+ (?:PLACED|FIXED) \( )\d+ \d+} "\\1[expr {($x0 + $x1) / 4}] $y0"] \
   strap-on-top-metal layers \
     [list {(\n\s*)(NEW Metal5 )} "\\1NEW TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 200000 100000 )\\1\\2"] \
   strap-in-keep-out  keep-out-wires \
