@@ -27,11 +27,12 @@ targets) were checked in the same way against the requirements and the
 specification, and gave RR-1 to RR-4. The change of release 1.2 (STATUS
 bit 10 and the ECO that adds it to the routed layout of release 1.1) was
 checked from the requirements and the changed sections with the ECO plan
-alone, before the ECO was signed off, and gave ER-1 to ER-19. The plan of
-release 2.0 (spare cells, planned trees and ties, Thebe-FBC Specification,
-sections 15 and 16) was checked from the requirements and those sections
-alone, with the change of release 1.2 worked through it as a
-metal-only change, and gave SP-1 to SP-16.
+alone, before the ECO was signed off, and gave ER-1 to ER-19, whose
+``make eco-*`` targets belong to release 1.2 and stay at its commit
+(5ea5dfa). The plan of release 2.0 (spare cells, planned trees and ties,
+Thebe-FBC Specification, sections 15 and 16) was checked from the
+requirements and those sections alone, with the change of release 1.2
+worked through it as a metal-only change, and gave SP-1 to SP-16.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -707,7 +708,7 @@ results are those of section 3.
        where the figures gave 4,341, and "spare cells" counted the ties in
        one table and not in another.
      - Low
-     - Section 15.3 gives the cell area of the sign-off run of commit 0063a9c,
+     - Section 15.3 gives the cell area of the sign-off run of commit f880aa2,
        and "spare cells" means every cell of the groups, ties included,
        stated once in section 15.
      - None needed
@@ -787,28 +788,48 @@ Slack, both modes, three corners       42 of 42 items pass, setup +1.379 ns, hol
 Planted faults in the new logic        9 of 9 caught by the twelve runs
 =====================================  ==========================================================
 
-The results of SP-1 to SP-16 come from the sign-off run of release 2.0 and
-are given in the table below.
+The results of SP-1 to SP-16 come from the sign-off run of commit f880aa2
+(release 2.0, recorded by commit e4358f2), which rebuilt every stage from a
+clean checkout and ran the project's own checks after sign-off. They are
+given in the table below.
 
 =====================================  ==========================================================
 Run or check                           Result
 =====================================  ==========================================================
-Spare report, final layout             FIGURE: spare report (verdict, groups by kind, mix, ties,
-                                       marks, clocks)
-Spare distances                        FIGURE: largest distance in each region against 300 and
-                                       600 um
-Spare capacity in the 150 um zone      FIGURE: spare cells by master near the register slave
-                                       and the crossings against the patch of release 1.2
-Free leaf places in the 150 um zone    FIGURE: places on ``clk``, ``hclk``, core reset, fabric
-                                       reset and ``scan_en`` leaves against 6, 4, 6, 4 and 10
-Planned nets and SRAM ties             FIGURE: buffer nets (cells on ``scan_en`` and the core
-                                       reset against 1,381 and 1,323, SRAM tie cells against 250)
-Floorplan and scan check               FIGURE: spare registers counted apart and off the chains
-Equivalence and structure checks       FIGURE: verdicts with the spares present
-Fanout, sign-off ``electrical``        FIGURE: fanout items
-Cell area                              FIGURE: cell area with and without the spare cells,
-                                       against 809,500 um2
-Slack, both modes, three corners       FIGURE: items passed, worst setup and hold
+Spare report, final layout             Pass. 30 groups, 18 full in the control region and 12
+                                       light in the data path, each matching its region's mix.
+                                       Every group passes the checks of its ties, marks and
+                                       clock, with 26 groups on ``clk`` and 4 on ``hclk``.
+                                       696 spare cells of 8,785.3 um2, 162 of them tie cells
+                                       with a largest fanout of 8
+Spare report fault test                All 9 planted faults caught, and the unmodified layout
+                                       passes
+Spare distances                        Control 253.0 um at most against 300 um (689
+                                       registers), data 523.6 um at most against 600 um
+                                       (6,871 registers), none over
+Spare capacity in the 150 um zone      Nine full groups, which hold every master of the patch
+                                       of release 1.2 at least 1.5 times over, among them 18
+                                       registers against 10, 27 delay cells against 13 and 18
+                                       buffers against 10
+Free leaf places in the 150 um zone    28 on ``clk``, 16 on ``hclk``, 151 on the core reset,
+                                       22 on the fabric reset and 171 on ``scan_en`` leaves,
+                                       against 6, 4, 6, 4 and 10
+Planned nets and SRAM ties             Pass. 1,262 cells on ``scan_en`` against 1,381 and
+                                       1,215 on the core reset against 1,323. 162 tie cells
+                                       on the SRAMs for 1,242 tied pins, against 250
+Floorplan and scan check               All checks pass. 7,560 functional and 48 spare scan
+                                       flops counted apart, no plain flop, the 9 chains
+                                       holding all 7,560 functional scan flops and the 48
+                                       spare registers off the chains
+Equivalence and structure checks       Pass with the spares present. Equivalence with the
+                                       synthesized netlist 6 of 6 items (7,560 of 7,560
+                                       registers, 183 of 183 outputs), RTL comparison 6 of 6,
+                                       structure 7 of 7
+Fanout, sign-off ``electrical``        All 6 fanout items pass, both modes at three corners,
+                                       with no pin over the limit of 8
+Cell area                              801,030 um2 with the spare cells and 792,245 um2
+                                       without them, against 809,500 um2
+Slack, both modes, three corners       42 of 42 items pass, setup +1.597 ns, hold +0.091 ns
 =====================================  ==========================================================
 
 4. Recomputed Budgets

@@ -21,9 +21,10 @@ These notes describe release 2.0. It has the function of release 1.2
 (STATUS bit 10), laid out afresh in the outline and with the pins of
 release 1.1, and its base layers hold spare cells for a later change in
 metal only. Section 12 gives what changed for the chip. Measured figures
-are those of the sign-off run of release 2.0, which the sign-off table
-``runs/signoff.csv`` records, unless a section names another source.
-Figures still to be entered from that run are marked FIGURE. Releases 1.0
+are those of the sign-off run of commit f880aa2 on a clean checkout, which
+release 2.0 (commit e4358f2) records in the sign-off table
+``runs/signoff.csv``, unless a section names another source. The hand-off
+views and their read-back come from the same checkout. Releases 1.0
 (commit 46bfb86), 1.1 (commit 9f9d161) and 1.2 (commit 5ea5dfa) are
 described by the same notes at their commits. Tables marked as generated
 are written from the final layout of release 2.0 and are checked against
@@ -125,10 +126,10 @@ timing at every port, for setup and for hold. This 10 ps is part of the
 block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results of the sign-off run of release 2.0 are given in the table
-below. The counts follow from the ports and their budgets, which are those
-of release 1.1. The 23 AHB inputs that the block does not read have a
-budget and no arc.
+The results of the read-back of the hand-off views of the sign-off run of
+commit f880aa2 are given in the table below. The counts follow from the
+ports and their budgets, which are those of release 1.1. The 23 AHB inputs
+that the block does not read have a budget and no arc.
 
 =====================================  ==================  ==================
 Item                                   Slow                Fast
@@ -140,11 +141,12 @@ Clock-to-output arcs, early and late   384                 384
 Inputs with setup and hold arcs        91                  91
 Outputs with clock-to-output arcs      192                 192
 Port slacks compared                   566                 566
-Largest model-to-flat difference       FIGURE              FIGURE
+Largest model-to-flat difference       -0.004 ns           -0.003 ns
 =====================================  ==================  ==================
 
 A fault test plants one fault at a time into a copy of the hand-off folder,
-and the check must fail on each with the check given in the table below.
+and the check must fail on each with the check given in the table below. On
+the checkout of the sign-off run of commit f880aa2 it caught all 12 faults.
 
 =============================================  ============
 Fault                                          Failed check
@@ -160,6 +162,7 @@ Slow model given as the fast one               timing
 Garbled line in the slow model                 input
 Slow model missing                             input
 Unknown port in the functional SDC             input
+One net left out of the slow SPEF              input
 =============================================  ============
 
 2.5 Parasitics
@@ -170,15 +173,15 @@ each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
 with the sign-off run's own extraction in the table below, for the sign-off
-run of release 2.0. In release 1.1 the flow's extraction read 2.1% higher
-at every corner (FIGURE: difference in release 2.0).
+run of commit f880aa2 and the hand-off SPEF of the same checkout. The flow's
+extraction reads 2.0% higher at every corner, against 2.1% in release 1.1.
 
 =========================  =============  ===================  ==========
 Corner                     Hand-off SPEF  Sign-off extraction  Difference
 =========================  =============  ===================  ==========
-Slow, maximum RC (x 1.12)  FIGURE         FIGURE               FIGURE
-Nominal                    FIGURE         FIGURE               FIGURE
-Fast, minimum RC (x 0.88)  FIGURE         FIGURE               FIGURE
+Slow, maximum RC (x 1.12)  527.1 pF       516.7 pF             +2.0%
+Nominal                    470.6 pF       461.4 pF             +2.0%
+Fast, minimum RC (x 0.88)  414.2 pF       406.0 pF             +2.0%
 =========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
@@ -243,18 +246,18 @@ The clocks are asynchronous to each other, and the block bounds its own
 crossings. The top balances the block's ``clk`` pin against the clocks of the
 timing controller and the frame-memory controller by the clock insertion
 delay in the model. The mean insertion delay from each pin to the registers in
-the sign-off run of release 2.0 is given in the table below.
+the sign-off run of commit f880aa2 is given in the table below.
 
 =====  ===========  ============  ===========
 Clock  Slow         Typical       Fast
 =====  ===========  ============  ===========
-clk    FIGURE       FIGURE        FIGURE
-hclk   FIGURE       FIGURE        FIGURE
+clk    1.89 ns      1.21 ns       0.82 ns
+hclk   0.68 ns      0.43 ns       0.29 ns
 =====  ===========  ============  ===========
 
-In the sign-off run of release 2.0 the registers on port paths lie within
-FIGURE: port spread of the mean at every corner, and the skew over all
-registers is FIGURE: skew.
+In the sign-off run of commit f880aa2 the registers on port paths lie within
+0.132 ns of the mean at every corner, and the skew over all registers is
+0.23 ns.
 
 5. Resets
 =========
@@ -317,8 +320,8 @@ The chip feeds the straps from its TopMetal2 straps, which cross the block
 from west to east, and places the TopMetal2 to TopMetal1 vias at every
 crossing of a strap with a pin of the same net. The block assumes one
 TopMetal2 strap of each net every 100 um over the whole L. In the sign-off
-run of release 2.0 this gave FIGURE: feed points on each net (280 in
-release 1.1). The chip's TopMetal2 straps must keep the kit's
+run of commit f880aa2 this gave 280 feed points on each net, as in release
+1.1. The chip's TopMetal2 straps must keep the kit's
 spacing rule TM2.bR (5 um between lines wider than 5 um that run side by side
 for over 50 um).
 
@@ -330,39 +333,39 @@ block's together, since they add. The block takes 1.5% (18 mV at 1.20 V),
 measured from the TopMetal1 crossings to the cell pins, and leaves 1.5% to the
 chip up to the crossings. The block's figure rests on the 100 um strap pitch
 and rises if the chip spaces its straps further apart. The drop measured with
-ideal supplies at the feed points of each net in the sign-off run of
-release 2.0 is given in the table below.
+ideal supplies at the 280 feed points of each net in the sign-off run of
+commit f880aa2 is given in the table below.
 
-=====  ===========  ========  =================================
+=====  ===========  ========  ======================================
 Net    Drop         Share     Worst cell
-=====  ===========  ========  =================================
-VDD    FIGURE       FIGURE    FIGURE
-VSS    FIGURE       FIGURE    FIGURE
-=====  ===========  ========  =================================
+=====  ===========  ========  ======================================
+VDD    0.79 mV      0.066%    Setup-repair inverter at (404, 967) um
+VSS    2.66 mV      0.222%    Line-store register at (1469, 692) um
+=====  ===========  ========  ======================================
 
 7.3 Power at the Workload
 -------------------------
 
 The power on the workload test (a 1080 x 16 frame, 88.3 us) in the functional
-mode at the typical corner (1.20 V, 25 C), in the sign-off run of release
-2.0, is given in the table below. The activity comes from a simulation
+mode at the typical corner (1.20 V, 25 C), in the sign-off run of commit
+f880aa2, is given in the table below. The activity comes from a simulation
 without cell delays, so glitch power is left out. The spare cells are
 counted.
 
 ====================  ==========
 Part                  Power
 ====================  ==========
-Clock network         FIGURE
-Sequential cells      FIGURE
-Combinational cells   FIGURE
-SRAMs                 FIGURE
-Total                 FIGURE
+Clock network         7.92 mW
+Sequential cells      16.46 mW
+Combinational cells   5.54 mW
+SRAMs                 14.84 mW
+Total                 44.76 mW
 ====================  ==========
 
-The total splits into FIGURE: internal power, FIGURE: switching power and
-FIGURE: leakage power, and the workload takes FIGURE: workload energy.
-Release 1.0 took 49.35 mW and release 1.1 43.58 mW, and the parts of both
-are compared in run record 08.
+Of the total, 34.40 mW is internal, 10.35 mW switching and 0.012 mW
+leakage, and the workload takes 3.96 uJ. The power breakdown of the same
+run gives 0.22 mW to the spare cells. Release 1.0 took 49.35 mW and
+release 1.1 43.58 mW, and the parts of both are compared in run record 08.
 
 8. Memories
 ===========
@@ -425,9 +428,9 @@ neither has a budget at the boundary. The top sets ``scan_mode`` and
 
 The register file holds 18 entries of 88 flops, each entry behind its own
 clock gate (``u_regfile.gen_entry[i].u_clock_gate``). In the routed design
-of the sign-off run of release 2.0, FIGURE: gated flops of the 1,584
-register-file flops are clocked from their entry's gate, traced through the
-clock tree by ``make regfile-report``.
+of the sign-off run of commit f880aa2, 1,584 of the 1,584 register-file
+flops are clocked from their entry's gate, traced through the clock tree by
+``make regfile-report``.
 
 The worst slack of each port is given in the table below, in ns, from the
 same report. It times the routed netlist in the functional mode with the
@@ -438,12 +441,12 @@ from every entry to the registers that its address reaches.
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  FIGURE      FIGURE      FIGURE     FIGURE
-Write 1  FIGURE      FIGURE      FIGURE     FIGURE
-Read 0   FIGURE      FIGURE      FIGURE     FIGURE
-Read 1   FIGURE      FIGURE      FIGURE     FIGURE
-Read 2   FIGURE      FIGURE      FIGURE     FIGURE
-Read 3   FIGURE      FIGURE      FIGURE     FIGURE
+Write 0  5.097       6.881       0.360      0.123
+Write 1  4.999       6.835       0.471      0.151
+Read 0   1.904       5.574       0.393      0.134
+Read 1   2.283       5.719       0.572      0.203
+Read 2   1.835       5.557       0.415      0.136
+Read 3   2.021       5.626       0.642      0.230
 =======  ==========  ==========  =========  =========
 
 12. Release 2.0
@@ -462,9 +465,11 @@ Ports, pins, outline, supply   Unchanged. The pins, the outline and the supply s
                                are those of release 1.1 (sections 3 and 7).
 Register map                   STATUS bit 10, input stall (W1C). No other register
                                changes.
-Scan chains                    New lengths, in the generated table of section 9. The
-                               registers of bit 10 are in the chains, and the spare
-                               registers are in none.
+Scan chains                    New lengths, in the generated table of section 9.
+                               Chains 0 to 7 hold 927 to 933 flops each and chain 8
+                               holds 135, 7,560 in all against 7,550. The registers
+                               of bit 10 are in the chains, and the spare registers
+                               are in none.
 Spare cells                    Groups of spare cells over the whole L, as described
                                below.
 Timing views                   Rebuilt from the new layout. Port budgets are unchanged.
@@ -478,16 +483,19 @@ firmware that must run on every release can treat 0 as "no stall seen or
 not supported".
 
 The spare cells stand in groups over the whole block (Thebe-FBC
-Specification, section 15). Full groups stand every 200 um among the
-control logic, which takes in the register slave, the crossings, the reset
-synchronizers, the pixel input and the control of the row buffer and the
-line store. Light groups stand every 400 um among the data path. The plan
-puts every functional register within 250 um of a group in the control
-logic and within 500 um in the data path, and the groups near the register
-slave and the crossings hold a change of the size of release 1.2's. ``make
-spare-report`` checks both on the final layout. The sign-off run of release
-2.0 has FIGURE: spare groups (full and light), with FIGURE: spare cell area.
-Spare cells are named ``spare_gNNN_<master>_<i>`` in the netlist.
+Specification, section 15). Full groups stand on a grid of 250 um among
+the control logic, which takes in the register slave, the crossings, the
+reset synchronizers, the pixel input and the control of the row buffer and
+the line store. Light groups stand on a grid of 500 um among the data path.
+The plan puts every functional register within 300 um of a group in the
+control logic and within 600 um in the data path, and the groups near the
+register slave and the crossings hold a change of the size of release
+1.2's. ``make spare-report`` checks both on the final layout. The final
+layout of the sign-off run of commit f880aa2 has 30 spare groups, 18 full
+and 12 light, with 696 spare cells of 8,785 um2. The largest distance from
+a register to a group of its region is 253.0 um in the control logic and
+523.6 um in the data path. Spare cells are named
+``spare_gNNN_<master>_<i>`` in the netlist.
 
 A metal-only change alters Metal1 to Metal5 and Via1 to Via4 only. The
 base layers, the block's TopMetal1 grid and the chip's TopMetal2 stay as

@@ -1062,7 +1062,7 @@ whatever its enable, and in release 1.0 each had a root and a leaf buffer
 behind it. The scan stage of the layout merges the gates of one enable,
 eight at a time in the order of their names, so that one gate drives up to
 64 bits: 159 gates, 177 in all with the register-file entries (scan stage of
-the sign-off run of commit 0063a9c). The merge comes before placement, so that
+the sign-off run of commit f880aa2). The merge comes before placement, so that
 the net of each merged gate pulls its registers together. The names mostly
 follow the register bits, but a merged gate of an enable that several units
 share can serve registers far apart: 9 of the 158 merged gates of release
@@ -1420,29 +1420,29 @@ spares stage places the groups in three steps:
    register of those two units that lies furthest from every group. The
    stage stops with an error if 20 added groups are not enough.
 
-In the sign-off run of commit 0063a9c the grids took 29 groups, none was
-added for the bounds, and 2 full groups were added for the capacity.
+In the sign-off run of commit f880aa2 the grids took 27 groups, none was
+added for the bounds, and 3 full groups were added for the capacity.
 
 15.3 Count and Area
 -------------------
 
-The groups of the sign-off run of commit 0063a9c are given in the table
+The groups of the sign-off run of commit f880aa2 are given in the table
 below, from the report of its spares stage.
 
 =======  =====  ======  ===========  ==============  ==========
 Region   Kind   Groups  Spare cells  Of them, ties   Area (um2)
 =======  =====  ======  ===========  ==============  ==========
-Control  Full   19      570          133             7,205.0
-Data     Light  12      156          36              1,959.6
-Total           31      726          169             9,164.5
+Control  Full   18      540          126             6,825.77
+Data     Light  12      156          36              1,959.55
+Total           30      696          162             8,785.32
 =======  =====  ======  ===========  ==============  ==========
 
-Of the spare cells, 50 are registers (3,175.2 um2) and 69 are delay cells
-(1,126.7 um2). The cell-area goal of section 9.7, at most 809,500 um2,
-counts the spare cells. In the sign-off run of commit 0063a9c the final
-layout has 802,253 um2 of cells, 9,165 um2 of them spare cells, which is
-7,247 um2 below the goal. The cell area of release 2.0, with and without
-the spare cells, is given in the run record of its sign-off run.
+Of the spare cells, 48 are registers (3,048.2 um2) and 66 are delay cells
+(1,077.8 um2). The cell-area goal of section 9.7, at most 809,500 um2,
+counts the spare cells. In the sign-off run of commit f880aa2 the final
+layout has 801,030 um2 of cells, 8,785 um2 of them spare cells, which is
+8,470 um2 below the goal. Without the spare cells that layout has
+792,245 um2 of cells.
 
 15.4 Capacity
 -------------
@@ -1671,7 +1671,8 @@ record 08).
 The leaves of the register branches (the registers of ``scan_en``, the core
 reset and the fabric reset) take at most seven loads, so that every leaf
 keeps a free place for a metal-only change (section 15.5). The upper
-levels and the clock gates' branch take eight. The trees of the sign-off run of commit 0063a9c are given in the table below, from the report of its
+levels and the clock gates' branch take eight. The trees of the sign-off
+run of commit f880aa2 are given in the table below, from the report of its
 trees stage. Level 1 drives the loads.
 
 =========================  ======  =======  =======  =====================
@@ -1778,15 +1779,15 @@ the roots of ``hresetn`` and ``rst_n``, until the hold slack at the fast
 corner with ideal clocks reaches 0.35 ns in both modes. The margin leaves
 room for the spread of the clock tree (about 0.2 ns) and for the aim of the
 repairs (up to 0.115 ns, section 9.6). The slacks of the sign-off run of
-commit 0063a9c are given in the table below, from the report of its trees
+commit f880aa2 are given in the table below, from the report of its trees
 stage. The slacks with the clock tree built are given in the run record of
 release 2.0's sign-off run.
 
 ===========  ============  ===========  ===========
 Port         Slack before  Delay cells  Slack after
 ===========  ============  ===========  ===========
-``hresetn``  -0.232 ns     3            +0.490 ns
-``rst_n``    +0.062 ns     2            +0.562 ns
+``hresetn``  -0.194 ns     3            +0.528 ns
+``rst_n``    +0.061 ns     2            +0.561 ns
 ===========  ============  ===========  ===========
 
 16.4 Ties
@@ -1808,8 +1809,10 @@ marked dont_touch, so that the hold repair of the routed layout leaves them.
 
 The plan's target is at most 250 tie cells on the SRAMs, which
 ``make buffer-nets`` checks on the final layout. The fanout of each tie cell is
-left to the sign-off command. The routing stage of the sign-off run of commit 0063a9c kept 162 tie cells for the 1,242 tied pins. The spare cells have
-tie cells of their own, common to each group (section 15.1), 169 in all.
+left to the sign-off command. The routing stage of the sign-off run of
+commit f880aa2 kept 162 tie cells for the 1,242 tied pins and removed
+1,080. The spare cells have tie cells of their own, common to each group
+(section 15.1), 162 in all.
 
 17. References
 ==============

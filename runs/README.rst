@@ -61,6 +61,12 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 09     2ec9fc6      ECO, sign-off part   +1.379     0          +0.108     --          0      801,223 placed
 09     18b93c5      ECO, sign-off, GDS   +1.379     0          +0.108     --          0      801,223 placed
 09     5ea5dfa      release 1.2          +1.379     0          +0.108     --          0      801,223 placed
+10 B   5149bad +    final layout         +1.480     0          +0.105     --          --     816,135 placed
+10 F   b462fb0 +    final layout         +1.836     0          +0.115     --          --     803,164 placed
+10 G   a6dd57a      final layout         +1.315     0          +0.113     --          --     802,253 placed
+10     0063a9c      sign-off, GDS        +1.297     0          +0.087     5           0      802,253 placed
+10     f880aa2      sign-off, GDS        +1.597     0          +0.091     2           0      801,030 placed
+10     e4358f2      release 2.0          +1.597     0          +0.091     2           0      801,030 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -95,8 +101,15 @@ The records:
   the ``scan_en`` tree (marked +); overflow is not measured in an
   incremental route.
 
+- ``10_release_2_0.rst``: release 2.0, the function of release 1.2 laid out
+  afresh with spare cells, planned ``scan_en`` and reset trees and shared
+  SRAM tie cells (the spare plan against the layout, trees and ties before
+  and after, slack by path group, power, area, DRC and LVS, variants and
+  what failed on the way). Its variants ran from working copies of the
+  commits named (marked +), with the flow's own setup and hold; the run of
+  0063a9c was superseded when the pins were put back in release 1.1's
+  places.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, one set of rows for each configuration: those of ``thebe_fbc``
-written by the sign-off run of commit 0ae3967 (run 08) and left unchanged
-by that of commit 18b93c5 (run 09), which added those of
-``thebe_fbc_eco``.
+compares, those of ``thebe_fbc`` written by the sign-off run of commit
+f880aa2 (run 10).
