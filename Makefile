@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan pin-table place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan pin-table metal-trial place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -202,6 +202,31 @@ picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 	mkdir -p $(dir $(MARKED_PICTURE))
 	$(PYTHON_EXE) scripts/marked_picture.py $(LAYOUT)/9_final.def $(MARKED_PICTURE) 720 \
 	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------------------
+
+# Release 1.2's change rebuilt from the spares on the final layout, in a
+# folder of its own, signed off with a frozen table, and its chains shifted
+# (Specification, section 15.5).
+TRIAL := $(BUILD)/trial
+
+$(TRIAL)/layout/9_final.odb: $(LAYOUT)/9_final.odb flow/metal_trial.tcl flow/trial_patch.tcl flow/spare_plan.tcl
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)/layout
+	cp $(LAYOUT)/scan_chains.txt $(TRIAL)/layout/
+	TRIAL_DIR=$(abspath $(TRIAL))/layout $(call run_layout,flow/metal_trial.tcl,$(TRIAL)/layout/trial.log)
+	$(PYTHON_EXE) scripts/stream_gds.py $(TRIAL)/layout/9_final.def $(TRIAL)/layout/thebe_fbc.gds \
+	    | tee $(TRIAL)/layout/stream_gds.log
+
+metal-trial: $(TRIAL)/layout/9_final.odb scripts/scan_shift_sim
+	@failed=0; \
+	signoff run signoff/thebe_fbc_trial.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trial || failed=1; \
+	scripts/scan_shift_sim prepare $(TRIAL)/layout/9_final.v $(TRIAL)/layout/scan_chains.txt $(TRIAL)/scan_shift \
+	    && ( $(call run_gate_sim,$(TRIAL)/scan_shift,tb_scan_shift) ) \
+	    && scripts/scan_shift_sim check $(TRIAL)/scan_shift/sim.log || failed=1; \
+	exit $$failed
 
 # The sign-off command and the project's own scripts on the final layout all
 # run, and any failure fails the target.

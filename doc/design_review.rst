@@ -573,8 +573,8 @@ results are those of section 3.
        counts the 13 delay cells of release 1.2's hold repair
        (Specification, sections 15.1 and 15.4).
      - ``make spare-report`` (capacity)
-     - pass for the capacity, open for hold in a metal-only trial, which
-       has not been run
+     - pass. In the metal-only trial of run record 11 hold met at +0.091 ns
+       with no delay cell used
    * - SP-2
      - Every leaf of the ``scan_en`` register branch held eight loads and
        the core reset had 3 free places in 928 leaves, so the ten new
@@ -590,7 +590,7 @@ results are those of section 3.
        register slave and the crossings. Section 15.5 says which loads move
        in a split and that split nets are timed again.
      - ``make buffer-nets``, ``make spare-report`` (capacity, places)
-     - pass, with the metal-only trial open as for SP-1
+     - pass
    * - SP-3
      - The change needs four registers on ``hclk`` and six on ``clk``, but
        a spare register takes the clock of its nearest register and nothing
@@ -603,9 +603,9 @@ results are those of section 3.
        gives a register the reset of its own clock's domain (``hresetn``
        tree on ``hclk``, core reset on ``clk``) and times a moved ``CLK``
        again for clock slew and removal.
-     - ``make spare-report`` (places)
-     - pass for the places, open for the slew at a moved ``CLK``, left to
-       the metal-only trial
+     - ``make spare-report`` (places), the metal-only trial (run record 11)
+     - pass. The trial's clock slew was 144.0 ps against 150, after a first
+       try with the replaced register on the spare's leaf failed at 173.3 ps
    * - SP-4
      - The plan did not say which neighbours a spare register goes between,
        and it dropped the chain rules of release 1.2, so a spare could
@@ -630,8 +630,9 @@ results are those of section 3.
        slave and crossings), and the pixel input's registers are served by
        the control region's full groups within 300 um.
      - ``make spare-report`` (distance, capacity)
-     - corrected in wording, open for a zone derived from a wire budget
-       (SP-6)
+     - corrected in wording. The trial's spares stood up to 311 um from the
+       cells they replaced and its timing passed, but a zone derived from a
+       wire budget stays open (SP-6)
    * - SP-6
      - No timing aim was stated for a metal-only change, though 150 um of
        wire is about 44 fF and ten built gates gain a stage.
@@ -639,7 +640,8 @@ results are those of section 3.
      - Section 15.5 states the aim: the sign-off targets of release 2.0 in
        both modes, with hold repaired to the 115 ps aim of section 9.6.
      - None needed
-     - corrected, open for a wire budget, which is not derived
+     - corrected. The trial kept +0.974 ns of setup, but a wire budget for a
+       spare path is not derived (open)
    * - SP-7
      - The list of unchanged layers left out the grid's vias and TopVia1,
        diode insertion by the antenna repair was not ruled out, and no
@@ -649,18 +651,21 @@ results are those of section 3.
        cells (antennas are mended by layer jumps) and defines the frozen
        set: every cell's placement, the spares included, and the clock tree
        except the moved sinks.
-     - The layer comparison of the change itself
-     - corrected
+     - The frozen table of the trial's sign-off (placement and clock tree
+       unchanged but for renamed cells), DRC and LVS (run record 11)
+     - pass
    * - SP-8
      - A used spare keeps its name, so constraints and a sign-off
        configuration written with the RTL's names, as in release 1.2, would
        match nothing.
      - Medium
-     - A change writes a name map from the patched RTL's new registers and
-       gates to the spares that it uses, and its constraints and sign-off
-       configuration name the spares (Specification, section 15.5).
-     - None needed
-     - corrected
+     - A change renames the spare registers that it uses to the patched
+       RTL's names, or writes a name map and names the spares in its
+       constraints and sign-off configuration (Specification, section
+       15.5).
+     - The trial's sign-off equivalence, RTL comparison and crossing checks
+       with the spares renamed (run record 11)
+     - pass
    * - SP-9
      - The plan did not say how the scan check and equivalence treat the
        spare registers, which are outside every chain and absent from the

@@ -1622,13 +1622,16 @@ present (run record 10).
 Spare cells are named ``spare_gNNN_<master>_<i>``, with NNN the group and
 the master without its ``sg13g2_`` prefix (``spare_g007_nand2_1_0``, for
 example). The tie cells are named ``spare_gNNN_tie_<i>``. A used spare keeps
-its name, so a change writes a name map from the patched RTL's new
-registers and gates to the spares that it uses, and its constraints and
-sign-off configuration name the spares from that map. Spare cells are
-counted in the cell area and the power.
+its name, so a change either renames each spare register that it uses to
+the name of the register in the patched RTL, or writes a name map from
+those registers and gates to the spares and names the spares in its
+constraints and sign-off configuration. Spare cells are counted in the cell
+area and the power.
 
-No metal-only trial of the release 1.2 change has been run on the database
-of release 2.0 (run record 10).
+A trial of the method rebuilt the change of release 1.2 from the spares on
+the final layout of release 2.0, pin for pin, with the spare registers
+renamed, and signed it off with a frozen table against that layout
+(``make metal-trial``, run record 11).
 
 16. Scan-Enable and Reset Trees, Ties
 =====================================

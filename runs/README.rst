@@ -67,6 +67,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 10     0063a9c      sign-off, GDS        +1.297     0          +0.087     5           0      802,253 placed
 10     f880aa2      sign-off, GDS        +1.597     0          +0.091     2           0      801,030 placed
 10     e4358f2      release 2.0          +1.597     0          +0.091     2           0      801,030 placed
+11     bdb5465 +    metal trial, GDS     +0.974     0          +0.091     --          0      801,030 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -110,6 +111,12 @@ The records:
   0063a9c was superseded when the pins were put back in release 1.1's
   places.
 
+- ``11_metal_trial.rst``: release 1.2's change rebuilt from the spares of
+  release 2.0 in metal only and signed off with a frozen table. It ran from
+  a working copy of commit bdb5465 with the trial's files (marked +); the
+  routing of the trial is incremental, so overflow is not measured.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc`` written by the sign-off run of commit
-f880aa2 (run 10).
+f880aa2 (run 10) and those of ``thebe_fbc_trial`` by the trial's run (run
+11).

@@ -75,9 +75,15 @@ outline is fixed at 2000 x 1953 um, an L of 2,929,500 um2.
 
 Open items, none of which is a sign-off miss:
 
-- No metal-only trial of a change was made on the release 2.0 database, so
-  the hold, clock slew and timing of a change made with the spares alone
-  are planned but not measured (design review, SP-1, SP-3, SP-5 and SP-6).
+- A metal-only trial rebuilt release 1.2's change from the spares on the
+  release 2.0 layout and signed off (`make metal-trial`, run record 11:
+  `SIGNOFF PASS`, 30 checks, frozen table, setup +0.974 ns, hold +0.091
+  ns, clock slew 144.0 ps against 150). No wire budget for a spare path is
+  derived: the trial's spares stood up to 311 um from the cells they
+  replaced, and the AHB read through ten spares had edges up to 1.3 ns
+  (design review, SP-5 and SP-6). A new change also needs the RTL and
+  constraint patches that the trial, rebuilding a change already in the
+  sources, did not.
 - The mutant draw with seed 2 catches 25 of 30 over all modules on the
   release 1.1 testbench, under the bar of 26; each survivor has a written
   argument (`runs/03_mutants.rst`). The testbench is locked for this
@@ -167,7 +173,9 @@ integration notes with the committed ones. `make drc-extra` runs the kit's
 extra DRC rules on the final GDS, which every run of the main sign-off
 configuration leaves out. `make picture` and `make picture-marked` draw the
 pictures above, and `make pin-table` writes the table of pin places from a
-final DEF.
+final DEF. `make metal-trial` rebuilds release 1.2's change from the
+spares on the final layout in `build/trial`, signs it off with
+`signoff/thebe_fbc_trial.toml` and shifts its chains.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, OpenROAD,
