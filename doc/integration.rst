@@ -501,4 +501,6 @@ A metal-only change alters Metal1 to Metal5 and Via1 to Via4 only. The
 base layers, the block's TopMetal1 grid and the chip's TopMetal2 stay as
 they are, so the abstract's pins, obstructions and supply straps do not
 change with it. Such a change rebuilds the timing views and may lengthen a
-scan chain by the spare registers that it links in.
+scan chain by the spare registers that it links in. A trial rebuilt the
+change of release 1.2 from the spares in this way and signed off with the
+pins, outline and placement of release 2.0 unchanged (run record 11).

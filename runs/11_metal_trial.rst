@@ -17,9 +17,13 @@ outputs open. The function is therefore that of the RTL, and every check
 that compares the layout with the RTL or the synthesized netlist can judge
 the result. ``make metal-trial`` builds the trial from the final layout in
 ``build/trial``, signs it off with ``signoff/thebe_fbc_trial.toml`` and
-shifts its chains. The run below is that of the working copy of commit
-bdb5465 with the trial's files, on a layout equal to the release run's
-(its final DEF equals that of the release run of e4358f2).
+shifts its chains. The figures below come from the run that recorded the
+trial, from a working copy of commit bdb5465 with the trial's files, on a
+layout equal to the release run's (its final DEF equals that of the
+release run of e4358f2). On a clean checkout of commit f735cdb, which
+commits that record, ``make metal-trial`` rebuilt the layout and the trial
+in 15 minutes with the same report, and ended with ``PASS record 18 of 18``,
+``SIGNOFF PASS thebe_fbc_trial: 31 passed`` and all 9 chains shifting.
 
 1. The Change in Spares
 =======================

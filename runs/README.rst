@@ -68,6 +68,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 10     f880aa2      sign-off, GDS        +1.597     0          +0.091     2           0      801,030 placed
 10     e4358f2      release 2.0          +1.597     0          +0.091     2           0      801,030 placed
 11     bdb5465 +    metal trial, GDS     +0.974     0          +0.091     --          0      801,030 placed
+11     f735cdb      metal trial, repeat  +0.974     0          +0.091     --          0      801,030 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
