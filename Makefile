@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan pin-table metal-trial place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan pin-table place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -54,6 +54,11 @@ FORCE:
 
 synth: $(SYNTH)/thebe_fbc.v
 
+# LAYOUT_GIVEN takes a netlist and layout made elsewhere (the ECO's) as they
+# stand, for the checks and hand-off targets: no stage is defined then, and
+# a missing stage output is an error.
+ifeq ($(LAYOUT_GIVEN),)
+
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk))
 
 $(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
@@ -61,6 +66,13 @@ $(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH)
 	$(call run_synthesis,$(SYNTH),$(SDC_FUNC),$(RTL_FILES))
 	@cat $(SYNTH)/results.rpt
+
+else
+
+$(SYNTH)/thebe_fbc.v:
+	@test -f $@ || { echo "$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
+
+endif
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -73,6 +85,7 @@ export NUM_THREADS := $(THREADS)
 LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl
 
 # $(1) stage, $(2) script, $(3) input file
+ifeq ($(LAYOUT_GIVEN),)
 define layout_stage
 $(call content_stamp,$(1),$(3) $(LAYOUT_COMMON) flow/$(2).tcl)
 
@@ -80,6 +93,12 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	mkdir -p $(LAYOUT)
 	$$(call run_layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
 endef
+else
+define layout_stage
+$(LAYOUT)/$(1).odb:
+	@test -f $$@ || { echo "$$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
+endef
+endif
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC) flow/pins.tcl))
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
@@ -150,7 +169,7 @@ sources:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-CI_STEPS := ci-front sources synth place check equiv early
+CI_STEPS := ci-front sources synth place check equiv early ci-eco
 
 # Every step runs even after a failure, so one run reports all of them.
 ci:
@@ -172,6 +191,12 @@ ci:
 
 include flow/handoff.mk
 include flow/reports.mk
+
+# ----------------------------------------------------------------------------
+# Release 2.1: the metal-only ECO on the final layout
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -203,33 +228,9 @@ picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 	$(PYTHON_EXE) scripts/marked_picture.py $(LAYOUT)/9_final.def $(MARKED_PICTURE) 720 \
 	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-# ----------------------------------------------------------------------------
-# Metal-only trial
-# ----------------------------------------------------------------------------
-
-# Release 1.2's change rebuilt from the spares on the final layout, in a
-# folder of its own, signed off with a frozen table, and its chains shifted
-# (Specification, section 15.5).
-TRIAL := $(BUILD)/trial
-
-$(TRIAL)/layout/9_final.odb: $(LAYOUT)/9_final.odb flow/metal_trial.tcl flow/trial_patch.tcl flow/spare_plan.tcl
-	rm -rf $(TRIAL)
-	mkdir -p $(TRIAL)/layout
-	cp $(LAYOUT)/scan_chains.txt $(TRIAL)/layout/
-	TRIAL_DIR=$(abspath $(TRIAL))/layout $(call run_layout,flow/metal_trial.tcl,$(TRIAL)/layout/trial.log)
-	$(PYTHON_EXE) scripts/stream_gds.py $(TRIAL)/layout/9_final.def $(TRIAL)/layout/thebe_fbc.gds \
-	    | tee $(TRIAL)/layout/stream_gds.log
-
-metal-trial: $(TRIAL)/layout/9_final.odb scripts/scan_shift_sim
-	@failed=0; \
-	signoff run signoff/thebe_fbc_trial.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trial || failed=1; \
-	scripts/scan_shift_sim prepare $(TRIAL)/layout/9_final.v $(TRIAL)/layout/scan_chains.txt $(TRIAL)/scan_shift \
-	    && ( $(call run_gate_sim,$(TRIAL)/scan_shift,tb_scan_shift) ) \
-	    && scripts/scan_shift_sim check $(TRIAL)/scan_shift/sim.log || failed=1; \
-	exit $$failed
-
 # The sign-off command and the project's own scripts on the final layout all
-# run, and any failure fails the target.
+# run, for release 2.0 and then for the ECO of release 2.1, and any failure
+# fails the target.
 signoff: final gds
 	@failed=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
@@ -237,6 +238,7 @@ signoff: final gds
 	            power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	exit $$failed
 
 # The kit's extra DRC rules, which every run of the main configuration leaves
@@ -245,5 +247,5 @@ drc-extra: gds
 	signoff run signoff/thebe_fbc_extra_drc.toml --only drc --out $(BUILD)/signoff/drc_extra
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources \
+	rm -rf $(SYNTH) $(LAYOUT) $(ECO) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources \
 	    $(BUILD)/reports $(BUILD)/scan_shift $(BUILD)/xprop $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_DOC)

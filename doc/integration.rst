@@ -284,7 +284,18 @@ software must set the enable before frames are encoded.
 6. Frame Memory and the Overdrive Window
 ========================================
 
-Frame memory holds one coded frame of 162,000 words of 128 bits (20.7 Mbit).
+Frame memory holds one coded frame in words of 128 bits. A frame of H rows
+takes H/2 x 135 words, so the chip sizes its frame memory for the tallest
+panel that it drives, as the table below gives. Release 2.1 takes frames of
+up to 2,520 rows, and releases 1.0 to 2.0 of up to 2,400.
+
+===================  ==========  ========  ===============  ==========
+Panel                Height H    Words     Highest address  Size
+===================  ==========  ========  ===============  ==========
+1080 x 2400 (20:9)   2400        162,000   161,999          20.7 Mbit
+1080 x 2520 (21:9)   2520        170,100   170,099          21.8 Mbit
+===================  ==========  ========  ===============  ==========
+
 Block (row pair r, column c) is always written to word r x 135 + c, whatever
 the frame and the row width. The overdrive stage reads the same block of the
 previous frame from that address.
@@ -504,3 +515,57 @@ change with it. Such a change rebuilds the timing views and may lengthen a
 scan chain by the spare registers that it links in. A trial rebuilt the
 change of release 1.2 from the spares in this way and signed off with the
 pins, outline and placement of release 2.0 unchanged (run record 11).
+
+13. Release 2.1
+===============
+
+Release 2.1 takes frame heights up to 2,520 rows, for 1080 x 2520 panels
+(21:9). FRAME_HEIGHT is legal when it is even and from 2 to 2520, and a
+taller frame is discarded with the size error as before. The reset value
+stays 2400, and nothing else in the register map or at the ports changes.
+Frame memory must hold 170,100 words for the tallest frame (section 6).
+
+The change was made in metal alone on the layout of release 2.0 (Thebe-FBC
+Specification, section 17). For the chip, the changes against release 2.0
+are given in the table below.
+
+=============================  ==========================================================
+Item                           Release 2.1 against release 2.0
+=============================  ==========================================================
+Ports, pins, outline, supply   Unchanged. The abstract's pins, obstructions and supply
+                               straps are those of release 2.0.
+Base layers                    Unchanged. Only Metal1 to Metal5 and Via1 to Via4 differ.
+Register map                   FRAME_HEIGHT legal up to 2520.
+Scan chains                    Unchanged. The change uses no spare register.
+Timing views                   Rebuilt from the new wiring. Port budgets are unchanged.
+=============================  ==========================================================
+
+The spare cells that the change used, and those left, are given by region
+in the table below, from ``make spare-report`` on the layout of release 2.1.
+Tie cells are counted with the spares, and the change used none of them.
+
+======================  ===============  ===============  ===============  ===============
+Master                  Control, used    Control, left    Data, used       Data, left
+======================  ===============  ===============  ===============  ===============
+sg13g2_sdfrbpq_1        0                36               0                12
+sg13g2_inv_1            2                70               0                24
+sg13g2_nand2_1          2                34               0                12
+sg13g2_nor2_1           1                35               0                12
+sg13g2_nand3_1          1                17               0                12
+sg13g2_nor3_1           0                18               0                0
+sg13g2_nand4_1          0                18               0                0
+sg13g2_nor4_1           0                18               0                0
+sg13g2_a21oi_1          1                17               0                12
+sg13g2_o21ai_1          1                17               0                12
+sg13g2_a22oi_1          0                18               0                0
+sg13g2_xnor2_1          0                18               0                0
+sg13g2_buf_2            0                36               0                12
+sg13g2_dlygate4sd3_1    0                54               0                12
+sg13g2_tielo            0                126              0                36
+Total                   8                532              0                156
+======================  ===============  ===============  ===============  ===============
+
+The spares left near the register slave and the crossings still hold a
+change of the size of release 1.2's (Thebe-FBC Specification, section
+15.4).
+

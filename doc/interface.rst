@@ -365,9 +365,11 @@ ignore writes.
      - FRAME_HEIGHT
      - RW
      - 0x00000960
-     - bits 11:0 rows per frame (2400)
+     - bits 11:0 rows per frame (2400), legal when even and from 2 to 2520
 
-Releases 1.0 and 1.1 read STATUS bit 10 as 0.
+Releases 1.0 and 1.1 read STATUS bit 10 as 0. Releases 1.0 to 2.0 take
+FRAME_HEIGHT as legal only up to 2400 and discard a taller frame with the
+size error.
 
 5.3 Configuration
 -----------------

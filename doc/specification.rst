@@ -144,7 +144,7 @@ Offset  Name          Access   Fields
 0x008   STATUS        RO/W1C   0 busy (RO), 8 size error (W1C), 9 frame error (W1C),
                                  10 input stall (W1C)
 0x00C   FRAME_COUNT   RO       15:0 frames completed, wraps
-0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400)
+0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400, legal 2 to 2520)
 ======  ============  =======  =====================================================
 
 The transfer rules, the W1C rule, the meaning of busy and the step of
@@ -161,8 +161,9 @@ A frame starts at an accepted pair with ``pix_sof`` = 1. At that pair the core
 latches CTRL.enable, the row width W and the frame height H together from its
 configuration copy. Register writes therefore take effect at the next frame
 start. W is legal when it is a multiple of 8 from 8 to 1080, and H when it is
-even and from 2 to 2400. The latched values decide the frame as follows, in
-the order of the table.
+even and from 2 to 2520. Releases 1.0 to 2.0 took H only up to 2400
+(section 17). The latched values decide the frame as follows, in the order of
+the table.
 
 =============================  ===========  ===========
 Condition at the first pair    Frame        STATUS
@@ -279,7 +280,7 @@ column c = i div 8, and the group is stored as three 64-bit words at addresses
 --------------------
 
 Each pixel is converted to reversible YCoCg-R (Malvar and Sullivan, see
-section 17):
+section 18):
 
 .. code-block:: text
 
@@ -294,7 +295,7 @@ Y and t lie in [0, 255], and Co and Cg in [-255, 255].
 -----------
 
 Each channel is lifted once vertically and three times horizontally with the
-integer S-transform (Calderbank and others, see section 17). For a
+integer S-transform (Calderbank and others, see section 18). For a
 column with top sample a and bottom sample b:
 
 .. code-block:: text
@@ -434,8 +435,21 @@ A group with n_g = 0 takes no payload bits.
 Each block leaves as one beat. ``fm_data`` is the word, ``fm_addr`` is
 r x 135 + c in every frame, and ``fm_last`` is 1 on the beat of column W/8-1.
 Beats of a row pair leave in column order and row pairs in order. A frame of
-2400 rows needs 1200 x 135 = 162,000 words, and the highest address is
-161,999 (18 bits).
+H rows needs H/2 x 135 words of frame memory, as the table below gives for
+the tallest frames of each panel.
+
+==========  ==========  ============  ===============
+Height H    Row pairs   Words         Highest address
+==========  ==========  ============  ===============
+2400        1200        162,000       161,999
+2520        1260        170,100       170,099
+==========  ==========  ============  ===============
+
+The limit of 2520 needs no register wider than those of release 2.0.
+FRAME_HEIGHT and the core's copy of H hold ``HEIGHT_BITS`` = 12 bits (up to
+4095), the row-pair counters and tags hold ``ROW_PAIR_BITS`` = 11 bits (up
+to 2047 row pairs, against 1260), and ``fm_addr`` holds 18 bits (up to
+262,143, against 170,099). Only the comparison of H with the limit changes.
 
 6. Level Search
 ===============
@@ -811,7 +825,7 @@ Memory               Need                                          Use of 512 wo
 ===================  ============================================  ==================
 Row SRAM (x4)        1080 pixels x 24 bits / 64 = 405 words        79%
 Packed-line (x2)     135 words x 128 bits / 64 = 270 words         53%
-Frame memory         1200 row pairs x 135 = 162,000 words          outside the block
+Frame memory         1260 row pairs x 135 = 170,100 words          outside the block
 ===================  ============================================  ==================
 
 The register file holds 18 x 88 = 1,584 flops, three blocks in flight.
@@ -1572,9 +1586,11 @@ to the new logic, and wires the spare's output to its loads. An unused
 input of a used gate is joined to one of its used inputs (a
 ``sg13g2_nand3_1`` with two inputs joined is a two-input NAND), so no
 tie-high cell is needed. A released gate that the change leaves without a
-load stays in place with its inputs on their nets. A released net that the
-new logic reads is taken from its nearest buffered copy with room, as in
-section 14.2.
+load stays in place. Its inputs move to the tie places that the used spares
+left, or to the tie of the nearest group with the most room, and its output
+is left open. A released net that the new logic reads is taken from its
+nearest buffered copy with room, as in section 14.2. Each spare must keep
+to the wire budget of section 15.6.
 
 A spare register is already clocked. It hangs on an ungated leaf of the
 clock of its nearest functional register's domain (``clk`` or ``hclk``),
@@ -1621,17 +1637,102 @@ present (run record 10).
 
 Spare cells are named ``spare_gNNN_<master>_<i>``, with NNN the group and
 the master without its ``sg13g2_`` prefix (``spare_g007_nand2_1_0``, for
-example). The tie cells are named ``spare_gNNN_tie_<i>``. A used spare keeps
-its name, so a change either renames each spare register that it uses to
-the name of the register in the patched RTL, or writes a name map from
-those registers and gates to the spares and names the spares in its
-constraints and sign-off configuration. Spare cells are counted in the cell
-area and the power.
+example). The tie cells are named ``spare_gNNN_tie_<i>``. The names that a
+change gives follow these rules, so that the checks of sign-off pair what
+they must:
+
+* A used spare gate, buffer or delay cell keeps its spare name. The
+  equivalence checks pair registers, not gates, so no gate needs the name
+  of the patched netlist, and the frozen placement finds every spare where
+  it stood.
+* A used spare register takes the name of the register of the patched
+  netlist that it implements, since the equivalence checks pair registers
+  by name. The register that it replaces, if any, is renamed
+  ``eco_released_<i>``. Each such rename, and each spare name that the
+  register took over, is an exception of the frozen table, with its reason.
+* A net of the change is named ``eco_<net>``, after the net of the patched
+  netlist that it carries, and a net inside a gate built from several
+  spares ``eco_<cell>_<n>``. A released net that the change drives anew
+  keeps its name, with every load and buffer on it.
+* A released cell keeps its name and place.
+
+The stage of the change writes the name map: each patched cell with the
+spares that build it, and each released cell. Spare cells are counted in
+the cell area and the power.
 
 A trial of the method rebuilt the change of release 1.2 from the spares on
 the final layout of release 2.0, pin for pin, with the spare registers
-renamed, and signed it off with a frozen table against that layout
-(``make metal-trial``, run record 11).
+renamed, and signed it off with a frozen table against that layout (run
+record 11). Release 2.1 is the first change made by the method (section 17).
+
+15.6 Spare-Path Budget
+----------------------
+
+A spare cell has the weakest drive of its master's family, and the group
+that holds it may stand some hundred microns from the logic that it serves.
+In the trial of run record 11, spares up to 311 um from their logic drove
+45 to 72 fF of wire between groups, with edges up to 1.3 ns on the AHB
+read. The budget below bounds the routed wire that each spare master may
+drive, so that a path built from spares keeps the setup bar of section 9.7.
+
+A path of spares is modelled as a chain of equal stages between two
+registers. Each stage is one spare that drives its wire and two spare inputs
+(10.4 fF, twice the largest input of the mix), and it takes as input edge
+the output edge of the stage before it. Delays come from the slow-corner
+Liberty with the cell derate of 5%, and the wire takes 0.192 fF/um, which
+is Metal3's 0.183 fF/um (the largest of the signal layers) with the net
+derate of 5%. A chain may hold up to ten spares, the length of the trial's
+AHB read. The budget of one stage is the time left in the period divided by
+ten, as the table below gives.
+
+=====================================  ===========  ===========
+Budget                                 ``clk``      ``hclk``
+=====================================  ===========  ===========
+Period (ns)                            8.333        20.0
+Input delay of the port (ns)           none         9.0
+Setup uncertainty (ns)                 0.25         0.6
+Path-group bar, section 9.7 (ns)       0.42         0.42
+Register clock-to-output (ns)          0.414        none
+Register setup (ns)                    0.458        0.458
+Stage budget, ten stages (ns)          0.679        0.952
+=====================================  ===========  ===========
+
+The ``hclk`` budget is that of a path from an AHB input, which is shorter
+than a register-to-register path on ``hclk``. A stage must also keep its
+output edge within 1.0 ns, below the trial's 1.3 ns. The longest wire that
+each master may drive under both rules is given in the table below, from
+``scripts/spare_budget.py``. A delay cell is used only where hold needs its
+delay, so only its edge is held to the limit.
+
+======================  ========  =========
+Master                  ``clk``   ``hclk``
+                        (um)      (um)
+======================  ========  =========
+sg13g2_inv_1            341       507
+sg13g2_nand2_1          207       319
+sg13g2_nor2_1           146       235
+sg13g2_nand3_1          124       207
+sg13g2_nor3_1           75        137
+sg13g2_nand4_1          76        141
+sg13g2_nor4_1           38        85
+sg13g2_a21oi_1          138       227
+sg13g2_o21ai_1          105       181
+sg13g2_a22oi_1          129       217
+sg13g2_xnor2_1          136       225
+sg13g2_buf_2            824       1306
+sg13g2_dlygate4sd3_1    765       765
+sg13g2_sdfrbpq_1        292       604
+======================  ========  =========
+
+A spare on a path that reaches registers of both clocks takes the smaller
+figure. The stage of a change picks, for each patched cell, the nearest
+spare of the master whose output net spans at most 80% of its budget,
+because routed wire ran up to a tenth over the span of its pins. After
+routing, its report lists every spare used with its group, its distance
+from the place that its patched cell wanted, the routed wire of its output
+net and the budget, and fails where a wire is over. A register of the
+released layout that feeds the change is not a spare and is judged by the
+slack of sign-off.
 
 16. Scan-Enable and Reset Trees, Ties
 =====================================
@@ -1817,7 +1918,105 @@ commit f880aa2 kept 162 tie cells for the 1,242 tied pins and removed
 1,080. The spare cells have tie cells of their own, common to each group
 (section 15.1), 162 in all.
 
-17. References
+17. Release 2.1 as a Metal-Only ECO
+====================================
+
+Release 2.1 raises the frame-height limit from 2400 to 2520 rows (section
+4.1), for panels of 1080 x 2520 pixels. It is made in metal alone on the
+final layout of release 2.0 (commit e4358f2), from the spare cells of
+section 15, by the method of section 15.5. The RTL, constraints, testbench
+and layout scripts of release 2.0 stay as they are, so ``make`` still
+rebuilds its final database, which is the start of the change.
+
+17.1 Change
+-----------
+
+The change is a set of patches that ``make`` applies to a copy of the
+sources (``eco/``): the RTL patch sets ``MAX_HEIGHT`` in ``fbc_pkg`` to
+2520, the model patch does the same in the Python model, and the testbench
+patch raises the testbench's own limit and frame-memory size and adds the
+tests of the new heights. The constraints are unchanged. No register is
+added or widened (section 5.10). The patched RTL changes the next state of
+two registers, the encode and size-error bits of the pixel input's entry
+register (``u_pixel_in.in_entry_q``), which both read the height check.
+
+17.2 Method
+-----------
+
+The patched RTL is synthesized with the synthesis script of release 2.0,
+and its netlist is the ECO's synthesized netlist. Synthesis maps the whole
+design afresh, so the two netlists differ in structure far beyond the
+change, and the changed cones are found by function instead
+(``scripts/eco_cones.py``):
+
+1. Every net of both netlists is simulated on 16,384 random patterns of
+   the registers, ports and SRAM outputs, which both netlists share by
+   name. A register whose data pins differ is changed. A change that
+   shows in fewer patterns than that could be missed, and would then fail
+   the equivalence check of sign-off.
+2. A patched net is taken from the released layout where a released net
+   has the same function, compared on the patterns and, where the two nets
+   depend on at most 20 inputs, on every value of those inputs.
+3. The script looks for one released net in the cones of the changed
+   registers whose driver the patched logic can replace, such that every
+   changed register is then right and every other register that the net
+   reaches keeps its function. It takes the one whose patched logic needs
+   the fewest cells. Where none exists, the whole patched cone of each
+   changed register is copied.
+
+For release 2.1 step 3 found released net ``_02826_``, which carries the
+height check. Six patched cells rebuild it from ten released nets (bits of
+the core's copy of H and one released gate's output), and they map onto
+eight spares: ``sg13g2_nand3_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1`` and
+``sg13g2_o21ai_1`` one to one, ``sg13g2_nand2b_1`` as an inverter and a
+NAND, and ``sg13g2_and2_1`` as a NAND and an inverter. The metal-only stage
+(``flow/metal_eco.tcl``) then maps, releases and routes as section 15.5
+gives, with the name rules given there. The released driver of
+``_02826_`` and the released gates that then drive nothing keep their
+places, with their inputs on tie places and their outputs open. Only the
+touched nets are routed again, globally and then in detail, with every
+cell in place. No diode can be added, so the stage fails on any antenna
+that the router's layer changes leave. The change uses no spare register,
+so no cell is renamed and the frozen table needs no exception.
+
+The sign-off configuration of the ECO (``signoff/thebe_fbc_eco.toml``)
+compares the final netlist with the patched synthesized netlist and with
+the patched RTL. Its frozen table holds the ports, pins, pin order, outline,
+base layers and clock tree of the final layout of release 2.0, and the
+wires of TopVia1 and TopMetal1, so that only Metal1 to Metal5 and their
+vias may change. It keeps the goals of section 9.7 and adds the bounds of
+section 17.3.
+
+17.3 Bounds
+-----------
+
+A metal-only change adds, removes, resizes and moves no cell, so those
+goals are 0. The nets routed again are bounded from the cone report, before
+the first sign-off run of the change, as the table below gives.
+
+=============================================  =====  ==================================================
+Nets routed again                              Bound  Derivation
+=============================================  =====  ==================================================
+Released nets read by the patched cells        10     Boundary of the cone
+Nets of the change                             8      One for each spare output, the released net
+                                                      driven anew among them
+Inputs of released cells                       24     At most one released cell of up to four inputs
+                                                      for each of the six patched cells
+Tie nets of the used spares                    14     Seven tie nets in each of at most two full groups
+Subtotal                                       56
+Neighbours of the new wires                    56     The router's repair of nearby wires, not measured
+                                                      before the first run, allowed as much again
+Total                                          112
+=============================================  =====  ==================================================
+
+17.4 Height Limit of Releases 1.0 to 2.0
+----------------------------------------
+
+Releases 1.0 to 2.0 took H as legal when it was even and from 2 to 2400,
+and discarded a taller frame with the size error. Their frame memory held
+162,000 words. The reset value of FRAME_HEIGHT is 2400 in every release.
+
+18. References
 ==============
 
 * H. Malvar and G. Sullivan, YCoCg-R: A Color Space with RGB Reversibility and

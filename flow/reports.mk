@@ -103,9 +103,12 @@ power-breakdown: $(REPORT_LAYOUT)/9_final.odb $(REPORT_SIGNOFF)/power/instances.
 # Placement and repair buffers by net
 # ----------------------------------------------------------------------------
 
-buffer-nets: $(REPORT_LAYOUT)/6_place.odb $(REPORT_LAYOUT)/9_final.odb scripts/buffer_nets.tcl
+# A metal-only change has only its final stage.
+BUFFER_STAGES ?= 6_place 9_final
+
+buffer-nets: $(foreach stage,$(BUFFER_STAGES),$(REPORT_LAYOUT)/$(stage).odb) scripts/buffer_nets.tcl
 	mkdir -p $(REPORTS)
-	for stage in 6_place 9_final; do \
+	for stage in $(BUFFER_STAGES); do \
 	    BUILD_DIR=$(abspath $(REPORT_LAYOUT)) BUFFER_STAGE=$$stage \
 	    BUFFER_REPORT=$(abspath $(REPORTS))/buffer_nets_$$stage.txt \
 	        $(call run_layout,scripts/buffer_nets.tcl,$(REPORTS)/buffer_nets_$$stage.log) || exit 1; \
@@ -164,13 +167,16 @@ hold-correlation: $(foreach mode,$(REPORT_MODES),$(REPORTS)/hold_$(mode)_flow.ts
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# SPARE_USED names the stage report of a metal-only change, whose used
+# spares are then checked as wired and counted apart.
 SPARE_INPUTS    := $(REPORT_LAYOUT)/9_final.odb scripts/spare_report.tcl flow/spare_plan.tcl
 SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
+SPARE_USED      ?=
 
 spare-report: $(SPARE_INPUTS)
 	mkdir -p $(REPORTS)
 	rm -f $(REPORTS)/spare_report.txt
-	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_REPORT=$(abspath $(REPORTS))/spare_report.txt \
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_REPORT=$(abspath $(REPORTS))/spare_report.txt SPARE_USED=$(SPARE_USED) \
 	    $(call run_layout,scripts/spare_report.tcl,$(REPORTS)/spare_report.log) \
 	    || { cat $(REPORTS)/spare_report.txt 2>/dev/null || tail -20 $(REPORTS)/spare_report.log; exit 1; }
 	cat $(REPORTS)/spare_report.txt

@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] .. flow spare_plan.tcl]
 set STAGE  [setting_from_env SPARE_STAGE 9_final]
 set REPORT [setting_from_env SPARE_REPORT $BUILD_DIR/reports/spares.rpt]
 
+# A metal-only change names the spares that it used in its stage report.
+# Those are wired to logic, and the rest must still meet the plan.
+set USED_FILE [setting_from_env SPARE_USED ""]
+
 set lines    {}
 set failures {}
 
@@ -63,6 +67,33 @@ if {![file exists $BUILD_DIR/$STAGE.odb]} {
   fail input "database $BUILD_DIR/$STAGE.odb not found"
   finish
 }
+set used [dict create]
+set released [dict create]
+if {$USED_FILE ne ""} {
+  if {![file exists $USED_FILE]} {
+    fail input "report of the change $USED_FILE not found"
+    finish
+  }
+  set section ""
+  foreach line [split [read [open $USED_FILE]] \n] {
+    if {[string match "Spares used:*" $line]} {
+      set section used
+    } elseif {[string match "Released cells:*" $line]} {
+      set section released
+    } elseif {$section ne "" && [regexp {^\s+(\S+)\s} $line -> name]} {
+      dict set $section $name 1
+    } elseif {[string trim $line] eq ""} {
+      set section ""
+    }
+  }
+  if {[dict size $used] == 0} {
+    fail input "$USED_FILE lists no spare used"
+    finish
+  }
+  out "Change: [dict size $used] spares used and [dict size $released] released cells on spare ties, as $USED_FILE lists them"
+  out ""
+}
+
 load_stage $STAGE
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -195,6 +226,7 @@ proc same_counts {first second} {
 }
 
 set by_master   [dict create]
+set used_by_master [dict create]
 set group_rows  {}
 set centres     {}
 set group_region [dict create]
@@ -278,7 +310,7 @@ dict for {group members} $groups {
     set loads [loads_of $net $tie]
     set fanout [expr {max($fanout, [llength $loads])}]
     foreach load $loads {
-      if {![string match "${group}_*" $load]} {
+      if {![string match "${group}_*" $load] && ![dict exists $released [lindex [split $load /] 0]]} {
         fail ties "[$net getName] of the group's tie drives $load"
       }
     }
@@ -294,6 +326,10 @@ dict for {group members} $groups {
       fail dont_touch "spare register $name is dont_touch, which stops the tree builder"
     } elseif {!$is_register && ![$cell isDoNotTouch]} {
       fail dont_touch "$name ([[$cell getMaster] getName]) is not dont_touch"
+    }
+    if {[dict exists $used $name]} {
+      dict incr used_by_master [list [[$cell getMaster] getName] $region]
+      continue
     }
     foreach iterm [$cell getITerms] {
       set mterm [$iterm getMTerm]
@@ -336,6 +372,13 @@ dict for {group members} $groups {
   set result [lsort -unique [lmap failure [lrange $failures $before end] {lindex $failure 0}]]
   lappend group_rows [list $group $region $mix $centre_x $centre_y [llength $cells] [llength $ties] \
     $fanout [join [lsort -unique $clocks] ,] [expr {[llength $result] ? [join $result ,] : "ok"}]]
+}
+
+dict for {name flag} $used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp "^${SPARE_PREFIX}g\\d+_" $name]} {
+    fail used "$name, listed as used, is not a spare cell of the layout"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -401,7 +444,9 @@ foreach centre $centres {
 set available [dict create]
 foreach group $near_groups {
   foreach inst [dict get $groups $group] {
-    dict incr available [[$inst getMaster] getName]
+    if {![dict exists $used [$inst getName]]} {
+      dict incr available [[$inst getMaster] getName]
+    }
   }
 }
 set eco_rows {}
@@ -558,6 +603,10 @@ out ""
 
 out "4. Capacity for a change near $SPARE_ECO_ANCHORS"
 out ""
+if {[dict size $used] > 0} {
+  out "Spares used by the change are not counted as available."
+  out ""
+}
 out [format "Groups within %d um of the %d anchor registers: %s." $SPARE_ECO_RADIUS [llength $anchors] \
   [expr {[llength $near_groups] ? [join $near_groups ", "] : "none"}]]
 out ""
@@ -574,5 +623,22 @@ foreach row $place_rows {
   out [format "%-14s %7d %7d %12d" {*}$row]
 }
 out ""
+
+if {[dict size $used] > 0} {
+  out "5. Spares used by the change and left, by master and region"
+  out ""
+  out [format "%-22s %12s %12s %12s %12s" master "used [lindex $regions 0]" "left [lindex $regions 0]" \
+    "used [lindex $regions 1]" "left [lindex $regions 1]"]
+  foreach master $master_order {
+    set row [list $master]
+    foreach region $regions {
+      set total [expr {[dict exists $by_master $master $region] ? [dict get $by_master $master $region] : 0}]
+      set taken [expr {[dict exists $used_by_master [list $master $region]] ? [dict get $used_by_master [list $master $region]] : 0}]
+      lappend row $taken [expr {$total - $taken}]
+    }
+    out [format "%-22s %12d %12d %12d %12d" {*}$row]
+  }
+  out ""
+}
 
 finish

@@ -1,19 +1,19 @@
 # ============================================================================
-# thebe_fbc_trial.toml : sign-off of the metal-only trial
+# thebe_fbc_eco.toml : sign-off of release 2.1, the metal-only ECO
 # ============================================================================
 
 include = ["signoff/thebe_fbc.limits.toml", "signoff/thebe_fbc.sources.toml"]
-design  = "design.json"
+design  = "eco/design.json"
 
-# The trial's layout under build/trial, and another build folder with
-# -D build=build/NAME.
+# The ECO's final layout, from the patched copy under build/eco. Another
+# build folder with -D build=build/NAME.
 [vars]
 build = "build"
 
 [files]
-synth = "$build/synth/thebe_fbc.v"
-def   = "$build/trial/layout/9_final.def"
-gds   = "$build/trial/layout/thebe_fbc.gds"
+synth = "$build/eco/synth/thebe_fbc.v"
+def   = "$build/eco/layout/9_final.def"
+gds   = "$build/eco/layout/thebe_fbc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -21,11 +21,11 @@ gds   = "$build/trial/layout/thebe_fbc.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/thebe_fbc_func.sdc"]
+sdc  = ["$build/eco/src/constraints/thebe_fbc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/thebe_fbc_shift.sdc"]
+sdc  = ["$build/eco/src/constraints/thebe_fbc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -116,21 +116,30 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The final layout of release 2.0, rebuilt by make from its own sources, is
+# the start. Every cell stays in its place, fill included, and the clock
+# tree keeps its cells, places and sinks. The layers listed are those whose
+# wires and vias must not change, since the command freezes what it names:
+# the change may rewire Metal1 to Metal5 and their vias only. A spare keeps
+# its name when used, and the change uses no spare register, so no name is
+# excepted (Specification, section 17.2).
+[frozen]
+start  = "$build/layout/9_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 
-# The block takes 1.5% of the 3% static drop per rail, from the TopMetal1
-# crossings to the cell pins, and leaves the rest to the chip. The locked
-# limit stays at 3%, because an included limit cannot be tightened here.
+# The goals of release 2.0 (Specification, section 9.7) hold for the ECO.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
 
-# Release 1.1 (Specification, section 9.7): power on the workload and cell
-# area each 5% below release 1.0 (49.354 mW, 852,151 um2), rounded down,
-# with the margin of 1.0 kept: every path of the functional mode at the slow
-# corner keeps 5% of the period, and every hold and removal check the 20 ps
-# hold margin (section 9.6).
 [[goal]]
 figure = "power_mw"
 max    = 46.8
@@ -147,6 +156,32 @@ min    = 0.42
 figure = "hold_slack_ns"
 min    = 0.020
 
+[[goal]]
+figure = "bench_block_cycles"
+max    = 8.0
+
+# A metal-only change adds, removes, resizes and moves no cell, and the
+# rerouted nets are bounded from the cone (Specification, section 17.3).
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 112
+
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
@@ -155,57 +190,3 @@ min    = 0.020
 # this size anyway, so every run checks what the release checks.
 [decks]
 extra_rules = false
-
-# ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-
-# The release layout is the start. No cell is added, removed or moved: the
-# ten spare registers that take the released registers' names and places in
-# the chains, and the released registers under their new names, are the
-# only exceptions, since the check pairs cells by name (Specification,
-# section 15.5).
-[frozen]
-start  = "$build/layout/9_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_ahb_regs.input_stall_q$_DFF_PN0_",
-    "spare_g003_sdfrbpq_1_1",
-    "trial_released_0",
-    "u_cdc.input_stall_ack_q$_DFF_PN0_",
-    "spare_g003_sdfrbpq_1_0",
-    "trial_released_1",
-    "u_cdc.input_stall_pending_q$_DFF_PP0_",
-    "spare_g007_sdfrbpq_1_0",
-    "trial_released_2",
-    "u_cdc.input_stall_req_q$_DFF_PP0_",
-    "spare_g007_sdfrbpq_1_1",
-    "trial_released_3",
-    "u_cdc.u_sync_input_stall_ack.stage1_q$_DFF_PP0_",
-    "spare_g027_sdfrbpq_1_1",
-    "trial_released_4",
-    "u_cdc.u_sync_input_stall_ack.stage2_q$_DFF_PP0_",
-    "spare_g027_sdfrbpq_1_0",
-    "trial_released_5",
-    "u_cdc.u_sync_input_stall_req.stage1_q$_DFF_PN0_",
-    "spare_g029_sdfrbpq_1_1",
-    "trial_released_6",
-    "u_cdc.u_sync_input_stall_req.stage2_q$_DFF_PN0_",
-    "spare_g029_sdfrbpq_1_0",
-    "trial_released_7",
-    "u_pixel_in.evt_input_stall$_DFF_PP0_",
-    "spare_g019_sdfrbpq_1_0",
-    "trial_released_8",
-    "u_pixel_in.ready_seen_q$_DFFE_PP0P_",
-    "spare_g020_sdfrbpq_1_0",
-    "trial_released_9",
-    "clkbuf_leaf_95_clk",
-    "clkbuf_leaf_96_clk",
-    "clkbuf_leaf_130_clk",
-    "clkbuf_leaf_141_clk",
-]
-reason = "the metal-only trial renames ten spare registers to the registers that they replace, and those to trial_released_N, none of which moves; the four clock leaves that drove only the spare registers taken keep their places and drive no sink"
-
-# The renamed registers count as moved in the goal figures, so the frozen
-# placement above, with its exceptions, is the check that no cell moved.
-
