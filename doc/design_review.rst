@@ -32,7 +32,13 @@ alone, before the ECO was signed off, and gave ER-1 to ER-19, whose
 (5ea5dfa). The plan of release 2.0 (spare cells, planned trees and ties,
 Thebe-FBC Specification, sections 15 and 16) was checked from the
 requirements and those sections alone, with the change of release 1.2
-worked through it as a metal-only change, and gave SP-1 to SP-16.
+worked through it as a metal-only change, and gave SP-1 to SP-16. The
+change of release 2.1 (frame heights up to 2,520 rows, made in metal on the
+layout of release 2.0) was checked from the requirements and the changed
+sections alone (Thebe-FBC Specification, sections 4.1, 5.10, 15 and 17),
+with the change worked through the spares of the release 2.0 layout: the
+cone, the spares picked, their wires and the timing of the new path, the
+frozen table and the name map. It gave ECO-1 to ECO-6.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -747,6 +753,75 @@ results are those of section 3.
        ``make spare-report`` keep only counts that the command does not
        measure, and report tie fanout without judging it.
      - Sign-off check ``electrical`` (fanout)
+     - pass
+   * - ECO-1
+     - The spare-path budget gave the whole period to ten spare stages and
+       took the register's setup at 0.458 ns. Ten ``sg13g2_buf_2`` at
+       1,306 um each from an AHB input, each at its 0.952 ns budget, gave a
+       0.83 ns edge at the register and 0.544 ns of setup, and +0.345 ns of
+       slack, under the bar of +0.42 ns. On ``clk`` the budget kept nothing
+       for the released logic after the last spare (0.804 ns on the 2.1
+       path) nor for a launch register's longer wire (0.682 ns against
+       0.414), and a delay cell at 765 um passed on its edge alone.
+     - Medium
+     - The register's setup is taken for a 1.0 ns data edge at the sharpest
+       clock edge (0.593 ns). The budget stays as a screen, and the
+       metal-only stage times every path through a used spare after routing
+       and fails below +0.42 ns of setup or 115 ps of hold.
+     - ``make eco-layout`` (stage report), sign-off check ``slack``
+     - pass
+   * - ECO-2
+     - A frame of 1080 x 2520 ends at ``fm_addr`` 170,099, so 8,100 words of
+       it fall outside a frame memory of 162,000 words sized for release
+       2.0.
+     - Medium
+     - Sections 5.10 and 9.1 give 170,100 words, and the integration notes
+       give the size for each panel height (sections 6 and 13). The
+       testbench's frame memory holds 170,100 words and fails on any
+       address beyond it.
+     - ``tall`` after ``height`` on the patched copy
+     - pass
+   * - ECO-3
+     - The cone search decides changed registers on random patterns. The
+       2.1 change shows in 2.41e-4 of them (enable and valid set, a legal
+       W, an even H from 2402 to 2520), so 16,384 patterns missed it with a
+       chance of 1.9%. A limit of 2402 in place of 2400 was missed in a
+       trial.
+     - Low
+     - 65,536 patterns, which find the 2.1 change but not every change.
+       A missed register fails the equivalence check of sign-off, which
+       proves the result, and the stage is then run again. No proof of the
+       changed set is made before the layout.
+     - Sign-off check ``equiv``
+     - open
+   * - ECO-4
+     - The frozen layers held only TopVia1 and TopMetal1 in the text, and
+       the grid on Metal1 to Metal5 shares its layers with signal wiring,
+       so a repair that cut a Metal5 strap would have passed the frozen
+       table.
+     - Low
+     - The frozen table also holds TopVia2 and TopMetal2, and ``make
+       eco-compare`` holds the supply wiring of the final DEF to release
+       2.0's line for line. A copy with one grid point moved fails it.
+     - ``make eco-compare``
+     - pass
+   * - ECO-5
+     - The stage reported 24 nets routed again, but the DEFs differ in 28,
+       among them a register-file bit that the router moved between Metal2
+       and Metal3 and that no report timed.
+     - Low
+     - ``make eco-compare`` lists every rerouted net from the DEFs, the
+       stage times every net that it routed, and sign-off times all paths.
+     - ``make eco-compare``, sign-off check ``slack``
+     - pass
+   * - ECO-6
+     - Two released cells took tie places of ``spare_g027_tie_1`` 325 um
+       away, whose net grew from 15.6 to 336.4 um, the longest new wire of
+       the change and not reported.
+     - Low
+     - Each released input goes to the nearest spare tie with a free place,
+       and the stage reports every tie net that it routed with its wire.
+     - ``make eco-layout`` (stage report)
      - pass
 
 3. Results

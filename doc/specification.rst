@@ -1586,9 +1586,9 @@ to the new logic, and wires the spare's output to its loads. An unused
 input of a used gate is joined to one of its used inputs (a
 ``sg13g2_nand3_1`` with two inputs joined is a two-input NAND), so no
 tie-high cell is needed. A released gate that the change leaves without a
-load stays in place. Its inputs move to the tie places that the used spares
-left, or to the tie of the nearest group with the most room, and its output
-is left open. A released net that the new logic reads is taken from its
+load stays in place. Each of its inputs moves to the nearest spare tie with
+a free place, which the used spares' inputs left, and its output is left
+open. A released net that the new logic reads is taken from its
 nearest buffered copy with room, as in section 14.2. Each spare must keep
 to the wire budget of section 15.6.
 
@@ -1693,13 +1693,15 @@ Input delay of the port (ns)           none         9.0
 Setup uncertainty (ns)                 0.25         0.6
 Path-group bar, section 9.7 (ns)       0.42         0.42
 Register clock-to-output (ns)          0.414        none
-Register setup (ns)                    0.458        0.458
-Stage budget, ten stages (ns)          0.679        0.952
+Register setup (ns)                    0.593        0.593
+Stage budget, ten stages (ns)          0.666        0.939
 =====================================  ===========  ===========
 
-The ``hclk`` budget is that of a path from an AHB input, which is shorter
-than a register-to-register path on ``hclk``. A stage must also keep its
-output edge within 1.0 ns, below the trial's 1.3 ns. The longest wire that
+The clock-to-output is taken at a clock edge of 0.15 ns and the setup for a
+data edge of 1.0 ns at the sharpest clock edge of the table, each the worse
+case. The ``hclk`` budget is that of a path from an AHB input, which is
+shorter than a register-to-register path on ``hclk``. A stage must also
+keep its output edge within 1.0 ns, below the trial's 1.3 ns. The longest wire that
 each master may drive under both rules is given in the table below, from
 ``scripts/spare_budget.py``. A delay cell is used only where hold needs its
 delay, so only its edge is held to the limit.
@@ -1708,31 +1710,40 @@ delay, so only its edge is held to the limit.
 Master                  ``clk``   ``hclk``
                         (um)      (um)
 ======================  ========  =========
-sg13g2_inv_1            341       507
-sg13g2_nand2_1          207       319
-sg13g2_nor2_1           146       235
-sg13g2_nand3_1          124       207
-sg13g2_nor3_1           75        137
-sg13g2_nand4_1          76        141
-sg13g2_nor4_1           38        85
-sg13g2_a21oi_1          138       227
-sg13g2_o21ai_1          105       181
-sg13g2_a22oi_1          129       217
-sg13g2_xnor2_1          136       225
-sg13g2_buf_2            824       1306
+sg13g2_inv_1            333       499
+sg13g2_nand2_1          201       313
+sg13g2_nor2_1           142       231
+sg13g2_nand3_1          120       203
+sg13g2_nor3_1           72        134
+sg13g2_nand4_1          73        138
+sg13g2_nor4_1           35        83
+sg13g2_a21oi_1          134       223
+sg13g2_o21ai_1          101       177
+sg13g2_a22oi_1          125       213
+sg13g2_xnor2_1          132       220
+sg13g2_buf_2            801       1281
 sg13g2_dlygate4sd3_1    765       765
-sg13g2_sdfrbpq_1        292       604
+sg13g2_sdfrbpq_1        276       588
 ======================  ========  =========
 
 A spare on a path that reaches registers of both clocks takes the smaller
 figure. The stage of a change picks, for each patched cell, the nearest
 spare of the master whose output net spans at most 80% of its budget,
-because routed wire ran up to a tenth over the span of its pins. After
-routing, its report lists every spare used with its group, its distance
-from the place that its patched cell wanted, the routed wire of its output
-net and the budget, and fails where a wire is over. A register of the
-released layout that feeds the change is not a spare and is judged by the
-slack of sign-off.
+because routed wire ran up to a tenth over the span of its pins.
+
+The wire budget is a screen. It gives the whole period to the spares,
+while a real path also keeps released logic and a launch register with a
+longer wire than the model's, and a delay cell adds its delay. So the stage
+also times every path through a used spare once the change is routed and
+extracted, and requires setup slack of at least +0.42 ns at the slow corner
+and hold slack of at least the ECO's aim of 115 ps (section 9.6). Its
+report lists every spare used with its group, the place that its patched
+cell wanted and its distance from it, the routed wire of its output net
+against the budget, and the setup and hold slack through it, and it fails
+where any of them is missed. It also lists every net that it routed again,
+tie nets included, with its wire and the slack through its driver. A
+register of the released layout that feeds the change is not a spare, and
+its path is judged by that timing and by the slack of sign-off.
 
 16. Scan-Enable and Reset Trees, Ties
 =====================================
@@ -1949,11 +1960,11 @@ design afresh, so the two netlists differ in structure far beyond the
 change, and the changed cones are found by function instead
 (``scripts/eco_cones.py``):
 
-1. Every net of both netlists is simulated on 16,384 random patterns of
+1. Every net of both netlists is simulated on 65,536 random patterns of
    the registers, ports and SRAM outputs, which both netlists share by
-   name. A register whose data pins differ is changed. A change that
-   shows in fewer patterns than that could be missed, and would then fail
-   the equivalence check of sign-off.
+   name. A register whose data pins differ is changed. A change that shows
+   in fewer patterns than that can be missed (a limit of 2402 in place of
+   2400 was), and then fails the equivalence check of sign-off.
 2. A patched net is taken from the released layout where a released net
    has the same function, compared on the patterns and, where the two nets
    depend on at most 20 inputs, on every value of those inputs.
@@ -1965,7 +1976,7 @@ change, and the changed cones are found by function instead
    changed register is copied.
 
 For release 2.1 step 3 found released net ``_02826_``, which carries the
-height check. Six patched cells rebuild it from ten released nets (bits of
+height check of bits 0 to 8 of H. Six patched cells rebuild it from ten released nets (bits of
 the core's copy of H and one released gate's output), and they map onto
 eight spares: ``sg13g2_nand3_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1`` and
 ``sg13g2_o21ai_1`` one to one, ``sg13g2_nand2b_1`` as an inverter and a
@@ -1983,9 +1994,12 @@ The sign-off configuration of the ECO (``signoff/thebe_fbc_eco.toml``)
 compares the final netlist with the patched synthesized netlist and with
 the patched RTL. Its frozen table holds the ports, pins, pin order, outline,
 base layers and clock tree of the final layout of release 2.0, and the
-wires of TopVia1 and TopMetal1, so that only Metal1 to Metal5 and their
-vias may change. It keeps the goals of section 9.7 and adds the bounds of
-section 17.3.
+wires and vias of TopVia1, TopMetal1, TopVia2 and TopMetal2, so that only
+Metal1 to Metal5 and their vias may change. The block's grid also runs on
+Metal1 to Metal5, which signal wiring shares, so ``make eco-compare``
+holds the supply wiring of the final DEF to that of release 2.0 line for
+line and lists every rerouted net. The configuration keeps the goals of
+section 9.7 and adds the bounds of section 17.3.
 
 17.3 Bounds
 -----------

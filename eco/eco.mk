@@ -152,16 +152,24 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) LAYOUT_GIVEN=1 \
 	SDC_FUNC=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc \
 	SDC_SHIFT=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_shift.sdc \
 	REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) REPORT_SDC_DIR=$(ECO_SRC)/constraints \
-	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_DOC_PREFIX=$(ECO)/handoff_doc/integration_ \
+	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_DOC_PREFIX=doc/integration_ \
 	SPARE_USED=$(CURDIR)/$(ECO_LAYOUT)/reports/metal_eco.rpt BUFFER_STAGES=9_final
 
 ECO_OWN_CHECKS := check-final scan-shift xprop regfile-report path-groups exception-cover \
                   power-breakdown sram-duty hold-correlation buffer-nets spare-report
 
-.PHONY: eco-signoff eco-checks eco-handoff-check eco-drc-extra ci-eco eco-picture eco-bench-released
+.PHONY: eco-signoff eco-checks eco-handoff-check eco-drc-extra ci-eco eco-picture eco-bench-released \
+        eco-compare
+
+# The supply grid must be the release's line for line, and every rerouted
+# net is listed.
+eco-compare: $(ECO_LAYOUT)/9_final.odb scripts/compare_layouts.py
+	mkdir -p $(ECO)/reports
+	python3 scripts/compare_layouts.py $(LAYOUT)/9_final.def $(ECO_LAYOUT)/9_final.def $(ECO)/reports/compare_layouts.txt
 
 eco-checks:
 	@failed=0; \
+	$(MAKE) --no-print-directory eco-compare || failed=1; \
 	for step in $(ECO_OWN_CHECKS); do \
 	    $(ECO_MAKE) $$step || failed=1; \
 	done; \

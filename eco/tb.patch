@@ -38,7 +38,7 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
      beats_accepted++;
      if (sink_stops.size() != 0 && beats_accepted == sink_stops[0].after_beat) begin
        sink_stop_cycles = sink_stops[0].cycles;
-@@ -2523,6 +2528,43 @@
+@@ -2523,6 +2528,48 @@
      check_settled_status();
    endtask
  
@@ -47,10 +47,15 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
 +  // rows at row pair 1,199, column 0.
 +  task automatic run_tall();
 +    int unsigned frames_before;
++    logic [31:0] status;
 +
 +    frames_before = event_total[EVENT_DONE];
 +    configure(1'b1, 1080, 2520);
 +    queue_frame(1080, 2520, 240);
++    wait_pixels_sent(1400000);
++    read_register(ADDR_STATUS, status);
++    if (status[8])
++      fail("the 1080 x 2520 frame was discarded with the size error");
 +    wait_drained(1400000);
 +    check_settled_status();
 +    if (last_beat_addr !== 18'd170099 || last_beat_last !== 1'b1)
@@ -82,7 +87,7 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
    // ==========================================================================
    // Input stall runs
    // ==========================================================================
-@@ -3200,6 +3242,7 @@
+@@ -3200,6 +3247,7 @@
        "phases":       run_phases();
        "rate166":      run_rate166();
        "height":       run_height();

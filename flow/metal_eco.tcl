@@ -535,7 +535,6 @@ foreach name $order {
 # Wiring of the spares
 # ----------------------------------------------------------------------------
 set used {}
-set freed {}
 foreach cell $eco_cells {
   lassign $cell name master connections
   set pin_source [dict create]
@@ -564,10 +563,7 @@ foreach cell $eco_cells {
         }
         set net [dict get $local $key]
       }
-      set left [move_pin [$spare findITerm $pin] $net]
-      if {$left ne "NULL" && $pin ne [lindex $output 0]} {
-        lappend freed $left
-      }
+      move_pin [$spare findITerm $pin] $net
     }
   }
 }
@@ -575,17 +571,17 @@ foreach cell $eco_cells {
 # ----------------------------------------------------------------------------
 # Released cells
 # ----------------------------------------------------------------------------
-# A released cell keeps its place. Its inputs go to tie places that the
-# spares left, or to the tie with most room in the nearest group, and its
-# output stays open. A driver that is left without a load is released too.
-proc roomiest_tie {point} {
+# A released cell keeps its place. Each input goes to the nearest spare tie
+# with a free place, which the used spares' inputs left, and its output
+# stays open. A driver that is left without a load is released too.
+proc nearest_tie {point} {
   set best ""
   foreach inst [find_instances "$::SPARE_PREFIX*_tie_*"] {
     set net [[$inst findITerm L_LO] getNet]
     if {[net_loads $net] >= $::MAX_FANOUT} {
       continue
     }
-    set cost [expr {[distance [center $inst] $point] + 1000 * [net_loads $net]}]
+    set cost [distance [center $inst] $point]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net]
     }
@@ -624,12 +620,7 @@ while {[llength $queue] > 0} {
   }
   foreach iterm [pins_of $inst INPUT] {
     set net [$iterm getNet]
-    if {[llength $freed] > 0} {
-      move_pin $iterm [lindex $freed 0]
-      set freed [lrange $freed 1 end]
-    } else {
-      move_pin $iterm [roomiest_tie [center $inst]]
-    }
+    move_pin $iterm [nearest_tie [center $inst]]
     if {$net eq "NULL" || [net_loads $net] > 0} {
       continue
     }
@@ -704,34 +695,84 @@ report_stage_slack 9_final
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-# Every spare used, with its group, its distance from the place that its
-# patched cell wanted, and the routed wire that it drives against the
-# budget of its master on the clocks of the registers that it reaches.
+# Every spare used, with its group, the place that its patched cell wanted
+# and its distance from it, and the routed wire that it drives against the
+# budget of its master on the clocks of the registers that it reaches. The
+# wire budget assumes the whole period for ten spare stages, so every path
+# through a spare is also timed here, against the setup bar of section 9.7
+# and the hold aim of the ECO (section 9.6).
+set SETUP_BAR 0.42
+set HOLD_AIM  0.115
+
+proc slack_of {iterm kind} {
+  set slack [get_property [sta_pin $iterm] $kind]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc wire_length {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+}
+
 set rows {}
 set over 0
+set late 0
+set early 0
 set largest_distance 0
 set largest_wire 0
 foreach entry $used {
   lassign $entry spare cell master point
   set output [lindex [pins_of $spare OUTPUT] 0]
   set net [$output getNet]
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+  set length [wire_length $net]
   set gap [expr {[distance [center $spare] $point] / double($dbu)}]
   set clocks [reached_clocks $net]
   set budget 1e9
   foreach clock $clocks {
     set budget [expr {min($budget, [dict get [dict get $spare_wire_budget [[$spare getMaster] getName]] $clock])}]
   }
-  set verdict [expr {$length <= $budget ? "ok" : "OVER"}]
-  if {$verdict ne "ok"} {
+  set setup [slack_of $output slack_max]
+  set hold  [slack_of $output slack_min]
+  set verdict {}
+  if {$length > $budget} {
+    lappend verdict WIRE
     incr over
+  }
+  if {$setup < $SETUP_BAR} {
+    lappend verdict SETUP
+    incr late
+  }
+  if {$hold < $HOLD_AIM} {
+    lappend verdict HOLD
+    incr early
   }
   set largest_distance [expr {max($largest_distance, $gap)}]
   set largest_wire [expr {max($largest_wire, $length)}]
-  lappend rows [format "  %-30s %-6s %-16s %-9s %7.1f  %-26s %7.1f %7.0f  %-9s %s" \
-    [$spare getName] [group_of $spare] [[$spare getMaster] getName] [string trim $cell _] $gap \
-    [$net getName] $length $budget [join $clocks ,] $verdict]
+  lappend rows [format "  %-26s %-10s %-10s %7.1f %7.1f %6.1f  %-12s %6.1f %5.0f %7.3f %7.3f  %-5s %s" \
+    [$spare getName] [group_of $spare] [string trim $cell _] \
+    [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] $gap \
+    [$net getName] $length $budget $setup $hold [join $clocks ,] \
+    [expr {[llength $verdict] ? [join $verdict ,] : "ok"}]]
+}
+
+# Every net that the stage routed again, ties included, with its wire and
+# the worst slack through its driver.
+set net_rows {}
+foreach net_name [lsort -dictionary [dict keys $touched]] {
+  set net [dict get $touched $net_name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    set driver_name "-"
+    set setup 1e9
+    set hold 1e9
+  } else {
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set setup [slack_of $driver slack_max]
+    set hold  [slack_of $driver slack_min]
+  }
+  lappend net_rows [format "  %-40s %-40s %4d %7.1f %9s %9s" $net_name $driver_name [net_loads $net] \
+    [wire_length $net] [expr {$setup >= 1e9 ? "-" : [format %.3f $setup]}] \
+    [expr {$hold >= 1e9 ? "-" : [format %.3f $hold]}]]
 }
 
 set report [open $report_dir/metal_eco.rpt w]
@@ -741,13 +782,16 @@ puts $report [format "%-34s %d" "patched cells" [llength $eco_cells]]
 puts $report [format "%-34s %d" "spare cells used" [llength $used]]
 puts $report [format "%-34s %d" "released cells" [llength $released]]
 puts $report [format "%-34s %d" "nets left without a pin" $emptied]
-puts $report [format "%-34s %d" "nets routed again" [dict size $touched]]
+puts $report [format "%-34s %d" "nets routed again by the stage" [dict size $touched]]
 puts $report [format "%-34s %.1f um" "largest spare distance" $largest_distance]
 puts $report [format "%-34s %.1f um" "longest spare wire" $largest_wire]
 puts $report [format "%-34s %d" "spares over their wire budget" $over]
+puts $report [format "%-34s %d" "spares under the setup bar" $late]
+puts $report [format "%-34s %d" "spares under the hold aim" $early]
 puts $report [format "%-34s %d" "antenna violations" $antennas]
 puts $report ""
-puts $report "Spares used: name, group, master, patched cell, distance (um), driven net, wire (um), budget (um), clocks"
+puts $report "Spares used: name, group, patched cell, wanted x and y (um), distance (um), driven net,"
+puts $report "wire (um), budget (um), setup and hold slack (ns), clocks, result"
 foreach row $rows {
   puts $report $row
 }
@@ -758,13 +802,24 @@ foreach inst $released {
   puts $report [format "  %-30s %-18s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+puts $report ""
+puts $report "Nets routed again by the stage: net, driver, loads, wire (um), setup and hold slack (ns)"
+foreach row $net_rows {
+  puts $report $row
+}
 close $report
 puts [read [open $report_dir/metal_eco.rpt]]
 
-report_checks -path_delay max -scenes slow -through [sta_pin [pins_of [lindex [lindex $used end] 0] OUTPUT]] \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/eco_paths.rpt
+set paths [open $report_dir/eco_paths.rpt w]
+close $paths
+foreach entry $used {
+  report_checks -path_delay max -through [sta_pin [lindex [pins_of [lindex $entry 0] OUTPUT] 0]] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report_dir/eco_paths.rpt
+  report_checks -path_delay min -through [sta_pin [lindex [pins_of [lindex $entry 0] OUTPUT] 0]] \
+    -digits 3 >> $report_dir/eco_paths.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/eco_paths.rpt
 
-if {$over > 0} {
-  error "$over spares drive more wire than their budget, see $report_dir/metal_eco.rpt"
+if {$over + $late + $early > 0} {
+  error "$over spares over their wire budget, $late under the setup bar and $early under the hold aim, see $report_dir/metal_eco.rpt"
 }

@@ -19,7 +19,7 @@ CLOCK_PINS = {"CLK", "GATE"}
 
 # Registers are compared on random patterns. A net that the copy reuses is
 # also compared over all values of its inputs where it has few enough.
-PATTERN_BITS = 16384
+PATTERN_BITS = 65536
 EXHAUSTIVE_INPUTS = 20
 
 

@@ -38,7 +38,10 @@ STAGES = 10
 # Output edge at most 1.0 ns, below the trial's 1.3 ns.
 SLEW_LIMIT = 1.0
 
+# The register's clock-to-output is taken at the tree's largest leaf edge,
+# and its setup at the sharpest clock edge of its table, each the worse case.
 CLOCK_SLEW = 0.15
+SHARP_CLOCK = 0.0186
 
 # Path budgets at the slow corner (ns): period, external input delay,
 # setup uncertainty and the path-group bar of section 9.7.
@@ -181,7 +184,7 @@ def longest_wire(arcs, pin_load, budget, register, delay_cell):
 
 def register_overhead(text):
     """Clock-to-output of the register at its own small load, and its
-    largest setup time at a 0.5 ns data edge."""
+    largest setup time for a data edge at the limit."""
     arcs, _ = read_master(text, REGISTER)
     clock_to_output, _ = stage(arcs, CLOCK_SLEW, 0.01)
     body = cell_body(text, REGISTER)
@@ -194,7 +197,7 @@ def register_overhead(text):
                 for key in ("rise_constraint", "fall_constraint"):
                     found = re.search(r"\b" + key + r"\s*\([^)]*\)\s*\{", timing_body)
                     if found:
-                        setup = max(setup, Table(block_after(timing_body, found.end())).at(0.5, CLOCK_SLEW))
+                        setup = max(setup, Table(block_after(timing_body, found.end())).at(SLEW_LIMIT, SHARP_CLOCK))
     return clock_to_output, setup
 
 
