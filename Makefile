@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan pin-table place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan pin-table own-checks place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -229,16 +229,31 @@ picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # The sign-off command and the project's own scripts on the final layout all
-# run, for release 2.0 and then for the ECO of release 2.1, and any failure
-# fails the target.
-signoff: final gds
+# run, for release 2.0 and for the ECO of release 2.1, and any failure fails
+# the target. The two sign-off runs, and then the two sets of scripts, run
+# side by side, each with its log under build/.
+OWN_CHECKS := check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
+              power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults
+
+own-checks:
 	@failed=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	for step in check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
-	            power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults; do \
+	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || failed=1; \
+	exit $$failed
+
+signoff: final gds eco-layout eco-gds
+	@failed=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed=1; \
+	wait $$eco || failed=1; \
+	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_eco.log; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-checks > $(BUILD)/own_checks_eco.log 2>&1 & eco=$$!; \
+	wait $$base || { failed=1; echo "own checks of release 2.0 failed, see $(BUILD)/own_checks_base.log"; }; \
+	wait $$eco || { failed=1; echo "own checks of the ECO failed, see $(BUILD)/own_checks_eco.log"; }; \
+	grep -h -E '(PASS|FAIL)' $(BUILD)/own_checks_base.log $(BUILD)/own_checks_eco.log | grep -v '^ *PASS [a-z-]*:' || true; \
 	exit $$failed
 
 # The kit's extra DRC rules, which every run of the main configuration leaves
