@@ -26,7 +26,7 @@ bench_extra = $(shell python3 -c "import json; [print(' '.join(a.split()[1:])) f
 # A run passes when its last line, Verilator's own lines aside, is BENCH PASS.
 bench_verdict = grep -v -e '^- ' -e '^%' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: bench bench-build bench-4state
+.PHONY: bench bench-build bench-4state bench-faults
 
 # ----------------------------------------------------------------------------
 # Verilator, two states from a random start
@@ -75,3 +75,30 @@ bench-4state:
 	        printf '%-14s FAIL  see %s\n' $$run $(BENCH_DIR)/4state_$$run.log; failed=1; \
 	    fi; \
 	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Planted faults, Verilator
+# ----------------------------------------------------------------------------
+
+# Each fault is a patch on a copy of rtl/ under BENCH_DIR/faults, and passes
+# when every run that its table row names fails. Two builds run at a time.
+FAULTS_DIR   ?= tests/cases/faults
+FAULTS_TABLE ?= $(FAULTS_DIR)/faults.txt
+FAULT_NAMES  := $(shell awk '!/^\#/ && NF {print $$1}' $(FAULTS_TABLE) 2>/dev/null)
+
+bench-faults:
+	@test -n "$(FAULT_NAMES)" || { echo "no fault listed in $(FAULTS_TABLE)"; exit 1; }
+	@$(MAKE) -s -k -j 2 $(FAULT_NAMES:%=bench-fault-%)
+
+bench-fault-%:
+	@folder=$(BENCH_DIR)/faults/$*; rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	patch -s -p1 -d $$folder < $(FAULTS_DIR)/$*.patch || exit 1; \
+	python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); \
+	    d['files'] = ['$$folder/' + f for f in d['files']]; json.dump(d, open('$$folder/design.json', 'w'))"; \
+	$(MAKE) -s bench BENCH_DESIGN=$$folder/design.json BENCH_DIR=$$folder > $$folder/bench.txt 2>&1 || true; \
+	failed=$$(awk '$$2 == "FAIL" {print $$1}' $$folder/bench.txt | tr '\n' ' '); \
+	runs=$$(awk -v f=$* '$$1 == f {print $$2}' $(FAULTS_TABLE) | tr ',' ' '); \
+	missed=; [ -n "$$runs" ] || missed=" (no run named)"; \
+	for run in $$runs; do case " $$failed " in *" $$run "*) ;; *) missed="$$missed $$run";; esac; done; \
+	if [ -n "$$missed" ]; then printf '%-24s MISSED by%s, failed: %s\n' $* "$$missed" "$$failed"; exit 1; fi; \
+	printf '%-24s caught, failed: %s\n' $* "$$failed"
