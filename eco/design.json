@@ -60,10 +60,10 @@
       "+test=workload",
       "+test=backpressure +then=stall",
       "+test=frames",
-      "+test=widths",
+      "+test=widths +then=event_latency",
       "+test=core_reset +then=stall_quiet",
       "+test=fabric_reset",
-      "+test=events +then=stall_merge",
+      "+test=events +then=stall_merge,stall_race_all",
       "+test=resets +then=stall_resets",
       "+test=ahb +then=stall_clear,stall_race",
       "+test=phases",

@@ -10,7 +10,7 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
    localparam int  MAX_WIDTH    = 1080;
    localparam real HCLK_PERIOD  = 20.0;
    localparam real RESET_NS     = 80.0;
-@@ -288,7 +288,7 @@
+@@ -292,7 +292,7 @@
    endfunction
  
    function automatic bit legal_height(input int height);
@@ -19,7 +19,7 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
    endfunction
  
    // ==========================================================================
-@@ -976,6 +976,9 @@
+@@ -1017,6 +1017,9 @@
    sink_stop_t   sink_stops [$];
    longint       beats_accepted   = 0;
    longint       last_beat_cycles [$];
@@ -29,7 +29,7 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
  
    bit           beat_waiting     = 1'b0;
    longint       beat_first_cycle = 0;
-@@ -1014,6 +1017,8 @@
+@@ -1055,6 +1058,8 @@
  
      if (fm_last === 1'b1)
        last_beat_cycles.push_back(accept_cycle);
@@ -38,7 +38,7 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
      beats_accepted++;
      if (sink_stops.size() != 0 && beats_accepted == sink_stops[0].after_beat) begin
        sink_stop_cycles = sink_stops[0].cycles;
-@@ -2523,6 +2528,48 @@
+@@ -2564,6 +2569,48 @@
      check_settled_status();
    endtask
  
@@ -84,10 +84,10 @@ diff -ru a/tb/thebe_fbc_tb.sv b/tb/thebe_fbc_tb.sv
 +    check_settled_status();
 +  endtask
 +
-   // ==========================================================================
-   // Input stall runs
-   // ==========================================================================
-@@ -3200,6 +3247,7 @@
+   // One event at a time against reads of STATUS or FRAME_COUNT in every
+   // hclk cycle. Trials start a multiple of 24 clk cycles (10 hclk cycles)
+   // after the base plus the offset, so the 12 offsets give the 12 phases of
+@@ -3388,6 +3435,7 @@
        "phases":       run_phases();
        "rate166":      run_rate166();
        "height":       run_height();

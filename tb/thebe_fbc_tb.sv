@@ -46,6 +46,10 @@ module thebe_fbc_tb;
   localparam real HANDSHAKE_NS = 202.0;
   localparam real REQUEST_NS   = 68.0;
 
+  // Trials of the latency and W1C race tests
+  localparam int  SWEEP_PHASES = 12;
+  localparam int  RACE_SLOT    = 6;
+
   localparam int STREAM_MAIN  = 0;
   localparam int STREAM_PIXEL = 1;
   localparam int STREAM_SINK  = 2;
@@ -359,24 +363,43 @@ module thebe_fbc_tb;
     drop_stalls_in_flight();
   endfunction
 
+  // An event register loads at the clk edge of its cause at the earliest,
+  // and the request one clk edge later. The first hclk stage takes it at a
+  // later hclk edge, and the second stage and the STATUS or FRAME_COUNT
+  // register at the next two, so a read whose address phase ends at an hclk
+  // edge shows the event only if that edge lies after this time.
+  function automatic real earliest_arrival(input real cause_time);
+    return cause_time + clk_period + 2.0 * HCLK_PERIOD;
+  endfunction
+
   function automatic void check_status_bit(input int kind, input bit value, input real sample_time, input string name);
     bit must;
     bit may;
+    bit early;
     real latest;
+    real settled;
 
-    must = 1'b0;
-    may  = 1'b0;
+    must    = 1'b0;
+    may     = 1'b0;
+    early   = 1'b0;
+    settled = sample_time - HCLK_PERIOD / 2.0;
     foreach (events[i]) begin
       if (events[i].kind != kind || events[i].first_time <= fabric_assert_time || events[i].first_time > sample_time)
         continue;
       latest = events[i].arrival + (events[i].last_time - events[i].first_time) + EVENT_NS;
-      if (latest >= clear_time[kind] - HCLK_PERIOD)
-        may = 1'b1;
+      if (latest >= clear_time[kind] - HCLK_PERIOD) begin
+        if (earliest_arrival(events[i].first_time) < settled)
+          may = 1'b1;
+        else
+          early = 1'b1;
+      end
       if (events[i].certain && events[i].first_time > clear_time[kind] && events[i].arrival <= sample_time)
         must = 1'b1;
     end
 
-    if (value && !may)
+    if (value && !may && early)
+      fail($sformatf("STATUS.%s reads 1 before its event can have crossed", name));
+    else if (value && !may)
       fail($sformatf("STATUS.%s reads 1 with no event that could set it", name));
     if (!value && must)
       fail($sformatf("STATUS.%s reads 0 although its event has had time to arrive", name));
@@ -487,13 +510,16 @@ module thebe_fbc_tb;
   // changes only at hclk edges.
   function automatic void check_stall_bit(input bit value, input real sample_time);
     real settled;
+    real reach;
     real after;
     real floor_time;
     longint index;
     bit must;
     bit may;
+    bit early;
 
     settled    = sample_time - HCLK_PERIOD / 2.0;
+    reach      = settled - clk_period - 2.0 * HCLK_PERIOD;
     after      = clear_time[EVENT_STALL] > fabric_assert_time ? clear_time[EVENT_STALL] : fabric_assert_time;
     floor_time = clear_time[EVENT_STALL] > stall_zero_time ? clear_time[EVENT_STALL] : stall_zero_time;
 
@@ -504,17 +530,23 @@ module thebe_fbc_tb;
               && stall_bound(stall_runs[i], stall_runs[i].last_cycle) < floor_time - 1.0))
         stall_runs.delete(i);
 
-    must = 1'b0;
-    may  = 1'b0;
+    must  = 1'b0;
+    may   = 1'b0;
+    early = 1'b0;
     foreach (stall_runs[i]) begin
       if (stall_runs[i].first_time > settled)
         continue;
 
-      index = stall_runs[i].first_cycle + longint'($floor((settled - stall_runs[i].first_time) / clk_period));
-      if (index > stall_runs[i].last_cycle)
-        index = stall_runs[i].last_cycle;
-      if (stall_bound(stall_runs[i], index) >= floor_time - 1.0)
-        may = 1'b1;
+      // Latest stall cycle whose event can have crossed by this edge
+      if (stall_runs[i].first_time < reach) begin
+        index = stall_runs[i].first_cycle + longint'($floor((reach - stall_runs[i].first_time) / clk_period));
+        if (index > stall_runs[i].last_cycle)
+          index = stall_runs[i].last_cycle;
+        if (stall_bound(stall_runs[i], index) >= floor_time - 1.0)
+          may = 1'b1;
+      end else if (stall_bound(stall_runs[i], stall_runs[i].first_cycle) >= floor_time - 1.0) begin
+        early = 1'b1;
+      end
 
       if (!stall_runs[i].certain || stall_runs[i].last_time <= after)
         continue;
@@ -526,7 +558,9 @@ module thebe_fbc_tb;
         must = 1'b1;
     end
 
-    if (value && !may)
+    if (value && !may && early)
+      fail("STATUS.input_stall reads 1 before its stall cycle's event can have crossed");
+    else if (value && !may)
       fail("STATUS.input_stall reads 1 with no stall cycle that could set it");
     if (!value && must)
       fail("STATUS.input_stall reads 0 although a stall cycle has had time to set it");
@@ -541,20 +575,27 @@ module thebe_fbc_tb;
   function automatic void check_frame_count(input logic [31:0] value, input real sample_time);
     int low;
     int high;
+    int early;
 
-    low  = 0;
-    high = 0;
+    low   = 0;
+    high  = 0;
+    early = 0;
     foreach (events[i]) begin
       if (events[i].kind != EVENT_DONE || events[i].first_time <= fabric_assert_time || events[i].first_time > sample_time)
         continue;
-      high++;
+      if (earliest_arrival(events[i].first_time) < sample_time - HCLK_PERIOD / 2.0)
+        high++;
+      else
+        early++;
       if (events[i].certain && events[i].arrival <= sample_time)
         low++;
     end
 
     if (value[31:16] != 16'h0)
       fail($sformatf("FRAME_COUNT upper bits read %h", value));
-    if (int'(value[15:0]) < low || int'(value[15:0]) > high)
+    if (int'(value[15:0]) > high && int'(value[15:0]) <= high + early)
+      fail($sformatf("FRAME_COUNT reads %0d before the completion of frame %0d can have crossed", value[15:0], high + 1));
+    else if (int'(value[15:0]) < low || int'(value[15:0]) > high)
       fail($sformatf("FRAME_COUNT reads %0d, expected %0d to %0d", value[15:0], low, high));
     if (count_seen && count_seen_time > fabric_assert_time && int'(value[15:0]) < count_seen_value)
       fail($sformatf("FRAME_COUNT went back from %0d to %0d", count_seen_value, value[15:0]));
@@ -2523,6 +2564,113 @@ module thebe_fbc_tb;
     check_settled_status();
   endtask
 
+  // One event at a time against reads of STATUS or FRAME_COUNT in every
+  // hclk cycle. Trials start a multiple of 24 clk cycles (10 hclk cycles)
+  // after the base plus the offset, so the 12 offsets give the 12 phases of
+  // clk against hclk, 1.67 ns apart. The first read that shows the event
+  // must follow its earliest arrival, and must come within the pixel
+  // input's lead and the 68 ns from the core's request.
+  task automatic latency_trial(input int kind, input longint base, input int offset, inout real best, inout real worst);
+    logic [11:0] addr;
+    string name;
+    real start;
+    real cause;
+    real seen;
+    real latency;
+    int previous;
+
+    #(2.0 * HANDSHAKE_NS);
+    if (kind == EVENT_DONE) begin
+      sink_stop_cycles = 1000000;
+      queue_frame(8, 2, 300 + offset);
+      wait (beat_waiting);
+    end else begin
+      clear_errors();
+    end
+
+    do
+      @(negedge clk);
+    while ((cycle - base) % 24 != offset);
+    addr = kind == EVENT_DONE ? ADDR_FRAME_COUNT : ADDR_STATUS;
+    for (int i = 0; i < 12; i++)
+      bus_add(1'b0, addr, 32'h0);
+    start    = $realtime;
+    previous = event_total[kind];
+    fork
+      bus_run();
+      begin
+        repeat (2) @(posedge clk);
+        case (kind)
+          EVENT_SIZE:  queue_pairs(1, 1'b1, 310 + offset);
+          EVENT_FRAME: queue_pairs(1, 1'b0, 330 + offset);
+          default:     sink_stop_cycles = 0;
+        endcase
+      end
+    join
+
+    case (kind)
+      EVENT_SIZE:  name = "size error";
+      EVENT_FRAME: name = "frame error";
+      default:     name = "frame completion";
+    endcase
+    name = $sformatf("%s at phase %0d", name, offset);
+    cause = NEVER;
+    foreach (events[i])
+      if (events[i].kind == kind && events[i].first_time > start)
+        cause = events[i].first_time;
+    if (event_total[kind] != previous + 1 || cause >= NEVER) begin
+      fail($sformatf("stimulus: %s: %0d events, expected 1", name, event_total[kind] - previous));
+      return;
+    end
+
+    seen = NEVER;
+    foreach (bus_results[i])
+      if (seen >= NEVER && (kind == EVENT_DONE ? bus_results[i].rdata[15:0] != bus_results[0].rdata[15:0]
+                                                : bus_results[i].rdata[8 + kind] === 1'b1))
+        seen = bus_results[i].sample_time - HCLK_PERIOD / 2.0;
+    latency = seen - cause;
+    if (bus_results[0].sample_time - HCLK_PERIOD / 2.0 >= earliest_arrival(cause))
+      fail($sformatf("stimulus: %s: the reads start after the earliest arrival", name));
+    else if (seen >= NEVER)
+      fail($sformatf("%s: not seen within %0.1f ns", name, bus_results[11].sample_time - HCLK_PERIOD / 2.0 - cause));
+    else if (seen <= earliest_arrival(cause))
+      fail($sformatf("%s: read %0.1f ns after its cause, before its earliest arrival at %0.1f ns",
+                     name, latency, earliest_arrival(cause) - cause));
+    else if (latency > EVENT_LEAD_CYCLES * clk_period + REQUEST_NS)
+      fail($sformatf("%s: read %0.1f ns after its cause, above %0.1f ns",
+                     name, latency, EVENT_LEAD_CYCLES * clk_period + REQUEST_NS));
+    if (seen < NEVER && latency < best)
+      best = latency;
+    if (seen < NEVER && latency > worst)
+      worst = latency;
+  endtask
+
+  task automatic run_event_latency();
+    string names [3] = '{"size error", "frame error", "frame completion"};
+    longint base;
+    real best;
+    real worst;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == EVENT_DONE) begin
+        configure(1'b1, 8, 2);
+        wait_config();
+      end else begin
+        configure_for_event(kind);
+      end
+      base  = cycle;
+      best  = NEVER;
+      worst = 0.0;
+      for (int offset = 0; offset < SWEEP_PHASES; offset++)
+        latency_trial(kind, base, offset, best, worst);
+      $display("event latency: %s read %0.1f to %0.1f ns after its cause", names[kind], best, worst);
+      wait_drained();
+      check_settled_status();
+    end
+    clear_errors();
+    check_settled_status();
+  endtask
+
   // ==========================================================================
   // Input stall runs
   // ==========================================================================
@@ -2640,6 +2788,7 @@ module thebe_fbc_tb;
     logic [31:0] data;
     real start;
     real latency;
+    real best;
     real worst;
     longint stalls_before;
 
@@ -2674,6 +2823,7 @@ module thebe_fbc_tb;
 
     // Single stall cycles, 24 clock phases
     back_up_input(241);
+    best  = NEVER;
     worst = 0.0;
     for (int phase = 0; phase < 24; phase++) begin
       wait_stall_quiet();
@@ -2686,11 +2836,19 @@ module thebe_fbc_tb;
         end
       join
       latency = stall_seen_after(probe_time, $sformatf("stall cycle at phase %0d", phase));
+      if (latency < best)
+        best = latency;
       if (latency > worst)
         worst = latency;
       clear_stall();
     end
-    $display("single stall cycles: bit 10 read at most %0.1f ns after the stall cycle", worst);
+    $display("single stall cycles: bit 10 read %0.1f to %0.1f ns after the stall cycle", best, worst);
+
+    // Short runs with a W1C on sight, which the pending flag must undo once
+    for (int delay = 2; delay < 8; delay++) begin
+      merge_trial(2, 1, 0, delay);
+      merge_trial(3, 1, 0, delay);
+    end
     release_input();
 
     // Sink stops and a random sink
@@ -2850,95 +3008,122 @@ module thebe_fbc_tb;
     check_settled_status();
   endtask
 
-  // Trials start a multiple of 24 clk cycles (10 hclk cycles) after the
-  // base, so each meets the same clock phases, and read STATUS once per
-  // hclk cycle with a W1C of bit 10 at clear_slot.
-  task automatic race_trial(input longint base, input int delay, input int clear_slot,
-                            output int arrival, output bit meet_value, output bit final_value);
-    logic [31:0] data;
+  // Race trial outcomes
+  typedef enum int {RACE_BEFORE, RACE_MEET, RACE_AFTER, RACE_EITHER} race_case_t;
 
+  // Each trial starts a multiple of 24 clk cycles (10 hclk cycles) after
+  // the base plus an offset of 0 to 11 cycles, which moves the clk edges
+  // against the bus cycles in steps of 1.67 ns. STATUS is read once per
+  // hclk cycle with a W1C at RACE_SLOT, and one stall cycle ends within the
+  // clk period that starts lead ns before the end of the W1C's data phase.
+  // The latency bounds give the hclk edges at which its event can reach
+  // STATUS, and the trial counts as a meet only when the end of the data
+  // phase is the one edge left.
+  task automatic race_trial(input longint base, input int offset, input real lead, input logic [31:0] mask,
+                            output race_case_t verdict);
+    logic [31:0] data;
+    real phase_end [16];
+    real stall_end;
+    int first;
+    int last;
+    int seen;
+    bit meet_value;
+    string name;
+
+    wait_stall_quiet();
     do
       @(negedge clk);
-    while ((cycle - base) % 24 != 0);
+    while ((cycle - base) % 24 != offset);
     for (int i = 0; i < 16; i++)
-      if (i == clear_slot)
-        bus_add(1'b1, ADDR_STATUS, 32'h400);
+      if (i == RACE_SLOT)
+        bus_add(1'b1, ADDR_STATUS, mask);
       else
         bus_add(1'b0, ADDR_STATUS, 32'h0);
+
+    // The bus engine drives each address phase at a falling hclk edge.
     fork
       bus_run();
       begin
-        repeat (delay) @(posedge clk);
+        @(negedge hclk);
+        for (int i = 0; i < 16; i++)
+          phase_end[i] = $realtime + HCLK_PERIOD / 2.0 + i * HCLK_PERIOD;
+        do
+          @(posedge clk);
+        while ($realtime + clk_period < phase_end[RACE_SLOT + 1] - lead);
         probe_cycles = 1;
       end
     join
-    arrival = -1;
+    stall_end = probe_time;
+
+    // Edges at which the event can reach STATUS
+    first = -1;
+    last  = -1;
+    for (int i = 0; i < 16; i++)
+      if (phase_end[i] > earliest_arrival(stall_end) && phase_end[i] <= stall_end + STALL_NS) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    if (last <= RACE_SLOT)
+      verdict = RACE_BEFORE;
+    else if (first == RACE_SLOT + 1 && last == RACE_SLOT + 1)
+      verdict = RACE_MEET;
+    else if (first >= RACE_SLOT + 1)
+      verdict = RACE_AFTER;
+    else
+      verdict = RACE_EITHER;
+
+    seen = -1;
     foreach (bus_results[i])
-      if (!bus_results[i].write && bus_results[i].rdata[10] && arrival < 0)
-        arrival = i;
-    meet_value = clear_slot >= 0 && clear_slot + 1 < bus_results.size() && bus_results[clear_slot + 1].rdata[10];
+      if (!bus_results[i].write && bus_results[i].rdata[10] && seen < 0)
+        seen = i;
+    meet_value = bus_results[RACE_SLOT + 1].rdata[10];
     wait_stall_quiet();
     read_register(ADDR_STATUS, data);
-    final_value = data[10];
+
+    name = $sformatf("W1C %h, stall cycle %0.1f ns before the end of its data phase, arrival in read %0d",
+                     mask, phase_end[RACE_SLOT + 1] - stall_end, seen);
+    if (probe_time < phase_end[0])
+      fail($sformatf("stimulus: %s: no stall cycle", name));
+    else if (first < 0)
+      fail($sformatf("stimulus: %s: no read edge within the latency bounds", name));
+    if (verdict == RACE_MEET && (!meet_value || !data[10]))
+      fail($sformatf("%s: the event reached STATUS in the W1C's data phase and was lost (read %b, later %b)",
+                     name, meet_value, data[10]));
+    if (verdict == RACE_AFTER && !data[10])
+      fail($sformatf("%s: the event reached STATUS after the W1C's address phase and was lost", name));
+    if (verdict == RACE_BEFORE && (meet_value || data[10]))
+      fail($sformatf("%s: the W1C left bit 10 set by an event that reached STATUS before its data phase", name));
     if (data[10])
       write_register(ADDR_STATUS, 32'h400);
   endtask
 
-  // Trials without the W1C find the hclk cycle in which the event reaches
-  // STATUS, and the W1C is then placed to take effect one cycle before, in
-  // and one cycle after it. The clocks drift by 8 ps every 24 clk cycles,
-  // so a delay counts only if a last trial without the W1C finds the same
-  // cycle.
-  task automatic run_stall_race();
+  // The stall cycle ends 37 to 78 ns before the end of the W1C's data
+  // phase, which sweeps the arrival over the cycles before, of and after
+  // the data phase. At least one arrival must fall in the data phase.
+  task automatic run_stall_race(input logic [31:0] mask);
     longint base;
-    int arrival;
-    int again;
-    int seen;
-    int met;
-    bit before_value;
-    bit read_value;
-    bit meet_value;
-    bit meet_final;
-    bit after_value;
-    bit final_value;
+    race_case_t verdict;
+    int count [4];
 
     back_up_input(247);
-    base = cycle;
-    met  = 0;
-    for (int delay = 1; delay <= 24; delay++) begin
-      race_trial(base, delay, -1, arrival, read_value, final_value);
-      race_trial(base, delay, -1, again, read_value, final_value);
-      if (arrival < 2 || again != arrival) begin
-        $display("stall race, delay %0d: arrival in read %0d then %0d, delay skipped", delay, arrival, again);
-        continue;
+    base  = cycle;
+    count = '{0, 0, 0, 0};
+    for (real lead = 45.0; lead < 80.0; lead += clk_period)
+      for (int offset = 0; offset < SWEEP_PHASES; offset++) begin
+        race_trial(base, offset, lead, mask, verdict);
+        count[verdict]++;
       end
-
-      race_trial(base, delay, arrival - 2, seen, read_value, before_value);
-      race_trial(base, delay, arrival - 1, seen, meet_value, meet_final);
-      race_trial(base, delay, arrival, seen, read_value, after_value);
-      race_trial(base, delay, -1, again, read_value, final_value);
-      if (again != arrival) begin
-        $display("stall race, delay %0d: arrival moved from read %0d to %0d, delay skipped", delay, arrival, again);
-        continue;
-      end
-      met++;
-
-      if (!before_value)
-        fail($sformatf("delay %0d: input stall arriving one hclk cycle after a W1C of bit 10 was lost", delay));
-      if (!meet_value || !meet_final)
-        fail($sformatf("delay %0d: input stall arriving in the hclk cycle of a W1C of bit 10 was lost (read %b, later %b)",
-                       delay, meet_value, meet_final));
-      if (after_value)
-        fail($sformatf("delay %0d: W1C of bit 10 one hclk cycle after the input stall arrived left it set", delay));
-    end
-    $display("stall race: the W1C met the arrival at %0d of 24 delays", met);
-    if (met < 12)
-      fail($sformatf("stimulus: the W1C met the arrival at only %0d of 24 delays", met));
+    $display("stall race, W1C %h: %0d arrivals before the data phase, %0d in it, %0d after, %0d on either side",
+             mask, count[RACE_BEFORE], count[RACE_MEET], count[RACE_AFTER], count[RACE_EITHER]);
+    if (count[RACE_MEET] == 0)
+      fail($sformatf("stimulus: W1C %h: no stall event reached STATUS in the data phase of the W1C", mask));
     release_input();
     check_settled_status();
   endtask
 
-  // Two runs of stall cycles, the second while the first event crosses.
+  // Two runs of stall cycles, the second while the first event crosses, or
+  // one run of several cycles whose later cycles set the pending flag.
   // The read that shows the first event is followed at once by a W1C. The
   // pending event is sent only after the first handshake, whose request
   // must fall and rise again through two hclk stages each, so it lands
@@ -2948,8 +3133,11 @@ module thebe_fbc_tb;
     int clears [$];
     string name;
 
-    name = $sformatf("runs of %0d and %0d stall cycles %0d cycles apart, delay %0d",
-                     first_length, second_length, gap, delay);
+    if (second_length == 0)
+      name = $sformatf("run of %0d stall cycles, delay %0d", first_length, delay);
+    else
+      name = $sformatf("runs of %0d and %0d stall cycles %0d cycles apart, delay %0d",
+                       first_length, second_length, gap, delay);
     wait_stall_quiet();
     add_status_reads(50);
     clear_mask  = 32'h400;
@@ -3203,7 +3391,9 @@ module thebe_fbc_tb;
       "stall":        run_stall();
       "stall_quiet":  run_stall_quiet();
       "stall_clear":  run_stall_clear();
-      "stall_race":   run_stall_race();
+      "stall_race":   run_stall_race(32'h400);
+      "stall_race_all": run_stall_race(32'h700);
+      "event_latency": run_event_latency();
       "stall_merge":  run_stall_merge();
       "stall_resets": run_stall_resets();
       default:        fail($sformatf("unknown run %s", name));
