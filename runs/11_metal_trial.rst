@@ -17,7 +17,8 @@ outputs open. The function is therefore that of the RTL, and every check
 that compares the layout with the RTL or the synthesized netlist can judge
 the result. ``make metal-trial`` builds the trial from the final layout in
 ``build/trial``, signs it off with ``signoff/thebe_fbc_trial.toml`` and
-shifts its chains. The figures below come from the run that recorded the
+shifts its chains. The target, its scripts and its configuration stand at
+commit b25afa5; release 2.1 (run record 12) superseded them. The figures below come from the run that recorded the
 trial, from a working copy of commit bdb5465 with the trial's files, on a
 layout equal to the release run's (its final DEF equals that of the
 release run of e4358f2). On a clean checkout of commit f735cdb, which

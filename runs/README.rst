@@ -69,6 +69,8 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 10     e4358f2      release 2.0          +1.597     0          +0.091     2           0      801,030 placed
 11     bdb5465 +    metal trial, GDS     +0.974     0          +0.091     --          0      801,030 placed
 11     f735cdb      metal trial, repeat  +0.974     0          +0.091     --          0      801,030 placed
+12     41a7cdd      ECO, sign-off, GDS   +1.597     0          +0.091     --          0      801,030 placed
+12     7f9cdac      release 2.1          +1.597     0          +0.091     --          0      801,030 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -117,7 +119,14 @@ The records:
   a working copy of commit bdb5465 with the trial's files (marked +); the
   routing of the trial is incremental, so overflow is not measured.
 
+- ``12_release_2_1.rst``: release 2.1, frame heights up to 2,520 rows made
+  in metal only on the release 2.0 layout (the cone, the spare map with its
+  wire budget and slack, sign-off of both configurations, slack by path
+  group of both releases, the tests of the new heights and what failed on
+  the way). Its routing is incremental, so overflow is not measured. The
+  testbench work of that release is in ``03_mutants.rst``, section 7.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, those of ``thebe_fbc`` written by the sign-off run of commit
-f880aa2 (run 10) and those of ``thebe_fbc_trial`` by the trial's run (run
-11).
+compares, those of ``thebe_fbc`` and ``thebe_fbc_eco`` written by the
+sign-off run of commit 41a7cdd (run 12). The trial's configuration and its
+rows stand at commit b25afa5.
