@@ -24,7 +24,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan pin-table own-checks place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan pin-table own-checks proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -264,3 +264,29 @@ drc-extra: gds
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(ECO) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources \
 	    $(BUILD)/reports $(BUILD)/scan_shift $(BUILD)/xprop $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_DOC)
+
+# ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+# Each folder of tests/cases/formal compares a released module with a copy
+# that holds a survivor of a mutant draw (runs/03_mutants.rst, section 7).
+# Files that a proof names and the folder lacks come unchanged from rtl/. A
+# proof passes when SymbiYosys proves it, and a folder ending in _control,
+# whose copy holds a change that a port sees, passes when the proof fails.
+PROOFS := $(notdir $(wildcard tests/cases/formal/*))
+
+proofs: $(PROOFS:%=proof-%)
+	@echo "proofs: all $(words $(PROOFS)) as expected"
+
+proof-%:
+	@folder=$(BUILD)/formal/$*; rm -rf $$folder; mkdir -p $$folder; \
+	cp tests/cases/formal/$*/* $$folder/; \
+	for file in $$(sed -n '/^\[files\]/,$$p' $$folder/proof.sby | tail -n +2); do \
+	    [ -f $$folder/$$file ] || cp rtl/$$file $$folder/; \
+	done; \
+	if (cd $$folder && timeout 1800 sby -f proof.sby > sby.log 2>&1); then result=proved; else result=failed; fi; \
+	case $*:$$result in \
+	    *_control:failed|*[0-9]:proved) echo "$* $$result, as expected";; \
+	    *) echo "$* $$result, NOT as expected, see $$folder/sby.log"; exit 1;; \
+	esac

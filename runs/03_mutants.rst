@@ -379,3 +379,189 @@ Thebe-FBC Interface, section 5.1. Survivor 92 (``x_q == '0`` stuck at 1 in
 ``starts_row_pair``) was only read briefly. It widens the stall to every pair
 of a top row, but the fill pair is never full while its own row pair is
 written, so no port was found to see it, and no test was added.
+
+
+7. Release 2.0
+==============
+
+7.1 Cause
+---------
+
+Release 2.0 takes STATUS bit 10 into the RTL. The seed 2 draw on its RTL
+failed the bar over all modules. The stall tests of release 1.2 left three
+weaknesses open (Run 09, STATUS Bit 10 as a Functional ECO, Release 1.2,
+section 6): the clear-wins and no-merge faults were each caught by one run,
+``stall_race`` relied on an exact replay of the arrival cycle, and no event
+had a lower bound on its latency, so a crossing one synchronizer stage short
+went unseen.
+
+7.2 Testbench Changes
+---------------------
+
+Every read of STATUS or FRAME_COUNT now holds each event to a lower bound.
+The event register loads at the ``clk`` edge of the cause at the earliest and
+the request one ``clk`` edge later, and the two ``hclk`` stages and the
+register follow at later ``hclk`` edges (Thebe-FBC Specification, section
+8.3). A read whose address phase ends at an ``hclk`` edge can therefore show
+an event only if that edge lies more than one ``clk`` period plus two
+``hclk`` periods (48.3 ns) after the cause. This holds for the size error,
+the frame error, the frame completion and the input stall.
+
+The new tests follow existing runs, so the list of twelve runs is unchanged.
+
+================  ==================  ======================================================
+Run               Test that follows   What it checks
+================  ==================  ======================================================
+``widths``        ``event_latency``   One size error, frame error and frame completion at
+                                      a time, at the 12 phases of ``clk`` against ``hclk``,
+                                      with a read in every ``hclk`` cycle. The first read
+                                      that shows the event lies between the lower bound
+                                      and 8 ``clk`` cycles plus 68 ns.
+``ahb``           ``stall_race``      The stall cycle ends 37 to 78 ns before the end of a
+                                      W1C's data phase, in steps of 1.67 ns. The latency
+                                      bounds classify each trial, and an event that can
+                                      reach STATUS only in the data phase must leave bit 10
+                                      set. The run fails if no trial falls in the data
+                                      phase.
+``events``        ``stall_race_all``  The same with a W1C of bits 8, 9 and 10 together
+``backpressure``  ``stall``           Also runs of 2 and 3 stall cycles with a W1C on
+                                      sight. The pending flag must set bit 10 once more.
+================  ==================  ======================================================
+
+The figures of this section come from ``make bench`` and ``make bench-faults``
+on 2026-12-26, on a working tree whose RTL, testbench, design file and
+sign-off configuration are those of commit 41a7cdd. The latencies seen on the
+released RTL are 58.0 to 76.0 ns for the size error, 56.8 to 74.8 ns for the
+frame error, 49.3 to 67.1 ns for the frame completion and 48.6 to 67.5 ns for
+the input stall. In ``stall_race`` 19 of 60 trials fell in the data phase, and
+16 of 60 in ``stall_race_all``. All twelve runs pass in Verilator and in four
+states with the simulator (``make bench-4state``), with the same figures.
+
+Fourteen planted faults are kept as patches beside their table in
+``tests/cases/faults``, and ``make bench-faults`` builds the bench on a patched
+copy of the RTL for each and fails unless every run that the table names
+fails. Besides the nine faults of Run 09, section 6, there are five new ones:
+the request synchronizer of each of the four events with one stage, and that
+of the input stall with three. The clear-wins fault now fails ``events`` and
+``ahb``, and the no-merge fault ``backpressure`` and ``events``. A request
+synchronizer with one stage is seen by the lower bound in ``widths`` (the size
+error, for example, at 38.0 to 56.0 ns) or in the stall runs. A third stage
+is seen only on the input stall, whose 77 ns bound starts at the port. The
+specification gives no delay from the port to the request of the other
+three, so their upper bound is the settling time of the Thebe-FBC Interface,
+section 5.4, and an extra stage stays within it. A frame completion
+synchronizer with three stages was tried once, and no run failed on it, so
+it is not in the table.
+
+7.3 Results
+-----------
+
+The three draws were run on the same working tree on 2026-12-26, with
+``signoff run signoff/thebe_fbc.toml --only
+lock,design,bench,coverage,mutants`` and ``--seed 2`` or ``--seed 3``. The
+bars are 26 of 30 over all modules and 14 of 20 in control logic. The table
+below gives the mutants caught, those that the check proved equivalent and
+replaced, and the survivors, each over all modules and then in control
+logic.
+
+=========  ==============  ==================  =====================  ========================
+Draw       All, caught     Control, caught     Proved equivalent      Survivors
+=========  ==============  ==================  =====================  ========================
+default    29 of 30        17 of 20            3, 0                   12; 92, 95, 96
+seed 2     24 of 30        18 of 20            5, 0                   3, 4, 20, 25, 28, 34;
+                                                                      90, 91
+seed 3     27 of 30        17 of 20            4, 3                   17, 19, 23; 93, 102, 108
+=========  ==============  ==================  =====================  ========================
+
+The default and seed 3 draws pass both bars, and the seed 2 draw still fails
+the bar over all modules. The same seed 2 draw on the testbench before these
+changes, run without ``lock`` on a copy of the working tree, gave the same
+figures and survivors. Survivor 4 is new against section 5.3. Coverage
+passed (3 of 3) in all three runs, and the bench check gave 10.6 s of
+simulation for the twelve runs in the default draw's run (8.6 and 9.8 s in
+the other two, on a shared machine).
+
+7.4 Survivors of the Seed 2 Draw
+--------------------------------
+
+No test can fail on these survivors, because none was found to change a
+port. All but survivor 34 were taken to SymbiYosys (engine ``abc pdr``, from a start of zeros,
+every input free, resets included). A proof compares two copies of the named
+modules, one as released and one with the mutant written into the RTL, and
+asserts that every output is equal in every cycle. An SRAM is cut out where
+it appears: both copies must make the same writes, every read of the
+released copy must be matched by a read of the mutant at the same address,
+and a read returns one free value to both copies, or any value to the
+mutant alone. A copy of each miter with a change that a port does see in
+place of the mutant fails, which shows that the check can fail. Two proofs
+hold only under assertions of the RTL (Thebe-FBC Specification, section 7.7)
+on the released copy, which every run of the bench checks but no proof
+covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 3
+     - ``u_transform.lift_first`` stuck at 1 as the enable of
+       ``block_slot`` and ``block_tag``
+     - Proof. ``fbc_transform`` and ``fbc_level_search``, every output of
+       both compared, entry data included, 2 minutes. The seed 3 draw
+       proved the same change as its mutant 104.
+   * - 4
+     - ``phase_q <= 3'd3`` stuck at 1 in ``reading`` of ``u_row_buffer``
+     - Proof under ``a_row_sram_port`` (no row SRAM written and read in one
+       cycle). ``fbc_row_buffer`` with its four SRAMs cut out, 4 minutes.
+       The rows are compared where the transform takes them, in an unheld
+       cycle with ``rows_valid``. Without the assertion the proof fails on a
+       write that meets a read. Each block reads its row SRAMs twice more,
+       at phases 4 and 5, and the third word leaves the capture register at
+       the same edge at which it would take the data of the phase-4 read.
+       With ``fbc_transform`` in the proof instead of the cut at
+       ``rows_valid``, it did not finish in 30 minutes.
+   * - 20
+     - ``gen_eval[3].u_eval.width_over`` never reset
+     - Proof. ``fbc_level_eval``, 32 s.
+   * - 25, 90
+     - ``u_line_store.read_q`` stuck at 1 in ``line_read``
+     - Proof under ``a_line_sram_port`` and ``a_undrained_write`` (no
+       packed-line SRAM written while it is read or drains).
+       ``fbc_line_store`` with its two SRAMs cut out, 3 minutes. Without the
+       assertions the proof fails on a write into the SRAM that drains.
+   * - 28
+     - ``gen_eval[2].u_eval.in_valid`` stuck at 1
+     - Argument of section 5.3. The proof of ``fbc_level_eval`` and
+       ``fbc_level_search`` failed on ``block_start`` high in five cycles in
+       a row, and with ``fbc_transform`` ahead of them on ``rows_valid`` high
+       in consecutive cycles, which the row buffer never gives. With the
+       block spacing rule (``a_block_spacing``) assumed, it did not finish
+       in 25 minutes.
+   * - 34
+     - ``u_transform.tag_q[1]`` inverted
+     - Argument of section 5.3. It rests on holds of whole slots, which
+       ``fbc_transform`` alone does not have, so no proof was attempted.
+   * - 91
+     - ``u_line_store.read_half_q`` never reset
+     - Proof. ``fbc_line_store`` with its two SRAMs cut out, 49 s.
+
+7.5 Unchecked
+-------------
+
+The proofs are kept in ``tests/cases/formal``, one folder for each
+survivor proved and one for its control copy, and ``make proofs`` runs them
+with SymbiYosys. In its run of 2026-12-26 on commit 7f9cdac's sources the
+proofs of survivors 3, 4, 20 and 91 held and all five controls failed, as
+the target requires, and a copy of a control under a proof's name made the
+target fail (``mutant_99 failed, NOT as expected``). The proof of survivors
+25 and 90 held in 3 minutes in its first run, but in that run of ``make
+proofs``, and in a second run of the first files, ``abc pdr`` was still
+working after 20 minutes, so its result rests on the first run. A proof of one module holds for
+the block because every instance of that module sees the same inputs in
+both designs, and a cut at ``rows_valid`` holds because ``fbc_transform``
+takes the rows only in an unheld cycle with ``rows_valid``. The assertions
+that two proofs assume are checked in simulation only. The arguments for
+survivors 28 and 34 come from reading the RTL. The new tests were not run on
+the netlists (``gatesim``).

@@ -177,7 +177,9 @@ layout (`build/eco/layout/reports/metal_eco.rpt`). `make eco-bench` runs the
 bench on the patched copy and `make eco-bench-released` the patched
 testbench on the released RTL. `make bench-faults` builds the bench with
 each planted fault of `tests/cases/faults` and checks that the runs named
-for it fail. `make handoff` collects the hand-off views in `build/handoff`:
+for it fail. `make proofs` runs the SymbiYosys proofs that
+survivors of the seed 2 mutant draw change no port, with a control copy of
+each that must fail (`tests/cases/formal`). `make handoff` collects the hand-off views in `build/handoff`:
 GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, the final
 netlist and a resolved SDC of each mode, and `make eco-handoff-check` does
 the same for the ECO under `build/eco`. `make handoff-check` reads them
@@ -191,4 +193,4 @@ places from a final DEF.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, OpenROAD,
-Verilator and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
+Verilator, KLayout and SymbiYosys (for `make proofs`), and the IHP SG13G2 PDK under `$PDK_ROOT`.
