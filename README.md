@@ -147,11 +147,12 @@ path-groups`, with the sign-off command's own figure beside it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `thebe_fbc` |
 | `tb/` | Self-checking testbench with its own bit-exact coder |
-| `model/`, `tests/cases/` | Python reference model and the test cases it generates |
+| `model/`, `tests/cases/` | Python reference model and the test cases it generates, planted faults (`faults/`) and proofs of surviving mutants (`formal/`) |
+| `eco/` | Patches of release 2.1 (RTL, model, testbench), the patched copy's design file and its make include |
 | `doc/` | Specification, interface, integration notes, design review |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/`, `scripts/` | Layout stages and the project's own checks |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of release 2.0 and of the ECO, and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Tool-specific make includes and scripts, with versions (`tools/README.rst`) |
 
