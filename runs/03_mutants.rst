@@ -557,8 +557,9 @@ proofs of survivors 3, 4, 20 and 91 held and all five controls failed, as
 the target requires, and a copy of a control under a proof's name made the
 target fail (``mutant_99 failed, NOT as expected``). The proof of survivors
 25 and 90 held in 3 minutes in its first run, but in that run of ``make
-proofs``, and in a second run of the first files, ``abc pdr`` was still
-working after 20 minutes, so its result rests on the first run. A proof of one module holds for
+proofs`` ``abc pdr`` was stopped at the target's limit of 30 minutes, and a
+second run of the first files was still working after 15 minutes. Its
+result rests on the first run, and ``make proofs`` fails on it. A proof of one module holds for
 the block because every instance of that module sees the same inputs in
 both designs, and a cut at ``rows_valid`` holds because ``fbc_transform``
 takes the rows only in an unheld cycle with ``rows_valid``. The assertions

@@ -86,8 +86,9 @@ Open items:
   SymbiYosys, argued or listed (`runs/03_mutants.rst`, section 7).
 - Of the 14 planted faults of `tests/cases/faults`, the fabric-reset case
   of the input stall's pending flag is caught by one run only (`resets`).
-  The proof of seed 2 survivors 25 and 90 held once in 3 minutes and did not
-  finish within 20 minutes in a later run of `make proofs`.
+  The proof of seed 2 survivors 25 and 90 held once in 3 minutes, and in
+  the later run of `make proofs` it was stopped at the target's limit of 30
+  minutes, so that target fails on it.
 - The cone search of the metal-only stage decides the changed registers
   on random patterns, which is no proof: a change seen in fewer than about
   one pattern in 65,536 can be missed (design review, ECO-3). The
