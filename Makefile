@@ -14,17 +14,18 @@ BUILD     := build
 STAMPS    := $(BUILD)/stamps
 SYNTH     := $(BUILD)/synth
 LAYOUT    := $(BUILD)/layout
-CONFIG    := signoff/thebe_fbc.toml
+CONFIG    := signoff/thebe_fbc_140.toml
+CONFIG_120 := signoff/thebe_fbc.toml
 RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func.sdc
+export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func_140.sdc
 
 all: place
 
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan pin-table own-checks proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -148,8 +149,12 @@ equiv: $(BUILD)/equiv/verdict.txt
 $(BUILD)/equiv/verdict.txt: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(BUILD)/equiv,$(RTL_FILES),$(LAYOUT)/6_place.v,$(SYNTH)/stages)
 
+# Both grades judge the same placement, each with its own constraints.
 early: $(LAYOUT)/6_place.odb
 	signoff run $(CONFIG) --early $(LAYOUT)/6_place.def --out $(BUILD)/signoff/early
+
+early-120: $(LAYOUT)/6_place.odb
+	signoff run $(CONFIG_120) --early $(LAYOUT)/6_place.def --out $(BUILD)/signoff/early_120
 
 # The IR-drop feed points follow the strap settings and the die size. The list
 # is rebuilt and compared with the committed one.
@@ -169,7 +174,7 @@ sources:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-CI_STEPS := ci-front sources synth place check equiv early ci-eco
+CI_STEPS := ci-front sources synth place check equiv early early-120
 
 # Every step runs even after a failure, so one run reports all of them.
 ci:
@@ -193,10 +198,15 @@ include flow/handoff.mk
 include flow/reports.mk
 
 # ----------------------------------------------------------------------------
-# Release 2.1: the metal-only ECO on the final layout
+# Metal-only change
 # ----------------------------------------------------------------------------
 
-include eco/eco.mk
+# Included only while a change's patches and design file stand in ECO_DIR.
+ECO_DIR ?= eco
+
+ifneq ($(wildcard $(ECO_DIR)/design.json),)
+include flow/metal_eco.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -228,12 +238,18 @@ picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 	$(PYTHON_EXE) scripts/marked_picture.py $(LAYOUT)/9_final.def $(MARKED_PICTURE) 720 \
 	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-# The sign-off command and the project's own scripts on the final layout all
-# run, for release 2.0 and for the ECO of release 2.1, and any failure fails
-# the target. The two sign-off runs, and then the two sets of scripts, run
-# side by side, each with its log under build/.
+# The project's own scripts on the final layout, with the 140 MHz figures.
 OWN_CHECKS := check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
               power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults
+
+# The scripts whose figures follow the grade run again with the 120 MHz
+# constraints and sign-off run, into reports of their own. LAYOUT_GIVEN keeps
+# the layout as it stands, since the synthesis stamp holds the constraints.
+OWN_CHECKS_120 := regfile-report path-groups exception-cover power-breakdown sram-duty hold-correlation
+
+GRADE_120 := LAYOUT_GIVEN=1 SDC_FUNC=$(CURDIR)/constraints/thebe_fbc_func.sdc \
+             REPORTS=$(BUILD)/reports_120 REPORT_SIGNOFF=$(BUILD)/signoff/thebe_fbc \
+             PATH_GROUP_SETUP_MIN=0.42 CORE_PERIOD=8.333
 
 own-checks:
 	@failed=0; \
@@ -242,18 +258,27 @@ own-checks:
 	done; \
 	exit $$failed
 
-signoff: final gds eco-layout eco-gds
+own-checks-120:
 	@failed=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || failed=1; \
-	wait $$eco || failed=1; \
-	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_eco.log; \
-	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-checks > $(BUILD)/own_checks_eco.log 2>&1 & eco=$$!; \
-	wait $$base || { failed=1; echo "own checks of release 2.0 failed, see $(BUILD)/own_checks_base.log"; }; \
-	wait $$eco || { failed=1; echo "own checks of the ECO failed, see $(BUILD)/own_checks_eco.log"; }; \
-	grep -h -E '(PASS|FAIL)' $(BUILD)/own_checks_base.log $(BUILD)/own_checks_eco.log | grep -v '^ *PASS [a-z-]*:' || true; \
+	for step in $(OWN_CHECKS_120); do \
+	    $(MAKE) --no-print-directory $(GRADE_120) $$step || failed=1; \
+	done; \
+	exit $$failed
+
+# Both grades sign off the same layout: the two sign-off runs side by side,
+# then the two sets of scripts, each with its log under build/.
+signoff: final gds
+	@failed=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_140.log 2>&1 & fast=$$!; \
+	signoff run $(CONFIG_120) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_120.log 2>&1 & slow=$$!; \
+	wait $$fast || failed=1; \
+	wait $$slow || failed=1; \
+	cat $(BUILD)/signoff_140.log $(BUILD)/signoff_120.log; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks_140.log 2>&1 || \
+	    { failed=1; echo "own checks at 140 MHz failed, see $(BUILD)/own_checks_140.log"; }; \
+	$(MAKE) --no-print-directory own-checks-120 > $(BUILD)/own_checks_120.log 2>&1 || \
+	    { failed=1; echo "own checks at 120 MHz failed, see $(BUILD)/own_checks_120.log"; }; \
+	grep -h -E '(PASS|FAIL)' $(BUILD)/own_checks_140.log $(BUILD)/own_checks_120.log | grep -v '^ *PASS [a-z-]*:' || true; \
 	exit $$failed
 
 # The kit's extra DRC rules, which every run of the main configuration leaves

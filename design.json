@@ -44,7 +44,7 @@
       "+test=ahb +then=stall_clear,stall_race",
       "+test=phases",
       "+test=rate166",
-      "+test=height"
+      "+test=height +then=tall +watchdog_ns=1.6e7"
     ]
   },
   "spec": "doc/specification.rst",

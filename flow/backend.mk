@@ -53,8 +53,10 @@ area-by-stage: $(LAYOUT)/9_final.odb scripts/area_by_stage.tcl
 	cat $(LAYOUT)/reports/area_by_stage.rpt
 
 regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
-	$(call run_layout,scripts/regfile_report.tcl,$(LAYOUT)/regfile_report.log)
-	cat $(LAYOUT)/reports/regfile.rpt
+	mkdir -p $(REPORTS)
+	REGFILE_REPORT=$(abspath $(REPORTS))/regfile.rpt \
+	    $(call run_layout,scripts/regfile_report.tcl,$(REPORTS)/regfile_report.log)
+	cat $(REPORTS)/regfile.rpt
 
 # Shift through every chain with scan_en held, and no unknown control
 # output after reset, both on the final netlist.

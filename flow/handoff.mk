@@ -11,9 +11,13 @@ HANDOFF_TIMEOUT := 900
 CORNERS := slow fast
 MODES   := func shift
 
+# Constraints of each mode at each grade: the functional mode at 140 and
+# 120 MHz, and the shift mode, which both grades share.
+SDC_VIEWS := func_140 func shift
+
 HANDOFF_VIEWS := thebe_fbc.lef \
 	$(foreach corner,$(CORNERS),thebe_fbc_$(corner).lib thebe_fbc_$(corner).spef) \
-	$(foreach mode,$(MODES),thebe_fbc_$(mode).sdc)
+	$(foreach mode,$(SDC_VIEWS),thebe_fbc_$(mode).sdc)
 HANDOFF_TABLES := pins supply srams chains
 
 HANDOFF_SDC_DIR    ?= constraints
@@ -50,7 +54,7 @@ $(VIEWS)/thebe_fbc.lef: $(VIEWS)/thebe_fbc_slow.lib
 # Constraints of each mode
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/thebe_fbc_func.sdc $(VIEWS)/thebe_fbc_shift.sdc: $(VIEWS)/thebe_fbc_%.sdc: \
+$(foreach mode,$(SDC_VIEWS),$(VIEWS)/thebe_fbc_$(mode).sdc): $(VIEWS)/thebe_fbc_%.sdc: \
 		$(HANDOFF_SDC_DIR)/thebe_fbc_%.sdc $(LAYOUT)/9_final.odb scripts/write_handoff_sdc.tcl \
 		$(foreach corner,$(CORNERS),$(VIEWS)/thebe_fbc_$(corner).spef) $(BACKEND_COMMON)
 	HANDOFF_MODE=$* HANDOFF_SDC_DIR=$(abspath $(HANDOFF_SDC_DIR)) \

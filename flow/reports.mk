@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 # Any of these can point at another run. CORNER in the parasitics path
 # stands for the corner's full name.
 REPORT_LAYOUT  ?= $(LAYOUT)
-REPORT_SIGNOFF ?= $(BUILD)/signoff/thebe_fbc
+REPORT_SIGNOFF ?= $(BUILD)/signoff/thebe_fbc_140
 REPORT_SPEF    ?= $(REPORT_SIGNOFF)/parasitics/CORNER.spef
 REPORT_SDC_DIR ?= constraints
 REPORTS        ?= $(BUILD)/reports
@@ -26,7 +26,7 @@ REPORT_CORNERS := slow fast
 
 corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 report_spef = $(subst CORNER,$(call corner_name,$(1)),$(REPORT_SPEF))
-report_sdc  = $(REPORT_SDC_DIR)/thebe_fbc_$(1).sdc
+report_sdc  = $(if $(filter func,$(1)),$(SDC_FUNC),$(REPORT_SDC_DIR)/thebe_fbc_$(1).sdc)
 
 # $(1) script, $(2) mode, $(3) corner, $(4) report file without extension
 define run_timing_report
@@ -121,11 +121,14 @@ buffer-nets: $(foreach stage,$(BUFFER_STAGES),$(REPORT_LAYOUT)/$(stage).odb) scr
 
 WORKLOAD_INPUTS := tests/cases/workload_pixels.hex tests/cases/workload_beats.hex
 
+# Clock period of the sign-off run's workload
+CORE_PERIOD ?= 7.143
+
 sram-duty: $(REPORT_SIGNOFF)/activity/activity.tcl $(REPORT_SIGNOFF)/report.json \
            $(WORKLOAD_INPUTS) scripts/sram_duty.py
 	mkdir -p $(REPORTS)
 	$(PYTHON_EXE) scripts/sram_duty.py $(REPORT_SIGNOFF)/activity/activity.tcl \
-	    $(REPORT_SIGNOFF)/report.json $(WORKLOAD_INPUTS) > $(REPORTS)/sram_duty.txt \
+	    $(REPORT_SIGNOFF)/report.json $(WORKLOAD_INPUTS) $(CORE_PERIOD) > $(REPORTS)/sram_duty.txt \
 	    || { cat $(REPORTS)/sram_duty.txt; exit 1; }
 	cat $(REPORTS)/sram_duty.txt
 

@@ -12,7 +12,7 @@
 #   Variable      Default                          Meaning
 #   BUILD_DIR     build/layout                     stage databases, DEFs, reports
 #   NETLIST       build/synth/thebe_fbc.v          synthesized netlist
-#   SDC_FUNC      constraints/thebe_fbc_func.sdc   functional-mode constraints
+#   SDC_FUNC      constraints/thebe_fbc_func_140.sdc   functional-mode constraints
 #   NUM_THREADS   4                                threads for every stage
 #   DIE_WIDTH     2000                             bounding box width (um)
 #   DIE_HEIGHT    1953                             bounding box height (um)
@@ -30,7 +30,7 @@ set FLOW_DIR    [file dirname [file normalize [info script]]]
 set REPO_DIR    [file dirname $FLOW_DIR]
 set BUILD_DIR   [setting_from_env BUILD_DIR   $REPO_DIR/build/layout]
 set NETLIST     [setting_from_env NETLIST     $REPO_DIR/build/synth/thebe_fbc.v]
-set SDC_FUNC    [setting_from_env SDC_FUNC    $REPO_DIR/constraints/thebe_fbc_func.sdc]
+set SDC_FUNC    [setting_from_env SDC_FUNC    $REPO_DIR/constraints/thebe_fbc_func_140.sdc]
 set NUM_THREADS [setting_from_env NUM_THREADS 4]
 set PDK_ROOT    [setting_from_env PDK_ROOT    /opt/pdk]
 set FLOW_HOME   [setting_from_env FLOW_HOME   /opt/orfs/flow]

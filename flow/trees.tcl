@@ -110,11 +110,16 @@ foreach iterm [net_loads $root] {
 report_tree scan_en scan_en $register_pins [tree_build scan_en $register_pins $root $SHARE_SCAN $LEAF_LOADS]
 report_tree scan_en_gates scan_en $gate_pins [tree_build scan_en_gates $gate_pins $root $SHARE_SCAN]
 
-# The resets
-foreach {name net} [list \
-    core_reset   [sync_reset_net u_core_reset_sync] \
-    fabric_reset [port_net hresetn] \
-    fabric_core  [sync_reset_net u_fabric_reset_sync]] {
+# The resets. The fabric reset's copy in clk clears only a few registers
+# synchronously, so synthesis may fold its bypass into their logic, and it
+# then needs no tree.
+set reset_nets [list core_reset [sync_reset_net u_core_reset_sync] fabric_reset [port_net hresetn]]
+if {[catch {sync_reset_net u_fabric_reset_sync} net]} {
+  puts "tree fabric_core: bypass folded into logic, no tree"
+} else {
+  lappend reset_nets fabric_core $net
+}
+foreach {name net} $reset_nets {
   set loads [net_loads $net]
   if {[llength $loads] <= $MAX_FANOUT} {
     report_tree $name [$net getName] $loads {}

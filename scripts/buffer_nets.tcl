@@ -230,11 +230,18 @@ proc synchronized_reset {sync} {
 puts $out ""
 puts $out "Planned nets, from the driver to the sinks"
 puts $out [format "%-14s %7s %7s %10s %8s %7s  %s" net sinks cells "area (um2)" minimum limit verdict]
-foreach {name net judged} [list \
+# Synthesis may fold the bypass of the fabric reset's copy in clk into the
+# few registers that it clears, and that copy is only reported.
+set planned [list \
     scan_en      [[$block findBTerm scan_en] getNet]       1 \
     core_reset   [synchronized_reset u_core_reset_sync]   1 \
-    fabric_reset [[$block findBTerm hresetn] getNet]       0 \
-    fabric_core  [synchronized_reset u_fabric_reset_sync] 0] {
+    fabric_reset [[$block findBTerm hresetn] getNet]       0]
+if {[catch {synchronized_reset u_fabric_reset_sync} net]} {
+  puts $out [format "%-14s %s" fabric_core "bypass folded into logic, no net to report"]
+} else {
+  lappend planned fabric_core $net 0
+}
+foreach {name net judged} $planned {
   lassign [tree_cells $net] sinks cells area
   set minimum [expr {$sinks <= 8 ? 0 : ($sinks - 2) / 7}]
   set limit [expr {int(floor($PLANNED_SHARE * $minimum))}]

@@ -162,7 +162,7 @@ set LEF_FILE     [need_file $HANDOFF_DIR/thebe_fbc.lef]
 set LIB_FILE     [need_file $HANDOFF_DIR/thebe_fbc_$CORNER.lib]
 set NETLIST_FILE [need_file $HANDOFF_DIR/thebe_fbc.v]
 set SPEF_FILE    [need_file $HANDOFF_DIR/thebe_fbc_$CORNER.spef]
-set SDC_FILE     [need_file $HANDOFF_DIR/thebe_fbc_func.sdc]
+set SDC_FILE     [need_file $HANDOFF_DIR/thebe_fbc_func_140.sdc]
 set SHIFT_FILE   [need_file $HANDOFF_DIR/thebe_fbc_shift.sdc]
 file mkdir $CHECK_DIR
 

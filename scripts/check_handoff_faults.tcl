@@ -146,7 +146,7 @@ set faults {
     {substitute $text {\n(\s*)direction : input;} "\n\\1direction input"}
   model-missing         slow input         thebe_fbc_slow.lib
     {break}
-  sdc-unknown-port      slow input         thebe_fbc_func.sdc
+  sdc-unknown-port      slow input         thebe_fbc_func_140.sdc
     {string cat $text "set_false_path -to \[get_ports {pix_spare}\]\n"}
   spef-net-dropped      slow input         thebe_fbc_slow.spef
     {drop_spef_net $text}

@@ -2,7 +2,7 @@
 # ============================================================================
 # sram_duty.py : SRAM enable and write duty against the data flow
 # ============================================================================
-# Usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX > TABLE
+# Usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX PERIOD_NS > TABLE
 #
 # A pixel pair (48 bits) is written once into the row SRAMs, three words to
 # four pairs over four macros, and read once. A 128-bit beat is written once
@@ -13,7 +13,6 @@ import json
 import re
 import sys
 
-PERIOD_NS = 8.333
 MACROS = {
     "u_row_buffer.u_row_sram_0": "row",
     "u_row_buffer.u_row_sram_1": "row",
@@ -31,9 +30,10 @@ def data_lines(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX")
-    activity_path, report_path, pixels_path, beats_path = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX PERIOD_NS")
+    activity_path, report_path, pixels_path, beats_path = sys.argv[1:5]
+    period_ns = float(sys.argv[5])
     wanted = {f"{macro}.u_macro.{pin}": (macro, pin)
               for macro in MACROS for pin in ("A_MEN", "A_WEN", "A_CLK")}
     duty = {}
@@ -58,12 +58,12 @@ def main():
         sys.exit(f"{activity_path}: no activity for {missing[0][0]}/{missing[0][1]}")
     with open(report_path) as handle:
         workload_ns = json.load(handle)["figures"]["workload_ns"]
-    cycles = workload_ns / PERIOD_NS
+    cycles = workload_ns / period_ns
     pairs = data_lines(pixels_path)
     beats = data_lines(beats_path)
     needed = {"row": pairs * 48 / 64 / 4, "line": beats}
 
-    print(f"SRAM duty on the workload ({cycles:.0f} cycles of {PERIOD_NS} ns, {pairs} pixel pairs, "
+    print(f"SRAM duty on the workload ({cycles:.0f} cycles of {period_ns} ns, {pairs} pixel pairs, "
           f"{beats} beats), written by scripts/sram_duty.py")
     print()
     header = (f"{'macro':28} {'enable':>7} {'write':>7} {'read':>7} {'enabled':>8} "

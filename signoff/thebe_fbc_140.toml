@@ -1,19 +1,20 @@
 # ============================================================================
-# thebe_fbc_eco.toml : sign-off of release 2.1, the metal-only ECO
+# thebe_fbc_140.toml : sign-off of the 140 MHz grade
 # ============================================================================
 
-include = ["signoff/thebe_fbc.limits.toml", "signoff/thebe_fbc.sources.toml"]
-design  = "eco/design.json"
+include = ["signoff/thebe_fbc_140.limits.toml", "signoff/thebe_fbc.sources.toml"]
+design  = "design_140.json"
 
-# The ECO's final layout, from the patched copy under build/eco. Another
-# build folder with -D build=build/NAME.
+# The final layout by default, or an earlier stage with -D stage=6_place, and
+# another build folder with -D build=build/NAME.
 [vars]
+stage = "9_final"
 build = "build"
 
 [files]
-synth = "$build/eco/synth/thebe_fbc.v"
-def   = "$build/eco/layout/9_final.def"
-gds   = "$build/eco/layout/thebe_fbc.gds"
+synth = "$build/synth/thebe_fbc.v"
+def   = "$build/layout/$stage.def"
+gds   = "$build/layout/thebe_fbc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -21,11 +22,11 @@ gds   = "$build/eco/layout/thebe_fbc.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["$build/eco/src/constraints/thebe_fbc_func.sdc"]
+sdc  = ["constraints/thebe_fbc_func_140.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["$build/eco/src/constraints/thebe_fbc_shift.sdc"]
+sdc  = ["constraints/thebe_fbc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -116,33 +117,23 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-
-# The final layout of release 2.0, rebuilt by make from its own sources, is
-# the start. Every cell stays in its place, fill included, and the clock
-# tree keeps its cells, places and sinks. The layers listed are those whose
-# wires and vias must not change, since the command freezes what it names:
-# the change may rewire Metal1 to Metal5 and their vias only. A spare keeps
-# its name when used, and the change uses no spare register, so no name is
-# excepted (Specification, section 17.2).
-[frozen]
-start  = "$build/layout/9_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 
-# The goals of release 2.0 (Specification, section 9.7) hold for the ECO.
+# The block takes 1.5% of the 3% static drop per rail, from the TopMetal1
+# crossings to the cell pins, and leaves the rest to the chip. The locked
+# limit stays at 3%, because an included limit cannot be tightened here.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
 
+# The 140 MHz grade (Specification, section 9.7): power scaled from the
+# 46.8 mW of the 120 MHz grade by 140/120, the energy per block of release
+# 2.x; the same cell area; 5% of the 7.143 ns period in every path group of
+# the functional mode at the slow corner; the hold margin of section 9.6.
 [[goal]]
 figure = "power_mw"
-max    = 46.8
+max    = 54.6
 
 [[goal]]
 figure = "cell_area_um2"
@@ -150,37 +141,11 @@ max    = 809500
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min    = 0.42
+min    = 0.36
 
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.020
-
-[[goal]]
-figure = "bench_block_cycles"
-max    = 8.0
-
-# A metal-only change adds, removes, resizes and moves no cell, and the
-# rerouted nets are bounded from the cone (Specification, section 17.3).
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 112
 
 # ----------------------------------------------------------------------------
 # Decks

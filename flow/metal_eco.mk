@@ -1,22 +1,25 @@
 # ============================================================================
-# eco.mk : release 2.1, a metal-only ECO on the release 2.0 layout
+# metal_eco.mk : a metal-only change on the final layout
 # ============================================================================
 #
 # The released RTL, constraints and testbench stay as they are. The patches
-# in eco/ are applied to a copy under build/eco/src, the patched RTL is
-# synthesized again, the changed cones are found by function, and they are
-# mapped onto the spare cells of the final layout of release 2.0 in metal
-# alone (Specification, section 17).
+# of the change in ECO_DIR are applied to a copy under build/eco/src, the
+# patched RTL is synthesized again, the changed cones are found by function,
+# and they are mapped onto the spare cells of the final layout in metal
+# alone (Specification, section 15.5). ECO_DIR holds the patches and the
+# design file of the copy, and ECO_CONFIG is the change's own sign-off
+# configuration with a [frozen] table. Release 2.1 (commit 7f9cdac) is the
+# worked example.
 
 ECO          := $(BUILD)/eco
 ECO_SRC      := $(ECO)/src
 ECO_SYNTH    := $(ECO)/synth
 ECO_LAYOUT   := $(ECO)/layout
-ECO_CONFIG   := signoff/thebe_fbc_eco.toml
-ECO_DESIGN   := eco/design.json
-ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_CONFIG   ?= signoff/thebe_fbc_eco.toml
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-ECO_SDC_FUNC := $(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc
+ECO_SDC_FUNC := $(CURDIR)/$(ECO_SRC)/constraints/$(notdir $(SDC_FUNC))
 ECO_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 
 .PHONY: eco-sources eco-bench eco-bench-4state eco-synth eco-cones
@@ -28,7 +31,7 @@ ECO_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split()[0].s
 # applied lists the checksums of the patched files, so the stages behind it
 # rerun when the patched content changes.
 ECO_BASE_FILES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/cells/*.v)) model/thebe_fbc_model.py \
-                  constraints/thebe_fbc_func.sdc constraints/thebe_fbc_shift.sdc
+                  $(sort $(wildcard constraints/*.sdc))
 
 $(eval $(call content_stamp,eco_src,$(ECO_BASE_FILES) $(ECO_PATCHES)))
 
@@ -44,7 +47,7 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_src.sha256
 
 eco-sources: $(ECO_SRC)/applied
 
-ECO_SDC_FILES := $(ECO_SRC)/constraints/thebe_fbc_func.sdc $(ECO_SRC)/constraints/thebe_fbc_shift.sdc
+ECO_SDC_FILES := $(ECO_SDC_FUNC) $(ECO_SRC)/constraints/thebe_fbc_shift.sdc
 
 $(ECO_RTL) $(ECO_SDC_FILES): $(ECO_SRC)/applied ;
 
@@ -109,7 +112,7 @@ eco-cones: $(ECO_LAYOUT)/cones.tcl $(ECO_LAYOUT)/spare_budget.tcl
 # ----------------------------------------------------------------------------
 
 ECO_ENV := BUILD_DIR=$(CURDIR)/$(ECO_LAYOUT) \
-           SDC_FUNC=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc \
+           SDC_FUNC=$(ECO_SDC_FUNC) \
            SDC_SHIFT=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_shift.sdc
 
 # The release's final stage writes these beside its database.
@@ -149,7 +152,7 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/thebe_fbc_eco
 # folders. LAYOUT_GIVEN takes the ECO's netlist and layout as they stand, in
 # nested makes too, so these targets never rebuild a stage.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) LAYOUT_GIVEN=1 \
-	SDC_FUNC=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_func.sdc \
+	SDC_FUNC=$(ECO_SDC_FUNC) \
 	SDC_SHIFT=$(CURDIR)/$(ECO_SRC)/constraints/thebe_fbc_shift.sdc \
 	REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) REPORT_SDC_DIR=$(ECO_SRC)/constraints \
 	HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_DOC_PREFIX=doc/integration_ \
