@@ -20,6 +20,9 @@ c) lands at address r x 135 + c in every frame. A 32-bit AHB-Lite slave on its
 own clock holds the enable, the frame size and the status.
 
 The block is one flat macro on IHP SG13G2 with six 512 x 64 single-port SRAMs.
+One layout serves two speed grades of ``clk``: 140 MHz (7.143 ns), at which it
+is closed, and 120 MHz (8.333 ns). Function, ports, registers and frame-memory
+addressing are the same at both grades.
 ``NUM_EVALUATORS`` (E, default 4, legal 4 to 16) is its only sizing parameter.
 It changes the area and nothing that is seen at the ports. The default is the
 legal count with the smallest netlist, as trial synthesis over the count
@@ -56,15 +59,20 @@ block at the chosen level and packs the word.
 --------------------
 
 The design has two asynchronous clocks and two modes, as the table below
-gives. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` and ``scan_en``
-are 1, and every chain shifts on its own domain's clock.
+gives. ``clk`` runs at 140 MHz in the 140 MHz grade and at 120 MHz in the
+120 MHz grade. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` and
+``scan_en`` are 1, and every chain shifts on its own domain's clock.
 
-=====  ===========================  ==========  ==========  ===========  ==========
-Clock  Use                          func        shift       Setup unc.   Hold unc.
-=====  ===========================  ==========  ==========  ===========  ==========
-clk    Pixels, coding, frame port   120 MHz     25 MHz      250 ps       50 ps
-hclk   AHB-Lite slave               50 MHz      25 MHz      600 ps       600 ps
-=====  ===========================  ==========  ==========  ===========  ==========
+=====  ===========================  ==============  ==========  ===========  ==========
+Clock  Use                          func            shift       Setup unc.   Hold unc.
+=====  ===========================  ==============  ==========  ===========  ==========
+clk    Pixels, coding, frame port   140 or 120 MHz  25 MHz      250 ps       50 ps
+hclk   AHB-Lite slave               50 MHz          25 MHz      600 ps       600 ps
+=====  ===========================  ==============  ==========  ===========  ==========
+
+The functional constraints of each grade stand in a file of their own
+(``thebe_fbc_func_140.sdc`` and ``thebe_fbc_func.sdc``), and both grades share
+the shift mode's.
 
 Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 corners, with 5% on-chip variation.
@@ -630,8 +638,10 @@ delays the beats.
 7.6 Throughput
 --------------
 
-One block of 16 pixels every 8 cycles at 120 MHz gives 240 Mpixel/s, against
-the 166 Mpixel/s that the DSI receiver delivers. At the full input rate of one
+One block of 16 pixels every 8 cycles gives 240 Mpixel/s at 120 MHz, against
+the 166 Mpixel/s that the DSI receiver delivers at 60 Hz, and 280 Mpixel/s at
+140 MHz. Panels of 1080 x 2520 at 90 Hz need about 261.5 Mpixel/s (166 x 1.5
+x 2520/2400), which only the 140 MHz grade covers, with 7% to spare. At the full input rate of one
 pair per cycle a row pair arrives in W cycles, and its W/8 blocks issue in W
 cycles. The next row pair fills the other SRAM pair meanwhile, so
 ``pix_ready`` stays 1 while ``fm_ready`` is 1. After an input gap the next
@@ -722,6 +732,8 @@ the ``hclk`` domain.
 The latencies of the crossings are given in the table below. They count
 clock edges at the registers, at 8.333 ns (``clk``) and 20 ns (``hclk``), and
 include the delay of each crossing, which the constraints bound at 8.0 ns.
+At 140 MHz every ``clk`` step and the crossing bound (7.0 ns) are shorter, so
+the figures bound both grades.
 The difference between the two trees' insertion delays adds to them at the
 ports, and the settling times of the Thebe-FBC Interface, section 5.4, cover
 it.
@@ -806,10 +818,11 @@ in bit 10. A read in the first ``hclk`` cycle after ``rst_n`` rises alone
 returns the bit as it stood when ``rst_n`` fell, or 1 if a request that was
 up then has completed.
 
-Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of
-at most 8.0 ns with ``set_false_path -hold``. 8.0 ns is below one ``clk``
-period, so held data settles before the synchronized request that qualifies
-it can be seen.
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, at most 8.0 ns in the 120 MHz grade and 7.0 ns in
+the 140 MHz grade. Each bound is below one ``clk`` period of its grade (8.333
+and 7.143 ns), so held data settles before the synchronized request that
+qualifies it can be seen.
 
 9. Sizes and Margins
 ====================
@@ -921,37 +934,90 @@ south, half of those wires leave the channel downward instead (run record
 -----------------
 
 The SRAM read sets the structure of the row buffer. The budget at the slow
-corner is given in the table below, from the SRAM's clock-to-DOUT of 6.42 to
-6.73 ns (5% derate applied).
+corner is given in the table below for both grades, from the SRAM's
+clock-to-DOUT of 6.42 to 6.73 ns (5% derate applied).
 
-=======================================  =========  =========
-Item                                     Best pin   Worst pin
-=======================================  =========  =========
-Period                                   8.333      8.333
-Setup uncertainty                        -0.250     -0.250
-Scan-flop setup                          -0.330     -0.330
-Clock-to-DOUT x 1.05                     -6.741     -7.067
-Left for the wire to the capture flop    1.012      0.686
-=======================================  =========  =========
+=======================================  =========  =========  =========  =========
+Item                                     120 MHz    120 MHz    140 MHz    140 MHz
+                                         best pin   worst pin  best pin   worst pin
+=======================================  =========  =========  =========  =========
+Period                                   8.333      8.333      7.143      7.143
+Setup uncertainty                        -0.250     -0.250     -0.250     -0.250
+Scan-flop setup                          -0.330     -0.330     -0.330     -0.330
+Clock-to-DOUT x 1.05                     -6.741     -7.067     -6.741     -7.067
+Left for the wire to the capture flop    1.012      0.686      -0.178     -0.504
+=======================================  =========  =========  =========  =========
 
-About 0.85 ns is left in the middle of the range. Each DOUT bit is therefore captured by
-a register placed within about 100 um of its pin, with no logic before it.
+At 140 MHz nothing is left before the SRAM clock's advance, so the advance
+carries the read. Each DOUT bit is captured by a register placed within
+about 100 um of its pin, with no logic before it, and every path group must
+keep +0.36 ns (section 9.7).
 
-The SRAM inputs need 1.06 ns of hold at the slow corner and 0.41 ns at the fast
-one. The SRAM clock pins are tapped about 1.0 ns ahead of the mean register
-clock arrival. This adds up to 1.0 ns to every DOUT path above and covers the
-input hold, which saves hold buffers on the 456 SRAM signal inputs (76 on
-each macro). The input setup paths lose the same time, which they can afford
-because they start at registers beside the macro. A tap can land 0.4 ns off its aim. At an aim of
-0.8 ns the two lower row SRAMs landed 0.75 and 0.58 ns ahead at the slow
-corner and took 83 hold buffers on 49 of their inputs (run record 06).
+The SRAM clock pins are tapped ahead of the mean register clock arrival.
+The advance adds to every DOUT path and takes the same time from every
+path into the SRAM's inputs. The window that it must land in was measured
+on the first layout at 7.143 ns (run record 13, attempt A), whose taps
+landed 0.49 to 1.11 ns ahead, as the table below gives. The read slack at
+the clock-tree stage ran 0.30 to 0.40 ns below the advance, and routing
+moved it by up to 0.05 ns. The input paths with the
+least slack are the line SRAMs' enables (``A_MEN``), which the hold
+decision reaches through about ten gates.
+
+===================================================  ===============  ===============
+Bound                                                Row SRAMs        Line SRAMs
+===================================================  ===============  ===============
+Read: advance less slack, clock-tree stage           0.31 to 0.40     0.29 to 0.31
+Read: routing                                        0.05             0.00
+Read: bar of section 9.7                             0.36             0.36
+Read: allowance for the sign-off extraction          0.05             0.05
+Least advance                                        0.86             0.72
+Input setup: slack plus advance, clock-tree stage    2.80 (row 0)     1.78
+Input setup: bar of section 9.7                      0.36             0.36
+Most advance                                         2.44             1.42
+===================================================  ===============  ===============
+
+The taps therefore aim at 1.1 ns, inside both windows, and must land within
+0.15 ns of it. That keeps 0.09 ns from the least advance of the row SRAMs
+and 0.17 ns from the most advance of the line SRAMs. The input hold paths gain the advance, and the DOUT hold paths at the
+fast corner lose about half of it. They kept 1.59 ns or more at an advance
+of 1.03 to 1.15 ns (attempt D).
+
+The aim can be met only where a clock can reach the SRAM 1.1 ns ahead of
+the registers. A tap taken from the tree's own upper nets landed up to 0.6
+ns short on the far row SRAMs, whose clock pins lie about 1.9 mm of wire
+from the clock port, because the registers' mean arrival was only 1.83 ns
+while a chain of repeaters to those pins takes about 1.3 ns (attempts A to
+C). The layout therefore gives the taps a root of their own on the earliest
+tree net, and delays the trunk of the register tree below that net by
+buffer stages until the latest tap can lead by the aim. Eight stages raised
+the mean register arrival from 1.83 to 2.54 ns. Port budgets count from the
+register nearest the mean arrival, so the added insertion delay costs them
+nothing, and at 5% derate it costs a register-to-SRAM path about 0.04 ns.
+Each tap's chain is then padded with buffer stages beside the tap until it
+lands on the aim (section 11).
 
 The register-file read (entry flop, 18-to-1 select, bus, evaluator input
 register) must complete in one cycle and is estimated at 3.3 to 3.5 ns with
-the register file amid its evaluators. The evaluators and the packer register
-their inputs before any logic (``in_*``). Placed timing at the slow corner,
-with scan flops, clock gates, variation and uncertainty, must be within 5% of
-the period (worst slack no worse than -0.42 ns) before routing begins.
+the register file amid its evaluators, which leaves about 3.2 ns of the
+7.143 ns period. The evaluators and the packer register their inputs before
+any logic (``in_*``). The port paths keep their structure at 140 MHz, since
+every output is driven from a register and the external delays stay those
+of the 120 MHz grade. The time that each port leaves inside the period at
+the slow corner is given in the table below, before the register's
+clock-to-output (about 0.42 ns) or setup (about 0.33 ns).
+
+================  ===========  =========  =========  =========
+Port group        Delay (ns)   120 MHz    140 MHz    Direction
+================  ===========  =========  =========  =========
+Pixel             3.3          4.78       3.59       in and out
+Frame memory      4.2          3.88       2.69       in and out
+AHB-Lite          9.0          10.40      10.40      in and out
+Test (func)       2.0          6.08       4.89       in and out
+================  ===========  =========  =========  =========
+
+Placed timing at the slow corner, with scan flops, clock gates, variation
+and uncertainty, must be within 5% of the period (worst slack no worse than
+-0.36 ns at 140 MHz) before routing begins.
 
 9.6 Hold Margin
 ---------------
@@ -1010,24 +1076,30 @@ reset inputs their hold delay at the root, with room for this aim (section
 
 The power and area goals were set by release 1.1, which recovered power and
 area on the design of release 1.0 with the same function, outline, clocks,
-modes and port budgets. They remain the goals of the sign-off configuration,
-and both figures count the spare cells of section 15 and the planned trees
-of section 16. The goals are given in the table below.
+modes and port budgets. The 140 MHz grade keeps the energy per block of
+release 2.x, so its power goal scales with the clock. Both figures count
+the spare cells of section 15 and the planned trees of section 16. The
+goals of the two sign-off configurations, which judge the same layout, are
+given in the table below.
 
-======================  ================  ==============================================
-Figure                  Bound             Derivation
-======================  ================  ==============================================
-``power_mw``            at most 46.8 mW   5% below release 1.0 (49.354 mW, so 46.886),
-                                          rounded down, on the bench's workload run
-                                          at the typical corner
-``cell_area_um2``       at most 809,500   5% below release 1.0 (852,151 um2, so
-                        um2               809,543), rounded down, which leaves room
-                                          for the spare cells (section 15.3)
-Setup (func, slow)      at least          5% of the 8.333 ns period, in every path
-                        +0.42 ns          group of ``make path-groups``
-Hold and removal        at least          the hold margin of section 9.6, in both modes
-                        +0.020 ns         at the slow and the fast corner
-======================  ================  ==============================================
+=====================  ======================  ================  ==================================================
+Configuration          Figure                  Bound             Derivation
+=====================  ======================  ================  ==================================================
+``thebe_fbc_140``      Setup (func, slow)      at least          5% of the 7.143 ns period, in every path group
+                                               +0.36 ns          of ``make path-groups``
+``thebe_fbc_140``      ``power_mw``            at most 54.6 mW   46.8 x 140/120, rounded down, on the bench's
+                                                                 workload run at 7.143 ns, typical corner
+``thebe_fbc``          Setup (func, slow)      at least          5% of the 8.333 ns period, in every path group
+                                               +0.42 ns
+``thebe_fbc``          ``power_mw``            at most 46.8 mW   5% below release 1.0 (49.354 mW, so 46.886),
+                                                                 rounded down, on the workload run at 8.333 ns
+Both                   ``cell_area_um2``       at most           5% below release 1.0 (852,151 um2, so 809,543),
+                                               809,500 um2       rounded down, spares, trees and ties counted
+Both                   Hold and removal        at least          the hold margin of section 9.6, in both modes
+                                               +0.020 ns         at the slow and the fast corner
+Both                   ``bench_block_cycles``  at most 8.0       one block per 8 cycles (section 7.6)
+Both                   ``ir_drop_pct``         at most 1.5%      the block's share of the 3% (section 10)
+=====================  ======================  ================  ==================================================
 
 Every target of release 1.0 stays: both modes at the slow, typical and fast
 corners, the port budgets of section 3 and the outline of section 9.2. The

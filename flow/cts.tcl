@@ -8,10 +8,10 @@ load_stage_corners 6_place
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# The SRAM clock taps aim 1.0 ns ahead of the mean register arrival. Tree
-# nets come in coarse steps, so a tap can land 0.4 ns off its aim. At an aim
-# of 0.8 ns the two lower row SRAMs landed 0.75 and 0.58 ns ahead and took 83
-# hold buffers on 49 of their inputs, and at 1.0 ns none took any.
+# The SRAM clock taps aim 1.1 ns ahead of the mean register arrival, the
+# middle of the window that the read paths and the line SRAMs' enable paths
+# leave at 7.143 ns (Specification, section 9.5). A tap is driven again
+# after the setup repair if it has left the tolerance.
 #
 # A leaf cluster spans up to 120 um. At 60 um the 5,415 gated register bits
 # hung on 2,147 leaf buffers, 3.3 bits each, since the bits of one gate lie
@@ -19,13 +19,14 @@ load_stage_corners 6_place
 # that the fanout limit allows (run record 08).
 set CLUSTER_SIZE           8
 set CLUSTER_DIAMETER       [setting_from_env CTS_CLUSTER_DIAMETER 120]
-set SRAM_CLOCK_ADVANCE     1.0
-set SRAM_MIN_ADVANCE       0.4
+set SRAM_CLOCK_ADVANCE     1.1
 set SRAM_TAP_TOLERANCE     0.15
 set SRAM_TAP_MASTER        sg13g2_buf_8
-set TAP_SPACING            600
-set TAP_STAGE_DELAY        0.14
+set TAP_SPACING            400
+set TAP_STAGE_DELAY        0.10
 set TAP_OFFSET             10.0
+set TRUNK_DELAY_MASTER     sg13g2_buf_8
+set TRUNK_DELAY_LIMIT      10
 set SRAM_CLOCK_PIN         A_CLK
 set HOLD_MARGIN            0.05
 set SRAM_HOLD_UNCERTAINTY  0.15
@@ -199,17 +200,19 @@ proc nearest_pin {net x y} {
   return $best
 }
 
-# Repeaters from the source net to the tap input, evenly spaced on the line
-# between them. Returns the instances and nets made, for removal.
-proc build_tap_chain {source tap count name from_x from_y} {
+# Repeaters from the source net to the tap input: the first count evenly
+# spaced on the line between them, and the padding stages beside the tap.
+# Returns the instances and nets made, for removal.
+proc build_tap_chain {source tap count padding name from_x from_y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::SRAM_TAP_MASTER]
-  set location [$tap getLocation]
+  lassign [$tap getLocation] tap_x tap_y
   set made {}
   set previous $source
-  for {set i 1} {$i <= $count} {incr i} {
-    set x [expr {$from_x + ([lindex $location 0] - $from_x) * $i / ($count + 1)}]
-    set y [expr {$from_y + ([lindex $location 1] - $from_y) * $i / ($count + 1)}]
+  for {set i 1} {$i <= $count + $padding} {incr i} {
+    set step [expr {min($i, $count + 1)}]
+    set x [expr {$from_x + ($tap_x - $from_x) * $step / ($count + 1)}]
+    set y [expr {$from_y + ($tap_y - $from_y) * $step / ($count + 1)}]
     set repeater [odb::dbInst_create $block $master "${name}_$i"]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
@@ -232,30 +235,22 @@ proc remove_tap_chain {tap made} {
   }
 }
 
-set register_arrival [mean_clock_arrival $CORE_CLOCK slow]
-set target [expr {$register_arrival - $SRAM_CLOCK_ADVANCE}]
-puts [format "core clock: mean register arrival %.3f ns, SRAM target %.3f ns" \
-  $register_arrival $target]
-
-set tree_nets  [ungated_tree_nets $CORE_CLOCK]
-set tap_master [[ord::get_db] findMaster $SRAM_TAP_MASTER]
-set tap_report {}
-
 # One tap buffer serves each facing pair, placed in the channel midway
 # between the two clock pins. An SRAM that faces no other gets a tap of its
 # own, TAP_OFFSET beyond its pin edge.
-set pairs {}
+set tap_pairs {}
 foreach {upper lower} [concat $ROW_SRAMS $LINE_SRAMS] {
   set upper_inst [lindex [find_instances "*${upper}?u_macro"] 0]
   set lower_inst [lindex [find_instances "*${lower}?u_macro"] 0]
   if {[$upper_inst getOrient] eq "R0" && [$lower_inst getOrient] eq "MX"} {
-    lappend pairs [list $upper $lower]
+    lappend tap_pairs [list $upper $lower]
   } else {
-    lappend pairs [list $upper] [list $lower]
+    lappend tap_pairs [list $upper] [list $lower]
   }
 }
 
-foreach pair $pairs {
+set tap_master [[ord::get_db] findMaster $SRAM_TAP_MASTER]
+foreach pair $tap_pairs {
   set clock_pins {}
   foreach wrapper $pair {
     set sram [lindex [find_instances "*${wrapper}?u_macro"] 0]
@@ -271,7 +266,6 @@ foreach pair $pairs {
     set tap_x $x1
     set tap_y [expr {[$sram getOrient] eq "MX" ? $y1 + $offset : $y1 - $offset}]
   }
-
   set tap_name "[lindex $pair 0]_clock_tap"
   set tap [odb::dbInst_create $block $tap_master $tap_name]
   $tap setLocation $tap_x $tap_y
@@ -282,54 +276,173 @@ foreach pair $pairs {
   foreach pin $clock_pins {
     $pin connect $tap_net
   }
-  set probe "[[[lindex $clock_pins 0] getInst] getName]/$SRAM_CLOCK_PIN"
+}
 
-  # The port net is left alone, because its outside driver sets the whole
-  # tree's latency. A far tree net is reached through repeaters, one for
-  # each stretch of TAP_SPACING. Candidates are ranked by the arrival
-  # foreseen from the stage count and tried until one lands near the target.
-  set candidates {}
-  dict for {net inversions} $tree_nets {
-    if {$inversions != 0 || [net_loads $net] >= $MAX_FANOUT || [llength [$net getBTerms]] > 0} {
+# The taps hang on a root of their own, a buffer beside the driver of the
+# earliest uninverted tree net that has room for one more load. Taps taken
+# from the tree's own upper nets loaded them with long wires, which made the
+# registers' mean arrival drift by 0.36 ns and the far row SRAMs land 0.63
+# ns early at best (run record 13, attempt B).
+proc build_tap_root {} {
+  set block [ord::get_db_block]
+  set earliest {}
+  dict for {net inversions} [ungated_tree_nets $::CORE_CLOCK] {
+    if {$inversions != 0 || [net_loads $net] >= $::MAX_FANOUT || [llength [$net getBTerms]] > 0} {
       continue
     }
-    lassign [nearest_pin $net $tap_x $tap_y] distance from_x from_y
-    set repeaters [expr {int($distance / double($dbu) / $TAP_SPACING)}]
-    set foreseen [expr {[net_arrival $net] + ($repeaters + 1) * $TAP_STAGE_DELAY}]
-    lappend candidates [list [expr {abs($foreseen - $target)}] $net $repeaters $from_x $from_y]
+    set arrival [net_arrival $net]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival $net]
+    }
   }
+  lassign $earliest arrival net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::SRAM_TAP_MASTER] sram_clock_tap_root]
+  $root setLocation {*}[$driver getLocation]
+  $root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block sram_clock_tap_root_net]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $root_net
+  puts [format "SRAM tap root on %s, arrival %.3f ns" [$net getName] $arrival]
+  return $root_net
+}
 
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
-    lassign $candidate gap net repeaters from_x from_y
-    set made [build_tap_chain $net $tap $repeaters $tap_name $from_x $from_y]
+# Drives the tap of one pair from the tap root through repeaters, one for
+# each stretch of TAP_SPACING, and padding stages beside the tap that bring
+# its SRAMs' clock to the target. The chain without padding is timed first,
+# and the padding that its lateness calls for is then tried with one stage
+# more and one less.
+proc drive_tap {pair target root_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_name "[lindex $pair 0]_clock_tap"
+  set tap [$block findInst $tap_name]
+  lassign [$tap getLocation] tap_x tap_y
+  set sram [lindex [find_instances "*[lindex $pair 0]?u_macro"] 0]
+  set probe "[$sram getName]/$::SRAM_CLOCK_PIN"
+  set root [lindex [$root_net getITerms] 0]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [pin_center $iterm] from_x from_y
+    }
+  }
+  set distance [expr {(abs($tap_x - $from_x) + abs($tap_y - $from_y)) / double($dbu)}]
+  set repeaters [expr {int($distance / $::TAP_SPACING)}]
+
+  set trials {}
+  set made [build_tap_chain $root_net $tap $repeaters 0 $tap_name $from_x $from_y]
+  estimate_parasitics -placement
+  set bare [get_property [get_pins $probe] arrival_max_rise]
+  remove_tap_chain $tap $made
+  set padding [expr {max(0, round(($target - $bare) / $::TAP_STAGE_DELAY))}]
+  lappend trials [list [expr {abs($bare - $target)}] $bare 0]
+  foreach extra [lsort -unique -integer [list $padding [expr {$padding + 1}] [expr {max(0, $padding - 1)}]]] {
+    if {$extra == 0} {
+      continue
+    }
+    set made [build_tap_chain $root_net $tap $repeaters $extra $tap_name $from_x $from_y]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $probe] arrival_max_rise]
     remove_tap_chain $tap $made
-    set miss [expr {abs($arrival - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $arrival {*}[lrange $candidate 1 end]]
-    }
-    if {$miss <= $SRAM_TAP_TOLERANCE} {
-      break
-    }
+    lappend trials [list [expr {abs($arrival - $target)}] $arrival $extra]
   }
-  if {$best eq ""} {
-    error "no tree net can drive the clock tap of $pair"
+  foreach trial $trials {
+    puts [format "tap trial %s: %d repeaters over %.0f um, %d padding, arrival %.3f, target %.3f" \
+      [lindex $pair 0] $repeaters $distance [lindex $trial 2] [lindex $trial 1] $target]
   }
-  lassign $best miss arrival net repeaters from_x from_y
-
-  # A tap that lands less early than the budget only costs hold buffers on
-  # the SRAM inputs, which the repair below adds, so the best one found is
-  # kept and the shortfall reported.
-  if {$arrival > $register_arrival - $SRAM_MIN_ADVANCE} {
-    puts [format "WARNING: SRAMs of %s get the clock %.3f ns ahead of the registers, less than %.1f ns" \
-      $pair [expr {$register_arrival - $arrival}] $SRAM_MIN_ADVANCE]
-  }
-  build_tap_chain $net $tap $repeaters $tap_name $from_x $from_y
-  set tree_nets [dict remove $tree_nets $net]
-  lappend tap_report [list [join $pair " "] [$net getName] $repeaters]
+  lassign [lindex [lsort -real -index 0 $trials] 0] miss arrival padding
+  set made [build_tap_chain $root_net $tap $repeaters $padding $tap_name $from_x $from_y]
+  return [list [join $pair " "] [$root_net getName] $repeaters $padding $made]
 }
+
+proc tap_advance {pair register_arrival} {
+  set sram [lindex [find_instances "*[lindex $pair 0]?u_macro"] 0]
+  set arrival [get_property [get_pins "[$sram getName]/$::SRAM_CLOCK_PIN"] arrival_max_rise]
+  return [expr {$register_arrival - $arrival}]
+}
+
+# Delay stages between a tree net and every load but the tap root, so that
+# the registers below it see the clock later and the taps can lead them.
+proc delay_trunk {net stage} {
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  set name "clock_trunk_delay_$stage"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::TRUNK_DELAY_MASTER] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block "${name}_net"]
+  $out_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "sram_clock_tap_root"} {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out_net
+  return $out_net
+}
+
+set tap_root_net [build_tap_root]
+
+# The far row SRAMs lie about 1.9 mm of wire from the tap root, which their
+# chain crosses in about 1.3 ns, while the registers' mean arrival is about
+# 1.85 ns. The trunk below the tap root is therefore delayed, one stage at a
+# time, until the latest bare chain lands within the tolerance of the aim.
+set bare_arrivals {}
+foreach pair $tap_pairs {
+  set tap [$block findInst "[lindex $pair 0]_clock_tap"]
+  set sram [lindex [find_instances "*[lindex $pair 0]?u_macro"] 0]
+  lassign [$tap getLocation] tap_x tap_y
+  foreach iterm [$tap_root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [pin_center $iterm] from_x from_y
+    }
+  }
+  set distance [expr {(abs($tap_x - $from_x) + abs($tap_y - $from_y)) / double($dbu)}]
+  set made [build_tap_chain $tap_root_net $tap [expr {int($distance / $TAP_SPACING)}] 0 \
+    "[lindex $pair 0]_clock_tap" $from_x $from_y]
+  estimate_parasitics -placement
+  lappend bare_arrivals [get_property [get_pins "[$sram getName]/$SRAM_CLOCK_PIN"] arrival_max_rise]
+  remove_tap_chain $tap $made
+}
+set latest_tap [tcl::mathfunc::max {*}$bare_arrivals]
+foreach iterm [[$block findInst sram_clock_tap_root] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A"} {
+    set trunk_net [$iterm getNet]
+  }
+}
+set trunk_stages 0
+set register_arrival [mean_clock_arrival $CORE_CLOCK slow]
+while {$latest_tap + $SRAM_CLOCK_ADVANCE - $register_arrival > $SRAM_TAP_TOLERANCE
+       && $trunk_stages < $TRUNK_DELAY_LIMIT} {
+  incr trunk_stages
+  delay_trunk $trunk_net $trunk_stages
+  estimate_parasitics -placement
+  set register_arrival [mean_clock_arrival $CORE_CLOCK slow]
+}
+puts [format "core clock: latest bare tap %.3f ns, %d trunk delay stages, mean register arrival %.3f ns" \
+  $latest_tap $trunk_stages $register_arrival]
+
+set target [expr {$register_arrival - $SRAM_CLOCK_ADVANCE}]
+puts [format "core clock: mean register arrival %.3f ns, SRAM target %.3f ns" \
+  $register_arrival $target]
+set tap_report {}
+foreach pair $tap_pairs {
+  set line [drive_tap $pair $target $tap_root_net]
+  lappend tap_report [lrange $line 0 3]
+  dict set tap_chains [lindex $pair 0] [lindex $line 4]
+}
+set_dont_touch [get_cells clock_trunk_delay_*]
 set_dont_touch [get_cells *_clock_tap*]
 detailed_placement
 
@@ -367,6 +480,38 @@ set sram_clock_pins [get_pins "*u_macro/$SRAM_CLOCK_PIN"]
 set_clock_uncertainty -hold $SRAM_HOLD_UNCERTAINTY $sram_clock_pins
 
 repair_timing -setup
+
+# The setup repair resizes and moves the leaves, which shifted the mean
+# register arrival by 0.22 ns in run record 13 (attempt A). A tap whose
+# advance has left the tolerance is driven again for the new mean, before
+# hold is repaired against it.
+detailed_placement
+estimate_parasitics -placement
+set register_arrival [mean_clock_arrival $CORE_CLOCK slow]
+set target [expr {$register_arrival - $SRAM_CLOCK_ADVANCE}]
+set trimmed {}
+foreach pair $tap_pairs {
+  set advance [tap_advance $pair $register_arrival]
+  if {abs($advance - $SRAM_CLOCK_ADVANCE) <= $SRAM_TAP_TOLERANCE} {
+    continue
+  }
+  set tap_name "[lindex $pair 0]_clock_tap"
+  set tap [$block findInst $tap_name]
+  unset_dont_touch [get_cells ${tap_name}*]
+  remove_tap_chain $tap [dict get $tap_chains [lindex $pair 0]]
+  set line [drive_tap $pair $target $tap_root_net]
+  dict set tap_chains [lindex $pair 0] [lindex $line 4]
+  set index [lsearch -index 0 $tap_report [join $pair " "]]
+  set tap_report [lreplace $tap_report $index $index [lrange $line 0 3]]
+  set_dont_touch [get_cells ${tap_name}*]
+  lappend trimmed [format "%s %.3f" [join $pair " "] $advance]
+}
+if {[llength $trimmed] > 0} {
+  puts "SRAM taps driven again after setup repair: [join $trimmed {, }]"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
 unset_clock_uncertainty -hold $sram_clock_pins
@@ -388,9 +533,9 @@ puts $report "Clock tree of $DESIGN, written by flow/cts.tcl"
 puts $report ""
 puts $report [format "Mean register clock arrival (slow)  %.3f ns" $register_arrival]
 puts $report ""
-puts $report [format "%-28s %-24s %9s" "SRAM pair" "tree net" repeaters]
+puts $report [format "%-28s %-24s %9s %8s" "SRAM pair" "tree net" repeaters padding]
 foreach line $tap_report {
-  puts $report [format "%-28s %-24s %9d" {*}$line]
+  puts $report [format "%-28s %-24s %9d %8d" {*}$line]
 }
 puts $report ""
 puts $report [format "%-40s %9s %9s" SRAM arrival advance]

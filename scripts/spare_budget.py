@@ -7,7 +7,9 @@ master of the spare mix may drive on a clk path and on an hclk path
 (Thebe-FBC Specification, section 15.6), and writes it as a table and as a
 Tcl dictionary for the metal-only stage.
 
-usage: spare_budget.py LIBERTY OUT.tcl > TABLE.txt
+usage: spare_budget.py LIBERTY OUT.tcl [CLK_PERIOD CLK_BAR] > TABLE.txt
+
+The clk period and path-group bar default to the 140 MHz grade's.
 """
 
 import bisect
@@ -46,7 +48,7 @@ SHARP_CLOCK = 0.0186
 # Path budgets at the slow corner (ns): period, external input delay,
 # setup uncertainty and the path-group bar of section 9.7.
 DOMAINS = {
-    "clk":  {"period": 8.333, "input": 0.0, "uncertainty": 0.25, "bar": 0.42},
+    "clk":  {"period": 7.143, "input": 0.0, "uncertainty": 0.25, "bar": 0.36},
     "hclk": {"period": 20.0,  "input": 9.0, "uncertainty": 0.6,  "bar": 0.42},
 }
 
@@ -203,6 +205,9 @@ def register_overhead(text):
 
 def main():
     liberty, out_path = sys.argv[1:3]
+    if len(sys.argv) == 5:
+        DOMAINS["clk"]["period"] = float(sys.argv[3])
+        DOMAINS["clk"]["bar"] = float(sys.argv[4])
     text = open(liberty).read()
     clock_to_output, setup = register_overhead(text)
     budgets = {}
@@ -219,6 +224,7 @@ def main():
     print()
     print(f"register clock-to-output      {clock_to_output:.3f} ns")
     print(f"register setup                {setup:.3f} ns")
+    print(f"clk period and bar            {DOMAINS['clk']['period']:.3f} ns, {DOMAINS['clk']['bar']:.2f} ns")
     print(f"stages per path               {STAGES}")
     for domain in DOMAINS:
         print(f"stage budget, {domain:5s}           {budgets[domain]:.3f} ns")
