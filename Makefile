@@ -239,7 +239,7 @@ picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # The project's own scripts on the final layout, with the 140 MHz figures.
-OWN_CHECKS := check-final scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
+OWN_CHECKS := check-final clock-tree-report scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
               power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults
 
 # The scripts whose figures follow the grade run again with the 120 MHz

@@ -1160,9 +1160,43 @@ a synthesis setting for the reset inputs (Tools, section 3), and without it
 almost no pipeline register is gated. Every gate is ``sg13g2_slgcp_1`` with
 its test enable driven by ``scan_en`` in the final layout, through a branch
 of the ``scan_en`` tree that is built again once the clock tree stands
-(section 16.2). The SRAM clock pins are tapped early (section 9.5). Leaf
-clusters of the tree span up to 120 um, with eight pins at most. The spare
-registers hang on ungated leaves (section 15.5).
+(section 16.2). Leaf clusters of the tree span up to 120 um, with eight pins
+at most. The spare registers hang on ungated leaves (section 15.5).
+
+The SRAM clock pins are tapped early (section 9.5). The taps hang on a
+root buffer of their own, beside the driver of the earliest uninverted net
+of the ``clk`` tree, and the trunk below that net is delayed by buffer
+stages until the latest tap can lead the registers by the aim. Each tap's
+chain has one repeater for every 400 um from the tap root and padding
+stages beside the tap, and the stage tries the padding that the chain's
+lateness calls for with one stage more and one less. A tap that the setup
+repair has moved out of the tolerance is driven again before hold is
+repaired.
+
+The tree targets at the slow corner are given in the table below, and the
+clock-tree stage reports each clock and each SRAM against them. Skew is the
+spread of the late arrivals over the register clock pins, and insertion is
+the mean arrival, midway between early and late, from which the port
+budgets count.
+
+==============  ================  ===============================================
+Target          Bound             Derivation
+==============  ================  ===============================================
+``clk`` skew    at most 0.15 ns   The tree builder's bound, 2.1% of 7.143 ns,
+                                  which the paths keep above the bar of section
+                                  9.7
+``clk``         at most 3.0 ns    The ``scan_en`` crossing into ``hclk`` counts
+insertion                         it (section 16.3). It kept 1.51 ns above the
+                                  bar at an insertion of 2.34 ns (run record 13,
+                                  attempt E), so 3.0 ns leaves 0.85 ns of that
+SRAM advance    1.1 +/- 0.15 ns   Section 9.5. The trunk delay sets the
+                                  insertion that the taps need, which followed
+                                  the latest bare tap chain (1.37 to 1.55 ns)
+``hclk`` skew   at most 0.15 ns   As for ``clk``
+``hclk``        at most 1.5 ns    The ``hclk`` port budgets count from the mean
+insertion                         arrival and its crossings ignore clock latency,
+                                  so it is bounded only loosely
+==============  ================  ===============================================
 
 12. Test
 ========
@@ -1755,18 +1789,20 @@ Liberty with the cell derate of 5%, and the wire takes 0.192 fF/um, which
 is Metal3's 0.183 fF/um (the largest of the signal layers) with the net
 derate of 5%. A chain may hold up to ten spares, the length of the trial's
 AHB read. The budget of one stage is the time left in the period divided by
-ten, as the table below gives.
+ten, as the table below gives. The ``clk`` budget is that of the 140 MHz
+grade, which is the tighter one, since a change to the layout must keep
+both grades.
 
 =====================================  ===========  ===========
 Budget                                 ``clk``      ``hclk``
 =====================================  ===========  ===========
-Period (ns)                            8.333        20.0
+Period (ns)                            7.143        20.0
 Input delay of the port (ns)           none         9.0
 Setup uncertainty (ns)                 0.25         0.6
-Path-group bar, section 9.7 (ns)       0.42         0.42
+Path-group bar, section 9.7 (ns)       0.36         0.42
 Register clock-to-output (ns)          0.414        none
 Register setup (ns)                    0.593        0.593
-Stage budget, ten stages (ns)          0.666        0.939
+Stage budget, ten stages (ns)          0.553        0.939
 =====================================  ===========  ===========
 
 The clock-to-output is taken at a clock edge of 0.15 ns and the setup for a
@@ -1775,27 +1811,28 @@ case. The ``hclk`` budget is that of a path from an AHB input, which is
 shorter than a register-to-register path on ``hclk``. A stage must also
 keep its output edge within 1.0 ns, below the trial's 1.3 ns. The longest wire that
 each master may drive under both rules is given in the table below, from
-``scripts/spare_budget.py``. A delay cell is used only where hold needs its
+``scripts/spare_budget.py``. At 120 MHz the ``clk`` figures were a quarter
+to a half longer (for example 201 um for ``sg13g2_nand2_1``). A delay cell is used only where hold needs its
 delay, so only its edge is held to the limit.
 
 ======================  ========  =========
 Master                  ``clk``   ``hclk``
                         (um)      (um)
 ======================  ========  =========
-sg13g2_inv_1            333       499
-sg13g2_nand2_1          201       313
-sg13g2_nor2_1           142       231
-sg13g2_nand3_1          120       203
-sg13g2_nor3_1           72        134
-sg13g2_nand4_1          73        138
-sg13g2_nor4_1           35        83
-sg13g2_a21oi_1          134       223
-sg13g2_o21ai_1          101       177
-sg13g2_a22oi_1          125       213
-sg13g2_xnor2_1          132       220
-sg13g2_buf_2            801       1281
+sg13g2_inv_1            265       499
+sg13g2_nand2_1          155       313
+sg13g2_nor2_1           106       231
+sg13g2_nand3_1          86        203
+sg13g2_nor3_1           48        134
+sg13g2_nand4_1          49        138
+sg13g2_nor4_1           14        83
+sg13g2_a21oi_1          99        223
+sg13g2_o21ai_1          70        177
+sg13g2_a22oi_1          89        213
+sg13g2_xnor2_1          96        220
+sg13g2_buf_2            612       1281
 sg13g2_dlygate4sd3_1    765       765
-sg13g2_sdfrbpq_1        276       588
+sg13g2_sdfrbpq_1        148       588
 ======================  ========  =========
 
 A spare on a path that reaches registers of both clocks takes the smaller
@@ -1808,6 +1845,7 @@ while a real path also keeps released logic and a launch register with a
 longer wire than the model's, and a delay cell adds its delay. So the stage
 also times every path through a used spare once the change is routed and
 extracted, and requires setup slack of at least +0.42 ns at the slow corner
+at 120 MHz (+0.36 ns at 140 MHz, with the constraints of that grade)
 and hold slack of at least the ECO's aim of 115 ps (section 9.6). Its
 report lists every spare used with its group, the place that its patched
 cell wanted and its distance from it, the routed wire of its output net
@@ -1935,27 +1973,31 @@ In the func mode ``scan_en`` has an external delay of 2.0 ns against
 ``clk``. The tree must therefore deliver within the period less that delay,
 the setup of the ``SCE`` pin and the setup uncertainty. The clock of a
 clock gate arrives up to 0.83 ns before the registers' mean, from which the
-port delay counts. The budget is derived in the table below, in ns and before
-on-chip variation.
+port delay counts (release 2.0's layout). The budget is derived in the table
+below for both grades, in ns and before on-chip variation.
 
-============================  =============  ==========
-Item                          Scan register  Clock gate
-============================  =============  ==========
-Period of ``clk``             8.333          8.333
-External delay                -2.000         -2.000
-Setup uncertainty             -0.250         -0.250
-Setup of ``SCE``              -0.370         -0.680
-Early clock at the gate                      -0.830
-Left for the tree             5.713          4.573
-============================  =============  ==========
+============================  =============  ==========  =============  ==========
+Item                          Scan register  Clock gate  Scan register  Clock gate
+                              120 MHz        120 MHz     140 MHz        140 MHz
+============================  =============  ==========  =============  ==========
+Period of ``clk``             8.333          8.333       7.143          7.143
+External delay                -2.000         -2.000      -2.000         -2.000
+Setup uncertainty             -0.250         -0.250      -0.250         -0.250
+Setup of ``SCE``              -0.370         -0.680      -0.370         -0.680
+Early clock at the gate                      -0.830                     -0.830
+Left for the tree             5.713          4.573       4.523          3.383
+============================  =============  ==========  =============  ==========
 
-To the ``hclk`` registers ``scan_en`` is bounded by the 8.0 ns crossing
-bound. In the shift mode ``scan_en`` is held by case analysis, and the
-chains shift at 25 MHz (40 ns).
+To the ``hclk`` registers ``scan_en`` is bounded by the crossing bound, 8.0
+ns at 120 MHz and 7.0 ns at 140 MHz. The bound counts from the port's
+arrival, which includes the external delay and the ``clk`` latency of the
+register that the port delay refers to, so the insertion delay of the
+``clk`` tree counts against it (section 11). In the shift mode ``scan_en``
+is held by case analysis, and the chains shift at 25 MHz (40 ns).
 
 The core reset is launched by the second stage of ``u_core_reset_sync``.
-Its recovery check at 120 MHz takes the bypass multiplexer and the tree
-within one ``clk`` period, and its removal check needs only the delay of
+Its recovery check at either grade takes the bypass multiplexer and the
+tree within one ``clk`` period, and its removal check needs only the delay of
 the tree at the fast corner. The recovery and removal of ``hresetn`` are timed
 at 50 MHz against ``hclk``, with 0.6 ns of hold uncertainty, so its removal
 needs about 0.8 ns of delay at the fast corner. In the shift mode ``rst_n``

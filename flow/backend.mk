@@ -12,7 +12,7 @@ BACKEND_COMMON := flow/corners.tcl constraints/thebe_fbc_shift.sdc tools/backend
 VIEWS          := $(LAYOUT)/views
 GDS            := $(LAYOUT)/thebe_fbc.gds
 
-.PHONY: cts route eco final gds backend area-by-stage regfile-report scan-shift xprop
+.PHONY: cts route eco final gds backend area-by-stage regfile-report scan-shift xprop clock-tree-report
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,6 +51,15 @@ backend: gds views $(VIEWS)/thebe_fbc.lef
 area-by-stage: $(LAYOUT)/9_final.odb scripts/area_by_stage.tcl
 	$(call run_layout,scripts/area_by_stage.tcl,$(LAYOUT)/area_by_stage.log)
 	cat $(LAYOUT)/reports/area_by_stage.rpt
+
+# Skew and insertion of each clock against the targets of section 11, from
+# the clock-tree stage's report
+clock-tree-report: $(LAYOUT)/7_cts.odb
+	@grep -A7 '^SRAM  *arrival' $(LAYOUT)/reports/7_cts_clock.rpt \
+	    || { echo "no SRAM advance table in $(LAYOUT)/reports/7_cts_clock.rpt"; exit 1; }
+	@grep -A3 '^clock  *registers' $(LAYOUT)/reports/7_cts_clock.rpt \
+	    || { echo "no skew and insertion table in $(LAYOUT)/reports/7_cts_clock.rpt"; exit 1; }
+	@! grep -A7 -e '^SRAM  *arrival' -e '^clock  *registers' $(LAYOUT)/reports/7_cts_clock.rpt | grep -q 'FAIL'
 
 regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
 	mkdir -p $(REPORTS)

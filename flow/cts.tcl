@@ -26,6 +26,9 @@ set TAP_SPACING            400
 set TAP_STAGE_DELAY        0.10
 set TAP_OFFSET             10.0
 set TRUNK_DELAY_MASTER     sg13g2_buf_8
+# Skew limit and insertion window in ns of each clock's registers at the
+# slow corner (Specification, section 11)
+set CLOCK_TREE_TARGETS     {clk 0.15 0.0 3.00 hclk 0.15 0.0 1.50}
 set TRUNK_DELAY_LIMIT      10
 set SRAM_CLOCK_PIN         A_CLK
 set HOLD_MARGIN            0.05
@@ -538,11 +541,43 @@ foreach line $tap_report {
   puts $report [format "%-28s %-24s %9d %8d" {*}$line]
 }
 puts $report ""
-puts $report [format "%-40s %9s %9s" SRAM arrival advance]
+puts $report [format "%-40s %9s %9s %s" SRAM arrival advance verdict]
 foreach pin [get_pins "*u_macro/$SRAM_CLOCK_PIN"] {
   set arrival [get_property $pin arrival_max_rise]
-  puts $report [format "%-40s %9.3f %9.3f" [get_full_name [get_property $pin instance]] \
-    $arrival [expr {$register_arrival - $arrival}]]
+  set advance [expr {$register_arrival - $arrival}]
+  set verdict [expr {abs($advance - $SRAM_CLOCK_ADVANCE) <= $SRAM_TAP_TOLERANCE ? "PASS" : "FAIL"}]
+  puts $report [format "%-40s %9.3f %9.3f %s" [get_full_name [get_property $pin instance]] \
+    $arrival $advance $verdict]
+}
+puts $report ""
+
+# Skew is the spread of the late arrivals over the register clock pins, and
+# insertion the mean arrival that the port budgets count from, both at the
+# slow corner (Specification, section 11).
+puts $report [format "%-6s %9s %9s %9s %9s %15s %9s %s" clock registers earliest latest skew insertion target verdict]
+foreach {clock skew_limit insertion_low insertion_high} $CLOCK_TREE_TARGETS {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "direction==input && is_clock"] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [string match "sg13g2_slgcp*" [get_property $cell ref_name]]} {
+      continue
+    }
+    # A spare register that no leaf reaches yet has no arrival.
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      lappend arrivals $arrival
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set skew [expr {$latest - $earliest}]
+  set insertion [mean_clock_arrival $clock slow]
+  set verdict PASS
+  if {$skew > $skew_limit || $insertion < $insertion_low || $insertion > $insertion_high} {
+    set verdict FAIL
+  }
+  puts $report [format "%-6s %9d %9.3f %9.3f %9.3f %15.3f %9s %s" $clock [llength $arrivals] \
+    $earliest $latest $skew $insertion "$skew_limit, $insertion_low-$insertion_high" $verdict]
 }
 puts $report ""
 close $report

@@ -700,8 +700,9 @@ report_stage_slack 9_final
 # budget of its master on the clocks of the registers that it reaches. The
 # wire budget assumes the whole period for ten spare stages, so every path
 # through a spare is also timed here, against the setup bar of section 9.7
-# and the hold aim of the ECO (section 9.6).
-set SETUP_BAR 0.42
+# and the hold aim of the ECO (section 9.6). The stage times with the
+# functional constraints of the 140 MHz grade, whose bar is 5% of 7.143 ns.
+set SETUP_BAR [setting_from_env SPARE_SETUP_BAR 0.36]
 set HOLD_AIM  0.115
 
 proc slack_of {iterm kind} {

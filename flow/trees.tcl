@@ -96,18 +96,54 @@ proc report_tree {name root loads levels} {
 # scan_en: the clock gates' test enables form a branch of their own, since
 # the tree builder moves the gates and the clock-tree stage builds that
 # branch again where they stand then.
+#
+# The hclk registers (chain 8) get a branch of their own as well. Their
+# scan_en is a crossing bounded at 7.0 ns from the port's arrival, which
+# includes the clk tree's insertion delay of about 2.7 ns at 140 MHz, and
+# through the main branch it took 1.6 ns and missed the 0.36 ns bar by 0.07
+# ns (run record 13, attempt D). Their branch is about 140 loads, and its
+# buffers are sized for half the main branch's share, for sharper edges.
+proc clock_port_of {iterm} {
+  set inst [$iterm getInst]
+  set clock_pin [$inst findITerm CLK]
+  for {set depth 0} {$depth < 4 && $clock_pin ne "NULL"} {incr depth} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set clock_pin ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [is_clock_gate $driver]} {
+        set clock_pin [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$clock_pin eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
 set net  [port_net $SCAN_ENABLE_PORT]
 set root [tree_root_buffer scan_en $net]
 set gate_pins {}
 set register_pins {}
+set fabric_pins {}
 foreach iterm [net_loads $root] {
   if {[is_clock_gate $iterm]} {
     lappend gate_pins $iterm
+  } elseif {[clock_port_of $iterm] eq $FABRIC_CLOCK} {
+    lappend fabric_pins $iterm
   } else {
     lappend register_pins $iterm
   }
 }
 report_tree scan_en scan_en $register_pins [tree_build scan_en $register_pins $root $SHARE_SCAN $LEAF_LOADS]
+report_tree scan_en_fabric scan_en $fabric_pins \
+  [tree_build scan_en_fabric $fabric_pins $root [expr {$SHARE_SCAN / 2}] $LEAF_LOADS]
 report_tree scan_en_gates scan_en $gate_pins [tree_build scan_en_gates $gate_pins $root $SHARE_SCAN]
 
 # The resets. The fabric reset's copy in clk clears only a few registers

@@ -472,7 +472,7 @@ proc near_anchor {inst} {
 proc leaf_kind {inst net} {
   set name [$inst getName]
   foreach kind {core_reset fabric_reset scan_en} {
-    if {[string match "tree_${kind}_l1_*" $name]} {
+    if {[string match "tree_${kind}_l1_*" $name] || [string match "tree_${kind}_fabric_l1_*" $name]} {
       return $kind
     }
   }
