@@ -1182,9 +1182,10 @@ budgets count.
 ==============  ================  ===============================================
 Target          Bound             Derivation
 ==============  ================  ===============================================
-``clk`` skew    at most 0.15 ns   The tree builder's bound, 2.1% of 7.143 ns,
-                                  which the paths keep above the bar of section
-                                  9.7
+``clk`` skew    at most 0.16 ns   The tree builder's bound of 0.15 ns, with the
+                                  5% late derate that the reported arrivals
+                                  carry. It is 2.2% of 7.143 ns, which the paths
+                                  keep above the bar of section 9.7
 ``clk``         at most 3.0 ns    The ``scan_en`` crossing into ``hclk`` counts
 insertion                         it (section 16.3). It kept 1.51 ns above the
                                   bar at an insertion of 2.34 ns (run record 13,
@@ -1192,7 +1193,7 @@ insertion                         it (section 16.3). It kept 1.51 ns above the
 SRAM advance    1.1 +/- 0.15 ns   Section 9.5. The trunk delay sets the
                                   insertion that the taps need, which followed
                                   the latest bare tap chain (1.37 to 1.55 ns)
-``hclk`` skew   at most 0.15 ns   As for ``clk``
+``hclk`` skew   at most 0.16 ns   As for ``clk``
 ``hclk``        at most 1.5 ns    The ``hclk`` port budgets count from the mean
 insertion                         arrival and its crossings ignore clock latency,
                                   so it is bounded only loosely

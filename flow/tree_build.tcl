@@ -140,10 +140,14 @@ proc tree_mark {pattern flag} {
 # Builds a tree named NAME over the input pins PINS and hangs its top on the
 # net ROOT, with at most MAX_FANOUT loads each. The leaves take at most
 # LEAF loads, so that a metal-only change finds a free place on the leaf
-# beside it. Returns the count of buffers on each level.
-proc tree_build {name pins root share {leaf 0}} {
+# beside it, and at most TOP buffers hang on ROOT. Returns the count of
+# buffers on each level.
+proc tree_build {name pins root share {leaf 0} {top 0}} {
   if {$leaf == 0} {
     set leaf $::MAX_FANOUT
+  }
+  if {$top == 0} {
+    set top $::MAX_FANOUT
   }
   set items {}
   foreach iterm $pins {
@@ -151,7 +155,7 @@ proc tree_build {name pins root share {leaf 0}} {
   }
   set levels {}
   set level 1
-  while {[llength $items] > $::MAX_FANOUT} {
+  while {[llength $items] > $top} {
     set size [expr {$level == 1 ? $leaf : $::MAX_FANOUT}]
     set clusters [expr {([llength $items] + $size - 1) / $size}]
     set next {}

@@ -102,7 +102,9 @@ proc report_tree {name root loads levels} {
 # includes the clk tree's insertion delay of about 2.7 ns at 140 MHz, and
 # through the main branch it took 1.6 ns and missed the 0.36 ns bar by 0.07
 # ns (run record 13, attempt D). Their branch is about 140 loads, and its
-# buffers are sized for half the main branch's share, for sharper edges.
+# buffers are sized for half the main branch's share, for sharper edges. It
+# hangs on the root by one buffer, so that the root keeps within the fanout
+# limit beside the other two branches.
 proc clock_port_of {iterm} {
   set inst [$iterm getInst]
   set clock_pin [$inst findITerm CLK]
@@ -143,7 +145,7 @@ foreach iterm [net_loads $root] {
 }
 report_tree scan_en scan_en $register_pins [tree_build scan_en $register_pins $root $SHARE_SCAN $LEAF_LOADS]
 report_tree scan_en_fabric scan_en $fabric_pins \
-  [tree_build scan_en_fabric $fabric_pins $root [expr {$SHARE_SCAN / 2}] $LEAF_LOADS]
+  [tree_build scan_en_fabric $fabric_pins $root [expr {$SHARE_SCAN / 2}] $LEAF_LOADS 1]
 report_tree scan_en_gates scan_en $gate_pins [tree_build scan_en_gates $gate_pins $root $SHARE_SCAN]
 
 # The resets. The fabric reset's copy in clk clears only a few registers
