@@ -124,13 +124,15 @@ if {$in_synthesis} {
 
     # rst_n is asserted asynchronously and released through the core reset
     # synchronizer, whose two clears are its only loads with scan_mode at 0.
+    # 7.0 ns is under one clk period of 7.143 ns, so a release reaches both
+    # stages before the next edge but one.
     set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_clears
     # An asynchronous assertion has no hold requirement.
     set_false_path -hold -from [get_ports rst_n] -to $core_reset_clears
 
     # The hclk budget of hresetn times the fabric flops. Its path into the
     # clk domain ends at the fabric reset synchronizer, so that delay is
-    # bounded.
+    # bounded, at 7.0 ns as every crossing of this grade.
     set_max_delay 7.0 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_clears
     # The synchronizer takes an asynchronous assertion, which has no hold requirement.
     set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_clears
@@ -176,14 +178,16 @@ if {$in_synthesis} {
 
     # Status requests, acknowledges and the busy and running levels enter
     # two-stage synchronizers, so the delay is bounded to keep the handshake
-    # latency.
+    # latency. At 7.0 ns the crossing takes less than the 8.0 ns that the
+    # latencies of the specification count.
     set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to $hclk_sync_inputs
     # Synchronizer inputs have no hold requirement across asynchronous clocks.
     set_false_path -hold -from [get_clocks clk] -to $hclk_sync_inputs
 
     # Configuration requests and acknowledges enter two-stage synchronizers,
     # and the held configuration settles within the bound, before the
-    # synchronized request that loads it can be seen.
+    # synchronized request that loads it can be seen. 7.0 ns is under one
+    # clk period of 7.143 ns, and the request is seen two clk edges later.
     set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to $clk_sync_inputs
     # Synchronizer and held-data inputs have no hold requirement across asynchronous clocks.
     set_false_path -hold -from [get_clocks hclk] -to $clk_sync_inputs
@@ -191,7 +195,9 @@ if {$in_synthesis} {
     # The tester moves scan_en against clk, and its budget times the eight
     # clk chains and their clock gates. Its arrival at chain 8 on hclk is a
     # crossing, bounded like the others, which is tighter than a 2.0 ns
-    # budget against hclk would be.
+    # budget against hclk would be. The bound counts from the port's
+    # arrival, which carries the clk insertion delay of the register that
+    # the port delay refers to, so chain 8 has its own scan_en branch.
     set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
     # A crossing has no hold requirement.
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]

@@ -38,7 +38,14 @@ layout of release 2.0) was checked from the requirements and the changed
 sections alone (Thebe-FBC Specification, sections 4.1, 5.10, 15 and 17),
 with the change worked through the spares of the release 2.0 layout: the
 cone, the spares picked, their wires and the timing of the new path, the
-frozen table and the name map. It gave ECO-1 to ECO-6.
+frozen table and the name map. It gave ECO-1 to ECO-6. The 140 MHz grade
+of release 3.0 was checked from the requirements, its functional
+constraints, its locked limits and the changed sections alone (Thebe-FBC
+Specification, sections 2.1, 3, 8, 9.5 to 9.7, 11, 15.4, 15.6 and 16.3),
+with the SRAM windows and the tap's landing error, the register-file read,
+each port budget, the crossings and their MTBF, hold at the fast corner,
+power and the clock-tree targets worked through at 7.143 ns. It gave G3-1
+to G3-4.
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -822,6 +829,55 @@ results are those of section 3.
      - Each released input goes to the nearest spare tie with a free place,
        and the stage reports every tie net that it routed with its wire.
      - ``make eco-layout`` (stage report)
+     - pass
+   * - G3-1
+     - The capacity of section 15.4 counts spares within 150 um of the
+       register slave and the crossings, but at 140 MHz most clk wire
+       budgets at 80% fall short of that (``sg13g2_sdfrbpq_1`` 118 um,
+       ``sg13g2_nand2_1`` 124 um, ``sg13g2_nor4_1`` 11 um). A spare register
+       130 um from the crossing logic is counted, and the metal-only stage
+       then rejects it, so ``make spare-report`` can pass a layout that
+       cannot take a change of release 1.2's size on clk paths.
+     - Medium
+     - None in the layout. Section 15.4 states that the counts are
+       necessary and not sufficient at 140 MHz, and that the stage's wire
+       budget decides. The spare plan by clock and master is left for the
+       next layout that changes the spares.
+     - Section 15.4, ``make spare-report``
+     - open
+   * - G3-2
+     - The locked 140 MHz limits hold no setup bar, power, cell area, hold
+       or 1.5% IR-drop goal, so a path group at +0.10 ns would pass, and IR
+       drop, which follows the current, rises by up to 7/6 at 140 MHz.
+     - Medium
+     - The 140 MHz sign-off configuration adds those goals to the locked
+       limits (setup +0.36 ns, 54.6 mW, 809,500 um2, hold +0.020 ns, 1.5%),
+       and its power and IR drop come from the workload run at 7.143 ns.
+     - Sign-off check ``goals`` of the 140 MHz configuration
+     - pass
+   * - G3-3
+     - The MTBF of section 8.6 took the slowest handshake (202 ns) as the
+       rate of change of a handshake level. The shortest takes 108.6 ns at
+       140 MHz, so the rate is 18.4 MHz and the 14 synchronizers together
+       fail once in 9.2e10 years, not under once in 1e11.
+     - Low
+     - Section 8.6 takes the shortest handshake and gives the combined
+       figure of each grade. The wire between the stages is stated as a
+       factor of 2.5 per 0.1 ns.
+     - Section 8.6, ``make flop-tau``
+     - pass
+   * - G3-4
+     - The clk spare-path budget counts from a register, but a path from
+       the pixel inputs has 0.264 ns a stage and one from ``fm_ready`` 0.174
+       ns. Five spares at the 0.553 ns screen from ``pix_valid`` arrive at
+       6.065 ns against 6.300 ns required, +0.235 ns, under the bar, and the
+       screen passes them.
+     - Low
+     - ``scripts/spare_budget.py`` and section 15.6 give the port-launched
+       figures. The stage does not tell these paths apart, and the routed
+       timing of every path through a spare, which it fails under +0.36 ns,
+       catches them.
+     - Section 15.6, ``flow/metal_eco.tcl`` stage report
      - pass
 
 3. Results

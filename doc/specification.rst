@@ -824,6 +824,50 @@ the 140 MHz grade. Each bound is below one ``clk`` period of its grade (8.333
 and 7.143 ns), so held data settles before the synchronized request that
 qualifies it can be seen.
 
+8.6 Synchronizer MTBF
+---------------------
+
+Every synchronizer is two ``sg13g2_sdfrbpq_1`` in series on the receiving
+clock, and the first stage has the rest of the period to resolve. The mean
+time between failures of one synchronizer is
+
+.. code-block:: text
+
+   MTBF = exp(t_r / tau) / (T_w x f_clock x f_data)
+   t_r  = T - t_cq - t_setup - setup uncertainty
+
+The kit's Liberty gives no metastability figures, so tau and T_w were
+measured by transistor-level simulation of the flop at the slow corner
+(``make flop-tau``, ``scripts/flop_tau.py``): tau is 105 to 110 ps and
+T_w is 46 to 81 ps over both data edges and both sides of the window,
+against 57 to 59 ps and 22 to 42 ps at the typical corner. The figures
+below take tau = 110 ps, T_w = 81.4 ps, a clock-to-output of 0.328 ns and
+a setup of 0.337 ns, each the worse of the two data edges at the slow
+corner. A handshake level changes at most twice per handshake, and the
+shortest handshake takes two periods of each receiving clock for each of
+its four legs, 4 x 20 + 4 x 7.143 = 108.6 ns at 140 MHz (113.3 ns at 120
+MHz), so a level changes at most 18.4 million times a second. A reset
+release comes at most once per minimum reset length of 80 ns, and busy is
+bounded by half the ``clk`` rate. The MTBF of each crossing at each grade is
+given in the table below.
+
+===============================================  ========  =======  =============  =============
+Synchronizers                                    To        t_r      MTBF, 140 MHz  MTBF, 120 MHz
+                                                           (ns)     (years)        (years)
+===============================================  ========  =======  =============  =============
+Configuration request, event acknowledges (5)    ``clk``   6.228    5.9e11         3.6e16
+Core and fabric reset release (2)                ``clk``   6.228    8.6e11         5.0e16
+Event requests, configuration acknowledge (5)    ``hclk``  18.735   3.9e61         3.9e61
+Busy                                             ``hclk``  18.735   1.0e61         1.0e61
+Core running                                     ``hclk``  18.735   5.8e61         5.8e61
+===============================================  ========  =======  =============  =============
+
+The resolution time into ``clk`` is that of the 140 MHz grade in the
+``t_r`` column, and 7.418 ns at 120 MHz. The 14 synchronizers together
+fail once in 9.2e10 years at 140 MHz and once in 5.6e15 years at 120 MHz.
+The wire between the two stages is left out of ``t_r``. Each 0.1 ns that
+it takes divides the MTBF by about 2.5.
+
 9. Sizes and Margins
 ====================
 
@@ -1649,6 +1693,16 @@ Fabric reset tree              4       ``RESET_B`` of the ``hclk`` registers
 ``scan_en`` tree               10      ``SCE`` of all ten registers
 =============================  ======  ===============================================
 
+The counts follow the change's function, so they are the same at both
+grades. The wire that a spare may drive on a ``clk`` path is shorter at 140
+MHz (section 15.6, for example 155 um for ``sg13g2_nand2_1`` against 201 um
+at 120 MHz), while the ``hclk`` paths of the register slave keep their
+figures. A change on ``clk`` paths may therefore need a nearer group than
+at 120 MHz. The metal-only stage applies the wire budget when it picks a
+spare, and the spare report checks the counts and distances alone, so at
+140 MHz the counts are necessary but not sufficient for such a change on
+``clk`` paths (Thebe-FBC Design Review, G3-1).
+
 ``make spare-report``, which ``make signoff`` runs, holds the final layout
 to this plan. It checks the mix and the ties of every group, that the
 gates, buffers, delay cells and tie cells are dont_touch and the spare
@@ -1816,28 +1870,34 @@ each master may drive under both rules is given in the table below, from
 to a half longer (for example 201 um for ``sg13g2_nand2_1``). A delay cell is used only where hold needs its
 delay, so only its edge is held to the limit.
 
-======================  ========  =========
-Master                  ``clk``   ``hclk``
-                        (um)      (um)
-======================  ========  =========
-sg13g2_inv_1            265       499
-sg13g2_nand2_1          155       313
-sg13g2_nor2_1           106       231
-sg13g2_nand3_1          86        203
-sg13g2_nor3_1           48        134
-sg13g2_nand4_1          49        138
-sg13g2_nor4_1           14        83
-sg13g2_a21oi_1          99        223
-sg13g2_o21ai_1          70        177
-sg13g2_a22oi_1          89        213
-sg13g2_xnor2_1          96        220
-sg13g2_buf_2            612       1281
-sg13g2_dlygate4sd3_1    765       765
-sg13g2_sdfrbpq_1        148       588
-======================  ========  =========
+======================  ========  =========  ==========  ==========
+Master                  ``clk``   ``hclk``   ``clk``     ``clk``
+                        (um)      (um)       from pixel  from frame
+                                             port (um)   port (um)
+======================  ========  =========  ==========  ==========
+sg13g2_inv_1            265       499        91          41
+sg13g2_nand2_1          155       313        39          1
+sg13g2_nor2_1           106       231        16          0
+sg13g2_nand3_1          86        203        0           0
+sg13g2_nor3_1           48        134        0           0
+sg13g2_nand4_1          49        138        0           0
+sg13g2_nor4_1           14        83         0           0
+sg13g2_a21oi_1          99        223        5           0
+sg13g2_o21ai_1          70        177        0           0
+sg13g2_a22oi_1          89        213        0           0
+sg13g2_xnor2_1          96        220        0           0
+sg13g2_buf_2            612       1281       168         50
+sg13g2_dlygate4sd3_1    765       765        765         765
+sg13g2_sdfrbpq_1        148       588        0           0
+======================  ========  =========  ==========  ==========
 
-A spare on a path that reaches registers of both clocks takes the smaller
-figure. The stage of a change picks, for each patched cell, the nearest
+A ``clk`` path that starts at the pixel or frame-memory inputs has only
+0.264 or 0.174 ns a stage, because the port takes 3.3 or 4.2 ns of the
+period, so a chain of ten spares on such a path cannot be built at 140 MHz
+and the last two columns give what a stage may drive there. The stage does
+not tell these paths apart when it picks spares, so such a path rests on
+the routed timing below. A spare on a path that reaches registers of both
+clocks takes the smaller figure. The stage of a change picks, for each patched cell, the nearest
 spare of the master whose output net spans at most 80% of its budget,
 because routed wire ran up to a tenth over the span of its pins.
 
