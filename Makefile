@@ -196,6 +196,7 @@ ci:
 
 include flow/handoff.mk
 include flow/reports.mk
+include flow/flop_tau.mk
 
 # ----------------------------------------------------------------------------
 # Metal-only change

@@ -108,13 +108,14 @@ set clk_sync_inputs [get_pins {
 }]
 
 # Status requests, acknowledges and the busy and running levels, bounded as
-# in functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock clk] -to $hclk_sync_inputs
+# in the functional mode of the 140 MHz grade, whose 7.0 ns also keeps the
+# 8.0 ns of the 120 MHz grade.
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock clk] -to $hclk_sync_inputs
 # No crossing is sampled in shift, so no hold check applies.
 set_false_path -hold -from [all_registers -clock clk] -to $hclk_sync_inputs
 
 # Configuration requests, acknowledges and the held configuration, bounded
-# as in functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock hclk] -to $clk_sync_inputs
+# as in the functional mode of the 140 MHz grade.
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock hclk] -to $clk_sync_inputs
 # No crossing is sampled in shift, so no hold check applies.
 set_false_path -hold -from [all_registers -clock hclk] -to $clk_sync_inputs

@@ -837,13 +837,21 @@ time between failures of one synchronizer is
    t_r  = T - t_cq - t_setup - setup uncertainty
 
 The kit's Liberty gives no metastability figures, so tau and T_w were
-measured by transistor-level simulation of the flop at the slow corner
-(``make flop-tau``, ``scripts/flop_tau.py``): tau is 105 to 110 ps and
-T_w is 46 to 81 ps over both data edges and both sides of the window,
-against 57 to 59 ps and 22 to 42 ps at the typical corner. The figures
-below take tau = 110 ps, T_w = 81.4 ps, a clock-to-output of 0.328 ns and
-a setup of 0.337 ns, each the worse of the two data edges at the slow
-corner. A handshake level changes at most twice per handshake, and the
+measured by transistor-level simulation of the flop with the kit's models
+(``make flop-tau``). tau is taken from the flop's master latch, whose two
+nodes part at a constant rate over seven to ten decades of the data offset,
+and is 109 ps at the slow corner (59 ps at the typical corner) for both
+data edges. T_w, counted on both sides of the metastable offset, is 32 ps
+for rising and 52 ps for falling data at the slow corner. A fit of the
+clock-to-output delay over its first nanosecond gives 102 to 103 ps and up
+to 81.4 ps, because the output stage still speeds up there. The figures
+below take tau = 110 ps and T_w = 81.4 ps, the worse of each, with a
+clock-to-output of 0.328 ns and a setup of 0.337 ns, the worse data edge at
+the slow corner. The schematic netlist has no wiring capacitance on the
+latch, which would raise tau by a few per cent, and mismatch was not
+simulated.
+
+A handshake level changes at most twice per handshake, and the
 shortest handshake takes two periods of each receiving clock for each of
 its four legs, 4 x 20 + 4 x 7.143 = 108.6 ns at 140 MHz (113.3 ns at 120
 MHz), so a level changes at most 18.4 million times a second. A reset
