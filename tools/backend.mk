@@ -17,6 +17,14 @@ CTS_CELLS := sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
 export CTS_OPTIONS := -max_skew 0.15 -buf_list {$(CTS_CELLS)}
 
 # ----------------------------------------------------------------------------
+# Layers of single nets
+# ----------------------------------------------------------------------------
+
+# The trees stage puts the long nets of the reset trees on Metal4 and
+# Metal5 with laypnr's set_net_routing, from this hook.
+export TREE_LAYERS_HOOK := $(CURDIR)/tools/tree_layers.tcl
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
