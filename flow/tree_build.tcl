@@ -276,3 +276,299 @@ proc tree_minimum {loads} {
   }
   return [expr {($loads - $::MAX_FANOUT + $::MAX_FANOUT - 2) / ($::MAX_FANOUT - 1)}]
 }
+
+# ----------------------------------------------------------------------------
+# Long nets of the reset trees
+# ----------------------------------------------------------------------------
+# The layout tool's repairs estimate the crosstalk on the nets that lead to
+# reset pins, and on the planned reset trees that estimate goes by the
+# length of the wire against the strength of its driver: the 22 nets that
+# it found at risk in the placement of commit 26056e2 were those with the
+# most wire, 680 to 3,400 um, on sg13g2_buf_4 to sg13g2_buf_16. The top
+# levels span the die, and clusters that straddle an SRAM wind round it
+# through a channel's mouth. The long nets of these trees therefore take a
+# strong driver and the low-resistance upper layers, and those still too
+# long are cut by repeaters along the way that their wire takes round the
+# SRAMs, which a grid over the core traces.
+
+# Pitch of that grid in um: it resolves the channels between the SRAMs (91
+# to 99 um) and keeps the core to some 10,000 cells.
+set TREE_GRID_UM 20
+
+# The grid: {x0 y0 pitch columns rows} in database units, cells numbered row
+# by row, and the cells whose centre lies in a block or a hard blockage,
+# where no signal layer passes.
+proc tree_grid_init {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set pitch [expr {round($::TREE_GRID_UM * [$block getDbUnitsPerMicron])}]
+  set x0    [$core xMin]
+  set y0    [$core yMin]
+  set cols  [expr {([$core xMax] - $x0) / $pitch + 1}]
+  set rows  [expr {([$core yMax] - $y0) / $pitch + 1}]
+  set ::tree_grid [list $x0 $y0 $pitch $cols $rows]
+  array unset ::tree_blocked
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach box $boxes {
+    set c0 [expr {max(0, int(ceil(([$box xMin] - $x0 - $pitch / 2.0) / $pitch)))}]
+    set c1 [expr {min($cols - 1, int(floor(([$box xMax] - $x0 - $pitch / 2.0) / $pitch)))}]
+    set r0 [expr {max(0, int(ceil(([$box yMin] - $y0 - $pitch / 2.0) / $pitch)))}]
+    set r1 [expr {min($rows - 1, int(floor(([$box yMax] - $y0 - $pitch / 2.0) / $pitch)))}]
+    for {set r $r0} {$r <= $r1} {incr r} {
+      for {set c $c0} {$c <= $c1} {incr c} {
+        set ::tree_blocked([expr {$r * $cols + $c}]) 1
+      }
+    }
+  }
+}
+
+# The free cell nearest to a point
+proc tree_grid_cell {x y} {
+  lassign $::tree_grid x0 y0 pitch cols rows
+  set c [expr {min($cols - 1, max(0, ($x - $x0) / $pitch))}]
+  set r [expr {min($rows - 1, max(0, ($y - $y0) / $pitch))}]
+  for {set d 0} {$d < max($cols, $rows)} {incr d} {
+    set best -1
+    for {set dr -$d} {$dr <= $d} {incr dr} {
+      for {set dc -$d} {$dc <= $d} {incr dc} {
+        set cc [expr {$c + $dc}]
+        set rr [expr {$r + $dr}]
+        if {max(abs($dr), abs($dc)) != $d || $cc < 0 || $cc >= $cols || $rr < 0 || $rr >= $rows} {
+          continue
+        }
+        set cell [expr {$rr * $cols + $cc}]
+        if {![info exists ::tree_blocked($cell)] && ($best < 0 || abs($dr) + abs($dc) < $near)} {
+          set best $cell
+          set near [expr {abs($dr) + abs($dc)}]
+        }
+      }
+    }
+    if {$best >= 0} {
+      return $best
+    }
+  }
+  error "no free cell in the grid of the trees"
+}
+
+proc tree_grid_point {cell} {
+  lassign $::tree_grid x0 y0 pitch cols rows
+  return [list [expr {$x0 + ($cell % $cols) * $pitch + $pitch / 2}] \
+               [expr {$y0 + ($cell / $cols) * $pitch + $pitch / 2}]]
+}
+
+# Shortest ways over the free cells from SOURCE until every cell of TARGETS
+# is reached, into the caller's arrays PARENT and DIST. Returns 1 if all
+# were reached.
+proc tree_grid_search {source targets parent_name dist_name} {
+  upvar $parent_name parent $dist_name dist
+  lassign $::tree_grid x0 y0 pitch cols rows
+  set left [dict create]
+  foreach target $targets {
+    dict set left $target 1
+  }
+  set parent($source) -1
+  set dist($source) 0
+  dict unset left $source
+  set queue [list $source]
+  set head 0
+  while {$head < [llength $queue] && [dict size $left] > 0} {
+    set cell [lindex $queue $head]
+    incr head
+    set c [expr {$cell % $cols}]
+    set next {}
+    if {$c > 0} { lappend next [expr {$cell - 1}] }
+    if {$c < $cols - 1} { lappend next [expr {$cell + 1}] }
+    if {$cell >= $cols} { lappend next [expr {$cell - $cols}] }
+    if {$cell < ($rows - 1) * $cols} { lappend next [expr {$cell + $cols}] }
+    foreach other $next {
+      if {[info exists parent($other)] || [info exists ::tree_blocked($other)]} {
+        continue
+      }
+      set parent($other) $cell
+      set dist($other) [expr {$dist($cell) + 1}]
+      lappend queue $other
+      dict unset left $other
+    }
+  }
+  return [expr {[dict size $left] == 0}]
+}
+
+# Wire of a net by the placement estimate, in um
+proc tree_net_wire {net} {
+  set sta_net [sta::find_net [$net getName]]
+  set scene   [sta::cmd_scene]
+  return [expr {([$sta_net capacitance $scene max] - [$sta_net pin_capacitance $scene max])
+                * 1e15 / $::WIRE_CAP_FF_UM}]
+}
+
+# Cuts the net of tree cell DRIVER, whose estimated wire is WIRE um, into
+# parts of at most LIMIT um, with repeaters of MASTER. The loads are joined
+# to the driver by the shortest ways over the grid, whose lengths are scaled
+# to the estimate's. Going up from the far ends, where the wire below a cell
+# passes the limit, the longest branches below it get a repeater there. A
+# driver on a block first moves to the nearest free cell. Returns the
+# repeaters.
+proc tree_repeat_net {driver wire limit master} {
+  set block [ord::get_db_block]
+  set net [tree_output_of $driver]
+  lassign [tree_point [tree_net_driver $net]] x y
+  set source [tree_grid_cell $x $y]
+  lassign [tree_grid_point $source] sx sy
+  lassign $::tree_grid x0 y0 pitch
+  if {abs($sx - $x) > $pitch || abs($sy - $y) > $pitch} {
+    $driver setLocation $sx $sy
+  }
+  array set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads([tree_grid_cell {*}[tree_point $iterm]]) $iterm
+    }
+  }
+  if {![tree_grid_search $source [array names loads] parent dist]} {
+    return {}
+  }
+  # The ways to the loads, as a tree of cells, far ends first
+  set nodes [list [list 0 $source]]
+  set in($source) 1
+  foreach cell [array names loads] {
+    while {![info exists in($cell)]} {
+      set in($cell) 1
+      lappend nodes [list $dist($cell) $cell]
+      lappend below($parent($cell)) $cell
+      set cell $parent($cell)
+    }
+  }
+  set nodes [lmap node [lsort -integer -decreasing -index 0 $nodes] {lindex $node 1}]
+  # Wire below each cell in grid um, whole and then cut
+  foreach pass {whole cut} {
+    array unset cut
+    array unset length
+    set bar [expr {$pass eq "whole" ? 1e30 : $limit / $scale}]
+    foreach cell $nodes {
+      set branches {}
+      set total 0.0
+      if {[info exists below($cell)]} {
+        foreach other $below($cell) {
+          lappend branches [list [expr {$::TREE_GRID_UM + $length($other)}] $other]
+          set total [expr {$total + $::TREE_GRID_UM + $length($other)}]
+        }
+      }
+      foreach branch [lsort -real -decreasing -index 0 $branches] {
+        if {$total > $bar} {
+          set other [lindex $branch 1]
+          set total [expr {$total - $length($other)}]
+          set cut($other) 1
+        }
+      }
+      set length($cell) $total
+    }
+    if {$pass eq "whole"} {
+      set scale [expr {$wire / max($length($source), $::TREE_GRID_UM)}]
+    }
+  }
+  # Nets from the driver out
+  set repeaters {}
+  set net_of($source) $net
+  foreach cell [lreverse $nodes] {
+    if {$cell != $source} {
+      set net_of($cell) $net_of($parent($cell))
+      if {[info exists cut($cell)]} {
+        set index 0
+        while {[$block findInst "[$driver getName]_r$index"] ne "NULL"} {
+          incr index
+        }
+        set name "[$driver getName]_r$index"
+        set repeater [tree_cell $name $master {*}[tree_grid_point $cell]]
+        set out_net [tree_net "${name}_net"]
+        [$repeater findITerm A] connect $net_of($cell)
+        [$repeater findITerm X] connect $out_net
+        set net_of($cell) $out_net
+        lappend repeaters $repeater
+      }
+    }
+    if {[info exists loads($cell)] && $net_of($cell) ne $net} {
+      foreach iterm $loads($cell) {
+        $iterm disconnect
+        $iterm connect $net_of($cell)
+      }
+    }
+  }
+  return $repeaters
+}
+
+# The long nets of tree NAME, those with more than LONG um of estimated
+# wire. DRIVERS lists buffers from the weaker up, each with the longest wire
+# in um that it takes, and the last length is where a net is cut. The cuts
+# go in rounds until no net is over, since a repeater's own net may take a
+# longer way than the grid foresaw. Every long net and every part of one is
+# then driven by the first buffer of DRIVERS whose length covers its wire,
+# or a stronger one that it had, and is routed on LAYERS. Returns the count
+# of repeaters.
+proc tree_long_nets {name long drivers layers {rounds 4}} {
+  tree_grid_init
+  set limit [lindex $drivers end]
+  set parts [dict create]
+  set added 0
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    set longest 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "tree_${name}_*" [$inst getName]]} {
+        set net [tree_output_of $inst]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set wire [tree_net_wire $net]
+        set longest [expr {max($longest, $wire)}]
+        if {$wire > $long || [dict exists $parts [$inst getName]]} {
+          dict set parts [$inst getName] [list $inst $wire]
+        }
+        if {$wire > $limit} {
+          lappend over [list $inst $wire]
+        }
+      }
+    }
+    if {[llength $over] == 0 || $round == $rounds} {
+      break
+    }
+    foreach item $over {
+      lassign $item inst wire
+      foreach repeater [tree_repeat_net $inst $wire $limit [lindex $drivers 0]] {
+        dict set parts [$repeater getName] [list $repeater $limit]
+        incr added
+      }
+    }
+  }
+  set nets {}
+  set masters [dict create]
+  dict for {cell item} $parts {
+    lassign $item inst wire
+    foreach {master length} $drivers {
+      if {$wire <= $length} {
+        break
+      }
+    }
+    if {[lsearch $::TREE_BUFFERS $master] > [lsearch $::TREE_BUFFERS [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict incr masters [[$inst getMaster] getName]
+    lappend nets [[tree_output_of $inst] getName]
+  }
+  if {[llength $nets] > 0} {
+    route_nets_on_layers $nets $layers
+  }
+  puts [format "tree %s: %d long nets on %s, by drivers %s, the longest %.0f um by the estimate" \
+    $name [dict size $parts] $layers $masters $longest]
+  return $added
+}

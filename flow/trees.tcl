@@ -11,13 +11,18 @@
 # gets one buffer at its centre, and the buffers are clustered the same way
 # until at most eight remain on the driver. Each buffer is sized for the
 # load that its cluster's wire and pins give, so that the later repairs
-# find no slew, capacitance or fanout to mend on these nets. The inputs
+# find no slew, capacitance or fanout to mend on these nets. The long nets
+# of the reset trees then get a stronger driver, the upper layers and, where
+# still too long, repeaters, against crosstalk at the reset pins. The inputs
 # whose removal check counts from a port (hresetn, and rst_n in the shift
 # mode) get their hold delay here, at the root, as delay cells
 # (Specification, section 16).
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] tree_build.tcl]
+
+# The layer range of single nets comes from a hook of the tools.
+source [setting_from_env TREE_LAYERS_HOOK ""]
 load_stage_corners 5_stitch
 
 set block [ord::get_db_block]
@@ -32,6 +37,20 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # the same share, since their loads are not timed tighter than scan_en's.
 set SHARE_SCAN   0.20
 set SHARE_RESET  0.20
+# Long nets of the reset trees. The crosstalk estimate of the layout tool's
+# repairs puts a net that leads to reset pins at risk once its wire is long
+# for its driver. It found none under 680 um on the trees as built, and in
+# its placement estimate a sg13g2_buf_2 with eight buffer loads held about
+# 430 um, so a net over 300 um, 30 % under that, counts as long. Long nets
+# go on Metal4 and Metal5, whose resistance is a third of the lower
+# layers'. There, in its estimate on global routes, a sg13g2_buf_8 with one
+# buffer load, the worst, held 620 um and a sg13g2_buf_16 815 um up the
+# crowded pixel column (both over 1,250 um along the south leg), so a long
+# net takes the first of these buffers that holds its wire with a quarter
+# to spare, and is cut where the second no longer does.
+set RESET_LONG_WIRE    300
+set RESET_LONG_DRIVERS {sg13g2_buf_8 450 sg13g2_buf_16 600}
+set RESET_LONG_LAYERS  Metal4-Metal5
 # Loads on a leaf: one place is left free on every leaf of the register
 # branches, where a spare register takes its reset and test enable.
 set LEAF_LOADS   7
@@ -86,11 +105,17 @@ puts $report "Planned trees of $DESIGN, written by flow/trees.tcl"
 puts $report ""
 puts $report [format "%-16s %-10s %6s %8s %8s  %s" tree root loads buffers minimum "buffers by level"]
 
-proc report_tree {name root loads levels} {
-  set buffers [tcl::mathop::+ 0 {*}$levels]
+proc report_tree {name root loads levels {repeaters 0}} {
+  set buffers [expr {[tcl::mathop::+ 0 {*}$levels] + $repeaters}]
+  set by_level $levels
+  set line "tree $name: [llength $loads] loads, $buffers buffers, levels $levels"
+  if {$repeaters > 0} {
+    append by_level " + $repeaters repeaters"
+    append line ", repeaters $repeaters"
+  }
   puts $::report [format "%-16s %-10s %6d %8d %8d  %s" $name $root [llength $loads] $buffers \
-    [tree_minimum [llength $loads]] $levels]
-  puts "tree $name: [llength $loads] loads, $buffers buffers, levels $levels"
+    [tree_minimum [llength $loads]] $by_level]
+  puts $line
 }
 
 # scan_en: the clock gates' test enables form a branch of their own, since
@@ -150,7 +175,8 @@ report_tree scan_en_gates scan_en $gate_pins [tree_build scan_en_gates $gate_pin
 
 # The resets. The fabric reset's copy in clk clears only a few registers
 # synchronously, so synthesis may fold its bypass into their logic, and it
-# then needs no tree.
+# then needs no tree. Their long nets get a strong driver, the upper layers
+# and, if still too long, repeaters.
 set reset_nets [list core_reset [sync_reset_net u_core_reset_sync] fabric_reset [port_net hresetn]]
 if {[catch {sync_reset_net u_fabric_reset_sync} net]} {
   puts "tree fabric_core: bypass folded into logic, no tree"
@@ -164,7 +190,9 @@ foreach {name net} $reset_nets {
     continue
   }
   set root [tree_root_buffer $name $net]
-  report_tree $name [$net getName] $loads [tree_build $name $loads $root $SHARE_RESET $LEAF_LOADS]
+  set levels [tree_build $name $loads $root $SHARE_RESET $LEAF_LOADS]
+  report_tree $name [$net getName] $loads $levels \
+    [tree_long_nets $name $RESET_LONG_WIRE $RESET_LONG_DRIVERS $RESET_LONG_LAYERS]
 }
 
 # ----------------------------------------------------------------------------
