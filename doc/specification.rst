@@ -2033,7 +2033,29 @@ trial, 791 cells more (run record 10).
 The test enables of the clock gates form a branch of their own under the
 ``scan_en`` root. The clock-tree builder moves each gate toward its
 registers, by up to 2 mm, so the clock-tree stage removes that branch and
-builds it again where the gates then stand.
+builds it again where the gates then stand. The ``hclk`` registers (chain
+8) form a third branch, hung on the root by one buffer and sized for half
+the share, because their ``scan_en`` is a crossing whose bound counts the
+``clk`` insertion delay (section 16.3). The gates' branch takes the places
+that the other two leave on the root.
+
+The bisection goes by straight-line distance, but the SRAMs close Metal1
+to Metal4, so a cluster that straddles an SRAM strip winds round it through
+a channel's mouth. On the reset trees of the first layouts at 140 MHz, the
+layout tool's repairs estimated that switching neighbours could flip 10 to
+22 nets ahead of reset pins, and those were exactly the nets with the most
+wire, 680 to 3,400 um (for example a level-2 net that spans 1,003 um and
+reaches two dead-end channels between the row SRAMs with 3,417 um). A
+stronger driver alone, or the upper layers alone, left 12 and 14 of 22
+flagged, and wider spacing none fewer. The trees stage therefore puts every
+reset net with over 300 um of estimated wire on Metal4 and Metal5, gives it
+a ``sg13g2_buf_8`` up to 450 um and a ``sg13g2_buf_16`` beyond, and cuts a
+net over 600 um with repeaters placed along the way that its wire takes
+round the SRAMs, traced on a 20 um grid over the core. The limits are a
+quarter under the lengths that each buffer held in the estimate with one
+buffer load up the crowded pixel column (620 and 815 um). The core-reset
+tree then takes about 77 repeaters more, and the estimate flags no tree net
+(run record 13).
 
 16.3 Timing Budget
 ------------------
