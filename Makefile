@@ -295,11 +295,16 @@ clean:
 # Proofs of surviving mutants
 # ----------------------------------------------------------------------------
 
-# Each folder of tests/cases/formal compares a released module with a copy
+# Each folder of tests/cases/formal compares a module of rtl/ with a copy
 # that holds a survivor of a mutant draw (runs/03_mutants.rst, section 7).
-# Files that a proof names and the folder lacks come unchanged from rtl/. A
-# proof passes when SymbiYosys proves it, and a folder ending in _control,
-# whose copy holds a change that a port sees, passes when the proof fails.
+# The folder holds its miter, its proof.sby and mutant.patch, a patch on one
+# file of rtl/. The patch is applied to a copy of that file, whose module
+# takes the suffix _mutant, and the other files that the proof names come
+# unchanged from rtl/, the released module among them. A proof passes when
+# SymbiYosys proves it within the limit, and a folder ending in _control,
+# whose patch makes a change that a port sees, passes when the proof fails
+# with a counterexample. A patch that does not apply exactly, an error, or a
+# proof stopped at the limit fails the target.
 PROOFS := $(notdir $(wildcard tests/cases/formal/*))
 
 proofs: $(PROOFS:%=proof-%)
@@ -308,11 +313,24 @@ proofs: $(PROOFS:%=proof-%)
 proof-%:
 	@folder=$(BUILD)/formal/$*; rm -rf $$folder; mkdir -p $$folder; \
 	cp tests/cases/formal/$*/* $$folder/; \
+	target=$$(sed -n 's|^+++ b/rtl/\([^[:space:]]*\).*|\1|p' $$folder/mutant.patch); \
+	[ $$(echo $$target | wc -w) -eq 1 ] && [ -f rtl/$$target ] \
+	    || { echo "$* has no mutant.patch on one file of rtl/"; exit 1; }; \
+	module=$${target%.sv}; \
+	(cd $$folder && patch -s -N --fuzz=0 -r - -o $${module}_mutant.sv $(CURDIR)/rtl/$$target < mutant.patch) \
+	    || { echo "$*: mutant.patch does not apply to rtl/$$target"; exit 1; }; \
+	! cmp -s rtl/$$target $$folder/$${module}_mutant.sv || { echo "$*: mutant.patch changes nothing"; exit 1; }; \
+	sed -i "s/^module $$module\b/module $${module}_mutant/" $$folder/$${module}_mutant.sv; \
+	grep -q "^module $${module}_mutant\b" $$folder/$${module}_mutant.sv \
+	    || { echo "$*: no module $$module in rtl/$$target"; exit 1; }; \
 	for file in $$(sed -n '/^\[files\]/,$$p' $$folder/proof.sby | tail -n +2); do \
 	    [ -f $$folder/$$file ] || cp rtl/$$file $$folder/; \
 	done; \
-	if (cd $$folder && timeout 1800 sby -f proof.sby > sby.log 2>&1); then result=proved; else result=failed; fi; \
+	start=$$SECONDS; \
+	(cd $$folder && timeout -k 60 1800 sby -f proof.sby > sby.log 2>&1) && rc=0 || rc=$$?; \
+	seconds=$$((SECONDS - start)); \
+	case $$rc in 0) result=proved;; 2) result=failed;; *) result="undecided (rc $$rc)";; esac; \
 	case $*:$$result in \
-	    *_control:failed|*[0-9]:proved) echo "$* $$result, as expected";; \
-	    *) echo "$* $$result, NOT as expected, see $$folder/sby.log"; exit 1;; \
+	    *_control:failed|*[0-9]:proved) echo "$* $$result in $$seconds s, as expected";; \
+	    *) echo "$* $$result in $$seconds s, NOT as expected, see $$folder/sby.log"; exit 1;; \
 	esac

@@ -485,18 +485,21 @@ the other two, on a shared machine).
 --------------------------------
 
 No test can fail on these survivors, because none was found to change a
-port. All but survivor 34 were taken to SymbiYosys (engine ``abc pdr``, from a start of zeros,
-every input free, resets included). A proof compares two copies of the named
-modules, one as released and one with the mutant written into the RTL, and
-asserts that every output is equal in every cycle. An SRAM is cut out where
-it appears: both copies must make the same writes, every read of the
-released copy must be matched by a read of the mutant at the same address,
-and a read returns one free value to both copies, or any value to the
-mutant alone. A copy of each miter with a change that a port does see in
-place of the mutant fails, which shows that the check can fail. Two proofs
-hold only under assertions of the RTL (Thebe-FBC Specification, section 7.7)
-on the released copy, which every run of the bench checks but no proof
-covers.
+port. All but survivor 34 were taken to SymbiYosys (engine ``abc pdr``, for
+survivors 25 and 90 ``abc scorr; pdr``, from a start of zeros, every input
+free, resets included). A proof compares two copies of the named modules,
+both read from ``rtl/``: the released one as it stands, and one with the
+mutant applied as a patch (``mutant.patch``) to a copy of its file, and
+asserts that every output is equal in every cycle. The reader leaves out the
+RTL's own assertions. An SRAM is cut out where it appears, by a model in the
+miter in place of the wrapper: both copies must make the same writes, every
+read of the released copy must be matched by a read of the mutant at the
+same address, and a read returns one free value to both copies, or any
+value to the mutant alone. For each proof a control, whose patch makes a
+change that a port does see, fails with a counterexample, which shows that
+the check can fail. Two proofs hold only under assertions of the RTL
+(Thebe-FBC Specification, section 7.7) on the released copy, which every run
+of the bench checks but no proof covers.
 
 .. list-table::
    :header-rows: 1
@@ -509,12 +512,13 @@ covers.
      - ``u_transform.lift_first`` stuck at 1 as the enable of
        ``block_slot`` and ``block_tag``
      - Proof. ``fbc_transform`` and ``fbc_level_search``, every output of
-       both compared, entry data included, 2 minutes. The seed 3 draw
+       both compared but the entry data, which the mutated registers do not
+       reach, 8 s. The seed 3 draw
        proved the same change as its mutant 104.
    * - 4
      - ``phase_q <= 3'd3`` stuck at 1 in ``reading`` of ``u_row_buffer``
      - Proof under ``a_row_sram_port`` (no row SRAM written and read in one
-       cycle). ``fbc_row_buffer`` with its four SRAMs cut out, 4 minutes.
+       cycle). ``fbc_row_buffer`` with its four SRAMs cut out, 238 s.
        The rows are compared where the transform takes them, in an unheld
        cycle with ``rows_valid``. Without the assertion the proof fails on a
        write that meets a read. Each block reads its row SRAMs twice more,
@@ -524,13 +528,14 @@ covers.
        ``rows_valid``, it did not finish in 30 minutes.
    * - 20
      - ``gen_eval[3].u_eval.width_over`` never reset
-     - Proof. ``fbc_level_eval``, 32 s.
+     - Proof. ``fbc_level_eval``, 20 s.
    * - 25, 90
      - ``u_line_store.read_q`` stuck at 1 in ``line_read``
      - Proof under ``a_line_sram_port`` and ``a_undrained_write`` (no
        packed-line SRAM written while it is read or drains).
-       ``fbc_line_store`` with its two SRAMs cut out, 3 minutes. Without the
-       assertions the proof fails on a write into the SRAM that drains.
+       ``fbc_line_store`` with its two SRAMs cut out, 14 s with ``scorr``
+       ahead of ``pdr``. Without the assertions the proof fails on a write
+       into the SRAM that drains.
    * - 28
      - ``gen_eval[2].u_eval.in_valid`` stuck at 1
      - Argument of section 5.3. The proof of ``fbc_level_eval`` and
@@ -545,21 +550,28 @@ covers.
        ``fbc_transform`` alone does not have, so no proof was attempted.
    * - 91
      - ``u_line_store.read_half_q`` never reset
-     - Proof. ``fbc_line_store`` with its two SRAMs cut out, 49 s.
+     - Proof. ``fbc_line_store`` with its two SRAMs cut out, 77 s.
 
 7.5 Unchecked
 -------------
 
 The proofs are kept in ``tests/cases/formal``, one folder for each
-survivor proved and one for its control copy, and ``make proofs`` runs them
-with SymbiYosys. In its run of 2026-12-26 on commit 7f9cdac's sources the
-proofs of survivors 3, 4, 20 and 91 held and all five controls failed, as
-the target requires, and a copy of a control under a proof's name made the
-target fail (``mutant_99 failed, NOT as expected``). The proof of survivors
-25 and 90 held in 3 minutes in its first run, but in that run of ``make
-proofs`` ``abc pdr`` was stopped at the target's limit of 30 minutes, and a
-second run of the first files was still working after 15 minutes. Its
-result rests on the first run, and ``make proofs`` fails on it. A proof of one module holds for
+survivor proved and one for its control, each with its miter, its
+``proof.sby`` and its mutant as a patch on one file of ``rtl/``, and ``make
+proofs`` applies the patch and runs SymbiYosys with a limit of 30 minutes
+each. A patch that does not apply exactly, a proof stopped at the limit or
+an error fails the target, and a control passes only on a counterexample.
+In its run of 2026-12-26 on commit 26056e2's RTL all five proofs held and
+all five controls failed, as the target requires, in 6 minutes 14 s in all
+on a shared machine (figures above; controls 2 to 5 s). A copy of a control
+under a proof's name made the target fail (``mutant_99 failed in 4 s, NOT as
+expected``), and so did a patch whose context was changed (``does not
+apply``) and a control whose miter does not parse (``undecided (rc 16)``).
+The proof of survivors 25 and 90 with ``abc pdr`` alone took 123 and 141 s
+on the new miter, and on the former copies of the module it was stopped
+after 20 minutes, like the run that the 30-minute limit stopped. With
+``scorr``, which first merges the registers that the two copies hold equal
+in every reachable state, it took 12 s on both. A proof of one module holds for
 the block because every instance of that module sees the same inputs in
 both designs, and a cut at ``rows_valid`` holds because ``fbc_transform``
 takes the rows only in an unheld cycle with ``rows_valid``. The assertions

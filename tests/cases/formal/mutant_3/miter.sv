@@ -2,6 +2,11 @@
 // miter.sv : two copies of a survivor compared at every output
 // ============================================================================
 
+// fbc_transform and fbc_level_search are read from rtl/, and the mutant's
+// copy of fbc_transform has mutant.patch applied. The checks are the outputs
+// equal and assumed, which proof.sby turns into an assertion and an
+// assumption, since the RTL's own assertions are read with
+// --ignore-assertions.
 module miter
   import fbc_pkg::*;
 (
@@ -13,7 +18,9 @@ module miter
   input logic [191:0] rows_bot,
   input tag_t         rows_tag,
   input logic [3:0]   fit_valid,
-  input logic [3:0]   fit
+  input logic [3:0]   fit,
+  output logic        equal,
+  output logic        assumed
 );
   typedef struct packed {
     logic                    wr0_enable;
@@ -77,12 +84,9 @@ module miter
     end
   end
 
-  always_comb begin
-    if (rst_n && rows_valid && !hold)
-      assume (block_gap == 4'd8 || block_gap >= 4'd14);
-  end
+  assign assumed = !(rst_n && rows_valid && !hold) || block_gap == 4'd8 || block_gap >= 4'd14;
 
   // Everything that leaves the transform and the search is equal, the
   // entry data aside, which the mutated registers do not reach
-  always_comb assert (out_a == out_b);
+  assign equal = out_a == out_b;
 endmodule
