@@ -32,6 +32,7 @@ set CLOCK_TREE_TARGETS     {clk 0.16 0.0 3.00 hclk 0.16 0.0 1.50}
 set TRUNK_DELAY_LIMIT      10
 set SRAM_CLOCK_PIN         A_CLK
 set HOLD_MARGIN            0.05
+set RECOVER_SETUP_MARGIN   0.60
 set SRAM_HOLD_UNCERTAINTY  0.15
 
 # Options that only the installed tree builder takes come from the make
@@ -484,6 +485,13 @@ set sram_clock_pins [get_pins "*u_macro/$SRAM_CLOCK_PIN"]
 set_clock_uncertainty -hold $SRAM_HOLD_UNCERTAINTY $sram_clock_pins
 
 repair_timing -setup
+
+# Area recovery: cells on paths with slack to spare are sized down while
+# every path keeps RECOVER_SETUP_MARGIN by the placed estimate, which the
+# routed and extracted layout has always bettered at 140 MHz. Without it the
+# layout with the long reset nets against crosstalk came to 811,354 um2,
+# over the area goal of 809,500 um2 (run record 13, attempt G).
+repair_timing -recover_power 100 -setup_margin $RECOVER_SETUP_MARGIN
 
 # The setup repair resizes and moves the leaves, which shifted the mean
 # register arrival by 0.22 ns in run record 13 (attempt A). A tap whose
