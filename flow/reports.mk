@@ -57,7 +57,7 @@ PATH_GROUP_TABLES := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CO
 
 # Every group of the functional mode at the slow corner keeps 5% of the
 # period (Specification, section 9.7); the table's script fails below it.
-PATH_GROUP_SETUP_MIN ?= 0.42
+PATH_GROUP_SETUP_MIN ?= 0.36
 
 path-groups: $(PATH_GROUP_TABLES) scripts/report_tables.py
 	$(PYTHON_EXE) scripts/report_tables.py path-groups $(PATH_GROUP_TABLES) > $(REPORTS)/path_groups.rst

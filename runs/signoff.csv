@@ -2,19 +2,35 @@ name,figure,value
 thebe_fbc,bench_block_cycles,8
 thebe_fbc,bench_block_cycles_w16,8
 thebe_fbc,bench_block_cycles_w8,8
-thebe_fbc,cell_area_um2,801030
+thebe_fbc,cell_area_um2,806018
 thebe_fbc,core_area_um2,3.8236e+06
 thebe_fbc,die_area_um2,3.906e+06
 thebe_fbc,excepted_endpoints,430
 thebe_fbc,exceptions,17
-thebe_fbc,hold_slack_ns,0.090921
-thebe_fbc,max_delays_ns,8
+thebe_fbc,hold_slack_ns,0.090459
+thebe_fbc,max_delays_ns,15
 thebe_fbc,period_ns,8.333
-thebe_fbc,power_mw,44.761
-thebe_fbc,setup_slack_ns,1.59661
-thebe_fbc,synth_cells,33257
+thebe_fbc,power_mw,45.3157
+thebe_fbc,setup_slack_ns,1.83384
+thebe_fbc,synth_cells,32978
 thebe_fbc,timed_endpoints,54591
-thebe_fbc,wire_length_um,3.07722e+06
+thebe_fbc,wire_length_um,3.04983e+06
+thebe_fbc_140,bench_block_cycles,8
+thebe_fbc_140,bench_block_cycles_w16,8
+thebe_fbc_140,bench_block_cycles_w8,8
+thebe_fbc_140,cell_area_um2,806018
+thebe_fbc_140,core_area_um2,3.8236e+06
+thebe_fbc_140,die_area_um2,3.906e+06
+thebe_fbc_140,excepted_endpoints,430
+thebe_fbc_140,exceptions,17
+thebe_fbc_140,hold_slack_ns,0.090459
+thebe_fbc_140,max_delays_ns,7
+thebe_fbc_140,period_ns,7.143
+thebe_fbc_140,power_mw,52.7081
+thebe_fbc_140,setup_slack_ns,0.643838
+thebe_fbc_140,synth_cells,32978
+thebe_fbc_140,timed_endpoints,54591
+thebe_fbc_140,wire_length_um,3.04983e+06
 thebe_fbc_eco,bench_block_cycles,8
 thebe_fbc_eco,bench_block_cycles_w16,8
 thebe_fbc_eco,bench_block_cycles_w8,8
