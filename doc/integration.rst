@@ -11,24 +11,26 @@ Thebe-FBC Integration Notes
 
 ``thebe_fbc`` is a flat hard macro on IHP SG13G2. The chip has one instance.
 Its outline is an L around the overdrive lookup block, which takes the
-north-east quarter of the bounding box. The block runs on a 120 MHz core
-clock and a 50 MHz AHB clock, takes pixels from the timing controller on its
+north-east quarter of the bounding box. The block runs on a core clock of
+140 MHz or 120 MHz, its two speed grades, and a 50 MHz AHB clock, takes pixels from the timing controller on its
 west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-These notes describe release 2.0. It has the function of release 1.2
-(STATUS bit 10), laid out afresh in the outline and with the pins of
-release 1.1, and its base layers hold spare cells for a later change in
-metal only. Section 12 gives what changed for the chip. Measured figures
-are those of the sign-off run of commit f880aa2 on a clean checkout, which
-release 2.0 (commit e4358f2) records in the sign-off table
-``runs/signoff.csv``, unless a section names another source. The hand-off
-views and their read-back come from the same checkout. Releases 1.0
-(commit 46bfb86), 1.1 (commit 9f9d161) and 1.2 (commit 5ea5dfa) are
-described by the same notes at their commits. Tables marked as generated
-are written from the final layout of release 2.0 and are checked against
-it by ``make handoff-check``.
+These notes describe release 3.0. It has the function of release 2.1
+(frame heights up to 2,520 rows), laid out afresh in the outline and with
+the pins of release 2.0, and closed at 140 MHz. The same layout is signed
+off at 120 MHz, so one set of views serves both grades, and only the
+functional constraints differ between them. Section 14 gives what changed
+for the chip. Measured figures are those of the sign-off run of commit
+53a1a57 on a clean checkout, which release 3.0 (commit faeaf5c) records in
+the sign-off table ``runs/signoff.csv``, unless a section names another
+source. The hand-off views and their read-back come from a build of the
+same sources whose final DEF equals that run's. Releases 1.0 (commit
+46bfb86), 1.1 (commit 9f9d161), 1.2 (commit 5ea5dfa), 2.0 (commit e4358f2)
+and 2.1 (commit 7f9cdac) are described by the same notes at their commits.
+Tables marked as generated are written from the final layout of release
+3.0 and are checked against it by ``make handoff-check``.
 
 2. Hand-off Views
 =================
@@ -51,8 +53,9 @@ File                            Content
 ``thebe_fbc_fast.lib``          Timing model of the functional mode at the fast corner
 ``thebe_fbc_slow.spef``         Parasitics of the routed layout at maximum RC
 ``thebe_fbc_fast.spef``         Parasitics of the routed layout at minimum RC
-``thebe_fbc_func.sdc``          Resolved constraints of the functional mode
-``thebe_fbc_shift.sdc``         Resolved constraints of the scan shift mode
+``thebe_fbc_func_140.sdc``      Resolved constraints of the functional mode, 140 MHz grade
+``thebe_fbc_func.sdc``          Resolved constraints of the functional mode, 120 MHz grade
+``thebe_fbc_shift.sdc``         Resolved constraints of the scan shift mode, both grades
 ==============================  ==========================================================
 
 2.2 Constraints
@@ -69,9 +72,22 @@ Block timing and sign-off          The committed SDC of each mode          Port 
 Top-level timing with the model    ``thebe_fbc_slow.lib``,                 The chip's own SDC, with the port budgets
                                    ``thebe_fbc_fast.lib``                  of section 10 met at the block's pins
 Flat timing with the netlist       ``thebe_fbc.v``, the SPEF of the        Numbers and object names only
-                                   corner, ``thebe_fbc_func.sdc`` or
-                                   ``thebe_fbc_shift.sdc``
+                                   corner, the functional SDC of the
+                                   grade or ``thebe_fbc_shift.sdc``
 =================================  ======================================  ==========================================
+
+The constraints belong to the grades as the table below gives. The two
+functional files differ only in the ``clk`` period and the crossing bounds,
+and the port budgets are the same in nanoseconds at both grades.
+
+============  ==========================  ==============================
+Grade         Functional mode             Scan shift
+============  ==========================  ==============================
+140 MHz       ``thebe_fbc_func_140.sdc``  ``thebe_fbc_shift.sdc``
+              (7.143 ns, bounds 7.0 ns)   (25 MHz, bounds 7.0 ns)
+120 MHz       ``thebe_fbc_func.sdc``      ``thebe_fbc_shift.sdc``
+              (8.333 ns, bounds 8.0 ns)
+============  ==========================  ==============================
 
 The hand-off SDC of each mode is written from the final timing session, with
 both corners and their parasitics loaded and the clock tree built, and states
@@ -86,8 +102,9 @@ into the chip's SDC with the instance path in front.
 -----------------
 
 Each model is written in a session of its own with one corner loaded, from
-that corner's parasitics and the functional constraints without driving
-cells. Setup and hold arcs refer to the ``clk`` and ``hclk`` pins and include
+that corner's parasitics and the functional constraints of the 140 MHz grade
+without driving cells. The arcs do not depend on the period, so the models
+serve both grades. Setup and hold arcs refer to the ``clk`` and ``hclk`` pins and include
 the block's clock insertion delay. The clock-to-output arcs carry no on-chip
 variation, so the chip's 5% derate applies to them as it does inside the
 block. The setup and hold values already include the block's variation and
@@ -98,8 +115,8 @@ The model leaves out the block's exceptions that name inner pins. Its arcs
 between a port timed on one clock and registers on the other are therefore
 crossings, and the top must not time paths between ``clk`` and ``hclk`` through
 the block. ``rst_n`` has setup and hold arcs against ``clk`` at the clears of
-the core reset synchronizer. The setup arc stands for the block's 8.0 ns
-bound on the release. The block itself cuts the hold check of this
+the core reset synchronizer. The setup arc stands for the block's 7.0 ns
+bound on the release, which also keeps the 8.0 ns of the 120 MHz grade. The block itself cuts the hold check of this
 asynchronous input, so the chip need not meet the hold arc. ``scan_mode`` has
 no arc, because the functional mode holds it at 0.
 
@@ -123,12 +140,12 @@ time the block with revision 0.1.3. The flat slack of an output is taken without
 credit that its reference pin shares with the launching register, since the
 chip's capture has no such credit. The model must be within 0.01 ns of flat
 timing at every port, for setup and for hold. This 10 ps is part of the
-block's hold margin (Thebe-FBC Specification, section 9.6). Both hand-off SDCs must read
+block's hold margin (Thebe-FBC Specification, section 9.6). The hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results of the read-back of the hand-off views of the sign-off run of
-commit f880aa2 are given in the table below. The counts follow from the
-ports and their budgets, which are those of release 1.1. The 23 AHB inputs
+The results of the read-back of the hand-off views of release 3.0 are given
+in the table below. The counts follow from the ports and their budgets,
+which are those of release 1.1. The 23 AHB inputs
 that the block does not read have a budget and no arc.
 
 =====================================  ==================  ==================
@@ -141,12 +158,12 @@ Clock-to-output arcs, early and late   384                 384
 Inputs with setup and hold arcs        91                  91
 Outputs with clock-to-output arcs      192                 192
 Port slacks compared                   566                 566
-Largest model-to-flat difference       -0.004 ns           -0.003 ns
+Largest model-to-flat difference       -0.005 ns           -0.003 ns
 =====================================  ==================  ==================
 
 A fault test plants one fault at a time into a copy of the hand-off folder,
 and the check must fail on each with the check given in the table below. On
-the checkout of the sign-off run of commit f880aa2 it caught all 12 faults.
+the views of release 3.0 it caught all 12 faults.
 
 =============================================  ============
 Fault                                          Failed check
@@ -172,16 +189,16 @@ The layout's extraction with the platform's rules is nominal only. The SPEF of
 each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
-with the sign-off run's own extraction in the table below, for the sign-off
-run of commit f880aa2 and the hand-off SPEF of the same checkout. The flow's
-extraction reads 2.0% higher at every corner, against 2.1% in release 1.1.
+with the sign-off run's own extraction in the table below, for release 3.0.
+The flow's extraction reads 2.1% higher at every corner, against 2.0% in
+release 2.0.
 
 =========================  =============  ===================  ==========
 Corner                     Hand-off SPEF  Sign-off extraction  Difference
 =========================  =============  ===================  ==========
-Slow, maximum RC (x 1.12)  527.1 pF       516.7 pF             +2.0%
-Nominal                    470.6 pF       461.4 pF             +2.0%
-Fast, minimum RC (x 0.88)  414.2 pF       406.0 pF             +2.0%
+Slow, maximum RC (x 1.12)  524.9 pF       514.3 pF             +2.1%
+Nominal                    468.7 pF       459.2 pF             +2.1%
+Fast, minimum RC (x 0.88)  412.4 pF       404.1 pF             +2.1%
 =========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
@@ -235,29 +252,32 @@ uncertainties of each mode are given in the table below, from the Thebe-FBC
 Specification, section 2.1 (Clocks and Modes). Setup is met at the slow corner
 and hold at the slow and fast corners, with 5% on-chip variation.
 
-=====  ========  =========  ================  ===============
-Clock  func      shift      Setup unc.        Hold unc.
-=====  ========  =========  ================  ===============
-clk    120 MHz   25 MHz     250 ps            50 ps
-hclk   50 MHz    25 MHz     600 ps            600 ps
-=====  ========  =========  ================  ===============
+=====  ==============  =========  ================  ===============
+Clock  func            shift      Setup unc.        Hold unc.
+=====  ==============  =========  ================  ===============
+clk    140 or 120 MHz  25 MHz     250 ps            50 ps
+hclk   50 MHz          25 MHz     600 ps            600 ps
+=====  ==============  =========  ================  ===============
 
 The clocks are asynchronous to each other, and the block bounds its own
 crossings. The top balances the block's ``clk`` pin against the clocks of the
 timing controller and the frame-memory controller by the clock insertion
-delay in the model. The mean insertion delay from each pin to the registers in
-the sign-off run of commit f880aa2 is given in the table below.
+delay in the model. The mean insertion delay from each pin to the registers,
+midway between early and late, with the sign-off extraction of release 3.0,
+is given in the table below.
 
 =====  ===========  ============  ===========
 Clock  Slow         Typical       Fast
 =====  ===========  ============  ===========
-clk    1.89 ns      1.21 ns       0.82 ns
-hclk   0.68 ns      0.43 ns       0.29 ns
+clk    2.54 ns      1.62 ns       1.12 ns
+hclk   0.83 ns      0.53 ns       0.36 ns
 =====  ===========  ============  ===========
 
-In the sign-off run of commit f880aa2 the registers on port paths lie within
-0.132 ns of the mean at every corner, and the skew over all registers is
-0.23 ns.
+The ``clk`` insertion is about 0.65 ns longer than in release 2.0 (1.89 ns at
+the slow corner), because the trunk of the register tree is delayed so that
+the SRAM clocks can lead the registers by 1.1 ns (Thebe-FBC Specification,
+sections 9.5 and 11). The spread of the late arrivals over the ``clk``
+registers is 0.137 ns at the slow corner by the clock-tree stage's report.
 
 5. Resets
 =========
@@ -286,8 +306,9 @@ software must set the enable before frames are encoded.
 
 Frame memory holds one coded frame in words of 128 bits. A frame of H rows
 takes H/2 x 135 words, so the chip sizes its frame memory for the tallest
-panel that it drives, as the table below gives. Release 2.1 takes frames of
-up to 2,520 rows, and releases 1.0 to 2.0 of up to 2,400.
+panel that it drives, as the table below gives. Releases 2.1 and 3.0 take
+frames of up to 2,520 rows at both grades, and releases 1.0 to 2.0 of up to
+2,400.
 
 ===================  ==========  ========  ===============  ==========
 Panel                Height H    Words     Highest address  Size
@@ -304,9 +325,10 @@ The block offers no beat of row pair r earlier than W core cycles after the
 last pixel pair of row pair r of the current frame was accepted at its input,
 where W is the frame's row width in pixels. The overdrive stage must
 therefore read the blocks of row pair r of the previous frame within W core
-cycles (9.0 us at a width of 1,080) after that pixel pair. The window is
-counted in core cycles and does not grow at lower input rates. At 166 Mpixel/s
-a row pair takes about 1,561 core cycles, longer than the window. A beat that
+cycles after that pixel pair (9.0 us at 120 MHz and 7.7 us at 140 MHz, at
+a width of 1,080). The window is counted in core cycles and does not grow
+at lower input rates. At 166 Mpixel/s a row pair takes about 1,561 core
+cycles at 120 MHz and 1,822 at 140 MHz, longer than the window. A beat that
 frame memory accepts later only widens it.
 
 Frame memory is not written for a discarded frame, so the overdrive stage then
@@ -343,40 +365,43 @@ The static IR-drop limit of 3% per rail covers the chip's drop and the
 block's together, since they add. The block takes 1.5% (18 mV at 1.20 V),
 measured from the TopMetal1 crossings to the cell pins, and leaves 1.5% to the
 chip up to the crossings. The block's figure rests on the 100 um strap pitch
-and rises if the chip spaces its straps further apart. The drop measured with
-ideal supplies at the 280 feed points of each net in the sign-off run of
-commit f880aa2 is given in the table below.
+and rises if the chip spaces its straps further apart. The drop follows the
+current, so it is larger at 140 MHz. The worst drop measured with ideal
+supplies at the 280 feed points of each net on the workload of each grade is
+given in the table below.
 
-=====  ===========  ========  ======================================
-Net    Drop         Share     Worst cell
-=====  ===========  ========  ======================================
-VDD    0.79 mV      0.066%    Setup-repair inverter at (404, 967) um
-VSS    2.66 mV      0.222%    Line-store register at (1469, 692) um
-=====  ===========  ========  ======================================
+=======  ===========  ========
+Grade    Worst drop   Share
+=======  ===========  ========
+140 MHz  3.64 mV      0.303%
+120 MHz  3.12 mV      0.260%
+=======  ===========  ========
 
 7.3 Power at the Workload
 -------------------------
 
-The power on the workload test (a 1080 x 16 frame, 88.3 us) in the functional
-mode at the typical corner (1.20 V, 25 C), in the sign-off run of commit
-f880aa2, is given in the table below. The activity comes from a simulation
-without cell delays, so glitch power is left out. The spare cells are
-counted.
+The power on the workload test (a 1080 x 16 frame, 10,636 core cycles) in
+the functional mode at the typical corner (1.20 V, 25 C) at each grade is
+given in the table below. The activity comes from a simulation without
+cell delays, so glitch power is left out. The spare cells are counted.
 
-====================  ==========
-Part                  Power
-====================  ==========
-Clock network         7.92 mW
-Sequential cells      16.46 mW
-Combinational cells   5.54 mW
-SRAMs                 14.84 mW
-Total                 44.76 mW
-====================  ==========
+====================  ==========  ==========
+Part                  140 MHz     120 MHz
+====================  ==========  ==========
+Clock network         10.22 mW    8.79 mW
+Sequential cells      19.12 mW    16.44 mW
+Combinational cells   6.10 mW     5.24 mW
+SRAMs                 17.27 mW    14.84 mW
+Total                 52.71 mW    45.32 mW
+====================  ==========  ==========
 
-Of the total, 34.40 mW is internal, 10.35 mW switching and 0.012 mW
-leakage, and the workload takes 3.96 uJ. The power breakdown of the same
-run gives 0.22 mW to the spare cells. Release 1.0 took 49.35 mW and
-release 1.1 43.58 mW, and the parts of both are compared in run record 08.
+At 140 MHz, 41.04 mW of the total is internal, 11.66 mW switching and
+0.012 mW leakage. The energy of a core cycle is the same at both grades,
+0.377 nJ at 140 MHz and 0.378 nJ at 120 MHz, since the same cycles do the
+same work.
+Release 2.1 took 44.76 mW at 120 MHz, and the difference of 0.56 mW lies
+mostly in the clock network, which the delayed trunk and the SRAM taps of
+release 3.0 add to.
 
 8. Memories
 ===========
@@ -433,6 +458,24 @@ every port                                         both   shift  10.0 ns        
 ``rst_n`` is asynchronous and ``scan_mode`` is static in function mode, so
 neither has a budget at the boundary. The top sets ``scan_mode`` and
 ``scan_en`` by case analysis in the shift mode.
+
+The external delays are the same in nanoseconds at both grades, because the
+neighbours' own delays do not shrink with the clock. At 140 MHz the time
+that each ``clk`` port leaves the block is shorter, as the table below gives
+at the slow corner, before the setup uncertainty of 250 ps. The ``hclk``
+ports are unchanged.
+
+=================================  ==============  ===========  ===========
+Ports                              External delay  120 MHz      140 MHz
+=================================  ==============  ===========  ===========
+``pix_*``                          3.3 ns          5.033 ns     3.843 ns
+``fm_*``                           4.2 ns          4.133 ns     2.943 ns
+``scan_en``, ``scan_in[7:0]``,     2.0 ns          6.333 ns     5.143 ns
+``scan_out[7:0]``
+=================================  ==============  ===========  ===========
+
+The worst setup slack of each port group at 140 MHz in the sign-off run is
+given in section 14.
 
 11. Register File
 =================
@@ -569,3 +612,49 @@ The spares left near the register slave and the crossings still hold a
 change of the size of release 1.2's (Thebe-FBC Specification, section
 15.4).
 
+
+14. Release 3.0
+===============
+
+Release 3.0 is the function of release 2.1 laid out afresh and closed at
+140 MHz, so that the chip can drive 1080 x 2520 panels at 90 Hz (about
+261.5 Mpixel/s against the 280 Mpixel/s of one block per 8 cycles). The
+same layout is signed off at 120 MHz. For the chip, the changes against
+release 2.1 are given in the table below.
+
+=============================  ==========================================================
+Item                           Release 3.0 against release 2.1
+=============================  ==========================================================
+Ports, pins, outline, supply   Unchanged. The abstract's pin table equals the committed
+                               one, and the supply straps are those of release 2.0.
+Register map                   Unchanged. FRAME_HEIGHT is legal from 2 to 2520.
+Frame memory                   Unchanged: 170,100 words for 2,520 rows (section 6).
+Core clock                     140 MHz or 120 MHz by grade. The ``clk`` insertion delay
+                               is 2.54 ns at the slow corner against 1.89 ns (section 4).
+Constraints                    ``thebe_fbc_func_140.sdc`` for the 140 MHz grade. The
+                               shift mode bounds its crossings at 7.0 ns (section 2.2).
+Scan chains                    New lengths in the generated table of section 9.
+Spare cells                    32 groups of the same plan, 756 cells.
+Timing views                   Rebuilt from the new layout. They serve both grades.
+=============================  ==========================================================
+
+The worst setup slack of each port group in the functional mode at the slow
+corner, from the sign-off extraction, is given in the table below at both
+grades. The external delays are those of section 10.
+
+==================  ===========  ===========
+Port group          140 MHz      120 MHz
+==================  ===========  ===========
+Pixel in            +1.488 ns    +2.678 ns
+Pixel out           +2.810 ns    +4.000 ns
+Frame memory in     +1.179 ns    +2.369 ns
+Frame memory out    +1.164 ns    +2.354 ns
+AHB in              +4.162 ns    +4.162 ns
+AHB out             +8.103 ns    +8.103 ns
+Test in             +1.391 ns    +2.581 ns
+Test out            +2.087 ns    +3.277 ns
+==================  ===========  ===========
+
+The power of the block is 52.71 mW at 140 MHz and 45.32 mW at 120 MHz on
+the workload (section 7.3), and its static IR drop 0.303% and 0.260% of the
+supply (section 7.2).

@@ -42,7 +42,7 @@ driven.
      - in
      - 1
      -
-     - Core clock, 120 MHz
+     - Core clock, 140 MHz or 120 MHz by speed grade
    * - ``rst_n``
      - in
      - 1

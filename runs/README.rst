@@ -71,6 +71,15 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 11     f735cdb      metal trial, repeat  +0.974     0          +0.091     --          0      801,030 placed
 12     41a7cdd      ECO, sign-off, GDS   +1.597     0          +0.091     --          0      801,030 placed
 12     7f9cdac      release 2.1          +1.597     0          +0.091     --          0      801,030 placed
+13 A   26056e2      final layout         +0.199     0          +0.108     1           --     --
+13 B   26056e2 +    clock tree           --         --         --         --          --     --
+13 C   26056e2 +    clock tree           --         --         --         --          --     --
+13 D   2d1c751      sign-off timing      +0.293     0          +0.104     8           --     --
+13 E   dd0f09c      sign-off timing      +0.552     0          +0.100     5           --     --
+13 F   1ca0980      sign-off, GDS        +0.558     0          +0.085     2           0      800,903 placed
+13 G   bcab0b6      sign-off timing      +0.702     0          +0.097     1           --     811,354 placed
+13 H   53a1a57      sign-off timing      +0.644     0          +0.090     1           --     806,018 placed
+13     53a1a57      sign-off, GDS        +0.644     0          +0.090     1           0      806,020 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -126,7 +135,18 @@ The records:
   the way). Its routing is incremental, so overflow is not measured. The
   testbench work of that release is in ``03_mutants.rst``, section 7.
 
+- ``13_release_3_0.rst``: release 3.0, the function of release 2.1 laid out
+  afresh and closed at 140 MHz, signed off at 140 and 120 MHz on the same
+  layout (the budget at 7.143 ns, the SRAM taps, the attempts, worst paths
+  by group, the crosstalk fix of the reset trees and the comparison with
+  release 2.1). Its rows give setup at 140 MHz. Attempt A and the rows
+  marked sign-off timing give the flow's own hold for A and the sign-off
+  command's figures from runs of its slack and electrical checks for D, E,
+  G and H. Attempts B and C ran from working copies of commit 26056e2 with
+  the tap code that the record names (marked +) and stopped at the clock
+  tree. The run of F was a whole sign-off run that failed one check.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, those of ``thebe_fbc`` and ``thebe_fbc_eco`` written by the
-sign-off run of commit 41a7cdd (run 12). The trial's configuration and its
-rows stand at commit b25afa5.
+compares, those of ``thebe_fbc_140`` and ``thebe_fbc`` written by the
+sign-off run of commit 53a1a57 (run 13). The figures of release 2.1's ECO
+configuration stand at commit 7f9cdac, and the trial's at commit b25afa5.
