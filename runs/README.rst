@@ -80,6 +80,7 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 13 G   bcab0b6      sign-off timing      +0.702     0          +0.097     1           --     811,354 placed
 13 H   53a1a57      sign-off timing      +0.644     0          +0.090     1           --     806,018 placed
 13     53a1a57      sign-off, GDS        +0.644     0          +0.090     1           0      806,020 placed
+13     faeaf5c      release 3.0          +0.644     0          +0.090     1           0      806,020 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
