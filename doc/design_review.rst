@@ -877,7 +877,9 @@ results are those of section 3.
        figures. The stage does not tell these paths apart, and the routed
        timing of every path through a spare, which it fails under +0.36 ns,
        catches them.
-     - Section 15.6, ``flow/metal_eco.tcl`` stage report
+     - Section 15.6 and ``scripts/spare_budget.py`` (the port-launched
+       columns), and the timing of every spare path in
+       ``flow/metal_eco.tcl``, seen to fail on a bad mapping in release 2.1
      - pass
 
 3. Results

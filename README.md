@@ -44,7 +44,7 @@ leaves nothing before the SRAM clock's advance (specification, section
 9.5), so the advance carries it. The taps now hang on a root of their own,
 the trunk of the register tree is delayed until the farthest tap can lead
 the registers by the aim of 1.1 ns, and each tap's chain is padded onto
-that aim (advances 1.01 to 1.07 ns). The hclk registers got a `scan_en`
+that aim (advances 1.01 to 1.07 ns). The `hclk` registers got a `scan_en`
 branch of their own, the long nets of the reset trees go on the upper
 layers with strong drivers and repeaters against the layout tool's
 crosstalk estimate, which now flags no tree net, and the clock-tree stage
