@@ -57,6 +57,15 @@ G        bcab0b6   Long reset nets against crosstalk       1.01 to 1.07    +0.64
 H        53a1a57   Area recovery after the setup repair    1.01 to 1.07    +0.625         +0.644 / +1.834
 =======  ========  ======================================  ==============  =============  ===============
 
+Each attempt was judged at placement and global route before detailed
+routing. Placement with ideal clocks read -0.235 to -0.236 ns in every
+attempt, on the SRAM reads before any tap, within the 5% of the period
+(-0.36 ns) of specification section 9.5. At global route with the taps
+and the tree built, setup read +0.389 ns (D), +0.542 ns (F), +0.710 ns (G)
+and +0.560 ns (H), with one to eight gcell edges over the derated capacity
+and none over the full, and hold -0.04 to -0.02 ns at the fast corner,
+which the repair on the global routes then mends.
+
 Attempt A ran the release 2.0 flow with the new constraints. The taps
 aimed at 1.0 ns, but no tree net could reach the line SRAMs or the lowest
 row SRAM early enough, and the stage kept the best it found::
