@@ -326,6 +326,10 @@ final DEF: 0 markers, 2,210 s.
   budgets are shorter than the 150 um zone, so a change of release 1.2's
   size on ``clk`` paths may not fit (design review G3-1, open).
 - The MTBF rests on a schematic simulation of the flop, without wiring on
-  the latch and without mismatch. The mutant draws of seeds 2 and 3 were
-  not run again for this release. Density rules are not checked, since the block carries
+  the latch and without mismatch.
+- The mutant draw with seed 2 on the 140 MHz configuration caught 24 of 30
+  over all modules, under the bar of 26, with the survivors of release 2.1
+  (3, 4, 20, 25, 28 and 34, and 90 and 91 in the control logic, 18 of 20),
+  which the proofs and arguments of ``runs/03_mutants.rst``, section 7,
+  cover. The seed 3 draw caught 27 of 30 and 17 of 20. Density rules are not checked, since the block carries
   no fill.

@@ -87,9 +87,10 @@ Open items:
   extraction, over the target of 0.16 ns that the clock-tree stage judges
   with placement parasitics (0.137 ns there). Every routed path group keeps
   its bar.
-- The mutant draw with seed 2 caught 24 of 30 over all modules in release
-  2.1, under the bar of 26, and was not run again. Its survivors are proved
-  unseen at the ports or argued (`runs/03_mutants.rst`, section 7). Of the
+- The mutant draw with seed 2 catches 24 of 30 over all modules on the
+  140 MHz configuration, under the bar of 26, with the survivors of release
+  2.1 (seed 3: 27 of 30 and 17 of 20). They are proved unseen at the ports
+  by `make proofs` or argued (`runs/03_mutants.rst`, section 7). Of the
   14 planted faults, two are caught by one run only (`fabric_reset_kept` by
   `resets`, `frame_done_sync_short` by `widths`).
 - The MTBF of specification section 8.6 rests on a schematic simulation of
