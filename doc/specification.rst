@@ -1010,10 +1010,10 @@ The advance adds to every DOUT path and takes the same time from every
 path into the SRAM's inputs. The window that it must land in was measured
 on the first layout at 7.143 ns (run record 13, attempt A), whose taps
 landed 0.49 to 1.11 ns ahead, as the table below gives. The read slack at
-the clock-tree stage ran 0.30 to 0.40 ns below the advance, and routing
-moved it by up to 0.05 ns. The input paths with the
-least slack are the line SRAMs' enables (``A_MEN``), which the hold
-decision reaches through about ten gates.
+the clock-tree stage ran 0.29 to 0.40 ns below the advance, and routing
+moved it by up to 0.05 ns. The input paths with the least slack are the
+line SRAMs' enables (``A_MEN``), which the hold decision reaches through
+about ten gates.
 
 ===================================================  ===============  ===============
 Bound                                                Row SRAMs        Line SRAMs
@@ -1030,8 +1030,9 @@ Most advance                                         2.44             1.42
 
 The taps therefore aim at 1.1 ns, inside both windows, and must land within
 0.15 ns of it. That keeps 0.09 ns from the least advance of the row SRAMs
-and 0.17 ns from the most advance of the line SRAMs. The input hold paths gain the advance, and the DOUT hold paths at the
-fast corner lose about half of it. They kept 1.59 ns or more at an advance
+and 0.17 ns from the most advance of the line SRAMs. The input hold paths
+gain the advance, and the DOUT hold paths at the fast corner lose about
+half of it. They kept 1.59 ns or more at an advance
 of 1.03 to 1.15 ns (attempt D).
 
 The aim can be met only where a clock can reach the SRAM 1.1 ns ahead of
@@ -1045,6 +1046,8 @@ buffer stages until the latest tap can lead by the aim. Eight stages raised
 the mean register arrival from 1.83 to 2.54 ns. Port budgets count from the
 register nearest the mean arrival, so the added insertion delay costs them
 nothing, and at 5% derate it costs a register-to-SRAM path about 0.04 ns.
+Only the ``scan_en`` crossing into the ``hclk`` registers counts it, since
+its bound starts at the port's arrival (section 16.3).
 Each tap's chain is then padded with buffer stages beside the tap until it
 lands on the aim (section 11).
 
