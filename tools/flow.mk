@@ -5,13 +5,14 @@
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_ROW_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(1) output folder, $(2) SDC, $(3) RTL files
-run_synthesis = gatesyn tools/synth.tcl $(1) $(THREADS) $(2) $(3) > $(1)/synth.log 2>&1
+# $(1) output folder, $(2) SDC, $(3) top, $(4) RTL files
+run_synthesis = gatesyn tools/synth.tcl $(1) $(THREADS) $(2) $(3) $(4) > $(1)/synth.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -34,12 +35,13 @@ write_layout_netlist = STAGE_DB=$(1) NETLIST_OUT=$(2) \
 define run_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	gatesyn ref --top thebe_fbc --lib $(CELL_SLOW) --lib $(SRAM_SLOW) \
+	gatesyn ref --top $(TOP) $(RTL_DEFINES:%=-D %) --lib $(CELL_SLOW) --lib $(SRAM_SLOW) --lib $(SRAM_ROW_SLOW) \
 	    --remove-port scan_out --findings $(1)/in/findings.txt \
 	    -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1
-	python3 tools/remove_port.py thebe_fbc scan_out $(3) $(1)/in/net.v
+	python3 tools/remove_port.py $(TOP) scan_out $(3) $(1)/in/net.v
 	cp -r $(4) $(1)/in/stages
 	sed -e 's#@CELL_SLOW@#$(CELL_SLOW)#' -e 's#@SRAM_SLOW@#$(SRAM_SLOW)#' \
+	    -e 's#@SRAM_ROW_SLOW@#$(SRAM_ROW_SLOW)#' -e 's#@TOP@#$(TOP)#' \
 	    -e 's#@THREADS@#$(THREADS)#' tools/equiv.yaml > $(1)/job.yaml
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { tail -20 run.log; exit 1; }

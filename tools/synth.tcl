@@ -1,14 +1,20 @@
 # ============================================================================
-# synth.tcl : flat synthesis of thebe_fbc at the slow corner
+# synth.tcl : flat synthesis of either product at the slow corner
 # ============================================================================
 
-lassign $argv out_dir threads sdc_file
-set rtl_files [lrange $argv 3 end]
+lassign $argv out_dir threads sdc_file top
+set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
+
+# thebe_fbc_qhd is the same RTL with the define FBC_QHD
+set defines {}
+if {$top eq "thebe_fbc_qhd"} {
+    set defines {-define FBC_QHD}
+}
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+set srams    {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 set_thread_count $threads
 
@@ -32,11 +38,15 @@ set dont_use {
 }
 
 read_liberty -dont_use $dont_use $cell_lib
-read_liberty $sram_lib
+foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
 
 read_lef -tech    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+foreach sram $srams {
+    read_lef -library $kit/sg13g2_sram/lef/$sram.lef
+}
 
 # ----------------------------------------------------------------------------
 # Design rules and register policy
@@ -48,8 +58,8 @@ set_keep_registers
 set_flatten_separator .
 set_reset_inputs {rst_n hresetn}
 
-read_rtl -top thebe_fbc {*}$rtl_files
-link_design thebe_fbc
+read_rtl -top $top {*}$defines {*}$rtl_files
+link_design $top
 
 # gatesyn gates no enable behind a clear that an SDC exception reaches, and
 # the core reset comes through the scan bypass from rst_n and scan_mode. The
@@ -66,7 +76,7 @@ set_tie_cells -per_port
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/thebe_fbc.v
+write_netlist $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 
 # ----------------------------------------------------------------------------
