@@ -10,22 +10,42 @@ THREADS ?= 8
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD     := build
+# PRODUCT=qhd builds the derivative thebe_fbc_qhd in a build folder of its
+# own, from the same RTL with the define FBC_QHD.
+PRODUCT ?= fhd
+
+ifeq ($(PRODUCT),qhd)
+TOP        := thebe_fbc_qhd
+BUILD      := build/qhd
+CONFIG     := signoff/thebe_fbc_qhd.toml
+CONFIG_120 :=
+RTL_DEFINES := FBC_QHD
+export SDC_FUNC ?= $(CURDIR)/constraints/thebe_fbc_func.sdc
+else ifeq ($(PRODUCT),fhd)
+TOP        := thebe_fbc
+BUILD      := build
+CONFIG     := signoff/thebe_fbc_140.toml
+CONFIG_120 := signoff/thebe_fbc.toml
+RTL_DEFINES :=
+export SDC_FUNC ?= $(CURDIR)/constraints/thebe_fbc_func_140.sdc
+else
+$(error PRODUCT is fhd or qhd, not $(PRODUCT))
+endif
+
+export PRODUCT
+export DESIGN_TOP := $(TOP)
+
 STAMPS    := $(BUILD)/stamps
 SYNTH     := $(BUILD)/synth
 LAYOUT    := $(BUILD)/layout
-CONFIG    := signoff/thebe_fbc_140.toml
-CONFIG_120 := signoff/thebe_fbc.toml
 RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-
-export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func_140.sdc
 
 all: place
 
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth equiv-release floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -53,7 +73,7 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synth: $(SYNTH)/thebe_fbc.v
+synth: $(SYNTH)/$(TOP).v
 
 # LAYOUT_GIVEN takes a netlist and layout made elsewhere (the ECO's) as they
 # stand, for the checks and hand-off targets: no stage is defined then, and
@@ -62,15 +82,15 @@ ifeq ($(LAYOUT_GIVEN),)
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk))
 
-$(SYNTH)/thebe_fbc.v: $(STAMPS)/synth.sha256
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH)
 	mkdir -p $(SYNTH)
-	$(call run_synthesis,$(SYNTH),$(SDC_FUNC),$(RTL_FILES))
+	$(call run_synthesis,$(SYNTH),$(SDC_FUNC),$(TOP),$(RTL_FILES))
 	@cat $(SYNTH)/results.rpt
 
 else
 
-$(SYNTH)/thebe_fbc.v:
+$(SYNTH)/$(TOP).v:
 	@test -f $@ || { echo "$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
 
 endif
@@ -80,7 +100,7 @@ endif
 # ----------------------------------------------------------------------------
 
 export BUILD_DIR   := $(CURDIR)/$(LAYOUT)
-export NETLIST     := $(CURDIR)/$(SYNTH)/thebe_fbc.v
+export NETLIST     := $(CURDIR)/$(SYNTH)/$(TOP).v
 export NUM_THREADS := $(THREADS)
 
 LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl
@@ -101,7 +121,7 @@ $(LAYOUT)/$(1).odb:
 endef
 endif
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/thebe_fbc.v $(SDC_FUNC) flow/pins.tcl))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/$(TOP).v $(SDC_FUNC) flow/pins.tcl))
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_grid,grid,$(LAYOUT)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(LAYOUT)/3_grid.odb))
@@ -148,6 +168,27 @@ equiv: $(BUILD)/equiv/verdict.txt
 
 $(BUILD)/equiv/verdict.txt: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(BUILD)/equiv,$(RTL_FILES),$(LAYOUT)/6_place.v,$(SYNTH)/stages)
+
+# The thebe_fbc netlist synthesized from these sources against the RTL of
+# release 3.0, read from its commit, so that the product setting is seen to
+# leave the released function alone. The SRAM wrapper's generate block is
+# new, so its name is taken out of the six macro paths in a copy of the
+# netlist, and the macros pair by name with those of release 3.0.
+RELEASE_3_0     := faeaf5c
+RELEASE_RTL_DIR := $(BUILD)/release_3_0_rtl
+
+RELEASE_FILES   = $(shell git show $(RELEASE_3_0):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+
+equiv-release: $(BUILD)/equiv_release/verdict.txt
+
+$(BUILD)/equiv_release/verdict.txt: $(SYNTH)/$(TOP).v
+	test "$(PRODUCT)" = fhd || { echo "equiv-release compares thebe_fbc alone"; exit 1; }
+	test -n "$(RELEASE_FILES)" || { echo "no RTL file list at commit $(RELEASE_3_0)"; exit 1; }
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)/rtl
+	for file in $(RELEASE_FILES); do git show $(RELEASE_3_0):$$file > $(RELEASE_RTL_DIR)/$$file; done
+	sed 's/\.g_macro\.u_macro /.u_macro /' $(SYNTH)/$(TOP).v > $(RELEASE_RTL_DIR)/netlist.v
+	$(call run_equivalence,$(BUILD)/equiv_release,$(RELEASE_FILES:%=$(RELEASE_RTL_DIR)/%),$(RELEASE_RTL_DIR)/netlist.v,$(SYNTH)/stages)
 
 # Both grades judge the same placement, each with its own constraints.
 early: $(LAYOUT)/6_place.odb

@@ -2,7 +2,7 @@
   "top": "thebe_fbc",
   "files": [
     "rtl/fbc_pkg.sv",
-    "rtl/fbc_sram_512x64.sv",
+    "rtl/fbc_sram.sv",
     "rtl/fbc_clock_gate.sv",
     "rtl/fbc_sync.sv",
     "rtl/fbc_reset_sync.sv",

@@ -245,8 +245,8 @@ proc remove_tap_chain {tap made} {
 # own, TAP_OFFSET beyond its pin edge.
 set tap_pairs {}
 foreach {upper lower} [concat $ROW_SRAMS $LINE_SRAMS] {
-  set upper_inst [lindex [find_instances "*${upper}?u_macro"] 0]
-  set lower_inst [lindex [find_instances "*${lower}?u_macro"] 0]
+  set upper_inst [lindex [find_instances "*${upper}?g_macro?u_macro"] 0]
+  set lower_inst [lindex [find_instances "*${lower}?g_macro?u_macro"] 0]
   if {[$upper_inst getOrient] eq "R0" && [$lower_inst getOrient] eq "MX"} {
     lappend tap_pairs [list $upper $lower]
   } else {
@@ -258,7 +258,7 @@ set tap_master [[ord::get_db] findMaster $SRAM_TAP_MASTER]
 foreach pair $tap_pairs {
   set clock_pins {}
   foreach wrapper $pair {
-    set sram [lindex [find_instances "*${wrapper}?u_macro"] 0]
+    set sram [lindex [find_instances "*${wrapper}?g_macro?u_macro"] 0]
     lappend clock_pins [$sram findITerm $SRAM_CLOCK_PIN]
   }
   lassign [pin_center [lindex $clock_pins end]] x1 y1
@@ -328,7 +328,7 @@ proc drive_tap {pair target root_net} {
   set tap_name "[lindex $pair 0]_clock_tap"
   set tap [$block findInst $tap_name]
   lassign [$tap getLocation] tap_x tap_y
-  set sram [lindex [find_instances "*[lindex $pair 0]?u_macro"] 0]
+  set sram [lindex [find_instances "*[lindex $pair 0]?g_macro?u_macro"] 0]
   set probe "[$sram getName]/$::SRAM_CLOCK_PIN"
   set root [lindex [$root_net getITerms] 0]
   foreach iterm [$root_net getITerms] {
@@ -366,7 +366,7 @@ proc drive_tap {pair target root_net} {
 }
 
 proc tap_advance {pair register_arrival} {
-  set sram [lindex [find_instances "*[lindex $pair 0]?u_macro"] 0]
+  set sram [lindex [find_instances "*[lindex $pair 0]?g_macro?u_macro"] 0]
   set arrival [get_property [get_pins "[$sram getName]/$::SRAM_CLOCK_PIN"] arrival_max_rise]
   return [expr {$register_arrival - $arrival}]
 }
@@ -406,7 +406,7 @@ set tap_root_net [build_tap_root]
 set bare_arrivals {}
 foreach pair $tap_pairs {
   set tap [$block findInst "[lindex $pair 0]_clock_tap"]
-  set sram [lindex [find_instances "*[lindex $pair 0]?u_macro"] 0]
+  set sram [lindex [find_instances "*[lindex $pair 0]?g_macro?u_macro"] 0]
   lassign [$tap getLocation] tap_x tap_y
   foreach iterm [$tap_root_net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -161,7 +161,7 @@ foreach {wrapper x y orient} $placements {
 }
 
 foreach {wrapper x y orient} $shifted_placements {
-  set matches [find_instances "*${wrapper}?u_macro"]
+  set matches [find_instances "*${wrapper}?g_macro?u_macro"]
   if {[llength $matches] != 1} {
     error "expected one SRAM for $wrapper, found [llength $matches]"
   }
@@ -177,8 +177,8 @@ cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width $MIN
 # because the strips close Metal2 and Metal4. A soft blockage keeps global
 # placement out of the mouth and leaves its tracks to those wires.
 foreach {upper lower} $ROW_SRAMS {
-  set upper_box [[lindex [find_instances "*${upper}?u_macro"] 0] getBBox]
-  set lower_box [[lindex [find_instances "*${lower}?u_macro"] 0] getBBox]
+  set upper_box [[lindex [find_instances "*${upper}?g_macro?u_macro"] 0] getBBox]
+  set lower_box [[lindex [find_instances "*${lower}?g_macro?u_macro"] 0] getBBox]
   set mouth [odb::dbBlockage_create $block \
     [expr {[$upper_box xMin] - round($CHANNEL_MOUTH * $dbu)}] [$lower_box yMax] \
     [expr {[$upper_box xMin] + round($CHANNEL_MOUTH * $dbu)}] [$upper_box yMin]]

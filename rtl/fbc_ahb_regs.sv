@@ -29,15 +29,15 @@ module fbc_ahb_regs (
   // --------------------------------------------------------------------------
   // Register map (word index, haddr[11:2])
   // --------------------------------------------------------------------------
-  localparam logic [9:0]  WORD_CTRL         = 10'h000;
-  localparam logic [9:0]  WORD_ROW_WIDTH    = 10'h001;
-  localparam logic [9:0]  WORD_STATUS       = 10'h002;
-  localparam logic [9:0]  WORD_FRAME_COUNT  = 10'h003;
-  localparam logic [9:0]  WORD_FRAME_HEIGHT = 10'h004;
+  localparam logic [9:0]  WORD_CTRL          = 10'h000;
+  localparam logic [9:0]  WORD_ROW_WIDTH     = 10'h001;
+  localparam logic [9:0]  WORD_STATUS        = 10'h002;
+  localparam logic [9:0]  WORD_FRAME_COUNT   = 10'h003;
+  localparam logic [9:0]  WORD_FRAME_HEIGHT  = 10'h004;
 
-  localparam logic [10:0] RESET_WIDTH       = 11'd1080;
-  localparam logic [11:0] RESET_HEIGHT      = 12'd2400;
-  localparam logic [2:0]  SIZE_WORD         = 3'b010;
+  localparam logic [10:0] RESET_ROW_WIDTH    = 11'(fbc_pkg::RESET_WIDTH);
+  localparam logic [11:0] RESET_FRAME_HEIGHT = 12'(fbc_pkg::RESET_HEIGHT);
+  localparam logic [2:0]  SIZE_WORD          = 3'b010;
 
   // --------------------------------------------------------------------------
   // Address phase
@@ -116,8 +116,8 @@ module fbc_ahb_regs (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ctrl_enable_q  <= 1'b0;
-      row_width_q    <= RESET_WIDTH;
-      frame_height_q <= RESET_HEIGHT;
+      row_width_q    <= RESET_ROW_WIDTH;
+      frame_height_q <= RESET_FRAME_HEIGHT;
       size_err_q     <= 1'b0;
       frame_err_q    <= 1'b0;
       input_stall_q  <= 1'b0;

@@ -159,10 +159,17 @@ module fbc_line_store
   logic                         beat_issue_last;
   logic                         line_drained;
 
-  // row_pair * 135
-  assign row_pair_base = (FM_ADDR_BITS'(word_tag_q.row_pair) << 7)
-                       + (FM_ADDR_BITS'(word_tag_q.row_pair) << 3)
-                       - FM_ADDR_BITS'(word_tag_q.row_pair);
+  // row_pair * 135 or row_pair * 180
+  if (WORDS_PER_RP == 180) begin : g_base_180
+    assign row_pair_base = (FM_ADDR_BITS'(word_tag_q.row_pair) << 7)
+                         + (FM_ADDR_BITS'(word_tag_q.row_pair) << 5)
+                         + (FM_ADDR_BITS'(word_tag_q.row_pair) << 4)
+                         + (FM_ADDR_BITS'(word_tag_q.row_pair) << 2);
+  end else begin : g_base_135
+    assign row_pair_base = (FM_ADDR_BITS'(word_tag_q.row_pair) << 7)
+                         + (FM_ADDR_BITS'(word_tag_q.row_pair) << 3)
+                         - FM_ADDR_BITS'(word_tag_q.row_pair);
+  end
 
   assign beat_issue      = !(read_q && !read_half_q) && draining_q[drain_pair_q] && (credits_q != 2'd2);
   assign beat_issue_last = drain_column_q == line_last_column_q[drain_pair_q];
@@ -242,7 +249,7 @@ module fbc_line_store
     end
   end
 
-  fbc_sram_512x64 u_line_sram_0 (
+  fbc_sram #(.WORDS(512)) u_line_sram_0 (
     .clk   (clk),
     .enable(line_enable[0]),
     .write (line_write[0]),
@@ -251,7 +258,7 @@ module fbc_line_store
     .rdata (line_rdata[0])
   );
 
-  fbc_sram_512x64 u_line_sram_1 (
+  fbc_sram #(.WORDS(512)) u_line_sram_1 (
     .clk   (clk),
     .enable(line_enable[1]),
     .write (line_write[1]),

@@ -22,7 +22,7 @@ module fbc_pixel_in
 
   output logic                     row_write,
   output logic [1:0]               row_write_sram,
-  output logic [8:0]               row_write_addr,
+  output logic [ROW_ADDR_BITS-1:0] row_write_addr,
   output logic [63:0]              row_write_data,
 
   output logic                     pair_done,
@@ -173,7 +173,7 @@ module fbc_pixel_in
   logic [9:0]               x_q;
   logic                     bottom_q;
   logic [ROW_PAIR_BITS-1:0] row_pair_q;
-  logic [8:0]               word_addr_q;
+  logic [ROW_ADDR_BITS-1:0] word_addr_q;
   logic [ROW_PAIR_BITS-1:0] last_row_pair_q;
   logic [COLUMN_BITS-1:0]   last_column_q;
   logic [47:0]              prev_data_q;
@@ -182,7 +182,7 @@ module fbc_pixel_in
   logic [9:0]               pos_x;
   logic                     pos_bottom;
   logic [ROW_PAIR_BITS-1:0] pos_row_pair;
-  logic [8:0]               pos_word_addr;
+  logic [ROW_ADDR_BITS-1:0] pos_word_addr;
   logic                     row_end;
   logic                     frame_end;
 
@@ -223,7 +223,7 @@ module fbc_pixel_in
 
       if (encode_pair) begin
         if (pos_x[1:0] != 2'd0) begin
-          word_addr_q <= pos_word_addr + 9'd1;
+          word_addr_q <= pos_word_addr + 1'b1;
         end else begin
           word_addr_q <= pos_word_addr;
         end

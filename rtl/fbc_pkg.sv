@@ -22,15 +22,31 @@ package fbc_pkg;
   // Unheld cycles from rows_valid to word_valid in the coding datapath
   localparam int CODE_LATENCY  = 31;
 
+  // Product
+  // The define FBC_QHD builds thebe_fbc_qhd, the derivative for rows of up
+  // to 1,440 pixels with 1024 x 64 row SRAMs. Everything else follows from
+  // QHD below.
+`ifdef FBC_QHD
+  localparam bit QHD = 1'b1;
+`else
+  localparam bit QHD = 1'b0;
+`endif
+
   // Frame geometry
-  localparam int MAX_WIDTH       = 1080;
-  localparam int MAX_HEIGHT      = 2520;
-  localparam int WORDS_PER_RP    = 135;
+  localparam int MAX_WIDTH       = QHD ? 1440 : 1080;
+  localparam int MAX_HEIGHT      = QHD ? 2560 : 2520;
+  localparam int WORDS_PER_RP    = MAX_WIDTH / 8;
+  localparam int RESET_WIDTH     = MAX_WIDTH;
+  localparam int RESET_HEIGHT    = QHD ? 2560 : 2400;
   localparam int WIDTH_BITS      = 11;
   localparam int HEIGHT_BITS     = 12;
   localparam int ROW_PAIR_BITS   = 11;
   localparam int COLUMN_BITS     = 8;
   localparam int FM_ADDR_BITS    = 18;
+
+  // Row SRAMs hold three words per 8-pixel column
+  localparam int ROW_SRAM_WORDS  = QHD ? 1024 : 512;
+  localparam int ROW_ADDR_BITS   = $clog2(ROW_SRAM_WORDS);
 
   // Shift classes of a coefficient
   localparam logic [1:0] CLASS_DC = 2'd0;

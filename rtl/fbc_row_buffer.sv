@@ -11,7 +11,7 @@ module fbc_row_buffer
 
   input  logic                     row_write,
   input  logic [1:0]               row_write_sram,
-  input  logic [8:0]               row_write_addr,
+  input  logic [ROW_ADDR_BITS-1:0] row_write_addr,
   input  logic [63:0]              row_write_data,
 
   input  logic                     pair_done,
@@ -71,7 +71,7 @@ module fbc_row_buffer
   // register-file read schedule cannot absorb a gap of 9 to 13.
   logic                   issue_pair_q;
   logic [COLUMN_BITS-1:0] issue_column_q;
-  logic [8:0]             issue_addr_q;
+  logic [ROW_ADDR_BITS-1:0] issue_addr_q;
   logic [3:0]             since_q;
   logic                   start;
   logic                   start_last;
@@ -98,7 +98,7 @@ module fbc_row_buffer
         issue_addr_q   <= '0;
       end else if (start) begin
         issue_column_q <= issue_column_q + 1'b1;
-        issue_addr_q   <= issue_addr_q + 9'd3;
+        issue_addr_q   <= issue_addr_q + ROW_ADDR_BITS'(3);
       end
     end
   end
@@ -110,7 +110,7 @@ module fbc_row_buffer
   // phase_q 1 to 3 are the three reads (r0 to r0+2), 5 is rows_valid
   logic [2:0] phase_q;
   logic       read_pair_q;
-  logic [8:0] read_addr_q;
+  logic [ROW_ADDR_BITS-1:0] read_addr_q;
   tag_t       block_tag_q;
   logic       reading;
 
@@ -138,7 +138,7 @@ module fbc_row_buffer
       end
 
       if (reading) begin
-        read_addr_q <= read_addr_q + 9'd1;
+        read_addr_q <= read_addr_q + 1'b1;
       end
     end
   end
@@ -157,7 +157,7 @@ module fbc_row_buffer
   logic [3:0]       sram_write;
   logic [3:0]       sram_read;
   logic [3:0]       sram_enable;
-  logic [3:0][8:0]  sram_addr;
+  logic [3:0][ROW_ADDR_BITS-1:0] sram_addr;
   logic [3:0][63:0] sram_rdata;
 
   always_comb begin
@@ -169,7 +169,7 @@ module fbc_row_buffer
     end
   end
 
-  fbc_sram_512x64 u_row_sram_0 (
+  fbc_sram #(.WORDS(ROW_SRAM_WORDS)) u_row_sram_0 (
     .clk   (clk),
     .enable(sram_enable[0]),
     .write (sram_write[0]),
@@ -178,7 +178,7 @@ module fbc_row_buffer
     .rdata (sram_rdata[0])
   );
 
-  fbc_sram_512x64 u_row_sram_1 (
+  fbc_sram #(.WORDS(ROW_SRAM_WORDS)) u_row_sram_1 (
     .clk   (clk),
     .enable(sram_enable[1]),
     .write (sram_write[1]),
@@ -187,7 +187,7 @@ module fbc_row_buffer
     .rdata (sram_rdata[1])
   );
 
-  fbc_sram_512x64 u_row_sram_2 (
+  fbc_sram #(.WORDS(ROW_SRAM_WORDS)) u_row_sram_2 (
     .clk   (clk),
     .enable(sram_enable[2]),
     .write (sram_write[2]),
@@ -196,7 +196,7 @@ module fbc_row_buffer
     .rdata (sram_rdata[2])
   );
 
-  fbc_sram_512x64 u_row_sram_3 (
+  fbc_sram #(.WORDS(ROW_SRAM_WORDS)) u_row_sram_3 (
     .clk   (clk),
     .enable(sram_enable[3]),
     .write (sram_write[3]),

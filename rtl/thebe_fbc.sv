@@ -2,7 +2,11 @@
 // thebe_fbc.sv : frame-buffer compression encoder top
 // ============================================================================
 
+`ifdef FBC_QHD
+module thebe_fbc_qhd
+`else
 module thebe_fbc
+`endif
   import fbc_pkg::*;
 #(
   parameter int NUM_EVALUATORS = 4
@@ -145,7 +149,7 @@ module thebe_fbc
   logic [1:0]               pair_busy;
   logic                     row_write;
   logic [1:0]               row_write_sram;
-  logic [8:0]               row_write_addr;
+  logic [ROW_ADDR_BITS-1:0] row_write_addr;
   logic [63:0]              row_write_data;
   logic                     pair_done;
   logic                     pair_done_index;

@@ -357,7 +357,7 @@ proc find_sram {wrapper} {
   global component_master SRAM_MASTER
   set found {}
   foreach name [array names component_master] {
-    if {$component_master($name) eq $SRAM_MASTER && [string match "*${wrapper}?u_macro" $name]} {
+    if {$component_master($name) eq $SRAM_MASTER && [string match "*${wrapper}?g_macro?u_macro" $name]} {
       lappend found $name
     }
   }

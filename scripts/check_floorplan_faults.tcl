@@ -34,9 +34,9 @@ set faults [list \
   cell-in-keep-out   keep-out-cells \
     [list {(\n\s*- \S+ sg13g2_[a-z0-9_]+ \+ PLACED \( )\d+ \d+} "\\1$inside_x $inside_y"] \
   sram-turned        sram-u_row_sram_0 \
-    [list {(u_row_sram_0\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )N} {\1E}] \
+    [list {(u_row_sram_0\.g_macro\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )N} {\1E}] \
   sram-pins-to-back  pins-u_row_sram_1 \
-    [list {(u_row_sram_1\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )FS} {\1N}] \
+    [list {(u_row_sram_1\.g_macro\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )FS} {\1N}] \
   pin-wrong-side     pins \
     [list {(- pix_data\[0\] \+ NET [^;]*\+ (?:PLACED|FIXED) \( )\d+ \d+} "\\1[expr {($x0 + $x1) / 4}] $y0"] \
   strap-on-top-metal layers \

@@ -200,7 +200,7 @@ while {[gets $channel line] >= 0} {
     }
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
-    set instance [regsub {\.u_macro$} $name {}]
+    set instance [regsub {\.g_macro\.u_macro$} $name {}]
     lappend rows [list $instance [dict get $orientations $orientation] \
       [microns $x] [microns $y] [microns [expr {$x + $SRAM_WIDTH}]] [microns [expr {$y + $SRAM_HEIGHT}]]]
   }

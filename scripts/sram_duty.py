@@ -34,7 +34,7 @@ def main():
         sys.exit("usage: sram_duty.py ACTIVITY REPORT_JSON PIXELS_HEX BEATS_HEX PERIOD_NS")
     activity_path, report_path, pixels_path, beats_path = sys.argv[1:5]
     period_ns = float(sys.argv[5])
-    wanted = {f"{macro}.u_macro.{pin}": (macro, pin)
+    wanted = {f"{macro}.g_macro.u_macro.{pin}": (macro, pin)
               for macro in MACROS for pin in ("A_MEN", "A_WEN", "A_CLK")}
     duty = {}
     ended = False
