@@ -14,6 +14,10 @@ SRAM_ROW_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slo
 # $(1) output folder, $(2) SDC, $(3) top, $(4) RTL files
 run_synthesis = gatesyn tools/synth.tcl $(1) $(THREADS) $(2) $(3) $(4) > $(1)/synth.log 2>&1
 
+# A second synthesis with the units kept apart, for their areas
+# $(1) output folder, $(2) SDC, $(3) top, $(4) RTL files
+run_unit_synthesis = gatesyn tools/area_by_unit.tcl $(1) $(THREADS) $(2) $(3) $(4) > $(1)/synth.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
