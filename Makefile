@@ -45,7 +45,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth equiv-release floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth area-by-unit equiv-release floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -94,6 +94,18 @@ $(SYNTH)/$(TOP).v:
 	@test -f $@ || { echo "$@ is missing, and LAYOUT_GIVEN keeps every stage as it stands"; exit 1; }
 
 endif
+
+# Area by unit, from a synthesis that keeps the units apart (the flat
+# netlist names only registers by their unit).
+UNITS := $(SYNTH)/units
+
+area-by-unit: $(UNITS)/units.rpt scripts/unit_area.py
+	python3 scripts/unit_area.py $(UNITS)/units.rpt $(TOP) | tee $(UNITS)/unit_area.txt
+
+$(UNITS)/units.rpt: $(STAMPS)/synth.sha256 tools/area_by_unit.tcl
+	rm -rf $(UNITS)
+	mkdir -p $(UNITS)
+	$(call run_unit_synthesis,$(UNITS),$(SDC_FUNC),$(TOP),$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Layout stages
