@@ -45,7 +45,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth area-by-unit equiv-release floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth area-by-unit equiv-release floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final ci-chain picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -227,21 +227,41 @@ sources:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-CI_STEPS := ci-front sources synth place check equiv early early-120
+# thebe_fbc is judged at 140 MHz through placement and early at both grades,
+# the derivative at 120 MHz through placement.
+CI_STEPS_fhd := ci-front sources synth place check equiv early early-120
+CI_STEPS_qhd := ci-front sources synth place check equiv early
+CI_THREADS   := 7
 
 # Every step runs even after a failure, so one run reports all of them.
-ci:
+ci-chain:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS_$(PRODUCT)); do \
 	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	        passed=$$((passed + 1)); echo "ci: $(PRODUCT) $$step passed in $$((SECONDS - start)) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	        failed=$$((failed + 1)); echo "ci: $(PRODUCT) $$step FAILED after $$((SECONDS - start)) s"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$(PRODUCT): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The two products' chains run side by side, each on its own threads and
+# in its own build folder.
+ci:
+	@mkdir -p build; failed=0; \
+	$(MAKE) --no-print-directory ci-chain PRODUCT=fhd THREADS=$(CI_THREADS) > build/ci_fhd.log 2>&1 & fhd=$$!; \
+	$(MAKE) --no-print-directory ci-chain PRODUCT=qhd THREADS=$(CI_THREADS) > build/ci_qhd.log 2>&1 & qhd=$$!; \
+	wait $$fhd || failed=1; \
+	wait $$qhd || failed=1; \
+	cat build/ci_fhd.log build/ci_qhd.log; \
+	passed=$$(cat build/ci_fhd.log build/ci_qhd.log | grep -c '^ci: .* passed in' || true); \
+	missed=$$(cat build/ci_fhd.log build/ci_qhd.log | grep -c '^ci: .* FAILED after' || true); \
+	expected=$$(( $(words $(CI_STEPS_fhd)) + $(words $(CI_STEPS_qhd)) )); \
+	if [ $$((passed + missed)) -ne $$expected ]; then missed=$$((expected - passed)); failed=1; fi; \
+	echo "$$passed passed, $$missed failed"; \
+	test $$failed -eq 0 && test $$missed -eq 0
 
 # ----------------------------------------------------------------------------
 # Hand-off views and timing reports
