@@ -45,7 +45,9 @@ Specification, sections 2.1, 3, 8, 9.5 to 9.7, 11, 15.4, 15.6 and 16.3),
 with the SRAM windows and the tap's landing error, the register-file read,
 each port budget, the crossings and their MTBF, hold at the fast corner,
 power and the clock-tree targets worked through at 7.143 ns. It gave G3-1
-to G3-4.
+to G3-4. The plan of the derivative ``thebe_fbc_qhd`` of release 4.0 was
+worked through against the requirements across ordinary operation, limits
+and budgets, and gave QD-1 to QD-5 (section 5).
 
 A finding stays open until the run or check named for it exists in the
 project and passes. Bench runs are named as in the testbench, and RTL
@@ -54,9 +56,9 @@ assertions by their labels (Thebe-FBC Specification, section 7.7).
 2. Findings
 ===========
 
-The table below lists every finding with its failing case, its severity, the
-fix now in the design and the run, check or assertion that covers it. The
-results are those of section 3.
+The table below lists every finding up to release 3.0 with its failing case,
+its severity, the fix now in the design and the run, check or assertion that
+covers it. The results are those of section 3.
 
 .. list-table::
    :header-rows: 1
@@ -994,3 +996,100 @@ The figures below were recomputed in the review, and the design carries them.
      - 3.3 to 3.5 ns (estimate)
    * - Core scan chains
      - 8 chains of about 750 flops (about 900 as placed)
+
+5. Derivative for QHD Panels
+============================
+
+The findings on the plan of ``thebe_fbc_qhd`` are given in the table below,
+in the format of section 2. Each stays open until its run or check exists in
+the project and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - QD-1
+     - The power goal took the SRAM base from the share that the workload
+       measured, not from full duty. At one block per 8 cycles the row SRAMs
+       see six reads and six writes a slot. With the typical energies
+       (68.90 and 80.02 pJ for the 512 x 64, 91.83 and 110.92 pJ for the
+       1024 x 64) they take 13.40 mW in ``thebe_fbc`` and 18.25 mW in the
+       derivative, 4.85 mW more, and 2.5% more cells add about 0.7 mW, so
+       46.8 + 5.55 = 52.35 mW was over the planned 50.8 mW before any layout.
+     - High
+     - The goal is 52.4 mW, derived from full duty (Thebe-FBC Specification,
+       section 9.7).
+     - Power by part on the derivative's workload run on its final layout,
+       with ``make sram-duty`` counting each SRAM's accesses per slot
+       against six reads and six writes
+     - open
+   * - QD-2
+     - The plan's register map had no FRAME_HEIGHT, because it predates the
+       height register, so a frame of 2,520 rows read as illegal there while
+       the derivative's plan gave height limits by product.
+     - Low
+     - The register map is the released one, with FRAME_HEIGHT at 0x010, and
+       only the legal limits and the reset values depend on the product
+       (Thebe-FBC Specification, sections 3 and 18.2, Thebe-FBC Interface,
+       section 1.1).
+     - ``make equiv-release`` (the ``thebe_fbc`` build of the shared RTL
+       against the RTL of release 3.0), and the derivative's bench runs at
+       heights 2,560 and 2,562
+     - open. ``make equiv-release`` on the sources of commit 6c82b71
+       passes (equivalent, with the six SRAMs compared as boxes at their
+       pins). The height runs are not yet in the testbench.
+   * - QD-3
+     - The row stack was not stated as a buildable arrangement, and the box
+       was sized from a low cell estimate. Every signal pin of the SRAMs is
+       on one long edge, so two facing pairs leave the lowest SRAM facing
+       north. The arrangement of ``thebe_fbc`` puts the upper channel about
+       1,150 um above the transform, and that data can only run south
+       through the pixel column, since Metal1 to Metal4 are closed over the
+       strips and Metal5 runs east-west. The box used 625,000 um2 of cells
+       against the 650,000 um2 that the area goal assumes (5.08 against
+       5.14 mm2).
+     - Medium
+     - The specification states that arrangement, reserves the pixel column
+       as the corridor to the transform with its width from the track count
+       (section 18.5), and sizes the box from 650,000 um2 until the freeze
+       measures it (section 18.4).
+     - The derivative's floorplan through global route, with the overflow
+       of the channels and the corridor reported, and the floorplan check on
+       channel widths
+     - open
+   * - QD-4
+     - The tap advance was taken to be larger than that of release 3.0, by
+       comparing zero slack at 140 MHz with +0.42 ns at 120 MHz. Against the
+       bar of each grade the row SRAMs need 0.21 + 0.42 = 0.63 ns in the
+       derivative and 0.50 + 0.36 = 0.86 ns in release 3.0, so the smaller
+       aim stands, but the plan gave neither sum nor a hold check for the
+       aim.
+     - Low, no change
+     - Thebe-FBC Specification, section 9.5, gives both sums, the aim of
+       0.9 ns within 0.15 ns, and hold at the fast corner across the landing
+       window (DOUT paths at 1.05 ns, SRAM inputs at 0.75 ns).
+     - The tap table of the derivative's clock-tree stage, and hold at the
+       fast corner on the SRAM inputs
+     - open
+   * - QD-5
+     - The derivative's limits hold a static IR drop of 3% per rail and its
+       goals 1.5%, with no reason for the two figures.
+     - Low
+     - 1.5% is the block's share of the chip's 3%, as for ``thebe_fbc``, and
+       the locked 3% stays (Thebe-FBC Specification, sections 9.7 and 10).
+     - The IR report of the derivative's final layout against 1.5%, with
+       the larger current of the row SRAMs
+     - open
+
+6. Review of the Derivative's Specification
+===========================================
+
+This section will hold the findings of the review of the derivative's
+specification (sections 9.5, 9.7 and 18) and floorplan, which is still to
+be made.

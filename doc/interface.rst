@@ -22,6 +22,63 @@ The parameter ``NUM_EVALUATORS`` (default 4, legal 4 to 16) sets the size of the
 level search. It changes nothing that can be seen at the ports, because the
 words and the throughput are the same for all legal values.
 
+1.1 Products
+------------
+
+The block comes as two products of one design. ``thebe_fbc`` serves FHD+
+panels, and its 140 MHz grade ``thebe_fbc_140`` is signed off on the same
+layout. ``thebe_fbc_qhd`` serves panels of 1440 x 2560 pixels. Both products
+have the ports, registers, transfers and coding that this document
+describes, and they differ only in the figures of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``thebe_fbc``
+     - ``thebe_fbc_qhd``
+   * - Core clock ``clk``
+     - 120 MHz, or 140 MHz as ``thebe_fbc_140``
+     - 120 MHz
+   * - Row width W, legal
+     - Multiple of 8 from 8 to 1080
+     - Multiple of 8 from 8 to 1440
+   * - Frame height H, legal
+     - Even, from 2 to 2520
+     - Even, from 2 to 2560
+   * - ROW_WIDTH reset
+     - 0x00000438 (1080)
+     - 0x000005A0 (1440)
+   * - FRAME_HEIGHT reset
+     - 0x00000960 (2400)
+     - 0x00000A00 (2560)
+   * - Row pair r of a frame
+     - 0 to H/2 - 1, at most 1259
+     - 0 to H/2 - 1, at most 1279
+   * - Column c of a block
+     - 0 to W/8 - 1, at most 134
+     - 0 to W/8 - 1, at most 179
+   * - ``fm_addr`` of block (r, c)
+     - r x 135 + c
+     - r x 180 + c
+   * - ``fm_addr`` range
+     - 0 to 170,099
+     - 0 to 230,399
+   * - Frame memory for a frame of H rows
+     - H/2 x 135 words of 128 bits, 170,100 at H = 2520
+     - H/2 x 180 words of 128 bits, 230,400 at H = 2560
+
+A width or height outside the legal range of the product is taken by its
+register and read back as written, since the fields hold up to 2047 and
+4095. A frame that starts with it is discarded. Its pairs are accepted and
+dropped up to the next ``pix_sof``, nothing is written to frame memory for
+it, and FRAME_COUNT does not count it. STATUS bit 8 (size error) is set for
+it when the enable is 1, unless the core has not yet received its
+configuration after a core reset (sections 3.2 and 6). For example,
+W = 1088 and H = 2560 are legal in ``thebe_fbc_qhd`` and set the size error
+in ``thebe_fbc``, and W = 1448 and H = 2562 set it in both.
+
 2. Ports
 ========
 
@@ -42,7 +99,7 @@ driven.
      - in
      - 1
      -
-     - Core clock, 140 MHz or 120 MHz by speed grade
+     - Core clock, 120 MHz, or 140 MHz in ``thebe_fbc_140`` (section 1.1)
    * - ``rst_n``
      - in
      - 1
@@ -231,7 +288,8 @@ latches the enable, the row width W and the frame height H together from its
 copy of CTRL, ROW_WIDTH and FRAME_HEIGHT. The row boundaries, the row pairs and
 the end of the frame follow only from these latched values. Whether the frame
 is encoded or discarded, and whether it sets the size error, is given by the
-Thebe-FBC Specification, section 4.1 (Frame Start).
+Thebe-FBC Specification, section 4.1 (Frame Start), with the legal ranges
+of section 1.1.
 
 The pairs of a discarded frame are accepted with ``pix_ready`` held at 1 and
 dropped, and nothing is written to frame memory for the frame. FRAME_COUNT
@@ -267,8 +325,9 @@ cycles.
 
 The address, the order of the beats and ``fm_last`` are given by the
 Thebe-FBC Specification, section 5.10 (Frame-Memory Beat). Block (row pair r,
-column c) is written to ``fm_addr`` = r x 135 + c, which depends on neither
-the frame nor the row width.
+column c) is written to ``fm_addr`` = r x 135 + c in ``thebe_fbc`` and
+r x 180 + c in ``thebe_fbc_qhd``, which depends on neither the frame nor the
+row width. Section 1.1 gives the ranges of r, c and ``fm_addr``.
 
 4.3 Read Window
 ---------------
@@ -348,8 +407,9 @@ ignore writes.
    * - 0x004
      - ROW_WIDTH
      - RW
-     - 0x00000438
-     - bits 10:0 pixels per row (1080)
+     - 0x00000438, 0x000005A0 in ``thebe_fbc_qhd``
+     - bits 10:0 pixels per row (reset 1080 or 1440), legal range in
+       section 1.1
    * - 0x008
      - STATUS
      - RO, W1C
@@ -364,8 +424,9 @@ ignore writes.
    * - 0x010
      - FRAME_HEIGHT
      - RW
-     - 0x00000960
-     - bits 11:0 rows per frame (2400), legal when even and from 2 to 2520
+     - 0x00000960, 0x00000A00 in ``thebe_fbc_qhd``
+     - bits 11:0 rows per frame (reset 2400 or 2560), legal range in
+       section 1.1
 
 Releases 1.0 and 1.1 read STATUS bit 10 as 0. Releases 1.0 to 2.0 take
 FRAME_HEIGHT as legal only up to 2400 and discard a taller frame with the

@@ -28,9 +28,15 @@ It changes the area and nothing that is seen at the ports. The default is the
 legal count with the smallest netlist, as trial synthesis over the count
 showed (run record 01).
 
+A derivative for 1440 x 2560 panels, ``thebe_fbc_qhd``, is built from the
+same sources by one product setting (section 18). It takes rows of up to
+1,440 pixels into four 1024 x 64 row SRAMs, writes block (r, c) to
+r x 180 + c, and has a layout of its own at 120 MHz. Its ports, registers and
+coding are those of ``thebe_fbc``.
+
 The top level contains the units below, in the order of the data flow. One
 module is kept per file, and every kit cell is reached through a wrapper
-(``fbc_sram_512x64``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``).
+(``fbc_sram``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``).
 
 =============  ====================  ==================================================
 Instance       Module                Function
@@ -148,11 +154,14 @@ AHB-Lite Protocol Specification, section 5).
 Offset  Name          Access   Fields
 ======  ============  =======  =====================================================
 0x000   CTRL          RW       0 enable (reset 0)
-0x004   ROW_WIDTH     RW       10:0 pixels per row (reset 1080)
+0x004   ROW_WIDTH     RW       10:0 pixels per row (reset 1080, 1440 in
+                               ``thebe_fbc_qhd``)
 0x008   STATUS        RO/W1C   0 busy (RO), 8 size error (W1C), 9 frame error (W1C),
                                  10 input stall (W1C)
 0x00C   FRAME_COUNT   RO       15:0 frames completed, wraps
-0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400, legal 2 to 2520)
+0x010   FRAME_HEIGHT  RW       11:0 rows per frame (reset 2400, legal 2 to 2520,
+                               or reset 2560, legal 2 to 2560 in
+                               ``thebe_fbc_qhd``)
 ======  ============  =======  =====================================================
 
 The transfer rules, the W1C rule, the meaning of busy and the step of
@@ -169,7 +178,8 @@ A frame starts at an accepted pair with ``pix_sof`` = 1. At that pair the core
 latches CTRL.enable, the row width W and the frame height H together from its
 configuration copy. Register writes therefore take effect at the next frame
 start. W is legal when it is a multiple of 8 from 8 to 1080, and H when it is
-even and from 2 to 2520. Releases 1.0 to 2.0 took H only up to 2400
+even and from 2 to 2520. In ``thebe_fbc_qhd`` the limits are 1440 and 2560
+(section 18.2). Releases 1.0 to 2.0 took H only up to 2400
 (section 17). The latched values decide the frame as follows, in the order of
 the table.
 
@@ -288,7 +298,7 @@ column c = i div 8, and the group is stored as three 64-bit words at addresses
 --------------------
 
 Each pixel is converted to reversible YCoCg-R (Malvar and Sullivan, see
-section 18):
+section 19):
 
 .. code-block:: text
 
@@ -303,7 +313,7 @@ Y and t lie in [0, 255], and Co and Cg in [-255, 255].
 -----------
 
 Each channel is lifted once vertically and three times horizontally with the
-integer S-transform (Calderbank and others, see section 18). For a
+integer S-transform (Calderbank and others, see section 19). For a
 column with top sample a and bottom sample b:
 
 .. code-block:: text
@@ -441,23 +451,26 @@ A group with n_g = 0 takes no payload bits.
 ----------------------
 
 Each block leaves as one beat. ``fm_data`` is the word, ``fm_addr`` is
-r x 135 + c in every frame, and ``fm_last`` is 1 on the beat of column W/8-1.
-Beats of a row pair leave in column order and row pairs in order. A frame of
-H rows needs H/2 x 135 words of frame memory, as the table below gives for
+r x 135 + c in every frame (r x 180 + c in ``thebe_fbc_qhd``), and
+``fm_last`` is 1 on the beat of column W/8-1. Beats of a row pair leave in
+column order and row pairs in order. A frame of H rows needs H/2 x 135 words
+of frame memory (H/2 x 180 in the derivative), as the table below gives for
 the tallest frames of each panel.
 
-==========  ==========  ============  ===============
-Height H    Row pairs   Words         Highest address
-==========  ==========  ============  ===============
-2400        1200        162,000       161,999
-2520        1260        170,100       170,099
-==========  ==========  ============  ===============
+=================  ==========  ============  ===============
+Height H           Row pairs   Words         Highest address
+=================  ==========  ============  ===============
+2400               1200        162,000       161,999
+2520               1260        170,100       170,099
+2560, derivative   1280        230,400       230,399
+=================  ==========  ============  ===============
 
 The limit of 2520 needs no register wider than those of release 2.0.
 FRAME_HEIGHT and the core's copy of H hold ``HEIGHT_BITS`` = 12 bits (up to
 4095), the row-pair counters and tags hold ``ROW_PAIR_BITS`` = 11 bits (up
 to 2047 row pairs, against 1260), and ``fm_addr`` holds 18 bits (up to
 262,143, against 170,099). Only the comparison of H with the limit changes.
+The derivative's sizes fit the same widths (section 18.2).
 
 6. Level Search
 ===============
@@ -651,6 +664,10 @@ of the row pair after next is 2 cycles at full rate. The stall of up to
 3 cycles, the pair in the input register and the pair accepted while
 ``pix_ready`` is still 1 need five skid entries, so the pixel input has five. The drain needs W/4 cycles per
 row pair, half of the frame-memory port.
+
+Panels of 1440 x 2560 at 60 Hz need about 236.1 Mpixel/s, which
+``thebe_fbc_qhd`` covers at 120 MHz. Section 18.3 derives the figure and
+shows that the bounds of this section hold at its row width of 1440.
 
 7.7 Assertions
 --------------
@@ -882,16 +899,24 @@ it takes divides the MTBF by about 2.5.
 9.1 Memories
 ------------
 
-The memory sizes are derived in the table below. Every SRAM is a 512 x 64
-single-port macro of 784.48 x 191.34 um (150,102 um2).
+The memory sizes of both products are derived in the table below. In
+``thebe_fbc`` every SRAM is a 512 x 64 single-port macro
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``) of 784.48 x 191.34 um (150,102 um2).
+In ``thebe_fbc_qhd`` the four row SRAMs are 1024 x 64 macros
+(``RM_IHPSG13_1P_1024x64_c2_bm_bist``) of 784.48 x 336.46 um (263,946 um2),
+as wide as the 512 x 64 and with every signal pin on the same long edge, and
+the two packed-line SRAMs stay 512 x 64.
 
-===================  ============================================  ==================
-Memory               Need                                          Use of 512 words
-===================  ============================================  ==================
-Row SRAM (x4)        1080 pixels x 24 bits / 64 = 405 words        79%
-Packed-line (x2)     135 words x 128 bits / 64 = 270 words         53%
-Frame memory         1260 row pairs x 135 = 170,100 words          outside the block
-===================  ============================================  ==================
+=================  ================  ==========================================  =================
+Product            Memory            Need                                        Use
+=================  ================  ==========================================  =================
+``thebe_fbc``      Row SRAM (x4)     1080 pixels x 24 bits / 64 = 405 words      79% of 512
+``thebe_fbc``      Packed-line (x2)  135 words x 128 bits / 64 = 270 words       53% of 512
+``thebe_fbc``      Frame memory      1260 row pairs x 135 = 170,100 words        outside the block
+``thebe_fbc_qhd``  Row SRAM (x4)     1440 pixels x 24 bits / 64 = 540 words      53% of 1024
+``thebe_fbc_qhd``  Packed-line (x2)  180 words x 128 bits / 64 = 360 words       70% of 512
+``thebe_fbc_qhd``  Frame memory      1280 row pairs x 180 = 230,400 words        outside the block
+=================  ================  ==========================================  =================
 
 The register file holds 18 x 88 = 1,584 flops, three blocks in flight.
 
@@ -934,6 +959,9 @@ report, a review or a failing test. One such change, the five-entry skid
 buffer and the settings latched at the accepted ``pix_sof`` (commit b980f3e,
 from a review), raised the synthesis area to 1,538,816 um2, which is 52.5% of
 the fixed L.
+
+The outline of ``thebe_fbc_qhd`` is derived in section 18.4 and its regions
+in section 18.5.
 
 9.3 Regions
 -----------
@@ -986,24 +1014,30 @@ south, half of those wires leave the channel downward instead (run record
 -----------------
 
 The SRAM read sets the structure of the row buffer. The budget at the slow
-corner is given in the table below for both grades, from the SRAM's
-clock-to-DOUT of 6.42 to 6.73 ns (5% derate applied).
+corner is given in the table below for both grades of ``thebe_fbc``, from the
+512 x 64's clock-to-DOUT of 6.42 to 6.73 ns, and for the 1024 x 64 row SRAMs
+of ``thebe_fbc_qhd`` at 120 MHz, from 7.27 to 7.58 ns (slow-corner Liberty of
+the PDK, 5% derate applied). The derivative's packed-line SRAMs are
+512 x 64 and take the 120 MHz columns.
 
-=======================================  =========  =========  =========  =========
-Item                                     120 MHz    120 MHz    140 MHz    140 MHz
-                                         best pin   worst pin  best pin   worst pin
-=======================================  =========  =========  =========  =========
-Period                                   8.333      8.333      7.143      7.143
-Setup uncertainty                        -0.250     -0.250     -0.250     -0.250
-Scan-flop setup                          -0.330     -0.330     -0.330     -0.330
-Clock-to-DOUT x 1.05                     -6.741     -7.067     -6.741     -7.067
-Left for the wire to the capture flop    1.012      0.686      -0.178     -0.504
-=======================================  =========  =========  =========  =========
+=======================================  =========  =========  =========  =========  =========  =========
+Item                                     120 MHz    120 MHz    140 MHz    140 MHz    1024 x 64  1024 x 64
+                                         best pin   worst pin  best pin   worst pin  best pin   worst pin
+=======================================  =========  =========  =========  =========  =========  =========
+Period                                   8.333      8.333      7.143      7.143      8.333      8.333
+Setup uncertainty                        -0.250     -0.250     -0.250     -0.250     -0.250     -0.250
+Scan-flop setup                          -0.330     -0.330     -0.330     -0.330     -0.330     -0.330
+Clock-to-DOUT x 1.05                     -6.741     -7.067     -6.741     -7.067     -7.638     -7.959
+Left for the wire to the capture flop    1.012      0.686      -0.178     -0.504     0.115      -0.206
+=======================================  =========  =========  =========  =========  =========  =========
 
 At 140 MHz nothing is left before the SRAM clock's advance, so the advance
-carries the read. Each DOUT bit is captured by a register placed within
-about 100 um of its pin, with no logic before it, and every path group must
-keep +0.36 ns (section 9.7).
+carries the read. The row SRAMs of the derivative leave +0.12 to -0.21 ns at
+120 MHz, so the advance carries their read as well. A 140 MHz grade of the
+derivative would leave -1.08 to -1.40 ns and is not offered. Each DOUT bit
+is captured by a register placed within about 100 um of its pin, with no
+logic before it, and every path group must keep the bar of its grade,
++0.36 ns at 140 MHz and +0.42 ns at 120 MHz (section 9.7).
 
 The SRAM clock pins are tapped ahead of the mean register clock arrival.
 The advance adds to every DOUT path and takes the same time from every
@@ -1051,28 +1085,118 @@ its bound starts at the port's arrival (section 16.3).
 Each tap's chain is then padded with buffer stages beside the tap until it
 lands on the aim (section 11).
 
+The taps of ``thebe_fbc_qhd`` are built by the same method, and their window
+is derived in the same way in the table below. No layout of the derivative
+has been measured yet, so its read and input-setup rows are those of
+attempt A moved to 8.333 ns. The longer period gives every path 1.190 ns
+more, and the read of the row SRAMs gives back 0.90 ns because the 1024 x 64
+reads later (7.27 against 6.42 ns and 7.58 against 6.73 ns, with the
+derate). These rows are estimates until the derivative's clock-tree stage
+reports them. The routing and extraction rows are those of release 3.0.
+
+===================================================  ===============  ===============
+Bound, ``thebe_fbc_qhd`` at 8.333 ns                 Row SRAMs        Line SRAMs
+                                                     (1024 x 64)      (512 x 64)
+===================================================  ===============  ===============
+Read: advance less slack, clock-tree stage           0.02 to 0.11     -0.90 to -0.88
+Read: routing                                        0.05             0.00
+Read: bar of section 9.7                             0.42             0.42
+Read: allowance for the sign-off extraction          0.05             0.05
+Least advance                                        0.63             none (-0.41)
+Input setup: slack plus advance, clock-tree stage    3.99 (row 0)     2.97
+Input setup: bar of section 9.7                      0.42             0.42
+Most advance                                         3.57             2.55
+===================================================  ===============  ===============
+
+The least advance of the row SRAMs, 0.63 ns, equals the shortfall of the
+budget's worst pin (0.21 ns, before the wire) plus the bar (0.42 ns), as it
+did in release 3.0 (0.50 + 0.36 = 0.86 ns), so the derivative needs less
+advance than release 3.0. The worst pin is taken at the slowest clock edge
+(0.595 ns) and the largest load (64 fF) of the Liberty table, which leaves
+room for the wire. At an edge of 0.107 ns and a load of 10 fF the 1024 x 64
+reads in 7.35 ns, 0.23 ns sooner.
+
+The taps of the derivative therefore aim at 0.9 ns and must land within
+0.15 ns of it, the tolerance of release 3.0, whose taps landed within
+0.09 ns of their aim (run record 13). The lowest landing, 0.75 ns, keeps
+0.12 ns above the least advance of the row SRAMs, and the highest, 1.05 ns,
+stays 1.50 ns below the most advance of the line SRAMs. The aim sits near
+the low end of the window, as in release 3.0, because a larger advance costs
+trunk delay and fast-corner hold. Each 0.1 ns of it takes about one more
+buffer stage on the trunk (eight stages added 0.71 ns), which raises the
+``clk`` insertion that section 11 bounds, and the DOUT hold paths at the
+fast corner lose about half of it. In the estimate's box (section 18.4) the
+clock pins of the upper row pair stand about 350 um further north than in
+``thebe_fbc``, so the bare tap chains of the derivative are longer and use
+more of that bound. The clock-tree stage of the derivative confirms the aim.
+
+The SRAM inputs of the 1024 x 64 have the same setup and hold as those of
+the 512 x 64 in the Liberty of the PDK. They are given in the table below
+for edges of 8 ps at the clock and at the input, and along equal edges up to
+0.11 ns they change by at most 0.06 ns. Seen from the launching register's
+clock, the advance adds to the setup and is taken from the hold, so the
+table also gives the setup with the highest landing (1.05 ns) and the hold
+with the lowest (0.75 ns). Setup binds at the slow corner (section 2.1), so
+the table gives it there. ``A_BM``, ``A_DLY`` and the BIST inputs are tied
+and not timed.
+
+======  ==========  ==========  ==========  ==============  ==============  ==============
+Pin     Setup,      Hold,       Hold,       Setup with      Hold with       Hold with
+        slow (ns)   slow (ns)   fast (ns)   1.05 ns, slow   0.75 ns, slow   0.75 ns, fast
+======  ==========  ==========  ==========  ==============  ==============  ==============
+A_ADDR  -0.59       0.85        0.34        0.46            0.10            -0.41
+A_DIN   -0.82       1.05        0.41        0.23            0.30            -0.34
+A_MEN   0.46        0.38        0.18        1.51            -0.37           -0.57
+A_WEN   0.45        0.38        0.18        1.50            -0.37           -0.57
+A_REN   0.13        0.42        0.19        1.18            -0.33           -0.56
+======  ==========  ==========  ==========  ==============  ==============  ==============
+
+With the hold uncertainty of 0.05 ns and the margin of 0.020 ns (section
+9.6), the write data (``A_DIN``) need a path of at least 0.37 ns from the
+clock of their register in ``u_pixel_in`` at the slow corner when the
+advance lands lowest. That is about one register clock-to-output with its
+wire, so the hold repair may pad some of those bits. At the lowest landing
+of release 3.0 (0.95 ns) they needed 0.17 ns. At the fast corner every input
+meets its hold, uncertainty and margin by at least 0.27 ns before any path
+delay.
+
+Hold at the fast corner is checked across the landing window. The DOUT paths
+are checked with the aim plus the landing error (1.05 ns), where they lose
+most, and the SRAM inputs with the aim less the error (0.75 ns), where they
+gain least. At the fast corner the 1024 x 64 reads 0.32 ns later than the
+512 x 64 (2.64 to 2.80 ns against 2.32 to 2.48 ns), and the highest landing
+is 0.10 ns below that of release 3.0, so the DOUT hold paths of the row
+SRAMs should keep more than the 1.59 ns of attempt D, which the derivative's
+layout must show.
+
 The register-file read (entry flop, 18-to-1 select, bus, evaluator input
 register) must complete in one cycle and is estimated at 3.3 to 3.5 ns with
 the register file amid its evaluators, which leaves about 3.2 ns of the
-7.143 ns period. The evaluators and the packer register their inputs before
-any logic (``in_*``). The port paths keep their structure at 140 MHz, since
-every output is driven from a register and the external delays stay those
-of the 120 MHz grade. The time that each port leaves inside the period at
-the slow corner is given in the table below, before the register's
+7.143 ns period and about 4.4 ns of the 8.333 ns period. In the derivative
+the register file and its evaluators again stand in the south leg clear of
+every SRAM (section 18.5), so the read keeps its structure. The evaluators
+and the packer register their inputs before any logic (``in_*``). The port
+paths keep their structure at 140 MHz, since every output is driven from a
+register and the external delays stay those of the 120 MHz grade. The
+derivative has the ports, pin sides, external delays and clock of
+``thebe_fbc`` at 120 MHz. The time that each port leaves inside the period
+at the slow corner is given in the table below, before the register's
 clock-to-output (about 0.42 ns) or setup (about 0.33 ns).
 
-================  ===========  =========  =========  =========
-Port group        Delay (ns)   120 MHz    140 MHz    Direction
-================  ===========  =========  =========  =========
-Pixel             3.3          4.78       3.59       in and out
-Frame memory      4.2          3.88       2.69       in and out
-AHB-Lite          9.0          10.40      10.40      in and out
-Test (func)       2.0          6.08       4.89       in and out
-================  ===========  =========  =========  =========
+================  ===========  ===========  =========  ==========
+Port group        Delay (ns)   120 MHz and  140 MHz    Direction
+                               derivative
+================  ===========  ===========  =========  ==========
+Pixel             3.3          4.78         3.59       in and out
+Frame memory      4.2          3.88         2.69       in and out
+AHB-Lite          9.0          10.40        10.40      in and out
+Test (func)       2.0          6.08         4.89       in and out
+================  ===========  ===========  =========  ==========
 
 Placed timing at the slow corner, with scan flops, clock gates, variation
 and uncertainty, must be within 5% of the period (worst slack no worse than
--0.36 ns at 140 MHz) before routing begins.
+-0.36 ns at 140 MHz, and -0.42 ns in the derivative at 120 MHz) before
+routing begins.
 
 9.6 Hold Margin
 ---------------
@@ -1132,10 +1256,12 @@ reset inputs their hold delay at the root, with room for this aim (section
 The power and area goals were set by release 1.1, which recovered power and
 area on the design of release 1.0 with the same function, outline, clocks,
 modes and port budgets. The 140 MHz grade keeps the energy per block of
-release 2.x, so its power goal scales with the clock. Both figures count
-the spare cells of section 15 and the planned trees of section 16. The
-goals of the two sign-off configurations, which judge the same layout, are
-given in the table below.
+release 2.x, so its power goal scales with the clock. The derivative takes
+the goals of ``thebe_fbc`` with what its larger row SRAMs and box add. Every
+figure counts the spare cells of section 15 and the planned trees of section
+16. The goals of the three sign-off configurations are given in the table
+below. ``thebe_fbc_140`` and ``thebe_fbc`` (both grades) judge the same
+layout, and ``thebe_fbc_qhd`` judges its own.
 
 =====================  ======================  ================  ==================================================
 Configuration          Figure                  Bound             Derivation
@@ -1148,17 +1274,51 @@ Configuration          Figure                  Bound             Derivation
                                                +0.42 ns
 ``thebe_fbc``          ``power_mw``            at most 46.8 mW   5% below release 1.0 (49.354 mW, so 46.886),
                                                                  rounded down, on the workload run at 8.333 ns
-Both                   ``cell_area_um2``       at most           5% below release 1.0 (852,151 um2, so 809,543),
+Both grades            ``cell_area_um2``       at most           5% below release 1.0 (852,151 um2, so 809,543),
                                                809,500 um2       rounded down, spares, trees and ties counted
-Both                   Hold and removal        at least          the hold margin of section 9.6, in both modes
+``thebe_fbc_qhd``      Setup (func, slow)      at least          5% of the 8.333 ns period, in every path group
+                                               +0.42 ns          of ``make path-groups``
+``thebe_fbc_qhd``      ``power_mw``            at most 52.4 mW   46.8 mW, plus 4.85 mW for the row SRAMs and
+                                                                 0.72 mW for 2.5% more cells (below), rounded up,
+                                                                 on the workload run of 1,440-pixel rows at
+                                                                 8.333 ns, typical corner
+``thebe_fbc_qhd``      ``cell_area_um2``       at most           809,500 um2 plus 2.5% (829,738) for a box about
+                                               830,000 um2       1.14 times longer per side, rounded up, spares,
+                                                                 trees and ties counted
+All three              Hold and removal        at least          the hold margin of section 9.6, in both modes
                                                +0.020 ns         at the slow and the fast corner
-Both                   ``bench_block_cycles``  at most 8.0       one block per 8 cycles (section 7.6)
-Both                   ``ir_drop_pct``         at most 1.5%      the block's share of the 3% (section 10)
+All three              ``bench_block_cycles``  at most 8.0       one block per 8 cycles (section 7.6), on rows
+                                                                 of 1,440 pixels in ``thebe_fbc_qhd``
+All three              ``ir_drop_pct``         at most 1.5%      the block's share of the 3% (section 10). The
+                                                                 locked limit of each configuration stays 3%
 =====================  ======================  ================  ==================================================
+
+The power goal of the derivative adds to that of ``thebe_fbc`` what its
+SRAMs and cells take at full duty. At one block per 8 cycles the row SRAMs
+take six reads and six writes a slot, and 120 MHz gives 15 million slots a
+second. With the typical energies of the PDK's Liberty (68.90 pJ a read and
+80.02 pJ a write for the 512 x 64, 91.83 and 110.92 pJ for the 1024 x 64),
+the row SRAMs take 13.40 mW in ``thebe_fbc`` and 18.25 mW in the derivative,
+4.85 mW more. The packed-line SRAMs, at two reads and two writes a slot,
+take 4.47 mW in both. The logic and clock of ``thebe_fbc`` therefore have
+46.8 - 13.40 - 4.47 = 28.9 mW of its goal, and 2.5% more cells add 0.72 mW
+to that. The sum is 52.37 mW, and the goal is 52.4 mW. The idle clock edges
+and the leakage of the larger macros add under 0.05 mW, which is left out.
+The SRAMs of ``thebe_fbc`` took 14.85 mW on its workload (run record 08),
+below their full duty of 17.87 mW, so the goal does not rest on the share
+that the workload happened to use.
+
+The cell-area goal allows 2.5% for the derivative's box, whose sides are
+about 1.14 times those of ``thebe_fbc`` (5.12 against 3.91 mm2, section
+18.4), so the clock tree, the planned trees and the repair buffers span
+longer wires. Trial synthesis put the derivative's standard cells only
+1,641 um2 above those of ``thebe_fbc`` (section 18.6).
 
 Every target of release 1.0 stays: both modes at the slow, typical and fast
 corners, the port budgets of section 3 and the outline of section 9.2. The
 workload is the bench's ``workload`` run on the test inputs of release 1.0.
+The derivative keeps these targets with its own outline (section 18.4), and
+its workload run codes a frame of 1,440-pixel rows.
 The SRAMs are enabled only on an access that the data flow needs, which
 ``make sram-duty`` checks. The spare gates have constant inputs and take
 leakage only, while the spare registers are clocked and add to the clock
@@ -1248,6 +1408,8 @@ insertion                         it (section 16.3). It kept 1.51 ns above the
 SRAM advance    1.1 +/- 0.15 ns   Section 9.5. The trunk delay sets the
                                   insertion that the taps need, which followed
                                   the latest bare tap chain (1.37 to 1.55 ns)
+SRAM advance,   0.9 +/- 0.15 ns   Section 9.5, the aim of ``thebe_fbc_qhd``,
+derivative                        whose other targets are those above
 ``hclk`` skew   at most 0.16 ns   As for ``clk``
 ``hclk``        at most 1.5 ns    The ``hclk`` port budgets count from the mean
 insertion                         arrival and its crossings ignore clock latency,
@@ -2238,7 +2400,305 @@ Releases 1.0 to 2.0 took H as legal when it was even and from 2 to 2400,
 and discarded a taller frame with the size error. Their frame memory held
 162,000 words. The reset value of FRAME_HEIGHT is 2400 in every release.
 
-18. References
+18. Derivative for QHD Panels
+=============================
+
+Release 4.0 adds ``thebe_fbc_qhd``, a second macro for panels of 1440 x 2560
+pixels at 60 Hz. It is built from the RTL, reference model and testbench of
+``thebe_fbc`` and differs only in the sizes that follow from rows of up to
+1,440 pixels. Units, pipeline, register file, evaluator count, level search,
+coding, clocks, modes, port list and register map are those of the sections
+above. Its memories, SRAM timing and goals are given in sections 9.1, 9.5
+and 9.7, and the plans of sections 11, 12, 15 and 16 apply to its layout
+with the counts of that layout. ``make PRODUCT=qhd`` builds it in a separate
+build folder, and its sign-off configuration includes a locked limits file
+that holds the 120 MHz limits of ``thebe_fbc``.
+
+18.1 Product Setting
+--------------------
+
+The define ``FBC_QHD`` selects the product in ``fbc_pkg``, where every size
+that depends on it is derived, as the table below gives. Under the define
+the top module is named ``thebe_fbc_qhd`` and keeps the port list and the
+instance names of ``thebe_fbc``.
+
+==================  ===========  ===============  ======================================
+Constant            thebe_fbc    thebe_fbc_qhd    Derivation and use
+==================  ===========  ===============  ======================================
+``MAX_WIDTH``       1080         1440             Largest legal row width
+``MAX_HEIGHT``      2520         2560             Largest legal frame height
+``WORDS_PER_RP``    135          180              ``MAX_WIDTH`` / 8, the ``fm_addr``
+                                                  step of a row pair
+``RESET_WIDTH``     1080         1440             ``MAX_WIDTH``, reset of ROW_WIDTH
+``RESET_HEIGHT``    2400         2560             Reset of FRAME_HEIGHT
+``ROW_SRAM_WORDS``  512          1024             Depth of the row SRAMs
+``ROW_ADDR_BITS``   9            10               Address of the row SRAMs
+==================  ===========  ===============  ======================================
+
+The product is set in the package and not by a parameter of the top module.
+The derivative's netlist top must be named ``thebe_fbc_qhd`` with the port
+list of ``thebe_fbc``, and a top parameter would need a wrapper module of
+that name. Its instance would add a level to every path that the
+constraints, the crossing bounds of sign-off and the layout scripts name.
+With the define, both netlists keep the same instance names, and one set of
+constraints serves both products.
+
+The SRAM wrapper ``fbc_sram`` takes the depth as its parameter ``WORDS`` and
+instantiates the 512 x 64 or the 1024 x 64 macro in a generate block named
+``g_macro`` in both branches, so a macro is found at the same path in both
+products (``u_row_buffer.u_row_sram_0.g_macro.u_macro``, for example).
+Synthesized from these sources, the ``thebe_fbc`` netlist differs from that
+of release 3.0 only in the paths of the six macros, and ``make
+equiv-release`` proves it equivalent to the RTL of release 3.0, with the six
+SRAMs compared as boxes at their pins.
+
+18.2 Sizes
+----------
+
+The sizes of the two products are given in the table below. Only the legal
+limits, the reset values and the sizes derived from them depend on the
+product.
+
+=================================  ==============================  ==============================
+Item                               ``thebe_fbc``                   ``thebe_fbc_qhd``
+=================================  ==============================  ==============================
+Panels                             1080 x 2400, 1080 x 2520        1440 x 2560
+Core clock                         120 MHz, or 140 MHz as          120 MHz
+                                   ``thebe_fbc_140``
+Row width W, legal                 multiple of 8, 8 to 1080        multiple of 8, 8 to 1440
+Frame height H, legal              even, 2 to 2520                 even, 2 to 2560
+ROW_WIDTH reset                    1080 (0x438)                    1440 (0x5A0)
+FRAME_HEIGHT reset                 2400 (0x960)                    2560 (0xA00)
+Blocks per row pair                W/8, at most 135                W/8, at most 180
+``fm_addr`` of block (r, c)        r x 135 + c                     r x 180 + c
+Row pairs of the tallest frame     1260                            1280
+``fm_addr`` range                  0 to 170,099                    0 to 230,399
+Frame memory, tallest frame        170,100 words of 128 bits       230,400 words of 128 bits
+=================================  ==============================  ==============================
+
+The register fields and counters have one width in both products, and the
+derivative's sizes fit them. ROW_WIDTH and the core's copy of W hold 11 bits
+(up to 2047, against 1440), FRAME_HEIGHT and H 12 bits (up to 4095, against
+2560), the row-pair counters and tags 11 bits (up to 2047 row pairs, against
+1280), the column of a tag 8 bits (up to 255, against 179), and ``fm_addr``
+18 bits (up to 262,143, against 230,399).
+
+A width or a height beyond the product's limit is treated as any other
+illegal size (section 4.1). The register holds the value written and reads
+it back, because its field is wide enough for it. A frame that starts with
+it is discarded, with the size error (STATUS bit 8) when the enable is 1 and
+without an error when it is 0. The frame's pairs are accepted at the full
+rate and dropped until the next ``pix_sof``, nothing of the frame reaches a
+row SRAM or frame memory, it raises no frame error, and FRAME_COUNT does not
+count it. For example, W = 1088 and H = 2560 are legal in ``thebe_fbc_qhd``
+and discarded with the size error in ``thebe_fbc``, and W = 1448 and
+H = 2562 are discarded with the size error in both.
+
+18.3 Throughput and Bounds
+--------------------------
+
+A panel of 1440 x 2560 at 60 Hz shows 3,686,400 x 60 = 221.18 Mpixel/s. With
+the blanking of the FHD+ figure (166 Mpixel/s against 1080 x 2400 x 60 =
+155.52 Mpixel/s, a ratio of 1.067), the DSI receiver delivers about 236.1
+Mpixel/s. One block of 16 pixels every 8 cycles at 120 MHz gives 240
+Mpixel/s, 1.7% above that. The pixel input takes one pair a cycle, the same
+rate, so at the full input rate a row pair of W pixels arrives in W cycles
+and its W/8 blocks issue in W cycles at any width (section 7.6).
+
+The bounds of section 7 hold at a width of 1440, because each depends on the
+timing of one block or on a count of cycles that grows with W as the row
+pair itself does. Their figures at 135 and 180 columns per row pair are
+given in the table below, for row pair r completed at cycle T at the full
+input rate, and for a block whose first row read is r0 and whose first
+register-file write is s.
+
+===========================================  ====================  ================  ================
+Bound (section)                              Rule                  W = 1080          W = 1440
+===========================================  ====================  ================  ================
+Last block start of row pair r (7.1)         T+W-7                 T+1073            T+1433
+Its last row read (7.1)                      T+W-5                 T+1075            T+1435
+First write of row pair r+2 (7.1)            T+W+1                 T+1081            T+1441
+Lead of that write over the read (7.1)       6 cycles              6                 6
+Last register-file read of a block (7.2)     s+22 (bound s+24)     2 cycles spare    2 cycles spare
+Packed-line write of a block (7.2)           r0+37 (bound r0+40)   3 cycles spare    3 cycles spare
+First beat after the last pair (7.5)         W-8+37, above W       1109              1469
+Drain of a row pair (7.6)                    W/4 of W cycles       270 of 1080       360 of 1440
+===========================================  ====================  ================  ================
+
+The read and write hazard on the row SRAMs is a race between the last block
+of row pair r and the first pair of row pair r+2, which goes to the same
+macros. Both move with W, since r+1 takes W cycles to arrive and the W/8
+blocks of r take W-8 cycles to start, so the lead stays six cycles. At 180
+columns the last block reads words 537 to 539 of 1024 up to T+1435, and
+row pair r+2 writes word 0 at T+1441.
+
+The 24-cycle register-file window and the 40-cycle packed-line bound are
+fixed by the schedule of one block (section 7.2) and the spacing rule of
+section 7.1. A block's register-file slot is its count since the core reset,
+modulo 3, so the number of blocks in a row pair does not enter either bound.
+The last block of a row pair, column 179, writes words 358 and 359 of its
+512-word packed-line SRAM at r0+36 and r0+37, as every block does. A row
+pair of 180 beats drains in 360 cycles, a quarter of the 1440 cycles in
+which the next row pair arrives at the full input rate, so the drain keeps
+up, as it does at 135 columns.
+
+18.4 Outline
+------------
+
+The outline is again an L around the overdrive block, which holds the
+north-east quarter, and is sized for 52% utilization as in section 9.2, with
+the derivative's six SRAMs (1,355,989 um2):
+
+.. code-block:: text
+
+   A_L   = (A_cells + 4 x 263,946 + 2 x 150,102 um2) / 0.52
+   A_box = 4/3 x A_L
+
+Each quarter holds the pixel column, a strip of 784.48 um, the macro halos
+and the core margin. A quarter of about 1,050 um gives a pixel column of
+about 265 um, 50 um more than the 215 um of ``thebe_fbc`` (section 9.4), for
+the corridor of section 18.5, so the box is about 2,100 um wide. Its height
+is rounded up to a whole micron. The outline figures are given in the table
+below. The estimate uses 650,000 um2 of cells, and the trial synthesis is
+that of section 18.6.
+
+==================  ================  ================  ================  ================
+Basis               A_cells (um2)     A_L (mm2)         A_box (mm2)       Box (um)
+==================  ================  ================  ================  ================
+Estimate            650,000           3.858             5.144             2,100 x 2,450
+Trial synthesis     639,486           3.837             5.117             2,100 x 2,437
+Frozen RTL          (to be filled)    (to be filled)    (to be filled)    (to be filled)
+==================  ================  ================  ================  ================
+
+The box is provisional. It is fixed from the synthesis of the derivative's
+frozen RTL and then joins its limits as ``die_area_um2``. The chosen box is
+(to be filled). The estimate's box is 100 um wider and 497 um taller than
+that of ``thebe_fbc`` (2,000 x 1,953 um).
+
+18.5 Floorplan
+--------------
+
+The row SRAMs of the derivative are 336.46 um tall against 191.34 um. The
+four strips, two channels of at least 80 um and their halos take about
+1,530 um of the west leg, more than the height of a quarter (1,215 um in the
+estimate's box), so the row stack runs from the north edge down into the
+south-west quarter. Every signal pin of these SRAMs is on one long edge, as
+on the 512 x 64, so the stack keeps the arrangement of ``thebe_fbc``
+(section 9.4). The upper pair faces the upper channel (``u_row_sram_0`` R0
+above ``u_row_sram_1`` MX), ``u_row_sram_2`` (R0) faces the lower channel
+alone, and ``u_row_sram_3`` (R0) turns its pins south onto the transform.
+
+The captured data of both channels leave by their west ends and run south
+through the pixel column to the transform, about 1,150 um from the upper
+channel in the estimate's box. They cannot cross the strips, because the
+SRAMs close Metal1 to Metal4 and Metal5 runs east-west, so the pixel column
+is a reserved corridor. It carries the capture registers of ``u_row_sram_0``
+and ``u_row_sram_1`` (128 bits) from the upper channel and of
+``u_row_sram_2`` (64 bits) from the lower one, 192 wires. On the two
+vertical signal layers (Metal2 and Metal4, pitch 0.48 um) these take 96
+tracks each, 46.1 um at full use and about 71 um at the 65% track use
+assumed in section 9.4. The pixel input's write bus (64 bits) and the SRAM
+addresses and enables share the column. The chosen width of the corridor is
+(to be filled).
+
+Where the floorplan differs from that of ``thebe_fbc``, and why, is given in
+the table below. The packed-line SRAMs stay 512 x 64 in the north part of the
+south leg's east half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 30 26
+
+   * - Item
+     - ``thebe_fbc`` (section 9.3)
+     - ``thebe_fbc_qhd``
+     - Reason
+   * - Box
+     - 2,000 x 1,953 um
+     - About 2,100 x 2,450 um until the freeze, chosen box (to be filled)
+     - 1,055,785 um2 of row SRAMs against 600,410 um2
+   * - Row stack
+     - Inside the west leg's upper quarter
+     - From the north edge down into the south-west quarter, about 1,530 um
+     - The stack is taller than a quarter
+   * - Pixel column
+     - About 215 um, pixel input and the turn of each channel's wires
+     - About 265 um, pixel input and a reserved corridor of (to be filled) um
+       for 192 wires over about 1,150 um
+     - The captured data can reach the transform only through the column
+   * - Transform
+     - North edge of the south leg's west half
+     - Beneath ``u_row_sram_3`` in the south-west quarter
+     - The lowest SRAM faces south onto it
+   * - Register file and evaluators
+     - Centre of the south leg's west half
+     - In the south leg below the transform, clear of every SRAM
+     - The read buses keep Metal2 to Metal5 (section 9.3)
+   * - Packed-line pair, packer, drain
+     - South leg, east half
+     - Unchanged, in the south-east quarter
+     - The frame-memory pins stay on the east edge of the south leg
+   * - Pins
+     - Section 3
+     - The same sides and order, placed along the new edges
+     - The port list and the neighbours are unchanged
+
+18.6 Trial Synthesis
+--------------------
+
+The derivative was synthesized flat at the slow corner with four evaluators
+by the synthesis script of the release, from the sources of commit 6c82b71,
+and ``thebe_fbc`` from the same sources. The results are given in the table
+below. The sign-off limit on the synthesized size is 62,000 cells, twice the
+estimate of 31,000. The synthesis estimate of the derivative meets 8.333 ns
+by +0.19 ns.
+
+=====================================  ===================  ===================
+Figure                                 ``thebe_fbc``        ``thebe_fbc_qhd``
+=====================================  ===================  ===================
+Cells                                  32,984               33,351
+Of them, logic                         30,850               31,128
+Of them, buffers                       2,117                2,206
+Of them, ties                          11                   11
+Of them, SRAMs                         6                    6
+Standard-cell area (um2)               637,845              639,486
+SRAM area (um2)                        900,614              1,355,989
+Total area (um2)                       1,538,459            1,995,475
+=====================================  ===================  ===================
+
+The derivative adds 367 cells and 1,641 um2 of standard cells. The flat
+netlist names only the registers by their unit, so the area of each unit
+comes from a second synthesis of the same sources at 8.333 ns that keeps
+the units apart (``make area-by-unit``). Logic is not optimised across the
+kept borders there, so its totals run 0.6% above the flat ones. The results
+are given in the table below. Cell counts include the SRAMs, and the areas
+leave them out.
+
+==============================  =================  ===================  =================  ===================
+Unit                            Cells,             Cells,               Area (um2),        Area (um2),
+                                ``thebe_fbc``      ``thebe_fbc_qhd``    ``thebe_fbc``      ``thebe_fbc_qhd``
+==============================  =================  ===================  =================  ===================
+Pixel input                     1,668              1,667                42,394             42,262
+Row buffer                      1,461              1,483                40,287             40,532
+Transform                       5,772              5,707                108,884            108,490
+Register file                   7,263              7,589                137,585            139,575
+Evaluators (four)               7,160              7,167                122,368            122,334
+Level search                    507                510                  13,106             13,113
+Packer                          6,828              6,796                100,030            99,799
+Line store and drain            2,415              2,443                64,579             64,899
+AHB registers                   243                248                  5,862              5,971
+Crossings                       204                204                  5,946              5,946
+Top and reset synchronizers     32                 33                   515                530
+Total                           33,553             33,847               641,556            643,450
+==============================  =================  ===================  =================  ===================
+
+The derivative's wider fields (10-bit row-SRAM addresses, the 180-word row
+pair base) change the pixel input, row buffer and line store by less than
+1%. The register file and the transform differ by about 2,000 and 400 um2
+between the two syntheses although their RTL does not depend on the product,
+which shows the spread of the synthesis itself.
+
+19. References
 ==============
 
 * H. Malvar and G. Sullivan, YCoCg-R: A Color Space with RGB Reversibility and
