@@ -15,18 +15,28 @@ export FLOW_HOME ?= /opt/orfs/flow
 PRODUCT ?= fhd
 
 ifeq ($(PRODUCT),qhd)
-TOP        := thebe_fbc_qhd
-BUILD      := build/qhd
-CONFIG     := signoff/thebe_fbc_qhd.toml
-CONFIG_120 :=
+TOP         := thebe_fbc_qhd
+BUILD       := build/qhd
+CONFIG      := signoff/thebe_fbc_qhd.toml
+CONFIG_120  :=
 RTL_DEFINES := FBC_QHD
+PIN_TABLE   := flow/pins_qhd.tcl
 export SDC_FUNC ?= $(CURDIR)/constraints/thebe_fbc_func.sdc
+# The derivative is laid out up to placement so far, so its timing reports
+# judge the placed stage on the placement estimate, where every path group
+# must come within 5% of the period (Specification, section 9.5).
+REPORT_SIGNOFF       ?= $(BUILD)/signoff/thebe_fbc_qhd
+REPORT_STAGE         ?= 6_place
+REPORT_SPEF          ?=
+PATH_GROUP_SETUP_MIN ?= -0.42
+CORE_PERIOD          ?= 8.333
 else ifeq ($(PRODUCT),fhd)
-TOP        := thebe_fbc
-BUILD      := build
-CONFIG     := signoff/thebe_fbc_140.toml
-CONFIG_120 := signoff/thebe_fbc.toml
+TOP         := thebe_fbc
+BUILD       := build
+CONFIG      := signoff/thebe_fbc_140.toml
+CONFIG_120  := signoff/thebe_fbc.toml
 RTL_DEFINES :=
+PIN_TABLE   := flow/pins.tcl
 export SDC_FUNC ?= $(CURDIR)/constraints/thebe_fbc_func_140.sdc
 else
 $(error PRODUCT is fhd or qhd, not $(PRODUCT))
@@ -45,7 +55,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth area-by-unit equiv-release floorplan pin-table own-checks own-checks-120 early-120 proofs place check check-final ci-chain picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test synth area-by-unit equiv-release floorplan pin-table pin-table-qhd own-checks own-checks-120 early-120 proofs place check check-final ci-chain picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
@@ -133,7 +143,7 @@ $(LAYOUT)/$(1).odb:
 endef
 endif
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/$(TOP).v $(SDC_FUNC) flow/pins.tcl))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH)/$(TOP).v $(SDC_FUNC) $(PIN_TABLE)))
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_grid,grid,$(LAYOUT)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(LAYOUT)/3_grid.odb))
@@ -151,6 +161,15 @@ PIN_SOURCE ?= $(BUILD)/release_1_2/9_final.def
 pin-table: scripts/pin_table.py
 	$(PYTHON_EXE) scripts/pin_table.py $(PIN_SOURCE) flow/pins.tcl \
 	    "the final DEF of release 1.2 (commit 5ea5dfa), whose signal pins are those of release 1.1"
+
+# The derivative keeps thebe_fbc's pin sides and order. Each place is moved
+# with its edge from thebe_fbc's box to the derivative's, both as settings
+# give them.
+box_of = $(shell PRODUCT=$(1) DIE_WIDTH= DIE_HEIGHT= tclsh <<< 'source flow/settings.tcl; puts "$$DIE_WIDTH $$DIE_HEIGHT"')
+
+pin-table-qhd: scripts/pin_table_derived.py flow/pins.tcl flow/settings.tcl
+	$(PYTHON_EXE) scripts/pin_table_derived.py flow/pins.tcl flow/pins_qhd.tcl \
+	    $(call box_of,fhd) $(call box_of,qhd)
 
 place: $(LAYOUT)/6_place.odb $(LAYOUT)/6_place.png
 
@@ -209,15 +228,16 @@ early: $(LAYOUT)/6_place.odb
 early-120: $(LAYOUT)/6_place.odb
 	signoff run $(CONFIG_120) --early $(LAYOUT)/6_place.def --out $(BUILD)/signoff/early_120
 
-# The IR-drop feed points follow the strap settings and the die size. The list
-# is rebuilt and compared with the committed one.
-SOURCES := signoff/thebe_fbc.sources.toml
+# The IR-drop feed points follow the strap settings and the die size, so
+# each product has its own list. It is rebuilt and compared with the
+# committed one.
+SOURCES := signoff/$(TOP).sources.toml
 
 sources:
 	mkdir -p $(BUILD)/sources
-	tclsh scripts/power_sources.tcl $(BUILD)/sources/thebe_fbc.sources.toml
-	diff -u $(SOURCES) $(BUILD)/sources/thebe_fbc.sources.toml \
-	    || { echo "$(SOURCES) is stale: copy $(BUILD)/sources/thebe_fbc.sources.toml over it"; exit 1; }
+	tclsh scripts/power_sources.tcl $(BUILD)/sources/$(TOP).sources.toml
+	diff -u $(SOURCES) $(BUILD)/sources/$(TOP).sources.toml \
+	    || { echo "$(SOURCES) is stale: copy $(BUILD)/sources/$(TOP).sources.toml over it"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -4,9 +4,10 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 
-set LIB_FAST [list \
-  $PLATFORM_LIB/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $PLATFORM_LIB/${SRAM_MASTER}_fast_1p32V_m55C.lib]
+set LIB_FAST [list $PLATFORM_LIB/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $SRAM_MASTERS {
+  lappend LIB_FAST $PLATFORM_LIB/${master}_fast_1p32V_m55C.lib
+}
 
 set SDC_SHIFT [setting_from_env SDC_SHIFT $REPO_DIR/constraints/thebe_fbc_shift.sdc]
 

@@ -8,10 +8,9 @@ load_stage_corners 6_place
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# The SRAM clock taps aim 1.1 ns ahead of the mean register arrival, the
-# middle of the window that the read paths and the line SRAMs' enable paths
-# leave at 7.143 ns (Specification, section 9.5). A tap is driven again
-# after the setup repair if it has left the tolerance.
+# The SRAM clock taps aim SRAM_CLOCK_ADVANCE ahead of the mean register
+# arrival (flow/settings.tcl). A tap is driven again after the setup repair
+# if it has left the tolerance.
 #
 # A leaf cluster spans up to 120 um. At 60 um the 5,415 gated register bits
 # hung on 2,147 leaf buffers, 3.3 bits each, since the bits of one gate lie
@@ -19,8 +18,6 @@ load_stage_corners 6_place
 # that the fanout limit allows (run record 08).
 set CLUSTER_SIZE           8
 set CLUSTER_DIAMETER       [setting_from_env CTS_CLUSTER_DIAMETER 120]
-set SRAM_CLOCK_ADVANCE     1.1
-set SRAM_TAP_TOLERANCE     0.15
 set SRAM_TAP_MASTER        sg13g2_buf_8
 set TAP_SPACING            400
 set TAP_STAGE_DELAY        0.10

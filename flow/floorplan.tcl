@@ -87,7 +87,11 @@ set core_x_min [expr {double([$core xMin]) / $dbu}]
 set site_step  [expr {double($site_width) / $dbu}]
 set row_x      [expr {$core_x_min + floor(($center_x - $ROW_SRAM_EAST_GAP - $SRAM_WIDTH - $core_x_min) / $site_step) * $site_step}]
 set leg_top   [expr {double([$core yMax]) / $dbu}]
-set channel   [expr {($leg_top - $center_y - 4 * $SRAM_HEIGHT - $ROW_PAIR_GAP) / 2.0}]
+if {$ROW_CHANNEL eq "leg"} {
+  set channel [expr {($leg_top - $center_y - 4 * $ROW_SRAM_HEIGHT - $ROW_PAIR_GAP) / 2.0}]
+} else {
+  set channel $ROW_CHANNEL
+}
 if {$channel < $MIN_CHANNEL} {
   error "row SRAM channel of $channel um is below $MIN_CHANNEL um; the west leg is too short"
 }
@@ -96,10 +100,16 @@ if {$pixel_column < $MIN_PIXEL_COLUMN} {
   error "pixel column of $pixel_column um is below $MIN_PIXEL_COLUMN um"
 }
 
-set pair_0_top [expr {$leg_top - $SRAM_HEIGHT}]
-set pair_0_bot [expr {$pair_0_top - $channel - $SRAM_HEIGHT}]
-set pair_1_top [expr {$pair_0_bot - $ROW_PAIR_GAP - $SRAM_HEIGHT}]
-set pair_1_bot [expr {$pair_1_top - $channel - $SRAM_HEIGHT}]
+set pair_0_top [expr {$leg_top - $ROW_SRAM_HEIGHT}]
+set pair_0_bot [expr {$pair_0_top - $channel - $ROW_SRAM_HEIGHT}]
+set pair_1_top [expr {$pair_0_bot - $ROW_PAIR_GAP - $ROW_SRAM_HEIGHT}]
+set pair_1_bot [expr {$pair_1_top - $channel - $ROW_SRAM_HEIGHT}]
+
+# The lowest SRAM faces the transform, which needs the rows below it.
+if {$pair_1_bot - double([$core yMin]) / $dbu < $MIN_CHANNEL} {
+  error [format "row SRAM stack ends %.2f um above the core edge" \
+    [expr {$pair_1_bot - double([$core yMin]) / $dbu}]]
+}
 
 set placements {}
 foreach wrapper $ROW_SRAMS orient $ROW_SRAM_ORIENTS y [list $pair_0_top $pair_0_bot $pair_1_top $pair_1_bot] {
@@ -110,12 +120,12 @@ foreach wrapper $ROW_SRAMS orient $ROW_SRAM_ORIENTS y [list $pair_0_top $pair_0_
 # Packed-line SRAMs (south leg, east half)
 # ----------------------------------------------------------------------------
 set line_x   [expr {$center_x + $LINE_SRAM_WEST_SPACE}]
-set line_top [expr {double($ne_y) / $dbu - $SRAM_HEIGHT}]
-set line_bot [expr {$line_top - $LINE_CHANNEL - $SRAM_HEIGHT}]
+set line_top [expr {double($ne_y) / $dbu - $LINE_SRAM_HEIGHT}]
+set line_bot [expr {$line_top - $LINE_CHANNEL - $LINE_SRAM_HEIGHT}]
 
-lappend placements \
-  u_line_sram_0 $line_x $line_top R0 \
-  u_line_sram_1 $line_x $line_bot MX
+foreach wrapper $LINE_SRAMS orient $LINE_SRAM_ORIENTS y [list $line_top $line_bot] {
+  lappend placements $wrapper $line_x $y $orient
+}
 
 # ----------------------------------------------------------------------------
 # Macro placement
@@ -167,6 +177,14 @@ foreach {wrapper x y orient} $shifted_placements {
   }
   set inst [lindex $matches 0]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+  # The placer puts a macro's pins on the Metal2 tracks, up to 0.42 um east
+  # of the place asked for, which can push a row SRAM across the box centre.
+  while {$wrapper in $ROW_SRAMS && [[$inst getBBox] xMax] > $keep_x} {
+    set x [expr {$x - $site_um}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
   $inst setPlacementStatus FIRM
   puts [format "%-40s %9.2f %9.2f %s" [$inst getName] $x $y $orient]
 }
@@ -202,7 +220,8 @@ foreach {upper lower} $ROW_SRAMS {
 # keeps its pin table (Thebe-FBC Integration Notes, section 3.2). The pin
 # placer ordered them by the netlist of its day, and the netlist of the
 # STATUS change moved 273 of 310, so the places are read from a table made
-# from release 1.2's final DEF (make pin-table).
-source [file join $FLOW_DIR pins.tcl]
+# from release 1.2's final DEF (make pin-table). The derivative's table
+# keeps those sides and that order on its own edges (make pin-table-qhd).
+source [file join $FLOW_DIR $PIN_TABLE]
 
 save_stage 1_floorplan

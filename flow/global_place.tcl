@@ -62,7 +62,7 @@ proc capture_cells {macro} {
 set capture_depth [expr {round($CAPTURE_DEPTH * $dbu)}]
 foreach macro [find_instances "*u_macro"] {
   set box [$macro getBBox]
-  set wrapper [lindex [split [$macro getName] .] end-1]
+  set wrapper [lindex [split [regsub {\.g_macro\.u_macro$} [$macro getName] ""] .] end]
   if {[$macro getOrient] eq "MX"} {
     set y0 [$box yMax]
     set y1 [expr {[$box yMax] + $capture_depth}]

@@ -40,7 +40,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # ----------------------------------------------------------------------------
 # The SRAM supplies are upright Metal4 bars, crossed here by Metal5 stripes
 # that the TopMetal1 straps land on.
-define_pdn_grid -name sram -macro -cells $SRAM_MASTER -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $SRAM_MASTERS -voltage_domains CORE \
   -halo [list $MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO]
 
 add_pdn_stripe -grid sram -layer Metal5 \

@@ -6,15 +6,18 @@
 PYTHON_EXE ?= python3
 
 .PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
-        spare-report spare-report-faults
+        spare-report spare-report-faults congestion
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
 # ----------------------------------------------------------------------------
 
 # Any of these can point at another run. CORNER in the parasitics path
-# stands for the corner's full name.
+# stands for the corner's full name. The path groups and the exception
+# cover can also judge a placed stage (REPORT_STAGE=6_place REPORT_SPEF=),
+# on the placement estimate.
 REPORT_LAYOUT  ?= $(LAYOUT)
+REPORT_STAGE   ?= 9_final
 REPORT_SIGNOFF ?= $(BUILD)/signoff/thebe_fbc_140
 REPORT_SPEF    ?= $(REPORT_SIGNOFF)/parasitics/CORNER.spef
 REPORT_SDC_DIR ?= constraints
@@ -32,7 +35,7 @@ report_sdc  = $(if $(filter func,$(1)),$(SDC_FUNC),$(REPORT_SDC_DIR)/thebe_fbc_$
 define run_timing_report
 	rm -f $(4).txt $(4).tsv
 	mkdir -p $(REPORTS)
-	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) TIMING_MODE=$(2) TIMING_CORNER=$(3) \
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) TIMING_STAGE=$(REPORT_STAGE) TIMING_MODE=$(2) TIMING_CORNER=$(3) \
 	TIMING_SPEF=$(abspath $(call report_spef,$(3))) TIMING_SDC=$(abspath $(call report_sdc,$(2))) \
 	TIMING_REPORT=$(abspath $(4)).txt \
 	    timeout $(REPORT_TIMEOUT) $(call run_layout,$(1),$(4).log) || { tail -20 $(4).log; exit 1; }
@@ -44,7 +47,7 @@ endef
 
 # $(1) mode, $(2) corner
 define path_group_rule
-$(REPORTS)/path_groups_$(1)_$(2).tsv: $(REPORT_LAYOUT)/9_final.odb $(call report_spef,$(2)) \
+$(REPORTS)/path_groups_$(1)_$(2).tsv: $(REPORT_LAYOUT)/$(REPORT_STAGE).odb $(call report_spef,$(2)) \
                                       $(call report_sdc,$(1)) scripts/path_groups.tcl
 	$$(call run_timing_report,scripts/path_groups.tcl,$(1),$(2),$(REPORTS)/path_groups_$(1)_$(2))
 endef
@@ -66,13 +69,30 @@ path-groups: $(PATH_GROUP_TABLES) scripts/report_tables.py
 	    $(REPORTS)/path_groups_func_slow.tsv | tee $(REPORTS)/path_groups_bar.txt
 
 # ----------------------------------------------------------------------------
+# Congestion of a placed stage
+# ----------------------------------------------------------------------------
+
+# Global routes of the placed stage on the full and the derated track
+# capacity, with their overflow by region, the nets across the pixel column
+# and the row channels' mouths, and a map. The target fails if the full
+# capacity has an edge over it.
+CONGESTION_STAGE ?= 6_place
+CONGESTION_DIR   ?= $(LAYOUT)/congestion
+
+congestion: $(LAYOUT)/$(CONGESTION_STAGE).odb scripts/place_congestion.tcl scripts/congestion_map.py
+	mkdir -p $(CONGESTION_DIR)
+	CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_DIR=$(abspath $(CONGESTION_DIR)) \
+	    $(call run_layout,scripts/place_congestion.tcl,$(CONGESTION_DIR)/route.log)
+	$(PYTHON_EXE) scripts/congestion_map.py $(CONGESTION_DIR) | tee $(CONGESTION_DIR)/congestion.rpt
+
+# ----------------------------------------------------------------------------
 # Exception coverage
 # ----------------------------------------------------------------------------
 
 # Coverage does not depend on the corner, so the slow one is loaded.
 # $(1) mode
 define exception_rule
-$(REPORTS)/exceptions_$(1).tsv: $(REPORT_LAYOUT)/9_final.odb $(call report_spef,slow) \
+$(REPORTS)/exceptions_$(1).tsv: $(REPORT_LAYOUT)/$(REPORT_STAGE).odb $(call report_spef,slow) \
                                 $(call report_sdc,$(1)) scripts/exception_cover.tcl
 	$$(call run_timing_report,scripts/exception_cover.tcl,$(1),slow,$(REPORTS)/exceptions_$(1))
 endef

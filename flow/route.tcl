@@ -14,9 +14,6 @@ read_stage_modes
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# Derating of each layer's tracks for global routing, which leaves room for
-# pin access and the detailed router's detours.
-set ADJUSTMENTS        {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set HOLD_MARGIN        0.10
 set ANTENNA_DIODE      sg13g2_antennanp
 set ANTENNA_MARGIN     10
@@ -55,7 +52,7 @@ proc congested_edges {file} {
 # meets the south leg under a TopMetal1 pair, whose via stacks take most of
 # the vertical tracks there (3 to 7 edges, each with free tracks). The
 # derated count is reported and does not stop the stage.
-foreach {layer adjustment} $ADJUSTMENTS {
+foreach {layer adjustment} $GRT_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer 0.0
 }
 file delete -force $report_dir/8_congestion_full.rpt
@@ -67,7 +64,7 @@ if {$short > 0} {
 }
 
 # Derated route, whose guides the detailed router follows
-foreach {layer adjustment} $ADJUSTMENTS {
+foreach {layer adjustment} $GRT_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $report_dir/8_congestion.rpt

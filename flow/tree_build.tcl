@@ -84,6 +84,59 @@ proc tree_bisect {items clusters {size 0}} {
     [tree_bisect [lrange $sorted $first end] $second_clusters $size]]
 }
 
+# ----------------------------------------------------------------------------
+# Channel zones
+# ----------------------------------------------------------------------------
+# A cluster that straddles an SRAM winds round it through the channels'
+# mouths. In the derivative's first placement a scan_en leaf in the lower
+# row channel also reached the upper channel and the packed-line SRAMs, took
+# 0.70 pF and missed setup by 0.21 ns. Where TREE_CHANNEL_ZONES is set, the
+# pins of each channel are therefore clustered apart from all others until
+# the channel's branch is down to one buffer, which then joins the rest.
+
+# Channel boxes {x0 y0 x1 y1} in database units: the gap between an SRAM
+# and the nearest SRAM below it that it overlaps in x
+proc tree_channels {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set channels {}
+  foreach upper $boxes {
+    lassign $upper ux0 uy0 ux1 uy1
+    set nearest {}
+    foreach lower $boxes {
+      lassign $lower lx0 ly0 lx1 ly1
+      if {$ly1 > $uy0 || min($ux1, $lx1) <= max($ux0, $lx0)} {
+        continue
+      }
+      if {$nearest eq "" || $ly1 > [lindex $nearest 3]} {
+        set nearest $lower
+      }
+    }
+    if {$nearest ne ""} {
+      lassign $nearest lx0 ly0 lx1 ly1
+      lappend channels [list [expr {max($ux0, $lx0)}] $ly1 [expr {min($ux1, $lx1)}] $uy0]
+    }
+  }
+  return $channels
+}
+
+proc tree_zone {channels x y} {
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return open
+}
+
 # Load of a cluster driven from its centre, in fF
 proc tree_cluster_load {items x y} {
   set xs [concat $x [lmap item $items {lindex $item 1}]]
@@ -149,40 +202,60 @@ proc tree_build {name pins root share {leaf 0} {top 0}} {
   if {$top == 0} {
     set top $::MAX_FANOUT
   }
+  set channels {}
+  if {$::TREE_CHANNEL_ZONES} {
+    set channels [tree_channels]
+  }
   set items {}
   foreach iterm $pins {
-    lappend items [list $iterm {*}[tree_point $iterm]]
+    lassign [tree_point $iterm] x y
+    lappend items [list $iterm $x $y [tree_zone $channels $x $y]]
   }
   set levels {}
   set level 1
   while {[llength $items] > $top} {
     set size [expr {$level == 1 ? $leaf : $::MAX_FANOUT}]
-    set clusters [expr {([llength $items] + $size - 1) / $size}]
+    set zones [dict create open {}]
+    foreach item $items {
+      dict lappend zones [lindex $item 3] $item
+    }
+    dict for {zone members} $zones {
+      if {$zone ne "open" && [llength $members] == 1} {
+        dict lappend zones open [lreplace [lindex $members 0] 3 3 open]
+        dict unset zones $zone
+      }
+    }
     set next {}
     set index 0
-    foreach cluster [tree_bisect $items $clusters $size] {
-      set x 0
-      set y 0
-      foreach item $cluster {
-        incr x [lindex $item 1]
-        incr y [lindex $item 2]
+    dict for {zone members} $zones {
+      if {[llength $members] == 0} {
+        continue
       }
-      set x [expr {$x / [llength $cluster]}]
-      set y [expr {$y / [llength $cluster]}]
-      set master [tree_buffer_for [tree_cluster_load $cluster $x $y] $share]
-      set cell_name "tree_${name}_l${level}_$index"
-      set buffer [tree_cell $cell_name $master $x $y]
-      set out_net [tree_net "${cell_name}_net"]
-      [$buffer findITerm X] connect $out_net
-      foreach item $cluster {
-        set iterm [lindex $item 0]
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
+      set clusters [expr {([llength $members] + $size - 1) / $size}]
+      foreach cluster [tree_bisect $members $clusters $size] {
+        set x 0
+        set y 0
+        foreach item $cluster {
+          incr x [lindex $item 1]
+          incr y [lindex $item 2]
         }
-        $iterm connect $out_net
+        set x [expr {$x / [llength $cluster]}]
+        set y [expr {$y / [llength $cluster]}]
+        set master [tree_buffer_for [tree_cluster_load $cluster $x $y] $share]
+        set cell_name "tree_${name}_l${level}_$index"
+        set buffer [tree_cell $cell_name $master $x $y]
+        set out_net [tree_net "${cell_name}_net"]
+        [$buffer findITerm X] connect $out_net
+        foreach item $cluster {
+          set iterm [lindex $item 0]
+          if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+          }
+          $iterm connect $out_net
+        }
+        lappend next [list [$buffer findITerm A] $x $y $zone]
+        incr index
       }
-      lappend next [list [$buffer findITerm A] $x $y]
-      incr index
     }
     lappend levels [llength $next]
     set items $next

@@ -5,7 +5,8 @@
 #
 # Usage: tclsh scripts/check_floorplan.tcl DEF ?-unstitched?
 # Exits 1 on the first file or syntax problem and after all checks if any
-# failed. Use -unstitched for a DEF written before the chains exist.
+# failed. Use -unstitched for a DEF written before the chains exist. The
+# settings are those of PRODUCT in the environment (fhd by default).
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $script_dir] flow settings.tcl]
@@ -155,7 +156,7 @@ proc read_lef_file {path} {
 foreach lef $LEF_FILES {
   read_lef_file $lef
 }
-foreach needed [list $SRAM_MASTER {*}[dict values $SCAN_CELL_MAP]] {
+foreach needed [concat $SRAM_MASTERS [dict values $SCAN_CELL_MAP]] {
   if {![info exists macro_size($needed)]} {
     fatal "LEF views lack $needed"
   }
@@ -169,6 +170,7 @@ foreach needed [list $SRAM_MASTER {*}[dict values $SCAN_CELL_MAP]] {
 set def_text [read_text $def_file]
 
 set units 0
+set design ""
 set die {}
 array set component_master {}
 array set component_place {}
@@ -202,8 +204,11 @@ foreach line [split $def_text "\n"] {
       continue
     }
     switch -- $key {
-      VERSION - DIVIDERCHAR - BUSBITCHARS - DESIGN - TECHNOLOGY - TRACKS -
+      VERSION - DIVIDERCHAR - BUSBITCHARS - TECHNOLOGY - TRACKS -
       GCELLGRID - HISTORY {
+      }
+      DESIGN {
+        set design [lindex $words 1]
       }
       UNITS {
         set units [lindex $words 3]
@@ -301,6 +306,8 @@ proc component_box {name} {
   return [list $x $y [expr {$x + round($width * $units)}] [expr {$y + round($height * $units)}]]
 }
 
+result design [expr {$design eq $DESIGN}] "DEF of $design, settings of $DESIGN (PRODUCT=$PRODUCT)"
+
 set width_um  [um [expr {$die_x1 - $die_x0}]]
 set height_um [um [expr {$die_y1 - $die_y0}]]
 result outline [expr {abs($width_um - $DIE_WIDTH) < 0.01 && abs($height_um - $DIE_HEIGHT) < 0.01}] \
@@ -354,24 +361,30 @@ result sram-area [expr {[llength $macros] == 6 && abs($macro_area - $MACRO_AREA)
   [format "%d SRAMs, %.1f um2 (expected 6, %.1f um2)" [llength $macros] $macro_area $MACRO_AREA]
 
 proc find_sram {wrapper} {
-  global component_master SRAM_MASTER
+  global component_master
   set found {}
   foreach name [array names component_master] {
-    if {$component_master($name) eq $SRAM_MASTER && [string match "*${wrapper}?g_macro?u_macro" $name]} {
+    if {[string match "*${wrapper}?g_macro?u_macro" $name]} {
       lappend found $name
     }
   }
   return $found
 }
 
-# Each wrapper's macro must lie in its quarter: row SRAMs north-west,
+# Each wrapper's macro must be of its master, lie in its part of the box
+# and face the way the plan gives: row SRAMs north-west, or anywhere in the
+# west half where the stack runs on into the south-west quarter, and
 # packed-line SRAMs south-east.
-set quarter_nw [list $die_x0 $ne_y $ne_x $die_y1]
+set row_region [dict get [list \
+  north-west [list $die_x0 $ne_y $ne_x $die_y1] \
+  west       [list $die_x0 $die_y0 $ne_x $die_y1]] $ROW_SRAM_REGION]
 set quarter_se [list $ne_x $die_y0 $die_x1 $ne_y]
+set def_orients {R0 N MX FS}
 array set sram_box {}
-foreach group [list $ROW_SRAMS $LINE_SRAMS] quarter [list $quarter_nw $quarter_se] \
-        quarter_name {north-west south-east} {
-  foreach wrapper $group {
+foreach group [list $ROW_SRAMS $LINE_SRAMS] orients [list $ROW_SRAM_ORIENTS $LINE_SRAM_ORIENTS] \
+        master [list $ROW_SRAM_MASTER $LINE_SRAM_MASTER] quarter [list $row_region $quarter_se] \
+        quarter_name [list "$ROW_SRAM_REGION part" south-east] {
+  foreach wrapper $group planned $orients {
     set found [find_sram $wrapper]
     if {[llength $found] != 1 || ![info exists component_place([lindex $found 0])]} {
       result sram-$wrapper 0 "expected one placed SRAM, found [llength $found]"
@@ -384,11 +397,28 @@ foreach group [list $ROW_SRAMS $LINE_SRAMS] quarter [list $quarter_nw $quarter_s
     lassign $box x0 y0 x1 y1
     lassign $quarter qx0 qy0 qx1 qy1
     set inside [expr {$x0 >= $qx0 && $y0 >= $qy0 && $x1 <= $qx1 && $y1 <= $qy1}]
-    set turned [expr {$orient in {N FS}}]
-    result sram-$wrapper [expr {$inside && $turned}] \
-      [format "%s at (%.2f, %.2f) %s, %s quarter" $name [um $x0] [um $y0] \
-         [expr {$orient eq "N" ? "R0" : $orient eq "FS" ? "MX" : $orient}] $quarter_name]
+    set turned [expr {$orient eq [dict get $def_orients $planned]}]
+    set kind [expr {$component_master($name) eq $master}]
+    result sram-$wrapper [expr {$inside && $turned && $kind}] \
+      [format "%s %s at (%.2f, %.2f) %s, %s (planned %s %s, %s)" $name $component_master($name) \
+         [um $x0] [um $y0] [expr {$orient eq "N" ? "R0" : $orient eq "FS" ? "MX" : $orient}] \
+         [expr {$inside ? "inside" : "outside"}] $master $planned $quarter_name]
   }
+}
+
+# The pixel column west of the row SRAMs is the corridor of the captured rows.
+set row_west {}
+foreach wrapper $ROW_SRAMS {
+  if {[info exists sram_box($wrapper)]} {
+    lappend row_west [lindex $sram_box($wrapper) 0]
+  }
+}
+if {[llength $row_west] > 0} {
+  set column [expr {[um [expr {[tcl::mathfunc::min {*}$row_west] - $die_x0}]] - $CORE_MARGIN}]
+  result pixel-column [expr {$column >= $MIN_PIXEL_COLUMN}] \
+    [format "%.2f um of rows west of the row SRAMs (at least %.1f)" $column $MIN_PIXEL_COLUMN]
+} else {
+  result pixel-column 0 "no row SRAM is placed"
 }
 
 # Each SRAM's pin edge faces open rows at least MIN_CHANNEL deep: the channel
@@ -485,6 +515,18 @@ proc pin_rules {name} {
   return ""
 }
 
+# Pixel pins stand beside the row SRAM stack.
+set stack_y0 $die_y0
+set stack_y1 $die_y1
+set row_boxes [lmap wrapper $ROW_SRAMS {
+  if {![info exists sram_box($wrapper)]} continue
+  set sram_box($wrapper)
+}]
+if {[llength $row_boxes] > 0} {
+  set stack_y0 [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 1}]]
+  set stack_y1 [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
+}
+
 set wrong_pins {}
 set pin_count 0
 foreach body $pins {
@@ -522,6 +564,11 @@ foreach body $pins {
     east-south {
       if {$nearest ne "east" || $y > $ne_y} {
         lappend wrong_pins "$name on the $nearest edge at y = [um $y], wanted east edge of the south leg"
+      }
+    }
+    west {
+      if {$nearest ne "west" || $y < $stack_y0 || $y > $stack_y1} {
+        lappend wrong_pins "$name on the $nearest edge at y = [um $y], wanted west edge beside the row SRAMs"
       }
     }
     default {

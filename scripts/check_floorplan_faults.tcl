@@ -37,8 +37,18 @@ set faults [list \
     [list {(u_row_sram_0\.g_macro\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )N} {\1E}] \
   sram-pins-to-back  pins-u_row_sram_1 \
     [list {(u_row_sram_1\.g_macro\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )FS} {\1N}] \
+  line-sram-turned   sram-u_line_sram_1 \
+    [list {(u_line_sram_1\.g_macro\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )FS} {\1N}] \
+  column-too-narrow  pixel-column \
+    [list {(u_row_sram_3\.g_macro\.u_macro \S+ \+ FIXED \( )\d+} "\\1[expr {$x0 + 100000}]"] \
+  box-resized        outline \
+    [list {DIEAREA \( (\d+) (\d+) \) \( (\d+) } "DIEAREA ( \\1 \\2 ) ( [expr {$x1 + 100000}] "] \
+  other-design       design \
+    [list {\nDESIGN \S+ ;} "\nDESIGN other_design ;"] \
   pin-wrong-side     pins \
     [list {(- pix_data\[0\] \+ NET [^;]*\+ (?:PLACED|FIXED) \( )\d+ \d+} "\\1[expr {($x0 + $x1) / 4}] $y0"] \
+  pin-below-stack    pins \
+    [list {(- pix_data\[0\] \+ NET [^;]*\+ (?:PLACED|FIXED) \( )(\d+) \d+} "\\1\\2 [expr {$y0 + 20000}]"] \
   strap-on-top-metal layers \
     [list {(\n\s*)(NEW Metal5 )} "\\1NEW TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 200000 100000 )\\1\\2"] \
   strap-in-keep-out  keep-out-wires \

@@ -33,9 +33,10 @@ switch $CORNER {
 }
 switch $CHECK_LIBERTY {
   kit {
-    set check_libraries [list \
-      $KIT_REF/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $kit_corners 0].lib \
-      $KIT_REF/sg13g2_sram/lib/${SRAM_MASTER}_[lindex $kit_corners 1].lib]
+    set check_libraries [list $KIT_REF/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $kit_corners 0].lib]
+    foreach master $SRAM_MASTERS {
+      lappend check_libraries $KIT_REF/sg13g2_sram/lib/${master}_[lindex $kit_corners 1].lib
+    }
   }
   flow {
     set check_libraries [expr {$CORNER eq "slow" ? $LIB_SLOW : $LIB_FAST}]

@@ -193,16 +193,17 @@ while {[gets $channel line] >= 0} {
   if {[string match "END COMPONENTS*" $line]} {
     break
   }
-  if {[regexp "^\\s*- (\\S+) $SRAM_MASTER \\+ (?:FIXED|PLACED) \\( (\\d+) (\\d+) \\) (\\w+) ;" \
-        $line -> name x y orientation]} {
+  if {[regexp "^\\s*- (\\S+) ([join $SRAM_MASTERS |]) \\+ (?:FIXED|PLACED) \\( (\\d+) (\\d+) \\) (\\w+) ;" \
+        $line -> name master x y orientation]} {
     if {$dbu eq ""} {
       fatal "no UNITS line before the components of $def_file"
     }
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
     set instance [regsub {\.g_macro\.u_macro$} $name {}]
+    set height [expr {$master eq $LINE_SRAM_MASTER ? $LINE_SRAM_HEIGHT : $ROW_SRAM_HEIGHT}]
     lappend rows [list $instance [dict get $orientations $orientation] \
-      [microns $x] [microns $y] [microns [expr {$x + $SRAM_WIDTH}]] [microns [expr {$y + $SRAM_HEIGHT}]]]
+      [microns $x] [microns $y] [microns [expr {$x + $SRAM_WIDTH}]] [microns [expr {$y + $height}]]]
   }
 }
 close $channel

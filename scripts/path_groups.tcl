@@ -8,6 +8,7 @@ set MODE   [setting_from_env TIMING_MODE func]
 set CORNER [setting_from_env TIMING_CORNER slow]
 set SDC    [setting_from_env TIMING_SDC $REPO_DIR/constraints/thebe_fbc_$MODE.sdc]
 set SPEF   [setting_from_env TIMING_SPEF ""]
+set STAGE  [setting_from_env TIMING_STAGE 9_final]
 set REPORT [setting_from_env TIMING_REPORT $REPO_DIR/build/reports/path_groups_${MODE}_$CORNER.txt]
 
 switch $CORNER {
@@ -17,7 +18,16 @@ switch $CORNER {
 }
 set libraries [setting_from_env TIMING_LIBERTY $libraries]
 
-foreach file [list $BUILD_DIR/9_final.odb $SDC $SPEF {*}$libraries] {
+# A stage before routing has no parasitics to read, and is timed on the
+# placement estimate, which an empty SPEF asks for.
+if {$SPEF eq "" && $STAGE eq "9_final"} {
+  error "the final layout needs its SPEF"
+}
+set inputs [list $BUILD_DIR/$STAGE.odb $SDC {*}$libraries]
+if {$SPEF ne ""} {
+  lappend inputs $SPEF
+}
+foreach file $inputs {
   if {![file isfile $file]} {
     error "input '$file' not found"
   }
@@ -32,12 +42,19 @@ foreach lef $LEF_FILES {
 foreach lib $libraries {
   read_liberty $lib
 }
-read_db $BUILD_DIR/9_final.odb
+read_db $BUILD_DIR/$STAGE.odb
 
 # The port budgets refer to the register nearest the mean clock arrival,
 # which the SDC measures as it is read, so the parasitics come first.
-read_spef $SPEF
-set ::clock_tree_built 1
+if {$SPEF eq ""} {
+  source $RC_FILE
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+  estimate_parasitics -placement
+} else {
+  read_spef $SPEF
+}
+# Clocks are ideal before the clock-tree stage (7_cts).
+set ::clock_tree_built [expr {[scan $STAGE %d] >= 7}]
 read_sdc $SDC
 set_thread_count $NUM_THREADS
 
@@ -75,7 +92,10 @@ proc ports_of {names direction} {
   return $found
 }
 
-set macros [get_cells -hier -filter "ref_name == $SRAM_MASTER"]
+set macros {}
+foreach master $SRAM_MASTERS {
+  set macros [concat $macros [get_cells -hier -filter "ref_name == $master"]]
+}
 set gates  [get_cells -hier -filter "ref_name == $CLOCK_GATE_MASTER"]
 if {[llength $macros] == 0 || [llength $gates] == 0} {
   error "found [llength $macros] SRAMs and [llength $gates] clock gates"
@@ -214,8 +234,8 @@ file mkdir [file dirname $REPORT]
 set out [open $REPORT w]
 puts $out "Worst slack by path group of $DESIGN, mode $MODE, corner $CORNER (ns)"
 puts $out ""
-puts $out "layout      $BUILD_DIR/9_final.odb"
-puts $out "parasitics  $SPEF"
+puts $out "layout      $BUILD_DIR/$STAGE.odb"
+puts $out "parasitics  [expr {$SPEF eq "" ? "placement estimate" : $SPEF}]"
 puts $out "constraints $SDC"
 foreach lib $libraries {
   puts $out "library     $lib"

@@ -82,7 +82,7 @@ proc part_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
-    return "SRAM [lindex [split $name .] end-1]"
+    return "SRAM [lindex [split [regsub {\.g_macro\.u_macro$} $name ""] .] end]"
   }
   if {[string match "spare_*" $name]} { return "spare cells" }
   if {[string match "tree_*" $name]} { return "planned trees and root delays" }
