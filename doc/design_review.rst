@@ -1062,7 +1062,10 @@ the project and passes.
      - The derivative's floorplan through global route, with the overflow
        of the channels and the corridor reported, and the floorplan check on
        channel widths
-     - open
+     - pass at placement. Global route of the placed derivative: no edge
+       over at full capacity, one derated edge over by one track in the
+       corridor; mouths at 53% and 54% of their tracks; floorplan check 28
+       of 28 (``make PRODUCT=qhd congestion``, ``make PRODUCT=qhd check``).
    * - QD-4
      - The tap advance was taken to be larger than that of release 3.0, by
        comparing zero slack at 140 MHz with +0.42 ns at 120 MHz. Against the
@@ -1090,6 +1093,100 @@ the project and passes.
 6. Review of the Derivative's Specification
 ===========================================
 
-This section will hold the findings of the review of the derivative's
-specification (sections 9.5, 9.7 and 18) and floorplan, which is still to
-be made.
+One reviewer, given only the requirements and the changed sections of the
+specification (9.1, 9.5, 9.7, 11 and 18) and of the interface (1.1), worked
+the derivative through: floorplan area and channels, the SRAM windows with
+the tap's landing error, port budgets, hold at the fast corner, power and
+IR drop with the larger SRAMs, and each register's limits. The reviewer
+checked against the PDK's Liberty and LEF views and ran no tool. The
+findings are given in the table below. Among the checks that came out
+right were the memory use, the outline arithmetic, the read budget at
+8.333 ns, the SRAM input constraints as read from the Liberty, the port
+budgets, the power goal's arithmetic (13.40 and 18.25 mW for the row SRAMs
+at full duty), the register limits and the bounds at 180 columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - QR-1
+     - The TopMetal1 pairs keep the offset of ``thebe_fbc`` (first VSS strap
+       70 um from the west edge), which fits a pixel column of 215 um. With
+       the derivative's wider column the channel mouths fall 4.5 to 8 um
+       from the pair at 270 um, inside the 30 um that every wire turning
+       south at a mouth needs.
+     - Medium
+     - The derivative's first VSS strap stands 14.08 um from the west edge,
+       so the pairs clear each 30 um mouth by 11 um to the west and 17 um to
+       the east (specification, section 18.5).
+     - The floorplan stage, which stops when a pair stands in a mouth, and
+       global routing of the placed derivative (no overflow at full
+       capacity)
+     - pass
+   * - QR-2
+     - The corridor was sized for the 192 captured wires alone. The write
+       data, addresses and enables of the SRAMs run the same length, so
+       the column carries 288 or more wires, which need over 100 um at 65%
+       track use and cross a strap pair.
+     - Medium
+     - The corridor is sized from every signal that crosses it, counted in
+       the netlist: 500 wires (384 captured bits and 116 SRAM inputs), 184.6
+       um at 65% and 210 um with the strap pairs, in a column of 255.38 um
+       (section 18.5).
+     - Floorplan check (pixel column at least 210 um) and global route of
+       the placed derivative with the corridor's use reported (busiest row
+       361 nets, 35% of its tracks; one derated edge over by one track)
+     - pass at placement
+   * - QR-3
+     - Section 9.5 took the slow landing of 0.75 ns off the fast-corner hold
+       of the SRAM inputs and left out the derate of the divergent clock
+       paths, so it found every input met by 0.27 ns at the fast corner.
+       The fast-corner advance is about half the slow one, and the 5% derate
+       on the register trunk and the tap chain takes about 0.2 ns at slow and
+       0.1 ns at fast, so ``A_DIN`` and ``A_ADDR`` need 0.21 and 0.14 ns of
+       path at fast and 0.57 and 0.37 ns at slow.
+     - Medium
+     - Section 9.5 gives the setup with 1.25 ns and the hold with 0.55 ns
+       (slow) and 0.27 ns (fast) of advance, and plans hold padding on write
+       data and address bits.
+     - Hold of every SRAM input pin at both corners at the derivative's
+       clock-tree stage, and the sign-off hold check on its final layout
+     - open
+   * - QR-4
+     - The interface said that a width or height beyond the product's limit
+       is read back as written. A write of 2,056 (0x808) to ROW_WIDTH keeps
+       8 in the 11-bit field, so it reads back 8 and the next frame is coded
+       at a legal width of 8, in both products.
+     - Medium
+     - The interface states that a value reads back as written only while
+       it fits the field, and that bits above a field are ignored as in
+       every register (Thebe-FBC Interface, section 1.1).
+     - A bench case that writes 0x808 to ROW_WIDTH and 0x1002 to
+       FRAME_HEIGHT, reads both back and starts a frame
+     - open
+   * - QR-5
+     - The pixel column was given as 1,050 - 784.48 = 265 um, which leaves
+       nothing for the core margin.
+     - Low
+     - Section 18.4 gives the column net of the 10 um margin, 255.38 um on
+       the site grid, and section 18.5 derives the corridor and the strap
+       offset from it.
+     - Floorplan check (pixel column measured on the placed design)
+     - pass
+   * - QR-6
+     - The size-error rule was stated in the interface (with the exception
+       of a core that has not yet received its configuration after a core
+       reset) and again in section 18.2 without it.
+     - Low
+     - Section 18.2 refers to the rule of the Thebe-FBC Interface, section
+       1.1, which states it once.
+     - A bench case with a core reset alone and ENABLE held at 1, which
+       starts a frame of width 1,448 right after the reset and checks
+       STATUS bit 8 against that rule
+     - open

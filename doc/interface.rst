@@ -70,8 +70,10 @@ describes, and they differ only in the figures of the table below.
      - H/2 x 180 words of 128 bits, 230,400 at H = 2560
 
 A width or height outside the legal range of the product is taken by its
-register and read back as written, since the fields hold up to 2047 and
-4095. A frame that starts with it is discarded. Its pairs are accepted and
+register and read back as written, as long as it fits the field (up to
+2047 for ROW_WIDTH and 4095 for FRAME_HEIGHT). Bits above the field are
+ignored as in every register (section 5.2), so a write of 2056 (0x808) to
+ROW_WIDTH sets a width of 8. A frame that starts with it is discarded. Its pairs are accepted and
 dropped up to the next ``pix_sof``, nothing is written to frame memory for
 it, and FRAME_COUNT does not count it. STATUS bit 8 (size error) is set for
 it when the enable is 1, unless the core has not yet received its

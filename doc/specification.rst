@@ -1134,31 +1134,39 @@ The SRAM inputs of the 1024 x 64 have the same setup and hold as those of
 the 512 x 64 in the Liberty of the PDK. They are given in the table below
 for edges of 8 ps at the clock and at the input, and along equal edges up to
 0.11 ns they change by at most 0.06 ns. Seen from the launching register's
-clock, the advance adds to the setup and is taken from the hold, so the
-table also gives the setup with the highest landing (1.05 ns) and the hold
-with the lowest (0.75 ns). Setup binds at the slow corner (section 2.1), so
-the table gives it there. ``A_BM``, ``A_DLY`` and the BIST inputs are tied
-and not timed.
+clock, the advance adds to the setup and is taken from the hold. The 5%
+derate acts on the whole register trunk (about 2.6 ns at slow) and the
+whole tap chain (about 1.7 ns), since they part at the tap root, so it
+widens the advance by about 0.2 ns for setup and narrows it by as much for
+hold at the slow corner. At the fast corner the clock cells run at about
+half their slow delay, so the lowest landing of 0.75 ns is about 0.37 ns
+there, and the derate takes about 0.1 ns of it. The table therefore gives
+the setup with 1.25 ns (highest landing plus derate), the hold with
+0.55 ns at slow and the hold with 0.27 ns at fast. ``A_BM``, ``A_DLY`` and
+the BIST inputs are tied and not timed.
 
 ======  ==========  ==========  ==========  ==============  ==============  ==============
 Pin     Setup,      Hold,       Hold,       Setup with      Hold with       Hold with
-        slow (ns)   slow (ns)   fast (ns)   1.05 ns, slow   0.75 ns, slow   0.75 ns, fast
+        slow (ns)   slow (ns)   fast (ns)   1.25 ns, slow   0.55 ns, slow   0.27 ns, fast
 ======  ==========  ==========  ==========  ==============  ==============  ==============
-A_ADDR  -0.59       0.85        0.34        0.46            0.10            -0.41
-A_DIN   -0.82       1.05        0.41        0.23            0.30            -0.34
-A_MEN   0.46        0.38        0.18        1.51            -0.37           -0.57
-A_WEN   0.45        0.38        0.18        1.50            -0.37           -0.57
-A_REN   0.13        0.42        0.19        1.18            -0.33           -0.56
+A_ADDR  -0.59       0.85        0.34        0.66            0.30            0.07
+A_DIN   -0.82       1.05        0.41        0.43            0.50            0.14
+A_MEN   0.46        0.38        0.18        1.71            -0.17           -0.09
+A_WEN   0.45        0.38        0.18        1.70            -0.17           -0.09
+A_REN   0.13        0.42        0.19        1.38            -0.13           -0.08
 ======  ==========  ==========  ==========  ==============  ==============  ==============
 
 With the hold uncertainty of 0.05 ns and the margin of 0.020 ns (section
-9.6), the write data (``A_DIN``) need a path of at least 0.37 ns from the
+9.6), the write data (``A_DIN``) need a path of at least 0.57 ns from the
 clock of their register in ``u_pixel_in`` at the slow corner when the
-advance lands lowest. That is about one register clock-to-output with its
-wire, so the hold repair may pad some of those bits. At the lowest landing
-of release 3.0 (0.95 ns) they needed 0.17 ns. At the fast corner every input
-meets its hold, uncertainty and margin by at least 0.27 ns before any path
-delay.
+advance lands lowest, and the addresses 0.37 ns. At the fast corner they
+need 0.21 and 0.14 ns, against a scan flop's clock-to-output of at least
+0.12 ns there, and the enables keep only about 0.02 ns before any path
+delay. The hold repair is therefore expected to pad write-data and address
+bits whose register stands near its pin, at both corners. The figures
+above are estimates from the release 3.0 tree. The derivative's clock-tree
+stage reports the hold of every SRAM input pin at both corners with the
+taps where they land, and sign-off checks the final layout.
 
 Hold at the fast corner is checked across the landing window. The DOUT paths
 are checked with the aim plus the landing error (1.05 ns), where they lose
@@ -2484,15 +2492,12 @@ derivative's sizes fit them. ROW_WIDTH and the core's copy of W hold 11 bits
 18 bits (up to 262,143, against 230,399).
 
 A width or a height beyond the product's limit is treated as any other
-illegal size (section 4.1). The register holds the value written and reads
-it back, because its field is wide enough for it. A frame that starts with
-it is discarded, with the size error (STATUS bit 8) when the enable is 1 and
-without an error when it is 0. The frame's pairs are accepted at the full
-rate and dropped until the next ``pix_sof``, nothing of the frame reaches a
-row SRAM or frame memory, it raises no frame error, and FRAME_COUNT does not
-count it. For example, W = 1088 and H = 2560 are legal in ``thebe_fbc_qhd``
-and discarded with the size error in ``thebe_fbc``, and W = 1448 and
-H = 2562 are discarded with the size error in both.
+illegal size (section 4.1): the frame that starts with it is discarded,
+with the size error under the rule that the Thebe-FBC Interface gives in
+section 1.1. The fields are wide enough to read such a value back, and bits
+above a field are ignored. For example, W = 1088 and H = 2560 are legal in
+``thebe_fbc_qhd`` and discarded with the size error in ``thebe_fbc``, and
+W = 1448 and H = 2562 are discarded with the size error in both.
 
 18.3 Throughput and Bounds
 --------------------------
@@ -2554,10 +2559,11 @@ the derivative's six SRAMs (1,355,989 um2):
    A_L   = (A_cells + 4 x 263,946 + 2 x 150,102 um2) / 0.52
    A_box = 4/3 x A_L
 
-Each quarter holds the pixel column, a strip of 784.48 um, the macro halos
-and the core margin. A quarter of about 1,050 um gives a pixel column of
-about 265 um, 50 um more than the 215 um of ``thebe_fbc`` (section 9.4), for
-the corridor of section 18.5, so the box is about 2,100 um wide. Its height
+Each quarter holds the core margin of 10 um, the pixel column and a strip
+of 784.48 um, whose halo lies inside the column. A quarter of 1,050 um gives
+a column of 255.38 um on the site grid, 40 um more than the 215 um of
+``thebe_fbc`` (section 9.4), for the corridor of section 18.5, so the box
+is 2,100 um wide. Its height
 is rounded up to a whole micron. The outline figures are given in the table
 below. The estimate uses 650,000 um2 of cells, and the trial synthesis is
 that of section 18.6.
@@ -2567,39 +2573,71 @@ Basis               A_cells (um2)     A_L (mm2)         A_box (mm2)       Box (u
 ==================  ================  ================  ================  ================
 Estimate            650,000           3.858             5.144             2,100 x 2,450
 Trial synthesis     639,486           3.837             5.117             2,100 x 2,437
-Frozen RTL          (to be filled)    (to be filled)    (to be filled)    (to be filled)
 ==================  ================  ================  ================  ================
 
 The box is provisional. It is fixed from the synthesis of the derivative's
-frozen RTL and then joins its limits as ``die_area_um2``. The chosen box is
-(to be filled). The estimate's box is 100 um wider and 497 um taller than
-that of ``thebe_fbc`` (2,000 x 1,953 um).
+frozen RTL and then joins its limits as ``die_area_um2``, with a row for
+that synthesis in the table above. Until then the box is that of the trial
+synthesis, 2,100 x 2,437 um (a ``die_area_um2`` of 5,117,700 and an L of
+3,838,275 um2, which the trial synthesis fills to 52.0%). It is 100 um
+wider and 484 um taller than that of ``thebe_fbc`` (2,000 x 1,953 um).
 
 18.5 Floorplan
 --------------
 
 The row SRAMs of the derivative are 336.46 um tall against 191.34 um. The
 four strips, two channels of at least 80 um and their halos take about
-1,530 um of the west leg, more than the height of a quarter (1,215 um in the
-estimate's box), so the row stack runs from the north edge down into the
+1,530 um of the west leg, more than the height of a quarter (1,208 um of
+rows in the box of 2,100 x 2,437 um), so the row stack runs from the north edge down into the
 south-west quarter. Every signal pin of these SRAMs is on one long edge, as
 on the 512 x 64, so the stack keeps the arrangement of ``thebe_fbc``
 (section 9.4). The upper pair faces the upper channel (``u_row_sram_0`` R0
 above ``u_row_sram_1`` MX), ``u_row_sram_2`` (R0) faces the lower channel
 alone, and ``u_row_sram_3`` (R0) turns its pins south onto the transform.
 
+The stack takes four strips, two channels of 90 um and the gap of 4 um
+between the pairs, 1,529.84 um in all. In the box of 2,100 x 2,437 um it
+runs from the top of the core (2,426.76 um) down to 896.92 um, 311 um into
+the south-west quarter. Each channel is as deep as the capture registers'
+region at each SRAM's pin edge (section 9.4), so a facing pair's registers
+fill their channel.
+
 The captured data of both channels leave by their west ends and run south
-through the pixel column to the transform, about 1,150 um from the upper
-channel in the estimate's box. They cannot cross the strips, because the
-SRAMs close Metal1 to Metal4 and Metal5 runs east-west, so the pixel column
-is a reserved corridor. It carries the capture registers of ``u_row_sram_0``
-and ``u_row_sram_1`` (128 bits) from the upper channel and of
-``u_row_sram_2`` (64 bits) from the lower one, 192 wires. On the two
-vertical signal layers (Metal2 and Metal4, pitch 0.48 um) these take 96
-tracks each, 46.1 um at full use and about 71 um at the 65% track use
-assumed in section 9.4. The pixel input's write bus (64 bits) and the SRAM
-addresses and enables share the column. The chosen width of the corridor is
-(to be filled).
+through the pixel column to the transform. They cannot cross the strips,
+because the SRAMs close Metal1 to Metal4 and Metal5 runs east-west, so the
+pixel column is a reserved corridor. Its width and that of each channel's
+mouth are derived in the table below from the signals that cross them,
+counted in the derivative's netlist, at the 65% track use of section 9.4.
+The corridor also loses 12 um of each 100 um of vertical tracks under the
+TopMetal1 pairs.
+
+=====================  ==========================================  ============  ===========  ===========  ===========
+Crossing               Signals                                     Layers        Full use     At 65%       Given
+                                                                                 (um)         (um)         (um)
+=====================  ==========================================  ============  ===========  ===========  ===========
+Upper channel's mouth  218: two 64-bit read buses, the 64-bit      Metal3 and    45.8         70.4         90
+                       write bus, 2 x 10 address bits, 2 x 3       Metal5
+                       controls
+Lower channel's mouth  141: one read bus, the write bus, 10        Metal3 and    29.8         45.9         90
+                       address bits, 3 controls                    Metal5
+Pixel column           500: ``rows_top`` and ``rows_bot``          Metal2 and    120.0        184.6, 210   255.38
+                       (2 x 192), 116 SRAM inputs (64 write        Metal4                     with the
+                       data, 40 address bits, 12 controls)                                    strap pairs
+=====================  ==========================================  ============  ===========  ===========  ===========
+
+The row SRAMs stand against the box's centre line, so the column is the
+255.38 um between the core edge and the strips, and the corridor needs
+210 um of it. The TopMetal1 pairs keep the width, spacing and pitch of
+section 10, but the first VSS strap of the derivative stands 14.08 um from
+the west edge, against 70.08 um in ``thebe_fbc``. With the strips starting
+at 265.38 um, the pairs then stay out of the 30 um on either side of each
+channel's mouth, by 11 um to the west and 17 um to the east. The offset of
+``thebe_fbc`` would have put a pair on the mouths.
+
+The pins keep the sides and order of ``thebe_fbc``. Each place moves along
+its edge in proportion to the edge's length, on the pin layer's track, and
+keeps its depth from the edge (``make pin-table-qhd``). The pixel pins then
+stand beside the lower row pair.
 
 Where the floorplan differs from that of ``thebe_fbc``, and why, is given in
 the table below. The packed-line SRAMs stay 512 x 64 in the north part of the
@@ -2615,7 +2653,7 @@ south leg's east half.
      - Reason
    * - Box
      - 2,000 x 1,953 um
-     - About 2,100 x 2,450 um until the freeze, chosen box (to be filled)
+     - 2,100 x 2,437 um until the freeze
      - 1,055,785 um2 of row SRAMs against 600,410 um2
    * - Row stack
      - Inside the west leg's upper quarter
@@ -2623,8 +2661,8 @@ south leg's east half.
      - The stack is taller than a quarter
    * - Pixel column
      - About 215 um, pixel input and the turn of each channel's wires
-     - About 265 um, pixel input and a reserved corridor of (to be filled) um
-       for 192 wires over about 1,150 um
+     - 255 um, pixel input and a corridor of 210 um for 500 wires over
+       about 1,150 um
      - The captured data can reach the transform only through the column
    * - Transform
      - North edge of the south leg's west half
