@@ -81,6 +81,9 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 13 H   53a1a57      sign-off timing      +0.644     0          +0.090     1           --     806,018 placed
 13     53a1a57      sign-off, GDS        +0.644     0          +0.090     1           0      806,020 placed
 13     faeaf5c      release 3.0          +0.644     0          +0.090     1           0      806,020 placed
+14     6c82b71      synthesis, QHD       +0.190     --         --         --          --     1,995,475
+14 A   6c82b71 +    placement, QHD       -0.212     -0.574     --         2           --     --
+14 B   daa071f      placement, QHD       +0.089     0          --         1           --     779,728 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -146,6 +149,13 @@ The records:
   G and H. Attempts B and C ran from working copies of commit 26056e2 with
   the tap code that the record names (marked +) and stopped at the clock
   tree. The run of F was a whole sign-off run that failed one check.
+
+- ``14_qhd_trial.rst``: the QHD derivative ``thebe_fbc_qhd`` from a trial
+  synthesis through placement (outline, row stack, corridor, pins, the
+  placement attempts with slack by path group, congestion, constraints and
+  checks). Its attempt A ran from a working copy of commit 6c82b71 with
+  the derivative's first floorplan (marked +); its slack is the placement
+  estimate at ideal clocks.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140`` and ``thebe_fbc`` written by the
