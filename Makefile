@@ -248,15 +248,20 @@ ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # thebe_fbc is judged at 140 MHz through placement and early at both grades,
-# the derivative at 120 MHz through placement.
-CI_STEPS_fhd := ci-front sources synth place check equiv early early-120
-CI_STEPS_qhd := ci-front sources synth place check equiv early
-CI_THREADS   := 7
+# the derivative at 120 MHz through placement. The front checks and the
+# flow of each product are four lanes that run side by side.
+CI_STEPS_fhd_front := ci-front
+CI_STEPS_fhd_flow  := sources synth place check equiv early early-120
+CI_STEPS_qhd_front := ci-front
+CI_STEPS_qhd_flow  := sources synth place check equiv early
+CI_LANES           := fhd_front fhd_flow qhd_front qhd_flow
+CI_THREADS         := 5
+LANE               ?= flow
 
 # Every step runs even after a failure, so one run reports all of them.
 ci-chain:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS_$(PRODUCT)); do \
+	for step in $(CI_STEPS_$(PRODUCT)_$(LANE)); do \
 	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $(PRODUCT) $$step passed in $$((SECONDS - start)) s"; \
@@ -264,21 +269,22 @@ ci-chain:
 	        failed=$$((failed + 1)); echo "ci: $(PRODUCT) $$step FAILED after $$((SECONDS - start)) s"; \
 	    fi; \
 	done; \
-	echo "$(PRODUCT): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The two products' chains run side by side, each on its own threads and
-# in its own build folder.
+# Each lane logs to build/ci_LANE.log. The summary counts the steps of all
+# lanes and fails if a lane ends without reporting all of its steps.
 ci:
-	@mkdir -p build; failed=0; \
-	$(MAKE) --no-print-directory ci-chain PRODUCT=fhd THREADS=$(CI_THREADS) > build/ci_fhd.log 2>&1 & fhd=$$!; \
-	$(MAKE) --no-print-directory ci-chain PRODUCT=qhd THREADS=$(CI_THREADS) > build/ci_qhd.log 2>&1 & qhd=$$!; \
-	wait $$fhd || failed=1; \
-	wait $$qhd || failed=1; \
-	cat build/ci_fhd.log build/ci_qhd.log; \
-	passed=$$(cat build/ci_fhd.log build/ci_qhd.log | grep -c '^ci: .* passed in' || true); \
-	missed=$$(cat build/ci_fhd.log build/ci_qhd.log | grep -c '^ci: .* FAILED after' || true); \
-	expected=$$(( $(words $(CI_STEPS_fhd)) + $(words $(CI_STEPS_qhd)) )); \
+	@mkdir -p build; failed=0; pids=; \
+	for lane in $(CI_LANES); do \
+	    $(MAKE) --no-print-directory ci-chain PRODUCT=$${lane%_*} LANE=$${lane#*_} THREADS=$(CI_THREADS) \
+	        > build/ci_$$lane.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	logs="$(CI_LANES:%=build/ci_%.log)"; \
+	cat $$logs; \
+	passed=$$(cat $$logs | grep -c '^ci: .* passed in' || true); \
+	missed=$$(cat $$logs | grep -c '^ci: .* FAILED after' || true); \
+	expected=$(words $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))); \
 	if [ $$((passed + missed)) -ne $$expected ]; then missed=$$((expected - passed)); failed=1; fi; \
 	echo "$$passed passed, $$missed failed"; \
 	test $$failed -eq 0 && test $$missed -eq 0
