@@ -55,13 +55,31 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all test synth area-by-unit equiv-release floorplan pin-table pin-table-qhd own-checks own-checks-120 early-120 proofs place check check-final ci-chain picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
+.PHONY: all test cases cases-check synth area-by-unit equiv-release floorplan pin-table pin-table-qhd own-checks own-checks-120 early-120 proofs place check check-final ci-chain picture picture-marked equiv early sources ci ci-front signoff drc-extra clean FORCE
 
 # ----------------------------------------------------------------------------
 # Testbench on the RTL
 # ----------------------------------------------------------------------------
 
 test: bench bench-4state
+
+# The reference model writes the workload of each product, thebe_fbc's into
+# tests/cases and thebe_fbc_qhd's into tests/cases/qhd. cases rewrites them
+# in place, and cases-check writes them under the build folder and compares.
+CASE_FILES := workload_pixels.hex workload_beats.hex workload_levels.txt
+
+cases:
+	python3 model/make_cases.py --product fhd
+	python3 model/make_cases.py --product qhd
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --product fhd --out $(BUILD)/cases/fhd
+	python3 model/make_cases.py --product qhd --out $(BUILD)/cases/qhd
+	for file in $(CASE_FILES); do \
+	    cmp tests/cases/$$file $(BUILD)/cases/fhd/$$file && cmp tests/cases/qhd/$$file $(BUILD)/cases/qhd/$$file \
+	        || { echo "tests/cases is not what make cases writes"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -397,7 +415,8 @@ clean:
 # Each folder of tests/cases/formal compares a module of rtl/ with a copy
 # that holds a survivor of a mutant draw (runs/03_mutants.rst, section 7).
 # The folder holds its miter, its proof.sby and mutant.patch, a patch on one
-# file of rtl/. The patch is applied to a copy of that file, whose module
+# file of rtl/. proof.sby has a task for each product, and PRODUCT picks the
+# one that runs. The patch is applied to a copy of that file, whose module
 # takes the suffix _mutant, and the other files that the proof names come
 # unchanged from rtl/, the released module among them. A proof passes when
 # SymbiYosys proves it within the limit, and a folder ending in _control,
@@ -407,7 +426,7 @@ clean:
 PROOFS := $(notdir $(wildcard tests/cases/formal/*))
 
 proofs: $(PROOFS:%=proof-%)
-	@echo "proofs: all $(words $(PROOFS)) as expected"
+	@echo "proofs of $(TOP): all $(words $(PROOFS)) as expected"
 
 proof-%:
 	@folder=$(BUILD)/formal/$*; rm -rf $$folder; mkdir -p $$folder; \
@@ -426,10 +445,10 @@ proof-%:
 	    [ -f $$folder/$$file ] || cp rtl/$$file $$folder/; \
 	done; \
 	start=$$SECONDS; \
-	(cd $$folder && timeout -k 60 1800 sby -f proof.sby > sby.log 2>&1) && rc=0 || rc=$$?; \
+	(cd $$folder && timeout -k 60 1800 sby -f proof.sby $(PRODUCT) > sby.log 2>&1) && rc=0 || rc=$$?; \
 	seconds=$$((SECONDS - start)); \
 	case $$rc in 0) result=proved;; 2) result=failed;; *) result="undecided (rc $$rc)";; esac; \
 	case $*:$$result in \
-	    *_control:failed|*[0-9]:proved) echo "$* $$result in $$seconds s, as expected";; \
-	    *) echo "$* $$result in $$seconds s, NOT as expected, see $$folder/sby.log"; exit 1;; \
+	    *_control:failed|*[0-9]:proved) echo "$* ($(PRODUCT)) $$result in $$seconds s, as expected";; \
+	    *) echo "$* ($(PRODUCT)) $$result in $$seconds s, NOT as expected, see $$folder/sby.log"; exit 1;; \
 	esac

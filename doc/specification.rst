@@ -1458,14 +1458,16 @@ Function                                             Result
 ``encode_block(top, bottom)``                        (level, 128-bit word)
 ``unpack_word(word)``                                (level, widths, rounded coefficients)
 ``two_round_level(fits, E)``                         Level found by the two-round search
-``encode_frame(rows, W, H)``                         Beats as (``fm_addr``, ``fm_last``, word)
+``encode_frame(rows, W, H, product)``                Beats as (``fm_addr``, ``fm_last``, word)
 ===================================================  ===============================================
 
 A block is given as two lists of eight (R, G, B) tuples. ``check`` runs the
 self-checks and exits with 1 on any failure. ``check --corrupt-table`` swaps
 levels 7 and 8 of the table so that the table and fit checks fail, which
 shows that the checks can fail. ``encode PIXELS W H BEATS`` codes a pixel file
-into a beat file, and ``cases`` writes the test cases.
+into a beat file, and ``cases`` writes the test cases. Both take ``--product
+qhd`` for the frame limits and ``fm_addr`` stride of thebe_fbc_qhd (180 words
+per row pair), and thebe_fbc is the default.
 
 The self-checks are given in the table below, with the result of
 ``check`` (4,000 sampled blocks and 137 extreme ones, seed 1).
@@ -1526,6 +1528,12 @@ Level  Blocks
 Note that white and other bright flat areas are coded at level 5. A Y DC of
 254 or 255 rounds to 64 at shift 2, which needs 8 bits, so such a block fits
 no level with a DC shift below 3.
+
+The workload of thebe_fbc_qhd is written by ``make_cases.py --product qhd``
+into ``tests/cases/qhd/``. It repeats the regions of the image above over rows
+of 1440 pixels, so its 1440 blocks reach row-SRAM words 512 to 539. ``make
+cases`` writes the files of both products, and ``make cases-check`` compares
+them with the committed ones.
 
 14. Release 1.2 as a Functional ECO
 ===================================

@@ -5,6 +5,31 @@
 package fbc_reference_model;
 
   // --------------------------------------------------------------------------
+  // Product geometry
+  // --------------------------------------------------------------------------
+
+  // The define FBC_QHD selects thebe_fbc_qhd, as it does in the RTL. The
+  // values are restated here so that the testbench never takes them from the
+  // design it checks.
+`ifdef FBC_QHD
+  localparam int MAX_WIDTH    = 1440;
+  localparam int MAX_HEIGHT   = 2560;
+  localparam int RESET_HEIGHT = 2560;
+`else
+  localparam int MAX_WIDTH    = 1080;
+  localparam int MAX_HEIGHT   = 2520;
+  localparam int RESET_HEIGHT = 2400;
+`endif
+  localparam int RESET_WIDTH  = MAX_WIDTH;
+  localparam int WORDS_PER_RP = MAX_WIDTH / 8;
+  localparam int FRAME_WORDS  = WORDS_PER_RP * MAX_HEIGHT / 2;
+
+  // Frame-memory word of a block
+  function automatic int beat_address(input int row_pair, input int column);
+    return row_pair * WORDS_PER_RP + column;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Level table
   // --------------------------------------------------------------------------
 
@@ -182,9 +207,11 @@ package fbc_reference_model;
     int q;
     logic [127:0] word;
 
+    // Highest level that fits. The search stops at the first fit from the
+    // top, which keeps the full-size frames within the bench's time budget.
     coef = transform_block(top, bottom);
     level = 0;
-    for (int candidate = 1; candidate < 16; candidate++)
+    for (int candidate = 15; candidate > 0 && level == 0; candidate--)
       if (level_fits(coef, candidate, group_width))
         level = candidate;
     void'(level_fits(coef, level, group_width));

@@ -12,8 +12,6 @@ module thebe_fbc_tb;
   // Constants
   // ==========================================================================
 
-  localparam int  FRAME_WORDS  = 170100;
-  localparam int  MAX_WIDTH    = 1080;
   localparam real HCLK_PERIOD  = 20.0;
   localparam real RESET_NS     = 80.0;
   localparam real CONFIG_NS    = 320.0;
@@ -49,6 +47,16 @@ module thebe_fbc_tb;
   // Trials of the latency and W1C race tests
   localparam int  SWEEP_PHASES = 12;
   localparam int  RACE_SLOT    = 6;
+
+  // Test cases of the product, written by the reference model
+`ifdef FBC_QHD
+  localparam string CASES_DIR = "tests/cases/qhd/";
+`else
+  localparam string CASES_DIR = "tests/cases/";
+`endif
+  localparam int WORKLOAD_ROWS  = 16;
+  localparam int WORKLOAD_PAIRS = MAX_WIDTH / 2 * WORKLOAD_ROWS;
+  localparam int WORKLOAD_BEATS = WORDS_PER_RP * WORKLOAD_ROWS / 2;
 
   localparam int STREAM_MAIN  = 0;
   localparam int STREAM_PIXEL = 1;
@@ -95,7 +103,11 @@ module thebe_fbc_tb;
   // Single slave on the bus, so HREADY is its own HREADYOUT.
   assign ahb_hready = ahb_hreadyout & ~hready_block;
 
+`ifdef FBC_QHD
+  thebe_fbc_qhd dut (
+`else
   thebe_fbc dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -268,8 +280,8 @@ module thebe_fbc_tb;
   // ==========================================================================
 
   bit  reg_enable   = 1'b0;
-  int  reg_width    = 1080;
-  int  reg_height   = 2400;
+  int  reg_width    = RESET_WIDTH;
+  int  reg_height   = RESET_HEIGHT;
 
   bit  copy_invalid = 1'b1;
   real settle_time  = NEVER;
@@ -292,7 +304,7 @@ module thebe_fbc_tb;
   endfunction
 
   function automatic bit legal_height(input int height);
-    return height >= 2 && height <= 2520 && height % 2 == 0;
+    return height >= 2 && height <= MAX_HEIGHT && height % 2 == 0;
   endfunction
 
   // ==========================================================================
@@ -658,7 +670,7 @@ module thebe_fbc_tb;
         top[24 * i +: 24]    = row_top[8 * c + i];
         bottom[24 * i +: 24] = row_bottom[8 * c + i];
       end
-      beat.addr        = 18'(row_pair * 135 + c);
+      beat.addr        = 18'(beat_address(row_pair, c));
       beat.data        = encode_block(top, bottom);
       beat.last        = c == blocks - 1;
       beat.final_beat  = final_pair && c == blocks - 1;
@@ -1017,7 +1029,11 @@ module thebe_fbc_tb;
   sink_stop_t   sink_stops [$];
   longint       beats_accepted   = 0;
   longint       last_beat_cycles [$];
+`ifdef FBC_QHD
+  int           tall_illegal [3] = '{2562, 2564, 4094};
+`else
   int           tall_illegal [3] = '{2522, 2524, 4094};
+`endif
   logic [17:0]  last_beat_addr   = '0;
   logic         last_beat_last   = 1'b0;
 
@@ -1439,8 +1455,8 @@ module thebe_fbc_tb;
     fabric_assert_time  = $realtime;
     fabric_release_time = NEVER;
     reg_enable  = 1'b0;
-    reg_width   = 1080;
-    reg_height  = 2400;
+    reg_width   = RESET_WIDTH;
+    reg_height  = RESET_HEIGHT;
     settle_time = NEVER;
     clear_time[EVENT_SIZE]  = -1.0e9;
     clear_time[EVENT_FRAME] = -1.0e9;
@@ -1674,38 +1690,38 @@ module thebe_fbc_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    logic [48:0] pixels [8640];
-    logic [146:0] beats [1080];
+    logic [48:0] pixels [WORKLOAD_PAIRS];
+    logic [146:0] beats [WORKLOAD_BEATS];
     bit loaded;
     real block_cycles;
     pixel_item_t item;
     logic [31:0] status;
 
-    for (int i = 0; i < 8640; i++)
+    for (int i = 0; i < WORKLOAD_PAIRS; i++)
       pixels[i] = {1'b1, 48'h0};
-    for (int i = 0; i < 1080; i++)
+    for (int i = 0; i < WORKLOAD_BEATS; i++)
       beats[i] = '1;
-    $readmemh("tests/cases/workload_pixels.hex", pixels);
-    $readmemh("tests/cases/workload_beats.hex", beats);
+    $readmemh({CASES_DIR, "workload_pixels.hex"}, pixels);
+    $readmemh({CASES_DIR, "workload_beats.hex"}, beats);
     loaded = 1'b1;
-    for (int i = 0; i < 8640; i++)
+    for (int i = 0; i < WORKLOAD_PAIRS; i++)
       if (pixels[i][48] !== 1'b0)
         loaded = 1'b0;
-    for (int i = 0; i < 1080; i++)
+    for (int i = 0; i < WORKLOAD_BEATS; i++)
       if (beats[i][145:128] !== 18'(i))
         loaded = 1'b0;
     if (!loaded) begin
-      fail("tests/cases/workload_pixels.hex or workload_beats.hex is missing or short");
+      fail({CASES_DIR, "workload_pixels.hex or workload_beats.hex is missing or short"});
       return;
     end
-    for (int i = 0; i < 1080; i++)
+    for (int i = 0; i < WORKLOAD_BEATS; i++)
       file_beats.push_back(beats[i]);
 
-    configure(1'b1, 1080, 16);
+    configure(1'b1, MAX_WIDTH, WORKLOAD_ROWS);
     wait_config();
     last_beat_cycles.delete();
     expect_full_rate = 1'b1;
-    for (int i = 0; i < 8640; i++) begin
+    for (int i = 0; i < WORKLOAD_PAIRS; i++) begin
       item.sof        = i == 0;
       item.no_gate    = 1'b0;
       item.from_image = 1'b0;
@@ -1730,16 +1746,17 @@ module thebe_fbc_tb;
     // fm_last spacing over the frame, per block. Beats of a row pair leave
     // in a burst after the row pair is coded, so the first and last beats of
     // the frame would understate the block rate.
-    if (last_beat_cycles.size() != 8) begin
-      fail($sformatf("%0d row pairs ended with fm_last, expected 8", last_beat_cycles.size()));
+    if (last_beat_cycles.size() != WORKLOAD_ROWS / 2) begin
+      fail($sformatf("%0d row pairs ended with fm_last, expected %0d", last_beat_cycles.size(), WORKLOAD_ROWS / 2));
     end else begin
-      block_cycles = real'(last_beat_cycles[7] - last_beat_cycles[0]) / (7.0 * 135.0);
+      block_cycles = real'(last_beat_cycles[WORKLOAD_ROWS / 2 - 1] - last_beat_cycles[0])
+                     / (real'(WORKLOAD_ROWS / 2 - 1) * real'(WORDS_PER_RP));
       $display("FIGURE block_cycles %0.3f", block_cycles);
       if (block_cycles > 8.0)
         fail($sformatf("block_cycles %0.3f is above 8.0", block_cycles));
     end
     if (file_beats.size() != 0)
-      fail($sformatf("%0d beats of tests/cases/workload_beats.hex never arrived", file_beats.size()));
+      fail($sformatf("%0d beats of %sworkload_beats.hex never arrived", file_beats.size(), CASES_DIR));
     check_settled_status();
 
     // fm_ready was held at 1 throughout
@@ -1812,13 +1829,13 @@ module thebe_fbc_tb;
   endtask
 
   task automatic run_backpressure();
-    // Width 1080, stops in the middle of bursts
-    configure(1'b1, 1080, 8);
+    // Full width, stops in the middle of bursts
+    configure(1'b1, MAX_WIDTH, 8);
     add_sink_stop(60, 1200);
-    add_sink_stop(135 + 70, 50);
-    add_sink_stop(270 + 10, 1200);
-    add_sink_stop(405 + 100, 50);
-    queue_frame(1080, 8, 11);
+    add_sink_stop(WORDS_PER_RP + 70, 50);
+    add_sink_stop(2 * WORDS_PER_RP + 10, 1200);
+    add_sink_stop(3 * WORDS_PER_RP + 100, 50);
+    queue_frame(MAX_WIDTH, 8, 11);
     wait_drained();
 
     // Width 8
@@ -1868,15 +1885,15 @@ module thebe_fbc_tb;
     wait_drained();
     check_settled_status();
 
-    // Back-to-back frames at widths 1080, 720, 8 and 1080, enables 1, 0, 1, 1
-    configure(1'b1, 1080, 4);
+    // Back-to-back frames at full width, 720, 8 and full width, enables 1, 0, 1, 1
+    configure(1'b1, MAX_WIDTH, 4);
     wait_config();
     start_sof   = sof_accepted;
     start_pairs = accepted_pairs;
-    queue_frame(1080, 4, 31);
+    queue_frame(MAX_WIDTH, 4, 31);
     queue_frame(720, 4, 32);
     queue_frame(8, 256, 33);
-    queue_frame(1080, 4, 34);
+    queue_frame(MAX_WIDTH, 4, 34);
     fork
       begin
         wait_for_sof(start_sof + 1);
@@ -1886,14 +1903,14 @@ module thebe_fbc_tb;
         wait_for_sof(start_sof + 2);
         configure(1'b1, 8, 256);
         wait_for_sof(start_sof + 3);
-        configure(1'b1, 1080, 4);
+        configure(1'b1, MAX_WIDTH, 4);
       end
       begin
-        wait_for_pairs(start_pairs + 2160 - 200);
+        wait_for_pairs(start_pairs + 2 * MAX_WIDTH - 200);
         sink_stop_cycles = 3000;
-        wait_for_pairs(start_pairs + 3600 - 200);
+        wait_for_pairs(start_pairs + 2 * MAX_WIDTH + 2 * 720 - 200);
         sink_stop_cycles = 3000;
-        wait_for_pairs(start_pairs + 4624 - 6);
+        wait_for_pairs(start_pairs + 2 * MAX_WIDTH + 2 * 720 + 4 * 256 - 6);
         sink_stop_cycles = 3000;
       end
     join
@@ -1946,11 +1963,19 @@ module thebe_fbc_tb;
       @(negedge clk);
   endtask
 
+  // From 1,368 pixels on, a row reaches row-SRAM word 512 and address bit 9.
   task automatic run_widths();
+`ifdef FBC_QHD
+    int legal [] = '{8, 16, 24, 32, 40, 48, 56, 64, 72, 88, 104, 136, 200, 264, 328, 400,
+                     512, 648, 720, 776, 1000, 1072, 1080, 1088, 1360, 1368, 1432, 1440};
+    int bad_widths [] = '{0, 4, 12, 1444, 1448, 2047};
+    int bad_heights [] = '{0, 3, 2561, 2562, 4095};
+`else
     int legal [] = '{8, 16, 24, 32, 40, 48, 56, 64, 72, 88, 104, 136, 200, 264, 328, 400,
                      512, 648, 720, 776, 1000, 1064, 1072, 1080};
     int bad_widths [] = '{0, 4, 12, 1084, 1088, 2047};
     int bad_heights [] = '{0, 3, 2399, 2402, 4095};
+`endif
 
     foreach (legal[i]) begin
       configure(1'b1, legal[i], legal[i] <= 64 ? 4 : 2);
@@ -2093,7 +2118,7 @@ module thebe_fbc_tb;
     bus_add(1'b0, ADDR_CTRL, 32'h0);
     bus_add(1'b1, ADDR_FRAME_HEIGHT, 32'd2);
     bus_run();
-    queue_frame(1080, 2, 130);
+    queue_frame(RESET_WIDTH, 2, 130);
     wait_drained();
     check_settled_status();
 
@@ -2106,7 +2131,7 @@ module thebe_fbc_tb;
     bus_add(1'b0, ADDR_CTRL, 32'h0);
     bus_add(1'b1, ADDR_FRAME_HEIGHT, 32'd2);
     bus_run();
-    queue_frame(1080, 2, 131);
+    queue_frame(RESET_WIDTH, 2, 131);
     wait_drained();
     check_settled_status();
 
@@ -2406,7 +2431,7 @@ module thebe_fbc_tb;
   endtask
 
   task automatic run_phases();
-    configure(1'b1, 1080, 6);
+    configure(1'b1, MAX_WIDTH, 6);
     wait_config();
     expect_full_rate = 1'b1;
     for (int phase = 0; phase < 8; phase++) begin
@@ -2414,7 +2439,7 @@ module thebe_fbc_tb;
       wait_cycles(40);
       while ((cycle - core_release_cycle) % 8 != phase)
         @(negedge clk);
-      queue_frame(1080, 6, 180 + phase);
+      queue_frame(MAX_WIDTH, 6, 180 + phase);
     end
     wait_drained();
     expect_full_rate = 1'b0;
@@ -2476,10 +2501,10 @@ module thebe_fbc_tb;
     int positions_8 [] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int positions_16 [] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
     int positions_64 [] = '{0, 1, 2, 3, 4, 7, 8, 15, 16, 31, 32, 33, 48, 61, 62, 63};
-    int positions_1080 [] = '{2, 540, 1079};
+    int positions_full [] = '{2, MAX_WIDTH / 2, MAX_WIDTH - 1};
 
     pixel_rate = 69;
-    frame_and_check(1080, 8, 190);
+    frame_and_check(MAX_WIDTH, 8, 190);
     sink_percent = 85;
     frame_and_check(720, 4, 191);
     pixel_rate = 100;
@@ -2491,7 +2516,7 @@ module thebe_fbc_tb;
     gapped_frame(8, positions_8, 192);
     gapped_frame(16, positions_16, 193);
     gapped_frame(64, positions_64, 194);
-    gapped_frame(1080, positions_1080, 195);
+    gapped_frame(MAX_WIDTH, positions_full, 195);
     check_settled_status();
   endtask
 
@@ -2565,39 +2590,52 @@ module thebe_fbc_tb;
 
     // Smallest and largest legal heights
     frame_and_check(16, 2, 221);
+`ifdef FBC_QHD
+    frame_and_check(8, MAX_HEIGHT, 222);
+`else
     frame_and_check(8, 2400, 222);
+`endif
     check_settled_status();
   endtask
 
-  // Heights from 2,402 to 2,520 rows, legal from release 2.1 on. The tallest
-  // frame ends at row pair 1,259, column 134, and an 8-pixel frame of 2,400
-  // rows at row pair 1,199, column 0.
+  // Heights from 2,402 to 2,520 rows, legal from release 2.1 on, or from
+  // 2,522 to 2,560 in thebe_fbc_qhd. The tallest frame ends at the last word
+  // of frame memory (row pair 1,259, column 134, or row pair 1,279, column
+  // 179), and the last 8-pixel frame at column 0 of its last row pair.
   task automatic run_tall();
+`ifdef FBC_QHD
+    int narrow_heights [3] = '{2522, 2558, 2560};
+`else
+    int narrow_heights [3] = '{2402, 2518, 2400};
+`endif
     int unsigned frames_before;
+    int limit;
+    int last_word;
     logic [31:0] status;
 
     frames_before = event_total[EVENT_DONE];
-    configure(1'b1, 1080, 2520);
-    queue_frame(1080, 2520, 240);
-    wait_pixels_sent(1400000);
+    limit = MAX_WIDTH * MAX_HEIGHT / 2 + 40000;
+    configure(1'b1, MAX_WIDTH, MAX_HEIGHT);
+    queue_frame(MAX_WIDTH, MAX_HEIGHT, 240);
+    wait_pixels_sent(limit);
     read_register(ADDR_STATUS, status);
     if (status[8])
-      fail("the 1080 x 2520 frame was discarded with the size error");
-    wait_drained(1400000);
+      fail($sformatf("the %0d x %0d frame was discarded with the size error", MAX_WIDTH, MAX_HEIGHT));
+    wait_drained(limit);
     check_settled_status();
-    if (last_beat_addr !== 18'd170099 || last_beat_last !== 1'b1)
-      fail($sformatf("last beat of the 1080 x 2520 frame at fm_addr %0d with fm_last %b, expected 170099 with 1",
-                     last_beat_addr, last_beat_last));
+    if (last_beat_addr !== 18'(FRAME_WORDS - 1) || last_beat_last !== 1'b1)
+      fail($sformatf("last beat of the %0d x %0d frame at fm_addr %0d with fm_last %b, expected %0d with 1",
+                     MAX_WIDTH, MAX_HEIGHT, last_beat_addr, last_beat_last, FRAME_WORDS - 1));
     if (event_total[EVENT_DONE] != frames_before + 1)
-      fail("the 1080 x 2520 frame was not counted once in FRAME_COUNT");
+      fail($sformatf("the %0d x %0d frame was not counted once in FRAME_COUNT", MAX_WIDTH, MAX_HEIGHT));
 
-    frame_and_check(8, 2402, 241);
-    frame_and_check(8, 2518, 242);
-    frame_and_check(8, 2400, 243);
+    foreach (narrow_heights[i])
+      frame_and_check(8, narrow_heights[i], 241 + i);
     check_settled_status();
-    if (last_beat_addr !== 18'd161865 || last_beat_last !== 1'b1)
-      fail($sformatf("last beat of the 8 x 2400 frame at fm_addr %0d with fm_last %b, expected 161865 with 1",
-                     last_beat_addr, last_beat_last));
+    last_word = beat_address(narrow_heights[2] / 2 - 1, 0);
+    if (last_beat_addr !== 18'(last_word) || last_beat_last !== 1'b1)
+      fail($sformatf("last beat of the 8 x %0d frame at fm_addr %0d with fm_last %b, expected %0d with 1",
+                     narrow_heights[2], last_beat_addr, last_beat_last, last_word));
 
     // Heights beyond the limit, each discarded with the size error
     foreach (tall_illegal[i]) begin
@@ -2900,15 +2938,15 @@ module thebe_fbc_tb;
 
     // Sink stops and a random sink
     stalls_before = stall_total;
-    configure(1'b1, 1080, 12);
+    configure(1'b1, MAX_WIDTH, 12);
     add_sink_stop(60, 5000);
-    add_sink_stop(270 + 10, 3000);
-    queue_frame(1080, 12, 242);
+    add_sink_stop(2 * WORDS_PER_RP + 10, 3000);
+    queue_frame(MAX_WIDTH, 12, 242);
     wait_drained();
     check_settled_status();
     if (stall_total == stalls_before)
       fail("stimulus: the sink stops caused no stall cycle");
-    expect_stall_bit(1'b1, "width 1080 with sink stops");
+    expect_stall_bit(1'b1, $sformatf("width %0d with sink stops", MAX_WIDTH));
     clear_stall();
 
     configure(1'b1, 64, 16);
@@ -2987,7 +3025,7 @@ module thebe_fbc_tb;
     wait_pixels_sent();
 
     // Gaps with the sink ready
-    frame_and_check(1080, 4, 263);
+    frame_and_check(MAX_WIDTH, 4, 263);
     pixel_rate = 60;
     frame_and_check(136, 8, 264);
     pixel_rate = 100;

@@ -6,13 +6,16 @@
 // stands and the other with mutant.patch applied. Their SRAMs are cut out by
 // this module in place of the wrapper: read data holds until the next read
 // and then takes the value that the miter drives into the instance.
-module fbc_sram_512x64 (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
-  output logic [63:0] rdata
+module fbc_sram #(
+  parameter int WORDS     = 512,
+  parameter int ADDR_BITS = $clog2(WORDS)
+) (
+  input  logic                 clk,
+  input  logic                 enable,
+  input  logic                 write,
+  input  logic [ADDR_BITS-1:0] addr,
+  input  logic [63:0]          wdata,
+  output logic [63:0]          rdata
 );
   wire [63:0] value;
 
@@ -33,7 +36,7 @@ module miter
   input  logic                     hold,
   input  logic                     row_write,
   input  logic [1:0]               row_write_sram,
-  input  logic [8:0]               row_write_addr,
+  input  logic [ROW_ADDR_BITS-1:0] row_write_addr,
   input  logic [63:0]              row_write_data,
   input  logic                     pair_done,
   input  logic                     pair_done_index,
@@ -56,7 +59,7 @@ module miter
   logic [191:0] rows_top_a, rows_top_b, rows_bot_a, rows_bot_b;
   tag_t         rows_tag_a, rows_tag_b;
   logic [3:0]   en_a, en_b, wr_a, wr_b, rd_a;
-  logic [3:0][8:0] addr_a, addr_b;
+  logic [3:0][ROW_ADDR_BITS-1:0] addr_a, addr_b;
 
   fbc_row_buffer u_rows_a (.clk, .rst_n, .hold, .row_write, .row_write_sram, .row_write_addr, .row_write_data,
     .pair_done, .pair_done_index, .pair_done_row_pair, .pair_done_last_column, .pair_done_last_in_frame,

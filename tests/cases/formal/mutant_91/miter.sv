@@ -6,13 +6,16 @@
 // stands and the other with mutant.patch applied. Their SRAMs are cut out by
 // this module in place of the wrapper: read data is the value that the miter
 // drives into the instance, free in every cycle.
-module fbc_sram_512x64 (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
-  output logic [63:0] rdata
+module fbc_sram #(
+  parameter int WORDS     = 512,
+  parameter int ADDR_BITS = $clog2(WORDS)
+) (
+  input  logic                 clk,
+  input  logic                 enable,
+  input  logic                 write,
+  input  logic [ADDR_BITS-1:0] addr,
+  input  logic [63:0]          wdata,
+  output logic [63:0]          rdata
 );
   wire [63:0] value;
 

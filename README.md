@@ -142,7 +142,7 @@ sign-off's extraction, with the sign-off command's own figure beside it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `thebe_fbc` |
 | `tb/` | Self-checking testbench with its own bit-exact coder (locked) |
-| `model/`, `tests/cases/` | Python reference model and the test cases it generates, planted faults (`faults/`) and proofs of surviving mutants (`formal/`) |
+| `model/`, `tests/cases/` | Python reference model and the test cases it generates (`qhd/` for `thebe_fbc_qhd`), planted faults (`faults/`) and proofs of surviving mutants (`formal/`) |
 | `doc/` | Specification, interface, integration notes, design review |
 | `constraints/` | SDC of the functional mode at each grade and of the scan-shift mode |
 | `flow/`, `scripts/` | Layout stages, the metal-only method (`flow/metal_eco.mk`) and the project's own checks |
@@ -172,11 +172,15 @@ exception, the power by part, the SRAM duty on the workload, the hold
 correlation between the layout's extraction and sign-off's, the buffer-net
 report and the spare report with its fault test. The scripts whose figures
 follow the grade run again with the 120 MHz constraints and sign-off run
-(`make own-checks-120`, reports in `build/reports_120`). `make bench-faults`
-builds the bench with each planted fault of `tests/cases/faults` and checks
-that the runs named for it fail. `make proofs` runs the SymbiYosys proofs
-that survivors of the seed 2 mutant draw change no port, each from `rtl/`
-with its mutant as a patch and with a control that must fail. `make
+(`make own-checks-120`, reports in `build/reports_120`). `make bench`
+and `make bench-4state` run the testbench in two and four states.
+`make bench-faults` builds the bench with each planted fault of
+`tests/cases/faults` and checks that the runs named for it fail. `make
+proofs` runs the SymbiYosys proofs that survivors of the seed 2 mutant draw
+change no port, each from `rtl/` with its mutant as a patch and with a
+control that must fail. These four targets check `thebe_fbc_qhd` with
+`PRODUCT=qhd`, from `design_qhd.json` and into `build/qhd`. `make cases`
+writes the test cases of both products with the reference model. `make
 flop-tau` measures the synchronizer flop's tau and window with ngspice for
 the MTBF, and `make flop-tau-faults` checks that it stops on planted faults.
 `make handoff` collects the hand-off views in `build/handoff`: GDS, LEF
