@@ -16,6 +16,13 @@ layout serves two speed grades of the core clock: 140 MHz (280 Mpixel/s, for
 1080 x 2520 panels at 90 Hz), at which it is closed, and 120 MHz (240
 Mpixel/s).
 
+A derivative for 1440 x 2560 panels at 60 Hz, `thebe_fbc_qhd`, is built
+from the same RTL, model and testbench with the define `FBC_QHD` (`make
+PRODUCT=qhd`, build folder `build/qhd`): rows of up to 1,440 pixels,
+frames of up to 2,560 rows, four 1024 x 64 row SRAMs and the two 512 x 64
+packed-line SRAMs, at 120 MHz, in an L of its own (specification, section
+18). It is in progress for release 4.0.
+
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
 The picture is the final layout of release 3.0, drawn by `make picture`
@@ -29,8 +36,42 @@ root delay cells (orange), and the shared SRAM tie cells (purple), drawn by
 
 ## Status
 
-This is release 3.0, commit faeaf5c, which records the sign-off run of
-commit 53a1a57; later commits change documents only. Releases 2.1 (commit
+The released products are those of release 3.0 below. Release 4.0 adds
+the derivative `thebe_fbc_qhd`, which has reached detailed placement (run
+record 14, figures from commit daa071f):
+
+- The product setting lives in the RTL package, and the top takes the name
+  `thebe_fbc_qhd` under the define with the port list and instance names
+  of `thebe_fbc`. Synthesized from these sources, the `thebe_fbc` netlist
+  is that of release 3.0 but for the six SRAM paths (which gained the
+  wrapper's block `g_macro`), and `make equiv-release` proves it equal to
+  the RTL of release 3.0. Its layout stages from the floorplan to detailed
+  placement give the DEFs of release 3.0 but for those names.
+- The derivative synthesizes to 33,351 cells (31,128 logic) and 639,486
+  um2 of standard cells, with area by unit from `make area-by-unit`. Its
+  box is 2,100 x 2,437 um (52% over the L from the trial synthesis,
+  provisional until the RTL freeze), with the row stack running from the
+  north edge into the south-west quarter and the pixel column kept as the
+  corridor of the 500 signals that run south (210 um needed of 255 um).
+- Placed at 8.333 ns at the slow corner, every path group is at or above
+  +0.089 ns (SRAM outputs, before the SRAM clock's advance), with no
+  global-route overflow at full capacity and one derated edge over by one
+  track. The floorplan check passes 28 of 28 and catches 15 of 15 planted
+  faults on each product; the early sign-off run passes sdc, constrained
+  and exceptions; the placed netlist is equivalent to the RTL.
+- The testbench, model and planted faults cover both products, and CI
+  checks both side by side (see Build and test).
+
+Open for the derivative: its clock tree, routing and sign-off, the RTL
+freeze and the fixed outline, and the review findings that wait for them
+(design review QD-1, QD-4, QD-5, QR-3) or for a bench case (QR-4, QR-6:
+a size field written with bits above it, and a core reset alone before an
+illegal frame).
+
+Release 3.0 is commit faeaf5c, which records the sign-off run of
+commit 53a1a57; the commits up to b367817 change documents only, and later
+ones carry the work of release 4.0, whose sources build the release 3.0
+layout as stated above. Releases 2.1 (commit
 7f9cdac), 2.0 (commit e4358f2), 1.2 (commit 5ea5dfa), 1.1 (commit 9f9d161)
 and 1.0 (commit 46bfb86) stay buildable at their commits, each with its run
 record in `runs/`. A sign-off run on one of those commits compares its
@@ -140,25 +181,35 @@ sign-off's extraction, with the sign-off command's own figure beside it.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `thebe_fbc` |
-| `tb/` | Self-checking testbench with its own bit-exact coder (locked) |
+| `rtl/` | SystemVerilog RTL, one module per file, top `thebe_fbc` or, with `FBC_QHD`, `thebe_fbc_qhd` |
+| `tb/` | Self-checking testbench with its own bit-exact coder, for either product |
 | `model/`, `tests/cases/` | Python reference model and the test cases it generates (`qhd/` for `thebe_fbc_qhd`), planted faults (`faults/`) and proofs of surviving mutants (`formal/`) |
 | `doc/` | Specification, interface, integration notes, design review |
 | `constraints/` | SDC of the functional mode at each grade and of the scan-shift mode |
 | `flow/`, `scripts/` | Layout stages, the metal-only method (`flow/metal_eco.mk`) and the project's own checks |
-| `signoff/` | Sign-off configurations of both grades and their locked limits |
+| `signoff/` | Sign-off configurations of both grades and of the derivative, with their locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Tool-specific make includes and scripts, with versions (`tools/README.rst`) |
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks of the 140 MHz
-configuration, the check of the IR-drop feed list, synthesis against the
-140 MHz constraints, the flow through detailed placement (with the planned
-trees and the spare cells) and the floorplan and scan check with its fault
-test, equivalence of the placed netlist with the RTL, and the early sign-off
-run on the placed layout for each grade.
+The test command is `make ci`, which `.ci/run` calls. It runs four lanes
+side by side, the front checks and the flow of each product. The front
+checks are the sign-off command's lock, design, bench, coverage and mutant
+checks of the 140 MHz configuration and of the derivative's. The flow is
+the check of the IR-drop feed list, synthesis, the flow through detailed
+placement (with the planned trees and the spare cells), the floorplan and
+scan check with its fault test, equivalence of the placed netlist with the
+RTL and the early sign-off run on the placed layout, for `thebe_fbc` at
+140 MHz (early runs at both grades) and for `thebe_fbc_qhd` at 120 MHz.
+Each lane logs to `build/ci_LANE.log`.
+
+Every target takes `PRODUCT=qhd` for the derivative. `make area-by-unit`
+gives the cell area of each unit from a synthesis that keeps the units
+apart, `make equiv-release` proves the `thebe_fbc` netlist of these sources
+equal to the RTL of release 3.0, `make PRODUCT=qhd congestion` routes the
+placed stage globally and maps its congestion, and `make pin-table-qhd`
+derives the derivative's pin table from that of `thebe_fbc`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs
 the sign-off command for both grades side by side on the same layout
