@@ -1169,7 +1169,8 @@ at full duty), the register limits and the bounds at 180 columns.
        every register (Thebe-FBC Interface, section 1.1).
      - A bench case that writes 0x808 to ROW_WIDTH and 0x1002 to
        FRAME_HEIGHT, reads both back and starts a frame
-     - open
+     - pass. The ``ahb`` run reads back 8 and 2 and codes the frame of
+       8 x 2, on both products.
    * - QR-5
      - The pixel column was given as 1,050 - 784.48 = 265 um, which leaves
        nothing for the core margin.
@@ -1187,6 +1188,7 @@ at full duty), the register limits and the bounds at 180 columns.
      - Section 18.2 refers to the rule of the Thebe-FBC Interface, section
        1.1, which states it once.
      - A bench case with a core reset alone and ENABLE held at 1, which
-       starts a frame of width 1,448 right after the reset and checks
-       STATUS bit 8 against that rule
-     - open
+       starts a frame one block wider than the product's limit right after
+       the reset and checks STATUS bit 8 against that rule
+     - pass. The ``core_reset`` run holds the case on both products, and
+       it fails on a copy of the RTL without the upper width limit.

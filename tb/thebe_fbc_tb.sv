@@ -2034,6 +2034,17 @@ module thebe_fbc_tb;
     end
     check_settled_status();
 
+    // Core reset alone with ENABLE held at 1, and a frame one block wider
+    // than the product's limit straight after it
+    clear_errors();
+    configure(1'b1, MAX_WIDTH + 8, 2);
+    wait_config();
+    pulse_core_reset();
+    queue_frame(MAX_WIDTH + 8, 2, 126);
+    wait_pixels_sent();
+    wait_config();
+    check_settled_status();
+
     // Core reset in mid frame while the source sends the rest of the frame
     clear_errors();
     configure(1'b1, 720, 8);
@@ -2347,6 +2358,19 @@ module thebe_fbc_tb;
     bus_add(1'b1, ADDR_STATUS, 32'hFFFF_FFFF);
     bus_add(1'b0, ADDR_STATUS, 32'h0);
     bus_run();
+
+    // Sizes with bits above their fields: the fields keep 8 and 2, a legal
+    // frame
+    bus_add(1'b1, ADDR_ROW_WIDTH, 32'h808);
+    bus_add(1'b1, ADDR_FRAME_HEIGHT, 32'h1002);
+    bus_add(1'b1, ADDR_CTRL, 32'h1);
+    bus_add(1'b0, ADDR_ROW_WIDTH, 32'h0);
+    bus_add(1'b0, ADDR_FRAME_HEIGHT, 32'h0);
+    bus_run();
+    wait_config();
+    queue_frame(8, 2, 131);
+    wait_drained();
+    check_settled_status();
 
     // Cycles that are not transfers
     configure(1'b1, 64, 4);

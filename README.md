@@ -64,9 +64,7 @@ record 14, figures from commit daa071f):
 
 Open for the derivative: its clock tree, routing and sign-off, the RTL
 freeze and the fixed outline, and the review findings that wait for them
-(design review QD-1, QD-4, QD-5, QR-3) or for a bench case (QR-4, QR-6:
-a size field written with bits above it, and a core reset alone before an
-illegal frame).
+(design review QD-1, QD-4, QD-5, QR-3).
 
 Release 3.0 is commit faeaf5c, which records the sign-off run of
 commit 53a1a57; the commits up to b367817 change documents only, and later
