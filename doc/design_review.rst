@@ -1041,9 +1041,11 @@ the project and passes.
      - ``make equiv-release`` (the ``thebe_fbc`` build of the shared RTL
        against the RTL of release 3.0), and the derivative's bench runs at
        heights 2,560 and 2,562
-     - open. ``make equiv-release`` on the sources of commit 6c82b71
+     - pass. ``make equiv-release`` on the sources of commit 6c82b71
        passes (equivalent, with the six SRAMs compared as boxes at their
-       pins). The height runs are not yet in the testbench.
+       pins), and the derivative's ``height`` run codes frames of 2,558 and
+       2,560 rows up to ``fm_addr`` 230,399 and discards 2,562 with the
+       size error.
    * - QD-3
      - The row stack was not stated as a buildable arrangement, and the box
        was sized from a low cell estimate. Every signal pin of the SRAMs is
