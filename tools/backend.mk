@@ -34,6 +34,17 @@ export TREE_LAYERS_HOOK := $(CURDIR)/tools/tree_layers.tcl
 export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # ----------------------------------------------------------------------------
+# Crosstalk estimate
+# ----------------------------------------------------------------------------
+
+# laypnr's repairs warn with RSZ-9971 when switching neighbours could flip a
+# net ahead of set or reset pins that they may not mend, and name the worst
+# one ("Switching neighbours could flip 1 net(s) ahead of set or reset pins:
+# tree_core_reset_l2_130_net may move by 0.63 of the supply"). The planned
+# trees are dont_touch, so every such warning on them stands.
+CROSSTALK_WARNING := RSZ-9971
+
+# ----------------------------------------------------------------------------
 # Gate-level simulation
 # ----------------------------------------------------------------------------
 
