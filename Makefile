@@ -11,33 +11,38 @@ export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # PRODUCT=qhd builds the derivative thebe_fbc_qhd in a build folder of its
-# own, from the same RTL with the define FBC_QHD.
+# own, from the same RTL with the define FBC_QHD. The functional constraints
+# follow the product, and only a command-line SDC_FUNC overrides them: a
+# nested make of the other product inherits this one's SDC_FUNC in its
+# environment, which must not be taken.
 PRODUCT ?= fhd
 
 ifeq ($(PRODUCT),qhd)
-TOP         := thebe_fbc_qhd
-BUILD       := build/qhd
-CONFIG      := signoff/thebe_fbc_qhd.toml
-CONFIG_120  :=
-RTL_DEFINES := FBC_QHD
-PIN_TABLE   := flow/pins_qhd.tcl
-export SDC_FUNC ?= $(CURDIR)/constraints/thebe_fbc_func.sdc
-# The derivative is laid out up to placement so far, so its timing reports
-# judge the placed stage on the placement estimate, where every path group
-# must come within 5% of the period (Specification, section 9.5).
+TOP          := thebe_fbc_qhd
+BUILD        := build/qhd
+CONFIG       := signoff/thebe_fbc_qhd.toml
+CONFIG_120   :=
+RTL_DEFINES  := FBC_QHD
+PIN_TABLE    := flow/pins_qhd.tcl
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+SDC_VIEWS    := func shift
+export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func.sdc
+# The derivative runs at 120 MHz alone, so its reports take that grade's
+# bar and workload period, and its sign-off run lies in its own build
+# folder.
 REPORT_SIGNOFF       ?= $(BUILD)/signoff/thebe_fbc_qhd
-REPORT_STAGE         ?= 6_place
-REPORT_SPEF          ?=
-PATH_GROUP_SETUP_MIN ?= -0.42
+PATH_GROUP_SETUP_MIN ?= 0.42
 CORE_PERIOD          ?= 8.333
 else ifeq ($(PRODUCT),fhd)
-TOP         := thebe_fbc
-BUILD       := build
-CONFIG      := signoff/thebe_fbc_140.toml
-CONFIG_120  := signoff/thebe_fbc.toml
-RTL_DEFINES :=
-PIN_TABLE   := flow/pins.tcl
-export SDC_FUNC ?= $(CURDIR)/constraints/thebe_fbc_func_140.sdc
+TOP          := thebe_fbc
+BUILD        := build
+CONFIG       := signoff/thebe_fbc_140.toml
+CONFIG_120   := signoff/thebe_fbc.toml
+RTL_DEFINES  :=
+PIN_TABLE    := flow/pins.tcl
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist
+SDC_VIEWS    := func_140 func shift
+export SDC_FUNC := $(CURDIR)/constraints/thebe_fbc_func_140.sdc
 else
 $(error PRODUCT is fhd or qhd, not $(PRODUCT))
 endif
@@ -338,7 +343,7 @@ check-final: $(LAYOUT)/9_final.odb
 	tclsh scripts/check_floorplan.tcl $(LAYOUT)/9_final.def
 
 # The README's picture is drawn from the final DEF at a small width.
-README_PICTURE := doc/images/thebe_fbc_layout.png
+README_PICTURE := doc/images/$(TOP)_layout.png
 
 picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 	mkdir -p $(dir $(README_PICTURE))
@@ -348,17 +353,19 @@ picture: $(LAYOUT)/9_final.odb flow/picture.tcl
 
 # The spare groups, the planned trees and the shared SRAM tie cells marked
 # on the final placement, drawn by the open tool's Python module.
-MARKED_PICTURE := doc/images/thebe_fbc_spares.png
+MARKED_PICTURE := doc/images/$(TOP)_spares.png
 PLATFORM_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 	mkdir -p $(dir $(MARKED_PICTURE))
 	$(PYTHON_EXE) scripts/marked_picture.py $(LAYOUT)/9_final.def $(MARKED_PICTURE) 720 \
-	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	    $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(PLATFORM_LEF)/%.lef)
 
-# The project's own scripts on the final layout, with the 140 MHz figures.
-OWN_CHECKS := check-final clock-tree-report scan-shift xprop regfile-report area-by-stage path-groups exception-cover \
-              power-breakdown sram-duty hold-correlation buffer-nets spare-report spare-report-faults
+# The project's own scripts on the final layout, with the figures of the
+# product's first configuration (thebe_fbc_140, or thebe_fbc_qhd).
+OWN_CHECKS := check-final clock-tree-report crosstalk-report scan-shift xprop regfile-report area-by-stage \
+              path-groups exception-cover power-breakdown sram-duty hold-correlation buffer-nets spare-report \
+              spare-report-faults
 
 # The scripts whose figures follow the grade run again with the 120 MHz
 # constraints and sign-off run, into reports of their own. LAYOUT_GIVEN keeps
@@ -367,36 +374,76 @@ OWN_CHECKS_120 := regfile-report path-groups exception-cover power-breakdown sra
 
 GRADE_120 := LAYOUT_GIVEN=1 SDC_FUNC=$(CURDIR)/constraints/thebe_fbc_func.sdc \
              REPORTS=$(BUILD)/reports_120 REPORT_SIGNOFF=$(BUILD)/signoff/thebe_fbc \
-             PATH_GROUP_SETUP_MIN=0.42 CORE_PERIOD=8.333
+             PATH_GROUP_SETUP_MIN=0.42 CORE_PERIOD=8.333 POWER_GOAL=46.8
+
+# Each step prints one line with its verdict, which the sign-off target
+# gathers. $(1) steps, $(2) extra make arguments
+define run_own_checks
+	@failed=0; \
+	for step in $(1); do \
+	    if $(MAKE) --no-print-directory $(2) $$step; then \
+	        echo "own check $(TOP) $$step: PASS"; \
+	    else \
+	        echo "own check $(TOP) $$step: FAIL"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+endef
 
 own-checks:
-	@failed=0; \
-	for step in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || failed=1; \
-	done; \
-	exit $$failed
+	$(call run_own_checks,$(OWN_CHECKS))
 
 own-checks-120:
-	@failed=0; \
-	for step in $(OWN_CHECKS_120); do \
-	    $(MAKE) --no-print-directory $(GRADE_120) $$step || failed=1; \
-	done; \
-	exit $$failed
+	test -n "$(CONFIG_120)" || { echo "$(TOP) has no 120 MHz grade of its own"; exit 1; }
+	$(call run_own_checks,$(OWN_CHECKS_120),$(GRADE_120))
 
-# Both grades sign off the same layout: the two sign-off runs side by side,
-# then the two sets of scripts, each with its log under build/.
-signoff: final gds
-	@failed=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_140.log 2>&1 & fast=$$!; \
-	signoff run $(CONFIG_120) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_120.log 2>&1 & slow=$$!; \
-	wait $$fast || failed=1; \
-	wait $$slow || failed=1; \
-	cat $(BUILD)/signoff_140.log $(BUILD)/signoff_120.log; \
-	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks_140.log 2>&1 || \
-	    { failed=1; echo "own checks at 140 MHz failed, see $(BUILD)/own_checks_140.log"; }; \
-	$(MAKE) --no-print-directory own-checks-120 > $(BUILD)/own_checks_120.log 2>&1 || \
-	    { failed=1; echo "own checks at 120 MHz failed, see $(BUILD)/own_checks_120.log"; }; \
-	grep -h -E '(PASS|FAIL)' $(BUILD)/own_checks_140.log $(BUILD)/own_checks_120.log | grep -v '^ *PASS [a-z-]*:' || true; \
+# Both products are synthesized one after the other and then laid out side
+# by side on half the threads each, each in its own build folder. The
+# sign-off runs follow one at a time, so that no two full runs share the
+# machine's memory, and the own scripts of each configuration come last.
+# Each configuration ends with one verdict line: its sign-off verdict and
+# the own scripts that failed.
+SIGNOFF_RUNS := thebe_fbc_140:build/signoff/thebe_fbc_140 thebe_fbc:build/signoff/thebe_fbc \
+                thebe_fbc_qhd:build/qhd/signoff/thebe_fbc_qhd
+HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+signoff:
+	@mkdir -p build/qhd; failed=0; \
+	$(MAKE) --no-print-directory PRODUCT=fhd synth > build/synth_fhd.log 2>&1 \
+	    || { echo "synthesis of thebe_fbc failed, see build/synth_fhd.log"; exit 1; }; \
+	$(MAKE) --no-print-directory PRODUCT=qhd synth > build/qhd/synth_qhd.log 2>&1 \
+	    || { echo "synthesis of thebe_fbc_qhd failed, see build/qhd/synth_qhd.log"; exit 1; }; \
+	$(MAKE) --no-print-directory PRODUCT=fhd THREADS=$(HALF_THREADS) final gds > build/layout_fhd.log 2>&1 & fhd=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=qhd THREADS=$(HALF_THREADS) final gds > build/qhd/layout_qhd.log 2>&1 & qhd=$$!; \
+	wait $$fhd || { failed=1; echo "layout of thebe_fbc failed, see build/layout_fhd.log"; }; \
+	wait $$qhd || { failed=1; echo "layout of thebe_fbc_qhd failed, see build/qhd/layout_qhd.log"; }; \
+	test $$failed -eq 0 || exit 1; \
+	for run in $(SIGNOFF_RUNS); do \
+	    IFS=: read name out <<< "$$run"; \
+	    mkdir -p $$(dirname $$out); \
+	    signoff run signoff/$$name.toml -j $(THREADS) --out $$out $(SIGNOFF_FLAGS) > $$out.log 2>&1 || true; \
+	    echo "$$name: $$(tail -1 $$out.log)"; \
+	done; \
+	$(MAKE) --no-print-directory PRODUCT=fhd own-checks > build/own_checks_140.log 2>&1 || true; \
+	$(MAKE) --no-print-directory PRODUCT=fhd own-checks-120 > build/own_checks_120.log 2>&1 || true; \
+	$(MAKE) --no-print-directory PRODUCT=qhd own-checks > build/qhd/own_checks.log 2>&1 || true; \
+	echo; \
+	for entry in thebe_fbc_140:build/signoff/thebe_fbc_140.log:build/own_checks_140.log \
+	             thebe_fbc:build/signoff/thebe_fbc.log:build/own_checks_120.log \
+	             thebe_fbc_qhd:build/qhd/signoff/thebe_fbc_qhd.log:build/qhd/own_checks.log; do \
+	    IFS=: read name log checks <<< "$$entry"; \
+	    verdict=$$(grep -h -o '^SIGNOFF [A-Z]*' $$log | tail -1); \
+	    verdict=$${verdict:-SIGNOFF ERROR (no verdict in $$log)}; \
+	    passed=$$(grep -c '^own check .*: PASS$$' $$checks || true); \
+	    missed=$$(grep '^own check .*: FAIL$$' $$checks | sed 's/^own check [a-z_0-9]* //; s/: FAIL$$//' \
+	        | tr '\n' ' ' || true); \
+	    if [ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$missed" ] && [ $$passed -gt 0 ]; then \
+	        echo "$$name: PASS ($$verdict, $$passed own scripts passed)"; \
+	    else \
+	        failed=1; \
+	        echo "$$name: FAIL ($$verdict, $$passed own scripts passed, failed: $${missed:-none})"; \
+	    fi; \
+	done; \
 	exit $$failed
 
 # The kit's extra DRC rules, which every run of the main configuration leaves

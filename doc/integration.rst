@@ -658,3 +658,40 @@ Test out            +2.087 ns    +3.277 ns
 The power of the block is 52.71 mW at 140 MHz and 45.32 mW at 120 MHz on
 the workload (section 7.3), and its static IR drop 0.303% and 0.260% of the
 supply (section 7.2).
+
+15. Derivative thebe_fbc_qhd
+============================
+
+``thebe_fbc_qhd`` is the derivative for QHD panels (Thebe-FBC Specification,
+section 18). It has the ports, pin sides, clocks, modes and constraints of
+``thebe_fbc`` at 120 MHz, and its own layout in a box of 2,100 x 2,437 um,
+again an L around the north-east quarter. Its row SRAMs are the 1024 x 64
+(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um), and its packed-line
+SRAMs the 512 x 64 of ``thebe_fbc``.
+
+``make PRODUCT=qhd handoff`` collects its views, named as in section 2.1
+with ``thebe_fbc_qhd`` in place of ``thebe_fbc``. It has one functional
+constraint file, ``thebe_fbc_qhd_func.sdc`` at 120 MHz, beside
+``thebe_fbc_qhd_shift.sdc``. ``make PRODUCT=qhd handoff-check`` reads them
+back as section 2.4 describes and compares the generated tables below with
+its final layout.
+
+The signal pins of the abstract are given in the generated table below.
+
+.. include:: integration_qhd_pins.rst
+
+The supply straps keep the width and pitch of section 7.1, with the first
+``VSS`` strap 14.08 um from the west edge. They are given in the generated
+table below.
+
+.. include:: integration_qhd_supply.rst
+
+The SRAM instances are given in the generated table below. The row SRAMs
+stand as one column from the north edge into the south-west quarter.
+
+.. include:: integration_qhd_srams.rst
+
+The scan chains, with the ports of section 9, are given in the generated
+table below.
+
+.. include:: integration_qhd_chains.rst

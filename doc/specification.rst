@@ -1400,7 +1400,10 @@ The tree targets at the slow corner are given in the table below, and the
 clock-tree stage reports each clock and each SRAM against them. Skew is the
 spread of the late arrivals over the register clock pins, and insertion is
 the mean arrival, midway between early and late, from which the port
-budgets count.
+budgets count. ``make clock-tree-report`` holds both the clock-tree stage's
+figures, on the placement estimate, and those of the final layout with the
+sign-off run's extraction at the slow corner to the targets, and fails
+where either misses one.
 
 ==============  ================  ===============================================
 Target          Bound             Derivation
@@ -2090,6 +2093,14 @@ clocks takes the smaller figure. The stage of a change picks, for each patched c
 spare of the master whose output net spans at most 80% of its budget,
 because routed wire ran up to a tenth over the span of its pins.
 
+The derivative runs at 120 MHz alone, so its ``clk`` budget is that of the
+8.333 ns period with the bar of 0.42 ns, 0.666 ns a stage (0.377 and
+0.287 ns from the pixel and frame-memory inputs). Its spares may then
+drive, for example, 201 um from a ``sg13g2_nand2_1``, 333 um from a
+``sg13g2_inv_1`` and 801 um from a ``sg13g2_buf_2``, and the ``hclk``
+figures are those above. ``make spare-report`` writes the budget of the
+product's grade beside its report.
+
 The wire budget is a screen. It gives the whole period to the spares,
 while a real path also keeps released logic and a launch register with a
 longer wire than the model's, and a delay cell adds its delay. So the stage
@@ -2142,6 +2153,23 @@ cells on the net, which ``make buffer-nets`` checks. In release 1.1 the
 repairs after legalization put 1,631 cells on ``scan_en`` and 1,542 on the
 core reset, and the clock-tree stage added 500 more on ``scan_en`` (run
 record 08).
+
+The derivative's targets are derived in the same way from its own loads.
+It has 7,564 scan registers and 7,425 core-reset pins against 7,560 and
+7,421, and the same 177 clock gates. Its larger box lengthens the long
+reset nets and takes more of their repeaters, which the quarter above the
+minimum covers together with the root buffers and the split branches. The
+figures of both products are given in the table below, and the layout
+settings hold the same limits. ``make buffer-nets`` fails where the sinks
+of a layout no longer give its product's limit.
+
+===========  ===============  =======  ======  ===================  =======  ======
+Net          Loads,           Minimum  Target  Loads,               Minimum  Target
+             ``thebe_fbc``                     ``thebe_fbc_qhd``
+===========  ===============  =======  ======  ===================  =======  ======
+``scan_en``  7,737            1,105    1,381   7,741                1,105    1,381
+Core reset   7,421            1,059    1,323   7,425                1,060    1,325
+===========  ===============  =======  ======  ===================  =======  ======
 
 The leaves of the register branches (the registers of ``scan_en``, the core
 reset and the fabric reset) take at most seven loads, so that every leaf
@@ -2237,6 +2265,14 @@ quarter under the lengths that each buffer held in the estimate with one
 buffer load up the crowded pixel column (620 and 815 um). The core-reset
 tree then takes about 77 repeaters more, and the estimate flags no tree net
 (run record 13).
+
+In the derivative the row channels run 785 um between SRAMs whose read
+data fill them. After global routing the estimate flagged a level-2 net of
+about 295 um on a ``sg13g2_buf_2`` along the upper channel, so the
+derivative's long reset nets start at 250 um. Its core-reset tree then has
+117 long nets and 43 repeaters, and no stage flags a tree net.
+``make crosstalk-report`` reads the estimate's warnings from the log of
+every stage from the trees stage on and fails on any.
 
 16.3 Timing Budget
 ------------------

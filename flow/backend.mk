@@ -10,9 +10,9 @@ PYTHON_EXE ?= python3
 # options, so a change there redoes the stages that use them.
 BACKEND_COMMON := flow/corners.tcl constraints/thebe_fbc_shift.sdc tools/backend.mk
 VIEWS          := $(LAYOUT)/views
-GDS            := $(LAYOUT)/thebe_fbc.gds
+GDS            := $(LAYOUT)/$(TOP).gds
 
-.PHONY: cts route eco final gds backend area-by-stage regfile-report scan-shift xprop clock-tree-report
+.PHONY: cts route eco final gds backend area-by-stage regfile-report scan-shift xprop crosstalk-report
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -39,9 +39,10 @@ $(LAYOUT)/9_final.png: $(LAYOUT)/9_final.odb flow/picture.tcl
 gds: $(GDS)
 
 $(GDS): $(LAYOUT)/9_final.odb scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py $(LAYOUT)/9_final.def $@ | tee $(LAYOUT)/stream_gds.log
+	$(PYTHON_EXE) scripts/stream_gds.py $(LAYOUT)/9_final.def $@ --top $(TOP) $(SRAM_MASTERS:%=--sram %) \
+	    | tee $(LAYOUT)/stream_gds.log
 
-backend: gds views $(VIEWS)/thebe_fbc.lef
+backend: gds views $(VIEWS)/$(TOP).lef
 
 # ----------------------------------------------------------------------------
 # Checks on the routed design
@@ -52,14 +53,26 @@ area-by-stage: $(LAYOUT)/9_final.odb scripts/area_by_stage.tcl
 	$(call run_layout,scripts/area_by_stage.tcl,$(LAYOUT)/area_by_stage.log)
 	cat $(LAYOUT)/reports/area_by_stage.rpt
 
-# Skew and insertion of each clock against the targets of section 11, from
-# the clock-tree stage's report
-clock-tree-report: $(LAYOUT)/7_cts.odb
-	@grep -A7 '^SRAM  *arrival' $(LAYOUT)/reports/7_cts_clock.rpt \
-	    || { echo "no SRAM advance table in $(LAYOUT)/reports/7_cts_clock.rpt"; exit 1; }
-	@grep -A3 '^clock  *registers' $(LAYOUT)/reports/7_cts_clock.rpt \
-	    || { echo "no skew and insertion table in $(LAYOUT)/reports/7_cts_clock.rpt"; exit 1; }
-	@! grep -A7 -e '^SRAM  *arrival' -e '^clock  *registers' $(LAYOUT)/reports/7_cts_clock.rpt | grep -q 'FAIL'
+# No stage may leave a net ahead of set or reset pins that the layout
+# tool's crosstalk estimate flags, which on the dont_touch trees no repair
+# mends (Specification, section 16.2). The warning is read from each stage's
+# log.
+CROSSTALK_STAGES := 5_trees 6_place 7_cts 8_route 8_eco 9_final
+
+crosstalk-report: $(LAYOUT)/9_final.odb
+	@failed=0; \
+	for stage in $(CROSSTALK_STAGES); do \
+	    log=$(LAYOUT)/$$stage.log; \
+	    if [ ! -f $$log ]; then echo "$$stage: FAIL, no log $$log"; failed=1; continue; fi; \
+	    flagged=$$(grep -c '$(CROSSTALK_WARNING)' $$log || true); \
+	    if [ $$flagged -eq 0 ]; then \
+	        echo "$$stage: no net flagged"; \
+	    else \
+	        failed=1; \
+	        echo "$$stage: FAIL, $$flagged warnings:"; grep '$(CROSSTALK_WARNING)' $$log; \
+	    fi; \
+	done; \
+	exit $$failed
 
 regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
 	mkdir -p $(REPORTS)
@@ -70,11 +83,12 @@ regfile-report: $(LAYOUT)/9_final.odb scripts/regfile_report.tcl
 # Shift through every chain with scan_en held, and no unknown control
 # output after reset, both on the final netlist.
 scan-shift: $(LAYOUT)/9_final.odb scripts/scan_shift_sim
-	scripts/scan_shift_sim prepare $(LAYOUT)/9_final.v $(LAYOUT)/scan_chains.txt $(BUILD)/scan_shift
+	scripts/scan_shift_sim prepare $(LAYOUT)/9_final.v $(LAYOUT)/scan_chains.txt $(BUILD)/scan_shift \
+	    --top $(TOP) $(SRAM_MASTERS:%=--sram %)
 	$(call run_gate_sim,$(BUILD)/scan_shift,tb_scan_shift)
 	scripts/scan_shift_sim check $(BUILD)/scan_shift/sim.log
 
 xprop: $(LAYOUT)/9_final.odb scripts/xprop_sim
-	scripts/xprop_sim prepare $(LAYOUT)/9_final.v $(BUILD)/xprop
+	scripts/xprop_sim prepare $(LAYOUT)/9_final.v $(BUILD)/xprop --top $(TOP) $(SRAM_MASTERS:%=--sram %)
 	$(call run_gate_sim,$(BUILD)/xprop,tb_xprop)
 	scripts/xprop_sim check $(BUILD)/xprop/sim.log

@@ -23,11 +23,7 @@ set TAP_SPACING            400
 set TAP_STAGE_DELAY        0.10
 set TAP_OFFSET             10.0
 set TRUNK_DELAY_MASTER     sg13g2_buf_8
-# Skew limit and insertion window in ns of each clock's registers at the
-# slow corner (Specification, section 11)
-set CLOCK_TREE_TARGETS     {clk 0.16 0.0 3.00 hclk 0.16 0.0 1.50}
 set TRUNK_DELAY_LIMIT      10
-set SRAM_CLOCK_PIN         A_CLK
 set HOLD_MARGIN            0.05
 set RECOVER_SETUP_MARGIN   0.60
 set SRAM_HOLD_UNCERTAINTY  0.15

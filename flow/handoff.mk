@@ -11,17 +11,19 @@ HANDOFF_TIMEOUT := 900
 CORNERS := slow fast
 MODES   := func shift
 
-# Constraints of each mode at each grade: the functional mode at 140 and
-# 120 MHz, and the shift mode, which both grades share.
-SDC_VIEWS := func_140 func shift
-
-HANDOFF_VIEWS := thebe_fbc.lef \
-	$(foreach corner,$(CORNERS),thebe_fbc_$(corner).lib thebe_fbc_$(corner).spef) \
-	$(foreach mode,$(SDC_VIEWS),thebe_fbc_$(mode).sdc)
+# SDC_VIEWS, set by product, names the constraints of each mode and grade:
+# for thebe_fbc the functional mode at 140 and 120 MHz, for the derivative
+# at 120 MHz, and the shift mode. Each view takes the product's name
+# (thebe_fbc_qhd_func.sdc from constraints/thebe_fbc_func.sdc).
+HANDOFF_VIEWS := $(TOP).lef \
+	$(foreach corner,$(CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	$(foreach mode,$(SDC_VIEWS),$(TOP)_$(mode).sdc)
 HANDOFF_TABLES := pins supply srams chains
 
+# The derivative's tables stand in notes of their own.
 HANDOFF_SDC_DIR    ?= constraints
-HANDOFF_DOC_PREFIX ?= doc/integration_
+HANDOFF_TABLE_NAME := $(if $(filter qhd,$(PRODUCT)),integration_qhd_,integration_)
+HANDOFF_DOC_PREFIX ?= doc/$(HANDOFF_TABLE_NAME)
 
 .PHONY: handoff handoff-check handoff-faults handoff-doc views
 
@@ -30,7 +32,7 @@ HANDOFF_DOC_PREFIX ?= doc/integration_
 # ----------------------------------------------------------------------------
 
 # The final stage writes the nominal extraction beside its database.
-$(VIEWS)/thebe_fbc_%.spef: $(LAYOUT)/9_final.odb scripts/corner_spef.py
+$(VIEWS)/$(TOP)_%.spef: $(LAYOUT)/9_final.odb scripts/corner_spef.py
 	mkdir -p $(VIEWS)
 	$(PYTHON_EXE) scripts/corner_spef.py $* $(LAYOUT)/9_final.spef $@ | tee $(LAYOUT)/spef_$*.log
 
@@ -41,22 +43,22 @@ $(VIEWS)/thebe_fbc_%.spef: $(LAYOUT)/9_final.odb scripts/corner_spef.py
 # Each corner is written in a session of its own, from its own parasitics.
 # The slow session also writes the abstract. These rules take the place of
 # the views rule in backend.mk.
-views: $(VIEWS)/thebe_fbc_slow.lib $(VIEWS)/thebe_fbc_fast.lib
+views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
-$(VIEWS)/thebe_fbc_slow.lib $(VIEWS)/thebe_fbc_fast.lib: $(VIEWS)/thebe_fbc_%.lib: \
-		$(LAYOUT)/9_final.odb $(VIEWS)/thebe_fbc_%.spef flow/views.tcl $(BACKEND_COMMON)
+$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(VIEWS)/$(TOP)_%.lib: \
+		$(LAYOUT)/9_final.odb $(VIEWS)/$(TOP)_%.spef flow/views.tcl $(BACKEND_COMMON)
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
 
-$(VIEWS)/thebe_fbc.lef: $(VIEWS)/thebe_fbc_slow.lib
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode
 # ----------------------------------------------------------------------------
 
-$(foreach mode,$(SDC_VIEWS),$(VIEWS)/thebe_fbc_$(mode).sdc): $(VIEWS)/thebe_fbc_%.sdc: \
+$(foreach mode,$(SDC_VIEWS),$(VIEWS)/$(TOP)_$(mode).sdc): $(VIEWS)/$(TOP)_%.sdc: \
 		$(HANDOFF_SDC_DIR)/thebe_fbc_%.sdc $(LAYOUT)/9_final.odb scripts/write_handoff_sdc.tcl \
-		$(foreach corner,$(CORNERS),$(VIEWS)/thebe_fbc_$(corner).spef) $(BACKEND_COMMON)
+		$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) $(BACKEND_COMMON)
 	HANDOFF_MODE=$* HANDOFF_SDC_DIR=$(abspath $(HANDOFF_SDC_DIR)) \
 	    $(call run_layout,scripts/write_handoff_sdc.tcl,$(LAYOUT)/handoff_sdc_$*.log)
 
@@ -70,7 +72,7 @@ handoff: $(GDS) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(GDS) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF)/
-	cp $(LAYOUT)/9_final.v $(HANDOFF)/thebe_fbc.v
+	cp $(LAYOUT)/9_final.v $(HANDOFF)/$(TOP).v
 	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
@@ -125,15 +127,15 @@ handoff-faults:
 
 # The tables are rebuilt from the hand-off abstract, the final DEF and the
 # scan chains, and compared with the committed ones.
-handoff-doc: $(VIEWS)/thebe_fbc.lef $(LAYOUT)/9_final.odb scripts/integration_tables.tcl
+handoff-doc: $(VIEWS)/$(TOP).lef $(LAYOUT)/9_final.odb scripts/integration_tables.tcl
 	rm -rf $(HANDOFF_DOC)
 	mkdir -p $(HANDOFF_DOC)
-	tclsh scripts/integration_tables.tcl $(VIEWS)/thebe_fbc.lef $(LAYOUT)/9_final.def \
+	tclsh scripts/integration_tables.tcl $(VIEWS)/$(TOP).lef $(LAYOUT)/9_final.def \
 	    $(LAYOUT)/scan_chains.txt $(HANDOFF_DOC)
 	@stale=0; \
 	for table in $(HANDOFF_TABLES); do \
-	    diff -u $(HANDOFF_DOC_PREFIX)$$table.rst $(HANDOFF_DOC)/integration_$$table.rst || { \
-	        echo "$(HANDOFF_DOC_PREFIX)$$table.rst is stale: copy $(HANDOFF_DOC)/integration_$$table.rst over it"; \
+	    diff -u $(HANDOFF_DOC_PREFIX)$$table.rst $(HANDOFF_DOC)/$(HANDOFF_TABLE_NAME)$$table.rst || { \
+	        echo "$(HANDOFF_DOC_PREFIX)$$table.rst is stale: copy $(HANDOFF_DOC)/$(HANDOFF_TABLE_NAME)$$table.rst over it"; \
 	        stale=1; }; \
 	done; \
 	test $$stale -eq 0

@@ -6,7 +6,7 @@
 PYTHON_EXE ?= python3
 
 .PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
-        spare-report spare-report-faults congestion
+        spare-report spare-report-faults congestion clock-tree-report
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -69,6 +69,23 @@ path-groups: $(PATH_GROUP_TABLES) scripts/report_tables.py
 	    $(REPORTS)/path_groups_func_slow.tsv | tee $(REPORTS)/path_groups_bar.txt
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Skew, insertion and SRAM advance against the targets of section 11, from
+# the clock-tree stage's report and on the final layout with the sign-off
+# run's slow extraction. Either view may miss a target.
+clock-tree-report: $(REPORT_LAYOUT)/7_cts.odb $(REPORT_LAYOUT)/9_final.odb $(call report_spef,slow) \
+                   scripts/clock_tree_report.tcl
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/clock_tree.rpt
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) CLOCK_SPEF=$(abspath $(call report_spef,slow)) \
+	CLOCK_REPORT=$(abspath $(REPORTS))/clock_tree.rpt \
+	    $(call run_layout,scripts/clock_tree_report.tcl,$(REPORTS)/clock_tree_report.log) \
+	    || { cat $(REPORTS)/clock_tree.rpt 2>/dev/null || tail -20 $(REPORTS)/clock_tree_report.log; exit 1; }
+	cat $(REPORTS)/clock_tree.rpt
+
+# ----------------------------------------------------------------------------
 # Congestion of a placed stage
 # ----------------------------------------------------------------------------
 
@@ -110,12 +127,15 @@ exception-cover: $(EXCEPTION_TABLES) scripts/report_tables.py
 # ----------------------------------------------------------------------------
 
 # The sign-off command's power of each instance, sorted by part on the final
-# database.
+# database, against the goal of the sign-off configuration (Specification,
+# section 9.7).
+POWER_GOAL ?= $(if $(filter qhd,$(PRODUCT)),52.4,54.6)
+
 power-breakdown: $(REPORT_LAYOUT)/9_final.odb $(REPORT_SIGNOFF)/power/instances.tsv \
                  scripts/power_breakdown.tcl
 	mkdir -p $(REPORTS)
 	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) POWER_TSV=$(abspath $(REPORT_SIGNOFF))/power/instances.tsv \
-	POWER_REPORT=$(abspath $(REPORTS))/power_breakdown.txt \
+	POWER_REPORT=$(abspath $(REPORTS))/power_breakdown.txt POWER_GOAL=$(POWER_GOAL) \
 	    $(call run_layout,scripts/power_breakdown.tcl,$(REPORTS)/power_breakdown.log)
 	cat $(REPORTS)/power_breakdown.txt
 
@@ -139,7 +159,10 @@ buffer-nets: $(foreach stage,$(BUFFER_STAGES),$(REPORT_LAYOUT)/$(stage).odb) scr
 # SRAM duty
 # ----------------------------------------------------------------------------
 
-WORKLOAD_INPUTS := tests/cases/workload_pixels.hex tests/cases/workload_beats.hex
+# The workload's inputs are those of the product's design file, pixels
+# first and beats second.
+DESIGN_FILE     := $(if $(filter qhd,$(PRODUCT)),design_qhd.json,design.json)
+WORKLOAD_INPUTS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['bench']['data']))")
 
 # Clock period of the sign-off run's workload
 CORE_PERIOD ?= 7.143
@@ -196,13 +219,21 @@ SPARE_INPUTS    := $(REPORT_LAYOUT)/9_final.odb scripts/spare_report.tcl flow/sp
 SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
 SPARE_USED      ?=
 
-spare-report: $(SPARE_INPUTS)
+# The wire that each spare master may drive (section 15.6) follows the clk
+# period and bar of the product's fastest grade: 7.143 ns and 0.36 ns for
+# thebe_fbc, 8.333 ns and 0.42 ns for the derivative.
+SPARE_BUDGET_CLOCK ?= $(if $(filter qhd,$(PRODUCT)),8.333 0.42,7.143 0.36)
+SPARE_LIBERTY      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+spare-report: $(SPARE_INPUTS) scripts/spare_budget.py
 	mkdir -p $(REPORTS)
 	rm -f $(REPORTS)/spare_report.txt
+	$(PYTHON_EXE) scripts/spare_budget.py $(SPARE_LIBERTY) $(REPORTS)/spare_budget.tcl $(SPARE_BUDGET_CLOCK) \
+	    > $(REPORTS)/spare_budget.txt
 	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_REPORT=$(abspath $(REPORTS))/spare_report.txt SPARE_USED=$(SPARE_USED) \
 	    $(call run_layout,scripts/spare_report.tcl,$(REPORTS)/spare_report.log) \
 	    || { cat $(REPORTS)/spare_report.txt 2>/dev/null || tail -20 $(REPORTS)/spare_report.log; exit 1; }
-	cat $(REPORTS)/spare_report.txt
+	cat $(REPORTS)/spare_report.txt $(REPORTS)/spare_budget.txt
 
 # Each fault is planted in a copy of the final database in a folder of its
 # own, and the report runs there. The fault none is the unmodified layout.

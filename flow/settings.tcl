@@ -261,3 +261,24 @@ set TREE_CHANNEL_ZONES [by_product {fhd 0 qhd 1}]
 # capture register, so it aims lower (Specification, section 9.8).
 set SRAM_CLOCK_ADVANCE [by_product {fhd 1.1 qhd 0.9}]
 set SRAM_TAP_TOLERANCE 0.15
+set SRAM_CLOCK_PIN     A_CLK
+
+# Skew limit and insertion window in ns of each clock's registers at the
+# slow corner (Specification, section 11), held at the clock-tree stage and
+# on the final layout with the sign-off extraction.
+set CLOCK_TREE_TARGETS {clk 0.16 0.0 3.00 hclk 0.16 0.0 1.50}
+
+# ----------------------------------------------------------------------------
+# Planned trees and ties
+# ----------------------------------------------------------------------------
+# Cells from the driver to the sinks of scan_en and the core reset, at most
+# floor(1.25 x ceil((N - 8) / 7)) for N sinks (Specification, section 16.1).
+# scan_en has 7,737 sinks in thebe_fbc and 7,741 in the derivative (1,105
+# buffers at least), the core reset 7,421 and 7,425 (1,059 and 1,060).
+set PLANNED_TREE_LIMITS [by_product {
+  fhd {scan_en 1381 core_reset 1323}
+  qhd {scan_en 1381 core_reset 1325}
+}]
+# Tie cells on the SRAMs once the ties are shared (Specification, section
+# 16.4). Both products tie about 1,245 SRAM pins.
+set SRAM_TIE_LIMIT 250

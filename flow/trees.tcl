@@ -48,7 +48,12 @@ set SHARE_RESET  0.20
 # crowded pixel column (both over 1,250 um along the south leg), so a long
 # net takes the first of these buffers that holds its wire with a quarter
 # to spare, and is cut where the second no longer does.
-set RESET_LONG_WIRE    300
+#
+# In the derivative the row channels run 785 um between SRAMs full of read
+# data, and after global routing the estimate flagged a level-2 net of
+# 295 um on a sg13g2_buf_2 along the upper channel, so its long nets start
+# at 250 um.
+set RESET_LONG_WIRE    [by_product {fhd 300 qhd 250}]
 set RESET_LONG_DRIVERS {sg13g2_buf_8 450 sg13g2_buf_16 600}
 set RESET_LONG_LAYERS  Metal4-Metal5
 # Loads on a leaf: one place is left free on every leaf of the register

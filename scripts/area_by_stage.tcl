@@ -87,9 +87,9 @@ proc sram_hold_cells {block} {
 # ----------------------------------------------------------------------------
 # Tally
 # ----------------------------------------------------------------------------
-read_lef $TECH_LEF
-read_lef $CELL_LEF
-read_lef $SRAM_LEF
+foreach lef $LEF_FILES {
+  read_lef $lef
+}
 
 set columns {logic tie spare tree port clock hold sram_hold setup design antenna tap}
 set rows {}

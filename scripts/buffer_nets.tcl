@@ -178,11 +178,10 @@ foreach entry [lrange $ranked 0 9] {
 # Planned nets and tie cells
 # ----------------------------------------------------------------------------
 # Every cell between a planned net's driver and its sinks counts, whoever
-# put it there. The targets are the specification's: at most a quarter
-# above the fanout-8 minimum on scan_en and the core reset, and at most
-# 250 tie cells on the SRAMs once the ties are shared at routing.
+# put it there. The limits of the settings are at most a quarter above the
+# fanout-8 minimum on scan_en and the core reset, and a limit that the
+# sinks of this layout no longer give is stale and fails.
 set PLANNED_SHARE   1.25
-set SRAM_TIE_LIMIT  250
 set failures {}
 
 proc cell_area {inst} {
@@ -215,13 +214,24 @@ proc tree_cells {net} {
   return [list $sinks $cells $area]
 }
 
+# The hold repair can put buffers between the second stage and the bypass
+# multiplexer, so the search goes through buffers.
 proc synchronized_reset {sync} {
   set stage2 [lindex [find_instances "${sync}.stage2_q*"] 0]
   if {$stage2 eq ""} { error "no second stage in $sync" }
-  foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]]} {
-      return [output_net $inst]
+  set queue [list [[$stage2 findITerm Q] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]]} {
+        return [output_net $inst]
+      }
+      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend queue [output_net $inst]
+      }
     }
   }
   error "no bypass multiplexer behind [$stage2 getName]"
@@ -245,6 +255,11 @@ foreach {name net judged} $planned {
   lassign [tree_cells $net] sinks cells area
   set minimum [expr {$sinks <= 8 ? 0 : ($sinks - 2) / 7}]
   set limit [expr {int(floor($PLANNED_SHARE * $minimum))}]
+  if {$judged && [dict get $PLANNED_TREE_LIMITS $name] != $limit} {
+    lappend failures "$name: the settings give a limit of [dict get $PLANNED_TREE_LIMITS $name],\
+      $sinks sinks give $limit"
+    set limit [dict get $PLANNED_TREE_LIMITS $name]
+  }
   if {!$judged} {
     set verdict "reported"
   } elseif {$sinks == 0} {

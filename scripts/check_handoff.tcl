@@ -9,10 +9,10 @@ source [file join $script_dir read_abstract.tcl]
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set HANDOFF_DIR  [setting_from_env HANDOFF_DIR $REPO_DIR/build/handoff]
+set HANDOFF_DIR  [setting_from_env HANDOFF_DIR $REPO_DIR/$BUILD_ROOT/handoff]
 set CORNER       [setting_from_env CHECK_CORNER slow]
 set STEP         [setting_from_env CHECK_STEP model]
-set CHECK_DIR    [setting_from_env CHECK_DIR $REPO_DIR/build/handoff_check]
+set CHECK_DIR    [setting_from_env CHECK_DIR $REPO_DIR/$BUILD_ROOT/handoff_check]
 set FLAT_RESULTS [setting_from_env FLAT_RESULTS $CHECK_DIR/flat_$CORNER.tsv]
 
 # Largest difference in ns between the slack at a port of the model and the
@@ -159,12 +159,15 @@ proc budget_slack {port clock side} {
 # ----------------------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------------------
-set LEF_FILE     [need_file $HANDOFF_DIR/thebe_fbc.lef]
-set LIB_FILE     [need_file $HANDOFF_DIR/thebe_fbc_$CORNER.lib]
-set NETLIST_FILE [need_file $HANDOFF_DIR/thebe_fbc.v]
-set SPEF_FILE    [need_file $HANDOFF_DIR/thebe_fbc_$CORNER.spef]
-set SDC_FILE     [need_file $HANDOFF_DIR/thebe_fbc_func_140.sdc]
-set SHIFT_FILE   [need_file $HANDOFF_DIR/thebe_fbc_shift.sdc]
+# The functional constraints of the fastest grade: 140 MHz for thebe_fbc,
+# 120 MHz for the derivative.
+set FUNC_VIEW    [by_product {fhd func_140 qhd func}]
+set LEF_FILE     [need_file $HANDOFF_DIR/$DESIGN.lef]
+set LIB_FILE     [need_file $HANDOFF_DIR/${DESIGN}_$CORNER.lib]
+set NETLIST_FILE [need_file $HANDOFF_DIR/$DESIGN.v]
+set SPEF_FILE    [need_file $HANDOFF_DIR/${DESIGN}_$CORNER.spef]
+set SDC_FILE     [need_file $HANDOFF_DIR/${DESIGN}_$FUNC_VIEW.sdc]
+set SHIFT_FILE   [need_file $HANDOFF_DIR/${DESIGN}_shift.sdc]
 file mkdir $CHECK_DIR
 
 # Budgets: each port delay of the written constraints as
@@ -657,7 +660,7 @@ result arcs [expr {[llength $arc_faults] == 0 && [llength $timed_inputs] > 0 && 
 # ----------------------------------------------------------------------------
 # One-instance top
 # ----------------------------------------------------------------------------
-set top_file $CHECK_DIR/thebe_fbc_top_$CORNER.v
+set top_file $CHECK_DIR/${DESIGN}_top_$CORNER.v
 set ports {}
 set declarations {}
 set connections {}
@@ -712,7 +715,7 @@ foreach line [split [read_text $SDC_FILE] "\n"] {
   set statement ""
 }
 
-set model_sdc $CHECK_DIR/thebe_fbc_top_$CORNER.sdc
+set model_sdc $CHECK_DIR/${DESIGN}_top_$CORNER.sdc
 set out [open $model_sdc w]
 set left_out 0
 foreach line $statements {

@@ -11,6 +11,8 @@
 # leaves its log in check.log and its exit code in status. judge passes only
 # if every run failed with the expected check.
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
 proc read_file {path} {
   set channel [open $path r]
   set text [read $channel]
@@ -151,6 +153,11 @@ set faults {
   spef-net-dropped      slow input         thebe_fbc_slow.spef
     {drop_spef_net $text}
 }
+
+# The files carry the product's name, and the derivative's functional
+# constraints are those of 120 MHz.
+set faults [string map [list thebe_fbc_func_140.sdc ${DESIGN}_[by_product {fhd func_140 qhd func}].sdc \
+  thebe_fbc $DESIGN] $faults]
 
 set usage "usage: check_handoff_faults.tcl plant HANDOFF_DIR WORK_DIR | judge WORK_DIR"
 set command [lindex $argv 0]

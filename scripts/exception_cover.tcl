@@ -9,7 +9,7 @@ set CORNER [setting_from_env TIMING_CORNER slow]
 set SDC    [setting_from_env TIMING_SDC $REPO_DIR/constraints/thebe_fbc_$MODE.sdc]
 set SPEF   [setting_from_env TIMING_SPEF ""]
 set STAGE  [setting_from_env TIMING_STAGE 9_final]
-set REPORT [setting_from_env TIMING_REPORT $REPO_DIR/build/reports/exceptions_$MODE.txt]
+set REPORT [setting_from_env TIMING_REPORT $REPO_DIR/$BUILD_ROOT/reports/exceptions_$MODE.txt]
 
 switch $CORNER {
   slow    { set libraries $LIB_SLOW }

@@ -27,6 +27,7 @@ OUTLINE_LAYER = (11, 0x000000, "outline")
 
 def read_def(path):
     text = open(path).read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -41,7 +42,7 @@ def read_def(path):
     for match in re.finditer(r"- (\S+)((?:\s+\( [^)]+ \))+)", nets):
         pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
         tie_nets[match.group(1)] = [(c.replace("\\", ""), p) for c, p in pins]
-    return units, die, components, tie_nets
+    return design, units, die, components, tie_nets
 
 
 def read_sizes(paths):
@@ -58,7 +59,7 @@ def read_sizes(paths):
 
 
 def main(def_path, image_path, width, *lefs):
-    units, die, components, nets = read_def(def_path)
+    design, units, die, components, nets = read_def(def_path)
     sizes = read_sizes(lefs)
     masters = {name: master for name, master, _, _, _ in components}
 
@@ -71,7 +72,7 @@ def main(def_path, image_path, width, *lefs):
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
-    top = layout.create_cell("thebe_fbc")
+    top = layout.create_cell(design)
     layer_of = {}
     for number, _, _ in [k[:3] for k in KINDS] + [TIE_LAYER[:3], CELL_LAYER[:3],
                                                   SRAM_LAYER[:3], OUTLINE_LAYER[:3]]:

@@ -7,7 +7,10 @@
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
 set STAGE  [setting_from_env POWER_STAGE 9_final]
-set TSV    [setting_from_env POWER_TSV $REPO_DIR/build/signoff/thebe_fbc/power/instances.tsv]
+set TSV    [setting_from_env POWER_TSV \
+  $REPO_DIR/$BUILD_ROOT/signoff/[by_product {fhd thebe_fbc qhd thebe_fbc_qhd}]/power/instances.tsv]
+# Power goal in mW of the sign-off configuration that made the figures
+set GOAL   [setting_from_env POWER_GOAL ""]
 set REPORT [setting_from_env POWER_REPORT $BUILD_DIR/reports/power_breakdown.rpt]
 
 if {![file exists $TSV]} {
@@ -263,6 +266,12 @@ foreach part [lsort [dict keys $parts]] {
 lassign $sum count area internal switching leakage total
 puts $out [format "%-40s %7d %11.0f %9.3f %9.3f %9.2f %9.3f" total $count $area \
   [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e6}] [expr {$total * 1e3}]]
+set over_goal 0
+if {$GOAL ne ""} {
+  set over_goal [expr {$total * 1e3 > $GOAL}]
+  puts $out [format "%-40s %7s %11s %9s %9s %9s %9.3f  %s" "goal, at most" "" "" "" "" "" $GOAL \
+    [expr {$over_goal ? "FAIL" : "PASS"}]]
+}
 
 # Gates by register bits behind them and buffers in their subtree
 puts $out ""
@@ -282,3 +291,6 @@ foreach bin {0 1 2 3 4 5 6 7 8 9-16 17-32 >32} {
 }
 close $out
 puts [read [open $REPORT]]
+if {$over_goal} {
+  error [format "workload power %.3f mW is over the goal of %s mW" [expr {$total * 1e3}] $GOAL]
+}

@@ -21,6 +21,12 @@ MACROS = {
     "u_line_store.u_line_sram_0": "line",
     "u_line_store.u_line_sram_1": "line",
 }
+# Accesses of each kind of macro in one slot, the 8 cycles of one block of
+# 16 pixels: its eight pixel pairs are six 64-bit words of the row SRAMs,
+# and its 128-bit beat two words of the packed-line SRAMs (Specification,
+# section 9.7).
+SLOT_PLAN = {"row": 6, "line": 2}
+PIXEL_PAIRS_PER_SLOT = 8
 PIN = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
@@ -70,6 +76,7 @@ def main():
               f"{'writes':>7} {'reads':>7} {'needed':>7} {'idle enables':>12}")
     print(header)
     worst = 0.0
+    slot_totals = {kind: [0.0, 0.0] for kind in SLOT_PLAN}
     for macro, kind in MACROS.items():
         clock_rate = duty[(macro, "A_CLK")][0]
         if clock_rate <= 0:
@@ -82,16 +89,34 @@ def main():
         reads = read * cycles
         idle = enabled - 2 * needed[kind]
         worst = max(worst, idle)
+        slot_totals[kind][0] += reads
+        slot_totals[kind][1] += writes
         print(f"{macro.split('.')[-1]:28} {enable:7.4f} {write:7.4f} {read:7.4f} {enabled:8.0f} "
               f"{writes:7.0f} {reads:7.0f} {needed[kind]:7.0f} {idle:12.0f}")
     print()
     print("enable, write, read: share of cycles; enabled, writes, reads: cycles on the workload;")
     print("needed: writes (and as many reads) that the data flow needs per macro;")
     print("idle enables: enabled cycles less the needed writes and reads")
+
+    slots = pairs / PIXEL_PAIRS_PER_SLOT
+    over = []
+    print()
+    print(f"Accesses per slot of 8 cycles ({slots:.0f} slots on the workload)")
+    print(f"{'macros':28} {'reads':>7} {'writes':>7} {'plan':>7}")
+    for kind, plan in SLOT_PLAN.items():
+        reads, writes = (total / slots for total in slot_totals[kind])
+        name = "row SRAMs" if kind == "row" else "packed-line SRAMs"
+        print(f"{name:28} {reads:7.2f} {writes:7.2f} {plan:7d}")
+        if reads > plan + 0.005 or writes > plan + 0.005:
+            over.append(f"{name} take {reads:.2f} reads and {writes:.2f} writes a slot, over {plan}")
+
     if worst > 0.005 * cycles:
         print(f"RESULT: a macro is enabled on {worst:.0f} cycles without a needed access")
         sys.exit(1)
-    print("RESULT: every enable of every macro is a needed access")
+    if over:
+        print(f"RESULT: {'; '.join(over)}")
+        sys.exit(1)
+    print("RESULT: every enable of every macro is a needed access, within the accesses of a slot")
 
 
 if __name__ == "__main__":

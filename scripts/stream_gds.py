@@ -10,24 +10,23 @@ import sys
 
 import klayout.db as db
 
-# The kit's SRAM layout carries these bit-cell frames as empty cells.
-ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_1P_BITKIT_16x2_\w+")
+# The kit's SRAM layout carries these bit-cell frames as empty cells. Two
+# SRAM layouts share many cell names with different contents, so the second
+# one's cells take a suffix ($1) and keep their own contents.
+ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_1P_BITKIT_16x2_\w+(\$\d+)?")
 
 
-def kit_paths(pdk_root):
+def kit_paths(pdk_root, srams):
     kit = os.path.join(pdk_root, "ihp-sg13g2")
     ref = os.path.join(kit, "libs.ref")
-    sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
     return {
         "lef": [
             os.path.join(ref, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
             os.path.join(ref, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-            os.path.join(ref, "sg13g2_sram", "lef", sram + ".lef"),
-        ],
+        ] + [os.path.join(ref, "sg13g2_sram", "lef", sram + ".lef") for sram in srams],
         "gds": [
             os.path.join(ref, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
-            os.path.join(ref, "sg13g2_sram", "gds", sram + ".gds"),
-        ],
+        ] + [os.path.join(ref, "sg13g2_sram", "gds", sram + ".gds") for sram in srams],
         "map": os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map"),
     }
 
@@ -37,10 +36,13 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--top", default="thebe_fbc")
+    parser.add_argument("--sram", action="append", dest="srams",
+                        help="SRAM master of the layout, once for each (default: the 512 x 64)")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
 
-    paths = kit_paths(args.pdk_root)
+    srams = args.srams or ["RM_IHPSG13_1P_512x64_c2_bm_bist"]
+    paths = kit_paths(args.pdk_root, srams)
     for path in [args.def_file, paths["map"]] + paths["lef"] + paths["gds"]:
         if not os.path.isfile(path):
             sys.exit(f"stream_gds: missing {path}")

@@ -10,7 +10,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 set MODE       [setting_from_env HANDOFF_MODE func]
 set MODE_SDC   [setting_from_env HANDOFF_SDC_DIR $REPO_DIR/constraints]/thebe_fbc_$MODE.sdc
 set VIEW_DIR   $BUILD_DIR/views
-set OUTPUT     $VIEW_DIR/thebe_fbc_$MODE.sdc
+set OUTPUT     $VIEW_DIR/${DESIGN}_$MODE.sdc
 
 if {![file readable $MODE_SDC]} {
   error "no constraints for mode $MODE: $MODE_SDC"
@@ -35,7 +35,7 @@ foreach lib $LIB_FAST {
 read_db $BUILD_DIR/9_final.odb
 set_thread_count $NUM_THREADS
 foreach corner {slow fast} {
-  read_spef -corner $corner $VIEW_DIR/thebe_fbc_$corner.spef
+  read_spef -corner $corner $VIEW_DIR/${DESIGN}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $MODE_SDC

@@ -209,12 +209,18 @@ equal to the RTL of release 3.0, `make PRODUCT=qhd congestion` routes the
 placed stage globally and maps its congestion, and `make pin-table-qhd`
 derives the derivative's pin table from that of `thebe_fbc`.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs
-the sign-off command for both grades side by side on the same layout
-(`signoff/thebe_fbc_140.toml` and `signoff/thebe_fbc.toml`), then the
-project's own scripts: the floorplan and scan check on the final layout, the
-clock tree's skew, insertion and SRAM advances against the targets
-(`make clock-tree-report`), scan shift through every chain, the four-state
+`make signoff` rebuilds both layouts from a clean checkout to GDS, side by
+side on half the threads each: `thebe_fbc` in `build/` and the derivative
+`thebe_fbc_qhd` in `build/qhd/`. It then runs the sign-off command one
+configuration at a time, both grades of `thebe_fbc` on the same layout
+(`signoff/thebe_fbc_140.toml` and `signoff/thebe_fbc.toml`) and the
+derivative on its own (`signoff/thebe_fbc_qhd.toml`), and then the
+project's own scripts of each. It ends with one verdict line for each
+configuration. The own scripts are the floorplan and scan check on the final
+layout, the clock tree's skew, insertion and SRAM advances against the
+targets at the clock-tree stage and on the final layout with the sign-off
+extraction (`make clock-tree-report`), the crosstalk warnings of every stage
+on the planned trees (`make crosstalk-report`), scan shift through every chain, the four-state
 reset simulation with the STATUS read, the register-file report, the area
 after each stage, the worst slack by path group and the endpoints of each
 exception, the power by part, the SRAM duty on the workload, the hold
@@ -234,7 +240,9 @@ flop-tau` measures the synchronizer flop's tau and window with ngspice for
 the MTBF, and `make flop-tau-faults` checks that it stops on planted faults.
 `make handoff` collects the hand-off views in `build/handoff`: GDS, LEF
 abstract, Liberty and SPEF at the slow and fast corners, the final netlist
-and a resolved SDC of each mode at each grade. `make handoff-check` reads
+and a resolved SDC of each mode at each grade. With `PRODUCT=qhd` each
+target works on the derivative, whose views are named `thebe_fbc_qhd*` and
+whose tables stand in `doc/integration_qhd_*.rst`. `make handoff-check` reads
 them back as the chip would, plants faults that the read-back must catch
 and compares the generated tables of the integration notes with the
 committed ones. `make drc-extra` runs the kit's extra DRC rules on the final
