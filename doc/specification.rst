@@ -2617,13 +2617,18 @@ Basis               A_cells (um2)     A_L (mm2)         A_box (mm2)       Box (u
 ==================  ================  ================  ================  ================
 Estimate            650,000           3.858             5.144             2,100 x 2,450
 Trial synthesis     639,486           3.837             5.117             2,100 x 2,437
+Frozen RTL          639,486           3.837             5.117             2,100 x 2,437
 ==================  ================  ================  ================  ================
 
-The box is provisional. It is fixed from the synthesis of the derivative's
-frozen RTL and then joins its limits as ``die_area_um2``, with a row for
-that synthesis in the table above. Until then the box is that of the trial
-synthesis, 2,100 x 2,437 um (a ``die_area_um2`` of 5,117,700 and an L of
-3,838,275 um2, which the trial synthesis fills to 52.0%). It is 100 um
+The RTL of release 4.0 is frozen at commit 6c82b71, the product setting,
+since the derivative's first full pass through the back end and sign-off
+(run record 15) called for no change of the RTL. The frozen RTL is that of
+the trial synthesis, so the measured row repeats it. The box is therefore
+fixed at 2,100 x 2,437 um, a ``die_area_um2`` of 5,117,700, and the L is
+3,838,275 um2, which the frozen synthesis fills to 52.0%. The derivative's
+sign-off configuration bounds ``die_area_um2`` by this box until its locked
+limits hold it. From the freeze on, a change of the RTL needs a reason from
+a report, a review or a failing test. It is 100 um
 wider and 484 um taller than that of ``thebe_fbc`` (2,000 x 1,953 um).
 
 18.5 Floorplan
@@ -2697,7 +2702,7 @@ south leg's east half.
      - Reason
    * - Box
      - 2,000 x 1,953 um
-     - 2,100 x 2,437 um until the freeze
+     - 2,100 x 2,437 um, fixed at the RTL freeze
      - 1,055,785 um2 of row SRAMs against 600,410 um2
    * - Row stack
      - Inside the west leg's upper quarter
