@@ -95,8 +95,8 @@ set DONT_USE    {sg13g2_lgcp_1 sg13g2_sighold}
 # ----------------------------------------------------------------------------
 # The box is W x H and the north-east quarter (x > W/2, y > H/2) belongs to
 # the neighbouring block, so the block itself is the L around it. The
-# derivative's box is sized from its synthesis area and stays provisional
-# until its RTL is frozen (Specification, section 9.8).
+# derivative's box is sized from the synthesis area of its frozen RTL
+# (Specification, section 18.4).
 set DIE_WIDTH   [setting_from_env DIE_WIDTH  [by_product {fhd 2000 qhd 2100}]]
 set DIE_HEIGHT  [setting_from_env DIE_HEIGHT [by_product {fhd 1953 qhd 2437}]]
 set CORE_MARGIN 10.0
@@ -150,7 +150,7 @@ set LINE_SRAM_WEST_SPACE 110.0
 
 # The pixel column is also the corridor through which the captured rows of
 # both channels run south to the transform. The derivative's corridor is
-# sized for those wires and the SRAMs' inputs (Specification, section 9.8).
+# sized for those wires and the SRAMs' inputs (Specification, section 18.5).
 set MIN_PIXEL_COLUMN [by_product {fhd 200.0 qhd 210.0}]
 
 # ----------------------------------------------------------------------------
@@ -258,7 +258,7 @@ set TREE_CHANNEL_ZONES [by_product {fhd 0 qhd 1}]
 # corner. thebe_fbc aims inside the window that its 140 MHz read and enable
 # paths leave (Specification, section 9.5). The derivative runs at 120 MHz
 # only, and its row SRAMs' read needs at least 0.63 ns and the wire to the
-# capture register, so it aims lower (Specification, section 9.8).
+# capture register, so it aims lower (Specification, section 9.5).
 set SRAM_CLOCK_ADVANCE [by_product {fhd 1.1 qhd 0.9}]
 set SRAM_TAP_TOLERANCE 0.15
 set SRAM_CLOCK_PIN     A_CLK

@@ -50,7 +50,7 @@ record 14, figures from commit daa071f):
 - The derivative synthesizes to 33,351 cells (31,128 logic) and 639,486
   um2 of standard cells, with area by unit from `make area-by-unit`. Its
   box is 2,100 x 2,437 um (52% over the L from the trial synthesis,
-  provisional until the RTL freeze), with the row stack running from the
+  fixed at the RTL freeze of commit 6c82b71), with the row stack running from the
   north edge into the south-west quarter and the pixel column kept as the
   corridor of the 500 signals that run south (210 um needed of 255 um).
 - Placed at 8.333 ns at the slow corner, every path group is at or above
