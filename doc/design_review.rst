@@ -1028,7 +1028,9 @@ the project and passes.
      - Power by part on the derivative's workload run on its final layout,
        with ``make sram-duty`` counting each SRAM's accesses per slot
        against six reads and six writes
-     - open
+     - pass. Sign-off run of commit b4a6ab0: 48.568 mW, the row SRAMs
+       18.20 mW; ``make PRODUCT=qhd sram-duty`` counts six reads and six
+       writes a slot over the four row SRAMs (run record 15).
    * - QD-2
      - The plan's register map had no FRAME_HEIGHT, because it predates the
        height register, so a frame of 2,520 rows read as illegal there while
@@ -1081,7 +1083,9 @@ the project and passes.
        window (DOUT paths at 1.05 ns, SRAM inputs at 0.75 ns).
      - The tap table of the derivative's clock-tree stage, and hold at the
        fast corner on the SRAM inputs
-     - open
+     - pass. Taps at 0.82 to 0.94 ns at the tree stage and 0.78 to
+       0.91 ns on the final layout; hold +0.0999 ns at sign-off, the SRAM
+       inputs among the endpoints (run record 15).
    * - QD-5
      - The derivative's limits hold a static IR drop of 3% per rail and its
        goals 1.5%, with no reason for the two figures.
@@ -1090,27 +1094,7 @@ the project and passes.
        the locked 3% stays (Thebe-FBC Specification, sections 9.7 and 10).
      - The IR report of the derivative's final layout against 1.5%, with
        the larger current of the row SRAMs
-     - open
-
-6. Review of the Derivative's Specification
-===========================================
-
-One reviewer, given only the requirements and the changed sections of the
-specification (9.1, 9.5, 9.7, 11 and 18) and of the interface (1.1), worked
-the derivative through: floorplan area and channels, the SRAM windows with
-the tap's landing error, port budgets, hold at the fast corner, power and
-IR drop with the larger SRAMs, and each register's limits. The reviewer
-checked against the PDK's Liberty and LEF views and ran no tool. The
-findings are given in the table below. Among the checks that came out
-right were the memory use, the outline arithmetic, the read budget at
-8.333 ns, the SRAM input constraints as read from the Liberty, the port
-budgets, the power goal's arithmetic (13.40 and 18.25 mW for the row SRAMs
-at full duty), the register limits and the bounds at 180 columns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 26 20 6
-
+     - pass. 0.213% on the final layout at sign-off (run record 15).
    * - ID
      - Failing case
      - Severity
@@ -1159,7 +1143,9 @@ at full duty), the register limits and the bounds at 180 columns.
        data and address bits.
      - Hold of every SRAM input pin at both corners at the derivative's
        clock-tree stage, and the sign-off hold check on its final layout
-     - open
+     - pass. Hold +0.050 ns after the clock-tree stage's repair and
+       +0.0999 ns at sign-off, at both corners with the taps landed
+       (run record 15).
    * - QR-4
      - The interface said that a width or height beyond the product's limit
        is read back as written. A write of 2,056 (0x808) to ROW_WIDTH keeps

@@ -84,6 +84,9 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 14     6c82b71      synthesis, QHD       +0.190     --         --         --          --     1,995,475
 14 A   6c82b71 +    placement, QHD       -0.212     -0.574     --         2           --     --
 14 B   daa071f      placement, QHD       +0.089     0          --         1           --     779,728 placed
+15     95f658a +    sign-off, QHD        +0.830     0          +0.100     1           0      812,956 placed
+15     b4a6ab0      sign-off, QHD        +0.830     0          +0.100     1           0      812,956 placed
+15     b4a6ab0      sign-off, FHD+       +0.644     0          +0.090     1           0      806,018 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -157,7 +160,16 @@ The records:
   the derivative's first floorplan (marked +); its slack is the placement
   estimate at ideal clocks.
 
+- ``15_qhd_first_pass.rst``: the derivative's first full pass to GDS and
+  sign-off, the RTL freeze and the fixed outline, and both FHD+
+  configurations signed off from the same sources (back end, trees, taps,
+  crosstalk by stage, clock skew at the tree stage and with the sign-off
+  extraction, figures against the goals). Its first pass ran from a working
+  copy of commit 95f658a (marked +), whose sign-off failed on the
+  testbench alone.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140`` and ``thebe_fbc`` written by the
-sign-off run of commit 53a1a57 (run 13). The figures of release 2.1's ECO
+sign-off run of commit 53a1a57 (run 13), unchanged by the run of commit
+b4a6ab0, which added those of ``thebe_fbc_qhd`` (run 15). The figures of release 2.1's ECO
 configuration stand at commit 7f9cdac, and the trial's at commit b25afa5.

@@ -47,3 +47,19 @@ thebe_fbc_eco,setup_slack_ns,1.59652
 thebe_fbc_eco,synth_cells,33281
 thebe_fbc_eco,timed_endpoints,54591
 thebe_fbc_eco,wire_length_um,3.07761e+06
+thebe_fbc_qhd,bench_block_cycles,8
+thebe_fbc_qhd,bench_block_cycles_w16,8
+thebe_fbc_qhd,bench_block_cycles_w8,8
+thebe_fbc_qhd,cell_area_um2,812956
+thebe_fbc_qhd,core_area_um2,5.02369e+06
+thebe_fbc_qhd,die_area_um2,5.1177e+06
+thebe_fbc_qhd,excepted_endpoints,430
+thebe_fbc_qhd,exceptions,17
+thebe_fbc_qhd,hold_slack_ns,0.0999
+thebe_fbc_qhd,max_delays_ns,15
+thebe_fbc_qhd,period_ns,8.333
+thebe_fbc_qhd,power_mw,48.5681
+thebe_fbc_qhd,setup_slack_ns,0.830444
+thebe_fbc_qhd,synth_cells,33345
+thebe_fbc_qhd,timed_endpoints,54619
+thebe_fbc_qhd,wire_length_um,3.21129e+06

@@ -23,6 +23,11 @@ frames of up to 2,560 rows, four 1024 x 64 row SRAMs and the two 512 x 64
 packed-line SRAMs, at 120 MHz, in an L of its own (specification, section
 18). It is in progress for release 4.0.
 
+![Routed layout of the derivative](doc/images/thebe_fbc_qhd_layout.png)
+
+The derivative's picture is drawn by `make PRODUCT=qhd picture` from a
+build whose final DEF equals that of the sign-off run of commit b4a6ab0.
+
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
 The picture is the final layout of release 3.0, drawn by `make picture`
@@ -37,34 +42,39 @@ root delay cells (orange), and the shared SRAM tie cells (purple), drawn by
 ## Status
 
 The released products are those of release 3.0 below. Release 4.0 adds
-the derivative `thebe_fbc_qhd`, which has reached detailed placement (run
-record 14, figures from commit daa071f):
+the derivative `thebe_fbc_qhd`, which has had its first full pass to GDS
+and sign-off (run records 14 and 15):
 
 - The product setting lives in the RTL package, and the top takes the name
   `thebe_fbc_qhd` under the define with the port list and instance names
   of `thebe_fbc`. Synthesized from these sources, the `thebe_fbc` netlist
   is that of release 3.0 but for the six SRAM paths (which gained the
   wrapper's block `g_macro`), and `make equiv-release` proves it equal to
-  the RTL of release 3.0. Its layout stages from the floorplan to detailed
-  placement give the DEFs of release 3.0 but for those names.
-- The derivative synthesizes to 33,351 cells (31,128 logic) and 639,486
-  um2 of standard cells, with area by unit from `make area-by-unit`. Its
-  box is 2,100 x 2,437 um (52% over the L from the trial synthesis,
-  fixed at the RTL freeze of commit 6c82b71), with the row stack running from the
-  north edge into the south-west quarter and the pixel column kept as the
-  corridor of the 500 signals that run south (210 um needed of 255 um).
-- Placed at 8.333 ns at the slow corner, every path group is at or above
-  +0.089 ns (SRAM outputs, before the SRAM clock's advance), with no
-  global-route overflow at full capacity and one derated edge over by one
-  track. The floorplan check passes 28 of 28 and catches 15 of 15 planted
-  faults on each product; the early sign-off run passes sdc, constrained
-  and exceptions; the placed netlist is equivalent to the RTL.
-- The testbench, model and planted faults cover both products, and CI
-  checks both side by side (see Build and test).
+  the RTL of release 3.0.
+- The RTL of release 4.0 is frozen at commit 6c82b71. The derivative
+  synthesizes to 33,351 cells (31,128 logic) and 639,486 um2 of standard
+  cells, so its box is fixed at 2,100 x 2,437 um (52% over the L), with the
+  row stack running from the north edge into the south-west quarter and
+  the pixel column kept as the corridor of the 500 signals that run south
+  (210 um needed of 255 um).
+- On a clean checkout of commit b4a6ab0, `make signoff
+  SIGNOFF_FLAGS=--record` rebuilt both layouts and ended with `SIGNOFF
+  PASS` for `thebe_fbc_140`, `thebe_fbc` and `thebe_fbc_qhd` (29 checks
+  each). The derivative reads setup +0.830 ns, hold +0.0999 ns, 48.568 mW
+  against 52.4 mW, 812,956 um2 against 830,000 um2, IR drop 0.213% and
+  8.0 block cycles on 1,440-pixel rows. The final DEF of `thebe_fbc` equals
+  that of release 3.0 once the SRAM paths lose `.g_macro`, with the same
+  figures at both grades.
+- Every own script passed on each configuration but for the clock-tree
+  report, which now also judges the final layout with the sign-off
+  extraction: `clk` skew reads 0.197 ns on `thebe_fbc` and 0.261 ns on
+  the derivative there, against the 0.16 ns target (0.137 and 0.122 ns at
+  the tree stage). Every path group keeps its bar.
 
-Open for the derivative: its clock tree, routing and sign-off, the RTL
-freeze and the fixed outline, and the review findings that wait for them
-(design review QD-1, QD-4, QD-5, QR-3).
+Open for release 4.0: the `clk` skew with the sign-off extraction on both
+layouts (above); `make handoff-check` of both macros passed in the back-end
+work's build but was not repeated on the clean checkout; the kit's extra
+DRC rules were not run on the derivative.
 
 Release 3.0 is commit faeaf5c, which records the sign-off run of
 commit 53a1a57; the commits up to b367817 change documents only, and later
