@@ -22,6 +22,7 @@ TOP          := thebe_fbc_qhd
 BUILD        := build/qhd
 CONFIG       := signoff/thebe_fbc_qhd.toml
 CONFIG_120   :=
+CONFIG_DRC   := signoff/thebe_fbc_qhd_extra_drc.toml
 RTL_DEFINES  := FBC_QHD
 PIN_TABLE    := flow/pins_qhd.tcl
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -38,6 +39,7 @@ TOP          := thebe_fbc
 BUILD        := build
 CONFIG       := signoff/thebe_fbc_140.toml
 CONFIG_120   := signoff/thebe_fbc.toml
+CONFIG_DRC   := signoff/thebe_fbc_extra_drc.toml
 RTL_DEFINES  :=
 PIN_TABLE    := flow/pins.tcl
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -449,7 +451,7 @@ signoff:
 # The kit's extra DRC rules, which every run of the main configuration leaves
 # out, on the final GDS in a run of its own.
 drc-extra: gds
-	signoff run signoff/thebe_fbc_extra_drc.toml --only drc --out $(BUILD)/signoff/drc_extra
+	signoff run $(CONFIG_DRC) --only drc --out $(BUILD)/signoff/drc_extra
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(ECO) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/check_faults $(BUILD)/sources \

@@ -93,3 +93,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_block_cycles"
 max = 8.0
+
+# Outline fixed at the RTL freeze of release 4.0: a box of 2,100 x 2,437 um
+# around the L, sized for 52% utilization of the L by the frozen synthesis.
+[[goal]]
+figure = "die_area_um2"
+max = 5117700

@@ -154,14 +154,6 @@ min    = 0.42
 figure = "hold_slack_ns"
 min    = 0.020
 
-# Outline fixed at the RTL freeze of release 4.0 (commit 6c82b71): 2100 x
-# 2437 um bounding box around the L, from the frozen synthesis area at 52%
-# utilization of the L (Specification, section 18.4). The locked limits
-# hold no die area for the derivative yet, so the goal carries it.
-[[goal]]
-figure = "die_area_um2"
-max    = 5117700
-
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
