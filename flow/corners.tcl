@@ -49,6 +49,21 @@ proc read_stage_modes {} {
   set_mode func
 }
 
+# Sign-off forms its corners from one nominal extraction, with every
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one. Each
+# scene here reads the layout's extraction scaled the same way.
+proc read_corner_parasitics {nominal} {
+  set python [setting_from_env PYTHON_EXE python3]
+  foreach {corner scenes} {slow {slow shift_slow} fast {fast shift_fast}} {
+    set scaled [file rootname $nominal]_$corner.spef
+    exec $python $::REPO_DIR/scripts/corner_spef.py $corner $nominal $scaled
+    foreach scene $scenes {
+      read_spef -corner $scene $scaled
+    }
+  }
+  read_stage_modes
+}
+
 # ----------------------------------------------------------------------------
 # Timing summary
 # ----------------------------------------------------------------------------

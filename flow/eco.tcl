@@ -3,25 +3,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners 8_route
+load_stage_corners 8_clock
 set ::clock_tree_built 1
 
-# Sign-off forms its corners from one nominal extraction, with every
-# capacitance times 1.12 at the slow corner and 0.88 at the fast one. Each
-# scene here reads the layout's extraction scaled the same way.
-proc read_corner_parasitics {nominal} {
-  set python [setting_from_env PYTHON_EXE python3]
-  foreach {corner scenes} {slow {slow shift_slow} fast {fast shift_fast}} {
-    set scaled [file rootname $nominal]_$corner.spef
-    exec $python $::REPO_DIR/scripts/corner_spef.py $corner $nominal $scaled
-    foreach scene $scenes {
-      read_spef -corner $scene $scaled
-    }
-  }
-  read_stage_modes
-}
-
-read_corner_parasitics $BUILD_DIR/8_route.spef
+read_corner_parasitics $BUILD_DIR/8_clock.spef
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -36,7 +21,6 @@ read_corner_parasitics $BUILD_DIR/8_route.spef
 # 115 ps (Specification, section 9.6).
 set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.115]
 set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
-set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 
 set report_dir $BUILD_DIR/reports
 file mkdir $report_dir
@@ -56,7 +40,7 @@ puts [format "hold ECO: worst hold %.3f ns on the routed layout, target %.3f ns"
 
 if {$before >= $HOLD_TARGET} {
   save_stage 8_eco
-  file copy -force $BUILD_DIR/8_route.spef $BUILD_DIR/8_eco.spef
+  file copy -force $BUILD_DIR/8_clock.spef $BUILD_DIR/8_eco.spef
   report_stage_slack 8_eco
   exit
 }
@@ -126,6 +110,7 @@ save_stage 8_eco
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/8_eco.spef
 read_corner_parasitics $BUILD_DIR/8_eco.spef

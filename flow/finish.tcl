@@ -12,7 +12,6 @@ read_stage_modes
 # ----------------------------------------------------------------------------
 set ANTENNA_DIODE    sg13g2_antennanp
 set FILL_MASTERS     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 set CHIP_LAYER       TopMetal2
 
 set report_dir $BUILD_DIR/reports
@@ -76,6 +75,7 @@ write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/9_final.spef
 read_spef $BUILD_DIR/9_final.spef

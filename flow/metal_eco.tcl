@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 
 set CONES_FILE       [setting_from_env ECO_CONES $BUILD_DIR/cones.tcl]
 set BUDGET_FILE      [setting_from_env ECO_BUDGET $BUILD_DIR/spare_budget.tcl]
-set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 set FILL_MASTERS     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set MAX_FANOUT       8
 set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
@@ -686,6 +685,7 @@ write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
+restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/9_final.spef
 read_spef $BUILD_DIR/9_final.spef

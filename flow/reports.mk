@@ -6,7 +6,7 @@
 PYTHON_EXE ?= python3
 
 .PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
-        spare-report spare-report-faults congestion clock-tree-report
+        spare-report spare-report-faults congestion clock-tree-report clock-nets
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -84,6 +84,25 @@ clock-tree-report: $(REPORT_LAYOUT)/7_cts.odb $(REPORT_LAYOUT)/9_final.odb $(cal
 	    $(call run_layout,scripts/clock_tree_report.tcl,$(REPORTS)/clock_tree_report.log) \
 	    || { cat $(REPORTS)/clock_tree.rpt 2>/dev/null || tail -20 $(REPORTS)/clock_tree_report.log; exit 1; }
 	cat $(REPORTS)/clock_tree.rpt
+
+# Each core clock net at the clock-tree stage on the placement estimate
+# against the final layout with the sign-off run's slow extraction: class,
+# routed layers, stage delays, and the nets that make the latest registers
+# late (run record 16).
+CLOCK_NETS := $(REPORTS)/clock_nets
+
+clock-nets: $(REPORT_LAYOUT)/7_cts.odb $(REPORT_LAYOUT)/9_final.odb $(REPORT_LAYOUT)/9_final.def \
+            $(call report_spef,slow) scripts/clock_net_compare.tcl scripts/clock_net_table.py
+	mkdir -p $(REPORTS)
+	rm -f $(CLOCK_NETS)_*.tsv $(CLOCK_NETS).txt
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) CLOCK_STAGE=7_cts CLOCK_SPEF= \
+	CLOCK_NETS_OUT=$(abspath $(CLOCK_NETS))_tree.tsv \
+	    $(call run_layout,scripts/clock_net_compare.tcl,$(CLOCK_NETS)_tree.log)
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) CLOCK_STAGE=9_final CLOCK_SPEF=$(abspath $(call report_spef,slow)) \
+	CLOCK_NETS_OUT=$(abspath $(CLOCK_NETS))_final.tsv \
+	    $(call run_layout,scripts/clock_net_compare.tcl,$(CLOCK_NETS)_final.log)
+	$(PYTHON_EXE) scripts/clock_net_table.py $(CLOCK_NETS)_tree.tsv $(CLOCK_NETS)_final.tsv \
+	    $(REPORT_LAYOUT)/9_final.def $(CLOCK_NETS).txt
 
 # ----------------------------------------------------------------------------
 # Congestion of a placed stage

@@ -17,7 +17,6 @@ read_stage_modes
 set HOLD_MARGIN        0.10
 set ANTENNA_DIODE      sg13g2_antennanp
 set ANTENNA_MARGIN     10
-set EXTRACTION_RULES   $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
 set STOP_AFTER_GLOBAL  [setting_from_env STOP_AFTER_GLOBAL 0]
 
 set report_dir $BUILD_DIR/reports
@@ -205,6 +204,7 @@ if {[file exists $report_dir/8_route_drc.rpt]} {
 }
 puts "router violations: $violations"
 
+restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/8_route.spef
 read_spef $BUILD_DIR/8_route.spef

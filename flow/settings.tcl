@@ -87,6 +87,13 @@ foreach master $SRAM_MASTERS {
 }
 set RC_FILE     $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
 
+# The platform's RC script also writes its estimate values for the vias
+# into the database's cut layers (0.002 for Via1 against the LEF's 20
+# ohm), where the extraction takes them. Every extraction of the flow
+# first sets the cut layers back to the technology LEF's resistance, as
+# the sign-off extraction does.
+set EXTRACTION_RULES $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules
+
 set SITE        CoreSite
 set DONT_USE    {sg13g2_lgcp_1 sg13g2_sighold}
 

@@ -22,6 +22,37 @@ proc load_stage {name} {
   set_thread_count $::NUM_THREADS
 }
 
+# Resistance of each cut layer as the technology LEF gives it, in ohms.
+proc restore_cut_resistance {} {
+  set channel [open $::TECH_LEF]
+  set layer ""
+  set type ""
+  set restored 0
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set type ""
+      }
+      TYPE {
+        set type [lindex $words 1]
+      }
+      RESISTANCE {
+        if {$type eq "CUT" && [string is double -strict [lindex $words 1]]} {
+          [[ord::get_db_tech] findLayer $layer] setResistance [lindex $words 1]
+          incr restored
+        }
+      }
+    }
+  }
+  close $channel
+  if {$restored == 0} {
+    error "no cut layer resistance in $::TECH_LEF"
+  }
+  return $restored
+}
+
 proc save_stage {name} {
   write_db  $::BUILD_DIR/$name.odb
   write_def $::BUILD_DIR/$name.def
