@@ -1253,6 +1253,12 @@ itself. A layout that reads under the margin at sign-off fails the sign-off
 goal on hold. Scan chains are ordered by clock leaf once the tree is built,
 so that a shift between neighbours seldom crosses leaves (section 12).
 
+Since release 4.0 every extraction of the flow sets the cut layers to the
+technology's resistance, as the sign-off extraction does (section 11). On
+the layouts of commit e3bbc5d the largest difference at an endpoint under
+0.2 ns fell to 10.3 ps on ``thebe_fbc`` and 11.7 ps on the derivative. The
+aim stays at 115 ps, which now leaves about 85 ps above the margin.
+
 The planned trees of ``scan_en`` and the resets are dont_touch, so the
 repairs cannot add hold delay on them. The trees stage therefore gives the
 reset inputs their hold delay at the root, with room for this aim (section
@@ -1395,6 +1401,22 @@ stages beside the tap, and the stage tries the padding that the chain's
 lateness calls for with one stage more and one less. A tap that the setup
 repair has moved out of the tolerance is driven again before hold is
 repaired.
+
+The tree is balanced on the placement estimate, which misses the routed
+delay of each tree stage by 5 to 14 ps either way, so the spread of the
+register arrivals grows over the 15 to 17 stages of a path. A clock balance
+stage after routing evens the register arrivals on the layout's own
+extraction, which takes the technology's cut resistance as the sign-off
+extraction does and reads the arrivals within 10 ps of it. Each register
+clock pin should lie within 60 ps of a fixed middle, the middle of the
+range that holds 98% of the pins before the stage, which keeps the mean
+arrival and with it the SRAM advance. Tree cells are resized from the leaf
+up, the lowest level that helps first, and a cell that no size brings into
+the window is moved onto a nearer net of the same gate and inversion within
+200 um, each cell once. Every round routes the touched nets again and
+extracts, up to eight rounds or until the routed spread is 0.14 ns or
+less, and the best round is kept. The stage leaves the taps, the trunk
+delay stages and the clock gates as they are.
 
 The tree targets at the slow corner are given in the table below, and the
 clock-tree stage reports each clock and each SRAM against them. Skew is the

@@ -21,6 +21,10 @@ set SKEW_AIM       [setting_from_env CLOCK_SKEW_AIM 0.12]
 set SKEW_DONE      [setting_from_env CLOCK_SKEW_DONE 0.14]
 set ROUNDS         [setting_from_env CLOCK_ROUNDS 8]
 set MOVE_LIMIT     80
+# No resized cell may leave a register clock pin with a slew over 0.20 ns
+# at the slow corner. Sign-off bounds it at 150 ps at the typical corner,
+# and a leaf that read 249 ps slow read 153 ps typical (run record 16).
+set SLEW_LIMIT     0.20
 set LEVEL_LIMIT    6
 set FAMILIES       {sg13g2_inv_ {1 2 4 8 16} sg13g2_buf_ {1 2 4 8 16}}
 set REPARENT_REACH 200
@@ -290,7 +294,7 @@ proc reparent_stuck {stuck arrivals} {
 }
 
 proc resize_round {} {
-  global above below block MOVE_LIMIT LEVEL_LIMIT
+  global above below block MOVE_LIMIT LEVEL_LIMIT SLEW_LIMIT
   walk_tree
   set arrivals [current_arrivals]
   set moves {}
@@ -326,14 +330,18 @@ proc resize_round {} {
         }
         replace_cell $name $master
         set after 0.0
+        set slew_over 0
         foreach pin $affected {
           set value [arrival $pin]
           if {$value ne ""} {
             set after [expr {$after + [excess $value]}]
           }
+          if {[get_property [get_pins $pin] slew_max_rise] > $SLEW_LIMIT} {
+            set slew_over 1
+          }
         }
         set gain [expr {$before - $after}]
-        if {$gain > [lindex $best 0] + 1e-7} {
+        if {!$slew_over && $gain > [lindex $best 0] + 1e-7} {
           set best [list $gain $name $master $original]
         }
       }
