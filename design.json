@@ -38,7 +38,7 @@
       "+test=frames",
       "+test=widths +then=event_latency",
       "+test=core_reset +then=stall_quiet",
-      "+test=fabric_reset",
+      "+test=fabric_reset +then=wide_resets",
       "+test=events +then=stall_merge,stall_race_all",
       "+test=resets +then=stall_resets",
       "+test=ahb +then=stall_clear,stall_race",

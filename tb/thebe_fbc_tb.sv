@@ -914,8 +914,6 @@ module thebe_fbc_tb;
   // group widths at level 12 add up to the given total.
   function automatic bit step_block(input int step, input int total,
                                     output logic [191:0] top, output logic [191:0] bottom);
-    coef_block_t coef;
-    int group_width [12];
     int base [3];
     int low;
     int high;
@@ -946,15 +944,7 @@ module thebe_fbc_tb;
           top[24 * x + 8 * k +: 8]    = 8'(value + step);
         end
 
-      coef = transform_block(top, bottom);
-      void'(level_fits(coef, 12, group_width));
-      sum    = 0;
-      widest = 0;
-      foreach (group_width[g]) begin
-        sum += group_width[g];
-        if (group_width[g] > widest)
-          widest = group_width[g];
-      end
+      sum = group_total(top, bottom, 12, widest);
       if (sum == total && widest <= 7)
         return 1'b1;
     end
@@ -966,8 +956,6 @@ module thebe_fbc_tb;
   // the other two channels stay flat.
   function automatic bit channel_block(input int channel, input int total,
                                        output logic [191:0] top, output logic [191:0] bottom);
-    coef_block_t coef;
-    int group_width [12];
     int amplitudes [4] = '{6, 16, 48, 128};
     int mean;
     int amplitude;
@@ -998,15 +986,7 @@ module thebe_fbc_tb;
             bottom[24 * x +: 24] = pixel;
         end
 
-      coef = transform_block(top, bottom);
-      void'(level_fits(coef, 12, group_width));
-      sum    = 0;
-      widest = 0;
-      foreach (group_width[g]) begin
-        sum += group_width[g];
-        if (group_width[g] > widest)
-          widest = group_width[g];
-      end
+      sum = group_total(top, bottom, 12, widest);
       if (sum == total && widest <= 7)
         return 1'b1;
     end
@@ -3417,6 +3397,237 @@ module thebe_fbc_tb;
   endtask
 
   // ==========================================================================
+  // Resets at the full row width
+  // ==========================================================================
+
+  // Resets of exactly RESET_NS while rows of MAX_WIDTH pixels are in the row
+  // SRAMs. In thebe_fbc_qhd such rows use words 512 to 539, so every trial
+  // lands while those words hold data, and the frames coded after it write
+  // and read them again.
+
+  // kind 0 rst_n alone, 1 hresetn alone, 2 both. The fabric reset rises 1 ns
+  // after a rising edge of hclk, as an AHB reset controller releases it.
+  task automatic exact_reset_pulse(input int kind, output real release_time);
+    if (kind == 0) begin
+      align_core();
+      assert_core_reset();
+      #(RESET_NS);
+      release_core_reset();
+    end else begin
+      @(posedge hclk);
+      #1;
+      if (kind == 2)
+        assert_core_reset();
+      assert_fabric_reset();
+      #(RESET_NS);
+      hresetn = 1'b1;
+      fabric_release_time = $realtime;
+      if (kind == 2) begin
+        rst_n = 1'b1;
+        core_release_time  = $realtime;
+        core_release_cycle = cycle;
+      end
+      on_release();
+    end
+    release_time = $realtime;
+  endtask
+
+  // Input backed up behind a stopped sink, with a polite source
+  task automatic back_up_wide(input int height, input int unsigned image);
+    int low;
+    int waited;
+
+    configure(1'b1, MAX_WIDTH, height);
+    wait_config();
+    sink_stop_cycles = 1000000;
+    offer_when_ready = 1'b1;
+    queue_frame(MAX_WIDTH, height, image);
+    low    = 0;
+    waited = 0;
+    while (low < 40) begin
+      @(negedge clk);
+      low = (pix_ready === 1'b0 && pixel_offer) ? low + 1 : 0;
+      waited++;
+      if (waited > 40000) begin
+        fail("stimulus: the full-width input never backed up");
+        $finish;
+      end
+    end
+  endtask
+
+  // The sink holds the last beat of a frame, then takes it while
+  // FRAME_COUNT is read in every hclk cycle. The count must step by one,
+  // and the read that shows it must lie within the bounds of the event
+  // latency run.
+  task automatic release_last_beat(input string name);
+    real cause;
+    real seen;
+    real start;
+    real bound;
+    int previous;
+    int step;
+
+    wait_pixels_sent();
+    wait (expected.size() == 1 && beat_waiting);
+    for (int i = 0; i < 12; i++)
+      bus_add(1'b0, ADDR_FRAME_COUNT, 32'h0);
+    start    = $realtime;
+    previous = event_total[EVENT_DONE];
+    fork
+      bus_run();
+      begin
+        repeat (2) @(posedge clk);
+        sink_stop_cycles = 0;
+      end
+    join
+
+    cause = NEVER;
+    foreach (events[i])
+      if (events[i].kind == EVENT_DONE && events[i].first_time > start)
+        cause = events[i].first_time;
+    if (event_total[EVENT_DONE] != previous + 1 || cause >= NEVER) begin
+      fail($sformatf("stimulus: %s: %0d frame completions, expected 1", name, event_total[EVENT_DONE] - previous));
+      return;
+    end
+    if (bus_results[0].sample_time - HCLK_PERIOD / 2.0 >= earliest_arrival(cause))
+      fail($sformatf("stimulus: %s: the FRAME_COUNT reads start after the earliest arrival", name));
+
+    seen = NEVER;
+    foreach (bus_results[i])
+      if (seen >= NEVER && bus_results[i].rdata[15:0] != bus_results[0].rdata[15:0])
+        seen = bus_results[i].sample_time - HCLK_PERIOD / 2.0;
+    step  = int'(bus_results[11].rdata[15:0]) - int'(bus_results[0].rdata[15:0]);
+    bound = EVENT_LEAD_CYCLES * clk_period + REQUEST_NS;
+    if (step != 1 || seen - cause > bound)
+      fail($sformatf("%s: FRAME_COUNT stepped by %0d, first seen %0.1f ns after the last beat, expected 1 within %0.1f ns",
+                     name, step, seen >= NEVER ? -1.0 : seen - cause, bound));
+  endtask
+
+  // One reset in mid traffic. A streaming trial resets while the top row
+  // pair is read at its last columns and the second row of the next row pair
+  // is written at its last words. A backed-up trial resets behind a stopped
+  // sink with both row SRAM pairs full, after a stall has set STATUS bit 10,
+  // and the source keeps offering through the reset.
+  task automatic wide_reset_trial(input int kind, input bit backed_up, input int unsigned image);
+    string name;
+    longint start_pairs;
+    logic [31:0] data;
+    real release_time;
+    int height;
+
+    case (kind)
+      0:       name = "rst_n";
+      1:       name = "hresetn";
+      default: name = "both resets";
+    endcase
+    if (backed_up)
+      name = $sformatf("%s at width %0d, input backed up", name, MAX_WIDTH);
+    else
+      name = $sformatf("%s at width %0d, streaming", name, MAX_WIDTH);
+
+    clear_errors();
+    if (!backed_up) begin
+      height = 4;
+      configure(1'b1, MAX_WIDTH, height);
+      wait_config();
+      start_pairs = accepted_pairs;
+      queue_frame(MAX_WIDTH, height, image);
+      wait_for_pairs(start_pairs + 2 * MAX_WIDTH - 8);
+    end else begin
+      height = 10;
+      back_up_wide(height, image);
+      probe_cycles = 2;
+      wait (probe_cycles == 0);
+      wait_stall_quiet();
+      read_register(ADDR_STATUS, data);
+      if (!data[10])
+        fail($sformatf("stimulus: %s: STATUS.input_stall not set before the reset", name));
+      probe_cycles = 1000000;
+    end
+
+    // The core reset drops the frame in progress, and a pair is offered
+    // through it. STATUS is read in every hclk cycle around rst_n alone.
+    if (kind == 0 && !backed_up) begin
+      add_status_reads(16);
+      fork
+        bus_run();
+      join_none
+    end
+    fork
+      if (kind != 1) begin
+        wait (rst_n == 1'b0);
+        pixel_queue.delete();
+        pixel_offer = 1'b0;
+        offer_when_ready = 1'b0;
+        if (!backed_up)
+          queue_pairs(4, 1'b0, image + 1);
+      end
+      exact_reset_pulse(kind, release_time);
+    join
+    if (kind == 1 && backed_up)
+      probe_cycles = 0;
+
+    // First cycles after the release. The register model checks every read,
+    // so STATUS bit 10 must read 0 from the first hclk cycle after hresetn on.
+    fork
+      if (kind != 1) begin
+        if (pix_valid !== 1'b1)
+          fail($sformatf("stimulus: %s: no pair offered in the first clk cycle after the release", name));
+        for (int i = 1; i <= 2; i++) begin
+          if (pix_ready !== 1'b0)
+            fail($sformatf("%s: pix_ready is 1 in clk cycle %0d after the release", name, i));
+          @(posedge clk);
+          #(clk_period / 4.0);
+        end
+      end
+      if (kind != 0) begin
+        bus_add(1'b0, ADDR_STATUS, 32'h0);
+        bus_add(1'b1, ADDR_CTRL, 32'd1);
+        bus_add(1'b0, ADDR_ROW_WIDTH, 32'h0);
+        bus_add(1'b0, ADDR_CTRL, 32'h0);
+        bus_add(1'b0, ADDR_FRAME_HEIGHT, 32'h0);
+        add_status_reads(30);
+        bus_run();
+        if (bus_results[0].sample_time - HCLK_PERIOD / 2.0 - release_time > HCLK_PERIOD)
+          fail($sformatf("stimulus: %s: the first transfer missed the first hclk cycle after the release", name));
+      end
+    join
+    wait (bus_request == 1'b0);
+
+    // Rest of the traffic
+    if (kind != 1) begin
+      wait (pix_ready === 1'b1);
+      probe_cycles = 0;
+    end
+    sink_stop_cycles = 0;
+    wait_drained();
+    offer_when_ready = 1'b0;
+    check_settled_status();
+
+    // Next frame, its last beat held
+    configure(1'b1, MAX_WIDTH, 4);
+    wait_config();
+    add_sink_stop(2 * WORDS_PER_RP - 1, 1000000);
+    queue_frame(MAX_WIDTH, 4, image + 2);
+    release_last_beat(name);
+    wait_drained();
+    check_settled_status();
+    if (!backed_up || kind != 0)
+      expect_status_errors(3'b000, $sformatf("%s: after the next frame", name));
+    else
+      expect_status_errors(3'b100, $sformatf("%s: after the next frame", name));
+  endtask
+
+  task automatic run_wide_resets();
+    for (int kind = 0; kind < 3; kind++) begin
+      wide_reset_trial(kind, 1'b0, 400 + 8 * kind);
+      wide_reset_trial(kind, 1'b1, 404 + 8 * kind);
+      clear_stall();
+    end
+    check_settled_status();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3506,6 +3717,7 @@ module thebe_fbc_tb;
       "event_latency": run_event_latency();
       "stall_merge":  run_stall_merge();
       "stall_resets": run_stall_resets();
+      "wide_resets":  run_wide_resets();
       default:        fail($sformatf("unknown run %s", name));
     endcase
   endtask
