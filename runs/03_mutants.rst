@@ -578,3 +578,14 @@ takes the rows only in an unheld cycle with ``rows_valid``. The assertions
 that two proofs assume are checked in simulation only. The arguments for
 survivors 28 and 34 come from reading the RTL. The new tests were not run on
 the netlists (``gatesim``).
+
+
+8. Release 4.0
+==============
+
+The survivors that sections 4, 5.3 and 7.4 answer by argument alone (12,
+92, 95 and 96 of the default draw, 28 and 34 of seed 2, and 17, 19, 23, 93,
+102 and 108 of seed 3) now have proofs in ``make proofs``, each with a
+failing control, on both products. Run record 16, section 4, gives each
+proof, its assumptions and its run time, and the figures of the seed 2 and
+seed 3 draws on the testbench of release 4.0.

@@ -168,6 +168,16 @@ The records:
   copy of commit 95f658a (marked +), whose sign-off failed on the
   testbench alone.
 
+- ``16_closure_4_0.rst``: closure of all three configurations of release
+  4.0: the clock trees on the sign-off extraction (the table of clock nets
+  by class, the cut resistance of the flow's extraction, the clock balance
+  stage and its attempts), the derivative's resets at full width, the
+  bench time, the proofs of the argued mutant survivors, the second runs of
+  two planted faults and the kit's extra DRC rules on the derivative. Its
+  attempts ran from working copies of commit 7edf936 with the flow changes
+  they name (marked +), and its closing figures come from ``make signoff``
+  on a clean checkout of commit dd86026.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140`` and ``thebe_fbc`` written by the
 sign-off run of commit 53a1a57 (run 13), unchanged by the run of commit

@@ -21,18 +21,20 @@ from the same RTL, model and testbench with the define `FBC_QHD` (`make
 PRODUCT=qhd`, build folder `build/qhd`): rows of up to 1,440 pixels,
 frames of up to 2,560 rows, four 1024 x 64 row SRAMs and the two 512 x 64
 packed-line SRAMs, at 120 MHz, in an L of its own (specification, section
-18). It is in progress for release 4.0.
+18). It is closed and signed off with `thebe_fbc` for release 4.0, whose
+record and release runs are still to come.
 
 ![Routed layout of the derivative](doc/images/thebe_fbc_qhd_layout.png)
 
-The derivative's picture is drawn by `make PRODUCT=qhd picture` from a
-build whose final DEF equals that of the sign-off run of commit b4a6ab0.
+The derivative's picture is drawn by `make PRODUCT=qhd picture` from the
+final layout of the sign-off run of commit dd86026.
 
 ![Routed layout](doc/images/thebe_fbc_layout.png)
 
-The picture is the final layout of release 3.0, drawn by `make picture`
-from a build whose final DEF equals that of the sign-off run of commit
-53a1a57. The second picture marks the spare groups (red), the planned trees
+The picture is the final layout of `thebe_fbc` of the sign-off run of
+commit dd86026, drawn by `make picture`; it differs from release 3.0's only
+in clock-tree cell sizes and hold buffers (run record 16). The second
+picture, of release 3.0, marks the spare groups (red), the planned trees
 of `scan_en` (blue), the core reset (green) and the fabric reset with the
 root delay cells (orange), and the shared SRAM tie cells (purple), drawn by
 `make picture-marked`.
@@ -43,7 +45,7 @@ root delay cells (orange), and the shared SRAM tie cells (purple), drawn by
 
 The released products are those of release 3.0 below. Release 4.0 adds
 the derivative `thebe_fbc_qhd`, which has had its first full pass to GDS
-and sign-off (run records 14 and 15):
+and sign-off (run records 14 and 15) and its closure (run record 16):
 
 - The product setting lives in the RTL package, and the top takes the name
   `thebe_fbc_qhd` under the define with the port list and instance names
@@ -65,16 +67,29 @@ and sign-off (run records 14 and 15):
   8.0 block cycles on 1,440-pixel rows. The final DEF of `thebe_fbc` equals
   that of release 3.0 once the SRAM paths lose `.g_macro`, with the same
   figures at both grades.
-- Every own script passed on each configuration but for the clock-tree
-  report, which now also judges the final layout with the sign-off
-  extraction: `clk` skew reads 0.197 ns on `thebe_fbc` and 0.261 ns on
-  the derivative there, against the 0.16 ns target (0.137 and 0.122 ns at
-  the tree stage). Every path group keeps its bar.
+- The clock trees are closed on the sign-off extraction (run record 16).
+  The flow's extractions now take the technology's cut resistance, as
+  sign-off's does, and a clock balance stage after routing evens the
+  register arrivals on that view. On a clean checkout of commit dd86026
+  with an empty build folder, `make signoff` ended with `SIGNOFF PASS` for
+  `thebe_fbc_140`, `thebe_fbc` and `thebe_fbc_qhd` (30 checks each, lock
+  included) and every own script of each passed, the clock-tree report
+  included: `clk` skew 0.134 ns on `thebe_fbc` and 0.134 ns on the
+  derivative with the sign-off extraction. `thebe_fbc` reads setup +0.642 /
+  +1.832 ns at 140 / 120 MHz, hold +0.111 ns, 52.775 / 45.373 mW, 806,884
+  um2 and IR drop 0.303 / 0.260%; the derivative reads setup +0.771 ns, hold
+  +0.111 ns, 48.850 mW, 813,149 um2 and IR drop 0.213%.
+- The derivative's resets are tested at its full row width, the bench is
+  at most 28.4 s of its 40 s budget in every configuration, the argued
+  mutant survivors of the default, seed 2 and seed 3 draws are proved
+  unseen at the ports by `make proofs`, and the kit's extra DRC rules found
+  0 markers on the derivative.
 
-Open for release 4.0: the `clk` skew with the sign-off extraction on both
-layouts (above); `make handoff-check` of both macros passed in the back-end
-work's build but was not repeated on the clean checkout; the kit's extra
-DRC rules were not run on the derivative.
+Open for release 4.0: the record and release runs, the hand-off of both
+macros and the derivative's integration notes. The mutant draw with seed 2
+catches 23 of 30 over all modules on `thebe_fbc_140`, under the bar of 26;
+its survivor 11 (`A_REN` of a packed-line SRAM tied on during writes), new
+with the SRAM wrapper, has neither a test nor a proof.
 
 Release 3.0 is commit faeaf5c, which records the sign-off run of
 commit 53a1a57; the commits up to b367817 change documents only, and later
@@ -132,22 +147,17 @@ Open items:
   of specification section 15.4 by count, but at 140 MHz most of their
   `clk` wire budgets are shorter than the 150 um zone, so a change of
   release 1.2's size on `clk` paths may not fit them (design review G3-1).
-- The `clk` registers' late arrivals spread by 0.197 ns with the sign-off
-  extraction, over the target of 0.16 ns that the clock-tree stage judges
-  with placement parasitics (0.137 ns there). Every routed path group keeps
-  its bar.
-- The mutant draw with seed 2 catches 24 of 30 over all modules on the
-  140 MHz configuration, under the bar of 26, with the survivors of release
-  2.1 (seed 3: 27 of 30 and 17 of 20). They are proved unseen at the ports
-  by `make proofs` or argued (`runs/03_mutants.rst`, section 7). Of the
-  14 planted faults, two are caught by one run only (`fabric_reset_kept` by
-  `resets`, `frame_done_sync_short` by `widths`).
+- The mutant draw with seed 2 catches 23 of 30 over all modules on the
+  140 MHz configuration, under the bar of 26 (seed 3: 27 of 30 and 17 of
+  20). Every survivor but seed 2's survivor 11 is proved unseen at the
+  ports by `make proofs` (`runs/03_mutants.rst`, section 7, and run record
+  16).
 - The MTBF of specification section 8.6 rests on a schematic simulation of
   the flop, without wiring on its latch and without mismatch.
 - The cone search of the metal-only method decides the changed registers on
   random patterns (design review, ECO-3); the equivalence check of sign-off
   proves the result.
-- No DRC run checks the kit's density rules, since the block carries no
+- No DRC run checks the kit's density rules on either product, since the block carries no
   metal fill; fill is left to the chip.
 
 ## Targets and results
