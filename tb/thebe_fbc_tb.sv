@@ -3567,8 +3567,9 @@ module thebe_fbc_tb;
     if (kind == 1 && backed_up)
       probe_cycles = 0;
 
-    // First cycles after the release. The register model checks every read,
-    // so STATUS bit 10 must read 0 from the first hclk cycle after hresetn on.
+    // First cycles after the release. The register model allows bit 10 after
+    // hresetn for a stall cycle that ends as the reset is asserted. Here no
+    // stall cycle follows the release, so every STATUS read must show 0.
     fork
       if (kind != 1) begin
         if (pix_valid !== 1'b1)
@@ -3590,6 +3591,12 @@ module thebe_fbc_tb;
         bus_run();
         if (bus_results[0].sample_time - HCLK_PERIOD / 2.0 - release_time > HCLK_PERIOD)
           fail($sformatf("stimulus: %s: the first transfer missed the first hclk cycle after the release", name));
+        if (bus_results[0].rdata[10] !== 1'b0)
+          fail($sformatf("%s: STATUS.input_stall reads 1 in the first hclk cycle after hresetn", name));
+        for (int i = 5; i < bus_results.size(); i++)
+          if (bus_results[i].rdata[10] !== 1'b0)
+            fail($sformatf("%s: STATUS.input_stall reads 1 %0.1f ns after hresetn with no stall since",
+                           name, bus_results[i].sample_time - release_time));
       end
     join
     wait (bus_request == 1'b0);
