@@ -6,7 +6,7 @@
 PYTHON_EXE ?= python3
 
 .PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
-        spare-report spare-report-faults congestion clock-tree-report clock-nets
+        spare-report spare-report-faults congestion clock-tree-report clock-nets insertion-report
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -84,6 +84,26 @@ clock-tree-report: $(REPORT_LAYOUT)/7_cts.odb $(REPORT_LAYOUT)/9_final.odb $(cal
 	    $(call run_layout,scripts/clock_tree_report.tcl,$(REPORTS)/clock_tree_report.log) \
 	    || { cat $(REPORTS)/clock_tree.rpt 2>/dev/null || tail -20 $(REPORTS)/clock_tree_report.log; exit 1; }
 	cat $(REPORTS)/clock_tree.rpt
+
+# Clock insertion delay of the final layout at the slow, typical and fast
+# corners, each in a session of its own with the sign-off run's extraction
+# of that corner, and the arrival at the reference pins from which the
+# hand-off constraints count the port delays (integration notes, section 4).
+INSERTION_CORNERS := slow typ fast
+insertion_spef = $(subst CORNER,$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C)),$(REPORT_SPEF))
+
+insertion-report: $(REPORT_LAYOUT)/9_final.odb $(VIEWS)/$(TOP)_func.sdc scripts/insertion_report.tcl \
+                  $(foreach corner,$(INSERTION_CORNERS),$(call insertion_spef,$(corner)))
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/insertion_*.tsv $(REPORTS)/insertion.txt
+	$(foreach corner,$(INSERTION_CORNERS),\
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) INSERTION_CORNER=$(corner) \
+	INSERTION_SPEF=$(abspath $(call insertion_spef,$(corner))) \
+	INSERTION_HANDOFF_SDC=$(abspath $(VIEWS)/$(TOP)_func.sdc) \
+	INSERTION_OUT=$(abspath $(REPORTS))/insertion_$(corner).tsv \
+	    $(call run_layout,scripts/insertion_report.tcl,$(REPORTS)/insertion_$(corner).log) \
+	    || { tail -20 $(REPORTS)/insertion_$(corner).log; exit 1; };)
+	cat $(foreach corner,$(INSERTION_CORNERS),$(REPORTS)/insertion_$(corner).tsv) | tee $(REPORTS)/insertion.txt
 
 # Each core clock net at the clock-tree stage on the placement estimate
 # against the final layout with the sign-off run's slow extraction: class,
