@@ -589,3 +589,16 @@ The survivors that sections 4, 5.3 and 7.4 answer by argument alone (12,
 failing control, on both products. Run record 16, section 4, gives each
 proof, its assumptions and its run time, and the figures of the seed 2 and
 seed 3 draws on the testbench of release 4.0.
+
+Survivor 11 of the seed 2 draw, new with the SRAM wrapper of release 4.0,
+ties ``A_REN`` of ``u_line_store.u_line_sram_1`` to 1, so a write passes
+its word to ``A_DOUT`` (write-through) where the released design keeps the
+last read word. The line store takes the read data only in the two cycles
+after a read, and never writes and reads one line SRAM in the same cycle
+(the assertion ``a_line_sram_port``), so every word that it takes follows
+a read and the write-through word never reaches a port. The proof
+``mutant_s2_11`` compares two copies of ``fbc_line_store``, one with the
+patched wrapper in ``u_line_sram_1`` alone, with a macro model written from
+that behaviour, and assumes the assertion, which the bench evaluates. Its
+control ties the write enable of the 512 x 64 branch to the macro enable
+and fails on ``fm_data``. Run record 17, section 8, gives the run times.
