@@ -17,20 +17,25 @@ west edge and writes coded blocks to frame memory from the east edge of its
 south leg. Ports, registers and their behaviour are given in the Thebe-FBC
 Interface.
 
-These notes describe release 3.0. It has the function of release 2.1
-(frame heights up to 2,520 rows), laid out afresh in the outline and with
-the pins of release 2.0, and closed at 140 MHz. The same layout is signed
-off at 120 MHz, so one set of views serves both grades, and only the
-functional constraints differ between them. Section 14 gives what changed
-for the chip. Measured figures are those of the sign-off run of commit
-53a1a57 on a clean checkout, which release 3.0 (commit faeaf5c) records in
-the sign-off table ``runs/signoff.csv``, unless a section names another
-source. The hand-off views and their read-back come from a build of the
-same sources whose final DEF equals that run's. Releases 1.0 (commit
-46bfb86), 1.1 (commit 9f9d161), 1.2 (commit 5ea5dfa), 2.0 (commit e4358f2)
-and 2.1 (commit 7f9cdac) are described by the same notes at their commits.
-Tables marked as generated are written from the final layout of release
-3.0 and are checked against it by ``make handoff-check``.
+These notes describe ``thebe_fbc`` of release 4.0. It has the function of
+release 3.0 (frame heights up to 2,520 rows) in the outline and with the
+pins of release 2.0, closed at 140 MHz and signed off at 120 MHz on the
+same layout, so one set of views serves both grades, and only the
+functional constraints differ between them. Release 4.0 adds the derivative
+``thebe_fbc_qhd`` for QHD panels, whose notes stand in the Thebe-FBC
+Integration Notes: thebe_fbc_qhd, in the sections of these. Section 16
+gives what changed for the chip against release 3.0. Measured figures are
+those of the record run of release 4.0, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 96d62e9, which
+release 4.0 (commit e0cd9a5) records in the sign-off table
+``runs/signoff.csv``, unless a section names another source. The hand-off
+views and their read-back come from the release run on a clean checkout of
+commit e0cd9a5, whose final DEF equals the record run's. Releases 1.0
+(commit 46bfb86), 1.1 (commit 9f9d161), 1.2 (commit 5ea5dfa), 2.0 (commit
+e4358f2), 2.1 (commit 7f9cdac) and 3.0 (commit faeaf5c) are described by
+the same notes at their commits. Tables marked as generated are written
+from the final layout of release 4.0 and are checked against it by ``make
+handoff-check``.
 
 2. Hand-off Views
 =================
@@ -143,8 +148,8 @@ timing at every port, for setup and for hold. This 10 ps is part of the
 block's hold margin (Thebe-FBC Specification, section 9.6). The hand-off SDCs must read
 without a warning, and every net of the netlist must have parasitics.
 
-The results of the read-back of the hand-off views of release 3.0 are given
-in the table below. The counts follow from the ports and their budgets,
+The results of the read-back of the hand-off views of release 4.0 (release
+build of commit e0cd9a5) are given in the table below. The counts follow from the ports and their budgets,
 which are those of release 1.1. The 23 AHB inputs
 that the block does not read have a budget and no arc.
 
@@ -158,12 +163,12 @@ Clock-to-output arcs, early and late   384                 384
 Inputs with setup and hold arcs        91                  91
 Outputs with clock-to-output arcs      192                 192
 Port slacks compared                   566                 566
-Largest model-to-flat difference       -0.005 ns           -0.003 ns
+Largest model-to-flat difference       -0.0065 ns          -0.0033 ns
 =====================================  ==================  ==================
 
 A fault test plants one fault at a time into a copy of the hand-off folder,
 and the check must fail on each with the check given in the table below. On
-the views of release 3.0 it caught all 12 faults.
+the views of release 4.0 it caught all 12 faults.
 
 =============================================  ============
 Fault                                          Failed check
@@ -189,16 +194,15 @@ The layout's extraction with the platform's rules is nominal only. The SPEF of
 each corner is that extraction with every capacitance scaled by 1.12 for
 maximum RC and 0.88 for minimum RC, with the resistance left nominal, which is
 how the sign-off run forms its corners. The total wire capacitance is compared
-with the sign-off run's own extraction in the table below, for release 3.0.
-The flow's extraction reads 2.1% higher at every corner, against 2.0% in
-release 2.0.
+with the sign-off run's own extraction in the table below, for release 4.0.
+The flow's extraction reads 2.1% higher at every corner, as in release 3.0.
 
 =========================  =============  ===================  ==========
 Corner                     Hand-off SPEF  Sign-off extraction  Difference
 =========================  =============  ===================  ==========
-Slow, maximum RC (x 1.12)  524.9 pF       514.3 pF             +2.1%
-Nominal                    468.7 pF       459.2 pF             +2.1%
-Fast, minimum RC (x 0.88)  412.4 pF       404.1 pF             +2.1%
+Slow, maximum RC (x 1.12)  525.1 pF       514.5 pF             +2.1%
+Nominal                    468.8 pF       459.4 pF             +2.1%
+Fast, minimum RC (x 0.88)  412.6 pF       404.3 pF             +2.1%
 =========================  =============  ===================  ==========
 
 3. Outline, Layers and Pins
@@ -263,21 +267,39 @@ The clocks are asynchronous to each other, and the block bounds its own
 crossings. The top balances the block's ``clk`` pin against the clocks of the
 timing controller and the frame-memory controller by the clock insertion
 delay in the model. The mean insertion delay from each pin to the registers,
-midway between early and late, with the sign-off extraction of release 3.0,
-is given in the table below.
+midway between early and late, with the sign-off extraction of each corner,
+is given in the table below (``make insertion-report`` on the release
+build, one corner a session).
 
 =====  ===========  ============  ===========
 Clock  Slow         Typical       Fast
 =====  ===========  ============  ===========
-clk    2.54 ns      1.62 ns       1.12 ns
-hclk   0.83 ns      0.53 ns       0.36 ns
+clk    2.541 ns     1.625 ns      1.121 ns
+hclk   0.830 ns     0.528 ns      0.360 ns
 =====  ===========  ============  ===========
 
 The ``clk`` insertion is about 0.65 ns longer than in release 2.0 (1.89 ns at
 the slow corner), because the trunk of the register tree is delayed so that
 the SRAM clocks can lead the registers by 1.1 ns (Thebe-FBC Specification,
 sections 9.5 and 11). The spread of the late arrivals over the ``clk``
-registers is 0.137 ns at the slow corner by the clock-tree stage's report.
+registers is 0.134 ns at the slow corner with the sign-off extraction, after
+the clock balance stage of release 4.0 (0.197 ns in release 3.0, whose
+tree stage read 0.137 ns on its own extraction).
+
+The port budgets of section 10 count from the insertion delay, not from the
+clock pin. Every port delay of the hand-off SDC names a reference pin, the
+register of each clock whose arrival lies nearest the mean at both corners,
+so an input delay of 3.3 ns on ``pix_*`` means that the pixel data must
+arrive 3.3 ns after the ``clk`` edge reaches that register. The reference
+pins of the release build and their arrivals, late and early, are given in
+the table below.
+
+=====  ===============================================================  =======================  =======================
+Clock  Reference pin                                                    Slow, late / early (ns)  Fast, late / early (ns)
+=====  ===============================================================  =======================  =======================
+clk    ``u_code_core.u_regfile.gen_entry[9].entry_q[3]$_DFF_PP0_/CLK``  2.670 / 2.415            1.178 / 1.066
+hclk   ``u_cdc.held_width_q[0]$_DFFE_PP_/CLK``                          0.872 / 0.789            0.380 / 0.344
+=====  ===============================================================  =======================  =======================
 
 5. Resets
 =========
@@ -353,7 +375,7 @@ The chip feeds the straps from its TopMetal2 straps, which cross the block
 from west to east, and places the TopMetal2 to TopMetal1 vias at every
 crossing of a strap with a pin of the same net. The block assumes one
 TopMetal2 strap of each net every 100 um over the whole L. In the sign-off
-run of commit f880aa2 this gave 280 feed points on each net, as in release
+run of release 4.0 this gave 280 feed points on each net, as in release
 1.1. The chip's TopMetal2 straps must keep the kit's
 spacing rule TM2.bR (5 um between lines wider than 5 um that run side by side
 for over 50 um).
@@ -388,20 +410,19 @@ cell delays, so glitch power is left out. The spare cells are counted.
 ====================  ==========  ==========
 Part                  140 MHz     120 MHz
 ====================  ==========  ==========
-Clock network         10.22 mW    8.79 mW
-Sequential cells      19.12 mW    16.44 mW
-Combinational cells   6.10 mW     5.24 mW
+Clock network         10.31 mW    8.86 mW
+Sequential cells      19.09 mW    16.42 mW
+Combinational cells   6.10 mW     5.25 mW
 SRAMs                 17.27 mW    14.84 mW
-Total                 52.71 mW    45.32 mW
+Total                 52.77 mW    45.37 mW
 ====================  ==========  ==========
 
-At 140 MHz, 41.04 mW of the total is internal, 11.66 mW switching and
-0.012 mW leakage. The energy of a core cycle is the same at both grades,
+At 140 MHz, 41.08 mW of the total is internal, 11.68 mW switching and
+0.013 mW leakage. The energy of a core cycle is the same at both grades,
 0.377 nJ at 140 MHz and 0.378 nJ at 120 MHz, since the same cycles do the
-same work.
-Release 2.1 took 44.76 mW at 120 MHz, and the difference of 0.56 mW lies
-mostly in the clock network, which the delayed trunk and the SRAM taps of
-release 3.0 add to.
+same work. Release 3.0 took 52.71 and 45.32 mW; the 0.07 and 0.06 mW more
+of release 4.0 lie in the clock network, whose tree cells the clock balance
+stage resized.
 
 8. Memories
 ===========
@@ -482,25 +503,26 @@ given in section 14.
 
 The register file holds 18 entries of 88 flops, each entry behind its own
 clock gate (``u_regfile.gen_entry[i].u_clock_gate``). In the routed design
-of the sign-off run of commit f880aa2, 1,584 of the 1,584 register-file
+of the record run of release 4.0, 1,584 of the 1,584 register-file
 flops are clocked from their entry's gate, traced through the clock tree by
 ``make regfile-report``.
 
-The worst slack of each port is given in the table below, in ns, from the
-same report. It times the routed netlist in the functional mode with the
-flow's extraction at both corners. A write port is timed from the
+The worst slack of each port at 140 MHz is given in the table below, in
+ns, from the same report. It times the routed netlist in the functional mode
+with the flow's extraction at both corners. At 120 MHz each setup slack
+is 1.19 ns larger and the hold slacks are the same (``build/reports_120``). A write port is timed from the
 transform's write registers, and a read port from its address register and
 from every entry to the registers that its address reaches.
 
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  5.097       6.881       0.360      0.123
-Write 1  4.999       6.835       0.471      0.151
-Read 0   1.904       5.574       0.393      0.134
-Read 1   2.283       5.719       0.572      0.203
-Read 2   1.835       5.557       0.415      0.136
-Read 3   2.021       5.626       0.642      0.230
+Write 0  3.794       5.656       0.463      0.146
+Write 1  4.264       5.829       0.500      0.166
+Read 0   1.151       4.543       0.433      0.138
+Read 1   1.343       4.620       0.500      0.169
+Read 2   1.184       4.578       0.521      0.168
+Read 3   1.036       4.498       0.581      0.192
 =======  ==========  ==========  =========  =========
 
 12. Release 2.0
@@ -663,35 +685,55 @@ supply (section 7.2).
 ============================
 
 ``thebe_fbc_qhd`` is the derivative for QHD panels (Thebe-FBC Specification,
-section 18). It has the ports, pin sides, clocks, modes and constraints of
-``thebe_fbc`` at 120 MHz, and its own layout in a box of 2,100 x 2,437 um,
-again an L around the north-east quarter. Its row SRAMs are the 1024 x 64
-(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um), and its packed-line
-SRAMs the 512 x 64 of ``thebe_fbc``.
+section 18), a macro of its own in a box of 2,100 x 2,437 um with the ports,
+pin sides, clocks, modes and constraints of ``thebe_fbc`` at 120 MHz. Its
+integration notes stand in the Thebe-FBC Integration Notes: thebe_fbc_qhd,
+in the sections of these notes, with its generated tables and what changes
+for a chip that takes it in place of ``thebe_fbc`` (section 12 there).
 
-``make PRODUCT=qhd handoff`` collects its views, named as in section 2.1
-with ``thebe_fbc_qhd`` in place of ``thebe_fbc``. It has one functional
-constraint file, ``thebe_fbc_qhd_func.sdc`` at 120 MHz, beside
-``thebe_fbc_qhd_shift.sdc``. ``make PRODUCT=qhd handoff-check`` reads them
-back as section 2.4 describes and compares the generated tables below with
-its final layout.
+16. Release 4.0
+===============
 
-The signal pins of the abstract are given in the generated table below.
+Release 4.0 keeps the function, the outline and the pins of ``thebe_fbc``
+of release 3.0 and closes its clock tree on the sign-off extraction. The
+RTL is shared with the derivative, and the ``thebe_fbc`` netlist that it
+synthesizes is proved equal to the RTL of release 3.0 by ``make
+equiv-release``. For the chip, the changes against release 3.0 are given in
+the table below.
 
-.. include:: integration_qhd_pins.rst
+=============================  ==========================================================
+Item                           Release 4.0 against release 3.0
+=============================  ==========================================================
+Ports, pins, outline, supply   Unchanged. The abstract's pin, supply, SRAM and chain
+                               tables equal the committed ones of release 3.0.
+Register map, frame memory     Unchanged (170,100 words for 2,520 rows).
+SRAM paths                     Each SRAM instance lies one level deeper, in the block
+                               ``g_macro`` of its wrapper
+                               (``u_row_buffer.u_row_sram_0.g_macro.u_macro``).
+Clock tree                     239 tree cells resized and 42 moved by the clock balance
+                               stage; ``clk`` skew 0.134 ns against 0.197 ns with the
+                               sign-off extraction; insertion 2.541 ns at the slow corner.
+Hold                           71 more hold buffers; hold slack +0.111 ns against
+                               +0.090 ns.
+Timing views                   Rebuilt from the new layout; port budgets unchanged.
+Power, IR drop                 52.77 / 45.37 mW at 140 / 120 MHz (section 7.3), IR drop
+                               0.303% / 0.260% as before.
+=============================  ==========================================================
 
-The supply straps keep the width and pitch of section 7.1, with the first
-``VSS`` strap 14.08 um from the west edge. They are given in the generated
-table below.
+The worst setup slack of each port group in the functional mode at the slow
+corner, from the sign-off extraction, is given in the table below at both
+grades, from ``make path-groups`` in the record run. The external delays are
+those of section 10.
 
-.. include:: integration_qhd_supply.rst
-
-The SRAM instances are given in the generated table below. The row SRAMs
-stand as one column from the north edge into the south-west quarter.
-
-.. include:: integration_qhd_srams.rst
-
-The scan chains, with the ports of section 9, are given in the generated
-table below.
-
-.. include:: integration_qhd_chains.rst
+================  =========  =========
+Port group        140 MHz    120 MHz
+================  =========  =========
+Pixel in          +1.485 ns  +2.675 ns
+Pixel out         +2.718 ns  +3.908 ns
+Frame memory in   +1.175 ns  +2.365 ns
+Frame memory out  +1.205 ns  +2.395 ns
+AHB in            +4.106 ns  +4.106 ns
+AHB out           +8.102 ns  +8.102 ns
+Test in           +1.384 ns  +2.574 ns
+Test out          +2.106 ns  +3.296 ns
+================  =========  =========
