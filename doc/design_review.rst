@@ -1028,9 +1028,10 @@ the project and passes.
      - Power by part on the derivative's workload run on its final layout,
        with ``make sram-duty`` counting each SRAM's accesses per slot
        against six reads and six writes
-     - pass. Sign-off run of commit b4a6ab0: 48.568 mW, the row SRAMs
-       18.20 mW; ``make PRODUCT=qhd sram-duty`` counts six reads and six
-       writes a slot over the four row SRAMs (run record 15).
+     - pass. Release run of commit e0cd9a5 (run record 17): 48.850 mW
+       against 52.4 mW, the SRAMs 18.20 mW of which the four row SRAMs
+       14.63 mW; ``make PRODUCT=qhd sram-duty`` counts 6.00 reads and 6.00
+       writes a slot over the four row SRAMs, every enable a needed access.
    * - QD-2
      - The plan's register map had no FRAME_HEIGHT, because it predates the
        height register, so a frame of 2,520 rows read as illegal there while
@@ -1043,11 +1044,11 @@ the project and passes.
      - ``make equiv-release`` (the ``thebe_fbc`` build of the shared RTL
        against the RTL of release 3.0), and the derivative's bench runs at
        heights 2,560 and 2,562
-     - pass. ``make equiv-release`` on the sources of commit 6c82b71
-       passes (equivalent, with the six SRAMs compared as boxes at their
-       pins), and the derivative's ``height`` run codes frames of 2,558 and
-       2,560 rows up to ``fm_addr`` 230,399 and discards 2,562 with the
-       size error.
+     - pass. ``make equiv-release`` on the release checkout of commit
+       e0cd9a5 passes (equivalent, with the six SRAMs compared as boxes at their pins), and in the release run's bench the
+       derivative's ``height`` run codes frames of 2,558 and 2,560 rows up
+       to ``fm_addr`` 230,399 and discards 2,562 with the size error
+       (run record 17).
    * - QD-3
      - The row stack was not stated as a buildable arrangement, and the box
        was sized from a low cell estimate. Every signal pin of the SRAMs is
@@ -1066,10 +1067,11 @@ the project and passes.
      - The derivative's floorplan through global route, with the overflow
        of the channels and the corridor reported, and the floorplan check on
        channel widths
-     - pass at placement. Global route of the placed derivative: no edge
-       over at full capacity, one derated edge over by one track in the
-       corridor; mouths at 53% and 54% of their tracks; floorplan check 28
-       of 28 (``make PRODUCT=qhd congestion``, ``make PRODUCT=qhd check``).
+     - pass. On the release build of commit e0cd9a5: no gcell edge over at full capacity and one derated edge over by one track, in the pixel column; the mouths at 53% of their tracks; floorplan
+       check 28 of 28, its 15 planted faults caught (``make PRODUCT=qhd congestion``, ``make
+       PRODUCT=qhd check``), and the final layout routed with 0 router
+       violations and passed DRC and LVS in the release run (run record
+       17).
    * - QD-4
      - The tap advance was taken to be larger than that of release 3.0, by
        comparing zero slack at 140 MHz with +0.42 ns at 120 MHz. Against the
@@ -1083,9 +1085,12 @@ the project and passes.
        window (DOUT paths at 1.05 ns, SRAM inputs at 0.75 ns).
      - The tap table of the derivative's clock-tree stage, and hold at the
        fast corner on the SRAM inputs
-     - pass. Taps at 0.82 to 0.94 ns at the tree stage and 0.78 to
-       0.91 ns on the final layout; hold +0.0999 ns at sign-off, the SRAM
-       inputs among the endpoints (run record 15).
+     - pass. Release run of commit e0cd9a5: taps at 0.823 to 0.940 ns
+       at the tree stage and 0.787 to 0.919 ns on the final layout with the
+       sign-off extraction (``make PRODUCT=qhd clock-tree-report``); hold
+       +0.111 ns at sign-off over both corners, and the SRAM inputs' own
+       group +0.113 ns at the fast corner (``make PRODUCT=qhd
+       path-groups``; run record 17).
    * - QD-5
      - The derivative's limits hold a static IR drop of 3% per rail and its
        goals 1.5%, with no reason for the two figures.
@@ -1094,7 +1099,8 @@ the project and passes.
        the locked 3% stays (Thebe-FBC Specification, sections 9.7 and 10).
      - The IR report of the derivative's final layout against 1.5%, with
        the larger current of the row SRAMs
-     - pass. 0.213% on the final layout at sign-off (run record 15).
+     - pass. 0.213% (2.555 mV) on the final layout in the release run of
+       commit e0cd9a5, 384 feed points a net (run record 17).
    * - ID
      - Failing case
      - Severity
@@ -1114,7 +1120,9 @@ the project and passes.
      - The floorplan stage, which stops when a pair stands in a mouth, and
        global routing of the placed derivative (no overflow at full
        capacity)
-     - pass
+     - pass. The release run's floorplan stage of commit e0cd9a5
+       passed its mouth check, and global routing of that placed stage
+       (``make PRODUCT=qhd congestion``): no gcell edge over at full capacity and one derated edge over by one track, in the pixel column; the mouths at 53% of their tracks (run record 17).
    * - QR-2
      - The corridor was sized for the 192 captured wires alone. The write
        data, addresses and enables of the SRAMs run the same length, so
@@ -1128,7 +1136,8 @@ the project and passes.
      - Floorplan check (pixel column at least 210 um) and global route of
        the placed derivative with the corridor's use reported (busiest row
        361 nets, 35% of its tracks; one derated edge over by one track)
-     - pass at placement
+     - pass. Release build of commit e0cd9a5: floorplan check
+       28 of 28, its 15 planted faults caught, pixel column 255.38 um against at least 210 um; the busiest row of the pixel column carries 359 nets on 35% of its tracks (``make PRODUCT=qhd congestion``) (run record 17).
    * - QR-3
      - Section 9.5 took the slow landing of 0.75 ns off the fast-corner hold
        of the SRAM inputs and left out the derate of the divergent clock
@@ -1143,9 +1152,10 @@ the project and passes.
        data and address bits.
      - Hold of every SRAM input pin at both corners at the derivative's
        clock-tree stage, and the sign-off hold check on its final layout
-     - pass. Hold +0.050 ns after the clock-tree stage's repair and
-       +0.0999 ns at sign-off, at both corners with the taps landed
-       (run record 15).
+     - pass. Release run of commit e0cd9a5: hold +0.111 ns at sign-off
+       over both corners and modes, the group of SRAM inputs at +0.326
+       ns (slow) and +0.113 ns (fast), with the taps landed at 0.787
+       to 0.919 ns (run record 17).
    * - QR-4
      - The interface said that a width or height beyond the product's limit
        is read back as written. A write of 2,056 (0x808) to ROW_WIDTH keeps
@@ -1158,7 +1168,8 @@ the project and passes.
      - A bench case that writes 0x808 to ROW_WIDTH and 0x1002 to
        FRAME_HEIGHT, reads both back and starts a frame
      - pass. The ``ahb`` run reads back 8 and 2 and codes the frame of
-       8 x 2, on both products.
+       8 x 2, on both products, in the release run of commit e0cd9a5
+       (bench 16 of 16 items on each configuration).
    * - QR-5
      - The pixel column was given as 1,050 - 784.48 = 265 um, which leaves
        nothing for the core margin.
@@ -1167,7 +1178,8 @@ the project and passes.
        the site grid, and section 18.5 derives the corridor and the strap
        offset from it.
      - Floorplan check (pixel column measured on the placed design)
-     - pass
+     - pass. Floorplan check 28 of 28, its 15 planted faults caught on the release build of commit
+       e0cd9a5, pixel column 255.38 um against at least 210 um.
    * - QR-6
      - The size-error rule was stated in the interface (with the exception
        of a core that has not yet received its configuration after a core
@@ -1178,5 +1190,6 @@ the project and passes.
      - A bench case with a core reset alone and ENABLE held at 1, which
        starts a frame one block wider than the product's limit right after
        the reset and checks STATUS bit 8 against that rule
-     - pass. The ``core_reset`` run holds the case on both products, and
-       it fails on a copy of the RTL without the upper width limit.
+     - pass. The ``core_reset`` run holds the case on both products in the
+       release run of commit e0cd9a5, and it fails on a copy of the RTL
+       without the upper width limit (run record 15).

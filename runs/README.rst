@@ -87,6 +87,12 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 15     95f658a +    sign-off, QHD        +0.830     0          +0.100     1           0      812,956 placed
 15     b4a6ab0      sign-off, QHD        +0.830     0          +0.100     1           0      812,956 placed
 15     b4a6ab0      sign-off, FHD+       +0.644     0          +0.090     1           0      806,018 placed
+16     dd86026      sign-off, FHD+       +0.642     0          +0.111     1           0      806,884 placed
+16     dd86026      sign-off, QHD        +0.771     0          +0.111     1           0      813,149 placed
+17     96d62e9      record, FHD+         +0.642     0          +0.111     1           0      806,884 placed
+17     96d62e9      record, QHD          +0.771     0          +0.111     1           0      813,149 placed
+17     e0cd9a5      release 4.0, FHD+    +0.642     0          +0.111     1           0      806,884 placed
+17     e0cd9a5      release 4.0, QHD     +0.771     0          +0.111     1           0      813,149 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -178,8 +184,17 @@ The records:
   they name (marked +), and its closing figures come from ``make signoff``
   on a clean checkout of commit dd86026.
 
+- ``17_release_4_0.rst``: release 4.0 of both macros: the record run
+  (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+  96d62e9) and the release run (``--release`` on a clean checkout of commit
+  e0cd9a5, which records it) of all three configurations, the figures
+  against the goals, the FHD+ layout against release 3.0, the read-back of
+  both macros' hand-off views, the kit's extra DRC rules on both final GDS,
+  the runs behind the results of the derivative's review findings, and what
+  failed or went unchecked.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares, those of ``thebe_fbc_140`` and ``thebe_fbc`` written by the
-sign-off run of commit 53a1a57 (run 13), unchanged by the run of commit
-b4a6ab0, which added those of ``thebe_fbc_qhd`` (run 15). The figures of release 2.1's ECO
+compares, those of ``thebe_fbc_140``, ``thebe_fbc`` and ``thebe_fbc_qhd``
+written by the record run of release 4.0 on commit 96d62e9 (run 17). The
+figures of release 3.0 stand at commit faeaf5c. The figures of release 2.1's ECO
 configuration stand at commit 7f9cdac, and the trial's at commit b25afa5.

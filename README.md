@@ -1,199 +1,146 @@
 # Thebe-FBC
 
-Thebe-FBC (`thebe_fbc`) is the frame-buffer compression encoder of an FHD+
-mobile display driver. It takes RGB888 pixels two per cycle, buffers a row
-pair in SRAM, converts each 8x2 block to YCoCg-R, lifts it with an integer
-Haar transform and codes it at the finest of 16 precision levels that fits one
-128-bit word, a fixed 3:1 ratio. The words of a row pair gather in a
-packed-line SRAM and are written to frame memory at `row_pair * 135 +
-column`, so the overdrive stage can fetch any block of the previous frame at a
-fixed address. An AHB-Lite slave holds the row width, frame height, enable and
-status.
+Thebe-FBC is the frame-buffer compression encoder of a mobile display
+driver. It takes RGB888 pixels two per cycle, buffers a row pair in SRAM,
+converts each 8x2 block to YCoCg-R, lifts it with an integer Haar transform
+and codes it at the finest of 16 precision levels that fits one 128-bit
+word, a fixed 3:1 ratio. The words of a row pair gather in a packed-line
+SRAM and are written to frame memory at a fixed address for each block
+(row pair times the blocks of the widest row, plus the column), so the
+overdrive stage can fetch any block of the previous frame there. An
+AHB-Lite slave holds the row width, frame height, enable and status.
 
-The block is one flat macro on IHP SG13G2 with six 512x64 SRAMs, inside an
-L outline around the overdrive block that holds the north-east quarter. One
-layout serves two speed grades of the core clock: 140 MHz (280 Mpixel/s, for
-1080 x 2520 panels at 90 Hz), at which it is closed, and 120 MHz (240
-Mpixel/s).
+Release 4.0 holds two hard macros on IHP SG13G2, built from one RTL, model
+and testbench, each one flat macro inside an L outline around the overdrive
+block, which holds the north-east quarter:
 
-A derivative for 1440 x 2560 panels at 60 Hz, `thebe_fbc_qhd`, is built
-from the same RTL, model and testbench with the define `FBC_QHD` (`make
-PRODUCT=qhd`, build folder `build/qhd`): rows of up to 1,440 pixels,
-frames of up to 2,560 rows, four 1024 x 64 row SRAMs and the two 512 x 64
-packed-line SRAMs, at 120 MHz, in an L of its own (specification, section
-18). It is closed and signed off with `thebe_fbc` for release 4.0, whose
-record and release runs are still to come.
+- `thebe_fbc`, for FHD+ panels (1080 x 2400 and 1080 x 2520): six 512 x 64
+  SRAMs in an L of 2,000 x 1,953 um, frame-memory word `row_pair * 135 +
+  column`. One layout serves two speed grades of the core clock, signed off
+  as `thebe_fbc_140` at 140 MHz (280 Mpixel/s, 1080 x 2520 at 90 Hz) and as
+  `thebe_fbc` at 120 MHz (240 Mpixel/s).
+- `thebe_fbc_qhd`, the derivative for 1440 x 2560 panels at 60 Hz, built
+  with the define `FBC_QHD` (`make PRODUCT=qhd`, build folder `build/qhd`):
+  rows of up to 1,440 pixels, frames of up to 2,560 rows, four 1024 x 64 row
+  SRAMs and the two 512 x 64 packed-line SRAMs in an L of 2,100 x 2,437 um,
+  frame-memory word `row_pair * 180 + column`, at 120 MHz (specification,
+  section 18).
 
-![Routed layout of the derivative](doc/images/thebe_fbc_qhd_layout.png)
+<table><tr>
+<td><img src="doc/images/thebe_fbc_layout.png" width="380" alt="Routed layout of thebe_fbc"></td>
+<td><img src="doc/images/thebe_fbc_qhd_layout.png" width="380" alt="Routed layout of thebe_fbc_qhd"></td>
+</tr><tr>
+<td><code>thebe_fbc</code>, 2,000 x 1,953 um</td>
+<td><code>thebe_fbc_qhd</code>, 2,100 x 2,437 um</td>
+</tr></table>
 
-The derivative's picture is drawn by `make PRODUCT=qhd picture` from the
-final layout of the sign-off run of commit dd86026.
+The pictures are the final layouts of the record run of release 4.0 (commit
+96d62e9), drawn by `make picture` and `make PRODUCT=qhd picture`; the row
+SRAMs stand in the west leg, the packed-line SRAMs in the south leg's east
+half. The picture of release 3.0's spare groups and planned trees, drawn by
+`make picture-marked`, is `doc/images/thebe_fbc_spares.png`.
 
-![Routed layout](doc/images/thebe_fbc_layout.png)
+## Release 4.0
 
-The picture is the final layout of `thebe_fbc` of the sign-off run of
-commit dd86026, drawn by `make picture`; it differs from release 3.0's only
-in clock-tree cell sizes and hold buffers (run record 16). The second
-picture, of release 3.0, marks the spare groups (red), the planned trees
-of `scan_en` (blue), the core reset (green) and the fabric reset with the
-root delay cells (orange), and the shared SRAM tie cells (purple), drawn by
-`make picture-marked`.
+Release 4.0 is commit e0cd9a5, which records the sign-off run of commit
+96d62e9. The figures of this README come from that record run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 96d62e9 with an empty build
+folder and the locked limits beside it (4,599 s), which ended with `SIGNOFF
+PASS` for `thebe_fbc_140`, `thebe_fbc` and `thebe_fbc_qhd` (29 checks each)
+and every own script of each passed (15, 6 and 15). On a clean checkout of
+commit e0cd9a5, `make signoff SIGNOFF_FLAGS=--release` ended with `SIGNOFF
+PASS` for all three (30 checks each, the record check 18 of 18) with each
+final DEF equal to the record run's. On that build `make handoff-check` and
+`make PRODUCT=qhd handoff-check` read the views back at both corners with
+12 of 12 planted faults caught each and the pin tables equal to the
+committed ones, and `make drc-extra` and `make PRODUCT=qhd drc-extra` ran
+the kit's extra DRC rules on both final GDS (0 markers in 2,266 s and 0
+markers in 2,684 s). `runs/17_release_4_0.rst` holds both runs, the
+figures against the goals, what changed from release 3.0 and what failed
+or went unchecked. The integration notes of each macro are in
+`doc/integration.rst` and `doc/integration_qhd.rst`.
 
-![Spare groups and planned trees](doc/images/thebe_fbc_spares.png)
+### Closed and open, by product
 
-## Status
+`thebe_fbc` (both grades) is signed off and handed off. Against release 3.0
+it keeps the function, outline, pins and chains; its clock tree is closed on
+the sign-off extraction by a clock balance stage after routing (`clk` skew
+0.134 ns against 0.197 ns) with the technology's cut resistance in every
+extraction of the flow, and it has 71 more hold buffers (run record 16). The
+RTL, shared with the derivative, is proved equal to that of release 3.0 by
+`make equiv-release`.
 
-The released products are those of release 3.0 below. Release 4.0 adds
-the derivative `thebe_fbc_qhd`, which has had its first full pass to GDS
-and sign-off (run records 14 and 15) and its closure (run record 16):
+`thebe_fbc_qhd` is signed off and handed off, with its own integration
+notes. Its outline was fixed at the RTL freeze (commit 6c82b71) from the
+synthesized area (specification, section 18.4), and the design-review
+findings QD-1 to QD-5 and QR-1 to QR-6 on its plan pass on the release run
+(`doc/design_review.rst`, section 5).
 
-- The product setting lives in the RTL package, and the top takes the name
-  `thebe_fbc_qhd` under the define with the port list and instance names
-  of `thebe_fbc`. Synthesized from these sources, the `thebe_fbc` netlist
-  is that of release 3.0 but for the six SRAM paths (which gained the
-  wrapper's block `g_macro`), and `make equiv-release` proves it equal to
-  the RTL of release 3.0.
-- The RTL of release 4.0 is frozen at commit 6c82b71. The derivative
-  synthesizes to 33,351 cells (31,128 logic) and 639,486 um2 of standard
-  cells, so its box is fixed at 2,100 x 2,437 um (52% over the L), with the
-  row stack running from the north edge into the south-west quarter and
-  the pixel column kept as the corridor of the 500 signals that run south
-  (210 um needed of 255 um).
-- On a clean checkout of commit b4a6ab0, `make signoff
-  SIGNOFF_FLAGS=--record` rebuilt both layouts and ended with `SIGNOFF
-  PASS` for `thebe_fbc_140`, `thebe_fbc` and `thebe_fbc_qhd` (29 checks
-  each). The derivative reads setup +0.830 ns, hold +0.0999 ns, 48.568 mW
-  against 52.4 mW, 812,956 um2 against 830,000 um2, IR drop 0.213% and
-  8.0 block cycles on 1,440-pixel rows. The final DEF of `thebe_fbc` equals
-  that of release 3.0 once the SRAM paths lose `.g_macro`, with the same
-  figures at both grades.
-- The clock trees are closed on the sign-off extraction (run record 16).
-  The flow's extractions now take the technology's cut resistance, as
-  sign-off's does, and a clock balance stage after routing evens the
-  register arrivals on that view. On a clean checkout of commit dd86026
-  with an empty build folder, `make signoff` ended with `SIGNOFF PASS` for
-  `thebe_fbc_140`, `thebe_fbc` and `thebe_fbc_qhd` (30 checks each, lock
-  included) and every own script of each passed, the clock-tree report
-  included: `clk` skew 0.134 ns on `thebe_fbc` and 0.134 ns on the
-  derivative with the sign-off extraction. `thebe_fbc` reads setup +0.642 /
-  +1.832 ns at 140 / 120 MHz, hold +0.111 ns, 52.775 / 45.373 mW, 806,884
-  um2 and IR drop 0.303 / 0.260%; the derivative reads setup +0.771 ns, hold
-  +0.111 ns, 48.850 mW, 813,149 um2 and IR drop 0.213%.
-- The derivative's resets are tested at its full row width, the bench is
-  at most 28.4 s of its 40 s budget in every configuration, the argued
-  mutant survivors of the default, seed 2 and seed 3 draws are proved
-  unseen at the ports by `make proofs`, and the kit's extra DRC rules found
-  0 markers on the derivative.
+Open, for both products:
 
-Open for release 4.0: the record and release runs, the hand-off of both
-macros and the derivative's integration notes. The mutant draw with seed 2
-catches 23 of 30 over all modules on `thebe_fbc_140`, under the bar of 26;
-its survivor 11 (`A_REN` of a packed-line SRAM tied on during writes), new
-with the SRAM wrapper, has neither a test nor a proof.
-
-Release 3.0 is commit faeaf5c, which records the sign-off run of
-commit 53a1a57; the commits up to b367817 change documents only, and later
-ones carry the work of release 4.0, whose sources build the release 3.0
-layout as stated above. Releases 2.1 (commit
-7f9cdac), 2.0 (commit e4358f2), 1.2 (commit 5ea5dfa), 1.1 (commit 9f9d161)
-and 1.0 (commit 46bfb86) stay buildable at their commits, each with its run
-record in `runs/`. A sign-off run on one of those commits compares its
-sources with the current locked limits and reports them as changed, which
-is expected.
-
-Release 3.0 is the function of release 2.1 (frame heights up to 2,520
-rows, now in the RTL rather than a metal patch) laid out afresh at 140 MHz
-in the outline and pin table of release 2.0. At 7.143 ns the SRAM read
-leaves nothing before the SRAM clock's advance (specification, section
-9.5), so the advance carries it. The taps now hang on a root of their own,
-the trunk of the register tree is delayed until the farthest tap can lead
-the registers by the aim of 1.1 ns, and each tap's chain is padded onto
-that aim (advances 1.01 to 1.07 ns). The `hclk` registers got a `scan_en`
-branch of their own, the long nets of the reset trees go on the upper
-layers with strong drivers and repeaters against the layout tool's
-crosstalk estimate, which now flags no tree net, and the clock-tree stage
-recovers area on paths with slack to spare. The specification derives the
-budgets at 7.143 ns (sections 8.6, 9.5, 9.7, 11, 15.6 and 16.3), including
-the synchronizer MTBF from a simulation of the flop (`make flop-tau`), and
-the design review holds the findings G3-1 to G3-4 on the grade.
-
-On a clean checkout of commit 53a1a57, with the locked limits beside it,
-`make signoff SIGNOFF_FLAGS=--record` rebuilt every stage to GDS and ended
-with `SIGNOFF PASS thebe_fbc_140: 29 passed` and `SIGNOFF PASS thebe_fbc:
-29 passed` on the same layout, in both modes at the slow, typical and fast
-corners, with DRC and LVS clean, and the project's own scripts passed at
-both grades. On a clean checkout of commit faeaf5c,
-which records that run, `make signoff SIGNOFF_FLAGS=--release` ended with
-`SIGNOFF PASS` for both configurations (30 checks each, record 18 of 18)
-with the final DEF equal to the record run's, and the own scripts passed at
-both grades, the path groups against 0.36 ns at 140 MHz. `make handoff-check` read the hand-off views
-back at both corners with 12 of 12 planted faults caught and the pin table
-equal to the committed one, and `make drc-extra` ran the kit's extra rules
-on the final GDS (0 markers, 2,210 s). The figures below come from the run of
-53a1a57, which wrote `runs/signoff.csv`; `runs/13_release_3_0.rst` holds
-the budget, the attempts that decided something, the taps, the worst paths
-by group, the crosstalk fix and the comparison with release 2.1.
-`runs/README.rst` holds the table of runs, and the tool versions are in
-`tools/README.rst`.
-
-The RTL was frozen at commit f7f5b46 and changed since by the review fix
-of release 1.0 (commit b980f3e), STATUS bit 10 of release 1.2 and the
-frame-height limit of release 2.1. The outline is fixed at 2000 x 1953 um,
-an L of 2,929,500 um2.
-
-Open items:
-
-- The spares near the register slave and the crossings meet the capacity
-  of specification section 15.4 by count, but at 140 MHz most of their
-  `clk` wire budgets are shorter than the 150 um zone, so a change of
-  release 1.2's size on `clk` paths may not fit them (design review G3-1).
 - The mutant draw with seed 2 catches 23 of 30 over all modules on the
   140 MHz configuration, under the bar of 26 (seed 3: 27 of 30 and 17 of
-  20). Every survivor but seed 2's survivor 11 is proved unseen at the
-  ports by `make proofs` (`runs/03_mutants.rst`, section 7, and run record
-  16).
+  20; the configured draw: 29 of 30 and 17 of 20 on all three). Every
+  survivor of these draws that the tests do not catch is proved unseen at
+  the ports by `make proofs`, survivor 11 of seed 2 (`A_REN` of a
+  packed-line SRAM tied on during writes) among them since this release;
+  three of the proofs (96, 17 and 11) assume facts that only simulation
+  checks (run records 16 and 17).
+- The spares near the register slave and the crossings meet the capacity
+  of specification section 15.4 by count, but at 140 MHz most of their
+  `clk` wire budgets are shorter than the 150 um zone (design review G3-1).
 - The MTBF of specification section 8.6 rests on a schematic simulation of
   the flop, without wiring on its latch and without mismatch.
 - The cone search of the metal-only method decides the changed registers on
   random patterns (design review, ECO-3); the equivalence check of sign-off
   proves the result.
-- No DRC run checks the kit's density rules on either product, since the block carries no
-  metal fill; fill is left to the chip.
+- No DRC run checks the kit's density rules on either product, since the
+  block carries no metal fill; fill is left to the chip.
+- The hold ECO still aims at 115 ps, though the flow's extraction now reads
+  hold within about 12 ps of sign-off's, and the derivative's twelve bench
+  runs take 29.2 s of the 40 s budget.
+
+Earlier releases stay buildable at their commits, each with its run record
+in `runs/`: 3.0 (commit faeaf5c, `thebe_fbc` at 140 and 120 MHz, record 13),
+2.1 (commit 7f9cdac), 2.0 (commit e4358f2), 1.2 (commit 5ea5dfa), 1.1
+(commit 9f9d161) and 1.0 (commit 46bfb86). A sign-off run on one of those
+commits compares its sources with the current locked limits and reports
+them as changed, which is expected.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-measured in the sign-off run of commit 53a1a57, at 140 MHz beside 120 MHz on
-the same layout. Setup by path group comes from `make path-groups` on
-sign-off's extraction, with the sign-off command's own figure beside it.
+of the record run of commit 96d62e9 for each configuration. `thebe_fbc_140`
+and `thebe_fbc` are one layout. Setup by path group comes from `make
+path-groups` on sign-off's extraction.
 
-| Target | Specification | 140 MHz (`thebe_fbc_140`) | 120 MHz (`thebe_fbc`) | Status |
-|---|---|---|---|---|
-| Core clock `clk` | 7.143 ns / 8.333 ns at slow 1.08 V 125 C, 250 ps setup uncertainty | sign-off setup +0.644 ns; SRAM read +0.644 ns, register to register +0.739 ns | +1.834 ns; +1.834 ns, +1.929 ns | met |
-| Setup margin by path group | every group at least +0.36 ns / +0.42 ns, func, slow (goal) | 21 groups, worst +0.644 ns (SRAM outputs) | 21 groups, worst +1.834 ns | met |
-| SRAM clock advance | 1.1 ns within 0.15 ns (section 9.5) | 1.009 to 1.069 ns, tree stage | same layout | met |
-| Clock tree | skew at most 0.16 ns, insertion at most 3.0 ns, tree stage (section 11) | 0.137 ns, 2.551 ns (sign-off extraction: 0.197 ns, 2.54 ns) | same layout | met at the tree stage |
-| Hold | 50 ps uncertainty plus a 20 ps margin (goal), both modes, slow and fast | +0.090 ns | +0.090 ns | met |
-| Power on the workload | at most 54.6 mW / 46.8 mW (goal), typical corner, spares counted | 52.708 mW: clock 10.22, sequential 19.12, combinational 6.10, SRAMs 17.27 | 45.316 mW | met |
-| Cell area | at most 809,500 um2 (goal), spares, trees and ties counted | 806,020 um2, 40,793 cells | same | met |
-| Throughput | one block per 8 cycles | `block_cycles` 8.000, 280 Mpixel/s | 8.000, 240 Mpixel/s | met |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +11.73 ns between `hclk` registers | same | met |
-| Crossings | bounded at 7.0 ns / 8.0 ns; MTBF (section 8.6) | worst +1.069 ns; 14 synchronizers together 9.2e10 years | +2.069 ns; 5.6e15 years | met |
-| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23; worst port setup +1.164 ns (frame memory out) | +2.354 ns | met |
-| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; read ports +1.051 ns setup slow, +0.156 ns hold fast | same layout | met |
-| Exceptions | each narrowed to the paths its reason names | 17 exceptions over 430 endpoints | same | met |
-| Modes | functional, scan shift at 25 MHz | both timed at three corners, 42 of 42 slack items | same | met |
-| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 | 2000 x 1953 um, floorplan check passed | same | met |
-| Pins | pixels west, frame memory east of south leg, AHB south, places of release 1.1 | 310 signal pins; abstract's pin table equal to the committed one | same | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | same | met |
-| Static IR drop | 3% per rail, 1.5% for the block | 0.303% | 0.260% | met |
-| Size | about 31,000 cells, ceiling 62,000 | 32,978 synthesized, 30,850 logic cells | same | met |
-| Crosstalk estimate on the planned trees | no tree net flagged by the layout tool's repairs | none in any stage (22 at placement before the fix) | same layout | met |
-| `scan_en` and core reset trees | cells at most a quarter above the fanout-8 minimum (1,381 and 1,323) | 1,265 and 1,292 | same | met |
-| Spare cells | plan of specification section 15 | `make spare-report` PASS, 32 groups; 9 of 9 planted faults caught | same | met, capacity open at 140 MHz (G3-1) |
-| Scan and gating | full scan, clock gating | 9 chains (7,560 flops) shift; 177 clock gates | same | met |
-| DRC, LVS | no violation, no waiver | main deck 0 markers; extra rules 0 markers, 2,210 s; LVS 10 of 10; density not checked | same | met |
-| Verification | bench, coverage, mutants, gate simulation | 12 runs at 7.143 ns, coverage 3 of 3, 29 of 30 and 17 of 20 mutants, gate simulation 24 of 24; 14 planted faults caught; proofs 10 of 10 | 12 runs at 8.333 ns, same | met |
+| Target | Specification | `thebe_fbc_140` (140 MHz) | `thebe_fbc` (120 MHz) | `thebe_fbc_qhd` (120 MHz) | Status |
+|---|---|---|---|---|---|
+| Core clock `clk` | 7.143 / 8.333 / 8.333 ns at slow 1.08 V 125 C, 250 ps setup uncertainty | setup +0.642 ns (SRAM read); register to register +0.739 ns | +1.832 ns; +1.929 ns | +0.771 ns (SRAM read); +1.409 ns | met |
+| Setup margin by path group | every group at least +0.36 / +0.42 / +0.42 ns, func, slow (goal) | 21 groups, worst +0.642 ns | 21 groups, worst +1.832 ns | 21 groups, worst +0.771 ns | met |
+| SRAM clock advance | 1.1 ns (FHD+) or 0.9 ns (QHD) within 0.15 ns (section 9.5), tree stage and final | 1.004 to 1.101 ns final | same layout | 0.787 to 0.919 ns final | met |
+| Clock tree | skew at most 0.16 ns, insertion at most 3.0 ns (section 11), tree stage and with the sign-off extraction | 0.134 ns, 2.541 ns (tree stage 0.137 ns) | same layout | 0.134 ns, 2.435 ns (tree stage 0.122 ns) | met |
+| Hold | 50 ps uncertainty plus a 20 ps margin (goal), both modes, slow and fast | +0.111 ns | +0.111 ns | +0.111 ns | met |
+| Power on the workload | at most 54.6 / 46.8 / 52.4 mW (goal), typical corner, spares counted | 52.775 mW: clock 10.31, sequential 19.09, combinational 6.10, SRAMs 17.27 | 45.373 mW | 48.850 mW on 1,440-pixel rows: clock 8.66, sequential 16.45, combinational 5.54, SRAMs 18.20 | met |
+| Cell area | at most 809,500 / 809,500 / 830,000 um2 (goal) | 806,884 um2, 40,864 cells | same | 813,149 um2, 41,629 cells | met |
+| Throughput | one block per 8 cycles | `block_cycles` 8.000, 280 Mpixel/s | 8.000, 240 Mpixel/s | 8.000, 240 Mpixel/s | met |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | +11.724 ns between `hclk` registers | same | +11.685 ns | met |
+| Crossings | bounded at 7.0 / 8.0 / 8.0 ns; MTBF (section 8.6) | worst +1.065 ns; 14 synchronizers 9.2e10 years | +2.065 ns; 5.6e15 years | +1.904 ns | met |
+| I/O budgets | pixel 3.3 ns, frame memory 4.2 ns, AHB 9 ns, test 2.0 ns | SDC check 23 of 23; worst port group +1.175 ns (frame memory in) | +2.365 ns | +2.284 ns (frame memory in) | met |
+| Register file | every flop behind its entry gate; port slack at both corners | 1,584 of 1,584; read ports +1.036 ns setup slow, +0.138 ns hold fast | +2.226 ns | 1,584 of 1,584; +2.258 ns, +0.137 ns | met |
+| Exceptions | each narrowed to the paths its reason names | 17 exceptions over 430 endpoints | same | 17 over 430 | met |
+| Modes | functional, scan shift at 25 MHz | both at three corners, 42 of 42 slack items | same | same | met |
+| Outline | L, north-east quarter free, `die_area_um2` at most 3,906,000 / 5,117,700 | 2,000 x 1,953 um, floorplan check passed | same | 2,100 x 2,437 um, floorplan check passed | met |
+| Pins | pixels west, frame memory east of south leg, AHB south | 310 signal pins, places of release 1.1; pin table equal to the committed one | same | 310 on the same edges in the same order; pin table equal | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | same | same | met |
+| Static IR drop | 3% per rail, 1.5% for the block | 0.303% (280 feed points a net) | 0.260% | 0.213% (384 feed points a net) | met |
+| Size | about 31,000 cells, ceiling 62,000 | 32,978 synthesized, 30,850 logic cells | same | 33,345 synthesized, 31,128 logic cells | met |
+| Crosstalk estimate on the planned trees | no tree net flagged by the layout tool's repairs | none in any stage | same layout | none in any stage | met |
+| `scan_en` and core reset trees | cells at most a quarter above the fanout-8 minimum | 1,265 and 1,292 (limits 1,381 and 1,323) | same | 1,272 and 1,264 (limits 1,381 and 1,325) | met |
+| Spare cells | plan of specification section 15 | `make spare-report` PASS, 32 groups, 756 cells; planted faults caught | same | PASS, 35 groups, 761 cells | met; capacity at 140 MHz open (G3-1) |
+| Scan and gating | full scan, clock gating | 9 chains (7,560 flops) shift; 177 clock gates | same | 9 chains (7,564 flops); 177 clock gates | met |
+| DRC, LVS | no violation, no waiver | main deck 0 markers; extra rules 0 markers in 2,266 s; LVS 10 of 10; density not checked | same | main deck 0; extra rules 0 markers in 2,684 s; LVS 11 of 11; density not checked | met |
+| Verification | bench, coverage, mutants, gate simulation | 12 runs at 7.143 ns (23.6 s), coverage 3 of 3, mutants 29 of 30 and 17 of 20, gate simulation 24 of 24 | 12 runs at 8.333 ns (24.3 s), same | 12 runs (29.2 s), same counts | met; seed 2 draw open |
 
 ## Repository
 
@@ -262,7 +209,11 @@ the MTBF, and `make flop-tau-faults` checks that it stops on planted faults.
 abstract, Liberty and SPEF at the slow and fast corners, the final netlist
 and a resolved SDC of each mode at each grade. With `PRODUCT=qhd` each
 target works on the derivative, whose views are named `thebe_fbc_qhd*` and
-whose tables stand in `doc/integration_qhd_*.rst`. `make handoff-check` reads
+whose integration notes and tables stand in `doc/integration_qhd.rst` and
+`doc/integration_qhd_*.rst`. `make insertion-report` gives the clock
+insertion at the slow, typical and fast corners, one corner a session with
+the sign-off extraction, and the arrival at the reference pins from which
+the hand-off constraints count the port delays. `make handoff-check` reads
 them back as the chip would, plants faults that the read-back must catch
 and compares the generated tables of the integration notes with the
 committed ones. `make drc-extra` runs the kit's extra DRC rules on the final
