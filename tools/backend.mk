@@ -54,3 +54,12 @@ CROSSTALK_WARNING := RSZ-9971
 # $(1) folder with files.f, $(2) top module
 run_gate_sim = cd $(1) && { poppy sim -nospecify --top $(2) -f files.f > sim.log 2>&1 \
 	|| tail -20 sim.log; }
+
+# The bench's workload run on the routed netlist, from the project's root
+# since the bench finds its inputs there. The run passes when its last line,
+# the simulator's own aside, is BENCH PASS.
+# $(1) folder with files.f, $(2) top module, $(3) defines, $(4) clock period
+run_workload_vcd = poppy sim -nospecify --top $(2) $(3:%=+define+%) --seed 1 -f $(1)/files.f \
+	+test=workload +period_ns=$(4) > $(1)/sim.log 2>&1; \
+	grep -v -e '^- ' -e '^%' $(1)/sim.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    || { tail -20 $(1)/sim.log; echo "the workload run of the netlist did not pass"; exit 1; }

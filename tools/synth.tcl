@@ -74,7 +74,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_clock_gating -cells sg13g2_slgcp_1
 set_tie_cells -per_port
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
