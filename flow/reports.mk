@@ -6,7 +6,8 @@
 PYTHON_EXE ?= python3
 
 .PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
-        spare-report spare-report-faults congestion clock-tree-report clock-nets insertion-report
+        spare-report spare-report-faults congestion clock-tree-report clock-nets insertion-report \
+        clock-activity
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -298,3 +299,28 @@ spare-report-faults: $(SPARE_INPUTS) scripts/spare_report_faults.tcl
 	    rm -f $$folder/9_final.odb; \
 	done
 	tclsh scripts/spare_report_faults.tcl judge $(SPARE_FAULT_DIR)
+
+# ----------------------------------------------------------------------------
+# Clocked and loading cycles
+# ----------------------------------------------------------------------------
+
+# The bench's workload runs on the final netlist with a VCD of its nets, and
+# every clock gate and group of free-running registers is shown with the
+# fraction of cycles in which its registers are clocked, the fraction in
+# which one of them takes a new value, and their power from the sign-off
+# run's power check. The cycles do not depend on the grade.
+CLOCK_ACTIVITY := $(BUILD)/clock_activity
+
+$(CLOCK_ACTIVITY)/workload.vcd: $(REPORT_LAYOUT)/9_final.odb scripts/clock_activity.py
+	rm -rf $(CLOCK_ACTIVITY)
+	$(PYTHON_EXE) scripts/clock_activity.py prepare $(REPORT_LAYOUT)/9_final.v $(CLOCK_ACTIVITY) \
+	    $(SRAM_MASTERS:%=--sram %)
+	$(call run_workload_vcd,$(CLOCK_ACTIVITY),clock_activity_top,$(RTL_DEFINES),$(CORE_PERIOD))
+
+clock-activity: $(CLOCK_ACTIVITY)/workload.vcd $(REPORT_SIGNOFF)/power/instances.tsv
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/clock_activity.py $(REPORT_LAYOUT)/9_final.v $(CLOCK_ACTIVITY)/workload.vcd \
+	    $(REPORT_SIGNOFF)/power/instances.tsv --title $(notdir $(REPORT_SIGNOFF)) \
+	    --tsv $(REPORTS)/clock_activity.tsv > $(REPORTS)/clock_activity.txt
+	head -60 $(REPORTS)/clock_activity.txt
+	tail -4 $(REPORTS)/clock_activity.txt
