@@ -225,26 +225,30 @@ equiv: $(BUILD)/equiv/verdict.txt
 $(BUILD)/equiv/verdict.txt: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(BUILD)/equiv,$(RTL_FILES),$(LAYOUT)/6_place.v,$(SYNTH)/stages)
 
-# The thebe_fbc netlist synthesized from these sources against the RTL of
-# release 3.0, read from its commit, so that the product setting is seen to
-# leave the released function alone. The SRAM wrapper's generate block is
-# new, so its name is taken out of the six macro paths in a copy of the
-# netlist, and the macros pair by name with those of release 3.0.
-RELEASE_3_0     := faeaf5c
-RELEASE_RTL_DIR := $(BUILD)/release_3_0_rtl
+# The netlist synthesized from these sources against the RTL of release
+# 4.0, read from its commit. A module that this release changes is taken
+# from rtl/ instead and named in the verdict, since its ports are compared
+# with the released module's by its proof in make proofs. Every other module
+# is then proved equal to its released text through the netlist.
+RELEASE_4_0     := e0cd9a5
+RELEASE_RTL_DIR := $(BUILD)/release_4_0_rtl
 
-RELEASE_FILES   = $(shell git show $(RELEASE_3_0):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+RELEASE_FILES   = $(shell git show $(RELEASE_4_0):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+RELEASE_CHANGED = $(shell git diff --name-only $(RELEASE_4_0) -- $(RELEASE_FILES))
 
 equiv-release: $(BUILD)/equiv_release/verdict.txt
 
-$(BUILD)/equiv_release/verdict.txt: $(SYNTH)/$(TOP).v
-	test "$(PRODUCT)" = fhd || { echo "equiv-release compares thebe_fbc alone"; exit 1; }
-	test -n "$(RELEASE_FILES)" || { echo "no RTL file list at commit $(RELEASE_3_0)"; exit 1; }
+$(BUILD)/equiv_release/verdict.txt: $(SYNTH)/$(TOP).v $(RTL_FILES)
+	test -n "$(RELEASE_FILES)" || { echo "no RTL file list at commit $(RELEASE_4_0)"; exit 1; }
+	test "$(sort $(RELEASE_FILES))" = "$(sort $(RTL_FILES))" \
+	    || { echo "the RTL files differ from those of release 4.0"; exit 1; }
 	rm -rf $(RELEASE_RTL_DIR)
 	mkdir -p $(RELEASE_RTL_DIR)/rtl
-	for file in $(RELEASE_FILES); do git show $(RELEASE_3_0):$$file > $(RELEASE_RTL_DIR)/$$file; done
-	sed 's/\.g_macro\.u_macro /.u_macro /' $(SYNTH)/$(TOP).v > $(RELEASE_RTL_DIR)/netlist.v
-	$(call run_equivalence,$(BUILD)/equiv_release,$(RELEASE_FILES:%=$(RELEASE_RTL_DIR)/%),$(RELEASE_RTL_DIR)/netlist.v,$(SYNTH)/stages)
+	for file in $(RELEASE_FILES); do git show $(RELEASE_4_0):$$file > $(RELEASE_RTL_DIR)/$$file; done
+	for file in $(RELEASE_CHANGED); do cp $$file $(RELEASE_RTL_DIR)/$$file; done
+	$(call run_equivalence,$(BUILD)/equiv_release,$(RELEASE_FILES:%=$(RELEASE_RTL_DIR)/%),$(SYNTH)/$(TOP).v,$(SYNTH)/stages)
+	echo "modules changed since release 4.0, left to their proofs: $(or $(RELEASE_CHANGED),none)" \
+	    | tee -a $@
 
 # Both grades judge the same placement, each with its own constraints.
 early: $(LAYOUT)/6_place.odb
@@ -376,7 +380,7 @@ OWN_CHECKS_120 := regfile-report path-groups exception-cover power-breakdown sra
 
 GRADE_120 := LAYOUT_GIVEN=1 SDC_FUNC=$(CURDIR)/constraints/thebe_fbc_func.sdc \
              REPORTS=$(BUILD)/reports_120 REPORT_SIGNOFF=$(BUILD)/signoff/thebe_fbc \
-             PATH_GROUP_SETUP_MIN=0.42 CORE_PERIOD=8.333 POWER_GOAL=46.8
+             PATH_GROUP_SETUP_MIN=0.42 CORE_PERIOD=8.333 POWER_GOAL=43.1
 
 # Each step prints one line with its verdict, which the sign-off target
 # gathers. $(1) steps, $(2) extra make arguments

@@ -1226,38 +1226,39 @@ and the model's tolerance is that of the Thebe-FBC Integration Notes,
 section 2.4.
 
 The layout repairs hold in both modes at both corners in one session. It
-aims at 50 ps after the clock tree and at 100 ps on the global routes, and
-mends only the endpoints under the aim. Detailed routing takes part of that
-back, so a hold ECO on the routed layout repairs every endpoint under 115 ps
-on the layout's own extraction, scaled to each corner as sign-off scales its
+aims at 45 ps after the clock tree and on the global routes, and mends only
+the endpoints under the aim. Detailed routing takes part of that back, so a
+hold ECO on the routed layout repairs every endpoint under 45 ps on the
+layout's own extraction, scaled to each corner as sign-off scales its
 extraction (capacitance times 1.12 at the slow corner and 0.88 at the fast
 one). The aim is made of the parts in the table below. The difference is
-measured at the fast corner, where hold binds, on each closure layout by
+measured at the fast corner, where hold binds, on each final layout by
 ``make hold-correlation`` (run record 08). At the slow corner the worst
-hold is above 0.3 ns.
+hold is above 0.2 ns.
 
 ======================================================  ========
 Part                                                    Aim
 ======================================================  ========
 Hold margin at sign-off (above)                         20 ps
-Largest difference to sign-off, closure layouts         82 ps
+Largest difference to sign-off, release 4.0 layouts     12 ps
 Allowance for layouts not measured                      10 ps
-ECO aim, rounded up to 5 ps                             115 ps
+ECO aim, rounded up to 5 ps                             45 ps
 ======================================================  ========
 
-The difference is taken at each endpoint under 0.2 ns at sign-off, and over
-the closure layouts of release 1.1 it ranged from 35 to 82 ps. The largest
-differences come from input ports, whose budgets count from the
-register nearest the mean clock arrival, which each extraction picks for
-itself. A layout that reads under the margin at sign-off fails the sign-off
-goal on hold. Scan chains are ordered by clock leaf once the tree is built,
-so that a shift between neighbours seldom crosses leaves (section 12).
-
-Since release 4.0 every extraction of the flow sets the cut layers to the
-technology's resistance, as the sign-off extraction does (section 11). On
-the layouts of commit e3bbc5d the largest difference at an endpoint under
-0.2 ns fell to 10.3 ps on ``thebe_fbc`` and 11.7 ps on the derivative. The
-aim stays at 115 ps, which now leaves about 85 ps above the margin.
+The difference is taken at each endpoint under 0.2 ns at sign-off. Up to
+release 4.0 the flow's extraction left the cut layers without resistance,
+and over the closure layouts of release 1.1 the difference ranged from 35 to
+82 ps, which set an aim of 115 ps. Since release 4.0 every extraction of the
+flow sets the cut layers to the technology's resistance, as the sign-off
+extraction does (section 11). On the final layouts of release 4.0 the largest
+difference at an endpoint under 0.2 ns was 10.3 ps on ``thebe_fbc`` and
+11.7 ps on the derivative, and release 4.1 takes the aim from those figures,
+so hold cells are added only for the margin that sign-off needs. The largest
+differences come from input ports, whose budgets count from the register
+nearest the mean clock arrival, which each extraction picks for itself. A
+layout that reads under the margin at sign-off fails the sign-off goal on
+hold. Scan chains are ordered by clock leaf once the tree is built, so that a
+shift between neighbours seldom crosses leaves (section 12).
 
 The planned trees of ``scan_en`` and the resets are dont_touch, so the
 repairs cannot add hold delay on them. The trees stage therefore gives the
@@ -1306,6 +1307,21 @@ All three              ``bench_block_cycles``  at most 8.0       one block per 8
 All three              ``ir_drop_pct``         at most 1.5%      the block's share of the 3% (section 10). The
                                                                  locked limit of each configuration stays 3%
 =====================  ======================  ================  ==================================================
+
+Release 4.1 sets tighter goals in each sign-off configuration, 5% under
+the power and 1% under the cell area of release 4.0 on the same workload and
+method, rounded down, as the table below gives (section 19). The bounds of
+the table above stay in the locked limits.
+
+=====================  ==================  =================  ===============================================
+Configuration          Figure              Release 4.1 goal   Release 4.0 (record run of commit 96d62e9)
+=====================  ==================  =================  ===============================================
+``thebe_fbc_140``      ``power_mw``        at most 50.1 mW    52.775 mW
+``thebe_fbc``          ``power_mw``        at most 43.1 mW    45.373 mW
+``thebe_fbc_qhd``      ``power_mw``        at most 46.4 mW    48.850 mW
+Both grades            ``cell_area_um2``   at most 798,800    806,884 um2
+``thebe_fbc_qhd``      ``cell_area_um2``   at most 805,000    813,149 um2
+=====================  ==================  =================  ===============================================
 
 The power goal of the derivative adds to that of ``thebe_fbc`` what its
 SRAMs and cells take at full duty. At one block per 8 cycles the row SRAMs
@@ -1948,7 +1964,7 @@ TopVia2, TopMetal2 (chip)                      Unchanged, no shape in the block
 =============================================  ================================
 
 The change must meet the sign-off targets of release 2.0 (section 9.7) in
-both modes, and its hold repair aims at 115 ps, as the hold ECO does
+both modes, and its hold repair aims at 45 ps, as the hold ECO does
 (section 9.6). No cell can be added. Hold is repaired with the spare delay
 cells and buffers, and antennas are mended by layer jumps alone, since no
 diode cell can be placed. The frozen set of its sign-off configuration
@@ -2129,7 +2145,7 @@ longer wire than the model's, and a delay cell adds its delay. So the stage
 also times every path through a used spare once the change is routed and
 extracted, and requires setup slack of at least +0.42 ns at the slow corner
 at 120 MHz (+0.36 ns at 140 MHz, with the constraints of that grade)
-and hold slack of at least the ECO's aim of 115 ps (section 9.6). Its
+and hold slack of at least the ECO's aim of 45 ps (section 9.6). Its
 report lists every spare used with its group, the place that its patched
 cell wanted and its distance from it, the routed wire of its output net
 against the budget, and the setup and hold slack through it, and it fails
@@ -2337,7 +2353,7 @@ The trees stage therefore puts delay cells (``sg13g2_dlygate4sd3_1``) at
 the roots of ``hresetn`` and ``rst_n``, until the hold slack at the fast
 corner with ideal clocks reaches 0.35 ns in both modes. The margin leaves
 room for the spread of the clock tree (about 0.2 ns) and for the aim of the
-repairs (up to 0.115 ns, section 9.6). The slacks of the sign-off run of
+repairs (45 ps since release 4.1, 115 ps before, section 9.6). The slacks of the sign-off run of
 commit f880aa2 are given in the table below, from the report of its trees
 stage. The slacks with the clock tree built are given in the run record of
 release 2.0's sign-off run.
@@ -2807,7 +2823,123 @@ pair base) change the pixel input, row buffer and line store by less than
 between the two syntheses although their RTL does not depend on the product,
 which shows the spread of the synthesis itself.
 
-19. References
+19. Release 4.1 Power Recovery
+==============================
+
+Release 4.1 recovers power and area on both macros with the function,
+outlines, pins, SRAM places, clocks, modes and port budgets of release 4.0.
+Its goals are 5% less power and 1% less cell area than release 4.0 on the
+same workload and method (section 9.7). The changes follow from the report
+of clocked and loading cycles below, largest first.
+
+19.1 Clocked and Loading Cycles
+-------------------------------
+
+``make clock-activity`` runs the bench's workload on the final netlist in
+the simulator, without cell delays, and dumps every net of the block. Each
+register is placed behind its clock gate, or in a group of free-running
+registers of one name, by tracing the clock nets from the ports through
+repeaters and gates. For each gate and group the report gives the fraction
+of clock cycles in which its registers are clocked, the fraction in which
+at least one of them takes a new value, and the power of the registers and
+of the tree cells behind the gate from the sign-off run's power check. The
+saving that an exact enable would give is estimated as the registers'
+internal power and the gated tree's power times one less the ratio of
+loading to clocked cycles. The estimate leaves out the switching of the
+nets that a register drives.
+
+On the final layout of release 4.0 at 140 MHz the report found 10,635
+``clk`` cycles, 7,015 registers behind 177 gates and 597 free-running
+registers, and 5.8 mW of estimated saving. Its largest lines are given in the
+table below, with the saving at 140 MHz.
+
+=====================================  =========  =======  =======  ===========  ==========================================================
+Gate or group                          Registers  Clocked  Loading  Saving (mW)  Registers behind it
+=====================================  =========  =======  =======  ===========  ==========================================================
+free: ``u_line_store.line_capture_q``  128        1.000    0.203    0.567        packed-line SRAM captures
+``clockgate$_121``                     48         1.000    0.269    0.325        ``u_row_buffer.capture_bot_q`` (43), ``capture_top_q`` (5)
+``clockgate$_129``                     48         1.000    0.143    0.316        ``u_row_buffer.capture_top_q``
+``clockgate$_113``                     48         1.000    0.282    0.302        ``u_row_buffer.capture_bot_q``
+``clockgate$_137``                     48         1.000    0.277    0.302        ``u_row_buffer.capture_top_q``
+free: ``u_line_store.low_half_q``      64         1.000    0.204    0.292        low half of a frame-memory beat
+free: spare registers                  52         1.000    0.000    0.275        spare registers (section 15.5)
+``clockgate$_829``                     22         0.812    0.000    0.146        ``u_pixel_in.skid_entry_q``
+``clockgate$_105``                     48         1.000    0.813    0.099        ``u_row_buffer.capture_bot_q`` (37), level search (11)
+``clockgate$_145``                     48         1.000    0.814    0.090        ``u_row_buffer.capture_top_q`` (27), line store (21)
+free: ``u_line_store.stage1_addr_q``   18         1.000    0.101    0.087        beat address, stage 1
+free: ``u_line_store.stage2_addr_q``   18         1.000    0.101    0.087        beat address, stage 2
+free: ``u_pixel_in.row_write_data``    64         1.000    0.925    0.038        row-SRAM write data
+=====================================  =========  =======  =======  ===========  ==========================================================
+
+The row-SRAM write data loads in every cycle, and its 64 nets run to all
+four row SRAMs through 231 repair buffers that took 0.809 mW, which the
+estimate above does not count. The SRAM accesses themselves are at the floor
+of section 9.7: ``make sram-duty`` counts six reads and six writes of the
+row SRAMs and two and two of the packed-line SRAMs a slot, every enable a
+needed access, on both products. The spare registers are clocked so that a
+metal-only change needs no clock wiring (section 15.5), and stay as they are.
+The skid entries load without ``take`` so that ``take`` stays off their
+enable (section 4), and stay as they are.
+
+19.2 Register Enables
+---------------------
+
+Three units load registers in cycles in which no consumer samples them. Each
+register below now loads only when its value can be sampled, and synthesis
+gates it by the new enable. The reason of each change is its line in the
+table of section 19.1, and the proof named compares the module's ports with
+those of release 4.0 wherever a consumer samples them (``make proofs``).
+
+==========================================  =========================================  =======================
+Registers                                   Load only                                  Proof
+==========================================  =========================================  =======================
+``u_row_buffer.capture_top_q``,             on the first unheld edge after a read of   ``release_row_buffer``
+``capture_bot_q``                           their macro (``capture_due_q``)
+``u_line_store.line_capture_q``             in the cycle after a read of their macro   ``release_line_store``
+                                            (``line_read_q``)
+``u_line_store.stage1_sram_q``,             when the high half of a beat is read
+``stage1_addr_q``, ``stage1_last_q``,       (``stage1_load``)
+``stage1_frame_last_q``
+``u_line_store.stage2_sram_q``,             when stage 1 holds a beat
+``stage2_addr_q``, ``stage2_last_q``,       (``stage1_valid_q``)
+``stage2_frame_last_q``, ``low_half_q``
+``u_pixel_in.row_write_sram``,              when a row-SRAM write is issued            ``release_pixel_in``
+``row_write_addr``, ``row_write_data``      (``write_load``)
+==========================================  =========================================  =======================
+
+A macro's read data changes on a read alone, since the wrapper ties
+``A_REN`` to the inverse of ``A_WEN``. A capture that loads only after a read
+therefore equals the released capture once its macro has been read, and the
+row buffer's and the line store's ports equal the released ones in every
+cycle. The row buffer samples the pixel input's write outputs only while
+``row_write`` is 1. A pair past the first of its group of four never opens a
+row pair and never stalls, so ``write_load`` equals the write condition
+without the stall, which keeps the stall off the enable of 75 registers.
+
+19.3 RTL Freeze
+---------------
+
+The RTL of release 4.1 is the RTL of release 4.0 with the changes of section
+19.2. ``make equiv-release`` proves the synthesized netlist equivalent to the
+RTL of release 4.0 with the three changed modules taken from these sources,
+so every module that the release does not change equals its released text,
+and names the changed modules, whose ports are left to their proofs. From the
+freeze on, a change of the RTL needs a reason from a report, a review or a
+failing test.
+
+19.4 Synthesis and Layout Settings
+----------------------------------
+
+Synthesis runs at high effort, which gave 0.8% less logic area on these
+sources (Tools, section 3). The area recovery of the clock-tree stage sizes
+cells down while every path keeps the path-group bar of the product's
+fastest grade by the placed estimate (0.36 ns for ``thebe_fbc``, 0.42 ns for
+the derivative), in place of 0.60 ns. The placed estimate missed the routed
+layout's worst setup slack by 0.59 ns on the first layout of release 4.1.
+Hold is repaired to 45 ps after the clock tree, on the global routes and by
+the hold ECO (section 9.6).
+
+20. References
 ==============
 
 * H. Malvar and G. Sullivan, YCoCg-R: A Color Space with RGB Reversibility and

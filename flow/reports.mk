@@ -169,7 +169,7 @@ exception-cover: $(EXCEPTION_TABLES) scripts/report_tables.py
 # The sign-off command's power of each instance, sorted by part on the final
 # database, against the goal of the sign-off configuration (Specification,
 # section 9.7).
-POWER_GOAL ?= $(if $(filter qhd,$(PRODUCT)),52.4,54.6)
+POWER_GOAL ?= $(if $(filter qhd,$(PRODUCT)),46.4,50.1)
 
 power-breakdown: $(REPORT_LAYOUT)/9_final.odb $(REPORT_SIGNOFF)/power/instances.tsv \
                  scripts/power_breakdown.tcl

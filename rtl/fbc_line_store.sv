@@ -272,6 +272,8 @@ module fbc_line_store
   // ==========================================================================
 
   logic [1:0][63:0]        line_capture_q;
+  logic [1:0]              line_read_q;
+  logic                    stage1_load;
   logic                    stage1_valid_q;
   logic                    stage1_sram_q;
   logic [FM_ADDR_BITS-1:0] stage1_addr_q;
@@ -284,28 +286,55 @@ module fbc_line_store
   logic                    stage2_frame_last_q;
   logic [63:0]             low_half_q;
 
+  // A macro's read data changes on its reads alone, so each capture loads
+  // in the cycle after a read of its macro, and the beat stages only with
+  // the beat that they carry.
+  assign stage1_load = read_q && read_half_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_capture_q      <= '0;
-      stage1_valid_q      <= 1'b0;
+      line_read_q    <= '0;
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+    end else begin
+      line_read_q    <= line_read;
+      stage1_valid_q <= stage1_load;
+      stage2_valid_q <= stage1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_capture_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (line_read_q[s]) line_capture_q[s] <= line_rdata[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_sram_q       <= 1'b0;
       stage1_addr_q       <= '0;
       stage1_last_q       <= 1'b0;
       stage1_frame_last_q <= 1'b0;
-      stage2_valid_q      <= 1'b0;
+    end else if (stage1_load) begin
+      stage1_sram_q       <= read_sram_q;
+      stage1_addr_q       <= beat_base_q + FM_ADDR_BITS'(read_column_q);
+      stage1_last_q       <= beat_last_q;
+      stage1_frame_last_q <= beat_frame_last_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_sram_q       <= 1'b0;
       stage2_addr_q       <= '0;
       stage2_last_q       <= 1'b0;
       stage2_frame_last_q <= 1'b0;
       low_half_q          <= '0;
-    end else begin
-      line_capture_q      <= line_rdata;
-      stage1_valid_q      <= read_q && read_half_q;
-      stage1_sram_q       <= read_sram_q;
-      stage1_addr_q       <= beat_base_q + FM_ADDR_BITS'(read_column_q);
-      stage1_last_q       <= beat_last_q;
-      stage1_frame_last_q <= beat_frame_last_q;
-      stage2_valid_q      <= stage1_valid_q;
+    end else if (stage1_valid_q) begin
       stage2_sram_q       <= stage1_sram_q;
       stage2_addr_q       <= stage1_addr_q;
       stage2_last_q       <= stage1_last_q;

@@ -276,14 +276,26 @@ module fbc_pixel_in
     endcase
   end
 
+  // A pair past the first of its group never opens a row pair, so it never
+  // stalls, and the write's data loads without the stall on its enable.
+  logic write_load;
+
+  assign write_load = head_valid && encode_pair && (pos_x[1:0] != 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_write      <= 1'b0;
+      row_write <= 1'b0;
+    end else begin
+      row_write <= take && encode_pair && (pos_x[1:0] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       row_write_sram <= '0;
       row_write_addr <= '0;
       row_write_data <= '0;
-    end else begin
-      row_write      <= take && encode_pair && (pos_x[1:0] != 2'd0);
+    end else if (write_load) begin
       row_write_sram <= {fill_pair_q, pos_bottom};
       row_write_addr <= pos_word_addr;
       row_write_data <= packed_word;

@@ -210,19 +210,33 @@ module fbc_row_buffer
   // ==========================================================================
 
   // Read data holds until the next read of the macro, so a capture that
-  // waits out a hold still takes the word of the last unheld read.
+  // waits out a hold still takes the word of the last unheld read. A
+  // macro's capture loads only on the first unheld edge after its read,
+  // since its read data changes on a read alone.
   logic [1:0][63:0] capture_top_q;
   logic [1:0][63:0] capture_bot_q;
+  logic [3:0]       capture_due_q;
+  logic [3:0]       capture_load;
+
+  assign capture_load = capture_due_q & {4{!hold}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_due_q <= '0;
+    end else begin
+      capture_due_q <= sram_read | (capture_due_q & {4{hold}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_top_q <= '0;
       capture_bot_q <= '0;
-    end else if (!hold) begin
-      capture_top_q[0] <= sram_rdata[0];
-      capture_bot_q[0] <= sram_rdata[1];
-      capture_top_q[1] <= sram_rdata[2];
-      capture_bot_q[1] <= sram_rdata[3];
+    end else begin
+      if (capture_load[0]) capture_top_q[0] <= sram_rdata[0];
+      if (capture_load[1]) capture_bot_q[0] <= sram_rdata[1];
+      if (capture_load[2]) capture_top_q[1] <= sram_rdata[2];
+      if (capture_load[3]) capture_bot_q[1] <= sram_rdata[3];
     end
   end
 

@@ -127,18 +127,18 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 figure = "ir_drop_pct"
 max    = 1.5
 
-# Release 1.1 (Specification, section 9.7): power on the workload and cell
-# area each 5% below release 1.0 (49.354 mW, 852,151 um2), rounded down,
-# with the margin of 1.0 kept: every path of the functional mode at the slow
-# corner keeps 5% of the period, and every hold and removal check the 20 ps
-# hold margin (section 9.6).
+# Release 4.1 (Specification, sections 9.7 and 19): power on the workload
+# and cell area 5% and 1% under release 4.0 (45.373 mW, 806,884 um2),
+# rounded down; every path of the functional mode at the slow corner keeps
+# 5% of the period, and every hold and removal check the 20 ps hold margin
+# (section 9.6).
 [[goal]]
 figure = "power_mw"
-max    = 46.8
+max    = 43.1
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 809500
+max    = 798800
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"

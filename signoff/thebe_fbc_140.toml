@@ -127,17 +127,17 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 figure = "ir_drop_pct"
 max    = 1.5
 
-# The 140 MHz grade (Specification, section 9.7): power scaled from the
-# 46.8 mW of the 120 MHz grade by 140/120, the energy per block of release
-# 2.x; the same cell area; 5% of the 7.143 ns period in every path group of
-# the functional mode at the slow corner; the hold margin of section 9.6.
+# The 140 MHz grade (Specification, sections 9.7 and 19): power and cell
+# area 5% and 1% under release 4.0 (52.775 mW, 806,884 um2), rounded down;
+# 5% of the 7.143 ns period in every path group of the functional mode at
+# the slow corner; the hold margin of section 9.6.
 [[goal]]
 figure = "power_mw"
-max    = 54.6
+max    = 50.1
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 809500
+max    = 798800
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"

@@ -131,17 +131,15 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 figure = "ir_drop_pct"
 max    = 1.5
 
-# thebe_fbc's 46.8 mW, plus 4.85 mW for the row SRAMs at six reads and six
-# writes a slot of 8 cycles (typical 91.83 and 110.92 pJ against 68.90 and
-# 80.02 pJ), plus 0.7 mW for 2.5% more cells.
+# Release 4.1 (Specification, sections 9.7 and 19): power and cell area 5%
+# and 1% under release 4.0 (48.850 mW, 813,149 um2), rounded down.
 [[goal]]
 figure = "power_mw"
-max    = 52.4
+max    = 46.4
 
-# thebe_fbc's 809,500 um2 plus 2.5%, rounded up.
 [[goal]]
 figure = "cell_area_um2"
-max    = 830000
+max    = 805000
 
 # Every path of the functional mode at the slow corner keeps 5% of the
 # 8.333 ns period.
