@@ -466,16 +466,22 @@ clean:
 # ----------------------------------------------------------------------------
 
 # Each folder of tests/cases/formal compares a module of rtl/ with a copy
-# that holds a survivor of a mutant draw (runs/03_mutants.rst, section 7).
-# The folder holds its miter, its proof.sby and mutant.patch, a patch on one
-# file of rtl/. proof.sby has a task for each product, and PRODUCT picks the
-# one that runs. The patch is applied to a copy of that file, whose module
-# takes the suffix _mutant, and the other files that the proof names come
-# unchanged from rtl/, the released module among them. A proof passes when
-# SymbiYosys proves it within the limit, and a folder ending in _control,
-# whose patch makes a change that a port sees, passes when the proof fails
-# with a counterexample. A patch that does not apply exactly, an error, or a
-# proof stopped at the limit fails the target.
+# that holds a survivor of a mutant draw (runs/03_mutants.rst, section 7),
+# or with its copy from an earlier release. The folder holds its miter, its
+# proof.sby and one or both of two patches on one file of rtl/: mutant.patch
+# and release.patch. proof.sby has a task for each product, and PRODUCT picks
+# the one that runs. Each patch is applied to a copy of that file, whose
+# module takes the suffix _mutant or _release, and the other files that the
+# proof names come unchanged from rtl/, the present module among them.
+# release.patch gives back the released file, and its copy must hash to the
+# blob named on the patch's index line, so a patch that applies at an offset
+# to a changed file is caught. A control of a release proof holds both
+# patches and compares the released module with the changed one. A proof
+# passes when SymbiYosys proves it within the limit, and a folder ending in
+# _control, whose patch makes a change that a port sees, passes when the
+# proof fails with a counterexample. Folders named release_* and the mutant
+# folders, which end in a digit, must prove. A patch that does not apply
+# exactly, an error, or a proof stopped at the limit fails the target.
 PROOFS := $(notdir $(wildcard tests/cases/formal/*))
 
 proofs: $(PROOFS:%=proof-%)
@@ -484,16 +490,26 @@ proofs: $(PROOFS:%=proof-%)
 proof-%:
 	@folder=$(BUILD)/formal/$*; rm -rf $$folder; mkdir -p $$folder; \
 	cp tests/cases/formal/$*/* $$folder/; \
-	target=$$(sed -n 's|^+++ b/rtl/\([^[:space:]]*\).*|\1|p' $$folder/mutant.patch); \
-	[ $$(echo $$target | wc -w) -eq 1 ] && [ -f rtl/$$target ] \
-	    || { echo "$* has no mutant.patch on one file of rtl/"; exit 1; }; \
-	module=$${target%.sv}; \
-	(cd $$folder && patch -s -N --fuzz=0 -r - -o $${module}_mutant.sv $(CURDIR)/rtl/$$target < mutant.patch) \
-	    || { echo "$*: mutant.patch does not apply to rtl/$$target"; exit 1; }; \
-	! cmp -s rtl/$$target $$folder/$${module}_mutant.sv || { echo "$*: mutant.patch changes nothing"; exit 1; }; \
-	sed -i "s/^module $$module\b/module $${module}_mutant/" $$folder/$${module}_mutant.sv; \
-	grep -q "^module $${module}_mutant\b" $$folder/$${module}_mutant.sv \
-	    || { echo "$*: no module $$module in rtl/$$target"; exit 1; }; \
+	patches=$$(cd $$folder && ls mutant.patch release.patch 2> /dev/null || true); \
+	[ -n "$$patches" ] || { echo "$* has no mutant.patch or release.patch"; exit 1; }; \
+	for name in $$patches; do \
+	    suffix=$${name%.patch}; \
+	    target=$$(sed -n 's|^+++ b/rtl/\([^[:space:]]*\).*|\1|p' $$folder/$$name); \
+	    [ $$(echo $$target | wc -w) -eq 1 ] && [ -f rtl/$$target ] \
+	        || { echo "$* has no $$name on one file of rtl/"; exit 1; }; \
+	    module=$${target%.sv}; copy=$$folder/$${module}_$$suffix.sv; \
+	    (cd $$folder && patch -s -N --fuzz=0 -r - -o $$(basename $$copy) $(CURDIR)/rtl/$$target < $$name) \
+	        || { echo "$*: $$name does not apply to rtl/$$target"; exit 1; }; \
+	    ! cmp -s rtl/$$target $$copy || { echo "$*: $$name changes nothing"; exit 1; }; \
+	    if [ $$suffix = release ]; then \
+	        blob=$$(sed -n 's/^index [0-9a-f]*\.\.\([0-9a-f]*\).*/\1/p' $$folder/$$name); \
+	        [ -n "$$blob" ] && [ "$$(git hash-object $$copy)" = "$$blob" ] \
+	            || { echo "$*: release.patch does not give the blob on its index line"; exit 1; }; \
+	    fi; \
+	    sed -i "s/^module $$module\b/module $${module}_$$suffix/" $$copy; \
+	    grep -q "^module $${module}_$$suffix\b" $$copy \
+	        || { echo "$*: no module $$module in rtl/$$target"; exit 1; }; \
+	done; \
 	for file in $$(sed -n '/^\[files\]/,$$p' $$folder/proof.sby | tail -n +2); do \
 	    [ -f $$folder/$$file ] || cp rtl/$$file $$folder/; \
 	done; \
@@ -502,6 +518,13 @@ proof-%:
 	seconds=$$((SECONDS - start)); \
 	case $$rc in 0) result=proved;; 2) result=failed;; *) result="undecided (rc $$rc)";; esac; \
 	case $*:$$result in \
-	    *_control:failed|*[0-9]:proved) echo "$* ($(PRODUCT)) $$result in $$seconds s, as expected";; \
-	    *) echo "$* ($(PRODUCT)) $$result in $$seconds s, NOT as expected, see $$folder/sby.log"; exit 1;; \
-	esac
+	    *_control:failed) expected=yes;; \
+	    *_control:*) expected=no;; \
+	    *[0-9]:proved|release_*:proved) expected=yes;; \
+	    *) expected=no;; \
+	esac; \
+	if [ $$expected = yes ]; then \
+	    echo "$* ($(PRODUCT)) $$result in $$seconds s, as expected"; \
+	else \
+	    echo "$* ($(PRODUCT)) $$result in $$seconds s, NOT as expected, see $$folder/sby.log"; exit 1; \
+	fi

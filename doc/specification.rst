@@ -2909,10 +2909,13 @@ Registers                                   Load only                           
 
 A macro's read data changes on a read alone, since the wrapper ties
 ``A_REN`` to the inverse of ``A_WEN``. A capture that loads only after a read
-therefore equals the released capture once its macro has been read, and the
-row buffer's and the line store's ports equal the released ones in every
-cycle. The row buffer samples the pixel input's write outputs only while
-``row_write`` is 1. A pair past the first of its group of four never opens a
+therefore equals the released capture once its macro has been read. The
+line store's ports equal the released ones in every cycle. After a core
+reset a row-buffer capture holds zero until its macro is read again, where
+release 4.0 took the held read data at the next unheld edge, so the row
+buffer's words equal the released ones in every unheld cycle with
+``rows_valid``, where the transform takes them. The row buffer samples the
+pixel input's write outputs only while ``row_write`` is 1. A pair past the first of its group of four never opens a
 row pair and never stalls, so ``write_load`` equals the write condition
 without the stall, which keeps the stall off the enable of 75 registers.
 
@@ -2931,13 +2934,12 @@ failing test.
 ----------------------------------
 
 Synthesis runs at high effort, which gave 0.8% less logic area on these
-sources (Tools, section 3). The area recovery of the clock-tree stage sizes
-cells down while every path keeps the path-group bar of the product's
-fastest grade by the placed estimate (0.36 ns for ``thebe_fbc``, 0.42 ns for
-the derivative), in place of 0.60 ns. The placed estimate missed the routed
-layout's worst setup slack by 0.59 ns on the first layout of release 4.1.
-Hold is repaired to 45 ps after the clock tree, on the global routes and by
-the hold ECO (section 9.6).
+sources (Tools, section 3). The area recovery of the clock-tree stage keeps
+0.60 ns of setup slack by the placed estimate, as in release 4.0. At the
+path-group bar in its place, the worst routed path of ``thebe_fbc`` kept
+only 0.021 ns above the bar, and the repairs that followed added more buffer
+area than the recovery saved (run record 18). Hold is repaired to 45 ps
+after the clock tree, on the global routes and by the hold ECO (section 9.6).
 
 20. References
 ==============

@@ -146,7 +146,10 @@ module miter
     && u_rows_a.bot_word0_q          == u_rows_b.bot_word0_q
     && u_rows_a.bot_word1_q          == u_rows_b.bot_word1_q
     && u_rows_a.rows_valid_q         == u_rows_b.rows_valid_q
-    && u_rows_a.rows_tag_q           == u_rows_b.rows_tag_q;
+    && u_rows_a.rows_tag_q           == u_rows_b.rows_tag_q
+    && u_rows_a.capture_due_q        == u_rows_b.capture_due_q
+    && u_rows_a.capture_top_q        == u_rows_b.capture_top_q
+    && u_rows_a.capture_bot_q        == u_rows_b.capture_bot_q;
 
   assign fill_pair_free =
        !(u_pixel_in_a.mode_q == 2'd1 && !u_pixel_in_a.bottom_q && u_pixel_in_a.x_q != '0
