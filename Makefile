@@ -174,7 +174,7 @@ $(eval $(call layout_stage,3_grid,grid,$(LAYOUT)/2_scan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(LAYOUT)/3_grid.odb))
 $(eval $(call layout_stage,5_stitch,stitch,$(LAYOUT)/4_global.odb))
 $(eval $(call layout_stage,5_trees,trees,$(LAYOUT)/5_stitch.odb flow/tree_build.tcl flow/corners.tcl constraints/thebe_fbc_shift.sdc tools/backend.mk tools/tree_layers.tcl))
-$(eval $(call layout_stage,5_spares,spares,$(LAYOUT)/5_trees.odb flow/spare_plan.tcl))
+$(eval $(call layout_stage,5_spares,spares,$(LAYOUT)/5_trees.odb flow/spare_plan.tcl scripts/spare_budget.py flow/metal_eco.tcl))
 $(eval $(call layout_stage,6_place,detail_place,$(LAYOUT)/5_spares.odb))
 
 floorplan: $(LAYOUT)/1_floorplan.odb

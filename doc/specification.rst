@@ -1715,42 +1715,46 @@ cell.
 15.1 Mix
 --------
 
-There are two kinds of group. A full group stands among the control logic
-and a light group among the data path (section 15.2). The cells of each kind
-are given in the table below, with the area of each master from the cell
-LEF and the inputs of each cell that are tied.
+There are three kinds of group. A full group stands among the control
+logic and a light group among the data path (section 15.2). A capacity
+cluster stands beside the register slave or the crossings where the
+capacity of section 15.4 needs it. The cells of each kind are given in the
+table below, with the area of each master from the cell LEF and the inputs
+of each cell that are tied.
 
-================================  ======================  ==========  ======  ======  ======
-Class                             Master                  Area (um2)  Tied    Full    Light
-================================  ======================  ==========  ======  ======  ======
-Scan register with reset          sg13g2_sdfrbpq_1        63.504      4       2       1
-Inverter                          sg13g2_inv_1            5.4432      1       4       2
-Two-input NAND and NOR            sg13g2_nand2_1          7.2576      2       2       1
-Two-input NAND and NOR            sg13g2_nor2_1           7.2576      2       2       1
-Three- and four-input NAND, NOR   sg13g2_nand3_1          9.072       3       1       1
-Three- and four-input NAND, NOR   sg13g2_nor3_1           9.072       3       1       0
-Three- and four-input NAND, NOR   sg13g2_nand4_1          10.8864     4       1       0
-Three- and four-input NAND, NOR   sg13g2_nor4_1           10.8864     4       1       0
-AND-OR-invert, OR-AND-invert      sg13g2_a21oi_1          9.072       3       1       1
-AND-OR-invert, OR-AND-invert      sg13g2_o21ai_1          9.072       3       1       1
-AND-OR-invert, OR-AND-invert      sg13g2_a22oi_1          10.8864     4       1       0
-XNOR                              sg13g2_xnor2_1          14.5152     2       1       0
-Buffer                            sg13g2_buf_2            9.072       1       2       1
-Delay cell                        sg13g2_dlygate4sd3_1    16.3296     1       3       1
-Tie low, common to the group      sg13g2_tielo            7.2576              7       3
-Spare cells                                                                   30      13
-Tied inputs                                                                   51      21
-Area (um2)                                                                    379.21  163.30
-================================  ======================  ==========  ======  ======  ======
+================================  ======================  ==========  ======  ======  ======  =======
+Class                             Master                  Area (um2)  Tied    Full    Light   Cluster
+================================  ======================  ==========  ======  ======  ======  =======
+Scan register with reset          sg13g2_sdfrbpq_1        63.504      4       2       1       0
+Inverter                          sg13g2_inv_1            5.4432      1       4       2       3
+Two-input NAND and NOR            sg13g2_nand2_1          7.2576      2       2       1       2
+Two-input NAND and NOR            sg13g2_nor2_1           7.2576      2       2       1       2
+Three- and four-input NAND, NOR   sg13g2_nand3_1          9.072       3       1       1       2
+Three- and four-input NAND, NOR   sg13g2_nor3_1           9.072       3       1       0       1
+Three- and four-input NAND, NOR   sg13g2_nand4_1          10.8864     4       1       0       0
+Three- and four-input NAND, NOR   sg13g2_nor4_1           10.8864     4       1       0       1
+AND-OR-invert, OR-AND-invert      sg13g2_a21oi_1          9.072       3       1       1       0
+AND-OR-invert, OR-AND-invert      sg13g2_o21ai_1          9.072       3       1       1       0
+AND-OR-invert, OR-AND-invert      sg13g2_a22oi_1          10.8864     4       1       0       0
+XNOR                              sg13g2_xnor2_1          14.5152     2       1       0       0
+Buffer                            sg13g2_buf_2            9.072       1       2       1       0
+Delay cell                        sg13g2_dlygate4sd3_1    16.3296     1       3       1       0
+Tie low, common to the group      sg13g2_tielo            7.2576              7       3       3
+Spare cells                                                                   30      13      14
+Tied inputs                                                                   51      21      24
+Area (um2)                                                                    379.21  163.30  105.24
+================================  ======================  ==========  ======  ======  ======  =======
 
 The inputs of a spare cell are tied low and its outputs are left open. Of
 the register's pins, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied and
 ``CLK`` is connected to a clock leaf (section 15.5). The inputs of a group
 share its tie cells, at most eight on each, which is the Liberty fanout
-limit. A full group therefore takes ceil(51/8) = 7 tie cells and a light
-group ceil(21/8) = 3. In a full group the 23 cells other than ties take
-328.41 um2 and the tie cells 50.80 um2. In a light group the 10 cells other
-than ties take 141.52 um2 and the tie cells 21.77 um2.
+limit. A full group therefore takes ceil(51/8) = 7 tie cells, a light
+group ceil(21/8) = 3 and a cluster ceil(24/8) = 3. In a full group the 23
+cells other than ties take 328.41 um2 and the tie cells 50.80 um2. In a
+light group the 10 cells other than ties take 141.52 um2 and the tie cells
+21.77 um2, and in a cluster the 11 gates take 83.46 um2 and the tie cells
+21.77 um2.
 
 The mix follows the one functional change so far, that of release 1.2
 (section 14). It took 10 scan registers and 42 gates, nearly all in the
@@ -1763,6 +1767,13 @@ release 1.2 also added 13 delay cells (``sg13g2_dlygate4sd1_1`` to
 ``sg13g2_buf_4``) for hold and for a released net without room (run record
 09). The groups hold one master of each, ``sg13g2_dlygate4sd3_1`` and
 ``sg13g2_buf_2``, which stand in for all of them.
+
+The cluster holds inverters, NANDs and NORs in about the proportions of
+the register slave's read data in release 1.2, which takes 13 inverters, 7
+two-input NANDs and 5 NORs, 5 three-input NANDs and 2 NORs, and 3
+four-input NORs (section 15.4). These are the gates that a change on the
+register slave takes most of, and a cluster supplies them at less than a
+third of a full group's area.
 
 15.2 Regions and Pitch
 ----------------------
@@ -1809,14 +1820,23 @@ spares stage places the groups in three steps:
    region wherever the register is still further than the bound less 40 um
    from every group of that region. Each added group counts for the
    registers checked after it. The 40 um leave room for legalization.
-3. While the groups within 110 um (150 um less the same 40 um) of a
-   register of the register slave or the crossings hold fewer cells of
-   some master than section 15.4 requires, it adds a full group at the
-   register of those two units that lies furthest from every group. The
-   stage stops with an error if 20 added groups are not enough.
+3. While the spares that it has planned cannot meet the capacity of
+   section 15.4, it adds a capacity cluster at the anchor register where a
+   cluster supplies the most, and a full group only where a cluster
+   supplies nothing. A spare counts here by its group's site, at 20 um
+   less than its reach, which leaves room for legalization. Of two anchors
+   that supply as much, it takes first one more than 40 um from the groups
+   already added, so that clusters do not pile up, and then the one with
+   more anchors of its clock within 40 um. The stage stops with an error
+   if 20 added groups are not enough.
 
-In the sign-off run of commit f880aa2 the grids took 27 groups, none was
-added for the bounds, and 3 full groups were added for the capacity.
+The 20 um follow the layouts of release 4.0, in which nine spares in ten
+stood less than 15 um from their group's site and none more than 40 um.
+In the layout runs of this plan on commit 56f3054 the grids took 32 groups
+in ``thebe_fbc`` and 34 in the derivative, and none was added for the
+bounds. Each product took two clusters for the capacity, both beside the
+register slave, and the derivative also took one full group for the ten
+spare registers that the capacity needs in all.
 
 15.3 Count and Area
 -------------------
@@ -1839,99 +1859,143 @@ layout has 801,030 um2 of cells, 8,785 um2 of them spare cells, which is
 8,470 um2 below the goal. Without the spare cells that layout has
 792,245 um2 of cells.
 
+A capacity cluster takes 105.24 um2. In the layout runs of this plan on
+commit 56f3054 the spare cells take 9,754.2 um2 in ``thebe_fbc`` and
+9,812.3 um2 in the derivative, which is 210.5 um2 more in each than in
+release 4.0 (9,543.7 and 9,601.8 um2), the area of the two clusters. The
+derivative's full group for the capacity stood in release 4.0 as well.
+
 15.4 Capacity
 -------------
 
 A change like that of release 1.2 must fit in the spares near the register
-slave and the crossings. The gates of its patch map onto the mix as the
-table below gives. A gate that the mix lacks is built from an inverting
-gate and an inverter, and ``sg13g2_a221oi_1`` from three cells, as
-a221oi(A1, A2, B1, B2, C1) = nor2(inv(a22oi(A1, A2, B1, B2)), C1).
+slave and the crossings, and every spare that it counts on must lie where
+the metal-only stage would take it (section 15.6). The gates of the release
+1.2 patch map onto the mix as the table below gives, by the clock of the
+registers that each gate reaches. A gate that the mix lacks is built from
+an inverting gate and an inverter, and ``sg13g2_a221oi_1`` from three
+cells, as a221oi(A1, A2, B1, B2, C1) = nor2(inv(a22oi(A1, A2, B1, B2)), C1).
+The clocks were traced in the synthesized netlist of release 2.0 (commit
+f880aa2), which holds the 42 gates under the names and masters of release
+1.2's cone search (run record 11). No gate reaches registers of both
+clocks, and the 34 gates on ``hclk`` are the read data of STATUS bit 10.
 
-================  =====  ===============================
-Patch master      Count  Spare cells used
-================  =====  ===============================
-sg13g2_inv_1      7      7 inv
-sg13g2_nand2_1    5      5 nand2
-sg13g2_nor2_1     5      5 nor2
-sg13g2_nor2b_1    2      nor2 and inv, each
-sg13g2_and2_1     2      nand2 and inv, each
-sg13g2_or2_1      1      nor2 and inv
-sg13g2_nand3_1    5      5 nand3
-sg13g2_nor3_1     4      4 nor3
-sg13g2_nor4_1     3      3 nor4
-sg13g2_and3_2     1      nand3 and inv
-sg13g2_and4_1     1      nand4 and inv
-sg13g2_a21o_1     2      a21oi and inv, each
-sg13g2_a221oi_1   1      a22oi, inv and nor2
-sg13g2_a22oi_1    1      a22oi
-sg13g2_o21ai_1    1      o21ai
-sg13g2_xnor2_1    1      xnor2
-Total             42     53 spare gates
-================  =====  ===============================
+================  =======  ========  ===============================
+Patch master      ``clk``  ``hclk``  Spare cells used
+================  =======  ========  ===============================
+sg13g2_inv_1      1        6         inv
+sg13g2_nand2_1    0        5         nand2
+sg13g2_nor2_1     2        3         nor2
+sg13g2_nor2b_1    1        1         nor2 and inv, each
+sg13g2_and2_1     0        2         nand2 and inv, each
+sg13g2_or2_1      1        0         nor2 and inv
+sg13g2_nand3_1    0        5         nand3
+sg13g2_nor3_1     2        2         nor3
+sg13g2_nor4_1     0        3         nor4
+sg13g2_and3_2     1        0         nand3 and inv
+sg13g2_and4_1     0        1         nand4 and inv
+sg13g2_a21o_1     0        2         a21oi and inv, each
+sg13g2_a221oi_1   0        1         a22oi, inv and nor2
+sg13g2_a22oi_1    0        1         a22oi
+sg13g2_o21ai_1    0        1         o21ai
+sg13g2_xnor2_1    0        1         xnor2
+Total             8        34        53 spare gates
+================  =======  ========  ===============================
 
-With its ten registers and the delay cells and buffers of its hold repair
-and its split (section 15.1), the change needs the spare cells in the table
-below.
+With its ten registers (six on ``clk`` and four on ``hclk``, section 14.1)
+and the delay cells and buffers of its hold repair and its split (section
+15.1), the change needs the spare cells in the table below. The record of
+release 1.2 does not give the clock of the hold cells and the buffers, so
+they may stand near the registers of either clock.
 
-====================  =====
-Master                Cells
-====================  =====
-sg13g2_sdfrbpq_1      10
-sg13g2_inv_1          17
-sg13g2_nand2_1        7
-sg13g2_nor2_1         9
-sg13g2_nand3_1        6
-sg13g2_nor3_1         4
-sg13g2_nand4_1        1
-sg13g2_nor4_1         3
-sg13g2_a21oi_1        2
-sg13g2_o21ai_1        1
-sg13g2_a22oi_1        2
-sg13g2_xnor2_1        1
-sg13g2_dlygate4sd3_1  13
-sg13g2_buf_2          10
-====================  =====
+====================  =======  ========  ============  =====
+Master                ``clk``  ``hclk``  Either clock  Total
+====================  =======  ========  ============  =====
+sg13g2_sdfrbpq_1      6        4                       10
+sg13g2_inv_1          4        13                      17
+sg13g2_nand2_1        0        7                       7
+sg13g2_nor2_1         4        5                       9
+sg13g2_nand3_1        1        5                       6
+sg13g2_nor3_1         2        2                       4
+sg13g2_nand4_1        0        1                       1
+sg13g2_nor4_1         0        3                       3
+sg13g2_a21oi_1        0        2                       2
+sg13g2_o21ai_1        0        1                       1
+sg13g2_a22oi_1        0        2                       2
+sg13g2_xnor2_1        0        1                       1
+sg13g2_dlygate4sd3_1                     13            13
+sg13g2_buf_2                             10            10
+====================  =======  ========  ============  =====
 
-The spares whose group centre lies within 150 um of a register of the
-register slave (``u_ahb_regs``) or the crossings (``u_cdc``) must together
-hold at least these counts. The zone is the one that the requirements set,
-and no wire budget has been derived for it. This takes at least six groups,
-at least four of them full, because only a full group holds a
-``sg13g2_nor3_1`` and every group holds one ``sg13g2_nand3_1``. Four full
-and two light groups hold exactly the registers, buffers and
-``sg13g2_nand3_1`` that the change needs, and 14 delay cells. The pixel
-input holds two of the ten registers of release 1.2
-(``u_pixel_in.ready_seen_q`` and ``u_pixel_in.evt_input_stall``). It is in
-the control region, so a full group stands within 300 um of each of its
-registers.
+The spares are counted by clock around anchor registers. The anchors of
+``clk`` are the registers of the crossings (``u_cdc``) that the ``clk``
+tree reaches, and those of ``hclk`` are the registers of the register
+slave (``u_ahb_regs``). A spare counts for a clock where the Manhattan
+distance from an anchor's origin to the spare cell's own origin is at most
+its reach on that clock. The reach is the master's wire budget on that
+clock (section 15.6) divided by 1.25, the route factor with which the
+metal-only stage screens the span of a spare's output net, and never more
+than 150 um, the zone that the requirements set. A spare serves one need,
+so each master must meet three counts. The spares within its ``clk`` reach
+of a ``clk`` anchor must hold the ``clk`` need, those within its ``hclk``
+reach of an ``hclk`` anchor the ``hclk`` need, and those within either
+reach the total.
+
+The reaches of ``thebe_fbc``, from the budget of its 140 MHz grade, are
+given in the table below. The derivative's ``clk`` reaches follow its
+8.333 ns period and are longer (for example 58 um for
+``sg13g2_nor3_1``), and its ``hclk`` reaches are the same.
+
+====================  ===============  ================
+Master                ``clk`` (um)     ``hclk`` (um)
+====================  ===============  ================
+sg13g2_sdfrbpq_1      118              150
+sg13g2_inv_1          150              150
+sg13g2_nand2_1        124              150
+sg13g2_nor2_1         85               150
+sg13g2_nand3_1        69               150
+sg13g2_nor3_1         38               107
+sg13g2_nand4_1        39               110
+sg13g2_nor4_1         11               66
+sg13g2_a21oi_1        79               150
+sg13g2_o21ai_1        56               142
+sg13g2_a22oi_1        71               150
+sg13g2_xnor2_1        77               150
+sg13g2_dlygate4sd3_1  150              150
+sg13g2_buf_2          150              150
+====================  ===============  ================
+
+The ``clk`` side needs no four-input NOR, so the 11 um reach of
+``sg13g2_nor4_1`` binds nothing and no gate has to be built from other
+cells than in the first table. The count measures between origins, while
+the metal-only stage measures between cell centres. The two differ by at
+most half the difference of the two cells' widths, 7.7 um between a
+register and an inverter, so a spare at the edge of its reach may still be
+passed over by the stage. The pixel input holds two of the ten registers
+and three of the eight ``clk`` gates. The count takes every ``clk`` need
+near the crossings' registers, and the pixel input's own registers are
+served by the control region's full groups within 300 um (section 15.2).
 
 A used spare register also takes free places on the leaves of a clock
 tree, a reset tree and the ``scan_en`` tree (section 15.5). A place is one
 load under the fanout limit of 8. The leaves whose driver lies within
-150 um of a register of the register slave or the crossings must together
-have at least the free places in the table below.
+150 um of an anchor of the clocks in the table below must together have at
+least the free places that it gives.
 
-=============================  ======  ===============================================
-Leaves                         Places  Taken by
-=============================  ======  ===============================================
-Ungated ``clk`` leaves         6       ``CLK`` of the six ``clk`` registers
-Ungated ``hclk`` leaves        4       ``CLK`` of the four ``hclk`` registers, which
-                                       may all come from groups on ``clk`` leaves
-Core reset tree                6       ``RESET_B`` of the ``clk`` registers
-Fabric reset tree              4       ``RESET_B`` of the ``hclk`` registers
-``scan_en`` tree               10      ``SCE`` of all ten registers
-=============================  ======  ===============================================
+=============================  ======  ==============  ===============================================
+Leaves                         Places  Anchors         Taken by
+=============================  ======  ==============  ===============================================
+Ungated ``clk`` leaves         6       ``clk``         ``CLK`` of the six ``clk`` registers
+Ungated ``hclk`` leaves        4       ``hclk``        ``CLK`` of the four ``hclk`` registers, which
+                                                       may all come from groups on ``clk`` leaves
+Core reset tree                6       ``clk``         ``RESET_B`` of the ``clk`` registers
+Fabric reset tree              4       ``hclk``        ``RESET_B`` of the ``hclk`` registers
+``scan_en`` tree               10      Both            ``SCE`` of all ten registers
+=============================  ======  ==============  ===============================================
 
-The counts follow the change's function, so they are the same at both
-grades. The wire that a spare may drive on a ``clk`` path is shorter at 140
-MHz (section 15.6, for example 155 um for ``sg13g2_nand2_1`` against 201 um
-at 120 MHz), while the ``hclk`` paths of the register slave keep their
-figures. A change on ``clk`` paths may therefore need a nearer group than
-at 120 MHz. The metal-only stage applies the wire budget when it picks a
-spare, and the spare report checks the counts and distances alone, so at
-140 MHz the counts are necessary but not sufficient for such a change on
-``clk`` paths (Thebe-FBC Design Review, G3-1).
+The needs and places follow the change's function, so they are the same
+at both grades and in both products. Only the ``clk`` reaches follow the
+grade.
 
 ``make spare-report``, which ``make signoff`` runs, holds the final layout
 to this plan. It checks the mix and the ties of every group, that the
@@ -1940,11 +2004,12 @@ registers are not, that no spare output drives a load, that no spare
 register is in a chain and that each is clocked from a leaf of a clock
 tree. It measures the distance from every functional register to the
 nearest group of its own region against the bound (section 15.2). It
-counts the spares by master within 150 um of the registers of the
-register slave and the crossings against the counts above, and the free
-places of the table above. It fails where the plan is not met. Fanout is
-left to the sign-off command. The results of the report are given in the
-run record of release 2.0's sign-off run.
+counts the spares by master within reach of the anchors of each clock
+against the needs above, with the budget of the product's grade, and the
+free places of the table above. Its table gives, for each master, the
+reach, need and count on each clock and the total need and count. It fails
+where the plan is not met, and where the budget or the route factor cannot
+be read. Fanout is left to the sign-off command.
 
 15.5 Metal-Only Method
 ----------------------
@@ -2129,7 +2194,8 @@ not tell these paths apart when it picks spares, so such a path rests on
 the routed timing below. A spare on a path that reaches registers of both
 clocks takes the smaller figure. The stage of a change picks, for each patched cell, the nearest
 spare of the master whose output net spans at most 80% of its budget,
-because routed wire ran up to a tenth over the span of its pins.
+because routed wire ran up to a tenth over the span of its pins. The
+capacity of section 15.4 counts the spares by the same 80%.
 
 The derivative runs at 120 MHz alone, so its ``clk`` budget is that of the
 8.333 ns period with the bar of 0.42 ns, 0.666 ns a stage (0.377 and
@@ -2171,16 +2237,16 @@ buffers that the fanout limit allows and the target for each tree.
 =======================  ============================================  ======  =======  ======
 Net                      Driver                                        Loads   Minimum  Target
 =======================  ============================================  ======  =======  ======
-``scan_en``              Port ``scan_en``                              7,737   1,105    1,381
-Core reset               Bypass multiplexer of ``u_core_reset_sync``   7,421   1,059    1,323
+``scan_en``              Port ``scan_en``                              7,755   1,107    1,383
+Core reset               Bypass multiplexer of ``u_core_reset_sync``   7,427   1,060    1,325
 Fabric reset             Port ``hresetn``                              114     16
 Fabric reset in ``clk``  Bypass multiplexer of                         5       0
                          ``u_fabric_reset_sync``
 =======================  ============================================  ======  =======  ======
 
-The loads of ``scan_en`` are the ``SCE`` pins of 7,560 scan registers and
-the test enables of 177 clock gates. Those of the core reset are 7,421
-``RESET_B`` pins. The fabric reset in ``clk`` has five loads and gets no
+The loads of ``scan_en`` are the ``SCE`` pins of 7,566 scan registers and
+the test enables of 189 clock gates (release 4.1). Those of the core reset
+are 7,427 ``RESET_B`` pins. The fabric reset in ``clk`` has five loads and gets no
 tree.
 
 A driver takes at most eight loads. Each buffer takes one place on its
@@ -2193,8 +2259,8 @@ core reset, and the clock-tree stage added 500 more on ``scan_en`` (run
 record 08).
 
 The derivative's targets are derived in the same way from its own loads.
-It has 7,564 scan registers and 7,425 core-reset pins against 7,560 and
-7,421, and the same 177 clock gates. Its larger box lengthens the long
+It has 7,570 scan registers and 7,431 core-reset pins against 7,566 and
+7,427, and the same 189 clock gates. Its larger box lengthens the long
 reset nets and takes more of their repeaters, which the quarter above the
 minimum covers together with the root buffers and the split branches. The
 figures of both products are given in the table below, and the layout
@@ -2205,8 +2271,8 @@ of a layout no longer give its product's limit.
 Net          Loads,           Minimum  Target  Loads,               Minimum  Target
              ``thebe_fbc``                     ``thebe_fbc_qhd``
 ===========  ===============  =======  ======  ===================  =======  ======
-``scan_en``  7,737            1,105    1,381   7,741                1,105    1,381
-Core reset   7,421            1,059    1,323   7,425                1,060    1,325
+``scan_en``  7,755            1,107    1,383   7,759                1,108    1,385
+Core reset   7,427            1,060    1,325   7,431                1,061    1,326
 ===========  ===============  =======  ======  ===================  =======  ======
 
 The leaves of the register branches (the registers of ``scan_en``, the core

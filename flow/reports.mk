@@ -254,49 +254,63 @@ hold-correlation: $(foreach mode,$(REPORT_MODES),$(REPORTS)/hold_$(mode)_flow.ts
 # ----------------------------------------------------------------------------
 
 # SPARE_USED names the stage report of a metal-only change, whose used
-# spares are then checked as wired and counted apart.
-SPARE_INPUTS    := $(REPORT_LAYOUT)/9_final.odb scripts/spare_report.tcl flow/spare_plan.tcl
+# spares are then checked as wired and counted apart. REPORT_STAGE=6_place
+# judges the placed spares, where the clock and leaf checks cannot pass yet.
+SPARE_INPUTS    := $(REPORT_LAYOUT)/$(REPORT_STAGE).odb scripts/spare_report.tcl flow/spare_plan.tcl \
+                   scripts/spare_budget.py flow/metal_eco.tcl
 SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
 SPARE_USED      ?=
 
 # The wire that each spare master may drive (section 15.6) follows the clk
-# period and bar of the product's fastest grade: 7.143 ns and 0.36 ns for
-# thebe_fbc, 8.333 ns and 0.42 ns for the derivative.
-SPARE_BUDGET_CLOCK ?= $(if $(filter qhd,$(PRODUCT)),8.333 0.42,7.143 0.36)
+# period and bar of the product's fastest grade, as the plan gives them:
+# 7.143 ns and 0.36 ns for thebe_fbc, 8.333 ns and 0.42 ns for the
+# derivative.
+SPARE_BUDGET_CLOCK ?= $(shell tclsh <<< 'source flow/spare_plan.tcl; puts [dict get $$SPARE_BUDGET_CLOCK $(PRODUCT)]')
 SPARE_LIBERTY      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-spare-report: $(SPARE_INPUTS) scripts/spare_budget.py
-	mkdir -p $(REPORTS)
+# $(1) folder of the budget
+define spare_budget
+	test -n "$(SPARE_BUDGET_CLOCK)" || { echo "no clk period and bar for $(PRODUCT) in flow/spare_plan.tcl"; exit 1; }
+	mkdir -p $(1)
+	$(PYTHON_EXE) scripts/spare_budget.py $(SPARE_LIBERTY) $(1)/spare_budget.tcl $(SPARE_BUDGET_CLOCK) \
+	    > $(1)/spare_budget.txt
+endef
+
+spare-report: $(SPARE_INPUTS)
 	rm -f $(REPORTS)/spare_report.txt
-	$(PYTHON_EXE) scripts/spare_budget.py $(SPARE_LIBERTY) $(REPORTS)/spare_budget.tcl $(SPARE_BUDGET_CLOCK) \
-	    > $(REPORTS)/spare_budget.txt
-	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_REPORT=$(abspath $(REPORTS))/spare_report.txt SPARE_USED=$(SPARE_USED) \
+	$(call spare_budget,$(REPORTS))
+	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_STAGE=$(REPORT_STAGE) SPARE_BUDGET=$(abspath $(REPORTS))/spare_budget.tcl \
+	SPARE_REPORT=$(abspath $(REPORTS))/spare_report.txt SPARE_USED=$(SPARE_USED) \
 	    $(call run_layout,scripts/spare_report.tcl,$(REPORTS)/spare_report.log) \
 	    || { cat $(REPORTS)/spare_report.txt 2>/dev/null || tail -20 $(REPORTS)/spare_report.log; exit 1; }
 	cat $(REPORTS)/spare_report.txt $(REPORTS)/spare_budget.txt
 
-# Each fault is planted in a copy of the final database in a folder of its
+# Each fault is planted in a copy of the stage's database in a folder of its
 # own, and the report runs there. The fault none is the unmodified layout.
 # The copies are deleted after the run, since each takes about 90 MB.
 spare-report-faults: $(SPARE_INPUTS) scripts/spare_report_faults.tcl
 	rm -rf $(SPARE_FAULT_DIR)
+	$(call spare_budget,$(SPARE_FAULT_DIR))
 	for fault in $$(tclsh scripts/spare_report_faults.tcl list); do \
 	    folder=$(abspath $(SPARE_FAULT_DIR))/$$fault; \
 	    layout=$$folder; \
 	    mkdir -p $$folder; \
+	    cp $(SPARE_FAULT_DIR)/spare_budget.tcl $$folder/spare_budget.tcl; \
 	    if [ $$fault = none ]; then \
 	        layout=$(abspath $(REPORT_LAYOUT)); \
-	    elif ! BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_FAULT=$$fault SPARE_FAULT_DB=$$folder/9_final.odb \
+	    elif ! BUILD_DIR=$(abspath $(REPORT_LAYOUT)) SPARE_STAGE=$(REPORT_STAGE) SPARE_BUDGET=$$folder/spare_budget.tcl \
+	            SPARE_FAULT=$$fault SPARE_FAULT_DB=$$folder/$(REPORT_STAGE).odb \
 	            $(call run_layout,scripts/spare_report_faults.tcl,$$folder/plant.log); then \
 	        continue; \
 	    fi; \
-	    if BUILD_DIR=$$layout SPARE_REPORT=$$folder/spare_report.txt \
+	    if BUILD_DIR=$$layout SPARE_STAGE=$(REPORT_STAGE) SPARE_BUDGET=$$folder/spare_budget.tcl \
+	            SPARE_REPORT=$$folder/spare_report.txt \
 	            $(call run_layout,scripts/spare_report.tcl,$$folder/spare_report.log); then \
 	        echo 0 > $$folder/status; \
 	    else \
 	        echo $$? > $$folder/status; \
 	    fi; \
-	    rm -f $$folder/9_final.odb; \
+	    rm -f $$folder/$(REPORT_STAGE).odb; \
 	done
 	tclsh scripts/spare_report_faults.tcl judge $(SPARE_FAULT_DIR)
 

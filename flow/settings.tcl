@@ -280,11 +280,12 @@ set CLOCK_TREE_TARGETS {clk 0.16 0.0 3.00 hclk 0.16 0.0 1.50}
 # ----------------------------------------------------------------------------
 # Cells from the driver to the sinks of scan_en and the core reset, at most
 # floor(1.25 x ceil((N - 8) / 7)) for N sinks (Specification, section 16.1).
-# scan_en has 7,737 sinks in thebe_fbc and 7,741 in the derivative (1,105
-# buffers at least), the core reset 7,421 and 7,425 (1,059 and 1,060).
+# scan_en has 7,755 sinks in thebe_fbc and 7,759 in the derivative (1,107
+# and 1,108 buffers at least), the core reset 7,427 and 7,431 (1,060 and
+# 1,061).
 set PLANNED_TREE_LIMITS [by_product {
-  fhd {scan_en 1381 core_reset 1323}
-  qhd {scan_en 1381 core_reset 1325}
+  fhd {scan_en 1383 core_reset 1325}
+  qhd {scan_en 1385 core_reset 1326}
 }]
 # Tie cells on the SRAMs once the ties are shared (Specification, section
 # 16.4). Both products tie about 1,245 SRAM pins.

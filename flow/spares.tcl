@@ -22,34 +22,11 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
 }
 
-proc clock_root {inst} {
-  global CLOCK_GATE_MASTER
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [expr {[[$driver getMaster] getName] eq $CLOCK_GATE_MASTER ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
-  }
-  error "no clock port reaches [$inst getName]"
-}
-
 set registers {}
 foreach inst [$block getInsts] {
   if {[is_register $inst]} {
     lassign [$inst getLocation] x y
-    lappend registers [list [$inst getName] [spare_region_of [$inst getName]] $x $y [clock_root $inst]]
+    lappend registers [list [$inst getName] [spare_region_of [$inst getName]] $x $y [spare_clock_root $inst]]
   }
 }
 puts "functional registers: [llength $registers]"
@@ -104,62 +81,149 @@ foreach register [lsort -integer -index 3 [lsort -integer -index 2 $registers]] 
 }
 set bound_sites [expr {[llength $sites] - $grid_sites}]
 
-# Capacity near the register slave and the crossings: while the groups
-# within the radius, less the margin, hold fewer cells of some master than
-# the patch of section 15.4 takes, a full group goes to the anchor register
-# furthest from every group.
-set anchors {}
-foreach register $registers {
-  foreach pattern $SPARE_ECO_ANCHORS {
-    if {[string match $pattern [lindex $register 0]]} {
-      lappend anchors $register
+# ----------------------------------------------------------------------------
+# Capacity by clock
+# ----------------------------------------------------------------------------
+# While the spares planned within reach of the anchors of each clock, less
+# the margin, cannot hold the needs of section 15.4, a cluster goes to the
+# anchor register where it supplies the most, and a full group where a
+# cluster supplies nothing.
+set report_dir $BUILD_DIR/reports
+file mkdir $report_dir
+
+# Wire budget of the product's fastest grade
+exec [setting_from_env PYTHON_EXE python3] [file join $REPO_DIR scripts spare_budget.py] [lindex $LIB_SLOW 0] \
+  $report_dir/5_spares_budget.tcl {*}[dict get $SPARE_BUDGET_CLOCK $PRODUCT] > $report_dir/5_spares_budget.txt 2>@ stderr
+source $report_dir/5_spares_budget.tcl
+
+set anchors [spare_anchors [lmap register $registers {lreplace $register 1 1}]]
+dict for {clock members} $anchors {
+  if {[llength $members] == 0} {
+    error "no $clock register matches [dict get $SPARE_ECO_ANCHORS $clock]"
+  }
+}
+
+set planned_reach [dict create]
+dict for {master needs} $SPARE_ECO_NEEDS {
+  foreach clock [dict keys $anchors] {
+    dict set planned_reach $master $clock [expr {([spare_reach $master $clock] - $SPARE_CAPACITY_MARGIN) * $dbu}]
+  }
+}
+
+proc site_mix {region} {
+  if {$region eq $::SPARE_CLUSTER} {
+    return $::SPARE_CLUSTER
+  }
+  return [spare_region_value $region mix]
+}
+
+# Spares of a mix at a point within reach of each clock and of either
+proc planned_within {mix x y} {
+  set distance [dict create]
+  foreach clock [dict keys $::anchors] {
+    dict set distance $clock [spare_anchor_distance $::anchors $clock $x $y]
+  }
+  set within [dict create]
+  foreach {master count} [dict get $::SPARE_MIXES $mix] {
+    if {![dict exists $::planned_reach $master]} {
+      continue
+    }
+    set either 0
+    foreach clock [dict keys $::anchors] {
+      set near [expr {[dict get $distance $clock] <= [dict get $::planned_reach $master $clock]}]
+      dict set within $master $clock [expr {$near ? $count : 0}]
+      set either [expr {$either || $near}]
+    }
+    dict set within $master either [expr {$either ? $count : 0}]
+  }
+  return $within
+}
+
+proc add_within {total part} {
+  dict for {master counts} $part {
+    dict for {key count} $counts {
+      dict set total $master $key [expr {([dict exists $total $master $key] ? [dict get $total $master $key] : 0) + $count}]
+    }
+  }
+  return $total
+}
+
+proc missing_total {within} {
+  return [tcl::mathop::+ 0 {*}[dict values [spare_capacity_missing $within]]]
+}
+
+set held [dict create]
+foreach site $sites {
+  lassign $site region x y
+  set held [add_within $held [planned_within [site_mix $region] $x $y]]
+}
+
+# Of two places that supply as much, one away from the groups already
+# added, so that the clusters do not pile up, and then the one among more
+# anchors of its clock, so that legalization keeps the spares near one of
+# them.
+set crowd [dict create]
+dict for {clock members} $anchors {
+  foreach anchor $members {
+    lassign $anchor name x y
+    set count 0
+    foreach other $members {
+      if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= 2 * $SPARE_CAPACITY_MARGIN * $dbu} {
+        incr count
+      }
+    }
+    dict set crowd $name $count
+  }
+}
+
+proc ranks_above {first second} {
+  foreach a $first b $second {
+    if {$a != $b} {
+      return [expr {$a > $b}]
+    }
+  }
+  return 0
+}
+
+proc apart {x y} {
+  foreach added $::capacity_sites {
+    if {abs([lindex $added 2] - $x) + abs([lindex $added 3] - $y) <= 2 * $::SPARE_CAPACITY_MARGIN * $::dbu} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set capacity_sites {}
+while {[set missing [missing_total $held]] > 0} {
+  if {[llength $capacity_sites] >= 20} {
+    error "20 added groups leave the spares near the anchors short of [spare_capacity_missing $held]"
+  }
+  set best {}
+  foreach {region mix} [list $SPARE_CLUSTER $SPARE_CLUSTER control [spare_region_value control mix]] {
+    dict for {clock members} $anchors {
+      foreach anchor $members {
+        lassign $anchor name x y
+        set gain [expr {$missing - [missing_total [add_within $held [planned_within $mix $x $y]]]}]
+        set rank [list $gain [apart $x $y] [dict get $crowd $name]]
+        if {$gain > 0 && ($best eq "" || [ranks_above $rank [lindex $best 0]])} {
+          set best [list $rank $region $name $x $y]
+        }
+      }
+    }
+    if {$best ne ""} {
       break
     }
   }
-}
-if {[llength $anchors] == 0} {
-  error "no register matches $SPARE_ECO_ANCHORS"
-}
-
-proc capacity_short {} {
-  set radius [expr {($::SPARE_ECO_RADIUS - $::SPARE_PLACE_MARGIN) * $::dbu}]
-  set held [dict create]
-  foreach site $::sites {
-    lassign $site region x y
-    foreach anchor $::anchors {
-      if {abs([lindex $anchor 2] - $x) + abs([lindex $anchor 3] - $y) <= $radius} {
-        foreach {master count} [dict get $::SPARE_MIXES [spare_region_value $region mix]] {
-          dict incr held $master $count
-        }
-        break
-      }
-    }
+  if {$best eq ""} {
+    error "no group near the anchors supplies what they lack: [spare_capacity_missing $held]"
   }
-  set short {}
-  foreach {master needed} $::SPARE_ECO_PATCH {
-    if {![dict exists $held $master] || [dict get $held $master] < $needed} {
-      lappend short $master
-    }
-  }
-  return $short
+  lassign $best rank region name x y
+  lappend sites [list $region $x $y]
+  lappend capacity_sites [list $region $name $x $y]
+  set held [add_within $held [planned_within [site_mix $region] $x $y]]
 }
-
-set capacity_sites 0
-while {[llength [capacity_short]] > 0} {
-  set furthest {}
-  foreach anchor $anchors {
-    set distance [nearest_site [lindex $anchor 2] [lindex $anchor 3]]
-    if {$furthest eq "" || $distance > [lindex $furthest 0]} {
-      set furthest [list $distance {*}[lrange $anchor 2 3]]
-    }
-  }
-  if {[lindex $furthest 0] == 0 || $capacity_sites >= 20} {
-    error "the spares near $SPARE_ECO_ANCHORS cannot hold the patch: short of [capacity_short]"
-  }
-  lappend sites [list control {*}[lrange $furthest 1 2]]
-  incr capacity_sites
-}
-puts "spare groups: $grid_sites on the grids, $bound_sites added for the bounds, $capacity_sites for the capacity"
+puts "spare groups: $grid_sites on the grids, $bound_sites added for the bounds, [llength $capacity_sites] for the capacity"
 
 # ----------------------------------------------------------------------------
 # Groups
@@ -189,8 +253,6 @@ proc make_cell {name master x y} {
   return $cell
 }
 
-set report_dir $BUILD_DIR/reports
-file mkdir $report_dir
 set report [open $report_dir/5_spares.rpt w]
 puts $report "Spare groups of $DESIGN, written by flow/spares.tcl"
 puts $report ""
@@ -200,7 +262,7 @@ set totals [dict create]
 set index 0
 foreach site $sites {
   lassign $site region x y
-  set mix [spare_region_value $region mix]
+  set mix [site_mix $region]
   set group [format "spare_g%03d" $index]
   set clock [nearest_clock $x $y]
   set inputs {}
@@ -253,6 +315,19 @@ foreach site $sites {
   puts $report [format "%-10s %-8s %-6s %9.1f %9.1f %6d %6d" $group $region $mix \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $cells $ties]
   incr index
+}
+
+puts $report ""
+puts $report "Capacity planned at the sites, each spare [format %.0f $SPARE_CAPACITY_MARGIN] um inside its reach"
+if {[llength $capacity_sites] > 0} {
+  puts $report "Added for the capacity: [join [lmap added $capacity_sites {string map {\\ {}} [join [lrange $added 0 1] { at }]}] {, }]"
+}
+puts $report ""
+puts $report [format "%-22s %9s %6s %9s %6s %9s %6s" master "clk need" held "hclk need" held "all need" held]
+dict for {master needs} $SPARE_ECO_NEEDS {
+  set counts [expr {[dict exists $held $master] ? [dict get $held $master] : {clk 0 hclk 0 either 0}}]
+  puts $report [format "%-22s %9d %6d %9d %6d %9d %6d" $master [dict get $needs clk] [dict get $counts clk] \
+    [dict get $needs hclk] [dict get $counts hclk] [spare_total_need $master] [dict get $counts either]]
 }
 
 puts $report ""

@@ -208,6 +208,8 @@ def register_overhead(text):
 
 
 def main():
+    if len(sys.argv) not in (3, 5):
+        sys.exit(__doc__)
     liberty, out_path = sys.argv[1:3]
     if len(sys.argv) == 5:
         for domain in ("clk", "clk_pix", "clk_fm"):

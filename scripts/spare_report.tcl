@@ -12,6 +12,9 @@ set REPORT [setting_from_env SPARE_REPORT $BUILD_DIR/reports/spares.rpt]
 # Those are wired to logic, and the rest must still meet the plan.
 set USED_FILE [setting_from_env SPARE_USED ""]
 
+# Wire budget of the product's grade, from scripts/spare_budget.py
+set BUDGET_FILE [setting_from_env SPARE_BUDGET ""]
+
 set lines    {}
 set failures {}
 
@@ -67,6 +70,24 @@ if {![file exists $BUILD_DIR/$STAGE.odb]} {
   fail input "database $BUILD_DIR/$STAGE.odb not found"
   finish
 }
+if {$BUDGET_FILE eq "" || ![file exists $BUDGET_FILE]} {
+  fail input "wire budget '$BUDGET_FILE' not found"
+  finish
+}
+if {[catch {source $BUDGET_FILE; spare_route_factor} message]} {
+  fail input "wire budget or route factor not read: $message"
+  finish
+}
+foreach master [dict keys $SPARE_ECO_NEEDS] {
+  foreach clock [dict keys $SPARE_ECO_ANCHORS] {
+    if {![info exists spare_wire_budget] || ![dict exists $spare_wire_budget $master $clock]} {
+      fail input "$BUDGET_FILE gives no $clock budget for $master"
+    }
+  }
+}
+if {[llength $failures] > 0} {
+  finish
+}
 set used [dict create]
 set released [dict create]
 if {$USED_FILE ne ""} {
@@ -103,6 +124,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 set groups    [dict create]
 set registers {}
+set anchor_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp "^(${SPARE_PREFIX}g\\d+)_" $name -> group]} {
@@ -112,6 +134,12 @@ foreach inst [$block getInsts] {
   } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
     lassign [$inst getLocation] x y
     lappend registers [list $name [spare_region_of $name] $x $y]
+    foreach pattern [concat {*}[dict values $SPARE_ECO_ANCHORS]] {
+      if {[string match $pattern $name]} {
+        lappend anchor_registers [list $name $x $y [spare_clock_root $inst]]
+        break
+      }
+    }
   }
 }
 if {[dict size $groups] == 0} {
@@ -268,6 +296,10 @@ dict for {group members} $groups {
       break
     }
   }
+  if {$region eq "" && [same_counts $counts [dict get $SPARE_MIXES $SPARE_CLUSTER]]} {
+    set region $SPARE_CLUSTER
+    set mix $SPARE_CLUSTER
+  }
   if {$region eq ""} {
     set region [nearest_register_region $centre_x $centre_y]
     set expected [dict get $SPARE_MIXES [spare_region_value $region mix]]
@@ -415,54 +447,63 @@ foreach register $registers {
 }
 
 # ----------------------------------------------------------------------------
-# Capacity for a change
+# Capacity by clock
 # ----------------------------------------------------------------------------
-set anchors {}
-foreach register $registers {
-  foreach pattern $SPARE_ECO_ANCHORS {
-    if {[string match $pattern [lindex $register 0]]} {
-      lappend anchors $register
-      break
-    }
-  }
-}
-if {[llength $anchors] == 0} {
-  fail eco "no functional register matches $SPARE_ECO_ANCHORS"
-}
-set radius [expr {$SPARE_ECO_RADIUS * $dbu}]
-set near_groups {}
-foreach centre $centres {
-  lassign $centre group centre_x centre_y
-  foreach anchor $anchors {
-    lassign $anchor name region x y
-    if {abs($centre_x - $x) + abs($centre_y - $y) <= $radius} {
-      lappend near_groups $group
-      break
-    }
-  }
-}
-set available [dict create]
-foreach group $near_groups {
-  foreach inst [dict get $groups $group] {
-    if {![dict exists $used [$inst getName]]} {
-      dict incr available [[$inst getMaster] getName]
-    }
-  }
-}
-set eco_rows {}
-foreach {master needed} $SPARE_ECO_PATCH {
-  set have [expr {[dict exists $available $master] ? [dict get $available $master] : 0}]
-  lappend eco_rows [list $master $needed $have]
-  if {$have < $needed} {
-    fail eco "$master: $have within $SPARE_ECO_RADIUS um of the anchors, $needed needed"
+# A spare counts for a clock where its origin lies within its master's
+# reach on that clock of an anchor's origin.
+set anchors [spare_anchors $anchor_registers]
+dict for {clock members} $anchors {
+  if {[llength $members] == 0} {
+    fail eco "no $clock register matches [dict get $SPARE_ECO_ANCHORS $clock]"
   }
 }
 
-# Free places on the leaves near the anchors
-proc near_anchor {inst} {
+set within [dict create]
+dict for {group members} $groups {
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $SPARE_ECO_NEEDS $master] || [dict exists $used [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set either 0
+    dict for {clock members} $anchors {
+      set near [expr {[llength $members] > 0
+                      && [spare_anchor_distance $anchors $clock $x $y] / double($dbu) <= [spare_reach $master $clock]}]
+      dict incr within [list $master $clock] $near
+      set either [expr {$either || $near}]
+    }
+    dict incr within [list $master either] $either
+  }
+}
+
+proc held {master key} {
+  return [expr {[dict exists $::within [list $master $key]] ? [dict get $::within [list $master $key]] : 0}]
+}
+
+set eco_rows {}
+dict for {master needs} $SPARE_ECO_NEEDS {
+  set short {}
+  foreach clock {clk hclk} {
+    if {[held $master $clock] < [dict get $needs $clock]} {
+      lappend short $clock
+      fail eco "$master: [held $master $clock] within its $clock reach of the $clock anchors, [dict get $needs $clock] needed"
+    }
+  }
+  if {[held $master either] < [spare_total_need $master]} {
+    lappend short total
+    fail eco "$master: [held $master either] within reach of either clock's anchors, [spare_total_need $master] needed in all"
+  }
+  lappend eco_rows [list $master [spare_reach $master clk] [dict get $needs clk] [held $master clk] \
+    [spare_reach $master hclk] [dict get $needs hclk] [held $master hclk] [dict get $needs either] \
+    [spare_total_need $master] [held $master either] [expr {[llength $short] ? "short [join $short ,]" : "ok"}]]
+}
+
+# Free places on the leaves near the anchors of their clocks
+proc near_anchor {inst clocks} {
   lassign [$inst getLocation] x y
-  foreach anchor $::anchors {
-    if {abs([lindex $anchor 2] - $x) + abs([lindex $anchor 3] - $y) <= $::radius} {
+  foreach clock $clocks {
+    if {[spare_anchor_distance $::anchors $clock $x $y] <= $::SPARE_ECO_ZONE * $::dbu} {
       return 1
     }
   }
@@ -490,7 +531,7 @@ foreach kind [dict keys $SPARE_ECO_PLACES] {
   dict set places $kind [list 0 0]
 }
 foreach inst [$block getInsts] {
-  if {![is_tree_cell $inst] || ![near_anchor $inst]} {
+  if {![is_tree_cell $inst]} {
     continue
   }
   set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
@@ -498,7 +539,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set kind [leaf_kind $inst $net]
-  if {![dict exists $places $kind]} {
+  if {![dict exists $places $kind] || ![near_anchor $inst [lindex [dict get $SPARE_ECO_PLACES $kind] 1]]} {
     continue
   }
   set loads [llength [loads_of $net $inst]]
@@ -506,11 +547,12 @@ foreach inst [$block getInsts] {
   dict set places $kind [list [incr leaves] [expr {$free + max(0, $MAX_FANOUT - $loads)}]]
 }
 set place_rows {}
-foreach {kind needed} $SPARE_ECO_PLACES {
+foreach {kind settings} $SPARE_ECO_PLACES {
+  lassign $settings needed clocks
   lassign [dict get $places $kind] leaves free
-  lappend place_rows [list $kind $needed $leaves $free]
+  lappend place_rows [list $kind [join $clocks ,] $needed $leaves $free]
   if {$free < $needed} {
-    fail places "$kind: $free free places on $leaves leaves within $SPARE_ECO_RADIUS um of the anchors, $needed needed"
+    fail places "$kind: $free free places on $leaves leaves within $SPARE_ECO_ZONE um of the [join $clocks { and }] anchors, $needed needed"
   }
 }
 
@@ -518,12 +560,14 @@ foreach {kind needed} $SPARE_ECO_PLACES {
 # Report
 # ----------------------------------------------------------------------------
 set regions [dict keys $SPARE_REGIONS]
+set kinds   [concat $regions $SPARE_CLUSTER]
 
 out "1. Spare cells by master and region"
 out ""
-out "Cells are counted in the groups of each region, with the area of the master's LEF size."
+out "Cells are counted in the groups of each region and in the capacity clusters, with the area"
+out "of the master's LEF size."
 out ""
-out [format "%-18s %8s %8s %8s %11s" master {*}$regions total "area (um2)"]
+out [format "%-20s %8s %8s %8s %8s %11s" master {*}$kinds total "area (um2)"]
 set master_order {}
 foreach master [concat {*}[lmap {mix cells} $SPARE_MIXES {dict keys $cells}] [lsort [dict keys $by_master]]] {
   if {$master ni $master_order && [dict exists $by_master $master]} {
@@ -535,7 +579,7 @@ set total_area  0.0
 foreach master $master_order {
   set row [list $master]
   set count 0
-  foreach region $regions {
+  foreach region $kinds {
     set here [expr {[dict exists $by_master $master $region] ? [dict get $by_master $master $region] : 0}]
     lappend row $here
     incr count $here
@@ -544,9 +588,9 @@ foreach master $master_order {
   set area [expr {$count * [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
   incr total_cells $count
   set total_area [expr {$total_area + $area}]
-  out [format "%-18s %8d %8d %8d %11.1f" {*}$row $count $area]
+  out [format "%-20s %8d %8d %8d %8d %11.1f" {*}$row $count $area]
 }
-out [format "%-18s %8s %8s %8d %11.1f" total "" "" $total_cells $total_area]
+out [format "%-20s %8s %8s %8s %8d %11.1f" total "" "" "" $total_cells $total_area]
 out ""
 out "Groups are counted by region and by the mix they hold."
 out ""
@@ -562,16 +606,17 @@ out ""
 
 out "2. Groups"
 out ""
-out "A group's region is the region whose mix its cells match exactly. A group that matches no"
-out "mix takes the region of the functional register nearest its centre, and fails. The centre"
-out "is the mean of the cells' origins, and the fanout is that of the group's largest tie net."
-out "A result other than ok names the checks that failed."
+out "A group's region is the region whose mix its cells match exactly, and a group with the"
+out "cluster's mix is a capacity cluster. A group that matches no mix takes the region of the"
+out "functional register nearest its centre, and fails. The centre is the mean of the cells'"
+out "origins, and the fanout is that of the group's largest tie net. A result other than ok names"
+out "the checks that failed."
 out ""
-out [format "%-11s %-8s %-6s %9s %9s %6s %5s %7s %-10s %s" group region mix "x (um)" "y (um)" \
+out [format "%-11s %-8s %-7s %9s %9s %6s %5s %7s %-10s %s" group region mix "x (um)" "y (um)" \
   cells ties fanout clock result]
 foreach row $group_rows {
   lassign $row group region mix x y cells ties fanout clocks result
-  out [format "%-11s %-8s %-6s %9.1f %9.1f %6d %5d %7d %-10s %s" $group $region $mix \
+  out [format "%-11s %-8s %-7s %9.1f %9.1f %6d %5d %7d %-10s %s" $group $region $mix \
     [expr {$x / $dbu}] [expr {$y / $dbu}] $cells $ties $fanout [expr {$clocks eq "" ? "-" : $clocks}] $result]
 }
 out ""
@@ -601,42 +646,50 @@ foreach region $regions {
 }
 out ""
 
-out "4. Capacity for a change near $SPARE_ECO_ANCHORS"
+out "4. Capacity by clock for a change like release 1.2's"
 out ""
 if {[dict size $used] > 0} {
   out "Spares used by the change are not counted as available."
   out ""
 }
-out [format "Groups within %d um of the %d anchor registers: %s." $SPARE_ECO_RADIUS [llength $anchors] \
-  [expr {[llength $near_groups] ? [join $near_groups ", "] : "none"}]]
+out "Anchors: [join [lmap {clock members} $anchors {format "%d registers of %s on %s" [llength $members] [join [dict get $SPARE_ECO_ANCHORS $clock] {, }] $clock}] {; }]."
+out "A spare counts for a clock where the Manhattan distance from an anchor's origin to its own"
+out "origin is at most its reach (um): its master's wire budget on that clock over the metal-only"
+out "stage's route factor of [spare_route_factor], and at most the zone of $SPARE_ECO_ZONE um. A spare serves one need,"
+out "so the spares within reach of either clock must hold all needs together. The result names"
+out "the counts that are short."
 out ""
-out [format "%-18s %7s %10s" master needed available]
+out "Wire budget: [file normalize $BUDGET_FILE]"
+out ""
+out [format "%-20s   %-20s   %-20s   %-6s   %-13s" "" "clk" "hclk" "either" "all"]
+out [format "%-20s %6s %6s %6s   %6s %6s %6s   %6s   %6s %6s   %s" master reach need within reach need within \
+  need need within result]
 foreach row $eco_rows {
-  out [format "%-18s %7d %10d" {*}$row]
+  out [format "%-20s %6.1f %6d %6d   %6.1f %6d %6d   %6d   %6d %6d   %s" {*}$row]
 }
 out ""
-out "Free places on leaves whose driver lies within $SPARE_ECO_RADIUS um of the anchors: ungated clock"
-out "leaves of each domain and the leaves of the reset and scan_en trees."
+out "Free places on leaves whose driver lies within $SPARE_ECO_ZONE um of an anchor of the clocks given:"
+out "ungated clock leaves of each domain and the leaves of the reset and scan_en trees."
 out ""
-out [format "%-14s %7s %7s %12s" leaves needed count "free places"]
+out [format "%-14s %-9s %7s %7s %12s" leaves anchors needed count "free places"]
 foreach row $place_rows {
-  out [format "%-14s %7d %7d %12d" {*}$row]
+  out [format "%-14s %-9s %7d %7d %12d" {*}$row]
 }
 out ""
 
 if {[dict size $used] > 0} {
   out "5. Spares used by the change and left, by master and region"
   out ""
-  out [format "%-22s %12s %12s %12s %12s" master "used [lindex $regions 0]" "left [lindex $regions 0]" \
-    "used [lindex $regions 1]" "left [lindex $regions 1]"]
+  out [format "%-22s[string repeat { %12s} [expr {2 * [llength $kinds]}]]" master \
+    {*}[concat {*}[lmap kind $kinds {list "used $kind" "left $kind"}]]]
   foreach master $master_order {
     set row [list $master]
-    foreach region $regions {
+    foreach region $kinds {
       set total [expr {[dict exists $by_master $master $region] ? [dict get $by_master $master $region] : 0}]
       set taken [expr {[dict exists $used_by_master [list $master $region]] ? [dict get $used_by_master [list $master $region]] : 0}]
       lappend row $taken [expr {$total - $taken}]
     }
-    out [format "%-22s %12d %12d %12d %12d" {*}$row]
+    out [format "%-22s[string repeat { %12d} [expr {2 * [llength $kinds]}]]" {*}$row]
   }
   out ""
 }

@@ -5,23 +5,30 @@
 # Usage: tclsh scripts/spare_report_faults.tcl list
 #        tclsh scripts/spare_report_faults.tcl judge WORK_DIR
 # In the layout tool, with SPARE_FAULT=NAME and SPARE_FAULT_DB=FILE, the
-# script writes a copy of the final database with the fault NAME to FILE.
-# The report runs in WORK_DIR/FAULT on each planted copy, and on the
-# unmodified layout as the fault none, and leaves its exit code in status.
-# judge passes only if the unmodified layout passes and every copy fails
-# with the expected check.
+# script writes a copy of the stage's database with the fault NAME to FILE,
+# reading the wire budget that SPARE_BUDGET names. The report runs in
+# WORK_DIR/FAULT on each planted copy, and on the unmodified layout as the
+# fault none, and leaves its exit code in status. judge passes only if the
+# unmodified layout passes and every copy ends as its entry expects: failed
+# by the check named, or passed.
 
 set FAULTS {
-  none               pass
-  group-deleted      distance
-  dont-touch-cleared dont_touch
-  input-untied       ties
-  register-stitched  scan
-  register-off-tree  clock
-  eco-short          eco
-  leaves-full        places
-  no-spares          input
-  database-missing   input
+  none                pass
+  group-deleted       distance
+  dont-touch-cleared  dont_touch
+  input-untied        ties
+  register-stitched   scan
+  register-off-tree   clock
+  eco-short           eco
+  clusters-beyond     eco
+  clk-nor3-beyond     eco
+  hclk-nor4-beyond    eco
+  hclk-nor4-within    pass
+  nor3-shared         eco
+  leaves-full         places
+  no-spares           input
+  budget-missing      input
+  database-missing    input
 }
 
 proc read_file {path} {
@@ -59,10 +66,11 @@ if {![info exists ::env(SPARE_FAULT)]} {
       set verdict [lindex [split [string trim [read_file $report]] \n] end]
     }
     if {$expected eq "pass"} {
+      set subject [expr {$fault eq "none" ? "the unmodified layout" : "the planted copy"}]
       if {$status == 0 && $verdict eq "spare report: PASS"} {
-        puts "PASS $fault: the unmodified layout passes"
+        puts "PASS $fault: $subject passes"
       } else {
-        puts "FAIL $fault: the unmodified layout does not pass (exit $status, '$verdict')"
+        puts "FAIL $fault: $subject does not pass (exit $status, '$verdict')"
         incr missed
       }
     } elseif {$status != 0 && [regexp "^spare report: FAIL \\((.*, )?$expected: " $verdict]} {
@@ -76,7 +84,7 @@ if {![info exists ::env(SPARE_FAULT)]} {
     puts "spare_report_faults: $missed of [dict size $FAULTS] cases went wrong"
     exit 1
   }
-  puts "spare_report_faults: every planted fault was caught and the unmodified layout passes"
+  puts "spare_report_faults: every planted fault was caught and every copy that must pass passes"
   exit 0
 }
 
@@ -96,6 +104,7 @@ if {$FAULT eq "database-missing"} {
   puts "planted $FAULT: no database at $DATABASE"
   exit 0
 }
+source $::env(SPARE_BUDGET)
 
 load_stage [setting_from_env SPARE_STAGE 9_final]
 set block [ord::get_db_block]
@@ -126,6 +135,144 @@ dict for {group members} $groups {
     set sum_y [expr {$sum_y + $y}]
   }
   lappend centres [list $group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# Anchors by clock and the spares within reach of them, as the report
+# counts them
+set anchor_registers {}
+foreach register $registers {
+  foreach pattern [concat {*}[dict values $SPARE_ECO_ANCHORS]] {
+    if {[string match $pattern [$register getName]]} {
+      lappend anchor_registers [list [$register getName] {*}[$register getLocation] [spare_clock_root $register]]
+      break
+    }
+  }
+}
+set anchors [spare_anchors $anchor_registers]
+
+proc anchor_distance {inst clock} {
+  lassign [$inst getLocation] x y
+  return [expr {[spare_anchor_distance $::anchors $clock $x $y] / double($::dbu)}]
+}
+
+proc spares_within {master clock} {
+  set found {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat {*}[dict values $::groups]]] {
+    if {[[$inst getMaster] getName] eq $master && [anchor_distance $inst $clock] <= [spare_reach $master $clock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_cluster {members} {
+  set counts [dict create]
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {$master ne $::SPARE_TIE} {
+      dict incr counts $master
+    }
+  }
+  set mix [dict get $::SPARE_MIXES $::SPARE_CLUSTER]
+  if {[dict size $counts] != [llength $mix] / 2} {
+    return 0
+  }
+  foreach {master count} $mix {
+    if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Moves cells together in one direction, away from the nearest anchor of a
+# clock, until the nearest of the measured cells lies at least the target
+# distance (um) from every anchor of that clock. Coarse steps of 5 um find
+# the crossing and steps of 0.1 um land on it.
+proc shift_until {insts measured clock target} {
+  set nearest {}
+  foreach inst $measured {
+    set here [anchor_distance $inst $clock]
+    if {$nearest eq "" || $here < [lindex $nearest 0]} {
+      set nearest [list $here $inst]
+    }
+  }
+  lassign [[lindex $nearest 1] getLocation] x y
+  set best 1e18
+  foreach anchor [dict get $::anchors $clock] {
+    set here [expr {abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y)}]
+    if {$here < $best} {
+      set best $here
+      set from [lrange $anchor 1 2]
+    }
+  }
+  set directions [expr {abs($x - [lindex $from 0]) >= abs($y - [lindex $from 1])
+                        ? {{1 0} {0 1} {0 -1} {-1 0}} : {{0 1} {1 0} {-1 0} {0 -1}}}]
+  if {$x < [lindex $from 0]} {
+    set directions [lmap direction $directions {list [expr {-[lindex $direction 0]}] [lindex $direction 1]}]
+  }
+  if {$y < [lindex $from 1]} {
+    set directions [lmap direction $directions {list [lindex $direction 0] [expr {-[lindex $direction 1]}]}]
+  }
+  set start [lmap inst $insts {$inst getLocation}]
+  set die [[ord::get_db_block] getDieArea]
+  foreach direction $directions {
+    lassign $direction step_x step_y
+    foreach {size limit} [list [expr {5 * $::dbu}] 2000 [expr {$::dbu / 10}] 60] {
+      for {set count 0} {$count < $limit} {incr count} {
+        set reached 1
+        foreach inst $measured {
+          if {[anchor_distance $inst $clock] < $target} {
+            set reached 0
+          }
+        }
+        if {$reached} {
+          break
+        }
+        foreach inst $insts {
+          lassign [$inst getLocation] cell_x cell_y
+          $inst setLocation [expr {$cell_x + $step_x * $size}] [expr {$cell_y + $step_y * $size}]
+        }
+      }
+      if {!$reached || $size < $::dbu} {
+        break
+      }
+      # Back one coarse step, then forward in fine ones
+      foreach inst $insts {
+        lassign [$inst getLocation] cell_x cell_y
+        $inst setLocation [expr {$cell_x - $step_x * $size}] [expr {$cell_y - $step_y * $size}]
+      }
+    }
+    set inside 1
+    foreach inst $insts {
+      lassign [$inst getLocation] cell_x cell_y
+      if {$cell_x < [$die xMin] || $cell_x > [$die xMax] || $cell_y < [$die yMin] || $cell_y > [$die yMax]} {
+        set inside 0
+      }
+    }
+    if {$reached && $inside} {
+      return
+    }
+    foreach inst $insts location $start {
+      $inst setLocation {*}$location
+    }
+  }
+  error "no direction takes [[lindex $measured 0] getName] to $target um from the $clock anchors"
+}
+
+# The corner of the die furthest from every anchor
+proc far_corner {} {
+  set die [[ord::get_db_block] getDieArea]
+  set best {}
+  foreach x [list [$die xMin] [expr {[$die xMax] - 20 * $::dbu}]] {
+    foreach y [list [$die yMin] [expr {[$die yMax] - 4 * $::dbu}]] {
+      set nearest [expr {min([spare_anchor_distance $::anchors clk $x $y], [spare_anchor_distance $::anchors hclk $x $y])}]
+      if {$best eq "" || $nearest > [lindex $best 0]} {
+        set best [list $nearest $x $y]
+      }
+    }
+  }
+  return [lrange $best 1 2]
 }
 
 # A dont_touch cell or net refuses every change, so the marks are cleared
@@ -252,33 +399,133 @@ switch -- $FAULT {
     puts "planted $FAULT: [$spare getName]/CLK moved to the net of port $CORE_CLOCK"
   }
   eco-short {
-    set anchors {}
-    foreach register $registers {
-      foreach pattern $SPARE_ECO_ANCHORS {
-        if {[string match $pattern [$register getName]]} {
-          lappend anchors [$register getLocation]
-          break
-        }
-      }
-    }
+    # Every group with a spare counted on hclk
     set near {}
-    foreach centre $centres {
-      lassign $centre group centre_x centre_y
-      foreach anchor $anchors {
-        lassign $anchor x y
-        if {abs($centre_x - $x) + abs($centre_y - $y) <= $SPARE_ECO_RADIUS * $dbu} {
+    dict for {group members} $groups {
+      foreach inst $members {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $SPARE_ECO_NEEDS $master] && [anchor_distance $inst hclk] <= [spare_reach $master hclk]} {
           lappend near $group
           break
         }
       }
     }
     if {[llength $near] == 0} {
-      error "no group near the anchors"
+      error "no group near the hclk anchors"
     }
     foreach group $near {
       remove_cells [dict get $groups $group]
     }
     puts "planted $FAULT: [join $near {, }] removed"
+  }
+  clusters-beyond {
+    # The clusters move as a whole until their cells of the first master
+    # whose count they decide lie just beyond that master's reach.
+    set clusters [lmap {group members} $groups {
+      if {![is_cluster $members]} {
+        continue
+      }
+      set group
+    }]
+    if {[llength $clusters] == 0} {
+      error "no capacity cluster in the layout"
+    }
+    set cells [concat {*}[lmap group $clusters {dict get $groups $group}]]
+    set decided {}
+    foreach {master count} [dict get $SPARE_MIXES $SPARE_CLUSTER] {
+      foreach clock {clk hclk} {
+        set others [lmap inst [spares_within $master $clock] {
+          if {[lsearch -exact $cells $inst] >= 0} {
+            continue
+          }
+          set inst
+        }]
+        if {$decided eq "" && [llength $others] < [dict get $SPARE_ECO_NEEDS $master $clock]} {
+          set decided [list $master $clock]
+        }
+      }
+    }
+    if {$decided eq ""} {
+      error "the clusters decide no count of the capacity"
+    }
+    lassign $decided master clock
+    set target [expr {[spare_reach $master $clock] + 0.5}]
+    set measured [lmap inst $cells {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set inst
+    }]
+    shift_until $cells $measured $clock $target
+    puts "planted $FAULT: [join $clusters {, }] moved until their $master lie [format %.1f $target] um from the $clock anchors"
+  }
+  clk-nor3-beyond -
+  hclk-nor4-beyond {
+    lassign [dict get {clk-nor3-beyond {sg13g2_nor3_1 clk} hclk-nor4-beyond {sg13g2_nor4_1 hclk}} $FAULT] master clock
+    set target [expr {[spare_reach $master $clock] + 0.5}]
+    set moved [spares_within $master $clock]
+    foreach inst $moved {
+      shift_until [list $inst] [list $inst] $clock $target
+    }
+    puts "planted $FAULT: [llength $moved] $master moved to [format %.1f $target] um from the $clock anchors"
+  }
+  hclk-nor4-within {
+    # The report must still count a spare just inside its reach.
+    set target [expr {[spare_reach sg13g2_nor4_1 hclk] - 0.5}]
+    set moved {}
+    foreach inst [spares_within sg13g2_nor4_1 hclk] {
+      if {[lsearch -exact [spares_within sg13g2_nor4_1 clk] $inst] < 0} {
+        shift_until [list $inst] [list $inst] hclk $target
+        lappend moved $inst
+      }
+    }
+    if {[llength $moved] == 0} {
+      error "no sg13g2_nor4_1 counted on hclk alone"
+    }
+    puts "planted $FAULT: [llength $moved] sg13g2_nor4_1 moved to [format %.1f $target] um from the hclk anchors"
+  }
+  nor3-shared {
+    # Three NOR3s stand within reach of both clocks and the rest far away,
+    # so that each clock alone has its two but not both together.
+    set placed 0
+    set clk_reach  [expr {[spare_reach sg13g2_nor3_1 clk] - 1.0}]
+    set hclk_reach [expr {[spare_reach sg13g2_nor3_1 hclk] - 1.0}]
+    set point {}
+    foreach first [dict get $anchors clk] {
+      foreach second [dict get $anchors hclk] {
+        lassign $first name x y
+        set dx [expr {([lindex $second 1] - $x) / double($dbu)}]
+        set dy [expr {([lindex $second 2] - $y) / double($dbu)}]
+        if {abs($dx) + abs($dy) > $clk_reach + $hclk_reach} {
+          continue
+        }
+        set along_x [expr {min(abs($dx), $clk_reach)}]
+        set along_y [expr {min(abs($dy), $clk_reach - $along_x)}]
+        set point [list [expr {round($x + ($dx < 0 ? -1 : 1) * $along_x * $dbu)}] \
+                        [expr {round($y + ($dy < 0 ? -1 : 1) * $along_y * $dbu)}]]
+        break
+      }
+      if {$point ne ""} {
+        break
+      }
+    }
+    if {$point eq ""} {
+      error "no place lies within the NOR3 reach of both clocks"
+    }
+    set far [far_corner]
+    set nor3 [lmap inst [concat {*}[dict values $groups]] {
+      if {[[$inst getMaster] getName] ne "sg13g2_nor3_1"} {
+        continue
+      }
+      set inst
+    }]
+    foreach inst $nor3 {
+      $inst setLocation {*}[expr {[incr placed] <= 3 ? $point : $far}]
+    }
+    puts "planted $FAULT: three sg13g2_nor3_1 at ([expr {[lindex $point 0] / double($dbu)}], [expr {[lindex $point 1] / double($dbu)}]), [expr {[llength $nor3] - 3}] moved to the far corner"
+  }
+  budget-missing {
+    puts "planted $FAULT: the report runs without a wire budget"
   }
   leaves-full {
     # Every hclk leaf gets dummy loads up to the fanout limit.
@@ -323,3 +570,6 @@ switch -- $FAULT {
 }
 
 write_db $DATABASE
+if {$FAULT eq "budget-missing"} {
+  file delete $::env(SPARE_BUDGET)
+}
