@@ -1227,8 +1227,8 @@ section 2.4.
 
 The layout repairs hold in both modes at both corners in one session. It
 aims at 45 ps after the clock tree and on the global routes, and mends only
-the endpoints under the aim. Detailed routing takes part of that back, so a
-hold ECO on the routed layout repairs every endpoint under 45 ps on the
+the endpoints under the aim. Detailed routing takes part of that back, so an
+ECO on the routed layout repairs every endpoint under 45 ps on the
 layout's own extraction, scaled to each corner as sign-off scales its
 extraction (capacitance times 1.12 at the slow corner and 0.88 at the fast
 one). The aim is made of the parts in the table below. The difference is
@@ -3004,8 +3004,19 @@ sources (Tools, section 3). The area recovery of the clock-tree stage keeps
 0.60 ns of setup slack by the placed estimate, as in release 4.0. At the
 path-group bar in its place, the worst routed path of ``thebe_fbc`` kept
 only 0.021 ns above the bar, and the repairs that followed added more buffer
-area than the recovery saved (run record 18). Hold is repaired to 45 ps
-after the clock tree, on the global routes and by the hold ECO (section 9.6).
+area than the recovery saved (run record 18).
+
+The repairs before routing aim at zero setup slack, and detailed routing and
+the clock balance took up to 0.12 ns from the worst path, the register
+file's read into the packer, which left it under the bar on a trial layout.
+The ECO stage on the routed layout therefore repairs setup as well as hold:
+every path under the bar of the product's fastest grade plus 40 ps (0.40 ns
+for ``thebe_fbc``, 0.46 ns for the derivative) is sized up, and in its first
+round every cell on a path with more slack than that is sized down, on the
+layout's own extraction. Hold is then repaired to 45 ps (section 9.6). A
+resized cell moves and changes the routes of its neighbours, so the stage
+routes the touched nets, extracts again and repeats while an aim is missed,
+up to three rounds.
 
 20. References
 ==============

@@ -24,8 +24,8 @@ set TAP_STAGE_DELAY        0.10
 set TAP_OFFSET             10.0
 set TRUNK_DELAY_MASTER     sg13g2_buf_8
 set TRUNK_DELAY_LIMIT      10
-set HOLD_MARGIN            0.05
-set RECOVER_SETUP_MARGIN   0.60
+set HOLD_MARGIN            [setting_from_env CTS_HOLD_MARGIN 0.045]
+set RECOVER_SETUP_MARGIN   [setting_from_env RECOVER_SETUP_MARGIN 0.60]
 set SRAM_HOLD_UNCERTAINTY  0.15
 
 # Options that only the installed tree builder takes come from the make
@@ -483,7 +483,10 @@ repair_timing -setup
 # every path keeps RECOVER_SETUP_MARGIN by the placed estimate, which the
 # routed and extracted layout has always bettered at 140 MHz. Without it the
 # layout with the long reset nets against crosstalk came to 811,354 um2,
-# over the area goal of 809,500 um2 (run record 13, attempt G).
+# over the area goal of 809,500 um2 (run record 13, attempt G). At the
+# path-group bar of 0.36 ns in its place, the worst routed path of thebe_fbc
+# kept 0.381 ns against 0.656 ns and the layout took 1,444 um2 more of setup
+# buffers (run record 18, attempt B).
 repair_timing -recover_power 100 -setup_margin $RECOVER_SETUP_MARGIN
 
 # The setup repair resizes and moves the leaves, which shifted the mean

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold repair on the routed layout
+# eco.tcl : setup and hold repair on the routed layout
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -11,15 +11,24 @@ read_corner_parasitics $BUILD_DIR/8_clock.spef
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# The repair on global routes aims at 100 ps of hold, and detailed routing
-# takes part of it back. This stage restores the aim on the layout's own
-# extraction at sign-off's corners. The aim is the specification's hold
-# margin of 20 ps, plus the largest difference between this view and
-# sign-off's at an endpoint under 0.2 ns, which make hold-correlation
-# measures on each final layout (35 to 82 ps over release 1.1's closure
-# layouts, 53 ps on release 1.0's), plus 10 ps for layouts not measured:
-# 115 ps (Specification, section 9.6).
-set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.115]
+# The repair on global routes aims at the same hold as this stage, and
+# detailed routing takes part of it back. This stage restores the aim on the
+# layout's own extraction at sign-off's corners. The aim is the
+# specification's hold margin of 20 ps, plus the largest difference between
+# this view and sign-off's at an endpoint under 0.2 ns, which make
+# hold-correlation measures on each final layout (10.3 and 11.7 ps on the
+# layouts of release 4.0, with the cut resistance restored), rounded up to
+# 12 ps, plus 10 ps for layouts not measured: 42 ps, so 45 ps (Specification,
+# section 9.6).
+set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.045]
+
+# The repairs before routing aim at zero setup slack, and detailed routing
+# took up to 0.12 ns from the worst path of the trial layouts of release
+# 4.1, which left it under the path-group bar. This stage therefore sizes
+# the paths under the bar of the product's fastest grade plus 40 ps, the
+# difference of this view to sign-off's rounded up, on the routed layout.
+set SETUP_TARGET     [setting_from_env SETUP_TARGET [by_product {fhd 0.40 qhd 0.46}]]
+set ECO_ROUNDS       3
 set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 
 set report_dir $BUILD_DIR/reports
@@ -36,83 +45,107 @@ proc worst_hold {} {
 
 report_stage_slack 8_eco_in
 set before [worst_hold]
+set setup_before [lindex [corner_slack slow max] 0]
 puts [format "hold ECO: worst hold %.3f ns on the routed layout, target %.3f ns" $before $HOLD_TARGET]
-
-if {$before >= $HOLD_TARGET} {
-  save_stage 8_eco
-  file copy -force $BUILD_DIR/8_clock.spef $BUILD_DIR/8_eco.spef
-  report_stage_slack 8_eco
-  exit
-}
+puts [format "setup ECO: worst setup %.3f ns on the routed layout, target %.3f ns" $setup_before $SETUP_TARGET]
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Rounds of repair
 # ----------------------------------------------------------------------------
+# The first round also sizes down cells on paths with slack beyond the setup
+# aim, on this extraction, which reads setup within a few ps of sign-off's
+# where the placed estimate of the clock-tree stage's recovery missed it by
+# 0.5 ns. A resized cell moves, and its routed nets change the slack of
+# others, so the stage extracts again after each round and repeats while an
+# aim is missed, up to ECO_ROUNDS.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-repair_timing -hold -hold_margin $HOLD_TARGET {*}$HOLD_REPAIR_OPTIONS
-
-# Only the new and resized cells may move, so that every other routed wire
-# still meets its pins.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+set rounds 0
+for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
+  set hold_now [worst_hold]
+  set setup_now [lindex [corner_slack slow max] 0]
+  if {$round > 1 && $hold_now >= $HOLD_TARGET && $setup_now >= $SETUP_TARGET} {
+    break
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# The nets of the changed cells are routed again.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  if {$setup_now < $SETUP_TARGET} {
+    repair_timing -setup -setup_margin $SETUP_TARGET
+  }
+  if {$round == 1} {
+    repair_timing -recover_power 100 -setup_margin $SETUP_TARGET
+  }
+  repair_timing -hold -hold_margin $HOLD_TARGET {*}$HOLD_REPAIR_OPTIONS
+
+  # Only the new and resized cells may move, so that every other routed
+  # wire still meets its pins.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-puts "hold ECO: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
 
-global_route -end_incremental
-detailed_route \
-  -output_drc $report_dir/8_eco_drc.rpt \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer $MAX_ROUTING_LAYER \
-  -verbose 1
-check_placement -verbose
+  # The nets of the changed cells are routed again.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $report_dir/8_eco_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -verbose 1
+  check_placement -verbose
+
+  restore_cut_resistance
+  extract_parasitics -ext_model_file $EXTRACTION_RULES
+  write_spef $BUILD_DIR/8_eco.spef
+  read_corner_parasitics $BUILD_DIR/8_eco.spef
+  set rounds $round
+  puts [format "ECO round %d: worst hold %.3f ns, worst setup %.3f ns" $round [worst_hold] \
+    [lindex [corner_slack slow max] 0]]
+}
 
 save_stage 8_eco
+if {$rounds == 0} {
+  file copy -force $BUILD_DIR/8_clock.spef $BUILD_DIR/8_eco.spef
+}
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-restore_cut_resistance
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-write_spef $BUILD_DIR/8_eco.spef
-read_corner_parasitics $BUILD_DIR/8_eco.spef
 report_stage_slack 8_eco
-puts [format "hold ECO: worst hold %.3f ns before, %.3f ns after" $before [worst_hold]]
+puts [format "hold ECO: worst hold %.3f ns before, %.3f ns after %d rounds" $before [worst_hold] $rounds]
+puts [format "setup ECO: worst setup %.3f ns before, %.3f ns after" $setup_before [lindex [corner_slack slow max] 0]]

@@ -62,7 +62,7 @@ set LEAF_LOADS   7
 # Delay cells at the root of a reset from a port, and the hold slack at the
 # fast corner, with ideal clocks, that each such root must reach. The tree
 # later adds about 0.2 ns of clock spread at the registers, and the repairs
-# aim at up to 0.115 ns (Specification, section 16.3).
+# aim at up to 0.05 ns (Specification, section 16.3).
 set DELAY_CELL        sg13g2_dlygate4sd3_1
 set ROOT_HOLD_TARGET  0.35
 set ROOT_DELAY_LIMIT  6

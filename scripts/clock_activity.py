@@ -57,18 +57,24 @@ def trace_clocks(instances):
     cell_of = {}      # tree cell -> (clock, gate)
     gate_out = {}     # gate -> its output net
     macro_of = {}
+    level_of = {}     # tree cell -> cells from the port to it, itself included
+    sinks_of = collections.Counter()   # tree cell -> registers and macros it drives
     for clock in ("clk", "hclk"):
-        queue = [(clock, None)]
+        queue = collections.deque([(clock, None, 0, None)])
         seen = {clock}
         while queue:
-            net, gate = queue.pop()
+            net, gate, depth, driver = queue.popleft()
             for name, pin in loads.get(net, []):
                 master, pins = instances[name]
                 if FLOP.match(master) and pin == "CLK":
                     flop_of[name] = (clock, gate)
+                    if driver:
+                        sinks_of[driver] += 1
                     continue
                 if master.startswith("RM_"):
                     macro_of[name] = (clock, gate)
+                    if driver:
+                        sinks_of[driver] += 1
                     continue
                 if GATE.match(master) and pin == "CLK":
                     next_gate = name
@@ -78,11 +84,14 @@ def trace_clocks(instances):
                 else:
                     continue
                 cell_of[name] = (clock, gate if next_gate == gate else None)
+                level_of[name] = depth + 1
                 for out in OUTPUT_PINS:
                     nxt = pins.get(out)
                     if nxt and nxt not in seen:
                         seen.add(nxt)
-                        queue.append((nxt, next_gate))
+                        queue.append((nxt, next_gate, depth + 1, name))
+    trace_clocks.level_of = level_of
+    trace_clocks.sinks_of = sinks_of
     return flop_of, cell_of, gate_out, macro_of
 
 
@@ -325,6 +334,24 @@ def main():
         sums[kind + " mW"] += total * 1e3
         sums[kind + " saving"] += saving * 1e3
     tree_above = group_power(free_tree)
+    print()
+    print("Clock tree by level (cells from the port, gates included), clk and hclk together")
+    print(f"{'level':>5s} {'ahead':>6s} {'mW':>7s} {'behind':>6s} {'mW':>7s}")
+    by_level = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for cell, (clock, gate) in cell_of.items():
+        row = by_level[trace_clocks.level_of[cell]]
+        index = 2 if gate else 0
+        row[index] += 1
+        row[index + 1] += group_power([cell])[3] * 1e3
+    for level in sorted(by_level):
+        ahead, ahead_mw, behind, behind_mw = by_level[level]
+        print(f"{level:5d} {ahead:6d} {ahead_mw:7.3f} {behind:6d} {behind_mw:7.3f}")
+    print()
+    print("Tree cells that drive registers or SRAMs, by their count of such loads and by master")
+    fanout = collections.Counter(trace_clocks.sinks_of.values())
+    print("loads: " + ", ".join(f"{n} ({fanout[n]})" for n in sorted(fanout)))
+    masters = collections.Counter(instances[c][0] for c in trace_clocks.sinks_of)
+    print("masters: " + ", ".join(f"{m.replace('sg13g2_', '')} ({n})" for m, n in masters.most_common()))
     print()
     for kind in ("gated", "free"):
         print(f"{kind:6s} groups: {sums[kind + ' regs']:5d} registers, {sums[kind + ' mW']:7.3f} mW with "
