@@ -1226,9 +1226,9 @@ and the model's tolerance is that of the Thebe-FBC Integration Notes,
 section 2.4.
 
 The layout repairs hold in both modes at both corners in one session. It
-aims at 45 ps after the clock tree and on the global routes, and mends only
+aims at 60 ps after the clock tree and on the global routes, and mends only
 the endpoints under the aim. Detailed routing takes part of that back, so an
-ECO on the routed layout repairs every endpoint under 45 ps on the
+ECO on the routed layout repairs every endpoint under 60 ps on the
 layout's own extraction, scaled to each corner as sign-off scales its
 extraction (capacitance times 1.12 at the slow corner and 0.88 at the fast
 one). The aim is made of the parts in the table below. The difference is
@@ -1240,9 +1240,9 @@ hold is above 0.2 ns.
 Part                                                    Aim
 ======================================================  ========
 Hold margin at sign-off (above)                         20 ps
-Largest difference to sign-off, release 4.0 layouts     12 ps
+Largest difference to sign-off, releases 4.0 and 4.1    26 ps
 Allowance for layouts not measured                      10 ps
-ECO aim, rounded up to 5 ps                             45 ps
+ECO aim, rounded up to 5 ps                             60 ps
 ======================================================  ========
 
 The difference is taken at each endpoint under 0.2 ns at sign-off. Up to
@@ -1252,10 +1252,13 @@ and over the closure layouts of release 1.1 the difference ranged from 35 to
 flow sets the cut layers to the technology's resistance, as the sign-off
 extraction does (section 11). On the final layouts of release 4.0 the largest
 difference at an endpoint under 0.2 ns was 10.3 ps on ``thebe_fbc`` and
-11.7 ps on the derivative, and release 4.1 takes the aim from those figures,
-so hold cells are added only for the margin that sign-off needs. The largest
-differences come from input ports, whose budgets count from the register
-nearest the mean clock arrival, which each extraction picks for itself. A
+11.7 ps on the derivative. A first aim of 45 ps taken from those figures
+failed ``make hold-correlation`` on a closing layout of release 4.1, where the
+derivative's output ``ahb_hrdata[3]`` read 25.4 ps apart (7.0 ps at most on
+``thebe_fbc``), so the aim takes the largest difference of both releases and
+hold cells are added only for the margin that sign-off needs. The largest
+differences come from ports, whose budgets count from the register nearest
+the mean clock arrival, which each extraction picks for itself. A
 layout that reads under the margin at sign-off fails the sign-off goal on
 hold. Scan chains are ordered by clock leaf once the tree is built, so that a
 shift between neighbours seldom crosses leaves (section 12).
@@ -1387,13 +1390,14 @@ one port that writes the entry (section 1) while ``hold`` is 0.
 
 Pipeline registers with a plain enable are left to synthesis to gate.
 Synthesis puts at most eight register bits behind one gate, the Liberty
-fanout limit. The netlist has 936 gates on 73 enables (933 gates for 5,415
-register bits on 72 enables in release 1.1). A gate clocks on every edge
-whatever its enable, and in release 1.0 each had a root and a leaf buffer
-behind it. The scan stage of the layout merges the gates of one enable,
-eight at a time in the order of their names, so that one gate drives up to
-64 bits: 159 gates, 177 in all with the register-file entries (scan stage of
-the sign-off run of commit f880aa2). The merge comes before placement, so that
+fanout limit. The netlist of release 4.1 has 991 gates for 5,740 register
+bits (933 gates for 5,415 bits on 72 enables in release 1.1). A gate clocks
+on every edge whatever its enable, and in release 1.0 each had a root and a
+leaf buffer behind it. The scan stage of the layout merges the gates of one
+enable, eight at a time in the order of their names, so that one gate
+drives up to 64 bits: 171 gates, 189 in all with the register-file entries
+in release 4.1 (159 and 177 in the scan stage of the sign-off run of commit
+f880aa2). The merge comes before placement, so that
 the net of each merged gate pulls its registers together. The names mostly
 follow the register bits, but a merged gate of an enable that several units
 share can serve registers far apart: 9 of the 158 merged gates of release
@@ -1430,8 +1434,8 @@ arrival and with it the SRAM advance. Tree cells are resized from the leaf
 up, the lowest level that helps first, and a cell that no size brings into
 the window is moved onto a nearer net of the same gate and inversion within
 200 um, each cell once. Every round routes the touched nets again and
-extracts, up to eight rounds or until the routed spread is 0.14 ns or
-less, and the best round is kept. The stage leaves the taps, the trunk
+extracts, up to twelve rounds (eight before release 4.1) or until the
+routed spread is 0.14 ns or less, and the best round is kept. The stage leaves the taps, the trunk
 delay stages and the clock gates as they are.
 
 The tree targets at the slow corner are given in the table below, and the
@@ -1993,6 +1997,11 @@ Fabric reset tree              4       ``hclk``        ``RESET_B`` of the ``hclk
 ``scan_en`` tree               10      Both            ``SCE`` of all ten registers
 =============================  ======  ==============  ===============================================
 
+A spare register that already hangs on an ungated leaf of a clock, within
+its reach of that clock's anchors, needs no free place on that clock. The
+``clk`` and ``hclk`` places are therefore met where such registers and the
+free places on that clock's leaves together reach the number in the table.
+
 The needs and places follow the change's function, so they are the same
 at both grades and in both products. Only the ``clk`` reaches follow the
 grade.
@@ -2006,7 +2015,8 @@ tree. It measures the distance from every functional register to the
 nearest group of its own region against the bound (section 15.2). It
 counts the spares by master within reach of the anchors of each clock
 against the needs above, with the budget of the product's grade, and the
-free places of the table above. Its table gives, for each master, the
+free places of the table above, with the spare registers already on each
+clock's leaves. Its table gives, for each master, the
 reach, need and count on each clock and the total need and count. It fails
 where the plan is not met, and where the budget or the route factor cannot
 be read. Fanout is left to the sign-off command.
@@ -2029,7 +2039,7 @@ TopVia2, TopMetal2 (chip)                      Unchanged, no shape in the block
 =============================================  ================================
 
 The change must meet the sign-off targets of release 2.0 (section 9.7) in
-both modes, and its hold repair aims at 45 ps, as the hold ECO does
+both modes, and its hold repair aims at 60 ps, as the hold ECO does
 (section 9.6). No cell can be added. Hold is repaired with the spare delay
 cells and buffers, and antennas are mended by layer jumps alone, since no
 diode cell can be placed. The frozen set of its sign-off configuration
@@ -2211,7 +2221,7 @@ longer wire than the model's, and a delay cell adds its delay. So the stage
 also times every path through a used spare once the change is routed and
 extracted, and requires setup slack of at least +0.42 ns at the slow corner
 at 120 MHz (+0.36 ns at 140 MHz, with the constraints of that grade)
-and hold slack of at least the ECO's aim of 45 ps (section 9.6). Its
+and hold slack of at least the ECO's aim of 60 ps (section 9.6). Its
 report lists every spare used with its group, the place that its patched
 cell wanted and its distance from it, the routed wire of its output net
 against the budget, and the setup and hold slack through it, and it fails
@@ -2419,9 +2429,15 @@ The trees stage therefore puts delay cells (``sg13g2_dlygate4sd3_1``) at
 the roots of ``hresetn`` and ``rst_n``, until the hold slack at the fast
 corner with ideal clocks reaches 0.35 ns in both modes. The margin leaves
 room for the spread of the clock tree (about 0.2 ns) and for the aim of the
-repairs (45 ps since release 4.1, 115 ps before, section 9.6). The slacks of the sign-off run of
-commit f880aa2 are given in the table below, from the report of its trees
-stage. The slacks with the clock tree built are given in the run record of
+repairs (60 ps since release 4.1, 115 ps before, section 9.6). A delay cell
+is a weak driver, so where the last one's net runs longer than the long
+reset wire of section 16.2, a driver of the long reset nets takes its loads,
+and beyond 600 um the net is cut by repeaters. In release 4.1 the two stages
+of the core reset synchronizer of ``thebe_fbc`` lie about 760 um apart, and
+the 859 um net of ``rst_n``'s delay cell was flagged by the layout tool's
+crosstalk estimate until it got the driver and a repeater. The slacks of the
+sign-off run of commit f880aa2 are given in the table below, from the report
+of its trees stage. The slacks with the clock tree built are given in the run record of
 release 2.0's sign-off run.
 
 ===========  ============  ===========  ===========
@@ -2988,8 +3004,9 @@ without the stall, which keeps the stall off the enable of 75 registers.
 19.3 RTL Freeze
 ---------------
 
-The RTL of release 4.1 is the RTL of release 4.0 with the changes of section
-19.2. ``make equiv-release`` proves the synthesized netlist equivalent to the
+The RTL of release 4.1 is frozen at commit 6d1cdc9, the RTL of release 4.0
+with the changes of section 19.2, once the proofs of section 19.2 passed on
+both products. ``make equiv-release`` proves the synthesized netlist equivalent to the
 RTL of release 4.0 with the three changed modules taken from these sources,
 so every module that the release does not change equals its released text,
 and names the changed modules, whose ports are left to their proofs. From the
@@ -3013,7 +3030,7 @@ The ECO stage on the routed layout therefore repairs setup as well as hold:
 every path under the bar of the product's fastest grade plus 40 ps (0.40 ns
 for ``thebe_fbc``, 0.46 ns for the derivative) is sized up, and in its first
 round every cell on a path with more slack than that is sized down, on the
-layout's own extraction. Hold is then repaired to 45 ps (section 9.6). A
+layout's own extraction. Hold is then repaired to 60 ps (section 9.6). A
 resized cell moves and changes the routes of its neighbours, so the stage
 routes the touched nets, extracts again and repeats while an aim is missed,
 up to three rounds.

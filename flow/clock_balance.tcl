@@ -19,7 +19,9 @@ read_corner_parasitics $BUILD_DIR/8_route.spef
 # nearer net, in rounds of rerouting.
 set SKEW_AIM       [setting_from_env CLOCK_SKEW_AIM 0.12]
 set SKEW_DONE      [setting_from_env CLOCK_SKEW_DONE 0.14]
-set ROUNDS         [setting_from_env CLOCK_ROUNDS 8]
+# The netlist of release 4.1 left 0.160 ns after eight rounds on one trial
+# layout, which converges in smaller steps, so the stage may take twelve.
+set ROUNDS         [setting_from_env CLOCK_ROUNDS 12]
 set MOVE_LIMIT     80
 # No resized cell may leave a register clock pin with a slew over 0.20 ns
 # at the slow corner. Sign-off bounds it at 150 ps at the typical corner,

@@ -24,7 +24,7 @@ set TAP_STAGE_DELAY        0.10
 set TAP_OFFSET             10.0
 set TRUNK_DELAY_MASTER     sg13g2_buf_8
 set TRUNK_DELAY_LIMIT      10
-set HOLD_MARGIN            [setting_from_env CTS_HOLD_MARGIN 0.045]
+set HOLD_MARGIN            [setting_from_env CTS_HOLD_MARGIN 0.060]
 set RECOVER_SETUP_MARGIN   [setting_from_env RECOVER_SETUP_MARGIN 0.60]
 set SRAM_HOLD_UNCERTAINTY  0.15
 

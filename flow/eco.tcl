@@ -16,11 +16,11 @@ read_corner_parasitics $BUILD_DIR/8_clock.spef
 # layout's own extraction at sign-off's corners. The aim is the
 # specification's hold margin of 20 ps, plus the largest difference between
 # this view and sign-off's at an endpoint under 0.2 ns, which make
-# hold-correlation measures on each final layout (10.3 and 11.7 ps on the
-# layouts of release 4.0, with the cut resistance restored), rounded up to
-# 12 ps, plus 10 ps for layouts not measured: 42 ps, so 45 ps (Specification,
-# section 9.6).
-set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.045]
+# hold-correlation measures on each final layout (up to 25.4 ps, at an AHB
+# output of the derivative, on the layouts of releases 4.0 and 4.1 with the
+# cut resistance restored), rounded up to 26 ps, plus 10 ps for layouts not
+# measured: 56 ps, so 60 ps (Specification, section 9.6).
+set HOLD_TARGET      [setting_from_env HOLD_TARGET 0.060]
 
 # The repairs before routing aim at zero setup slack, and detailed routing
 # took up to 0.12 ns from the worst path of the trial layouts of release
@@ -34,6 +34,47 @@ set ADJUSTMENTS      {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set report_dir $BUILD_DIR/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
+
+# The buffers and inverters ahead of every reset pin, which the recovery
+# leaves at their size: a downsized one there let the layout tool warn that a
+# switching neighbour could flip the reset (RSZ-9971, derivative, trial H).
+proc reset_path_buffers {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set cells [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      if {![$driver isDoNotTouch]} {
+        dict set cells [$driver getName] 1
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+  return [get_cells [dict keys $cells]]
+}
 
 proc worst_hold {} {
   set worst 1e9
@@ -77,12 +118,19 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # The recovery goes first: after the setup repair the worst path sits at
+  # the aim, and a recovery that moved it by a few ps was taken back whole
+  # (RSZ-9930, trial H2).
   global_route -start_incremental
-  if {$setup_now < $SETUP_TARGET} {
-    repair_timing -setup -setup_margin $SETUP_TARGET
-  }
   if {$round == 1} {
+    set kept [reset_path_buffers]
+    puts "ECO round 1: [llength $kept] buffers ahead of reset pins kept at their size"
+    set_dont_touch $kept
     repair_timing -recover_power 100 -setup_margin $SETUP_TARGET
+    unset_dont_touch $kept
+  }
+  if {[lindex [corner_slack slow max] 0] < $SETUP_TARGET} {
+    repair_timing -setup -setup_margin $SETUP_TARGET
   }
   repair_timing -hold -hold_margin $HOLD_TARGET {*}$HOLD_REPAIR_OPTIONS
 

@@ -703,7 +703,7 @@ report_stage_slack 9_final
 # and the hold aim of the ECO (section 9.6). The stage times with the
 # functional constraints of the 140 MHz grade, whose bar is 5% of 7.143 ns.
 set SETUP_BAR [setting_from_env SPARE_SETUP_BAR 0.36]
-set HOLD_AIM  0.045
+set HOLD_AIM  0.060
 
 proc slack_of {iterm kind} {
   set slack [get_property [sta_pin $iterm] $kind]

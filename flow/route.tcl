@@ -16,7 +16,7 @@ read_stage_modes
 # ----------------------------------------------------------------------------
 # Hold is repaired on the global routes to the hold ECO's aim, and the ECO
 # mends what detailed routing takes back (Specification, section 9.6).
-set HOLD_MARGIN        [setting_from_env ROUTE_HOLD_MARGIN 0.045]
+set HOLD_MARGIN        [setting_from_env ROUTE_HOLD_MARGIN 0.060]
 set ANTENNA_DIODE      sg13g2_antennanp
 set ANTENNA_MARGIN     10
 set STOP_AFTER_GLOBAL  [setting_from_env STOP_AFTER_GLOBAL 0]

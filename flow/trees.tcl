@@ -62,7 +62,7 @@ set LEAF_LOADS   7
 # Delay cells at the root of a reset from a port, and the hold slack at the
 # fast corner, with ideal clocks, that each such root must reach. The tree
 # later adds about 0.2 ns of clock spread at the registers, and the repairs
-# aim at up to 0.05 ns (Specification, section 16.3).
+# aim at up to 0.06 ns (Specification, section 16.3).
 set DELAY_CELL        sg13g2_dlygate4sd3_1
 set ROOT_HOLD_TARGET  0.35
 set ROOT_DELAY_LIMIT  6
@@ -204,12 +204,15 @@ foreach {name net} $reset_nets {
 # Hold delay at the port roots
 # ----------------------------------------------------------------------------
 # A delay cell between a port's net and everything it drove
-proc insert_root_delay {cell_name net} {
+proc insert_root_delay {cell_name net {master ""}} {
+  if {$master eq ""} {
+    set master $::DELAY_CELL
+  }
   set block [ord::get_db_block]
   lassign [tree_root_point $net] x y
   set y [expr {max($y, [[$block getCoreArea] yMin] + 20 * [$block getDbUnitsPerMicron])}]
   set loads [net_loads $net]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::DELAY_CELL] $cell_name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell_name]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   set out_net [odb::dbNet_create $block "${cell_name}_net"]
@@ -247,6 +250,21 @@ foreach port {hresetn rst_n} {
   }
   puts $report [format "%-10s %8.3f %8d %12.3f" $port $before $cells $slack]
   puts [format "root delay %s: hold %.3f ns -> %.3f ns with %d cells" $port $before $slack $cells]
+
+  # A delay cell is a weak driver. Where the last one's net runs longer than
+  # a reset's long wire (the reset synchronizer's two stages can lie 800 um
+  # apart), a driver of the long reset nets takes its loads, so that no
+  # switching neighbour can flip the reset.
+  if {$cells > 0} {
+    set delay_net [$block findNet "tree_${port}_delay_[expr {$cells - 1}]_net"]
+    set wire [tree_net_wire $delay_net]
+    if {$wire > $RESET_LONG_WIRE} {
+      insert_root_delay "tree_${port}_drive_0" $delay_net [lindex $RESET_LONG_DRIVERS 0]
+      puts [format "root delay %s: %.0f um on the last delay cell, a driver added" $port $wire]
+      tree_long_nets "${port}_drive" $RESET_LONG_WIRE $RESET_LONG_DRIVERS $RESET_LONG_LAYERS
+      estimate_parasitics -placement
+    }
+  }
 }
 close $report
 

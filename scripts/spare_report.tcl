@@ -546,13 +546,47 @@ foreach inst [$block getInsts] {
   lassign [dict get $places $kind] leaves free
   dict set places $kind [list [incr leaves] [expr {$free + max(0, $MAX_FANOUT - $loads)}]]
 }
+# A spare register that already hangs on an ungated leaf of a clock, within
+# its reach of that clock's anchors, takes no free place on that clock.
+set seated [dict create]
+foreach clock [dict keys $SPARE_ECO_ANCHORS] {
+  dict set seated $clock 0
+}
+dict for {group members} $groups {
+  foreach inst $members {
+    if {[[$inst getMaster] getName] ne $SPARE_REGISTER || [dict exists $used [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set clock [tree_clock $net]
+    if {![dict exists $seated $clock] || [llength [dict get $anchors $clock]] == 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[spare_anchor_distance $anchors $clock $x $y] / double($dbu) <= [spare_reach $SPARE_REGISTER $clock]} {
+      dict incr seated $clock
+    }
+  }
+}
+
 set place_rows {}
 foreach {kind settings} $SPARE_ECO_PLACES {
   lassign $settings needed clocks
   lassign [dict get $places $kind] leaves free
-  lappend place_rows [list $kind [join $clocks ,] $needed $leaves $free]
-  if {$free < $needed} {
-    fail places "$kind: $free free places on $leaves leaves within $SPARE_ECO_ZONE um of the [join $clocks { and }] anchors, $needed needed"
+  if {[dict exists $seated $kind]} {
+    set on_leaves [dict get $seated $kind]
+    lappend place_rows [list $kind [join $clocks ,] $needed $leaves $on_leaves $free]
+    if {$on_leaves + $free < $needed} {
+      fail places "$kind: $on_leaves spare registers on $kind leaves within reach and $free free places on $leaves leaves within $SPARE_ECO_ZONE um of the $kind anchors, $needed needed"
+    }
+  } else {
+    lappend place_rows [list $kind [join $clocks ,] $needed $leaves - $free]
+    if {$free < $needed} {
+      fail places "$kind: $free free places on $leaves leaves within $SPARE_ECO_ZONE um of the [join $clocks { and }] anchors, $needed needed"
+    }
   }
 }
 
@@ -669,11 +703,13 @@ foreach row $eco_rows {
 }
 out ""
 out "Free places on leaves whose driver lies within $SPARE_ECO_ZONE um of an anchor of the clocks given:"
-out "ungated clock leaves of each domain and the leaves of the reset and scan_en trees."
+out "ungated clock leaves of each domain and the leaves of the reset and scan_en trees. On a clock's"
+out "leaves, the spare registers already on an ungated leaf of that clock within their reach of its"
+out "anchors (on leaf) need no free place, so they and the free places together must hold the need."
 out ""
-out [format "%-14s %-9s %7s %7s %12s" leaves anchors needed count "free places"]
+out [format "%-14s %-9s %7s %7s %8s %12s" leaves anchors needed count "on leaf" "free places"]
 foreach row $place_rows {
-  out [format "%-14s %-9s %7d %7d %12d" {*}$row]
+  out [format "%-14s %-9s %7d %7d %8s %12d" {*}$row]
 }
 out ""
 

@@ -13,22 +13,23 @@
 # by the check named, or passed.
 
 set FAULTS {
-  none                pass
-  group-deleted       distance
-  dont-touch-cleared  dont_touch
-  input-untied        ties
-  register-stitched   scan
-  register-off-tree   clock
-  eco-short           eco
-  clusters-beyond     eco
-  clk-nor3-beyond     eco
-  hclk-nor4-beyond    eco
-  hclk-nor4-within    pass
-  nor3-shared         eco
-  leaves-full         places
-  no-spares           input
-  budget-missing      input
-  database-missing    input
+  none                  pass
+  group-deleted         distance
+  dont-touch-cleared    dont_touch
+  input-untied          ties
+  register-stitched     scan
+  register-off-tree     clock
+  eco-short             eco
+  clusters-beyond       eco
+  clk-nor3-beyond       eco
+  hclk-nor4-beyond      eco
+  hclk-nor4-within      pass
+  nor3-shared           eco
+  leaves-full           places
+  hclk-registers-moved  places
+  no-spares             input
+  budget-missing        input
+  database-missing      input
 }
 
 proc read_file {path} {
@@ -321,6 +322,97 @@ proc first_spare {kind} {
   error "no spare $kind to plant a fault in"
 }
 
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]}]
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  return [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+}
+
+proc clocks_a_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [[$iterm getInst] findITerm D] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The clock port that reaches a net through buffers and inverters alone, as
+# the report traces it, or an empty string
+proc ungated_clock {net} {
+  for {set depth 1} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {$depth > 1 && [$bterm getName] in [list $::CORE_CLOCK $::FABRIC_CLOCK]} {
+        return [$bterm getName]
+      }
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || ![is_tree_cell [lindex $drivers 0]]} {
+      return ""
+    }
+    set net [[[lindex $drivers 0] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Ungated clock leaves of a clock as {net loads}, least loaded first
+proc clock_leaves {clock} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_cell $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || ![clocks_a_register $net] || [ungated_clock $net] ne $clock} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    lappend leaves [list $net $loads]
+  }
+  return [lsort -integer -index 1 $leaves]
+}
+
+# Dummy buffers load a net up to the fanout limit. A dont_touch net refuses
+# new loads, so its mark is lifted for the fill and set again.
+proc fill_net {net} {
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set added 0
+  for {} {$loads < $::MAX_FANOUT} {incr loads} {
+    set dummy [odb::dbInst_create [ord::get_db_block] $master "fault_load_[incr ::dummy_count]"]
+    $dummy setLocation {*}[$driver getLocation]
+    $dummy setPlacementStatus PLACED
+    [$dummy findITerm A] connect $net
+    incr added
+  }
+  $net setDoNotTouch $kept
+  return $added
+}
+set dummy_count 0
+
 switch -- $FAULT {
   group-deleted {
     # The group whose loss leaves the most registers over their bound
@@ -420,7 +512,10 @@ switch -- $FAULT {
   }
   clusters-beyond {
     # The clusters move as a whole until their cells of the first master
-    # whose count they decide lie just beyond that master's reach.
+    # whose count they decide lie just beyond that master's reach. Where the
+    # other groups meet every need alone, the clusters take along every
+    # other spare of the master with the least surplus on a clock where the
+    # clusters hold some of its cells, so that its count falls short.
     set clusters [lmap {group members} $groups {
       if {![is_cluster $members]} {
         continue
@@ -432,21 +527,34 @@ switch -- $FAULT {
     }
     set cells [concat {*}[lmap group $clusters {dict get $groups $group}]]
     set decided {}
+    set tightest {}
     foreach {master count} [dict get $SPARE_MIXES $SPARE_CLUSTER] {
       foreach clock {clk hclk} {
-        set others [lmap inst [spares_within $master $clock] {
+        set need [dict get $SPARE_ECO_NEEDS $master $clock]
+        set within [spares_within $master $clock]
+        set others [lmap inst $within {
           if {[lsearch -exact $cells $inst] >= 0} {
             continue
           }
           set inst
         }]
-        if {$decided eq "" && [llength $others] < [dict get $SPARE_ECO_NEEDS $master $clock]} {
+        if {$decided eq "" && [llength $others] < $need} {
           set decided [list $master $clock]
+        }
+        set surplus [expr {[llength $within] - $need}]
+        if {$need > 0 && [llength $others] < [llength $within]
+            && ($tightest eq "" || $surplus < [lindex $tightest 2])} {
+          set tightest [list $master $clock $surplus $others]
         }
       }
     }
+    set others {}
     if {$decided eq ""} {
-      error "the clusters decide no count of the capacity"
+      if {$tightest eq ""} {
+        error "the clusters hold no spare within reach of a clock that needs its master"
+      }
+      lassign $tightest master clock surplus others
+      set decided [list $master $clock]
     }
     lassign $decided master clock
     set target [expr {[spare_reach $master $clock] + 0.5}]
@@ -457,7 +565,11 @@ switch -- $FAULT {
       set inst
     }]
     shift_until $cells $measured $clock $target
-    puts "planted $FAULT: [join $clusters {, }] moved until their $master lie [format %.1f $target] um from the $clock anchors"
+    foreach inst $others {
+      shift_until [list $inst] [list $inst] $clock $target
+    }
+    set also [expr {[llength $others] > 0 ? " and [llength $others] other $master" : ""}]
+    puts "planted $FAULT: [join $clusters {, }]$also moved until their $master lie [format %.1f $target] um from the $clock anchors"
   }
   clk-nor3-beyond -
   hclk-nor4-beyond {
@@ -528,40 +640,60 @@ switch -- $FAULT {
     puts "planted $FAULT: the report runs without a wire budget"
   }
   leaves-full {
-    # Every hclk leaf gets dummy loads up to the fanout limit.
+    # Every leaf of the clock, reset and scan_en trees is filled. Spare
+    # registers can stand in for clock places only, so the reset and scan_en
+    # places must fail.
     set filled 0
-    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    set leaves 0
     foreach inst [$block getInsts] {
-      set output [$inst findITerm X]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match "clkbuf*" [$inst getName]]} {
+      if {![is_tree_cell $inst]} {
         continue
       }
-      set net [$output getNet]
-      set loads 0
-      set hclk_leaf 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-          if {[[$iterm getMTerm] getName] eq "CLK" && [string match "*hclk*" [$net getName]]} {
-            set hclk_leaf 1
-          }
-        }
-      }
-      if {!$hclk_leaf} {
+      set net [output_net $inst]
+      if {$net eq "NULL"} {
         continue
       }
-      for {} {$loads < $MAX_FANOUT} {incr loads} {
-        set dummy [odb::dbInst_create $block $master "fault_load_$filled"]
-        $dummy setLocation {*}[$inst getLocation]
-        $dummy setPlacementStatus PLACED
-        [$dummy findITerm A] connect $net
-        incr filled
+      if {[clocks_a_register $net] || [regexp {^tree_(core_reset|fabric_reset|scan_en)(_fabric)?_l1_} [$inst getName]]} {
+        incr filled [fill_net $net]
+        incr leaves
       }
     }
     if {$filled == 0} {
-      error "no hclk leaf with room"
+      error "no tree leaf with room"
     }
-    puts "planted $FAULT: $filled dummy loads fill the hclk leaves"
+    puts "planted $FAULT: $filled dummy loads fill $leaves leaves"
+  }
+  hclk-registers-moved {
+    # The spare registers counted on hclk leaves go to clk leaves, and then
+    # the hclk leaves are filled, so that hclk has neither.
+    set reach [spare_reach $SPARE_REGISTER hclk]
+    set clk_leaves [clock_leaves $CORE_CLOCK]
+    if {[llength $clk_leaves] == 0} {
+      error "no ungated $CORE_CLOCK leaf"
+    }
+    set moved 0
+    foreach inst [concat {*}[dict values $groups]] {
+      if {[[$inst getMaster] getName] ne $SPARE_REGISTER} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {[$clock_pin getNet] eq "NULL" || [ungated_clock [$clock_pin getNet]] ne $FABRIC_CLOCK
+          || [anchor_distance $inst hclk] > $reach} {
+        continue
+      }
+      release $inst
+      $clock_pin disconnect
+      $clock_pin connect [lindex $clk_leaves [expr {$moved % [llength $clk_leaves]}] 0]
+      incr moved
+    }
+    if {$moved == 0} {
+      error "no spare register on an hclk leaf within reach of the hclk anchors"
+    }
+    set filled 0
+    foreach leaf [clock_leaves $FABRIC_CLOCK] {
+      incr filled [fill_net [lindex $leaf 0]]
+    }
+    puts "planted $FAULT: $moved spare registers moved to $CORE_CLOCK leaves, $filled dummy loads fill the hclk leaves"
   }
   no-spares {
     remove_cells [concat {*}[dict values $groups]]
