@@ -1427,8 +1427,10 @@ delay of each tree stage by 5 to 14 ps either way, so the spread of the
 register arrivals grows over the 15 to 17 stages of a path. A clock balance
 stage after routing evens the register arrivals on the layout's own
 extraction, which takes the technology's cut resistance as the sign-off
-extraction does and reads the arrivals within 10 ps of it. Each register
-clock pin should lie within 60 ps of a fixed middle, the middle of the
+extraction does and reads the arrivals within 10 ps of it (12 ps on the
+closing layout of release 4.1). Each register clock pin should lie within
+50 ps of a fixed middle (60 ps up to the closing run of release 4.1, whose
+``thebe_fbc`` layout kept 0.164 ns of skew with it, run record 18), the middle of the
 range that holds 98% of the pins before the stage, which keeps the mean
 arrival and with it the SRAM advance. Tree cells are resized from the leaf
 up, the lowest level that helps first, and a cell that no size brings into

@@ -17,7 +17,10 @@ read_corner_parasitics $BUILD_DIR/8_route.spef
 # layout's own extraction, which the cut resistance restored brings within
 # 10 ps of sign-off's, by resizing tree cells and by moving a leaf onto a
 # nearer net, in rounds of rerouting.
-set SKEW_AIM       [setting_from_env CLOCK_SKEW_AIM 0.12]
+# A window of 0.12 ns left 0.164 ns on the sign-off extraction of the
+# closing layout of release 4.1 (0.152 ns by this stage's view), and 0.10 ns
+# took the same layout to 0.158 ns (run record 18, trial I).
+set SKEW_AIM       [setting_from_env CLOCK_SKEW_AIM 0.10]
 set SKEW_DONE      [setting_from_env CLOCK_SKEW_DONE 0.14]
 # The netlist of release 4.1 left 0.160 ns after eight rounds on one trial
 # layout, which converges in smaller steps, so the stage may take twelve.
