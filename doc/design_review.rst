@@ -841,12 +841,23 @@ covers it. The results are those of section 3.
        then rejects it, so ``make spare-report`` can pass a layout that
        cannot take a change of release 1.2's size on clk paths.
      - Medium
-     - None in the layout. Section 15.4 states that the counts are
-       necessary and not sufficient at 140 MHz, and that the stage's wire
-       budget decides. The spare plan by clock and master is left for the
-       next layout that changes the spares.
-     - Section 15.4, ``make spare-report``
-     - open
+     - Section 15.4 counts spares by clock and master. A spare counts for
+       ``clk`` within its master's ``clk`` reach of a register of the
+       crossings on ``clk``, and for ``hclk`` within its ``hclk`` reach of
+       a register of the register slave, from the register's origin to the
+       spare's own. The reach is the wire budget of section 15.6 over the
+       metal-only stage's route factor of 1.25, at most the 150 um zone. The
+       needs are split by clock (6 registers and 8 gates on ``clk``, 4 and
+       34 on ``hclk``, hold cells and buffers on either). The spares stage
+       adds capacity clusters (105.24 um2 each) until its plan meets the
+       needs. Against the release 4.0 layouts the report finds the ``hclk``
+       side short.
+     - Section 15.4, ``make spare-report`` (capacity by clock), ``make
+       spare-report-faults`` (clusters beyond reach, ``clk`` ``nor3`` and
+       ``hclk`` ``nor4`` beyond, ``nor4`` within, ``nor3`` shared)
+     - pass, ``make spare-report`` and ``make spare-report-faults`` (17 of
+       17) on both products in the closing run of commit 0382adb (run
+       record 18)
    * - G3-2
      - The locked 140 MHz limits hold no setup bar, power, cell area, hold
        or 1.5% IR-drop goal, so a path group at +0.10 ns would pass, and IR

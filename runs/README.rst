@@ -93,6 +93,12 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 17     96d62e9      record, QHD          +0.771     0          +0.111     1           0      813,149 placed
 17     e0cd9a5      release 4.0, FHD+    +0.642     0          +0.111     1           0      806,884 placed
 17     e0cd9a5      release 4.0, QHD     +0.771     0          +0.111     1           0      813,149 placed
+18 A   6d1cdc9 +    final, FHD+          +0.656     0          +0.054     --          0      806,162 placed
+18 G   900f40c      sign-off, FHD+       +0.498     0          +0.050     --          0      798,030 placed
+18 G   900f40c      sign-off, QHD        +0.774     0          +0.045     --          0      802,900 placed
+18     0382adb      closing, FHD+        +0.492     0          +0.061     --          0      798,098 placed
+18     0382adb      closing, QHD         +0.788     0          +0.060     --          0      802,830 placed
+18 I   0382adb +    final, FHD+          +0.510     0          +0.068     --          0      798,628 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -193,8 +199,20 @@ The records:
   the runs behind the results of the derivative's review findings, and what
   failed or went unchecked.
 
+- ``18_power_4_1.rst``: power and area recovery of release 4.1 on both
+  macros: release 4.0's power by part at each grade, the clocked and
+  loading cycles of every clock gate and free-running register group, the
+  causes with their estimated and measured savings, the trial layouts A to
+  I (register enables, hold aims, synthesis effort, setup and recovery in
+  the ECO, the clock balance), the proofs of the changed modules, the spares
+  counted by clock within the wire budget, the first closing run of commit
+  900f40c and its failing own scripts, and the closing record run of commit
+  0382adb. Trials ran from working copies of the commit named (marked +);
+  the layout figures of trials are the layout stage's own.
+
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140``, ``thebe_fbc`` and ``thebe_fbc_qhd``
-written by the record run of release 4.0 on commit 96d62e9 (run 17). The
-figures of release 3.0 stand at commit faeaf5c. The figures of release 2.1's ECO
+written by the closing run of release 4.1's recovery on commit 0382adb (run
+18). Those of release 4.0 stand at commit e0cd9a5, and those of release 3.0
+at commit faeaf5c. The figures of release 2.1's ECO
 configuration stand at commit 7f9cdac, and the trial's at commit b25afa5.

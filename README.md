@@ -40,6 +40,58 @@ SRAMs stand in the west leg, the packed-line SRAMs in the south leg's east
 half. The picture of release 3.0's spare groups and planned trees, drawn by
 `make picture-marked`, is `doc/images/thebe_fbc_spares.png`.
 
+## Release 4.1, power recovery
+
+Release 4.1 recovers power and area on both macros with the function,
+outlines, pins, SRAM places, clocks, modes and port budgets of release 4.0,
+and is being signed off. Its goals are 5% less power and 1% less cell area
+than release 4.0 on the same workload and method. The RTL is frozen at
+commit 6d1cdc9: three units now load registers only when a consumer can
+sample the value, from a report of the cycles in which each clock gate's
+registers are clocked against those in which they take a new value (`make
+clock-activity`), and each changed module is proved equal to release 4.0's
+at its ports where a consumer samples them (`make proofs`). Synthesis runs
+at high effort, the hold repairs aim at 60 ps in place of 115 ps, the ECO on
+the routed layout repairs setup to the path-group bar and sizes down cells
+with slack to spare, and the spares near the register slave and the
+crossings are counted by clock within the metal-only stage's wire budget
+(design review G3-1). `runs/18_power_4_1.rst` holds the power by part, the
+causes, eight trial layouts, the proofs and the closing run.
+
+The figures of release 4.1 so far come from its closing run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 0382adb with an empty
+build folder and the locked files beside it, which recorded them in
+`runs/signoff.csv`. The table below gives them against the goals of release
+4.1 and release 4.0's record-run figures beside them.
+
+| Figure | Goal of release 4.1 | `thebe_fbc_140` | `thebe_fbc` | `thebe_fbc_qhd` | Release 4.0 (140 / 120 / QHD) |
+|---|---|---|---|---|---|
+| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.204 mW: clock 8.46, sequential 16.79, combinational 5.41, SRAMs 16.55 | 40.603 mW | 44.497 mW: clock 7.49, sequential 14.61, combinational 4.79, SRAMs 17.62 | 52.775 / 45.373 / 48.850 mW |
+| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 798,098 um2 | same layout | 802,830 um2 | 806,884 / 806,884 / 813,149 um2 |
+| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.492 ns | +1.682 ns | +0.788 ns | +0.642 / +1.832 / +0.771 ns |
+| Hold, both modes, slow and fast | at least +0.020 ns | +0.0605 ns | +0.0605 ns | +0.0601 ns | +0.111 ns each |
+| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.164 ns, missed | same layout | 0.133 ns | 0.134 / 0.134 / 0.134 ns |
+| Static IR drop | at most 1.5% | 0.102% | 0.087% | 0.102% | 0.303 / 0.260 / 0.213% |
+| Hold cells | added only for the margin sign-off needs (aim 60 ps) | 385 cells, 5,850 um2 | same layout | 616 cells, 9,293 um2 | 752 / 752 / 740 cells |
+| Spares near the register slave | counted by clock within the metal-only wire budget (G3-1) | `make spare-report` PASS, 17 of 17 planted faults | same layout | PASS, 17 of 17 | count within 150 um only |
+
+All three configurations end with `SIGNOFF PASS` (29 checks each; the record
+check wrote the figures). Open in release 4.1 so far:
+
+- `thebe_fbc`'s `clk` skew reads 0.164 ns with the sign-off extraction
+  against 0.16 ns, so `make clock-tree-report` fails on the closing layout.
+  A balance window of 0.10 ns in place of 0.12 ns took the same layout to
+  0.158 ns (trial I of run record 18); it is committed after the closing
+  run (commit 47f92b9) and awaits a full run.
+- The cell area of `thebe_fbc` meets its goal by 700 um2, within the spread
+  of 1,500 um2 that the trials showed from run to run.
+- `make bench-faults`, `make bench-4state` and the seed 2 and 3 mutant draws
+  were not run on the new RTL; the seed 2 draw stays under its bar from
+  release 4.0.
+
+Release 4.0 stays the released version of both macros until release 4.1 is
+recorded, released and handed off.
+
 ## Release 4.0
 
 Release 4.0 is commit e0cd9a5, which records the sign-off run of commit
@@ -76,7 +128,7 @@ synthesized area (specification, section 18.4), and the design-review
 findings QD-1 to QD-5 and QR-1 to QR-6 on its plan pass on the release run
 (`doc/design_review.rst`, section 5).
 
-Open, for both products:
+Open in release 4.0, for both products:
 
 - The mutant draw with seed 2 catches 23 of 30 over all modules on the
   140 MHz configuration, under the bar of 26 (seed 3: 27 of 30 and 17 of
@@ -86,9 +138,10 @@ Open, for both products:
   packed-line SRAM tied on during writes) among them since this release;
   three of the proofs (96, 17 and 11) assume facts that only simulation
   checks (run records 16 and 17).
-- The spares near the register slave and the crossings meet the capacity
-  of specification section 15.4 by count, but at 140 MHz most of their
-  `clk` wire budgets are shorter than the 150 um zone (design review G3-1).
+- In release 4.0 the spares near the register slave and the crossings were
+  counted within the 150 um zone only, although at 140 MHz most `clk` wire
+  budgets are shorter (design review G3-1); release 4.1 counts them by clock
+  within the budget.
 - The MTBF of specification section 8.6 rests on a schematic simulation of
   the flop, without wiring on its latch and without mismatch.
 - The cone search of the metal-only method decides the changed registers on
@@ -96,9 +149,8 @@ Open, for both products:
   proves the result.
 - No DRC run checks the kit's density rules on either product, since the
   block carries no metal fill; fill is left to the chip.
-- The hold ECO still aims at 115 ps, though the flow's extraction now reads
-  hold within about 12 ps of sign-off's, and the derivative's twelve bench
-  runs take 29.2 s of the 40 s budget.
+- The hold ECO of release 4.0 aims at 115 ps (60 ps in release 4.1), and
+  the derivative's twelve bench runs take 29.2 s of the 40 s budget.
 
 Earlier releases stay buildable at their commits, each with its run record
 in `runs/`: 3.0 (commit faeaf5c, `thebe_fbc` at 140 and 120 MHz, record 13),
@@ -171,8 +223,9 @@ Each lane logs to `build/ci_LANE.log`.
 
 Every target takes `PRODUCT=qhd` for the derivative. `make area-by-unit`
 gives the cell area of each unit from a synthesis that keeps the units
-apart, `make equiv-release` proves the `thebe_fbc` netlist of these sources
-equal to the RTL of release 3.0, `make PRODUCT=qhd congestion` routes the
+apart, `make equiv-release` proves the netlist of these sources equal to the
+RTL of release 4.0 with the modules that release 4.1 changed taken from
+these sources and named in its verdict, `make PRODUCT=qhd congestion` routes the
 placed stage globally and maps its congestion, and `make pin-table-qhd`
 derives the derivative's pin table from that of `thebe_fbc`.
 
@@ -199,8 +252,9 @@ and `make bench-4state` run the testbench in two and four states.
 `make bench-faults` builds the bench with each planted fault of
 `tests/cases/faults` and checks that the runs named for it fail. `make
 proofs` runs the SymbiYosys proofs that survivors of the seed 2 mutant draw
-change no port, each from `rtl/` with its mutant as a patch and with a
-control that must fail. These four targets check `thebe_fbc_qhd` with
+change no port, each from `rtl/` with its mutant as a patch, and that each
+module changed since release 4.0 equals the released one at its ports
+where a consumer samples them, each with a control that must fail. These four targets check `thebe_fbc_qhd` with
 `PRODUCT=qhd`, from `design_qhd.json` and into `build/qhd`. `make cases`
 writes the test cases of both products with the reference model. `make
 flop-tau` measures the synchronizer flop's tau and window with ngspice for
@@ -210,7 +264,10 @@ abstract, Liberty and SPEF at the slow and fast corners, the final netlist
 and a resolved SDC of each mode at each grade. With `PRODUCT=qhd` each
 target works on the derivative, whose views are named `thebe_fbc_qhd*` and
 whose integration notes and tables stand in `doc/integration_qhd.rst` and
-`doc/integration_qhd_*.rst`. `make insertion-report` gives the clock
+`doc/integration_qhd_*.rst`. `make clock-activity` runs the workload on the final netlist and gives, for
+every clock gate and group of free-running registers, the cycles in which
+they are clocked against those in which they load, with their power, and the
+clock tree's power by level. `make insertion-report` gives the clock
 insertion at the slow, typical and fast corners, one corner a session with
 the sign-off extraction, and the arrival at the reference pins from which
 the hand-off constraints count the port delays. `make handoff-check` reads
