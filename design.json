@@ -35,9 +35,9 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +then=stall",
-      "+test=frames",
+      "+test=frames +then=cut_frames",
       "+test=widths +then=event_latency",
-      "+test=core_reset +then=stall_quiet",
+      "+test=core_reset +then=stall_quiet,config_reset",
       "+test=fabric_reset +then=wide_resets",
       "+test=events +then=stall_merge,stall_race_all",
       "+test=resets +then=stall_resets",

@@ -104,9 +104,11 @@ module fbc_cdc (
 
   // Send requests
   // fabric_live_q keeps the held data from loading during reset, when the
-  // core may still capture the transfer that the reset cut short.
+  // core may still capture the transfer that the reset cut short. Nothing
+  // loads while the core is seen in reset, so that writes then wait and go
+  // with the resend on the rise of "core running".
   assign cfg_send = cfg_pending_q | fab_cfg_write | (running_sync & ~running_seen_q);
-  assign cfg_load = cfg_send & fabric_live_q & ~cfg_req_q & ~cfg_ack_sync;
+  assign cfg_load = cfg_send & fabric_live_q & running_sync & ~cfg_req_q & ~cfg_ack_sync;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -123,12 +125,15 @@ module fbc_cdc (
   // Request, the only reset flop of the transfer
   // It rises in the same edge as the load. The core samples the data two clk
   // edges after the request, well past the 8.0 ns bound on the data path.
+  // A core reset clears the core's synchronizer and acknowledge, so the
+  // request is withdrawn once the reset is seen. A request left up would be
+  // taken after the release with data that later writes have replaced.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       cfg_req_q <= 1'b0;
     end else if (cfg_load) begin
       cfg_req_q <= 1'b1;
-    end else if (cfg_ack_sync) begin
+    end else if (cfg_ack_sync | ~running_sync) begin
       cfg_req_q <= 1'b0;
     end
   end

@@ -95,10 +95,9 @@ module fbc_pixel_in
   // Skid buffer
   // ==========================================================================
 
-  // A row pair's first block can wait up to 5 cycles for the block spacing
-  // rule, which leaves the next-but-one row pair up to 3 stalled cycles.
-  // Each stalled cycle parks one pair, and the registered ready needs room
-  // for one more, so 5 entries keep pix_ready high at the full rate.
+  // Each cycle that the head waits parks one pair, and the registered ready
+  // needs room for one more, so ready falls once four pairs are held and a
+  // wait of up to three cycles passes with ready high.
   logic [2:0]                    skid_count_q;
   entry_t [SKID_DEPTH-1:0]       skid_entry_q;
   logic [SKID_DEPTH-1:0]         read_slot_q;
@@ -177,7 +176,7 @@ module fbc_pixel_in
   logic [ROW_PAIR_BITS-1:0] last_row_pair_q;
   logic [COLUMN_BITS-1:0]   last_column_q;
   logic [47:0]              prev_data_q;
-  logic                     starts_row_pair;
+  logic                     first_write;
   logic                     encode_pair;
   logic [9:0]               pos_x;
   logic                     pos_bottom;
@@ -186,10 +185,10 @@ module fbc_pixel_in
   logic                     row_end;
   logic                     frame_end;
 
-  // A pair needs the fill pair free only when it opens a row pair
-  assign starts_row_pair = head.sof ? head.encode
-                                    : (mode_q == MODE_ENCODE) && (x_q == '0) && !bottom_q;
-  assign stall           = starts_row_pair && pair_busy[fill_pair_q];
+  // Only the first write of a row pair needs the fill pair free. The pair
+  // that opens the row pair writes nothing, so it never waits.
+  assign first_write = !head.sof && (mode_q == MODE_ENCODE) && (x_q == 10'd1) && !bottom_q;
+  assign stall       = first_write && pair_busy[fill_pair_q];
 
   assign encode_pair   = head.sof ? head.encode : (mode_q == MODE_ENCODE);
   assign pos_x         = head.sof ? '0 : x_q;
@@ -248,12 +247,10 @@ module fbc_pixel_in
     end
   end
 
-  // A stalled head opens a row pair and writes nothing, so the previous
-  // pair can follow head_valid and keep its enable off the take path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_data_q <= '0;
-    end else if (head_valid) begin
+    end else if (take) begin
       prev_data_q <= head.data;
     end
   end
@@ -276,8 +273,8 @@ module fbc_pixel_in
     endcase
   end
 
-  // A pair past the first of its group never opens a row pair, so it never
-  // stalls, and the write's data loads without the stall on its enable.
+  // The write's data loads without the stall on its enable, because a
+  // stalled head loads the same word again in every cycle that it waits.
   logic write_load;
 
   assign write_load = head_valid && encode_pair && (pos_x[1:0] != 2'd0);

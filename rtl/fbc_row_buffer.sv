@@ -61,7 +61,10 @@ module fbc_row_buffer
     end
   end
 
-  assign pair_busy = pair_full_q;
+  // The pair is free for the pixel input in the cycle of its last read,
+  // since a write that the pixel input starts then lands one cycle later.
+  assign pair_busy[0] = pair_full_q[0] && !(release_pair && !release_index);
+  assign pair_busy[1] = pair_full_q[1] && !(release_pair && release_index);
 
   // ==========================================================================
   // Block issue
@@ -143,8 +146,9 @@ module fbc_row_buffer
     end
   end
 
-  // The pair goes back to the pixel input once the third word is captured
-  assign release_pair  = !hold && (phase_q == 3'd4) && block_tag_q.last_in_row_pair;
+  // The pair goes back to the pixel input with the third read. Its read
+  // data holds through writes, so the capture may still wait out a hold.
+  assign release_pair  = !hold && (phase_q == 3'd3) && block_tag_q.last_in_row_pair;
   assign release_index = read_pair_q;
 
   assign block_start = phase_q == 3'd1;

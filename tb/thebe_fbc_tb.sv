@@ -629,11 +629,14 @@ module thebe_fbc_tb;
     bit           final_beat;
     longint       ready_cycle;
     int           width;
+    bit           optional;
   } beat_t;
 
   frame_state_t frame_state  = FRAME_IDLE;
   int           frame_width  = 0;
   int           frame_height = 0;
+  bit           frame_optional = 1'b0;
+  bit           early_start_allowed = 1'b0;
   int           frame_row    = 0;
   int           frame_column = 0;
   logic [23:0]  row_top    [MAX_WIDTH];
@@ -676,6 +679,7 @@ module thebe_fbc_tb;
       beat.final_beat  = final_pair && c == blocks - 1;
       beat.ready_cycle = ready_cycle;
       beat.width       = frame_width;
+      beat.optional    = frame_optional;
       expected.push_back(beat);
     end
   endfunction
@@ -685,9 +689,18 @@ module thebe_fbc_tb;
     sof_accept_time = $realtime + clk_period / 2.0;
     frame_row    = 0;
     frame_column = 0;
+    frame_optional = 1'b0;
     if (copy_invalid) begin
       frame_state = FRAME_DISCARD;
       frames_discarded++;
+    end else if ($realtime < settle_time && !resend_disabled && early_start_allowed
+                 && reg_enable && legal_width(reg_width) && legal_height(reg_height)) begin
+      // The copy may still be invalid, and if valid it holds the latest
+      // values, so the frame is either discarded or coded with them.
+      frame_state    = FRAME_ENCODE;
+      frame_width    = reg_width;
+      frame_height   = reg_height;
+      frame_optional = 1'b1;
     end else if ($realtime < settle_time && !resend_disabled) begin
       fail("stimulus: pix_sof accepted while the configuration is still crossing");
       frame_state = FRAME_DISCARD;
@@ -1036,6 +1049,21 @@ module thebe_fbc_tb;
         fail($sformatf("beat %0d differs from tests/cases: addr %0d last %b data %h, file addr %0d last %b data %h",
                        beats_accepted, fm_addr, fm_last, fm_data, file_beats[0][145:128], file_beats[0][146], file_beats[0][127:0]));
       void'(file_beats.pop_front());
+    end
+
+    // The first beat of an optional frame decides it. A beat that differs
+    // means the frame was discarded, and one that matches makes the rest of
+    // its beats due.
+    if (expected.size() != 0 && expected[0].optional) begin
+      if (fm_addr === expected[0].addr && fm_last === expected[0].last && fm_data === expected[0].data) begin
+        for (int i = 0; i < expected.size() && expected[i].optional; i++)
+          expected[i].optional = 1'b0;
+        frames_encoded++;
+      end else begin
+        while (expected.size() != 0 && expected[0].optional)
+          void'(expected.pop_front());
+        frames_discarded++;
+      end
     end
 
     if (expected.size() == 0) begin
@@ -3635,6 +3663,154 @@ module thebe_fbc_tb;
   endtask
 
   // ==========================================================================
+  // Configuration across a core reset
+  // ==========================================================================
+
+  // Writes that meet a core reset, and a frame that starts early after its
+  // release. kind 0 writes ROW_WIDTH = 24 and FRAME_HEIGHT = 4, kind 1
+  // ROW_WIDTH = 8 and then 24. The bus starts lead ns after the reset is
+  // due, or -lead ns before it, and rst_n falls at the next core reset edge,
+  // up to one clk period later. The frame starts start ns after pix_ready
+  // rises. The
+  // frame must be discarded or coded with the latest values, and the next
+  // frame is coded with them.
+  task automatic config_reset_trial(input int kind, input real lead, input real length, input real start,
+                                    input int unsigned image);
+    int height;
+
+    configure(1'b1, 16, 2);
+    wait_config();
+    #(HANDSHAKE_NS);
+    height = kind == 0 ? 4 : 2;
+
+    @(posedge hclk);
+    #(HCLK_PERIOD / 4.0);
+    fork
+      begin
+        if (lead > 0.0)
+          #(lead);
+        if (kind == 0) begin
+          bus_add(1'b1, ADDR_ROW_WIDTH, 32'd24);
+          bus_add(1'b1, ADDR_FRAME_HEIGHT, 32'd4);
+        end else begin
+          bus_add(1'b1, ADDR_ROW_WIDTH, 32'd8);
+          bus_add(1'b1, ADDR_ROW_WIDTH, 32'd24);
+        end
+        bus_run();
+      end
+      begin
+        if (lead < 0.0)
+          #(-lead);
+        align_core();
+        assert_core_reset();
+        #(length);
+        release_core_reset();
+      end
+    join
+    if (reg_width != 24 || reg_height != height)
+      fail($sformatf("stimulus: config_reset trial %0d/%0.0f ended its writes at %0d x %0d",
+                     kind, lead, reg_width, reg_height));
+
+    wait (pix_ready === 1'b1);
+    #(start);
+    early_start_allowed = 1'b1;
+    queue_frame(24, height, image);
+    pixel_queue[pixel_queue.size() - height * 12].no_gate = 1'b1;
+    wait_pixels_sent();
+    early_start_allowed = 1'b0;
+    wait_config();
+    queue_frame(24, height, image + 1);
+    wait_drained();
+  endtask
+
+  task automatic run_config_reset();
+    real lengths [4] = '{80.0, 160.0, 400.0, 1000.0};
+    real starts [6]  = '{0.0, 30.0, 60.0, 90.0, 120.0, 150.0};
+    int trial;
+
+    pixel_rate   = 100;
+    sink_percent = 100;
+
+    // The two sequences as first seen, then the fall of rst_n swept across
+    // the first transfer, from a bus that starts 240 ns ahead of the fall to
+    // one whose last data phase ends 20 ns before the release.
+    config_reset_trial(0, 60.0, 312.0, 50.0, 600);
+    config_reset_trial(1, -60.0, 80.0, 50.0, 602);
+    config_reset_trial(1, -100.0, 1000.0, 100.0, 604);
+    trial = 0;
+    for (int kind = 0; kind < 2; kind++)
+      foreach (lengths[l])
+        for (real lead = -240.0; lead <= lengths[l] - 100.0 && lead <= 300.0; lead += 17.0) begin
+          config_reset_trial(kind, lead, lengths[l], starts[trial % 6], 610 + 2 * trial);
+          trial++;
+        end
+    check_settled_status();
+  endtask
+
+  // ==========================================================================
+  // Frames cut in their first row pairs
+  // ==========================================================================
+
+  // Each frame cut by pix_sof after its first cut pairs is followed by a
+  // whole frame, at one pair per cycle with fm_ready at 1, and pix_ready
+  // must stay at 1.
+  task automatic cut_sequence(input int width, input int height, input int cut, input int count,
+                              input int unsigned image);
+    configure(1'b1, width, height);
+    wait_config();
+    expect_ready_high = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      for (int i = 0; i < cut; i++)
+        queue_pair(i == 0, image + 2 * n, 2 * (i % (width / 2)), i / (width / 2));
+      queue_frame(width, height, image + 2 * n + 1);
+    end
+    wait_drained();
+    expect_ready_high = 1'b0;
+  endtask
+
+  task automatic run_cut_frames();
+    int unsigned state;
+    int width;
+    int cut;
+
+    pixel_rate   = 100;
+    sink_percent = 100;
+
+    // One cut pair before each 8 x 2 frame, as first seen
+    cut_sequence(8, 2, 1, 13, 700);
+
+    // Cuts after 1 to 5 pairs at widths of 16 to 56
+    for (width = 16; width <= 56; width += 8)
+      for (cut = 1; cut <= 5; cut++)
+        cut_sequence(width, 2, cut, 6, 710 + 16 * width + cut);
+
+    // Height 6 at widths 8 and 16, cut after 1 to 23 pairs
+    for (width = 8; width <= 16; width += 8)
+      for (cut = 1; cut <= 23; cut++)
+        cut_sequence(width, 6, cut, 2, 1700 + 32 * width + cut);
+
+    // Cuts of random length between whole and cut frames of one width
+    state = 32'h5eed_0001;
+    for (width = 8; width <= 32; width += 8) begin
+      configure(1'b1, width, 4);
+      wait_config();
+      expect_ready_high = 1'b1;
+      for (int n = 0; n < 60; n++) begin
+        state = mix(state, width, n);
+        cut = int'(state % (2 * width));
+        for (int i = 0; i < cut; i++)
+          queue_pair(i == 0, 2000 + n, 2 * (i % (width / 2)), i / (width / 2));
+        if (state[20])
+          queue_frame(width, 4, 2100 + n);
+      end
+      queue_frame(width, 4, 2200);
+      wait_drained();
+      expect_ready_high = 1'b0;
+    end
+    check_settled_status();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3725,6 +3901,8 @@ module thebe_fbc_tb;
       "stall_merge":  run_stall_merge();
       "stall_resets": run_stall_resets();
       "wide_resets":  run_wide_resets();
+      "config_reset": run_config_reset();
+      "cut_frames":   run_cut_frames();
       default:        fail($sformatf("unknown run %s", name));
     endcase
   endtask
