@@ -54,11 +54,13 @@ proc read_stage_modes {} {
 # scene here reads the layout's extraction scaled the same way.
 proc read_corner_parasitics {nominal} {
   set python [setting_from_env PYTHON_EXE python3]
-  foreach {corner scenes} {slow {slow shift_slow} fast {fast shift_fast}} {
+  set shift [expr {[lsearch -exact $::STAGE_MODES shift] >= 0}]
+  foreach corner {slow fast} {
     set scaled [file rootname $nominal]_$corner.spef
     exec $python $::REPO_DIR/scripts/corner_spef.py $corner $nominal $scaled
-    foreach scene $scenes {
-      read_spef -corner $scene $scaled
+    read_spef -corner $corner $scaled
+    if {$shift} {
+      read_spef -corner shift_$corner $scaled
     }
   }
   read_stage_modes

@@ -78,11 +78,10 @@ write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/9_final.spef
-read_spef $BUILD_DIR/9_final.spef
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick as they are read, so they are read again
-# whenever the parasitics change.
-read_stage_modes
+# after the parasitics.
+read_corner_parasitics $BUILD_DIR/9_final.spef
 
 report_stage_slack 9_final
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \

@@ -688,8 +688,7 @@ write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/9_final.spef
-read_spef $BUILD_DIR/9_final.spef
-read_stage_modes
+read_corner_parasitics $BUILD_DIR/9_final.spef
 report_stage_slack 9_final
 
 # ----------------------------------------------------------------------------
@@ -701,8 +700,9 @@ report_stage_slack 9_final
 # wire budget assumes the whole period for ten spare stages, so every path
 # through a spare is also timed here, against the setup bar of section 9.7
 # and the hold aim of the ECO (section 9.6). The stage times with the
-# functional constraints of the 140 MHz grade, whose bar is 5% of 7.143 ns.
-set SETUP_BAR [setting_from_env SPARE_SETUP_BAR 0.36]
+# functional constraints of the product's fastest grade, whose bar is 5% of
+# its period (7.143 ns for thebe_fbc, 8.333 ns for thebe_fbc_qhd).
+set SETUP_BAR [setting_from_env SPARE_SETUP_BAR [by_product {fhd 0.36 qhd 0.42}]]
 set HOLD_AIM  0.060
 
 proc slack_of {iterm kind} {

@@ -209,8 +209,7 @@ puts "router violations: $violations"
 restore_cut_resistance
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $BUILD_DIR/8_route.spef
-read_spef $BUILD_DIR/8_route.spef
-read_stage_modes
+read_corner_parasitics $BUILD_DIR/8_route.spef
 report_stage_slack 8_route
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/8_route_timing.rpt

@@ -9,11 +9,10 @@ set REPORT [setting_from_env REGFILE_REPORT $BUILD_DIR/reports/regfile.rpt]
 
 load_stage_corners $STAGE func
 set ::clock_tree_built 1
-read_sdc $SDC_FUNC
 if {![file exists $BUILD_DIR/$STAGE.spef]} {
   error "parasitics $BUILD_DIR/$STAGE.spef not found"
 }
-read_spef $BUILD_DIR/$STAGE.spef
+read_corner_parasitics $BUILD_DIR/$STAGE.spef
 
 set block [ord::get_db_block]
 set failures {}
