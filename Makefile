@@ -228,8 +228,9 @@ $(BUILD)/equiv/verdict.txt: $(STAMPS)/equiv.sha256
 # The netlist synthesized from these sources against the RTL of release
 # 4.0, read from its commit. A module that this release changes is taken
 # from rtl/ instead and named in the verdict, since its ports are compared
-# with the released module's by its proof in make proofs. Every other module
-# is then proved equal to its released text through the netlist.
+# with the released module's by its proof in make proofs, or its repair is
+# judged by the testbench. Every other module is then proved equal to its
+# released text through the netlist.
 RELEASE_4_0     := e0cd9a5
 RELEASE_RTL_DIR := $(BUILD)/release_4_0_rtl
 
@@ -247,7 +248,7 @@ $(BUILD)/equiv_release/verdict.txt: $(SYNTH)/$(TOP).v $(RTL_FILES)
 	for file in $(RELEASE_FILES); do git show $(RELEASE_4_0):$$file > $(RELEASE_RTL_DIR)/$$file; done
 	for file in $(RELEASE_CHANGED); do cp $$file $(RELEASE_RTL_DIR)/$$file; done
 	$(call run_equivalence,$(BUILD)/equiv_release,$(RELEASE_FILES:%=$(RELEASE_RTL_DIR)/%),$(SYNTH)/$(TOP).v,$(SYNTH)/stages)
-	echo "modules changed since release 4.0, left to their proofs: $(or $(RELEASE_CHANGED),none)" \
+	echo "modules changed since release 4.0, left to their proofs and the testbench: $(or $(RELEASE_CHANGED),none)" \
 	    | tee -a $@
 
 # Both grades judge the same placement, each with its own constraints.

@@ -270,10 +270,11 @@ The pair is packed into ``pix_data`` as follows.
      - Earlier pixel, B
 
 ``pix_ready`` comes from a register and is backed by a five-entry skid
-buffer, so the source needs no look-ahead. With ``fm_ready`` held at 1,
-``pix_ready`` stays at 1 for any input pattern, at the full rate of one pair
-per cycle and after gaps of any length, and one block leaves per 8 ``clk``
-cycles on average at full rate. ``pix_ready`` is 0 in two cases:
+buffer, so the source needs no look-ahead. With ``fm_ready`` held at 1 and
+every frame of one row width, ``pix_ready`` stays at 1 for any input
+pattern, at the full rate of one pair per cycle and after gaps of any
+length, and one block leaves per 8 ``clk`` cycles on average at full rate.
+``pix_ready`` is 0 in three cases:
 
 * while the core reset is asserted, and for at least the two cycles of its
   synchronizer after ``rst_n`` rises (a testbench waits for ``pix_ready``
@@ -281,6 +282,14 @@ cycles on average at full rate. ``pix_ready`` is 0 in two cases:
 * while the row SRAM pair that the next pair must be written into is still
   being read for an earlier row pair, which happens only when back-pressure
   from frame memory has filled both row SRAM pairs
+* after a row pair of a wider frame, until its last block has done its
+  reads, when row pairs of a narrower frame arrive faster than that, for up
+  to W - W' cycles, where W and W' are the two row widths
+
+Once frame memory takes every beat, ``pix_ready`` is 1 again at most
+5W/4 + 8 ``clk`` cycles after the last refused beat, where W is the row
+width of the frame whose row pairs fill the row SRAMs. The Thebe-FBC
+Specification, section 7.6, derives both figures.
 
 3.2 Frames
 ----------
@@ -294,8 +303,9 @@ Thebe-FBC Specification, section 4.1 (Frame Start), with the legal ranges
 of section 1.1.
 
 The pairs of a discarded frame are accepted with ``pix_ready`` held at 1 and
-dropped, and nothing is written to frame memory for the frame. FRAME_COUNT
-counts only encoded frames.
+dropped, except that they wait in the skid buffer behind pairs of an earlier
+frame that back-pressure holds (section 3.1). Nothing is written to frame
+memory for the frame. FRAME_COUNT counts only encoded frames.
 
 3.3 Stream Errors
 -----------------
@@ -376,8 +386,11 @@ two-cycle ERROR response below and changes no register.
      - 1
 
 ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come from registers.
-``ahb_hrdata`` is 0 in every cycle except the data phase of an accepted word
-read, so it reads 0 in both cycles of an ERROR response.
+Outside the two cycles of an ERROR response, ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` is 0, also while the slave is not selected or another slave
+holds the data phase. ``ahb_hrdata`` is 0 in every cycle except the data
+phase of an accepted word read, so it reads 0 in both cycles of an ERROR
+response.
 ``ahb_haddr[1:0]`` is ignored. Offsets 0x014 to 0xFFC are unmapped. They
 read as zero, and writes to them complete with OKAY and are ignored.
 
@@ -445,8 +458,9 @@ already held, and the core uses them from the next accepted ``pix_sof`` on
 most 53 ns after the write's data phase ends. A write whose data phase ends
 at least 16 ``hclk`` cycles (320 ns) before that pair is accepted is always
 in effect for the frame, also when it waits for a pending transfer. A write
-closer to it takes effect at that frame or at the next one. The Thebe-FBC
-Specification, section 8.3, derives these times.
+closer to it takes effect at that frame or a later one, and no frame uses
+older values than the frame before it. The Thebe-FBC Specification, section
+8.3, derives these times.
 
 5.4 Status and Frame Count
 --------------------------
@@ -455,13 +469,15 @@ Busy is 1 while the core holds an encoded frame that has started and not
 completed, while any block or beat is in flight, and while a frame completion
 has not yet reached FRAME_COUNT. Busy therefore never falls before
 FRAME_COUNT has counted the frame. Errors do not hold busy. Busy reaches
-STATUS through a two-stage synchronizer.
+STATUS through a two-stage synchronizer, at most 57 ns after the core's busy
+changes (Thebe-FBC Specification, section 8.3).
 
 The size error, the frame error and the input stall are sticky. Writing 1 to
 bit 8, 9 or 10 of STATUS clears that bit, and writing 0 leaves it unchanged.
 The input stall (bit 10) is set when the source offers a pair
-(``pix_valid`` = 1) in a cycle in which back-pressure from frame memory holds
-``pix_ready`` at 0 (section 3.1), and never by the reset case. The cycles
+(``pix_valid`` = 1) in a cycle in which ``pix_ready`` is 0 for back-pressure
+from frame memory or for the reads of a wider row pair (section 3.1), and
+never by the reset case. The cycles
 that set it are defined in the Thebe-FBC Specification, section 4.4.
 FRAME_COUNT increments when the last beat of the final row pair of an
 encoded frame is accepted, and wraps from 0xFFFF to 0.
@@ -469,7 +485,12 @@ encoded frame is accepted, and wraps from 0xFFFF to 0.
 Each error, each input stall and each frame completion crosses from ``clk``
 to ``hclk`` as one four-phase request and acknowledge. The four kinds cross
 independently. An event reaches STATUS or FRAME_COUNT at most 68 ns after the
-core raises its request when no event of its kind is crossing. An input stall
+core raises its request when no event of its kind is crossing. The request
+of a completion rises one ``clk`` edge after the last beat is accepted. The
+request of a size or frame error rises one ``clk`` edge after the pair that
+causes it leaves the skid buffer, which is two edges after its acceptance
+unless pairs wait ahead of it. While back-pressure holds the pixel input,
+that pair and its error wait too. An input stall
 reaches bit 10 at most 77 ns after the end of its stall cycle when no input
 stall is crossing, and at most 280 ns when one is. One handshake takes at
 most 202 ns. Errors or input stalls of one kind that arrive while one is
@@ -504,8 +525,9 @@ a Crossing) of the specification gives what it does to each crossing.
        accepted are dropped. The core's copy of the configuration is cleared
        and marked invalid, and frames that start before the fabric has sent it
        again are discarded without error. The fabric resends it once the core
-       has left reset. The registers keep their values and the AHB slave keeps
-       working.
+       has left reset, with the latest values, and the copy is valid again at
+       most 126 ns after ``rst_n`` rises. The registers keep their values and
+       the AHB slave keeps working.
    * - ``hresetn`` alone
      - ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 while the slave is in
        reset, and the registers return to their reset values. A transfer in the
@@ -551,8 +573,9 @@ as the table below states, or the order is free.
      - Outcome
    * - A row SRAM would be written by the pixel input while the block reads
        still use it
-     - Never in one cycle. The pixel input waits with ``pix_ready`` = 0 until
-       the last block of the older row pair has done its reads.
+     - Never in one cycle. The first write of the newer row pair waits until
+       the cycle of the third read of the older row pair's last block, and
+       ``pix_ready`` falls once four pairs wait (section 3.1).
    * - A packed word would be written into a packed-line SRAM while it
        drains
      - Never in one cycle. The encoder pipeline holds until that SRAM has
@@ -579,8 +602,10 @@ as the table below states, or the order is free.
    * - Reset of one side while an event crosses
      - The event may be lost, and none is invented.
    * - Core reset while a configuration transfer is pending
-     - The core copy stays invalid until the fabric sends the configuration
-       again, and frames starting before that are discarded without error.
+     - The fabric withdraws the transfer once it sees the reset and sends the
+       latest values after the release. The core copy stays invalid until
+       they arrive, and frames starting before that are discarded without
+       error.
    * - Fabric reset while a frame is encoded
      - The frame completes with its latched values. A completion or an error
        that crosses during the reset can be lost.

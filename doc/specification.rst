@@ -237,7 +237,9 @@ The cases below set the frame error (STATUS bit 9).
 STATUS bit 10 (input stall) tells the display driver's firmware that
 back-pressure held the pixel input. Outside the core reset, ``pix_ready``
 falls only when back-pressure from frame memory has filled both row SRAM
-pairs (Thebe-FBC Interface, section 3.1). A ``clk`` cycle is a *stall cycle*
+pairs, or after a row pair of a wider frame when row pairs of a narrower
+frame arrive faster than its blocks are read (Thebe-FBC Interface, section
+3.1, and section 7.6). A ``clk`` cycle is a *stall cycle*
 when all of the following hold at the rising edge of ``clk`` that ends it,
 where a transfer would be accepted:
 
@@ -250,9 +252,9 @@ where a transfer would be accepted:
 The first condition leaves out the reset case. ``pix_ready`` is 0 while the
 core reset is asserted and until its first rise after the release, and no
 such cycle is a stall cycle, whatever ``pix_valid`` does. Outside that case
-``pix_ready`` is 0 only for back-pressure, so a cycle in which the source
-offers a pair that back-pressure refuses is a stall cycle, and no other
-cycle is. Back-pressure while the source offers nothing sets no bit. The
+``pix_ready`` is 0 only for back-pressure or for the reads of a wider row
+pair, so a cycle in which the source offers a pair that either refuses is a
+stall cycle, and no other cycle is. Back-pressure while the source offers nothing sets no bit. The
 frame mode does not matter.
 
 At the edge that ends a stall cycle the core raises one input-stall event.
@@ -276,8 +278,9 @@ STATUS in the ``hclk`` cycle of that data phase leaves the bit at 1, since
 the event wins (Thebe-FBC Interface, section 8). An event that reaches it
 in an earlier cycle, the address phase included, is cleared by the write.
 
-With ``fm_ready`` held at 1 the bit is never set, since ``pix_ready`` then
-stays at 1 outside the reset case (Thebe-FBC Interface, section 3.1).
+With ``fm_ready`` held at 1 and every frame of one row width the bit is
+never set, since ``pix_ready`` then stays at 1 outside the reset case
+(Thebe-FBC Interface, section 3.1).
 
 5. Coding
 =========
@@ -544,7 +547,10 @@ to 13. The first block of a row pair starts in the first allowed cycle after
 the row pair completes and after all blocks of the previous row pair have
 started. The slots are timed from each row pair's own completion and not
 from a free-running grid. The row SRAM pair is released to the pixel input
-when the last block of the row pair has done its three reads.
+in the cycle of the last block's third read. A write that the pixel input
+starts in that cycle reaches the macro in the next one, and a macro's read
+data holds through writes (section 19.2), so the capture of the third word
+may still wait out a hold.
 
 The row SRAM pairs alternate on every completed row pair, counted from core
 reset and across frame boundaries, and the packed-line SRAMs alternate in the
@@ -656,14 +662,43 @@ the 166 Mpixel/s that the DSI receiver delivers at 60 Hz, and 280 Mpixel/s at
 140 MHz. Panels of 1080 x 2520 at 90 Hz need about 261.5 Mpixel/s (166 x 1.5
 x 2520/2400), which only the 140 MHz grade covers, with 7% to spare. At the full input rate of one
 pair per cycle a row pair arrives in W cycles, and its W/8 blocks issue in W
-cycles. The next row pair fills the other SRAM pair meanwhile, so
-``pix_ready`` stays 1 while ``fm_ready`` is 1. After an input gap the next
-row pair's first block can wait up to 5 cycles for the block spacing rule,
-while the margin between the release of a row SRAM pair and the first write
-of the row pair after next is 2 cycles at full rate. The stall of up to
-3 cycles, the pair in the input register and the pair accepted while
-``pix_ready`` is still 1 need five skid entries, so the pixel input has five. The drain needs W/4 cycles per
-row pair, half of the frame-memory port.
+cycles. The next row pair fills the other SRAM pair meanwhile. The drain
+needs W/4 cycles per row pair, half of the frame-memory port.
+
+A row pair's first block can wait up to 5 cycles for the block spacing
+rule, after an input gap or after the pairs of a frame that ``pix_sof`` cut
+short. Cut pairs complete no row pair, so at full rate such waits can
+follow one another with no gap in between, and a wait that stalled the
+input would stay in the skid buffer. The pixel input therefore waits for the
+fill pair only at the first write of a row pair, which is its second pair,
+and may take it in the cycle of the third read that releases the pair
+(section 7.1). The release of the row pair before last can then come up to
+5 cycles late without delaying that write, which covers the wait of the
+first block. With ``fm_ready`` at 1 and every frame of one row width no
+pair waits, and ``pix_ready`` stays 1.
+
+A wider row pair holds its SRAM pair longer. Its blocks are read until W - 5
+cycles after it completes, while the row pair after next of a narrower
+frame of width W' needs the pair W' + 2 cycles after it, so the first write
+of that row pair waits for up to W - W' cycles. ``pix_ready`` falls once four
+pairs wait, which leaves room for the pair accepted as it falls, so a wait
+of up to 3 cycles passes with ``pix_ready`` at 1. The pixel input has five
+skid entries for that reason.
+
+After back-pressure, ``pix_ready`` is 1 again within a bound that follows
+from the drain and the block reads at the row width W of the row pairs in
+the row SRAMs. The input waits for the pair that holds row pair m - 2, whose
+blocks are held only while the packed-line SRAM still holds row pair m - 4
+in its drain. Once frame memory takes every beat, that SRAM has read out its
+last beat at most W/4 cycles after the last refused beat (W/8 beats, two
+cycles each). The hold is decided for whole slots, so it lifts at most
+8 cycles later. At least the first block of row pair m - 2 has started
+before the hold, so the last one starts at most W - 8 cycles after the lift,
+and its third read, the release, the take of the waiting pair and the
+register of ``pix_ready`` follow within 4 more. ``pix_ready`` is therefore 1
+again at most W/4 + 8 + W - 8 + 4 = 5W/4 + 4 cycles after the last refused
+beat, which the Thebe-FBC Interface, section 3.1, rounds up to 5W/4 + 8
+(1,358 cycles at W = 1080 and 1,808 at W = 1440).
 
 Panels of 1440 x 2560 at 60 Hz need about 236.1 Mpixel/s, which
 ``thebe_fbc_qhd`` covers at 120 MHz. Section 18.3 derives the figure and
@@ -722,7 +757,12 @@ asynchronously, and only the request flop is reset. After release the reset
 values are loaded into the held data while request and acknowledge are both
 low. The fabric sends after ``hresetn`` is released, on each rise of "core
 running" and after every write to CTRL, ROW_WIDTH or FRAME_HEIGHT, even a
-write of the value already held.
+write of the value already held. It loads a transfer only while it sees the
+core running, and withdraws its request while it sees the core in reset,
+because the core reset clears the core's side of the handshake and a
+request left up would be taken after the release with values that later
+writes have replaced. Writes during a core reset therefore go with the
+resend on the rise of "core running".
 
 8.2 Status
 ----------
@@ -770,10 +810,22 @@ End of a stall cycle to STATUS bit 10          280 ns    The handshake in flight
 Event handshake, request to next request       202 ns    Request and acknowledge, each rising and falling
 of the same kind                                         through a crossing and two stages
 Configuration handshake, load to next load     202 ns    As for an event
+Release of ``rst_n`` to the valid core copy    126 ns    2 ``clk`` stages of ``u_core_reset_sync`` and 1
+                                                         ``clk`` edge to raise "core running", the
+                                                         crossing and 2 ``hclk`` stages, 1 ``hclk`` to load,
+                                                         the crossing, 2 ``clk`` stages and 1 ``clk``
+                                                         capture (25.0 + 48.0 + 20.0 + 33.0 = 126.0)
+Core busy to STATUS bit 0                      57 ns     The busy register loads at the next ``clk`` edge,
+                                                         then the crossing and 2 ``hclk`` stages (8.333 +
+                                                         8.0 + 40.0 = 56.3)
 =============================================  ========  ==================================================
 
 A write that meets a pending configuration transfer waits for it, so it can
-take up to about 255 ns to reach the core copy. The Thebe-FBC Interface,
+take up to about 255 ns to reach the core copy. No transfer is pending when
+"core running" rises after a core reset, because the fabric loads none and
+holds its request low while it sees the core in reset, so the release row
+has no handshake to wait for. A read of STATUS returns bit 0 as the busy
+synchronizer holds it at the end of the read's address phase. The Thebe-FBC Interface,
 section 5, rounds these figures up to the settling times that a testbench
 uses.
 
@@ -782,8 +834,11 @@ uses.
 
 "Core running" is a ``clk`` level that is 1 while the core is out of reset. It
 reaches the fabric through a two-stage ``fbc_sync``, and its rise makes the
-fabric send the configuration. A core reset of the minimum length keeps it
-low for at least 4 ``hclk`` periods, so the fabric always sees it fall.
+fabric send the configuration. While the fabric sees it low, the fabric
+loads no configuration transfer and holds its request low. A core reset of
+the minimum length keeps it low for at least 4 ``hclk`` periods, so the
+fabric always sees it fall and withdraws its request before the core's
+request synchronizer leaves reset.
 
 8.5 Resets during a Crossing
 ----------------------------
@@ -797,8 +852,9 @@ pending events and raises none.
 Crossing       rst_n alone                                      hresetn alone
 =============  ===============================================  ===============================================
 Configuration  Core copy cleared and invalid. The fabric        Held data reloaded with reset values after
-               resends on the rise of "core running".           release and sent once. The core keeps its old
-                                                                copy until then.
+               withdraws its request, holds writes and sends    release and sent once. The core keeps its old
+               the latest values on the rise of "core           copy until then.
+               running".
 Events         Requests and pending events cleared. An event    Requests, pending events and STATUS cleared.
                in flight can be lost.                           An event in flight can be lost.
 Busy           Reads 0 within 3 ``hclk`` cycles.                Synchronizer cleared, valid after 2 cycles.
@@ -2999,21 +3055,27 @@ reset a row-buffer capture holds zero until its macro is read again, where
 release 4.0 took the held read data at the next unheld edge, so the row
 buffer's words equal the released ones in every unheld cycle with
 ``rows_valid``, where the transform takes them. The row buffer samples the
-pixel input's write outputs only while ``row_write`` is 1. A pair past the first of its group of four never opens a
-row pair and never stalls, so ``write_load`` equals the write condition
-without the stall, which keeps the stall off the enable of 75 registers.
+pixel input's write outputs only while ``row_write`` is 1. ``write_load`` is
+the write condition without the stall, which keeps the stall off the enable
+of 75 registers. A head that waits at the first write of a row pair loads
+the same word in every cycle that it waits, and ``row_write`` follows only
+when it is taken.
 
 19.3 RTL Freeze
 ---------------
 
-The RTL of release 4.1 is frozen at commit 6d1cdc9, the RTL of release 4.0
-with the changes of section 19.2, once the proofs of section 19.2 passed on
-both products. ``make equiv-release`` proves the synthesized netlist equivalent to the
-RTL of release 4.0 with the three changed modules taken from these sources,
-so every module that the release does not change equals its released text,
-and names the changed modules, whose ports are left to their proofs. From the
-freeze on, a change of the RTL needs a reason from a report, a review or a
-failing test.
+The RTL of release 4.1 is the RTL of release 4.0 with the changes of section
+19.2 and the repairs of the configuration crossing (section 8.1) and of the
+row SRAM release and the pixel input's wait (sections 7.1 and 7.6), each
+made for a failing test of the testbench (``config_reset`` and
+``cut_frames``). The proofs of section 19.2 compare the pixel input and the
+row buffer with their release 4.0 text with the same repairs applied. ``make equiv-release``
+proves the synthesized netlist equivalent to the RTL of release 4.0 with the
+four changed modules taken from these sources, so every module that the
+release does not change equals its released text, and names the changed
+modules, whose ports are left to their proofs and to the testbench. A
+change of the RTL needs a reason from a report, a review or a failing
+test.
 
 19.4 Synthesis and Layout Settings
 ----------------------------------
