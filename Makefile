@@ -474,7 +474,8 @@ clean:
 # the one that runs. Each patch is applied to a copy of that file, whose
 # module takes the suffix _mutant or _release, and the other files that the
 # proof names come unchanged from rtl/, the present module among them.
-# release.patch gives back the released file, and its copy must hash to the
+# release.patch gives back the released file, with the later repairs of its
+# module merged where there are any, and its copy must hash to the
 # blob named on the patch's index line, so a patch that applies at an offset
 # to a changed file is caught. A control of a release proof holds both
 # patches and compares the released module with the changed one. A proof

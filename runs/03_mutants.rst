@@ -602,3 +602,16 @@ patched wrapper in ``u_line_sram_1`` alone, with a macro model written from
 that behaviour, and assumes the assertion, which the bench evaluates. Its
 control ties the write enable of the 512 x 64 branch to the macro enable
 and fails on ``fm_data``. Run record 17, section 8, gives the run times.
+
+9. Release 4.1
+==============
+
+The repair of the pixel input's wait (commit 0524ba9, run record 19)
+replaced ``starts_row_pair`` by ``first_write``, which tests ``x_q ==
+10'd1`` and leaves out the pair that opens a row pair. The expression of
+survivor 92 of the default draw (``x_q == '0`` stuck at 1 in
+``starts_row_pair``) is therefore gone, and its proof ``mutant_d92`` and its
+control are removed. No replacement mutant was drawn. Every other mutant
+proof runs unchanged on the repaired RTL and still proves, ``mutant_4`` of
+the row buffer among them (180 s on ``thebe_fbc``, 216 s on the
+derivative), and ``make proofs`` gives all 40 as expected on both products.

@@ -1,5 +1,5 @@
 // ============================================================================
-// miter.sv : pixel input of release 4.0 against the present one
+// miter.sv : repaired pixel input of release 4.0 against the present one
 // ============================================================================
 
 // The check is the output equal, which proof.sby turns into an assertion,
@@ -44,7 +44,7 @@ module miter
   out_t   out_a, out_b;
   write_t write_a, write_b;
 
-  // Release 4.0
+  // Release 4.0 with the repairs of release 4.1
   fbc_pixel_in_release u_a (.clk, .rst_n, .pix_valid, .pix_sof, .pix_data, .pix_ready(out_a.pix_ready),
     .cfg_valid, .cfg_enable, .cfg_width, .cfg_height, .pair_busy,
     .row_write(out_a.row_write), .row_write_sram(write_a.sram), .row_write_addr(write_a.addr),

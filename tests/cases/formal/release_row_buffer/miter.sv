@@ -1,5 +1,5 @@
 // ============================================================================
-// miter.sv : row buffer of release 4.0 against the present one
+// miter.sv : repaired row buffer of release 4.0 against the present one
 // ============================================================================
 
 // Macro models
@@ -111,7 +111,7 @@ module miter
   out_t  out_a, out_b;
   rows_t rows_a, rows_b;
 
-  // Release 4.0
+  // Release 4.0 with the repairs of release 4.1
   fbc_row_buffer_release u_a (.clk, .rst_n, .hold, .row_write, .row_write_sram, .row_write_addr,
     .row_write_data, .pair_done, .pair_done_index, .pair_done_row_pair, .pair_done_last_column,
     .pair_done_last_in_frame, .pair_busy(out_a.pair_busy), .rows_valid(out_a.rows_valid),
