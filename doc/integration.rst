@@ -503,26 +503,28 @@ given in section 14.
 
 The register file holds 18 entries of 88 flops, each entry behind its own
 clock gate (``u_regfile.gen_entry[i].u_clock_gate``). In the routed design
-of the record run of release 4.0, 1,584 of the 1,584 register-file
-flops are clocked from their entry's gate, traced through the clock tree by
-``make regfile-report``.
+of the closing run of release 4.1 (commit 4d62e27), 1,584 of the 1,584
+register-file flops are clocked from their entry's gate, traced through the
+clock tree by ``make regfile-report``.
 
 The worst slack of each port at 140 MHz is given in the table below, in
-ns, from the same report. It times the routed netlist in the functional mode
-with the flow's extraction at both corners. At 120 MHz each setup slack
-is 1.19 ns larger and the hold slacks are the same (``build/reports_120``). A write port is timed from the
-transform's write registers, and a read port from its address register and
-from every entry to the registers that its address reaches.
+ns, from the same report. It times the routed netlist in the functional
+mode with the final extraction scaled as sign-off scales it, capacitance
+times 1.12 at the slow corner and 0.88 at the fast one. At 120 MHz each
+setup slack is 1.19 ns larger and the hold slacks are the same
+(``build/reports_120``). A write port is timed from the transform's write
+registers, and a read port from its address register and from every entry
+to the registers that its address reaches.
 
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  3.794       5.656       0.463      0.146
-Write 1  4.264       5.829       0.500      0.166
-Read 0   1.151       4.543       0.433      0.138
-Read 1   1.343       4.620       0.500      0.169
-Read 2   1.184       4.578       0.521      0.168
-Read 3   1.036       4.498       0.581      0.192
+Write 0  3.983       5.786       0.416      0.085
+Write 1  3.834       5.733       0.418      0.102
+Read 0   0.897       4.682       0.539      0.181
+Read 1   0.660       4.600       0.510      0.169
+Read 2   0.609       4.500       0.524      0.189
+Read 3   0.881       4.688       0.570      0.199
 =======  ==========  ==========  =========  =========
 
 12. Release 2.0

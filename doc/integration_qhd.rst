@@ -384,21 +384,22 @@ Test out          +3.202 ns          +3.296 ns
 =================
 
 The register file is that of ``thebe_fbc``: 18 entries of 88 flops, each
-entry behind its own clock gate. In the final layout, 1,584 of the
-1,584 register-file flops are clocked from their entry's gate (``make
-PRODUCT=qhd regfile-report``). The worst slack of each port, in ns, timed
-on the routed netlist in the functional mode with the flow's extraction at
-both corners, is given in the table below.
+entry behind its own clock gate. In the final layout of the closing run of
+release 4.1 (commit 4d62e27), 1,584 of the 1,584 register-file flops are
+clocked from their entry's gate (``make PRODUCT=qhd regfile-report``). The
+worst slack of each port, in ns, timed on the routed netlist in the
+functional mode with the final extraction scaled as sign-off scales it at
+each corner, is given in the table below.
 
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  4.835       6.784       0.503      0.173
-Write 1  5.257       6.940       0.473      0.160
-Read 0   2.418       5.805       0.574      0.182
-Read 1   2.258       5.743       0.588      0.211
-Read 2   2.834       5.964       0.650      0.231
-Read 3   2.760       5.934       0.427      0.137
+Write 0  5.026       6.970       0.403      0.129
+Write 1  4.354       6.734       0.436      0.134
+Read 0   1.427       5.658       0.592      0.207
+Read 1   1.362       5.641       0.525      0.170
+Read 2   1.754       5.764       0.499      0.173
+Read 3   1.939       5.829       0.533      0.184
 =======  ==========  ==========  =========  =========
 
 12. A Chip That Takes the Derivative
