@@ -99,6 +99,8 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 18     0382adb      closing, FHD+        +0.492     0          +0.061     --          0      798,098 placed
 18     0382adb      closing, QHD         +0.788     0          +0.060     --          0      802,830 placed
 18 I   0382adb +    final, FHD+          +0.510     0          +0.068     --          0      798,628 placed
+19     4d62e27      closing, FHD+        +0.589     0          +0.060     --          0      796,921 placed
+19     4d62e27      closing, QHD         +0.791     0          +0.062     --          0      799,064 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -209,10 +211,17 @@ The records:
   900f40c and its failing own scripts, and the closing record run of commit
   0382adb. Trials ran from working copies of the commit named (marked +);
   the layout figures of trials are the layout stage's own.
+- ``19_repairs_4_1.rst``: the repairs of release 4.1 (the configuration
+  crossing across a core reset, ``pix_ready`` with frames cut in their
+  first row pairs, corner timing on the scaled extraction), the testbench
+  runs that fail before them, the register-file slack on both readings, the
+  proofs and planted faults, and the closing record run of commit 4d62e27
+  with what failed or went unchecked.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140``, ``thebe_fbc`` and ``thebe_fbc_qhd``
-written by the closing run of release 4.1's recovery on commit 0382adb (run
-18). Those of release 4.0 stand at commit e0cd9a5, and those of release 3.0
+written by the closing run of release 4.1's repairs on commit 4d62e27 (run
+19). Those of the recovery's closing run stand at commit 62cfcd5, those of
+release 4.0 at commit e0cd9a5, and those of release 3.0
 at commit faeaf5c. The figures of release 2.1's ECO
 configuration stand at commit 7f9cdac, and the trial's at commit b25afa5.

@@ -34,63 +34,102 @@ block, which holds the north-east quarter:
 <td><code>thebe_fbc_qhd</code>, 2,100 x 2,437 um</td>
 </tr></table>
 
-The pictures are the final layouts of the record run of release 4.0 (commit
-96d62e9), drawn by `make picture` and `make PRODUCT=qhd picture`; the row
-SRAMs stand in the west leg, the packed-line SRAMs in the south leg's east
-half. The picture of release 3.0's spare groups and planned trees, drawn by
+The pictures are the final layouts of the closing run of release 4.1's
+repairs (commit 4d62e27), drawn by `make picture` and `make PRODUCT=qhd
+picture`; the row SRAMs stand in the west leg, the packed-line SRAMs in the
+south leg's east half. The picture of release 3.0's spare groups and planned trees, drawn by
 `make picture-marked`, is `doc/images/thebe_fbc_spares.png`.
 
-## Release 4.1, power recovery
+## Release 4.1
 
 Release 4.1 recovers power and area on both macros with the function,
 outlines, pins, SRAM places, clocks, modes and port budgets of release 4.0,
-and is being signed off. Its goals are 5% less power and 1% less cell area
-than release 4.0 on the same workload and method. The RTL is frozen at
-commit 6d1cdc9: three units now load registers only when a consumer can
-sample the value, from a report of the cycles in which each clock gate's
-registers are clocked against those in which they take a new value (`make
-clock-activity`), and each changed module is proved equal to release 4.0's
-at its ports where a consumer samples them (`make proofs`). Synthesis runs
-at high effort, the hold repairs aim at 60 ps in place of 115 ps, the ECO on
-the routed layout repairs setup to the path-group bar and sizes down cells
-with slack to spare, and the spares near the register slave and the
-crossings are counted by clock within the metal-only stage's wire budget
-(design review G3-1). `runs/18_power_4_1.rst` holds the power by part, the
-causes, eight trial layouts, the proofs and the closing run.
+and repairs three faults found after its first closing run. Its goals are
+5% less power and 1% less cell area than release 4.0 on the same workload
+and method. Three units load registers only when a consumer can sample the
+value (`make clock-activity`), synthesis runs at high effort, the hold
+repairs aim at 60 ps, the ECO on the routed layout repairs setup to the
+path-group bar and sizes down cells with slack to spare, and the spares near
+the register slave are counted by clock within the metal-only stage's wire
+budget (run record 18). The repairs are:
 
-The figures of release 4.1 so far come from its closing run, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 0382adb with an empty
-build folder and the locked files beside it, which recorded them in
-`runs/signoff.csv`. The table below gives them against the goals of release
-4.1 and release 4.0's record-run figures beside them.
+- A configuration transfer that a core reset left pending was taken by the
+  core after the release, with values that later writes had replaced. The
+  fabric now loads a transfer only while it sees the core running and
+  withdraws its request during a core reset (specification, section 8.1).
+  Testbench run `config_reset`.
+- `pix_ready` fell with `fm_ready` at 1 when `pix_sof` cut frames in their
+  first row pairs. The row SRAM pair is now released in the cycle of the
+  last block's third read, and only a row pair's first write waits for it
+  (specification, sections 7.1 and 7.6). Testbench run `cut_frames`.
+- The register-file report, the metal-only stage's spare-path screen and
+  the slack reports of the route and final stages timed both corners on the
+  nominal extraction. They now read it scaled as sign-off scales it, and the
+  metal-only stage takes its product's setup bar.
+
+Each RTL repair came with its run, which fails on the RTL before it (run
+record 19), and the modules that release 4.1 changes are compared with
+release 4.0's, with the same repairs, at their ports by `make proofs`.
+
+The figures below come from the closing run of the repairs, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 4d62e27 with an empty
+build folder and the locked files beside it (71 minutes), which recorded
+them in `runs/signoff.csv`. Release 4.0's record-run figures stand beside
+them. In that run the derivative's sign-off ended with SIGNOFF FAIL, on the
+parasitics check alone. Run again on the same build from a checkout of
+commit 2b6ae2f, which lists that check in `signoff/pending`, it ended with
+SIGNOFF OPEN, its record check finding the recorded figures (18 of 18).
+`make signoff` exits with a failure, since own scripts fail on both
+products (below).
 
 | Figure | Goal of release 4.1 | `thebe_fbc_140` | `thebe_fbc` | `thebe_fbc_qhd` | Release 4.0 (140 / 120 / QHD) |
 |---|---|---|---|---|---|
-| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.204 mW: clock 8.46, sequential 16.79, combinational 5.41, SRAMs 16.55 | 40.603 mW | 44.497 mW: clock 7.49, sequential 14.61, combinational 4.79, SRAMs 17.62 | 52.775 / 45.373 / 48.850 mW |
-| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 798,098 um2 | same layout | 802,830 um2 | 806,884 / 806,884 / 813,149 um2 |
-| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.492 ns | +1.682 ns | +0.788 ns | +0.642 / +1.832 / +0.771 ns |
-| Hold, both modes, slow and fast | at least +0.020 ns | +0.0605 ns | +0.0605 ns | +0.0601 ns | +0.111 ns each |
-| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.164 ns, missed | same layout | 0.133 ns | 0.134 / 0.134 / 0.134 ns |
-| Static IR drop | at most 1.5% | 0.102% | 0.087% | 0.102% | 0.303 / 0.260 / 0.213% |
-| Hold cells | added only for the margin sign-off needs (aim 60 ps) | 385 cells, 5,850 um2 | same layout | 616 cells, 9,293 um2 | 752 / 752 / 740 cells |
-| Spares near the register slave | counted by clock within the metal-only wire budget (G3-1) | `make spare-report` PASS, 17 of 17 planted faults | same layout | PASS, 17 of 17 | count within 150 um only |
+| Sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | OPEN: 29 checks passed, parasitics pending with a tool reason (below) | PASS, PASS, PASS |
+| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.208 mW: clock 8.43, sequential 16.77, combinational 5.47, SRAMs 16.55 | 40.602 mW | 44.554 mW: clock 7.45, sequential 14.58, combinational 4.91, SRAMs 17.62 | 52.775 / 45.373 / 48.850 mW |
+| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 796,921 um2 | same layout | 799,064 um2 | 806,884 / 806,884 / 813,149 um2 |
+| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.589 ns | +1.779 ns | +0.791 ns | +0.642 / +1.832 / +0.771 ns |
+| Hold, both modes, slow and fast | at least +0.020 ns | +0.0604 ns | +0.0604 ns | +0.0622 ns | +0.111 ns each |
+| Static IR drop | at most 1.5% | 0.095% | 0.081% | 0.081% | 0.303 / 0.260 / 0.213% |
+| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.163 ns, missed | same layout | 0.251 ns, missed | 0.134 / 0.134 / 0.134 ns |
+| Hold cells | added only for the margin sign-off needs (aim 60 ps) | 517 cells, 6,815 um2 | same layout | 477 cells, 7,058 um2 | 752 / 752 / 740 cells |
+| Register file, read ports | slack at both corners on the scaled extraction | +0.609 ns setup slow, +0.169 ns hold fast | +1.799 ns | +1.362 ns, +0.170 ns | nominal extraction |
+| Verification | bench, coverage, mutants | 12 runs (18.1 s), coverage 3 of 3, mutants 29 of 30 and 17 of 20 | 12 runs (13.8 s) | 12 runs (26.3 s), same counts | 29 of 30 and 17 of 20 |
 
-All three configurations end with `SIGNOFF PASS` (29 checks each; the record
-check wrote the figures). Open in release 4.1 so far:
+Open in release 4.1:
 
-- `thebe_fbc`'s `clk` skew reads 0.164 ns with the sign-off extraction
-  against 0.16 ns, so `make clock-tree-report` fails on the closing layout.
-  A balance window of 0.10 ns in place of 0.12 ns took the same layout to
-  0.158 ns (trial I of run record 18); it is committed after the closing
-  run (commit 47f92b9) and awaits a full run.
-- The cell area of `thebe_fbc` meets its goal by 700 um2, within the spread
-  of 1,500 um2 that the trials showed from run to run.
-- `make bench-faults`, `make bench-4state` and the seed 2 and 3 mutant draws
-  were not run on the new RTL; the seed 2 draw stays under its bar from
-  release 4.0.
+- The sign-off command's parasitics check fails on `thebe_fbc_qhd`: its
+  extraction, made from the routed DEF as OpenROAD reads it back, leaves
+  `spare_g028_tie_1_net` (the tie net of one spare group) in two parts. The
+  layout tool reads the same DEF as one net, the layout's database extracts
+  it whole and the command's LVS check passes. The check is listed in
+  `signoff/pending` with a reason that starts with `tool:`, and `make
+  def-parasitics`, which reads the final DEF back with the layout tool and
+  checks that every net joins its connections, stands in for it (40,036
+  nets of the derivative and 40,114 of `thebe_fbc`, every one joined; the
+  same script fails on the command's own extraction). The derivative's
+  verdict is therefore SIGNOFF OPEN (29 checks passed, the parasitics
+  check open), not SIGNOFF PASS.
+- `clk` skew on the sign-off extraction misses the 0.16 ns target of
+  specification section 11 on both layouts, 0.163 ns on `thebe_fbc` and
+  0.251 ns on the derivative (the sign-off command's own clock check passes
+  on both). The latest registers are those behind one clock gate each (the
+  line store's FIFO, and the pixel input's row-write data on the
+  derivative), and the clock balance stage stopped at 0.148 and 0.249 ns by
+  its own view with pins that no size helped.
+- `make crosstalk-report` fails on both: the layout tool's repairs flagged
+  one core reset tree net at one stage each (`thebe_fbc` after the ECO, the
+  derivative after placement), and none on the final layout.
+- `make spare-report-faults` could not plant the fault `hclk-nor4-within`
+  on the derivative, since no NOR4 spare there is counted on `hclk` alone;
+  every other planted fault was caught.
+- The seed 2 and 3 mutant draws and the kit's extra DRC rules were not run
+  on the repaired RTL and layouts, and the hand-off views were not read
+  back. The metal-only stage (`flow/metal_eco.mk`), whose spare-path screen
+  was repaired, makes no change in this release and was not run; its last
+  change, that of release 2.1, runs at commit 7f9cdac.
 
 Release 4.0 stays the released version of both macros until release 4.1 is
-recorded, released and handed off.
+released and handed off.
 
 ## Release 4.0
 
@@ -245,7 +284,8 @@ reset simulation with the STATUS read, the register-file report, the area
 after each stage, the worst slack by path group and the endpoints of each
 exception, the power by part, the SRAM duty on the workload, the hold
 correlation between the layout's extraction and sign-off's, the buffer-net
-report and the spare report with its fault test. The scripts whose figures
+report, the spare report with its fault test and the parasitics of the
+final DEF as read back from the file (`make def-parasitics`). The scripts whose figures
 follow the grade run again with the 120 MHz constraints and sign-off run
 (`make own-checks-120`, reports in `build/reports_120`). `make bench`
 and `make bench-4state` run the testbench in two and four states.
@@ -253,8 +293,9 @@ and `make bench-4state` run the testbench in two and four states.
 `tests/cases/faults` and checks that the runs named for it fail. `make
 proofs` runs the SymbiYosys proofs that survivors of the seed 2 mutant draw
 change no port, each from `rtl/` with its mutant as a patch, and that each
-module changed since release 4.0 equals the released one at its ports
-where a consumer samples them, each with a control that must fail. These four targets check `thebe_fbc_qhd` with
+module changed since release 4.0 equals the released one, with the repairs
+of release 4.1 applied to it, at its ports where a consumer samples them,
+each with a control that must fail. These four targets check `thebe_fbc_qhd` with
 `PRODUCT=qhd`, from `design_qhd.json` and into `build/qhd`. `make cases`
 writes the test cases of both products with the reference model. `make
 flop-tau` measures the synchronizer flop's tau and window with ngspice for
