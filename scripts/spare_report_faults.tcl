@@ -591,8 +591,23 @@ switch -- $FAULT {
         lappend moved $inst
       }
     }
+    # Where clk counts every NOR4 that hclk counts, one of them is moved if
+    # it is still within reach of clk there.
     if {[llength $moved] == 0} {
-      error "no sg13g2_nor4_1 counted on hclk alone"
+      foreach inst [spares_within sg13g2_nor4_1 hclk] {
+        set location [$inst getLocation]
+        shift_until [list $inst] [list $inst] hclk $target
+        set here [anchor_distance $inst hclk]
+        if {$here >= $target && $here <= [spare_reach sg13g2_nor4_1 hclk]
+            && [anchor_distance $inst clk] <= [spare_reach sg13g2_nor4_1 clk]} {
+          lappend moved $inst
+          break
+        }
+        $inst setLocation {*}$location
+      }
+    }
+    if {[llength $moved] == 0} {
+      error "no sg13g2_nor4_1 counted on hclk can be moved to the edge of its reach"
     }
     puts "planted $FAULT: [llength $moved] sg13g2_nor4_1 moved to [format %.1f $target] um from the hclk anchors"
   }
