@@ -171,8 +171,11 @@ both products. ``make bench-4state`` passes 12 of 12 runs on both.
 planted faults on ``thebe_fbc`` and 19 of 19 on the derivative, every patch
 applying to the repaired files.
 
-5. Sign-Off Run
-===============
+5. Sign-Off Runs
+================
+
+5.1 First Closing Run
+---------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
 4d62e27, with an empty build folder and the locked files beside it, rebuilt
@@ -225,6 +228,33 @@ duty, the hold correlation (largest difference 21.8 and 29.5 ps against the
 aim's 40 ps over the margin), the buffer nets and the spare report. The SRAM
 advances lie within 0.15 ns of their aims (1.000 to 1.071 ns on
 ``thebe_fbc``, 0.940 to 1.011 ns on the derivative).
+
+5.2 Changes after the First Run
+-------------------------------
+
+- The derivative's parasitics check is listed in ``signoff/pending`` with
+  the own check ``make def-parasitics`` standing in (section 6, commit
+  2b6ae2f).
+- The clock balance stage judged each resize on the registers below the
+  resized cell alone, though a new size also changes the load on the net
+  that drives the cell and moves the arrivals below its other loads. Its
+  rounds then worsened the spread that they estimated (the derivative from
+  0.195 to 0.273 ns over twelve rounds). A size is now judged on every
+  register below the driving net (commit 038714c). Run from the first
+  run's routed layouts, the stage reached 0.137 ns on ``thebe_fbc`` in two
+  rounds, and after the ECO and final stages the spread read 0.150 ns with
+  an extraction made as the sign-off command makes it (OpenROAD on the
+  DEF, the command's cut resistances and rules, capacitance times 1.12),
+  which gives 0.163 ns on the first run's layout as the command did. The
+  derivative reached 0.204 ns in its first round and no better after it.
+  A trial that also moved whole clock gates onto earlier nets of the tree
+  made both worse (0.358 and 0.586 ns after one round), since the added
+  wire loads nets high in the tree, and was not kept.
+- The fault ``hclk-nor4-within`` falls back to a NOR4 that both clocks
+  count, moved to the edge of ``hclk``'s reach where it stays within
+  ``clk``'s (commit 3178b0f). On the first run's derivative layout it is
+  then planted and its copy passes, and every planted fault of both
+  products is caught.
 
 6. What Failed or Went Unchecked
 ================================

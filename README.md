@@ -128,6 +128,13 @@ Open in release 4.1:
   was repaired, makes no change in this release and was not run; its last
   change, that of release 2.1, runs at commit 7f9cdac.
 
+After the closing run, the clock balance stage judges each resize on every
+register below the net that drives the cell (commit 038714c), which took
+`thebe_fbc`'s skew to 0.150 ns from the same routed layout with an
+extraction made as the sign-off command makes it, and the spare fault
+`hclk-nor4-within` falls back to a NOR4 that both clocks count (commit
+3178b0f). Neither has yet been through a full sign-off run.
+
 Release 4.0 stays the released version of both macros until release 4.1 is
 released and handed off.
 
