@@ -1489,9 +1489,7 @@ closing layout of release 4.1). Each register clock pin should lie within
 ``thebe_fbc`` layout kept 0.164 ns of skew with it, run record 18), the middle of the
 range that holds 98% of the pins before the stage, which keeps the mean
 arrival and with it the SRAM advance. Tree cells are resized from the leaf
-up, the lowest level that helps first. A size is judged on every register
-below the net that drives the cell, since its input load moves the other
-branches of that net as well, and a cell that no size brings into
+up, the lowest level that helps first, and a cell that no size brings into
 the window is moved onto a nearer net of the same gate and inversion within
 200 um, each cell once. Every round routes the touched nets again and
 extracts, up to twelve rounds (eight before release 4.1) or until the

@@ -298,36 +298,6 @@ proc reparent_stuck {stuck arrivals} {
   return $moves
 }
 
-# A new size changes the load on the net that drives the cell, and with it
-# the arrivals below every other load of that net, so a move is judged on
-# all the register pins below that net.
-proc affected_pins {name} {
-  global block below registers
-  set net [[[$block findInst $name] findITerm A] getNet]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-      if {[dict exists $below $driver]} {
-        return [dict get $below $driver]
-      }
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set load [[$iterm getInst] getName]
-    set pin "$load/[[$iterm getMTerm] getName]"
-    if {[dict exists $registers $pin]} {
-      lappend pins [dict get $registers $pin]
-    } elseif {[dict exists $below $load]} {
-      lappend pins {*}[dict get $below $load]
-    }
-  }
-  return [lsort -unique [concat $pins [dict get $below $name]]]
-}
-
 proc resize_round {} {
   global above below block MOVE_LIMIT LEVEL_LIMIT SLEW_LIMIT
   walk_tree
@@ -352,7 +322,7 @@ proc resize_round {} {
     foreach name [lrange [dict get $above $worst] 0 [expr {$LEVEL_LIMIT - 1}]] {
       set inst [$block findInst $name]
       set original [[$inst getMaster] getName]
-      set affected [affected_pins $name]
+      set affected [dict get $below $name]
       set before 0.0
       foreach pin $affected {
         if {[dict exists $arrivals $pin]} {
@@ -392,7 +362,7 @@ proc resize_round {} {
       continue
     }
     replace_cell $name $master
-    foreach pin [affected_pins $name] {
+    foreach pin [dict get $below $name] {
       set value [arrival $pin]
       if {$value ne ""} {
         dict set arrivals $pin $value
