@@ -239,7 +239,7 @@ advances lie within 0.15 ns of their aims (1.000 to 1.071 ns on
   resized cell alone, though a new size also changes the load on the net
   that drives the cell and moves the arrivals below its other loads. Its
   rounds then worsened the spread that they estimated (the derivative from
-  0.195 to 0.273 ns over twelve rounds). A size is now judged on every
+  0.195 to 0.273 ns over twelve rounds). A trial judged each size on every
   register below the driving net (commit 038714c). Run from the first
   run's routed layouts, the stage reached 0.137 ns on ``thebe_fbc`` in two
   rounds, and after the ECO and final stages the spread read 0.150 ns with
@@ -255,6 +255,29 @@ advances lie within 0.15 ns of their aims (1.000 to 1.071 ns on
   ``clk``'s (commit 3178b0f). On the first run's derivative layout it is
   then planted and its copy passes, and every planted fault of both
   products is caught.
+
+5.3 Second Run and Revert
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+3178b0f, which holds the balance of section 5.2, rebuilt both layouts. On
+``thebe_fbc`` the stage kept 0.137 ns after two rounds and the final layout
+read 0.146 ns with the extraction above, but the balance had sized clock
+cells up, and the sign-off run of ``thebe_fbc_140`` ended with:
+
+.. code-block:: text
+
+   thebe_fbc_140: SIGNOFF FAIL thebe_fbc_140 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+           fail cell_area_um2: 7.9891e+05 (at most 7.988e+05)
+
+The cell area was 798,910 um2 against 796,921 um2 in the first run, power
+47.616 mW, setup +0.611 ns and hold +0.0617 ns. On the derivative the stage
+kept 0.204 ns from its first round, with reparenting moves in rounds 8 to 11
+that routed as far as 0.896 ns, and its final layout read 0.203 ns with the
+extraction above. The balance change is reverted (commit 28bca84), so main
+builds the first run's layouts again. The second run was stopped after the
+sign-off run of ``thebe_fbc_140``, so its other configurations and its own
+scripts did not run.
 
 6. What Failed or Went Unchecked
 ================================
@@ -285,15 +308,19 @@ advances lie within 0.15 ns of their aims (1.000 to 1.071 ns on
   and the earliest the line store's word register (2.438 ns). After routing
   the clock balance stage saw 0.263 and 0.302 ns and kept 0.148 and
   0.249 ns by its own view after twelve rounds, with 82 and 311 register
-  pins for which no size helped. No second layout was made.
+  pins for which no size helped. The balance of section 5.2 met the target
+  on ``thebe_fbc`` at the cost of its area goal and missed it on the
+  derivative (0.203 ns), and was reverted (section 5.3).
 - ``make crosstalk-report`` fails on both: the layout tool's repairs flagged
   ``tree_core_reset_l1_1042_net`` after the ECO on ``thebe_fbc`` (0.65 of
   the supply) and ``tree_core_reset_l1_951_r0_r2_r3_r4_net`` after
   placement on the derivative (0.80), and no net on either final layout.
-- ``make spare-report-faults`` could not plant ``hclk-nor4-within`` on the
-  derivative: every NOR4 spare within reach of ``hclk`` there is also within
-  reach of ``clk``, and the fault moves only one counted on ``hclk`` alone.
-  Every other planted fault was caught on both products.
+- In the first run ``make spare-report-faults`` could not plant
+  ``hclk-nor4-within`` on the derivative: every NOR4 spare within reach of
+  ``hclk`` there is also within reach of ``clk``, and the fault moved only
+  one counted on ``hclk`` alone. With the fallback of section 5.2, run on
+  the first run's build, every planted fault of both products is caught;
+  no full run has held the fallback since the second run's own scripts.
 - ``make bench-faults``, ``make bench-4state``, ``make proofs`` and ``make
   equiv-release`` ran on the working tree of the repaired sources, not on a
   clean checkout. The seed 2 and 3 mutant draws, the kit's extra DRC rules

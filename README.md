@@ -119,21 +119,27 @@ Open in release 4.1:
 - `make crosstalk-report` fails on both: the layout tool's repairs flagged
   one core reset tree net at one stage each (`thebe_fbc` after the ECO, the
   derivative after placement), and none on the final layout.
-- `make spare-report-faults` could not plant the fault `hclk-nor4-within`
-  on the derivative, since no NOR4 spare there is counted on `hclk` alone;
-  every other planted fault was caught.
+- In the closing run `make spare-report-faults` could not plant the fault
+  `hclk-nor4-within` on the derivative, since no NOR4 spare there is counted
+  on `hclk` alone. The fault now falls back to a NOR4 that both clocks
+  count, and run on the closing run's build every planted fault of both
+  products is caught.
 - The seed 2 and 3 mutant draws and the kit's extra DRC rules were not run
   on the repaired RTL and layouts, and the hand-off views were not read
   back. The metal-only stage (`flow/metal_eco.mk`), whose spare-path screen
   was repaired, makes no change in this release and was not run; its last
   change, that of release 2.1, runs at commit 7f9cdac.
 
-After the closing run, the clock balance stage judges each resize on every
-register below the net that drives the cell (commit 038714c), which took
-`thebe_fbc`'s skew to 0.150 ns from the same routed layout with an
-extraction made as the sign-off command makes it, and the spare fault
-`hclk-nor4-within` falls back to a NOR4 that both clocks count (commit
-3178b0f). Neither has yet been through a full sign-off run.
+After the closing run, a second run of the same kind on commit 3178b0f
+tried a clock balance that judges each resize on every register below the
+net that drives the cell. It took `thebe_fbc`'s `clk` skew to 0.146 ns, with
+an extraction made as the sign-off command makes it, but sized clock cells
+up by about 2,000 um2, so the cell area of 798,910 um2 missed its goal and
+`thebe_fbc_140` ended with SIGNOFF FAIL on its goals. That change is
+reverted (commit 28bca84), and main builds the layouts of the closing run.
+The fallback of the spare fault (commit 3178b0f) and `make def-parasitics`
+(commit 2b6ae2f) also came after the closing run, and both pass when run on
+its build.
 
 Release 4.0 stays the released version of both macros until release 4.1 is
 released and handed off.
