@@ -14,8 +14,11 @@ other corner-timed steps read the nominal extraction into both corners.
 The RTL repairs are commit 0524ba9, each with a testbench run that fails on
 the RTL before it, and the flow repair is commit 4d62e27. Both macros were
 laid out afresh from them and signed off by ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit 4d62e27 (section 5).
-The goals of release 4.1 stand as they were.
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 4d62e27, whose
+figures stand (section 5.1). A second run tried a change of the clock
+balance, which was reverted (sections 5.2 and 5.3), and a third run on the
+reverted flow rebuilt the first run's layouts (section 5.4). The goals of
+release 4.1 stand as they were.
 
 1. Configuration across a Core Reset
 =====================================
@@ -278,6 +281,27 @@ extraction above. The balance change is reverted (commit 28bca84), so main
 builds the first run's layouts again. The second run was stopped after the
 sign-off run of ``thebe_fbc_140``, so its other configurations and its own
 scripts did not run.
+
+5.4 Third Run
+-------------
+
+``make signoff`` on a clean checkout of commit 28bca84, which holds the
+revert and the changes of section 5.2 that add no layout change, rebuilt
+both layouts with final DEFs byte-equal to the first run's, so the figures
+of section 5.1 are those of main. Without ``--record`` the record check
+compares the figures with ``runs/signoff.csv`` of the first run. The sign-off
+runs ended with:
+
+.. code-block:: text
+
+   thebe_fbc_140: SIGNOFF PASS thebe_fbc_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   thebe_fbc: SIGNOFF PASS thebe_fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   thebe_fbc_qhd: SIGNOFF OPEN thebe_fbc_qhd (not signed off): 29 passed; open: parasitics; not applicable: frozen, rebuilt, levels, faults
+
+Its own scripts had not ended when this record was written. On the same
+layouts the first run's own scripts, and the spare fault and
+``make def-parasitics`` of section 5.2 run on its build, give the results
+of sections 5.1 and 6.
 
 6. What Failed or Went Unchecked
 ================================

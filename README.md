@@ -136,10 +136,14 @@ net that drives the cell. It took `thebe_fbc`'s `clk` skew to 0.146 ns, with
 an extraction made as the sign-off command makes it, but sized clock cells
 up by about 2,000 um2, so the cell area of 798,910 um2 missed its goal and
 `thebe_fbc_140` ended with SIGNOFF FAIL on its goals. That change is
-reverted (commit 28bca84), and main builds the layouts of the closing run.
-The fallback of the spare fault (commit 3178b0f) and `make def-parasitics`
-(commit 2b6ae2f) also came after the closing run, and both pass when run on
-its build.
+reverted (commit 28bca84). `make signoff` on a clean checkout of that
+commit rebuilt both layouts with final DEFs byte-equal to the closing run's,
+so the figures above are those of main, and its sign-off runs ended with
+SIGNOFF PASS for `thebe_fbc_140` (30 checks, the record check comparing the
+recorded figures), SIGNOFF PASS for `thebe_fbc` and SIGNOFF OPEN for `thebe_fbc_qhd` (run record 19,
+section 5.4). The fallback of the spare fault (commit 3178b0f) and `make
+def-parasitics` (commit 2b6ae2f) came after the closing run, and both pass
+when run on its build.
 
 Release 4.0 stays the released version of both macros until release 4.1 is
 released and handed off.
