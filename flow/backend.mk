@@ -22,7 +22,7 @@ $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb flow/scan_reorder.tcl
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_clock,clock_balance,$(LAYOUT)/8_route.odb scripts/corner_spef.py $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_eco,eco,$(LAYOUT)/8_clock.odb scripts/corner_spef.py $(BACKEND_COMMON)))
-$(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_eco.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_eco.odb $(BACKEND_COMMON) scripts/def_route_order.py))
 
 cts:   $(LAYOUT)/7_cts.odb
 route: $(LAYOUT)/8_route.odb

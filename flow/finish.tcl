@@ -69,7 +69,7 @@ if {$chip_shapes > 0} {
   error "$chip_shapes shapes on $CHIP_LAYER"
 }
 
-save_stage 9_final
+save_final_stage
 write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 
 # ----------------------------------------------------------------------------

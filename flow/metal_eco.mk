@@ -118,7 +118,7 @@ ECO_ENV := BUILD_DIR=$(CURDIR)/$(ECO_LAYOUT) \
 # The release's final stage writes these beside its database.
 $(LAYOUT)/9_final.def $(LAYOUT)/9_final.spef: $(LAYOUT)/9_final.odb ;
 
-ECO_STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/spare_plan.tcl $(ECO_SDC_FILES)
+ECO_STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/spare_plan.tcl $(ECO_SDC_FILES) scripts/def_route_order.py
 
 $(eval $(call content_stamp,eco_layout,$(LAYOUT)/9_final.def $(ECO_LAYOUT)/cones.tcl \
     $(ECO_LAYOUT)/spare_budget.tcl flow/metal_eco.tcl $(ECO_STAGE_COMMON)))

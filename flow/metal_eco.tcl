@@ -679,7 +679,7 @@ if {$antennas > 0} {
   error "$antennas antenna violations after the metal-only route"
 }
 
-save_stage 9_final
+save_final_stage
 write_verilog -remove_cells $FILL_MASTERS $BUILD_DIR/9_final.v
 
 # ----------------------------------------------------------------------------

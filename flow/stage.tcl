@@ -58,6 +58,14 @@ proc save_stage {name} {
   write_def $::BUILD_DIR/$name.def
 }
 
+# The final DEF lists each net's paths in connected order, since OpenROAD's
+# reader keeps the router's order and its extraction split a tie net on it.
+proc save_final_stage {} {
+  save_stage 9_final
+  puts [exec [setting_from_env PYTHON_EXE python3] [file join $::REPO_DIR scripts def_route_order.py] \
+    $::BUILD_DIR/9_final.def $::BUILD_DIR/9_final.def]
+}
+
 proc find_instances {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
