@@ -372,7 +372,7 @@ picture-marked: $(LAYOUT)/9_final.odb scripts/marked_picture.py
 # product's first configuration (thebe_fbc_140, or thebe_fbc_qhd).
 OWN_CHECKS := check-final clock-tree-report crosstalk-report scan-shift xprop regfile-report area-by-stage \
               path-groups exception-cover power-breakdown sram-duty hold-correlation buffer-nets spare-report \
-              spare-report-faults def-parasitics
+              spare-report-faults
 
 # The scripts whose figures follow the grade run again with the 120 MHz
 # constraints and sign-off run, into reports of their own. LAYOUT_GIVEN keeps

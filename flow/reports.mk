@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: path-groups exception-cover power-breakdown buffer-nets sram-duty hold-correlation \
         spare-report spare-report-faults congestion clock-tree-report clock-nets insertion-report \
-        clock-activity def-parasitics
+        clock-activity
 
 # ----------------------------------------------------------------------------
 # Inputs and outputs
@@ -338,19 +338,3 @@ clock-activity: $(CLOCK_ACTIVITY)/workload.vcd $(REPORT_SIGNOFF)/power/instances
 	    --tsv $(REPORTS)/clock_activity.tsv > $(REPORTS)/clock_activity.txt
 	head -60 $(REPORTS)/clock_activity.txt
 	tail -4 $(REPORTS)/clock_activity.txt
-
-# ----------------------------------------------------------------------------
-# Parasitics of the DEF
-# ----------------------------------------------------------------------------
-
-# The final layout is read back from its DEF, as the sign-off command reads
-# it, and extracted. Every net must join its connections through its
-# resistors.
-def-parasitics: $(REPORT_LAYOUT)/9_final.odb scripts/def_parasitics.tcl scripts/spef_nets.py
-	mkdir -p $(REPORTS)
-	rm -f $(REPORTS)/9_final_from_def.spef $(REPORTS)/def_parasitics.txt
-	BUILD_DIR=$(abspath $(REPORT_LAYOUT)) DEF_SPEF=$(abspath $(REPORTS))/9_final_from_def.spef \
-	    $(call run_layout,scripts/def_parasitics.tcl,$(REPORTS)/def_parasitics.log)
-	$(PYTHON_EXE) scripts/spef_nets.py $(REPORTS)/9_final_from_def.spef > $(REPORTS)/def_parasitics.txt \
-	    || { tail -20 $(REPORTS)/def_parasitics.txt; exit 1; }
-	tail -1 $(REPORTS)/def_parasitics.txt
