@@ -196,6 +196,59 @@ foreach macro [find_instances "*u_macro"] {
 }
 puts "capture registers put beside their pins: $pulled"
 
+# Global placement leaves a few cells inside the free quarter (seven on the
+# derivative, among them a register that the core reset tree then reached by
+# a 2,800 um detour). The stitching and the trees place by these points, so
+# each cell whose centre lies in a hard placement blockage goes to the
+# nearest point of a row. thebe_fbc keeps its placement of release 4.1,
+# since in a trial the change, with that of the trees' grid, took its cell
+# area 634 um2 over the goal.
+set RETURN_BLOCKED_CELLS [by_product {fhd 0 qhd 1}]
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_boxes [$blockage getBBox]
+  }
+}
+set returned 0
+foreach inst [$block getInsts] {
+  if {!$RETURN_BLOCKED_CELLS || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inside 0
+  foreach hard $hard_boxes {
+    if {$cx > [$hard xMin] && $cx < [$hard xMax] && $cy > [$hard yMin] && $cy < [$hard yMax]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    continue
+  }
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set best {}
+  foreach row $row_boxes {
+    if {[$row xMax] - [$row xMin] < $width} {
+      continue
+    }
+    set x [expr {min(max([$box xMin], [$row xMin]), [$row xMax] - $width)}]
+    set y [$row yMin]
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr returned
+  }
+}
+puts "cells moved out of hard placement blockages: $returned"
+
 # The channel regions only steer global placement. The legalizer would treat
 # them as fences and push every later buffer out of the channels.
 foreach group [$block getGroups] {

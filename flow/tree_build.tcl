@@ -370,7 +370,12 @@ set TREE_GRID_UM 20
 
 # The grid: {x0 y0 pitch columns rows} in database units, cells numbered row
 # by row, and the cells whose centre lies in a block or a hard blockage,
-# where no signal layer passes.
+# where no signal layer passes. The derivative also takes out the cells off
+# the rows: the 4 um gap between the two SRAMs of a pair has none, and
+# repeaters put there were legalized up to 194 um away. thebe_fbc keeps its
+# trees of release 4.1, since in a trial the change took its cell area over
+# the goal.
+set TREE_GRID_ROWS_ONLY [by_product {fhd 0 qhd 1}]
 proc tree_grid_init {} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -390,6 +395,24 @@ proc tree_grid_init {} {
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
       lappend boxes [$blockage getBBox]
+    }
+  }
+  array unset on_row
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set c0 [expr {max(0, int(ceil(([$box xMin] - $x0 - $pitch / 2.0) / $pitch)))}]
+    set c1 [expr {min($cols - 1, int(floor(([$box xMax] - $x0 - $pitch / 2.0) / $pitch)))}]
+    set r0 [expr {max(0, int(ceil(([$box yMin] - $y0 - $pitch / 2.0) / $pitch)))}]
+    set r1 [expr {min($rows - 1, int(ceil(([$box yMax] - $y0 - $pitch / 2.0) / $pitch)) - 1)}]
+    for {set r $r0} {$r <= $r1} {incr r} {
+      for {set c $c0} {$c <= $c1} {incr c} {
+        set on_row([expr {$r * $cols + $c}]) 1
+      }
+    }
+  }
+  for {set cell 0} {$::TREE_GRID_ROWS_ONLY && $cell < $rows * $cols} {incr cell} {
+    if {![info exists on_row($cell)]} {
+      set ::tree_blocked($cell) 1
     }
   }
   foreach box $boxes {
