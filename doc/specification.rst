@@ -2441,8 +2441,24 @@ tree then takes about 77 repeaters more, and the estimate flags no tree net
 In the derivative the row channels run 785 um between SRAMs whose read
 data fill them. After global routing the estimate flagged a level-2 net of
 about 295 um on a ``sg13g2_buf_2`` along the upper channel, so the
-derivative's long reset nets start at 250 um. Its core-reset tree then has
-117 long nets and 43 repeaters, and no stage flags a tree net.
+derivative's long reset nets start at 250 um.
+
+Global placement leaves a few cells in the free quarter, which the trees
+stage takes at their place: in release 4.1 a register of the derivative
+there was clustered with registers 780 um south of it and reached round the
+west side of the row SRAMs by a chain of 3,112 um, whose last part the
+estimate flagged after placement. The grid also counted the 4 um gap
+between the two SRAMs of a pair as free, though no row lies there, and
+repeaters put in it were legalized up to 194 um away. For the derivative,
+global placement therefore ends by moving each cell whose centre lies in a
+hard placement blockage to the nearest point of a row, and the grid blocks
+every cell whose centre lies off the rows. Its core-reset tree then has 114
+long nets, the longest of 598 um, and 34 repeaters. ``thebe_fbc`` keeps the
+placement and grid of release 4.0, since with both changes its clock tree
+and repairs took 2,513 um2 more and its cell area missed the goal of
+section 9.7 (run record 19). Its core-reset tree has 122 long nets and 74
+repeaters, and the estimate flags one net after the hold ECO, a part of
+580 um from the gap that legalization stretched to about 1,000 um.
 ``make crosstalk-report`` reads the estimate's warnings from the log of
 every stage from the trees stage on and fails on any.
 
