@@ -34,8 +34,10 @@ commit e0cd9a5, whose final DEF equals the record run's. Releases 1.0
 (commit 46bfb86), 1.1 (commit 9f9d161), 1.2 (commit 5ea5dfa), 2.0 (commit
 e4358f2), 2.1 (commit 7f9cdac) and 3.0 (commit faeaf5c) are described by
 the same notes at their commits. Tables marked as generated are written
-from the final layout of release 4.0 and are checked against it by ``make
-handoff-check``.
+from the final layout that the sources build, that of the closing run of
+release 4.1's repairs on a clean checkout of commit 6041400, and are checked
+against it by ``make handoff-check``. Of these, only the scan chains differ
+from release 4.0, by a few registers a chain.
 
 2. Hand-off Views
 =================

@@ -29,8 +29,11 @@ release 4.0, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
 commit 96d62e9, unless a section names another source. The hand-off views
 and their read-back come from the release run on a clean checkout of commit
 e0cd9a5, whose final DEF equals the record run's. Tables marked as
-generated are written from that final layout and are checked against it by
-``make PRODUCT=qhd handoff-check``.
+generated are written from the final layout that the sources build, that of
+the closing run of release 4.1's repairs on a clean checkout of commit
+6041400, and are checked against it by ``make PRODUCT=qhd handoff-check``.
+Of these, only the scan chains differ from release 4.0, by a few registers
+a chain.
 
 2. Hand-off Views
 =================
