@@ -7,11 +7,11 @@ thebe_fbc,core_area_um2,3.8236e+06
 thebe_fbc,die_area_um2,3.906e+06
 thebe_fbc,excepted_endpoints,430
 thebe_fbc,exceptions,17
-thebe_fbc,hold_slack_ns,0.060385
+thebe_fbc,hold_slack_ns,0.060379
 thebe_fbc,max_delays_ns,15
 thebe_fbc,period_ns,8.333
-thebe_fbc,power_mw,40.6015
-thebe_fbc,setup_slack_ns,1.77934
+thebe_fbc,power_mw,40.6016
+thebe_fbc,setup_slack_ns,1.77925
 thebe_fbc,synth_cells,32446
 thebe_fbc,timed_endpoints,54669
 thebe_fbc,wire_length_um,3.01504e+06
@@ -23,11 +23,11 @@ thebe_fbc_140,core_area_um2,3.8236e+06
 thebe_fbc_140,die_area_um2,3.906e+06
 thebe_fbc_140,excepted_endpoints,430
 thebe_fbc_140,exceptions,17
-thebe_fbc_140,hold_slack_ns,0.060385
+thebe_fbc_140,hold_slack_ns,0.060379
 thebe_fbc_140,max_delays_ns,7
 thebe_fbc_140,period_ns,7.143
-thebe_fbc_140,power_mw,47.2083
-thebe_fbc_140,setup_slack_ns,0.589338
+thebe_fbc_140,power_mw,47.2085
+thebe_fbc_140,setup_slack_ns,0.589248
 thebe_fbc_140,synth_cells,32446
 thebe_fbc_140,timed_endpoints,54669
 thebe_fbc_140,wire_length_um,3.01504e+06
@@ -50,16 +50,16 @@ thebe_fbc_eco,wire_length_um,3.07761e+06
 thebe_fbc_qhd,bench_block_cycles,8
 thebe_fbc_qhd,bench_block_cycles_w16,8
 thebe_fbc_qhd,bench_block_cycles_w8,8
-thebe_fbc_qhd,cell_area_um2,799064
+thebe_fbc_qhd,cell_area_um2,799497
 thebe_fbc_qhd,core_area_um2,5.02369e+06
 thebe_fbc_qhd,die_area_um2,5.1177e+06
 thebe_fbc_qhd,excepted_endpoints,430
 thebe_fbc_qhd,exceptions,17
-thebe_fbc_qhd,hold_slack_ns,0.062248
+thebe_fbc_qhd,hold_slack_ns,0.065224
 thebe_fbc_qhd,max_delays_ns,15
 thebe_fbc_qhd,period_ns,8.333
-thebe_fbc_qhd,power_mw,44.5543
-thebe_fbc_qhd,setup_slack_ns,0.790694
+thebe_fbc_qhd,power_mw,44.5943
+thebe_fbc_qhd,setup_slack_ns,0.648032
 thebe_fbc_qhd,synth_cells,32584
 thebe_fbc_qhd,timed_endpoints,54697
-thebe_fbc_qhd,wire_length_um,3.09307e+06
+thebe_fbc_qhd,wire_length_um,3.08289e+06
