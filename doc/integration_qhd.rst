@@ -388,21 +388,21 @@ Test out          +3.202 ns          +3.296 ns
 
 The register file is that of ``thebe_fbc``: 18 entries of 88 flops, each
 entry behind its own clock gate. In the final layout of the closing run of
-release 4.1 (commit 4d62e27), 1,584 of the 1,584 register-file flops are
-clocked from their entry's gate (``make PRODUCT=qhd regfile-report``). The
-worst slack of each port, in ns, timed on the routed netlist in the
+release 4.1's repairs (commit 6041400), 1,584 of the 1,584 register-file
+flops are clocked from their entry's gate (``make PRODUCT=qhd
+regfile-report``). The worst slack of each port, in ns, timed on the routed netlist in the
 functional mode with the final extraction scaled as sign-off scales it at
 each corner, is given in the table below.
 
 =======  ==========  ==========  =========  =========
 Port     Setup slow  Setup fast  Hold slow  Hold fast
 =======  ==========  ==========  =========  =========
-Write 0  5.026       6.970       0.403      0.129
-Write 1  4.354       6.734       0.436      0.134
-Read 0   1.427       5.658       0.592      0.207
-Read 1   1.362       5.641       0.525      0.170
-Read 2   1.754       5.764       0.499      0.173
-Read 3   1.939       5.829       0.533      0.184
+Write 0  5.129       7.023       0.404      0.142
+Write 1  4.684       6.850       0.401      0.120
+Read 0   1.730       5.671       0.594      0.208
+Read 1   1.319       5.550       0.579      0.197
+Read 2   1.782       5.746       0.508      0.177
+Read 3   1.925       5.816       0.498      0.174
 =======  ==========  ==========  =========  =========
 
 12. A Chip That Takes the Derivative
