@@ -14,11 +14,16 @@ other corner-timed steps read the nominal extraction into both corners.
 The RTL repairs are commit 0524ba9, each with a testbench run that fails on
 the RTL before it, and the flow repair is commit 4d62e27. Both macros were
 laid out afresh from them and signed off by ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit 4d62e27, whose
-figures stand (section 5.1). A second run tried a change of the clock
-balance, which was reverted (sections 5.2 and 5.3), and a third run on the
-reverted flow rebuilt the first run's layouts (section 5.4). The goals of
-release 4.1 stand as they were.
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 4d62e27 (section
+5.1). A second run tried a change of the clock balance, which was reverted
+(sections 5.2 and 5.3), and a third run on the reverted flow rebuilt the
+first run's layouts (section 5.4). After it the
+final DEF lists each net's wiring in connected order, which the sign-off
+command's parasitics check needed on the derivative, and the derivative's
+placement and tree grid were changed against the crosstalk estimate
+(section 5.5). A fourth run was stopped for that change (section 5.6), and
+the closing run on commit 6041400, whose figures now stand, is given in
+section 5.7. The goals of release 4.1 stand as they were.
 
 1. Configuration across a Core Reset
 =====================================
@@ -195,9 +200,10 @@ own scripts of each configuration (71 minutes in all). It ended with:
    thebe_fbc_qhd: FAIL (SIGNOFF FAIL, 12 own scripts passed, failed: clock-tree-report crosstalk-report spare-report-faults )
 
 The record check wrote the figures into ``runs/signoff.csv`` (commit
-a171410). The parasitics check of the derivative failed on one net, which
-section 6 takes up with the own check that now stands in for it (commit
-2b6ae2f, ``signoff/pending``). The sign-off command run again on the same
+a171410). The parasitics check of the derivative failed on one net. It was
+first listed in ``signoff/pending`` with an own check standing in (commit
+2b6ae2f), and then mended by the DEF order of section 5.5, which removed
+both. The sign-off command run again on the same
 build from a checkout of that commit, for ``thebe_fbc_qhd`` alone, ended
 with ``SIGNOFF OPEN thebe_fbc_qhd (not signed off): 29 passed; open:
 parasitics``, its record check finding the recorded figures (18 of 18).
@@ -235,9 +241,11 @@ advances lie within 0.15 ns of their aims (1.000 to 1.071 ns on
 5.2 Changes after the First Run
 -------------------------------
 
-- The derivative's parasitics check is listed in ``signoff/pending`` with
-  the own check ``make def-parasitics`` standing in (section 6, commit
-  2b6ae2f).
+- The derivative's parasitics check was listed in ``signoff/pending`` with
+  the own check ``make def-parasitics`` standing in (commit 2b6ae2f): it
+  read the final DEF back with the layout tool, extracted it and checked
+  that every net joined its connections through its resistors, and it
+  failed on the command's SPEF of the derivative. Both went in section 5.5.
 - The clock balance stage judged each resize on the registers below the
   resized cell alone, though a new size also changes the load on the net
   that drives the cell and moves the arrivals below its other loads. Its
@@ -298,59 +306,214 @@ runs ended with:
    thebe_fbc: SIGNOFF PASS thebe_fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
    thebe_fbc_qhd: SIGNOFF OPEN thebe_fbc_qhd (not signed off): 29 passed; open: parasitics; not applicable: frozen, rebuilt, levels, faults
 
-Its own scripts had not ended when this record was written. On the same
-layouts the first run's own scripts, and the spare fault and
-``make def-parasitics`` of section 5.2 run on its build, give the results
-of sections 5.1 and 6.
+Its own scripts were not awaited; on the same layouts the first run's own
+scripts give the results of section 5.1.
+
+5.5 Changes after the Third Run
+-------------------------------
+
+The sign-off command's parasitics check was run again on the third run's
+derivative layout with version 1.6d of the command, and failed as before
+on ``spare_g028_tie_1_net``. The net's wiring in the DEF begins with a
+Metal2 wire from the junction at (1347.36, 670.74) um up to the tie cell's
+via at (1347.36, 675.78) um, and the via itself comes nine paths later as a
+path from the cell's Metal1 pin up. OpenROAD reads both paths as written,
+and its extraction kept the tie cell's pin and via as a part of their own
+(one resistor of 22.3 ohm to a node with no other). The same reader and
+extraction, on a copy of the DEF in which that net's paths were written
+breadth first from its first path, joined the net, and on copies in which
+every net was so written joined all 40,013 nets of the derivative and
+40,091 of ``thebe_fbc``, with the total wire capacitance within 0.001 % of
+the original's. ``scripts/def_route_order.py`` writes the final DEF so
+(commit 394be6a): each net's paths follow one another once they begin on a
+point of an earlier path, a wire or via that only ends on one is written
+from that end, and the script checks that every net keeps the same wires,
+vias and patches and that no other line changes. It failed, as it should,
+on a via of unknown layers, on a point with one coordinate, and on the
+changed shapes that a scratch copy writing reversed wires one unit off
+gave. With it, ``signoff run --only parasitics`` passed 3 of 3 corners on
+the derivative's layout and asked for the pending row to be removed; the
+row, ``make def-parasitics`` and its scripts went (commit 995bd88). A full
+sign-off of that derivative layout with the rewritten DEF and its GDS,
+without the locked files beside it, ended with ``SIGNOFF PASS
+thebe_fbc_qhd: 29 passed``.
+
+The crosstalk warnings came from tree repeaters that legalization moved far
+from where the trees stage put them:
+
+- On the derivative, global placement had left seven cells in the free
+  north-east quarter, among them ``u_row_buffer.capture_due_q[1]`` at
+  (1154.8, 1884.0) um. The trees stage clustered it with the pixel input's
+  column counters about 780 um to the south, and the long-net pass reached
+  it by fifteen repeaters round the west side of the row SRAMs, 3,112 um
+  by the estimate. Legalization then put the register at (1033.0,
+  2007.2) um, and ``repair_design`` at placement flagged the last part of
+  the chain.
+- On ``thebe_fbc`` the trees' grid counted the 4 um gap between the two row
+  SRAMs of a pair as free, though no row lies there. Repeaters of
+  ``tree_core_reset_l1_1042`` were put in it, and legalization moved them up
+  to 194 um, so a part of 580 um grew to about 1,000 um; the hold ECO's
+  ``repair_timing`` flagged it.
+
+Commit 6041400 moves each cell whose centre lies in a hard placement
+blockage to the nearest point of a row at the end of global placement, and
+blocks the grid cells whose centre lies off the rows. A trial with both on
+both products, on a working copy of 995bd88 with the closing run's
+synthesis, gave:
+
+=========================  ==============  ==============  ==============  ==============
+Figure, layout stages      FHD+ closing    FHD+ trial      QHD closing     QHD trial
+=========================  ==============  ==============  ==============  ==============
+Cells out of blockages     --              1               --              7
+Core-reset long nets       122             118             138             114
+Longest, by the estimate   600 um          600 um          3,112 um        598 um
+Core-reset repeaters       74              70              51              34
+Crosstalk warnings         1 (8_eco)       0               1 (6_place)     0
+Clock balance kept         0.148 ns        0.139 ns        0.249 ns        0.189 ns
+Setup, final stage         +0.591 ns       +0.524 ns       +0.700 ns       +0.659 ns
+Hold, final stage          +0.061 ns       +0.062 ns       +0.062 ns       +0.061 ns
+Cell area                  796,921 um2     799,434 um2     799,064 um2     799,497 um2
+=========================  ==============  ==============  ==============  ==============
+
+On ``thebe_fbc`` the clock-tree stage came out 2,985 um2 larger than in the
+closing layout (clock buffers +2,415 um2, other cells +2,818 um2, fewer
+hold and repair buffers), and the cell area missed the goal of 798,800 um2
+by 634 um2. ``thebe_fbc`` therefore keeps its placement and grid
+(``RETURN_BLOCKED_CELLS`` and ``TREE_GRID_ROWS_ONLY`` are 0 for it): its
+stages up to the trees were run again with the commit and wrote DEFs equal
+to the closing run's. The derivative takes both. The derivative's trial
+layout was then signed off on its own (``signoff run
+signoff/thebe_fbc_qhd.toml``, without the locked files): ``SIGNOFF PASS
+thebe_fbc_qhd: 29 passed``, the record check finding the recorded figures
+(18 of 18).
+
+5.6 Fourth Run
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+995bd88 rebuilt both layouts with the DEF order of section 5.5; the layouts
+up to the ECO were byte-equal to the first run's. Its ``thebe_fbc_140``
+sign-off ended with ``SIGNOFF PASS thebe_fbc_140: 29 passed``, with the
+figures of section 5.1. It was stopped there once commit 6041400 had
+changed the derivative's layout, so its other configurations and its own
+scripts did not run.
+
+5.7 Closing Run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+6041400, with an empty build folder and the locked files beside it, rebuilt
+both layouts (29 minutes side by side) and ran the sign-off command and the
+own scripts of each configuration (91 minutes in all, beside the
+hand-off and extra DRC runs below). The final DEF of ``thebe_fbc`` equals
+the fourth run's, and its layouts up to the ECO equal the first run's; the
+derivative's final DEF equals that of its trial in section 5.5. It ended
+with:
+
+.. code-block:: text
+
+   thebe_fbc_140: SIGNOFF PASS thebe_fbc_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   thebe_fbc: SIGNOFF PASS thebe_fbc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   thebe_fbc_qhd: SIGNOFF PASS thebe_fbc_qhd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   thebe_fbc_140: FAIL (SIGNOFF PASS, 13 own scripts passed, failed: clock-tree-report crosstalk-report )
+   thebe_fbc: PASS (SIGNOFF PASS, 6 own scripts passed)
+   thebe_fbc_qhd: FAIL (SIGNOFF PASS, 14 own scripts passed, failed: clock-tree-report )
+
+The record check wrote the figures into ``runs/signoff.csv``. Those of
+``thebe_fbc`` differ from the first run's by the extraction of the DEF in
+connected order alone (hold +0.060385 to +0.060379 ns, setup at 140 MHz
++0.589338 to +0.589248 ns). The figures against the goals of release 4.1
+are given in the table below, with the first closing run beside them.
+
+=====================  =====================  ==============  ==============  ==============
+Figure                 Goal                   FHD+ 6041400    QHD 6041400     QHD 4d62e27
+=====================  =====================  ==============  ==============  ==============
+Sign-off command       SIGNOFF PASS           PASS, PASS      PASS            FAIL
+Power on the workload  50.1 / 46.4 mW         47.208 mW       44.594 mW       44.554 mW
+Power at 120 MHz       43.1 mW                40.602 mW       --              --
+Cell area              798,800 / 805,000 um2  796,921 um2     799,497 um2     799,064 um2
+Setup, func, slow      +0.36 / +0.42 ns       +0.589 ns       +0.648 ns       +0.791 ns
+Setup at 120 MHz       +0.42 ns               +1.779 ns       --              --
+Hold, both modes       +0.020 ns              +0.0604 ns      +0.0652 ns      +0.0622 ns
+Static IR drop         1.5%                   0.095%          0.071%          0.081%
+Hold cells             aim 60 ps              517, 6,815 um2  423, 6,245 um2  477, 7,058 um2
+Mutants caught         85% / 70%              96.7% / 85.0%   96.7% / 85.0%   96.7% / 85.0%
+clk skew, sign-off     0.16 ns                0.163 ns, FAIL  0.191 ns, FAIL  0.251 ns, FAIL
+Crosstalk warnings     none                   1, FAIL         0               1, FAIL
+=====================  =====================  ==============  ==============  ==============
+
+Every other own script passed on both products: the final floorplan and
+scan check, scan shift through every chain, the four-state reset
+simulation, the register-file report (read ports of the derivative at
++1.319 ns setup slow and +0.174 ns hold fast), the area by stage, every one
+of the 21 path groups at or above its bar, the exception cover, the power
+by part, the SRAM duty, the hold correlation (largest difference 12.8 and
+10.6 ps, leaving 27.2 and 29.4 ps of the ECO's aim), the buffer nets, the
+spare report and its fault test, which with the fallback of section 5.2
+caught every planted fault of both products. The derivative's crosstalk
+report found no flagged net in any stage. The SRAM advances lie within
+0.15 ns of their aims (1.000 to 1.071 ns on ``thebe_fbc``, 0.795 to
+0.975 ns on the derivative).
+
+On the same build, ``make handoff-check`` and ``make PRODUCT=qhd
+handoff-check`` read the hand-off views back at the slow and fast corners:
+pins, supplies, sides, obstructions and arcs of the abstract and the model
+agree, the model's 566 port slacks lie within 0.01 ns of flat timing of the
+netlist (worst -0.0030 and -0.0027 ns), and all 12 planted faults were
+caught on each product. Both then failed on the generated scan chain tables
+of the integration notes, which were still those of release 4.0; release
+4.1 changed the chains by one to six registers each, and the tables are
+taken from this build (commit 6ed7cb0). ``make drc-extra`` and ``make
+PRODUCT=qhd drc-extra`` ran the kit's 862 extra rules on both final GDS:
+0 markers in 1,661 s and 1,919 s, density not checked.
+
+The seed 2 and 3 mutant draws (``signoff run signoff/thebe_fbc_140.toml
+--only mutants --seed 2`` and ``--seed 3``) ran on a clean clone of commit
+3430867, whose RTL and testbench are those of the closing run: seed 2
+caught 24 of 30 over all modules (80%, under the bar of 85%) and 18 of 20 in
+the control modules, 522 s; seed 3 caught 27 of 30 and 17 of 20 and passed,
+543 s.
+
+On clean clones of commit 6ed7cb0, whose sources are those of the closing
+run, ``make bench-4state`` passed 12 of 12 runs on both products (21 and
+22 s), ``make equiv-release`` proved both netlists equivalent to the RTL of
+release 4.0 with the four changed modules taken from these sources (49 and
+48 s), ``make proofs`` (with ``make -j 4``) ended with all 40 as expected on
+each product (334 and 279 s), and ``make bench-faults`` caught 18 of 18
+planted faults on ``thebe_fbc`` and, with ``FAULT_JOBS=8``, 19 of 19 on the
+derivative (1,702 s).
 
 6. What Failed or Went Unchecked
 ================================
 
-- The parasitics check of the sign-off command fails on ``thebe_fbc_qhd``.
-  Its extraction is made from the routed DEF as OpenROAD reads it back, and
-  ``spare_g028_tie_1_net``, the tie net of spare group 28 with nine
-  connections, comes out in two parts at every corner. OpenROAD 26Q2
-  reading the same DEF here gives the same two parts, while the layout
-  tool reads the DEF as one net, the flow's extraction of the database has
-  it whole and the command's LVS check passes. The command cannot take the
-  layout tool's database instead (its schema is newer). The check is listed
-  in ``signoff/pending`` with a reason that starts with ``tool:``, and
-  ``make def-parasitics`` stands in for it: it reads the final DEF back with
-  the layout tool, extracts it and checks that every net joins its
-  connections through its resistors (``scripts/spef_nets.py``). Run on the
-  closing build after the run, it passes on both products (40,036 and
-  40,114 nets), and on the command's SPEF of the derivative it fails on
-  that net. It is one of the own scripts from commit 2b6ae2f on, after the
-  closing run.
 - ``clk`` skew with the sign-off extraction misses the 0.16 ns target of
-  specification section 11: 0.163 ns on ``thebe_fbc`` and 0.251 ns on the
-  derivative, against 0.125 and 0.110 ns at the tree stage. The sign-off
-  command's own clock check passes on both. On ``thebe_fbc`` the latest
-  registers are the line store's FIFO behind one clock gate (2.609 ns) and
-  the earliest the transform's top row (2.447 ns); on the derivative the
-  latest are the pixel input's row-write data behind one gate (2.689 ns)
-  and the earliest the line store's word register (2.438 ns). After routing
-  the clock balance stage saw 0.263 and 0.302 ns and kept 0.148 and
-  0.249 ns by its own view after twelve rounds, with 82 and 311 register
-  pins for which no size helped. The balance of section 5.2 met the target
-  on ``thebe_fbc`` at the cost of its area goal and missed it on the
-  derivative (0.203 ns), and was reverted (section 5.3).
-- ``make crosstalk-report`` fails on both: the layout tool's repairs flagged
-  ``tree_core_reset_l1_1042_net`` after the ECO on ``thebe_fbc`` (0.65 of
-  the supply) and ``tree_core_reset_l1_951_r0_r2_r3_r4_net`` after
-  placement on the derivative (0.80), and no net on either final layout.
-- In the first run ``make spare-report-faults`` could not plant
-  ``hclk-nor4-within`` on the derivative: every NOR4 spare within reach of
-  ``hclk`` there is also within reach of ``clk``, and the fault moved only
-  one counted on ``hclk`` alone. With the fallback of section 5.2, run on
-  the first run's build, every planted fault of both products is caught;
-  no full run has held the fallback since the second run's own scripts.
-- ``make bench-faults``, ``make bench-4state``, ``make proofs`` and ``make
-  equiv-release`` ran on the working tree of the repaired sources, not on a
-  clean checkout. The seed 2 and 3 mutant draws, the kit's extra DRC rules
-  and the read-back of the hand-off views were not run. The metal-only
-  stage was not run, since the release makes no metal-only change.
+  specification section 11: 0.163 ns on ``thebe_fbc`` and 0.191 ns on the
+  derivative in the closing run (0.251 ns on the derivative's layout of the
+  first run). The sign-off command's own clock check passes on both. On
+  ``thebe_fbc`` the latest registers are the line store's FIFO behind one
+  clock gate (2.609 ns) and the earliest the transform's top row
+  (2.447 ns); on the derivative the latest are the level search's tag
+  registers behind one gate (2.801 ns) and the earliest the transform's
+  top-row inputs (2.610 ns). After routing the clock balance stage saw
+  0.263 and 0.322 ns and kept 0.148 and 0.189 ns by its own view, with 80
+  and 48 register pins for which no size helped. The balance of section 5.2
+  met the target on ``thebe_fbc`` at the cost of its area goal and missed
+  it on the derivative (0.203 ns), and was reverted (section 5.3).
+- ``make crosstalk-report`` fails on ``thebe_fbc``: the hold ECO's
+  ``repair_timing`` flagged ``tree_core_reset_l1_1042_net`` (0.65 of the
+  supply), the part of 580 um that legalization stretched to about 1,000 um
+  (section 5.5). The change that cleared the derivative cost ``thebe_fbc``
+  its cell-area goal in a trial, so it is left out there.
+- The seed 2 mutant draw catches 24 of 30 over all modules, under the bar of
+  26 (85%); its survivors 3, 11, 20, 25, 28, 34, 90 and 91 are those of
+  release 4.0 but survivor 4, each with its proof in ``make proofs``. The
+  seed 3 draw passes (27 of 30 and 17 of 20).
+- ``make proofs`` ran on the working tree of the repaired sources, not on a
+  clean checkout. The metal-only stage was not run, since the release makes
+  no metal-only change.
 - The crossing's repair relies on a core reset of at least the minimum
   length of 4 ``hclk`` periods for the fabric to withdraw its request before
   the core's synchronizer leaves reset (section 2.2); ``config_reset`` holds
   resets of 80 ns to 1 us and no shorter one.
+- The derivative's trial layout and its sign-off in section 5.5 ran without
+  the locked files beside the checkout (the lock check was not applicable).

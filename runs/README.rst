@@ -101,6 +101,11 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 18 I   0382adb +    final, FHD+          +0.510     0          +0.068     --          0      798,628 placed
 19     4d62e27      closing, FHD+        +0.589     0          +0.060     --          0      796,921 placed
 19     4d62e27      closing, QHD         +0.791     0          +0.062     --          0      799,064 placed
+19 B   3178b0f      sign-off, FHD+       +0.611     0          +0.062     --          0      798,910 placed
+19 T   995bd88 +    final, FHD+          +0.524     0          +0.062     --          --     799,434 placed
+19 T   995bd88 +    sign-off, QHD        +0.648     0          +0.065     --          0      799,497 placed
+19     6041400      closing, FHD+        +0.589     0          +0.060     --          0      796,921 placed
+19     6041400      closing, QHD         +0.648     0          +0.065     --          0      799,497 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -215,13 +220,19 @@ The records:
   crossing across a core reset, ``pix_ready`` with frames cut in their
   first row pairs, corner timing on the scaled extraction), the testbench
   runs that fail before them, the register-file slack on both readings, the
-  proofs and planted faults, and the closing record run of commit 4d62e27
-  with what failed or went unchecked.
+  proofs and planted faults, the first closing run of commit 4d62e27, the
+  reverted clock balance of commit 3178b0f, the final DEF in connected
+  order for the sign-off command's extraction, the derivative's placement
+  and tree grid against the crosstalk estimate with its trial, and the
+  closing record run of commit 6041400 with the hand-off read-back, the
+  extra DRC rules, the seed 2 and 3 mutant draws and what failed or went
+  unchecked.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140``, ``thebe_fbc`` and ``thebe_fbc_qhd``
-written by the closing run of release 4.1's repairs on commit 4d62e27 (run
-19). Those of the recovery's closing run stand at commit 62cfcd5, those of
+written by the closing run of release 4.1's repairs on commit 6041400 (run
+19); those of its first closing run, on commit 4d62e27, stand at commit
+a171410. Those of the recovery's closing run stand at commit 62cfcd5, those of
 release 4.0 at commit e0cd9a5, and those of release 3.0
 at commit faeaf5c. The figures of release 2.1's ECO
 configuration stand at commit 7f9cdac, and the trial's at commit b25afa5.

@@ -35,7 +35,7 @@ block, which holds the north-east quarter:
 </tr></table>
 
 The pictures are the final layouts of the closing run of release 4.1's
-repairs (commit 4d62e27), drawn by `make picture` and `make PRODUCT=qhd
+repairs (commit 6041400), drawn by `make picture` and `make PRODUCT=qhd
 picture`; the row SRAMs stand in the west leg, the packed-line SRAMs in the
 south leg's east half. The picture of release 3.0's spare groups and planned trees, drawn by
 `make picture-marked`, is `doc/images/thebe_fbc_spares.png`.
@@ -71,79 +71,81 @@ Each RTL repair came with its run, which fails on the RTL before it (run
 record 19), and the modules that release 4.1 changes are compared with
 release 4.0's, with the same repairs, at their ports by `make proofs`.
 
+After the repairs' first closing run two changes followed. The final DEF
+lists each net's wiring in connected order (`scripts/def_route_order.py`),
+since OpenROAD's reader keeps the router's order and the sign-off command's
+extraction split a tie net of the derivative on it. The derivative's global
+placement returns the cells that it leaves in the free quarter to the rows,
+and its trees put no repeater off the rows, since tree nets stretched by
+legalization were flagged by the layout tool's crosstalk estimate
+(specification, section 16.2). `thebe_fbc` keeps its placement and trees:
+with the same change its cell area missed the goal in a trial.
+
 The figures below come from the closing run of the repairs, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 4d62e27 with an empty
-build folder and the locked files beside it (71 minutes), which recorded
-them in `runs/signoff.csv`. Release 4.0's record-run figures stand beside
-them. In that run the derivative's sign-off ended with SIGNOFF FAIL, on the
-parasitics check alone. Run again on the same build from a checkout of
-commit 2b6ae2f, which lists that check in `signoff/pending`, it ended with
-SIGNOFF OPEN, its record check finding the recorded figures (18 of 18).
-`make signoff` exits with a failure, since own scripts fail on both
-products (below).
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 6041400 with an empty
+build folder and the locked files beside it (91 minutes), which
+recorded them in `runs/signoff.csv`. `thebe_fbc`'s layout in it is that of
+the first closing run (commit 4d62e27), whose figures it repeats. Release
+4.0's record-run figures stand beside them. `make signoff` exits with a
+failure, since own scripts fail on both products (below).
 
 | Figure | Goal of release 4.1 | `thebe_fbc_140` | `thebe_fbc` | `thebe_fbc_qhd` | Release 4.0 (140 / 120 / QHD) |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | OPEN: 29 checks passed, parasitics pending with a tool reason (below) | PASS, PASS, PASS |
-| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.208 mW: clock 8.43, sequential 16.77, combinational 5.47, SRAMs 16.55 | 40.602 mW | 44.554 mW: clock 7.45, sequential 14.58, combinational 4.91, SRAMs 17.62 | 52.775 / 45.373 / 48.850 mW |
-| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 796,921 um2 | same layout | 799,064 um2 | 806,884 / 806,884 / 813,149 um2 |
-| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.589 ns | +1.779 ns | +0.791 ns | +0.642 / +1.832 / +0.771 ns |
-| Hold, both modes, slow and fast | at least +0.020 ns | +0.0604 ns | +0.0604 ns | +0.0622 ns | +0.111 ns each |
-| Static IR drop | at most 1.5% | 0.095% | 0.081% | 0.081% | 0.303 / 0.260 / 0.213% |
-| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.163 ns, missed | same layout | 0.251 ns, missed | 0.134 / 0.134 / 0.134 ns |
-| Hold cells | added only for the margin sign-off needs (aim 60 ps) | 517 cells, 6,815 um2 | same layout | 477 cells, 7,058 um2 | 752 / 752 / 740 cells |
-| Register file, read ports | slack at both corners on the scaled extraction | +0.609 ns setup slow, +0.169 ns hold fast | +1.799 ns | +1.362 ns, +0.170 ns | nominal extraction |
-| Verification | bench, coverage, mutants | 12 runs (18.1 s), coverage 3 of 3, mutants 29 of 30 and 17 of 20 | 12 runs (13.8 s) | 12 runs (26.3 s), same counts | 29 of 30 and 17 of 20 |
+| Sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, PASS, PASS |
+| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.208 mW: clock 8.43, sequential 16.77, combinational 5.47, SRAMs 16.55 | 40.602 mW | 44.594 mW: clock 7.52, sequential 14.55, combinational 4.91, SRAMs 17.62 | 52.775 / 45.373 / 48.850 mW |
+| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 796,921 um2 | same layout | 799,497 um2 | 806,884 / 806,884 / 813,149 um2 |
+| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.589 ns | +1.779 ns | +0.648 ns | +0.642 / +1.832 / +0.771 ns |
+| Hold, both modes, slow and fast | at least +0.020 ns | +0.0604 ns | +0.0604 ns | +0.0652 ns | +0.111 ns each |
+| Static IR drop | at most 1.5% | 0.095% | 0.081% | 0.071% | 0.303 / 0.260 / 0.213% |
+| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.163 ns, missed | same layout | 0.191 ns, missed | 0.134 / 0.134 / 0.134 ns |
+| Crosstalk estimate on the trees | no tree net flagged in any stage (`make crosstalk-report`) | 1 net after the hold ECO, missed | same layout | none | none |
+| Hold cells | added only for the margin sign-off needs (aim 60 ps) | 517 cells, 6,815 um2 | same layout | 423 cells, 6,245 um2 | 752 / 752 / 740 cells |
+| Register file, read ports | slack at both corners on the scaled extraction | +0.609 ns setup slow, +0.169 ns hold fast | +1.799 ns | +1.319 ns, +0.174 ns | nominal extraction |
+| Verification | bench, coverage, mutants | 12 runs (23.7 s), coverage 3 of 3, mutants 29 of 30 and 17 of 20 | 12 runs (21.8 s) | 12 runs (27.8 s), same counts | 29 of 30 and 17 of 20 |
+
+On the same build, `make handoff-check` and `make PRODUCT=qhd
+handoff-check` read the views back at both corners, within 0.01 ns of flat
+timing at every port, and caught all 12 planted faults on each product
+(the generated scan chain tables of the integration notes, still release
+4.0's, were then taken from it), and `make drc-extra` and `make PRODUCT=qhd
+drc-extra` ran the kit's extra DRC rules on both final GDS (0 markers in
+1,661 s and 1,919 s; density not checked). The seed 2 and 3 mutant draws
+ran on a clean clone of commit 3430867, whose RTL
+and testbench are those of the closing run. On clean clones of commit
+6ed7cb0, `make proofs` ended with all 40 as expected on each product, `make
+equiv-release` proved both equivalent, `make bench-4state` passed 12 of 12
+runs on each and `make bench-faults` caught 18 of 18 and 19 of 19 planted
+faults.
 
 Open in release 4.1:
 
-- The sign-off command's parasitics check fails on `thebe_fbc_qhd`: its
-  extraction, made from the routed DEF as OpenROAD reads it back, leaves
-  `spare_g028_tie_1_net` (the tie net of one spare group) in two parts. The
-  layout tool reads the same DEF as one net, the layout's database extracts
-  it whole and the command's LVS check passes. The check is listed in
-  `signoff/pending` with a reason that starts with `tool:`, and `make
-  def-parasitics`, which reads the final DEF back with the layout tool and
-  checks that every net joins its connections, stands in for it (40,036
-  nets of the derivative and 40,114 of `thebe_fbc`, every one joined; the
-  same script fails on the command's own extraction). The derivative's
-  verdict is therefore SIGNOFF OPEN (29 checks passed, the parasitics
-  check open), not SIGNOFF PASS.
 - `clk` skew on the sign-off extraction misses the 0.16 ns target of
   specification section 11 on both layouts, 0.163 ns on `thebe_fbc` and
-  0.251 ns on the derivative (the sign-off command's own clock check passes
-  on both). The latest registers are those behind one clock gate each (the
-  line store's FIFO, and the pixel input's row-write data on the
-  derivative), and the clock balance stage stopped at 0.148 and 0.249 ns by
-  its own view with pins that no size helped.
-- `make crosstalk-report` fails on both: the layout tool's repairs flagged
-  one core reset tree net at one stage each (`thebe_fbc` after the ECO, the
-  derivative after placement), and none on the final layout.
-- In the closing run `make spare-report-faults` could not plant the fault
-  `hclk-nor4-within` on the derivative, since no NOR4 spare there is counted
-  on `hclk` alone. The fault now falls back to a NOR4 that both clocks
-  count, and run on the closing run's build every planted fault of both
-  products is caught.
-- The seed 2 and 3 mutant draws and the kit's extra DRC rules were not run
-  on the repaired RTL and layouts, and the hand-off views were not read
-  back. The metal-only stage (`flow/metal_eco.mk`), whose spare-path screen
-  was repaired, makes no change in this release and was not run; its last
+  0.191 ns on the derivative (the sign-off command's own clock check passes on
+  both). The latest registers stand behind single clock gates (the line
+  store's FIFO on `thebe_fbc`), and the clock balance stage stopped at
+  0.148 and 0.189 ns by its own view with pins that no size helped.
+- `make crosstalk-report` fails on `thebe_fbc`: the hold ECO's repair
+  flagged `tree_core_reset_l1_1042_net`, a core-reset net of about
+  1,000 um whose repeaters the trees stage put between the two SRAMs of a
+  pair and legalization moved up to 194 um. The change that removes it on
+  the derivative took `thebe_fbc`'s cell area 634 um2 over its goal in a
+  trial, so `thebe_fbc` keeps its trees and the warning.
+- The mutant draw with seed 2 catches 24 of 30 over all modules on the
+  140 MHz configuration, under the bar of 26 (control 18 of 20; seed 3:
+  27 of 30 and 17 of 20, passed). Its survivors are those of release 4.0
+  but one (3, 11, 20, 25, 28, 34, 90 and 91), each with its proof in `make
+  proofs`.
+- The metal-only stage (`flow/metal_eco.mk`), whose spare-path screen was
+  repaired, makes no change in this release and was not run; its last
   change, that of release 2.1, runs at commit 7f9cdac.
 
-After the closing run, a second run of the same kind on commit 3178b0f
-tried a clock balance that judges each resize on every register below the
-net that drives the cell. It took `thebe_fbc`'s `clk` skew to 0.146 ns, with
-an extraction made as the sign-off command makes it, but sized clock cells
-up by about 2,000 um2, so the cell area of 798,910 um2 missed its goal and
-`thebe_fbc_140` ended with SIGNOFF FAIL on its goals. That change is
-reverted (commit 28bca84). `make signoff` on a clean checkout of that
-commit rebuilt both layouts with final DEFs byte-equal to the closing run's,
-so the figures above are those of main, and its sign-off runs ended with
-SIGNOFF PASS for `thebe_fbc_140` (30 checks, the record check comparing the
-recorded figures), SIGNOFF PASS for `thebe_fbc` and SIGNOFF OPEN for `thebe_fbc_qhd` (run record 19,
-section 5.4). The fallback of the spare fault (commit 3178b0f) and `make
-def-parasitics` (commit 2b6ae2f) came after the closing run, and both pass
-when run on its build.
+Earlier runs of the repairs are in run record 19: the first closing run
+(commit 4d62e27, whose derivative failed the parasitics check), a clock
+balance that met the skew target on `thebe_fbc` but missed its cell-area
+goal (commit 3178b0f, reverted by 28bca84), a rebuild of the first run's
+layouts (28bca84), and a run of commit 995bd88 stopped after
+`thebe_fbc_140`.
 
 Release 4.0 stays the released version of both macros until release 4.1 is
 released and handed off.
@@ -301,8 +303,7 @@ reset simulation with the STATUS read, the register-file report, the area
 after each stage, the worst slack by path group and the endpoints of each
 exception, the power by part, the SRAM duty on the workload, the hold
 correlation between the layout's extraction and sign-off's, the buffer-net
-report, the spare report with its fault test and the parasitics of the
-final DEF as read back from the file (`make def-parasitics`). The scripts whose figures
+report and the spare report with its fault test. The scripts whose figures
 follow the grade run again with the 120 MHz constraints and sign-off run
 (`make own-checks-120`, reports in `build/reports_120`). `make bench`
 and `make bench-4state` run the testbench in two and four states.
