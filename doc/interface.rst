@@ -282,12 +282,13 @@ length, and one block leaves per 8 ``clk`` cycles on average at full rate.
 * while the row SRAM pair that the next pair must be written into is still
   being read for an earlier row pair, which happens only when back-pressure
   from frame memory has filled both row SRAM pairs
-* after a row pair of a wider frame, until its last block has done its
-  reads, when row pairs of a narrower frame arrive faster than that, for up
-  to W - W' cycles, where W and W' are the two row widths
+* after a row pair of a wider frame, when row pairs of a narrower frame
+  arrive faster than its blocks are read and its beats leave, until at most
+  W' + 16 ``clk`` cycles after the last beat of that row pair is accepted,
+  where W' is the widest row width of the narrower frames
 
 Once frame memory takes every beat, ``pix_ready`` is 1 again at most
-5W/4 + 8 ``clk`` cycles after the last refused beat, where W is the row
+11W/8 + 12 ``clk`` cycles after the last refused beat, where W is the row
 width of the frame whose row pairs fill the row SRAMs. The Thebe-FBC
 Specification, section 7.6, derives both figures.
 
@@ -476,9 +477,9 @@ The size error, the frame error and the input stall are sticky. Writing 1 to
 bit 8, 9 or 10 of STATUS clears that bit, and writing 0 leaves it unchanged.
 The input stall (bit 10) is set when the source offers a pair
 (``pix_valid`` = 1) in a cycle in which ``pix_ready`` is 0 for back-pressure
-from frame memory or for the reads of a wider row pair (section 3.1), and
-never by the reset case. The cycles
-that set it are defined in the Thebe-FBC Specification, section 4.4.
+from frame memory or for the reads and the beats of a wider row pair
+(section 3.1), and never by the reset case. The cycles that set it are
+defined in the Thebe-FBC Specification, section 4.4.
 FRAME_COUNT increments when the last beat of the final row pair of an
 encoded frame is accepted, and wraps from 0xFFFF to 0.
 

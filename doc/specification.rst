@@ -238,8 +238,8 @@ STATUS bit 10 (input stall) tells the display driver's firmware that
 back-pressure held the pixel input. Outside the core reset, ``pix_ready``
 falls only when back-pressure from frame memory has filled both row SRAM
 pairs, or after a row pair of a wider frame when row pairs of a narrower
-frame arrive faster than its blocks are read (Thebe-FBC Interface, section
-3.1, and section 7.6). A ``clk`` cycle is a *stall cycle*
+frame arrive faster than its blocks are read and its beats leave (Thebe-FBC
+Interface, section 3.1, and section 7.6). A ``clk`` cycle is a *stall cycle*
 when all of the following hold at the rising edge of ``clk`` that ends it,
 where a transfer would be accepted:
 
@@ -631,16 +631,18 @@ and ``pix_ready`` falls. The bounds of section 7.2 count unheld cycles only.
 
 When the last word of a row pair is written, that packed-line SRAM is full
 and drains in column order as W/8 beats through a two-beat FIFO. A beat takes
-two 64-bit reads, so at most one beat leaves every two cycles. The SRAM is free
+two 64-bit reads. A beat is issued only while one of two credits is free,
+and its credit returns when the FIFO passes the beat to the output register.
+The loop from a beat's first read to that pass spans six cycles, so with
+``fm_ready`` at 1 two beats leave in every six cycles. The SRAM is free
 again when its last beat has been read out of it.
 
 The output register (``fm_valid``, ``fm_last``, ``fm_addr``, ``fm_data``)
 loads from the FIFO only while it is empty. ``fm_ready`` arrives late in the
 cycle (section 3), so it drives the ``fm_valid`` flop alone and none of the
 148 data enables. The output register is empty for one cycle after each
-accepted beat, which costs nothing because the drain delivers a beat only
-every second cycle. No packed-line SRAM is read
-and written in one cycle, and no row SRAM either.
+accepted beat, so at most one beat leaves every two cycles. No packed-line
+SRAM is read and written in one cycle, and no row SRAM either.
 
 7.5 Read Window
 ---------------
@@ -663,7 +665,8 @@ the 166 Mpixel/s that the DSI receiver delivers at 60 Hz, and 280 Mpixel/s at
 x 2520/2400), which only the 140 MHz grade covers, with 7% to spare. At the full input rate of one
 pair per cycle a row pair arrives in W cycles, and its W/8 blocks issue in W
 cycles. The next row pair fills the other SRAM pair meanwhile. The drain
-needs W/4 cycles per row pair, half of the frame-memory port.
+needs 3W/8 cycles per row pair (W/8 beats, two in every six cycles,
+section 7.4).
 
 A row pair's first block can wait up to 5 cycles for the block spacing
 rule, after an input gap or after the pairs of a frame that ``pix_sof`` cut
@@ -685,20 +688,38 @@ pairs wait, which leaves room for the pair accepted as it falls, so a wait
 of up to 3 cycles passes with ``pix_ready`` at 1. The pixel input has five
 skid entries for that reason.
 
+A wider row pair also holds its packed-line SRAM longer, since its W/8 beats
+drain in up to 3W/8 cycles. The row pairs of the narrower frame alternate
+between the two packed-line SRAMs, and the one whose words go to the SRAM
+that holds the wider row pair is held (section 7.3) until that SRAM has
+drained the whole wider row pair. When narrower row pairs arrive faster
+than that, the row SRAMs fill behind the hold and the input waits a second
+time, after the reads of the wider row pair have ended. The SRAM is free
+once the last beat of the wider row pair has been read out of it, which is
+no later than the cycle in which frame memory accepts that beat. The hold is
+decided one slot ahead and applied for whole slots, so it lifts at most 16
+cycles later. The last block of the narrower row pair that the input waits
+for then does its third read at most W' - 4 cycles after the lift, and the
+release, the take of the waiting pair and the register of ``pix_ready``
+follow within 4 more, where W' is the widest row width of the narrower
+frames. ``pix_ready`` is therefore 1 again at most 16 + W' - 4 + 4 = W' + 16
+cycles after frame memory accepts the last beat of the wider row pair.
+
 After back-pressure, ``pix_ready`` is 1 again within a bound that follows
 from the drain and the block reads at the row width W of the row pairs in
 the row SRAMs. The input waits for the pair that holds row pair m - 2, whose
 blocks are held only while the packed-line SRAM still holds row pair m - 4
 in its drain. Once frame memory takes every beat, that SRAM has read out its
-last beat at most W/4 cycles after the last refused beat (W/8 beats, two
-cycles each). The hold is decided for whole slots, so it lifts at most
-8 cycles later. At least the first block of row pair m - 2 has started
+last beat at most 3W/8 cycles after the last refused beat (W/8 beats, two in
+every six cycles, section 7.4). The hold is decided one slot ahead and
+applied for whole slots (section 7.3), so it lifts at most 16 cycles after
+the SRAM is free. At least the first block of row pair m - 2 has started
 before the hold, so the last one starts at most W - 8 cycles after the lift,
 and its third read, the release, the take of the waiting pair and the
 register of ``pix_ready`` follow within 4 more. ``pix_ready`` is therefore 1
-again at most W/4 + 8 + W - 8 + 4 = 5W/4 + 4 cycles after the last refused
-beat, which the Thebe-FBC Interface, section 3.1, rounds up to 5W/4 + 8
-(1,358 cycles at W = 1080 and 1,808 at W = 1440).
+again at most 3W/8 + 16 + (W - 8) + 4 = 11W/8 + 12 cycles after the last
+refused beat, the figure of the Thebe-FBC Interface, section 3.1 (1,497
+cycles at W = 1080 and 1,992 at W = 1440).
 
 Panels of 1440 x 2560 at 60 Hz need about 236.1 Mpixel/s, which
 ``thebe_fbc_qhd`` covers at 120 MHz. Section 18.3 derives the figure and
@@ -2765,7 +2786,7 @@ Lead of that write over the read (7.1)       6 cycles              6            
 Last register-file read of a block (7.2)     s+22 (bound s+24)     2 cycles spare    2 cycles spare
 Packed-line write of a block (7.2)           r0+37 (bound r0+40)   3 cycles spare    3 cycles spare
 First beat after the last pair (7.5)         W-8+37, above W       1109              1469
-Drain of a row pair (7.6)                    W/4 of W cycles       270 of 1080       360 of 1440
+Drain of a row pair (7.6)                    3W/8 of W cycles      405 of 1080       540 of 1440
 ===========================================  ====================  ================  ================
 
 The read and write hazard on the row SRAMs is a race between the last block
@@ -2781,7 +2802,7 @@ section 7.1. A block's register-file slot is its count since the core reset,
 modulo 3, so the number of blocks in a row pair does not enter either bound.
 The last block of a row pair, column 179, writes words 358 and 359 of its
 512-word packed-line SRAM at r0+36 and r0+37, as every block does. A row
-pair of 180 beats drains in 360 cycles, a quarter of the 1440 cycles in
+pair of 180 beats drains in 540 cycles, three eighths of the 1440 cycles in
 which the next row pair arrives at the full input rate, so the drain keeps
 up, as it does at 135 columns.
 

@@ -363,8 +363,8 @@ module fbc_line_store
 
   // The output register loads only while it is empty, so fm_ready (late in
   // the cycle after its 4.2 ns input budget) reaches fm_valid_q alone and
-  // never the 148 data enables. A beat leaves at most every second cycle,
-  // which is the drain's own rate.
+  // never the 148 data enables. Two credits for a loop of six cycles give
+  // two beats in every six cycles with fm_ready at 1.
   assign fifo_in   = {stage2_frame_last_q, stage2_last_q, stage2_addr_q,
                       line_capture_q[stage2_sram_q], low_half_q};
   assign fifo_push = stage2_valid_q;
