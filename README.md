@@ -87,7 +87,11 @@ build folder and the locked files beside it (91 minutes), which
 recorded them in `runs/signoff.csv`. `thebe_fbc`'s layout in it is that of
 the first closing run (commit 4d62e27), whose figures it repeats. Release
 4.0's record-run figures stand beside them. `make signoff` exits with a
-failure, since own scripts fail on both products (below).
+failure, since own scripts fail on both products (below). The commits after
+6041400 change reports, documents and one comment of
+`rtl/fbc_line_store.sv`, and no logic, script or constraint of the flow:
+`make synth` and `make PRODUCT=qhd synth` on a clean checkout of commit
+0f55e91 gave netlists byte-equal to the closing run's.
 
 | Figure | Goal of release 4.1 | `thebe_fbc_140` | `thebe_fbc` | `thebe_fbc_qhd` | Release 4.0 (140 / 120 / QHD) |
 |---|---|---|---|---|---|
