@@ -12,7 +12,7 @@ BACKEND_COMMON := flow/corners.tcl constraints/thebe_fbc_shift.sdc tools/backend
 VIEWS          := $(LAYOUT)/views
 GDS            := $(LAYOUT)/$(TOP).gds
 
-.PHONY: cts route clock-balance eco final gds backend area-by-stage regfile-report scan-shift xprop crosstalk-report
+.PHONY: cts route clock-balance clock-trim eco final gds backend area-by-stage regfile-report scan-shift xprop crosstalk-report
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -20,13 +20,15 @@ GDS            := $(LAYOUT)/$(TOP).gds
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb flow/scan_reorder.tcl flow/tree_build.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT)/7_cts.odb $(BACKEND_COMMON)))
-$(eval $(call layout_stage,8_clock,clock_balance,$(LAYOUT)/8_route.odb scripts/corner_spef.py $(BACKEND_COMMON)))
-$(eval $(call layout_stage,8_eco,eco,$(LAYOUT)/8_clock.odb scripts/corner_spef.py $(BACKEND_COMMON)))
+$(eval $(call layout_stage,8_clock,clock_balance,$(LAYOUT)/8_route.odb flow/extract.tcl scripts/corner_spef.py $(BACKEND_COMMON)))
+$(eval $(call layout_stage,8_trim,clock_trim,$(LAYOUT)/8_clock.odb flow/clock_balance.tcl flow/extract.tcl scripts/corner_spef.py $(BACKEND_COMMON)))
+$(eval $(call layout_stage,8_eco,eco,$(LAYOUT)/8_trim.odb scripts/corner_spef.py $(BACKEND_COMMON)))
 $(eval $(call layout_stage,9_final,finish,$(LAYOUT)/8_eco.odb $(BACKEND_COMMON) scripts/def_route_order.py))
 
 cts:   $(LAYOUT)/7_cts.odb
 route: $(LAYOUT)/8_route.odb
 clock-balance: $(LAYOUT)/8_clock.odb
+clock-trim: $(LAYOUT)/8_trim.odb
 eco:   $(LAYOUT)/8_eco.odb
 final: $(LAYOUT)/9_final.odb $(LAYOUT)/9_final.png
 
@@ -59,7 +61,7 @@ area-by-stage: $(LAYOUT)/9_final.odb scripts/area_by_stage.tcl
 # tool's crosstalk estimate flags, which on the dont_touch trees no repair
 # mends (Specification, section 16.2). The warning is read from each stage's
 # log.
-CROSSTALK_STAGES := 5_trees 6_place 7_cts 8_route 8_clock 8_eco 9_final
+CROSSTALK_STAGES := 5_trees 6_place 7_cts 8_route 8_clock 8_trim 8_eco 9_final
 
 crosstalk-report: $(LAYOUT)/9_final.odb
 	@failed=0; \

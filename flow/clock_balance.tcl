@@ -1,11 +1,41 @@
 # ============================================================================
 # clock_balance.tcl : register clock arrivals evened on the routed layout
 # ============================================================================
+# Two stages run this script. The balance stage (8_clock) evens the
+# arrivals of the routed tree in coarse rounds; the trim stage (8_trim,
+# flow/clock_trim.tcl) then takes the registers that are still outside the
+# skew target's window with finer moves.
 
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners 8_route
+if {![info exists CLOCK_PHASE]} {
+  set CLOCK_PHASE spread
+}
+set STAGE_IN  [dict get {spread 8_route trim 8_clock} $CLOCK_PHASE]
+set STAGE_OUT [dict get {spread 8_clock trim 8_trim} $CLOCK_PHASE]
+load_stage_corners $STAGE_IN
 set ::clock_tree_built 1
-read_corner_parasitics $BUILD_DIR/8_route.spef
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Every round is judged on OpenROAD's extraction of the routed DEF
+# (flow/extract.tcl), which gives the arrivals that the sign-off
+# extraction gives. The layout tool's own extraction read them up to 22 ps
+# later and unevenly, and the balance that it steered left 0.163 and
+# 0.191 ns on the sign-off extraction where it saw 0.148 and 0.189 ns
+# (run record 19, section 6).
+proc extract_routed {name} {
+  set ::env(EXTRACT_DEF) $::BUILD_DIR/$name.def
+  set ::env(EXTRACT_SPEF) $::BUILD_DIR/$name.spef
+  if {[catch {exec openroad -exit -no_init -threads $::NUM_THREADS \
+                [file join $::FLOW_DIR extract.tcl] > $::BUILD_DIR/$name.extract.log 2>@1} message]} {
+    error "the extraction of $name.def failed ($message), see $::BUILD_DIR/$name.extract.log"
+  }
+  read_corner_parasitics $::BUILD_DIR/$name.spef
+}
+
+file copy -force $BUILD_DIR/$STAGE_IN.def $BUILD_DIR/${STAGE_OUT}_start.def
+extract_routed ${STAGE_OUT}_start
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -13,18 +43,44 @@ read_corner_parasitics $BUILD_DIR/8_route.spef
 # The tree stage balances the tree on the placement estimate, which misses
 # each routed stage by 5 to 14 ps either way. Over 15 to 17 stages the
 # spread of the register arrivals grew from 0.12 to 0.26 ns on the sign-off
-# extraction (run record 16). This stage evens the arrivals on the routed
-# layout's own extraction, which the cut resistance restored brings within
-# 10 ps of sign-off's, by resizing tree cells and by moving a leaf onto a
-# nearer net, in rounds of rerouting.
+# extraction (run record 16). The balance stage evens the arrivals by
+# resizing tree cells and by moving a leaf onto a nearer net, in rounds of
+# rerouting, each judged on the registers below the resized cell.
 # A window of 0.12 ns left 0.164 ns on the sign-off extraction of the
 # closing layout of release 4.1 (0.152 ns by this stage's view), and 0.10 ns
 # took the same layout to 0.158 ns (run record 18, trial I).
-set SKEW_AIM       [setting_from_env CLOCK_SKEW_AIM 0.10]
-set SKEW_DONE      [setting_from_env CLOCK_SKEW_DONE 0.14]
-# The netlist of release 4.1 left 0.160 ns after eight rounds on one trial
-# layout, which converges in smaller steps, so the stage may take twelve.
-set ROUNDS         [setting_from_env CLOCK_ROUNDS 12]
+#
+# A new size also changes the load on the net that drives the cell, and
+# with it the arrivals below every other load there. Judged on the
+# registers below the cell alone, the balance stage's rounds missed their
+# own estimate by up to 0.06 ns once routed; judged on every register
+# below the driving net, the routed rounds came within 0.02 ns of it. That
+# judgement sized many leaves up to the largest cell, however, and from
+# the routed tree it cost thebe_fbc 1,000 to 2,900 um2 of clock cells.
+# The trim stage therefore starts from the balance stage's layout and uses
+# it only on the registers outside a window of the specification's 0.16 ns
+# less 20 ps, whose middle follows the arrivals, and takes the smallest
+# size that gives at least half of the best gain (run record 20).
+if {$CLOCK_PHASE eq "spread"} {
+  set SKEW_AIM   [setting_from_env CLOCK_SKEW_AIM 0.10]
+  set SKEW_DONE  [setting_from_env CLOCK_SKEW_DONE 0.14]
+  # The netlist of release 4.1 left 0.160 ns after eight rounds on one
+  # trial layout, which converges in smaller steps, so the stage may take
+  # twelve.
+  set ROUNDS     [setting_from_env CLOCK_ROUNDS 12]
+  set JUDGE_NET  0
+  set GAIN_SHARE 1.0
+  set REPARENT_GATES 0
+} else {
+  set SKEW_AIM   [setting_from_env CLOCK_TRIM_AIM 0.14]
+  # ECO and final stages moved the spread by 0 to 3 ps in the trials, so
+  # a trimmed 0.145 ns leaves 15 ps to the target.
+  set SKEW_DONE  [setting_from_env CLOCK_TRIM_DONE 0.145]
+  set ROUNDS     [setting_from_env CLOCK_TRIM_ROUNDS 8]
+  set JUDGE_NET  1
+  set GAIN_SHARE 0.5
+  set REPARENT_GATES 1
+}
 set MOVE_LIMIT     80
 # No resized cell may leave a register clock pin with a slew over 0.20 ns
 # at the slow corner. Sign-off bounds it at 150 ps at the typical corner,
@@ -83,9 +139,10 @@ foreach pin [register_clock_pins] {
 # inversion parity, clock gate above it (none for the ungated tree) and
 # load count.
 proc walk_tree {} {
-  global block registers CORE_CLOCK above below nets
+  global block registers CORE_CLOCK above below nets gated
   set above [dict create]
   set below [dict create]
+  set gated [dict create]
   set nets [dict create]
   set queue [list [list [[$block findBTerm $CORE_CLOCK] getNet] {} 0 ""]]
   while {[llength $queue] > 0} {
@@ -106,6 +163,9 @@ proc walk_tree {} {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[dict exists $registers $pin]} {
         dict set above [dict get $registers $pin] $chain
+        if {$gate ne ""} {
+          dict lappend gated $gate [dict get $registers $pin]
+        }
         continue
       }
       set master [[$inst getMaster] getName]
@@ -152,6 +212,11 @@ proc spread {arrivals} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
 proc sizes_of {master} {
   foreach {prefix sizes} $::FAMILIES {
     if {[string match "${prefix}*" $master]} {
@@ -176,10 +241,10 @@ proc current_arrivals {} {
   return $arrivals
 }
 
-# Each register clock pin should lie within half the aim of a fixed middle,
-# the middle of the range that holds 98% of the pins before the first
-# round, which keeps the mean arrival, and with it the SRAM advance, nearly
-# where it was. The cost is the sum of the squared distances beyond that
+# Each register clock pin should lie within half the aim of a middle, the
+# middle of the range that holds 98% of the pins. The balance stage fixes it
+# before the first round, which keeps the mean arrival, and with it the SRAM
+# advance, nearly where it was; the trim stage takes it again each round. The cost is the sum of the squared distances beyond that
 # window. The pin with the largest distance is taken first: its tree cells
 # are tried from the leaf up, each in every size of its family, and the size
 # that lowers the cost most at the lowest level that has one is kept, since
@@ -205,29 +270,39 @@ proc reparent_cell {cell_name arrivals} {
   global block above below nets REPARENT_REACH MAX_FANOUT extra_nets middle
   set dbu [$block getDbUnitsPerMicron]
   set cell [$block findInst $cell_name]
-  set input [$cell findITerm A]
+  set input_pin [expr {[dict exists $::gated $cell_name] ? "CLK" : "A"}]
+  set input [$cell findITerm $input_pin]
   set input_net [[$input getNet] getName]
   if {![dict exists $nets $input_net]} {
     return ""
   }
 
-  # Cells below this one, whose nets would close a loop.
+  # Cells below this one, whose nets would close a loop. A clock gate's own
+  # nets are never candidates, since their gate is the gate itself.
   set subtree [dict create $cell_name 1]
   set values {}
-  foreach pin [dict get $below $cell_name] {
-    set chain [dict get $above $pin]
-    foreach name [lrange $chain 0 [expr {[lsearch -exact $chain $cell_name] - 1}]] {
-      dict set subtree $name 1
+  if {[dict exists $::gated $cell_name]} {
+    foreach pin [dict get $::gated $cell_name] {
+      if {[dict exists $arrivals $pin]} {
+        lappend values [dict get $arrivals $pin]
+      }
     }
-    if {[dict exists $arrivals $pin]} {
-      lappend values [dict get $arrivals $pin]
+  } else {
+    foreach pin [dict get $below $cell_name] {
+      set chain [dict get $above $pin]
+      foreach name [lrange $chain 0 [expr {[lsearch -exact $chain $cell_name] - 1}]] {
+        dict set subtree $name 1
+      }
+      if {[dict exists $arrivals $pin]} {
+        lappend values [dict get $arrivals $pin]
+      }
     }
   }
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
 
   lassign [dict get $nets $input_net] driver parity gate loads
-  set now [arrival "$cell_name/A" $parity]
+  set now [arrival "$cell_name/$input_pin" $parity]
   set target [expr {$now + $middle - ($low + $high) / 2.0}]
   lassign [pin_center $input] x y
 
@@ -273,8 +348,41 @@ proc reparent_cell {cell_name arrivals} {
   return [list $cell_name "on $input_net" "on $new_net" 0.0]
 }
 
+# Where REPARENT_GATES is set and every register of a clock gate lies on the
+# same side of the middle, some of them out of the window, the gate itself
+# is moved first, onto an ungated net of the same inversion whose arrival
+# brings its registers to the middle.
+proc gate_out_of_window {gate arrivals} {
+  set side 0
+  set out 0
+  foreach pin [dict get $::gated $gate] {
+    if {![dict exists $arrivals $pin]} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $pin] - $::middle}]
+    set here [expr {$offset > 0 ? 1 : -1}]
+    if {$side != 0 && $here != $side} {
+      return 0
+    }
+    set side $here
+    if {abs($offset) > $::SKEW_AIM / 2.0} {
+      set out 1
+    }
+  }
+  return $out
+}
+
+proc gate_of {pin} {
+  dict for {gate pins} $::gated {
+    if {[lsearch -exact $pins $pin] >= 0} {
+      return $gate
+    }
+  }
+  return ""
+}
+
 proc reparent_stuck {stuck arrivals} {
-  global above REPARENT_LIMIT reparented
+  global above REPARENT_LIMIT reparented REPARENT_GATES
   set order [lsort -real -decreasing -index 1 [lmap pin [dict keys $stuck] {list $pin [excess [dict get $arrivals $pin]]}]]
   set moves {}
   set tried [dict create]
@@ -282,7 +390,14 @@ proc reparent_stuck {stuck arrivals} {
     if {[llength $moves] >= $REPARENT_LIMIT} {
       break
     }
-    foreach cell_name [lrange [dict get $above [lindex $entry 0]] 0 1] {
+    set cells [lrange [dict get $above [lindex $entry 0]] 0 1]
+    if {$REPARENT_GATES} {
+      set gate [gate_of [lindex $entry 0]]
+      if {$gate ne "" && [gate_out_of_window $gate $arrivals]} {
+        set cells [list $gate]
+      }
+    }
+    foreach cell_name $cells {
       if {[dict exists $tried $cell_name] || [dict exists $reparented $cell_name]} {
         break
       }
@@ -298,10 +413,49 @@ proc reparent_stuck {stuck arrivals} {
   return $moves
 }
 
+# The register pins that a new size of the cell moves: those below the cell,
+# or, where JUDGE_NET is set, those below every load of the net that drives
+# it.
+proc affected_pins {name} {
+  global block below registers JUDGE_NET
+  if {!$JUDGE_NET} {
+    return [dict get $below $name]
+  }
+  set net [[[$block findInst $name] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $below [[$iterm getInst] getName]]} {
+      return [dict get $below [[$iterm getInst] getName]]
+    }
+  }
+  set pins [dict get $below $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getName]
+    set pin "$load/[[$iterm getMTerm] getName]"
+    if {[dict exists $registers $pin]} {
+      lappend pins [dict get $registers $pin]
+    } elseif {[dict exists $below $load]} {
+      lappend pins {*}[dict get $below $load]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc window_middle {arrivals} {
+  set sorted [lsort -real [dict values $arrivals]]
+  set count [llength $sorted]
+  return [expr {([lindex $sorted [expr {int($count * 0.01)}]] + [lindex $sorted [expr {int($count * 0.99) - 1}]]) / 2.0}]
+}
+
 proc resize_round {} {
-  global above below block MOVE_LIMIT LEVEL_LIMIT SLEW_LIMIT
+  global above below block MOVE_LIMIT LEVEL_LIMIT SLEW_LIMIT GAIN_SHARE CLOCK_PHASE
   walk_tree
   set arrivals [current_arrivals]
+  if {$CLOCK_PHASE eq "trim"} {
+    set ::middle [window_middle $arrivals]
+  }
   set moves {}
   set stuck [dict create]
   while {[llength $moves] < $MOVE_LIMIT} {
@@ -322,13 +476,14 @@ proc resize_round {} {
     foreach name [lrange [dict get $above $worst] 0 [expr {$LEVEL_LIMIT - 1}]] {
       set inst [$block findInst $name]
       set original [[$inst getMaster] getName]
-      set affected [dict get $below $name]
+      set affected [affected_pins $name]
       set before 0.0
       foreach pin $affected {
         if {[dict exists $arrivals $pin]} {
           set before [expr {$before + [excess [dict get $arrivals $pin]]}]
         }
       }
+      set candidates {}
       foreach master [sizes_of $original] {
         if {$master eq $original} {
           continue
@@ -346,12 +501,21 @@ proc resize_round {} {
           }
         }
         set gain [expr {$before - $after}]
-        if {!$slew_over && $gain > [lindex $best 0] + 1e-7} {
-          set best [list $gain $name $master $original]
+        if {!$slew_over && $gain > 1e-7} {
+          lappend candidates [list $gain [master_area $master] $master]
         }
       }
       replace_cell $name $original
-      if {[lindex $best 1] ne ""} {
+      # The smallest size that gives GAIN_SHARE of the best gain; at 1.0,
+      # the best gain itself.
+      if {[llength $candidates] > 0} {
+        set top [tcl::mathfunc::max {*}[lmap candidate $candidates {lindex $candidate 0}]]
+        foreach candidate [lsort -integer -index 1 [lsort -real -decreasing -index 0 $candidates]] {
+          if {[lindex $candidate 0] >= $GAIN_SHARE * $top - 1e-12} {
+            set best [list [lindex $candidate 0] $name [lindex $candidate 2] $original]
+            break
+          }
+        }
         break
       }
     }
@@ -362,7 +526,7 @@ proc resize_round {} {
       continue
     }
     replace_cell $name $master
-    foreach pin [dict get $below $name] {
+    foreach pin [affected_pins $name] {
       set value [arrival $pin]
       if {$value ne ""} {
         dict set arrivals $pin $value
@@ -422,7 +586,7 @@ proc route_resized {names} {
   }
   global_route -end_incremental
   detailed_route \
-    -output_drc $report_dir/8_clock_drc.rpt \
+    -output_drc $report_dir/${::STAGE_OUT}_drc.rpt \
     -bottom_routing_layer Metal1 \
     -top_routing_layer $MAX_ROUTING_LAYER \
     -verbose 1
@@ -431,17 +595,14 @@ proc route_resized {names} {
 }
 
 proc extract_round {name} {
-  restore_cut_resistance
-  extract_parasitics -ext_model_file $::EXTRACTION_RULES
-  write_spef $::BUILD_DIR/$name.spef
-  read_corner_parasitics $::BUILD_DIR/$name.spef
+  write_def $::BUILD_DIR/$name.def
+  extract_routed $name
 }
 
 set arrivals [current_arrivals]
 set start_spread [spread $arrivals]
-set sorted [lsort -real [dict values $arrivals]]
-set count [llength $sorted]
-set middle [expr {([lindex $sorted [expr {int($count * 0.01)}]] + [lindex $sorted [expr {int($count * 0.99) - 1}]]) / 2.0}]
+set middle [window_middle $arrivals]
+set start_middle $middle
 puts [format "clock balance: spread %.3f ns before, aim %.3f ns, middle %.3f ns" $start_spread $SKEW_AIM $middle]
 
 # Rerouting a resized cell's nets moves its arrivals again, so each round
@@ -453,8 +614,8 @@ set rounds {}
 set routed_spread $start_spread
 set best_round 0
 set best_spread $start_spread
-save_stage 8_clock
-file copy -force $BUILD_DIR/8_route.spef $BUILD_DIR/8_clock.spef
+save_stage $STAGE_OUT
+file copy -force $BUILD_DIR/${STAGE_OUT}_start.spef $BUILD_DIR/$STAGE_OUT.spef
 for {set round 1} {$round <= $ROUNDS && $routed_spread > $SKEW_DONE} {incr round} {
   lassign [resize_round] moves sized_spread stuck
   if {[llength $moves] == 0} {
@@ -462,7 +623,7 @@ for {set round 1} {$round <= $ROUNDS && $routed_spread > $SKEW_DONE} {incr round
   }
   set names [lsort -unique [lmap move $moves {lindex $move 0}]]
   set touched [route_resized $names]
-  extract_round 8_clock_round
+  extract_round ${STAGE_OUT}_round
   set routed_spread [spread [current_arrivals]]
   lappend rounds [list $round [llength $moves] [llength $names] $touched $stuck $sized_spread $routed_spread $moves]
   puts [format "clock balance: round %d, %d moves on %d cells, %d nets routed again, %d pins no size helps, spread %.3f resized, %.3f routed" \
@@ -470,21 +631,23 @@ for {set round 1} {$round <= $ROUNDS && $routed_spread > $SKEW_DONE} {incr round
   if {$routed_spread < $best_spread} {
     set best_round $round
     set best_spread $routed_spread
-    save_stage 8_clock
-    file copy -force $BUILD_DIR/8_clock_round.spef $BUILD_DIR/8_clock.spef
+    save_stage $STAGE_OUT
+    file copy -force $BUILD_DIR/${STAGE_OUT}_round.spef $BUILD_DIR/$STAGE_OUT.spef
   }
 }
-file delete -force $BUILD_DIR/8_clock_round.spef
+foreach name [list ${STAGE_OUT}_start ${STAGE_OUT}_round] {
+  file delete -force {*}[glob -nocomplain $BUILD_DIR/$name.def $BUILD_DIR/$name*.spef]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set report [open $report_dir/8_clock_balance.rpt w]
-puts $report "Clock balance of $DESIGN, written by flow/clock_balance.tcl"
+set report [open $report_dir/${STAGE_OUT}_balance.rpt w]
+puts $report "Clock balance of $DESIGN, $CLOCK_PHASE rounds ($STAGE_OUT), written by flow/clock_balance.tcl"
 puts $report ""
 puts $report [format "Register clock pins          %d" [dict size $above]]
 puts $report [format "Aim of the window (ns)       %.3f" $SKEW_AIM]
-puts $report [format "Middle of the window (ns)    %.3f" $middle]
+puts $report [format "Middle of the window (ns)    %.3f at the start" $start_middle]
 puts $report [format "Spread before (ns)           %.3f" $start_spread]
 puts $report [format "Spread kept (ns)             %.3f, round %d" $best_spread $best_round]
 puts $report ""

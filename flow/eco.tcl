@@ -3,10 +3,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners 8_clock
+load_stage_corners 8_trim
 set ::clock_tree_built 1
 
-read_corner_parasitics $BUILD_DIR/8_clock.spef
+read_corner_parasitics $BUILD_DIR/8_trim.spef
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -76,6 +76,80 @@ proc reset_path_buffers {} {
   return [get_cells [dict keys $cells]]
 }
 
+# The reset trees' long nets take the driver whose reach covers their wire
+# by the trees stage's estimate (flow/trees.tcl): up to 620 um for a
+# sg13g2_buf_8 and 815 um for a sg13g2_buf_16. Legalization can move a
+# repeater far from its planned place, and a net that is then routed
+# longer than its driver's reach is cut here by a repeater of the driver's
+# kind at the middle of the line from driver to load, so that the repairs
+# below find no reset net that switching neighbours could flip
+# (Specification, section 16.2): on thebe_fbc of release 4.1,
+# tree_core_reset_l1_1042_net was routed over 1,120 um from a
+# sg13g2_buf_16 and flagged in this stage. Only nets with one load are
+# cut; a longer net with more loads is named in the log and left to the
+# crosstalk report (make crosstalk-report).
+set RESET_REACH {sg13g2_buf_8 620 sg13g2_buf_16 815}
+source [setting_from_env TREE_LAYERS_HOOK ""]
+
+proc cut_long_reset_nets {} {
+  set block [ord::get_db_block]
+  set cut {}
+  foreach net [$block getNets] {
+    if {![string match "tree_*reset*" [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $::RESET_REACH $master]} {
+      continue
+    }
+    set wire [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+    if {$wire <= [dict get $::RESET_REACH $master]} {
+      continue
+    }
+    if {[llength $loads] != 1} {
+      puts [format "reset net %s: %.0f um from a %s, %d loads, not cut" \
+        [$net getName] $wire $master [llength $loads]]
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set name "[[$driver getInst] getName]_e0"
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "${name}_net"]
+    set load_inst [$load getInst]
+    set load_marked [$load_inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $load_inst setDoNotTouch 0
+    $load disconnect
+    $load connect $out
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $out
+    $load_inst setDoNotTouch $load_marked
+    foreach item [list $repeater $net $out] {
+      $item setDoNotTouch 1
+    }
+    route_nets_on_layers [list [$net getName] [$out getName]] Metal4-Metal5
+    puts [format "reset net %s: %.0f um from a %s, cut by %s" [$net getName] $wire $master $name]
+    lappend cut $name
+  }
+  return $cut
+}
+
 proc worst_hold {} {
   set worst 1e9
   foreach scene {slow fast shift_slow shift_fast} {
@@ -105,6 +179,79 @@ foreach {layer adjustment} $ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Only the new and resized cells since the MASTERS snapshot may move, so
+# that every other routed wire still meets its pins, and the nets of those
+# cells are routed again and the layout extracted. Returns the counts of
+# cells and nets.
+proc route_changed {masters} {
+  global block report_dir MAX_ROUTING_LAYER BUILD_DIR EXTRACTION_RULES
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $report_dir/8_eco_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -verbose 1
+  check_placement -verbose
+
+  restore_cut_resistance
+  extract_parasitics -ext_model_file $EXTRACTION_RULES
+  write_spef $BUILD_DIR/8_eco.spef
+  read_corner_parasitics $BUILD_DIR/8_eco.spef
+  return [list [llength $changed] [dict size $touched]]
+}
+
+proc snapshot_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# The long reset nets are cut, routed and extracted before any repair, so
+# that the repairs time them on their routed wire.
+set masters [snapshot_masters]
+global_route -start_incremental
+set cuts [cut_long_reset_nets]
+if {[llength $cuts] > 0} {
+  lassign [route_changed $masters] cells nets
+  puts "ECO: [llength $cuts] long reset nets cut, $nets nets routed again"
+} else {
+  global_route -end_incremental
+  puts "ECO: no long reset net to cut"
+}
+
 set rounds 0
 for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   set hold_now [worst_hold]
@@ -113,10 +260,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     break
   }
 
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [snapshot_masters]
 
   # The recovery goes first: after the setup repair the worst path sits at
   # the aim, and a recovery that moved it by a few ps was taken back whole
@@ -134,53 +278,8 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   }
   repair_timing -hold -hold_margin $HOLD_TARGET {*}$HOLD_REPAIR_OPTIONS
 
-  # Only the new and resized cells may move, so that every other routed
-  # wire still meets its pins.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # The nets of the changed cells are routed again.
-  set touched [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO round $round: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
-
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $report_dir/8_eco_drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $MAX_ROUTING_LAYER \
-    -verbose 1
-  check_placement -verbose
-
-  restore_cut_resistance
-  extract_parasitics -ext_model_file $EXTRACTION_RULES
-  write_spef $BUILD_DIR/8_eco.spef
-  read_corner_parasitics $BUILD_DIR/8_eco.spef
+  lassign [route_changed $masters] cells nets
+  puts "ECO round $round: $cells cells added or resized, $nets nets routed again"
   set rounds $round
   puts [format "ECO round %d: worst hold %.3f ns, worst setup %.3f ns" $round [worst_hold] \
     [lindex [corner_slack slow max] 0]]
@@ -188,7 +287,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
 
 save_stage 8_eco
 if {$rounds == 0} {
-  file copy -force $BUILD_DIR/8_clock.spef $BUILD_DIR/8_eco.spef
+  file copy -force $BUILD_DIR/8_trim.spef $BUILD_DIR/8_eco.spef
 }
 
 # ----------------------------------------------------------------------------

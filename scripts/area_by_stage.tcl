@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
 set STAGES [setting_from_env AREA_STAGES \
-  "1_floorplan 2_scan 5_trees 5_spares 6_place 7_cts 8_route 8_clock 8_eco 9_final"]
+  "1_floorplan 2_scan 5_trees 5_spares 6_place 7_cts 8_route 8_clock 8_trim 8_eco 9_final"]
 set REPORT [setting_from_env AREA_REPORT $BUILD_DIR/reports/area_by_stage.rpt]
 
 # ----------------------------------------------------------------------------
