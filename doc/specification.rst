@@ -1501,21 +1501,49 @@ repaired.
 
 The tree is balanced on the placement estimate, which misses the routed
 delay of each tree stage by 5 to 14 ps either way, so the spread of the
-register arrivals grows over the 15 to 17 stages of a path. A clock balance
-stage after routing evens the register arrivals on the layout's own
-extraction, which takes the technology's cut resistance as the sign-off
-extraction does and reads the arrivals within 10 ps of it (12 ps on the
-closing layout of release 4.1). Each register clock pin should lie within
-50 ps of a fixed middle (60 ps up to the closing run of release 4.1, whose
-``thebe_fbc`` layout kept 0.164 ns of skew with it, run record 18), the middle of the
-range that holds 98% of the pins before the stage, which keeps the mean
-arrival and with it the SRAM advance. Tree cells are resized from the leaf
-up, the lowest level that helps first, and a cell that no size brings into
-the window is moved onto a nearer net of the same gate and inversion within
-200 um, each cell once. Every round routes the touched nets again and
-extracts, up to twelve rounds (eight before release 4.1) or until the
-routed spread is 0.14 ns or less, and the best round is kept. The stage leaves the taps, the trunk
-delay stages and the clock gates as they are.
+register arrivals grows over the 15 to 17 stages of a path. Two stages after
+routing even the register arrivals, the clock balance stage and the clock
+trim stage. Each of their rounds resizes tree cells, routes the touched nets
+again and is judged on OpenROAD's extraction of the routed DEF, which takes
+the technology's cut resistance and, scaled to the corners as sign-off
+scales it, gives every register clock arrival of the sign-off extraction
+within 0.1 ps. The layout tool's own extraction read them 12 ps later on
+average and up to 22 ps apart, and the balance that it steered left 0.163
+and 0.191 ns of skew on the sign-off extraction of release 4.1's closing
+layouts (run record 20).
+
+The clock balance stage takes each register clock pin to within 50 ps of a
+fixed middle (60 ps up to the closing run of release 4.1, whose
+``thebe_fbc`` layout kept 0.164 ns of skew with it, run record 18), the
+middle of the range that holds 98% of the pins before the stage, which
+keeps the mean arrival and with it the SRAM advance. Tree cells are resized
+from the leaf up, the lowest level that helps first, each size judged on
+the registers below the cell, and a cell that no size brings into the
+window is moved onto a nearer net of the same gate and inversion within
+200 um, each cell once. It takes up to twelve rounds, or until the routed
+spread is 0.14 ns or less, and keeps the best round.
+
+A new size also changes the load on the net that drives the cell, and with
+it the arrivals below every other load there, so the balance stage's
+routed rounds miss their own estimate by up to 0.06 ns. The clock trim
+stage starts from the balance stage's best round and judges each size on
+every register below the driving net, which brought the routed rounds
+within 0.02 ns of the estimate in the trials. Its window is 70 ps either
+side of the middle of the present 98% range, taken again each round, and
+of the sizes that help it takes the smallest that gives at least half of
+the best gain: judged so from the routed tree with a 50 ps window,
+``thebe_fbc``'s clock cells grew by 3,133 um2, where its cell-area goal
+left 1,879 um2 (run record 20).
+Where every register of a clock gate lies on one side of the middle and
+some lie out of the window, the gate itself is moved onto an ungated net of
+the same inversion within 200 um whose arrival brings them to the middle.
+The trim stage takes up to eight rounds, or until the routed spread is
+0.145 ns or less, 15 ps under the target for the ECO and final stages,
+and keeps the best round. Those stages reroute nets beside the tree and
+moved its spread by 0 to 3 ps in most trials, but by 12 ps on the
+derivative with an earlier version of the ECO (run record 20). Both
+stages leave the taps, the trunk delay stages and the SRAM clock pins as
+they are.
 
 The tree targets at the slow corner are given in the table below, and the
 clock-tree stage reports each clock and each SRAM against them. Skew is the
@@ -2478,10 +2506,18 @@ long nets, the longest of 598 um, and 34 repeaters. ``thebe_fbc`` keeps the
 placement and grid of release 4.0, since with both changes its clock tree
 and repairs took 2,513 um2 more and its cell area missed the goal of
 section 9.7 (run record 19). Its core-reset tree has 122 long nets and 74
-repeaters, and the estimate flags one net after the hold ECO, a part of
-580 um from the gap that legalization stretched to about 1,000 um.
-``make crosstalk-report`` reads the estimate's warnings from the log of
-every stage from the trees stage on and fails on any.
+repeaters. One of them, a part of 580 um from the gap, was stretched by
+legalization to about 1,000 um, routed over 1,120 um from a
+``sg13g2_buf_16``, and flagged by the estimate in the hold ECO of release
+4.1. The hold ECO therefore first cuts every reset-tree net with one load
+whose routed wire is longer than its driver's reach in the estimate above
+(620 um for a ``sg13g2_buf_8``, 815 um for a ``sg13g2_buf_16``) by a
+repeater of the driver's kind at the middle of the line from driver to
+load, on Metal4 and Metal5, and routes and extracts them before any repair
+(four nets of 847 to 1,120 um on ``thebe_fbc``, one of 921 um on the
+derivative, run record 20). ``make crosstalk-report`` reads the estimate's
+warnings from the log of every stage from the trees stage on and fails on
+any.
 
 16.3 Timing Budget
 ------------------

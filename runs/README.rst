@@ -106,6 +106,8 @@ Run    Commit       Stage reached        WNS        TNS        Hold       Overfl
 19 T   995bd88 +    sign-off, QHD        +0.648     0          +0.065     --          0      799,497 placed
 19     6041400      closing, FHD+        +0.589     0          +0.060     --          0      796,921 placed
 19     6041400      closing, QHD         +0.648     0          +0.065     --          0      799,497 placed
+20     59d5edd      closing, FHD+        +0.580     0          +0.062     --          0      797,514 placed
+20     59d5edd      closing, QHD         +0.654     0          +0.060     --          0      799,880 placed
 =====  ===========  ===================  =========  =========  =========  ==========  =====  ====================
 
 The records:
@@ -227,11 +229,17 @@ The records:
   closing record run of commit 6041400 with the hand-off read-back, the
   extra DRC rules, the seed 2 and 3 mutant draws and what failed or went
   unchecked.
+- ``20_clock_skew_4_1.rst``: the clock skew and the flagged reset net of
+  release 4.1: the balance stage's extraction against sign-off's, the trials
+  of the balance, the clock trim stage, the cut of long reset nets in the
+  hold ECO, and the closing record run of commit 59d5edd with what went
+  unchecked.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares, those of ``thebe_fbc_140``, ``thebe_fbc`` and ``thebe_fbc_qhd``
-written by the closing run of release 4.1's repairs on commit 6041400 (run
-19); those of its first closing run, on commit 4d62e27, stand at commit
+written by the closing run of the clock skew repair on commit 59d5edd (run
+20); those of the closing run of the repairs, on commit 6041400 (run 19),
+stand at commit 476c843; those of its first closing run, on commit 4d62e27, stand at commit
 a171410. Those of the recovery's closing run stand at commit 62cfcd5, those of
 release 4.0 at commit e0cd9a5, and those of release 3.0
 at commit faeaf5c. The figures of release 2.1's ECO

@@ -34,8 +34,8 @@ block, which holds the north-east quarter:
 <td><code>thebe_fbc_qhd</code>, 2,100 x 2,437 um</td>
 </tr></table>
 
-The pictures are the final layouts of the closing run of release 4.1's
-repairs (commit 6041400), drawn by `make picture` and `make PRODUCT=qhd
+The pictures are the final layouts of the closing run of commit 59d5edd
+(run record 20), drawn by `make picture` and `make PRODUCT=qhd
 picture`; the row SRAMs stand in the west leg, the packed-line SRAMs in the
 south leg's east half. The picture of release 3.0's spare groups and planned trees, drawn by
 `make picture-marked`, is `doc/images/thebe_fbc_spares.png`.
@@ -44,7 +44,9 @@ south leg's east half. The picture of release 3.0's spare groups and planned tre
 
 Release 4.1 recovers power and area on both macros with the function,
 outlines, pins, SRAM places, clocks, modes and port budgets of release 4.0,
-and repairs three faults found after its first closing run. Its goals are
+and repairs three faults found after its first closing run and, after its
+closing run, the clock skew and a flagged reset net that two own scripts
+failed on. Its goals are
 5% less power and 1% less cell area than release 4.0 on the same workload
 and method. Three units load registers only when a consumer can sample the
 value (`make clock-activity`), synthesis runs at high effort, the hold
@@ -81,34 +83,57 @@ legalization were flagged by the layout tool's crosstalk estimate
 (specification, section 16.2). `thebe_fbc` keeps its placement and trees:
 with the same change its cell area missed the goal in a trial.
 
-The figures below come from the closing run of the repairs, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 6041400 with an empty
-build folder and the locked files beside it (91 minutes), which
-recorded them in `runs/signoff.csv`. `thebe_fbc`'s layout in it is that of
-the first closing run (commit 4d62e27), whose figures it repeats. Release
-4.0's record-run figures stand beside them. `make signoff` exits with a
-failure, since own scripts fail on both products (below). The commits after
-6041400 change reports, documents and one comment of
-`rtl/fbc_line_store.sv`, and no logic, script or constraint of the flow:
-`make synth` and `make PRODUCT=qhd synth` on a clean checkout of commit
-0f55e91 gave netlists byte-equal to the closing run's.
+The closing run of the repairs (commit 6041400) signed off all three
+configurations, but `make signoff` exited with a failure, since `make
+clock-tree-report` failed on both products (`clk` skew 0.163 and 0.191 ns
+with the sign-off extraction, against 0.16 ns) and `make crosstalk-report`
+on `thebe_fbc`. Commit ded5669 repairs both (run record 20):
+
+- The clock balance stage judged its rounds on the layout tool's own
+  extraction, which read the register clock arrivals up to 22 ps apart from
+  the sign-off extraction. Both clock stages now extract every round with
+  OpenROAD (`flow/extract.tcl`), whose arrivals equal sign-off's within
+  0.1 ps, and a clock trim stage (`8_trim`) follows the balance: it judges
+  each new size on every register below the driving net, takes the smallest
+  size that gives half of the best gain, moves a clock gate whose registers
+  all lie late or early, and stops at 0.145 ns (specification, section 11).
+- The hold ECO first cuts each reset-tree net routed longer than its
+  driver's reach by a repeater at its middle, and routes it before any
+  repair. `tree_core_reset_l1_1042_net`, routed over 1,120 um from a
+  `sg13g2_buf_16`, had been flagged there by the layout tool's crosstalk
+  estimate (specification, section 16.2).
+
+The figures below come from the closing run of these repairs, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 59d5edd with an empty
+build folder and the locked files beside it (3 hours 2 minutes), which
+recorded them in `runs/signoff.csv` and ended with every verdict line at
+PASS and exit 0:
+
+```
+thebe_fbc_140: PASS (SIGNOFF PASS, 15 own scripts passed)
+thebe_fbc: PASS (SIGNOFF PASS, 6 own scripts passed)
+thebe_fbc_qhd: PASS (SIGNOFF PASS, 15 own scripts passed)
+```
+
+The layouts up to routing equal those of the closing run of the repairs
+(commit 6041400), whose figures stand beside them in run record 20, with
+release 4.0's record-run figures in the last column. The commits after
+59d5edd change documents, reports and the layout pictures only.
 
 | Figure | Goal of release 4.1 | `thebe_fbc_140` | `thebe_fbc` | `thebe_fbc_qhd` | Release 4.0 (140 / 120 / QHD) |
 |---|---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, PASS, PASS |
-| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.208 mW: clock 8.43, sequential 16.77, combinational 5.47, SRAMs 16.55 | 40.602 mW | 44.594 mW: clock 7.52, sequential 14.55, combinational 4.91, SRAMs 17.62 | 52.775 / 45.373 / 48.850 mW |
-| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 796,921 um2 | same layout | 799,497 um2 | 806,884 / 806,884 / 813,149 um2 |
-| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.589 ns | +1.779 ns | +0.648 ns | +0.642 / +1.832 / +0.771 ns |
-| Hold, both modes, slow and fast | at least +0.020 ns | +0.0604 ns | +0.0604 ns | +0.0652 ns | +0.111 ns each |
+| Power on the workload | at most 50.1 / 43.1 / 46.4 mW | 47.232 mW | 40.622 mW | 44.666 mW | 52.775 / 45.373 / 48.850 mW |
+| Cell area | at most 798,800 / 798,800 / 805,000 um2 | 797,514 um2 | same layout | 799,880 um2 | 806,884 / 806,884 / 813,149 um2 |
+| Setup, func, slow | every path group at least +0.36 / +0.42 / +0.42 ns | +0.580 ns | +1.770 ns | +0.654 ns | +0.642 / +1.832 / +0.771 ns |
+| Hold, both modes, slow and fast | at least +0.020 ns | +0.0624 ns | +0.0624 ns | +0.0604 ns | +0.111 ns each |
 | Static IR drop | at most 1.5% | 0.095% | 0.081% | 0.071% | 0.303 / 0.260 / 0.213% |
-| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.163 ns, missed | same layout | 0.191 ns, missed | 0.134 / 0.134 / 0.134 ns |
-| Crosstalk estimate on the trees | no tree net flagged in any stage (`make crosstalk-report`) | 1 net after the hold ECO, missed | same layout | none | none |
-| Hold cells | added only for the margin sign-off needs (aim 60 ps) | 517 cells, 6,815 um2 | same layout | 423 cells, 6,245 um2 | 752 / 752 / 740 cells |
-| Register file, read ports | slack at both corners on the scaled extraction | +0.609 ns setup slow, +0.169 ns hold fast | +1.799 ns | +1.319 ns, +0.174 ns | nominal extraction |
-| Verification | bench, coverage, mutants | 12 runs (23.7 s), coverage 3 of 3, mutants 29 of 30 and 17 of 20 | 12 runs (21.8 s) | 12 runs (27.8 s), same counts | 29 of 30 and 17 of 20 |
+| `clk` skew, sign-off extraction | at most 0.16 ns (`make clock-tree-report`) | 0.143 ns (tree stage 0.125 ns) | same layout | 0.142 ns (tree stage 0.134 ns) | 0.134 / 0.134 / 0.134 ns |
+| Crosstalk estimate on the trees | no tree net flagged in any stage (`make crosstalk-report`) | none; 4 reset nets cut in the ECO | same layout | none; 1 reset net cut | none |
+| Own scripts | every one passes | 15 of 15 | 6 of 6 | 15 of 15 | 15, 6, 15 |
 
-On the same build, `make handoff-check` and `make PRODUCT=qhd
-handoff-check` read the views back at both corners, within 0.01 ns of flat
+On the build of the closing run of commit 6041400, not on these layouts,
+`make handoff-check` and `make PRODUCT=qhd handoff-check` read the views back at both corners, within 0.01 ns of flat
 timing at every port, and caught all 12 planted faults on each product
 (the generated scan chain tables of the integration notes, still release
 4.0's, were then taken from it), and `make drc-extra` and `make PRODUCT=qhd
@@ -123,18 +148,15 @@ faults.
 
 Open in release 4.1:
 
-- `clk` skew on the sign-off extraction misses the 0.16 ns target of
-  specification section 11 on both layouts, 0.163 ns on `thebe_fbc` and
-  0.191 ns on the derivative (the sign-off command's own clock check passes on
-  both). The latest registers stand behind single clock gates (the line
-  store's FIFO on `thebe_fbc`), and the clock balance stage stopped at
-  0.148 and 0.189 ns by its own view with pins that no size helped.
-- `make crosstalk-report` fails on `thebe_fbc`: the hold ECO's repair
-  flagged `tree_core_reset_l1_1042_net`, a core-reset net of about
-  1,000 um whose repeaters the trees stage put between the two SRAMs of a
-  pair and legalization moved up to 194 um. The change that removes it on
-  the derivative took `thebe_fbc`'s cell area 634 um2 over its goal in a
-  trial, so `thebe_fbc` keeps its trees and the warning.
+- The hand-off views, `make handoff-check`, `make drc-extra`, the
+  register-file tables of the integration notes and the proofs were not run
+  again on the layouts of commit 59d5edd; they stand from commit 6041400,
+  whose netlists and layouts up to routing these share.
+- The clock trim stage moves clock gates onto other nets and judges such a
+  move only after routing it; a move that worsens the spread is outlived by
+  the kept best round. The ECO and final stages moved the spread by 2 ps on
+  both products in the closing run and by 12 ps on the derivative with an
+  earlier ECO (run record 20), against the 15 ps the trim leaves.
 - The mutant draw with seed 2 catches 24 of 30 over all modules on the
   140 MHz configuration, under the bar of 26 (control 18 of 20; seed 3:
   27 of 30 and 17 of 20, passed). Its survivors are those of release 4.0
@@ -144,7 +166,8 @@ Open in release 4.1:
   repaired, makes no change in this release and was not run; its last
   change, that of release 2.1, runs at commit 7f9cdac.
 
-Earlier runs of the repairs are in run record 19: the first closing run
+Run record 20 holds the skew and reset-net repair, its trials and its
+closing run. Earlier runs of the repairs are in run record 19: the first closing run
 (commit 4d62e27, whose derivative failed the parasitics check), a clock
 balance that met the skew target on `thebe_fbc` but missed its cell-area
 goal (commit 3178b0f, reverted by 28bca84), a rebuild of the first run's
